@@ -1,0 +1,354 @@
+.. ===========================================================================
+.. data_formats.rst : lane, fragment, packet and control formats
+.. ===========================================================================
+
+=================================
+ardeer-srp Data Formats
+=================================
+
+1 Link Layer
+============
+
+Every serial lane of the board uses the same link layer. Data words are 16
+bits wide and are sent as two 8b/10b characters, the high byte first. Each
+10-bit character is sent bit ``a`` first. The transmitter keeps one running
+disparity across the whole lane, starting negative after reset.
+
+The control words are listed in the following table.
+
+=========  ==========  ====================  ================================
+Word       Value       Characters            Use
+=========  ==========  ====================  ================================
+Idle       0xBC50      K28.5 D16.2           Between messages, for alignment
+SOF        0xF7FB      K23.7 K27.7           First word of a message
+EOF        0xFDF7      K29.7 K23.7           Last word of a message
+=========  ==========  ====================  ================================
+
+A message is SOF, its payload words, two CRC words and EOF. The CRC is the
+CRC-32 of IEEE 802.3 (polynomial 0x04C11DB7, reflected, initial value
+0xFFFFFFFF, final XOR 0xFFFFFFFF) over the payload bytes in lane order, that
+is high byte of each word first. It equals ``zlib.crc32`` of those bytes. The
+first CRC word holds bits 31 to 16 and the second bits 15 to 0.
+
+A message is bad when a character has a code or disparity error, a K
+character other than SOF or EOF appears inside it, its length differs from
+its type's length, or its CRC does not match. A bad message is dropped whole.
+A receiver is locked after 64 consecutive idles without error and unlocked
+after 4 code errors within 256 characters.
+
+The first payload word of every message except a frame is a tag,
+``{type[3:0], event[11:0]}``, with the low 12 bits of the event number.
+
+=====  ======================  ========================  ==================
+Type   Message                 Lane                      Payload words
+=====  ======================  ========================  ==================
+0x1    Frame (header word 0)   Frame lane                254
+0x2    Flags                   Tower-flag lane           6
+0x3    Primitives              Tower-flag lane           5
+0x4    Neighbor east or west   Neighbor lane             3
+0x5    Neighbor north or south Neighbor lane             5
+=====  ======================  ========================  ==================
+
+Every lane carries exactly one message of each kind for every event, in
+event order. The tower-flag lane sends, for each event, one flags message
+and six primitives messages. A flags message that is ready waits only for
+the message in progress, so it goes before any primitives message that has
+not started.
+
+2 Tile Geometry
+===============
+
+Tower ``t`` lies in row ``t / 6`` (eta, row 3 at the north edge) and column
+``t % 6`` (phi, column 5 at the east edge). Read-out unit ``u`` covers tower
+``u``, and frame lane ``u`` carries its frames. Lanes 0 to 11 enter on the
+left side of the device and lanes 12 to 23 on the right.
+
+The board sees an extended map of rows -2 to 5 and columns -2 to 7. It is
+divided into eight neighbor parts, numbered as in the following table. The
+same bit order is used in NEIGHBOR_ABSENT and in every status word.
+
+====  ======  =============================  ==============================
+Bit   Part    Rows and columns               Source
+====  ======  =============================  ==============================
+0     N       rows 4 and 5, columns 0 to 5   North message, own part
+1     NE      rows 4 and 5, columns 6 and 7  North message, east corner
+2     E       rows 0 to 3, columns 6 and 7   East message
+3     SE      rows -2 and -1, columns 6, 7   South message, east corner
+4     S       rows -2 and -1, columns 0 to 5 South message, own part
+5     SW      rows -2 and -1, columns -2, -1 South message, west corner
+6     W       rows 0 to 3, columns -2 and -1 West message
+7     NW      rows 4 and 5, columns -2, -1   North message, west corner
+====  ======  =============================  ==============================
+
+The neighbor lanes are numbered 0 north, 1 east, 2 south and 3 west.
+
+3 Frame Lane
+============
+
+A frame is 258 words on the lane: SOF, four header words, 250 samples, two
+CRC words and EOF. The payload is laid out as follows.
+
+======  =====================================================  ===========
+Word    Contents                                               Bits
+======  =====================================================  ===========
+0       ``{4'h1, 7'b0, unit[4:0]}``                            16
+1       Event number, bits 15 to 0                             16
+2       ``{4'b0, bx[11:0]}``                                   16
+3       Front-end status, copied into the fragment             16
+4..253  Sample ``s`` of crystal ``c`` at word ``4 + 10c + s``  16 each
+======  =====================================================  ===========
+
+A sample is ``{2'b00, gain[1:0], adc[11:0]}``. Gain 1 is the x12 range.
+Any other gain value means that the sample has switched gain.
+
+The receiver writes a frame into its lane FIFO as it arrives but makes it
+visible to the core only after the CRC has passed. A bad frame is rolled
+back and replaced by a single marker entry. Each FIFO entry is 18 bits, with
+the kind in bits 17 and 16 as listed below.
+
+=====  ========  ========================================================
+Kind   Name      Data
+=====  ========  ========================================================
+00     Body      Payload word 1 to 252
+01     First     Payload word 0
+10     Last      Payload word 253
+11     Bad       Reason: bit 0 CRC, 1 length, 2 code, 3 format, 4 overflow
+=====  ========  ========================================================
+
+4 Tower-Flag Lane
+=================
+
+The tower-flag lane runs at 240 Mb/s.
+
+The flags message has a tag of type 0x2 and five flag words. The 24 flags
+form an 80-bit vector ``v`` with the flag of tower ``t`` in ``v[3t+2:3t]``.
+Flag word ``k`` (k = 0 to 4) holds ``v[16k+15:16k]``. Bits 79 to 72 are
+zero. On the lane the message is 10 words long.
+
+Primitives message ``m`` (m = 0 to 5) has a tag of type 0x3 and four tower
+words for towers ``4m`` to ``4m+3`` in order. A tower word is
+``{tower[4:0], flag[2:0], et[7:0]}``. On the lane the message is 9 words
+long.
+
+5 Neighbor Lanes
+================
+
+The neighbor lanes run at 240 Mb/s in both directions.
+
+An east or west message has a tag of type 0x4 and two payload words that
+form a 32-bit vector ``p``, word 0 holding ``p[15:0]``. The sender's two
+edge columns nearest the receiver go in ``p[23:0]``. Tower ``(row, j)``,
+where ``j`` is 0 for the more western of the two columns, is at bit
+``3(2 row + j)``. Bit 24 is the valid bit of the sender's own flags. On the
+lane the message is 7 words long.
+
+A north or south message has a tag of type 0x5 and four payload words that
+form a 64-bit vector ``p``. It carries the sender's two edge rows nearest
+the receiver and the two corners that the sender relays from its west and
+east neighbors. Row index ``i`` is 0 for the more southern row of a pair.
+
+==========  ===================================================  =========
+Bits        Contents                                             Towers
+==========  ===================================================  =========
+35..0       Own edge rows, tower ``(i, col)`` at ``3(6i + col)``  12
+47..36      West corner, tower ``(i, j)`` at ``36 + 3(2i + j)``   4
+59..48      East corner, tower ``(i, j)`` at ``48 + 3(2i + j)``   4
+60          Own part valid                                       
+61          West corner valid                                    
+62          East corner valid                                    
+63          Zero                                                 
+==========  ===================================================  =========
+
+The west corner is the part of the sender's west neighbor that lies in the
+two rows being sent, taken from that neighbor's east message to the sender.
+The east corner is taken likewise from the east neighbor's west message.
+On the lane the message is 9 words long.
+
+6 Readout Map
+=============
+
+Each tower has a map entry ``{forced, marked, class[1:0]}``. The class comes
+from CLASS_TABLE, which holds two bits for each of the eight flag values
+(flag ``f`` at bits ``2f+1`` to ``2f``). Class 0 is low, 1 medium and 2 high.
+Class 3 is treated as high.
+
+A tower is marked when a high tower of the extended map lies within its
+window (3 x 3 or 5 x 5, set by WINDOW). A part that is missing when the map
+is made forces every own tower whose window overlaps the part to class high,
+and the forced bit of those towers is set. When the tile's own flags are
+missing, all 24 towers are forced high. A part set in NEIGHBOR_ABSENT is
+taken as all low and is never missing.
+
+The map of an event is made once, as soon as every input is present or known
+missing, and at the latest MAP_DEADLINE core cycles after the accept. An
+input is known missing when its lane is unlocked, its message for the event
+was bad, a message of a later event arrived on the same lane, or the part's
+valid bit is cleared.
+
+A board sends its east and west messages as soon as its own flags are
+present or known missing, and at the latest at RELAY_DEADLINE. Its north and
+south messages go when the own flags and the relayed corners are each
+present or known missing, and at the latest at RELAY_DEADLINE. A part that
+is not present when the message goes is sent with its valid bit cleared.
+
+7 Zero Suppression
+==================
+
+A unit is read in full when its tower is marked. An unmarked unit of class
+low sends nothing. An unmarked unit of class medium sends its kept crystals.
+
+A crystal is kept when the weighted sum of its ten samples is greater than
+or equal to the threshold of its unit's class, or when any of its samples
+has switched gain. The sum is ``S = sum(w[s] * adc[s])`` over s = 0 to 9,
+with 16-bit signed weights, unsigned 12-bit ADC values and a 32-bit signed
+result and threshold. The filter never works on a frame that failed its CRC.
+
+8 Event Fragment
+================
+
+A fragment is a sequence of 16-bit words, sent high byte first. Its header
+is laid out as follows.
+
+======  ============================================================
+Word    Contents
+======  ============================================================
+0       ``{4'hE, 4'h1, board_id[7:0]}``
+1       ``{8'b0, event[23:16]}``
+2       Event number, bits 15 to 0
+3       ``{4'b0, bx[11:0]}``
+4       Event status, listed below
+5       Missing units, bits 15 to 0
+6       ``{8'b0, missing units 23 to 16}``
+7       Frame lanes unlocked at readout, bits 15 to 0
+8       ``{8'b0, frame lanes unlocked 23 to 16}``
+9       ``{11'b0, flag lane unlocked, neighbor lanes unlocked [3:0]}``
+10      Fragment length in words, header and trailer included
+======  ============================================================
+
+The event status word holds, from bit 0: own flags missing, primitives
+missing, the eight missing neighbor parts (bits 9 to 2), map made at the
+deadline (bit 10) and 5 x 5 window (bit 11). Bits 15 to 12 are zero.
+
+Words 11 to 34 are the tower words of towers 0 to 23 as received. A tower
+whose primitives are missing has the word ``{tower[4:0], 11'b0}``. Words 35
+to 40 hold the map, entry ``t`` in bits ``4(t % 4) + 3`` to ``4(t % 4)`` of
+word ``35 + t / 4``.
+
+The unit sections follow in unit order. A missing unit has none.
+
+===========  ==================================================  =========
+Section      Words                                               Length
+===========  ==================================================  =========
+Full         ``{2'b01, 9'b0, unit[4:0]}``, frame words 0 to 253  255
+Suppressed   ``{2'b10, 9'b0, unit[4:0]}``, mask bits 15 to 0,    3 + 10 k
+             ``{7'b0, mask bits 24 to 16}``, the ten samples of
+             each kept crystal in crystal order
+===========  ==================================================  =========
+
+The last word is the trailer ``{4'hF, event[11:0]}``.
+
+9 DAQ Packets
+=============
+
+Fragments leave the DAQ port as IPv4 UDP datagrams from port 50000 to the
+port in DEST_PORTS, with a zero UDP checksum. A fragment is cut into packets
+of at most 1,464 fragment bytes, each behind a packet header of four words.
+
+======  ============================================================
+Word    Contents
+======  ============================================================
+0       ``{last, 3'b0, index[3:0], event[23:16]}``
+1       Event number, bits 15 to 0
+2       Packet sequence number, one more for every packet sent
+3       Fragment bytes in this packet
+======  ============================================================
+
+10 Control Protocol
+===================
+
+The control port answers ARP requests for its address and UDP datagrams to
+port 50001. A request holds the magic word 0x5352, a sequence word and up to
+64 commands of eight bytes: an operation byte (0x01 read, 0x02 write), a
+zero byte, a 16-bit register address and 32 bits of data. The reply goes to
+the sender's address and port with the same magic and sequence words and one
+entry per command, in which the second byte is the status and the data is
+the register's value after the command.
+
+======  ================  ===================================================
+Code    Status            Meaning
+======  ================  ===================================================
+0x00    OK                Done
+0x01    Bad address       No register at that address
+0x02    Core down         The core is in reset or its clock is stopped
+0x03    Refused           Configuration write while the run is enabled
+0x04    Timeout           The core did not answer within 1,024 system cycles
+0x05    Bad operation     Operation byte not 0x01 or 0x02
+======  ================  ===================================================
+
+Commands of one request are executed in order, and a request is answered
+before the next one is taken.
+
+11 Register Map
+===============
+
+Registers are 32 bits wide at 16-bit word addresses. Addresses from 0x1000
+are in the core domain and are reached through the register bridge.
+
+=======  ================  ====  =========================================
+Address  Name              Mode  Contents
+=======  ================  ====  =========================================
+0x0000   ID                RO    0x41524453
+0x0001   VERSION           RO    0x00010000
+0x0002   RESET_CONTROL     WO    Pulses: bit 0 core reset, bit 1 clear
+                                 system counters
+0x0003   CLOCK_STATUS      RO    Bit 0 core PLL lock, 1 system PLL lock,
+                                 5..2 group clocks running, 6 machine clock
+                                 running, 8..7 receive clocks running
+0x0004   DAQ_MAC_HI        RW    DAQ port MAC address bits 47..32
+0x0005   DAQ_MAC_LO        RW    DAQ port MAC address bits 31..0
+0x0006   DAQ_IP            RW    DAQ port IPv4 address
+0x0007   CTRL_MAC_HI       RW    Control port MAC address bits 47..32
+0x0008   CTRL_MAC_LO       RW    Control port MAC address bits 31..0
+0x0009   CTRL_IP           RW    Control port IPv4 address
+0x000A   DEST_MAC_HI       RW    DAQ destination MAC bits 47..32
+0x000B   DEST_MAC_LO       RW    DAQ destination MAC bits 31..0
+0x000C   DEST_IP           RW    DAQ destination IPv4 address
+0x000D   DEST_PORTS        RW    Bits 15..0 DAQ destination UDP port
+0x000E   DAQ_ENABLE        RW    Bit 0 send fragments
+0x000F   MDIO_ACCESS       RW    Write starts a cycle: bit 31 port, 30
+                                 write, 29..25 PHY, 20..16 register, 15..0
+                                 data. Read: bit 31 busy, 15..0 read data
+0x0010+  SYS_COUNTERS      RO    16 system-domain counters
+0x1000   RUN_CONTROL       RW    Bit 0 run enable
+0x1001   BOARD_ID          CFG   Bits 7..0
+0x1002   NEIGHBOR_ABSENT   CFG   Bits 7..0, one per part
+0x1003   CLASS_TABLE       CFG   Bits 15..0, default 0xAA50
+0x1004   MAP_DEADLINE      CFG   Core cycles, default 720 (6.0 us)
+0x1005   RELAY_DEADLINE    CFG   Core cycles, default 588 (4.9 us)
+0x1006   THROTTLE          CFG   Bits 4..0 warning level (10), 12..8 busy
+                                 level (12)
+0x1007   BX_PHASE          CFG   Bits 1..0, core cycle of the BX that
+                                 samples the strobes, default 1
+0x1008   FRAME_TIMEOUT     CFG   Microseconds, default 200
+0x1009   PRIM_TIMEOUT      CFG   Microseconds, default 20
+0x100A   WINDOW            CFG   Bit 0 selects 5 x 5
+0x100B   GROUP_RESET       WO    Pulses: bits 3..0 reset lane groups 0 to
+                                 3, bit 4 clears core counters
+0x1010+  THRESHOLD         CFG   Three signed thresholds, low to high
+0x1018+  WEIGHT            CFG   Ten signed 16-bit weights, sample 0 to 9
+0x1040   STATUS            RO    Bits 4..0 outstanding events, 8 warning,
+                                 9 busy, 10 out of sync, 11 error, 12
+                                 waiting for resync
+0x1041   EVENT_NUMBER      RO    Last accepted event number
+0x1042   FRAME_LOCKED      RO    Bits 23..0, frame lanes locked
+0x1043   LINK_STATUS       RO    Bit 0 flag lane locked, 4..1 neighbor
+                                 lanes in locked
+0x1050+  CORE_COUNTERS     RO    48 core-domain counters: 0 to 7 core
+                                 control, 8 to 23 exchange, 24 to 39 readout
+0x1100+  LANE_FRAMES       RO    Good frames per lane
+0x1120+  LANE_ERRORS       RO    Bad frames per lane
+=======  ================  ====  =========================================
+
+A CFG register can be written only while RUN_CONTROL bit 0 is clear. A write
+while the run is enabled is refused and leaves the register unchanged, so
+every event of a run sees the same configuration.

@@ -1,0 +1,149 @@
+// ============================================================================
+// cdc_fifo.sv : dual-clock FIFO with commit, rollback and joint reset
+// ============================================================================
+
+module cdc_fifo #(
+  parameter int WIDTH     = 18,
+  parameter int ADDR_BITS = 10,
+  parameter bit COMMIT    = 1'b1
+) (
+  input  logic                 wr_clk,
+  input  logic                 wr_rst,
+  input  logic                 wr_en,
+  input  logic [WIDTH-1:0]     wr_data,
+  output logic                 wr_full,
+  input  logic                 wr_commit,
+  input  logic                 wr_rollback,
+  output logic [ADDR_BITS:0]   wr_free,
+
+  input  logic                 rd_clk,
+  input  logic                 rd_rst,
+  input  logic                 rd_en,
+  output logic [WIDTH-1:0]     rd_data,
+  output logic                 rd_empty,
+  output logic [ADDR_BITS:0]   rd_count
+);
+
+  localparam int DEPTH = 1 << ADDR_BITS;
+
+  function automatic logic [ADDR_BITS:0] to_gray(input logic [ADDR_BITS:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  function automatic logic [ADDR_BITS:0] from_gray(input logic [ADDR_BITS:0] g);
+    logic [ADDR_BITS:0] b;
+    b[ADDR_BITS] = g[ADDR_BITS];
+    for (int i = ADDR_BITS - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
+  // ==========================================================================
+  // Joint reset
+  // ==========================================================================
+  // Either side's reset holds both sides, each released in its own clock,
+  // so neither side can see a pointer left over from before the reset.
+  /* verilator lint_off SYNCASYNCNET */
+  logic wr_rst_local, rd_rst_local;
+  /* verilator lint_on SYNCASYNCNET */
+
+  reset_sync u_wr_reset (.clk(wr_clk), .rst_in(wr_rst | rd_rst), .rst_out(wr_rst_local));
+  reset_sync u_rd_reset (.clk(rd_clk), .rst_in(wr_rst | rd_rst), .rst_out(rd_rst_local));
+
+  // ==========================================================================
+  // Storage
+  // ==========================================================================
+  logic [WIDTH-1:0] mem [DEPTH];
+
+  // ==========================================================================
+  // Write side
+  // ==========================================================================
+  logic [ADDR_BITS:0] wr_ptr, wr_visible, rd_ptr_gray_sync, rd_ptr_at_wr;
+  logic               wr_accept, tainted, own_reset, do_commit, do_rollback;
+
+  assign wr_accept = wr_en && !wr_full;
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_accept) mem[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
+  end
+
+  // A reset that came from the read side alone leaves the writer in the
+  // middle of its unit, so the next commit is turned into a rollback.
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst)             own_reset <= 1'b1;
+    else if (!wr_rst_local) own_reset <= 1'b0;
+  end
+
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst)                        tainted <= 1'b0;
+    else if (wr_rst_local)             tainted <= !own_reset;
+    else if (wr_commit || wr_rollback) tainted <= 1'b0;
+  end
+
+  assign do_rollback = COMMIT && (wr_rollback || (wr_commit && tainted));
+  assign do_commit   = !COMMIT || (wr_commit && !do_rollback);
+
+  always_ff @(posedge wr_clk or posedge wr_rst_local) begin
+    if (wr_rst_local) begin
+      wr_ptr     <= '0;
+      wr_visible <= '0;
+    end else if (do_rollback) begin
+      wr_ptr     <= wr_visible;
+    end else begin
+      wr_ptr <= wr_ptr + (ADDR_BITS+1)'(wr_accept);
+      if (do_commit) wr_visible <= wr_ptr + (ADDR_BITS+1)'(wr_accept);
+    end
+  end
+
+  cdc_sync #(.WIDTH(ADDR_BITS + 1)) u_rd_ptr_sync (
+    .clk (wr_clk),
+    .rst (wr_rst_local),
+    .d   (rd_ptr_gray),
+    .q   (rd_ptr_gray_sync)
+  );
+
+  assign rd_ptr_at_wr = from_gray(rd_ptr_gray_sync);
+  assign wr_free      = wr_rst_local ? '0 : (ADDR_BITS+1)'(DEPTH) - (wr_ptr - rd_ptr_at_wr);
+  assign wr_full      = wr_rst_local || (wr_ptr - rd_ptr_at_wr) == (ADDR_BITS+1)'(DEPTH);
+
+  // ==========================================================================
+  // Read side
+  // ==========================================================================
+  logic [ADDR_BITS:0] rd_ptr, rd_ptr_gray, wr_visible_gray, wr_visible_gray_sync;
+  logic [ADDR_BITS:0] wr_visible_at_rd, rd_ptr_next;
+  logic               rd_accept;
+
+  always_ff @(posedge wr_clk or posedge wr_rst_local) begin
+    if (wr_rst_local) wr_visible_gray <= '0;
+    else              wr_visible_gray <= to_gray(wr_visible);
+  end
+
+  cdc_sync #(.WIDTH(ADDR_BITS + 1)) u_wr_ptr_sync (
+    .clk (rd_clk),
+    .rst (rd_rst_local),
+    .d   (wr_visible_gray),
+    .q   (wr_visible_gray_sync)
+  );
+
+  assign wr_visible_at_rd = from_gray(wr_visible_gray_sync);
+  assign rd_count  = rd_rst_local ? '0 : wr_visible_at_rd - rd_ptr;
+  assign rd_empty  = rd_rst_local || (rd_count == '0);
+  assign rd_accept = rd_en && !rd_empty;
+  assign rd_ptr_next = rd_ptr + (ADDR_BITS+1)'(rd_accept);
+
+  always_ff @(posedge rd_clk or posedge rd_rst_local) begin
+    if (rd_rst_local) begin
+      rd_ptr      <= '0;
+      rd_ptr_gray <= '0;
+    end else begin
+      rd_ptr      <= rd_ptr_next;
+      rd_ptr_gray <= to_gray(rd_ptr_next);
+    end
+  end
+
+  // The read address runs one entry ahead on a pop, so the registered block
+  // RAM output always shows the head entry (first-word fall-through).
+  always_ff @(posedge rd_clk) begin
+    rd_data <= mem[rd_ptr_next[ADDR_BITS-1:0]];
+  end
+
+endmodule
