@@ -30,24 +30,27 @@ CRC-32 of IEEE 802.3 (polynomial 0x04C11DB7, reflected, initial value
 is high byte of each word first. It equals ``zlib.crc32`` of those bytes. The
 first CRC word holds bits 31 to 16 and the second bits 15 to 0.
 
-A message is bad when a character has a code or disparity error, a K
-character other than SOF or EOF appears inside it, its length differs from
-its type's length, or its CRC does not match. A bad message is dropped whole.
+An idle word inside a message is a stall of the sender and is skipped, so
+a message may arrive with gaps. A message is bad when a character has a code
+or disparity error, a K character other than those of SOF, EOF and idle
+appears inside it, its length differs from its type's length, or its CRC
+does not match. A bad message is dropped whole. A SOF inside a message ends
+it as bad and starts the next one.
 A receiver is locked after 64 consecutive idles without error and unlocked
 after 4 code errors within 256 characters.
 
 The first payload word of every message except a frame is a tag,
 ``{type[3:0], event[11:0]}``, with the low 12 bits of the event number.
 
-=====  ======================  ========================  ==================
-Type   Message                 Lane                      Payload words
-=====  ======================  ========================  ==================
-0x1    Frame (header word 0)   Frame lane                254
-0x2    Flags                   Tower-flag lane           6
-0x3    Primitives              Tower-flag lane           5
-0x4    Neighbor east or west   Neighbor lane             3
-0x5    Neighbor north or south Neighbor lane             5
-=====  ======================  ========================  ==================
+=====  ========================  ========================  ==================
+Type   Message                   Lane                      Payload words
+=====  ========================  ========================  ==================
+0x1    Frame (header word 0)     Frame lane                254
+0x2    Flags                     Tower-flag lane           6
+0x3    Primitives                Tower-flag lane           5
+0x4    Neighbor east or west     Neighbor lane             3
+0x5    Neighbor north or south   Neighbor lane             5
+=====  ========================  ========================  ==================
 
 Every lane carries exactly one message of each kind for every event, in
 event order. The tower-flag lane sends, for each event, one flags message
@@ -330,7 +333,7 @@ Address  Name              Mode  Contents
 0x1007   BX_PHASE          CFG   Bits 1..0, core cycle of the BX that
                                  samples the strobes, default 1
 0x1008   FRAME_TIMEOUT     CFG   Microseconds, default 200
-0x1009   PRIM_TIMEOUT      CFG   Microseconds, default 20
+0x1009   PRIM_TIMEOUT      CFG   Microseconds, default 100
 0x100A   WINDOW            CFG   Bit 0 selects 5 x 5
 0x100B   GROUP_RESET       WO    Pulses: bits 3..0 reset lane groups 0 to
                                  3, bit 4 clears core counters

@@ -204,6 +204,6 @@ package srp_pkg;
   localparam logic [4:0]  DEFAULT_BUSY_LEVEL     = 5'd12;
   localparam logic [1:0]  DEFAULT_BX_PHASE       = 2'd1;
   localparam logic [15:0] DEFAULT_FRAME_TIMEOUT  = 16'd200;
-  localparam logic [15:0] DEFAULT_PRIM_TIMEOUT   = 16'd20;
+  localparam logic [15:0] DEFAULT_PRIM_TIMEOUT   = 16'd100;
 
 endpackage
