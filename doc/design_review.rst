@@ -1,0 +1,205 @@
+.. ===========================================================================
+.. design_review.rst : review findings, fixes and covering tests
+.. ===========================================================================
+
+============================
+  ardeer-srp Design Review
+============================
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone. The review worked concrete cases through it and reports only
+faults that a case shows. The first review gave
+findings R1 to R7. The plan as fixed was reviewed again and gave S1 to S6.
+Deriving the budgets of the ardeer-srp Specification gave F1 to F8. Every fix
+below is part of the specification.
+
+Severity is high for wrong data, a hang, an overflow or a lost budget under
+legal operation, medium for extra forced readout, extra data or a missing
+crossing, and low for a fault that needs two independent failures or costs
+only margin. The findings are listed below.
+
+===  ============================  ========  ======================  ===========
+ID   Failing case                  Severity  Fix or reason for none  Covered by
+===  ============================  ========  ======================  ===========
+R1   Accepts at 0 and 34 BX. One   High      Primitives go as six    burst_0_34_37,
+     29-word primitives message              messages of 9 words, a  make
+     holds the flag lane until               ready flags message     model-figures
+     4.25 us, the second event's             goes at the next
+     flags end 4.23 us after its             message boundary, and
+     accept and its relayed                  the blocking term is
+     corners arrive at 5.96 us,              in the latency budget
+     after the 5.6 us deadline of            (Specification 6.2)
+     that plan. At 100 kHz 4.3 %
+     of events were forced, and
+     with 5 x 5 windows the
+     forced readout overloaded
+     the DAQ port
+R2   The link between the north    High      Relay deadline of 588   missing_corner,
+     neighbor and its west                   cycles (4.9 us), after  make model
+     neighbor is dead. The north             which the message goes
+     neighbor waits for the                  with the missing part
+     corner until its map                    invalid. One message
+     deadline, sends at 5.6 us               per event and lane.
+     and its message arrives at              Map deadline 720
+     6.5 us, so its good rows are            cycles (6.0 us)
+     forced on six boards instead
+     of two
+R3   With 13 outstanding, busy is  Medium    Busy at 13 and warning  throttle_burst
+     raised by the 14th accept at            at 11, set by
+     BX 0. Legal accepts at 3, 25            register, with the
+     and 100 BX then make 17, an             trigger's reaction to
+     overflow, unless a slot                 busy assumed at most
+     frees within 2.5 us                     240 BX. Both levels
+                                             were lowered again by
+                                             S6
+R4   The forwarded clock stops     High      Both sides of every     reset_group,
+     mid-frame with write pointer            dual-clock FIFO are     reset_core,
+     700 and read pointer 690.               reset together, and a   reset_sys,
+     Resetting the write side                lane counts a frame     reset_ethrx
+     alone makes the core read               only from a start word
+     1,358 stale entries, old                written after the
+     frames with good CRC among              reset
+     them. A core reset alone is
+     the mirror case
+R5   3 x 3 window, west link       Medium    Affected towers are     missing_corner,
+     lost. The requirement turns             forced high before      missing_own_flags,
+     the affected edge towers                expansion, one deep     dead_west_relay,
+     high, whose windows mark                for 3 x 3 and two deep  window_5x5,
+     columns 0 and 1 (8 units),              for 5 x 5, and all 24   make
+     while the plan marked column            when the own flags are  model-test
+     0 only (4 units)                        missing (Specification
+                                             2.4)
+R6   A register request written    Medium    One received-frame      register_access
+     in the PHY receive clock                FIFO per port from the  and all
+     domain is used in the system            receive to the system   cases
+     domain without a listed                 domain, in the          (receive
+     crossing. The clocks differ             crossing list           clocks 200
+     by up to 200 ppm, a slip                                        ppm off),
+     every 40 us                                                     reset_ethrx
+R7   CLKDIV_L0 takes only edge     Low       The two groups of each  Trial place
+     clock 0 and CLKDIV_L1 only              side use edge clocks 0  and route
+     edge clock 1 of the left                and 1 (Clocks and       of the pin
+     banks, so two groups of one             Resets 2)               plan, make
+     side on the same edge clock                                     pnr
+     index cannot both be divided
+S1   A frame that never arrives    High      Per-event and per-unit  truncated_frame,
+     (lost during a group reset,             missing decisions:      lane_lost_relock,
+     a damaged start word, a                 bad-frame marker,       reset_group,
+     broken pair with its clock              later frame, unlocked   make model
+     running) leaves its unit                lane and FRAME_TIMEOUT
+     undecided, and the builder              for frames,
+     waits for the oldest event              PRIM_TIMEOUT for
+     for ever                                primitives
+                                             (Specification 4.4)
+S2   A line error turns character  High      The lane FIFO commits   damaged_event_number,
+     D5.1 into D2.1, so the frame            a frame only when its   make model
+     of event 37 (slot 5) reads              CRC passes and
+     event 34 and would overwrite            replaces a bad one by
+     the good frame of event 34              a marker. A frame is
+     in slot 2                               written only to the
+                                             slot reserved for its
+                                             event number
+                                             (Specification 4.4)
+S3   One dead link, accepts 3 BX   Medium    A message goes as soon  dead_west_relay,
+     apart. The relayed messages             as every part it        make model
+     queue behind the relay                  carries is decided,
+     deadline, the second arrives            and an unlocked lane
+     6.475 us after its accept,              decides its parts at
+     past the receiving board's              once. The relay
+     map deadline, and the                   deadline is only the
+     relaying board's own rows               backstop
+     are forced                              (Specification 2.3)
+S4   After a core reset the event  High      A waiting state after   resync_restart,
+     numbers never realign with              every core reset and    reset_core,
+     the front ends and                      at run start. A resync  make model
+     neighbors, and what a resync            clears all slots,
+     does is not defined                     restarts the numbering
+                                             at 0 and starts the
+                                             run (Specification
+                                             4.2, 4.6)
+S5   After a core reset the        High      The phase counter is    reset_core
+     divide-by-three phase                   set from bx_ref, made
+     follows the reset release,              from the core PLL's 40
+     so the strobes can be                   MHz output, after
+     sampled in a core cycle                 every core reset
+     other than the one BX_PHASE             (Specification 4.1)
+     selects and outside their
+     timing budget
+S6   Busy at 13 leaves three free  High      Busy at 12 and warning  throttle_burst,
+     slots. After busy is raised             at 10, four free slots  make model
+     by the accept at BX 0, legal            (Specification 6.4)
+     accepts at 3, 25, 100 and
+     240 BX within the assumed
+     reaction make 17
+F1   The burst used for the        Low       No change needed. The   make
+     latency test, accepts at 0,             budgets use the 0, 3,   model-figures
+     34 and 37 BX, is not the                25 burst and keep 0.44  (worst map
+     worst legal one. Accepts at             us to the relay         time). No
+     0, 3 and 25 BX with a                   deadline and 0.54 us    testbench
+     primitives message in flight            to the map deadline     case for 0,
+     end the third flags message             (Specification 6.2,     3, 25
+     3.63 us after its accept                6.3)
+     against 3.34 us, and give a
+     map at 5.46 us against 5.18
+     us
+F2   PRIM_TIMEOUT resets to 20     High      PRIM_TIMEOUT resets to  throttle_burst,
+     us, but the flag lane can               100 us, above the bound make
+     hold 85.3 us of messages.               of 86.3 us set by 16    model-figures
+     With legal accepts at 0, 3,             reserved events
+     25, 100 and 240 BX the fifth            (Specification 6.5)
+     event's primitives end 21.67
+     us after its accept and its
+     coarse tower data is lost
+F3   On the flag lane a flags      Medium    A later message         burst_0_34_37
+     message of a later event                decides only older
+     arrives between the                     inputs of its own kind
+     primitives messages of an               (Specification 2.2)
+     earlier one. Taking any
+     later message as deciding
+     would mark the primitives of
+     the first of two accepts 34
+     BX apart missing
+F4   A bad message on the flag     Medium    The kind of a bad       None yet.
+     lane has no trustworthy                 message is taken from   code_crc_errors
+     type. Counted against the               its length, and one of  damages
+     oldest undecided own flags,             any other length        frame and
+     a CRC error in a primitives             counts against both     neighbor
+     message of one event marks              (Specification 2.2)     lanes only
+     the flags of a later event
+     missing and forces all 24
+     towers
+F5   A neighbor that stays locked  Low       None. The map stays     make model
+     but sends nothing, for                  within 6.4 us and the   (deadlines
+     example while it waits for              extra readout lasts     at any
+     resync after its own core               only while a neighbor   time). No
+     reset, makes a relaying                 is already out of       testbench
+     board wait for the relay                step, which its own     case
+     deadline on every event. For            out-of-sync line
+     accepts less than 22 BX                 reports (Specification
+     apart the second relayed                6.3)
+     message reaches the far
+     board after its map deadline
+     and the relaying board's own
+     rows are forced there
+F6   A message that arrives after  Low       None. It needs a late   make model
+     its event was decided                   and a damaged message
+     missing at the deadline and             together, and costs
+     is also bad counts against              only forced readout,
+     the next event, whose good              never wrong data
+     message then arrives too
+     late to be used
+F7   A board on the detector       Medium    A neighbor lane whose   None yet.
+     boundary has no cable on one            parts are all set in    No case
+     neighbor lane. With the                 NEIGHBOR_ABSENT is      sets
+     error line raised for any               left out of the error   NEIGHBOR_ABSENT
+     unlocked lane it would be in            line (Specification
+     error for the whole run                 4.5)
+F8   A core reset while the DAQ    High      The DAQ port ends a     reset_core
+     port sends a packet resets              packet cut by a core
+     the DAQ buffer under it. The            reset with a bad FCS
+     rest of the frame goes out              and starts again at
+     with stale words and a valid            the next packet header
+     FCS, and the port then                  (Interface 7). Open:
+     drains the first packet                 not yet in the design
+     written after the restart
+===  ============================  ========  ======================  ===========

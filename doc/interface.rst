@@ -1,0 +1,525 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and protocol behaviour
+.. ===========================================================================
+
+========================
+  ardeer-srp Interface
+========================
+
+This document specifies what is seen at the board's ports and registers.
+Formats are those of the ardeer-srp Data Formats document, the function is
+given in the ardeer-srp Specification and the clock domains and timing budgets
+in the ardeer-srp Clocks and Resets document. Port 0 of every Ethernet bus is
+the DAQ port and port 1 the control port.
+
+1 Ports
+=======
+
+The top-level ports are listed below. The domain is the clock that launches or
+captures the port inside the device.
+
+===================  =====  ========  ==========  =========  ===================
+Port                 Dir    Standard  Bank        Domain     Function
+===================  =====  ========  ==========  =========  ===================
+machine_clk          in     LVDS      6           clock      40 MHz machine
+                                                             clock, core PLL
+                                                             reference
+osc_clk              in     LVCMOS25  0           clock      125 MHz oscillator,
+                                                             system PLL
+                                                             reference
+frame_clk[3:0]       in     LVDS      6, 6, 3, 3  clock      300 MHz forwarded
+                                                             clock of frame
+                                                             group 0 to 3
+frame_lane[23:0]     in     LVDS      6, 3        group      600 Mb/s DDR frame
+                                                             lanes, lane u
+                                                             carries unit u,
+                                                             lanes 0 to 11 in
+                                                             bank 6
+flag_lane            in     LVDS      6           core       240 Mb/s tower-flag
+                                                             lane
+neighbor_in[3:0]     in     LVDS      7, 2, 3, 6  core       240 Mb/s neighbor
+                                                             lanes, 0 north, 1
+                                                             east, 2 south, 3
+                                                             west
+neighbor_out[3:0]    out    LVDS      7, 2, 3, 6  core       240 Mb/s neighbor
+                                                             lanes, same order
+accept               in     LVCMOS33  4           machine    Trigger accept, one
+                                                             BX high
+bc0                  in     LVCMOS33  4           machine    Bunch crossing
+                                                             zero, one BX high
+resync               in     LVCMOS33  4           machine    Resync, one BX high
+throttle_warning     out    LVCMOS33  4           core       Warning level,
+                                                             active high
+throttle_busy        out    LVCMOS33  4           core       Busy level, active
+                                                             high
+throttle_oos         out    LVCMOS33  4           core       Out-of-sync level,
+                                                             active high
+throttle_error       out    LVCMOS33  4           core       Error level, active
+                                                             high
+rgmii_rxc[1:0]       in     LVCMOS25  0, 1        receive    PHY receive clock,
+                                                             125 MHz
+rgmii_rxd[1:0][3:0]  in     LVCMOS25  0, 1        receive    Receive data, both
+                                                             edges
+rgmii_rx_ctl[1:0]    in     LVCMOS25  0, 1        receive    RX_DV on the rising
+                                                             edge, RX_DV xor
+                                                             RX_ER on the
+                                                             falling edge
+rgmii_txc[1:0]       out    LVCMOS25  0, 1        system 90  Transmit clock, 125
+                                                             MHz, a quarter
+                                                             period after the
+                                                             data
+rgmii_txd[1:0][3:0]  out    LVCMOS25  0, 1        system     Transmit data, both
+                                                             edges
+rgmii_tx_ctl[1:0]    out    LVCMOS25  0, 1        system     TX_EN on the rising
+                                                             edge, TX_EN xor
+                                                             TX_ER on the
+                                                             falling edge
+phy_mdc[1:0]         out    LVCMOS25  0, 1        system     MDIO clock, 1.95
+                                                             MHz during a cycle
+                                                             on that port, low
+                                                             otherwise
+phy_mdio[1:0]        inout  LVCMOS25  0, 1        system     MDIO data, pulled
+                                                             up
+phy_reset_n[1:0]     out    LVCMOS25  0, 1        system     PHY reset, active
+                                                             low
+===================  =====  ========  ==========  =========  ===================
+
+The LVDS inputs use the on-chip 100 ohm termination except the machine clock.
+The LVDS outputs are on A/B pairs. The throttle outputs drive 8 mA and the
+RGMII outputs 8 mA with fast slew. MDIO has the internal pull-up.
+
+The pins are those of the ardeer-srp Pin and Bank Plan and are listed below.
+The two-dimensional RGMII ports are flattened with port 1 above port 0, so
+rgmii_rxd[1][0] is bit 4 of the flattened rgmii_rxd.
+
+====================  ======================================================
+Port                  Pins in bit order
+====================  ======================================================
+machine_clk           W2
+osc_clk               A2
+frame_clk[3:0]        H2, H3, H25, H24
+frame_lane[5:0]       K2, K3, L2, K1, N1, N3
+frame_lane[11:6]      P4, P6, R4, R6, V4, U6
+frame_lane[17:12]     K25, K24, L25, K26, N26, N24
+frame_lane[23:18]     P23, P21, R23, R21, V23, U21
+flag_lane             W5
+neighbor_in[3:0]      B1, B26, R24, R3
+neighbor_out[3:0]     D4, D23, T24, T3
+accept, bc0, resync   AA22, AA23, AB24
+throttle lines        AA24, AB25, AA25, AE25 (warning, busy, oos, error)
+rgmii_rxc[1:0]        A12, D13
+rgmii_rxd[0][3:0]     A10, A11, C11, B11
+rgmii_rxd[1][3:0]     E13, E14, D14, C13
+rgmii_rx_ctl[1:0]     E11, C14
+rgmii_txc[1:0]        C10, B13
+rgmii_txd[0][3:0]     B10, E10, D10, D9
+rgmii_txd[1][3:0]     B14, A14, A15, D16
+rgmii_tx_ctl[1:0]     C9, E16
+phy_mdc[1:0]          E8, B16
+phy_mdio[1:0]         D8, C16
+phy_reset_n[1:0]      B8, A16
+====================  ======================================================
+
+2 Trigger and Throttle
+======================
+
+Accept, BC0 and resync are single-BX strobes synchronous to the machine clock.
+Each is sampled once per BX, in the core cycle selected by BX_PHASE
+(ardeer-srp Specification, section 4.1), under the timing budget of the
+ardeer-srp Clocks and Resets document, section 5.1. A strobe high in the
+sampled cycle counts once for that BX.
+
+The throttle lines are levels. Their conditions are given in the ardeer-srp
+Specification, section 4.5. A line changes at most three core cycles after the
+event that changes it. During a core reset and until the next resync, busy and
+out-of-sync are high and warning and error are low.
+
+3 Serial Lanes
+==============
+
+Every lane uses the link layer of the ardeer-srp Data Formats document,
+section 1. A frame lane carries 600 Mb/s, two bits per cycle of its group's
+forwarded 300 MHz clock, with data edges aligned to the clock edges at the
+source. The tower-flag and neighbor lanes carry 240 Mb/s, two bits per core
+cycle, and are mesochronous with the core clock. Between messages every lane
+carries idles.
+
+A receiver locks and unlocks as the formats document states and relocks
+without a reload. A frame lane counts a frame only from a start word received
+after its group's last reset. The outgoing neighbor lanes carry one message
+per reserved event and idles otherwise, and carry no valid characters while
+the core is in reset, so that a neighbor sees the lane unlocked.
+
+4 Ethernet Ports
+================
+
+Both ports run RGMII at 1000 Mb/s, full duplex only. The PHYs must be set to
+that mode, by strapping or through MDIO_ACCESS. Received frames need a good
+FCS and are taken only when addressed to the port's MAC address, to the
+broadcast address for ARP, or on the DAQ port, for PAUSE, to
+01-80-C2-00-00-01. Both ports answer ARP requests for their own IPv4 address.
+Transmitted frames carry preamble, SFD, padding to 64 bytes, FCS and at least
+12 bytes of interframe gap.
+
+The DAQ port sends the DAQ packets (section 7) and honours PAUSE frames (IEEE
+802.3 annex 31B). A pause stops the start of new frames for the given number
+of quanta of 512 bit times (512 ns). A frame under way is finished, and a new
+PAUSE frame replaces the time left. Other frames received on the DAQ port are
+dropped.
+
+The control port answers the control protocol on UDP port 50001 (section 5).
+Other frames are dropped. phy_reset_n is held low during a system reset and
+for 16 ms after it.
+
+5 Control Protocol
+==================
+
+A request is taken when it is a UDP datagram to the control port's MAC
+address, IPv4 address and port 50001, in an IPv4 header without options or
+fragmentation and with a good checksum, whose payload is the magic word
+0x5352, a sequence word and up to 64 commands of eight bytes (ardeer-srp Data
+Formats, section 10). A request with a wrong magic word, more than 64 commands
+or a payload length that is not 4 plus a multiple of 8 is dropped without a
+reply and counted.
+
+Commands are executed in order and the reply holds one entry per command: the
+operation byte, the status byte, the address and the data. The reply goes to
+the sender's MAC address, IPv4 address and UDP port, from the control port's
+address as it was when the request arrived, so the reply to a request that
+changes CTRL_MAC or CTRL_IP still comes from the old address. A request is
+answered before the next is taken. Requests that arrive meanwhile wait in the
+port's received-frame FIFO, or are dropped and counted when it is full. A
+request cut short inside a command is answered with the entries of the
+commands completed.
+
+The status and data of each entry are listed below.
+
+==================  ====================================  ====================
+Status              Case                                  Data
+==================  ====================================  ====================
+0x00 OK             Read or write done                    Register value after
+                                                          the command
+0x01 Bad address    Address without a register, or write  0
+                    to a read-only register
+0x02 Core down      Core register while the core is in    0
+                    reset or its clock is stopped
+0x03 Refused        Write to a CFG register while run     Unchanged register
+                    enable is set                         value
+0x04 Timeout        Core register not answered within     0
+                    1,024 system cycles (8.19 us)
+0x05 Bad operation  Operation byte not 0x01 or 0x02       0
+==================  ====================================  ====================
+
+Core registers (address 0x1000 and above) are reached through the register
+bridge. A command to a core register takes a round trip of a few core and
+system cycles, and a request of 64 commands takes at most 64 x 8.19 = 524 us.
+A late answer to a command that timed out is discarded and never taken for a
+later command.
+
+6 Registers
+===========
+
+The register map is that of the ardeer-srp Data Formats document, section 11.
+Registers are 32 bits wide. Bits not listed read 0 and ignore writes. The
+modes are RO (read only), RW (read and write at any time), WO (write only,
+reads 0) and CFG (written only while run enable is clear). A CFG register
+therefore holds one value for every event of a run.
+
+6.1 System Registers
+--------------------
+
+The system registers are reset by a system reset and are listed below.
+
+=======  =============  ====  ==========  ======================================
+Address  Name           Mode  Reset       Fields and effect
+=======  =============  ====  ==========  ======================================
+0x0000   ID             RO    0x41524453  Board code
+0x0001   VERSION        RO    0x00010000  Design version
+0x0002   RESET_CONTROL  WO    0           Bit 0 resets the core: every event in
+                                          flight is lost and the core then waits
+                                          for resync. Bit 1 clears the system
+                                          counters
+0x0003   CLOCK_STATUS   RO                Bit 0 core PLL locked, 1 system PLL
+                                          locked, 5 to 2 group clocks running, 6
+                                          machine clock running, 7 and 8 receive
+                                          clocks of ports 0 and 1 running.
+                                          Synchronized, a change shows within a
+                                          few microseconds
+0x0004   DAQ_MAC_HI     RW    0x00000200  DAQ port MAC address bits 47 to 32 in
+                                          bits 15 to 0
+0x0005   DAQ_MAC_LO     RW    0x00005300  DAQ port MAC address bits 31 to 0
+0x0006   DAQ_IP         RW    0xC0A83502  DAQ port IPv4 address (192.168.53.2)
+0x0007   CTRL_MAC_HI    RW    0x00000200  Control port MAC address bits 47 to 32
+0x0008   CTRL_MAC_LO    RW    0x00005301  Control port MAC address bits 31 to 0
+0x0009   CTRL_IP        RW    0xC0A83501  Control port IPv4 address
+                                          (192.168.53.1)
+0x000A   DEST_MAC_HI    RW    0x0000FFFF  DAQ destination MAC address bits 47 to
+                                          32
+0x000B   DEST_MAC_LO    RW    0xFFFFFFFF  DAQ destination MAC address bits 31 to
+                                          0
+0x000C   DEST_IP        RW    0xC0A83564  DAQ destination IPv4 address
+                                          (192.168.53.100)
+0x000D   DEST_PORTS     RW    0x0000C350  Bits 15 to 0 DAQ destination UDP port
+                                          (50000)
+0x000E   DAQ_ENABLE     RW    0x00000001  Bit 0 sends packets. Clear, packets
+                                          are read and discarded
+0x000F   MDIO_ACCESS    RW    0           A write starts a clause 22 cycle: bit
+                                          31 port, 30 write, 29 to 25 PHY, 20 to
+                                          16 register, 15 to 0 data. A read
+                                          gives bit 31 busy and 15 to 0 the last
+                                          read data. A write while busy is
+                                          ignored
+0x0010   SYS_COUNTERS   RO    0           16 counters to 0x001F, section 6.3
+=======  =============  ====  ==========  ======================================
+
+The address registers and DAQ_ENABLE act on frames started after the write. A
+packet being sent when DAQ_ENABLE is cleared is finished, and the packets read
+while it is clear are discarded whole, with their sequence numbers. The DAQ
+port takes its addresses once per packet, so a packet is never sent with a mix
+of old and new values.
+
+6.2 Core Registers
+------------------
+
+The core registers are reset by a core reset and are listed below. They are
+reached only while the core is out of reset and its clock runs.
+
+=======  ===============  ====  ==========  ====================================
+Address  Name             Mode  Reset       Fields and effect
+=======  ===============  ====  ==========  ====================================
+0x1000   RUN_CONTROL      RW    0           Bit 0 run enable. Setting it enters
+                                            the waiting state, so the next
+                                            resync starts the run. Writing 1
+                                            while it is set changes nothing.
+                                            Clearing it stops accepts, asserts
+                                            busy and lets the events in flight
+                                            complete
+0x1001   BOARD_ID         CFG   0           Bits 7 to 0, fragment header word 0
+0x1002   NEIGHBOR_ABSENT  CFG   0           Bits 7 to 0, one per neighbor part
+0x1003   CLASS_TABLE      CFG   0x0000AA50  Bits 15 to 0, two bits per flag
+                                            value
+0x1004   MAP_DEADLINE     CFG   0x000002D0  Bits 15 to 0, core cycles after the
+                                            accept (720). At most 753 for the
+                                            6.4 us limit
+0x1005   RELAY_DEADLINE   CFG   0x0000024C  Bits 15 to 0, core cycles after the
+                                            accept (588). At most MAP_DEADLINE -
+                                            108
+0x1006   THROTTLE         CFG   0x00000C0A  Bits 4 to 0 warning level (10), 12
+                                            to 8 busy level (12). A level above
+                                            16 never asserts its line
+0x1007   BX_PHASE         CFG   0x00000001  Bits 1 to 0, core cycle of the BX
+                                            that samples the strobes. Value 3 is
+                                            reserved
+0x1008   FRAME_TIMEOUT    CFG   0x000000C8  Bits 15 to 0, microseconds (200)
+0x1009   PRIM_TIMEOUT     CFG   0x00000064  Bits 15 to 0, microseconds (100)
+
+0x100A   WINDOW           CFG   0           Bit 0 selects the 5 x 5 window
+0x100B   GROUP_RESET      WO    0           Bits 3 to 0 reset lane groups 3 to
+                                            0, bit 4 clears the core counters,
+                                            LANE_FRAMES and LANE_ERRORS
+0x1010   THRESHOLD        CFG   0           Three registers to 0x1012, signed
+                                            32-bit thresholds of classes low,
+                                            medium and high
+0x1018   WEIGHT           CFG   0           Ten registers to 0x1021, bits 15 to
+                                            0 the signed weight of samples 0 to
+                                            9
+0x1040   STATUS           RO                Bits 4 to 0 outstanding, 8 warning,
+                                            9 busy, 10 out-of-sync, 11 error, 12
+                                            waiting for resync
+0x1041   EVENT_NUMBER     RO    0           Bits 23 to 0, number of the last
+                                            accepted event, 0 after a resync
+                                            until the first accept
+0x1042   FRAME_LOCKED     RO    0           Bits 23 to 0, frame lanes locked
+0x1043   LINK_STATUS      RO    0           Bit 0 flag lane locked, 4 to 1
+                                            neighbor lanes in locked (north,
+                                            east, south, west)
+0x1050   CORE_COUNTERS    RO    0           48 counters to 0x107F, section 6.3
+0x1100   LANE_FRAMES      RO    0           24 counters to 0x1117, good frames
+                                            per lane
+0x1120   LANE_ERRORS      RO    0           24 counters to 0x1137, bad frames
+                                            per lane
+=======  ===============  ====  ==========  ====================================
+
+A write to a CFG register while run enable is set is refused and leaves the
+register unchanged. RUN_CONTROL and GROUP_RESET can be written at any time. A
+group reset marks the undecided events of the group's six units missing and
+has no effect on other events. With thresholds and weights at their reset
+value of 0, every crystal of a medium unit has S = 0 and is kept.
+
+6.3 Counters
+------------
+
+Counters are 32 bits wide and wrap. They are cleared by their domain's reset
+and by the clear bits above. The system counters are listed first.
+
+=====  =====================================================================
+Index  System counter
+=====  =====================================================================
+0      Port 0 frames received with a good FCS
+1      Port 0 frames dropped at receive (FCS, RX_ER, short frame, FIFO full)
+2      Port 1 frames received with a good FCS
+3      Port 1 frames dropped at receive
+4      Port 0 frames sent
+5      Port 1 frames sent
+6      PAUSE frames received on port 0
+7      ARP replies sent, both ports
+8      Control requests answered
+9      Control requests dropped or cut short
+10     Commands answered with a status other than OK
+11     DAQ packets sent
+12     DAQ packets discarded
+13     Port 0 receive clock stops
+14     Port 1 receive clock stops
+15     Register bridge timeouts
+=====  =====================================================================
+
+The core counters hold the core control counters at indices 0 to 7, the
+exchange counters at 8 to 23 and the readout counters at 24 to 39. Indices 40
+to 47 read 0. The core control and readout counters are listed below.
+
+=====  =====================================================================
+Index  Core counter
+=====  =====================================================================
+0      Accepts counted
+1      Overflows
+2      Resyncs acted on
+3      BC0 strobes
+4      Accepts ignored (waiting, stopped or in the resync BX)
+5      Microseconds with busy asserted
+6      Rises of the warning line
+7      Rises of the error line
+24     Frames written and decided present
+25     Good frames dropped (stale, duplicate or already decided)
+26     Events missing by a bad-frame marker
+27     Events missing by a frame of a later event
+28     Events missing by an unlocked lane
+29     Events missing by FRAME_TIMEOUT
+30     Filter runs completed
+31     Malformed entry sequences abandoned
+32     Fragments built and slots released
+33     Packets committed to the DAQ buffer
+34     Fragments with at least one missing unit
+35     Fragments with missing primitives
+36     Fragments cut into more than one packet
+37     Microseconds with the builder stalled by the DAQ buffer
+38     Fragments abandoned by a resync
+39     Unreserved slots skipped by the builder
+=====  =====================================================================
+
+The exchange counters at indices 8 to 23 count, one index each, the bad
+messages, stale or late messages dropped, maps made at the deadline, forced
+events and relays sent at the deadline, with their order given by the flag
+exchange unit.
+
+7 DAQ Output
+============
+
+Each DAQ packet is one Ethernet frame holding an IPv4 header (no options,
+identification 0, don't-fragment set, TTL 64, header checksum computed), a UDP
+header from port 50000 to DEST_PORTS with a zero checksum, and the packet of
+the ardeer-srp Data Formats document, section 9. The frame goes from DAQ_MAC
+and DAQ_IP to DEST_MAC and DEST_IP. The UDP length is 8 + 8 + the fragment
+bytes of the packet.
+
+Fragments leave in event order and the packets of a fragment in index order.
+The sequence number counts packets committed by the fragment builder. The DAQ
+sees it contiguous except in the cases listed below.
+
+==================  ========================================================
+Case                Seen at the DAQ port
+==================  ========================================================
+DAQ_ENABLE clear    The discarded packets leave a gap in the sequence
+System reset        Packets in the DAQ buffer and the packet being written
+                    are lost, a gap in the sequence, never a partial packet
+Core reset          Packets in the DAQ buffer are lost, a packet being sent
+                    is ended with a bad FCS so the DAQ drops it, the
+                    sequence restarts at 0 and the event numbers restart at
+                    0 after the next resync
+Resync              No gap. A fragment being built loses its remaining
+                    packets, so the DAQ sees it without a last packet, and
+                    the event numbers restart at 0
+PAUSE               No gap, packets wait
+==================  ========================================================
+
+8 Requests That Meet
+====================
+
+Where two requests can meet on one address or resource the outcome is fixed as
+listed below, or the order is free and either outcome is correct.
+
+====  ==============================  ========================================
+No.   Requests                        Outcome
+====  ==============================  ========================================
+1     CFG register write while        Refused during a run (status 0x03), so
+      events are in flight            events in flight keep their
+                                      configuration. Between runs there are no
+                                      events in flight
+2     RUN_CONTROL cleared while       The events complete and leave. Later
+      events are in flight            accepts are ignored
+3     GROUP_RESET while frames of     The frames are dropped with the lane
+      the group are being written     FIFOs and their events become missing
+                                      for the group's units
+4     Filter and crossbar on one      The serializer is served first when its
+      bank read port                  buffer runs empty, the filter otherwise.
+                                      Either order is correct because both
+                                      read a slot that no longer changes
+5     Accept in the same BX as a      The accept is ignored and counted as
+      resync                          ignored
+6     Accept in the same BX as BC0    The event carries BX 0
+7     Accept with 16 outstanding      Overflow: not reserved, the number
+                                      advances, out-of-sync held until the
+                                      next resync, counted
+8     Release and accept of one slot  The release is applied first and the
+      in one cycle                    accept reserves the slot
+9     Message for an event whose map  Dropped and counted
+      is made or whose primitives
+      are decided
+10    Frame for an event already      Dropped and counted
+      decided
+11    Last map input and              Order free: the input is used or is
+      MAP_DEADLINE in one cycle       late. Test cases keep inputs 0.5 us away
+                                      from the deadlines
+12    Frame and FRAME_TIMEOUT in one  Order free: present or missing
+      cycle
+13    Two control requests in flight  Answered in order of arrival
+14    Two commands to one register    Executed in order, the reply of each
+      in one request                  shows the value after it
+15    Register read of a counter      Order free: the value before or after
+      while it increments             the increment
+16    Core register command and a     Order free: done or answered core down.
+      core reset                      The register holds its reset value after
+                                      the reset either way
+17    Resync while a fragment is      The fragment is abandoned and its open
+      being built                     packet rolled back. Committed packets
+                                      still leave
+====  ==============================  ========================================
+
+9 Ports Around Resets
+=====================
+
+No port accepts a transfer while the logic behind it is in reset. The effect
+of each domain's reset on the others is given in the ardeer-srp Clocks and
+Resets document, section 3. What a port does during a reset and in the first
+cycle after it is listed below.
+
+================  ============================  ==============================
+Reset             During the reset              First access after it ends
+================  ============================  ==============================
+Core              Register bridge answers core  Core registers answer normally
+                  down. Strobes ignored. Busy   once the release is seen in
+                  and out-of-sync high.         the system domain, core down
+                  Neighbor lanes out carry no   before that (order free).
+                  characters                    Accepts are ignored until a
+                                                resync. The frame lanes relock
+                                                before their frames count
+Lane group        The group's six lanes         The first frame counted is the
+                  unlocked, their frames        first one whose start word
+                  dropped                       arrives after the release
+System            Both Ethernet ports silent,   A request answered once the
+                  PHYs held in reset, requests  PHY link is up after
+                  lost                          phy_reset_n rises. The first
+                                                DAQ packet is a whole packet
+Ethernet receive  That port's received frames   The first frame whose preamble
+                  lost, the frame in progress   starts after the release is
+                  dropped                       received
+================  ============================  ==============================

@@ -1,0 +1,722 @@
+.. ===========================================================================
+.. specification.rst : board function and derived budgets
+.. ===========================================================================
+
+============================
+  ardeer-srp Specification
+============================
+
+1 Design
+========
+
+The board is the selective-readout stage of a 4 x 6 tile of trigger towers (4
+rows in eta, 6 columns in phi) with one 5 x 5 crystal read-out unit per tower,
+600 crystals in all. It runs on an LFE5U-85F, speed grade 8, in the CABGA554
+package and sustains a trigger accept rate of 100 kHz.
+
+For every accepted event the board receives one frame per unit, each on its
+own frame lane, and the tile's tower flags and primitives on the tower-flag
+lane. It swaps edge flags with up to eight neighbor boards, classes the
+towers, expands the windows of high towers into a readout map and builds one
+event fragment. The fragment holds the full frames of marked units, the kept
+crystals of unmarked medium units and, always, the coarse tower data. It
+leaves as UDP packets on the DAQ Ethernet port. Registers are reached through
+the control Ethernet port.
+
+The lane, fragment, packet and control formats, the tile geometry and the
+register map are defined in the ardeer-srp Data Formats document and are not
+repeated here. This document gives the behaviour of the board and derives its
+budgets. The top-level ports and the registers are specified in the ardeer-srp
+Interface document and the clock domains and resets in the ardeer-srp Clocks
+and Resets document.
+
+The design is divided into the units listed below, each one instance (or a
+generate loop) of the top level.
+
+==============  =============  ===============  ==============================
+Unit            Instance       Clock            Function
+==============  =============  ===============  ==============================
+Clocking        clock_reset    all              Core and system PLLs, bx_ref,
+                                                domain resets
+Core control    core_ctrl      core             Strobe capture, BX and event
+                                                counting, slot accounting,
+                                                throttle, core registers
+Lane group (4)  lane_group     group, core      Capture, delay training, 1:4
+                                                gearing, alignment, decoding,
+                                                CRC and lane FIFO of six frame
+                                                lanes
+Flag exchange   flag_exchange  core             Tower-flag lane, four neighbor
+                                                lanes in and out, relay,
+                                                decisions, substitution,
+                                                classing, expansion,
+                                                primitives store
+Readout         readout_core   core, system     Bank writers, event buffer
+                                                banks, filters, crossbar,
+                                                fragment builder, DAQ buffer
+Ethernet        eth_system     system, receive  Two RGMII MACs, ARP, UDP,
+                                                PAUSE, control protocol,
+                                                system registers, register
+                                                bridge
+==============  =============  ===============  ==============================
+
+2 Readout Map
+=============
+
+2.1 Classing
+------------
+
+Each tower of the extended map is classed from its 3-bit flag through
+CLASS_TABLE (ardeer-srp Data Formats, section 6). The reset value 0xAA50
+classes flags 0 and 1 low, flags 2 and 3 medium and flags 4 to 7 high. Class
+code 3 counts as high. Neighbor towers are classed with the board's own table,
+so all boards of a run must hold the same CLASS_TABLE.
+
+2.2 Map Inputs
+--------------
+
+The map of an event has nine inputs: the tile's own flags and the eight
+neighbor parts N, NE, E, SE, S, SW, W and NW. For each event each input is
+present, known missing or absent. An input is decided when it is present or
+known missing. A part whose bit is set in NEIGHBOR_ABSENT is absent. It is
+taken as all low, is never missing, raises nothing and is not counted.
+
+The conditions that decide an input are listed in the following table. A
+message counts for an event when its tag carries the low 12 bits of the
+event's number and the event is reserved.
+
+=========  ==============  ======================  =============================
+Input      Carried by      Present                 Known missing
+=========  ==============  ======================  =============================
+Own flags  Flags message   Good flags message of   Flag lane unlocked, a bad
+           on the          the event               message counted against the
+           tower-flag                              event, or a flags message of
+           lane                                    a later event arrived
+N, NE, NW  North message   Good north message of   North lane unlocked, a bad
+                           the event with the      message counted against the
+                           part's valid bit set    event, a north message of a
+                                                   later event arrived, or the
+                                                   part's valid bit cleared
+E          East message    Good east message with  As for the north lane, on the
+                           its valid bit set       east lane
+S, SE, SW  South message   Good south message      As for the north lane, on the
+                           with the part's valid   south lane
+                           bit set
+W          West message    Good west message with  As for the north lane, on the
+                           its valid bit set       west lane
+=========  ==============  ======================  =============================
+
+Each lane carries one message of each kind per event, in event order, so a
+message of a later event decides every older undecided event of the same kind
+on that lane. On the tower-flag lane the two kinds are counted apart, because
+a flags message of a later event normally arrives between the primitives
+messages of an earlier one. Only a flags message decides older flags and only
+a primitives message decides older primitives.
+
+A bad message is dropped whole and counts against the oldest undecided event
+of its lane. On the tower-flag lane its kind is taken from its length. A bad
+message of six payload words counts against the oldest undecided own flags,
+one of five payload words against the oldest undecided primitives, and one of
+any other length against both. A good message whose tag matches no reserved
+event, or whose event is already decided on that lane, is dropped and counted.
+A message that arrives for an event whose map is already made is dropped and
+counted.
+
+2.3 Neighbor Exchange and Corner Relay
+--------------------------------------
+
+A board sends one message per reserved event on each of its four outgoing
+neighbor lanes, in event order (ardeer-srp Data Formats, section 5). The east
+and west messages carry the board's two edge columns and go as soon as the own
+flags are decided. The north and south messages carry the board's two edge
+rows and relay the 2 x 2 corners of the west and east neighbors in those rows,
+taken from the west and east messages. They go as soon as the own flags and
+both relayed corners are decided.
+
+Each outgoing message goes at the latest RELAY_DEADLINE core cycles after the
+accept. A part that is not present when its message goes is sent as zero flags
+with its valid bit cleared. A relayed corner from a neighbor that is absent is
+sent invalid, and the board that receives it must have the matching part set
+in its own NEIGHBOR_ABSENT, so the masks of neighboring boards must agree.
+While the core waits for resync or the run is disabled, no event is reserved
+and the lanes carry idles only.
+
+2.4 Substitution
+----------------
+
+A part that is missing when the map is made forces every own tower whose
+window overlaps the part to class high and sets its forced bit. When the own
+flags are missing, all 24 towers are forced high. The forced towers of each
+part are listed below by tower number (row times 6 plus column).
+
+====  ==============  ==============================
+Part  3 x 3 window    5 x 5 window
+====  ==============  ==============================
+N     18 to 23        12 to 23
+NE    23              16, 17, 22, 23
+E     5, 11, 17, 23   4, 5, 10, 11, 16, 17, 22, 23
+SE    5               4, 5, 10, 11
+S     0 to 5          0 to 11
+SW    0               0, 1, 6, 7
+W     0, 6, 12, 18    0, 1, 6, 7, 12, 13, 18, 19
+NW    18              12, 13, 18, 19
+====  ==============  ==============================
+
+A forced tower is high for the expansion below, so its own window is marked as
+for any high tower. A lost west side in a 3 x 3 window therefore marks columns
+0 and 1, eight units. A forced event sets the missing-part or own-flags bits
+of its fragment's event status word and is counted. An unlocked lane also
+raises the error line (section 4.5).
+
+2.5 Expansion
+-------------
+
+The extended map covers rows -2 to 5 and columns -2 to 7 (ardeer-srp Data
+Formats, section 2). It holds the own towers after substitution and the towers
+of every present part. Absent parts and missing parts contribute no high
+tower. A tower is marked when a high tower lies within its window, that is
+within one row and one column for WINDOW bit 0 clear (3 x 3) and within two
+for bit 0 set (5 x 5). A high tower always marks itself. The map entry of each
+own tower holds its forced bit, its marked bit and its class, the class of a
+forced tower being high.
+
+2.6 Map Timing
+--------------
+
+The map of an event is made once, as soon as all nine inputs are decided or
+MAP_DEADLINE core cycles after the accept, whichever comes first. Inputs still
+undecided at the deadline are missing. Making the map (merge, class, expand
+and write) takes at most 12 core cycles (0.10 us). Maps are made in event
+order, so an event whose inputs are complete waits for the map of the event
+before it, which is bounded by that event's own deadline. A map made at the
+deadline sets bit 10 of the event status word.
+
+3 Zero Suppression
+==================
+
+When the map of an event is made, each unit whose tower is unmarked and of
+class medium runs its filter once on its slot, as soon as its frame is
+present. Marked units are read in full, unmarked low units send nothing and
+missing units send nothing, so none of them needs the filter. Only the medium
+threshold acts under these rules, because a high tower is always inside its
+own window, but the threshold is looked up by class.
+
+The filter reads the 63 rows of the slot that hold samples. A slot row is 64
+bits, four consecutive payload words, so payload word ``w`` lies in row
+``w / 4`` and the samples (words 4 to 253) lie in rows 1 to 63. Four
+multipliers take four samples per cycle and form, for each crystal,
+``S = sum(w[s] * adc[s])`` over its ten samples (ardeer-srp Data Formats,
+section 7). With 16-bit signed weights and 12-bit ADC values the sum is at
+most 10 x 32,768 x 4,095 = 1,341,849,600 in magnitude, below 2^31, so the
+32-bit signed sum cannot overflow.
+
+A crystal is kept when S is greater than or equal to the 32-bit signed
+threshold of the unit's class, or when any of its ten samples has a gain other
+than 1 (the x12 range). The filter writes a 25-bit keep mask for the slot. The
+threshold is looked up in one small module beside the filters, which is where
+per-crystal thresholds (a table of 600) will replace the per-class ones. The
+filter never reads a frame that failed its CRC, because the lane FIFO makes a
+frame visible only after its CRC has passed.
+
+4 Events and Slots
+==================
+
+4.1 Bunch Crossing Timing
+-------------------------
+
+A bunch crossing (BX) is 25 ns, three core cycles. After every core reset the
+divide-by-three phase counter is set from bx_ref, a signal made from the 40
+MHz output of the core PLL, so the phase is fixed to the machine clock and
+never depends on when the reset was released. Cycle 0 of a BX begins at the
+core clock edge aligned with the rising edge of the machine clock.
+
+The accept, BC0 and resync strobes are sampled in core cycle BX_PHASE of each
+BX. BC0 sets the BX counter to 0 in the BX in which it is sampled, so an
+accept in that BX carries BX 0. Otherwise the counter counts 0 to 3563 and
+wraps. The BX of an event is the counter value in the BX of its accept.
+
+4.2 Core States
+---------------
+
+The core control is in one of the three states below.
+
+=========  ===========================  ============  ==========================
+State      Entered                      Accepts       Busy and out-of-sync
+=========  ===========================  ============  ==========================
+Waiting    After every core reset, and  Ignored       Both asserted, STATUS bit
+           when run enable goes from 0                12 set
+           to 1
+Running    On a resync while waiting    Counted and   By the rules of section
+           or running                   reserved      4.5
+Stopped    When run enable is cleared   Ignored       Busy asserted, out-of-sync
+                                                      by the rules of section
+                                                      4.5
+=========  ===========================  ============  ==========================
+
+In the stopped state the events in flight complete and leave as usual. A
+resync is acted on only while waiting or running. A resync while stopped is
+ignored, so the events in flight are not cut.
+
+4.3 Slot Life Cycle
+-------------------
+
+The core counts accepts into a 24-bit event number that starts at 0 after each
+resync. The slot of an event is bits 3 to 0 of its number in each bank, in the
+flag store and in the primitives store. An event goes through the steps below.
+
+1. Accept. The slot is reserved (slot_busy set, slot_event holds the number)
+   and the accept is announced to the units with ev_accept, ev_number and
+   ev_bx.
+2. Map. The flag exchange makes the map (section 2.6) and announces it with
+   map_valid and map_slot.
+3. Units. Each unit's frame is decided present or missing (section 4.4). A
+   present frame is written to the slot. A unit that needs the filter runs it
+   after the map is made.
+4. Primitives. The six primitives messages are decided present or missing and
+   prim_done is set for the slot.
+5. Build. The builder takes the oldest reserved slot once its map is made, its
+   primitives are decided and all 24 units are decided (section 5).
+6. Release. After the last word of the event's last packet is committed to the
+   DAQ buffer, the builder releases the slot (ev_release, release_slot).
+
+Outstanding is the number of reserved slots. An accept that finds its slot
+still reserved, with 16 outstanding, is an overflow. The event is not
+reserved, the event number still advances, out-of-sync is raised and held
+until the next resync, and the overflow is counted. The messages and frames of
+an overflowed event matches no reservation and is dropped as stale.
+
+A unit is decided for the builder when its frame is missing, or when it is
+present and its filter, if it needs one, has written the keep mask. When the
+release of a slot and an accept for the same slot fall in one core cycle, the
+release is applied first and the accept reserves the slot.
+
+4.4 Missing Decisions
+---------------------
+
+Frames and primitives are decided per event, and frames also per unit. The
+bank writer of each unit tracks, in event order, the oldest reserved event of
+its unit that is still undecided. The rules are listed below. Missing is
+final. A frame is written to a bank slot only when its event number matches
+the slot's reservation, so a damaged event number can never overwrite another
+event's data.
+
+==========  ======================================  ==========================
+Input       Event                                   Decision
+==========  ======================================  ==========================
+Frame       Good frame whose event[15:0] equals     Present, written to the
+            the number of the oldest undecided      bank
+            event
+Frame       Good frame of a later reserved event    Every older undecided
+                                                    event of the unit missing,
+                                                    this one present
+Frame       Good frame matching no reserved         Dropped and counted
+            undecided event (stale, duplicate or
+            already decided)
+Frame       Bad-frame marker in the lane FIFO       Oldest undecided event
+                                                    missing
+Frame       Lane unlocked                           Every undecided reserved
+                                                    event missing, and every
+                                                    event accepted while
+                                                    unlocked missing at once
+Frame       FRAME_TIMEOUT microseconds after the    Missing if still undecided
+            accept
+Primitives  All six messages of the event arrived   Present
+            good
+Primitives  One of them bad, flag lane unlocked, a  Missing
+            primitives message of a later event,
+            or PRIM_TIMEOUT microseconds after the
+            accept
+==========  ======================================  ==========================
+
+The timeouts count whole microsecond ticks (us_tick, one per 120 core cycles),
+so a timeout of N fires between N - 1 and N microseconds after the accept. The
+builder waits for the primitives decision (prim_done) and writes the tower
+word of an event with missing primitives as ``{tower[4:0], 11'b0}``, with bit
+1 of the event status word set.
+
+4.5 Throttle
+------------
+
+The four throttle lines are levels, driven from the core domain as follows.
+
+============  ==============================================================
+Line          Asserted while
+============  ==============================================================
+Warning       Outstanding is at least the warning level (THROTTLE bits 4 to
+              0, reset value 10)
+Busy          Outstanding is at least the busy level (THROTTLE bits 12 to 8,
+              reset value 12), or the core is waiting or stopped
+Out-of-sync   An overflow has occurred since the last resync, or the core is
+              waiting
+Error         While running, any frame lane, the flag lane or a neighbor
+              lane is unlocked. A neighbor lane whose parts are all set in
+              NEIGHBOR_ABSENT is left out, so a board on the detector
+              boundary is not in error for its missing cable
+============  ==============================================================
+
+4.6 Resync
+----------
+
+A resync clears all slots with a one-cycle resync_clear pulse, restarts the
+event number at 0 and enters the running state. The units drop all per-event
+state. A message or frame in progress is discarded at its next boundary. A
+fragment being built is abandoned and its partly written packet is rolled
+back, while packets already committed still leave. The DAQ then sees that
+fragment without its last packet. An accept sampled in the same BX as a resync
+is ignored.
+
+The resync relies on three assumed external behaviours (section 7). The
+trigger sends no accept for at least 10 us after a resync. The front ends and
+neighbor boards flush their queues, finish only the message already on the
+lane, restart their event numbers at 0 and ignore an accept in the resync BX.
+The longest message on any lane is a frame of 8.60 us, so each old message has
+ended before the first new accept and none can be taken for an event of the
+new numbering.
+
+5 Fragment Building
+===================
+
+Events leave in event-number order, oldest reserved slot first. The builder
+computes the fragment length first, then writes the fragment as packets into
+the DAQ buffer (ardeer-srp Data Formats, sections 8 and 9). Each packet is
+committed whole, and the slot is released after the last packet. The unit
+sections are chosen as follows.
+
+==============================  ============================================
+Unit                            Section
+==============================  ============================================
+Missing                         None, the unit's bit set in the
+                                missing-units words
+Marked, frame present           Full, 255 words
+Unmarked medium, frame present  Suppressed, 3 + 10 k words for k kept
+                                crystals (k may be 0)
+Unmarked low, frame present     None
+==============================  ============================================
+
+The frame-lane and link unlock masks of header words 7 to 9 are sampled when
+the builder starts the event. The packet sequence number counts committed
+packets. A rolled-back packet does not use a number, so a resync leaves no
+gap, while a system reset or a cleared DAQ_ENABLE does (ardeer-srp Interface,
+section 7). After a core reset the sequence restarts at 0.
+
+The crossbar moves one 16-bit word per core cycle. Each bank turns its 64-bit
+rows into 16-bit words in a serializer beside itself, so only 16 bits cross
+the die, through two register stages on each side and a 2:1 stage at the
+centre. The bank's single read port serves the serializer first when its
+buffer runs empty and the filter otherwise. Both read slots that no longer
+change, so either order gives the same fragment. While the DAQ buffer is full
+or in reset the builder stalls. On the system side, with DAQ_ENABLE clear,
+packets are read and discarded so slots keep flowing.
+
+6 Budgets
+=========
+
+6.1 Lane Loads
+--------------
+
+A lane word is two 8b/10b characters, 20 line bits, so a word takes 33.3 ns on
+a 600 Mb/s frame lane and 83.3 ns on a 240 Mb/s lane. The words per event,
+their time on the lane and the load of each lane at 100 kHz are derived below.
+
+========================  ===============  =========================  ======
+Lane                      Words            Time per event             Load
+========================  ===============  =========================  ======
+Frame lane                258              8.60 us                    86.0 %
+Tower-flag lane           10 + 6 x 9 = 64  0.83 + 6 x 0.75 = 5.33 us  53.3 %
+Neighbor east or west     7                0.58 us                    5.8 %
+Neighbor north or south   9                0.75 us                    7.5 %
+========================  ===============  =========================  ======
+
+The payload rate of a frame lane is 480 Mb/s. A frame carries 258 x 16 = 4,128
+bits, 412.8 Mb/s at 100 kHz, which is 86.0 % of 480 Mb/s. The 4,000 payload
+bits of the requirements are the 250 samples (250 x 16), which alone fill 83.3
+%, and the header, CRC and delimiters bring the load to the stated 86 %. The
+idle time left, 1.40 us per 10 us on average, is where frames queue when
+accepts bunch.
+
+6.2 Map Latency
+---------------
+
+The latency of one event alone, from the accept to the map, is derived in the
+following table.
+
+============================================  ========  ========
+Step                                          Time      Ends at
+============================================  ========  ========
+Accept to start of flags message (assumed)    1.00 us   1.00 us
+Flags message, 10 words                       0.83 us   1.83 us
+Decode, CRC and store                         0.10 us   1.93 us
+East or west message, 7 words                 0.58 us   2.52 us
+Cable (0.05 us, assumed) and decode           0.15 us   2.67 us
+North or south message, 9 words               0.75 us   3.42 us
+Cable and decode                              0.15 us   3.57 us
+Merge, class, expand and write map            0.10 us   3.67 us
+============================================  ========  ========
+
+A flags message that is ready waits only for the message in progress, at most
+one primitives message of 0.75 us. When accepts bunch, flags messages of
+earlier events also queue ahead. The worst legal sequence puts two flags
+messages ahead of the third event. Three accepts within 100 BX is the most the
+assumed trigger rules allow, and the third comes at the earliest 25 BX after
+the first. With accepts at 0, 3 and 25 BX and a primitives message started
+just before the first flags message is ready, the three flags messages run
+from 1.75 us to 4.25 us, which ends the third 3.63 us after its accept at
+0.625 us.
+
+The testbench burst of accepts at 0, 34 and 37 BX is milder. The second
+event's flags are ready at 1.85 us and wait at most for a primitives message
+started just before then, which ends before 2.60 us. The second and third
+flags messages follow back to back and the third ends by 4.27 us, 3.34 us
+after its accept at 0.925 us. The cases are summarized below. The later steps
+add the same 1.83 us as for one event.
+
+====================================  ==========  ===============  ========
+Case                                  Flags end   E or W at relay  Map made
+====================================  ==========  ===============  ========
+One event                             1.83 us     2.67 us          3.67 us
+One event, primitives in flight       2.58 us     3.42 us          4.42 us
+Accepts at 0, 34, 37 BX, third event  3.34 us     4.18 us          5.18 us
+Accepts at 0, 3, 25 BX, third event   3.63 us     4.46 us          5.46 us
+====================================  ==========  ===============  ========
+
+All times are after the accept of the event concerned. In none of these cases
+does an east, west, north or south message wait for the one before, because
+consecutive flags messages are 0.83 us apart and the neighbor messages last at
+most 0.75 us. The worst legal map time is 5.46 us, 0.94 us inside the 6.4 us
+budget, and no event is forced in normal running.
+
+6.3 Relay and Map Deadlines
+---------------------------
+
+Both deadlines count core cycles (8.33 ns) from the sampled accept, which is
+at most three core cycles after the strobe reaches the board. The defaults and
+their margins are derived below.
+
+==============================  ==============================================
+Figure                          Value
+==============================  ==============================================
+Latest east or west at a relay  4.46 us (535 cycles) in the worst legal burst
+RELAY_DEADLINE reset value      588 cycles (4.90 us), 0.44 us margin
+Relay at the deadline decoded   4.90 + 0.90 = 5.80 us at the receiving board
+MAP_DEADLINE reset value        720 cycles (6.00 us), 0.20 us after the latest
+                                relay
+Latest relayed input            5.36 us in the worst legal burst, 0.64 us
+                                before the map deadline
+Map final at the latest         6.00 + 0.10 = 6.10 us, 0.30 us inside 6.4 us
+Highest MAP_DEADLINE            768 - 12 - 3 = 753 cycles keeps the map within
+                                6.4 us
+Highest RELAY_DEADLINE          MAP_DEADLINE - 108 cycles (612 at the reset
+                                value) still reaches the neighbor's map
+==============================  ==============================================
+
+A relaying board whose neighbor lane is unlocked knows the corner missing at
+once and does not wait for the deadline. A neighbor that stays locked but
+sends no message, for example one waiting for resync after its own core reset,
+makes the relaying board wait for the relay deadline on every event. For two
+accepts closer than 22 BX the second message then queues behind the first and
+reaches the far board after its map deadline, so the relaying board's own rows
+are forced there. The map is still final in time (ardeer-srp Design Review,
+finding F5).
+
+6.4 Slots and Throttle Headroom
+-------------------------------
+
+Busy at 12 outstanding keeps four slots free. Under the assumed trigger rules
+(accepts at least 3 BX apart, at most 2 in 25, 3 in 100 and 4 in 240 BX) and
+the assumed reaction to busy of at most 240 BX, the densest sequence after the
+accept that raises busy at BX 0 is 3, 25, 100 and 240 BX. It takes outstanding
+from 12 to 16 without a release, exactly the 16 slots, and a fifth accept
+within 240 BX would break the 4-in-240 rule. Busy reaches its pin at most
+three core cycles after the accept is sampled, within one BX. The warning
+level of 10 gives two accepts of warning before busy.
+
+6.5 Frame and Primitives Timeouts
+---------------------------------
+
+Every event with a pending frame or pending primitives holds a slot, so in
+normal running, without overflows, at most 16 events queue on any lane. The
+frame lanes then hold at most 16 x 8.60 = 137.6 us of frames, and
+FRAME_TIMEOUT (reset value 200 us) leaves 62.4 us for the front end's latency
+from the accept to the start of a frame on an idle lane (assumed at most 62
+us).
+
+The tower-flag lane holds at most 16 x 5.33 = 85.3 us of messages, so the
+primitives of an event are decided at most 1.00 + 85.3 = 86.3 us after its
+accept. With accepts at 0, 3, 25, 100 and 240 BX, legal under the assumed
+rules, the lane is busy from 1.00 us on and the fifth event's primitives end
+1.00 + 5 x 5.33 - 6.00 = 21.67 us after its accept. Random accepts at 100 kHz
+load the lane to 53 % and can reach such backlogs in normal running, so the
+reset value of PRIM_TIMEOUT is 100 us, above the 86.3 us bound (ardeer-srp
+Design Review, finding F2).
+
+6.6 DAQ Port
+------------
+
+Each packet costs 74 bytes on the wire beyond its fragment bytes: 8 of
+preamble and SFD, 14 of Ethernet header, 20 of IPv4 header, 8 of UDP header, 8
+of packet header, 4 of FCS and 12 of interframe gap. The port figures at 1
+Gb/s are derived below.
+
+==========================  ==================================================
+Figure                      Value
+==========================  ==================================================
+700-byte fragment           774 bytes on the wire, 6.19 us, 61.9 % at 100 kHz
+Largest sustained fragment  1,250 - 74 = 1,176 bytes at 100 kHz in one packet
+Fixed part of a fragment    11 + 24 + 6 + 1 = 42 words (header, towers, map,
+                            trailer), 84 bytes
+Largest fragment            42 + 24 x 255 = 6,162 words, 12,324 bytes, 9
+                            packets, 103.9 us
+Largest packet              4 + 732 = 736 words
+DAQ buffer                  4,096 entries, five largest packets
+==========================  ==================================================
+
+The requirements' figure of about 60 % for a 700-byte fragment agrees with
+61.9 %. Fragments above 1,176 bytes on average fill the slots and throttle the
+trigger. The smallest fragment, 84 bytes, makes a 138-byte Ethernet frame, so
+no padding is ever needed on the DAQ port.
+
+6.7 Crossbar and Filter
+-----------------------
+
+The crossbar moves 16 bits per 120 MHz cycle, 1.92 Gb/s, 1.92 times the DAQ
+port's line rate. A 700-byte fragment (350 words) takes 2.92 us to gather. The
+filter takes one cycle per row, 63 cycles (0.53 us) when it has the bank's
+read port to itself. A full-frame gather from the same bank takes one row
+every four cycles, so the filter gets at least three cycles in four and
+finishes within 84 cycles (0.70 us). A bank holds 16 slots of 256 words of 16
+bits, 65,536 bits, in four DP16KD blocks of 1,024 x 16, one per word of the
+64-bit row.
+
+6.8 Resources
+-------------
+
+The planned use of the device is listed below. The LUT figures are the
+requirements' estimates, not targets.
+
+=============================  =====  ===========  ===========  ========
+Unit                           Count  Block RAMs   Multipliers  LUTs
+=============================  =====  ===========  ===========  ========
+Lane receiver                  24     24           0            13,200
+Zero-suppression filter        24     0            96           10,800
+Event buffer bank              24     96           0            3,600
+Flag exchange and expansion    1      4            0            4,000
+Crossbar, builder, DAQ buffer  1      8            0            7,000
+Ethernet MAC with UDP          2      8            0            4,000
+Registers, timing, throttle    1      4            0            3,000
+Total                                 144          96           45,600
+Device                                208          156          83,640
+Use                                   69.2 %       61.5 %       54.5 %
+=============================  =====  ===========  ===========  ========
+
+Two of the four PLLs are used (lower left for the core, upper left for the
+system), all four CLKDIVF and four ECLKSYNCB.
+
+6.9 Clocks
+----------
+
+The clock frequencies and the out-of-context targets used to time each unit
+alone, a third above the clock, are listed below. The domains, their sources
+and their crossings are specified in the ardeer-srp Clocks and Resets
+document.
+
+============================  ==========  ========  ======================
+Clock                         Frequency   Period    Out-of-context target
+============================  ==========  ========  ======================
+Core                          120 MHz     8.33 ns   160 MHz
+Lane group edge clock         300 MHz     3.33 ns
+Lane group divided clock      150 MHz     6.67 ns   200 MHz
+System and Ethernet receive   125 MHz     8.00 ns   166 MHz
+============================  ==========  ========  ======================
+
+6.10 Pins
+---------
+
+True differential pairs exist only in banks 2, 3, 6 and 7, and LVDS outputs
+use A/B pairs. The 38 LVDS pairs are 24 frame lanes, 4 forwarded clocks, the
+tower-flag lane, 4 neighbor lanes in, 4 out and the machine clock. Bank 6
+holds 18 of its 24 pairs (frame groups 0 and 1, the machine clock, the
+tower-flag lane and the west lanes), bank 3 16 of 24 (frame groups 2 and 3 and
+the south lanes), bank 7 2 of 16 (north) and bank 2 2 of 16 (east), as fixed
+in the ardeer-srp Pin and Bank Plan, section 1. The pin of every port is
+listed in the ardeer-srp Interface document, section 1.
+
+7 Assumed External Figures
+==========================
+
+The budgets above rest on the external figures below. Each is assumed, not
+measured, and is marked so wherever it is used. A section number prefixed CR
+refers to the ardeer-srp Clocks and Resets document.
+
+========================  ========================================  ============
+Figure                    Assumed value                             Section
+========================  ========================================  ============
+Accept to flags message   At most 1.00 us from the accept to the    6.2
+                          start of the flags message at the board
+Trigger rules             Accepts at least 3 BX apart, at most 2    6.2, 6.4
+                          in 25, 3 in 100 and 4 in 240 BX
+Trigger reaction to busy  No accept later than 240 BX (6.0 us)      6.4
+                          after busy
+Neighbor cable delay      At most 0.05 us                           6.2
+Frame lane skew           Within +-1 ns between a frame lane and    CR 5.4
+                          its forwarded clock
+240 Mb/s lane phase       Fixed, every board clocked from the same  CR 5.5
+                          machine clock
+Quiet time after resync   No accept for at least 10 us              4.6
+Resync at the sources     Front ends and neighbor boards flush      4.6
+                          their queues, finish the message on the
+                          lane, restart at event 0 and ignore an
+                          accept in the resync BX
+Front-end frame latency   At most 62 us from the accept to the      6.5
+                          start of a frame on an idle lane
+PHY RGMII delay mode      The PHY adds the receive clock delay,     CR 5.2, 5.3
+                          the board makes the transmit clock delay
+Strobe and RGMII timing   The pin timing stated in the budgets      CR 5.1 to
+                                                                    5.3
+========================  ========================================  ============
+
+8 Requirement Figures Checked
+=============================
+
+Where two figures of the requirements could contradict each other, the
+arithmetic was redone. None does, and the external figure is kept wherever the
+plan and the requirements differ.
+
+======================================  ==============================  =======
+Requirement                             Arithmetic                      Result
+======================================  ==============================  =======
+4,000 payload bits per frame            250 samples x 16 bits = 4,000   Agrees
+                                        bits
+86 % of the 480 Mb/s payload rate       258 x 16 x 100 kHz / 480 Mb/s   Agrees
+                                        = 86.0 %
+Buffer bank of 16 events of 250 words   Each of 16 slots of 256 words   Agrees
+                                        holds 4 header and 250 sample
+                                        words
+DAQ port about 60 % for 700 bytes       (700 + 74) x 8 bits x 100 kHz   Agrees
+                                        / 1 Gb/s = 61.9 %
+70 % of block RAM                       144 / 208 = 69.2 %              Agrees
+45,600 LUTs                             Sum of the resource table       Agrees
+38 LVDS pairs                           24 + 4 + 1 + 4 + 4 + 1 = 38     Agrees
+600 crystals                            24 units x 25 crystals          Agrees
+======================================  ==============================  =======
+
+9 Decisions Checked by the Protocol Models
+==========================================
+
+The neighbor exchange and the slot life cycle are model-checked (ardeer-srp
+Verification Plan, section 4). The rules below were fixed while writing the
+models and are part of this specification.
+
+- A bad message counts against the oldest undecided event of its lane, and a
+  good message of a later event decides every older undecided event of the
+  same kind as missing.
+- Inputs still undecided when the map is made become missing, and a message
+  for them that arrives later is dropped.
+- The masks of absent neighbors agree between boards. A relayed corner from an
+  absent board is sent invalid.
+- Missing is final, also when it is decided while the frame is being copied
+  into the bank.
+- The front ends ignore an accept in the resync BX, as the core does. The slot
+  model fails when a front end counts it.
+- No accept arrives while frames of the old numbering are still on a lane,
+  which the quiet time after resync provides.
+- Busy reaches the trigger at most three core cycles after the accept that
+  raises it, which the 3 BX minimum spacing of accepts covers.
