@@ -1,0 +1,214 @@
+.. ===========================================================================
+.. model_results.rst : figures from the bit-exact and rate models
+.. ===========================================================================
+
+=================================
+ardeer-srp Model Results
+=================================
+
+1 Models
+========
+
+The bit-exact model (``model/srp_model.py``) computes, for one event, the
+readout map, the keep masks, the fragment words, the DAQ packets and the
+payloads that the board sends to its four neighbors, exactly as in the
+ardeer-srp Data Formats. The case generator (``model/gen_cases.py``) places
+every message of a scenario on its lane with the timing model
+(``model/board_timing.py``), applies the board's decision rules and the two
+deadlines to the arrival times, and writes the testbench cases. The rate
+model (``model/rate_model.py``) runs the same lane and DAQ timing event by
+event at the design trigger rate. The reduction model
+(``model/reduction.py``) draws random tiles and filters their samples with
+the bit-exact weighted sum.
+
+The timing figures below are used by the generator and the rate model.
+Figures marked assumed are not fixed by any document.
+
+=========================================  ================  ====================
+Figure                                     Value             Source
+=========================================  ================  ====================
+Word on a frame lane (20 bits, 600 Mb/s)   33.33 ns          Line rate
+Word on a 240 Mb/s lane                    83.33 ns          Line rate
+Frame on its lane, 258 words               8.60 us           Line rate
+Flags message, primitives message          0.83 us, 0.75 us  Line rate
+Idle words between two messages            1                 Assumed
+Accept to flags message ready              1.00 us           Assumed
+Accept to frame ready at the front end     1.00 us           Assumed
+End of a message to decided at a board     0.10 us           Assumed
+Neighbor boards' trigger and flag timing   Same as this      Assumed
+                                           board
+Trigger reaction to busy                   240 BX            Assumed
+DAQ buffer                                 4,096 words       Readout design
+Builder write rate                         16 bits per core  Crossbar width
+                                           cycle
+DAQ port overhead per packet               74 bytes          Headers, FCS, gap
+=========================================  ================  ====================
+
+Every testbench case keeps each message at least 0.5 us from the deadline
+that decides its use, or sends it so that it is clearly missing. The
+generator refuses a scenario that breaks this rule, so a case never depends
+on cycle-exact latency inside the board.
+
+2 Rate and Throttle
+===================
+
+Each run below simulates 200,000 accepts. Candidate triggers are Poisson
+and are thinned by the trigger rules (at least 3 BX apart, at most 2 in 25,
+3 in 100 and 4 in 240 BX) and by busy once it has been asserted for 240 BX.
+Each event carries a random tile with towers high at 0.5 % and medium at
+10 %, which gives a mean fragment of about 710 bytes. The flag lane carries
+the flags message and the six primitives messages of every event with flags
+first at each message boundary, and the forced readout of any missing input
+is included in the fragment. The table lists the figures of the runs.
+
+=========================================  ===========  ===========  ===========
+Figure                                     Default      100 kHz      5 x 5
+                                                        accepted     window
+=========================================  ===========  ===========  ===========
+Command options                            --seed 1     --seed 2     --seed 1
+                                                        --rate       --window 5
+                                                        102200
+Accept rate                                98.4 kHz     99.8 kHz     70.4 kHz
+Accepts that find busy asserted            0.49 %       0.68 %       7.41 %
+Time with busy asserted                    1.30 %       1.77 %       34.5 %
+Time with warning asserted                 4.55 %       5.85 %       53.7 %
+Peak outstanding events                    15           15           15
+Overflows                                  0            0            0
+Events with forced towers                  0            0            0
+Worst side message at the board            4.66 us      4.72 us      4.71 us
+Worst relayed message at the board         5.51 us      5.57 us      5.56 us
+Worst map made                             5.61 us      5.67 us      5.66 us
+Worst primitives complete                  61.0 us      59.6 us      58.7 us
+Events with primitives past 20 us          9.0 %        9.5 %        5.0 %
+Mean fragment                              711 bytes    710 bytes    1,603 bytes
+DAQ port load                              63.6 %       64.5 %       98.1 %
+=========================================  ===========  ===========  ===========
+
+The command is ``python3 model/rate_model.py --events 200000`` with the
+options listed. ``make model-figures`` runs all of them.
+
+The model gives busy for 0.49 % of accepts with seed 1, and 0.57 %, 0.57 %
+and 0.58 % with seeds 3, 4 and 5. This is at and above the top of the
+0.2 % to 0.5 % range that the design review reported for 8.6 us frames and
+a 6.3 us DAQ time. When the candidate rate is raised so that 100 kHz is
+actually accepted, the figure rises to 0.68 %. No event overflows, and the
+peak of 15 outstanding events stays one below the 16 slots.
+
+No event is forced in normal running, and every map is made by 5.67 us,
+before the 6.0 us map deadline. The latest side message reaches the board
+4.72 us after its accept, so the relay deadline of 4.9 us is met with
+0.18 us to spare. The architecture's figure of 4.45 us assumes messages
+sent back to back. With one idle word between messages and 0.1 us to decode
+each message, the worst legal burst with a primitives message in flight
+comes within 0.5 us of the relay deadline. The throttle_burst case moves
+RELAY_DEADLINE to 660 cycles (5.5 us) for this reason.
+
+The primitives are the weak point. Flags go first, so the six primitives
+messages of an event wait behind every later flags message and behind the
+primitives of earlier events. About 9 % of events complete their
+primitives more than 20 us after the accept, which is the default
+PRIM_TIMEOUT, and those events would ship with their tower words zeroed.
+The flag lane can hold back at most 16 outstanding events of 5.92 us each,
+so primitives arrive within 96 us of their accept. With
+``--prim-timeout 100`` no event is late and every other figure is
+unchanged. A PRIM_TIMEOUT default of 100 us is therefore recommended in
+place of 20 us.
+
+With 5 x 5 windows at the same occupancy the mean fragment is 1.6 kB, above
+the 1.15 kB that the DAQ port sustains at 100 kHz. The port then runs at
+98 %, busy is asserted a third of the time and the accepted rate falls to
+70 kHz, still without an overflow.
+
+3 Data Reduction
+================
+
+Random tiles are drawn with each tower of the extended map high or medium
+with the probabilities listed, and the map is made with the bit-exact
+expansion. A marked unit keeps all 25 crystals. An unmarked medium unit has
+one to four hit crystals, each with an exponentially distributed pulse
+amplitude of mean 12 ADC counts, and its other crystals hold noise only.
+Every sample is the pedestal of 200 counts, plus the amplitude times the
+pulse shape (0, 0, 0, 0, 0.43, 1.00, 0.87, 0.60, 0.36, 0.20), plus Gaussian
+noise of 2.0 counts rms, rounded to an integer. The weights are
+(-21, -21, -22, 0, 10, 36, 18, 0, 0, 0), which cancel the pedestal and give
+56 sum counts per count of amplitude, and the noise of the sum is 111
+counts. Thresholds are given in multiples of that noise.
+
+The first table gives the fraction of the 600 crystals kept, marked units
+included.
+
+=======  ======  ======  ======  ======  ========  ========  ========  ========
+Window   High    Medium  Marked  Medium  1 sigma   2 sigma   3 sigma   5 sigma
+                         units   units
+                                 ZS
+=======  ======  ======  ======  ======  ========  ========  ========  ========
+3 x 3    0.5 %   10 %    1.08    2.30    6.72 %    5.42 %    5.12 %    4.94 %
+3 x 3    1 %     10 %    2.05    2.23    10.68 %   9.42 %    9.13 %    8.95 %
+3 x 3    2 %     20 %    4.02    4.09    20.69 %   18.37 %   17.84 %   17.51 %
+3 x 3    5 %     20 %    8.86    3.20    40.00 %   38.19 %   37.78 %   37.53 %
+3 x 3    10 %    30 %    14.74   3.08    64.39 %   62.65 %   62.25 %   62.01 %
+5 x 5    0.5 %   10 %    2.84    2.12    13.88 %   12.68 %   12.40 %   12.23 %
+5 x 5    1 %     10 %    5.25    1.90    23.72 %   22.64 %   22.39 %   22.24 %
+5 x 5    2 %     20 %    9.52    2.94    42.48 %   40.82 %   40.44 %   40.20 %
+5 x 5    5 %     20 %    17.30   1.41    73.44 %   72.63 %   72.45 %   72.34 %
+5 x 5    10 %    30 %    22.31   0.55    93.50 %   93.19 %   93.12 %   93.07 %
+=======  ======  ======  ======  ======  ========  ========  ========  ========
+
+The second table gives the mean fragment size in bytes for the same tiles,
+without packet headers.
+
+=======  ======  ======  ========  ========  ========  ========
+Window   High    Medium  1 sigma   2 sigma   3 sigma   5 sigma
+=======  ======  ======  ========  ========  ========  ========
+3 x 3    0.5 %   10 %    915       759       723       702
+3 x 3    1 %     10 %    1,400     1,248     1,213     1,192
+3 x 3    2 %     20 %    2,631     2,353     2,289     2,251
+3 x 3    5 %     20 %    4,992     4,775     4,725     4,695
+3 x 3    10 %    30 %    7,977     7,768     7,720     7,691
+5 x 5    0.5 %   10 %    1,790     1,646     1,613     1,593
+5 x 5    1 %     10 %    2,994     2,865     2,835     2,817
+5 x 5    2 %     20 %    5,295     5,096     5,049     5,021
+5 x 5    5 %     20 %    9,078     8,982     8,960     8,946
+5 x 5    10 %    30 %    11,531    11,493    11,485    11,479
+=======  ======  ======  ========  ========  ========  ========
+
+The command is ``python3 model/reduction.py --events 4000 --seed 1``. Above
+2 sigma the noise adds little, and the fragment size is set by the marked
+units. The DAQ port sustains about 1.15 kB at 100 kHz, which the 3 x 3
+window meets only at the lowest occupancy.
+
+4 Testbench Cases
+=================
+
+``python3 model/gen_cases.py`` writes the cases below. Each scenario has a
+fixed seed (1 to 19 in the order listed), and the generator gives the same
+files on every run.
+
+=====================  ======  =========  =========  ===========  ========
+Case                   Events  Fragments  Words      Peak         end_ns
+                                                     outstanding  (us)
+=====================  ======  =========  =========  ===========  ========
+nominal                6       6          4,974      4            124
+burst_0_34_37          4       4          2,941      4            89
+truncated_frame        4       4          2,604      3            95
+stall_gap              4       4          4,168      4            109
+pause_daq              5       5          5,381      4            167
+code_crc_errors        5       5          4,145      4            117
+lane_lost_relock       6       6          6,293      2            160
+missing_corner         4       4          4,725      3            118
+missing_own_flags      4       4          6,703      3            158
+dead_west_relay        4       4          8,756      4            197
+damaged_event_number   6       6          5,457      5            169
+reset_core             7       6          1,987      3            172
+reset_sys              6       4          2,250      2            131
+reset_group            6       6          6,354      3            152
+reset_ethrx            5       5          4,539      4            123
+resync_restart         7       6          2,828      2            127
+throttle_burst         16      16         6,792      16           182
+window_5x5             4       4          8,490      3            181
+register_access        5       5          3,168      2            118
+=====================  ======  =========  =========  ===========  ========
+
+The throttle_burst case needs 16 events to fill every slot, and it relies
+on one full-readout fragment (6,198 words with packet headers) not fitting
+in the DAQ buffer while the port is paused.

@@ -1,0 +1,1257 @@
+# ============================================================================
+# board_timing.py : message timing and event decisions of one board
+# ============================================================================
+
+from dataclasses import dataclass, field
+
+import srp_model as srp
+
+# ============================================================================
+# Rates and latencies, ns
+# ============================================================================
+BX_NS = 25.0
+CORE_NS = 25.0 / 3
+FRAME_WORD_NS = 100.0 / 3          # 20 line bits at 600 Mb/s
+SLOW_WORD_NS = 250.0 / 3           # 20 line bits at 240 Mb/s
+DAQ_BYTE_NS = 8.0
+PAUSE_QUANTUM_NS = 512.0
+
+FLAG_LATENCY_NS = 1000.0           # accept to flags message ready (assumed)
+FRAME_LATENCY_NS = 1000.0          # accept to frame ready at the front end
+RX_LATENCY_NS = 100.0              # end of message to decided at the board
+IDLE_WORDS = 1                     # idles left between messages on a lane
+MARGIN_NS = 500.0
+FILTER_NS = 1000.0
+BUILD_START_NS = 500.0
+DAQ_BUFFER_WORDS = 4096
+PAUSE_RX_NS = 1500.0
+
+# Bounds on behavior inside the board that the stimulus cannot see. Every
+# case keeps its traffic clear of these windows.
+LINK_UNLOCK_NS = 2000.0            # first code error to lane unlocked
+GROUP_DETECT_NS = 1000.0           # forwarded clock stopped to group reset
+GROUP_RELOCK_NS = 30000.0          # clock back to group relocked
+CORE_RESET_MIN_NS = 3000.0         # RESET_CONTROL write to core released
+CORE_RESET_MAX_NS = 20000.0
+SYS_RECOVERY_NS = 30000.0          # oscillator back to control port working
+ETHRX_RECOVERY_NS = 5000.0         # receive clock back to receiver working
+REG_LATENCY_NS = 5000.0            # request sent to register written
+REG_EXECUTE_NS = 2500.0            # request sent to command executed
+LINK_RELOCK_NS = 30000.0           # core released to its lanes relocked
+
+UNCERTAIN = "uncertain"
+
+
+class CaseError(Exception):
+    pass
+
+
+def tokens_words(tokens):
+    count = 0
+    skip = False
+    for k, token in enumerate(tokens):
+        if skip:
+            skip = False
+            continue
+        if token == "gap":
+            count += int(tokens[k + 1])
+            skip = True
+        else:
+            count += 1
+    return count
+
+
+# ============================================================================
+# Messages and events
+# ============================================================================
+@dataclass(eq=False)
+class Message:
+    lane: str
+    kind: str
+    event: object                  # event the message was sent for
+    tokens: list
+    good: bool = True
+    ready: float = 0.0
+    number: int = 0                # event number field as sent
+    start: float = None
+    end: float = None
+    lost: bool = False
+    payload: list = None
+
+    def arrival(self):
+        return self.end + RX_LATENCY_NS
+
+
+@dataclass(eq=False)
+class Event:
+    index: int
+    epoch: int
+    number: int
+    bx: int
+    time: float
+    bx_value: object
+    plan: object
+    cfg: object
+    record: object = None
+    map_entries: list = None
+    map_time: float = 0.0
+    prim_time: float = 0.0
+    unit_time: float = 0.0
+    fragment: list = None
+    ready: float = 0.0
+    build_start: float = 0.0
+    release: float = None
+    delivered: bool = False
+    lost: bool = False
+    words: int = 0
+    packets: list = field(default_factory=list)
+    outgoing: dict = field(default_factory=dict)
+    outgoing_time: dict = field(default_factory=dict)
+    daq_end: float = 0.0
+
+
+@dataclass
+class Decision:
+    state: str
+    low: float
+    high: float
+
+
+def interval_merge(first, second):
+    """Merge the decisions of two readings of the rules."""
+    state = first.state if first.state == second.state else UNCERTAIN
+    return Decision(state, min(first.low, second.low),
+                    max(first.high, second.high))
+
+
+# ============================================================================
+# Lane scheduling
+# ============================================================================
+def schedule_fifo(messages, word_ns, flushes, stops=()):
+    """Send messages in list order, each at its ready time or when the lane
+    is free. A message not started by a flush of its epoch is dropped. A
+    clock stop holds the lane and loses the message it cuts."""
+    free = 0.0
+    for msg in messages:
+        start = max(msg.ready, free)
+        if _flushed(msg.event, start, flushes):
+            msg.lost = True
+            continue
+        for stop_start, stop_end in stops:
+            if stop_start <= start < stop_end:
+                start = stop_end
+        duration = tokens_words(msg.tokens) * word_ns
+        end = start + duration
+        for stop_start, stop_end in stops:
+            if start < stop_start < end:
+                msg.lost = True
+                end += stop_end - stop_start
+        msg.start, msg.end = start, end
+        free = end + IDLE_WORDS * word_ns
+    return [m for m in messages if m.start is not None]
+
+
+def _flushed(event, start, flushes):
+    return any(event.time < t <= start for t in flushes)
+
+
+def schedule_flag_lane(events, flushes, build):
+    """Flags first at every message boundary, then primitives, each kind
+    in event order. The choice is made when the previous message ends."""
+    flags = []
+    prims = []
+    for ev in events:
+        f, p = build(ev)
+        flags += f
+        prims += p
+    boundary = 0.0
+    sent = []
+    while flags or prims:
+        heads = [q[0] for q in (flags, prims) if q]
+        ready_now = [m for m in heads if m.ready <= boundary]
+        if ready_now:
+            msg = ready_now[0]
+        else:
+            msg = min(heads, key=lambda m: (m.ready, m.kind != "flags"))
+        if flags and flags[0] is msg:
+            flags.pop(0)
+        else:
+            prims.pop(0)
+        start = max(boundary + IDLE_WORDS * SLOW_WORD_NS if sent else 0.0,
+                    msg.ready)
+        if _flushed(msg.event, start, flushes):
+            msg.lost = True
+            continue
+        if msg.tokens is None:
+            continue
+        msg.start = start
+        msg.end = start + tokens_words(msg.tokens) * SLOW_WORD_NS
+        boundary = msg.end
+        sent.append(msg)
+    return sent
+
+
+# ============================================================================
+# Decisions on message lanes
+# ============================================================================
+def decide_messages(events, entries, key, deadline_of, unlocked=None,
+                    count=1):
+    """Present or missing per event for one kind of message.
+
+    entries are (time, event or None, good, extra) in arrival order, where
+    event is the event the message was sent for. key(event) gives what the
+    receiver matches (the tag). count is the number of good messages that
+    make the event present. A bad message is read two ways: it marks the
+    oldest undecided event missing, or it is ignored. The result is the
+    merged decision per event.
+    """
+    results = []
+    for bad_marks in (True, False):
+        results.append(_walk_messages(events, entries, key, deadline_of,
+                                      unlocked, count, bad_marks))
+    merged = {}
+    for ev in events:
+        merged[ev.index] = interval_merge(results[0][ev.index],
+                                          results[1][ev.index])
+    return merged
+
+
+def _walk_messages(events, entries, key, deadline_of, unlocked, count,
+                   bad_marks):
+    decided = {}
+    good = {ev.index: 0 for ev in events}
+    items = [(ev.time, 0, ev) for ev in events]
+    items += [(t, 1, (ev, ok)) for t, ev, ok, _ in entries]
+    items += [(deadline_of(ev), 2, ev) for ev in events]
+    items.sort(key=lambda item: (item[0], item[1]))
+    undecided = []
+    for t, what, data in items:
+        if what == 0:
+            if unlocked is not None and unlocked(t):
+                decided[data.index] = Decision(srp.MISSING, t, t)
+            else:
+                undecided.append(data)
+        elif what == 2:
+            if data in undecided:
+                undecided.remove(data)
+                decided[data.index] = Decision(srp.MISSING, t, t)
+        else:
+            sent_for, ok = data
+            if ok:
+                match = [ev for ev in undecided
+                         if sent_for is not None and key(ev) == key(sent_for)]
+                if not match:
+                    continue
+                target = match[0]
+                for older in list(undecided):
+                    if older is target:
+                        break
+                    undecided.remove(older)
+                    decided[older.index] = Decision(srp.MISSING, t, t)
+                good[target.index] += 1
+                if good[target.index] >= count:
+                    undecided.remove(target)
+                    decided[target.index] = Decision(srp.PRESENT, t, t)
+            elif bad_marks and undecided:
+                oldest = undecided.pop(0)
+                decided[oldest.index] = Decision(srp.MISSING, t, t)
+    for ev in undecided:
+        decided[ev.index] = Decision(srp.MISSING, float("inf"),
+                                     float("inf"))
+    return decided
+
+
+# ============================================================================
+# Frame decisions per unit
+# ============================================================================
+def decide_frames(events, entries, timeout_ns, stops, detect_ns, relock_ns):
+    """Frame decisions of one unit, read with the group unlocking at the
+    clock stop and relocking as the clock returns, and read with it
+    unlocking detect_ns late and relocking relock_ns late."""
+    results = [_walk_frames(events, entries, timeout_ns, stops, 0.0, 0.0),
+               _walk_frames(events, entries, timeout_ns, stops, detect_ns,
+                            relock_ns)]
+    return {ev.index: interval_merge(results[0][ev.index],
+                                     results[1][ev.index])
+            for ev in events}
+
+
+def _walk_frames(events, entries, timeout_ns, stops, detect_ns, relock_ns):
+    items = [(ev.time, 1, ev) for ev in events]
+    items += [(ev.time + timeout_ns, 4, ev) for ev in events]
+    items += [(t, 2, (number, ok)) for t, number, ok in entries]
+    for start, end in stops:
+        items.append((start + detect_ns, 0, None))
+        items.append((end + relock_ns, 3, None))
+    items.sort(key=lambda item: (item[0], item[1]))
+    decided = {}
+    undecided = []
+    locked = True
+    for t, what, data in items:
+        if what == 0:
+            locked = False
+            for ev in undecided:
+                decided[ev.index] = Decision(srp.MISSING, t, t)
+            undecided = []
+        elif what == 3:
+            locked = True
+        elif what == 1:
+            if locked:
+                undecided.append(data)
+            else:
+                decided[data.index] = Decision(srp.MISSING, t, t)
+        elif what == 4:
+            if data in undecided:
+                undecided.remove(data)
+                decided[data.index] = Decision(srp.MISSING, t, t)
+        elif locked:
+            number, ok = data
+            if ok:
+                match = [ev for ev in undecided
+                         if ev.number & 0xFFFF == number]
+                if not match:
+                    continue
+                target = match[0]
+                for older in list(undecided):
+                    if older is target:
+                        break
+                    undecided.remove(older)
+                    decided[older.index] = Decision(srp.MISSING, t, t)
+                undecided.remove(target)
+                decided[target.index] = Decision(srp.PRESENT, t, t)
+            elif undecided:
+                oldest = undecided.pop(0)
+                decided[oldest.index] = Decision(srp.MISSING, t, t)
+    for ev in undecided:
+        decided[ev.index] = Decision(srp.MISSING, float("inf"),
+                                     float("inf"))
+    return decided
+
+
+# ============================================================================
+# DAQ buffer and port
+# ============================================================================
+class DaqPort:
+    """Packet-level timing of the DAQ buffer and the DAQ port."""
+
+    def __init__(self, pauses, outages):
+        self.pauses = sorted(pauses)
+        self.outages = sorted(outages)       # (start, recovered)
+        self.mac_free = 0.0
+        self.builder_free = 0.0
+        self.queued = []                     # (words, mac_end)
+
+    def outage_at(self, t):
+        for start, recovered in self.outages:
+            if start <= t < recovered:
+                return recovered
+        return None
+
+    def _pause_intervals(self):
+        """Paused intervals: each PAUSE frame replaces the running timer,
+        and a system reset clears it."""
+        frames = sorted((sent + PAUSE_RX_NS, quanta)
+                        for sent, quanta in self.pauses)
+        intervals = []
+        for k, (active, quanta) in enumerate(frames):
+            end = active + quanta * PAUSE_QUANTUM_NS
+            if k + 1 < len(frames):
+                end = min(end, frames[k + 1][0])
+            for start, _ in self.outages:
+                if active <= start < end:
+                    end = start
+            if end > active:
+                intervals.append((active, end))
+        return intervals
+
+    def mac_start(self, t):
+        blocked = self._pause_intervals() + self.outages
+        moved = True
+        while moved:
+            moved = False
+            for start, end in blocked:
+                if start <= t < end:
+                    t = end
+                    moved = True
+        return t
+
+    def write_event(self, packets, start):
+        """Write the packets of one event and send them. Returns the
+        commit time of the last packet and each packet's (commit, mac
+        start, mac end)."""
+        t = max(start, self.builder_free)
+        timing = []
+        for packet in packets:
+            words = len(packet)
+            while True:
+                recovered = self.outage_at(t)
+                if recovered is not None:
+                    t = recovered
+                t = self._wait_for_space(t, words)
+                if self.outage_at(t) is None:
+                    break
+            write_start = t
+            t += words * CORE_NS
+            for start_outage, _ in self.outages:
+                if write_start < start_outage < t:
+                    raise CaseError("DAQ buffer reset while a packet is "
+                                    "written at %.0f ns" % start_outage)
+            commit = t
+            begin = self.mac_start(max(commit, self.mac_free))
+            wire = srp.packet_wire_bytes(2 * (words - srp.PACKET_HEADER_WORDS))
+            end = begin + wire * DAQ_BYTE_NS
+            self.mac_free = end
+            self.queued.append((words, end))
+            timing.append((commit, begin, end))
+        self.builder_free = t
+        return t, timing
+
+    def _wait_for_space(self, t, words):
+        while True:
+            used = sum(w for w, end in self.queued if end > t)
+            if used + words <= DAQ_BUFFER_WORDS:
+                return t
+            t = min(end for w, end in self.queued if end > t)
+
+
+# ============================================================================
+# Register map as seen from the control port
+# ============================================================================
+SYSTEM_DEFAULTS = {
+    srp.REG_ID: srp.ID_CODE,
+    srp.REG_VERSION: srp.VERSION_CODE,
+    srp.REG_DAQ_ENABLE: 1,
+    srp.REG_DEST_PORTS: 50000,
+}
+SYSTEM_RW = {srp.REG_DAQ_ENABLE, srp.REG_DEST_PORTS}
+CFG_ADDRESSES = frozenset(a for a, _ in srp.Config().cfg_registers())
+WRITE_ONLY = {srp.REG_RESET_CONTROL, srp.REG_GROUP_RESET}
+
+
+def valid_address(addr):
+    ranges = [(0x0000, 0x001F), (srp.REG_RUN_CONTROL, srp.REG_GROUP_RESET),
+              (srp.REG_THRESHOLD, srp.REG_THRESHOLD + 2),
+              (srp.REG_WEIGHT, srp.REG_WEIGHT + srp.SAMPLES - 1),
+              (srp.REG_STATUS, srp.REG_LINK_STATUS),
+              (srp.REG_CORE_COUNTERS, srp.REG_CORE_COUNTERS + 47),
+              (srp.REG_LANE_FRAMES, srp.REG_LANE_FRAMES + srp.UNITS - 1),
+              (srp.REG_LANE_ERRORS, srp.REG_LANE_ERRORS + srp.UNITS - 1)]
+    return any(low <= addr <= high for low, high in ranges)
+
+
+# ============================================================================
+# Case description
+# ============================================================================
+@dataclass
+class EventPlan:
+    truth: dict
+    et: list
+    samples: list
+    fe_status: list = field(default_factory=lambda: [0] * srp.UNITS)
+    flags_fault: str = None
+    flags_gaps: list = field(default_factory=list)
+    prims_fault: dict = field(default_factory=dict)
+    link_fault: dict = field(default_factory=dict)
+    invalid_parts: set = field(default_factory=set)
+    frame_fault: dict = field(default_factory=dict)
+    frame_gaps: dict = field(default_factory=dict)
+    frame_delay: dict = field(default_factory=dict)
+
+
+@dataclass
+class CaseSpec:
+    name: str
+    seed: int
+    cfg: srp.Config
+    accepts: list = field(default_factory=list)        # (bx, plan)
+    resyncs: list = field(default_factory=list)
+    bc0s: list = field(default_factory=list)
+    regs: list = field(default_factory=list)           # (t, op, addr, data)
+    resets: list = field(default_factory=list)         # (domain, start, len)
+    pauses: list = field(default_factory=list)
+    options: list = field(default_factory=list)
+    dead_links: dict = field(default_factory=dict)     # link -> start ns
+    raw: list = field(default_factory=list)            # (lane, t, tokens)
+    report_outstanding: bool = False
+    title: str = ""
+
+
+# ============================================================================
+# Message building
+# ============================================================================
+def flip_crc(tokens):
+    tokens = list(tokens)
+    position = len(tokens) - 2
+    tokens[position] = srp.hex_word(int(tokens[position], 16) ^ 0x0001)
+    return tokens
+
+
+def insert_gaps(tokens, gaps):
+    tokens = list(tokens)
+    for position, count in sorted(gaps, reverse=True):
+        tokens[position:position] = ["gap", str(count)]
+    return tokens
+
+
+def frame_tokens(payload, fault):
+    if fault is None:
+        return srp.message_tokens(payload), True
+    if fault == "crc":
+        return flip_crc(srp.message_tokens(payload)), False
+    if fault == "code":
+        tokens = srp.message_tokens(payload)
+        tokens[101] = "BADCODE"
+        return tokens, False
+    if fault == "trunc":
+        return srp.message_tokens(payload[:120]), False
+    if fault == "trunc_nocrc":
+        return ["SOF"] + [srp.hex_word(w) for w in payload[:150]] + ["EOF"], \
+            False
+    if isinstance(fault, tuple) and fault[0] == "number":
+        words = list(payload) + srp.crc_words(payload)
+        words[1] = fault[1] & 0xFFFF
+        return ["SOF"] + [srp.hex_word(w) for w in words] + ["EOF"], False
+    raise CaseError("unknown frame fault %r" % (fault,))
+
+
+def bad_message_tokens(payload, fault):
+    if fault is None:
+        return srp.message_tokens(payload), True
+    if fault == "crc":
+        return flip_crc(srp.message_tokens(payload)), False
+    raise CaseError("unknown message fault %r" % (fault,))
+
+
+# ============================================================================
+# Board run
+# ============================================================================
+@dataclass
+class Epoch:
+    start: float
+    end: float = float("inf")
+    ended_by: str = ""
+    events: list = field(default_factory=list)
+
+
+def _deadline_state(decision, deadline, what):
+    """Input state when its deadline passes, with the time it is decided."""
+    if decision.state == srp.PRESENT:
+        if decision.low <= deadline - MARGIN_NS:
+            return srp.PRESENT, decision.low, decision.low
+        if decision.low >= deadline + MARGIN_NS:
+            return srp.MISSING, deadline, deadline
+        raise CaseError("%s arrives %.0f ns from its deadline"
+                        % (what, decision.low - deadline))
+    if decision.state == srp.MISSING:
+        return (srp.MISSING, min(decision.low, deadline),
+                min(decision.high, deadline))
+    raise CaseError("%s has no certain decision" % what)
+
+
+class BoardRun:
+    """Runs a case description through the message timing and the board's
+    decision rules and collects the stimulus and the expected output."""
+
+    def __init__(self, spec):
+        self.spec = spec
+        self.events = []
+        self.epochs = []
+        self.messages = []
+        self.outgoing = []
+        self.reg_replies = []
+        self.reg_context = []
+        self.max_outstanding = 0
+        self.group_stops = {}
+        self.sys_outages = []
+        self.ethrx_windows = {0: [], 1: []}
+        self.core_resets = []
+
+    # ------------------------------------------------------------------
+    def run(self):
+        self._resets()
+        self._control()
+        self._sources()
+        self._decide()
+        self._ship()
+        self._throttle()
+        self._registers()
+        return self
+
+    # ------------------------------------------------------------------
+    def _resets(self):
+        for domain, start, length in self.spec.resets:
+            if domain == "core":
+                self.core_resets.append(start)
+            elif domain == "sys":
+                self.sys_outages.append((start,
+                                         start + length + SYS_RECOVERY_NS))
+            elif domain.startswith("group"):
+                group = int(domain[5:])
+                self.group_stops.setdefault(group, []).append(
+                    (start, start + length))
+            elif domain.startswith("ethrx"):
+                port = int(domain[5:])
+                self.ethrx_windows[port].append(
+                    (start, start + length + ETHRX_RECOVERY_NS))
+            else:
+                raise CaseError("unknown reset domain %s" % domain)
+
+    # ------------------------------------------------------------------
+    def _control(self):
+        spec = self.spec
+        items = [(0.0, 1, "resync", 0)]
+        items += [(bx * BX_NS, 1, "resync", bx) for bx in spec.resyncs]
+        items += [(t, 0, "core", None) for t in self.core_resets]
+        items += [(bx * BX_NS, 2, "accept", (k, bx, plan))
+                  for k, (bx, plan) in enumerate(spec.accepts)]
+        for t, op, addr, data in spec.regs:
+            if op == "w" and (addr == srp.REG_RUN_CONTROL
+                              or addr in CFG_ADDRESSES):
+                items.append((t, 3, "write", (addr, data)))
+            if op == "w" and addr in WRITE_ONLY:
+                raise CaseError("pulse registers are driven by reset lines")
+        items.sort(key=lambda item: (item[0], item[1]))
+
+        cfg = spec.cfg
+        written = set(CFG_ADDRESSES)
+        run_enable = True
+        waiting = False
+        number = 0
+        epoch = None
+        last_resync_bx = None
+        change_times = []
+        for t, _, what, data in items:
+            if what == "core":
+                cfg = srp.Config()
+                written = set()
+                run_enable = False
+                waiting = True
+                if epoch is not None:
+                    epoch.end, epoch.ended_by = t, "core reset"
+                    epoch = None
+                change_times.append(t)
+            elif what == "write":
+                addr, value = data
+                change_times.append(t)
+                if addr == srp.REG_RUN_CONTROL:
+                    if value & 1 and not run_enable:
+                        waiting = True
+                    run_enable = bool(value & 1)
+                elif not run_enable and not self._core_down(t):
+                    cfg = _config_with(cfg, addr, value)
+                    written.add(addr)
+            elif what == "resync":
+                if any(abs(t - c) < REG_LATENCY_NS for c in change_times):
+                    raise CaseError("resync at %.0f ns too close to a "
+                                    "register change" % t)
+                if not run_enable:
+                    raise CaseError("resync at %.0f ns with the run "
+                                    "disabled" % t)
+                if epoch is not None:
+                    epoch.end, epoch.ended_by = t, "resync"
+                epoch = Epoch(start=t)
+                self.epochs.append(epoch)
+                waiting = False
+                number = 0
+                last_resync_bx = data
+            else:
+                k, bx, plan = data
+                if bx == last_resync_bx:
+                    continue
+                if any(abs(t - c) < REG_LATENCY_NS for c in change_times):
+                    raise CaseError("accept at %.0f ns too close to a "
+                                    "register change" % t)
+                if not run_enable or waiting or epoch is None:
+                    raise CaseError("accept at BX %d while the core does "
+                                    "not run" % bx)
+                if written != CFG_ADDRESSES:
+                    raise CaseError("accept at BX %d before every CFG "
+                                    "register was written" % bx)
+                ev = Event(index=k, epoch=len(self.epochs) - 1,
+                           number=number & srp.EVENT_MASK, bx=bx, time=t,
+                           bx_value=self._bx_value(bx), plan=plan, cfg=cfg)
+                number += 1
+                epoch.events.append(ev)
+                self.events.append(ev)
+        self._trigger_rules([ev.bx for ev in self.events])
+
+    @staticmethod
+    def _trigger_rules(accepts):
+        """Assumed trigger rules: 3 BX apart, at most 2 in 25, 3 in 100 and
+        4 in 240 BX."""
+        for k, bx in enumerate(accepts):
+            if k and bx - accepts[k - 1] < 3:
+                raise CaseError("accepts at BX %d and %d"
+                                % (accepts[k - 1], bx))
+            for window, limit in ((25, 2), (100, 3), (240, 4)):
+                inside = [a for a in accepts if bx <= a < bx + window]
+                if len(inside) > limit:
+                    raise CaseError("%d accepts in %d BX from BX %d"
+                                    % (len(inside), window, bx))
+
+    def _core_down(self, t):
+        return any(s <= t < s + CORE_RESET_MAX_NS for s in self.core_resets)
+
+    def _bx_value(self, bx):
+        t = bx * BX_NS
+        last_reset = max([s for s in self.core_resets if s <= t],
+                         default=-1.0)
+        candidates = [b for b in self.spec.bc0s
+                      if b <= bx and b * BX_NS > last_reset]
+        if not candidates:
+            return srp.UNKNOWN
+        return (bx - max(candidates)) % srp.BX_PER_ORBIT
+
+    def _front_end_bx(self, bx):
+        candidates = [b for b in self.spec.bc0s if b <= bx]
+        base = max(candidates) if candidates else 0
+        return (bx - base) % srp.BX_PER_ORBIT
+
+    # ------------------------------------------------------------------
+    def _flag_messages(self, with_faults):
+        def build(ev):
+            plan = ev.plan
+            flags = own_flags(plan.truth)
+            payload = srp.flags_payload(ev.number, flags)
+            fault = plan.flags_fault if with_faults else None
+            tokens, good = bad_message_tokens(
+                payload, None if fault == "omit" else fault)
+            if with_faults and plan.flags_gaps:
+                tokens = insert_gaps(tokens, plan.flags_gaps)
+            if fault == "omit":
+                tokens = None
+            ready = ev.time + FLAG_LATENCY_NS
+            flag_msgs = [Message("flag", "flags", ev, tokens, good, ready,
+                                 number=ev.number)]
+            words = tower_words(plan)
+            prim_msgs = []
+            for m, payload in enumerate(srp.primitives_payloads(ev.number,
+                                                                words)):
+                fault = plan.prims_fault.get(m) if with_faults else None
+                tokens, good = bad_message_tokens(
+                    payload, None if fault == "omit" else fault)
+                if fault == "omit":
+                    tokens = None
+                prim_msgs.append(Message("flag", "prims", ev, tokens, good,
+                                         ready, number=ev.number))
+            return flag_msgs, prim_msgs
+        return build
+
+    def _sources(self):
+        flushes = [bx * BX_NS for bx in self.spec.resyncs]
+        events = self.events
+
+        flag_lane = schedule_flag_lane(events, flushes,
+                                       self._flag_messages(True))
+        nominal = schedule_flag_lane(events, flushes,
+                                     self._flag_messages(False))
+        flags_end = {m.event.index: m.end for m in nominal
+                     if m.kind == "flags"}
+        self.messages += flag_lane
+
+        # neighbor boards, each with the same trigger and flag timing
+        ew_ready = {}
+        ew_nominal = []
+        for ev in events:
+            if ev.index not in flags_end:
+                continue
+            ready = flags_end[ev.index] + RX_LATENCY_NS
+            ew_ready[ev.index] = ready
+            ew_nominal.append(Message("ew", "ew", ev, ["x"] * 7, True, ready))
+        schedule_fifo(ew_nominal, SLOW_WORD_NS, flushes)
+        ew_arrival = {m.event.index: m.arrival() for m in ew_nominal
+                      if m.start is not None}
+
+        for link in srp.LINKS:
+            if link in self.spec.dead_links:
+                continue
+            lane_msgs = []
+            for ev in events:
+                if ev.index not in flags_end:
+                    continue
+                cfg = ev.cfg
+                parts = srp.LINK_PARTS[link]
+                if all(cfg.absent(p) for p in parts):
+                    continue
+                plan = ev.plan
+                fault = plan.link_fault.get(link)
+                if fault == "omit":
+                    continue
+                valid = {p: not cfg.absent(p) and p not in plan.invalid_parts
+                         for p in parts}
+                payload = srp.incoming_payload(link, ev.number, plan.truth,
+                                               valid)
+                tokens, good = bad_message_tokens(payload, fault)
+                if link in ("nbr_e", "nbr_w"):
+                    ready = ew_ready[ev.index]
+                else:
+                    ready = max(flags_end[ev.index] + RX_LATENCY_NS,
+                                ew_arrival.get(ev.index, 0.0))
+                msg = Message(link, link, ev, tokens, good, ready,
+                              number=ev.number)
+                msg.payload = payload
+                lane_msgs.append(msg)
+            self.messages += schedule_fifo(lane_msgs, SLOW_WORD_NS, flushes)
+
+        for unit in range(srp.UNITS):
+            group = unit // srp.GROUP_LANES
+            lane_msgs = []
+            for ev in events:
+                plan = ev.plan
+                fault = plan.frame_fault.get(unit)
+                if fault == "omit":
+                    continue
+                payload = srp.frame_payload(unit, ev.number,
+                                            self._front_end_bx(ev.bx),
+                                            plan.fe_status[unit],
+                                            plan.samples[unit])
+                tokens, good = frame_tokens(payload, fault)
+                if unit in plan.frame_gaps:
+                    tokens = insert_gaps(tokens, plan.frame_gaps[unit])
+                ready = (ev.time + FRAME_LATENCY_NS
+                         + plan.frame_delay.get(unit, 0.0))
+                msg = Message("frame%d" % unit, "frame", ev, tokens, good,
+                              ready, number=ev.number)
+                msg.payload = payload
+                lane_msgs.append(msg)
+            self.messages += schedule_fifo(lane_msgs, FRAME_WORD_NS, flushes,
+                                           self.group_stops.get(group, ()))
+
+    # ------------------------------------------------------------------
+    def _lane_entries(self, lane, epoch, kind=None):
+        entries = []
+        for msg in self.messages:
+            if msg.lane != lane or msg.lost or msg.start is None:
+                continue
+            if kind is not None and msg.kind != kind:
+                continue
+            if epoch.start <= msg.arrival() < epoch.end:
+                entries.append(msg)
+        entries.sort(key=lambda m: m.arrival())
+        return entries
+
+    def _link_unlocked(self, link):
+        start = self.spec.dead_links.get(link)
+        if start is None:
+            return None
+        return lambda t: t >= start + LINK_UNLOCK_NS
+
+    def _decide(self):
+        for epoch in self.epochs:
+            if not epoch.events:
+                continue
+            self._decide_epoch(epoch)
+
+    def _decide_epoch(self, epoch):
+        events = epoch.events
+        key = lambda ev: ev.number & 0xFFF
+
+        def map_deadline(ev):
+            return ev.time + ev.cfg.map_deadline * CORE_NS
+
+        def prim_deadline(ev):
+            return ev.time + ev.cfg.prim_timeout * 1000.0
+
+        flag_msgs = self._lane_entries("flag", epoch, "flags")
+        own = decide_messages(
+            events, [(m.arrival(), m.event, m.good, None) for m in flag_msgs],
+            key, map_deadline)
+        prim_msgs = self._lane_entries("flag", epoch, "prims")
+        prims = decide_messages(
+            events, [(m.arrival(), m.event, m.good, None) for m in prim_msgs],
+            key, prim_deadline, count=srp.PRIM_MESSAGES)
+
+        links = {}
+        for link in srp.LINKS:
+            msgs = self._lane_entries(link, epoch)
+            unlocked = self._link_unlocked(link)
+            if unlocked is not None:
+                start = self.spec.dead_links[link]
+                for ev in events:
+                    if start - MARGIN_NS < ev.time < (start + LINK_UNLOCK_NS
+                                                     + MARGIN_NS):
+                        raise CaseError("accept while %s may be locking"
+                                        % link)
+            links[link] = decide_messages(
+                events, [(m.arrival(), m.event, m.good, None) for m in msgs],
+                key, map_deadline, unlocked)
+
+        for ev in events:
+            cfg = ev.cfg
+            plan = ev.plan
+            inputs = {"own": own[ev.index]}
+            for part in srp.PARTS:
+                if cfg.absent(part):
+                    continue
+                decision = links[srp.PART_LINK[part]][ev.index]
+                if (decision.state == srp.PRESENT
+                        and part in plan.invalid_parts):
+                    decision = Decision(srp.MISSING, decision.low,
+                                        decision.high)
+                inputs[part] = decision
+            deadline = map_deadline(ev)
+            relay = ev.time + cfg.relay_deadline * CORE_NS
+
+            at_map = {name: _deadline_state(d, deadline,
+                                            "event %d %s" % (ev.number, name))
+                      for name, d in inputs.items()}
+            latest_high = max(high for _, _, high in at_map.values())
+            latest_low = max(low for _, low, _ in at_map.values())
+            if latest_high <= deadline - MARGIN_NS:
+                made_at_deadline = False
+            elif latest_low >= deadline:
+                made_at_deadline = True
+            else:
+                raise CaseError("event %d: map may or may not be made at "
+                                "its deadline" % ev.number)
+            ev.map_time = latest_high
+
+            at_relay = {name: _deadline_state(inputs[name], relay,
+                                              "event %d %s relay"
+                                              % (ev.number, name))
+                        for name in ("own", "W", "E") if name in inputs}
+            own_valid = at_relay["own"][0] == srp.PRESENT
+            west_valid = "W" in at_relay and at_relay["W"][0] == srp.PRESENT
+            east_valid = "E" in at_relay and at_relay["E"][0] == srp.PRESENT
+            view = {}
+            for (r, c), flag in plan.truth.items():
+                part = srp.part_of_cell(r, c)
+                if part is None and own_valid:
+                    view[(r, c)] = flag
+                elif part == "W" and west_valid:
+                    view[(r, c)] = flag
+                elif part == "E" and east_valid:
+                    view[(r, c)] = flag
+            ev.outgoing = srp.outgoing_messages(ev.number, view, own_valid,
+                                                west_valid, east_valid)
+            ew_send = at_relay["own"][2]
+            ns_send = max(v[2] for v in at_relay.values())
+            ev.outgoing_time = {"nbr_e": ew_send, "nbr_w": ew_send,
+                                "nbr_n": ns_send, "nbr_s": ns_send}
+
+            part_state = {}
+            neighbor_flags = {}
+            for part in srp.PARTS:
+                if cfg.absent(part):
+                    part_state[part] = srp.ABSENT
+                    continue
+                part_state[part] = at_map[part][0]
+                if part_state[part] == srp.PRESENT:
+                    for cell in srp.part_cells(part):
+                        neighbor_flags[cell] = plan.truth[cell]
+            own_present = at_map["own"][0] == srp.PRESENT
+
+            prim = prims[ev.index]
+            if prim.state == UNCERTAIN:
+                raise CaseError("event %d: primitives uncertain" % ev.number)
+            if prim.state == srp.PRESENT and prim.low > (prim_deadline(ev)
+                                                         - MARGIN_NS):
+                raise CaseError("event %d: primitives close to their "
+                                "timeout" % ev.number)
+            ev.prim_time = prim.high
+
+            ev.record = srp.EventRecord(
+                event=ev.number, bx=ev.bx_value,
+                own_flags=own_flags(plan.truth) if own_present else None,
+                tower_words=(tower_words(plan) if prim.state == srp.PRESENT
+                             else None),
+                part_state=part_state, neighbor_flags=neighbor_flags,
+                frames=[None] * srp.UNITS, made_at_deadline=made_at_deadline)
+            ev.map_entries = srp.make_map(cfg, ev.record.own_flags,
+                                          part_state, neighbor_flags)
+
+        self._decide_frames(epoch)
+
+    def _decide_frames(self, epoch):
+        events = epoch.events
+        for unit in range(srp.UNITS):
+            group = unit // srp.GROUP_LANES
+            lane = "frame%d" % unit
+            msgs = self._lane_entries(lane, epoch)
+            entries = [(m.arrival(), m.number & 0xFFFF, m.good) for m in msgs]
+            stops = self.group_stops.get(group, [])
+            timeout = events[0].cfg.frame_timeout * 1000.0
+            decisions = decide_frames(events, entries, timeout, stops,
+                                      GROUP_DETECT_NS, GROUP_RELOCK_NS)
+            for ev in events:
+                d = decisions[ev.index]
+                entry = ev.map_entries[unit]
+                needs_filter = (not entry.marked
+                                and entry.class_code == srp.CLASS_MEDIUM)
+                if d.state == srp.PRESENT:
+                    if d.low > ev.time + timeout - MARGIN_NS:
+                        raise CaseError("event %d unit %d: frame close to "
+                                        "its timeout" % (ev.number, unit))
+                    ev.record.frames[unit] = frame_of(msgs, ev, unit)
+                elif d.state == UNCERTAIN:
+                    if entry.marked or entry.class_code != srp.CLASS_LOW:
+                        raise CaseError("event %d unit %d: uncertain frame "
+                                        "of a unit with a section"
+                                        % (ev.number, unit))
+                    ev.record.missing_units = srp.UNKNOWN
+                done = d.high + (FILTER_NS if needs_filter else 0.0)
+                ev.unit_time = max(ev.unit_time, done)
+
+    # ------------------------------------------------------------------
+    def _readout_unlocked(self, start):
+        """Lane-unlocked words of the header for a readout at start."""
+        frame_mask = 0
+        for stops in self.group_stops.values():
+            for stop_start, stop_end in stops:
+                if stop_start - 3000.0 <= start <= (stop_end + GROUP_RELOCK_NS
+                                                    + 3000.0):
+                    frame_mask = srp.UNKNOWN
+        link_bits = 0
+        for link, dead in self.spec.dead_links.items():
+            unlocked = dead + LINK_UNLOCK_NS
+            if abs(start - unlocked) < 3000.0:
+                raise CaseError("readout while %s may be locking" % link)
+            if start > unlocked:
+                link_bits |= 1 << srp.LINK_INDEX[link]
+        return frame_mask, link_bits
+
+    def _ship(self):
+        outages = list(self.sys_outages)
+        outages += [(s, s + CORE_RESET_MAX_NS) for s in self.core_resets]
+        port = DaqPort(self.spec.pauses, outages)
+        sequence = 0
+        for epoch in self.epochs:
+            for ev in epoch.events:
+                ev.ready = max(ev.map_time, ev.prim_time,
+                               ev.unit_time) + BUILD_START_NS
+                start = max(ev.ready, port.builder_free)
+                if start >= epoch.end + MARGIN_NS:
+                    ev.lost = True
+                    continue
+                (ev.record.frame_unlocked,
+                 ev.record.link_unlocked) = self._readout_unlocked(start)
+                ev.fragment = srp.build_fragment(ev.cfg, ev.record)
+                ev.words = len(ev.fragment)
+                sized = [w if w is not None else 0 for w in ev.fragment]
+                ev.packets = srp.cut_packets(sized, ev.number, sequence)
+                sequence += len(ev.packets)
+                ev.build_start = start
+                release, timing = port.write_event(ev.packets, start)
+                if start - MARGIN_NS < epoch.end < release + MARGIN_NS:
+                    raise CaseError("event %d is being built when its epoch "
+                                    "ends (%s)" % (ev.number, epoch.ended_by))
+                if release > epoch.end:
+                    ev.lost = True
+                    continue
+                ev.release = release
+                lost = [any(commit <= s < end for s, _ in outages)
+                        for commit, _, end in timing]
+                if any(lost) and not all(lost):
+                    raise CaseError("event %d loses part of its packets"
+                                    % ev.number)
+                ev.lost = all(lost)
+                ev.delivered = not ev.lost
+                ev.daq_end = timing[-1][2]
+
+    # ------------------------------------------------------------------
+    def _outstanding_changes(self):
+        changes = []
+        for epoch in self.epochs:
+            for ev in epoch.events:
+                changes.append((ev.time, 1))
+                end = ev.release if ev.release is not None else epoch.end
+                end = min(end, epoch.end)
+                if end < float("inf"):
+                    changes.append((end, -1))
+        changes.sort()
+        return changes
+
+    def outstanding_at(self, t):
+        return sum(d for when, d in self._outstanding_changes() if when <= t)
+
+    def _throttle(self):
+        changes = self._outstanding_changes()
+        count = 0
+        busy_since = None
+        for when, delta in changes:
+            if delta > 0:
+                if count >= srp.SLOTS:
+                    raise CaseError("overflow at %.0f ns" % when)
+                if busy_since is not None and when - busy_since > 240 * BX_NS:
+                    raise CaseError("accept at %.0f ns while busy for more "
+                                    "than 240 BX" % when)
+            count += delta
+            self.max_outstanding = max(self.max_outstanding, count)
+            level = self.events[0].cfg.busy_level if self.events else 12
+            if count >= level and busy_since is None:
+                busy_since = when
+            elif count < level:
+                busy_since = None
+
+    # ------------------------------------------------------------------
+    def _registers(self):
+        system = dict(SYSTEM_DEFAULTS)
+        for t, op, addr, data in self.spec.regs:
+            self._check_port_up(t)
+            reply = self._reply(t, op, addr, data, system)
+            self.reg_replies.append((addr,) + reply)
+
+    def _check_port_up(self, t):
+        for start, recovered in self.sys_outages + self.ethrx_windows[1]:
+            if start - 2000.0 <= t <= recovered:
+                raise CaseError("control request at %.0f ns while the "
+                                "control port may be down" % t)
+
+    def _core_state(self, t):
+        """Run enable and configuration in force at time t."""
+        cfg = self.spec.cfg
+        run_enable = True
+        items = [(s, "core", None) for s in self.core_resets]
+        items += [(when, "write", (addr, data))
+                  for when, op, addr, data in self.spec.regs
+                  if op == "w" and when < t]
+        for when, what, data in sorted(items, key=lambda i: i[0]):
+            if when >= t:
+                continue
+            if what == "core":
+                cfg, run_enable = srp.Config(), False
+                continue
+            addr, value = data
+            if self._core_down(when):
+                continue
+            if addr == srp.REG_RUN_CONTROL:
+                run_enable = bool(value & 1)
+            elif addr in CFG_ADDRESSES and not run_enable:
+                cfg = _config_with(cfg, addr, value)
+        return run_enable, cfg
+
+    def _reply(self, t, op, addr, data, system):
+        if not valid_address(addr):
+            return srp.STATUS_BAD_ADDRESS, 0
+        if addr < srp.REG_RUN_CONTROL:
+            if op == "w":
+                if addr not in SYSTEM_RW:
+                    raise CaseError("write to system register %04x" % addr)
+                system[addr] = data & (0xFFFF if addr == srp.REG_DEST_PORTS
+                                       else 0xFFFFFFFF)
+                return srp.STATUS_OK, system[addr]
+            if addr not in system:
+                raise CaseError("read of unmodelled register %04x" % addr)
+            return srp.STATUS_OK, system[addr]
+
+        for s in self.core_resets:
+            if s <= t and t + REG_EXECUTE_NS <= s + CORE_RESET_MIN_NS:
+                return srp.STATUS_CORE_DOWN, 0
+            if s <= t + REG_LATENCY_NS and t <= s + CORE_RESET_MAX_NS:
+                raise CaseError("core register access at %.0f ns may meet "
+                                "the end of the core reset" % t)
+        run_enable, cfg = self._core_state(t)
+        if addr == srp.REG_RUN_CONTROL:
+            if op == "w":
+                return srp.STATUS_OK, data & 1
+            return srp.STATUS_OK, int(run_enable)
+        if addr in CFG_ADDRESSES:
+            current = dict(cfg.cfg_registers())[addr]
+            if op == "r":
+                return srp.STATUS_OK, current
+            if run_enable:
+                return srp.STATUS_REFUSED, current
+            return srp.STATUS_OK, dict(_config_with(cfg, addr, data)
+                                       .cfg_registers())[addr]
+        if op == "w":
+            raise CaseError("write to read-only register %04x" % addr)
+        return srp.STATUS_OK, self._status_register(t, addr, cfg)
+
+    def _stable(self, t, times, what):
+        for when in times:
+            if t - 1000.0 <= when <= t + 5000.0:
+                raise CaseError("%s changes around the read at %.0f ns"
+                                % (what, t))
+
+    def _status_register(self, t, addr, cfg):
+        if addr in (srp.REG_FRAME_LOCKED, srp.REG_LINK_STATUS):
+            if self.group_stops or self.spec.dead_links:
+                raise CaseError("lock status read in a case with lanes down")
+            for s in self.core_resets:
+                if s <= t <= s + CORE_RESET_MAX_NS + LINK_RELOCK_NS:
+                    raise CaseError("lock status read while the lanes of "
+                                    "the core may relock")
+            if addr == srp.REG_FRAME_LOCKED:
+                return (1 << srp.UNITS) - 1
+            return 0x1F
+        if self.group_stops or self.spec.dead_links or self.core_resets:
+            raise CaseError("status read in a case with unlocked lanes")
+        if addr == srp.REG_STATUS:
+            self._stable(t, [w for w, _ in self._outstanding_changes()],
+                         "outstanding count")
+            count = self.outstanding_at(t)
+            value = count
+            value |= int(count >= cfg.warning_level) << 8
+            value |= int(count >= cfg.busy_level) << 9
+            return value
+        if addr == srp.REG_EVENT_NUMBER:
+            accepted = [ev for ev in self.events if ev.time <= t]
+            self._stable(t, [ev.time for ev in self.events],
+                         "event number")
+            if not accepted:
+                raise CaseError("event number read before any accept")
+            return accepted[-1].number
+        for base, want_good in ((srp.REG_LANE_FRAMES, True),
+                                (srp.REG_LANE_ERRORS, False)):
+            if base <= addr < base + srp.UNITS:
+                lane = "frame%d" % (addr - base)
+                msgs = [m for m in self.messages if m.lane == lane
+                        and not m.lost and m.start is not None]
+                self._stable(t, [m.arrival() for m in msgs], lane)
+                return sum(1 for m in msgs
+                           if m.arrival() < t and m.good == want_good)
+        raise CaseError("read of unmodelled register %04x" % addr)
+
+
+# ============================================================================
+# Utilities
+# ============================================================================
+def own_flags(truth):
+    return [truth[srp.tower_position(t)] for t in range(srp.TOWERS)]
+
+
+def tower_words(plan):
+    return [srp.tower_word(t, truth_flag, plan.et[t])
+            for t, truth_flag in enumerate(own_flags(plan.truth))]
+
+
+def frame_of(msgs, ev, unit):
+    for msg in msgs:
+        if msg.event is ev and msg.good:
+            return msg.payload
+    raise CaseError("event %d unit %d: present without a frame"
+                    % (ev.number, unit))
+
+
+def _config_with(cfg, addr, value):
+    from dataclasses import replace
+    if addr == srp.REG_BOARD_ID:
+        return replace(cfg, board_id=value & 0xFF)
+    if addr == srp.REG_NEIGHBOR_ABSENT:
+        return replace(cfg, neighbor_absent=value & 0xFF)
+    if addr == srp.REG_CLASS_TABLE:
+        return replace(cfg, class_table=value & 0xFFFF)
+    if addr == srp.REG_MAP_DEADLINE:
+        return replace(cfg, map_deadline=value & 0xFFFF)
+    if addr == srp.REG_RELAY_DEADLINE:
+        return replace(cfg, relay_deadline=value & 0xFFFF)
+    if addr == srp.REG_THROTTLE:
+        return replace(cfg, warning_level=value & 0x1F,
+                       busy_level=(value >> 8) & 0x1F)
+    if addr == srp.REG_BX_PHASE:
+        return replace(cfg, bx_phase=value & 3)
+    if addr == srp.REG_FRAME_TIMEOUT:
+        return replace(cfg, frame_timeout=value & 0xFFFF)
+    if addr == srp.REG_PRIM_TIMEOUT:
+        return replace(cfg, prim_timeout=value & 0xFFFF)
+    if addr == srp.REG_WINDOW:
+        return replace(cfg, window_5x5=bool(value & 1))
+    if srp.REG_THRESHOLD <= addr < srp.REG_THRESHOLD + 3:
+        values = list(cfg.thresholds)
+        values[addr - srp.REG_THRESHOLD] = value & 0xFFFFFFFF
+        return replace(cfg, thresholds=tuple(values))
+    if srp.REG_WEIGHT <= addr < srp.REG_WEIGHT + srp.SAMPLES:
+        values = list(cfg.weights)
+        values[addr - srp.REG_WEIGHT] = value & 0xFFFF
+        return replace(cfg, weights=tuple(values))
+    raise CaseError("not a CFG register %04x" % addr)

@@ -1,0 +1,438 @@
+#!/usr/bin/env python3
+# ============================================================================
+# rate_model.py : event-level throughput and throttle simulation
+# ============================================================================
+"""Event-level simulation of one board at the design trigger rate.
+
+Usage: python3 model/rate_model.py [--events N] [--seed S] [--window 3|5]
+"""
+
+import argparse
+import heapq
+import math
+import random
+import sys
+from collections import deque
+
+import board_timing as bt
+import pulses
+import srp_model as srp
+
+FRAME_NS = 258 * bt.FRAME_WORD_NS
+FLAGS_NS = 10 * bt.SLOW_WORD_NS
+PRIM_NS = 9 * bt.SLOW_WORD_NS
+EW_NS = 7 * bt.SLOW_WORD_NS
+NS_NS = 9 * bt.SLOW_WORD_NS
+IDLE_SLOW = bt.IDLE_WORDS * bt.SLOW_WORD_NS
+IDLE_FRAME = bt.IDLE_WORDS * bt.FRAME_WORD_NS
+MAP_COMPUTE_NS = 100.0
+TRIGGER_REACTION_BX = 240
+
+# tower occupancy giving a mean fragment near 700 bytes
+P_HIGH = 0.005
+P_MEDIUM = 0.10
+
+
+# ============================================================================
+# Trigger
+# ============================================================================
+class Trigger:
+    """Poisson candidates thinned by the trigger rules and by busy."""
+
+    RULES = ((25, 2), (100, 3), (240, 4))
+
+    def __init__(self, rng, rate_hz):
+        self.rng = rng
+        self.p = rate_hz * bt.BX_NS * 1e-9
+        self.bx = 0
+        self.recent = deque()
+
+    def next_candidate(self):
+        gap = int(math.log(1.0 - self.rng.random()) / math.log(1.0 - self.p))
+        self.bx += gap + 1
+        return self.bx
+
+    def allowed(self, bx):
+        while self.recent and bx - self.recent[0] >= 240:
+            self.recent.popleft()
+        if self.recent and bx - self.recent[-1] < 3:
+            return False
+        for window, limit in self.RULES:
+            if sum(1 for a in self.recent if bx - a < window) >= limit:
+                return False
+        return True
+
+    def take(self, bx):
+        self.recent.append(bx)
+
+
+# ============================================================================
+# Fragment content
+# ============================================================================
+def draw_event(rng, cfg, forced_parts, own_missing):
+    """Fragment words of a random event with the given missing inputs."""
+    flags = {}
+    for cell in srp.extended_cells():
+        draw = rng.random()
+        if draw < P_HIGH:
+            flags[cell] = 4
+        elif draw < P_HIGH + P_MEDIUM:
+            flags[cell] = 2
+        else:
+            flags[cell] = 0
+    part_state = {p: (srp.MISSING if p in forced_parts else srp.PRESENT)
+                  for p in srp.PARTS}
+    own = None if own_missing else [flags[srp.tower_position(t)]
+                                    for t in range(srp.TOWERS)]
+    entries = srp.make_map(cfg, own, part_state, flags)
+    words = srp.FRAGMENT_HEADER_WORDS + srp.TOWERS + srp.FRAGMENT_MAP_WORDS + 1
+    threshold = cfg.threshold(srp.CLASS_MEDIUM)
+    zs_units = 0
+    for entry in entries:
+        if entry.marked:
+            words += 1 + srp.FRAME_WORDS
+        elif entry.class_code == srp.CLASS_MEDIUM:
+            zs_units += 1
+            words += 3 + srp.SAMPLES * kept_crystals(rng, threshold)
+    return words, zs_units, any(e.forced for e in entries)
+
+
+def kept_crystals(rng, threshold):
+    hits = rng.randrange(1, 5)
+    kept = 0
+    for c in range(srp.CRYSTALS):
+        amplitude = rng.expovariate(1.0 / 12.0) if c < hits else 0.0
+        total = amplitude * pulses.SUM_PER_COUNT + rng.gauss(0.0,
+                                                             pulses.SUM_NOISE)
+        if total >= threshold:
+            kept += 1
+    return kept
+
+
+# ============================================================================
+# Lanes
+# ============================================================================
+class FlagLane:
+    """Flags first at every message boundary, primitives in event order."""
+
+    def __init__(self):
+        self.flags = deque()
+        self.prims = deque()
+        self.boundary = -1e18
+
+    def add(self, event, ready):
+        self.flags.append((ready, event))
+        for m in range(srp.PRIM_MESSAGES):
+            self.prims.append((ready, event))
+
+    def advance(self, limit, flags_done, prim_done):
+        while self.flags or self.prims:
+            if self.flags and self.flags[0][0] <= self.boundary:
+                queue, kind = self.flags, "flags"
+            elif self.prims and self.prims[0][0] <= self.boundary:
+                queue, kind = self.prims, "prims"
+            else:
+                heads = []
+                if self.flags:
+                    heads.append((self.flags[0][0], 0, self.flags, "flags"))
+                if self.prims:
+                    heads.append((self.prims[0][0], 1, self.prims, "prims"))
+                _, _, queue, kind = min(heads, key=lambda h: (h[0], h[1]))
+            ready, event = queue[0]
+            decision = max(self.boundary, ready)
+            if decision > limit:
+                return
+            queue.popleft()
+            start = max(self.boundary + IDLE_SLOW, ready)
+            end = start + (FLAGS_NS if kind == "flags" else PRIM_NS)
+            self.boundary = end
+            if kind == "flags":
+                flags_done(event, end)
+            else:
+                prim_done(event, end)
+
+
+class Fifo:
+    def __init__(self, duration, idle):
+        self.duration = duration
+        self.idle = idle
+        self.free = -1e18
+
+    def send(self, ready):
+        start = max(ready, self.free)
+        end = start + self.duration
+        self.free = end + self.idle
+        return end
+
+
+class DaqPath:
+    """Builder, DAQ buffer and port, one event at a time in order."""
+
+    def __init__(self):
+        self.builder_free = 0.0
+        self.mac_free = 0.0
+        self.queued = deque()
+        self.used = 0
+        self.wire_bytes = 0
+
+    def ship(self, words, ready):
+        t = max(ready, self.builder_free)
+        remaining = words
+        while remaining > 0:
+            chunk = min(remaining, srp.PACKET_PAYLOAD_WORDS)
+            remaining -= chunk
+            size = chunk + srp.PACKET_HEADER_WORDS
+            t = self._space(t, size)
+            t += size * bt.CORE_NS
+            start = max(t, self.mac_free)
+            wire = srp.packet_wire_bytes(2 * chunk)
+            self.mac_free = start + wire * bt.DAQ_BYTE_NS
+            self.queued.append((size, self.mac_free))
+            self.used += size
+            self.wire_bytes += wire
+        self.builder_free = t
+        return t
+
+    def _space(self, t, size):
+        while True:
+            while self.queued and self.queued[0][1] <= t:
+                self.used -= self.queued.popleft()[0]
+            if self.used + size <= bt.DAQ_BUFFER_WORDS:
+                return t
+            t = self.queued[0][1]
+
+
+# ============================================================================
+# Simulation
+# ============================================================================
+class Simulation:
+    def __init__(self, seed, rate_hz, window_5x5, events, prim_timeout=20):
+        self.rng = random.Random(seed)
+        self.cfg = srp.Config(window_5x5=window_5x5, thresholds=(0, 336, 0),
+                              weights=tuple(w & 0xFFFF
+                                            for w in pulses.WEIGHTS),
+                              prim_timeout=prim_timeout)
+        self.trigger = Trigger(self.rng, rate_hz)
+        self.events = events
+        self.flag_lane = FlagLane()
+        self.ew_lane = Fifo(EW_NS, IDLE_SLOW)
+        self.ns_lane = Fifo(NS_NS, IDLE_SLOW)
+        self.frame_lane = Fifo(FRAME_NS, IDLE_FRAME)
+        self.daq = DaqPath()
+        self.info = []
+        self.next_build = 0
+        self.releases = []
+        self.outstanding = 0
+        self.busy_since = None
+        self.busy_time = 0.0
+        self.warning_time = 0.0
+        self.warning_since = None
+        self.stats = dict(candidates=0, blocked_rules=0, blocked_busy=0,
+                          accepts_while_busy=0, overflows=0, forced=0,
+                          prim_late=0, max_outstanding=0, worst_map=0.0,
+                          worst_side=0.0, worst_relay_input=0.0,
+                          worst_prims=0.0, fragment_words=0)
+
+    # --------------------------------------------------------------
+    def _flags_done(self, index, end):
+        info = self.info[index]
+        info["flags"] = end + bt.RX_LATENCY_NS
+        side = self.ew_lane.send(info["flags"]) + bt.RX_LATENCY_NS
+        relay_ready = max(info["flags"], side)
+        relay_deadline = info["time"] + self.cfg.relay_deadline * bt.CORE_NS
+        corners_missing = relay_ready > relay_deadline
+        relay = self.ns_lane.send(min(relay_ready, relay_deadline))
+        relay += bt.RX_LATENCY_NS
+        map_deadline = info["time"] + self.cfg.map_deadline * bt.CORE_NS
+        missing = set()
+        if side > map_deadline:
+            missing |= {"E", "W"}
+        if corners_missing:
+            missing |= {"NE", "NW", "SE", "SW"}
+        if relay > map_deadline:
+            missing |= {"N", "S", "NE", "NW", "SE", "SW"}
+        own_missing = info["flags"] > map_deadline
+        inputs = max(info["flags"], side, relay)
+        info["map"] = min(inputs, map_deadline) + MAP_COMPUTE_NS
+        info["missing"] = (missing, own_missing)
+        stats = self.stats
+        t = info["time"]
+        stats["worst_map"] = max(stats["worst_map"], info["map"] - t)
+        stats["worst_side"] = max(stats["worst_side"], side - t)
+        stats["worst_relay_input"] = max(stats["worst_relay_input"],
+                                         relay - t)
+
+    def _prim_done(self, index, end):
+        info = self.info[index]
+        info["prim_count"] += 1
+        if info["prim_count"] == srp.PRIM_MESSAGES:
+            arrival = end + bt.RX_LATENCY_NS
+            timeout = info["time"] + self.cfg.prim_timeout * 1000.0
+            info["prims"] = min(arrival, timeout)
+            self.stats["worst_prims"] = max(self.stats["worst_prims"],
+                                            arrival - info["time"])
+            if arrival > timeout:
+                self.stats["prim_late"] += 1
+
+    def _build_ready_events(self):
+        while self.next_build < len(self.info):
+            info = self.info[self.next_build]
+            if "prims" not in info or "map" not in info:
+                return
+            missing, own_missing = info["missing"]
+            words, zs_units, forced = draw_event(self.rng, self.cfg, missing,
+                                                 own_missing)
+            if forced:
+                self.stats["forced"] += 1
+            self.stats["fragment_words"] += words
+            units = info["frames"] + (bt.FILTER_NS if zs_units else 0.0)
+            ready = max(info["map"], info["prims"], units) + bt.BUILD_START_NS
+            release = self.daq.ship(words, ready)
+            heapq.heappush(self.releases, release)
+            self.next_build += 1
+
+    def _apply_releases(self, t):
+        while self.releases and self.releases[0] <= t:
+            when = heapq.heappop(self.releases)
+            self._count(when, -1)
+
+    def _count(self, when, delta):
+        level = self.cfg.busy_level
+        warn = self.cfg.warning_level
+        before = self.outstanding
+        self.outstanding += delta
+        after = self.outstanding
+        if before < level <= after:
+            self.busy_since = when
+        elif after < level <= before:
+            self.busy_time += when - self.busy_since
+            self.busy_since = None
+        if before < warn <= after:
+            self.warning_since = when
+        elif after < warn <= before:
+            self.warning_time += when - self.warning_since
+            self.warning_since = None
+        self.stats["max_outstanding"] = max(self.stats["max_outstanding"],
+                                            after)
+
+    # --------------------------------------------------------------
+    def run(self):
+        stats = self.stats
+        while len(self.info) < self.events:
+            bx = self.trigger.next_candidate()
+            t = bx * bt.BX_NS
+            stats["candidates"] += 1
+            self.flag_lane.advance(t + bt.FLAG_LATENCY_NS, self._flags_done,
+                                   self._prim_done)
+            self._build_ready_events()
+            self._apply_releases(t)
+            if not self.trigger.allowed(bx):
+                stats["blocked_rules"] += 1
+                continue
+            if (self.busy_since is not None
+                    and t - self.busy_since >= TRIGGER_REACTION_BX * bt.BX_NS):
+                stats["blocked_busy"] += 1
+                continue
+            if self.busy_since is not None:
+                stats["accepts_while_busy"] += 1
+            if self.outstanding >= srp.SLOTS:
+                stats["overflows"] += 1
+            self.trigger.take(bx)
+            index = len(self.info)
+            frames = self.frame_lane.send(t + bt.FRAME_LATENCY_NS)
+            self.info.append(dict(time=t, prim_count=0,
+                                  frames=frames + bt.RX_LATENCY_NS))
+            self.flag_lane.add(index, t + bt.FLAG_LATENCY_NS)
+            self._count(t, +1)
+
+        self.flag_lane.advance(float("inf"), self._flags_done,
+                               self._prim_done)
+        self._build_ready_events()
+        end = self.info[-1]["time"]
+        if self.busy_since is not None:
+            self.busy_time += end - self.busy_since
+        if self.warning_since is not None:
+            self.warning_time += end - self.warning_since
+        self.span = end
+        return self.report()
+
+    def report(self):
+        s = self.stats
+        accepts = len(self.info)
+        span_s = self.span * 1e-9
+        fragment_bytes = 2.0 * s["fragment_words"] / accepts
+        return dict(
+            accepts=accepts,
+            accept_rate_khz=accepts / span_s / 1e3,
+            candidate_rate_khz=s["candidates"] / span_s / 1e3,
+            busy_accept_fraction=s["accepts_while_busy"] / accepts,
+            busy_time_fraction=self.busy_time / self.span,
+            warning_time_fraction=self.warning_time / self.span,
+            blocked_by_busy=s["blocked_busy"] / s["candidates"],
+            blocked_by_rules=s["blocked_rules"] / s["candidates"],
+            max_outstanding=s["max_outstanding"],
+            overflows=s["overflows"],
+            forced_events=s["forced"],
+            worst_map_us=s["worst_map"] / 1e3,
+            worst_side_us=s["worst_side"] / 1e3,
+            worst_relay_input_us=s["worst_relay_input"] / 1e3,
+            worst_prims_us=s["worst_prims"] / 1e3,
+            prims_late=s["prim_late"],
+            fragment_bytes=fragment_bytes,
+            daq_load=self.daq.wire_bytes * bt.DAQ_BYTE_NS / self.span,
+        )
+
+
+def format_report(title, r):
+    rows = [
+        ("Accepts simulated", "%d" % r["accepts"]),
+        ("Accept rate", "%.1f kHz" % r["accept_rate_khz"]),
+        ("Poisson candidate rate", "%.1f kHz" % r["candidate_rate_khz"]),
+        ("Accepts that find busy asserted", "%.3f %%"
+         % (100 * r["busy_accept_fraction"])),
+        ("Time with busy asserted", "%.3f %%"
+         % (100 * r["busy_time_fraction"])),
+        ("Time with warning asserted", "%.3f %%"
+         % (100 * r["warning_time_fraction"])),
+        ("Candidates held off by busy", "%.3f %%"
+         % (100 * r["blocked_by_busy"])),
+        ("Peak outstanding events", "%d" % r["max_outstanding"]),
+        ("Overflows", "%d" % r["overflows"]),
+        ("Events with forced towers", "%d" % r["forced_events"]),
+        ("Worst side message at the board", "%.2f us" % r["worst_side_us"]),
+        ("Worst relayed message at the board", "%.2f us"
+         % r["worst_relay_input_us"]),
+        ("Worst map made", "%.2f us" % r["worst_map_us"]),
+        ("Worst primitives complete", "%.2f us" % r["worst_prims_us"]),
+        ("Events with primitives past PRIM_TIMEOUT", "%d" % r["prims_late"]),
+        ("Mean fragment", "%.0f bytes" % r["fragment_bytes"]),
+        ("DAQ port load", "%.1f %%" % (100 * r["daq_load"])),
+    ]
+    width = max(len(name) for name, _ in rows)
+    lines = [title]
+    lines += ["  %-*s  %s" % (width, name, value) for name, value in rows]
+    return "\n".join(lines)
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--events", type=int, default=200000)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--rate", type=float, default=100e3,
+                        help="Poisson candidate rate, Hz")
+    parser.add_argument("--window", type=int, choices=(3, 5), default=3)
+    parser.add_argument("--prim-timeout", type=int, default=20,
+                        help="PRIM_TIMEOUT, us")
+    args = parser.parse_args(argv)
+    sim = Simulation(args.seed, args.rate, args.window == 5, args.events,
+                     args.prim_timeout)
+    result = sim.run()
+    title = ("rate_model --events %d --seed %d --rate %.0f --window %d "
+             "--prim-timeout %d" % (args.events, args.seed, args.rate,
+                                    args.window, args.prim_timeout))
+    print(format_report(title, result))
+    return 0 if result["overflows"] == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
