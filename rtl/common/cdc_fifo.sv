@@ -58,6 +58,7 @@ module cdc_fifo #(
   // Write side
   // ==========================================================================
   logic [ADDR_BITS:0] wr_ptr, wr_visible, rd_ptr_gray_sync, rd_ptr_at_wr;
+  logic [ADDR_BITS:0] rd_ptr, rd_ptr_gray, wr_visible_gray, wr_visible_gray_sync;
   logic               wr_accept, tainted, own_reset, do_commit, do_rollback;
 
   assign wr_accept = wr_en && !wr_full;
@@ -108,7 +109,6 @@ module cdc_fifo #(
   // ==========================================================================
   // Read side
   // ==========================================================================
-  logic [ADDR_BITS:0] rd_ptr, rd_ptr_gray, wr_visible_gray, wr_visible_gray_sync;
   logic [ADDR_BITS:0] wr_visible_at_rd, rd_ptr_next;
   logic               rd_accept;
 
