@@ -12,8 +12,10 @@ CELLS_BB    := $(YOSYS_SHARE)/ecp5/cells_bb.v
 PYTHON      ?= python3
 SEEDS       ?= 1 2 3 4
 
-# package first, then every other RTL source
-RTL := rtl/common/srp_pkg.sv $(sort $(filter-out rtl/common/srp_pkg.sv,$(shell find rtl -name '*.sv')))
+# board package first, then the unit packages, then every other source
+ALL_SV   := $(shell find rtl -name '*.sv')
+UNIT_PKG := $(sort $(filter-out rtl/common/srp_pkg.sv,$(filter %_pkg.sv,$(ALL_SV))))
+RTL      := rtl/common/srp_pkg.sv $(UNIT_PKG) $(sort $(filter-out %_pkg.sv,$(ALL_SV)))
 SIM_MODELS := sim/models/ecp5_prims.sv
 
 .PHONY: all test lint unit synth pack pins mutation model release pnr clean
@@ -24,7 +26,7 @@ all: test
 # Lint
 # ============================================================================
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
 	  --timing --top-module $(TOP) $(SIM_MODELS) $(RTL)
 
 # ============================================================================

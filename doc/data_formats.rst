@@ -36,8 +36,9 @@ or disparity error, a K character other than those of SOF, EOF and idle
 appears inside it, its length differs from its type's length, or its CRC
 does not match. A bad message is dropped whole. A SOF inside a message ends
 it as bad and starts the next one.
-A receiver is locked after 64 consecutive idles without error and unlocked
-after 4 code errors within 256 characters.
+A receiver is locked after 128 consecutive words without a character error,
+at least one of them an idle, and unlocked after 4 code errors within 256
+characters. A sender puts at least one idle word between two messages.
 
 The first payload word of every message except a frame is a tag,
 ``{type[3:0], event[11:0]}``, with the low 12 bits of the event number.

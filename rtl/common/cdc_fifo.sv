@@ -57,11 +57,16 @@ module cdc_fifo #(
   // ==========================================================================
   // Write side
   // ==========================================================================
-  logic [ADDR_BITS:0] wr_ptr, wr_visible, rd_ptr_gray_sync, rd_ptr_at_wr;
+  // The other side's pointer is decoded into a register, and full and free
+  // are registered, so no Gray decode or compare sits in front of a pointer
+  // adder. The read pointer is seen a cycle later, which only delays free
+  // space.
+  logic [ADDR_BITS:0] wr_ptr, wr_ptr_next, wr_visible, rd_ptr_gray_sync, rd_ptr_at_wr;
   logic [ADDR_BITS:0] rd_ptr, rd_ptr_gray, wr_visible_gray, wr_visible_gray_sync;
-  logic               wr_accept, tainted, own_reset, do_commit, do_rollback;
+  logic [ADDR_BITS:0] wr_used_next;
+  logic               wr_accept, wr_full_q, tainted, own_reset, do_commit, do_rollback;
 
-  assign wr_accept = wr_en && !wr_full;
+  assign wr_accept = wr_en && !wr_full_q && !wr_rst_local;
 
   always_ff @(posedge wr_clk) begin
     if (wr_accept) mem[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
@@ -82,16 +87,32 @@ module cdc_fifo #(
 
   assign do_rollback = COMMIT && (wr_rollback || (wr_commit && tainted));
   assign do_commit   = !COMMIT || (wr_commit && !do_rollback);
+  assign wr_ptr_next = do_rollback ? wr_visible : wr_ptr + (ADDR_BITS+1)'(wr_accept);
+  assign wr_used_next = wr_ptr_next - rd_ptr_at_wr;
 
   always_ff @(posedge wr_clk or posedge wr_rst_local) begin
     if (wr_rst_local) begin
       wr_ptr     <= '0;
       wr_visible <= '0;
-    end else if (do_rollback) begin
-      wr_ptr     <= wr_visible;
+      wr_full_q  <= 1'b1;
+      wr_free    <= '0;
     end else begin
-      wr_ptr <= wr_ptr + (ADDR_BITS+1)'(wr_accept);
-      if (do_commit) wr_visible <= wr_ptr + (ADDR_BITS+1)'(wr_accept);
+      wr_ptr <= wr_ptr_next;
+      if (do_commit) wr_visible <= wr_ptr_next;
+      wr_full_q <= wr_used_next == (ADDR_BITS+1)'(DEPTH);
+      wr_free   <= (ADDR_BITS+1)'(DEPTH) - wr_used_next;
+    end
+  end
+
+  assign wr_full = wr_full_q;
+
+  always_ff @(posedge wr_clk or posedge wr_rst_local) begin
+    if (wr_rst_local) begin
+      rd_ptr_at_wr    <= '0;
+      wr_visible_gray <= '0;
+    end else begin
+      rd_ptr_at_wr    <= from_gray(rd_ptr_gray_sync);
+      wr_visible_gray <= to_gray(wr_visible);
     end
   end
 
@@ -102,20 +123,11 @@ module cdc_fifo #(
     .q   (rd_ptr_gray_sync)
   );
 
-  assign rd_ptr_at_wr = from_gray(rd_ptr_gray_sync);
-  assign wr_free      = wr_rst_local ? '0 : (ADDR_BITS+1)'(DEPTH) - (wr_ptr - rd_ptr_at_wr);
-  assign wr_full      = wr_rst_local || (wr_ptr - rd_ptr_at_wr) == (ADDR_BITS+1)'(DEPTH);
-
   // ==========================================================================
   // Read side
   // ==========================================================================
-  logic [ADDR_BITS:0] wr_visible_at_rd, rd_ptr_next;
-  logic               rd_accept;
-
-  always_ff @(posedge wr_clk or posedge wr_rst_local) begin
-    if (wr_rst_local) wr_visible_gray <= '0;
-    else              wr_visible_gray <= to_gray(wr_visible);
-  end
+  logic [ADDR_BITS:0] wr_visible_at_rd, rd_ptr_plus1, rd_ptr_next;
+  logic               rd_accept, rd_empty_q;
 
   cdc_sync #(.WIDTH(ADDR_BITS + 1)) u_wr_ptr_sync (
     .clk (rd_clk),
@@ -124,21 +136,28 @@ module cdc_fifo #(
     .q   (wr_visible_gray_sync)
   );
 
-  assign wr_visible_at_rd = from_gray(wr_visible_gray_sync);
-  assign rd_count  = rd_rst_local ? '0 : wr_visible_at_rd - rd_ptr;
-  assign rd_empty  = rd_rst_local || (rd_count == '0);
-  assign rd_accept = rd_en && !rd_empty;
-  assign rd_ptr_next = rd_ptr + (ADDR_BITS+1)'(rd_accept);
+  assign rd_accept   = rd_en && !rd_empty_q;
+  assign rd_ptr_next = rd_accept ? rd_ptr_plus1 : rd_ptr;
 
   always_ff @(posedge rd_clk or posedge rd_rst_local) begin
     if (rd_rst_local) begin
-      rd_ptr      <= '0;
-      rd_ptr_gray <= '0;
+      rd_ptr           <= '0;
+      rd_ptr_plus1     <= (ADDR_BITS+1)'(1);
+      rd_ptr_gray      <= '0;
+      wr_visible_at_rd <= '0;
+      rd_empty_q       <= 1'b1;
+      rd_count         <= '0;
     end else begin
-      rd_ptr      <= rd_ptr_next;
-      rd_ptr_gray <= to_gray(rd_ptr_next);
+      rd_ptr           <= rd_ptr_next;
+      rd_ptr_plus1     <= rd_ptr_next + (ADDR_BITS+1)'(1);
+      rd_ptr_gray      <= to_gray(rd_ptr_next);
+      wr_visible_at_rd <= from_gray(wr_visible_gray_sync);
+      rd_empty_q       <= (wr_visible_at_rd == rd_ptr_next);
+      rd_count         <= wr_visible_at_rd - rd_ptr_next;
     end
   end
+
+  assign rd_empty = rd_empty_q;
 
   // The read address runs one entry ahead on a pop, so the registered block
   // RAM output always shows the head entry (first-word fall-through).

@@ -1,0 +1,257 @@
+// ============================================================================
+// lane_framer.sv : frame checks and lane FIFO writes
+// ============================================================================
+// Payload words are written two words behind the lane, so the CRC words never
+// reach the FIFO. A frame is committed at its EOF when every check passes.
+// Otherwise it is rolled back and a single bad-frame marker is committed in
+// its place. A frame that starts with less than ROOM_NEEDED entries free is
+// dropped as an overflow. If its marker finds no room either, the reasons of
+// later bad frames join that marker until it can be written.
+
+module lane_framer
+  import srp_pkg::*;
+#(
+  parameter logic [4:0] UNIT = 5'd0
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        locked,
+  input  logic        word_valid,
+  input  logic [15:0] word,
+  input  logic [1:0]  kflag,
+  input  logic        word_error,
+  output logic        fifo_write,
+  output logic [17:0] fifo_entry,
+  output logic        fifo_commit,
+  output logic        fifo_rollback,
+  input  logic [10:0] fifo_free,
+  output logic        frame_good,
+  output logic        frame_bad
+);
+
+  localparam logic [15:0] HEADER       = {MSG_FRAME, 7'b0, UNIT};
+  localparam int          ROOM_NEEDED  = FRAME_WORDS + 2;
+
+  // ==========================================================================
+  // Word classes, registered
+  // ==========================================================================
+  logic        in_valid, in_sof, in_eof, in_data, in_error;
+  logic [15:0] in_word;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      in_valid <= 1'b0;
+      in_sof   <= 1'b0;
+      in_eof   <= 1'b0;
+      in_data  <= 1'b0;
+      in_error <= 1'b0;
+      in_word  <= '0;
+    end else begin
+      // an idle inside a frame is a stall of the front end
+      in_valid <= word_valid && !((word == WORD_IDLE) && (kflag == KFLAG_IDLE) && !word_error);
+      in_sof   <= (word == WORD_SOF) && (kflag == KFLAG_SOF) && !word_error;
+      in_eof   <= (word == WORD_EOF) && (kflag == KFLAG_EOF) && !word_error;
+      in_data  <= (kflag == 2'b00) || word_error;
+      in_error <= word_error;
+      in_word  <= word;
+    end
+  end
+
+  // ==========================================================================
+  // Frame state
+  // ==========================================================================
+  // held[0] is the older of the two words that may still be the CRC. Words
+  // are at least five cycles apart, so the checks below are registered, some
+  // of them twice, and settle between words.
+  logic        in_frame, dropping;
+  logic [4:0]  reasons;
+  logic [1:0]  held_count;
+  logic [15:0] held [2];
+  logic [7:0]  count;
+  logic [31:0] crc, crc_next;
+  logic        crc_match, header_match, full_length, room, marker_room;
+  logic        eof_clean;
+  logic [4:0]  eof_reasons;
+
+  crc32_word u_crc (
+    .crc  (crc),
+    .data (held[0]),
+    .next (crc_next)
+  );
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      crc_match    <= 1'b0;
+      header_match <= 1'b0;
+      full_length  <= 1'b0;
+      room         <= 1'b0;
+      marker_room  <= 1'b0;
+      eof_clean    <= 1'b0;
+      eof_reasons  <= '0;
+    end else begin
+      crc_match    <= (~crc == {held[0], held[1]});
+      header_match <= (held[0] == HEADER);
+      full_length  <= (held_count == 2'd2) && (count == 8'(FRAME_WORDS));
+      room         <= (fifo_free >= 11'(ROOM_NEEDED));
+      marker_room  <= (fifo_free >= 11'd2);
+      eof_clean    <= full_length && crc_match && (reasons == '0);
+      eof_reasons  <= reasons | (!full_length ? BAD_LENGTH[4:0] :
+                                 !crc_match   ? BAD_CRC[4:0]    : 5'b0);
+    end
+  end
+
+  // marker waiting for room
+  logic       marker_pending;
+  logic [4:0] marker_reasons;
+
+  // ==========================================================================
+  // Decision, acted on one cycle later
+  // ==========================================================================
+  logic       close_bad;
+  logic [4:0] close_reasons;
+  logic       act_valid, act_close, act_sof, act_eof, act_error;
+  logic [4:0] act_reasons;
+  logic [15:0] act_word;
+
+  always_comb begin
+    close_bad     = 1'b0;
+    close_reasons = reasons;
+    if (in_frame && !locked && !act_close) begin
+      close_bad     = 1'b1;
+      close_reasons = reasons | BAD_CODE[4:0];
+    end else if (in_valid && in_frame) begin
+      if (in_sof) begin
+        close_bad     = 1'b1;
+        close_reasons = reasons | BAD_LENGTH[4:0];
+      end else if (in_eof) begin
+        close_bad     = !eof_clean;
+        close_reasons = eof_reasons;
+      end else if (!in_data) begin
+        close_bad     = 1'b1;
+        close_reasons = reasons | BAD_FORMAT[4:0];
+      end else if (full_length) begin
+        close_bad     = 1'b1;
+        close_reasons = reasons | BAD_LENGTH[4:0] | (in_error ? BAD_CODE[4:0] : 5'b0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      act_valid   <= 1'b0;
+      act_close   <= 1'b0;
+      act_sof     <= 1'b0;
+      act_eof     <= 1'b0;
+      act_error   <= 1'b0;
+      act_reasons <= '0;
+      act_word    <= '0;
+    end else begin
+      act_valid   <= in_valid && in_frame && !close_bad && !in_sof;
+      act_close   <= close_bad;
+      act_sof     <= in_valid && in_sof && locked;
+      act_eof     <= in_eof;
+      act_error   <= in_error;
+      act_reasons <= close_reasons;
+      act_word    <= in_word;
+    end
+  end
+
+  // ==========================================================================
+  // Sequencer
+  // ==========================================================================
+  logic [1:0] kind;
+
+  always_comb begin
+    if (count == 8'd0)                         kind = ENTRY_FIRST;
+    else if (count == 8'(FRAME_WORDS - 1))     kind = ENTRY_LAST;
+    else                                       kind = ENTRY_BODY;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      in_frame       <= 1'b0;
+      dropping       <= 1'b0;
+      reasons        <= '0;
+      held_count     <= '0;
+      held[0]        <= '0;
+      held[1]        <= '0;
+      count          <= '0;
+      crc            <= '1;
+      marker_pending <= 1'b0;
+      marker_reasons <= '0;
+      fifo_write     <= 1'b0;
+      fifo_entry     <= '0;
+      fifo_commit    <= 1'b0;
+      fifo_rollback  <= 1'b0;
+      frame_good     <= 1'b0;
+      frame_bad      <= 1'b0;
+    end else begin
+      fifo_write    <= 1'b0;
+      fifo_commit   <= 1'b0;
+      fifo_rollback <= 1'b0;
+      frame_good    <= 1'b0;
+      frame_bad     <= 1'b0;
+
+      // marker, once the rollback is through, between words
+      if (marker_pending && !in_valid && !act_valid && !act_sof && !act_close &&
+          !fifo_rollback && marker_room) begin
+        marker_pending <= 1'b0;
+        fifo_write     <= 1'b1;
+        fifo_entry     <= {ENTRY_BAD, 11'b0, marker_reasons};
+        fifo_commit    <= 1'b1;
+        frame_bad      <= 1'b1;
+      end
+
+      if (act_close) begin
+        in_frame       <= 1'b0;
+        fifo_rollback  <= 1'b1;
+        marker_pending <= 1'b1;
+        marker_reasons <= marker_pending ? (marker_reasons | act_reasons) : act_reasons;
+      end
+
+      if (act_sof) begin
+        // new frame, dropped if it may not fit beside a waiting marker
+        in_frame   <= 1'b1;
+        held_count <= '0;
+        count      <= '0;
+        crc        <= '1;
+        if (!room) begin
+          dropping <= 1'b1;
+          reasons  <= BAD_OVERFLOW[4:0];
+        end else begin
+          dropping <= 1'b0;
+          reasons  <= '0;
+        end
+      end else if (act_valid) begin
+        if (act_eof) begin
+          in_frame    <= 1'b0;
+          fifo_commit <= 1'b1;
+          frame_good  <= 1'b1;
+        end else begin
+          if (act_error) reasons <= reasons | BAD_CODE[4:0];
+          held[0] <= held[1];
+          held[1] <= act_word;
+          if (held_count != 2'd2) begin
+            held_count <= held_count + 2'd1;
+          end else begin
+            if (count == 8'd0 && !header_match)
+              reasons <= reasons | BAD_FORMAT[4:0] | (act_error ? BAD_CODE[4:0] : 5'b0);
+            fifo_write <= !dropping;
+            fifo_entry <= {kind, held[0]};
+            count      <= count + 8'd1;
+            crc        <= crc_next;
+          end
+        end
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // a frame word must never go in ahead of the marker of the frame before
+  always @(posedge clk) begin
+    if (!rst && act_valid && !act_eof && held_count == 2'd2 && !dropping && marker_pending)
+      $error("lane_framer: frame word written ahead of its marker");
+  end
+`endif
+
+endmodule

@@ -1,0 +1,179 @@
+// ============================================================================
+// lane_group.sv : six frame lanes on one forwarded clock
+// ============================================================================
+
+module lane_group
+  import srp_pkg::*;
+#(
+  parameter int GROUP       = 0,
+  parameter int DWELL_CHARS = 128
+) (
+  input  logic                              fwd_clk,
+  input  logic [GROUP_LANES-1:0]            lane,
+  input  logic                              clk_core,
+  input  logic                              rst_core,
+  input  logic                              reset_request,
+  output logic [GROUP_LANES-1:0]            frm_valid,
+  output logic [GROUP_LANES-1:0][17:0]      frm_entry,
+  input  logic [GROUP_LANES-1:0]            frm_ready,
+  output logic [GROUP_LANES-1:0]            lane_locked,
+  output logic                              clock_running,
+  output logic [GROUP_LANES-1:0]            frame_good_pulse,
+  output logic [GROUP_LANES-1:0]            frame_bad_pulse
+);
+
+  // ==========================================================================
+  // Edge clock and divided clock
+  // ==========================================================================
+  logic eclk, sclk;
+
+  ECLKSYNCB u_eclk_sync (
+    .ECLKI (fwd_clk),
+    .STOP  (1'b0),
+    .ECLKO (eclk)
+  );
+
+  // default DIV "2.0"
+  CLKDIVF u_clk_div (
+    .CLKI    (eclk),
+    .RST     (1'b0),
+    .ALIGNWD (1'b0),
+    .CDIVX   (sclk)
+  );
+
+  // ==========================================================================
+  // Clock monitor
+  // ==========================================================================
+  // The beat counter is reset by the core reset only. The group reset must
+  // not stop it, or a group held in reset could never see its clock return.
+  localparam int SILENCE_LIMIT = 63;   // core cycles, about ten beat periods
+  localparam int BEATS_NEEDED  = 15;
+
+  logic       rst_beat;
+  logic [2:0] beat_count;
+  logic       beat_core, beat_seen, beat_edge;
+  logic [5:0] silence;
+  logic [3:0] beats;
+
+  reset_sync u_beat_reset (
+    .clk     (sclk),
+    .rst_in  (rst_core),
+    .rst_out (rst_beat)
+  );
+
+  always_ff @(posedge sclk or posedge rst_beat) begin
+    if (rst_beat) beat_count <= '0;
+    else          beat_count <= beat_count + 3'd1;
+  end
+
+  cdc_sync u_beat_sync (
+    .clk (clk_core),
+    .rst (rst_core),
+    .d   (beat_count[2]),
+    .q   (beat_core)
+  );
+
+  assign beat_edge = beat_core ^ beat_seen;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      beat_seen     <= 1'b0;
+      silence       <= '0;
+      beats         <= '0;
+      clock_running <= 1'b0;
+    end else begin
+      beat_seen <= beat_core;
+      if (beat_edge) begin
+        silence <= '0;
+        if (beats != 4'(BEATS_NEEDED)) beats <= beats + 4'd1;
+        else                           clock_running <= 1'b1;
+      end else if (silence == 6'(SILENCE_LIMIT)) begin
+        beats         <= '0;
+        clock_running <= 1'b0;
+      end else begin
+        silence <= silence + 6'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Group reset
+  // ==========================================================================
+  // Held for RESET_HOLD core cycles after a request, and for as long as the
+  // clock is not running. Both sides of every lane FIFO take it together.
+  localparam int RESET_HOLD = 15;
+
+  logic [3:0] hold;
+  logic       rst_group, rst_sclk;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      hold      <= '0;
+      rst_group <= 1'b1;
+    end else begin
+      if (reset_request)      hold <= 4'(RESET_HOLD);
+      else if (hold != 4'd0)  hold <= hold - 4'd1;
+      rst_group <= reset_request || hold != 4'd0 || !clock_running;
+    end
+  end
+
+  reset_sync u_sclk_reset (
+    .clk     (sclk),
+    .rst_in  (rst_group),
+    .rst_out (rst_sclk)
+  );
+
+  // ==========================================================================
+  // Lanes and their shared delay training
+  // ==========================================================================
+  logic [GROUP_LANES-1:0] char_valid, char_error, char_comma, lock_enable;
+  logic [GROUP_LANES-1:0] delay_loadn, delay_move;
+  logic                   delay_direction;
+  logic [GROUP_LANES-1:0] locked_sclk, locked_core;
+
+  link_trainer #(
+    .LANES       (GROUP_LANES),
+    .DWELL_CHARS (DWELL_CHARS)
+  ) u_trainer (
+    .clk             (sclk),
+    .rst             (rst_sclk),
+    .char_valid      (char_valid),
+    .char_error      (char_error),
+    .char_comma      (char_comma),
+    .locked          (locked_sclk),
+    .lock_enable     (lock_enable),
+    .delay_loadn     (delay_loadn),
+    .delay_move      (delay_move),
+    .delay_direction (delay_direction)
+  );
+
+  for (genvar i = 0; i < GROUP_LANES; i++) begin : g_lane
+    lane_rx #(
+      .UNIT (5'(GROUP * GROUP_LANES + i))
+    ) u_lane (
+      .eclk            (eclk),
+      .sclk            (sclk),
+      .rst_sclk        (rst_sclk),
+      .pin             (lane[i]),
+      .delay_loadn     (delay_loadn[i]),
+      .delay_move      (delay_move[i]),
+      .delay_direction (delay_direction),
+      .char_valid      (char_valid[i]),
+      .char_error      (char_error[i]),
+      .char_comma      (char_comma[i]),
+      .lock_enable     (lock_enable[i]),
+      .locked_sclk     (locked_sclk[i]),
+      .clk_core        (clk_core),
+      .rst_core        (rst_group),
+      .frm_valid       (frm_valid[i]),
+      .frm_entry       (frm_entry[i]),
+      .frm_ready       (frm_ready[i]),
+      .locked_core     (locked_core[i]),
+      .frame_good_core (frame_good_pulse[i]),
+      .frame_bad_core  (frame_bad_pulse[i])
+    );
+  end
+
+  assign lane_locked = locked_core & {GROUP_LANES{!rst_group}};
+
+endmodule

@@ -1,0 +1,165 @@
+// ============================================================================
+// lane_rx.sv : one frame lane, pin to lane FIFO
+// ============================================================================
+
+module lane_rx #(
+  parameter logic [4:0] UNIT = 5'd0
+) (
+  // lane group side
+  input  logic        eclk,
+  input  logic        sclk,
+  input  logic        rst_sclk,
+  input  logic        pin,
+  input  logic        delay_loadn,
+  input  logic        delay_move,
+  input  logic        delay_direction,
+  output logic        char_valid,
+  output logic        char_error,
+  output logic        char_comma,
+  input  logic        lock_enable,
+  output logic        locked_sclk,
+
+  // core side
+  input  logic        clk_core,
+  input  logic        rst_core,
+  output logic        frm_valid,
+  output logic [17:0] frm_entry,
+  input  logic        frm_ready,
+  output logic        locked_core,
+  output logic        frame_good_core,
+  output logic        frame_bad_core
+);
+
+  // ==========================================================================
+  // Capture, four bits per SCLK
+  // ==========================================================================
+  logic pin_delayed;
+  logic [3:0] capture;
+
+  // default DEL_MODE and DEL_VALUE, tap 0 after LOADN
+  DELAYF u_delay (
+    .A         (pin),
+    .LOADN     (delay_loadn),
+    .MOVE      (delay_move),
+    .DIRECTION (delay_direction),
+    .Z         (pin_delayed),
+    .CFLAG     ()
+  );
+
+  IDDRX2F u_iddr (
+    .D       (pin_delayed),
+    .SCLK    (sclk),
+    .ECLK    (eclk),
+    .RST     (rst_sclk),
+    .ALIGNWD (1'b0),
+    .Q3      (capture[3]),
+    .Q2      (capture[2]),
+    .Q1      (capture[1]),
+    .Q0      (capture[0])
+  );
+
+  // ==========================================================================
+  // Link layer
+  // ==========================================================================
+  logic        word_valid, word_error, locked;
+  logic [15:0] word;
+  logic [1:0]  kflag;
+
+  link_receiver #(.BITS (4)) u_receiver (
+    .clk         (sclk),
+    .rst         (rst_sclk),
+    .bits        (capture),
+    .char_valid  (char_valid),
+    .char_error  (char_error),
+    .char_comma  (char_comma),
+    .lock_enable (lock_enable),
+    .word_valid  (word_valid),
+    .word        (word),
+    .kflag       (kflag),
+    .word_error  (word_error),
+    .locked      (locked)
+  );
+
+  // ==========================================================================
+  // Framing
+  // ==========================================================================
+  logic        fifo_write, fifo_commit, fifo_rollback;
+  logic [17:0] fifo_entry;
+  logic [10:0] fifo_free;
+  logic        frame_good, frame_bad;
+
+  lane_framer #(.UNIT (UNIT)) u_framer (
+    .clk           (sclk),
+    .rst           (rst_sclk),
+    .locked        (locked),
+    .word_valid    (word_valid & locked),
+    .word          (word),
+    .kflag         (kflag),
+    .word_error    (word_error),
+    .fifo_write    (fifo_write),
+    .fifo_entry    (fifo_entry),
+    .fifo_commit   (fifo_commit),
+    .fifo_rollback (fifo_rollback),
+    .fifo_free     (fifo_free),
+    .frame_good    (frame_good),
+    .frame_bad     (frame_bad)
+  );
+
+  // ==========================================================================
+  // Lane FIFO, one block RAM
+  // ==========================================================================
+  logic        fifo_empty;
+
+  cdc_fifo #(
+    .WIDTH     (18),
+    .ADDR_BITS (10),
+    .COMMIT    (1'b1)
+  ) u_fifo (
+    .wr_clk      (sclk),
+    .wr_rst      (rst_sclk),
+    .wr_en       (fifo_write),
+    .wr_data     (fifo_entry),
+    .wr_full     (),
+    .wr_commit   (fifo_commit),
+    .wr_rollback (fifo_rollback),
+    .wr_free     (fifo_free),
+    .rd_clk      (clk_core),
+    .rd_rst      (rst_core),
+    .rd_en       (frm_valid & frm_ready),
+    .rd_data     (frm_entry),
+    .rd_empty    (fifo_empty),
+    .rd_count    ()
+  );
+
+  assign frm_valid   = !fifo_empty;
+  assign locked_sclk = locked;
+
+  // ==========================================================================
+  // Status into the core domain
+  // ==========================================================================
+  cdc_sync u_locked_sync (
+    .clk (clk_core),
+    .rst (rst_core),
+    .d   (locked),
+    .q   (locked_core)
+  );
+
+  cdc_pulse u_good_pulse (
+    .clk_src   (sclk),
+    .rst_src   (rst_sclk),
+    .pulse_src (frame_good),
+    .clk_dst   (clk_core),
+    .rst_dst   (rst_core),
+    .pulse_dst (frame_good_core)
+  );
+
+  cdc_pulse u_bad_pulse (
+    .clk_src   (sclk),
+    .rst_src   (rst_sclk),
+    .pulse_src (frame_bad),
+    .clk_dst   (clk_core),
+    .rst_dst   (rst_core),
+    .pulse_dst (frame_bad_core)
+  );
+
+endmodule

@@ -1,0 +1,100 @@
+// ============================================================================
+// link_receiver.sv : alignment, decoding, words and lock of one lane
+// ============================================================================
+// The characters go out to the delay trainer, which enables the lock logic
+// once the lane has its tap.
+
+module link_receiver #(
+  parameter int BITS = 2
+) (
+  input  logic            clk,
+  input  logic            rst,
+  input  logic [BITS-1:0] bits,
+  output logic            char_valid,
+  output logic            char_error,
+  output logic            char_comma,
+  input  logic            lock_enable,
+  output logic            word_valid,
+  output logic [15:0]     word,
+  output logic [1:0]      kflag,
+  output logic            word_error,
+  output logic            locked
+);
+
+  // ==========================================================================
+  // Characters
+  // ==========================================================================
+  logic [BITS-1:0] line_bits;
+  logic            realign;
+  logic            code_valid, code_comma;
+  logic [9:0]      code;
+  logic            char_k, char_code_error, char_disparity_error;
+  logic [7:0]      char_data;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) line_bits <= '0;
+    else     line_bits <= bits;
+  end
+
+  link_aligner #(.BITS (BITS)) u_aligner (
+    .clk        (clk),
+    .rst        (rst),
+    .bits       (line_bits),
+    .realign    (realign),
+    .code_valid (code_valid),
+    .code       (code),
+    .comma      (code_comma)
+  );
+
+  link_decoder u_decoder (
+    .clk             (clk),
+    .rst             (rst),
+    .code_valid      (code_valid),
+    .code            (code),
+    .comma           (code_comma),
+    .char_valid      (char_valid),
+    .char_data       (char_data),
+    .char_k          (char_k),
+    .char_comma      (char_comma),
+    .code_error      (char_code_error),
+    .disparity_error (char_disparity_error)
+  );
+
+  assign char_error = char_code_error | char_disparity_error;
+
+  // ==========================================================================
+  // Words
+  // ==========================================================================
+  link_word u_word (
+    .clk        (clk),
+    .rst        (rst),
+    .char_valid (char_valid),
+    .char_data  (char_data),
+    .char_k     (char_k),
+    .char_error (char_error),
+    .word_valid (word_valid),
+    .word       (word),
+    .kflag      (kflag),
+    .word_error (word_error)
+  );
+
+  // ==========================================================================
+  // Lock
+  // ==========================================================================
+  // Realignment on any comma is allowed only while the lane is not locked.
+  assign realign = !locked;
+
+  link_lock u_lock (
+    .clk        (clk),
+    .rst        (rst),
+    .enable     (lock_enable),
+    .char_valid (char_valid),
+    .char_error (char_error),
+    .word_valid (word_valid),
+    .word       (word),
+    .kflag      (kflag),
+    .word_error (word_error),
+    .locked     (locked)
+  );
+
+endmodule

@@ -1,0 +1,101 @@
+// ============================================================================
+// link_rx_x1.sv : 240 Mb/s lane receiver, core clock
+// ============================================================================
+
+module link_rx_x1 #(
+  parameter int DWELL_CHARS = 128
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        pin,
+  output logic        word_valid,
+  output logic [15:0] word,
+  output logic [1:0]  kflag,
+  output logic        code_error,
+  output logic        locked
+);
+
+  // ==========================================================================
+  // Capture
+  // ==========================================================================
+  logic delay_loadn, delay_move, delay_direction;
+  logic pin_delayed;
+  logic rise_bit, fall_bit;
+
+  // default DEL_MODE and DEL_VALUE, tap 0 after LOADN
+  DELAYF u_delay (
+    .A         (pin),
+    .LOADN     (delay_loadn),
+    .MOVE      (delay_move),
+    .DIRECTION (delay_direction),
+    .Z         (pin_delayed),
+    .CFLAG     ()
+  );
+
+  IDDRX1F u_iddr (
+    .D    (pin_delayed),
+    .SCLK (clk),
+    .RST  (rst),
+    .Q0   (rise_bit),
+    .Q1   (fall_bit)
+  );
+
+  // ==========================================================================
+  // Lane and its delay training
+  // ==========================================================================
+  logic        char_valid, char_error, char_comma, lock_enable;
+  logic        assembled_valid, assembled_error, link_locked;
+  logic [15:0] assembled_word;
+  logic [1:0]  assembled_kflag;
+
+  link_receiver #(.BITS (2)) u_receiver (
+    .clk         (clk),
+    .rst         (rst),
+    .bits        ({fall_bit, rise_bit}),
+    .char_valid  (char_valid),
+    .char_error  (char_error),
+    .char_comma  (char_comma),
+    .lock_enable (lock_enable),
+    .word_valid  (assembled_valid),
+    .word        (assembled_word),
+    .kflag       (assembled_kflag),
+    .word_error  (assembled_error),
+    .locked      (link_locked)
+  );
+
+  link_trainer #(
+    .LANES       (1),
+    .DWELL_CHARS (DWELL_CHARS)
+  ) u_trainer (
+    .clk             (clk),
+    .rst             (rst),
+    .char_valid      (char_valid),
+    .char_error      (char_error),
+    .char_comma      (char_comma),
+    .locked          (link_locked),
+    .lock_enable     (lock_enable),
+    .delay_loadn     (delay_loadn),
+    .delay_move      (delay_move),
+    .delay_direction (delay_direction)
+  );
+
+  // ==========================================================================
+  // Outputs
+  // ==========================================================================
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      word_valid <= 1'b0;
+      word       <= '0;
+      kflag      <= '0;
+      code_error <= 1'b0;
+      locked     <= 1'b0;
+    end else begin
+      word_valid <= assembled_valid & link_locked;
+      word       <= assembled_word;
+      kflag      <= assembled_kflag;
+      code_error <= assembled_valid & link_locked & assembled_error;
+      locked     <= link_locked;
+    end
+  end
+
+endmodule

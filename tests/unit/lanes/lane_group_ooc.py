@@ -1,0 +1,7 @@
+# ============================================================================
+# lane_group_ooc.py : clock targets for the lane group timing run
+# ============================================================================
+# A third above the 150 MHz divided clock and the 120 MHz core clock.
+
+ctx.addClock("u_group.sclk", 200)
+ctx.addClock("clk_core", 160)
