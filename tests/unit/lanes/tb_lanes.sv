@@ -310,7 +310,7 @@ module tb_lanes;
   end
 
   // ==========================================================================
-  // Helpers
+  // Checking tasks
   // ==========================================================================
   task automatic wait_locked(input string what);
     int waited = 0;
