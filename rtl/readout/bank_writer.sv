@@ -1,0 +1,326 @@
+// ============================================================================
+// bank_writer.sv : lane FIFO into the bank, per-event frame decisions
+// ============================================================================
+
+module bank_writer
+  import srp_pkg::*;
+  import readout_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst,
+  input  logic                      resync,
+
+  // lane FIFO
+  input  logic                      frm_valid,
+  input  logic [17:0]               frm_entry,
+  output logic                      frm_ready,
+  input  logic                      lane_locked,
+
+  // slot state from the hub
+  input  logic [SLOTS-1:0]          reserved,
+  input  logic [SLOTS-1:0]          new_reservation,
+  input  logic [SLOT_BITS-1:0]      oldest,
+  input  logic [SLOT_BITS-1:0]      probe_slot,
+  input  logic                      probe_valid,
+  input  logic [11:0]               probe_event,
+  input  logic                      probe_expired,
+
+  // bank write port
+  output logic [LANES-1:0]          wr_en,
+  output logic [BANK_ADDR_BITS-1:0] wr_addr,
+  output logic [LANES-1:0][15:0]    wr_data,
+
+  // decisions
+  output logic [SLOTS-1:0]          present,
+  output logic [SLOTS-1:0]          missing,
+  output logic [SLICE_COUNTS-1:0]   count
+);
+
+  typedef enum logic [2:0] {
+    W_IDLE, W_EVENT, W_BODY, W_DISCARD, W_SCAN
+  } writer_state_t;
+
+  writer_state_t state;
+
+  logic [1:0]  kind;
+  logic [15:0] data;
+  logic        take;
+
+  logic [15:0]          header;
+  logic [SLOT_BITS-1:0] slot;
+  logic [SLOTS-1:0]     slot_select;
+  logic [7:0]           word;
+  logic                 lost;
+  logic                 locked;
+
+  // Every decision is taken at the probe slot, which steps through the
+  // slots one per cycle, so one multiplexer serves the frame match, the
+  // ordered scan and the unlock and timeout check. The probe is registered
+  // once more here with the decision state of its slot. That slot is never
+  // the one being decided, which is a cycle behind.
+  logic [SLOT_BITS-1:0] here;
+  logic                 here_valid, here_free, here_expired;
+  logic [11:0]          here_event;
+  logic                 undecided;
+  logic                 write_ok;
+  logic                 at_last_word;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      here         <= '0;
+      here_valid   <= 1'b0;
+      here_free    <= 1'b0;
+      here_expired <= 1'b0;
+      here_event   <= '0;
+    end else begin
+      here         <= probe_slot;
+      here_valid   <= probe_valid && !resync;
+      here_free    <= (!present[probe_slot] && !missing[probe_slot])
+                      || new_reservation[probe_slot];
+      here_expired <= probe_expired;
+      here_event   <= probe_event;
+    end
+  end
+
+  assign kind = frm_entry[17:16];
+  assign data = frm_entry[15:0];
+
+  assign undecided    = here_valid && here_free;
+  assign write_ok     = !lost && |(slot_select & reserved & ~new_reservation);
+  assign at_last_word = word == LAST_FRAME_WORD[7:0];
+
+  // ==========================================================================
+  // Entry acceptance
+  // ==========================================================================
+  // The event number word waits until the probe reaches its slot.
+  always_comb begin
+    case (state)
+      W_EVENT: frm_ready = kind != ENTRY_BODY || here == data[SLOT_BITS-1:0];
+      W_SCAN:  frm_ready = 1'b0;
+      default: frm_ready = 1'b1;
+    endcase
+  end
+
+  assign take = frm_valid && frm_ready;
+
+  // ==========================================================================
+  // Ordered scan
+  // ==========================================================================
+  // A finished frame marks the undecided events between the oldest slot and
+  // its own missing, then its own present. A bad-frame marker marks the
+  // first undecided event from the oldest slot missing.
+  logic                 scan_marker, scan_active, scan_here, scan_end;
+  logic [SLOT_BITS-1:0] scan_base, scan_steps;
+  logic                 set_present, set_missing, scan_missing;
+  logic                 check_missing_unlock, check_missing_timeout;
+
+  assign scan_here = state == W_SCAN && (scan_active || here == scan_base);
+
+  always_comb begin
+    set_present  = 1'b0;
+    scan_missing = 1'b0;
+    scan_end     = 1'b0;
+    if (scan_here) begin
+      if (scan_marker) begin
+        scan_missing = undecided;
+        scan_end     = undecided || scan_steps == SLOT_BITS'(SLOTS - 1);
+      end else if (here == slot) begin
+        set_present = undecided;
+        scan_end    = 1'b1;
+      end else begin
+        scan_missing = undecided;
+        scan_end     = scan_steps == SLOT_BITS'(SLOTS - 1);
+      end
+    end
+  end
+
+  // unlock and timeout check while no scan runs
+  assign check_missing_unlock  = state != W_SCAN && undecided && !locked;
+  assign check_missing_timeout = state != W_SCAN && undecided && locked && here_expired;
+  assign set_missing           = scan_missing || check_missing_unlock || check_missing_timeout;
+
+  // ==========================================================================
+  // Frame sequencing
+  // ==========================================================================
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state       <= W_IDLE;
+      header      <= '0;
+      slot        <= '0;
+      slot_select <= '0;
+      word        <= '0;
+      lost        <= 1'b0;
+      scan_marker <= 1'b0;
+      scan_active <= 1'b0;
+      scan_base   <= '0;
+      scan_steps  <= '0;
+      locked      <= 1'b0;
+    end else begin
+      locked <= lane_locked;
+
+      if (state == W_BODY && !write_ok) lost <= 1'b1;
+
+      if (take) begin
+        case (kind)
+          ENTRY_FIRST: begin
+            header <= data;
+            state  <= W_EVENT;
+          end
+
+          ENTRY_BAD: begin
+            state       <= W_SCAN;
+            scan_marker <= 1'b1;
+            scan_active <= 1'b0;
+            scan_base   <= oldest;
+            scan_steps  <= '0;
+          end
+
+          ENTRY_LAST: begin
+            if (state == W_BODY && at_last_word && write_ok) begin
+              state       <= W_SCAN;
+              scan_marker <= 1'b0;
+              scan_active <= 1'b0;
+              scan_base   <= oldest;
+              scan_steps  <= '0;
+            end else begin
+              state <= W_IDLE;
+            end
+          end
+
+          default: begin
+            case (state)
+              W_EVENT: begin
+                slot        <= data[SLOT_BITS-1:0];
+                slot_select <= SLOTS'(1) << data[SLOT_BITS-1:0];
+                word        <= 8'd2;
+                lost        <= 1'b0;
+                if (undecided && here_event == data[15:4]) state <= W_BODY;
+                else                                       state <= W_DISCARD;
+              end
+              W_BODY: begin
+                if (at_last_word) state <= W_DISCARD;
+                else              word  <= word + 8'd1;
+              end
+              default: state <= W_DISCARD;
+            endcase
+          end
+        endcase
+      end
+
+      if (scan_here) begin
+        scan_active <= 1'b1;
+        scan_steps  <= scan_steps + 1'b1;
+        if (scan_end) state <= W_IDLE;
+      end
+
+      // a frame in progress is dropped up to its last entry
+      if (resync) begin
+        if (state == W_EVENT || state == W_BODY) state <= W_DISCARD;
+        else if (state == W_SCAN)                state <= W_IDLE;
+        lost <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Decisions
+  // ==========================================================================
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      present <= '0;
+      missing <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (resync || new_reservation[s]) begin
+          present[s] <= 1'b0;
+          missing[s] <= 1'b0;
+        end else if (here == SLOT_BITS'(s)) begin
+          if (set_present) present[s] <= 1'b1;
+          if (set_missing) missing[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Bank write, registered
+  // ==========================================================================
+  // Words 0 and 1 sit in lanes 0 and 1 of row 0, so both are written in the
+  // cycle that the event number is matched.
+  logic                write_now;
+  logic [LANES-1:0]    write_lanes;
+  logic [ROW_BITS-1:0] write_row;
+
+  always_comb begin
+    write_now   = 1'b0;
+    write_lanes = '0;
+    write_row   = '0;
+    if (take && !resync) begin
+      if (state == W_EVENT && kind == ENTRY_BODY && undecided && here_event == data[15:4]) begin
+        write_now   = 1'b1;
+        write_lanes = 4'b0011;
+      end else if (state == W_BODY && write_ok
+                   && ((kind == ENTRY_BODY && !at_last_word)
+                       || (kind == ENTRY_LAST && at_last_word))) begin
+        write_now   = 1'b1;
+        write_lanes = LANES'(1) << word[1:0];
+        write_row   = word[7:2];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      wr_en   <= '0;
+      wr_addr <= '0;
+      wr_data <= '0;
+    end else begin
+      wr_en   <= write_now ? write_lanes : '0;
+      wr_addr <= {(state == W_EVENT) ? data[SLOT_BITS-1:0] : slot, write_row};
+      wr_data <= {data, data, data, (state == W_EVENT) ? header : data};
+    end
+  end
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+  logic malformed, dropped;
+
+  always_comb begin
+    malformed = 1'b0;
+    dropped   = 1'b0;
+    if (take && !resync) begin
+      case (state)
+        W_IDLE: malformed = kind == ENTRY_BODY || kind == ENTRY_LAST;
+        W_EVENT: begin
+          malformed = kind != ENTRY_BODY;
+          dropped   = kind == ENTRY_BODY && !(undecided && here_event == data[15:4]);
+        end
+        W_BODY: begin
+          malformed = kind == ENTRY_FIRST || kind == ENTRY_BAD
+                      || (kind == ENTRY_BODY && at_last_word)
+                      || (kind == ENTRY_LAST && !at_last_word);
+          dropped   = kind == ENTRY_LAST && at_last_word && !write_ok;
+        end
+        default: ;
+      endcase
+    end
+    if (scan_here && !scan_marker && here == slot && !undecided) dropped = 1'b1;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      count <= '0;
+    end else begin
+      count                  <= '0;
+      count[COUNT_WRITTEN]   <= set_present;
+      count[COUNT_DROPPED]   <= dropped;
+      count[COUNT_MARKER]    <= scan_missing && scan_marker;
+      count[COUNT_LATER]     <= scan_missing && !scan_marker;
+      count[COUNT_UNLOCK]    <= check_missing_unlock;
+      count[COUNT_TIMEOUT]   <= check_missing_timeout;
+      count[COUNT_MALFORMED] <= malformed;
+    end
+  end
+
+endmodule

@@ -1,0 +1,131 @@
+// ============================================================================
+// readout_crossbar.sv : side pipelines between the hub and the banks
+// ============================================================================
+
+module readout_crossbar
+  import srp_pkg::*;
+  import readout_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst,
+
+  // centre side
+  input  slice_down_t                           down_in,
+  input  logic [9:0][15:0]                      weight_in,
+  input  logic [2:0][31:0]                      threshold_in,
+  output logic [15:0]                           gather_data,
+  output logic [SLICE_COUNTS-1:0][4:0]          count_sum,
+
+  // bank side, index 0 left (units 0 to 11) and 1 right (units 12 to 23)
+  output slice_down_t [1:0]                     down_out,
+  output logic [1:0][9:0][15:0]                 weight_out,
+  output logic [1:0][2:0][31:0]                 threshold_out,
+  input  logic [UNITS-1:0][15:0]                up_data,
+  input  logic [UNITS-1:0][SLICE_COUNTS-1:0]    up_count
+);
+
+  // ==========================================================================
+  // Outbound stages
+  // ==========================================================================
+  slice_down_t [1:0] down_stage;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      down_stage <= '0;
+      down_out   <= '0;
+    end else begin
+      for (int side = 0; side < 2; side++) begin
+        down_stage[side] <= down_in;
+        down_out[side]   <= down_stage[side];
+      end
+    end
+  end
+
+  // The weights and thresholds change only while the run is stopped, so one
+  // register per side is enough to cut the path across the die.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      weight_out    <= '0;
+      threshold_out <= '0;
+    end else begin
+      for (int side = 0; side < 2; side++) begin
+        weight_out[side]    <= weight_in;
+        threshold_out[side] <= threshold_in;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Gather stages
+  // ==========================================================================
+  // A slice drives zero unless it answers the current token, so each merge
+  // is an OR of its inputs.
+  logic [1:0][SIDE_GROUPS-1:0][15:0]                   group_data;
+  logic [1:0][SIDE_GROUPS-1:0][SLICE_COUNTS-1:0][2:0]  group_count;
+  logic [1:0][15:0]                                    side_data;
+  logic [1:0][SLICE_COUNTS-1:0][3:0]                   side_count;
+
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    for (genvar g = 0; g < SIDE_GROUPS; g++) begin : g_group
+      localparam int BASE = side * SIDE_UNITS + g * GROUP_UNITS;
+
+      logic [15:0]                   merge;
+      logic [SLICE_COUNTS-1:0][2:0]  total;
+
+      always_comb begin
+        merge = '0;
+        for (int u = 0; u < GROUP_UNITS; u++) merge = merge | up_data[BASE + u];
+      end
+
+      for (genvar c = 0; c < SLICE_COUNTS; c++) begin : g_count
+        assign total[c] = 3'(up_count[BASE][c]) + 3'(up_count[BASE + 1][c])
+                          + 3'(up_count[BASE + 2][c]) + 3'(up_count[BASE + 3][c]);
+      end
+
+      always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+          group_data[side][g]  <= '0;
+          group_count[side][g] <= '0;
+        end else begin
+          group_data[side][g]  <= merge;
+          group_count[side][g] <= total;
+        end
+      end
+    end
+
+    logic [SLICE_COUNTS-1:0][3:0] side_total;
+
+    for (genvar c = 0; c < SLICE_COUNTS; c++) begin : g_count
+      assign side_total[c] = 4'(group_count[side][0][c]) + 4'(group_count[side][1][c])
+                             + 4'(group_count[side][2][c]);
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        side_data[side]  <= '0;
+        side_count[side] <= '0;
+      end else begin
+        side_data[side]  <= group_data[side][0] | group_data[side][1] | group_data[side][2];
+        side_count[side] <= side_total;
+      end
+    end
+  end
+
+  // centre merge of the two sides
+  logic [SLICE_COUNTS-1:0][4:0] count_total;
+
+  for (genvar c = 0; c < SLICE_COUNTS; c++) begin : g_total
+    assign count_total[c] = 5'(side_count[0][c]) + 5'(side_count[1][c]);
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      gather_data <= '0;
+      count_sum   <= '0;
+    end else begin
+      gather_data <= side_data[0] | side_data[1];
+      count_sum   <= count_total;
+    end
+  end
+
+endmodule

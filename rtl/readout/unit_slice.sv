@@ -1,0 +1,213 @@
+// ============================================================================
+// unit_slice.sv : bank writer, event bank, filter and serializer
+// ============================================================================
+
+module unit_slice
+  import srp_pkg::*;
+  import readout_pkg::*;
+#(
+  parameter int UNIT = 0
+) (
+  input  logic                      clk,
+  input  logic                      rst,
+
+  // lane FIFO
+  input  logic                      frm_valid,
+  input  logic [17:0]               frm_entry,
+  output logic                      frm_ready,
+  input  logic                      frame_locked,
+
+  // hub
+  input  slice_down_t               down,
+  input  logic [9:0][15:0]          weight,
+  input  logic [2:0][31:0]          threshold,
+  output logic [15:0]               up_data,
+  output logic [SLICE_COUNTS-1:0]   up_count
+);
+
+  // ==========================================================================
+  // Input register
+  // ==========================================================================
+  logic                 resync;
+  logic [SLOTS-1:0]     reserved, new_reservation;
+  logic [SLOT_BITS-1:0] oldest, probe_slot, map_slot;
+  logic                 probe_valid, probe_expired, map_valid;
+  logic [11:0]          probe_event;
+  /* verilator lint_off UNUSEDSIGNAL */
+  map_entry_t           map_entry;    // forced bit not needed here
+  /* verilator lint_on UNUSEDSIGNAL */
+  gather_cmd_t          cmd;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      resync          <= 1'b0;
+      reserved        <= '0;
+      new_reservation <= '0;
+      probe_expired   <= 1'b0;
+      oldest          <= '0;
+      probe_slot      <= '0;
+      probe_valid     <= 1'b0;
+      probe_event     <= '0;
+      map_valid       <= 1'b0;
+      map_slot        <= '0;
+      map_entry       <= '0;
+      cmd             <= '0;
+    end else begin
+      resync          <= down.resync;
+      reserved        <= down.reserved;
+      new_reservation <= down.new_reservation;
+      probe_expired   <= down.probe_expired;
+      oldest          <= down.oldest;
+      probe_slot      <= down.probe_slot;
+      probe_valid     <= down.probe_valid;
+      probe_event     <= down.probe_event;
+      map_valid       <= down.map_valid;
+      map_slot        <= down.map_slot;
+      map_entry       <= down.map[UNIT];
+      cmd             <= down.cmd;
+    end
+  end
+
+  // ==========================================================================
+  // Bank writer
+  // ==========================================================================
+  logic [LANES-1:0]          wr_en;
+  logic [BANK_ADDR_BITS-1:0] wr_addr;
+  logic [LANES-1:0][15:0]    wr_data;
+  logic [SLOTS-1:0]          present, missing;
+  logic [SLICE_COUNTS-1:0]   writer_count;
+
+  bank_writer u_writer (
+    .clk             (clk),
+    .rst             (rst),
+    .resync          (resync),
+    .frm_valid       (frm_valid),
+    .frm_entry       (frm_entry),
+    .frm_ready       (frm_ready),
+    .lane_locked     (frame_locked),
+    .reserved        (reserved),
+    .new_reservation (new_reservation),
+    .oldest          (oldest),
+    .probe_slot      (probe_slot),
+    .probe_valid     (probe_valid),
+    .probe_event     (probe_event),
+    .probe_expired   (probe_expired),
+    .wr_en           (wr_en),
+    .wr_addr         (wr_addr),
+    .wr_data         (wr_data),
+    .present         (present),
+    .missing         (missing),
+    .count           (writer_count)
+  );
+
+  // ==========================================================================
+  // Map state per slot
+  // ==========================================================================
+  logic [SLOTS-1:0] map_seen, filter_pending, decided;
+  logic             filter_done;
+  logic [SLOT_BITS-1:0] filter_slot;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      map_seen       <= '0;
+      filter_pending <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (resync || new_reservation[s]) begin
+          map_seen[s]       <= 1'b0;
+          filter_pending[s] <= 1'b0;
+        end else begin
+          if (map_valid && map_slot == SLOT_BITS'(s)) begin
+            map_seen[s]       <= 1'b1;
+            filter_pending[s] <= !map_entry.marked && map_entry.class_code == CLASS_MEDIUM;
+          end
+          if (filter_done && filter_slot == SLOT_BITS'(s)) filter_pending[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign decided = missing | (present & map_seen & ~filter_pending);
+
+  // ==========================================================================
+  // Event buffer bank
+  // ==========================================================================
+  logic                      serial_req;
+  logic [BANK_ADDR_BITS-1:0] rd_addr, serial_addr, filter_addr;
+  logic [LANES-1:0][15:0]    rd_row;
+
+  assign rd_addr = serial_req ? serial_addr : filter_addr;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    bank_ram u_ram (
+      .clk     (clk),
+      .wr_en   (wr_en[k]),
+      .wr_addr (wr_addr),
+      .wr_data (wr_data[k]),
+      .rd_addr (rd_addr),
+      .rd_data (rd_row[k])
+    );
+  end
+
+  // ==========================================================================
+  // Filter and keep masks
+  // ==========================================================================
+  logic [CRYSTALS-1:0] keep_mask;
+  logic [4:0]          keep_count;
+
+  zs_filter u_filter (
+    .clk        (clk),
+    .rst        (rst),
+    .resync     (resync),
+    .runnable   (present & map_seen & filter_pending),
+    .weight     (weight),
+    .threshold  (threshold),
+    .rd_addr    (filter_addr),
+    .rd_grant   (!serial_req),
+    .rd_row     (rd_row),
+    .done       (filter_done),
+    .done_slot  (filter_slot),
+    .keep_mask  (keep_mask),
+    .keep_count (keep_count)
+  );
+
+  logic [CRYSTALS+4:0] mask_mem [SLOTS];
+  logic [CRYSTALS+4:0] mask_word;
+
+  always_ff @(posedge clk) begin
+    if (filter_done) mask_mem[filter_slot] <= {keep_count, keep_mask};
+  end
+
+  assign mask_word = mask_mem[cmd.slot];
+
+  // ==========================================================================
+  // Serializer
+  // ==========================================================================
+  bank_serializer #(.UNIT(UNIT)) u_serializer (
+    .clk       (clk),
+    .rst       (rst),
+    .resync    (resync),
+    .cmd       (cmd),
+    .cmd_mask  (mask_word[CRYSTALS-1:0]),
+    .cmd_count (mask_word[CRYSTALS+4:CRYSTALS]),
+    .decided   (decided),
+    .missing   (missing),
+    .rd_req    (serial_req),
+    .rd_addr   (serial_addr),
+    .rd_row    (rd_row),
+    .out_data  (up_data)
+  );
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      up_count <= '0;
+    end else begin
+      up_count               <= writer_count;
+      up_count[COUNT_FILTER] <= filter_done;
+    end
+  end
+
+endmodule
