@@ -1,0 +1,678 @@
+#!/usr/bin/env python3
+# ============================================================================
+# run_cases.py : prepare, run and judge top-level testbench cases
+# ============================================================================
+"""Run testbench cases against the board simulation.
+
+A case folder holds stimulus.txt and expected.txt. The case is turned into
+plain numeric files for the simulation, the simulation is run, and what it
+received is compared with the expected items.
+
+    run_cases.py --sim BIN --out build/sim CASE_DIR...    run cases
+    run_cases.py --sim BIN --out build/sim --selftest CASE_DIR
+"""
+
+import argparse
+import concurrent.futures
+import os
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+import time
+
+# ============================================================================
+# Case format
+# ============================================================================
+
+FRAME_LANES = ['frame%d' % i for i in range(24)]
+MESO_LANES = ['flag', 'nbr_n', 'nbr_e', 'nbr_s', 'nbr_w']
+LANES = FRAME_LANES + MESO_LANES
+NEIGHBOR_OUT = ['nbr_n', 'nbr_e', 'nbr_s', 'nbr_w']
+RESET_DOMAINS = ['core', 'sys', 'group0', 'group1', 'group2', 'group3', 'ethrx0', 'ethrx1']
+
+TOKEN_IDLE = 0x2BC50
+TOKEN_SOF = 0x3F7FB
+TOKEN_EOF = 0x3FDF7
+TOKEN_BADCODE = 0x40000
+
+PS_PER_NS = 1000
+BX_NS = 25
+FRAME_WORD_NS = 20 / 0.6          # 600 Mb/s, 20 bits a word
+MESO_WORD_NS = 20 / 0.24          # 240 Mb/s
+DEFAULT_TAIL_NS = 500_000
+CLOCK_STOP_DEFAULT_NS = 2_000
+RESET_WINDOW_NS = 50_000
+POLL_NS = 2_000
+
+HEX4 = re.compile(r'^[0-9a-fA-F]{4}$')
+HEX2 = re.compile(r'^[0-9a-fA-F]{2}$')
+HEX8 = re.compile(r'^[0-9a-fA-F]{8}$')
+
+
+class CaseError(Exception):
+    pass
+
+
+def parse_number(text, what, line_number, allow_float=True):
+    try:
+        if allow_float and ('.' in text or 'e' in text.lower()):
+            return float(text)
+        return int(text, 10)
+    except ValueError:
+        raise CaseError('line %d: %s "%s" is not a number' % (line_number, what, text))
+
+
+def parse_hex(text, pattern, what, line_number):
+    if not pattern.match(text):
+        raise CaseError('line %d: %s "%s" is not a hex word of the right size' % (line_number, what, text))
+    return int(text, 16)
+
+
+def content_lines(path):
+    with open(path) as handle:
+        for number, raw in enumerate(handle, 1):
+            line = raw.split('#', 1)[0].strip()
+            if line:
+                yield number, line.split()
+
+
+def lane_index(name, line_number):
+    if name not in LANES:
+        raise CaseError('line %d: unknown lane "%s"' % (line_number, name))
+    return LANES.index(name)
+
+
+def parse_tokens(fields, line_number):
+    tokens = []
+    i = 0
+    while i < len(fields):
+        field = fields[i]
+        upper = field.upper()
+        if upper == 'SOF':
+            tokens.append(TOKEN_SOF)
+        elif upper == 'EOF':
+            tokens.append(TOKEN_EOF)
+        elif upper == 'IDLE':
+            tokens.append(TOKEN_IDLE)
+        elif upper == 'BADCODE':
+            tokens.append(TOKEN_BADCODE)
+        elif field.lower() == 'gap':
+            if i + 1 >= len(fields):
+                raise CaseError('line %d: gap without a count' % line_number)
+            count = parse_number(fields[i + 1], 'gap count', line_number, allow_float=False)
+            if count < 0:
+                raise CaseError('line %d: negative gap' % line_number)
+            tokens.extend([TOKEN_IDLE] * count)
+            i += 1
+        elif HEX4.match(field):
+            tokens.append(int(field, 16))
+        else:
+            raise CaseError('line %d: unknown token "%s"' % (line_number, field))
+        i += 1
+    if not tokens:
+        raise CaseError('line %d: message without tokens' % line_number)
+    return tokens
+
+
+def parse_stimulus(path):
+    case = {
+        'options': {'skew': {}, 'drift': {}, 'rx_drift': {}, 'end_ns': None},
+        'config': [], 'strobes': [], 'messages': {}, 'regs': [], 'resets': [], 'pauses': [], 'seed': 0,
+    }
+    for number, fields in content_lines(path):
+        keyword = fields[0]
+        if keyword == 'seed':
+            if len(fields) != 2:
+                raise CaseError('line %d: seed takes one value' % number)
+            case['seed'] = parse_number(fields[1], 'seed', number, allow_float=False)
+        elif keyword == 'option':
+            parse_option(case['options'], fields, number)
+        elif keyword == 'config':
+            if len(fields) != 3:
+                raise CaseError('line %d: config takes an address and a value' % number)
+            case['config'].append((parse_hex(fields[1], HEX4, 'address', number),
+                                   parse_hex(fields[2], HEX8, 'data', number)))
+        elif keyword in ('accept', 'bc0', 'resync'):
+            if len(fields) != 2:
+                raise CaseError('line %d: %s takes one BX' % (number, keyword))
+            bx = parse_number(fields[1], 'BX', number, allow_float=False)
+            if bx < 0:
+                raise CaseError('line %d: negative BX' % number)
+            case['strobes'].append((bx, ['accept', 'bc0', 'resync'].index(keyword)))
+        elif keyword == 'msg':
+            if len(fields) < 4:
+                raise CaseError('line %d: msg needs a lane, a start time and tokens' % number)
+            lane = lane_index(fields[1], number)
+            start = parse_number(fields[2], 'start time', number)
+            if start < 0:
+                raise CaseError('line %d: negative start time' % number)
+            tokens = parse_tokens(fields[3:], number)
+            case['messages'].setdefault(lane, []).append((start, tokens))
+        elif keyword == 'reg':
+            case['regs'].append(parse_reg(fields, number))
+        elif keyword == 'reset':
+            case['resets'].append(parse_reset(fields, number))
+        elif keyword == 'pause':
+            if len(fields) != 3:
+                raise CaseError('line %d: pause takes a time and quanta' % number)
+            quanta = parse_number(fields[2], 'quanta', number, allow_float=False)
+            if not 0 <= quanta <= 0xFFFF:
+                raise CaseError('line %d: quanta out of range' % number)
+            case['pauses'].append((parse_number(fields[1], 'time', number), quanta))
+        else:
+            raise CaseError('line %d: unknown keyword "%s"' % (number, keyword))
+    return case
+
+
+def parse_option(options, fields, number):
+    if len(fields) < 3:
+        raise CaseError('line %d: option without a value' % number)
+    name = fields[1]
+    if name == 'end_ns':
+        if len(fields) != 3:
+            raise CaseError('line %d: end_ns takes one value' % number)
+        options['end_ns'] = parse_number(fields[2], 'end_ns', number)
+    elif name == 'skew_ps':
+        if len(fields) != 4:
+            raise CaseError('line %d: skew_ps takes a lane and a value' % number)
+        lane = lane_index(fields[2], number)
+        skew = parse_number(fields[3], 'skew', number)
+        if lane < 24 and abs(skew) > 1000:
+            raise CaseError('line %d: frame lane skew beyond 1 ns' % number)
+        if lane >= 24 and not 0 <= skew < 4166:
+            raise CaseError('line %d: 240 Mb/s lane phase outside 0 to 4166 ps' % number)
+        options['skew'][lane] = int(round(skew))
+    elif name == 'drift_ppm':
+        if len(fields) != 4:
+            raise CaseError('line %d: drift_ppm takes a group and a value' % number)
+        group = fields[2][5:] if fields[2].startswith('group') else fields[2]
+        if group not in ('0', '1', '2', '3'):
+            raise CaseError('line %d: unknown group "%s"' % (number, fields[2]))
+        ppm = parse_number(fields[3], 'drift', number)
+        if abs(ppm) > 500:
+            raise CaseError('line %d: drift beyond 500 ppm' % number)
+        options['drift'][int(group)] = int(round(ppm * 1000))
+    elif name == 'rx_ppm':
+        if len(fields) != 4:
+            raise CaseError('line %d: rx_ppm takes a port and a value' % number)
+        ports = {'0': 0, '1': 1, 'ethrx0': 0, 'ethrx1': 1, 'daq': 0, 'control': 1}
+        if fields[2] not in ports:
+            raise CaseError('line %d: unknown port "%s"' % (number, fields[2]))
+        ppm = parse_number(fields[3], 'drift', number)
+        if abs(ppm) > 1000:
+            raise CaseError('line %d: receive clock offset beyond 1000 ppm' % number)
+        options['rx_drift'][ports[fields[2]]] = int(round(ppm * 1000))
+    else:
+        raise CaseError('line %d: unknown option "%s"' % (number, name))
+
+
+def parse_reg(fields, number):
+    if len(fields) not in (4, 5):
+        raise CaseError('line %d: reg takes a time, w or r, an address and data' % number)
+    when = parse_number(fields[1], 'time', number)
+    if fields[2] not in ('w', 'r'):
+        raise CaseError('line %d: reg access "%s" is neither w nor r' % (number, fields[2]))
+    address = parse_hex(fields[3], HEX4, 'address', number)
+    if fields[2] == 'w' and len(fields) != 5:
+        raise CaseError('line %d: reg write without data' % number)
+    data = parse_hex(fields[4], HEX8, 'data', number) if len(fields) == 5 else 0
+    return (when, 2 if fields[2] == 'w' else 1, address, data)
+
+
+def parse_reset(fields, number):
+    # reset <domain> <start> <length>, and for the core <length> may be 'clk'
+    # (machine clock stop), optionally followed by the stop length
+    if len(fields) not in (4, 5):
+        raise CaseError('line %d: reset takes a domain, a start and a length' % number)
+    domain = fields[1]
+    if domain not in RESET_DOMAINS:
+        raise CaseError('line %d: unknown reset domain "%s"' % (number, domain))
+    start = parse_number(fields[2], 'start', number)
+    by_clock = False
+    if fields[3] == 'clk':
+        if domain != 'core':
+            raise CaseError('line %d: only the core reset can be a clock stop' % number)
+        by_clock = True
+        length = parse_number(fields[4], 'length', number) if len(fields) == 5 else CLOCK_STOP_DEFAULT_NS
+    else:
+        if len(fields) != 4:
+            raise CaseError('line %d: too many fields' % number)
+        length = parse_number(fields[3], 'length', number)
+    if start < 0 or length < 0:
+        raise CaseError('line %d: negative time' % number)
+    return (domain, start, length, by_clock)
+
+
+def parse_expected(path):
+    expected = {'fragments': [], 'neighbor': {lane: [] for lane in NEIGHBOR_OUT}, 'regs': [],
+                'max_outstanding': None, 'no_fragment': []}
+    for number, fields in content_lines(path):
+        keyword = fields[0]
+        if keyword == 'fragment':
+            if len(fields) < 3:
+                raise CaseError('line %d: fragment needs an event and a length' % number)
+            event = parse_number(fields[1], 'event', number, allow_float=False)
+            count = parse_number(fields[2], 'length', number, allow_float=False)
+            words = [None if w == '????' else parse_hex(w, HEX4, 'word', number) for w in fields[3:]]
+            if len(words) != count:
+                raise CaseError('line %d: fragment of %d words lists %d' % (number, count, len(words)))
+            expected['fragments'].append((event, words, number))
+        elif keyword == 'neighbor':
+            if len(fields) < 4 or fields[1] not in NEIGHBOR_OUT:
+                raise CaseError('line %d: neighbor needs a lane, an event and words' % number)
+            event = parse_number(fields[2], 'event', number, allow_float=False)
+            words = [None if w == '????' else parse_hex(w, HEX4, 'word', number) for w in fields[3:]]
+            expected['neighbor'][fields[1]].append((event, words, number))
+        elif keyword == 'reg':
+            if len(fields) != 4:
+                raise CaseError('line %d: reg needs an address, a status and data' % number)
+            expected['regs'].append((parse_hex(fields[1], HEX4, 'address', number),
+                                     parse_hex(fields[2], HEX2, 'status', number),
+                                     None if fields[3] == '????????' else
+                                     parse_hex(fields[3], HEX8, 'data', number), number))
+        elif keyword == 'throttle_max_outstanding':
+            if len(fields) != 2:
+                raise CaseError('line %d: throttle_max_outstanding takes one value' % number)
+            expected['max_outstanding'] = parse_number(fields[1], 'bound', number, allow_float=False)
+        elif keyword == 'check_no_fragment':
+            if len(fields) != 2:
+                raise CaseError('line %d: check_no_fragment takes one event' % number)
+            expected['no_fragment'].append(parse_number(fields[1], 'event', number, allow_float=False))
+        else:
+            raise CaseError('line %d: unknown keyword "%s"' % (number, keyword))
+    return expected
+
+
+# ============================================================================
+# Simulation input files
+# ============================================================================
+
+def ps(ns):
+    return int(round(ns * PS_PER_NS))
+
+
+def write_inputs(case, expected, folder, lock_timeout_us=None, lock_wait=True):
+    options = case['options']
+
+    # lanes, in start order, messages of equal start kept in file order
+    last_ns = 0.0
+    for lane in range(len(LANES)):
+        messages = sorted(case['messages'].get(lane, []), key=lambda m: m[0])
+        word_ns = FRAME_WORD_NS if lane < 24 else MESO_WORD_NS
+        free_ns = 0.0
+        with open(os.path.join(folder, 'lane_%s.txt' % LANES[lane]), 'w') as handle:
+            for start, tokens in messages:
+                handle.write('%d %d\n' % (ps(start), len(tokens)))
+                for i in range(0, len(tokens), 16):
+                    handle.write(' '.join('%05x' % t for t in tokens[i:i + 16]) + '\n')
+                free_ns = max(free_ns, start) + len(tokens) * word_ns
+        last_ns = max(last_ns, free_ns)
+
+    # strobes, with the resync that opens the run at BX 0
+    strobes = sorted([(0, 2)] + case['strobes'])
+    with open(os.path.join(folder, 'strobes.txt'), 'w') as handle:
+        for bx, kind in strobes:
+            handle.write('%d %d\n' % (bx, kind))
+    if strobes:
+        last_ns = max(last_ns, strobes[-1][0] * BX_NS)
+    accepts = [bx for bx, kind in case['strobes'] if kind == 0]
+
+    # control requests: case accesses of the same time share a request
+    requests = []
+    for when, op, address, data in case['regs']:
+        if requests and requests[-1][1] == 0 and requests[-1][0] == when and len(requests[-1][2]) < 64:
+            requests[-1][2].append((op, address, data))
+        else:
+            requests.append([when, 0, [(op, address, data)]])
+        last_ns = max(last_ns, when)
+    clocks = []
+    windows = []
+    for domain, start, length, by_clock in case['resets']:
+        if domain == 'core' and not by_clock:
+            requests.append([start, 1, [(2, 0x0002, 1)]])
+        else:
+            target = {'group0': 0, 'group1': 1, 'group2': 2, 'group3': 3, 'sys': 4, 'core': 5,
+                      'ethrx0': 6, 'ethrx1': 7}[domain]
+            clocks.append((start, target, length))
+        windows.append((start, start + length + RESET_WINDOW_NS))
+        last_ns = max(last_ns, start + length)
+    for when, _ in case['pauses']:
+        last_ns = max(last_ns, when)
+
+    # STATUS polls for the outstanding count, kept clear of the case accesses
+    if expected['max_outstanding'] is not None:
+        busy = [r[0] for r in requests]
+        stop = (max(accepts) * BX_NS if accepts else 0) + 50_000
+        when = 1_000
+        while when < stop:
+            if all(not (0 <= b - when < 3_000) for b in busy):
+                requests.append([when, 2, [(1, 0x1040, 0)]])
+            when += POLL_NS
+    requests.sort(key=lambda r: r[0])
+
+    with open(os.path.join(folder, 'control.txt'), 'w') as handle:
+        for when, kind, commands in requests:
+            handle.write('%d %d %d\n' % (ps(when), kind, len(commands)))
+            for op, address, data in commands:
+                handle.write('%x %x %x\n' % (op, address, data))
+    with open(os.path.join(folder, 'clocks.txt'), 'w') as handle:
+        for start, target, length in sorted(clocks):
+            handle.write('%d %d %d\n' % (ps(start), target, ps(length)))
+    with open(os.path.join(folder, 'windows.txt'), 'w') as handle:
+        for first, last in sorted(windows):
+            handle.write('%d %d\n' % (ps(first), ps(last)))
+    with open(os.path.join(folder, 'pause.txt'), 'w') as handle:
+        for when, quanta in sorted(case['pauses']):
+            handle.write('%d %d\n' % (ps(when), quanta))
+    with open(os.path.join(folder, 'config.txt'), 'w') as handle:
+        for address, data in case['config']:
+            handle.write('%x %x\n' % (address, data))
+
+    end_ns = options['end_ns'] if options['end_ns'] is not None else last_ns + DEFAULT_TAIL_NS
+    with open(os.path.join(folder, 'settings.txt'), 'w') as handle:
+        handle.write('end %d 0 0\n' % ps(end_ns))
+        if not lock_wait:
+            handle.write('lock_wait 0 0 0\n')
+        if lock_timeout_us:
+            handle.write('lock_timeout %d 0 0\n' % ps(lock_timeout_us * 1000))
+        for lane, value in sorted(options['skew'].items()):
+            handle.write('%s %d %d 0\n' % ('skew' if lane < 24 else 'phase', lane, value))
+        for group, value in sorted(options['drift'].items()):
+            handle.write('drift %d %d 0\n' % (group, value))
+        for port, value in sorted(options['rx_drift'].items()):
+            handle.write('rx_drift %d %d 0\n' % (port, value))
+        neighbor = sum(len(v) for v in expected['neighbor'].values())
+        handle.write('expect %d %d %d\n' % (len(expected['fragments']), neighbor, len(expected['regs'])))
+
+
+# ============================================================================
+# Received items and verdict
+# ============================================================================
+
+def read_received(path, keyword):
+    items = []
+    if not os.path.exists(path):
+        return None
+    with open(path) as handle:
+        for raw in handle:
+            body, _, comment = raw.partition('#')
+            fields = body.split()
+            if not fields or fields[0] != keyword:
+                continue
+            items.append((fields[1:], comment.strip()))
+    return items
+
+
+def compare_words(expected, received):
+    """Positions where the words differ, ???? skipped."""
+    return [i for i, (e, r) in enumerate(zip(expected, received)) if e is not None and e != r]
+
+
+def judge(expected, folder, log_text, return_code, xcheck_us=0):
+    """Return the list of failure lines, first failure first."""
+    failures = []
+    status = {}
+    status_path = os.path.join(folder, 'status.txt')
+    if os.path.exists(status_path):
+        with open(status_path) as handle:
+            for line in handle:
+                key, _, value = line.strip().partition(' ')
+                status[key] = value
+    else:
+        failures.append('simulation ended without a status file (exit code %d)' % return_code)
+    if return_code != 0:
+        failures.append('simulation exit code %d' % return_code)
+    if status.get('reason') == 'start-up failed':
+        failures.append('start-up failed')
+
+    for line in log_text.splitlines():
+        if ' ERROR ' in line or line.startswith('ERROR') or '%Error' in line or '%Fatal' in line:
+            failures.append('simulation: ' + line.strip())
+
+    # fragments
+    received = read_received(os.path.join(folder, 'received_fragments.txt'), 'fragment') or []
+    frags = []
+    for fields, comment in received:
+        frags.append((int(fields[0]), [int(w, 16) for w in fields[2:]], comment))
+    for i in range(max(len(frags), len(expected['fragments']))):
+        if i >= len(frags):
+            event, words, line = expected['fragments'][i]
+            failures.append('fragment %d (event %d, expected line %d) missing' % (i, event, line))
+            continue
+        if i >= len(expected['fragments']):
+            failures.append('fragment %d (event %d) not expected, %s' % (i, frags[i][0], frags[i][2]))
+            continue
+        event, words, line = expected['fragments'][i]
+        got_event, got_words, when = frags[i]
+        if got_event != event:
+            failures.append('fragment %d is event %d, expected event %d (line %d)' % (i, got_event, event, line))
+        if len(got_words) != len(words):
+            failures.append('fragment %d (event %d) has %d words, expected %d (line %d)'
+                            % (i, event, len(got_words), len(words), line))
+        bad = compare_words(words, got_words)
+        if bad:
+            shown = ', '.join('word %d is %04x, expected %04x' % (k, got_words[k], words[k]) for k in bad[:4])
+            failures.append('fragment %d (event %d, line %d): %d words differ: %s'
+                            % (i, event, line, len(bad), shown))
+    for event in sorted(set(expected['no_fragment'])):
+        allowed = sum(1 for f in expected['fragments'] if f[0] == event)
+        seen = sum(1 for f in frags if f[0] == event)
+        if seen > allowed:
+            failures.append('fragment of event %d delivered, the case forbids it' % event)
+
+    # neighbor messages, per lane
+    received = read_received(os.path.join(folder, 'received_neighbor.txt'), 'neighbor') or []
+    by_lane = {lane: [] for lane in NEIGHBOR_OUT}
+    for fields, comment in received:
+        by_lane[fields[0]].append(([int(w, 16) for w in fields[2:]], comment))
+    for lane in NEIGHBOR_OUT:
+        wanted = expected['neighbor'][lane]
+        got = by_lane[lane]
+        for i in range(max(len(got), len(wanted))):
+            if i >= len(got):
+                failures.append('%s message %d (event %d, line %d) missing' % (lane, i, wanted[i][0], wanted[i][2]))
+                continue
+            if i >= len(wanted):
+                failures.append('%s message %d not expected: %s, %s'
+                                % (lane, i, ' '.join('%04x' % w for w in got[i][0]), got[i][1]))
+                continue
+            event, words, line = wanted[i]
+            if len(got[i][0]) != len(words) or compare_words(words, got[i][0]):
+                failures.append('%s message %d (event %d, line %d) is %s, expected %s'
+                                % (lane, i, event, line, ' '.join('%04x' % w for w in got[i][0]),
+                                   ' '.join('????' if w is None else '%04x' % w for w in words)))
+
+    # control replies
+    received = read_received(os.path.join(folder, 'received_reg.txt'), 'reg') or []
+    replies = [(int(f[0], 16), int(f[1], 16), int(f[2], 16), c) for f, c in received]
+    for i in range(max(len(replies), len(expected['regs']))):
+        if i >= len(replies):
+            address, state, data, line = expected['regs'][i]
+            failures.append('reply entry %d (%04x, line %d) missing' % (i, address, line))
+            continue
+        if i >= len(expected['regs']):
+            failures.append('reply entry %d (%04x %02x %08x) not expected' % ((i,) + replies[i][:3]))
+            continue
+        address, state, data, line = expected['regs'][i]
+        got = replies[i]
+        if got[0] != address or got[1] != state or (data is not None and got[2] != data):
+            failures.append('reply entry %d is %04x %02x %08x, expected %04x %02x %s (line %d)'
+                            % (i, got[0], got[1], got[2], address, state,
+                               '????????' if data is None else '%08x' % data, line))
+
+    # four-state check of the control outputs
+    if xcheck_us:
+        start = int(status.get('xcheck_from_ps', '-1'))
+        end = int(status.get('end_ps', '0'))
+        if start < 0:
+            failures.append('control outputs never checked, the board resets were not seen released')
+        elif end - start < xcheck_us * 1e6:
+            failures.append('control outputs checked for %.1f us only, %d us needed' % ((end - start) / 1e6, xcheck_us))
+
+    # throttle bound
+    if expected['max_outstanding'] is not None:
+        reads = int(status.get('status_reads', '0'))
+        worst = int(status.get('max_outstanding', '-1'))
+        if reads == 0:
+            failures.append('no STATUS reading for the outstanding bound')
+        elif worst > expected['max_outstanding']:
+            failures.append('outstanding events reached %d, bound %d' % (worst, expected['max_outstanding']))
+    return failures, status
+
+
+# ============================================================================
+# Running
+# ============================================================================
+
+def run_case(sim, case_dir, out_root, timeout, expected_override=None, name=None, sim_args=(), xcheck_us=0,
+             lock_timeout_us=None, lock_wait=True):
+    """Run one case. Returns (passed, summary line, failures)."""
+    name = name or os.path.basename(os.path.normpath(case_dir))
+    folder = os.path.join(out_root, name)
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
+    try:
+        case = parse_stimulus(os.path.join(case_dir, 'stimulus.txt'))
+        expected_path = expected_override or os.path.join(case_dir, 'expected.txt')
+        expected = parse_expected(expected_path)
+    except (CaseError, OSError) as error:
+        return False, 'FAIL %s: case does not parse: %s' % (name, error), [str(error)]
+    write_inputs(case, expected, folder, lock_timeout_us, lock_wait)
+
+    started = time.monotonic()
+    log_path = os.path.join(folder, 'sim.log')
+    command = [os.path.abspath(a) if os.path.exists(a) else a for a in shlex.split(sim)]
+    command += ['+case_dir=' + os.path.abspath(folder)]
+
+    # The primitive models draw a random bit for a sample too close to a data
+    # edge. The case seed fixes those draws, so a run can be repeated.
+    if not any(a.startswith('+verilator+seed+') for a in sim_args):
+        command.append('+verilator+seed+%d' % (case['seed'] % 2**31 + 1))
+    command += [a.replace('{folder}', os.path.abspath(folder)) for a in sim_args]
+    with open(log_path, 'w') as log:
+        try:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout,
+                                    cwd=folder)
+            code = result.returncode
+        except subprocess.TimeoutExpired:
+            code = -1
+        except OSError as error:
+            log.write('cannot start simulation: %s\n' % error)
+            code = -2
+    wall = time.monotonic() - started
+    with open(log_path, errors='replace') as log:
+        log_text = log.read()
+    failures, status = judge(expected, folder, log_text, code, xcheck_us)
+    if code == -1:
+        failures.insert(0, 'wall-clock timeout of %d s' % timeout)
+
+    sim_us = int(status.get('end_ps', '0')) / 1e6
+    with open(os.path.join(folder, 'report.txt'), 'w') as report:
+        report.write('%s\n' % ('PASS' if not failures else 'FAIL'))
+        report.write('simulated %.1f us in %.1f s, %.1f us/s\n' % (sim_us, wall, sim_us / max(wall, 1e-3)))
+        report.write('end: %s\n' % status.get('reason', 'none'))
+        for line in failures:
+            report.write(line + '\n')
+    rate = 'sim %.1f us, wall %.1f s, %.1f us/s' % (sim_us, wall, sim_us / max(wall, 1e-3))
+    if failures:
+        return False, 'FAIL %s: %s (%d problems, %s)' % (name, failures[0], len(failures), rate), failures
+    return True, 'PASS %s (%s)' % (name, rate), failures
+
+
+def selftest(sim, case_dir, out_root, timeout, sim_args=(), lock_wait=True):
+    """Plant one changed word in a copy of a case and require a FAIL that names it."""
+    with open(os.path.join(case_dir, 'expected.txt')) as handle:
+        lines = handle.read().split('\n')
+    planted = None
+    for keyword in ('fragment', 'neighbor'):
+        position = 0
+        for index, line in enumerate(lines):
+            fields = line.split('#', 1)[0].split()
+            if not fields or fields[0] != keyword:
+                continue
+            if keyword == 'neighbor' and position == 0:
+                lane = fields[1]
+            if keyword == 'neighbor' and fields[1] != lane:
+                continue
+            # the event number word of a fragment, or the first word that is
+            # not ????, so that it is compared even if the lengths differ
+            for k in list(range(5, len(fields))) + [3, 4]:
+                if HEX4.match(fields[k]):
+                    fields[k] = '%04x' % (int(fields[k], 16) ^ 0x0001)
+                    lines[index] = ' '.join(fields)
+                    if keyword == 'fragment':
+                        planted = ('fragment %d ' % position, 'word %d is' % (k - 3),
+                                   'line %d, fragment %d, word %d' % (index + 1, position, k - 3))
+                    else:
+                        planted = ('%s message %d ' % (lane, position), ' is ',
+                                   'line %d, %s message %d, word %d' % (index + 1, lane, position, k - 3))
+                    break
+            if planted:
+                break
+            position += 1
+        if planted:
+            break
+    if planted is None:
+        print('FAIL selftest: %s has no fragment or neighbor word to change' % case_dir)
+        return False
+    name = 'selftest_' + os.path.basename(os.path.normpath(case_dir))
+    os.makedirs(out_root, exist_ok=True)
+    copy = os.path.join(out_root, name + '_expected.txt')
+    with open(copy, 'w') as handle:
+        handle.write('\n'.join(lines))
+    passed, line, failures = run_case(sim, case_dir, out_root, timeout, expected_override=copy, name=name,
+                                      sim_args=sim_args, lock_wait=lock_wait)
+    print(line)
+    prefix, detail, where = planted
+    detected = not passed and any(f.startswith(prefix) and detail in f for f in failures)
+    print('%s selftest: planted difference at %s %s' % ('PASS' if detected else 'FAIL', where,
+                                                         'detected' if detected else 'not detected'))
+    return detected
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument('--sim', required=True, help='simulation binary')
+    parser.add_argument('--out', required=True, help='output root, one folder per case')
+    parser.add_argument('--jobs', type=int, default=1)
+    parser.add_argument('--timeout', type=int, default=900, help='wall-clock limit per case, s')
+    parser.add_argument('--selftest', action='store_true')
+    parser.add_argument('--summary', action='store_true', help='print the closing count line')
+    parser.add_argument('--lock-timeout-us', type=int, default=None,
+                        help='start-up limit for the lanes to lock, from time zero')
+    parser.add_argument('--no-lock-wait', action='store_true',
+                        help='start the run without waiting for the lanes to lock')
+    parser.add_argument('--require-xcheck-us', type=int, default=0,
+                        help='fail unless the control outputs were checked this long after reset')
+    parser.add_argument('--sim-arg', action='append', default=[],
+                        help='extra simulation argument, {folder} is the case output folder')
+    parser.add_argument('cases', nargs='+')
+    args = parser.parse_args()
+
+    if args.selftest:
+        sys.exit(0 if selftest(args.sim, args.cases[0], args.out, args.timeout, args.sim_arg,
+                               not args.no_lock_wait) else 1)
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        futures = [pool.submit(run_case, args.sim, c, args.out, args.timeout, sim_args=args.sim_arg,
+                               xcheck_us=args.require_xcheck_us, lock_timeout_us=args.lock_timeout_us,
+                               lock_wait=not args.no_lock_wait)
+                   for c in args.cases]
+        results = []
+        for future in futures:
+            passed, line, failures = future.result()
+            print(line, flush=True)
+            if len(futures) == 1:
+                for failure in failures[:10]:
+                    print('  ' + failure[:300])
+            results.append(passed)
+    passed = sum(results)
+    if args.summary or len(results) > 1:
+        print('%d passed, %d failed' % (passed, len(results) - passed))
+    sys.exit(0 if all(results) else 1)
+
+
+if __name__ == '__main__':
+    main()

@@ -1,0 +1,108 @@
+// ============================================================================
+// tb_lane_source.sv : 8b/10b word source for one serial lane
+// ============================================================================
+
+module tb_lane_source
+  import tb_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic        started,
+  input  longint      t0_ps,
+  output logic        done
+);
+
+  // ==========================================================================
+  // Message file
+  // ==========================================================================
+  // Each message is a line "<start_ps> <words>" followed by its tokens. Start
+  // times are relative to T0.
+  int          fd;
+  longint      message_start;
+  int          message_words;
+  logic        message_pending;
+  int          words_left;
+  int          messages_sent;
+  string       name;
+
+  function automatic string lane_name(input int index);
+    if (index < 24) return $sformatf("frame%0d", index);
+    case (index)
+      24:      return "flag";
+      25:      return "nbr_n";
+      26:      return "nbr_e";
+      27:      return "nbr_s";
+      default: return "nbr_w";
+    endcase
+  endfunction
+
+  task automatic read_header();
+    int count;
+    count = $fscanf(fd, "%d %d", message_start, message_words);
+    message_pending = (count == 2);
+  endtask
+
+  initial begin
+    string case_dir;
+    name = lane_name(LANE);
+    fd = 0;
+    message_pending = 1'b0;
+    words_left = 0;
+    messages_sent = 0;
+    if ($value$plusargs("case_dir=%s", case_dir)) begin
+      fd = $fopen({case_dir, "/lane_", name, ".txt"}, "r");
+      if (fd != 0) read_header();
+    end
+  end
+
+  assign done = !message_pending && words_left == 0;
+
+  // ==========================================================================
+  // Encoder
+  // ==========================================================================
+  logic        disparity = 1'b0;
+  logic [19:0] code;
+  int          bit_index = 20;
+
+  task automatic load_word();
+    logic [18:0] token;
+    logic [10:0] result;
+    token = TOKEN_IDLE;
+
+    if (words_left == 0 && message_pending && started && $time >= t0_ps + message_start) begin
+      words_left = message_words;
+      message_pending = 1'b0;
+      messages_sent++;
+      $display("%0t NOTE lane %s message %0d starts at T0+%0d ns", $time, name,
+               messages_sent, ($time - t0_ps) / 1000);
+    end
+
+    if (words_left > 0) begin
+      if ($fscanf(fd, "%h", token) != 1) begin
+        $display("%0t ERROR lane %s message file ends inside a message", $time, name);
+        token = TOKEN_IDLE;
+      end
+      words_left--;
+      if (words_left == 0) read_header();
+    end
+
+    if (token[18]) result = bad_char(disparity);
+    else           result = encode_char(token[15:8], token[17], disparity);
+    disparity  = result[10];
+    code[19:10] = result[9:0];
+    result = encode_char(token[7:0], token[16], disparity);
+    disparity  = result[10];
+    code[9:0]  = result[9:0];
+  endtask
+
+  // next line bit, bit a of the high character first
+  task automatic next_bit(output logic value);
+    if (bit_index == 20) begin
+      load_word();
+      bit_index = 0;
+    end
+    value = code[19 - bit_index];
+    bit_index++;
+  endtask
+
+endmodule

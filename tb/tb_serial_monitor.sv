@@ -1,0 +1,249 @@
+// ============================================================================
+// tb_serial_monitor.sv : 240 Mb/s lane receiver and message checker
+// ============================================================================
+
+module tb_serial_monitor
+  import tb_pkg::*;
+#(
+  parameter string NAME   = "nbr_n",
+  parameter real   BIT_PS = 25000.0 / 6.0
+) (
+  input  logic serial,
+  input  logic checking,        // code errors count from here on
+  input  logic tolerate,        // inside a reset window
+  input  int   dump_fd,
+  output int   messages,
+  output longint last_message_ps,
+  output logic busy
+);
+
+  // ==========================================================================
+  // Decode table
+  // ==========================================================================
+  logic [1:0] code_valid [1024];     // bit 0 for negative, 1 for positive disparity
+  logic [8:0] code_value [1024];     // {k, byte}
+
+  localparam logic [12*8-1:0] K_BYTES = {8'h1C, 8'h3C, 8'h5C, 8'h7C, 8'h9C, 8'hBC, 8'hDC, 8'hFC,
+                                          8'hF7, 8'hFB, 8'hFD, 8'hFE};
+
+  initial begin
+    logic [10:0] result;
+    logic [1:0]  valid;
+    logic [7:0]  value;
+    for (int i = 0; i < 1024; i++) begin
+      code_valid[i] = 2'b00;
+      code_value[i] = 9'h0;
+    end
+    for (int rd = 0; rd < 2; rd++) begin
+      for (int d = 0; d < 256 + 12; d++) begin
+        value  = d < 256 ? d[7:0] : K_BYTES[8 * (d - 256) +: 8];
+        result = encode_char(value, d >= 256, rd[0]);
+        valid  = code_valid[result[9:0]];
+        valid[rd] = 1'b1;
+        code_valid[result[9:0]] = valid;
+        code_value[result[9:0]] = {d >= 256, value};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Bit recovery
+  // ==========================================================================
+  // The line is read on its transitions: the time since the last one, in bit
+  // periods, gives the number of bits of the old level. A quiet line longer
+  // than a few characters drops the alignment.
+  longint last_edge = 0;
+  logic   last_level = 1'b0;
+  logic   aligned = 1'b0;
+  logic [9:0] shift = '0;
+  int     char_bits = 0;
+  logic   word_half = 1'b0;
+  logic [8:0] high_char;
+  logic   high_error;
+  logic   disparity = 1'b0;
+  int     realigns = 0;
+  int     line_errors = 0;
+  logic        in_message = 1'b0;
+  logic        message_bad;
+  logic [15:0] words [$];
+  longint      message_start;
+
+  always @(serial) begin
+    longint now;
+    longint count;
+    now = $time;
+    count = longint'(real'(now - last_edge) / BIT_PS);
+    if (count > 40) begin
+      lose_alignment("quiet line");
+    end else begin
+      for (longint i = 0; i < count; i++) push_bit(last_level);
+    end
+    last_edge  = now;
+    last_level = serial;
+  end
+
+  task automatic lose_alignment(input string why);
+    if (aligned && in_message) message_error($sformatf("alignment lost (%s)", why));
+    aligned = 1'b0;
+    in_message = 1'b0;
+  endtask
+
+  task automatic push_bit(input logic value);
+    shift = {shift[8:0], value};
+    char_bits++;
+    if (shift[6:0] == 7'b0011111 || shift[6:0] == 7'b1100000) begin
+      if (aligned && char_bits != 7) begin
+        realigns++;
+        report_line_error($sformatf("comma at a new bit position (%0d)", char_bits));
+        if (in_message) message_error("realigned inside a message");
+      end
+      aligned   = 1'b1;
+      char_bits = 7;
+      word_half = 1'b0;
+    end
+    if (aligned && char_bits == 10) begin
+      char_bits = 0;
+      take_char(shift);
+    end
+  endtask
+
+  // ==========================================================================
+  // Characters and words
+  // ==========================================================================
+  task automatic take_char(input logic [9:0] code);
+    logic       error;
+    int         ones;
+    logic [1:0] valid;
+    logic [8:0] value;
+    error = 1'b0;
+    valid = code_valid[code];
+    value = code_value[code];
+    if (valid == 2'b00) begin
+      error = 1'b1;
+      report_line_error($sformatf("invalid code %b", code));
+    end else if (!valid[disparity]) begin
+      error = 1'b1;
+      report_line_error($sformatf("disparity error on code %b", code));
+    end
+
+    // running disparity per sub-block
+    ones = count_ones({4'b0, code[9:4]});
+    if (ones != 3) disparity = ones > 3;
+    else if (code[9:4] == 6'b000111) disparity = 1'b1;
+    else if (code[9:4] == 6'b111000) disparity = 1'b0;
+    ones = count_ones({6'b0, code[3:0]});
+    if (ones != 2) disparity = ones > 2;
+    else if (code[3:0] == 4'b0011) disparity = 1'b1;
+    else if (code[3:0] == 4'b1100) disparity = 1'b0;
+
+    if (!word_half) begin
+      high_char  = value;
+      high_error = error;
+      word_half  = 1'b1;
+    end else begin
+      word_half = 1'b0;
+      take_word(high_char[8], value[8], {high_char[7:0], value[7:0]}, high_error || error);
+    end
+  endtask
+
+  // ==========================================================================
+  // Messages
+  // ==========================================================================
+  assign busy = in_message;
+
+  initial begin
+    messages = 0;
+    last_message_ps = 0;
+  end
+
+  task automatic report_line_error(input string what);
+    line_errors++;
+    if (checking && !tolerate)
+      $display("%0t ERROR %s: %s", $time, NAME, what);
+    else
+      $display("%0t NOTE %s: %s (not counted)", $time, NAME, what);
+  endtask
+
+  task automatic message_error(input string what);
+    if (checking && !tolerate)
+      $display("%0t ERROR %s: message dropped, %s", $time, NAME, what);
+    else
+      $display("%0t NOTE %s: message dropped, %s (not counted)", $time, NAME, what);
+    message_bad = 1'b1;
+  endtask
+
+  task automatic take_word(input logic k_high, input logic k_low, input logic [15:0] word,
+                           input logic error);
+    if (error && in_message) message_error("code error");
+
+    if (k_high && k_low && word == 16'hF7FB) begin
+      if (in_message) message_error("SOF inside a message");
+      in_message    = 1'b1;
+      message_bad   = 1'b0;
+      message_start = $time;
+      words.delete();
+    end else if (k_high && k_low && word == 16'hFDF7) begin
+      if (!in_message) report_line_error("EOF outside a message");
+      else finish_message();
+      in_message = 1'b0;
+    end else if (k_high && !k_low && word == 16'hBC50) begin
+      // idle, a stall when inside a message
+    end else if (k_high || k_low) begin
+      if (in_message) begin
+        message_error($sformatf("control word %h inside a message", word));
+        in_message = 1'b0;
+      end else if (!error) begin
+        report_line_error($sformatf("unknown control word %h", word));
+      end
+    end else begin
+      if (in_message) words.push_back(word);
+      else if (!error) report_line_error($sformatf("data word %h outside a message", word));
+    end
+  endtask
+
+  function automatic int payload_words(input logic [3:0] kind);
+    case (kind)
+      4'h1:    return 254;
+      4'h2:    return 6;
+      4'h3:    return 5;
+      4'h4:    return 3;
+      4'h5:    return 5;
+      default: return -1;
+    endcase
+  endfunction
+
+  task automatic finish_message();
+    logic [31:0] crc;
+    logic [15:0] word;
+    int n;
+    string line;
+    n = words.size();
+    if (message_bad) return;
+    if (n < 3) begin
+      message_error($sformatf("only %0d words", n));
+      return;
+    end
+    crc = 32'hFFFFFFFF;
+    for (int i = 0; i < n - 2; i++) begin
+      word = words[i];
+      crc = crc32_byte(crc, word[15:8]);
+      crc = crc32_byte(crc, word[7:0]);
+    end
+    crc = ~crc;
+    if (crc != {words[n-2], words[n-1]}) begin
+      message_error($sformatf("CRC %h, expected %h", {words[n-2], words[n-1]}, crc));
+      return;
+    end
+    word = words[0];
+    if (n - 2 != payload_words(word[15:12])) begin
+      message_error($sformatf("type %h with %0d payload words", word[15:12], n - 2));
+      return;
+    end
+    messages++;
+    last_message_ps = $time;
+    line = $sformatf("neighbor %s %0d", NAME, word[11:0]);
+    for (int i = 0; i < n - 2; i++) line = {line, $sformatf(" %h", words[i])};
+    $fdisplay(dump_fd, "%s # %0d ps", line, message_start);
+  endtask
+
+endmodule

@@ -1,0 +1,103 @@
+# Top-Level Testbench
+
+## 1 Design
+
+The testbench drives the pins of `ardeer_srp_top` and checks what the board
+sends back against a case of the bit-exact model (`tests/cases/<name>/`, in the
+case format of the model). It was written from the data formats document and
+the fixed behaviour decisions, without reference to the unit RTL.
+
+Every serial input lane has its own 8b/10b source. The 24 frame lanes run at
+600 Mb/s DDR on four forwarded 300 MHz clocks that drift by a few tens of ppm
+with a slow wander, and every lane has its own skew. The tower-flag lane and
+the four neighbor lanes run at 240 Mb/s from the machine clock at a fixed phase
+per lane. The four `neighbor_out` lanes are recovered from their transitions,
+aligned on commas, decoded and checked for code, disparity and CRC errors.
+
+Two RGMII PHY models send frames with preamble and FCS, with the receive clock
+200 ppm off the oscillator and delayed by 2 ns (PHY delay mode, assumed). They
+sample the transmit data on both edges of `rgmii_txc`, check FCS, preamble, gap,
+IPv4 header checksum and UDP lengths, and check ARP replies, control replies
+and DAQ packets. DAQ packets are reassembled into fragments with the packet
+index, last bit, event number and sequence number checked.
+
+A case is run in three steps by `run_cases.py`: the case files are parsed and
+turned into plain numeric files, the simulation runs, and the received items
+are compared with the expected ones.
+
+## 2 Running
+
+The targets below are defined in `mk/tb.mk`.
+
+| Target                  | Action                                                                     |
+|-------------------------|----------------------------------------------------------------------------|
+| `make sim CASE=<name>`  | Build once with Verilator and run one case                                 |
+| `make sim-all`          | Run every case folder, one line each, then `N passed, N failed`            |
+| `make sim-selftest`     | Run a copy of a case with one expected word changed, which must fail       |
+| `make sim-icarus`       | Short four-state run, no control output X or Z after reset                 |
+| `make coverage`         | Line coverage of `rtl/` over all cases, target 90%                         |
+| `make tb-unit`          | Tests of the case parser, the judge and the lane coding                    |
+
+The four-state run plays `tb/icarus_case` without waiting for the frame lanes
+to train, which takes about 300 us of simulated time and would take minutes in
+Icarus. Its control outputs are checked from 1 us after the core and system
+resets of the board are released, for at least 20 us.
+
+`TB_JOBS` sets the number of cases run side by side and `TB_SELFTEST_CASE` the
+case used by the self-test (`nominal`). Each case leaves its files in
+`build/sim/<name>/`, as listed below.
+
+| File                      | Contents                                                  |
+|---------------------------|-----------------------------------------------------------|
+| `report.txt`              | Verdict, simulated time and speed, every mismatch         |
+| `sim.log`                 | Simulation log, errors marked `ERROR`                     |
+| `received_fragments.txt`  | Fragments in the format of the expected file, with times  |
+| `received_neighbor.txt`   | Messages on `neighbor_out`                                |
+| `received_reg.txt`        | Reply entries of the case accesses                        |
+
+## 3 Start-Up and Timing
+
+The testbench sends an ARP request on each port and polls FRAME_LOCKED and LINK_STATUS until every lane is locked, within
+1 ms of time zero. The PHY models do not wait for `phy_reset_n`, which the
+board holds low for 16 ms after a system reset. The seed of the case seeds the
+random draws of the primitive models, so every run of a case is the same. It then writes the `config` registers in one request,
+writes RUN_CONTROL, and issues the resync strobe at T0, which is a rising edge
+of the machine clock. Strobes change 2 ns after a rising edge and last one BX.
+
+A message starts at the first word boundary of its lane at or after its start
+time once the previous message has ended. Lane sources start with negative
+disparity and keep one running disparity.
+
+## 4 Interpretation of the Case Format
+
+The points below are not fixed by the case format and were decided here.
+
+* Reply entries are compared only for the `reg` lines of the case. The board
+  answers one request before it takes the next, and a round trip takes about
+  2 us, so case accesses that share a time or fall due while a request is out
+  go together in the next request, in order, up to 64 commands. The replies
+  to `config`, RUN_CONTROL and RESET_CONTROL must have status OK.
+* `throttle_max_outstanding` makes the testbench read STATUS every 2 us while
+  accepts are played, keeping clear of the case accesses.
+* `reset core <start> <length>` writes RESET_CONTROL bit 0 at the start. The
+  length has no effect, because the register is a pulse. `reset core <start>
+  clk [<length>]` stops the machine clock, for 2 us if no length is given. The
+  240 Mb/s lanes stop with the machine clock.
+* A stopped clock freezes its lanes, and a message in progress resumes when
+  the clock runs again. Messages due meanwhile wait for the lane.
+* A request that meets a reset window and gets no reply within 20 us is sent
+  again with the same sequence word, up to three times.
+* From the start of every reset until 50 us after its end, line errors on
+  `neighbor_out` and bad frames from the board are noted but not counted.
+* The packet sequence may skip after a system reset or a cleared DAQ_ENABLE,
+  must go on or restart at 0 after a core reset, and is contiguous otherwise.
+  A fragment without its last packet is dropped with a note after a reset or
+  a resync, until a whole fragment has arrived. The DAQ datagrams must carry
+  identification 0, don't-fragment and TTL 64.
+* `BADCODE` sends a character with five ones in the 6b block and none in the
+  4b block (or the complement), then D0.0. Decoders that follow the disparity
+  by sub-block, by character or not at all agree on the disparity after it,
+  and no comma forms with the characters around it.
+* A frame from the DAQ port that starts more than 2 us after a PAUSE frame and
+  before its quanta run out is an error. A system reset ends the PAUSE.
+* `reg` data may be written `????????` to skip the compare.
