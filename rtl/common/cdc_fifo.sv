@@ -30,10 +30,10 @@ module cdc_fifo #(
     return b ^ (b >> 1);
   endfunction
 
+  // each bit as its own reduction, so the decode is a shallow tree
   function automatic logic [ADDR_BITS:0] from_gray(input logic [ADDR_BITS:0] g);
     logic [ADDR_BITS:0] b;
-    b[ADDR_BITS] = g[ADDR_BITS];
-    for (int i = ADDR_BITS - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    for (int i = 0; i <= ADDR_BITS; i++) b[i] = ^(g >> i);
     return b;
   endfunction
 
@@ -61,12 +61,12 @@ module cdc_fifo #(
   // are registered, so no Gray decode or compare sits in front of a pointer
   // adder. The read pointer is seen a cycle later, which only delays free
   // space.
-  logic [ADDR_BITS:0] wr_ptr, wr_ptr_next, wr_visible, rd_ptr_gray_sync, rd_ptr_at_wr;
+  logic [ADDR_BITS:0] wr_ptr, wr_ptr_plus1, wr_ptr_next, wr_visible, rd_ptr_gray_sync, rd_ptr_at_wr;
   logic [ADDR_BITS:0] rd_ptr, rd_ptr_gray, wr_visible_gray, wr_visible_gray_sync;
-  logic [ADDR_BITS:0] wr_used_next;
+  logic [ADDR_BITS:0] wr_full_at;
   logic               wr_accept, wr_full_q, tainted, own_reset, do_commit, do_rollback;
 
-  assign wr_accept = wr_en && !wr_full_q && !wr_rst_local;
+  assign wr_accept = wr_en && !wr_full_q;
 
   always_ff @(posedge wr_clk) begin
     if (wr_accept) mem[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
@@ -87,20 +87,27 @@ module cdc_fifo #(
 
   assign do_rollback = COMMIT && (wr_rollback || (wr_commit && tainted));
   assign do_commit   = !COMMIT || (wr_commit && !do_rollback);
-  assign wr_ptr_next = do_rollback ? wr_visible : wr_ptr + (ADDR_BITS+1)'(wr_accept);
-  assign wr_used_next = wr_ptr_next - rd_ptr_at_wr;
+  assign wr_ptr_next = do_rollback ? wr_visible : wr_accept ? wr_ptr_plus1 : wr_ptr;
+
+  // full when the writer is a whole lap ahead, that is the read pointer with
+  // its top bit inverted
+  assign wr_full_at = {~rd_ptr_at_wr[ADDR_BITS], rd_ptr_at_wr[ADDR_BITS-1:0]};
 
   always_ff @(posedge wr_clk or posedge wr_rst_local) begin
     if (wr_rst_local) begin
-      wr_ptr     <= '0;
-      wr_visible <= '0;
-      wr_full_q  <= 1'b1;
-      wr_free    <= '0;
+      wr_ptr       <= '0;
+      wr_ptr_plus1 <= (ADDR_BITS+1)'(1);
+      wr_visible   <= '0;
+      wr_full_q    <= 1'b1;
+      wr_free      <= '0;
     end else begin
-      wr_ptr <= wr_ptr_next;
+      wr_ptr       <= wr_ptr_next;
+      wr_ptr_plus1 <= wr_ptr_next + (ADDR_BITS+1)'(1);
       if (do_commit) wr_visible <= wr_ptr_next;
-      wr_full_q <= wr_used_next == (ADDR_BITS+1)'(DEPTH);
-      wr_free   <= (ADDR_BITS+1)'(DEPTH) - wr_used_next;
+      wr_full_q <= (wr_ptr_next == wr_full_at);
+      // counted from registered pointers less one for a write in flight, so
+      // it can understate the room but never overstate it
+      wr_free   <= (wr_ptr == wr_full_at) ? '0 : (ADDR_BITS+1)'(DEPTH - 1) - (wr_ptr - rd_ptr_at_wr);
     end
   end
 
