@@ -1,0 +1,152 @@
+// ============================================================================
+// core_counters.sv : 32-bit event counters in block RAM
+// ============================================================================
+
+module core_counters #(
+  parameter int COUNTERS   = 88,
+  parameter int INDEX_BITS = $clog2(COUNTERS)
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic [COUNTERS-1:0]   count_pulse,
+  input  logic                  clear,
+  input  logic                  read_req,
+  input  logic [INDEX_BITS-1:0] read_index,
+  output logic                  read_ack,
+  output logic [31:0]           read_data
+);
+
+  // Pulses collect in small pending counts, and a scan that never stops adds
+  // one pending count per cycle into the RAM, so each pending count must hold
+  // the pulses of COUNTERS cycles. The widths follow the fastest pulse rate
+  // of each group:
+  //   0..7    core control, one per BX at most        5 bits
+  //   8..39   exchange and readout, one per cycle     7 bits
+  //   40..63  good frames, one per 8.6 us frame       1 bit
+  //   64..87  bad frames, one per 16 cycles at most   3 bits
+  // A register read waits for the scan to pass its counter and returns the
+  // sum being written, at most COUNTERS + 4 cycles later.
+  localparam int PENDING_BITS = 7;
+
+  function automatic int pending_bits(input int i);
+    if (i < 8)  return 5;
+    if (i < 40) return 7;
+    if (i < 64) return 1;
+    return 3;
+  endfunction
+
+  // ==========================================================================
+  // Scan
+  // ==========================================================================
+  // A one-hot token walks with the scan index, so taking a count needs no
+  // index compare. A clear sweep runs after reset, so the RAM needs no
+  // initial contents.
+  logic [COUNTERS-1:0]   token;
+  logic [INDEX_BITS-1:0] scan_index;
+  logic [INDEX_BITS:0]   clear_left;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      scan_index <= '0;
+      token      <= COUNTERS'(1);
+      clear_left <= (INDEX_BITS+1)'(COUNTERS);
+    end else begin
+      scan_index <= (scan_index == INDEX_BITS'(COUNTERS-1)) ? '0 : scan_index + 1'b1;
+      token      <= {token[COUNTERS-2:0], token[COUNTERS-1]};
+      if (clear && clear_left == '0) clear_left <= (INDEX_BITS+1)'(COUNTERS);
+      else if (clear_left != '0)     clear_left <= clear_left - 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Pending counts
+  // ==========================================================================
+  logic [COUNTERS-1:0][PENDING_BITS-1:0] pending;
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_pending
+    localparam int BITS = pending_bits(i);
+    logic [BITS-1:0] count;
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst)
+        count <= '0;
+      else if (token[i])
+        count <= BITS'(count_pulse[i]);
+      else if (BITS == 1)
+        count <= count | BITS'(count_pulse[i]);
+      else
+        count <= count + BITS'(count_pulse[i]);
+    end
+
+    assign pending[i] = PENDING_BITS'(count);
+  end
+
+  // ==========================================================================
+  // Read-modify-write pipeline
+  // ==========================================================================
+  // Read, RAM output register, add, write: four stages, so the slow RAM
+  // clock-to-out and the 32-bit add sit in separate cycles. A counter is
+  // written four cycles after it is read and read again a scan later.
+  typedef struct packed {
+    logic [INDEX_BITS-1:0]   index;
+    logic [PENDING_BITS-1:0] amount;
+    logic                    clear;
+  } stage_t;
+
+  // The scan never reads a counter whose update is still in flight, so no
+  // read-during-write bypass is needed.
+  (* no_rw_check *)
+  logic [31:0]           memory [0:COUNTERS-1];
+  logic [31:0]           memory_q, memory_qq, sum;
+  stage_t                stage_read_out, stage_add;
+  logic [31:0]           write_value;
+  logic [INDEX_BITS-1:0] write_index;
+
+  always_ff @(posedge clk) begin
+    memory_q  <= memory[scan_index];
+    memory_qq <= memory_q;
+    memory[write_index] <= write_value;
+  end
+
+  assign sum = (stage_add.clear ? 32'd0 : memory_qq) + 32'(stage_add.amount);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      stage_read_out <= '0;
+      stage_add      <= '0;
+      write_value    <= '0;
+      write_index    <= '0;
+    end else begin
+      stage_read_out <= {scan_index, pending[scan_index], clear_left != '0};
+      stage_add      <= stage_read_out;
+      write_value    <= sum;
+      write_index    <= stage_add.index;
+    end
+  end
+
+  // ==========================================================================
+  // Register read
+  // ==========================================================================
+  logic                  read_pending;
+  logic [INDEX_BITS-1:0] read_hold;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      read_pending <= 1'b0;
+      read_hold    <= '0;
+      read_ack     <= 1'b0;
+      read_data    <= '0;
+    end else begin
+      read_ack <= 1'b0;
+      if (read_req) begin
+        read_pending <= 1'b1;
+        read_hold    <= read_index;
+      end else if (read_pending && stage_add.index == read_hold) begin
+        read_pending <= 1'b0;
+        read_ack     <= 1'b1;
+        read_data    <= sum;
+      end
+    end
+  end
+
+endmodule

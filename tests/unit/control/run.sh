@@ -1,0 +1,90 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh : core control and clocking unit tests
+# ============================================================================
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD_DIR:-$root/build}/unit/control
+mkdir -p "$build"
+cd "$root"
+
+rtl=(
+  rtl/common/srp_pkg.sv
+  rtl/common/reset_sync.sv
+  rtl/common/cdc_sync.sv
+  rtl/clocking/clock_reset.sv
+  rtl/control/core_counters.sv
+  rtl/control/core_regs.sv
+  rtl/control/core_ctrl.sv
+)
+
+for file in "${rtl[@]}" sim/models/ecp5_prims.sv; do
+  [ -f "$file" ] || { echo "FAIL missing source $file"; exit 1; }
+done
+
+# ----------------------------------------------------------------------------
+# Lint and four-state compile
+# ----------------------------------------------------------------------------
+verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module core_ctrl "${rtl[@]}" \
+  > "$build/lint_core_ctrl.log" 2>&1 \
+  || { cat "$build/lint_core_ctrl.log"; echo "FAIL lint core_ctrl"; exit 1; }
+verilator --lint-only -Wall -Wno-UNUSEDPARAM --timing --top-module clock_reset \
+  sim/models/ecp5_prims.sv "${rtl[@]}" > "$build/lint_clock_reset.log" 2>&1 \
+  || { cat "$build/lint_clock_reset.log"; echo "FAIL lint clock_reset"; exit 1; }
+iverilog -g2012 -o "$build/icarus.vvp" -s core_ctrl -s clock_reset \
+  sim/models/ecp5_prims.sv "${rtl[@]}" > "$build/icarus.log" 2>&1 \
+  || { cat "$build/icarus.log"; echo "FAIL icarus compile"; exit 1; }
+echo "lint: Verilator -Wall and Icarus clean"
+
+# ----------------------------------------------------------------------------
+# Testbenches, each clean and with planted faults that must fail
+# ----------------------------------------------------------------------------
+build_bench() {
+  local top=$1
+  verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style \
+    -CFLAGS -O2 --top-module "$top" -Mdir "$build/$top" \
+    sim/models/ecp5_prims.sv "${rtl[@]}" "tests/unit/control/$top.sv" \
+    > "$build/$top.build.log" 2>&1 \
+    || { grep -E "%Error|error:" "$build/$top.build.log" | head -20; echo "FAIL build $top"; exit 1; }
+}
+
+run_clean() {
+  local top=$1
+  timeout 1200 "$build/$top/V$top" > "$build/$top.log" 2>&1 || true
+  grep -E "^(PASS|FAIL)" "$build/$top.log" | head -20
+  grep -q "^PASS $top" "$build/$top.log" || { echo "FAIL $top"; exit 1; }
+}
+
+run_planted() {
+  local top=$1 plant=$2 message=$3
+  timeout 1200 "$build/$top/V$top" +plant="$plant" > "$build/$top.$plant.log" 2>&1 || true
+  if grep -q "^FAIL $top:" "$build/$top.$plant.log" && grep -q "$message" "$build/$top.$plant.log"; then
+    echo "$top: planted fault $plant caught"
+  else
+    echo "FAIL $top: planted fault $plant not caught"
+    exit 1
+  fi
+}
+
+build_bench tb_core_ctrl
+run_clean tb_core_ctrl
+run_planted tb_core_ctrl busy13 "FAIL no overflow for the largest legal burst after busy"
+run_planted tb_core_ctrl bxref "FAIL phase 1 latency"
+
+# four-state run in Icarus
+iverilog -g2012 -o "$build/tb_core_ctrl.vvp" -s tb_core_ctrl sim/models/ecp5_prims.sv \
+  "${rtl[@]}" tests/unit/control/tb_core_ctrl.sv > "$build/tb_core_ctrl.icarus.log" 2>&1 \
+  || { cat "$build/tb_core_ctrl.icarus.log"; echo "FAIL icarus build tb_core_ctrl"; exit 1; }
+timeout 600 vvp -n "$build/tb_core_ctrl.vvp" > "$build/tb_core_ctrl.vvp.log" 2>&1 || true
+grep -q "^PASS tb_core_ctrl" "$build/tb_core_ctrl.vvp.log" \
+  || { grep FAIL "$build/tb_core_ctrl.vvp.log" | head; echo "FAIL tb_core_ctrl in Icarus"; exit 1; }
+echo "tb_core_ctrl: four-state run in Icarus passes"
+timeout 600 vvp -n "$build/tb_core_ctrl.vvp" +plant=xout > "$build/tb_core_ctrl.xout.log" 2>&1 || true
+grep -q "FAIL no unknown output after reset" "$build/tb_core_ctrl.xout.log" \
+  || { echo "FAIL tb_core_ctrl: planted unknown output not caught"; exit 1; }
+echo "tb_core_ctrl: planted fault xout caught in Icarus"
+
+build_bench tb_clock_reset
+run_clean tb_clock_reset
+run_planted tb_clock_reset hold "FAIL core reset held"

@@ -1,0 +1,774 @@
+// ============================================================================
+// tb_core_ctrl.sv : core control unit testbench
+// ============================================================================
+
+`timescale 1ps/1ps
+
+module tb_core_ctrl;
+  import srp_pkg::*;
+
+  localparam int  MACHINE_HALF = 12500;
+  localparam int  OSC_HALF     = 4000;
+  localparam real CORE_PERIOD  = 25000.0 / 3.0;
+  localparam int  STROBE_DELAY = 2000;
+
+  // Planted faults, each of which must fail: +plant=busy13 runs the burst
+  // with busy level 13, +plant=bxref delays bx_ref by one core cycle after
+  // the second reset, +plant=xout shows an unknown throttle line.
+  string plant;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  logic machine_clk = 1'b0, osc_clk = 1'b0, machine_stop = 1'b0;
+  logic core_reset_request = 1'b0;
+  logic clk_core, rst_clocking, bx_ref, clk_sys, clk_sys90, rst_sys;
+  logic [1:0] pll_locked;
+  logic machine_running;
+
+  always begin
+    #MACHINE_HALF;
+    if (!machine_stop) machine_clk = ~machine_clk;
+  end
+
+  always #OSC_HALF osc_clk = ~osc_clk;
+
+  clock_reset u_clock_reset (
+    .machine_clk        (machine_clk),
+    .osc_clk            (osc_clk),
+    .core_reset_request (core_reset_request),
+    .clk_core           (clk_core),
+    .rst_core           (rst_clocking),
+    .bx_ref             (bx_ref),
+    .clk_sys            (clk_sys),
+    .clk_sys90          (clk_sys90),
+    .rst_sys            (rst_sys),
+    .pll_locked         (pll_locked),
+    .machine_running    (machine_running)
+  );
+
+  // extra core reset, released on a chosen core edge
+  logic tb_reset = 1'b0;
+  logic rst_core;
+  logic bx_ref_late, bx_ref_dut, delay_bx_ref = 1'b0;
+
+  assign rst_core = rst_clocking | tb_reset;
+
+  always @(posedge clk_core) bx_ref_late <= bx_ref;
+  assign bx_ref_dut = delay_bx_ref ? bx_ref_late : bx_ref;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+  logic accept = 1'b0, bc0 = 1'b0, resync = 1'b0;
+  logic throttle_warning, throttle_busy, throttle_oos, throttle_error;
+  logic reg_req = 1'b0, reg_we = 1'b0, reg_ack;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0, reg_rdata;
+  logic [7:0]  reg_status;
+  core_config_t cfg;
+  logic us_tick, ev_accept, resync_clear;
+  logic [EVENT_BITS-1:0] ev_number;
+  logic [11:0] ev_bx;
+  logic [SLOTS-1:0] slot_busy;
+  logic [SLOTS-1:0][EVENT_BITS-1:0] slot_event;
+  logic ev_release = 1'b0;
+  logic [SLOT_BITS-1:0] release_slot = '0;
+  logic [UNITS-1:0] frame_locked = '1;
+  logic [GROUPS-1:0] group_running = '1;
+  logic flag_locked = 1'b1;
+  logic [3:0] neighbor_locked = '1;
+  logic [UNITS-1:0] lane_frame_pulse = '0, lane_error_pulse = '0;
+  logic [15:0] exchange_count = '0, readout_count = '0;
+  logic [3:0] group_reset_request;
+
+  core_ctrl dut (
+    .clk_core            (clk_core),
+    .rst_core            (rst_core),
+    .bx_ref              (bx_ref_dut),
+    .accept              (accept),
+    .bc0                 (bc0),
+    .resync              (resync),
+    .throttle_warning    (throttle_warning),
+    .throttle_busy       (throttle_busy),
+    .throttle_oos        (throttle_oos),
+    .throttle_error      (throttle_error),
+    .reg_req             (reg_req),
+    .reg_we              (reg_we),
+    .reg_addr            (reg_addr),
+    .reg_wdata           (reg_wdata),
+    .reg_ack             (reg_ack),
+    .reg_status          (reg_status),
+    .reg_rdata           (reg_rdata),
+    .cfg                 (cfg),
+    .us_tick             (us_tick),
+    .ev_accept           (ev_accept),
+    .ev_number           (ev_number),
+    .ev_bx               (ev_bx),
+    .resync_clear        (resync_clear),
+    .slot_busy           (slot_busy),
+    .slot_event          (slot_event),
+    .ev_release          (ev_release),
+    .release_slot        (release_slot),
+    .frame_locked        (frame_locked),
+    .group_running       (group_running),
+    .flag_locked         (flag_locked),
+    .neighbor_locked     (neighbor_locked),
+    .lane_frame_pulse    (lane_frame_pulse),
+    .lane_error_pulse    (lane_error_pulse),
+    .exchange_count      (exchange_count),
+    .readout_count       (readout_count),
+    .group_reset_request (group_reset_request)
+  );
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  int checks = 0, errors = 0;
+
+  task automatic check(input bit ok, input string what);
+    checks++;
+    if (!ok) begin
+      errors++;
+      $display("FAIL %s (at %0t ps)", what, $time);
+    end
+  endtask
+
+  // ==========================================================================
+  // Monitors
+  // ==========================================================================
+  realtime machine_edge_time;
+  int      bx_index = 0;
+
+  always @(posedge machine_clk) begin
+    machine_edge_time = $realtime;
+    bx_index++;
+  end
+
+  int accepts_seen = 0, clears_seen = 0;
+  int last_number, last_bx;
+  realtime last_accept_time;
+
+  always @(posedge clk_core) begin
+    if (!rst_core && ev_accept) begin
+      accepts_seen++;
+      last_number      = int'(ev_number);
+      last_bx          = int'(ev_bx);
+      last_accept_time = $realtime;
+      check(slot_busy[ev_number[SLOT_BITS-1:0]] &&
+            slot_event[ev_number[SLOT_BITS-1:0]] == ev_number,
+            $sformatf("slot %0d reserved for event %0d", ev_number[SLOT_BITS-1:0], ev_number));
+    end
+    if (!rst_core && resync_clear) clears_seen++;
+  end
+
+  // ==========================================================================
+  // Stimulus helpers
+  // ==========================================================================
+  // Strobes change shortly after a machine clock edge and last one BX.
+  realtime strobe_time;
+
+  task automatic strobe(input bit a, input bit b, input bit r);
+    @(posedge machine_clk);
+    strobe_time = $realtime;
+    #STROBE_DELAY;
+    accept = a;
+    bc0    = b;
+    resync = r;
+    @(posedge machine_clk);
+    #STROBE_DELAY;
+    accept = 1'b0;
+    bc0    = 1'b0;
+    resync = 1'b0;
+  endtask
+
+  task automatic wait_bx(input int count);
+    repeat (count) @(posedge machine_clk);
+  endtask
+
+  task automatic wait_core(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic reg_access(input bit write, input logic [15:0] address,
+                            input logic [31:0] data, output logic [7:0] status,
+                            output logic [31:0] value);
+    int waited;
+    @(posedge clk_core);
+    #100;
+    reg_req   = 1'b1;
+    reg_we    = write;
+    reg_addr  = address;
+    reg_wdata = data;
+    @(posedge clk_core);
+    #100;
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < 1000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    check(waited < 1000, $sformatf("register 0x%04x answered", address));
+    status = reg_status;
+    value  = reg_rdata;
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data,
+                           input logic [7:0] expect_status);
+    logic [7:0]  status;
+    logic [31:0] value;
+    reg_access(1'b1, address, data, status, value);
+    check(status == expect_status,
+          $sformatf("write 0x%04x status 0x%02x, expected 0x%02x", address, status, expect_status));
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] value);
+    logic [7:0] status;
+    reg_access(1'b0, address, 32'd0, status, value);
+    check(status == STATUS_OK, $sformatf("read 0x%04x status 0x%02x", address, status));
+  endtask
+
+  task automatic expect_reg(input logic [15:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    reg_read(address, value);
+    check(value == expected,
+          $sformatf("register 0x%04x reads 0x%08x, expected 0x%08x", address, value, expected));
+  endtask
+
+  // counters reach the RAM within one scan
+  task automatic expect_counter(input logic [15:0] address, input int expected);
+    logic [31:0] value;
+    wait_core(200);
+    reg_read(address, value);
+    check(value == 32'(expected),
+          $sformatf("counter 0x%04x is %0d, expected %0d", address, value, expected));
+  endtask
+
+  task automatic set_run(input bit enable);
+    reg_write(REG_RUN_CONTROL, {31'd0, enable}, STATUS_OK);
+  endtask
+
+  // assert the extra reset and release it on the core edge that is
+  // `position` edges after a machine clock edge
+  // position 0, 1 or 2 releases it for the core edge 1, 2 or 3 after a
+  // machine clock edge
+  task automatic core_reset_at(input int position);
+    @(posedge machine_clk);
+    #1000;
+    tb_reset = 1'b1;
+    wait_bx(4);
+    @(posedge machine_clk);
+    #1000;
+    repeat (position) @(posedge clk_core);
+    #100;
+    tb_reset = 1'b0;
+  endtask
+
+  task automatic release_event(input int slot);
+    @(posedge clk_core);
+    #100;
+    ev_release   = 1'b1;
+    release_slot = SLOT_BITS'(slot);
+    @(posedge clk_core);
+    #100;
+    ev_release = 1'b0;
+  endtask
+
+  task automatic release_all();
+    for (int s = 0; s < SLOTS; s++)
+      if (slot_busy[s]) release_event(s);
+  endtask
+
+  task automatic start_run();
+    set_run(1'b1);
+    strobe(1'b0, 1'b0, 1'b1);
+    wait_bx(2);
+  endtask
+
+  // core cycles from the machine edge of the last strobe to ev_accept
+  function automatic int accept_latency();
+    return int'((last_accept_time - strobe_time) / CORE_PERIOD);
+  endfunction
+
+  // ==========================================================================
+  // Cases
+  // ==========================================================================
+  task automatic case_registers();
+    logic [31:0] value;
+    logic [7:0]  status;
+    $display("case registers");
+    expect_reg(REG_RUN_CONTROL, 32'd0);
+    expect_reg(REG_CLASS_TABLE, 32'(DEFAULT_CLASS_TABLE));
+    expect_reg(REG_MAP_DEADLINE, 32'(DEFAULT_MAP_DEADLINE));
+    expect_reg(REG_RELAY_DEADLINE, 32'(DEFAULT_RELAY_DEADLINE));
+    expect_reg(REG_THROTTLE, {19'd0, DEFAULT_BUSY_LEVEL, 3'd0, DEFAULT_WARNING_LEVEL});
+    expect_reg(REG_BX_PHASE, 32'(DEFAULT_BX_PHASE));
+    expect_reg(REG_FRAME_TIMEOUT, 32'(DEFAULT_FRAME_TIMEOUT));
+    expect_reg(REG_PRIM_TIMEOUT, 32'(DEFAULT_PRIM_TIMEOUT));
+    check(cfg.busy_level == 5'd12 && cfg.warning_level == 5'd10, "cfg throttle defaults");
+    check(cfg.prim_timeout == DEFAULT_PRIM_TIMEOUT && cfg.class_table == 16'hAA50 &&
+          cfg.run_enable == 1'b0 && cfg.weight == '0, "cfg fields in struct order");
+
+    reg_write(REG_BOARD_ID, 32'h5A, STATUS_OK);
+    expect_reg(REG_BOARD_ID, 32'h5A);
+    reg_write(REG_THRESHOLD + 16'd2, 32'hFFFF_FF9C, STATUS_OK);
+    expect_reg(REG_THRESHOLD + 16'd2, 32'hFFFF_FF9C);
+    check(cfg.threshold[2] == 32'hFFFF_FF9C, "cfg threshold 2");
+    reg_write(REG_WEIGHT + 16'd9, 32'h0001_8001, STATUS_OK);
+    expect_reg(REG_WEIGHT + 16'd9, 32'h0000_8001);
+    reg_write(REG_BX_PHASE, 32'd3, STATUS_OK);
+    expect_reg(REG_BX_PHASE, 32'd2);
+    reg_write(REG_BX_PHASE, 32'd1, STATUS_OK);
+
+    reg_access(1'b0, 16'h100C, 32'd0, status, value);
+    check(status == STATUS_BAD_ADDRESS, "unknown address 0x100c");
+    reg_access(1'b0, 16'h1013, 32'd0, status, value);
+    check(status == STATUS_BAD_ADDRESS, "unknown address 0x1013");
+    reg_access(1'b1, REG_STATUS, 32'd0, status, value);
+    check(status == STATUS_BAD_ADDRESS, "write to STATUS");
+    reg_access(1'b1, REG_LANE_FRAMES, 32'd0, status, value);
+    check(status == STATUS_BAD_ADDRESS, "write to a counter");
+    expect_reg(REG_CORE_COUNTERS + 16'd47, 32'd0);
+    reg_access(1'b0, REG_LANE_ERRORS + 16'd24, 32'd0, status, value);
+    check(status == STATUS_BAD_ADDRESS, "address past LANE_ERRORS");
+
+    reg_read(REG_STATUS, value);
+    check(value[12] && value[10] && value[9], "waiting, busy and out of sync after reset");
+  endtask
+
+  task automatic case_refused();
+    logic [31:0] value;
+    logic [7:0]  status;
+    $display("case refused");
+    set_run(1'b1);
+    reg_access(1'b1, REG_BOARD_ID, 32'h77, status, value);
+    check(status == STATUS_REFUSED, "CFG write refused during a run");
+    check(value == 32'h5A, "refused write answers the unchanged value");
+    expect_reg(REG_BOARD_ID, 32'h5A);
+    check(cfg.board_id == 8'h5A, "cfg unchanged by a refused write");
+    reg_access(1'b1, REG_WEIGHT, 32'h1234, status, value);
+    check(status == STATUS_REFUSED, "weight write refused during a run");
+
+    fork
+      reg_write(REG_GROUP_RESET, 32'h5, STATUS_OK);
+      begin : watch
+        int seen = 0;
+        repeat (20) begin
+          @(posedge clk_core);
+          if (group_reset_request == 4'h5) seen++;
+          else check(group_reset_request == 4'h0, "group reset request shape");
+        end
+        check(seen == 1, $sformatf("group reset pulse lasts one cycle (%0d)", seen));
+      end
+    join
+    set_run(1'b0);
+    reg_write(REG_BOARD_ID, 32'h77, STATUS_OK);
+    expect_reg(REG_BOARD_ID, 32'h77);
+  endtask
+
+  task automatic case_resync_start();
+    logic [31:0] value;
+    int previous, clears;
+    $display("case resync_start");
+    previous = accepts_seen;
+    set_run(1'b1);
+    wait_bx(4);
+    check(throttle_busy && throttle_oos, "busy and out of sync while waiting for resync");
+    strobe(1'b1, 1'b0, 1'b0);
+    wait_bx(3);
+    check(accepts_seen == previous, "accept ignored while waiting for resync");
+
+    clears = clears_seen;
+    strobe(1'b0, 1'b0, 1'b1);
+    wait_bx(3);
+    check(clears_seen == clears + 1, "one resync_clear cycle per resync");
+    check(!throttle_busy && !throttle_oos, "running after resync");
+    reg_read(REG_STATUS, value);
+    check(!value[12], "STATUS no longer waiting");
+    expect_reg(REG_EVENT_NUMBER, 32'd0);
+
+    for (int i = 0; i < 5; i++) begin
+      strobe(1'b1, 1'b0, 1'b0);
+      wait_bx(3);
+      check(accepts_seen == previous + i + 1 && last_number == i,
+            $sformatf("accept %0d numbered %0d", i, last_number));
+    end
+    check(slot_busy == 16'h001F, "slots 0 to 4 reserved");
+    expect_reg(REG_EVENT_NUMBER, 32'd4);
+    expect_reg(REG_STATUS, 32'h0000_0005);
+    release_event(2);
+    wait_core(4);
+    check(slot_busy == 16'h001B, "slot 2 released");
+    release_event(2);
+    wait_core(4);
+    check(slot_busy == 16'h001B, "release of a free slot changes nothing");
+    expect_counter(REG_CORE_COUNTERS + 16'd0, 5);
+    expect_counter(REG_CORE_COUNTERS + 16'd4, 1);
+  endtask
+
+  task automatic case_reset_resync();
+    int previous;
+    realtime reset_start, reset_end;
+    $display("case reset_resync");
+    @(posedge clk_sys);
+    #100;
+    core_reset_request = 1'b1;
+    @(posedge clk_sys);
+    #100;
+    core_reset_request = 1'b0;
+    wait (rst_clocking === 1'b1);
+    reset_start = $realtime;
+    wait (rst_clocking === 1'b0);
+    reset_end = $realtime;
+    check(reset_end - reset_start > 5.0e6,
+          $sformatf("core reset held %0.2f us", (reset_end - reset_start) / 1.0e6));
+
+    wait_bx(4);
+    check(throttle_busy && throttle_oos, "waiting for resync after core reset");
+    check(slot_busy == '0, "core reset frees every slot");
+    set_run(1'b1);
+    previous = accepts_seen;
+    strobe(1'b1, 1'b0, 1'b0);
+    wait_bx(3);
+    check(accepts_seen == previous, "accept ignored after core reset");
+    strobe(1'b0, 1'b0, 1'b1);
+    wait_bx(3);
+    strobe(1'b1, 1'b0, 1'b0);
+    wait_bx(3);
+    check(accepts_seen == previous + 1 && last_number == 0, "numbering restarts at 0 after reset and resync");
+    expect_counter(REG_CORE_COUNTERS + 16'd2, 1);
+    release_all();
+  endtask
+
+  task automatic case_resync_bx();
+    int previous, clears;
+    $display("case resync_bx");
+    previous = accepts_seen;
+    clears = clears_seen;
+    strobe(1'b1, 1'b0, 1'b0);
+    wait_bx(3);
+    strobe(1'b1, 1'b0, 1'b1);
+    wait_bx(3);
+    check(accepts_seen == previous + 1, "accept in the resync BX ignored");
+    check(clears_seen == clears + 1, "resync taken with an accept");
+    check(slot_busy == '0, "resync frees every slot");
+    strobe(1'b1, 1'b0, 1'b0);
+    wait_bx(3);
+    check(accepts_seen == previous + 2 && last_number == 0, "first accept after resync is event 0");
+
+    // stopped: accepts ignored, a resync ignored, the event in flight kept
+    set_run(1'b0);
+    clears = clears_seen;
+    strobe(1'b1, 1'b0, 1'b0);
+    strobe(1'b0, 1'b0, 1'b1);
+    wait_bx(3);
+    check(accepts_seen == previous + 2, "accept ignored while stopped");
+    check(clears_seen == clears && slot_busy == 16'h0001, "resync ignored while stopped");
+    check(throttle_busy && !throttle_oos, "stopped: busy without out of sync");
+    release_all();
+    set_run(1'b1);
+    strobe(1'b0, 1'b0, 1'b1);
+    wait_bx(2);
+  endtask
+
+  // Case 6 of the second review: accepts at BX 0, 3, 25, 100 and 240 once
+  // busy is up, the accept at BX 0 being the one that raises it.
+  task automatic strobe_at(input realtime base, input int bx);
+    while ($realtime < base + real'(bx) * 25000.0 - 12500.0) #1000;
+    strobe(1'b1, 1'b0, 1'b0);
+    check(int'((strobe_time - base) / 25000.0) == bx,
+          $sformatf("strobe at BX %0d (%0.1f)", bx, (strobe_time - base) / 25000.0));
+  endtask
+
+  task automatic case_throttle_burst(input int level, input bit expect_overflow);
+    int previous, overflow_count;
+    realtime base;
+    logic [31:0] value;
+    $display("case throttle_burst level %0d", level);
+    set_run(1'b0);
+    reg_write(REG_THROTTLE, 32'((level << 8) | 10), STATUS_OK);
+    start_run();
+    previous = accepts_seen;
+    reg_read(REG_CORE_COUNTERS + 16'd1, value);
+    overflow_count = int'(value);
+
+    for (int i = 0; i < level - 1; i++) begin
+      strobe(1'b1, 1'b0, 1'b0);
+      wait_bx(2);
+    end
+    wait_bx(2);
+    check(!throttle_busy, $sformatf("not busy at %0d outstanding", level - 1));
+
+    strobe(1'b1, 1'b0, 1'b0);
+    base = strobe_time;
+    while ($realtime < base + 3.0 * 25000.0 - 1000.0) #1000;
+    check(throttle_busy, "busy previous the accept at BX 3");
+    check(throttle_warning, "warning with busy");
+    strobe_at(base, 3);
+    strobe_at(base, 25);
+    strobe_at(base, 100);
+    strobe_at(base, 240);
+    wait_bx(3);
+
+    if (expect_overflow) begin
+      check(throttle_oos, "busy one slot late overflows at BX 240");
+      check(accepts_seen == previous + 16, "the accept at BX 240 is not reserved");
+    end else begin
+      check(!throttle_oos, "no overflow for the largest legal burst after busy");
+      check(accepts_seen == previous + level + 4, "every accept of the burst reserved");
+    end
+    expect_counter(REG_CORE_COUNTERS + 16'd1, overflow_count + (expect_overflow ? 1 : 0));
+    release_all();
+    set_run(1'b0);
+    reg_write(REG_THROTTLE, 32'h0000_0C0A, STATUS_OK);
+  endtask
+
+  // The slot model showed that a unit resetting its slot state on an
+  // overflowed accept takes the new event's frame into the old event.
+  // An overflow therefore leaves the slot and ev_accept alone.
+  task automatic case_overflow();
+    int previous;
+    logic [EVENT_BITS-1:0] held;
+    logic [31:0] value;
+    $display("case overflow");
+    start_run();
+    previous = accepts_seen;
+    for (int i = 0; i < SLOTS; i++) begin
+      strobe(1'b1, 1'b0, 1'b0);
+      wait_bx(2);
+    end
+    check(accepts_seen == previous + SLOTS && slot_busy == '1, "16 reserved");
+    held = slot_event[0];
+    strobe(1'b1, 1'b0, 1'b0);
+    wait_bx(3);
+    check(accepts_seen == previous + SLOTS, "no ev_accept for an overflow");
+    check(slot_event[0] == held && slot_busy == '1, "overflow leaves the slot to its event");
+    check(throttle_oos, "overflow raises out of sync");
+    expect_reg(REG_EVENT_NUMBER, 32'd16);
+
+    // the number sequence now has a hole: with slots 1 to 15 free, event 17
+    // still finds slot 1 held by event 1 when only slot 0 is released
+    release_event(0);
+    for (int s = 2; s < SLOTS; s++) release_event(s);
+    wait_core(4);
+    strobe(1'b1, 1'b0, 1'b0);
+    wait_bx(3);
+    check(accepts_seen == previous + SLOTS, "second overflow with one outstanding");
+    check(throttle_oos, "out of sync held until resync");
+    reg_read(REG_STATUS, value);
+    check(value[4:0] == 5'd1 && value[10], "STATUS after the second overflow");
+
+    release_all();
+    strobe(1'b0, 1'b0, 1'b1);
+    wait_bx(3);
+    check(!throttle_oos, "resync clears out of sync");
+    set_run(1'b0);
+  endtask
+
+  // Release and accept of one slot in the same cycle: the release wins.
+  task automatic case_release_bypass();
+    int previous;
+    $display("case release_bypass");
+    start_run();
+    previous = accepts_seen;
+    for (int i = 0; i < SLOTS; i++) begin
+      strobe(1'b1, 1'b0, 1'b0);
+      wait_bx(2);
+    end
+    fork
+      strobe(1'b1, 1'b0, 1'b0);
+      begin
+        do @(negedge clk_core); while (!(dut.sample && dut.accept_pin));
+        ev_release   = 1'b1;
+        release_slot = '0;
+        @(negedge clk_core);
+        ev_release = 1'b0;
+      end
+    join
+    wait_bx(3);
+    check(accepts_seen == previous + SLOTS + 1 && last_number == 16, "accept takes the slot released in its cycle");
+    check(!throttle_oos, "no overflow when the slot is released in the same cycle");
+    release_all();
+    set_run(1'b0);
+  endtask
+
+  // Case 5 of the second review: after a core reset released in any of the
+  // three core cycles of a BX, the strobes are still taken in the phase set
+  // by BX_PHASE.
+  int latency_seen [3][3];
+
+  task automatic case_bx_phase();
+    int previous;
+    $display("case bx_phase");
+    for (int position = 0; position < 3; position++) begin
+      if (plant == "bxref" && position == 1) delay_bx_ref = 1'b1;
+      core_reset_at(position);
+      wait_bx(4);
+      for (int phase = 0; phase < 3; phase++) begin
+        reg_write(REG_BX_PHASE, 32'(phase), STATUS_OK);
+        start_run();
+        previous = accepts_seen;
+        strobe(1'b1, 1'b0, 1'b0);
+        wait_bx(3);
+        check(accepts_seen == previous + 1, $sformatf("accept seen, reset at %0d phase %0d", position, phase));
+        latency_seen[position][phase] = accept_latency();
+        release_all();
+
+        // a strobe one core cycle wide is taken only in its own phase
+        for (int window = 0; window < 3; window++) begin
+          previous = accepts_seen;
+          @(posedge machine_clk);
+          #(real'((window == 0) ? 3 : window) * CORE_PERIOD - 3000.0);
+          accept = 1'b1;
+          #4000;
+          accept = 1'b0;
+          wait_bx(3);
+          check(accepts_seen == previous + ((window == phase) ? 1 : 0),
+                $sformatf("one-cycle strobe in cycle %0d, phase %0d, reset at %0d", window, phase, position));
+          release_all();
+        end
+        set_run(1'b0);
+      end
+    end
+    delay_bx_ref = 1'b0;
+
+    for (int phase = 0; phase < 3; phase++) begin
+      check(latency_seen[0][phase] == latency_seen[1][phase] &&
+            latency_seen[0][phase] == latency_seen[2][phase],
+            $sformatf("phase %0d latency %0d %0d %0d for the three reset positions", phase,
+                      latency_seen[0][phase], latency_seen[1][phase], latency_seen[2][phase]));
+    end
+    check(latency_seen[0][1] == 3 && latency_seen[0][2] == 4 && latency_seen[0][0] == 5,
+          "accept latency 3, 4 and 5 core cycles for phases 1, 2 and 0");
+    reg_write(REG_BX_PHASE, 32'd1, STATUS_OK);
+  endtask
+
+  task automatic case_bc0();
+    $display("case bc0");
+    start_run();
+    strobe(1'b0, 1'b1, 1'b0);
+    wait_bx(8);
+    strobe(1'b1, 1'b0, 1'b0);
+    wait_bx(3);
+    check(last_bx == 10, $sformatf("accept 10 BX after BC0 has BX %0d", last_bx));
+    strobe(1'b1, 1'b1, 1'b0);
+    wait_bx(3);
+    check(last_bx == 0, "accept in the BC0 BX has BX 0");
+    release_all();
+    expect_counter(REG_CORE_COUNTERS + 16'd3, 2);
+    set_run(1'b0);
+  endtask
+
+  task automatic case_tick();
+    realtime first, second;
+    $display("case us_tick");
+    do @(posedge clk_core); while (!us_tick);
+    first = $realtime;
+    do @(posedge clk_core); while (!us_tick);
+    second = $realtime;
+    check(int'((second - first) / CORE_PERIOD) == 120, "us_tick every 120 core cycles");
+  endtask
+
+  task automatic case_error();
+    $display("case error");
+    start_run();
+    wait_bx(2);
+    check(!throttle_error, "no error with every lane locked");
+    frame_locked[17] = 1'b0;
+    wait_bx(2);
+    check(throttle_error, "frame lane unlocked during a run");
+    frame_locked[17] = 1'b1;
+    wait_bx(2);
+    check(!throttle_error, "error clears on relock");
+    set_run(1'b0);
+    reg_write(REG_NEIGHBOR_ABSENT, 32'h04, STATUS_OK);
+    start_run();
+    neighbor_locked[LINK_E] = 1'b0;
+    wait_bx(2);
+    check(!throttle_error, "absent east link ignored");
+    neighbor_locked[LINK_W] = 1'b0;
+    wait_bx(2);
+    check(throttle_error, "west link unlocked during a run");
+    neighbor_locked = '1;
+    set_run(1'b0);
+    wait_bx(2);
+    reg_write(REG_NEIGHBOR_ABSENT, 32'h00, STATUS_OK);
+    expect_counter(REG_CORE_COUNTERS + 16'd7, 2);
+  endtask
+
+  task automatic case_counters();
+    $display("case counters");
+    // Each group at its fastest rate: good frames every 128 cycles (a real
+    // frame takes 1,032), bad frames every 16, exchange and readout pulses
+    // every cycle.
+    for (int i = 0; i < 12800; i++) begin
+      @(posedge clk_core);
+      #100;
+      lane_frame_pulse = (i % 128 == 0) ? 24'h800001 : '0;
+      lane_error_pulse = (i % 16 == 7 && i < 1600) ? 24'h000100 : '0;
+      exchange_count   = (i < 300) ? 16'h0001 : '0;
+      readout_count    = (i < 300 && i % 2 == 0) ? 16'h8000 : '0;
+    end
+    @(posedge clk_core);
+    #100;
+    lane_frame_pulse = '0;
+    lane_error_pulse = '0;
+    exchange_count   = '0;
+    readout_count    = '0;
+    expect_counter(REG_LANE_FRAMES + 16'd0, 100);
+    expect_counter(REG_LANE_FRAMES + 16'd23, 100);
+    expect_counter(REG_LANE_ERRORS + 16'd8, 100);
+    expect_counter(REG_CORE_COUNTERS + 16'd8, 300);
+    expect_counter(REG_CORE_COUNTERS + 16'd39, 150);
+    reg_write(REG_GROUP_RESET, 32'h10, STATUS_OK);
+    expect_counter(REG_CORE_COUNTERS + 16'd8, 0);
+    expect_counter(REG_LANE_FRAMES + 16'd0, 0);
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+  initial begin
+    if (!$value$plusargs("plant=%s", plant)) plant = "";
+    wait (pll_locked == 2'b11);
+    wait (rst_clocking === 1'b1);
+    wait (rst_clocking === 1'b0);
+    wait_bx(4);
+
+    // XOR reduction is unknown when any bit is
+    if (plant == "xout") force throttle_error = 1'bx;
+    #1;
+    check((^{throttle_warning, throttle_busy, throttle_oos, throttle_error, ev_accept,
+              resync_clear, us_tick, reg_ack, slot_busy, slot_event, cfg,
+              group_reset_request}) !== 1'bx, "no unknown output after reset");
+    release throttle_error;
+
+    case_registers();
+    case_refused();
+    case_resync_start();
+    case_reset_resync();
+    case_resync_bx();
+    set_run(1'b0);
+    // busy at 13 is the late-busy counterexample of the slot model
+    case_throttle_burst((plant == "busy13") ? 13 : 12, 1'b0);
+    case_throttle_burst(13, 1'b1);
+    case_overflow();
+    case_release_bypass();
+    case_bx_phase();
+    case_bc0();
+    case_tick();
+    case_error();
+    case_counters();
+
+    if (errors == 0) $display("PASS tb_core_ctrl: %0d checks", checks);
+    else             $display("FAIL tb_core_ctrl: %0d of %0d checks failed", errors, checks);
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $display("FAIL tb_core_ctrl: timeout");
+    $finish;
+  end
+
+endmodule
