@@ -163,7 +163,7 @@ module tb_core_ctrl;
   end
 
   // ==========================================================================
-  // Stimulus helpers
+  // Stimulus tasks
   // ==========================================================================
   // Strobes change shortly after a machine clock edge and last one BX.
   realtime strobe_time;
