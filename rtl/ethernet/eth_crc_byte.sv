@@ -1,0 +1,21 @@
+// ============================================================================
+// eth_crc_byte.sv : IEEE 802.3 CRC-32, one byte per step
+// ============================================================================
+
+module eth_crc_byte (
+  input  logic [31:0] crc_in,
+  input  logic [7:0]  data,
+  output logic [31:0] crc_out
+);
+
+  // reflected polynomial, least significant bit first as on the wire
+  always_comb begin
+    logic [31:0] value;
+    value = crc_in;
+    for (int i = 0; i < 8; i++) begin
+      value = (value >> 1) ^ ((value[0] ^ data[i]) ? 32'hEDB8_8320 : 32'h0);
+    end
+    crc_out = value;
+  end
+
+endmodule

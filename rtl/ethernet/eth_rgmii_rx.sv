@@ -1,0 +1,59 @@
+// ============================================================================
+// eth_rgmii_rx.sv : RGMII receive capture on the PHY clock
+// ============================================================================
+
+module eth_rgmii_rx (
+  input  logic       rxc,
+  input  logic       rst_rx,
+  input  logic [3:0] rxd,
+  input  logic       rx_ctl,
+  output logic [7:0] rx_data,
+  output logic       rx_valid,
+  output logic       rx_error
+);
+
+  // ==========================================================================
+  // DDR capture
+  // ==========================================================================
+  // The PHY delays rxc by about 2 ns (receive delay enabled in the PHY,
+  // assumed), so both edges of rxc fall in the middle of the data eye and
+  // no delay element is used here. Q0 is the rising-edge sample.
+  logic [3:0] rise, fall;
+  logic       ctl_rise, ctl_fall;
+
+  for (genvar i = 0; i < 4; i++) begin : g_data
+    IDDRX1F u_iddr (
+      .D    (rxd[i]),
+      .SCLK (rxc),
+      .RST  (1'b0),
+      .Q0   (rise[i]),
+      .Q1   (fall[i])
+    );
+  end
+
+  IDDRX1F u_iddr_ctl (
+    .D    (rx_ctl),
+    .SCLK (rxc),
+    .RST  (1'b0),
+    .Q0   (ctl_rise),
+    .Q1   (ctl_fall)
+  );
+
+  // ==========================================================================
+  // Byte assembly
+  // ==========================================================================
+  // The low nibble comes on the rising edge. The falling-edge control bit
+  // carries RX_DV xor RX_ER.
+  always_ff @(posedge rxc or posedge rst_rx) begin
+    if (rst_rx) begin
+      rx_data  <= '0;
+      rx_valid <= 1'b0;
+      rx_error <= 1'b0;
+    end else begin
+      rx_data  <= {fall, rise};
+      rx_valid <= ctl_rise;
+      rx_error <= ctl_rise ^ ctl_fall;
+    end
+  end
+
+endmodule
