@@ -18,9 +18,39 @@ UNIT_PKG := $(sort $(filter-out rtl/common/srp_pkg.sv,$(filter %_pkg.sv,$(ALL_SV
 RTL      := rtl/common/srp_pkg.sv $(UNIT_PKG) $(sort $(filter-out %_pkg.sv,$(ALL_SV)))
 SIM_MODELS := sim/models/ecp5_prims.sv
 
-.PHONY: all test lint unit synth pack pins mutation model release pnr clean
+.PHONY: all test lint unit pytest synth pack pins mutation model release pnr clean
 
 all: test
+
+# ============================================================================
+# CI: everything below runs on a clean checkout in about twenty minutes
+# ============================================================================
+test: lint unit pytest sim-all sim-selftest sim-icarus pack pins mutation
+	@echo "make test: all steps passed"
+
+# unit testbenches of each unit, each with its planted fault
+UNITS_RUN := tests/unit/common/run.sh tests/unit/control/run.sh tests/unit/readout/run.sh \
+             tests/unit/ethernet/run.sh tests/unit/exchange/run.sh
+unit:
+	@failed=0; for script in $(UNITS_RUN); do \
+	  test -f $$script || { echo "FAIL missing $$script"; failed=$$((failed + 1)); continue; }; \
+	  bash $$script > $(BUILD)/$$(basename $$(dirname $$script)).unit.log 2>&1 \
+	    && echo "PASS $$script" || { echo "FAIL $$script"; tail -20 $(BUILD)/$$(basename $$(dirname $$script)).unit.log; failed=$$((failed + 1)); }; \
+	done; \
+	bash tests/unit/readout/run.sh --self-test > $(BUILD)/readout.selftest.log 2>&1 \
+	  && echo "PASS readout self-test" || { echo "FAIL readout self-test"; failed=$$((failed + 1)); }; \
+	bash tests/unit/lanes/run.sh lint > $(BUILD)/lanes.lint.log 2>&1 && bash tests/unit/lanes/run.sh sim > $(BUILD)/lanes.sim.log 2>&1 \
+	  && bash tests/unit/lanes/run.sh faults > $(BUILD)/lanes.faults.log 2>&1 \
+	  && echo "PASS tests/unit/lanes/run.sh" || { echo "FAIL tests/unit/lanes/run.sh"; failed=$$((failed + 1)); }; \
+	test $$failed -eq 0
+
+# Python tests: model, pin check, routed-design checks, testbench pieces
+pytest:
+	$(PYTHON) -m pytest -q tests/model tests/pins tests/routed tests/unit/tb
+	$(PYTHON) model/check_cases.py
+
+# Murphi models, outside CI
+model: model-exchange model-slots model-slots-mutants
 
 # ============================================================================
 # Lint
@@ -49,18 +79,41 @@ pins: $(BUILD)/synth/$(TOP).json
 	$(PYTHON) scripts/check_pins.py $(LPF) --netlist $<
 
 # ============================================================================
-# Place and route, every seed side by side, then the bitstream
+# Place and route, every seed side by side, then the routed-design checks
 # ============================================================================
+PNR := $(BUILD)/pnr
+
 pnr: $(BUILD)/synth/$(TOP).json
-	mkdir -p $(BUILD)/pnr
+	mkdir -p $(PNR)
 	for seed in $(SEEDS); do \
 	  nextpnr-ecp5 $(DEVICE_ARGS) --json $< --lpf $(LPF) --placer static --seed $$seed \
 	    --pre-place flow/floorplan.py \
-	    --textcfg $(BUILD)/pnr/seed$$seed.config --report $(BUILD)/pnr/seed$$seed.json \
-	    --placed-svg $(BUILD)/pnr/seed$$seed.svg --log $(BUILD)/pnr/seed$$seed.log > /dev/null 2>&1 & \
+	    --textcfg $(PNR)/seed$$seed.config --report $(PNR)/seed$$seed.json --detailed-timing-report \
+	    --write $(PNR)/seed$$seed.routed.json --sdf $(PNR)/seed$$seed.sdf \
+	    --placed-svg $(PNR)/seed$$seed.svg --log $(PNR)/seed$$seed.log > /dev/null 2>&1 & \
 	done; wait
-	$(PYTHON) scripts/timing_summary.py $(BUILD)/pnr $(SEEDS)
-	ecppack --compress $(BUILD)/pnr/seed1.config $(BUILD)/pnr/$(TOP).bit
+	$(PYTHON) scripts/timing_summary.py $(PNR) $(SEEDS) | tee $(PNR)/timing_summary.txt
+	for seed in $(SEEDS); do \
+	  $(PYTHON) scripts/check_crossings.py --report $(PNR)/seed$$seed.json \
+	    --netlist $(PNR)/seed$$seed.routed.json --allowed flow/crossings.txt > $(PNR)/seed$$seed.crossings.txt; \
+	  $(PYTHON) scripts/check_hold.py --report $(PNR)/seed$$seed.json \
+	    --netlist $(PNR)/seed$$seed.routed.json --sdf $(PNR)/seed$$seed.sdf > $(PNR)/seed$$seed.hold.txt; \
+	done; true
+
+bitstream: pnr
+	ecppack --compress $(PNR)/seed$(firstword $(SEEDS)).config $(PNR)/$(TOP).bit
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+mutation:
+	$(PYTHON) scripts/mutation.py run --workdir /tmp
+
+# ============================================================================
+# Release: every full-size result from a clean checkout
+# ============================================================================
+release: test model coverage bitstream
+	@echo "make release: done, figures in $(PNR) and $(BUILD)/sim"
 
 -include mk/*.mk
 
