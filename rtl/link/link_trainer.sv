@@ -115,7 +115,7 @@ module link_trainer #(
 
       case (state)
         IDLE: begin
-          if (any_waiting) begin
+          if (any_waiting && !trained) begin
             current   <= waiting;
             placing   <= 1'b0;
             countdown <= 12'(LOAD_CYCLES);

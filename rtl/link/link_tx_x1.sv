@@ -40,10 +40,11 @@ module link_tx_x1 (
   end
 
   // ==========================================================================
-  // Encoding, high byte first
+  // Encoding, high byte first, one byte per cycle after the word is taken
   // ==========================================================================
   logic       disparity, disparity_mid, disparity_next;
-  logic [9:0] high_code, low_code;
+  logic       mid_held, next_held;
+  logic [9:0] high_code, low_code, high_held, low_held;
 
   link_code_8b10b u_high (
     .data          (taken_word[15:8]),
@@ -56,10 +57,28 @@ module link_tx_x1 (
   link_code_8b10b u_low (
     .data          (taken_word[7:0]),
     .k             (taken_kflag[0]),
-    .disparity_in  (disparity_mid),
+    .disparity_in  (mid_held),
     .code          (low_code),
     .disparity_out (disparity_next)
   );
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      high_held <= '0;
+      low_held  <= '0;
+      mid_held  <= 1'b0;
+      next_held <= 1'b0;
+    end else begin
+      if (slot_phase == 4'd1) begin
+        high_held <= high_code;
+        mid_held  <= disparity_mid;
+      end
+      if (slot_phase == 4'd2) begin
+        low_held  <= low_code;
+        next_held <= disparity_next;
+      end
+    end
+  end
 
   // ==========================================================================
   // Serializer, two bits per cycle, bit a first
@@ -73,9 +92,9 @@ module link_tx_x1 (
       shifter   <= '0;
       pair      <= '0;
     end else if (word_ready) begin
-      disparity <= disparity_next;
-      pair      <= high_code[9:8];
-      shifter   <= {high_code[7:0], low_code};
+      disparity <= next_held;
+      pair      <= high_held[9:8];
+      shifter   <= {high_held[7:0], low_held};
     end else begin
       pair    <= shifter[17:16];
       shifter <= {shifter[15:0], 2'b00};

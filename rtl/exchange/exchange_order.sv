@@ -1,0 +1,211 @@
+// ============================================================================
+// exchange_order.sv : per-lane event decisions in event order
+// ============================================================================
+// The pointer is the oldest entry of the event ring that is still undecided
+// on this lane. Every entry before it is decided, present or missing, and
+// every entry from it to the tail is undecided. A message is matched by
+// walking the pointer forward, and pointer_tag is the event tag of the
+// pointer's entry.
+
+module exchange_order (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             clear,
+  input  logic             locked,
+
+  // event ring
+  input  logic             alloc,
+  input  logic [4:0]       tail,
+  input  logic [11:0]      pointer_tag,
+  input  logic [11:0]      newest_tag,
+  input  logic [4:0]       history,
+
+  // message from the lane
+  input  logic             msg_valid,
+  input  logic             msg_good,
+  input  logic [11:0]      msg_tag,
+  input  logic             hit_completes,    // sampled with the pointer's tag
+
+  // decisions taken elsewhere
+  input  logic             finalize,
+  input  logic [4:0]       finalize_entry,
+  input  logic             expire,
+
+  output logic [4:0]       pointer,
+  output logic [15:0]      decided,
+  output logic [15:0]      present,
+  output logic             hit,
+  output logic [3:0]       hit_entry,
+  output logic             drop_stale,
+  output logic             drop_late,
+  output logic             busy
+);
+
+  // ==========================================================================
+  // Message being walked
+  // ==========================================================================
+  // Each step takes two cycles: the tag of the pointer's entry is compared
+  // and registered, then the pointer acts on the result. A walk of up to
+  // sixteen entries ends well inside the 40 cycles before the lane can
+  // deliver its next payload.
+  logic        walking, good, judged;
+  logic [11:0] tag;
+
+  assign busy = walking;
+
+  // ==========================================================================
+  // Position of the tag against the pointer and the newest entry
+  // ==========================================================================
+  logic        open, blocked;
+  logic [11:0] behind_newest;
+  logic        equal, newer, future, recent;
+  logic        was_open, was_equal, was_newer, was_future, was_recent, was_completes;
+  logic        act;
+
+  assign open          = pointer != tail;
+  assign behind_newest = newest_tag - tag;
+  assign equal         = tag == pointer_tag;
+  assign newer         = tag - pointer_tag < 12'd2048;
+  assign future        = behind_newest[11] || history == '0;
+  assign recent        = !future && behind_newest < 12'(history);
+
+  // A decision taken elsewhere on the pointer's entry goes first. An expiry
+  // is registered with the pointer it was seen for and counts only while
+  // the pointer stays there.
+  logic       expire_held;
+  logic [4:0] expire_pointer;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      expire_held    <= 1'b0;
+      expire_pointer <= '0;
+    end else begin
+      expire_held    <= expire && open && !clear;
+      expire_pointer <= pointer;
+    end
+  end
+
+  assign blocked = (finalize && open && finalize_entry == pointer) ||
+                   (expire_held && expire_pointer == pointer);
+  assign act     = walking && judged && locked && !blocked;
+
+  always_comb begin
+    hit        = 1'b0;
+    drop_stale = 1'b0;
+    drop_late  = 1'b0;
+    if (act && good) begin
+      if (was_open && was_equal) begin
+        hit = 1'b1;
+      end else if (!(was_open && !was_equal && was_newer && !was_future)) begin
+        drop_late  = was_recent;
+        drop_stale = !was_recent;
+      end
+    end
+  end
+
+  assign hit_entry = pointer[3:0];
+
+  // ==========================================================================
+  // Pointer and decision bits
+  // ==========================================================================
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      walking    <= 1'b0;
+      good       <= 1'b0;
+      judged     <= 1'b0;
+      tag        <= '0;
+      was_open   <= 1'b0;
+      was_equal  <= 1'b0;
+      was_newer  <= 1'b0;
+      was_future <= 1'b0;
+      was_recent    <= 1'b0;
+      was_completes <= 1'b0;
+      pointer    <= '0;
+      decided    <= '0;
+      present    <= '0;
+    end else if (clear) begin
+      walking <= 1'b0;
+      judged  <= 1'b0;
+      pointer <= '0;
+      decided <= '0;
+      present <= '0;
+    end else begin
+      if (msg_valid && !walking) begin
+        walking <= 1'b1;
+        judged  <= 1'b0;
+        good    <= msg_good;
+        tag     <= msg_tag;
+      end
+
+      // judge, unless the pointer or the ring moves under the comparison
+      if (walking && !judged) begin
+        judged     <= !blocked && !alloc;
+        was_open   <= open;
+        was_equal  <= equal;
+        was_newer  <= newer;
+        was_future <= future;
+        was_recent    <= recent;
+        was_completes <= hit_completes;
+      end
+
+      if (!locked) begin
+        // every open entry and every entry accepted now is missing
+        decided <= '1;
+        pointer <= tail + 5'(alloc);
+        walking <= 1'b0;
+        if (alloc) present[tail[3:0]] <= 1'b0;
+      end else begin
+        if (alloc) begin
+          decided[tail[3:0]] <= 1'b0;
+          present[tail[3:0]] <= 1'b0;
+        end
+
+        if (blocked) begin
+          decided[pointer[3:0]] <= 1'b1;
+          pointer               <= pointer + 5'd1;
+          judged                <= 1'b0;
+        end else if (act) begin
+          judged <= 1'b0;
+          if (!good) begin
+            // a bad message belongs to the oldest undecided entry
+            if (was_open) begin
+              decided[pointer[3:0]] <= 1'b1;
+              pointer               <= pointer + 5'd1;
+            end
+            walking <= 1'b0;
+          end else if (was_open && was_equal) begin
+            if (was_completes) begin
+              decided[pointer[3:0]] <= 1'b1;
+              present[pointer[3:0]] <= 1'b1;
+              pointer               <= pointer + 5'd1;
+            end
+            walking <= 1'b0;
+          end else if (was_open && !was_equal && was_newer && !was_future) begin
+            // a later event's message: this entry's message is not coming
+            decided[pointer[3:0]] <= 1'b1;
+            pointer               <= pointer + 5'd1;
+          end else begin
+            walking <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  logic checking;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) checking <= 1'b0;
+    else     checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !clear && msg_valid && walking)
+      $error("exchange_order: message while the previous one is walked");
+    if (checking && !clear && alloc && open && pointer[3:0] == tail[3:0])
+      $error("exchange_order: entry overwritten while undecided");
+  end
+`endif
+
+endmodule

@@ -1,0 +1,809 @@
+// ============================================================================
+// flag_exchange.sv : tower flags, neighbor exchange and readout map
+// ============================================================================
+
+module flag_exchange
+  import srp_pkg::*;
+#(
+  parameter int DWELL_CHARS = 128
+) (
+  input  logic                    clk_core,
+  input  logic                    rst_core,
+  input  core_config_t            cfg,
+  input  logic                    us_tick,
+  input  logic                    ev_accept,
+  input  logic [EVENT_BITS-1:0]   ev_number,
+  input  logic                    resync_clear,
+
+  input  logic                    flag_lane,
+  input  logic [3:0]              neighbor_in,
+  output logic [3:0]              neighbor_out,
+
+  output logic                    map_valid,
+  output logic [SLOT_BITS-1:0]    map_slot,
+  output map_entry_t [TOWERS-1:0] map,
+  output logic [15:0]             map_status,
+
+  output logic [SLOTS-1:0]        prim_done,
+  output logic [SLOTS-1:0]        prim_missing,
+  input  logic [SLOT_BITS-1:0]    prim_rd_slot,
+  input  logic [4:0]              prim_rd_tower,
+  output logic [15:0]             prim_rd_data,
+
+  output logic                    flag_locked,
+  output logic [3:0]              neighbor_locked,
+  output logic [15:0]             count_pulse
+);
+
+  // ==========================================================================
+  // Event counters
+  // ==========================================================================
+  //  index  counts
+  //   0     flags messages taken
+  //   1     primitives messages taken
+  //   2     neighbor messages taken
+  //   3     messages bad (CRC, code, framing, length or type) on any lane
+  //   4     stale messages dropped, tag of no recent event
+  //   5     late messages dropped, event already decided or its map made
+  //   6     maps made
+  //   7     maps made at the map deadline
+  //   8     forced events, a map with any tower forced high
+  //   9     events with the own flags missing
+  //  10     events with a neighbor part missing
+  //  11     events with the primitives missing
+  //  12     neighbor messages sent
+  //  13     messages sent at the relay deadline with an input undecided
+  //  14     lane lock lost, flag or neighbor lane
+  //  15     messages not sent because the event ring wrapped
+  localparam int CNT_FLAGS      = 0;
+  localparam int CNT_PRIMS      = 1;
+  localparam int CNT_NEIGHBOR   = 2;
+  localparam int CNT_BAD        = 3;
+  localparam int CNT_STALE      = 4;
+  localparam int CNT_LATE       = 5;
+  localparam int CNT_MAPS       = 6;
+  localparam int CNT_DEADLINE   = 7;
+  localparam int CNT_FORCED     = 8;
+  localparam int CNT_OWN_MISS   = 9;
+  localparam int CNT_PART_MISS  = 10;
+  localparam int CNT_PRIM_MISS  = 11;
+  localparam int CNT_SENT       = 12;
+  localparam int CNT_RELAY_LATE = 13;
+  localparam int CNT_LOCK_LOST  = 14;
+  localparam int CNT_ABANDONED  = 15;
+
+  localparam int TIME_BITS = 17;
+
+  logic clk, rst, clear;
+  assign clk   = clk_core;
+  assign rst   = rst_core;
+  assign clear = resync_clear;
+
+  // ==========================================================================
+  // Time bases
+  // ==========================================================================
+  logic [TIME_BITS-1:0] now, now_us;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      now    <= '0;
+      now_us <= '0;
+    end else begin
+      now <= now + 1'b1;
+      if (us_tick) now_us <= now_us + 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Event ring, one entry per accepted event in accept order
+  // ==========================================================================
+  // The ring is indexed apart from the slot so that a gap in the event
+  // numbers after an overflow cannot break the event order of the lanes.
+  // The entry fields are distributed RAM, copied once per read port.
+  logic [4:0]                      tail;
+  logic [11:0]                     entry_tag     [16];
+  logic [SLOT_BITS-1:0]            entry_slot    [16];
+  logic [TIME_BITS-1:0]            entry_time    [16];
+  logic [TIME_BITS-1:0]            entry_time_us [16];
+  logic [11:0]                     newest_tag;
+  logic [4:0]                      history;
+  logic [3:0]                      alloc_entry;
+  logic                            alloc;
+
+  assign alloc       = ev_accept && !clear;
+  assign alloc_entry = tail[3:0];
+
+  always_ff @(posedge clk) begin
+    if (alloc) begin
+      entry_tag[alloc_entry]     <= ev_number[11:0];
+      entry_slot[alloc_entry]    <= ev_number[SLOT_BITS-1:0];
+      entry_time[alloc_entry]    <= now;
+      entry_time_us[alloc_entry] <= now_us;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      tail       <= '0;
+      newest_tag <= '0;
+      history    <= '0;
+    end else if (clear) begin
+      tail    <= '0;
+      history <= '0;
+    end else if (alloc) begin
+      newest_tag <= ev_number[11:0];
+      tail       <= tail + 5'd1;
+      if (history != 5'd16) history <= history + 5'd1;
+    end
+  end
+
+  // entry overwritten by this accept while a pointer still holds it
+  function automatic logic overrun(input logic [4:0] pointer, input logic [4:0] ring_tail);
+    return pointer[3:0] == ring_tail[3:0] && pointer[4] != ring_tail[4];
+  endfunction
+
+  // ==========================================================================
+  // Receivers
+  // ==========================================================================
+  logic        flag_end, flag_good;
+  logic [2:0]  flag_words;
+  logic [95:0] flag_payload;
+
+  exchange_rx #(.MAX_WORDS (FLAGS_WORDS + 1), .DWELL_CHARS (DWELL_CHARS)) u_flag_rx (
+    .clk         (clk),
+    .rst         (rst),
+    .pin         (flag_lane),
+    .locked      (flag_locked),
+    .msg_end     (flag_end),
+    .msg_good    (flag_good),
+    .msg_words   (flag_words),
+    .msg_payload (flag_payload)
+  );
+
+  // east and west messages are shorter, so their lanes close anything longer
+  logic [3:0]  nbr_end, nbr_good;
+  logic [2:0]  nbr_words   [4];
+  logic [79:0] nbr_payload [4];
+
+  for (genvar l = 0; l < 4; l++) begin : g_rx
+    localparam int WORDS = (l == LINK_N || l == LINK_S) ? NS_WORDS + 1 : EW_WORDS + 1;
+    logic [WORDS*16-1:0]          payload;
+    logic [$clog2(WORDS + 1)-1:0] words;
+
+    assign nbr_payload[l] = 80'(payload);
+    assign nbr_words[l]   = 3'(words);
+
+    exchange_rx #(.MAX_WORDS (WORDS), .DWELL_CHARS (DWELL_CHARS)) u_rx (
+      .clk         (clk),
+      .rst         (rst),
+      .pin         (neighbor_in[l]),
+      .locked      (neighbor_locked[l]),
+      .msg_end     (nbr_end[l]),
+      .msg_good    (nbr_good[l]),
+      .msg_words   (words),
+      .msg_payload (payload)
+    );
+  end
+
+  // ==========================================================================
+  // Message checks
+  // ==========================================================================
+  // A bad message on the flag lane is given to the kind its length names,
+  // or failing that its type nibble. Anything else is taken as primitives,
+  // because marking flags missing forces the whole tile.
+  // A primitives message sits one word higher in the buffer than flags.
+  logic [3:0]  flag_type, first_type;
+  logic [11:0] flag_tag, prim_tag;
+  logic [63:0] prim_words;
+  logic        flags_ok, prims_ok, prims_format;
+  logic        bad_as_flags;
+  logic [2:0]  prim_index;
+
+  assign flag_type  = flag_payload[15:12];
+  assign flag_tag   = flag_payload[11:0];
+  assign prim_tag   = flag_payload[27:16];
+  assign prim_words = flag_payload[32 +: 64];
+  assign prim_index = prim_words[15:13];
+  assign first_type = flag_payload[16*(32'(FLAGS_WORDS + 1) - 32'(flag_words)) + 12 +: 4];
+
+  always_comb begin
+    prims_format = prim_index < 3'(PRIM_MESSAGES);
+    for (int k = 0; k < PRIM_WORDS; k++)
+      if (prim_words[16*k + 11 +: 5] != {prim_index, 2'(k)}) prims_format = 1'b0;
+  end
+
+  assign flags_ok = flag_good && flag_words == 3'(FLAGS_WORDS + 1) && flag_type == MSG_FLAGS;
+  assign prims_ok = flag_good && flag_words == 3'(PRIM_WORDS + 1) &&
+                    flag_payload[31:28] == MSG_PRIMITIVES && prims_format;
+  assign bad_as_flags = flag_words == 3'(FLAGS_WORDS + 1) ||
+                        (flag_words != 3'(PRIM_WORDS + 1) && flag_words != '0 &&
+                         first_type == MSG_FLAGS);
+
+  logic flags_msg, prims_msg, flag_bad;
+  assign flags_msg = flag_end && (flags_ok || (!prims_ok && bad_as_flags));
+  assign prims_msg = flag_end && !flags_msg;
+  assign flag_bad  = flag_end && !flags_ok && !prims_ok;
+
+  logic [3:0] nbr_ok, nbr_bad;
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      if (l == LINK_N || l == LINK_S)
+        nbr_ok[l] = nbr_good[l] && nbr_words[l] == 3'(NS_WORDS + 1) &&
+                    nbr_payload[l][15:12] == MSG_NEIGHBOR_NS;
+      else
+        nbr_ok[l] = nbr_good[l] && nbr_words[l] == 3'(EW_WORDS + 1) &&
+                    nbr_payload[l][15:12] == MSG_NEIGHBOR_EW;
+      nbr_bad[l] = nbr_end[l] && !nbr_ok[l];
+    end
+  end
+
+  // ==========================================================================
+  // Lane decisions
+  // ==========================================================================
+  // order 0 is the own flags, 1 the primitives, 2 to 5 neighbor lanes 0 to 3
+  logic [5:0]        lane_locked, order_valid, order_good, order_completes;
+  logic [11:0]       order_tag [6];
+  logic [5:0]        order_finalize, order_expire;
+  logic [5:0][4:0]   order_pointer;
+  logic [5:0][15:0]  decided, present;
+  logic [5:0]        hit, drop_stale, drop_late, order_busy;
+  logic [5:0][3:0]   hit_entry;
+  logic              map_make;
+  logic [4:0]        map_head;
+  logic [15:0]       relay_due, map_due, prim_due;
+  logic              prim_expire;
+  logic [5:0]        prim_mask_now;
+
+  always_comb begin
+    lane_locked     = {neighbor_locked, flag_locked, flag_locked};
+    order_valid     = {nbr_end, prims_msg, flags_msg};
+    order_good      = {nbr_ok, prims_ok, flags_ok};
+    order_tag[0]    = flag_tag;
+    order_tag[1]    = prim_tag;
+    for (int l = 0; l < 4; l++) order_tag[l + 2] = nbr_payload[l][11:0];
+    order_completes = 6'b111111;
+    order_completes[1] = &(prim_mask_now | (6'd1 << prim_index));
+    order_finalize  = {4'b1111, 1'b0, 1'b1} & {6{map_make}};
+    order_expire    = {4'b0, prim_expire, 1'b0};
+  end
+
+  for (genvar i = 0; i < 6; i++) begin : g_order
+    exchange_order u_order (
+      .clk            (clk),
+      .rst            (rst),
+      .clear          (clear),
+      .locked         (lane_locked[i]),
+      .alloc          (alloc),
+      .tail           (tail),
+      .pointer_tag    (entry_tag[order_pointer[i][3:0]]),
+      .newest_tag     (newest_tag),
+      .history        (history),
+      .msg_valid      (order_valid[i]),
+      .msg_good       (order_good[i]),
+      .msg_tag        (order_tag[i]),
+      .hit_completes  (order_completes[i]),
+      .finalize       (order_finalize[i]),
+      .finalize_entry (map_head),
+      .expire         (order_expire[i]),
+      .pointer        (order_pointer[i]),
+      .decided        (decided[i]),
+      .present        (present[i]),
+      .hit            (hit[i]),
+      .hit_entry      (hit_entry[i]),
+      .drop_stale     (drop_stale[i]),
+      .drop_late      (drop_late[i]),
+      .busy           (order_busy[i])
+    );
+  end
+
+  // ==========================================================================
+  // Flag and part stores, one entry per ring entry
+  // ==========================================================================
+  // Distributed RAM with one read port, shared by the map and the four
+  // transmitters. The map has priority.
+  logic [71:0] own_store   [16];
+  logic [62:0] north_store [16];
+  logic [24:0] east_store  [16];
+  logic [62:0] south_store [16];
+  logic [24:0] west_store  [16];
+
+  // A hit is written a cycle after its decision, which is still before the
+  // map or a transmitter can act on that decision. The payload buffers hold
+  // still for far longer.
+  logic [5:0]      stored;
+  logic [5:0][3:0] stored_entry;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      stored       <= '0;
+      stored_entry <= '0;
+    end else begin
+      stored       <= hit;
+      stored_entry <= hit_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stored[0]) own_store[stored_entry[0]]   <= flag_payload[16 +: 72];
+    if (stored[2]) north_store[stored_entry[2]] <= nbr_payload[LINK_N][16 +: 63];
+    if (stored[3]) east_store[stored_entry[3]]  <= nbr_payload[LINK_E][16 +: 25];
+    if (stored[4]) south_store[stored_entry[4]] <= nbr_payload[LINK_S][16 +: 63];
+    if (stored[5]) west_store[stored_entry[5]]  <= nbr_payload[LINK_W][16 +: 25];
+  end
+
+  logic [3:0]  read_entry;
+  logic [71:0] own_read;
+  logic [24:0] east_read, west_read;
+  logic [62:0] north_read, south_read;
+
+  assign own_read   = own_store[read_entry];
+  assign east_read  = east_store[read_entry];
+  assign west_read  = west_store[read_entry];
+  assign north_read = north_store[map_head[3:0]];
+  assign south_read = south_store[map_head[3:0]];
+
+  // ==========================================================================
+  // Primitives store and decisions
+  // ==========================================================================
+  logic [5:0]       prim_mask [16];
+  logic [15:0]      prim_store [512];
+  logic [2:0]       prim_write_left;
+  logic [8:0]       prim_write_address;
+  logic [63:0]      prim_write_words;
+
+  assign prim_mask_now = prim_mask[order_pointer[1][3:0]];
+  assign prim_expire   = order_pointer[1] != tail && prim_due[order_pointer[1][3:0]];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int e = 0; e < 16; e++) prim_mask[e] <= '0;
+      prim_write_left    <= '0;
+      prim_write_address <= '0;
+      prim_write_words   <= '0;
+    end else begin
+      if (alloc) prim_mask[alloc_entry] <= '0;
+      if (stored[1]) begin
+        prim_mask[stored_entry[1]] <= prim_mask[stored_entry[1]] | (6'd1 << prim_index);
+        prim_write_left    <= 3'(PRIM_WORDS);
+        prim_write_address <= {entry_slot[stored_entry[1]], prim_index, 2'b00};
+        prim_write_words   <= prim_words;
+      end else if (prim_write_left != '0) begin
+        prim_write_left    <= prim_write_left - 3'd1;
+        prim_write_address <= prim_write_address + 9'd1;
+        prim_write_words   <= prim_write_words >> 16;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prim_write_left != '0) prim_store[prim_write_address] <= prim_write_words[15:0];
+    prim_rd_data <= prim_store[{prim_rd_slot, prim_rd_tower}];
+  end
+
+  // Decisions are reported to the slots in event order, one per cycle.
+  logic [4:0] prim_report;
+  logic       prim_report_valid;
+  logic [3:0] prim_report_entry;
+
+  assign prim_report_entry = prim_report[3:0];
+  assign prim_report_valid = prim_report != order_pointer[1];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      prim_report  <= '0;
+      prim_done    <= '0;
+      prim_missing <= '0;
+    end else if (clear) begin
+      prim_report  <= '0;
+      prim_done    <= '0;
+      prim_missing <= '0;
+    end else begin
+      if (alloc) begin
+        prim_done[ev_number[SLOT_BITS-1:0]]    <= 1'b0;
+        prim_missing[ev_number[SLOT_BITS-1:0]] <= 1'b0;
+      end
+      if (prim_report_valid) begin
+        prim_report                                <= prim_report + 5'd1;
+        prim_done[entry_slot[prim_report_entry]]    <= 1'b1;
+        prim_missing[entry_slot[prim_report_entry]] <= !present[1][prim_report_entry];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Deadlines
+  // ==========================================================================
+  logic [3:0]  relay_scan, map_scan, prim_scan;
+
+  exchange_deadline #(.TIME_BITS (TIME_BITS)) u_relay_deadline (
+    .clk        (clk),
+    .rst        (rst),
+    .clear      (clear),
+    .alloc      (alloc),
+    .tail       (tail),
+    .now        (now),
+    .limit      (cfg.relay_deadline),
+    .scan_entry (relay_scan),
+    .scan_time  (entry_time[relay_scan]),
+    .due        (relay_due)
+  );
+
+  exchange_deadline #(.TIME_BITS (TIME_BITS)) u_map_deadline (
+    .clk        (clk),
+    .rst        (rst),
+    .clear      (clear),
+    .alloc      (alloc),
+    .tail       (tail),
+    .now        (now),
+    .limit      (cfg.map_deadline),
+    .scan_entry (map_scan),
+    .scan_time  (entry_time[map_scan]),
+    .due        (map_due)
+  );
+
+  exchange_deadline #(.TIME_BITS (TIME_BITS)) u_prim_timeout (
+    .clk        (clk),
+    .rst        (rst),
+    .clear      (clear),
+    .alloc      (alloc),
+    .tail       (tail),
+    .now        (now_us),
+    .limit      (cfg.prim_timeout),
+    .scan_entry (prim_scan),
+    .scan_time  (entry_time_us[prim_scan]),
+    .due        (prim_due)
+  );
+
+  // ==========================================================================
+  // Map head
+  // ==========================================================================
+  logic [7:0] absent;
+  logic       need_north, need_south;
+  logic [3:0] head_entry;
+  logic       head_open, head_decided, head_deadline;
+
+  assign absent     = cfg.neighbor_absent;
+  assign need_north = !(absent[PART_N] && absent[PART_NE] && absent[PART_NW]);
+  assign need_south = !(absent[PART_S] && absent[PART_SE] && absent[PART_SW]);
+  assign head_entry = map_head[3:0];
+  assign head_open  = map_head != tail;
+
+  assign head_decided = decided[0][head_entry] &&
+                        (decided[2][head_entry] || !need_north) &&
+                        (decided[3][head_entry] || absent[PART_E]) &&
+                        (decided[4][head_entry] || !need_south) &&
+                        (decided[5][head_entry] || absent[PART_W]);
+  assign head_deadline = map_due[head_entry];
+
+  // The head's readiness is registered to keep the decision off the walkers'
+  // paths. It only ever turns from 0 to 1 for one head, so it is still true
+  // a cycle later, but a head that has just moved waits a cycle.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      map_head <= '0;
+      map_make <= 1'b0;
+    end else if (clear) begin
+      map_head <= '0;
+      map_make <= 1'b0;
+    end else begin
+      map_make <= head_open && (head_decided || head_deadline) && !map_make;
+      if (map_make) map_head <= map_head + 5'd1;
+    end
+  end
+
+  // snapshot of the head's inputs, the stores read in the same cycle
+  logic                 merge_start, merge_deadline, merge_prims_missing, merge_own_ok;
+  logic [SLOT_BITS-1:0] merge_slot;
+  logic [71:0]          merge_own;
+  logic [7:0]           merge_part_ok;
+  logic [59:0]          merge_north, merge_south;
+  logic [23:0]          merge_east, merge_west;
+  logic [7:0]           part_ok_now;
+
+  always_comb begin
+    part_ok_now          = '0;
+    part_ok_now[PART_N]  = present[2][head_entry] && north_read[60];
+    part_ok_now[PART_NW] = present[2][head_entry] && north_read[61];
+    part_ok_now[PART_NE] = present[2][head_entry] && north_read[62];
+    part_ok_now[PART_E]  = present[3][head_entry] && east_read[24];
+    part_ok_now[PART_S]  = present[4][head_entry] && south_read[60];
+    part_ok_now[PART_SW] = present[4][head_entry] && south_read[61];
+    part_ok_now[PART_SE] = present[4][head_entry] && south_read[62];
+    part_ok_now[PART_W]  = present[5][head_entry] && west_read[24];
+    part_ok_now          = part_ok_now & ~absent;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      merge_start         <= 1'b0;
+      merge_deadline      <= 1'b0;
+      merge_prims_missing <= 1'b0;
+      merge_own_ok        <= 1'b0;
+      merge_slot          <= '0;
+      merge_own           <= '0;
+      merge_part_ok       <= '0;
+      merge_north         <= '0;
+      merge_south         <= '0;
+      merge_east          <= '0;
+      merge_west          <= '0;
+    end else begin
+      merge_start <= map_make && !clear;
+      if (map_make) begin
+        merge_deadline      <= !head_decided;
+        merge_prims_missing <= decided[1][head_entry] && !present[1][head_entry];
+        merge_own_ok        <= present[0][head_entry];
+        merge_slot          <= entry_slot[head_entry];
+        merge_own           <= own_read;
+        merge_part_ok       <= part_ok_now;
+        merge_north         <= north_read[59:0];
+        merge_south         <= south_read[59:0];
+        merge_east          <= east_read[23:0];
+        merge_west          <= west_read[23:0];
+      end
+    end
+  end
+
+  exchange_map u_map (
+    .clk           (clk),
+    .rst           (rst),
+    .clear         (clear),
+    .start         (merge_start),
+    .slot          (merge_slot),
+    .at_deadline   (merge_deadline),
+    .prims_missing (merge_prims_missing),
+    .class_table   (cfg.class_table),
+    .window_5x5    (cfg.window_5x5),
+    .absent        (absent),
+    .own_ok        (merge_own_ok),
+    .own_flags     (merge_own),
+    .part_ok       (merge_part_ok),
+    .north         (merge_north),
+    .east          (merge_east),
+    .south         (merge_south),
+    .west          (merge_west),
+    .map_valid     (map_valid),
+    .map_slot      (map_slot),
+    .map           (map),
+    .map_status    (map_status)
+  );
+
+  // ==========================================================================
+  // Transmitters
+  // ==========================================================================
+  // Each lane sends one message per ring entry in order. East and west wait
+  // for the own flags, north and south also for the west and east parts they
+  // relay, and every lane goes at the relay deadline at the latest.
+  //
+  // Requests are registered and one lane is picked. The picked entry reads
+  // the stores in the next cycle that the map leaves free, into a stage
+  // register, and the transmitter starts a cycle later. A lane is not asked
+  // again until its transmitter is busy.
+  logic [4:0]  send_pointer [4];
+  logic [3:0]  send_open, send_ready, send_due, tx_busy, tx_start;
+  logic [3:0]  send_entry [4];
+  logic [3:0]  request, request_late, launching, abandon;
+  logic [1:0]  pick_lane, grant_lane;
+  logic        pick, picked, grant, grant_late;
+  logic [3:0]  grant_entry;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      send_entry[l] = send_pointer[l][3:0];
+      send_open[l]  = send_pointer[l] != tail;
+      send_due[l]   = relay_due[send_entry[l]];
+      send_ready[l] = decided[0][send_entry[l]];
+      if (l == LINK_N || l == LINK_S)
+        send_ready[l] = send_ready[l] &&
+                        (decided[5][send_entry[l]] || absent[PART_W]) &&
+                        (decided[3][send_entry[l]] || absent[PART_E]);
+      abandon[l] = alloc && overrun(send_pointer[l], tail);
+    end
+
+    pick      = 1'b0;
+    pick_lane = '0;
+    for (int l = 3; l >= 0; l--)
+      if (request[l] && !abandon[l]) begin
+        pick      = !picked;
+        pick_lane = 2'(l);
+      end
+
+    grant      = picked && !map_make;
+    read_entry = map_make ? head_entry : grant_entry;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int l = 0; l < 4; l++) send_pointer[l] <= '0;
+      request      <= '0;
+      request_late <= '0;
+      launching    <= '0;
+      picked       <= 1'b0;
+      grant_lane   <= '0;
+      grant_entry  <= '0;
+      grant_late   <= 1'b0;
+    end else if (clear) begin
+      for (int l = 0; l < 4; l++) send_pointer[l] <= '0;
+      request      <= '0;
+      request_late <= '0;
+      launching    <= '0;
+      picked       <= 1'b0;
+    end else begin
+      if (pick) begin
+        picked      <= 1'b1;
+        grant_lane  <= pick_lane;
+        grant_entry <= send_entry[pick_lane];
+        grant_late  <= request_late[pick_lane];
+      end else if (grant) begin
+        picked <= 1'b0;
+      end
+      for (int l = 0; l < 4; l++) begin
+        if (abandon[l] || (pick && pick_lane == 2'(l)))
+          send_pointer[l] <= send_pointer[l] + 5'd1;
+        if (pick && pick_lane == 2'(l)) launching[l] <= 1'b1;
+        else if (tx_busy[l])             launching[l] <= 1'b0;
+        request[l]      <= send_open[l] && !tx_busy[l] && !launching[l] &&
+                           !(pick && pick_lane == 2'(l)) && (send_ready[l] || send_due[l]);
+        request_late[l] <= !send_ready[l];
+      end
+    end
+  end
+
+  // stage: the granted entry's stores and decisions
+  logic        stage_valid, stage_late;
+  logic [1:0]  stage_lane;
+  logic [11:0] stage_tag;
+  logic        own_ok_tx, west_ok_tx, east_ok_tx;
+  logic [71:0] own_tx;
+  logic [23:0] west_tx, east_tx;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      stage_valid <= 1'b0;
+      stage_late  <= 1'b0;
+      stage_lane  <= '0;
+      stage_tag   <= '0;
+      own_ok_tx   <= 1'b0;
+      west_ok_tx  <= 1'b0;
+      east_ok_tx  <= 1'b0;
+      own_tx      <= '0;
+      west_tx     <= '0;
+      east_tx     <= '0;
+    end else begin
+      stage_valid <= grant && !clear;
+      if (grant) begin
+        stage_late <= grant_late;
+        stage_lane <= grant_lane;
+        stage_tag  <= entry_tag[grant_entry];
+        own_ok_tx  <= present[0][grant_entry];
+        west_ok_tx <= present[5][grant_entry] && west_read[24] && !absent[PART_W];
+        east_ok_tx <= present[3][grant_entry] && east_read[24] && !absent[PART_E];
+        own_tx     <= own_read;
+        west_tx    <= west_read[23:0];
+        east_tx    <= east_read[23:0];
+      end
+    end
+  end
+
+  // message bodies, parts not present sent as zero
+  logic [63:0] body_north, body_south, body_east, body_west;
+  logic [71:0] own_sent;
+  logic [23:0] west_sent, east_sent;
+
+  always_comb begin
+    own_sent   = own_ok_tx  ? own_tx  : '0;
+    west_sent  = west_ok_tx ? west_tx : '0;
+    east_sent  = east_ok_tx ? east_tx : '0;
+    body_north = {1'b0, east_ok_tx, west_ok_tx, own_ok_tx, east_sent[23:12], west_sent[23:12],
+                  own_sent[71:36]};
+    body_south = {1'b0, east_ok_tx, west_ok_tx, own_ok_tx, east_sent[11:0], west_sent[11:0],
+                  own_sent[35:0]};
+    body_east  = '0;
+    body_west  = '0;
+    body_east[24] = own_ok_tx;
+    body_west[24] = own_ok_tx;
+    for (int row = 0; row < ROWS; row++)
+      for (int j = 0; j < 2; j++) begin
+        body_east[3*(2*row + j) +: 3] = own_sent[3*(COLS*row + COLS - 2 + j) +: 3];
+        body_west[3*(2*row + j) +: 3] = own_sent[3*(COLS*row + j) +: 3];
+      end
+    tx_start = '0;
+    tx_start[stage_lane] = stage_valid;
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_tx
+    localparam logic       LONG     = (l == LINK_N || l == LINK_S);
+    localparam logic [3:0] TAG_TYPE = LONG ? MSG_NEIGHBOR_NS : MSG_NEIGHBOR_EW;
+    logic [63:0] body;
+
+    assign body = (l == LINK_N) ? body_north :
+                  (l == LINK_E) ? body_east  :
+                  (l == LINK_S) ? body_south : body_west;
+
+    exchange_tx u_tx (
+      .clk          (clk),
+      .rst          (rst),
+      .start        (tx_start[l]),
+      .tag_word     ({TAG_TYPE, stage_tag}),
+      .body         (body),
+      .long_message (LONG),
+      .busy         (tx_busy[l]),
+      .pin          (neighbor_out[l])
+    );
+  end
+
+  // ==========================================================================
+  // Counter pulses
+  // ==========================================================================
+  logic [15:0][2:0] count_events;
+  logic [4:0]       locked_before;
+
+  always_comb begin
+    count_events = '0;
+    count_events[CNT_FLAGS]      = 3'(hit[0]);
+    count_events[CNT_PRIMS]      = 3'(hit[1]);
+    count_events[CNT_NEIGHBOR]   = 3'(hit[2]) + 3'(hit[3]) + 3'(hit[4]) + 3'(hit[5]);
+    count_events[CNT_BAD]        = 3'(flag_bad) + 3'(nbr_bad[0]) + 3'(nbr_bad[1]) +
+                                   3'(nbr_bad[2]) + 3'(nbr_bad[3]);
+    for (int i = 0; i < 6; i++) begin
+      count_events[CNT_STALE] = count_events[CNT_STALE] + 3'(drop_stale[i]);
+      count_events[CNT_LATE]  = count_events[CNT_LATE]  + 3'(drop_late[i]);
+    end
+    count_events[CNT_MAPS]       = 3'(map_valid);
+    count_events[CNT_DEADLINE]   = 3'(map_valid && map_status[10]);
+    count_events[CNT_FORCED]     = 3'(map_valid && (map_status[0] || map_status[9:2] != '0));
+    count_events[CNT_OWN_MISS]   = 3'(map_valid && map_status[0]);
+    count_events[CNT_PART_MISS]  = 3'(map_valid && map_status[9:2] != '0);
+    count_events[CNT_PRIM_MISS]  = 3'(prim_report_valid && !present[1][prim_report_entry]);
+    count_events[CNT_SENT]       = 3'(|tx_start);
+    count_events[CNT_RELAY_LATE] = 3'(stage_valid && stage_late);
+    for (int i = 0; i < 5; i++)
+      count_events[CNT_LOCK_LOST] = count_events[CNT_LOCK_LOST] +
+                                    3'(locked_before[i] && !lane_locked[i + 1]);
+    for (int l = 0; l < 4; l++)
+      count_events[CNT_ABANDONED] = count_events[CNT_ABANDONED] + 3'(abandon[l]);
+  end
+
+  // Several lanes can report to one counter in the same cycle, so those
+  // counters keep a short backlog and pulse once per cycle until it is empty.
+  localparam logic [15:0] SHARED = (16'd1 << CNT_NEIGHBOR) | (16'd1 << CNT_BAD) |
+                                   (16'd1 << CNT_STALE) | (16'd1 << CNT_LATE) |
+                                   (16'd1 << CNT_LOCK_LOST) | (16'd1 << CNT_ABANDONED);
+  logic [15:0][3:0] backlog;
+  logic [15:0][2:0] counted;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      backlog       <= '0;
+      counted       <= '0;
+      count_pulse   <= '0;
+      locked_before <= '0;
+    end else begin
+      locked_before <= lane_locked[5:1];
+      counted       <= count_events;
+      for (int c = 0; c < 16; c++) begin
+        count_pulse[c] <= backlog[c] != '0 || counted[c] != '0;
+        if (SHARED[c] && (backlog[c] != '0 || counted[c] != '0))
+          backlog[c] <= backlog[c] + 4'(counted[c]) - 4'd1;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  logic checking;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) checking <= 1'b0;
+    else     checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !clear && alloc && overrun(map_head, tail))
+      $error("flag_exchange: event ring overrun at the map head");
+    if (checking && !clear && alloc && overrun(order_pointer[1], tail))
+      $error("flag_exchange: event ring overrun at the primitives");
+    if (checking && !clear && (order_valid & order_busy) != '0)
+      $error("flag_exchange: message lost while the previous one is matched");
+  end
+`endif
+
+endmodule
