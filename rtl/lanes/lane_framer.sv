@@ -20,6 +20,9 @@ module lane_framer
   input  logic [15:0] word,
   input  logic [1:0]  kflag,
   input  logic        word_error,
+  input  logic        word_idle,
+  input  logic        word_sof,
+  input  logic        word_eof,
   output logic        fifo_write,
   output logic [17:0] fifo_entry,
   output logic        fifo_commit,
@@ -35,25 +38,23 @@ module lane_framer
   // ==========================================================================
   // Word classes, registered
   // ==========================================================================
-  logic        in_valid, in_sof, in_eof, in_data, in_error;
+  logic        in_valid, in_eof, in_error, sof_word;
   logic [15:0] in_word;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       in_valid <= 1'b0;
-      in_sof   <= 1'b0;
       in_eof   <= 1'b0;
-      in_data  <= 1'b0;
       in_error <= 1'b0;
       in_word  <= '0;
+      sof_word <= 1'b0;
     end else begin
       // an idle inside a frame is a stall of the front end
-      in_valid <= word_valid && !((word == WORD_IDLE) && (kflag == KFLAG_IDLE) && !word_error);
-      in_sof   <= (word == WORD_SOF) && (kflag == KFLAG_SOF) && !word_error;
-      in_eof   <= (word == WORD_EOF) && (kflag == KFLAG_EOF) && !word_error;
-      in_data  <= (kflag == 2'b00) || word_error;
+      in_valid <= word_valid && !word_idle;
+      in_eof   <= word_eof;
       in_error <= word_error;
       in_word  <= word;
+      sof_word <= word_valid && word_sof;
     end
   end
 
@@ -68,8 +69,9 @@ module lane_framer
   logic [1:0]  held_count;
   logic [15:0] held [2];
   logic [7:0]  count;
-  logic [31:0] crc, crc_next;
+  logic [31:0] crc, crc_next, crc_step;
   logic        crc_match, header_match, full_length, room, marker_room;
+  logic        first_count, last_count, header_bad;
   logic        eof_clean;
   logic [4:0]  eof_reasons;
 
@@ -81,17 +83,25 @@ module lane_framer
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      crc_step     <= '1;
       crc_match    <= 1'b0;
       header_match <= 1'b0;
+      header_bad   <= 1'b0;
       full_length  <= 1'b0;
+      first_count  <= 1'b0;
+      last_count   <= 1'b0;
       room         <= 1'b0;
       marker_room  <= 1'b0;
       eof_clean    <= 1'b0;
       eof_reasons  <= '0;
     end else begin
+      crc_step     <= crc_next;
       crc_match    <= (~crc == {held[0], held[1]});
       header_match <= (held[0] == HEADER);
+      header_bad   <= (held_count == 2'd2) && first_count && !header_match;
       full_length  <= (held_count == 2'd2) && (count == 8'(FRAME_WORDS));
+      first_count  <= (count == 8'd0);
+      last_count   <= (count == 8'(FRAME_WORDS - 1));
       room         <= (fifo_free >= 11'(ROOM_NEEDED));
       marker_room  <= (fifo_free >= 11'd2);
       eof_clean    <= full_length && crc_match && (reasons == '0);
@@ -113,28 +123,39 @@ module lane_framer
   logic [4:0] act_reasons;
   logic [15:0] act_word;
 
-  always_comb begin
-    close_bad     = 1'b0;
-    close_reasons = reasons;
-    if (in_frame && !locked && !act_close) begin
-      close_bad     = 1'b1;
-      close_reasons = reasons | BAD_CODE[4:0];
-    end else if (in_valid && in_frame) begin
-      if (in_sof) begin
-        close_bad     = 1'b1;
-        close_reasons = reasons | BAD_LENGTH[4:0];
-      end else if (in_eof) begin
-        close_bad     = !eof_clean;
-        close_reasons = eof_reasons;
-      end else if (!in_data) begin
-        close_bad     = 1'b1;
-        close_reasons = reasons | BAD_FORMAT[4:0];
-      end else if (full_length) begin
-        close_bad     = 1'b1;
-        close_reasons = reasons | BAD_LENGTH[4:0] | (in_error ? BAD_CODE[4:0] : 5'b0);
-      end
+  // What a word does to the frame is judged as the word comes in, from
+  // checks that settled before it, so only the lock state is left for the
+  // close logic. A word with a character error counts as data.
+  logic       data_now, control_now;
+  logic       word_closes;
+  logic [4:0] word_reasons;
+
+  assign data_now    = (kflag == 2'b00) || word_error;
+  assign control_now = !data_now && !word_sof && !word_eof && !word_idle;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      word_closes  <= 1'b0;
+      word_reasons <= '0;
+    end else begin
+      word_closes  <= word_valid && (word_sof || control_now || (word_eof && !eof_clean) ||
+                                     (data_now && full_length));
+      word_reasons <= !word_valid ? 5'b0 :
+                      (word_sof                ? BAD_LENGTH[4:0] : 5'b0) |
+                      (control_now             ? BAD_FORMAT[4:0] : 5'b0) |
+                      (word_eof                ? eof_reasons     : 5'b0) |
+                      (data_now && full_length ? BAD_LENGTH[4:0] : 5'b0) |
+                      (data_now && full_length && word_error ? BAD_CODE[4:0] : 5'b0);
     end
   end
+
+  logic unlock_close, word_close;
+
+  assign unlock_close  = in_frame && !locked && !act_close;
+  assign word_close    = in_frame && (locked || act_close);
+  assign close_bad     = unlock_close || (word_close && word_closes);
+  assign close_reasons = reasons | (unlock_close ? BAD_CODE[4:0] : 5'b0) |
+                         (word_close ? word_reasons : 5'b0);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -146,9 +167,9 @@ module lane_framer
       act_reasons <= '0;
       act_word    <= '0;
     end else begin
-      act_valid   <= in_valid && in_frame && !close_bad && !in_sof;
+      act_valid   <= in_valid && in_frame && !close_bad && !sof_word;
       act_close   <= close_bad;
-      act_sof     <= in_valid && in_sof && locked;
+      act_sof     <= sof_word && locked;
       act_eof     <= in_eof;
       act_error   <= in_error;
       act_reasons <= close_reasons;
@@ -162,9 +183,9 @@ module lane_framer
   logic [1:0] kind;
 
   always_comb begin
-    if (count == 8'd0)                         kind = ENTRY_FIRST;
-    else if (count == 8'(FRAME_WORDS - 1))     kind = ENTRY_LAST;
-    else                                       kind = ENTRY_BODY;
+    if (first_count)      kind = ENTRY_FIRST;
+    else if (last_count)  kind = ENTRY_LAST;
+    else                  kind = ENTRY_BODY;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -228,18 +249,17 @@ module lane_framer
           fifo_commit <= 1'b1;
           frame_good  <= 1'b1;
         end else begin
-          if (act_error) reasons <= reasons | BAD_CODE[4:0];
+          reasons <= reasons | (act_error  ? BAD_CODE[4:0]   : 5'b0) |
+                               (header_bad ? BAD_FORMAT[4:0] : 5'b0);
           held[0] <= held[1];
           held[1] <= act_word;
           if (held_count != 2'd2) begin
             held_count <= held_count + 2'd1;
           end else begin
-            if (count == 8'd0 && !header_match)
-              reasons <= reasons | BAD_FORMAT[4:0] | (act_error ? BAD_CODE[4:0] : 5'b0);
             fifo_write <= !dropping;
             fifo_entry <= {kind, held[0]};
             count      <= count + 8'd1;
-            crc        <= crc_next;
+            crc        <= crc_step;
           end
         end
       end

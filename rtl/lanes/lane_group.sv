@@ -6,6 +6,7 @@ module lane_group
   import srp_pkg::*;
 #(
   parameter int GROUP       = 0,
+  parameter int TAP_CHARS   = 16,
   parameter int DWELL_CHARS = 128
 ) (
   input  logic                              fwd_clk,
@@ -124,45 +125,20 @@ module lane_group
   );
 
   // ==========================================================================
-  // Lanes and their shared delay training
+  // Lanes, each with its own delay training
   // ==========================================================================
-  logic [GROUP_LANES-1:0] char_valid, char_error, char_comma, lock_enable;
-  logic [GROUP_LANES-1:0] delay_loadn, delay_move;
-  logic                   delay_direction;
-  logic [GROUP_LANES-1:0] locked_sclk, locked_core;
-
-  link_trainer #(
-    .LANES       (GROUP_LANES),
-    .DWELL_CHARS (DWELL_CHARS)
-  ) u_trainer (
-    .clk             (sclk),
-    .rst             (rst_sclk),
-    .char_valid      (char_valid),
-    .char_error      (char_error),
-    .char_comma      (char_comma),
-    .locked          (locked_sclk),
-    .lock_enable     (lock_enable),
-    .delay_loadn     (delay_loadn),
-    .delay_move      (delay_move),
-    .delay_direction (delay_direction)
-  );
+  logic [GROUP_LANES-1:0] locked_core;
 
   for (genvar i = 0; i < GROUP_LANES; i++) begin : g_lane
     lane_rx #(
-      .UNIT (5'(GROUP * GROUP_LANES + i))
+      .UNIT        (5'(GROUP * GROUP_LANES + i)),
+      .TAP_CHARS   (TAP_CHARS),
+      .DWELL_CHARS (DWELL_CHARS)
     ) u_lane (
       .eclk            (eclk),
       .sclk            (sclk),
       .rst_sclk        (rst_sclk),
       .pin             (lane[i]),
-      .delay_loadn     (delay_loadn[i]),
-      .delay_move      (delay_move[i]),
-      .delay_direction (delay_direction),
-      .char_valid      (char_valid[i]),
-      .char_error      (char_error[i]),
-      .char_comma      (char_comma[i]),
-      .lock_enable     (lock_enable[i]),
-      .locked_sclk     (locked_sclk[i]),
       .clk_core        (clk_core),
       .rst_core        (rst_group),
       .frm_valid       (frm_valid[i]),

@@ -3,21 +3,15 @@
 // ============================================================================
 
 module lane_rx #(
-  parameter logic [4:0] UNIT = 5'd0
+  parameter logic [4:0] UNIT        = 5'd0,
+  parameter int         TAP_CHARS   = 16,
+  parameter int         DWELL_CHARS = 128
 ) (
-  // lane group side
+  // pin side
   input  logic        eclk,
   input  logic        sclk,
   input  logic        rst_sclk,
   input  logic        pin,
-  input  logic        delay_loadn,
-  input  logic        delay_move,
-  input  logic        delay_direction,
-  output logic        char_valid,
-  output logic        char_error,
-  output logic        char_comma,
-  input  logic        lock_enable,
-  output logic        locked_sclk,
 
   // core side
   input  logic        clk_core,
@@ -33,7 +27,8 @@ module lane_rx #(
   // ==========================================================================
   // Capture, four bits per SCLK
   // ==========================================================================
-  logic pin_delayed;
+  logic       delay_loadn, delay_move;
+  logic       pin_delayed;
   logic [3:0] capture;
 
   // default DEL_MODE and DEL_VALUE, tap 0 after LOADN
@@ -41,7 +36,7 @@ module lane_rx #(
     .A         (pin),
     .LOADN     (delay_loadn),
     .MOVE      (delay_move),
-    .DIRECTION (delay_direction),
+    .DIRECTION (1'b0),
     .Z         (pin_delayed),
     .CFLAG     ()
   );
@@ -59,9 +54,10 @@ module lane_rx #(
   );
 
   // ==========================================================================
-  // Link layer
+  // Link layer and delay training
   // ==========================================================================
-  logic        word_valid, word_error, locked;
+  logic        char_valid, char_error, char_comma, lock_enable;
+  logic        word_valid, word_error, word_idle, word_sof, word_eof, locked;
   logic [15:0] word;
   logic [1:0]  kflag;
 
@@ -77,7 +73,31 @@ module lane_rx #(
     .word        (word),
     .kflag       (kflag),
     .word_error  (word_error),
+    .word_idle   (word_idle),
+    .word_sof    (word_sof),
+    .word_eof    (word_eof),
     .locked      (locked)
+  );
+
+  // One UI is 67 taps of 25 ps, so 96 taps hold a whole eye and an edge.
+  // The retrain wait covers 128 words and a frame without an idle.
+  link_trainer #(
+    .SCAN_TAPS    (96),
+    .STEP_TAPS    (4),
+    .TAP_CHARS    (TAP_CHARS),
+    .DWELL_CHARS  (DWELL_CHARS),
+    .COMMA_WAIT   (2048),
+    .RETRAIN_WAIT (3072)
+  ) u_trainer (
+    .clk         (sclk),
+    .rst         (rst_sclk),
+    .char_valid  (char_valid),
+    .char_error  (char_error),
+    .char_comma  (char_comma),
+    .locked      (locked),
+    .lock_enable (lock_enable),
+    .delay_loadn (delay_loadn),
+    .delay_move  (delay_move)
   );
 
   // ==========================================================================
@@ -96,6 +116,9 @@ module lane_rx #(
     .word          (word),
     .kflag         (kflag),
     .word_error    (word_error),
+    .word_idle     (word_idle),
+    .word_sof      (word_sof),
+    .word_eof      (word_eof),
     .fifo_write    (fifo_write),
     .fifo_entry    (fifo_entry),
     .fifo_commit   (fifo_commit),
@@ -131,8 +154,7 @@ module lane_rx #(
     .rd_count    ()
   );
 
-  assign frm_valid   = !fifo_empty;
-  assign locked_sclk = locked;
+  assign frm_valid = !fifo_empty;
 
   // ==========================================================================
   // Status into the core domain

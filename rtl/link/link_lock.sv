@@ -2,11 +2,12 @@
 // link_lock.sv : lane lock from idles and character errors
 // ============================================================================
 // Lock needs 128 words in a row without a character error, at least one of
-// them an idle, so a lane busy with frames can still relock. Lock is lost at a
-// character error when the three errors before it all lie within the last
-// 255 characters, that is four errors within 256 characters. Each error keeps
-// its character number modulo 256, and it stops counting when that number
-// comes round again.
+// them an idle, so a lane busy with frames can still relock. The count of
+// clean words runs down to -1, so its sign bit tells when there are enough.
+// Lock is lost at a character error when the three errors before it all lie
+// within the last 255 characters, that is four errors within 256 characters.
+// Each error keeps its character number modulo 256, and it stops counting
+// when that number comes round again.
 
 module link_lock (
   input  logic        clk,
@@ -15,29 +16,23 @@ module link_lock (
   input  logic        char_valid,
   input  logic        char_error,
   input  logic        word_valid,
-  input  logic [15:0] word,
-  input  logic [1:0]  kflag,
+  input  logic        word_idle,
   input  logic        word_error,
   output logic        locked
 );
 
-  import srp_pkg::*;
-
   localparam int LOCK_WORDS = 128;
 
-  logic [6:0] clean_run;
+  logic [7:0] needed;
   logic       idle_seen;
   logic [7:0] now, next;
   logic [7:0] stamp [3];    // the last three errors, newest first
   logic [2:0] recent;
-  logic       is_idle;
-
-  assign is_idle = (word == WORD_IDLE) && (kflag == KFLAG_IDLE) && !word_error;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       locked    <= 1'b0;
-      clean_run <= '0;
+      needed    <= 8'(LOCK_WORDS - 2);
       idle_seen <= 1'b0;
       now      <= '0;
       next     <= 8'd1;
@@ -45,22 +40,22 @@ module link_lock (
       for (int i = 0; i < 3; i++) stamp[i] <= '0;
     end else if (!enable) begin
       locked    <= 1'b0;
-      clean_run <= '0;
+      needed    <= 8'(LOCK_WORDS - 2);
       idle_seen <= 1'b0;
       recent    <= '0;
     end else begin
       // acquisition
       if (!locked && word_valid) begin
         if (word_error) begin
-          clean_run <= '0;
+          needed    <= 8'(LOCK_WORDS - 2);
           idle_seen <= 1'b0;
-        end else if (clean_run == 7'(LOCK_WORDS - 1) && (idle_seen || is_idle)) begin
+        end else if (needed[7] && (idle_seen || word_idle)) begin
           locked    <= 1'b1;
-          clean_run <= '0;
+          needed    <= 8'(LOCK_WORDS - 2);
           idle_seen <= 1'b0;
         end else begin
-          if (is_idle) idle_seen <= 1'b1;
-          if (clean_run != 7'(LOCK_WORDS - 1)) clean_run <= clean_run + 7'd1;
+          if (word_idle) idle_seen <= 1'b1;
+          if (!needed[7]) needed <= needed - 8'd1;
         end
       end
 

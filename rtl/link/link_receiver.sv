@@ -18,6 +18,9 @@ module link_receiver #(
   output logic [15:0]     word,
   output logic [1:0]      kflag,
   output logic            word_error,
+  output logic            word_idle,
+  output logic            word_sof,
+  output logic            word_eof,
   output logic            locked
 );
 
@@ -75,7 +78,10 @@ module link_receiver #(
     .word_valid (word_valid),
     .word       (word),
     .kflag      (kflag),
-    .word_error (word_error)
+    .word_error (word_error),
+    .word_idle  (word_idle),
+    .word_sof   (word_sof),
+    .word_eof   (word_eof)
   );
 
   // ==========================================================================
@@ -91,8 +97,7 @@ module link_receiver #(
     .char_valid (char_valid),
     .char_error (char_error),
     .word_valid (word_valid),
-    .word       (word),
-    .kflag      (kflag),
+    .word_idle  (word_idle),
     .word_error (word_error),
     .locked     (locked)
   );

@@ -18,7 +18,7 @@ module link_rx_x1 #(
   // ==========================================================================
   // Capture
   // ==========================================================================
-  logic delay_loadn, delay_move, delay_direction;
+  logic delay_loadn, delay_move;
   logic pin_delayed;
   logic rise_bit, fall_bit;
 
@@ -27,7 +27,7 @@ module link_rx_x1 #(
     .A         (pin),
     .LOADN     (delay_loadn),
     .MOVE      (delay_move),
-    .DIRECTION (delay_direction),
+    .DIRECTION (1'b0),
     .Z         (pin_delayed),
     .CFLAG     ()
   );
@@ -60,23 +60,31 @@ module link_rx_x1 #(
     .word        (assembled_word),
     .kflag       (assembled_kflag),
     .word_error  (assembled_error),
+    .word_idle   (),
+    .word_sof    (),
+    .word_eof    (),
     .locked      (link_locked)
   );
 
+  // One UI is 167 taps of 25 ps, more than the delay line holds, so the
+  // whole line is scanned in coarse steps. The retrain wait covers 128 words.
   link_trainer #(
-    .LANES       (1),
-    .DWELL_CHARS (DWELL_CHARS)
+    .SCAN_TAPS    (128),
+    .STEP_TAPS    (8),
+    .TAP_CHARS    (8),
+    .DWELL_CHARS  (DWELL_CHARS),
+    .COMMA_WAIT   (1024),
+    .RETRAIN_WAIT (2048)
   ) u_trainer (
-    .clk             (clk),
-    .rst             (rst),
-    .char_valid      (char_valid),
-    .char_error      (char_error),
-    .char_comma      (char_comma),
-    .locked          (link_locked),
-    .lock_enable     (lock_enable),
-    .delay_loadn     (delay_loadn),
-    .delay_move      (delay_move),
-    .delay_direction (delay_direction)
+    .clk         (clk),
+    .rst         (rst),
+    .char_valid  (char_valid),
+    .char_error  (char_error),
+    .char_comma  (char_comma),
+    .locked      (link_locked),
+    .lock_enable (lock_enable),
+    .delay_loadn (delay_loadn),
+    .delay_move  (delay_move)
   );
 
   // ==========================================================================

@@ -1,256 +1,235 @@
 // ============================================================================
-// link_trainer.sv : input delay training on idles, shared by lanes
+// link_trainer.sv : input delay training and lock supervision of one lane
 // ============================================================================
-// One lane at a time is trained. Every tap of its DELAYF is tried in turn,
-// and a tap is good when a comma is found and the DWELL_CHARS characters
-// after it decode without error. The delay is then set to the centre of the
-// longest run of good taps and the lane is handed to its lock logic. A lane
-// that does not lock, or loses lock and does not regain it, within LOCK_WAIT
-// cycles is trained again.
+// The delay is tried from tap 0 in steps of STEP_TAPS up to SCAN_TAPS. A test
+// point is good when TAP_CHARS characters in a row decode without error. A bad
+// point can leave the aligner one bit off, so the point after it first waits
+// for a comma. The tap is then set to the centre of the longest run of good
+// points and the lock logic is enabled. An error within the first DWELL_CHARS
+// characters after the next comma, or RETRAIN_WAIT cycles without lock, start
+// the training again.
 
 module link_trainer #(
-  parameter int LANES       = 1,
-  parameter int DWELL_CHARS = 128,
-  parameter int COMMA_WAIT  = 4096,
-  parameter int LOCK_WAIT   = 1 << 20
+  parameter int SCAN_TAPS    = 96,
+  parameter int STEP_TAPS    = 4,
+  parameter int TAP_CHARS    = 16,
+  parameter int DWELL_CHARS  = 128,
+  parameter int COMMA_WAIT   = 2048,
+  parameter int RETRAIN_WAIT = 3072
 ) (
-  input  logic             clk,
-  input  logic             rst,
-  input  logic [LANES-1:0] char_valid,
-  input  logic [LANES-1:0] char_error,
-  input  logic [LANES-1:0] char_comma,
-  input  logic [LANES-1:0] locked,
-  output logic [LANES-1:0] lock_enable,
-  output logic [LANES-1:0] delay_loadn,
-  output logic [LANES-1:0] delay_move,
-  output logic             delay_direction
+  input  logic clk,
+  input  logic rst,
+  input  logic char_valid,
+  input  logic char_error,
+  input  logic char_comma,
+  input  logic locked,
+  output logic lock_enable,
+  output logic delay_loadn,
+  output logic delay_move
 );
 
-  localparam int LANE_BITS    = (LANES > 1) ? $clog2(LANES) : 1;
-  localparam int TAPS         = 128;
+  localparam int LAST_TAP     = ((SCAN_TAPS - 1) / STEP_TAPS) * STEP_TAPS;
+  localparam int POINTS       = LAST_TAP / STEP_TAPS + 1;
   localparam int LOAD_CYCLES  = 4;
   localparam int SETTLE       = 16;
-  localparam int STEP_CYCLES  = 4;
-  localparam int PERIOD       = 4096;
-  localparam int LOCK_PERIODS = (LOCK_WAIT + PERIOD - 1) / PERIOD;
+  localparam int LONGEST_WAIT = (COMMA_WAIT > RETRAIN_WAIT) ? COMMA_WAIT : RETRAIN_WAIT;
+  localparam int MOST_CHARS   = (TAP_CHARS > DWELL_CHARS) ? TAP_CHARS : DWELL_CHARS;
+
+  // Counters run down to -1, so their sign bit ends a wait without a compare.
+  localparam int WAIT_BITS    = $clog2(LONGEST_WAIT) + 1;
+  localparam int PAUSE_BITS   = $clog2(SETTLE) + 1;
+  localparam int CHAR_BITS    = $clog2(MOST_CHARS) + 1;
+  localparam int POINT_BITS   = $clog2(POINTS + 1) + 1;
 
   typedef enum logic [2:0] {
-    IDLE, LOAD, SETTLE_TAP, SEEK, DWELL, NEXT, PLACE, STEP
+    LOAD, MOVE, SETTLE_TAP, SEEK, TEST, RECORD, PLACE, HOLD
   } state_t;
 
-  // ==========================================================================
-  // Lane being trained
-  // ==========================================================================
-  state_t               state;
-  logic [LANE_BITS-1:0] current, waiting;
-  logic                 any_waiting;
-  logic                 lane_valid, lane_error, lane_comma;
+  state_t                 state;
+  logic [PAUSE_BITS-1:0]  pause;
+  logic [WAIT_BITS-1:0]   countdown;
+  logic [CHAR_BITS-1:0]   chars_left;
+  logic [POINT_BITS-1:0]  points_left;
+  logic [7:0]             steps_left;
+  logic [6:0]             tap, target;
+  logic                   paused, expired, chars_done, steps_done, last_point;
+  logic                   move_gap, placing, aligned, point_good, keep_point;
+  logic                   check_armed, check_done;
+  logic [6:0]             run_start, best_start, best_end;
+  logic [POINT_BITS-2:0]  run_length, best_length;
 
-  always_comb begin
-    any_waiting = 1'b0;
-    waiting     = '0;
-    for (int i = LANES - 1; i >= 0; i--) begin
-      if (!lock_enable[i]) begin
-        any_waiting = 1'b1;
-        waiting     = LANE_BITS'(i);
-      end
-    end
-  end
+  // characters, registered to keep the decoder off the state logic
+  logic seen_valid, seen_error, seen_comma;
 
-  // registered, so the lane select stays off the state decode
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      lane_valid <= 1'b0;
-      lane_error <= 1'b0;
-      lane_comma <= 1'b0;
+      seen_valid <= 1'b0;
+      seen_error <= 1'b0;
+      seen_comma <= 1'b0;
     end else begin
-      lane_valid <= char_valid[current];
-      lane_error <= char_error[current];
-      lane_comma <= char_comma[current];
+      seen_valid <= char_valid;
+      seen_error <= char_valid && char_error;
+      seen_comma <= char_valid && char_comma;
     end
   end
 
-  assign delay_direction = 1'b0;
-
-  // ==========================================================================
-  // Sweep
-  // ==========================================================================
-  logic [11:0] countdown;
-  logic        expired;
-  logic [6:0]  tap, target, run_start, best_start;
-  logic [7:0]  run_length, best_length;
-  logic [7:0]  chars;
-  logic        tap_good, placing, trained, run_longer;
-
-  assign expired = (countdown == 12'd0);
-
-  // run lengths change only in NEXT, and PLACE waits a cycle for this
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) run_longer <= 1'b0;
-    else     run_longer <= (run_length > best_length);
-  end
+  assign paused     = !pause[PAUSE_BITS-1];
+  assign expired    = countdown[WAIT_BITS-1];
+  assign chars_done = chars_left[CHAR_BITS-1];
+  assign steps_done = steps_left[7];
+  assign last_point = points_left[POINT_BITS-1];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state       <= IDLE;
-      current     <= '0;
-      countdown   <= '0;
+      state       <= LOAD;
+      pause       <= PAUSE_BITS'(LOAD_CYCLES - 1);
+      countdown   <= '1;
+      chars_left  <= '0;
+      points_left <= '0;
+      steps_left  <= '1;
       tap         <= '0;
       target      <= '0;
+      move_gap    <= 1'b0;
+      placing     <= 1'b0;
+      aligned     <= 1'b0;
+      point_good  <= 1'b0;
+      keep_point  <= 1'b0;
+      check_armed <= 1'b0;
+      check_done  <= 1'b0;
       run_start   <= '0;
       best_start  <= '0;
+      best_end    <= '0;
       run_length  <= '0;
       best_length <= '0;
-      chars       <= '0;
-      tap_good    <= 1'b0;
-      placing     <= 1'b0;
-      trained     <= 1'b0;
-      delay_loadn <= '1;
-      delay_move  <= '0;
+      lock_enable <= 1'b0;
+      delay_loadn <= 1'b1;
+      delay_move  <= 1'b0;
     end else begin
-      delay_move  <= '0;
-      delay_loadn <= '1;
-      trained     <= 1'b0;
-      if (!expired) countdown <= countdown - 12'd1;
+      delay_loadn <= 1'b1;
+      delay_move  <= 1'b0;
+      keep_point  <= 1'b0;
+      if (paused)   pause     <= pause - 1'b1;
+      if (!expired) countdown <= countdown - 1'b1;
+
+      // longest run so far, one cycle after the point is recorded
+      if (keep_point && run_length > best_length) begin
+        best_length <= run_length;
+        best_start  <= run_start;
+        best_end    <= tap;
+      end
 
       case (state)
-        IDLE: begin
-          if (any_waiting && !trained) begin
-            current   <= waiting;
-            placing   <= 1'b0;
-            countdown <= 12'(LOAD_CYCLES);
-            state     <= LOAD;
+        // tap 0, then either a fresh scan or the steps to the chosen tap
+        LOAD: begin
+          delay_loadn <= 1'b0;
+          tap         <= '0;
+          aligned     <= 1'b0;
+          steps_left  <= placing ? {1'b0, target} - 8'd1 : '1;
+          points_left <= POINT_BITS'(POINTS - 2);
+          if (!placing) begin
+            run_length  <= '0;
+            best_length <= '0;
+          end
+          if (!paused) begin
+            delay_loadn <= 1'b1;
+            state       <= MOVE;
           end
         end
 
-        // tap 0, then a fresh sweep or the steps to the chosen tap
-        LOAD: begin
-          delay_loadn[current] <= 1'b0;
-          tap                  <= '0;
-          if (expired) begin
-            delay_loadn[current] <= 1'b1;
-            countdown            <= 12'(SETTLE);
-            if (placing) begin
-              state <= STEP;
-            end else begin
-              run_length  <= '0;
-              best_length <= '0;
-              state       <= SETTLE_TAP;
-            end
+        // one MOVE pulse every second cycle
+        MOVE: begin
+          move_gap <= !move_gap && !steps_done;
+          if (steps_done) begin
+            pause <= PAUSE_BITS'(SETTLE - 1);
+            state <= SETTLE_TAP;
+          end else if (!move_gap) begin
+            delay_move <= 1'b1;
+            tap        <= tap + 7'd1;
+            steps_left <= steps_left - 8'd1;
           end
         end
 
         SETTLE_TAP: begin
-          if (expired) begin
-            countdown <= 12'(COMMA_WAIT - 1);
-            state     <= SEEK;
-          end
-        end
-
-        // a comma first, then clean characters
-        SEEK: begin
-          if (lane_valid && lane_comma) begin
-            chars    <= '0;
-            tap_good <= 1'b1;
-            state    <= DWELL;
-          end else if (expired) begin
-            tap_good <= 1'b0;
-            state    <= NEXT;
-          end
-        end
-
-        DWELL: begin
-          if (lane_valid) begin
-            chars <= chars + 8'd1;
-            if (lane_error) tap_good <= 1'b0;
-            if (chars == 8'(DWELL_CHARS - 1)) state <= NEXT;
-          end
-        end
-
-        // record the tap, step to the next one
-        NEXT: begin
-          if (tap_good) begin
-            if (run_length == 8'd0) run_start <= tap;
-            run_length <= run_length + 8'd1;
-          end else begin
-            if (run_longer) begin
-              best_length <= run_length;
-              best_start  <= run_start;
+          chars_left  <= placing ? CHAR_BITS'(DWELL_CHARS - 2) : CHAR_BITS'(TAP_CHARS - 2);
+          check_armed <= 1'b0;
+          check_done  <= 1'b0;
+          if (!paused) begin
+            if (placing) begin
+              lock_enable <= 1'b1;
+              countdown   <= WAIT_BITS'(RETRAIN_WAIT - 1);
+              state       <= HOLD;
+            end else if (aligned) begin
+              state <= TEST;
+            end else begin
+              countdown <= WAIT_BITS'(COMMA_WAIT - 1);
+              state     <= SEEK;
             end
+          end
+        end
+
+        SEEK: begin
+          if (seen_comma) begin
+            state <= TEST;
+          end else if (expired) begin
+            point_good <= 1'b0;
+            state      <= RECORD;
+          end
+        end
+
+        TEST: begin
+          if (seen_valid) begin
+            chars_left <= chars_left - 1'b1;
+            if (seen_error || chars_done) begin
+              point_good <= !seen_error;
+              state      <= RECORD;
+            end
+          end
+        end
+
+        RECORD: begin
+          aligned     <= point_good;
+          keep_point  <= 1'b1;
+          points_left <= points_left - 1'b1;
+          steps_left  <= 8'(STEP_TAPS - 1);
+          if (point_good) begin
+            if (run_length == '0) run_start <= tap;
+            run_length <= run_length + 1'b1;
+          end else begin
             run_length <= '0;
           end
-          if (tap == 7'(TAPS - 1)) begin
-            countdown <= 12'd1;
-            state     <= PLACE;
-          end else begin
-            delay_move[current] <= 1'b1;
-            tap                 <= tap + 7'd1;
-            countdown           <= 12'(SETTLE);
-            state               <= SETTLE_TAP;
-          end
+          if (last_point) state <= PLACE;
+          else            state <= MOVE;
         end
 
-        // centre of the longest good run, none found means sweep again
+        // centre of the longest run, nothing good means scan again
         PLACE: begin
-          if (expired) begin
-            countdown <= 12'(LOAD_CYCLES);
-            state     <= LOAD;
-            if (run_longer) begin
-              target  <= run_start + 7'(run_length >> 1);
-              placing <= 1'b1;
-            end else if (best_length != 8'd0) begin
-              target  <= best_start + 7'(best_length >> 1);
-              placing <= 1'b1;
-            end
+          target <= 7'((8'(best_start) + 8'(best_end)) >> 1);
+          if (!keep_point) begin
+            placing <= (best_length != '0);
+            pause   <= PAUSE_BITS'(LOAD_CYCLES - 1);
+            state   <= LOAD;
           end
         end
 
-        STEP: begin
-          if (tap == target) begin
-            trained <= 1'b1;
-            state   <= IDLE;
-          end else if (expired) begin
-            delay_move[current] <= 1'b1;
-            tap                 <= tap + 7'd1;
-            countdown           <= 12'(STEP_CYCLES);
+        // trained, the lock logic runs
+        HOLD: begin
+          if (locked) countdown <= WAIT_BITS'(RETRAIN_WAIT - 1);
+          if (seen_comma) check_armed <= 1'b1;
+          if (check_armed && seen_valid && !check_done) begin
+            chars_left <= chars_left - 1'b1;
+            if (chars_done) check_done <= 1'b1;
+          end
+
+          if ((expired && !locked) || (check_armed && !check_done && seen_error)) begin
+            lock_enable <= 1'b0;
+            placing     <= 1'b0;
+            pause       <= PAUSE_BITS'(LOAD_CYCLES - 1);
+            state       <= LOAD;
           end
         end
 
-        default: state <= IDLE;
+        default: state <= LOAD;
       endcase
-    end
-  end
-
-  // ==========================================================================
-  // Lock supervision
-  // ==========================================================================
-  logic [11:0]            prescale;
-  logic                   tick;
-  logic [LANES-1:0][7:0]  periods;
-
-  assign tick = (prescale == 12'd0);
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      prescale    <= '0;
-      periods     <= '0;
-      lock_enable <= '0;
-    end else begin
-      prescale <= prescale - 12'd1;
-      for (int i = 0; i < LANES; i++) begin
-        if (lock_enable[i]) begin
-          if (locked[i]) begin
-            periods[i] <= 8'(LOCK_PERIODS - 1);
-          end else if (tick) begin
-            if (periods[i] == 8'd0) lock_enable[i] <= 1'b0;
-            else                    periods[i] <= periods[i] - 8'd1;
-          end
-        end
-      end
-      if (trained) begin
-        lock_enable[current] <= 1'b1;
-        periods[current]     <= 8'(LOCK_PERIODS - 1);
-      end
     end
   end
 

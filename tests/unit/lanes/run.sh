@@ -113,7 +113,7 @@ run_faults() {
   for fault in table crc decode_value lock_rule msg_good lock; do
     run_fault "tb_link fault $fault" "$out/tb_link/Vtb_link" +seed="$seed" +inject=$fault
   done
-  for fault in expect_good no_flush count no_marker stopped_locked clock_stays extra_entry; do
+  for fault in expect_good no_flush count no_marker stopped_locked clock_stays extra_entry unlock; do
     run_fault "tb_lanes fault $fault" "$out/tb_lanes/Vtb_lanes" +seed="$seed" +inject=$fault
   done
 }
@@ -127,7 +127,7 @@ run_synth() {
             read_slang $(echo $common $link $lanes) --top lane_group
             read_verilog tests/unit/lanes/lane_group_ooc.v
             hierarchy -top lane_group_ooc
-            synth_ecp5 -top lane_group_ooc -json $json
+            synth_ecp5 -top lane_group_ooc -nowidelut -json $json
             stat" > "$out/synth.log" 2>&1
   if [ $? -ne 0 ]; then
     fail "yosys synth_ecp5 lane_group"; grep -m 5 -iE "error" "$out/synth.log"; return
@@ -136,6 +136,9 @@ run_synth() {
   awk '/Printing statistics/,0' "$out/synth.log" |
     grep -E '^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|DP16KD|PFUMX|L6MUX21)$' | tail -6
 
+  # Out of context, nextpnr leaves the divided clock off the global network
+  # and routes it on fabric, so its sclk figure carries a clock skew of up to
+  # 1.8 ns that the full design, where the clock gets a DCCA, does not have.
   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$json" --out-of-context \
     --pre-pack tests/unit/lanes/lane_group_ooc.py --threads "$jobs" \
     --report "$out/pnr_report.json" > "$out/pnr.log" 2>&1

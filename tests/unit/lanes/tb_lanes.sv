@@ -122,12 +122,13 @@ module tb_lanes;
 
   // cable skew per lane, 0 to 127 taps of 25 ps
   logic [LANES-1:0] cable_move = '0;
+  logic [LANES-1:0] cable_direction = '0;
   wire  [LANES-1:0] lane_pins;
   int               skew_taps [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_cable
     DELAYF u_cable (
-      .A (source_out[l]), .LOADN (1'b1), .MOVE (cable_move[l]), .DIRECTION (1'b0),
+      .A (source_out[l]), .LOADN (1'b1), .MOVE (cable_move[l]), .DIRECTION (cable_direction[l]),
       .Z (lane_pins[l]), .CFLAG ()
     );
   end
@@ -312,14 +313,46 @@ module tb_lanes;
   // ==========================================================================
   // Checking tasks
   // ==========================================================================
-  task automatic wait_locked(input string what);
+  // Every lane must lock within 30 us of its clock running or its reset
+  // ending, and one that is trained again within 60 us of losing lock.
+  localparam int LOCK_LIMIT    = 3600;     // core cycles
+  localparam int RETRAIN_LIMIT = 7200;
+
+  task automatic wait_locked(input string what, input logic [LANES-1:0] lanes = '1,
+                             input int limit = LOCK_LIMIT);
     int waited = 0;
-    while (lane_locked != '1 && waited < 300000) begin
+    while ((lane_locked & lanes) != lanes && waited < limit) begin
       @(posedge clk_core);
       waited++;
     end
-    check(lane_locked == '1, $sformatf("%s: lanes locked %b", what, lane_locked));
-    $display("%s: locked after %0d core cycles", what, waited);
+    check((lane_locked & lanes) == lanes, $sformatf("%s: lanes locked %b within %0d core cycles",
+                                                    what, lane_locked, limit));
+    $display("%s: locked after %0d core cycles, %0d us", what, waited, waited / 120);
+  endtask
+
+  // Lanes in hold_lock must not lose lock, whatever reaches the other lanes.
+  logic [LANES-1:0] hold_lock = '0;
+  logic [LANES-1:0] drop_seen = '0;
+
+  always @(posedge clk_core) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (!hold_lock[l]) begin
+        drop_seen[l] = 1'b0;
+      end else if (!lane_locked[l] && !drop_seen[l]) begin
+        drop_seen[l] = 1'b1;
+        check(1'b0, $sformatf("lane %0d lost lock", l));
+      end
+    end
+  end
+
+  // move one cable by a number of taps, up or down
+  task automatic shift_cable(input int l, input int taps, input bit down);
+    cable_direction[l] = down;
+    repeat (taps) begin
+      #500 cable_move[l] = 1'b1;
+      #500 cable_move[l] = 1'b0;
+    end
+    cable_direction[l] = 1'b0;
   endtask
 
   task automatic wait_drained();
@@ -404,6 +437,7 @@ module tb_lanes;
     rst_core = 1'b0;
     wait_locked("start");
     check(clock_running, "clock running after start");
+    hold_lock = '1;
 
     // good frames on every lane, then one of each damage
     for (int n = 0; n < 2; n++)
@@ -434,7 +468,40 @@ module tb_lanes;
     wait_drained();
     check_counts("overflow");
 
+    // a burst of code errors between frames, the lane locks again by itself
+    hold_lock[3] = 1'b0;
+    repeat (6) queue_word(3, {1'b1, 2'b00, 16'h0000});
+    if (inject == "unlock") repeat (6) queue_word(0, {1'b1, 2'b00, 16'h0000});
+    while (words_queued(3) > 0) @(posedge clk_core);
+    repeat (100) @(posedge clk_core);
+    check(!lane_locked[3], "lane 3 unlocked by an error burst");
+    wait_locked("after an error burst", 6'b001000);
+    hold_lock[3] = 1'b1;
+
+    // a skew change puts lane 4 on the data edge, it is trained again
+    hold_lock[4] = 1'b0;
+    begin
+      int total_ps, shift;
+      // data edges sit on multiples of the 1666 ps bit time, 67 taps apart
+      total_ps = 25 * (skew_taps[4] + int'(u_dut.g_lane[4].u_lane.u_trainer.tap));
+      shift = (((total_ps + 833) / 1666) * 1666 - total_ps) / 25;
+      if (skew_taps[4] + shift > 127) shift = shift - 67;
+      if (skew_taps[4] + shift < 0)   shift = shift + 67;
+      $display("lane 4 cable moved by %0d taps", shift);
+      if (shift >= 0) shift_cable(4, shift, 1'b0);
+      else            shift_cable(4, -shift, 1'b1);
+    end
+    repeat (200) @(posedge clk_core);
+    check(!lane_locked[4], "lane 4 unlocked by a skew change");
+    wait_locked("after a skew change", 6'b010000, RETRAIN_LIMIT);
+    hold_lock[4] = 1'b1;
+    clear_counts();
+    for (int l = 0; l < LANES; l++) send_frame(l, "");
+    wait_drained();
+    check_counts("after the error burst and the skew change");
+
     // forwarded clock stops in the middle of frames and comes back
+    hold_lock = '0;
     clear_counts();
     for (int l = 0; l < LANES; l++) send_frame(l, "");
     repeat (1000) @(posedge clk_core);
@@ -465,6 +532,7 @@ module tb_lanes;
     check(lane_locked == '0 && frm_valid == '0, "lanes unlocked and empty after a reset request");
     flushing = 1'b0;
     wait_locked("after reset request");
+    hold_lock = '1;
     clear_counts();
     for (int l = 0; l < LANES; l++) send_frame(l, "");
     if (inject == "extra_entry") expect_overflow_marker(4);

@@ -253,7 +253,7 @@ module tb_link;
 
   link_lock u_lock_rule (
     .clk (clk), .rst (lk_rst), .enable (1'b1), .char_valid (lk_char), .char_error (lk_error),
-    .word_valid (lk_word), .word (WORD_IDLE), .kflag (KFLAG_IDLE), .word_error (1'b0),
+    .word_valid (lk_word), .word_idle (1'b1), .word_error (1'b0),
     .locked (lk_locked)
   );
 
@@ -428,6 +428,9 @@ module tb_link;
     #4167 line_flip = 1'b0;
   endtask
 
+  // lock within 30 us of reset and of an error burst
+  localparam int LOCK_LIMIT = 3600;
+
   task automatic loopback_checks();
     int  waited;
     logic expect_good;
@@ -443,12 +446,12 @@ module tb_link;
     repeat (10) @(posedge clk);
     rst = 1'b0;
     waited = 0;
-    while (!rx_locked && waited < 400000) begin
+    while (!rx_locked && waited < LOCK_LIMIT) begin
       @(posedge clk);
       waited++;
     end
     check(rx_locked, "240 Mb/s lane locked");
-    $display("locked after %0d cycles at tap %0d", waited, u_rx.u_trainer.tap);
+    $display("locked after %0d cycles, %0d us, at tap %0d", waited, waited / 120, u_rx.u_trainer.tap);
 
     // good messages of every length
     for (int words = 1; words <= 6; words++) send_message(words, 1'b1, "");
@@ -473,11 +476,12 @@ module tb_link;
     repeat (20) @(posedge clk);
     check(rx_locked == (inject == "lock"), "lock lost after four errors in 256 characters");
     waited = 0;
-    while (!rx_locked && waited < 400000) begin
+    while (!rx_locked && waited < LOCK_LIMIT) begin
       @(posedge clk);
       waited++;
     end
     check(rx_locked, "240 Mb/s lane locked again");
+    $display("locked again after %0d cycles, %0d us", waited, waited / 120);
     send_message(2, 1'b1, "");
     wait_sent();
     check(expected.size() == 0, $sformatf("%0d messages never ended", expected.size()));
