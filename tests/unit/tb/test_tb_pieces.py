@@ -192,6 +192,7 @@ def build_link_check():
     sources = [os.path.join(ROOT, 'tb', f) for f in ('tb_pkg.sv', 'tb_lane_source.sv', 'tb_frame_group.sv',
                                                       'tb_meso_lane.sv', 'tb_serial_monitor.sv')]
     sources.append(os.path.join(ROOT, 'tests', 'unit', 'tb', 'tb_link_check.sv'))
+    os.makedirs(os.path.join(BUILD, 'link'), exist_ok=True)
     command = ['verilator', '--binary', '--timing', '-Wno-fatal', '-Wno-lint', '-Wno-style', '--timescale', '1ps/1ps',
                '--top-module', 'tb_link_check', '-j', '0', '-CFLAGS', '-O2', '--Mdir', os.path.join(BUILD, 'link'),
                '-o', 'Vtb_link_check'] + sources
