@@ -46,37 +46,41 @@ module bank_writer
   logic [15:0] data;
   logic        take;
 
-  logic [15:0]          header;
   logic [SLOT_BITS-1:0] slot;
-  logic [SLOTS-1:0]     slot_select;
+  logic [SLOTS-1:0]     slot_hit;
   logic [7:0]           word;
   logic                 lost;
   logic                 locked;
 
   // Every decision is taken at the probe slot, which steps through the
-  // slots one per cycle, so one multiplexer serves the frame match, the
-  // ordered scan and the unlock and timeout check. The probe is registered
-  // once more here with the decision state of its slot. That slot is never
-  // the one being decided, which is a cycle behind.
+  // slots one per cycle, so one lookup serves the frame match, the ordered
+  // scan and the unlock and timeout check. The probe is registered once
+  // more here with the decision state of its slot, and kept one-hot for
+  // the decision write. That slot is never the one being decided, which is
+  // a cycle behind.
+  logic [SLOTS-1:0]     probe_hit, here_hit;
   logic [SLOT_BITS-1:0] here;
   logic                 here_valid, here_free, here_expired;
   logic [11:0]          here_event;
-  logic                 undecided;
+  logic                 undecided, matched;
   logic                 write_ok;
   logic                 at_last_word;
+
+  assign probe_hit = SLOTS'(1) << probe_slot;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       here         <= '0;
+      here_hit     <= '0;
       here_valid   <= 1'b0;
       here_free    <= 1'b0;
       here_expired <= 1'b0;
       here_event   <= '0;
     end else begin
       here         <= probe_slot;
+      here_hit     <= probe_hit;
       here_valid   <= probe_valid && !resync;
-      here_free    <= (!present[probe_slot] && !missing[probe_slot])
-                      || new_reservation[probe_slot];
+      here_free    <= |(probe_hit & ((~present & ~missing) | new_reservation));
       here_expired <= probe_expired;
       here_event   <= probe_event;
     end
@@ -86,7 +90,8 @@ module bank_writer
   assign data = frm_entry[15:0];
 
   assign undecided    = here_valid && here_free;
-  assign write_ok     = !lost && |(slot_select & reserved & ~new_reservation);
+  assign matched      = undecided && here_event == data[15:4];
+  assign write_ok     = !lost && |(slot_hit & reserved & ~new_reservation);
   assign at_last_word = word == LAST_FRAME_WORD[7:0];
 
   // ==========================================================================
@@ -145,9 +150,8 @@ module bank_writer
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state       <= W_IDLE;
-      header      <= '0;
       slot        <= '0;
-      slot_select <= '0;
+      slot_hit    <= '0;
       word        <= '0;
       lost        <= 1'b0;
       scan_marker <= 1'b0;
@@ -162,10 +166,7 @@ module bank_writer
 
       if (take) begin
         case (kind)
-          ENTRY_FIRST: begin
-            header <= data;
-            state  <= W_EVENT;
-          end
+          ENTRY_FIRST: state <= W_EVENT;
 
           ENTRY_BAD: begin
             state       <= W_SCAN;
@@ -189,17 +190,19 @@ module bank_writer
 
           default: begin
             case (state)
+              // the event number is taken only at its own slot, so the
+              // probe is that slot
               W_EVENT: begin
-                slot        <= data[SLOT_BITS-1:0];
-                slot_select <= SLOTS'(1) << data[SLOT_BITS-1:0];
-                word        <= 8'd2;
-                lost        <= 1'b0;
-                if (undecided && here_event == data[15:4]) state <= W_BODY;
-                else                                       state <= W_DISCARD;
+                slot     <= data[SLOT_BITS-1:0];
+                slot_hit <= here_hit;
+                word     <= 8'd2;
+                lost     <= 1'b0;
+                if (matched) state <= W_BODY;
+                else         state <= W_DISCARD;
               end
               W_BODY: begin
                 if (at_last_word) state <= W_DISCARD;
-                else              word  <= word + 8'd1;
+                else              word  <= count_up(word);
               end
               default: state <= W_DISCARD;
             endcase
@@ -234,7 +237,7 @@ module bank_writer
         if (resync || new_reservation[s]) begin
           present[s] <= 1'b0;
           missing[s] <= 1'b0;
-        end else if (here == SLOT_BITS'(s)) begin
+        end else if (here_hit[s]) begin
           if (set_present) present[s] <= 1'b1;
           if (set_missing) missing[s] <= 1'b1;
         end
@@ -246,17 +249,22 @@ module bank_writer
   // Bank write, registered
   // ==========================================================================
   // Words 0 and 1 sit in lanes 0 and 1 of row 0, so both are written in the
-  // cycle that the event number is matched.
+  // cycle that the event number is matched. Lane 0 holds its write word
+  // over the event number entry, so at that write it still holds the
+  // first entry of the frame.
   logic                write_now;
   logic [LANES-1:0]    write_lanes;
   logic [ROW_BITS-1:0] write_row;
+  logic                event_entry;
+
+  assign event_entry = state == W_EVENT && kind == ENTRY_BODY;
 
   always_comb begin
     write_now   = 1'b0;
     write_lanes = '0;
     write_row   = '0;
     if (take && !resync) begin
-      if (state == W_EVENT && kind == ENTRY_BODY && undecided && here_event == data[15:4]) begin
+      if (event_entry && matched) begin
         write_now   = 1'b1;
         write_lanes = 4'b0011;
       end else if (state == W_BODY && write_ok
@@ -273,12 +281,15 @@ module bank_writer
     if (rst) begin
       wr_en   <= '0;
       wr_addr <= '0;
-      wr_data <= '0;
     end else begin
       wr_en   <= write_now ? write_lanes : '0;
       wr_addr <= {(state == W_EVENT) ? data[SLOT_BITS-1:0] : slot, write_row};
-      wr_data <= {data, data, data, (state == W_EVENT) ? header : data};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_data[LANES-1:1] <= {data, data, data};
+    if (take && !event_entry) wr_data[0] <= data;
   end
 
   // ==========================================================================
@@ -294,7 +305,7 @@ module bank_writer
         W_IDLE: malformed = kind == ENTRY_BODY || kind == ENTRY_LAST;
         W_EVENT: begin
           malformed = kind != ENTRY_BODY;
-          dropped   = kind == ENTRY_BODY && !(undecided && here_event == data[15:4]);
+          dropped   = kind == ENTRY_BODY && !matched;
         end
         W_BODY: begin
           malformed = kind == ENTRY_FIRST || kind == ENTRY_BAD

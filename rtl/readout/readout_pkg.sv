@@ -124,4 +124,17 @@ package readout_pkg;
 
   localparam logic [1:0] SECTION_NONE = 2'b00;
 
+  // ==========================================================================
+  // Short counters
+  // ==========================================================================
+  // Increment by an AND prefix. Yosys maps any adder wider than four bits
+  // to a carry chain, and nextpnr adds about five cells to every chain, so
+  // counters of up to eight bits are cheaper this way.
+  function automatic logic [7:0] count_up(input logic [7:0] value);
+    logic [7:0] carry;
+    carry[0] = 1'b1;
+    for (int i = 1; i < 8; i++) carry[i] = carry[i-1] & value[i-1];
+    return value ^ carry;
+  endfunction
+
 endpackage

@@ -103,9 +103,13 @@ module unit_slice
   // ==========================================================================
   // Map state per slot
   // ==========================================================================
-  logic [SLOTS-1:0] map_seen, filter_pending, decided;
-  logic             filter_done;
+  // A waiting filter is only ever set together with the map flag, so a
+  // runnable slot needs no look at the flag.
+  logic [SLOTS-1:0]     map_seen, filter_pending, decided, runnable;
+  logic                 filter_done, filter_need;
   logic [SLOT_BITS-1:0] filter_slot;
+
+  assign filter_need = !map_entry.marked && map_entry.class_code == CLASS_MEDIUM;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -119,7 +123,7 @@ module unit_slice
         end else begin
           if (map_valid && map_slot == SLOT_BITS'(s)) begin
             map_seen[s]       <= 1'b1;
-            filter_pending[s] <= !map_entry.marked && map_entry.class_code == CLASS_MEDIUM;
+            filter_pending[s] <= filter_need;
           end
           if (filter_done && filter_slot == SLOT_BITS'(s)) filter_pending[s] <= 1'b0;
         end
@@ -127,25 +131,28 @@ module unit_slice
     end
   end
 
-  assign decided = missing | (present & map_seen & ~filter_pending);
+  assign runnable = present & filter_pending;
+  assign decided  = missing | (present & map_seen & ~filter_pending);
 
   // ==========================================================================
   // Event buffer bank
   // ==========================================================================
   logic                      serial_req;
   logic [BANK_ADDR_BITS-1:0] rd_addr, serial_addr, filter_addr;
-  logic [LANES-1:0][15:0]    rd_row;
+  logic [LANES-1:0][15:0]    rd_row, kept_row;
 
   assign rd_addr = serial_req ? serial_addr : filter_addr;
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     bank_ram u_ram (
-      .clk     (clk),
-      .wr_en   (wr_en[k]),
-      .wr_addr (wr_addr),
-      .wr_data (wr_data[k]),
-      .rd_addr (rd_addr),
-      .rd_data (rd_row[k])
+      .clk       (clk),
+      .wr_en     (wr_en[k]),
+      .wr_addr   (wr_addr),
+      .wr_data   (wr_data[k]),
+      .rd_addr   (rd_addr),
+      .rd_keep   (serial_req),
+      .rd_data   (rd_row[k]),
+      .kept_data (kept_row[k])
     );
   end
 
@@ -159,7 +166,7 @@ module unit_slice
     .clk        (clk),
     .rst        (rst),
     .resync     (resync),
-    .runnable   (present & map_seen & filter_pending),
+    .runnable   (runnable),
     .weight     (weight),
     .threshold  (threshold),
     .rd_addr    (filter_addr),
@@ -184,18 +191,18 @@ module unit_slice
   // Serializer
   // ==========================================================================
   bank_serializer #(.UNIT(UNIT)) u_serializer (
-    .clk       (clk),
-    .rst       (rst),
-    .resync    (resync),
-    .cmd       (cmd),
-    .cmd_mask  (mask_word[CRYSTALS-1:0]),
-    .cmd_count (mask_word[CRYSTALS+4:CRYSTALS]),
-    .decided   (decided),
-    .missing   (missing),
-    .rd_req    (serial_req),
-    .rd_addr   (serial_addr),
-    .rd_row    (rd_row),
-    .out_data  (up_data)
+    .clk         (clk),
+    .rst         (rst),
+    .resync      (resync),
+    .cmd         (cmd),
+    .cmd_mask    (mask_word[CRYSTALS-1:0]),
+    .cmd_count   (mask_word[CRYSTALS+4:CRYSTALS]),
+    .cmd_decided (decided[cmd.slot]),
+    .cmd_missing (missing[cmd.slot]),
+    .rd_req      (serial_req),
+    .rd_addr     (serial_addr),
+    .kept_row    (kept_row),
+    .out_data    (up_data)
   );
 
   // ==========================================================================

@@ -33,26 +33,18 @@ module zs_filter
   logic                 found;
   logic [ROW_BITS-1:0]  row;
   logic [2:0]           read_phase;
-  logic [4:0]           crystal;
-
-  // A row covers samples 4(r-1) to 4(r-1)+3 of the crystal-major sample
-  // list, so the sample index of each lane repeats every five rows.
-  function automatic logic [3:0] sample_of(input logic [2:0] phase, input logic [1:0] lane);
-    logic [5:0] offset;
-    offset = 6'(phase) * 6'd4 + 6'(lane);
-    return (offset >= 6'd10) ? 4'(offset - 6'd10) : 4'(offset);
-  endfunction
 
   // ==========================================================================
   // Slot selection and row reads
   // ==========================================================================
-  logic granted, last_row_read;
+  // A row covers samples 4(r-1) to 4(r-1)+3 of the crystal-major sample
+  // list, so the sample index of each lane repeats every five rows (phase).
+  logic granted, last_row_read, last_crystal, start;
 
   assign rd_addr       = {done_slot, row};
   assign granted       = state == F_READ && rd_grant;
   assign last_row_read = granted && row == ROW_BITS'(LAST_SAMPLE_ROW);
-
-  logic last_crystal;
+  assign start         = state == F_IDLE && found && !resync;
 
   // the slot search is registered, a slot found starts a cycle later
   always_ff @(posedge clk or posedge rst) begin
@@ -80,7 +72,7 @@ module zs_filter
         end
         F_READ: begin
           if (granted) begin
-            row        <= row + 1'b1;
+            row        <= ROW_BITS'(count_up(8'(row)));
             read_phase <= (read_phase == 3'd4) ? 3'd0 : read_phase + 3'd1;
             if (last_row_read) state <= F_DRAIN;
           end
@@ -94,26 +86,15 @@ module zs_filter
   assign done = state == F_DONE;
 
   // ==========================================================================
-  // Datapath
+  // Row arrival
   // ==========================================================================
-  logic                          v1, v2, v3, v4, v5, v6;
-  logic                          last1;
-  logic [2:0]                    phase1, phase2, phase3, phase4, phase5;
-  logic [READ_LATENCY-1:0]       wait_valid, wait_last;
-  logic [READ_LATENCY-1:0][2:0]  wait_phase;
-  logic [LANES-1:0][17:0]        adc2, weight2;
-  logic [LANES-1:0]              switched2, switched3;
-  // A product of a 12-bit sample and a 16-bit weight fits 28 signed bits,
-  // a pair 29, four 30 and the ten of a crystal 32.
-  logic [LANES-1:0][27:0]        product3;
-  logic signed [28:0]            low4, high4;
-  logic signed [29:0]            part5, hold5;
-  logic signed [31:0]            accum, sum6;
-  logic                          switched_low4, switched_high4;
-  logic                          switched_part5, switched_hold5, switched_accum, switched6;
-  logic [31:0]                   limit;
+  // Rows arrive READ_LATENCY cycles after their read. The datapath registers
+  // below carry no reset, only the valid bits do.
+  logic [READ_LATENCY-1:0]      wait_valid, wait_last;
+  logic [READ_LATENCY-1:0][2:0] wait_phase;
+  logic                         v1, last1;
+  logic [2:0]                   phase1;
 
-  // rows arrive READ_LATENCY cycles after their read
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       wait_valid <= '0;
@@ -131,83 +112,159 @@ module zs_filter
   assign last1  = wait_last[READ_LATENCY-1];
   assign phase1 = wait_phase[READ_LATENCY-1];
 
+  // ==========================================================================
+  // Weights
+  // ==========================================================================
+  // Lanes 0 and 1 select their weight by phase. Lane 2 in phase p uses the
+  // weight of lane 0 in phase p - 2 (mod 5), and lane 3 that of lane 1, so
+  // both are taken from a two-row delay of lanes 0 and 1 that shifts with
+  // every row. Before the first row of a run the delay is primed with
+  // phases 3 and 4, in the cycle that starts the run and the one after.
+  logic             prime_late, prime_next;
+  logic [4:0]       weight_select;
+  logic [15:0]      even_weight, odd_weight;
+  logic [1:0][15:0] lead_weight, next_weight;
+
+  // a run starts in the next cycle
+  assign prime_next = state == F_IDLE && !found && runnable[pick] && !resync;
+
+  // The select is one-hot and registered, with the phase of the row that
+  // arrives next, so each weight bit is a plain AND-OR of five.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      prime_late    <= 1'b0;
+      weight_select <= 5'b00001;
+    end else begin
+      prime_late <= start;
+      if (prime_next)  weight_select <= 5'b01000;
+      else if (start)  weight_select <= 5'b10000;
+      else             weight_select <= 5'b00001 << wait_phase[READ_LATENCY-2];
+    end
+  end
+
+  always_comb begin
+    even_weight = '0;
+    odd_weight  = '0;
+    for (int p = 0; p < 5; p++) begin
+      even_weight = even_weight | ({16{weight_select[p]}} & weight[(4 * p) % 10]);
+      odd_weight  = odd_weight  | ({16{weight_select[p]}} & weight[(4 * p + 1) % 10]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (v1 || start || prime_late) begin
+      lead_weight <= {odd_weight, even_weight};
+      next_weight <= lead_weight;
+    end
+  end
+
+  // ==========================================================================
+  // Products
+  // ==========================================================================
+  // Words 254 and 255 of the last row hold no sample, so lanes 2 and 3 of
+  // that row are cleared. A product of a 12-bit sample and a 16-bit weight
+  // fits 28 signed bits, a pair 29, four 30 and the ten of a crystal 32.
+  logic [LANES-1:0][11:0]   adc2;
+  logic [LANES-1:0][15:0]   weight2;
+  logic [LANES-1:0][27:0]   product3;
+  logic                     gain_low2, gain_high2, gain_low3, gain_high3;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    always_ff @(posedge clk) begin
+      if (last1 && k >= 2) adc2[k] <= '0;
+      else                 adc2[k] <= rd_row[k][11:0];
+      product3[k] <= 28'($signed({1'b0, adc2[k]}) * $signed(weight2[k]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    weight2    <= {next_weight, odd_weight, even_weight};
+    gain_low2  <= rd_row[0][13:12] != GAIN_X12 || rd_row[1][13:12] != GAIN_X12;
+    gain_high2 <= !last1 && (rd_row[2][13:12] != GAIN_X12 || rd_row[3][13:12] != GAIN_X12);
+    gain_low3  <= gain_low2;
+    gain_high3 <= gain_high2;
+  end
+
+  // ==========================================================================
+  // Crystal sums
+  // ==========================================================================
+  // A crystal boundary falls only between lanes 1 and 2 of a phase 2 row.
+  // The upper pair of that row is kept twice, once cleared for the sum of
+  // the ending crystal and once whole to start the next.
+  logic               v2, v3, v4, v5, v6;
+  logic [2:0]         phase2, phase3, phase4, phase5;
+  logic signed [28:0] low4, high4, upper4;
+  logic signed [29:0] part5, hold5;
+  logic signed [31:0] accum, sum6, total;
+  logic               gain_low4, gain_high4, gain_upper4;
+  logic               gain_part5, gain_hold5, gain_accum, gain6;
+  logic               clear, crystal_end5;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       v2 <= 1'b0; v3 <= 1'b0; v4 <= 1'b0; v5 <= 1'b0; v6 <= 1'b0;
-      phase2 <= '0; phase3 <= '0; phase4 <= '0; phase5 <= '0;
     end else begin
       v2 <= v1 && !resync;
       v3 <= v2 && !resync;
       v4 <= v3 && !resync;
       v5 <= v4 && !resync;
-      v6 <= v5 && !resync && (phase5 == 3'd2 || phase5 == 3'd4);
-      phase2 <= phase1;
-      phase3 <= phase2;
-      phase4 <= phase3;
-      phase5 <= phase4;
+      v6 <= v5 && !resync && crystal_end5;
     end
   end
 
-  // operands and multipliers; words 254 and 255 of the last row hold no sample
-  for (genvar k = 0; k < LANES; k++) begin : g_lane
-    logic [15:0] lane_weight;
-    logic        blank;
+  always_ff @(posedge clk) begin
+    phase2 <= phase1;
+    phase3 <= phase2;
+    phase4 <= phase3;
+    phase5 <= phase4;
+  end
 
-    assign lane_weight = weight[sample_of(phase1, 2'(k))];
-    assign blank       = last1 && k >= 2;
+  assign crystal_end5 = phase5 == 3'd2 || phase5 == 3'd4;
+  assign clear        = state == F_IDLE || resync;
 
-    always_ff @(posedge clk) begin
-      adc2[k]      <= blank ? 18'd0 : {6'b0, rd_row[k][11:0]};
-      switched2[k] <= !blank && rd_row[k][13:12] != GAIN_X12;
-      weight2[k]   <= {{2{lane_weight[15]}}, lane_weight};
-      product3[k]  <= 28'($signed(adc2[k]) * $signed(weight2[k]));
+  always_ff @(posedge clk) begin
+    low4       <= 29'($signed(product3[0])) + 29'($signed(product3[1]));
+    high4      <= 29'($signed(product3[2])) + 29'($signed(product3[3]));
+    gain_low4  <= gain_low3;
+    gain_high4 <= gain_high3;
+    if (phase3 == 3'd2) begin
+      upper4      <= '0;
+      gain_upper4 <= 1'b0;
+    end else begin
+      upper4      <= 29'($signed(product3[2])) + 29'($signed(product3[3]));
+      gain_upper4 <= gain_high3;
     end
   end
 
-  always_ff @(posedge clk) switched3 <= switched2;
-
-  // lane pairs; a crystal boundary falls only between lanes 1 and 2
   always_ff @(posedge clk) begin
-    low4           <= 29'($signed(product3[0])) + 29'($signed(product3[1]));
-    high4          <= 29'($signed(product3[2])) + 29'($signed(product3[3]));
-    switched_low4  <= switched3[0] | switched3[1];
-    switched_high4 <= switched3[2] | switched3[3];
-  end
-
-  always_ff @(posedge clk) begin
-    part5          <= (phase4 == 3'd2) ? 30'(low4) : 30'(low4) + 30'(high4);
-    hold5          <= 30'(high4);
-    switched_part5 <= switched_low4 | (phase4 != 3'd2 && switched_high4);
-    switched_hold5 <= switched_high4;
+    part5      <= 30'(low4) + 30'(upper4);
+    hold5      <= 30'(high4);
+    gain_part5 <= gain_low4 | gain_upper4;
+    gain_hold5 <= gain_high4;
   end
 
   // per-crystal accumulation, crystals end in phases 2 and 4
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      accum          <= '0;
-      switched_accum <= 1'b0;
-      sum6           <= '0;
-      switched6      <= 1'b0;
-    end else if (state == F_IDLE || resync) begin
-      accum          <= '0;
-      switched_accum <= 1'b0;
+  assign total = accum + 32'(part5);
+
+  always_ff @(posedge clk) begin
+    if (clear || (v5 && phase5 == 3'd4)) begin
+      accum      <= '0;
+      gain_accum <= 1'b0;
     end else if (v5) begin
-      sum6      <= accum + 32'(part5);
-      switched6 <= switched_accum | switched_part5;
-      case (phase5)
-        3'd2: begin
-          accum          <= 32'(hold5);
-          switched_accum <= switched_hold5;
-        end
-        3'd4: begin
-          accum          <= '0;
-          switched_accum <= 1'b0;
-        end
-        default: begin
-          accum          <= accum + 32'(part5);
-          switched_accum <= switched_accum | switched_part5;
-        end
-      endcase
+      if (phase5 == 3'd2) begin
+        accum      <= 32'(hold5);
+        gain_accum <= gain_hold5;
+      end else begin
+        accum      <= total;
+        gain_accum <= gain_accum | gain_part5;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (v5 && !clear) begin
+      sum6  <= total;
+      gain6 <= gain_accum | gain_part5;
     end
   end
 
@@ -216,9 +273,11 @@ module zs_filter
   // ==========================================================================
   // The crystal count runs at the accumulator so that a per-crystal table
   // can be read a cycle ahead of the comparison.
-  logic [1:0] filter_class;
-  logic [4:0] crystal6, crystal7;
-  logic       keep7, v7;
+  logic [1:0]  filter_class;
+  logic [4:0]  crystal;
+  logic [31:0] limit;
+  logic [7:2]  last;
+  logic        keep7, v7;
 
   // only medium units are filtered
   assign filter_class = CLASS_MEDIUM;
@@ -234,34 +293,30 @@ module zs_filter
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      crystal  <= '0;
-      crystal6 <= '0;
-      crystal7 <= '0;
-      keep7    <= 1'b0;
-      v7       <= 1'b0;
+      crystal <= '0;
+      v7      <= 1'b0;
     end else begin
-      if (state == F_IDLE || resync) crystal <= '0;
-      else if (v5 && (phase5 == 3'd2 || phase5 == 3'd4)) crystal <= crystal + 5'd1;
-      crystal6 <= crystal;
-      crystal7 <= crystal6;
-      keep7    <= switched6 || $signed(sum6) >= $signed(limit);
-      v7       <= v6 && !resync;
+      if (clear)                   crystal <= '0;
+      else if (v5 && crystal_end5) crystal <= 5'(count_up(8'(crystal)));
+      v7 <= v6 && !resync;
     end
   end
 
-  assign last_crystal = v7 && crystal7 == 5'(CRYSTALS - 1);
+  // the last row ends the last crystal, so its flag marks the end of a run
+  always_ff @(posedge clk) begin
+    last  <= {last[6:2], last1};
+    keep7 <= gain6 || sum6 >= $signed(limit);
+  end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      keep_mask  <= '0;
-      keep_count <= '0;
-    end else if (state == F_IDLE || resync) begin
-      keep_mask  <= '0;
-      keep_count <= '0;
-    end else if (v7) begin
-      keep_mask[crystal7] <= keep7;
-      keep_count          <= keep_count + 5'(keep7);
-    end
+  assign last_crystal = v7 && last[7];
+
+  // A run always ends with 25 crystals, so the mask is shifted in from the
+  // top and needs no clear.
+  always_ff @(posedge clk) begin
+    if (v7) keep_mask <= {keep7, keep_mask[CRYSTALS-1:1]};
+
+    if (clear)            keep_count <= '0;
+    else if (v7 && keep7) keep_count <= 5'(count_up(8'(keep_count)));
   end
 
 endmodule
