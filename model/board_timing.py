@@ -22,6 +22,9 @@ RX_LATENCY_NS = 100.0              # end of message to decided at the board
 IDLE_WORDS = 1                     # idles left between messages on a lane
 MARGIN_NS = 500.0
 FILTER_NS = 1000.0
+# A frame is visible in its lane FIFO only after its CRC has passed, and the
+# bank writer then copies its 254 entries at one per core cycle.
+FRAME_COPY_NS = srp.FRAME_WORDS * CORE_NS
 BUILD_START_NS = 500.0
 DAQ_BUFFER_WORDS = 4096
 PAUSE_RX_NS = 1500.0
@@ -34,6 +37,7 @@ GROUP_RELOCK_NS = 30000.0          # clock back to group relocked
 CORE_RESET_MIN_NS = 3000.0         # RESET_CONTROL write to core released
 CORE_RESET_MAX_NS = 20000.0
 SYS_RECOVERY_NS = 30000.0          # oscillator back to control port working
+SYS_ONSET_NS = 1000.0              # oscillator stopped to system reset
 ETHRX_RECOVERY_NS = 5000.0         # receive clock back to receiver working
 REG_LATENCY_NS = 5000.0            # request sent to register written
 REG_EXECUTE_NS = 2500.0            # request sent to command executed
@@ -365,6 +369,12 @@ class DaqPort:
         return intervals
 
     def mac_start(self, t):
+        # The board takes a PAUSE frame some time after it is sent, so a
+        # packet that could start near then may go either side of it.
+        for sent, quanta in self.pauses:
+            if quanta and sent - MARGIN_NS < t < sent + PAUSE_RX_NS + MARGIN_NS:
+                raise CaseError("DAQ packet ready at %.0f ns, close to the "
+                                "PAUSE sent at %.0f ns" % (t, sent))
         blocked = self._pause_intervals() + self.outages
         moved = True
         while moved:
@@ -990,6 +1000,8 @@ class BoardRun:
                                         % (ev.number, unit))
                     ev.record.missing_units = srp.UNKNOWN
                 done = d.high + (FILTER_NS if needs_filter else 0.0)
+                if d.state == srp.PRESENT:
+                    done += FRAME_COPY_NS
                 ev.unit_time = max(ev.unit_time, done)
 
     # ------------------------------------------------------------------
@@ -1013,6 +1025,9 @@ class BoardRun:
     def _ship(self):
         outages = list(self.sys_outages)
         outages += [(s, s + CORE_RESET_MAX_NS) for s in self.core_resets]
+        # a core reset is a register write and takes effect when it arrives
+        onsets = [(s, SYS_ONSET_NS) for s, _ in self.sys_outages]
+        onsets += [(s, REG_LATENCY_NS) for s in self.core_resets]
         port = DaqPort(self.spec.pauses, outages)
         sequence = 0
         for epoch in self.epochs:
@@ -1044,6 +1059,13 @@ class BoardRun:
                 if any(lost) and not all(lost):
                     raise CaseError("event %d loses part of its packets"
                                     % ev.number)
+                for commit, begin, end in timing:
+                    for onset, late in onsets:
+                        if any(onset - MARGIN_NS < t < onset + late + MARGIN_NS
+                               for t in (begin, end)):
+                            raise CaseError("event %d: a packet is sent while "
+                                            "a reset at %.0f ns may start"
+                                            % (ev.number, onset))
                 ev.lost = all(lost)
                 ev.delivered = not ev.lost
                 ev.daq_end = timing[-1][2]

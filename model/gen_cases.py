@@ -20,7 +20,8 @@ side messages have reached them. Frames leave the front ends 1.0 us after
 the accept and queue on their lane. Words take 33.33 ns on a frame lane
 (20 line bits at 600 Mb/s) and 83.33 ns on the 240 Mb/s lanes, one idle
 word separates two messages, and a message counts as received 0.1 us
-after its last word. Against these times
+after its last word. A frame is then copied from its lane FIFO into the
+bank at one word per core cycle (2.12 us). Against these times
 the model applies the decision rules of the specification (present, known
 missing or absent per input, the relay and map deadlines, the frame rules
 per unit, the primitives timeout) and raises CaseError whenever an input
@@ -29,7 +30,9 @@ result would depend on how a bad message is attributed. A generated case
 therefore never depends on cycle-exact latency inside the board. The same
 model follows the builder, the DAQ buffer (4,096 words) and the DAQ port
 (1 Gb/s with all headers, PAUSE honored) to find which events are
-delivered, when slots are released, the outstanding count and end_ns.
+delivered, when slots are released, the outstanding count and end_ns. A
+packet that could start within 0.5 us of a PAUSE taking effect, or that is
+on the wire while a reset may begin, makes the scenario fail as well.
 
 The bit-exact model (srp_model) then gives the readout map, the fragment
 words, the packets and the payloads sent on the four neighbor outputs.
@@ -419,14 +422,14 @@ def case_reset_core():
     case.accept(1600, p_medium=0.3, high=[(1, 1)])
     # The length covers the assumed reset and relock time, so that the
     # testbench's reset window spans the restart of the packet sequence.
-    case.spec.resets.append(("core", 47000, int(bt.CORE_RESET_MAX_NS
+    case.spec.resets.append(("core", 50000, int(bt.CORE_RESET_MAX_NS
                                                  + bt.LINK_RELOCK_NS)))
-    case.reg(47200, "r", srp.REG_BOARD_ID)
-    case.reg(47300, "r", srp.REG_ID)
+    case.reg(50200, "r", srp.REG_BOARD_ID)
+    case.reg(50300, "r", srp.REG_ID)
     t = case.rewrite_config(72000)
     case.reg(t, "w", srp.REG_RUN_CONTROL, 1)
     case.reg(t + 1000, "r", srp.REG_BOARD_ID)
-    case.reg(t + 5000, "r", srp.REG_LINK_STATUS)
+    case.reg(t + 7000, "r", srp.REG_LINK_STATUS)
     case.spec.resyncs.append(4100)
     case.accept(4500, p_medium=0.3)
     case.accept(4540, p_medium=0.3, high=[(3, 0)])
@@ -440,15 +443,15 @@ def case_reset_sys():
                     "buffer", board_id=0x2D)
     case.accept(400, p_medium=0.3)
     case.accept(720, p_medium=0.3)
-    case.spec.pauses.append((31000, 0xFFFF))
+    case.spec.pauses.append((37000, 0xFFFF))
     case.accept(1000, p_medium=0.3)
     case.accept(1300, p_medium=0.3)
     case.accept(1900, p_medium=0.3)
-    case.spec.resets.append(("sys", 50000, 2000))
+    case.spec.resets.append(("sys", 53000, 2000))
     case.accept(3000, p_medium=0.3, high=[(2, 0)])
-    case.reg(84000, "r", srp.REG_ID)
-    case.reg(85000, "r", srp.REG_DEST_PORTS)
-    case.reg(86000, "r", srp.REG_BOARD_ID)
+    case.reg(87000, "r", srp.REG_ID)
+    case.reg(88000, "r", srp.REG_DEST_PORTS)
+    case.reg(89000, "r", srp.REG_BOARD_ID)
     run = run_checked(case)
     require([ev.number for ev in run.events if ev.lost] == [2, 3],
             "system reset case loses %s"

@@ -285,7 +285,8 @@ class Simulation:
             if forced:
                 self.stats["forced"] += 1
             self.stats["fragment_words"] += words
-            units = info["frames"] + (bt.FILTER_NS if zs_units else 0.0)
+            units = (info["frames"] + bt.FRAME_COPY_NS
+                     + (bt.FILTER_NS if zs_units else 0.0))
             ready = max(info["map"], info["prims"], units) + bt.BUILD_START_NS
             release = self.daq.ship(words, ready)
             heapq.heappush(self.releases, release)

@@ -51,7 +51,6 @@ module eth_daq_tx
   state_t      state;
   logic [1:0]  word_count;
   logic        phase, ended;
-  logic [2:0]  holdoff;
   logic [15:0] head [4];
   logic [15:0] fragment_bytes;
   logic        send_enable;
@@ -62,16 +61,19 @@ module eth_daq_tx
   logic [7:0]  word_hold;
   logic        header_ready;
   logic [15:0] head_word;
+  logic        mac_free;
 
   assign fragment_bytes = head[3];
 
   // ==========================================================================
   // Buffer reads
   // ==========================================================================
-  // Words are read at most every second cycle, which is the line rate, and
-  // the head word is always taken from daq_data in the cycle of its read.
-  // daq_read comes straight from a register: a fragment word is read in the
-  // cycle of the strobe for its high byte, decided at the strobe before it.
+  // Head words are read one per cycle and taken from daq_data in the cycle
+  // of their read. Fragment words are read at the line rate, every second
+  // cycle. daq_read comes straight from a register there: a fragment word is
+  // read in the cycle of the strobe for its high byte, decided at the strobe
+  // before it. The ready flag is registered from the read pointer, so it is
+  // already right in the cycle after the last read of a packet.
   logic [10:0] final_index;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -86,39 +88,45 @@ module eth_daq_tx
     end
   end
 
-  assign daq_read = ((state == HEAD || state == DISCARD || state == DRAIN) && phase)
+  assign daq_read = state == HEAD || ((state == DISCARD || state == DRAIN) && phase)
                     || stream_read;
 
   // ==========================================================================
   // Lost packet
   // ==========================================================================
   // Packets are committed whole, so the buffer can only run empty inside one
-  // when a core reset clears it. The frame on the wire is then marked with
-  // TX_ER so the receiver drops it, and no drain waits for a last word that
-  // will never come.
+  // when a reset clears it. A frame cut that way is marked with TX_ER for
+  // the rest of its bytes so the receiver drops it, and no drain waits for a
+  // last word that will never come. Only a frame still being streamed is
+  // marked, because the next packet's head is read while the MAC finishes
+  // the frame before it.
   logic lost;
 
   assign lost = !daq_packet_ready && (state == HEAD || state == DISCARD || state == DRAIN ||
                                       (state == SEND && !ended));
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)                 abort <= 1'b0;
-    else if (state == IDLE)  abort <= 1'b0;
-    else if (lost)           abort <= 1'b1;
+    if (rst)                abort <= 1'b0;
+    else if (state != SEND) abort <= 1'b0;
+    else if (lost)          abort <= 1'b1;
   end
 
   // ==========================================================================
   // Packet sequencing
   // ==========================================================================
-  // After a packet the ready flag is looked at again only a few cycles
-  // later, so a flag that lags the last read cannot start a phantom packet.
+  // Once the last word of a frame is read, the next packet is taken in and
+  // its header prepared while the MAC sends the last bytes, the FCS and the
+  // gap, so that back-to-back packets leave with the minimum gap. The next
+  // request is raised in the cycle the MAC finishes, which it samples in
+  // its first idle cycle.
+  assign mac_free = !grant || frame_done;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state          <= IDLE;
       word_count     <= '0;
       phase          <= 1'b0;
       ended          <= 1'b0;
-      holdoff        <= '0;
       for (int i = 0; i < 4; i++) head[i] <= '0;
       send_enable    <= 1'b0;
       frame_src_mac  <= '0;
@@ -131,12 +139,11 @@ module eth_daq_tx
       word_hold      <= '0;
     end else begin
       phase <= !phase;
-      if (holdoff != '0) holdoff <= holdoff - 3'd1;
 
       case (state)
         IDLE: begin
           phase <= 1'b1;
-          if (daq_packet_ready && holdoff == '0) begin
+          if (daq_packet_ready) begin
             word_count     <= '0;
             ended          <= 1'b0;
             send_enable    <= enable;
@@ -151,18 +158,12 @@ module eth_daq_tx
 
         HEAD: begin
           if (lost) begin
-            holdoff <= '1;
-            state   <= IDLE;
-          end else if (phase) begin
+            state <= IDLE;
+          end else begin
             head[word_count] <= daq_data;
             word_count       <= word_count + 2'd1;
-            if (daq_last) begin
-              ended   <= 1'b1;
-              holdoff <= '1;
-              state   <= IDLE;
-            end else if (word_count == 2'd3) begin
-              state <= CHECK;
-            end
+            if (daq_last)                state <= IDLE;
+            else if (word_count == 2'd3) state <= CHECK;
           end
         end
 
@@ -177,14 +178,11 @@ module eth_daq_tx
         end
 
         DISCARD, DRAIN: begin
-          if (lost || (phase && daq_last)) begin
-            holdoff <= '1;
-            state   <= IDLE;
-          end
+          if (lost || (phase && daq_last)) state <= IDLE;
         end
 
         PREPARE: begin
-          if (header_ready) begin
+          if (header_ready && mac_free) begin
             frame_request <= 1'b1;
             state         <= SEND;
           end
@@ -194,15 +192,17 @@ module eth_daq_tx
           if (grant) frame_request <= 1'b0;
           if (stream_read) begin
             word_hold <= daq_data[7:0];
-            if (daq_last) ended <= 1'b1;
+            if (daq_last) begin
+              ended <= 1'b1;
+              state <= IDLE;
+            end
           end else if (grant && byte_strobe && !byte_index[0] && byte_index >= 11'(STREAM_START)) begin
             word_hold <= '0;
           end
-          if (grant && frame_done) begin
-            phase   <= 1'b1;
-            holdoff <= '1;
-            if (ended || abort || lost) state <= IDLE;
-            else                        state <= DRAIN;
+          if (grant && frame_done && !ended) begin
+            phase <= 1'b1;
+            if (abort || lost) state <= IDLE;
+            else               state <= DRAIN;
           end
         end
 
@@ -211,9 +211,9 @@ module eth_daq_tx
     end
   end
 
-  assign sent_pulse    = state == SEND && grant && frame_done;
+  assign sent_pulse    = grant && frame_done;
   assign discard_pulse = (state == DISCARD && phase && daq_last)
-                         || (state == HEAD && phase && daq_last);
+                         || (state == HEAD && !lost && daq_last);
 
   // ==========================================================================
   // Frame header

@@ -194,6 +194,13 @@ module eth_system
 
   assign pause_port = {1'b0, pause_load};
 
+  // TX_ER marks a DAQ frame cut by a reset, never a control reply. It is
+  // formed outside the loop, because Icarus drops the loop variable from
+  // every port of an instance that has an expression of it on a port.
+  logic [1:0] tx_error;
+
+  assign tx_error = {1'b0, daq_abort && tx_enable[0]};
+
   for (genvar p = 0; p < 2; p++) begin : g_transmit
     /* verilator lint_off PINCONNECTEMPTY */
     eth_tx_mac u_mac (
@@ -219,7 +226,7 @@ module eth_system
       .clk_sys90    (clk_sys90),
       .tx_data      (tx_data[p]),
       .tx_enable    (tx_enable[p]),
-      .tx_error     ((p == 0) && daq_abort && tx_enable[p]),
+      .tx_error     (tx_error[p]),
       .rgmii_txc    (rgmii_txc[p]),
       .rgmii_txd    (rgmii_txd[p]),
       .rgmii_tx_ctl (rgmii_tx_ctl[p])

@@ -116,11 +116,12 @@ module eth_tx_mac (
           end
         end
 
+        // the idle cycle that samples the next request is the last gap byte
         FCS: begin
           phase_left <= phase_left - 4'd1;
           if (phase_left == '0) begin
             phase      <= GAP;
-            phase_left <= 4'(IFG - 1);
+            phase_left <= 4'(IFG - 2);
           end
         end
 

@@ -188,15 +188,16 @@ module flag_exchange
   // ==========================================================================
   // Message checks
   // ==========================================================================
-  // A bad message on the flag lane is given to the kind its length names,
-  // or failing that its type nibble. Anything else is taken as primitives,
-  // because marking flags missing forces the whole tile.
+  // A bad message on the flag lane is given to the kind its length names.
+  // One of any other length counts against both kinds. A message longer
+  // than flags is closed at six words by the receiver and so reads as a bad
+  // flags message.
   // A primitives message sits one word higher in the buffer than flags.
-  logic [3:0]  flag_type, first_type;
+  logic [3:0]  flag_type;
   logic [11:0] flag_tag, prim_tag;
   logic [63:0] prim_words;
   logic        flags_ok, prims_ok, prims_format;
-  logic        bad_as_flags;
+  logic        flags_length, prims_length;
   logic [2:0]  prim_index;
 
   assign flag_type  = flag_payload[15:12];
@@ -204,7 +205,6 @@ module flag_exchange
   assign prim_tag   = flag_payload[27:16];
   assign prim_words = flag_payload[32 +: 64];
   assign prim_index = prim_words[15:13];
-  assign first_type = flag_payload[16*(32'(FLAGS_WORDS + 1) - 32'(flag_words)) + 12 +: 4];
 
   always_comb begin
     prims_format = prim_index < 3'(PRIM_MESSAGES);
@@ -212,17 +212,16 @@ module flag_exchange
       if (prim_words[16*k + 11 +: 5] != {prim_index, 2'(k)}) prims_format = 1'b0;
   end
 
-  assign flags_ok = flag_good && flag_words == 3'(FLAGS_WORDS + 1) && flag_type == MSG_FLAGS;
-  assign prims_ok = flag_good && flag_words == 3'(PRIM_WORDS + 1) &&
-                    flag_payload[31:28] == MSG_PRIMITIVES && prims_format;
-  assign bad_as_flags = flag_words == 3'(FLAGS_WORDS + 1) ||
-                        (flag_words != 3'(PRIM_WORDS + 1) && flag_words != '0 &&
-                         first_type == MSG_FLAGS);
+  assign flags_length = flag_words == 3'(FLAGS_WORDS + 1);
+  assign prims_length = flag_words == 3'(PRIM_WORDS + 1);
+  assign flags_ok     = flag_good && flags_length && flag_type == MSG_FLAGS;
+  assign prims_ok     = flag_good && prims_length &&
+                        flag_payload[31:28] == MSG_PRIMITIVES && prims_format;
 
   logic flags_msg, prims_msg, flag_bad;
-  assign flags_msg = flag_end && (flags_ok || (!prims_ok && bad_as_flags));
-  assign prims_msg = flag_end && !flags_msg;
   assign flag_bad  = flag_end && !flags_ok && !prims_ok;
+  assign flags_msg = flag_end && (flags_ok || (flag_bad && !prims_length));
+  assign prims_msg = flag_end && (prims_ok || (flag_bad && !flags_length));
 
   logic [3:0] nbr_ok, nbr_bad;
   always_comb begin
@@ -413,7 +412,14 @@ module flag_exchange
   // ==========================================================================
   // Deadlines
   // ==========================================================================
-  logic [3:0]  relay_scan, map_scan, prim_scan;
+  logic [3:0]  relay_scan, map_scan, prim_scan, earliest_scan;
+  logic [15:0] map_earliest;
+
+  // A map is never made earlier than this after its accept, even with every
+  // input decided at once (lanes down, neighbors absent), because the
+  // readout takes up to about a dozen cycles to record the reservation and
+  // would drop a map that comes before it.
+  localparam logic [15:0] MAP_EARLIEST = 16'd32;
 
   exchange_deadline #(.TIME_BITS (TIME_BITS)) u_relay_deadline (
     .clk        (clk),
@@ -439,6 +445,19 @@ module flag_exchange
     .scan_entry (map_scan),
     .scan_time  (entry_time[map_scan]),
     .due        (map_due)
+  );
+
+  exchange_deadline #(.TIME_BITS (TIME_BITS)) u_map_earliest (
+    .clk        (clk),
+    .rst        (rst),
+    .clear      (clear),
+    .alloc      (alloc),
+    .tail       (tail),
+    .now        (now),
+    .limit      (MAP_EARLIEST),
+    .scan_entry (earliest_scan),
+    .scan_time  (entry_time[earliest_scan]),
+    .due        (map_earliest)
   );
 
   exchange_deadline #(.TIME_BITS (TIME_BITS)) u_prim_timeout (
@@ -486,7 +505,8 @@ module flag_exchange
       map_head <= '0;
       map_make <= 1'b0;
     end else begin
-      map_make <= head_open && (head_decided || head_deadline) && !map_make;
+      map_make <= head_open && ((head_decided && map_earliest[head_entry]) || head_deadline)
+                  && !map_make;
       if (map_make) map_head <= map_head + 5'd1;
     end
   end

@@ -135,6 +135,38 @@ def test_missing_message_decided_by_the_next_event():
     assert not run.events[0].record.made_at_deadline
 
 
+def test_frame_copy_delays_the_build():
+    run = bt.BoardRun(small_scenario().spec).run()
+    ev = run.events[0]
+    last = max(m.arrival() for m in run.messages
+               if m.lane.startswith("frame") and m.event is ev)
+    # the bank writer takes one lane FIFO entry per core cycle
+    copy = srp.FRAME_WORDS * bt.CORE_NS
+    assert ev.unit_time >= last + copy
+    assert ev.build_start >= last + copy + bt.BUILD_START_NS
+
+
+def test_packet_near_a_pause_is_refused():
+    run = bt.BoardRun(small_scenario().spec).run()
+    ready = run.events[0].release
+    s = small_scenario()
+    s.spec.pauses.append((ready - 1000.0, 100))
+    with pytest.raises(bt.CaseError, match="close to the PAUSE"):
+        bt.BoardRun(s.spec).run()
+    s = small_scenario()
+    s.spec.pauses.append((ready - 3000.0, 100))
+    bt.BoardRun(s.spec).run()
+
+
+def test_packet_sent_as_a_reset_may_start_is_refused():
+    run = bt.BoardRun(small_scenario().spec).run()
+    end = run.events[0].daq_end
+    s = small_scenario()
+    s.spec.resets.append(("sys", end - 200.0, 2000))
+    with pytest.raises(bt.CaseError, match="while a reset"):
+        bt.BoardRun(s.spec).run()
+
+
 def stalled_scenario(busy_level, gaps):
     s = gen_cases.Scenario("stalled", 41, "stalled DAQ port",
                            busy_level=busy_level)

@@ -117,8 +117,10 @@ module eth_phy_model #(
   // then queued without preamble and FCS.
   byte unsigned received[$][$];
   longint       received_time[$];
+  int           received_gap[$];
   int           monitor_errors;
   int           gap_bytes;
+  int           frame_gap;
 
   logic [3:0]   low_nibble;
   logic         enable_rise;
@@ -150,6 +152,7 @@ module eth_phy_model #(
         end
         in_frame    = 1'b1;
         frame_start = $time;
+        frame_gap   = gap_bytes;
         current.delete();
       end
       current.push_back({rgmii_txd, low_nibble});
@@ -195,6 +198,7 @@ module eth_phy_model #(
     end
     received.push_back(body);
     received_time.push_back(frame_start);
+    received_gap.push_back(frame_gap);
   endtask
 
 endmodule

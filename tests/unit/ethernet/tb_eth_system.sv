@@ -328,6 +328,9 @@ module tb_eth_system;
   // ==========================================================================
   // Received frames
   // ==========================================================================
+  // idle bytes on port 0 before the frame taken last
+  int daq_gap;
+
   task automatic wait_frame(input int port, input int timeout_ns, output byte unsigned frame[$],
                             output bit found);
     longint limit = $time + longint'(timeout_ns) * 1000;
@@ -337,12 +340,14 @@ module tb_eth_system;
       if (port == 0 && phy0.received.size() > 0) begin
         frame = phy0.received.pop_front();
         void'(phy0.received_time.pop_front());
+        daq_gap = phy0.received_gap.pop_front();
         found = 1'b1;
         return;
       end
       if (port == 1 && phy1.received.size() > 0) begin
         frame = phy1.received.pop_front();
         void'(phy1.received_time.pop_front());
+        void'(phy1.received_gap.pop_front());
         found = 1'b1;
         return;
       end
@@ -726,6 +731,9 @@ module tb_eth_system;
         check(found, "queued DAQ frame sent");
         if (found) check_daq_frame(frame, queued[n], 48'h0202_0304_0506, 32'hC0A8_3565, 16'hC351,
                                    $sformatf("queued DAQ packet %0d", n));
+        // the port budget counts 12 idle bytes between packets
+        if (found && n > 0) check(daq_gap == 12, $sformatf("queued DAQ packet %0d after a gap of %0d bytes",
+                                                           n, daq_gap));
       end
     end
 
@@ -785,6 +793,8 @@ module tb_eth_system;
     frame[16] = 8'hFF;
     frame[17] = 8'hFF;
     phy0.send_frame(frame);
+    // a MAC may start a frame up to 1,024 bit times after a PAUSE frame
+    #1024000;
     push_packet(64, 4002, words);
     #5000000;
     check(phy0.received.size() == 0, "no frame during a long pause");
@@ -937,8 +947,10 @@ module tb_eth_system;
     #2000000;
     phy0.received.delete();
     phy0.received_time.delete();
+    phy0.received_gap.delete();
     phy1.received.delete();
     phy1.received_time.delete();
+    phy1.received_gap.delete();
     check(phy0.monitor_errors <= monitor_before + 1 && phy1.monitor_errors <= monitor_before_control + 1,
           "at most the frames cut by the reset are damaged");
     phy0.monitor_errors = monitor_before;

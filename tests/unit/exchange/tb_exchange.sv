@@ -886,6 +886,32 @@ module tb_exchange;
     check(counters[11] == 1, "counted");
   endtask
 
+  // A message of neither length on the flag lane counts against the own
+  // flags and the primitives of the oldest event. The primitives sent after
+  // it for that event are late.
+  task automatic case_flag_lane_short();
+    inputs_t in;
+    $display("case short message on the flag lane");
+    resync();
+    random_truth(11, 10);
+    in = all_inputs();
+    in.flags_sent = 0;
+    fork
+      begin
+        wait_us(0.4);
+        post(0, {tag_of(MSG_FLAGS, 0), 16'h1234, 16'h5678}, 1'b1, 1'b0);
+      end
+    join_none
+    run_event(0, in);
+    wait_us(4.0);
+    check(maps.size() == 1 && maps[0].status[10] == 0,
+          "short flag-lane message: map made before the deadline");
+    check_map(0, 0, 0, 8'h00, 0, "short flag-lane message: all 24 towers forced");
+    wait_us(8.0);
+    check(prim_done[0] && prim_missing[0], "short flag-lane message: primitives missing");
+    check(counters[3] == 1 && counters[1] == 0, "one bad message, no primitives taken");
+  endtask
+
   // A resync while two events are in flight. Their remaining messages are
   // dropped as stale, and a new event 0 after the quiet time is served as
   // if nothing had happened.
@@ -971,6 +997,7 @@ module tb_exchange;
     case_stale_and_late();
     case_duplicate();
     case_prims_bad();
+    case_flag_lane_short();
     case_resync();
     wait_locked(4'b1111);
     case_ring_wrap();
