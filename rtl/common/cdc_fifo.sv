@@ -72,16 +72,25 @@ module cdc_fifo #(
     if (wr_accept) mem[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
   end
 
-  // A reset that came from the read side alone leaves the writer in the
-  // middle of its unit, so the next commit is turned into a rollback.
+  // A reset that came from the read side alone, while the writer was in the
+  // middle of a unit, turns the commit of that unit into a rollback. A unit
+  // is open from its first write to its commit or rollback.
+  logic open_unit;
+
   always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst)             own_reset <= 1'b1;
     else if (!wr_rst_local) own_reset <= 1'b0;
   end
 
   always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst)                        open_unit <= 1'b0;
+    else if (wr_commit || wr_rollback) open_unit <= 1'b0;
+    else if (wr_en)                    open_unit <= 1'b1;
+  end
+
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst)                        tainted <= 1'b0;
-    else if (wr_rst_local)             tainted <= !own_reset;
+    else if (wr_rst_local)             tainted <= tainted || (!own_reset && open_unit);
     else if (wr_commit || wr_rollback) tainted <= 1'b0;
   end
 
