@@ -25,24 +25,34 @@ all: test
 # ============================================================================
 # CI: everything below runs on a clean checkout in about twenty minutes
 # ============================================================================
-test: lint unit pytest sim-gate sim-selftest sim-icarus pack pins mutation
-	@echo "make test: all steps passed"
+# Synthesis takes about eleven minutes on one core, so it runs beside the
+# simulations and the pin and packing checks follow it.
+test:
+	@mkdir -p $(BUILD); \
+	$(MAKE) --no-print-directory synth > $(BUILD)/synth.out 2>&1 & synth=$$!; \
+	$(MAKE) --no-print-directory lint unit pytest sim-gate sim-selftest sim-icarus mutation; checks=$$?; \
+	wait $$synth; synthesized=$$?; tail -5 $(BUILD)/synth.out; \
+	if [ $$synthesized -eq 0 ]; then $(MAKE) --no-print-directory pack pins; packed=$$?; \
+	else echo "make test: synthesis FAILED"; packed=1; fi; \
+	if [ $$checks -eq 0 ] && [ $$packed -eq 0 ]; then echo "make test: all steps passed"; \
+	else echo "make test: FAILED (checks $$checks, synthesis and packing $$packed)"; exit 1; fi
 
-# unit testbenches of each unit, each with its planted fault
-UNITS_RUN := tests/unit/common/run.sh tests/unit/control/run.sh tests/unit/readout/run.sh \
-             tests/unit/ethernet/run.sh tests/unit/exchange/run.sh
+# unit testbenches of each unit, side by side, each with its planted fault
+UNITS_RUN := common control ethernet exchange
 unit:
-	@failed=0; for script in $(UNITS_RUN); do \
-	  test -f $$script || { echo "FAIL missing $$script"; failed=$$((failed + 1)); continue; }; \
-	  bash $$script > $(BUILD)/$$(basename $$(dirname $$script)).unit.log 2>&1 \
-	    && echo "PASS $$script" || { echo "FAIL $$script"; tail -20 $(BUILD)/$$(basename $$(dirname $$script)).unit.log; failed=$$((failed + 1)); }; \
+	@mkdir -p $(BUILD)/unitlog; failed=0; pids=""; \
+	for unit in $(UNITS_RUN); do \
+	  bash tests/unit/$$unit/run.sh > $(BUILD)/unitlog/$$unit.log 2>&1 & pids="$$pids $$!:$$unit"; \
 	done; \
-	bash tests/unit/readout/run.sh --self-test > $(BUILD)/readout.selftest.log 2>&1 \
-	  && echo "PASS readout self-test" || { echo "FAIL readout self-test"; failed=$$((failed + 1)); }; \
-	bash tests/unit/lanes/run.sh lint > $(BUILD)/lanes.lint.log 2>&1 && bash tests/unit/lanes/run.sh sim > $(BUILD)/lanes.sim.log 2>&1 \
-	  && bash tests/unit/lanes/run.sh faults > $(BUILD)/lanes.faults.log 2>&1 \
-	  && echo "PASS tests/unit/lanes/run.sh" || { echo "FAIL tests/unit/lanes/run.sh"; failed=$$((failed + 1)); }; \
-	test $$failed -eq 0
+	( bash tests/unit/readout/run.sh && bash tests/unit/readout/run.sh --self-test ) \
+	  > $(BUILD)/unitlog/readout.log 2>&1 & pids="$$pids $$!:readout"; \
+	( bash tests/unit/lanes/run.sh lint && bash tests/unit/lanes/run.sh sim && bash tests/unit/lanes/run.sh faults ) \
+	  > $(BUILD)/unitlog/lanes.log 2>&1 & pids="$$pids $$!:lanes"; \
+	for entry in $$pids; do \
+	  if wait $${entry%%:*}; then echo "PASS unit $${entry#*:}"; \
+	  else echo "FAIL unit $${entry#*:}"; tail -20 $(BUILD)/unitlog/$${entry#*:}.log; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "unit: $$(( $(words $(UNITS_RUN)) + 2 - failed )) passed, $$failed failed"; test $$failed -eq 0
 
 # Python tests: model, pin check, routed-design checks, testbench pieces
 pytest:
