@@ -68,51 +68,52 @@ Figure                                     Default      100 kHz      5 x 5
 Command options                            --seed 1     --seed 2     --seed 1
                                                         --rate       --window 5
                                                         102200
-Accept rate                                98.4 kHz     99.8 kHz     70.4 kHz
-Accepts that find busy asserted            0.49 %       0.68 %       7.41 %
-Time with busy asserted                    1.30 %       1.77 %       34.5 %
-Time with warning asserted                 4.55 %       5.85 %       53.7 %
+Accept rate                                98.5 kHz     100.2 kHz    70.1 kHz
+Accepts that find busy asserted            0.553 %      0.808 %      7.35 %
+Time with busy asserted                    1.45 %       2.08 %       34.6 %
+Time with warning asserted                 4.96 %       6.69 %       54.0 %
 Peak outstanding events                    15           15           15
 Overflows                                  0            0            0
 Events with forced towers                  0            0            0
-Worst side message at the board            4.66 us      4.72 us      4.71 us
-Worst relayed message at the board         5.51 us      5.57 us      5.56 us
-Worst map made                             5.61 us      5.67 us      5.66 us
-Worst primitives complete                  61.0 us      59.6 us      58.7 us
-Events with primitives past 20 us          9.0 %        9.5 %        5.0 %
-Mean fragment                              711 bytes    710 bytes    1,603 bytes
-DAQ port load                              63.6 %       64.5 %       98.1 %
+Worst side message at the board            4.74 us      4.63 us      4.68 us
+Worst relayed message at the board         5.59 us      5.48 us      5.53 us
+Worst map made                             5.69 us      5.58 us      5.63 us
+Worst primitives complete                  58.8 us      58.7 us      58.1 us
+Events with primitives past PRIM_TIMEOUT   0            0            0
+Mean fragment                              708 bytes    712 bytes    1,611 bytes
+DAQ port load                              63.4 %       64.8 %       98.1 %
 =========================================  ===========  ===========  ===========
 
 The command is ``python3 model/rate_model.py --events 200000`` with the
-options listed. ``make model-figures`` runs all of them.
+options listed and the PRIM_TIMEOUT reset value of 100 us. ``make
+model-figures`` runs all of them and a fourth run with ``--prim-timeout
+20``, the former reset value. Each event includes the 2.12 us copy of its
+frames from the lane FIFO into the bank after the CRC.
 
-The model gives busy for 0.49 % of accepts with seed 1, and 0.57 %, 0.57 %
-and 0.58 % with seeds 3, 4 and 5. This is at and above the top of the
+The model gives busy for 0.553 % of accepts with seed 1. This is above the
 0.2 % to 0.5 % range that the design review reported for 8.6 us frames and
-a 6.3 us DAQ time. When the candidate rate is raised so that 100 kHz is
-actually accepted, the figure rises to 0.68 %. No event overflows, and the
-peak of 15 outstanding events stays one below the 16 slots.
+a 6.3 us DAQ time, which left out the flag lane, the forced readout and the
+frame copy. When the candidate rate is raised so that 100 kHz is actually
+accepted, the figure rises to 0.808 %. No event overflows, and the peak of
+15 outstanding events stays one below the 16 slots.
 
-No event is forced in normal running, and every map is made by 5.67 us,
+No event is forced in normal running, and every map is made by 5.69 us,
 before the 6.0 us map deadline. The latest side message reaches the board
-4.72 us after its accept, so the relay deadline of 4.9 us is met with
-0.18 us to spare. The architecture's figure of 4.45 us assumes messages
+4.74 us after its accept, so the relay deadline of 4.9 us is met with
+0.16 us to spare. The architecture's figure of 4.45 us assumes messages
 sent back to back. With one idle word between messages and 0.1 us to decode
 each message, the worst legal burst with a primitives message in flight
 comes within 0.5 us of the relay deadline. The throttle_burst case moves
 RELAY_DEADLINE to 660 cycles (5.5 us) for this reason.
 
-The primitives are the weak point. Flags go first, so the six primitives
-messages of an event wait behind every later flags message and behind the
-primitives of earlier events. About 9 % of events complete their
-primitives more than 20 us after the accept, which is the default
-PRIM_TIMEOUT, and those events would ship with their tower words zeroed.
-The flag lane can hold back at most 16 outstanding events of 5.92 us each,
-so primitives arrive within 96 us of their accept. With
-``--prim-timeout 100`` no event is late and every other figure is
-unchanged. A PRIM_TIMEOUT default of 100 us is therefore recommended in
-place of 20 us.
+The primitives are the weak point of the flag lane. Flags go first, so the
+six primitives messages of an event wait behind every later flags message
+and behind the primitives of earlier events. With the former PRIM_TIMEOUT of
+20 us, 17,663 of the 200,000 events (8.8 %) completed their primitives too
+late and would have shipped with their tower words zeroed. The flag lane can
+hold back at most 16 outstanding events of 5.92 us each, so primitives
+arrive within 96 us of their accept, and the reset value of 100 us leaves no
+event late. Every other figure is the same in both runs.
 
 With 5 x 5 windows at the same occupancy the mean fragment is 1.6 kB, above
 the 1.15 kB that the DAQ port sustains at 100 kHz. The port then runs at

@@ -22,7 +22,7 @@ model-figures:
 	$(PYTHON) model/rate_model.py --events 200000 --seed 1 \
 	    > $(MODEL_OUTPUT)/rate_default.txt
 	$(PYTHON) model/rate_model.py --events 200000 --seed 1 \
-	    --prim-timeout 100 > $(MODEL_OUTPUT)/rate_prim_timeout_100.txt
+	    --prim-timeout 20 > $(MODEL_OUTPUT)/rate_prim_timeout_20.txt
 	$(PYTHON) model/rate_model.py --events 200000 --seed 2 --rate 102200 \
 	    > $(MODEL_OUTPUT)/rate_accepted_100k.txt
 	$(PYTHON) model/rate_model.py --events 200000 --seed 1 --window 5 \
@@ -30,6 +30,6 @@ model-figures:
 	$(PYTHON) model/reduction.py --events 4000 --seed 1 \
 	    > $(MODEL_OUTPUT)/reduction.txt
 	cat $(MODEL_OUTPUT)/rate_default.txt \
-	    $(MODEL_OUTPUT)/rate_prim_timeout_100.txt \
+	    $(MODEL_OUTPUT)/rate_prim_timeout_20.txt \
 	    $(MODEL_OUTPUT)/rate_accepted_100k.txt \
 	    $(MODEL_OUTPUT)/rate_window_5x5.txt $(MODEL_OUTPUT)/reduction.txt

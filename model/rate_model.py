@@ -206,7 +206,7 @@ class DaqPath:
 # Simulation
 # ============================================================================
 class Simulation:
-    def __init__(self, seed, rate_hz, window_5x5, events, prim_timeout=20):
+    def __init__(self, seed, rate_hz, window_5x5, events, prim_timeout=100):
         self.rng = random.Random(seed)
         self.cfg = srp.Config(window_5x5=window_5x5, thresholds=(0, 336, 0),
                               weights=tuple(w & 0xFFFF
@@ -422,7 +422,7 @@ def main(argv=None):
     parser.add_argument("--rate", type=float, default=100e3,
                         help="Poisson candidate rate, Hz")
     parser.add_argument("--window", type=int, choices=(3, 5), default=3)
-    parser.add_argument("--prim-timeout", type=int, default=20,
+    parser.add_argument("--prim-timeout", type=int, default=100,
                         help="PRIM_TIMEOUT, us")
     args = parser.parse_args(argv)
     sim = Simulation(args.seed, args.rate, args.window == 5, args.events,
