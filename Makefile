@@ -108,13 +108,18 @@ pnr: $(BUILD)/synth/$(TOP).json
 	    --write $(PNR)/seed$$seed.routed.json --sdf $(PNR)/seed$$seed.sdf \
 	    --placed-svg $(PNR)/seed$$seed.svg --log $(PNR)/seed$$seed.log > /dev/null 2>&1 & \
 	done; wait
-	$(PYTHON) scripts/timing_summary.py $(PNR) $(SEEDS) | tee $(PNR)/timing_summary.txt
+	failed=0; \
+	$(PYTHON) scripts/timing_summary.py $(PNR) $(SEEDS) > $(PNR)/timing_summary.txt || failed=1; \
+	cat $(PNR)/timing_summary.txt; \
 	for seed in $(SEEDS); do \
 	  $(PYTHON) scripts/check_crossings.py --report $(PNR)/seed$$seed.json \
-	    --netlist $(PNR)/seed$$seed.routed.json --allowed flow/crossings.txt > $(PNR)/seed$$seed.crossings.txt; \
+	    --netlist $(PNR)/seed$$seed.routed.json --allowed flow/crossings.txt \
+	    > $(PNR)/seed$$seed.crossings.txt 2>&1 || { echo "seed $$seed: crossing check FAILED"; failed=1; }; \
 	  $(PYTHON) scripts/check_hold.py --report $(PNR)/seed$$seed.json \
-	    --netlist $(PNR)/seed$$seed.routed.json --sdf $(PNR)/seed$$seed.sdf > $(PNR)/seed$$seed.hold.txt; \
-	done; true
+	    --netlist $(PNR)/seed$$seed.routed.json --sdf $(PNR)/seed$$seed.sdf \
+	    > $(PNR)/seed$$seed.hold.txt 2>&1 || { echo "seed $$seed: hold check FAILED"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
 
 bitstream: pnr
 	ecppack --compress $(PNR)/seed$(firstword $(SEEDS)).config $(PNR)/$(TOP).bit
