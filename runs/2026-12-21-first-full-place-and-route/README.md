@@ -57,7 +57,7 @@ X2/Y94 (lower left) and the system PLL at X1/Y4 (upper left).
 At 79 % to 84 % of the logic cells neither router converges, and the placer
 already estimates the core clock at 60 % of its target. The design is about
 66,000 logic cells against the 45,600 LUTs of the customer's estimate: the
-lane receivers take about 750 cells a lane, the exchange about 8,500 and the
+lane receivers take about 976 cells a lane, the exchange about 9,000 and the
 unit slice 1,032 after the cut in run 3. The core-clock paths could not be
 read, because only a routed run reports them. The next runs need the area
 brought well under 70 % and the cross-die paths of the crossbar and the
