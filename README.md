@@ -58,8 +58,9 @@ Figures name the commit they come from.
 | Top-level cases | 19 of 19 pass (runs/2026-12-21-top-level-cases) | 82c2499 |
 | Line coverage of rtl/ | 96.7 % (3,489 of 3,608 lines), target 90 % | 82c2499 |
 | Unit tests with planted faults | all pass (common FIFO, lanes, exchange, readout, Ethernet, control) | a8dac3a |
+| CI in a clean clone with an empty HOME | `make test` passes in 9 min 56 s; planted faults 4 of 4 caught | fa3763a |
 | Pin plan | frozen; check against the Trellis I/O database passes and fails on eleven broken copies | ef6775b |
-| Murphi models | exchange 6.48 M states without error, slots 1.24 M states without error, every broken copy caught | MODEL_COMMIT |
+| Murphi models | exchange 6.48 M states in 69 s without error; slots 1.24 M states (safety), 66 k (liveness), 1.62 M (long copy) without error; all eight broken copies caught | a8dac3a |
 | Rate model, 100 kHz | busy on 0.553 % of accepts, no forced event, no overflow, worst map 5.69 us, DAQ load 63.4 % | d5cd2b4 |
 | Synthesis | 66,201 logic cells (79 %), 52,895 flip-flops, 129 of 208 block RAMs, 96 of 156 multipliers | 2d0e8b4 |
 | Place and route | placed; not routed (runs/2026-12-21-first-full-place-and-route) | 2d0e8b4 |
@@ -108,20 +109,18 @@ third above their targets.
    and route with its crossing and hold checks (scripts check_crossings.py
    and check_hold.py, tested on small designs only) were not run. The
    crossing allow-list flow/crossings.txt is not written yet.
-5. **CI time.** `make test` takes about 25 to 30 minutes, above the 20-minute
-   aim, mostly synthesis (eleven minutes on one core) beside the cases.
-6. **Later change not built.** Per-crystal thresholds are not built; the
+5. **Later change not built.** Per-crystal thresholds are not built; the
    threshold lookup sits in one module (rtl/readout/zs_threshold.sv) for it.
-7. **Assumed figures.** The DELAYF tap of 25 ps, the MOVE pulse spacing and
+6. **Assumed figures.** The DELAYF tap of 25 ps, the MOVE pulse spacing and
    the sampling window of the cell models are assumed and unchecked against
    the device; the ECLKSYNCB STOP and CLKDIVF RST start-up sequence is not
    implemented. The strobe and RGMII I/O budgets rest on assumed pin
    figures, and nextpnr does not analyse I/O timing.
-8. **Margins the model shows.** In the worst legal burst with a primitives
+7. **Margins the model shows.** In the worst legal burst with a primitives
    message in flight, side messages arrive 0.16 to 0.24 us before the 4.9 us
    relay deadline. Busy falls on 0.553 % of accepts, above the 0.2 % to
    0.5 % the design review gave without the flag lane and the frame copy.
-9. **Weaknesses found and left.** The early-map guard (no map before 32 core
+8. **Weaknesses found and left.** The early-map guard (no map before 32 core
    cycles after its accept) has no directed test. An overlong message on the
    tower-flag lane counts as bad flags only, because the message receiver
    stops counting at its longest length. The frame checker relies on words
