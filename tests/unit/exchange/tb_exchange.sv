@@ -352,15 +352,17 @@ module tb_exchange;
     for (int c = 0; c < 16; c++) if (count_pulse[c]) counters[c]++;
   end
 
-  // lock losses other than the west lane killed on purpose
+  // lock losses other than the lanes killed on purpose
   logic [8:0] locks_before = '0;
   int         lock_losses  = 0;
+  bit         inputs_dead  = 1'b0;
 
   always @(posedge clk) begin
     logic [8:0] now_locked;
     now_locked = {flag_locked, out_locked, neighbor_locked};
     for (int i = 0; i < 9; i++)
-      if (locks_before[i] && !now_locked[i] && !(i == LINK_W && source_dead[LINK_W + 1]))
+      if (locks_before[i] && !now_locked[i] && !(i == LINK_W && source_dead[LINK_W + 1])
+          && !(inputs_dead && (i < 4 || i == 8)))
         lock_losses++;
     locks_before <= now_locked;
   end
@@ -974,6 +976,27 @@ module tb_exchange;
     source_dead[LINK_W + 1] = 1'b0;
   endtask
 
+  // Every input is decided at the accept when all input lanes are down, yet
+  // the map must wait 32 cycles so the readout has recorded the reservation.
+  task automatic case_early_map();
+    $display("case every input decided at the accept");
+    resync();
+    inputs_dead = 1'b1;
+    source_dead = '1;
+    wait_us(20.0);
+    check(!flag_locked && neighbor_locked == '0, "input lanes down");
+    accept(0);
+    wait_us(8.0);
+    check(maps.size() == 1, $sformatf("one map, %0d seen", maps.size()));
+    if (maps.size() == 1)
+      check(maps[0].made - accepted_at[0] >= 32 * CYCLE,
+            $sformatf("map %0d cycles after the accept, at least 32",
+                      int'((maps[0].made - accepted_at[0]) / CYCLE)));
+    source_dead = '0;
+    wait_us(40.0);
+    inputs_dead = 1'b0;
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -1001,6 +1024,8 @@ module tb_exchange;
     case_resync();
     wait_locked(4'b1111);
     case_ring_wrap();
+    wait_locked(4'b1111);
+    case_early_map();
     wait_locked(4'b1111);
     check(lock_losses == 0, $sformatf("lanes stayed locked, %0d losses", lock_losses));
 

@@ -120,8 +120,10 @@ third above their targets.
    message in flight, side messages arrive 0.16 to 0.24 us before the 4.9 us
    relay deadline. Busy falls on 0.553 % of accepts, above the 0.2 % to
    0.5 % the design review gave without the flag lane and the frame copy.
-8. **Weaknesses found and left.** The early-map guard (no map before 32 core
-   cycles after its accept) has no directed test. An overlong message on the
+8. **Weaknesses found and left.** The guard that holds a map at least 32
+   core cycles after its accept is shown by a unit case of the exchange
+   (with the guard at 0 the map came 10 cycles after the accept), but no
+   top-level case has every input down at an accept. An overlong message on the
    tower-flag lane counts as bad flags only, because the message receiver
    stops counting at its longest length. The frame checker relies on words
    at least five cycles apart with no spare cycle. After one overflow a
