@@ -76,7 +76,7 @@ third above their targets.
 | flag_exchange | core 160 MHz | 173.5 MHz | 9,024 | 1 | 0 |
 | unit_slice | core 160 MHz | 168.1, 164.9, 165.6, 169.9 MHz on seeds 1 to 4 | 1,032 | 4 | 4 |
 | readout_hub | core 160 MHz | 164.7, 156.3, 165.2, 154.4 MHz on seeds 1 to 4, missed on 2 and 4 | 4,058 | 4 | 0 |
-| | system 166 MHz | 229.2 to 240.2 MHz | | | |
+| | system 125 MHz | 229.2 to 240.2 MHz | | | |
 | eth_system | system 166 MHz | 149.3 MHz, missed | about 4,250 | 3 | 0 |
 | | receive 166 MHz | 196.5 and 209.4 MHz | | | |
 | | core 160 MHz | 267.9 MHz | | | |
@@ -96,8 +96,8 @@ third above their targets.
    customer's 45,600 LUTs: the lane receivers take about 976 cells a lane
    since each lane has its own delay trainer, the exchange about 9,000 (its
    nine link receivers and transmitters about 2,350 of them) and each unit
-   slice 1,032 after a 31 % cut. The unit slice
-   cut stopped short of its 900-cell aim; the rest is in per-slot flags.
+   slice 1,032 after a 31 % cut. The unit slice cut stopped short of its
+   900-cell aim; the rest is in per-slot flags.
 3. **Out-of-context misses.** The lane group's SCLK reaches 173.6 MHz
    against 200 MHz out of context, where nextpnr routes the divided clock on
    fabric with up to 1.8 ns of skew; with the clock on its global network it
@@ -123,8 +123,8 @@ third above their targets.
 8. **Weaknesses found and left.** The guard that holds a map at least 32
    core cycles after its accept is shown by a unit case of the exchange
    (with the guard at 0 the map came 10 cycles after the accept), but no
-   top-level case has every input down at an accept. An overlong message on the
-   tower-flag lane counts as bad flags only, because the message receiver
+   top-level case has every input down at an accept. An overlong message on
+   the tower-flag lane counts as bad flags only, because the message receiver
    stops counting at its longest length. The frame checker relies on words
    at least five cycles apart with no spare cycle. After one overflow a
    later accept can overflow with fewer than 16 outstanding events, which
