@@ -13,8 +13,8 @@ critical paths only after routing.
 |---|---|---|---|
 | 1 | working tree at 15:56, before commit 8e57d48, exchange unfinished | seed 1, floorplan, router1 | 70,037 logic cells (84 %); routing stopped after 117,000 router1 iterations with 272,014 wires still overused |
 | 2 | commit 00ff7dd | seed 1, floorplan, router2 | overuse 115,435 at iteration 1, 12,845 at 10, then rising to 23,387 at 20; stopped |
-| 3a | commit 2d0e8b4 (unit slice cut by 31 %) | seed 1, floorplan, router1 | 66,201 logic cells (79 %); still routing when this record was written, 287,350 wires overused at 72,000 iterations |
-| 3b | commit 2d0e8b4 | seed 2, no floorplan, router1 | still routing, 284,628 wires overused at 86,000 iterations |
+| 3a | commit 2d0e8b4 (unit slice cut by 31 %) | seed 1, floorplan, router1 | 66,201 logic cells (79 %); 287,350 wires overused at 72,000 router1 iterations and 276,673 at 149,000 after about 30 minutes of routing; stopped |
+| 3b | commit 2d0e8b4 | seed 2, no floorplan, router1 | 284,628 wires overused at 86,000 iterations and 278,573 at 138,000 after about 30 minutes of routing; stopped |
 
 Run 1 was made from a copy of the working tree, so its figures belong to no
 commit and are kept only as the reason for runs 2 and 3.
