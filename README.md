@@ -58,7 +58,7 @@ Figures name the commit they come from.
 | Top-level cases | 19 of 19 pass (runs/2026-12-21-top-level-cases) | 82c2499 |
 | Line coverage of rtl/ | 96.7 % (3,489 of 3,608 lines), target 90 % | 82c2499 |
 | Unit tests with planted faults | all pass (common FIFO, lanes, exchange, readout, Ethernet, control) | a8dac3a |
-| CI in a clean clone with an empty HOME | `make test` passes in 9 min 56 s; planted faults 4 of 4 caught | fa3763a |
+| CI in a clean clone with an empty HOME | `make test` passes in 10 min 14 s; planted faults 4 of 4 caught | 3191787 |
 | Pin plan | frozen; check against the Trellis I/O database passes and fails on eleven broken copies | ef6775b |
 | Murphi models | exchange 6.48 M states in 69 s without error; slots 1.24 M states (safety), 66 k (liveness), 1.62 M (long copy) without error; all eight broken copies caught | a8dac3a |
 | Rate model, 100 kHz | busy on 0.553 % of accepts, no forced event, no overflow, worst map 5.69 us, DAQ load 63.4 % | d5cd2b4 |
