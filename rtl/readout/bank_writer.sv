@@ -30,9 +30,13 @@ module bank_writer
   output logic [BANK_ADDR_BITS-1:0] wr_addr,
   output logic [LANES-1:0][15:0]    wr_data,
 
-  // decisions
-  output logic [SLOTS-1:0]          present,
-  output logic [SLOTS-1:0]          missing,
+  // decisions, at the probe a cycle after it and at any slot looked up
+  output logic [SLOT_BITS-1:0]      here,
+  output logic [SLOTS-1:0]          here_hit,
+  output logic                      here_present,
+  input  logic [SLOT_BITS-1:0]      look_slot,
+  output logic                      look_present,
+  output logic                      look_missing,
   output logic [SLICE_COUNTS-1:0]   count
 );
 
@@ -55,36 +59,55 @@ module bank_writer
   // Every decision is taken at the probe slot, which steps through the
   // slots one per cycle, so one lookup serves the frame match, the ordered
   // scan and the unlock and timeout check. The probe is registered once
-  // more here with the decision state of its slot, and kept one-hot for
-  // the decision write. That slot is never the one being decided, which is
-  // a cycle behind.
-  logic [SLOTS-1:0]     probe_hit, here_hit;
-  logic [SLOT_BITS-1:0] here;
+  // more here with the decision state of its slot, and kept one-hot. That
+  // slot is never the one being decided, which is a cycle behind.
+  logic [SLOTS-1:0]     probe_hit;
   logic                 here_valid, here_free, here_expired;
   logic [11:0]          here_event;
   logic                 undecided, matched;
   logic                 write_ok;
   logic                 at_last_word;
 
-  assign probe_hit = SLOTS'(1) << probe_slot;
+  // The decisions of a slot are kept in distributed RAM, written at the
+  // probe slot in every cycle. A new reservation or a resync only marks a
+  // slot stale, and the next visit of the probe clears its entry. A stale
+  // entry reads as undecided everywhere.
+  logic [1:0]       decision_mem [SLOTS];
+  logic [1:0]       probe_word, look_word;
+  logic [SLOTS-1:0] stale;
+  logic             here_stale, here_missing, here_kept, here_lost;
+
+  assign probe_hit  = SLOTS'(1) << probe_slot;
+  assign probe_word = decision_mem[probe_slot];
+  assign look_word  = decision_mem[look_slot];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       here         <= '0;
       here_hit     <= '0;
       here_valid   <= 1'b0;
-      here_free    <= 1'b0;
+      here_stale   <= 1'b1;
+      here_kept    <= 1'b0;
+      here_lost    <= 1'b0;
       here_expired <= 1'b0;
       here_event   <= '0;
     end else begin
       here         <= probe_slot;
       here_hit     <= probe_hit;
       here_valid   <= probe_valid && !resync;
-      here_free    <= |(probe_hit & ((~present & ~missing) | new_reservation));
+      here_stale   <= resync || |(probe_hit & (stale | new_reservation));
+      here_kept    <= probe_word[0];
+      here_lost    <= probe_word[1];
       here_expired <= probe_expired;
       here_event   <= probe_event;
     end
   end
+
+  assign here_present = here_kept && !here_stale;
+  assign here_missing = here_lost && !here_stale;
+  assign here_free    = !here_present && !here_missing;
+  assign look_present = look_word[0] && !stale[look_slot];
+  assign look_missing = look_word[1] && !stale[look_slot];
 
   assign kind = frm_entry[17:16];
   assign data = frm_entry[15:0];
@@ -228,21 +251,13 @@ module bank_writer
   // ==========================================================================
   // Decisions
   // ==========================================================================
+  always_ff @(posedge clk) begin
+    decision_mem[here] <= {here_missing || set_missing, here_present || set_present};
+  end
+
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      present <= '0;
-      missing <= '0;
-    end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (resync || new_reservation[s]) begin
-          present[s] <= 1'b0;
-          missing[s] <= 1'b0;
-        end else if (here_hit[s]) begin
-          if (set_present) present[s] <= 1'b1;
-          if (set_missing) missing[s] <= 1'b1;
-        end
-      end
-    end
+    if (rst) stale <= '1;
+    else     stale <= resync ? '1 : new_reservation | (stale & ~here_hit);
   end
 
   // ==========================================================================

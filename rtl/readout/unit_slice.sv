@@ -74,7 +74,9 @@ module unit_slice
   logic [LANES-1:0]          wr_en;
   logic [BANK_ADDR_BITS-1:0] wr_addr;
   logic [LANES-1:0][15:0]    wr_data;
-  logic [SLOTS-1:0]          present, missing;
+  logic [SLOT_BITS-1:0]      here;
+  logic [SLOTS-1:0]          here_hit;
+  logic                      here_present, look_present, look_missing;
   logic [SLICE_COUNTS-1:0]   writer_count;
 
   bank_writer u_writer (
@@ -95,44 +97,46 @@ module unit_slice
     .wr_en           (wr_en),
     .wr_addr         (wr_addr),
     .wr_data         (wr_data),
-    .present         (present),
-    .missing         (missing),
+    .here            (here),
+    .here_hit        (here_hit),
+    .here_present    (here_present),
+    .look_slot       (cmd.slot),
+    .look_present    (look_present),
+    .look_missing    (look_missing),
     .count           (writer_count)
   );
 
   // ==========================================================================
   // Map state per slot
   // ==========================================================================
-  // A waiting filter is only ever set together with the map flag, so a
-  // runnable slot needs no look at the flag.
-  logic [SLOTS-1:0]     map_seen, filter_pending, decided, runnable;
-  logic                 filter_done, filter_need;
+  // The builder asks for a report only once the map of the slot is made,
+  // and the map reaches the slice on the same down bus several cycles
+  // ahead of that command. The waiting filter is therefore set before any
+  // report of its slot, and decided needs no map flag of its own.
+  logic [SLOTS-1:0]     filter_pending;
+  logic                 filter_done, filter_need, runnable, decided;
   logic [SLOT_BITS-1:0] filter_slot;
 
   assign filter_need = !map_entry.marked && map_entry.class_code == CLASS_MEDIUM;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      map_seen       <= '0;
       filter_pending <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
         if (resync || new_reservation[s]) begin
-          map_seen[s]       <= 1'b0;
           filter_pending[s] <= 1'b0;
         end else begin
-          if (map_valid && map_slot == SLOT_BITS'(s)) begin
-            map_seen[s]       <= 1'b1;
-            filter_pending[s] <= filter_need;
-          end
-          if (filter_done && filter_slot == SLOT_BITS'(s)) filter_pending[s] <= 1'b0;
+          if (map_valid && filter_need && map_slot == SLOT_BITS'(s)) filter_pending[s] <= 1'b1;
+          if (filter_done && filter_slot == SLOT_BITS'(s))                filter_pending[s] <= 1'b0;
         end
       end
     end
   end
 
-  assign runnable = present & filter_pending;
-  assign decided  = missing | (present & map_seen & ~filter_pending);
+  // the filter is offered the probe slot once its frame is present
+  assign runnable = here_present && |(here_hit & filter_pending);
+  assign decided  = look_missing || (look_present && !filter_pending[cmd.slot]);
 
   // ==========================================================================
   // Event buffer bank
@@ -167,6 +171,7 @@ module unit_slice
     .rst        (rst),
     .resync     (resync),
     .runnable   (runnable),
+    .run_slot   (here),
     .weight     (weight),
     .threshold  (threshold),
     .rd_addr    (filter_addr),
@@ -197,8 +202,8 @@ module unit_slice
     .cmd         (cmd),
     .cmd_mask    (mask_word[CRYSTALS-1:0]),
     .cmd_count   (mask_word[CRYSTALS+4:CRYSTALS]),
-    .cmd_decided (decided[cmd.slot]),
-    .cmd_missing (missing[cmd.slot]),
+    .cmd_decided (decided),
+    .cmd_missing (look_missing),
     .rd_req      (serial_req),
     .rd_addr     (serial_addr),
     .kept_row    (kept_row),

@@ -10,7 +10,9 @@ module zs_filter
   input  logic                      rst,
   input  logic                      resync,
 
-  input  logic [SLOTS-1:0]          runnable,
+  // slot offered for a run, and the weights and thresholds
+  input  logic                      runnable,
+  input  logic [SLOT_BITS-1:0]      run_slot,
   input  logic [9:0][15:0]          weight,
   input  logic [2:0][31:0]          threshold,
 
@@ -29,10 +31,9 @@ module zs_filter
   typedef enum logic [1:0] {F_IDLE, F_READ, F_DRAIN, F_DONE} filter_state_t;
 
   filter_state_t        state;
-  logic [SLOT_BITS-1:0] pick;
   logic                 found;
   logic [ROW_BITS-1:0]  row;
-  logic [2:0]           read_phase;
+  logic [4:0]           read_phase;
 
   // ==========================================================================
   // Slot selection and row reads
@@ -46,34 +47,32 @@ module zs_filter
   assign last_row_read = granted && row == ROW_BITS'(LAST_SAMPLE_ROW);
   assign start         = state == F_IDLE && found && !resync;
 
-  // the slot search is registered, a slot found starts a cycle later
+  // a slot offered is registered, and its run starts a cycle later
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state      <= F_IDLE;
-      pick       <= '0;
       found      <= 1'b0;
       done_slot  <= '0;
       row        <= '0;
-      read_phase <= '0;
+      read_phase <= 5'b00001;
     end else if (resync) begin
       state <= F_IDLE;
       found <= 1'b0;
     end else begin
       case (state)
         F_IDLE: begin
-          found     <= runnable[pick] && !found;
-          done_slot <= pick;
-          if (!runnable[pick] || found) pick <= pick + 1'b1;
+          found <= runnable && !found;
+          if (!found) done_slot <= run_slot;
           if (found) begin
             state      <= F_READ;
             row        <= ROW_BITS'(FIRST_SAMPLE_ROW);
-            read_phase <= '0;
+            read_phase <= 5'b00001;
           end
         end
         F_READ: begin
           if (granted) begin
             row        <= ROW_BITS'(count_up(8'(row)));
-            read_phase <= (read_phase == 3'd4) ? 3'd0 : read_phase + 3'd1;
+            read_phase <= {read_phase[3:0], read_phase[4]};
             if (last_row_read) state <= F_DRAIN;
           end
         end
@@ -91,15 +90,15 @@ module zs_filter
   // Rows arrive READ_LATENCY cycles after their read. The datapath registers
   // below carry no reset, only the valid bits do.
   logic [READ_LATENCY-1:0]      wait_valid, wait_last;
-  logic [READ_LATENCY-1:0][2:0] wait_phase;
+  logic [READ_LATENCY-1:0][4:0] wait_phase;
   logic                         v1, last1;
-  logic [2:0]                   phase1;
+  logic [4:0]                   phase1;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       wait_valid <= '0;
       wait_last  <= '0;
-      wait_phase <= '0;
+      wait_phase <= {READ_LATENCY{5'b00001}};
     end else begin
       wait_valid <= {wait_valid[READ_LATENCY-2:0], granted && !resync};
       wait_last  <= {wait_last[READ_LATENCY-2:0], last_row_read};
@@ -119,26 +118,41 @@ module zs_filter
   // weight of lane 0 in phase p - 2 (mod 5), and lane 3 that of lane 1, so
   // both are taken from a two-row delay of lanes 0 and 1 that shifts with
   // every row. Before the first row of a run the delay is primed with
-  // phases 3 and 4, in the cycle that starts the run and the one after.
-  logic             prime_late, prime_next;
+  // phases 3 and 4, in the two cycles after the run starts.
+  logic             prime_early, prime_late;
   logic [4:0]       weight_select;
+  logic [4:0][15:0] phase_even, phase_odd;
   logic [15:0]      even_weight, odd_weight;
   logic [1:0][15:0] lead_weight, next_weight;
 
-  // a run starts in the next cycle
-  assign prime_next = state == F_IDLE && !found && runnable[pick] && !resync;
-
-  // The select is one-hot and registered, with the phase of the row that
-  // arrives next, so each weight bit is a plain AND-OR of five.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      prime_late    <= 1'b0;
-      weight_select <= 5'b00001;
+      prime_early <= 1'b0;
+      prime_late  <= 1'b0;
     end else begin
-      prime_late <= start;
-      if (prime_next)  weight_select <= 5'b01000;
-      else if (start)  weight_select <= 5'b10000;
-      else             weight_select <= 5'b00001 << wait_phase[READ_LATENCY-2];
+      prime_early <= start;
+      prime_late  <= prime_early;
+    end
+  end
+
+  // Every phase has its own weight register, cleared by its synchronous
+  // reset unless its phase comes next. The select then costs no logic in
+  // front of the registers and each weight bit is an OR of five.
+  always_comb begin
+    if (start)            weight_select = 5'b01000;
+    else if (prime_early) weight_select = 5'b10000;
+    else                  weight_select = wait_phase[READ_LATENCY-2];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 5; p++) begin
+      if (weight_select[p]) begin
+        phase_even[p] <= weight[(4 * p) % 10];
+        phase_odd[p]  <= weight[(4 * p + 1) % 10];
+      end else begin
+        phase_even[p] <= '0;
+        phase_odd[p]  <= '0;
+      end
     end
   end
 
@@ -146,13 +160,13 @@ module zs_filter
     even_weight = '0;
     odd_weight  = '0;
     for (int p = 0; p < 5; p++) begin
-      even_weight = even_weight | ({16{weight_select[p]}} & weight[(4 * p) % 10]);
-      odd_weight  = odd_weight  | ({16{weight_select[p]}} & weight[(4 * p + 1) % 10]);
+      even_weight = even_weight | phase_even[p];
+      odd_weight  = odd_weight  | phase_odd[p];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (v1 || start || prime_late) begin
+    if (v1 || prime_early || prime_late) begin
       lead_weight <= {odd_weight, even_weight};
       next_weight <= lead_weight;
     end
@@ -192,7 +206,7 @@ module zs_filter
   // The upper pair of that row is kept twice, once cleared for the sum of
   // the ending crystal and once whole to start the next.
   logic               v2, v3, v4, v5, v6;
-  logic [2:0]         phase2, phase3, phase4, phase5;
+  logic [4:0]         phase2, phase3, phase4, phase5;
   logic signed [28:0] low4, high4, upper4;
   logic signed [29:0] part5, hold5;
   logic signed [31:0] accum, sum6, total;
@@ -219,7 +233,7 @@ module zs_filter
     phase5 <= phase4;
   end
 
-  assign crystal_end5 = phase5 == 3'd2 || phase5 == 3'd4;
+  assign crystal_end5 = phase5[2] || phase5[4];
   assign clear        = state == F_IDLE || resync;
 
   always_ff @(posedge clk) begin
@@ -227,7 +241,7 @@ module zs_filter
     high4      <= 29'($signed(product3[2])) + 29'($signed(product3[3]));
     gain_low4  <= gain_low3;
     gain_high4 <= gain_high3;
-    if (phase3 == 3'd2) begin
+    if (phase3[2]) begin
       upper4      <= '0;
       gain_upper4 <= 1'b0;
     end else begin
@@ -247,11 +261,11 @@ module zs_filter
   assign total = accum + 32'(part5);
 
   always_ff @(posedge clk) begin
-    if (clear || (v5 && phase5 == 3'd4)) begin
+    if (clear || (v5 && phase5[4])) begin
       accum      <= '0;
       gain_accum <= 1'b0;
     end else if (v5) begin
-      if (phase5 == 3'd2) begin
+      if (phase5[2]) begin
         accum      <= 32'(hold5);
         gain_accum <= gain_hold5;
       end else begin

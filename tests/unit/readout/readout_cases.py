@@ -495,8 +495,33 @@ def case_sysreset():
     return c
 
 
+def case_resync_full():
+    """Resync with every slot decided: no decision outlives it."""
+    c = Case("resync_full", 19, PULSE_WEIGHTS, (0, 6000, 0))
+    c.cmd(10, "resync")
+    c.cmd(0, "hold 1")
+    high = [4] * M.TOWERS
+    c.standard_event(0, 700, high, abandoned=True)
+    # the builder stays on event 0, so events 1 to 15 are decided and kept
+    # in every slot when the resync comes
+    for event in range(1, M.SLOTS):
+        c.cmd(300, "accept %d %d" % (event, 700 + event))
+        for u in range(M.UNITS):
+            c.send_frame(FRAME_DELAY if u == 0 else 0, u, c.frame(u, event, 700 + event))
+            c.counts["written"] += 1
+        c.send_map(30, event, high)
+        c.send_prim(5, event, c.towers(high))
+    c.cmd(3000, "resync")
+    c.counts["abandoned"] += 1
+    c.cmd(200, "hold 0")
+    rng = c.rng
+    for event in range(M.SLOTS):
+        c.standard_event(event, 800 + event, flags_mixed(rng, 1, 6), gap=500)
+    return c
+
+
 CASES = (case_nominal, case_damaged_number, case_missing, case_unlock,
-         case_filter, case_split, case_resync, case_sysreset)
+         case_filter, case_split, case_resync, case_resync_full, case_sysreset)
 
 
 # ============================================================================
