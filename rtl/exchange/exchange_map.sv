@@ -38,10 +38,6 @@ module exchange_map
   localparam int GRID_ROWS = ROWS + 4;
   localparam int GRID_COLS = COLS + 4;
 
-  function automatic logic [1:0] class_of(input logic [15:0] table_bits, input logic [2:0] flag);
-    return table_bits[2*flag +: 2];
-  endfunction
-
   // part region, first and last row and column in tile coordinates
   function automatic int part_row_first(input int part);
     case (part)
@@ -108,6 +104,33 @@ module exchange_map
   end
 
   // ==========================================================================
+  // Class table copy
+  // ==========================================================================
+  // The table is rewritten into distributed RAM one entry per cycle, and every
+  // grid cell gets its own read port. A RAM lookup takes one slice where a
+  // mux of the table register takes seven LUTs. A table change reaches the
+  // copy within sixteen cycles, far less than the 32 cycles before any map.
+  // The upper half is where a cell of a part that is not present looks in
+  // the copy for neighbor cells, and reads as low. In the copy for own cells
+  // it is where a forced tower looks, and reads as high.
+  logic [3:0]                                 refresh;
+  logic [1:0]                                 refresh_class;
+  (* ram_style = "distributed" *) logic [1:0] class_ram     [16];
+  (* ram_style = "distributed" *) logic [1:0] own_class_ram [16];
+
+  assign refresh_class = class_table[2*refresh[2:0] +: 2];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) refresh <= '0;
+    else     refresh <= refresh + 4'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    class_ram[refresh]     <= refresh[3] ? CLASS_LOW  : refresh_class;
+    own_class_ram[refresh] <= refresh[3] ? CLASS_HIGH : refresh_class;
+  end
+
+  // ==========================================================================
   // Class and substitution
   // ==========================================================================
   logic [7:0]                          missing;
@@ -136,15 +159,15 @@ module exchange_map
     end
 
     for (int r = 0; r < GRID_ROWS; r++)
-      for (int c = 0; c < GRID_COLS; c++) begin
-        high_next[GRID_COLS*r + c] = grid_used[r][c] && class_table[2*grid[r][c] + 1];
-      end
+      for (int c = 0; c < GRID_COLS; c++)
+        if (r < 2 || r >= ROWS + 2 || c < 2 || c >= COLS + 2)
+          high_next[GRID_COLS*r + c] = class_ram[{!grid_used[r][c], grid[r][c]}][1];
 
     for (int t = 0; t < TOWERS; t++) begin
       row = t / COLS + 2;
       col = t % COLS + 2;
-      class_next[2*t +: 2] = forced[t] ? CLASS_HIGH : class_of(class_table, grid[row][col]);
-      if (forced[t]) high_next[GRID_COLS*row + col] = 1'b1;
+      class_next[2*t +: 2]           = own_class_ram[{forced[t], grid[row][col]}];
+      high_next[GRID_COLS*row + col] = class_next[2*t + 1];
     end
   end
 

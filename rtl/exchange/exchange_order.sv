@@ -3,11 +3,17 @@
 // ============================================================================
 // The pointer is the oldest entry of the event ring that is still undecided
 // on this lane. Every entry before it is decided, present or missing, and
-// every entry from it to the tail is undecided. A message is matched by
-// walking the pointer forward, and pointer_tag is the event tag of the
-// pointer's entry.
+// every entry from it to the tail is undecided, so the pointer alone holds
+// the decisions. The pointer passes one entry at a time, and advance_present
+// tells the caller whether the entry passed now is present. A message is
+// matched by walking the pointer forward, and pointer_tag is the event tag
+// of the pointer's entry.
 
-module exchange_order (
+module exchange_order #(
+  // primitives expire on their own timeout and may need several messages,
+  // every other kind is ended by the map
+  parameter logic PRIMITIVES = 1'b0
+) (
   input  logic             clk,
   input  logic             rst,
   input  logic             clear,
@@ -32,8 +38,8 @@ module exchange_order (
   input  logic             expire,
 
   output logic [4:0]       pointer,
-  output logic [15:0]      decided,
-  output logic [15:0]      present,
+  output logic             advance,
+  output logic             advance_present,
   output logic             hit,
   output logic [3:0]       hit_entry,
   output logic             drop_stale,
@@ -85,8 +91,8 @@ module exchange_order (
     end
   end
 
-  assign blocked = (finalize && open && finalize_entry == pointer) ||
-                   (expire_held && expire_pointer == pointer);
+  assign blocked = PRIMITIVES ? expire_held && expire_pointer == pointer
+                             : finalize && open && finalize_entry == pointer;
   assign act     = walking && judged && locked && !blocked;
 
   always_comb begin
@@ -106,29 +112,47 @@ module exchange_order (
   assign hit_entry = pointer[3:0];
 
   // ==========================================================================
-  // Pointer and decision bits
+  // Pointer
   // ==========================================================================
+  // An unlocked lane passes every open entry as missing, one per cycle.
+  always_comb begin
+    advance         = 1'b0;
+    advance_present = 1'b0;
+    if (clear) begin
+      advance = 1'b0;
+    end else if (!locked || blocked) begin
+      advance = open;
+    end else if (act) begin
+      if (!good) begin
+        // a bad message belongs to the oldest undecided entry
+        advance = was_open;
+      end else if (was_open && was_equal) begin
+        advance         = was_completes;
+        advance_present = was_completes;
+      end else begin
+        // a later event's message: this entry's message is not coming
+        advance = was_open && was_newer && !was_future;
+      end
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      walking    <= 1'b0;
-      good       <= 1'b0;
-      judged     <= 1'b0;
-      tag        <= '0;
-      was_open   <= 1'b0;
-      was_equal  <= 1'b0;
-      was_newer  <= 1'b0;
-      was_future <= 1'b0;
+      walking       <= 1'b0;
+      good          <= 1'b0;
+      judged        <= 1'b0;
+      tag           <= '0;
+      was_open      <= 1'b0;
+      was_equal     <= 1'b0;
+      was_newer     <= 1'b0;
+      was_future    <= 1'b0;
       was_recent    <= 1'b0;
       was_completes <= 1'b0;
-      pointer    <= '0;
-      decided    <= '0;
-      present    <= '0;
+      pointer       <= '0;
     end else if (clear) begin
       walking <= 1'b0;
       judged  <= 1'b0;
       pointer <= '0;
-      decided <= '0;
-      present <= '0;
     end else begin
       if (msg_valid && !walking) begin
         walking <= 1'b1;
@@ -139,55 +163,25 @@ module exchange_order (
 
       // judge, unless the pointer or the ring moves under the comparison
       if (walking && !judged) begin
-        judged     <= !blocked && !alloc;
-        was_open   <= open;
-        was_equal  <= equal;
-        was_newer  <= newer;
-        was_future <= future;
+        judged        <= !blocked && !alloc;
+        was_open      <= open;
+        was_equal     <= equal;
+        was_newer     <= newer;
+        was_future    <= future;
         was_recent    <= recent;
-        was_completes <= hit_completes;
+        was_completes <= hit_completes || !PRIMITIVES;
       end
 
-      if (!locked) begin
-        // every open entry and every entry accepted now is missing
-        decided <= '1;
-        pointer <= tail + 5'(alloc);
-        walking <= 1'b0;
-        if (alloc) present[tail[3:0]] <= 1'b0;
-      end else begin
-        if (alloc) begin
-          decided[tail[3:0]] <= 1'b0;
-          present[tail[3:0]] <= 1'b0;
-        end
+      if (advance) pointer <= pointer + 5'd1;
 
-        if (blocked) begin
-          decided[pointer[3:0]] <= 1'b1;
-          pointer               <= pointer + 5'd1;
-          judged                <= 1'b0;
-        end else if (act) begin
-          judged <= 1'b0;
-          if (!good) begin
-            // a bad message belongs to the oldest undecided entry
-            if (was_open) begin
-              decided[pointer[3:0]] <= 1'b1;
-              pointer               <= pointer + 5'd1;
-            end
-            walking <= 1'b0;
-          end else if (was_open && was_equal) begin
-            if (was_completes) begin
-              decided[pointer[3:0]] <= 1'b1;
-              present[pointer[3:0]] <= 1'b1;
-              pointer               <= pointer + 5'd1;
-            end
-            walking <= 1'b0;
-          end else if (was_open && !was_equal && was_newer && !was_future) begin
-            // a later event's message: this entry's message is not coming
-            decided[pointer[3:0]] <= 1'b1;
-            pointer               <= pointer + 5'd1;
-          end else begin
-            walking <= 1'b0;
-          end
-        end
+      if (!locked) begin
+        walking <= 1'b0;
+      end else if (blocked) begin
+        judged <= 1'b0;
+      end else if (act) begin
+        judged <= 1'b0;
+        if (!good || (was_open && was_equal) || !(was_open && was_newer && !was_future))
+          walking <= 1'b0;
       end
     end
   end

@@ -4,15 +4,18 @@
 
 module exchange_tx
   import srp_pkg::*;
-(
-  input  logic        clk,
-  input  logic        rst,
-  input  logic        start,
-  input  logic [15:0] tag_word,
-  input  logic [63:0] body,
-  input  logic        long_message,
-  output logic        busy,
-  output logic        pin
+#(
+  parameter logic LONG      = 1'b1,
+  localparam int  LAST_WORD = LONG ? NS_WORDS : EW_WORDS,
+  localparam int  BODY_BITS = 16 * LAST_WORD
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 start,
+  input  logic [15:0]          tag_word,
+  input  logic [BODY_BITS-1:0] body,
+  output logic                 busy,
+  output logic                 pin
 );
 
   // ==========================================================================
@@ -27,10 +30,10 @@ module exchange_tx
     TX_EOF
   } tx_state_t;
 
-  localparam int PAYLOAD_BITS = 16 * (NS_WORDS + 1);
+  localparam int PAYLOAD_BITS = BODY_BITS + 16;
 
   tx_state_t               state;
-  logic [2:0]              index, last_index;
+  logic [2:0]              index;
   logic [PAYLOAD_BITS-1:0] words;
   logic [15:0]             current;
   logic [15:0]             word;
@@ -73,7 +76,6 @@ module exchange_tx
     if (rst) begin
       state      <= TX_IDLE;
       index      <= '0;
-      last_index <= '0;
       words      <= '0;
     end else begin
       case (state)
@@ -82,14 +84,13 @@ module exchange_tx
             state      <= TX_SOF;
             words      <= {body, tag_word};
             index      <= '0;
-            last_index <= long_message ? 3'(NS_WORDS) : 3'(EW_WORDS);
           end
         TX_SOF:
           if (word_ready) state <= TX_PAYLOAD;
         TX_PAYLOAD:
           if (word_ready) begin
             index <= index + 3'd1;
-            if (index == last_index) state <= TX_CRC_HIGH;
+            if (index == 3'(LAST_WORD)) state <= TX_CRC_HIGH;
           end
         TX_CRC_HIGH:
           if (word_ready) state <= TX_CRC_LOW;
@@ -123,23 +124,28 @@ module exchange_tx
   assign ordered   = {current[7:0], current[15:8]};
   assign pair_bits = ordered[2*pair +: 2];
 
+  logic crc_step;
+
+  assign crc_step = (state == TX_SOF || (state == TX_PAYLOAD && !word_ready)) && !pairs_done;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      crc        <= '1;
       pair       <= '0;
       pairs_done <= 1'b0;
-    end else if (state == TX_IDLE) begin
-      crc        <= '1;
+    end else if (state == TX_IDLE || (state == TX_PAYLOAD && word_ready)) begin
       pair       <= '0;
       pairs_done <= 1'b0;
-    end else if (state == TX_PAYLOAD && word_ready) begin
-      pair       <= '0;
-      pairs_done <= 1'b0;
-    end else if ((state == TX_SOF || state == TX_PAYLOAD) && !pairs_done) begin
-      crc        <= crc_bit(crc_bit(crc, pair_bits[0]), pair_bits[1]);
+    end else if (crc_step) begin
       pair       <= pair + 3'd1;
       pairs_done <= pair == 3'd7;
     end
+  end
+
+  // The register has no reset, so the preset in idle can use the
+  // flip-flops' synchronous set instead of a LUT on every bit.
+  always_ff @(posedge clk) begin
+    if (state == TX_IDLE) crc <= '1;
+    else if (crc_step)    crc <= crc_bit(crc_bit(crc, pair_bits[0]), pair_bits[1]);
   end
 
 `ifndef SYNTHESIS

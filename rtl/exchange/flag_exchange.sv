@@ -74,6 +74,12 @@ module flag_exchange
 
   localparam int TIME_BITS = 17;
 
+  // deadline kinds
+  localparam int DUE_RELAY    = 0;
+  localparam int DUE_MAP      = 1;
+  localparam int DUE_EARLIEST = 2;
+  localparam int DUE_PRIM     = 3;
+
   logic clk, rst, clear;
   assign clk   = clk_core;
   assign rst   = rst_core;
@@ -142,47 +148,62 @@ module flag_exchange
     return pointer[3:0] == ring_tail[3:0] && pointer[4] != ring_tail[4];
   endfunction
 
+  // Decisions and deadlines are pointers that pass the ring entries in
+  // accept order, so an open entry is decided or due once its pointer has
+  // moved past it. The comparison is spelled out in gates, because an adder
+  // for each of the two dozen uses costs more than a few LUTs.
+  function automatic logic passed(input logic [4:0] pointer, input logic [4:0] entry);
+    logic high_greater, high_equal, low_greater;
+    high_greater = (pointer[3] && !entry[3]) ||
+                   (pointer[3] == entry[3] && pointer[2] && !entry[2]);
+    high_equal   = pointer[3:2] == entry[3:2];
+    low_greater  = (pointer[1] && !entry[1]) ||
+                   (pointer[1] == entry[1] && pointer[0] && !entry[0]);
+    return (pointer[4] ^ entry[4]) ^ (high_greater || (high_equal && low_greater));
+  endfunction
+
   // ==========================================================================
   // Receivers
   // ==========================================================================
+  // lane 0 is the flag lane, lanes 1 to 4 the neighbor lanes 0 to 3, and
+  // east and west messages are shorter, so their lanes close anything longer
+  localparam logic [14:0] LANE_WORDS = {3'(EW_WORDS + 1), 3'(NS_WORDS + 1), 3'(EW_WORDS + 1),
+                                        3'(NS_WORDS + 1), 3'(FLAGS_WORDS + 1)};
+
+  logic [4:0]       lane_end, lane_good, lane_locked_rx;
+  logic [4:0][2:0]  lane_words;
+  logic [4:0][95:0] lane_payload;
+
+  exchange_rx #(.LANES (5), .MAX_WORDS (LANE_WORDS), .DWELL_CHARS (DWELL_CHARS)) u_rx (
+    .clk         (clk),
+    .rst         (rst),
+    .pin         ({neighbor_in, flag_lane}),
+    .locked      (lane_locked_rx),
+    .msg_end     (lane_end),
+    .msg_good    (lane_good),
+    .msg_words   (lane_words),
+    .msg_payload (lane_payload)
+  );
+
   logic        flag_end, flag_good;
   logic [2:0]  flag_words;
   logic [95:0] flag_payload;
-
-  exchange_rx #(.MAX_WORDS (FLAGS_WORDS + 1), .DWELL_CHARS (DWELL_CHARS)) u_flag_rx (
-    .clk         (clk),
-    .rst         (rst),
-    .pin         (flag_lane),
-    .locked      (flag_locked),
-    .msg_end     (flag_end),
-    .msg_good    (flag_good),
-    .msg_words   (flag_words),
-    .msg_payload (flag_payload)
-  );
-
-  // east and west messages are shorter, so their lanes close anything longer
   logic [3:0]  nbr_end, nbr_good;
   logic [2:0]  nbr_words   [4];
   logic [79:0] nbr_payload [4];
 
-  for (genvar l = 0; l < 4; l++) begin : g_rx
-    localparam int WORDS = (l == LINK_N || l == LINK_S) ? NS_WORDS + 1 : EW_WORDS + 1;
-    logic [WORDS*16-1:0]          payload;
-    logic [$clog2(WORDS + 1)-1:0] words;
+  assign flag_locked     = lane_locked_rx[0];
+  assign flag_end        = lane_end[0];
+  assign flag_good       = lane_good[0];
+  assign flag_words      = lane_words[0];
+  assign flag_payload    = lane_payload[0];
+  assign neighbor_locked = lane_locked_rx[4:1];
+  assign nbr_end         = lane_end[4:1];
+  assign nbr_good        = lane_good[4:1];
 
-    assign nbr_payload[l] = 80'(payload);
-    assign nbr_words[l]   = 3'(words);
-
-    exchange_rx #(.MAX_WORDS (WORDS), .DWELL_CHARS (DWELL_CHARS)) u_rx (
-      .clk         (clk),
-      .rst         (rst),
-      .pin         (neighbor_in[l]),
-      .locked      (neighbor_locked[l]),
-      .msg_end     (nbr_end[l]),
-      .msg_good    (nbr_good[l]),
-      .msg_words   (words),
-      .msg_payload (payload)
-    );
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    assign nbr_words[l]   = lane_words[l + 1];
+    assign nbr_payload[l] = lane_payload[l + 1][79:0];
   end
 
   // ==========================================================================
@@ -244,13 +265,18 @@ module flag_exchange
   logic [11:0]       order_tag [6];
   logic [5:0]        order_finalize, order_expire;
   logic [5:0][4:0]   order_pointer;
-  logic [5:0][15:0]  decided, present;
+  logic [5:0]        order_advance, order_present;
+  logic [5:0]        head_passed, head_present;
+  logic              grant_own, grant_east, grant_west;
+  logic              report_present;
+  logic [4:0]        grant_pointer;
+  logic [3:0]        head_entry, grant_entry, prim_report_entry;
   logic [5:0]        hit, drop_stale, drop_late, order_busy;
   logic [5:0][3:0]   hit_entry;
   logic              map_make;
   logic [4:0]        map_head;
-  logic [15:0]       relay_due, map_due, prim_due;
   logic              prim_expire;
+  logic [3:0][4:0]   deadline_scan;
   logic [5:0]        prim_mask_now;
 
   always_comb begin
@@ -267,31 +293,58 @@ module flag_exchange
   end
 
   for (genvar i = 0; i < 6; i++) begin : g_order
-    exchange_order u_order (
-      .clk            (clk),
-      .rst            (rst),
-      .clear          (clear),
-      .locked         (lane_locked[i]),
-      .alloc          (alloc),
-      .tail           (tail),
-      .pointer_tag    (entry_tag[order_pointer[i][3:0]]),
-      .newest_tag     (newest_tag),
-      .history        (history),
-      .msg_valid      (order_valid[i]),
-      .msg_good       (order_good[i]),
-      .msg_tag        (order_tag[i]),
-      .hit_completes  (order_completes[i]),
-      .finalize       (order_finalize[i]),
-      .finalize_entry (map_head),
-      .expire         (order_expire[i]),
-      .pointer        (order_pointer[i]),
-      .decided        (decided[i]),
-      .present        (present[i]),
-      .hit            (hit[i]),
-      .hit_entry      (hit_entry[i]),
-      .drop_stale     (drop_stale[i]),
-      .drop_late      (drop_late[i]),
-      .busy           (order_busy[i])
+    // Each entry is written once, as the pointer passes it, and read only
+    // once the pointer is past it, so nothing needs clearing.
+    (* ram_style = "distributed" *) logic present_ram [16];
+
+    always_ff @(posedge clk) begin
+      if (order_advance[i]) present_ram[order_pointer[i][3:0]] <= order_present[i];
+    end
+
+    assign head_passed[i]  = passed(order_pointer[i], map_head);
+    assign head_present[i] = head_passed[i] && present_ram[head_entry];
+
+    if (i == 0 || i == LINK_E + 2 || i == LINK_W + 2) begin : g_grant
+      logic grant_present;
+      assign grant_present = passed(order_pointer[i], grant_pointer) && present_ram[grant_entry];
+      if (i == 0) begin : g_own
+        assign grant_own = grant_present;
+      end else if (i == LINK_E + 2) begin : g_east
+        assign grant_east = grant_present;
+      end else begin : g_west
+        assign grant_west = grant_present;
+      end
+    end
+
+    if (i == 1) begin : g_report
+      assign report_present = present_ram[prim_report_entry];
+    end
+
+    exchange_order #(.PRIMITIVES (i == 1)) u_order (
+      .clk             (clk),
+      .rst             (rst),
+      .clear           (clear),
+      .locked          (lane_locked[i]),
+      .alloc           (alloc),
+      .tail            (tail),
+      .pointer_tag     (entry_tag[order_pointer[i][3:0]]),
+      .newest_tag      (newest_tag),
+      .history         (history),
+      .msg_valid       (order_valid[i]),
+      .msg_good        (order_good[i]),
+      .msg_tag         (order_tag[i]),
+      .hit_completes   (order_completes[i]),
+      .finalize        (order_finalize[i]),
+      .finalize_entry  (map_head),
+      .expire          (order_expire[i]),
+      .pointer         (order_pointer[i]),
+      .advance         (order_advance[i]),
+      .advance_present (order_present[i]),
+      .hit             (hit[i]),
+      .hit_entry       (hit_entry[i]),
+      .drop_stale      (drop_stale[i]),
+      .drop_late       (drop_late[i]),
+      .busy            (order_busy[i])
     );
   end
 
@@ -344,45 +397,53 @@ module flag_exchange
   // ==========================================================================
   // Primitives store and decisions
   // ==========================================================================
-  logic [5:0]       prim_mask [16];
+  logic [5:0]       prim_mask;
+  logic [4:0]       prim_mask_pointer;
   logic [15:0]      prim_store [512];
   logic [2:0]       prim_write_left;
   logic [8:0]       prim_write_address;
   logic [63:0]      prim_write_words;
 
-  assign prim_mask_now = prim_mask[order_pointer[1][3:0]];
-  assign prim_expire   = order_pointer[1] != tail && prim_due[order_pointer[1][3:0]];
+  // Primitives are only ever taken for the pointer's entry, so one mask
+  // serves, emptied whenever the pointer moves.
+  assign prim_mask_now = (prim_mask_pointer == order_pointer[1]) ? prim_mask : '0;
+  assign prim_expire   = order_pointer[1] != tail &&
+                         passed(deadline_scan[DUE_PRIM], order_pointer[1]);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      for (int e = 0; e < 16; e++) prim_mask[e] <= '0;
+      prim_mask          <= '0;
+      prim_mask_pointer  <= '0;
       prim_write_left    <= '0;
       prim_write_address <= '0;
       prim_write_words   <= '0;
     end else begin
-      if (alloc) prim_mask[alloc_entry] <= '0;
+      prim_mask_pointer <= order_pointer[1];
+      if (clear || prim_mask_pointer != order_pointer[1])
+        prim_mask <= '0;
+      else if (stored[1])
+        prim_mask <= prim_mask | (6'd1 << prim_index);
+
       if (stored[1]) begin
-        prim_mask[stored_entry[1]] <= prim_mask[stored_entry[1]] | (6'd1 << prim_index);
         prim_write_left    <= 3'(PRIM_WORDS);
         prim_write_address <= {entry_slot[stored_entry[1]], prim_index, 2'b00};
         prim_write_words   <= prim_words;
       end else if (prim_write_left != '0) begin
         prim_write_left    <= prim_write_left - 3'd1;
         prim_write_address <= prim_write_address + 9'd1;
-        prim_write_words   <= prim_write_words >> 16;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (prim_write_left != '0) prim_store[prim_write_address] <= prim_write_words[15:0];
+    if (prim_write_left != '0)
+      prim_store[prim_write_address] <= prim_write_words[16*prim_write_address[1:0] +: 16];
     prim_rd_data <= prim_store[{prim_rd_slot, prim_rd_tower}];
   end
 
   // Decisions are reported to the slots in event order, one per cycle.
   logic [4:0] prim_report;
   logic       prim_report_valid;
-  logic [3:0] prim_report_entry;
 
   assign prim_report_entry = prim_report[3:0];
   assign prim_report_valid = prim_report != order_pointer[1];
@@ -404,7 +465,7 @@ module flag_exchange
       if (prim_report_valid) begin
         prim_report                                <= prim_report + 5'd1;
         prim_done[entry_slot[prim_report_entry]]    <= 1'b1;
-        prim_missing[entry_slot[prim_report_entry]] <= !present[1][prim_report_entry];
+        prim_missing[entry_slot[prim_report_entry]] <= !report_present;
       end
     end
   end
@@ -412,65 +473,39 @@ module flag_exchange
   // ==========================================================================
   // Deadlines
   // ==========================================================================
-  logic [3:0]  relay_scan, map_scan, prim_scan, earliest_scan;
-  logic [15:0] map_earliest;
-
   // A map is never made earlier than this after its accept, even with every
   // input decided at once (lanes down, neighbors absent), because the
   // readout takes up to about a dozen cycles to record the reservation and
   // would drop a map that comes before it.
   localparam logic [15:0] MAP_EARLIEST = 16'd32;
 
-  exchange_deadline #(.TIME_BITS (TIME_BITS)) u_relay_deadline (
-    .clk        (clk),
-    .rst        (rst),
-    .clear      (clear),
-    .alloc      (alloc),
-    .tail       (tail),
-    .now        (now),
-    .limit      (cfg.relay_deadline),
-    .scan_entry (relay_scan),
-    .scan_time  (entry_time[relay_scan]),
-    .due        (relay_due)
-  );
+  logic [3:0]       deadline_entry;
+  logic [3:0][15:0] deadline_limit;
 
-  exchange_deadline #(.TIME_BITS (TIME_BITS)) u_map_deadline (
-    .clk        (clk),
-    .rst        (rst),
-    .clear      (clear),
-    .alloc      (alloc),
-    .tail       (tail),
-    .now        (now),
-    .limit      (cfg.map_deadline),
-    .scan_entry (map_scan),
-    .scan_time  (entry_time[map_scan]),
-    .due        (map_due)
-  );
+  always_comb begin
+    deadline_limit[DUE_RELAY]    = cfg.relay_deadline;
+    deadline_limit[DUE_MAP]      = cfg.map_deadline;
+    deadline_limit[DUE_EARLIEST] = MAP_EARLIEST;
+    deadline_limit[DUE_PRIM]     = cfg.prim_timeout;
+  end
 
-  exchange_deadline #(.TIME_BITS (TIME_BITS)) u_map_earliest (
-    .clk        (clk),
-    .rst        (rst),
-    .clear      (clear),
-    .alloc      (alloc),
-    .tail       (tail),
-    .now        (now),
-    .limit      (MAP_EARLIEST),
-    .scan_entry (earliest_scan),
-    .scan_time  (entry_time[earliest_scan]),
-    .due        (map_earliest)
-  );
-
-  exchange_deadline #(.TIME_BITS (TIME_BITS)) u_prim_timeout (
-    .clk        (clk),
-    .rst        (rst),
-    .clear      (clear),
-    .alloc      (alloc),
-    .tail       (tail),
-    .now        (now_us),
-    .limit      (cfg.prim_timeout),
-    .scan_entry (prim_scan),
-    .scan_time  (entry_time_us[prim_scan]),
-    .due        (prim_due)
+  exchange_deadline #(
+    .TIME_BITS (TIME_BITS),
+    .KINDS     (4),
+    .SLOW      (4'(1 << DUE_PRIM))
+  ) u_deadline (
+    .clk          (clk),
+    .rst          (rst),
+    .clear        (clear),
+    .alloc        (alloc),
+    .tail         (tail),
+    .now          (now),
+    .now_us       (now_us),
+    .limit        (deadline_limit),
+    .scan_entry   (deadline_entry),
+    .scan_time    (entry_time[deadline_entry]),
+    .scan_time_us (entry_time_us[deadline_entry]),
+    .scan         (deadline_scan)
   );
 
   // ==========================================================================
@@ -478,7 +513,6 @@ module flag_exchange
   // ==========================================================================
   logic [7:0] absent;
   logic       need_north, need_south;
-  logic [3:0] head_entry;
   logic       head_open, head_decided, head_deadline;
 
   assign absent     = cfg.neighbor_absent;
@@ -487,12 +521,10 @@ module flag_exchange
   assign head_entry = map_head[3:0];
   assign head_open  = map_head != tail;
 
-  assign head_decided = decided[0][head_entry] &&
-                        (decided[2][head_entry] || !need_north) &&
-                        (decided[3][head_entry] || absent[PART_E]) &&
-                        (decided[4][head_entry] || !need_south) &&
-                        (decided[5][head_entry] || absent[PART_W]);
-  assign head_deadline = map_due[head_entry];
+  assign head_decided = head_passed[0] && (head_passed[2] || !need_north) &&
+                        (head_passed[3] || absent[PART_E]) &&
+                        (head_passed[4] || !need_south) && (head_passed[5] || absent[PART_W]);
+  assign head_deadline = passed(deadline_scan[DUE_MAP], map_head);
 
   // The head's readiness is registered to keep the decision off the walkers'
   // paths. It only ever turns from 0 to 1 for one head, so it is still true
@@ -505,7 +537,8 @@ module flag_exchange
       map_head <= '0;
       map_make <= 1'b0;
     end else begin
-      map_make <= head_open && ((head_decided && map_earliest[head_entry]) || head_deadline)
+      map_make <= head_open &&
+                  ((head_decided && passed(deadline_scan[DUE_EARLIEST], map_head)) || head_deadline)
                   && !map_make;
       if (map_make) map_head <= map_head + 5'd1;
     end
@@ -522,14 +555,14 @@ module flag_exchange
 
   always_comb begin
     part_ok_now          = '0;
-    part_ok_now[PART_N]  = present[2][head_entry] && north_read[60];
-    part_ok_now[PART_NW] = present[2][head_entry] && north_read[61];
-    part_ok_now[PART_NE] = present[2][head_entry] && north_read[62];
-    part_ok_now[PART_E]  = present[3][head_entry] && east_read[24];
-    part_ok_now[PART_S]  = present[4][head_entry] && south_read[60];
-    part_ok_now[PART_SW] = present[4][head_entry] && south_read[61];
-    part_ok_now[PART_SE] = present[4][head_entry] && south_read[62];
-    part_ok_now[PART_W]  = present[5][head_entry] && west_read[24];
+    part_ok_now[PART_N]  = head_present[2] && north_read[60];
+    part_ok_now[PART_NW] = head_present[2] && north_read[61];
+    part_ok_now[PART_NE] = head_present[2] && north_read[62];
+    part_ok_now[PART_E]  = head_present[3] && east_read[24];
+    part_ok_now[PART_S]  = head_present[4] && south_read[60];
+    part_ok_now[PART_SW] = head_present[4] && south_read[61];
+    part_ok_now[PART_SE] = head_present[4] && south_read[62];
+    part_ok_now[PART_W]  = head_present[5] && west_read[24];
     part_ok_now          = part_ok_now & ~absent;
   end
 
@@ -550,8 +583,8 @@ module flag_exchange
       merge_start <= map_make && !clear;
       if (map_make) begin
         merge_deadline      <= !head_decided;
-        merge_prims_missing <= decided[1][head_entry] && !present[1][head_entry];
-        merge_own_ok        <= present[0][head_entry];
+        merge_prims_missing <= head_passed[1] && !head_present[1];
+        merge_own_ok        <= head_present[0];
         merge_slot          <= entry_slot[head_entry];
         merge_own           <= own_read;
         merge_part_ok       <= part_ok_now;
@@ -600,22 +633,19 @@ module flag_exchange
   // again until its transmitter is busy.
   logic [4:0]  send_pointer [4];
   logic [3:0]  send_open, send_ready, send_due, tx_busy, tx_start;
-  logic [3:0]  send_entry [4];
   logic [3:0]  request, request_late, launching, abandon;
   logic [1:0]  pick_lane, grant_lane;
   logic        pick, picked, grant, grant_late;
-  logic [3:0]  grant_entry;
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      send_entry[l] = send_pointer[l][3:0];
       send_open[l]  = send_pointer[l] != tail;
-      send_due[l]   = relay_due[send_entry[l]];
-      send_ready[l] = decided[0][send_entry[l]];
+      send_due[l]   = passed(deadline_scan[DUE_RELAY], send_pointer[l]);
+      send_ready[l] = passed(order_pointer[0], send_pointer[l]);
       if (l == LINK_N || l == LINK_S)
         send_ready[l] = send_ready[l] &&
-                        (decided[5][send_entry[l]] || absent[PART_W]) &&
-                        (decided[3][send_entry[l]] || absent[PART_E]);
+                        (passed(order_pointer[5], send_pointer[l]) || absent[PART_W]) &&
+                        (passed(order_pointer[3], send_pointer[l]) || absent[PART_E]);
       abandon[l] = alloc && overrun(send_pointer[l], tail);
     end
 
@@ -628,7 +658,8 @@ module flag_exchange
       end
 
     grant      = picked && !map_make;
-    read_entry = map_make ? head_entry : grant_entry;
+    grant_entry = grant_pointer[3:0];
+    read_entry  = map_make ? head_entry : grant_entry;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -639,7 +670,7 @@ module flag_exchange
       launching    <= '0;
       picked       <= 1'b0;
       grant_lane   <= '0;
-      grant_entry  <= '0;
+      grant_pointer <= '0;
       grant_late   <= 1'b0;
     end else if (clear) begin
       for (int l = 0; l < 4; l++) send_pointer[l] <= '0;
@@ -651,7 +682,7 @@ module flag_exchange
       if (pick) begin
         picked      <= 1'b1;
         grant_lane  <= pick_lane;
-        grant_entry <= send_entry[pick_lane];
+        grant_pointer <= send_pointer[pick_lane];
         grant_late  <= request_late[pick_lane];
       end else if (grant) begin
         picked <= 1'b0;
@@ -668,13 +699,18 @@ module flag_exchange
     end
   end
 
-  // stage: the granted entry's stores and decisions
+  // stage: the granted entry's stores and decisions, parts not present as
+  // zero
   logic        stage_valid, stage_late;
   logic [1:0]  stage_lane;
   logic [11:0] stage_tag;
   logic        own_ok_tx, west_ok_tx, east_ok_tx;
+  logic        west_ok_now, east_ok_now;
   logic [71:0] own_tx;
   logic [23:0] west_tx, east_tx;
+
+  assign west_ok_now = grant_west && west_read[24] && !absent[PART_W];
+  assign east_ok_now = grant_east && east_read[24] && !absent[PART_E];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -685,46 +721,46 @@ module flag_exchange
       own_ok_tx   <= 1'b0;
       west_ok_tx  <= 1'b0;
       east_ok_tx  <= 1'b0;
-      own_tx      <= '0;
-      west_tx     <= '0;
-      east_tx     <= '0;
     end else begin
       stage_valid <= grant && !clear;
       if (grant) begin
         stage_late <= grant_late;
         stage_lane <= grant_lane;
         stage_tag  <= entry_tag[grant_entry];
-        own_ok_tx  <= present[0][grant_entry];
-        west_ok_tx <= present[5][grant_entry] && west_read[24] && !absent[PART_W];
-        east_ok_tx <= present[3][grant_entry] && east_read[24] && !absent[PART_E];
-        own_tx     <= own_read;
-        west_tx    <= west_read[23:0];
-        east_tx    <= east_read[23:0];
+        own_ok_tx  <= grant_own;
+        west_ok_tx <= west_ok_now;
+        east_ok_tx <= east_ok_now;
       end
     end
   end
 
-  // message bodies, parts not present sent as zero
-  logic [63:0] body_north, body_south, body_east, body_west;
-  logic [71:0] own_sent;
-  logic [23:0] west_sent, east_sent;
+  // Without a reset these load as a synchronous clear of the flip-flops, so
+  // the zeroing costs no LUTs.
+  always_ff @(posedge clk) begin
+    if (grant) begin
+      own_tx  <= grant_own   ? own_read        : '0;
+      west_tx <= west_ok_now ? west_read[23:0] : '0;
+      east_tx <= east_ok_now ? east_read[23:0] : '0;
+    end
+  end
+
+  // message bodies
+  logic [63:0] body_north, body_south;
+  logic [31:0] body_east, body_west;
 
   always_comb begin
-    own_sent   = own_ok_tx  ? own_tx  : '0;
-    west_sent  = west_ok_tx ? west_tx : '0;
-    east_sent  = east_ok_tx ? east_tx : '0;
-    body_north = {1'b0, east_ok_tx, west_ok_tx, own_ok_tx, east_sent[23:12], west_sent[23:12],
-                  own_sent[71:36]};
-    body_south = {1'b0, east_ok_tx, west_ok_tx, own_ok_tx, east_sent[11:0], west_sent[11:0],
-                  own_sent[35:0]};
+    body_north = {1'b0, east_ok_tx, west_ok_tx, own_ok_tx, east_tx[23:12], west_tx[23:12],
+                  own_tx[71:36]};
+    body_south = {1'b0, east_ok_tx, west_ok_tx, own_ok_tx, east_tx[11:0], west_tx[11:0],
+                  own_tx[35:0]};
     body_east  = '0;
     body_west  = '0;
     body_east[24] = own_ok_tx;
     body_west[24] = own_ok_tx;
     for (int row = 0; row < ROWS; row++)
       for (int j = 0; j < 2; j++) begin
-        body_east[3*(2*row + j) +: 3] = own_sent[3*(COLS*row + COLS - 2 + j) +: 3];
-        body_west[3*(2*row + j) +: 3] = own_sent[3*(COLS*row + j) +: 3];
+        body_east[3*(2*row + j) +: 3] = own_tx[3*(COLS*row + COLS - 2 + j) +: 3];
+        body_west[3*(2*row + j) +: 3] = own_tx[3*(COLS*row + j) +: 3];
       end
     tx_start = '0;
     tx_start[stage_lane] = stage_valid;
@@ -733,19 +769,19 @@ module flag_exchange
   for (genvar l = 0; l < 4; l++) begin : g_tx
     localparam logic       LONG     = (l == LINK_N || l == LINK_S);
     localparam logic [3:0] TAG_TYPE = LONG ? MSG_NEIGHBOR_NS : MSG_NEIGHBOR_EW;
-    logic [63:0] body;
+    localparam int BODY_BITS = LONG ? 16 * NS_WORDS : 16 * EW_WORDS;
+    logic [BODY_BITS-1:0] body;
 
-    assign body = (l == LINK_N) ? body_north :
-                  (l == LINK_E) ? body_east  :
-                  (l == LINK_S) ? body_south : body_west;
+    assign body = (l == LINK_N) ? BODY_BITS'(body_north) :
+                  (l == LINK_E) ? BODY_BITS'(body_east)  :
+                  (l == LINK_S) ? BODY_BITS'(body_south) : BODY_BITS'(body_west);
 
-    exchange_tx u_tx (
+    exchange_tx #(.LONG (LONG)) u_tx (
       .clk          (clk),
       .rst          (rst),
       .start        (tx_start[l]),
       .tag_word     ({TAG_TYPE, stage_tag}),
       .body         (body),
-      .long_message (LONG),
       .busy         (tx_busy[l]),
       .pin          (neighbor_out[l])
     );
@@ -773,7 +809,7 @@ module flag_exchange
     count_events[CNT_FORCED]     = 3'(map_valid && (map_status[0] || map_status[9:2] != '0));
     count_events[CNT_OWN_MISS]   = 3'(map_valid && map_status[0]);
     count_events[CNT_PART_MISS]  = 3'(map_valid && map_status[9:2] != '0);
-    count_events[CNT_PRIM_MISS]  = 3'(prim_report_valid && !present[1][prim_report_entry]);
+    count_events[CNT_PRIM_MISS]  = 3'(prim_report_valid && !report_present);
     count_events[CNT_SENT]       = 3'(|tx_start);
     count_events[CNT_RELAY_LATE] = 3'(stage_valid && stage_late);
     for (int i = 0; i < 5; i++)
@@ -823,6 +859,7 @@ module flag_exchange
       $error("flag_exchange: event ring overrun at the primitives");
     if (checking && !clear && (order_valid & order_busy) != '0)
       $error("flag_exchange: message lost while the previous one is matched");
+
   end
 `endif
 

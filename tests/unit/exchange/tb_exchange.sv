@@ -997,6 +997,24 @@ module tb_exchange;
     inputs_dead = 1'b0;
   endtask
 
+  // Classes come from a copy of the table in distributed RAM. This table
+  // uses code 3 for flag 2, makes flag 4 low and flag 5 high, so a wrong
+  // entry or address in the copy changes the map.
+  task automatic case_class_table();
+    inputs_t in;
+    $display("case class table with code 3, SW missing");
+    resync();
+    cfg.class_table = 16'h1874;
+    random_truth(8, 30);
+    in = all_inputs();
+    in.valid[PART_SW] = 1'b0;
+    run_event(0, in);
+    wait_us(4.0);
+    check(maps.size() == 1, "map made under the changed table");
+    check_map(0, 0, 1, 8'(1 << PART_SW), 0, "map under the changed table");
+    cfg.class_table = DEFAULT_CLASS_TABLE;
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -1011,6 +1029,7 @@ module tb_exchange;
     case_nominal();
     case_missing_corner(0);
     case_missing_corner(1);
+    case_class_table();
     case_missing_own_flags();
     case_lost_side(0);
     case_lost_side(1);
