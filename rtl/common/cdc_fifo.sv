@@ -63,7 +63,7 @@ module cdc_fifo #(
   // space.
   logic [ADDR_BITS:0] wr_ptr, wr_ptr_plus1, wr_ptr_next, wr_visible, rd_ptr_gray_sync, rd_ptr_at_wr;
   logic [ADDR_BITS:0] rd_ptr, rd_ptr_gray, wr_visible_gray, wr_visible_gray_sync;
-  logic [ADDR_BITS:0] wr_full_at;
+  logic [ADDR_BITS:0] wr_full_at, wr_fill;
   logic               wr_accept, wr_full_q, tainted, own_reset, do_commit, do_rollback;
 
   assign wr_accept = wr_en && !wr_full_q;
@@ -101,6 +101,7 @@ module cdc_fifo #(
   // full when the writer is a whole lap ahead, that is the read pointer with
   // its top bit inverted
   assign wr_full_at = {~rd_ptr_at_wr[ADDR_BITS], rd_ptr_at_wr[ADDR_BITS-1:0]};
+  assign wr_fill    = wr_ptr - rd_ptr_at_wr;
 
   always_ff @(posedge wr_clk or posedge wr_rst_local) begin
     if (wr_rst_local) begin
@@ -115,8 +116,10 @@ module cdc_fifo #(
       if (do_commit) wr_visible <= wr_ptr_next;
       wr_full_q <= (wr_ptr_next == wr_full_at);
       // counted from registered pointers less one for a write in flight, so
-      // it can understate the room but never overstate it
-      wr_free   <= (wr_ptr == wr_full_at) ? '0 : (ADDR_BITS+1)'(DEPTH - 1) - (wr_ptr - rd_ptr_at_wr);
+      // it can understate the room but never overstate it. The fill is at
+      // most DEPTH, so DEPTH - 1 - fill is its inverted low bits, and the
+      // top bit of the fill marks a full FIFO.
+      wr_free   <= wr_fill[ADDR_BITS] ? '0 : {1'b0, ~wr_fill[ADDR_BITS-1:0]};
     end
   end
 

@@ -69,21 +69,14 @@ module lane_framer
   logic [1:0]  held_count;
   logic [15:0] held [2];
   logic [7:0]  count;
-  logic [31:0] crc, crc_next, crc_step;
+  logic [31:0] crc, crc_before;
   logic        crc_match, header_match, full_length, room, marker_room;
   logic        first_count, last_count, header_bad;
   logic        eof_clean;
   logic [4:0]  eof_reasons;
 
-  crc32_word u_crc (
-    .crc  (crc),
-    .data (held[0]),
-    .next (crc_next)
-  );
-
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      crc_step     <= '1;
       crc_match    <= 1'b0;
       header_match <= 1'b0;
       header_bad   <= 1'b0;
@@ -95,8 +88,7 @@ module lane_framer
       eof_clean    <= 1'b0;
       eof_reasons  <= '0;
     end else begin
-      crc_step     <= crc_next;
-      crc_match    <= (~crc == {held[0], held[1]});
+      crc_match    <= (~crc_before == {held[0], held[1]});
       header_match <= (held[0] == HEADER);
       header_bad   <= (held_count == 2'd2) && first_count && !header_match;
       full_length  <= (held_count == 2'd2) && (count == 8'(FRAME_WORDS));
@@ -178,6 +170,51 @@ module lane_framer
   end
 
   // ==========================================================================
+  // CRC, one nibble per cycle
+  // ==========================================================================
+  localparam logic [31:0] POLY_REFLECTED = 32'hEDB88320;
+
+  function automatic logic [31:0] crc_nibble(input logic [31:0] state_in, input logic [3:0] value);
+    logic [31:0] state;
+    state = state_in;
+    for (int i = 0; i < 4; i++)
+      state = (state >> 1) ^ ((state[0] ^ value[i]) ? POLY_REFLECTED : 32'h0);
+    return state;
+  endfunction
+
+  // Each word is taken in four bits a cycle as it moves to held[0], which
+  // ends before the next word, and the value before it is kept, so at the
+  // EOF crc_before covers the payload only. The high byte goes first, each
+  // byte from its low bit. The next four bits are picked a cycle ahead.
+  logic [3:0] crc_phase, crc_nibble_in;
+  logic       shift_in;
+
+  assign shift_in = act_valid && !act_eof && held_count != 2'd0;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)          crc_phase <= '0;
+    else if (act_sof) crc_phase <= '0;
+    else              crc_phase <= {crc_phase[2:0], shift_in};
+  end
+
+  // The CRC registers have no reset, so that the start value at SOF uses the
+  // flip-flops' own set input. Their value matters only after an SOF.
+  always_ff @(posedge clk) begin
+    if (shift_in)          crc_nibble_in <= held[1][11:8];
+    else if (crc_phase[0]) crc_nibble_in <= held[0][15:12];
+    else if (crc_phase[1]) crc_nibble_in <= held[0][3:0];
+    else if (crc_phase[2]) crc_nibble_in <= held[0][7:4];
+
+    if (act_sof) begin
+      crc        <= '1;
+      crc_before <= '1;
+    end else begin
+      if (shift_in)        crc_before <= crc;
+      if (crc_phase != '0) crc        <= crc_nibble(crc, crc_nibble_in);
+    end
+  end
+
+  // ==========================================================================
   // Sequencer
   // ==========================================================================
   logic [1:0] kind;
@@ -197,7 +234,6 @@ module lane_framer
       held[0]        <= '0;
       held[1]        <= '0;
       count          <= '0;
-      crc            <= '1;
       marker_pending <= 1'b0;
       marker_reasons <= '0;
       fifo_write     <= 1'b0;
@@ -235,7 +271,6 @@ module lane_framer
         in_frame   <= 1'b1;
         held_count <= '0;
         count      <= '0;
-        crc        <= '1;
         if (!room) begin
           dropping <= 1'b1;
           reasons  <= BAD_OVERFLOW[4:0];
@@ -259,7 +294,6 @@ module lane_framer
             fifo_write <= !dropping;
             fifo_entry <= {kind, held[0]};
             count      <= count + 8'd1;
-            crc        <= crc_step;
           end
         end
       end

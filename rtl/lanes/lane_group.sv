@@ -125,20 +125,72 @@ module lane_group
   );
 
   // ==========================================================================
-  // Lanes, each with its own delay training
+  // Decode tables, one block RAM for two lanes
+  // ==========================================================================
+  logic [GROUP_LANES-1:0][9:0]  table_code;
+  logic [GROUP_LANES-1:0][12:0] table_entry;
+
+  for (genvar i = 0; i < GROUP_LANES; i = i + 2) begin : g_table
+    link_decode_table u_table (
+      .clk     (sclk),
+      .code_a  (table_code[i]),
+      .entry_a (table_entry[i]),
+      .code_b  (table_code[i + 1]),
+      .entry_b (table_entry[i + 1])
+    );
+  end
+
+  // ==========================================================================
+  // Delay training, one engine for the group
+  // ==========================================================================
+  // One UI is 67 taps of 25 ps, so 96 taps hold a whole eye and an edge.
+  // The retrain wait covers 128 words and a frame without an idle.
+  logic [GROUP_LANES-1:0] char_valid, char_error, char_comma, locked;
+  logic [GROUP_LANES-1:0] lock_enable, delay_loadn, delay_move;
+
+  lane_trainer #(
+    .LANES        (GROUP_LANES),
+    .BITS         (4),
+    .SCAN_TAPS    (96),
+    .STEP_TAPS    (4),
+    .TAP_CHARS    (TAP_CHARS),
+    .DWELL_CHARS  (DWELL_CHARS),
+    .COMMA_WAIT   (2048),
+    .RETRAIN_WAIT (3072)
+  ) u_trainer (
+    .clk         (sclk),
+    .rst         (rst_sclk),
+    .char_valid  (char_valid),
+    .char_error  (char_error),
+    .char_comma  (char_comma),
+    .locked      (locked),
+    .lock_enable (lock_enable),
+    .delay_loadn (delay_loadn),
+    .delay_move  (delay_move)
+  );
+
+  // ==========================================================================
+  // Lanes
   // ==========================================================================
   logic [GROUP_LANES-1:0] locked_core;
 
   for (genvar i = 0; i < GROUP_LANES; i++) begin : g_lane
     lane_rx #(
-      .UNIT        (5'(GROUP * GROUP_LANES + i)),
-      .TAP_CHARS   (TAP_CHARS),
-      .DWELL_CHARS (DWELL_CHARS)
+      .UNIT (5'(GROUP * GROUP_LANES + i))
     ) u_lane (
       .eclk            (eclk),
       .sclk            (sclk),
       .rst_sclk        (rst_sclk),
       .pin             (lane[i]),
+      .table_code      (table_code[i]),
+      .table_entry     (table_entry[i]),
+      .char_valid      (char_valid[i]),
+      .char_error      (char_error[i]),
+      .char_comma      (char_comma[i]),
+      .locked          (locked[i]),
+      .lock_enable     (lock_enable[i]),
+      .delay_loadn     (delay_loadn[i]),
+      .delay_move      (delay_move[i]),
       .clk_core        (clk_core),
       .rst_core        (rst_group),
       .frm_valid       (frm_valid[i]),

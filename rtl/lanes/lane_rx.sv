@@ -3,15 +3,24 @@
 // ============================================================================
 
 module lane_rx #(
-  parameter logic [4:0] UNIT        = 5'd0,
-  parameter int         TAP_CHARS   = 16,
-  parameter int         DWELL_CHARS = 128
+  parameter logic [4:0] UNIT = 5'd0
 ) (
   // pin side
   input  logic        eclk,
   input  logic        sclk,
   input  logic        rst_sclk,
   input  logic        pin,
+  output logic [9:0]  table_code,
+  input  logic [12:0] table_entry,
+
+  // delay training
+  output logic        char_valid,
+  output logic        char_error,
+  output logic        char_comma,
+  output logic        locked,
+  input  logic        lock_enable,
+  input  logic        delay_loadn,
+  input  logic        delay_move,
 
   // core side
   input  logic        clk_core,
@@ -27,7 +36,6 @@ module lane_rx #(
   // ==========================================================================
   // Capture, four bits per SCLK
   // ==========================================================================
-  logic       delay_loadn, delay_move;
   logic       pin_delayed;
   logic [3:0] capture;
 
@@ -54,10 +62,9 @@ module lane_rx #(
   );
 
   // ==========================================================================
-  // Link layer and delay training
+  // Link layer
   // ==========================================================================
-  logic        char_valid, char_error, char_comma, lock_enable;
-  logic        word_valid, word_error, word_idle, word_sof, word_eof, locked;
+  logic        word_valid, word_error, word_idle, word_sof, word_eof;
   logic [15:0] word;
   logic [1:0]  kflag;
 
@@ -65,6 +72,8 @@ module lane_rx #(
     .clk         (sclk),
     .rst         (rst_sclk),
     .bits        (capture),
+    .table_code  (table_code),
+    .table_entry (table_entry),
     .char_valid  (char_valid),
     .char_error  (char_error),
     .char_comma  (char_comma),
@@ -77,27 +86,6 @@ module lane_rx #(
     .word_sof    (word_sof),
     .word_eof    (word_eof),
     .locked      (locked)
-  );
-
-  // One UI is 67 taps of 25 ps, so 96 taps hold a whole eye and an edge.
-  // The retrain wait covers 128 words and a frame without an idle.
-  link_trainer #(
-    .SCAN_TAPS    (96),
-    .STEP_TAPS    (4),
-    .TAP_CHARS    (TAP_CHARS),
-    .DWELL_CHARS  (DWELL_CHARS),
-    .COMMA_WAIT   (2048),
-    .RETRAIN_WAIT (3072)
-  ) u_trainer (
-    .clk         (sclk),
-    .rst         (rst_sclk),
-    .char_valid  (char_valid),
-    .char_error  (char_error),
-    .char_comma  (char_comma),
-    .locked      (locked),
-    .lock_enable (lock_enable),
-    .delay_loadn (delay_loadn),
-    .delay_move  (delay_move)
   );
 
   // ==========================================================================

@@ -2,7 +2,8 @@
 // link_receiver.sv : alignment, decoding, words and lock of one lane
 // ============================================================================
 // The characters go out to the delay trainer, which enables the lock logic
-// once the lane has its tap.
+// once the lane has its tap. The decode table sits outside, so that two lanes
+// can share one block RAM.
 
 module link_receiver #(
   parameter int BITS = 2
@@ -10,6 +11,8 @@ module link_receiver #(
   input  logic            clk,
   input  logic            rst,
   input  logic [BITS-1:0] bits,
+  output logic [9:0]      table_code,
+  input  logic [12:0]     table_entry,
   output logic            char_valid,
   output logic            char_error,
   output logic            char_comma,
@@ -55,6 +58,8 @@ module link_receiver #(
     .code_valid      (code_valid),
     .code            (code),
     .comma           (code_comma),
+    .table_code      (table_code),
+    .table_entry     (table_entry),
     .char_valid      (char_valid),
     .char_data       (char_data),
     .char_k          (char_k),

@@ -47,11 +47,23 @@ module link_rx_x1 #(
   logic        assembled_valid, assembled_error, link_locked;
   logic [15:0] assembled_word;
   logic [1:0]  assembled_kflag;
+  logic [9:0]  table_code;
+  logic [12:0] table_entry;
+
+  link_decode_table u_table (
+    .clk     (clk),
+    .code_a  (table_code),
+    .entry_a (table_entry),
+    .code_b  (10'd0),
+    .entry_b ()
+  );
 
   link_receiver #(.BITS (2)) u_receiver (
     .clk         (clk),
     .rst         (rst),
     .bits        ({fall_bit, rise_bit}),
+    .table_code  (table_code),
+    .table_entry (table_entry),
     .char_valid  (char_valid),
     .char_error  (char_error),
     .char_comma  (char_comma),

@@ -28,35 +28,36 @@ module link_trainer #(
   output logic delay_move
 );
 
+  // STEP_TAPS must be a power of two of at least 2
+  localparam int STEP_BITS    = $clog2(STEP_TAPS);
   localparam int LAST_TAP     = ((SCAN_TAPS - 1) / STEP_TAPS) * STEP_TAPS;
+  localparam int POINT_BITS   = 7 - STEP_BITS;
   localparam int POINTS       = LAST_TAP / STEP_TAPS + 1;
-  localparam int LOAD_CYCLES  = 4;
+  localparam int LENGTH_BITS  = $clog2(POINTS + 1);
+  localparam int LOAD_CYCLES  = 16;
   localparam int SETTLE       = 16;
   localparam int LONGEST_WAIT = (COMMA_WAIT > RETRAIN_WAIT) ? COMMA_WAIT : RETRAIN_WAIT;
   localparam int MOST_CHARS   = (TAP_CHARS > DWELL_CHARS) ? TAP_CHARS : DWELL_CHARS;
+  localparam int MOST_COUNT   = (MOST_CHARS > SETTLE) ? MOST_CHARS : SETTLE;
 
   // Counters run down to -1, so their sign bit ends a wait without a compare.
   localparam int WAIT_BITS    = $clog2(LONGEST_WAIT) + 1;
-  localparam int PAUSE_BITS   = $clog2(SETTLE) + 1;
-  localparam int CHAR_BITS    = $clog2(MOST_CHARS) + 1;
-  localparam int POINT_BITS   = $clog2(POINTS + 1) + 1;
+  localparam int COUNT_BITS   = $clog2(MOST_COUNT) + 1;
 
   typedef enum logic [2:0] {
     LOAD, MOVE, SETTLE_TAP, SEEK, TEST, RECORD, PLACE, HOLD
   } state_t;
 
   state_t                 state;
-  logic [PAUSE_BITS-1:0]  pause;
   logic [WAIT_BITS-1:0]   countdown;
-  logic [CHAR_BITS-1:0]   chars_left;
-  logic [POINT_BITS-1:0]  points_left;
-  logic [7:0]             steps_left;
+  logic [COUNT_BITS-1:0]  count;
   logic [6:0]             tap, target;
-  logic                   paused, expired, chars_done, steps_done, last_point;
-  logic                   move_gap, placing, aligned, point_good, keep_point;
+  logic                   expired, counted, moved, last_point;
+  logic                   move_gap, placing, aligned, point_good;
   logic                   check_armed, check_done;
-  logic [6:0]             run_start, best_start, best_end;
-  logic [POINT_BITS-2:0]  run_length, best_length;
+  logic [POINT_BITS-1:0]  point, run_start;
+  logic [LENGTH_BITS-1:0] run_length, best_length;
+  logic [POINT_BITS:0]    best_sum;
 
   // characters, registered to keep the decoder off the state logic
   logic seen_valid, seen_error, seen_comma;
@@ -73,96 +74,75 @@ module link_trainer #(
     end
   end
 
-  assign paused     = !pause[PAUSE_BITS-1];
   assign expired    = countdown[WAIT_BITS-1];
-  assign chars_done = chars_left[CHAR_BITS-1];
-  assign steps_done = steps_left[7];
-  assign last_point = points_left[POINT_BITS-1];
+  assign counted    = count[COUNT_BITS-1];
+  assign point      = tap[6:STEP_BITS];
+  assign last_point = (tap == 7'(LAST_TAP));
+
+  // the centre of the best run, in taps
+  assign target = 7'({best_sum, {STEP_BITS{1'b0}}} >> 1);
+
+  // a scan step ends on the next point, placing ends on the target
+  assign moved = placing ? (tap == target) : (tap[STEP_BITS-1:0] == '0);
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+  logic step_move;
+
+  // a move pulse goes out in every second MOVE cycle until the step ends,
+  // and the first one of a scan step already in RECORD
+  assign step_move = (state == MOVE && !move_gap && !moved) || (state == RECORD && !last_point);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state       <= LOAD;
-      pause       <= PAUSE_BITS'(LOAD_CYCLES - 1);
-      countdown   <= '1;
-      chars_left  <= '0;
-      points_left <= '0;
-      steps_left  <= '1;
-      tap         <= '0;
-      target      <= '0;
+      count       <= COUNT_BITS'(LOAD_CYCLES - 1);
       move_gap    <= 1'b0;
       placing     <= 1'b0;
       aligned     <= 1'b0;
       point_good  <= 1'b0;
-      keep_point  <= 1'b0;
       check_armed <= 1'b0;
       check_done  <= 1'b0;
-      run_start   <= '0;
-      best_start  <= '0;
-      best_end    <= '0;
-      run_length  <= '0;
-      best_length <= '0;
       lock_enable <= 1'b0;
       delay_loadn <= 1'b1;
       delay_move  <= 1'b0;
     end else begin
       delay_loadn <= 1'b1;
-      delay_move  <= 1'b0;
-      keep_point  <= 1'b0;
-      if (paused)   pause     <= pause - 1'b1;
-      if (!expired) countdown <= countdown - 1'b1;
-
-      // longest run so far, one cycle after the point is recorded
-      if (keep_point && run_length > best_length) begin
-        best_length <= run_length;
-        best_start  <= run_start;
-        best_end    <= tap;
-      end
+      delay_move  <= step_move;
 
       case (state)
         // tap 0, then either a fresh scan or the steps to the chosen tap
         LOAD: begin
           delay_loadn <= 1'b0;
-          tap         <= '0;
           aligned     <= 1'b0;
-          steps_left  <= placing ? {1'b0, target} - 8'd1 : '1;
-          points_left <= POINT_BITS'(POINTS - 2);
-          if (!placing) begin
-            run_length  <= '0;
-            best_length <= '0;
-          end
-          if (!paused) begin
+          move_gap    <= 1'b0;
+          count       <= count - 1'b1;
+          if (counted) begin
             delay_loadn <= 1'b1;
             state       <= MOVE;
           end
         end
 
-        // one MOVE pulse every second cycle
         MOVE: begin
-          move_gap <= !move_gap && !steps_done;
-          if (steps_done) begin
-            pause <= PAUSE_BITS'(SETTLE - 1);
-            state <= SETTLE_TAP;
-          end else if (!move_gap) begin
-            delay_move <= 1'b1;
-            tap        <= tap + 7'd1;
-            steps_left <= steps_left - 8'd1;
-          end
+          move_gap <= !move_gap;
+          count    <= COUNT_BITS'(SETTLE - 1);
+          if (moved && !move_gap) state <= SETTLE_TAP;
         end
 
         SETTLE_TAP: begin
-          chars_left  <= placing ? CHAR_BITS'(DWELL_CHARS - 2) : CHAR_BITS'(TAP_CHARS - 2);
+          count       <= count - 1'b1;
           check_armed <= 1'b0;
           check_done  <= 1'b0;
-          if (!paused) begin
+          if (counted) begin
+            count <= placing ? COUNT_BITS'(DWELL_CHARS - 2) : COUNT_BITS'(TAP_CHARS - 2);
             if (placing) begin
               lock_enable <= 1'b1;
-              countdown   <= WAIT_BITS'(RETRAIN_WAIT - 1);
               state       <= HOLD;
             end else if (aligned) begin
               state <= TEST;
             end else begin
-              countdown <= WAIT_BITS'(COMMA_WAIT - 1);
-              state     <= SEEK;
+              state <= SEEK;
             end
           end
         end
@@ -178,8 +158,8 @@ module link_trainer #(
 
         TEST: begin
           if (seen_valid) begin
-            chars_left <= chars_left - 1'b1;
-            if (seen_error || chars_done) begin
+            count <= count - 1'b1;
+            if (seen_error || counted) begin
               point_good <= !seen_error;
               state      <= RECORD;
             end
@@ -187,43 +167,31 @@ module link_trainer #(
         end
 
         RECORD: begin
-          aligned     <= point_good;
-          keep_point  <= 1'b1;
-          points_left <= points_left - 1'b1;
-          steps_left  <= 8'(STEP_TAPS - 1);
-          if (point_good) begin
-            if (run_length == '0) run_start <= tap;
-            run_length <= run_length + 1'b1;
-          end else begin
-            run_length <= '0;
-          end
+          aligned  <= point_good;
+          move_gap <= 1'b1;
           if (last_point) state <= PLACE;
           else            state <= MOVE;
         end
 
         // centre of the longest run, nothing good means scan again
         PLACE: begin
-          target <= 7'((8'(best_start) + 8'(best_end)) >> 1);
-          if (!keep_point) begin
-            placing <= (best_length != '0);
-            pause   <= PAUSE_BITS'(LOAD_CYCLES - 1);
-            state   <= LOAD;
-          end
+          placing <= (best_length != '0);
+          count   <= COUNT_BITS'(LOAD_CYCLES - 1);
+          state   <= LOAD;
         end
 
         // trained, the lock logic runs
         HOLD: begin
-          if (locked) countdown <= WAIT_BITS'(RETRAIN_WAIT - 1);
           if (seen_comma) check_armed <= 1'b1;
           if (check_armed && seen_valid && !check_done) begin
-            chars_left <= chars_left - 1'b1;
-            if (chars_done) check_done <= 1'b1;
+            count <= count - 1'b1;
+            if (counted) check_done <= 1'b1;
           end
 
           if ((expired && !locked) || (check_armed && !check_done && seen_error)) begin
             lock_enable <= 1'b0;
             placing     <= 1'b0;
-            pause       <= PAUSE_BITS'(LOAD_CYCLES - 1);
+            count       <= COUNT_BITS'(LOAD_CYCLES - 1);
             state       <= LOAD;
           end
         end
@@ -231,6 +199,51 @@ module link_trainer #(
         default: state <= LOAD;
       endcase
     end
+  end
+
+  // ==========================================================================
+  // Tap, wait counter and run record
+  // ==========================================================================
+  // These registers have no reset, so that their clears and loads use the
+  // flip-flops' own set and reset inputs. LOAD clears the tap and the run
+  // record, which the state after reset does first, and the wait counter is
+  // loaded before SEEK and HOLD read it.
+  always_ff @(posedge clk) begin
+    if (!expired) countdown <= countdown - 1'b1;
+
+    case (state)
+      LOAD: begin
+        tap        <= '0;
+        run_length <= '0;
+        if (!placing) best_length <= '0;
+      end
+
+      SETTLE_TAP: begin
+        if (counted && placing)       countdown <= WAIT_BITS'(RETRAIN_WAIT - 1);
+        else if (counted && !aligned) countdown <= WAIT_BITS'(COMMA_WAIT - 1);
+      end
+
+      RECORD: begin
+        if (point_good) begin
+          if (run_length == '0) run_start <= point;
+          run_length <= run_length + 1'b1;
+          if (run_length >= best_length) begin
+            best_length <= run_length + 1'b1;
+            best_sum    <= {1'b0, (run_length == '0) ? point : run_start} + {1'b0, point};
+          end
+        end else begin
+          run_length <= '0;
+        end
+      end
+
+      HOLD: begin
+        if (locked) countdown <= WAIT_BITS'(RETRAIN_WAIT - 1);
+      end
+
+      default: ;
+    endcase
+
+    if (step_move) tap <= tap + 7'd1;
   end
 
 endmodule

@@ -40,72 +40,57 @@ module link_tx_x1 (
   end
 
   // ==========================================================================
-  // Encoding, high byte first, one byte per cycle after the word is taken
+  // Encoding
   // ==========================================================================
-  logic       disparity, disparity_mid, disparity_next;
-  logic       mid_held, next_held;
-  logic [9:0] high_code, low_code, high_held, low_held;
-
-  link_code_8b10b u_high (
-    .data          (taken_word[15:8]),
-    .k             (taken_kflag[1]),
-    .disparity_in  (disparity),
-    .code          (high_code),
-    .disparity_out (disparity_mid)
-  );
-
-  link_code_8b10b u_low (
-    .data          (taken_word[7:0]),
-    .k             (taken_kflag[0]),
-    .disparity_in  (mid_held),
-    .code          (low_code),
-    .disparity_out (disparity_next)
-  );
+  // One encoder takes the high byte in slot 1 and the low byte in slot 3,
+  // between registers, and the disparity after each byte is kept for the
+  // next one.
+  logic       disparity, disparity_next;
+  logic [7:0] byte_data;
+  logic       byte_k;
+  logic [9:0] byte_code, code_held;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      high_held <= '0;
-      low_held  <= '0;
-      mid_held  <= 1'b0;
-      next_held <= 1'b0;
+      byte_data <= '0;
+      byte_k    <= 1'b0;
+      disparity <= 1'b0;
+      code_held <= '0;
     end else begin
-      if (slot_phase == 4'd1) begin
-        high_held <= high_code;
-        mid_held  <= disparity_mid;
-      end
-      if (slot_phase == 4'd2) begin
-        low_held  <= low_code;
-        next_held <= disparity_next;
+      if (slot_phase == 4'd1) {byte_k, byte_data} <= {taken_kflag[1], taken_word[15:8]};
+      if (slot_phase == 4'd3) {byte_k, byte_data} <= {taken_kflag[0], taken_word[7:0]};
+      if (slot_phase == 4'd2 || slot_phase == 4'd4) begin
+        disparity <= disparity_next;
+        code_held <= byte_code;
       end
     end
   end
 
+  link_code_8b10b u_code (
+    .data          (byte_data),
+    .k             (byte_k),
+    .disparity_in  (disparity),
+    .code          (byte_code),
+    .disparity_out (disparity_next)
+  );
+
   // ==========================================================================
   // Serializer, two bits per cycle, bit a first
   // ==========================================================================
-  logic [17:0] shifter;
-  logic [1:0]  pair;
+  // The high code goes in in slot 3 and the low code five slots later.
+  logic [9:0] shifter;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      disparity <= 1'b0;
-      shifter   <= '0;
-      pair      <= '0;
-    end else if (word_ready) begin
-      disparity <= next_held;
-      pair      <= high_held[9:8];
-      shifter   <= {high_held[7:0], low_held};
-    end else begin
-      pair    <= shifter[17:16];
-      shifter <= {shifter[15:0], 2'b00};
-    end
+    if (rst)                                           shifter <= '0;
+    else if (slot_phase == 4'd3 || slot_phase == 4'd8) shifter <= code_held;
+    else                                               shifter <= {shifter[7:0], 2'b00};
   end
 
   ODDRX1F u_oddr (
     .SCLK (clk),
     .RST  (rst),
-    .D0   (pair[1]),
-    .D1   (pair[0]),
+    .D0   (shifter[9]),
+    .D1   (shifter[8]),
     .Q    (pin)
   );
 

@@ -48,6 +48,24 @@ run_lint() {
       fail "icarus elaboration $top"; grep -m 5 error "$log"
     fi
   done
+  run_table
+}
+
+# The decode table is filled by a function at elaboration. Synthesis must
+# fill the block RAM exactly as the simulators do.
+run_table() {
+  local sim_table=$out/table_sim.txt syn_table=$out/table_synth.txt
+  iverilog -g2012 -o "$out/tb_table_dump.vvp" rtl/link/link_decode_table.sv \
+    tests/unit/lanes/tb_table_dump.sv > "$out/table_icarus.log" 2>&1 &&
+    vvp -n "$out/tb_table_dump.vvp" | head -1 > "$sim_table"
+  yosys -p "read_slang rtl/link/link_decode_table.sv --top link_decode_table
+            proc; memory_collect; dump t:\$mem_v2" 2>&1 |
+    sed -n "s/.*parameter .INIT [0-9]*'//p" > "$syn_table"
+  if [ -s "$sim_table" ] && [ "$(wc -c < "$sim_table")" -eq 13313 ] && cmp -s "$sim_table" "$syn_table"; then
+    pass "decode table the same in synthesis and simulation"
+  else
+    fail "decode table the same in synthesis and simulation"
+  fi
 }
 
 # ============================================================================
@@ -110,7 +128,7 @@ run_faults() {
   for fault in pll_period delay_step alignwd oddr_order; do
     run_fault "tb_prims fault $fault" "$out/tb_prims/Vtb_prims" +inject=$fault
   done
-  for fault in table crc decode_value lock_rule msg_good lock; do
+  for fault in table crc decode_value lock_rule msg_good lock centre; do
     run_fault "tb_link fault $fault" "$out/tb_link/Vtb_link" +seed="$seed" +inject=$fault
   done
   for fault in expect_good no_flush count no_marker stopped_locked clock_stays extra_entry unlock; do

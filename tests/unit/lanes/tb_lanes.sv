@@ -483,7 +483,7 @@ module tb_lanes;
     begin
       int total_ps, shift;
       // data edges sit on multiples of the 1666 ps bit time, 67 taps apart
-      total_ps = 25 * (skew_taps[4] + int'(u_dut.g_lane[4].u_lane.u_trainer.tap));
+      total_ps = 25 * (skew_taps[4] + int'(u_dut.u_trainer.target[4]));
       shift = (((total_ps + 833) / 1666) * 1666 - total_ps) / 25;
       if (skew_taps[4] + shift > 127) shift = shift - 67;
       if (skew_taps[4] + shift < 0)   shift = shift + 67;

@@ -127,11 +127,18 @@ module tb_link;
   logic [9:0] dec_code = '0;
   wire        dec_out_valid, dec_k, dec_comma, dec_code_error, dec_disparity_error;
   wire  [7:0] dec_data;
+  wire  [9:0] dec_table_code;
+  wire [12:0] dec_table_entry;
 
   always #4167 clk = ~clk;
 
+  link_decode_table u_decode_table (
+    .clk (clk), .code_a (dec_table_code), .entry_a (dec_table_entry), .code_b (10'd0), .entry_b ()
+  );
+
   link_decoder u_decoder (
     .clk (clk), .rst (dec_rst), .code_valid (dec_valid), .code (dec_code), .comma (1'b0),
+    .table_code (dec_table_code), .table_entry (dec_table_entry),
     .char_valid (dec_out_valid), .char_data (dec_data), .char_k (dec_k), .char_comma (dec_comma),
     .code_error (dec_code_error), .disparity_error (dec_disparity_error)
   );
@@ -301,6 +308,47 @@ module tb_link;
     lock_errors('{0, 1, 2, 300}, 1'b1, "three close errors keep the lock");
     lock_errors('{0, 85, 170, 255}, (inject == "lock_rule"),
                 "four errors within 256 characters lose the lock");
+  endtask
+
+  // ==========================================================================
+  // Trainer with every test point good
+  // ==========================================================================
+  // A 240 Mb/s unit interval is longer than the delay line, so a lane can
+  // find no edge at all. The whole scan is then one run, and the tap must go
+  // to its centre.
+  logic tr_rst = 1'b1, tr_valid = 1'b0, tr_comma = 1'b0, tr_locked = 1'b0;
+  wire  tr_enable, tr_loadn, tr_move;
+
+  link_trainer #(
+    .SCAN_TAPS (128), .STEP_TAPS (8), .TAP_CHARS (8), .DWELL_CHARS (16),
+    .COMMA_WAIT (1024), .RETRAIN_WAIT (2048)
+  ) u_clean_trainer (
+    .clk (clk), .rst (tr_rst), .char_valid (tr_valid), .char_error (1'b0), .char_comma (tr_comma),
+    .locked (tr_locked), .lock_enable (tr_enable), .delay_loadn (tr_loadn), .delay_move (tr_move)
+  );
+
+  task automatic clean_trainer_checks();
+    int waited = 0;
+    int moves = 0;
+    @(negedge clk) tr_rst = 1'b0;
+    while (!tr_enable && waited < 20000) begin
+      @(negedge clk);
+      tr_valid = (waited % 5) == 0;
+      tr_comma = tr_valid && (waited % 20) == 0;
+      waited++;
+    end
+    check(tr_enable, "trainer with every point good enables the lock");
+    // count the moves after the last load, that is the placed tap
+    waited = 0;
+    while (waited < 100) begin
+      @(negedge clk);
+      if (!tr_loadn) moves = 0;
+      if (tr_move)   moves++;
+      waited++;
+    end
+    check(moves == 0, "no moves once placed");
+    check(u_clean_trainer.tap == ((inject == "centre") ? 7'd59 : 7'd60),
+          $sformatf("trainer placed at tap %0d, the centre of 0 to 120 is 60", u_clean_trainer.tap));
   endtask
 
   // ==========================================================================
@@ -498,6 +546,7 @@ module tb_link;
     crc_checks();
     decoder_checks();
     lock_rule_checks();
+    clean_trainer_checks();
     loopback_checks();
     if (errors == 0) begin
       $display("PASS tb_link");
