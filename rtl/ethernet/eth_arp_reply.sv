@@ -58,45 +58,46 @@ module eth_arp_reply (
   // ==========================================================================
   // Frame bytes
   // ==========================================================================
-  // Bytes 0 to 41 as 21 words, high byte first. Two register stages as in
-  // every frame source.
-  logic [15:0] word;
-  logic [7:0]  table_byte;
+  // Bytes 0 to 41. Two register stages as in every frame source: the
+  // selects of the 20 address bytes and the constant byte in the first,
+  // their AND-OR in the second. Both MAC addresses appear twice.
+  localparam logic [8*42-1:0] CONSTANT = {
+    96'h0,                                   //  0 MAC addresses
+    80'h0806_0001_0800_0604_0002,            // 12 EtherType to operation
+    160'h0                                   // 22 addresses
+  };
+
+  logic [19:0][7:0] field;
+  logic [19:0]      at_field;
+  logic [7:0]       constant_byte, table_byte;
+  logic [5:0]       index;
+
+  assign field = {target_mac, own_mac, own_ip, target_ip};
+  assign index = byte_index[5:0];
 
   always_comb begin
-    case (byte_index[5:1])
-      5'd0:    word = target_mac[47:32];
-      5'd1:    word = target_mac[31:16];
-      5'd2:    word = target_mac[15:0];
-      5'd3:    word = own_mac[47:32];
-      5'd4:    word = own_mac[31:16];
-      5'd5:    word = own_mac[15:0];
-      5'd6:    word = 16'h0806;            // EtherType
-      5'd7:    word = 16'h0001;            // Ethernet
-      5'd8:    word = 16'h0800;            // IPv4
-      5'd9:    word = 16'h0604;            // address lengths
-      5'd10:   word = 16'h0002;            // reply
-      5'd11:   word = own_mac[47:32];
-      5'd12:   word = own_mac[31:16];
-      5'd13:   word = own_mac[15:0];
-      5'd14:   word = own_ip[31:16];
-      5'd15:   word = own_ip[15:0];
-      5'd16:   word = target_mac[47:32];
-      5'd17:   word = target_mac[31:16];
-      5'd18:   word = target_mac[15:0];
-      5'd19:   word = target_ip[31:16];
-      5'd20:   word = target_ip[15:0];
-      default: word = 16'h0000;
-    endcase
+    table_byte = constant_byte;
+    for (int v = 0; v < 20; v++) begin
+      if (at_field[v]) table_byte = table_byte | field[v];
+    end
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      table_byte <= '0;
-      byte_data  <= '0;
+      at_field      <= '0;
+      constant_byte <= '0;
+      byte_data     <= '0;
     end else begin
-      table_byte <= byte_index[0] ? word[7:0] : word[15:8];
-      byte_data  <= table_byte;
+      for (int v = 0; v < 6; v++) begin
+        at_field[19 - v]  <= index == 6'(v) || index == 6'(32 + v);
+        at_field[13 - v]  <= index == 6'(6 + v) || index == 6'(22 + v);
+      end
+      for (int v = 0; v < 4; v++) begin
+        at_field[7 - v]   <= index == 6'(28 + v);
+        at_field[3 - v]   <= index == 6'(38 + v);
+      end
+      constant_byte <= index < 6'd42 ? CONSTANT[8 * (41 - index) +: 8] : 8'h00;
+      byte_data     <= table_byte;
     end
   end
 

@@ -110,7 +110,10 @@ module eth_control
   // Reply entry store
   // ==========================================================================
   // One byte per address, CONTROL_MAX_COMMANDS entries of eight bytes,
-  // which fills one block RAM in its 2,048 x 9 shape.
+  // which fills one block RAM in its 2,048 x 9 shape. The store is written
+  // only before SEND and read only in it, so no_rw_check drops the bypass
+  // that synthesis would put behind the slow block RAM output.
+  (* no_rw_check *)
   logic [7:0] reply_ram [512];
   logic [8:0] ram_write_address, ram_read_address;
   logic [7:0] ram_write_byte, ram_read_byte;
@@ -134,13 +137,25 @@ module eth_control
 
   // The MAC asks for bytes in order, so the read address simply counts the
   // strobes. It runs one byte ahead, which leaves a whole cycle for the slow
-  // block RAM output to reach a register.
+  // block RAM output to reach a register. The index is compared with
+  // constants as functions of its low six bits, off carry chains.
+  localparam logic [63:0] BELOW_HEADER = 64'((65'd1 << HEADER_BYTES) - 1);
+  localparam logic [63:0] BELOW_REPLY  = 64'((65'd1 << REPLY_START) - 1);
+  localparam logic [63:0] BELOW_READ   = 64'((65'd1 << (REPLY_START - 1)) - 1);
+
+  logic index_high, in_header, in_fixed, reading;
+
+  assign index_high = byte_index[10:6] != '0;
+  assign in_header  = !index_high && BELOW_HEADER[byte_index[5:0]];
+  assign in_fixed   = !index_high && BELOW_REPLY[byte_index[5:0]];
+  assign reading    = index_high || !BELOW_READ[byte_index[5:0]];
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       ram_read_address <= '0;
     end else if (state != SEND) begin
       ram_read_address <= '0;
-    end else if (grant && byte_strobe && byte_index >= 11'(REPLY_START - 1)) begin
+    end else if (grant && byte_strobe && reading) begin
       ram_read_address <= ram_read_address + 9'd1;
     end
   end
@@ -153,6 +168,15 @@ module eth_control
   // ==========================================================================
   // Command sequencing
   // ==========================================================================
+  // The last entry is known ahead, because entries and commands stay still
+  // for the eight cycles of STORE.
+  logic entry_last;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) entry_last <= 1'b0;
+    else     entry_last <= entries + 7'd1 == commands;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state          <= IDLE;
@@ -254,8 +278,8 @@ module eth_control
           byte_count <= byte_count + 3'd1;
           if (byte_count == 3'd7) begin
             entries <= entries + 7'd1;
-            if (entries + 7'd1 == commands) state <= FINISH;
-            else                            state <= COMMAND;
+            if (entry_last) state <= FINISH;
+            else            state <= COMMAND;
           end
         end
 
@@ -300,11 +324,14 @@ module eth_control
   // package constant on a port connection as one bit wide.
   localparam logic [15:0] SOURCE_PORT = UDP_PORT_CONTROL;
 
-  assign reply_udp_length = 16'd12 + {6'd0, entries, 3'd0};
-
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) frame_length <= '0;
-    else     frame_length <= 11'(REPLY_START) + {1'b0, entries, 3'd0};
+    if (rst) begin
+      frame_length     <= '0;
+      reply_udp_length <= '0;
+    end else begin
+      frame_length     <= 11'(REPLY_START) + {1'b0, entries, 3'd0};
+      reply_udp_length <= 16'd12 + {6'd0, entries, 3'd0};
+    end
   end
 
   eth_udp_header u_header (
@@ -340,9 +367,9 @@ module eth_control
     end else begin
       ram_byte <= ram_read_byte;
 
-      if (byte_index < 11'(HEADER_BYTES))     region <= 2'd0;
-      else if (byte_index < 11'(REPLY_START)) region <= 2'd1;
-      else                                    region <= 2'd2;
+      if (in_header)     region <= 2'd0;
+      else if (in_fixed) region <= 2'd1;
+      else               region <= 2'd2;
 
       case (byte_index[1:0])
         2'd2:    fixed_byte <= magic[15:8];

@@ -74,7 +74,19 @@ module eth_daq_tx
   // read in the cycle of the strobe for its high byte, decided at the strobe
   // before it. The ready flag is registered from the read pointer, so it is
   // already right in the cycle after the last read of a packet.
+  // The index is compared with constants as functions of its low six bits,
+  // which keeps these compares off carry chains.
+  localparam logic [63:0] BELOW_HEADER = 64'((65'd1 << HEADER_BYTES) - 1);
+  localparam logic [63:0] BELOW_STREAM = 64'((65'd1 << STREAM_START) - 1);
+  localparam logic [63:0] BELOW_READ   = 64'((65'd1 << (STREAM_START - 1)) - 1);
+
   logic [10:0] final_index;
+  logic        index_high, in_header, in_head_words, reading;
+
+  assign index_high    = byte_index[10:6] != '0;
+  assign in_header     = !index_high && BELOW_HEADER[byte_index[5:0]];
+  assign in_head_words = !index_high && BELOW_STREAM[byte_index[5:0]];
+  assign reading       = index_high || !BELOW_READ[byte_index[5:0]];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -83,8 +95,7 @@ module eth_daq_tx
     end else begin
       final_index <= frame_length - 11'd1;
       stream_read <= state == SEND && grant && byte_strobe && byte_index[0]
-                     && byte_index >= 11'(STREAM_START - 1) && byte_index != final_index
-                     && !ended;
+                     && reading && byte_index != final_index && !ended;
     end
   end
 
@@ -224,6 +235,14 @@ module eth_daq_tx
   // package constant on a port connection as one bit wide.
   localparam logic [15:0] SOURCE_PORT = UDP_PORT_DAQ;
 
+  // registered, so no adder sits in front of the header byte select
+  logic [15:0] udp_length;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) udp_length <= '0;
+    else     udp_length <= 16'd16 + fragment_bytes;
+  end
+
   eth_udp_header u_header (
     .clk         (clk),
     .rst         (rst),
@@ -233,7 +252,7 @@ module eth_daq_tx
     .dst_ip      (frame_dst_ip),
     .src_port    (SOURCE_PORT),
     .dst_port    (frame_dst_port),
-    .udp_length  (16'd16 + fragment_bytes),
+    .udp_length  (udp_length),
     .start       (state == CHECK),
     .ready       (header_ready),
     .index       (byte_index[5:0]),
@@ -248,7 +267,15 @@ module eth_daq_tx
   logic [1:0] region;
   logic [7:0] near_byte;
 
-  assign head_word = head[byte_index[2:1] - 2'd1];
+  // byte 42 starts head word 0
+  always_comb begin
+    case (byte_index[2:1])
+      2'd1:    head_word = head[0];
+      2'd2:    head_word = head[1];
+      2'd3:    head_word = head[2];
+      default: head_word = head[3];
+    endcase
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -256,9 +283,9 @@ module eth_daq_tx
       near_byte <= '0;
       byte_data <= '0;
     end else begin
-      if (byte_index < 11'(HEADER_BYTES)) begin
+      if (in_header) begin
         region <= 2'd0;
-      end else if (byte_index < 11'(STREAM_START)) begin
+      end else if (in_head_words) begin
         region    <= 2'd1;
         near_byte <= byte_index[0] ? head_word[7:0] : head_word[15:8];
       end else begin

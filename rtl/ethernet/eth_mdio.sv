@@ -36,7 +36,13 @@ module eth_mdio #(
   logic [63:0] shift;
   logic [6:0]  bit_count;
   logic [$clog2(DIVIDER)-1:0] tick;
-  logic        high, target, writing;
+  logic        high, target, writing, tick_end;
+
+  // The bit count is compared with constants as functions of its seven bits
+  // rather than on carry chains, and the end of a half period is flagged a
+  // cycle ahead, which keeps both off the wide shift enables.
+  localparam logic [127:0] DRIVEN = (128'd1 << DRIVE_READ) - 128'd1;
+  localparam logic [127:0] SAMPLE = ~((128'd1 << (FRAME_BITS - 16)) - 128'd1);
 
   cdc_sync #(.WIDTH(2)) u_mdio_sync (
     .clk (clk),
@@ -52,6 +58,7 @@ module eth_mdio #(
       shift       <= '0;
       bit_count   <= '0;
       tick        <= '0;
+      tick_end    <= 1'b0;
       high        <= 1'b0;
       target      <= 1'b0;
       writing     <= 1'b0;
@@ -69,10 +76,12 @@ module eth_mdio #(
                       2'b10, write ? wdata : 16'hFFFF};
         bit_count <= '0;
         tick      <= '0;
+        tick_end  <= 1'b0;
         high      <= 1'b0;
       end
     end else begin
-      tick <= tick + 1'b1;
+      tick     <= tick + 1'b1;
+      tick_end <= tick == $bits(tick)'(DIVIDER - 2);
       if (tick == '0 && !high) begin
         // falling half: present the next bit, or finish
         if (bit_count == 7'(FRAME_BITS)) begin
@@ -80,15 +89,15 @@ module eth_mdio #(
           mdio_enable <= '0;
         end else begin
           mdio_out[target]    <= shift[63];
-          mdio_enable[target] <= writing || bit_count < 7'(DRIVE_READ);
+          mdio_enable[target] <= writing || DRIVEN[bit_count];
         end
       end
-      if (tick == $bits(tick)'(DIVIDER - 1)) begin
+      if (tick_end) begin
         high <= !high;
         if (!high) begin
           mdc[target] <= 1'b1;
           shift       <= {shift[62:0], 1'b0};
-          if (!writing && bit_count >= 7'(FRAME_BITS - 16)) rdata <= {rdata[14:0], mdio_sync[target]};
+          if (!writing && SAMPLE[bit_count]) rdata <= {rdata[14:0], mdio_sync[target]};
         end else begin
           mdc[target] <= 1'b0;
           bit_count   <= bit_count + 7'd1;

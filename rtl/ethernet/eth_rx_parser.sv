@@ -68,20 +68,26 @@ module eth_rx_parser #(
   logic        marker, pop;
   logic        head_valid;
   logic [8:0]  head_data;
-  logic [8:0]  slot [2];
+  logic [8:0]  slot [3];
   logic [1:0]  held;
+  logic        arriving, room;
+  logic [8:0]  arrival;
 
   assign marker = head_data[8];
 
   // ==========================================================================
   // FIFO reads
   // ==========================================================================
-  // Entries are copied into a two-entry queue of registers, which is
-  // refilled whenever it holds less than two. The read enable then depends
-  // on registers only, and the slow block RAM output never reaches it.
+  // Every entry read is first taken into a plain register, because the
+  // block RAM output is too slow to pass through any logic. From there it
+  // joins a three-entry queue of registers. A read is made while the queue
+  // and the entry on its way hold two or less, which keeps one entry per
+  // cycle flowing, and the read enable depends on registers only.
+  // pop leaves out flush, which overrides every use of it below, to keep
+  // the flush fanout off the queue paths
   always_comb begin
     pop = 1'b0;
-    if (!flush && head_valid) begin
+    if (head_valid) begin
       case (state)
         HEADER, DRAIN: pop = 1'b1;
         PAYLOAD:       pop = payload_take && !marker;
@@ -90,34 +96,42 @@ module eth_rx_parser #(
     end
   end
 
-  assign fifo_read  = !flush && !fifo_empty && !held[1];
+  assign fifo_read  = !flush && !fifo_empty && room;
   assign head_valid = held != 2'd0;
   assign head_data  = slot[0];
 
+  logic [1:0] held_next, arrival_place;
+
+  assign held_next     = held + 2'(arriving) - 2'(pop);
+  assign arrival_place = held - 2'(pop);
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      held    <= '0;
-      slot[0] <= '0;
-      slot[1] <= '0;
-    end else if (flush) begin
-      held <= '0;
+      arrival  <= '0;
+      arriving <= 1'b0;
+      room     <= 1'b0;
+      held     <= '0;
+      slot[0]  <= '0;
+      slot[1]  <= '0;
+      slot[2]  <= '0;
     end else begin
-      case ({fifo_read, pop})
-        2'b10: begin
-          slot[held[0]] <= fifo_data;
-          held          <= held + 2'd1;
+      arrival  <= fifo_data;
+      arriving <= fifo_read;
+      if (flush) begin
+        held <= '0;
+        room <= 1'b0;
+      end else begin
+        held <= held_next;
+        room <= 3'(held_next) + 3'(fifo_read) <= 3'd2;
+        for (int k = 0; k < 3; k++) begin
+          if (arriving && arrival_place == 2'(k)) slot[k] <= arrival;
+          else if (pop && k < 2)                  slot[k] <= slot[k + 1];
         end
-        2'b01: begin
-          slot[0] <= slot[1];
-          held    <= held - 2'd1;
-        end
-        2'b11: slot[0] <= fifo_data;
-        default: ;
-      endcase
+      end
     end
   end
 
-  assign frame_pulse = pop && marker;
+  assign frame_pulse = pop && marker && !flush;
 
   assign payload_valid = state == PAYLOAD && !flush && head_valid && !marker;
   assign payload_byte  = head_data[7:0];
@@ -142,7 +156,7 @@ module eth_rx_parser #(
       byte_value <= '0;
       byte_index <= '0;
     end else begin
-      byte_valid <= state == HEADER && pop && !marker;
+      byte_valid <= state == HEADER && pop && !marker && !flush;
       byte_value <= head_data[7:0];
       byte_index <= index;
     end
@@ -156,7 +170,8 @@ module eth_rx_parser #(
   logic [31:0] sender_ip, ip_dst;
   logic        target_match;
   logic [15:0] src_port, dst_port, length_field;
-  logic [19:0] ip_sum;
+  logic [15:0] ip_sum;
+  logic        ip_carry;
   logic        to_own, to_broadcast, to_pause, is_arp, is_ipv4, is_control;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -200,29 +215,37 @@ module eth_rx_parser #(
     end
   end
 
-  // IPv4 header sum over bytes 14 to 33, restarted by the first byte
+  // IPv4 header sum over bytes 14 to 33, restarted by the first byte. Each
+  // carry is added back with the next word, so one carry may be left over
+  // at the end.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      ip_sum <= '0;
+      ip_sum   <= '0;
+      ip_carry <= 1'b0;
     end else if (byte_valid && byte_index == 6'd0) begin
-      ip_sum <= '0;
+      ip_sum   <= '0;
+      ip_carry <= 1'b0;
     end else if (byte_valid && byte_index[0] && byte_index >= 6'd15 && byte_index <= 6'd33) begin
-      ip_sum <= ip_sum + 20'(window_next[15:0]);
+      {ip_carry, ip_sum} <= 17'(ip_sum) + 17'(window_next[15:0]) + 17'(ip_carry);
     end
   end
 
   // ==========================================================================
   // Match flags
   // ==========================================================================
+  // The IPv4 length that the UDP length implies is registered first. The
+  // UDP length is byte 39, so it still settles in time.
+  logic [15:0] ip_length;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) ip_length <= '0;
+    else     ip_length <= length_field + 16'd20;
+  end
+
   // Compared one cycle after capture to keep the wide compares off the FIFO
   // read path. Every flag is settled when the decision is taken, two cycles
   // after byte 41 is read.
   logic        sum_good, ip_good, udp_good, arp_good, pause_good;
-  logic [16:0] sum_fold;
-  logic [15:0] sum_final;
-
-  assign sum_fold  = 17'(ip_sum[15:0]) + 17'(ip_sum[19:16]);
-  assign sum_final = sum_fold[15:0] + 16'(sum_fold[16]);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -244,11 +267,11 @@ module eth_rx_parser #(
       is_arp       <= ether_type == TYPE_ARP;
       is_ipv4      <= ether_type == TYPE_IPV4;
       is_control   <= ether_type == TYPE_CONTROL;
-      sum_good     <= sum_final == 16'hFFFF;
+      sum_good     <= ip_carry ? ip_sum == 16'hFFFE : ip_sum == 16'hFFFF;
       ip_good      <= word14[15:8] == 8'h45 && word20[13:0] == '0
                       && ip_protocol == 8'd17 && ip_dst == own_ip;
       udp_good     <= dst_port == CONTROL_PORT && length_field >= 16'd8
-                      && word16 == length_field + 16'd20;
+                      && word16 == ip_length;
       arp_good     <= word14 == 16'h0001 && word16 == TYPE_IPV4 && word18 == 16'h0604
                       && word20 == 16'h0001;
       pause_good   <= word14 == 16'h0001;

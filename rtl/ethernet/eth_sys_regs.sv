@@ -59,7 +59,7 @@ module eth_sys_regs
   // RESET_CONTROL reads as zero.
   logic        local_known, local_writable, local_good;
   logic        mdio_start, mdio_busy;
-  logic        accepted, answering;
+  logic        accepted, answering, counter_hit;
   logic [7:0]  decoded_status, local_status;
   logic [15:0] write_select;
 
@@ -72,6 +72,7 @@ module eth_sys_regs
     if (rst_sys) begin
       core_request   <= 1'b0;
       accepted       <= 1'b0;
+      counter_hit    <= 1'b0;
       answering      <= 1'b0;
       decoded_status <= '0;
       local_status   <= '0;
@@ -79,6 +80,7 @@ module eth_sys_regs
     end else begin
       core_request   <= request && address >= CORE_BASE;
       accepted       <= request && address < CORE_BASE;
+      counter_hit    <= !write && address[15:4] == REG_SYS_COUNTERS[15:4];
       answering      <= accepted;
       decoded_status <= local_good ? STATUS_OK : STATUS_BAD_ADDRESS;
       local_status   <= decoded_status;
@@ -141,7 +143,9 @@ module eth_sys_regs
   logic        update, update_clear, counter_read;
   logic [31:0] counter_value;
 
-  assign counter_read = accepted && !write && address[15:4] == REG_SYS_COUNTERS[15:4];
+  // The counter address is decoded with the request, so the scan sees a
+  // registered flag. The control engine holds the address meanwhile.
+  assign counter_read = accepted && counter_hit;
   assign read_address = counter_read ? address[3:0] : scan;
 
   always_ff @(posedge clk_sys or posedge rst_sys) begin

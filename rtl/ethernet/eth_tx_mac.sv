@@ -35,20 +35,24 @@ module eth_tx_mac (
   logic [15:0] pause_left;
   logic [5:0]  pause_tick;
 
+  // paused is registered beside the count and equals pause_left != 0.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       pause_left <= '0;
       pause_tick <= '0;
+      paused     <= 1'b0;
     end else if (pause_load) begin
       pause_left <= pause_quanta;
       pause_tick <= '0;
-    end else if (pause_left != '0) begin
+      paused     <= pause_quanta != '0;
+    end else if (paused) begin
       pause_tick <= pause_tick + 6'd1;
-      if (pause_tick == '1) pause_left <= pause_left - 16'd1;
+      if (pause_tick == '1) begin
+        pause_left <= pause_left - 16'd1;
+        paused     <= pause_left != 16'd1;
+      end
     end
   end
-
-  assign paused = pause_left != '0;
 
   // ==========================================================================
   // Frame sequencing
@@ -99,7 +103,7 @@ module eth_tx_mac (
           phase_left <= phase_left - 4'd1;
           if (phase_left == 4'd7) begin
             last_index <= length - 11'd1;
-            data_left  <= (length < 11'(MIN_DATA) ? 11'(MIN_DATA) : length) - 11'd1;
+            data_left  <= length < 11'(MIN_DATA) ? 11'(MIN_DATA - 1) : length - 11'd1;
           end
           if (phase_left == 4'd2 && length != '0) begin
             byte_strobe <= 1'b1;

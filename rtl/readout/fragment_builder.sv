@@ -15,8 +15,8 @@ module fragment_builder
   // slots
   input  logic [SLOTS-1:0]                  reserved,
   input  logic [SLOTS-1:0]                  map_made,
-  input  logic [SLOTS-1:0][EVENT_BITS-1:0]  slot_event,
-  input  logic [SLOTS-1:0][11:0]            slot_bx,
+  input  logic [EVENT_BITS-1:0]             read_event,
+  input  logic [11:0]                       read_bx,
   output logic [SLOT_BITS-1:0]              oldest,
   output logic                              ev_release,
   output logic [SLOT_BITS-1:0]              release_slot,
@@ -94,9 +94,19 @@ module fragment_builder
   logic [TOWERS*4-1:0]  map_bits;
   logic [15:0]          status_bits;
 
+  // The wide reads of the oldest slot take a copy of its number one cycle
+  // late, which keeps their fanout off the sequencer's own use of it. Every
+  // one of them comes at least two cycles after oldest moves.
+  logic [SLOT_BITS-1:0] read_slot;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) read_slot <= '0;
+    else     read_slot <= oldest;
+  end
+
   always_ff @(posedge clk) begin
     if (map_valid) map_mem[map_slot] <= {map_status, map};
-    {status_bits, map_bits} <= map_mem[oldest];
+    {status_bits, map_bits} <= map_mem[read_slot];
   end
 
   // ==========================================================================
@@ -183,7 +193,7 @@ module fragment_builder
   logic [3:0]     skip_wait;
 
   logic [UNITS-1:0][1:0] section;
-  logic [UNITS-1:0][7:0] body;
+  logic [7:0]            body [32];
   logic [UNITS-1:0]      unit_missing;
   logic                  all_decided, poll_complete;
 
@@ -213,6 +223,16 @@ module fragment_builder
     end
   end
 
+  // Body lengths are kept in distributed RAM. The length of the unit at
+  // the index is registered ahead. A section always starts from PART_SELECT
+  // with the index already set, so the read stays off the sequencer.
+  logic [7:0] body_ahead;
+
+  always_ff @(posedge clk) begin
+    if (sized_valid) body[sized_unit] <= sized_body;
+    body_ahead <= body[index];
+  end
+
   // units that still have a section, shifted out as the sections are sent
   logic [UNITS-1:0] sections_left, suppressed_left;
   logic             sections_done;
@@ -239,7 +259,7 @@ module fragment_builder
     end
   end
 
-  assign prim_rd_slot = oldest;
+  assign prim_rd_slot = read_slot;
 
   // The free space is registered, so it may lag the writes by a cycle. The
   // margin covers every token in flight plus that cycle.
@@ -248,27 +268,32 @@ module fragment_builder
     else     room <= !daq_full && daq_free > (DAQ_ADDR_BITS+1)'(G + 6);
   end
 
-  // Words of the fragment header and the packet header, formed one cycle
-  // after the token is issued. The fields they read do not change between.
-  logic [15:0] header_word, packet_word, map_word, section_word, fixed_word;
+  // Words of the fragment header and the packet header are formed in two
+  // cycles after the token is issued. The first registers the candidates of
+  // each word kind, the second picks among them. The fields the first reads
+  // do not change between.
+  logic [15:0] header_low, header_high, packet_word, map_word, section_word;
+  logic [15:0] low_hold, high_hold, packet_hold, map_hold, section_hold, fixed_word;
   logic [4:0]  word_index;
 
   assign word_index = pipe[0].unit;
 
+  // header words 0 to 7, then 8, 9 and the length
   always_comb begin
-    case (word_index)
-      5'd0:    header_word = {FRAGMENT_MARKER, FRAGMENT_VERSION, board_id};
-      5'd1:    header_word = {8'b0, event_number[23:16]};
-      5'd2:    header_word = event_number[15:0];
-      5'd3:    header_word = {4'b0, event_bx};
-      5'd4:    header_word = event_status;
-      5'd5:    header_word = unit_missing[15:0];
-      5'd6:    header_word = {8'b0, unit_missing[23:16]};
-      5'd7:    header_word = frame_unlocked[15:0];
-      5'd8:    header_word = {8'b0, frame_unlocked[23:16]};
-      5'd9:    header_word = {11'b0, link_unlocked};
-      default: header_word = 16'(frag_len);
+    case (word_index[2:0])
+      3'd0:    header_low = {FRAGMENT_MARKER, FRAGMENT_VERSION, board_id};
+      3'd1:    header_low = {8'b0, event_number[23:16]};
+      3'd2:    header_low = event_number[15:0];
+      3'd3:    header_low = {4'b0, event_bx};
+      3'd4:    header_low = event_status;
+      3'd5:    header_low = unit_missing[15:0];
+      3'd6:    header_low = {8'b0, unit_missing[23:16]};
+      default: header_low = frame_unlocked[15:0];
     endcase
+
+    if (word_index == 5'd8)      header_high = {8'b0, frame_unlocked[23:16]};
+    else if (word_index == 5'd9) header_high = {11'b0, link_unlocked};
+    else                         header_high = 16'(frag_len);
 
     case (word_index[1:0])
       2'd0:    packet_word = {packet_last, 3'b0, packet_index, event_number[23:16]};
@@ -288,13 +313,23 @@ module fragment_builder
 
     section_word = {(section[word_index] == SECTION_FULL) ? SECTION_FULL : SECTION_ZS,
                     9'b0, word_index};
+  end
 
-    case (pipe[0].word)
-      WORD_PACKET:  fixed_word = packet_word;
-      WORD_HEADER:  fixed_word = header_word;
-      WORD_TOWER:   fixed_word = {word_index, 11'b0};
-      WORD_MAP:     fixed_word = map_word;
-      WORD_SECTION: fixed_word = section_word;
+  always_ff @(posedge clk) begin
+    low_hold     <= header_low;
+    high_hold    <= header_high;
+    packet_hold  <= packet_word;
+    map_hold     <= map_word;
+    section_hold <= section_word;
+  end
+
+  always_comb begin
+    case (pipe[1].word)
+      WORD_PACKET:  fixed_word = packet_hold;
+      WORD_HEADER:  fixed_word = pipe[1].unit[4:3] == 2'b00 ? low_hold : high_hold;
+      WORD_TOWER:   fixed_word = {pipe[1].unit, 11'b0};
+      WORD_MAP:     fixed_word = map_hold;
+      WORD_SECTION: fixed_word = section_hold;
       default:      fixed_word = {4'hF, event_number[11:0]};
     endcase
   end
@@ -328,7 +363,6 @@ module fragment_builder
       cmd                <= '0;
       prim_rd_tower      <= '0;
       section            <= '0;
-      body               <= '0;
       unit_missing       <= '0;
       all_decided        <= 1'b0;
       poll_complete      <= 1'b0;
@@ -347,13 +381,12 @@ module fragment_builder
       // token pipeline; primitives words arrive one cycle after the address
       pipe[0] <= '0;
       for (int k = 1; k < G; k++) pipe[k] <= pipe[k-1];
-      pipe[1].data <= fixed_word;
       if (pipe[1].source == SOURCE_PRIM && !primitives_missing) pipe[2].data <= prim_rd_data;
+      else                                                      pipe[2].data <= fixed_word;
 
       // reports come back in unit order
       if (sized_valid) begin
         section[sized_unit]      <= sized_section;
-        body[sized_unit]         <= sized_body;
         unit_missing[sized_unit] <= sized_missing;
         all_decided              <= all_decided && sized_decided;
         length_sum               <= length_sum + FRAGMENT_LEN_BITS'(sized_length);
@@ -386,7 +419,7 @@ module fragment_builder
           pipe[0].unit   <= index;
           cmd.op         <= GATHER_REPORT;
           cmd.unit       <= index;
-          cmd.slot       <= oldest;
+          cmd.slot       <= read_slot;
           index          <= index + 5'd1;
           if (index == 5'(UNITS - 1)) state <= B_CHECK;
         end
@@ -410,10 +443,10 @@ module fragment_builder
                 sections_left[u]   <= section[u] != SECTION_NONE;
                 suppressed_left[u] <= section[u] == SECTION_ZS;
               end
-              event_number       <= slot_event[oldest];
-              event_bx           <= slot_bx[oldest];
-              primitives_missing <= prim_missing[oldest];
-              event_status       <= status_bits | {14'b0, prim_missing[oldest], 1'b0};
+              event_number       <= read_event;
+              event_bx           <= read_bx;
+              primitives_missing <= prim_missing[read_slot];
+              event_status       <= status_bits | {14'b0, prim_missing[read_slot], 1'b0};
               frame_unlocked     <= ~frame_locked;
               link_unlocked      <= {~flag_locked, ~neighbor_locked};
             end else begin
@@ -501,9 +534,9 @@ module fragment_builder
                 pipe[0].word   <= WORD_SECTION;
                 cmd.op         <= GATHER_START;
                 cmd.unit       <= index;
-                cmd.slot       <= oldest;
+                cmd.slot       <= read_slot;
                 cmd.suppressed <= suppressed_left[0];
-                body_left      <= body[index];
+                body_left      <= body_ahead;
                 body_end       <= 1'b0;
                 part           <= PART_BODY;
               end
@@ -512,7 +545,7 @@ module fragment_builder
                 pipe[0].source <= SOURCE_BANK;
                 cmd.op         <= GATHER_POP;
                 cmd.unit       <= index;
-                cmd.slot       <= oldest;
+                cmd.slot       <= read_slot;
                 body_left      <= body_left - 8'd1;
                 body_end       <= body_left == 8'd2;
                 if (body_end) begin
@@ -612,7 +645,8 @@ module fragment_builder
       count[COUNT_FRAGMENT]  <= ev_release;
       count[COUNT_PACKET]    <= daq_commit;
       count[COUNT_UNIT_MISS] <= state == B_CHECK && poll_complete && all_decided && |unit_missing;
-      count[COUNT_PRIM_MISS] <= state == B_CHECK && poll_complete && all_decided && prim_missing[oldest];
+      count[COUNT_PRIM_MISS] <= state == B_CHECK && poll_complete && all_decided
+                                && prim_missing[read_slot];
       count[COUNT_SPLIT]     <= state == B_CHECK && poll_complete && all_decided
                                 && length_sum > FRAGMENT_LEN_BITS'(PACKET_WORDS);
       count[COUNT_STALL_US]  <= us_tick && state == B_EMIT && !room;

@@ -27,8 +27,12 @@ module readout_crossbar
   // ==========================================================================
   // Outbound stages
   // ==========================================================================
+  // The two sides carry the same values, so synthesis would merge their
+  // registers into one copy that has to reach both edges of the die. The
+  // keep attribute holds one copy per side.
   slice_down_t [1:0] down_stage;
 
+  (* keep *)
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       down_stage <= '0;
@@ -43,6 +47,7 @@ module readout_crossbar
 
   // The weights and thresholds change only while the run is stopped, so one
   // register per side is enough to cut the path across the die.
+  (* keep *)
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       weight_out    <= '0;
@@ -58,38 +63,61 @@ module readout_crossbar
   // ==========================================================================
   // Gather stages
   // ==========================================================================
-  // A slice drives zero unless it answers the current token, so each merge
-  // is an OR of its inputs.
-  logic [1:0][SIDE_GROUPS-1:0][15:0]                   group_data;
-  logic [1:0][SIDE_GROUPS-1:0][SLICE_COUNTS-1:0][2:0]  group_count;
-  logic [1:0][15:0]                                    side_data;
-  logic [1:0][SLICE_COUNTS-1:0][3:0]                   side_count;
+  // Every unit has two plain registers of its own on the way in, so the
+  // wires across the die run from register to register. The merge is done
+  // at the centre. A slice drives zero unless it answers the current token,
+  // so the merge is an OR of all units.
+  logic [UNITS-1:0][15:0]             near_data, far_data;
+  logic [UNITS-1:0][SLICE_COUNTS-1:0] near_count, far_count;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      near_data  <= '0;
+      near_count <= '0;
+      far_data   <= '0;
+      far_count  <= '0;
+    end else begin
+      near_data  <= up_data;
+      near_count <= up_count;
+      far_data   <= near_data;
+      far_count  <= near_count;
+    end
+  end
+
+  logic [15:0] merge;
+
+  always_comb begin
+    merge = '0;
+    for (int u = 0; u < UNITS; u++) merge = merge | far_data[u];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) gather_data <= '0;
+    else     gather_data <= merge;
+  end
+
+  // ==========================================================================
+  // Count sums
+  // ==========================================================================
+  // Counts have no latency to keep, so their adder tree takes three more
+  // stages behind the two input registers.
+  logic [1:0][SIDE_GROUPS-1:0][SLICE_COUNTS-1:0][2:0] group_count;
+  logic [1:0][SLICE_COUNTS-1:0][3:0]                  side_count;
 
   for (genvar side = 0; side < 2; side++) begin : g_side
     for (genvar g = 0; g < SIDE_GROUPS; g++) begin : g_group
       localparam int BASE = side * SIDE_UNITS + g * GROUP_UNITS;
 
-      logic [15:0]                   merge;
-      logic [SLICE_COUNTS-1:0][2:0]  total;
-
-      always_comb begin
-        merge = '0;
-        for (int u = 0; u < GROUP_UNITS; u++) merge = merge | up_data[BASE + u];
-      end
+      logic [SLICE_COUNTS-1:0][2:0] total;
 
       for (genvar c = 0; c < SLICE_COUNTS; c++) begin : g_count
-        assign total[c] = 3'(up_count[BASE][c]) + 3'(up_count[BASE + 1][c])
-                          + 3'(up_count[BASE + 2][c]) + 3'(up_count[BASE + 3][c]);
+        assign total[c] = 3'(far_count[BASE][c]) + 3'(far_count[BASE + 1][c])
+                          + 3'(far_count[BASE + 2][c]) + 3'(far_count[BASE + 3][c]);
       end
 
       always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-          group_data[side][g]  <= '0;
-          group_count[side][g] <= '0;
-        end else begin
-          group_data[side][g]  <= merge;
-          group_count[side][g] <= total;
-        end
+        if (rst) group_count[side][g] <= '0;
+        else     group_count[side][g] <= total;
       end
     end
 
@@ -101,17 +129,11 @@ module readout_crossbar
     end
 
     always_ff @(posedge clk or posedge rst) begin
-      if (rst) begin
-        side_data[side]  <= '0;
-        side_count[side] <= '0;
-      end else begin
-        side_data[side]  <= group_data[side][0] | group_data[side][1] | group_data[side][2];
-        side_count[side] <= side_total;
-      end
+      if (rst) side_count[side] <= '0;
+      else     side_count[side] <= side_total;
     end
   end
 
-  // centre merge of the two sides
   logic [SLICE_COUNTS-1:0][4:0] count_total;
 
   for (genvar c = 0; c < SLICE_COUNTS; c++) begin : g_total
@@ -119,13 +141,8 @@ module readout_crossbar
   end
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      gather_data <= '0;
-      count_sum   <= '0;
-    end else begin
-      gather_data <= side_data[0] | side_data[1];
-      count_sum   <= count_total;
-    end
+    if (rst) count_sum <= '0;
+    else     count_sum <= count_total;
   end
 
 endmodule

@@ -61,7 +61,9 @@ module readout_hub
   // Slot tracker
   // ==========================================================================
   logic [SLOTS-1:0]       reserved, new_reservation, map_made;
-  logic [SLOTS-1:0][11:0] slot_bx;
+  logic [SLOT_BITS-1:0]   read_slot;
+  logic [EVENT_BITS-1:0]  read_event;
+  logic [11:0]            read_bx;
   logic [SLOT_BITS-1:0]   probe_slot, oldest;
   logic                   probe_valid, probe_expired;
   logic [11:0]            probe_event;
@@ -84,12 +86,35 @@ module readout_hub
     .reserved        (reserved),
     .new_reservation (new_reservation),
     .map_made        (map_made),
-    .slot_bx         (slot_bx),
+    .read_slot       (read_slot),
+    .read_event      (read_event),
+    .read_bx         (read_bx),
     .probe_slot      (probe_slot),
     .probe_valid     (probe_valid),
     .probe_event     (probe_event),
     .probe_expired   (probe_expired)
   );
+
+  // ==========================================================================
+  // Lane state
+  // ==========================================================================
+  // The lock bits come from the lane receivers at both edges of the die and
+  // are registered on entry, before any logic.
+  logic [UNITS-1:0] frame_locked_seen;
+  logic             flag_locked_seen;
+  logic [3:0]       neighbor_locked_seen;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      frame_locked_seen    <= '0;
+      flag_locked_seen     <= 1'b0;
+      neighbor_locked_seen <= '0;
+    end else begin
+      frame_locked_seen    <= frame_locked;
+      flag_locked_seen     <= flag_locked;
+      neighbor_locked_seen <= neighbor_locked;
+    end
+  end
 
   // ==========================================================================
   // Fragment builder
@@ -111,8 +136,8 @@ module readout_hub
     .board_id        (cfg.board_id),
     .reserved        (reserved),
     .map_made        (map_made),
-    .slot_event      (slot_event),
-    .slot_bx         (slot_bx),
+    .read_event      (read_event),
+    .read_bx         (read_bx),
     .oldest          (oldest),
     .ev_release      (ev_release),
     .release_slot    (release_slot),
@@ -122,12 +147,12 @@ module readout_hub
     .map_status      (map_status),
     .prim_done       (prim_done),
     .prim_missing    (prim_missing),
-    .prim_rd_slot    (prim_rd_slot),
+    .prim_rd_slot    (read_slot),
     .prim_rd_tower   (prim_rd_tower),
     .prim_rd_data    (prim_rd_data),
-    .frame_locked    (frame_locked),
-    .flag_locked     (flag_locked),
-    .neighbor_locked (neighbor_locked),
+    .frame_locked    (frame_locked_seen),
+    .flag_locked     (flag_locked_seen),
+    .neighbor_locked (neighbor_locked_seen),
     .cmd             (cmd),
     .gather_data     (gather_data),
     .daq_wr_en       (daq_wr_en),
@@ -227,6 +252,8 @@ module readout_hub
       count_pulse[15:SLICE_COUNTS] <= builder_count;
     end
   end
+
+  assign prim_rd_slot = read_slot;
 
   logic unused_hub;
   assign unused_hub = ^{daq_count, daq_rd_data[17]};

@@ -27,7 +27,9 @@ module slot_tracker
   output logic [SLOTS-1:0]                  reserved,
   output logic [SLOTS-1:0]                  new_reservation,
   output logic [SLOTS-1:0]                  map_made,
-  output logic [SLOTS-1:0][11:0]            slot_bx,
+  input  logic [SLOT_BITS-1:0]              read_slot,
+  output logic [EVENT_BITS-1:0]             read_event,
+  output logic [11:0]                       read_bx,
   output logic [SLOT_BITS-1:0]              probe_slot,
   output logic                              probe_valid,
   output logic [11:0]                       probe_event,
@@ -49,16 +51,20 @@ module slot_tracker
   logic [SLOT_BITS-1:0]  pending_slot;
   logic                  hit;
 
-  // The slot of the pending accept is compared a cycle before the hit, so
-  // a reservation is seen at the earliest two cycles after the accept.
+  // The slot of the pending accept is looked up a cycle before the hit. Its
+  // event number is selected one cycle earlier still and compared in the
+  // next, which keeps the select and the wide compare in separate cycles.
+  // A reservation is therefore seen at the earliest three cycles after the
+  // accept. A number that shows up a cycle late only delays the hit.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [EVENT_BITS-1:0] shown_event, walk_event;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic                  shown_match, shown_busy, shown_free;
+  logic [EVENT_BITS-1:SLOT_BITS] shown_number;
+  logic                          shown_match, shown_busy, shown_free;
 
   assign pending_slot = pending_event[SLOT_BITS-1:0];
   assign shown_event  = slot_event[pending_slot];
-  assign hit = pending && pending_age != '0 && shown_busy && shown_free && shown_match;
+  assign hit = pending && pending_age >= 3'd2 && shown_busy && shown_free && shown_match;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -66,13 +72,15 @@ module slot_tracker
       pending_event <= '0;
       pending_bx    <= '0;
       pending_age   <= '0;
+      shown_number  <= '0;
       shown_match   <= 1'b0;
       shown_busy    <= 1'b0;
       shown_free    <= 1'b0;
     end else begin
-      shown_match <= shown_event[EVENT_BITS-1:SLOT_BITS] == pending_event[EVENT_BITS-1:SLOT_BITS];
-      shown_busy  <= slot_busy[pending_slot];
-      shown_free  <= !reserved[pending_slot] && !(release_valid && release_index == pending_slot);
+      shown_number <= shown_event[EVENT_BITS-1:SLOT_BITS];
+      shown_match  <= shown_number == pending_event[EVENT_BITS-1:SLOT_BITS];
+      shown_busy   <= slot_busy[pending_slot];
+      shown_free   <= !reserved[pending_slot] && !(release_valid && release_index == pending_slot);
       if (resync_clear) begin
         pending <= 1'b0;
       end else if (ev_accept) begin
@@ -92,8 +100,10 @@ module slot_tracker
   // ==========================================================================
   logic [SLOTS-1:0]       expired;
   logic [15:0]            now_us;
-  logic [SLOTS-1:0][15:0] stamp;
   logic [SLOT_BITS-1:0]   walk;
+  logic [15:0]            stamp_mem [SLOTS];
+  logic [11:0]            bx_mem [SLOTS];
+  logic [EVENT_BITS-1:0]  event_mem [SLOTS];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) now_us <= '0;
@@ -116,7 +126,7 @@ module slot_tracker
       age_late    <= 1'b0;
     end else begin
       stamp_slot  <= walk;
-      stamp_value <= stamp[walk];
+      stamp_value <= stamp_mem[walk];
       stamp_live  <= reserved[walk] && !(hit && pending_slot == walk) && !resync_clear;
       age_slot    <= stamp_slot;
       age_live    <= stamp_live && !(hit && pending_slot == stamp_slot) && !resync_clear;
@@ -124,14 +134,27 @@ module slot_tracker
     end
   end
 
+  // The time stamp, BX and event number of a slot are written at its
+  // reservation and read only while it is reserved, so they live in
+  // distributed RAM without a reset. The core keeps the number of a busy
+  // slot, and a hit needs that number, so the copy equals the core's.
+  always_ff @(posedge clk) begin
+    if (hit && !resync_clear) begin
+      stamp_mem[pending_slot] <= now_us;
+      bx_mem[pending_slot]    <= pending_bx;
+      event_mem[pending_slot] <= pending_event;
+    end
+  end
+
+  assign read_event = event_mem[read_slot];
+  assign read_bx    = bx_mem[read_slot];
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       reserved        <= '0;
       new_reservation <= '0;
       expired         <= '0;
       map_made        <= '0;
-      slot_bx         <= '0;
-      stamp           <= '0;
       walk            <= '0;
     end else if (resync_clear) begin
       reserved        <= '0;
@@ -156,8 +179,6 @@ module slot_tracker
         new_reservation[pending_slot] <= 1'b1;
         expired[pending_slot]         <= 1'b0;
         map_made[pending_slot]        <= 1'b0;
-        slot_bx[pending_slot]         <= pending_bx;
-        stamp[pending_slot]           <= now_us;
       end
     end
   end
@@ -165,7 +186,7 @@ module slot_tracker
   // ==========================================================================
   // Event probe
   // ==========================================================================
-  assign walk_event = slot_event[walk];
+  assign walk_event = event_mem[walk];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

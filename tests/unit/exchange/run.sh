@@ -17,7 +17,7 @@ mkdir -p "$out"
 cd "$repo" || exit 1
 
 package=rtl/common/srp_pkg.sv
-link=$(ls rtl/link/*.sv)
+link="$(ls rtl/link/*.sv) tb/msg_rx.sv"
 exchange=$(ls rtl/exchange/*.sv)
 models=sim/models/ecp5_prims.sv
 

@@ -19,7 +19,7 @@ cd "$repo" || exit 1
 
 common="rtl/common/srp_pkg.sv rtl/common/reset_sync.sv rtl/common/cdc_sync.sv
         rtl/common/cdc_pulse.sv rtl/common/cdc_fifo.sv"
-link=$(ls rtl/link/*.sv)
+link="$(ls rtl/link/*.sv) tb/msg_rx.sv"
 lanes=$(ls rtl/lanes/*.sv)
 models=sim/models/ecp5_prims.sv
 
