@@ -81,6 +81,12 @@ reset, and each side is released in its own clock. While in reset a FIFO shows
 full on its write side and empty on its read side, so no port accepts a
 transfer while the logic behind it is in reset.
 
+The core and system resets each reach several thousand flip-flops on both
+sides of the die. nextpnr times a reset input like a data input, so both
+resets leave their last flip-flop through a DCCA onto a global network, whose
+delay is the same everywhere and well inside one clock period. The lane group
+and receive resets stay local to their logic and use fabric routing.
+
 What a reset of each domain alone does is listed below.
 
 ==========  ==================  ====================  ==========================

@@ -2,7 +2,9 @@
 # synth.tcl : Yosys synthesis for the LFE5U-85F
 # ============================================================================
 
-yosys read_slang $::env(CELLS_BB) {*}$::env(RTL) --top $::env(TOP)
+# Every instance stays a module until synth_ecp5 flattens all but those
+# marked keep_hierarchy, which slang would otherwise inline.
+yosys read_slang $::env(CELLS_BB) {*}$::env(RTL) --top $::env(TOP) --keep-hierarchy
 yosys hierarchy -top $::env(TOP)
 yosys synth_ecp5 -top $::env(TOP) -nowidelut -json $::env(OUT)
 yosys tee -o [file rootname $::env(OUT)].stat stat

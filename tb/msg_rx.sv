@@ -1,5 +1,5 @@
 // ============================================================================
-// msg_rx.sv : message framing and CRC check on a word stream
+// msg_rx.sv : message receiver for the testbenches
 // ============================================================================
 // Payload words leave two words behind the lane, so the two CRC words are
 // never shown as payload. msg_end closes every message that was started,

@@ -144,10 +144,20 @@ module clock_reset #(
   // ==========================================================================
   // System reset
   // ==========================================================================
+  // Each domain reset reaches thousands of flip-flops across the die, so it
+  // runs on a global network whose delay stays within one clock period.
+  logic sys_reset_local;
+
   reset_sync u_sys_reset (
     .clk     (clk_sys),
     .rst_in  (!sys_locked),
-    .rst_out (rst_sys)
+    .rst_out (sys_reset_local)
+  );
+
+  DCCA u_sys_reset_buffer (
+    .CLKI (sys_reset_local),
+    .CE   (1'b1),
+    .CLKO (rst_sys)
   );
 
   // ==========================================================================
@@ -210,6 +220,14 @@ module clock_reset #(
 
   assign core_reset_in = !core_locked || sys_reset_core;
 
+  logic core_reset_local;
+
+  DCCA u_core_reset_buffer (
+    .CLKI (core_reset_local),
+    .CE   (1'b1),
+    .CLKO (rst_core)
+  );
+
   reset_sync u_core_reset (
     .clk     (clk_core),
     .rst_in  (core_reset_in),
@@ -218,12 +236,12 @@ module clock_reset #(
 
   always_ff @(posedge clk_core or posedge core_reset_sync) begin
     if (core_reset_sync) begin
-      hold_cycles <= '0;
-      rst_core    <= 1'b1;
+      hold_cycles      <= '0;
+      core_reset_local <= 1'b1;
     end else begin
       if (hold_cycles != $bits(hold_cycles)'(CORE_HOLD_CYCLES))
         hold_cycles <= hold_cycles + 1'b1;
-      rst_core <= hold_cycles != $bits(hold_cycles)'(CORE_HOLD_CYCLES);
+      core_reset_local <= hold_cycles != $bits(hold_cycles)'(CORE_HOLD_CYCLES);
     end
   end
 

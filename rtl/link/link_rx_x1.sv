@@ -18,15 +18,16 @@ module link_rx_x1 #(
   // ==========================================================================
   // Capture
   // ==========================================================================
-  logic delay_loadn, delay_move;
+  logic delay_loadn, delay_move, loadn_stage, move_stage;
   logic pin_delayed;
   logic rise_bit, fall_bit;
+  logic [1:0] bit_stage [2];
 
   // default DEL_MODE and DEL_VALUE, tap 0 after LOADN
   DELAYF u_delay (
     .A         (pin),
-    .LOADN     (delay_loadn),
-    .MOVE      (delay_move),
+    .LOADN     (loadn_stage),
+    .MOVE      (move_stage),
     .DIRECTION (1'b0),
     .Z         (pin_delayed),
     .CFLAG     ()
@@ -39,6 +40,22 @@ module link_rx_x1 #(
     .Q0   (rise_bit),
     .Q1   (fall_bit)
   );
+
+  // The pin sits at the edge and the lane logic near the centre of the die,
+  // so the bits and the delay controls cross in registered stages.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bit_stage[0] <= '0;
+      bit_stage[1] <= '0;
+      loadn_stage  <= 1'b1;
+      move_stage   <= 1'b0;
+    end else begin
+      bit_stage[0] <= {fall_bit, rise_bit};
+      bit_stage[1] <= bit_stage[0];
+      loadn_stage  <= delay_loadn;
+      move_stage   <= delay_move;
+    end
+  end
 
   // ==========================================================================
   // Lane and its delay training
@@ -61,7 +78,7 @@ module link_rx_x1 #(
   link_receiver #(.BITS (2)) u_receiver (
     .clk         (clk),
     .rst         (rst),
-    .bits        ({fall_bit, rise_bit}),
+    .bits        (bit_stage[1]),
     .table_code  (table_code),
     .table_entry (table_entry),
     .char_valid  (char_valid),

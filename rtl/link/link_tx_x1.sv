@@ -86,11 +86,24 @@ module link_tx_x1 (
     else                                               shifter <= {shifter[7:0], 2'b00};
   end
 
+  // Two stages carry the bits from the centre of the die to the pin.
+  logic [1:0] pin_stage [2];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      pin_stage[0] <= '0;
+      pin_stage[1] <= '0;
+    end else begin
+      pin_stage[0] <= shifter[9:8];
+      pin_stage[1] <= pin_stage[0];
+    end
+  end
+
   ODDRX1F u_oddr (
     .SCLK (clk),
     .RST  (rst),
-    .D0   (shifter[9]),
-    .D1   (shifter[8]),
+    .D0   (pin_stage[1][1]),
+    .D1   (pin_stage[1][0]),
     .Q    (pin)
   );
 

@@ -2,6 +2,9 @@
 // unit_slice.sv : bank writer, event bank, filter and serializer
 // ============================================================================
 
+// Kept as its own module so that synthesis cannot merge the input registers
+// of the 24 slices into one copy that drives the whole die.
+(* keep_hierarchy *)
 module unit_slice
   import srp_pkg::*;
   import readout_pkg::*;

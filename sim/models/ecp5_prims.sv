@@ -264,6 +264,20 @@ module EHXPLLL #(
 endmodule
 
 // ============================================================================
+// DCCA
+// ============================================================================
+// The enable is taken as static, which is how the design uses it.
+module DCCA (
+  input  wire CLKI,
+  input  wire CE,
+  output wire CLKO
+);
+
+  assign CLKO = CLKI & CE;
+
+endmodule
+
+// ============================================================================
 // ECLKSYNCB
 // ============================================================================
 // STOP is taken while ECLKI is low, so the output never gets a short pulse.
