@@ -3,7 +3,7 @@
 // ============================================================================
 // Each entry holds, for one 10-bit code, {K, value, valid at negative
 // disparity, valid at positive, disparity after a negative start, after a
-// positive start}. An entry is read two cycles after its code.
+// positive start}. An entry is read three cycles after its code.
 
 module link_decode_table (
   input  logic        clk,
@@ -98,17 +98,21 @@ module link_decode_table (
   // Block RAM, registered output
   // ==========================================================================
   logic [12:0] table_rom [1024];
-  logic [12:0] read_a, read_b;
+  logic [12:0] read_a, read_b, near_a, near_b;
 
   initial begin
     for (int i = 0; i < 1024; i++) table_rom[i] = entry_of(10'(i));
   end
 
+  // The block RAM output is slow, so it lands in a register beside the RAM
+  // before the route to the two lanes that share the table.
   always_ff @(posedge clk) begin
     read_a  <= table_rom[code_a];
     read_b  <= table_rom[code_b];
-    entry_a <= read_a;
-    entry_b <= read_b;
+    near_a  <= read_a;
+    near_b  <= read_b;
+    entry_a <= near_a;
+    entry_b <= near_b;
   end
 
 endmodule

@@ -23,9 +23,9 @@ module link_decoder (
 );
 
   // ==========================================================================
-  // Table lookup, two cycles
+  // Table lookup, three cycles
   // ==========================================================================
-  logic [1:0] look_valid, look_comma;
+  logic [2:0] look_valid, look_comma;
 
   assign table_code = code;
 
@@ -34,8 +34,8 @@ module link_decoder (
       look_valid <= '0;
       look_comma <= '0;
     end else begin
-      look_valid <= {look_valid[0], code_valid};
-      look_comma <= {look_comma[0], comma};
+      look_valid <= {look_valid[1:0], code_valid};
+      look_comma <= {look_comma[1:0], comma};
     end
   end
 
@@ -56,11 +56,11 @@ module link_decoder (
       code_error      <= 1'b0;
       disparity_error <= 1'b0;
     end else begin
-      char_valid <= look_valid[1];
+      char_valid <= look_valid[2];
       char_data  <= table_entry[11:4];
       char_k     <= table_entry[12];
-      char_comma <= look_comma[1];
-      if (look_valid[1]) begin
+      char_comma <= look_comma[2];
+      if (look_valid[2]) begin
         disparity       <= disparity ? next_plus : next_minus;
         code_error      <= !ok_minus && !ok_plus;
         disparity_error <= disparity ? (!ok_plus && ok_minus) : (!ok_minus && ok_plus);

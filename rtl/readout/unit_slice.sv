@@ -72,6 +72,50 @@ module unit_slice
   end
 
   // ==========================================================================
+  // Lane FIFO entry buffer
+  // ==========================================================================
+  // Two entries with a registered ready. The lane FIFO's block RAM output
+  // then feeds only these registers, and the writer's decision never runs
+  // back into the FIFO's read pointer in the same cycle.
+  logic [1:0][17:0] held_entry;
+  logic [1:0]       held_valid;
+  logic             held_take, held_pop, writer_ready;
+  logic [17:0]      writer_entry;
+
+  assign frm_ready    = !held_valid[1];
+  assign held_take    = frm_valid && frm_ready;
+  assign writer_entry = held_entry[0];
+  assign held_pop     = held_valid[0] && writer_ready;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      held_valid <= '0;
+      held_entry <= '0;
+    end else begin
+      case ({held_take, held_pop})
+        2'b10: begin
+          if (held_valid[0]) begin
+            held_entry[1] <= frm_entry;
+            held_valid[1] <= 1'b1;
+          end else begin
+            held_entry[0] <= frm_entry;
+            held_valid[0] <= 1'b1;
+          end
+        end
+        2'b01: begin
+          held_entry[0] <= held_entry[1];
+          held_valid    <= {1'b0, held_valid[1]};
+        end
+        2'b11: begin
+          held_entry[0] <= held_valid[1] ? held_entry[1] : frm_entry;
+          if (held_valid[1]) held_entry[1] <= frm_entry;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // ==========================================================================
   // Bank writer
   // ==========================================================================
   logic [LANES-1:0]          wr_en;
@@ -86,9 +130,9 @@ module unit_slice
     .clk             (clk),
     .rst             (rst),
     .resync          (resync),
-    .frm_valid       (frm_valid),
-    .frm_entry       (frm_entry),
-    .frm_ready       (frm_ready),
+    .frm_valid       (held_valid[0]),
+    .frm_entry       (writer_entry),
+    .frm_ready       (writer_ready),
     .lane_locked     (frame_locked),
     .reserved        (reserved),
     .new_reservation (new_reservation),
