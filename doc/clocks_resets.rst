@@ -237,9 +237,10 @@ BX_PHASE 0                  Samples the previous BX with a hold margin of 1 -
                             0.7 = 0.3 ns, not used
 ==========================  ==================================================
 
-The capture flip-flops sit in the input cells. Their routed input delay less
-the clock insertion delay must fit in the setup margin of the phase in use. If
-it does not fit in 2.63 ns, runs use BX_PHASE 2.
+The capture flip-flops are fabric flip-flops, because nextpnr packs no plain
+input register into the input cells. Their routed input delay less the clock
+insertion delay must fit in the setup margin of the phase in use. If it does
+not fit in 2.63 ns, runs use BX_PHASE 2.
 
 5.2 RGMII Receive
 -----------------

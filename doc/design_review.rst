@@ -10,8 +10,9 @@ The plan was reviewed before any design work, from the requirements and the
 plan alone. The review worked concrete cases through it and reports only
 faults that a case shows. The first review gave
 findings R1 to R7. The plan as fixed was reviewed again and gave S1 to S6.
-Deriving the budgets of the ardeer-srp Specification gave F1 to F8. Every fix
-below is part of the specification.
+Deriving the budgets of the ardeer-srp Specification gave F1 to F8, and the
+first placement of the whole design gave F9 and F10. Every fix below is part of
+the specification.
 
 Severity is high for wrong data, a hang, an overflow or a lost budget under
 legal operation, medium for extra forced readout, extra data or a missing
@@ -202,4 +203,21 @@ F8   A core reset while the DAQ    High      The DAQ port ends a     reset_core
      FCS, and the port then                  (Interface 7). Open:
      drains the first packet                 not yet in the design
      written after the restart
+F9   Synthesis of the flat         High      unit_slice is kept as   runs/
+     design merges the identical             its own module and the  2026-12-21-
+     input registers of the 24               per-side registers of   full-size-
+     slices and the two per-side             the crossbar carry a    routing
+     register copies of the                  keep attribute, so
+     crossbar. One register then             every copy stays where
+     drives slices on both edges             its loads are
+     of the die (1,242 loads),
+     and the placed core clock
+     estimate is 72.8 MHz
+F10  The core reset reaches        High      The core and system     runs/
+     14,443 flip-flops over                  resets leave through a  2026-12-21-
+     fabric with an estimated                DCCA onto a global      full-size-
+     13.4 ns, and nextpnr times              network (Clocks and     routing
+     a reset input as data, so               Resets 3)
+     the reset path alone fails
+     the 8.33 ns core period
 ===  ============================  ========  ======================  ===========

@@ -224,8 +224,9 @@ def load_netlist(path, preferred_names=()):
 # ============================================================================
 
 class Tracer:
-    # A token is ("clock", name) for a register or pin launch and
-    # ("memory", clock, cell) for data held in a RAM written on that clock.
+    # A token is ("clock", name) for a register or pin launch,
+    # ("memory", clock, cell) for data held in a RAM written on that clock and
+    # ("unclocked", pin) for a PLL lock output.
 
     def __init__(self, netlist):
         self.netlist = netlist
@@ -265,6 +266,14 @@ class Tracer:
             if port in IOLOGIC_UNTIMED:
                 return frozenset()
             return frozenset({("clock", clock(name, "CLK") or ASYNC)})
+        if kind == "DCCA":
+            # a global buffer fed by a register carries a reset, not a clock
+            feed = self.netlist.driver.get(cell["pins"].get("CLKI"))
+            if feed is not None and self.netlist.cells[feed[0]]["type"] == "TRELLIS_FF":
+                return frozenset(self.inputs_of(cell, ["CLKI"]))
+        if kind == "EHXPLLL" and port == "LOCK":
+            # the lock output is not timed, so it has no routed delay to check
+            return frozenset({("unclocked", f"{name}/LOCK")})
         if kind in CLOCK_CELLS:
             return frozenset({("clock", self.netlist.name_of(cell["pins"][port]))})
         if kind in COMB_INPUTS:
@@ -389,6 +398,11 @@ def find_crossings(report, netlist):
         driver = netlist.driver.get(bit)
         through_logic = driver is not None and netlist.cells[driver[0]]["type"] in COMB_INPUTS
         for token in tokens:
+            if token[0] == "unclocked":
+                crossings.append({"source": token[1], "destination": capture,
+                                  "net": netlist.name_of(bit), "sink": name, "pin": f"{name}/{port}",
+                                  "delay": None, "logic": through_logic, "memory": False})
+                continue
             if token[0] == "memory":
                 if token[1] != capture:
                     crossings.append({"source": token[1], "destination": capture, "net": token[2],
@@ -476,7 +490,8 @@ def print_classes(classes, rules):
     rows = []
     for (source, destination, line), row in sorted(classes.items()):
         rule = row["rule"]
-        worst = "array" if row["worst"] is None else f"{row['worst']:.2f}"
+        untimed = "array" if row["memory"] else "untimed"
+        worst = untimed if row["worst"] is None else f"{row['worst']:.2f}"
         if row["memory"] and row["worst"] is not None:
             worst += " + array"
         result = "pass" if not row["failed"] else ("not listed" if rule is None else "over bound")
@@ -520,7 +535,8 @@ def main(argv=None):
           "clock-to-out included")
     print_classes(classes, rules)
     for reason, crossing in failures[:args.show]:
-        delay = "array" if crossing["delay"] is None else f"{crossing['delay']:.2f} ns"
+        untimed = "array" if crossing["memory"] else "untimed"
+        delay = untimed if crossing["delay"] is None else f"{crossing['delay']:.2f} ns"
         print(f"FAIL {reason}: {crossing['source']} -> {crossing['destination']} "
               f"net {crossing['net']} sink {crossing['pin']} {delay}")
     if len(failures) > args.show:

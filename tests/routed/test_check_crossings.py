@@ -218,3 +218,36 @@ def test_missing_files_fail(tmp_path, design):
     code, out = run("check_crossings.py", "--report", timing, "--netlist", netlist,
                     "--allowed", tmp_path / "none.txt")
     assert code == 1 and "cannot read crossing list" in out
+
+
+# ============================================================================
+# Resets on a global buffer and PLL lock outputs
+# ============================================================================
+
+def test_reset_on_a_global_buffer_is_traced_to_its_register(tmp_path, design):
+    # a clk_a reset register drives a DCCA whose output resets a clk_b synchronizer
+    nets = synchronizer(design)
+    design.ff("reset_local", CLOCK_A, "reset_next", "reset_local_q")
+    design.cell("reset_buffer", "DCCA", {"CLKI": "reset_local_q"}, {"CLKO": "reset_global"})
+    design.ff("reset_sync.stage_FF", CLOCK_B, "zero", "stage", port="DI")
+    design.cells["reset_sync.stage_FF"]["connections"]["LSR"] = [design.bit("reset_global")]
+    design.cells["reset_sync.stage_FF"]["port_directions"]["LSR"] = "input"
+    nets.append(("reset_global", "reset_buffer", "CLKO", CLOCK_A,
+                 [("reset_sync.stage_FF", "LSR", CLOCK_B, 2.0, 2.5)]))
+    code, out = check(tmp_path, design, nets)
+    assert code == 1, out
+    assert "$glbnet$clk_a -> $glbnet$clk_b net reset_global sink reset_sync.stage_FF/LSR" in out
+    code, out = check(tmp_path, design, nets,
+                      allowed=ALLOWED + "clk_a clk_b reset_sync\\.stage 3.0\n")
+    assert code == 0, out
+
+
+def test_pll_lock_into_a_domain_is_an_untimed_listed_crossing(tmp_path, design):
+    nets = synchronizer(design)
+    design.cell("pll", "EHXPLLL", {"CLKI": "reference"}, {"LOCK": "locked"})
+    design.ff("lock_sync.meta_FF", CLOCK_B, "locked", "locked_meta")
+    code, out = check(tmp_path, design, nets)
+    assert code == 1, out
+    assert "FAIL not listed: pll/LOCK -> $glbnet$clk_b" in out and "untimed" in out
+    code, out = check(tmp_path, design, nets, allowed=ALLOWED + "pll/LOCK clk_b lock_sync 1.0\n")
+    assert code == 0, out
