@@ -5,7 +5,8 @@
 module cdc_fifo #(
   parameter int WIDTH     = 18,
   parameter int ADDR_BITS = 10,
-  parameter bit COMMIT    = 1'b1
+  parameter bit COMMIT    = 1'b1,
+  parameter bit OUT_STAGE = 1'b0
 ) (
   input  logic                 wr_clk,
   input  logic                 wr_rst,
@@ -155,7 +156,10 @@ module cdc_fifo #(
     .q   (wr_visible_gray_sync)
   );
 
-  assign rd_accept   = rd_en && !rd_empty_q;
+  logic             fifo_pop;
+  logic [WIDTH-1:0] fifo_data;
+
+  assign rd_accept   = fifo_pop && !rd_empty_q;
   assign rd_ptr_next = rd_accept ? rd_ptr_plus1 : rd_ptr;
 
   always_ff @(posedge rd_clk or posedge rd_rst_local) begin
@@ -176,12 +180,56 @@ module cdc_fifo #(
     end
   end
 
-  assign rd_empty = rd_empty_q;
-
   // The read address runs one entry ahead on a pop, so the registered block
   // RAM output always shows the head entry (first-word fall-through).
   always_ff @(posedge rd_clk) begin
-    rd_data <= mem[rd_ptr_next[ADDR_BITS-1:0]];
+    fifo_data <= mem[rd_ptr_next[ADDR_BITS-1:0]];
+  end
+
+  // ==========================================================================
+  // Output stage
+  // ==========================================================================
+  // With OUT_STAGE the block RAM output feeds only two registers, whose
+  // ready is registered too, so the reader's logic sees neither the slow
+  // RAM output nor a path back into the read pointer. rd_count then leaves
+  // out the entries held in the stage.
+  if (OUT_STAGE) begin : g_out_stage
+    logic [1:0][WIDTH-1:0] held;
+    logic [1:0]            held_valid;
+    logic                  take, pop;
+
+    assign fifo_pop = !held_valid[1];
+    assign take     = fifo_pop && !rd_empty_q;
+    assign pop      = rd_en && held_valid[0];
+
+    always_ff @(posedge rd_clk or posedge rd_rst_local) begin
+      if (rd_rst_local) begin
+        held_valid <= '0;
+      end else begin
+        case ({take, pop})
+          2'b10:   held_valid <= {held_valid[0], 1'b1};
+          2'b01:   held_valid <= {1'b0, held_valid[1]};
+          default: ;
+        endcase
+      end
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (take && !pop) begin
+        if (held_valid[0]) held[1] <= fifo_data;
+        else               held[0] <= fifo_data;
+      end else if (pop) begin
+        held[0] <= held_valid[1] ? held[1] : fifo_data;
+        if (take && held_valid[1]) held[1] <= fifo_data;
+      end
+    end
+
+    assign rd_data  = held[0];
+    assign rd_empty = !held_valid[0];
+  end else begin : g_direct
+    assign fifo_pop = rd_en;
+    assign rd_data  = fifo_data;
+    assign rd_empty = rd_empty_q;
   end
 
 endmodule

@@ -209,10 +209,13 @@ module readout_hub
   logic                   daq_empty;
   logic [DAQ_ADDR_BITS:0] daq_count;
 
+  // The DAQ port decodes the head word in its own cycle, so the buffer
+  // gives it registered words.
   cdc_fifo #(
     .WIDTH     (18),
     .ADDR_BITS (DAQ_ADDR_BITS),
-    .COMMIT    (1'b1)
+    .COMMIT    (1'b1),
+    .OUT_STAGE (1'b1)
   ) u_daq_buffer (
     .wr_clk      (clk_core),
     .wr_rst      (rst_core),

@@ -4,14 +4,18 @@
 # ============================================================================
 set -u
 repo=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$repo/build/unit/common
+out=${COMMON_BUILD:-$repo/build/unit/common}
 sources="$repo/rtl/common/reset_sync.sv $repo/rtl/common/cdc_sync.sv $repo/rtl/common/cdc_fifo.sv
          $repo/tests/unit/common/tb_cdc_fifo.sv"
 failures=0
 
-for variant in normal planted; do
+for variant in normal staged planted staged_planted; do
   define=""
-  [ "$variant" = planted ] && define="-DPLANT_BUG"
+  case $variant in
+    staged)         define="-DOUT_STAGE=1" ;;
+    planted)        define="-DPLANT_BUG" ;;
+    staged_planted) define="-DOUT_STAGE=1 -DPLANT_BUG" ;;
+  esac
   rm -rf "$out/$variant"
   mkdir -p "$out/$variant"
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -O2 $define --Mdir "$out/$variant" \
@@ -19,12 +23,13 @@ for variant in normal planted; do
     echo "FAIL cdc_fifo $variant: build"; failures=$((failures + 1)); continue
   fi
   "$out/$variant/tb" > "$out/$variant/run.log" 2>&1
-  if [ "$variant" = normal ]; then
-    if grep -q "^PASS cdc_fifo" "$out/$variant/run.log"; then echo "PASS cdc_fifo"
-    else echo "FAIL cdc_fifo"; failures=$((failures + 1)); fi
-  else
-    if grep -q "^FAIL cdc_fifo\|^mismatch" "$out/$variant/run.log"; then echo "PASS cdc_fifo planted fault caught"
-    else echo "FAIL cdc_fifo planted fault not caught"; failures=$((failures + 1)); fi
-  fi
+  case $variant in
+    normal|staged)
+      if grep -q "^PASS cdc_fifo" "$out/$variant/run.log"; then echo "PASS cdc_fifo $variant"
+      else echo "FAIL cdc_fifo $variant"; failures=$((failures + 1)); fi ;;
+    *)
+      if grep -q "^FAIL cdc_fifo\|^mismatch" "$out/$variant/run.log"; then echo "PASS cdc_fifo $variant fault caught"
+      else echo "FAIL cdc_fifo $variant fault not caught"; failures=$((failures + 1)); fi ;;
+  esac
 done
 exit $failures

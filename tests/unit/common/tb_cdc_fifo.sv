@@ -4,6 +4,10 @@
 
 `timescale 1ns/1ps
 
+`ifndef OUT_STAGE
+`define OUT_STAGE 0
+`endif
+
 module tb_cdc_fifo;
 
   logic wr_clk = 0, rd_clk = 0;
@@ -17,7 +21,7 @@ module tb_cdc_fifo;
   always #3.3 wr_clk = ~wr_clk;
   always #4.1 rd_clk = ~rd_clk;
 
-  cdc_fifo #(.WIDTH(18), .ADDR_BITS(6), .COMMIT(1'b1)) dut (.*);
+  cdc_fifo #(.WIDTH(18), .ADDR_BITS(6), .COMMIT(1'b1), .OUT_STAGE(`OUT_STAGE)) dut (.*);
 
   // ==========================================================================
   // Reference queue
