@@ -166,7 +166,8 @@ class Netlist:
             directions = cell.get("port_directions", {})
             self.cells[name] = {"type": cell["type"], "pins": pins,
                                 "parameters": cell.get("parameters", {}),
-                                "directions": directions}
+                                "directions": directions,
+                                "bel": str(cell.get("attributes", {}).get("NEXTPNR_BEL", ""))}
             for port, bit in pins.items():
                 if directions.get(port) == "output" and isinstance(bit, int):
                     self.driver[bit] = (name, port)
@@ -181,6 +182,11 @@ class Netlist:
         for bit, candidates in names.items():
             chosen = [name for _, name in candidates if name in preferred]
             self.net_name[bit] = chosen[0] if chosen else sorted(candidates)[0][1]
+
+    def tile_of(self, cell_name):
+        # "X25/Y75/SLICEC.FF0" lies in tile X25/Y75
+        match = re.match(r"^(X\d+/Y\d+)/", self.cells.get(cell_name, {}).get("bel", ""))
+        return match.group(1) if match else None
 
     def name_of(self, bit):
         return self.net_name.get(bit, f"<net {bit}>")

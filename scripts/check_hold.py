@@ -19,6 +19,9 @@ from check_crossings import ASYNC, CheckError, load_netlist, load_report
 # network zero delay, so this figure is ASSUMED, not taken from the tool.
 CLOCK_SKEW_NS = 0.30   # assumed
 
+# A launch and a capture in the same logic tile take their clock from the same
+# tile clock input, so no skew is added between them.
+
 # The nextpnr ECP5 model (0.11.1, speed 8), as written to its SDF, for reference.
 # The check reads every figure per instance from the SDF of the run itself.
 #   cell         pin               clock-to-out min   hold max
@@ -280,6 +283,7 @@ def analyse(timing, netlist, skew):
 
     forward = defaultdict(list)
     starts = defaultdict(list)
+    origin_of = {}
     clock_to_out = defaultdict(lambda: float("inf"))
     for from_cell, from_pin, to_cell, to_pin, minimum in timing.arcs:
         if from_cell == to_cell and (from_cell, from_pin) in clock_pins:
@@ -288,6 +292,7 @@ def analyse(timing, netlist, skew):
                 continue
             key = (net, launch_edge(netlist, from_cell, from_pin))
             starts[key].append((node(to_cell, to_pin), minimum))
+            origin_of[node(to_cell, to_pin)] = from_cell
             kind = timing.cell_types.get(from_cell, "?")
             clock_to_out[(kind, to_pin.rstrip("0123456789"))] = min(
                 clock_to_out[(kind, to_pin.rstrip("0123456789"))], minimum)
@@ -298,12 +303,15 @@ def analyse(timing, netlist, skew):
 
     # shortest path from every launch of one clock edge
     arrival = {}
+    launched_by = {}
     for key, sources in starts.items():
         best = {}
+        launch = {}
         queue = []
         for target, delay in sources:
             if delay < best.get(target, float("inf")):
                 best[target] = delay
+                launch[target] = origin_of[target]
                 heapq.heappush(queue, (delay, target))
         while queue:
             delay, current = heapq.heappop(queue)
@@ -313,8 +321,10 @@ def analyse(timing, netlist, skew):
                 total = delay + step
                 if total < best.get(target, float("inf")):
                     best[target] = total
+                    launch[target] = launch[current]
                     heapq.heappush(queue, (total, target))
         arrival[key] = best
+        launched_by[key] = launch
 
     results = []
     for (cell, pin, clock_pin, edge), hold in timing.holds.items():
@@ -325,9 +335,13 @@ def analyse(timing, netlist, skew):
         best = arrival.get((net, edge), {})
         if where is None or where not in best:
             continue
+        source = launched_by[(net, edge)][where]
+        tile = netlist.tile_of(cell)
+        same_tile = tile is not None and tile == netlist.tile_of(source)
+        used_skew = 0.0 if same_tile else skew
         results.append({"clock": net, "edge": edge, "cell": cell, "pin": pin,
-                        "arrival": best[where], "hold": hold,
-                        "margin": best[where] - hold - skew})
+                        "arrival": best[where], "hold": hold, "same_tile": same_tile,
+                        "margin": best[where] - hold - used_skew})
     return results, arrival, index, clock_to_out
 
 
@@ -390,7 +404,9 @@ def main(argv=None):
         print("check_hold: FAIL, no same-clock endpoint was found")
         return 1
 
-    print(f"hold margin = minimum arrival - hold - {args.skew:.3f} ns clock skew (assumed)")
+    print(f"hold margin = minimum arrival - hold - {args.skew:.3f} ns clock skew (assumed), "
+          "no skew when launch and capture share a logic tile")
+    print(f"{sum(r['same_tile'] for r in results)} endpoints launched from their own tile")
     print(f"{len(results)} endpoints checked, {matched} report endpoints confirmed")
     print()
     print("clock-to-out minimum from the SDF")

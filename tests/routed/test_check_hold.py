@@ -122,6 +122,29 @@ def test_shortest_of_two_paths_is_used(tmp_path, design):
     assert "worst margin 0.098 ns" in out
 
 
+def place(design, cell, bel):
+    design.cells[cell]["attributes"]["NEXTPNR_BEL"] = bel
+
+
+def test_launch_in_the_capture_tile_takes_no_skew(tmp_path, design):
+    # 0.329 + 0.120 - 0.232 = 0.217 ns with both flip-flops in tile X25/Y75
+    parts = shift_register(design, route="120:150:180")
+    place(design, "first", "X25/Y75/SLICEC.FF0")
+    place(design, "second", "X25/Y75/SLICEA.FF1")
+    code, out = check(tmp_path, design, *parts)
+    assert code == 0, out
+    assert "worst margin 0.217 ns" in out and "1 endpoints launched from their own tile" in out
+
+
+def test_launch_in_the_next_tile_takes_the_skew(tmp_path, design):
+    parts = shift_register(design, route="120:150:180")
+    place(design, "first", "X25/Y75/SLICEC.FF0")
+    place(design, "second", "X26/Y75/SLICEA.FF1")
+    code, out = check(tmp_path, design, *parts)
+    assert code == 1, out
+    assert "margin -0.083 ns" in out
+
+
 def test_crossing_paths_are_not_hold_checked(tmp_path, design):
     # first -> other is 0.070 ns of route, but between two clocks
     code, out = check(tmp_path, design, *shift_register(design))
