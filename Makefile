@@ -98,7 +98,10 @@ pins: $(BUILD)/synth/$(TOP).json
 # Place and route, every seed side by side, then the routed-design checks
 # ============================================================================
 PNR := $(BUILD)/pnr
+SEED_COMMITTED := $(firstword $(SEEDS))
 
+# nextpnr exits non-zero on a missed clock but still writes every output, so
+# the checks below judge each seed from its files.
 pnr: $(BUILD)/synth/$(TOP).json
 	mkdir -p $(PNR)
 	for seed in $(SEEDS); do \
@@ -112,17 +115,23 @@ pnr: $(BUILD)/synth/$(TOP).json
 	$(PYTHON) scripts/timing_summary.py $(PNR) $(SEEDS) > $(PNR)/timing_summary.txt || failed=1; \
 	cat $(PNR)/timing_summary.txt; \
 	for seed in $(SEEDS); do \
-	  $(PYTHON) scripts/check_crossings.py --report $(PNR)/seed$$seed.json \
-	    --netlist $(PNR)/seed$$seed.routed.json --allowed flow/crossings.txt \
+	  files="--report $(PNR)/seed$$seed.json --netlist $(PNR)/seed$$seed.routed.json"; \
+	  $(PYTHON) scripts/worst_paths.py $$files --sdf $(PNR)/seed$$seed.sdf \
+	    > $(PNR)/seed$$seed.paths.txt 2>&1 || { echo "seed $$seed: path listing FAILED"; failed=1; }; \
+	  $(PYTHON) scripts/check_crossings.py $$files --allowed flow/crossings.txt \
 	    > $(PNR)/seed$$seed.crossings.txt 2>&1 || { echo "seed $$seed: crossing check FAILED"; failed=1; }; \
-	  $(PYTHON) scripts/check_hold.py --report $(PNR)/seed$$seed.json \
-	    --netlist $(PNR)/seed$$seed.routed.json --sdf $(PNR)/seed$$seed.sdf \
+	  $(PYTHON) scripts/check_hold.py $$files --sdf $(PNR)/seed$$seed.sdf \
 	    > $(PNR)/seed$$seed.hold.txt 2>&1 || { echo "seed $$seed: hold check FAILED"; failed=1; }; \
+	  tail -1 $(PNR)/seed$$seed.crossings.txt; tail -1 $(PNR)/seed$$seed.hold.txt; \
+	  head -1 $(PNR)/seed$$seed.paths.txt; \
 	done; \
+	bash scripts/placement_png.sh $(PNR)/seed$(SEED_COMMITTED).svg $(PNR)/placement.png \
+	  || { echo "placement picture FAILED"; failed=1; }; \
+	ecppack --compress $(PNR)/seed$(SEED_COMMITTED).config $(PNR)/$(TOP).bit \
+	  || { echo "ecppack FAILED"; failed=1; }; \
 	test $$failed -eq 0
 
 bitstream: pnr
-	ecppack --compress $(PNR)/seed$(firstword $(SEEDS)).config $(PNR)/$(TOP).bit
 
 # ============================================================================
 # Planted faults

@@ -589,23 +589,32 @@ bits, 65,536 bits, in four DP16KD blocks of 1,024 x 16, one per word of the
 6.8 Resources
 -------------
 
-The planned use of the device is listed below. The LUT figures are the
-requirements' estimates, not targets.
+The planned use of the device is listed below, with the requirements' LUT
+estimates beside the logic cells of each unit as built. The built figures
+come from a flat synthesis of each unit alone (commit 6e86d65), a logic cell
+being one LUT4, two for a carry cell or a LUT RAM cell.
 
-=============================  =====  ===========  ===========  ========
-Unit                           Count  Block RAMs   Multipliers  LUTs
-=============================  =====  ===========  ===========  ========
-Lane receiver                  24     24           0            13,200
-Zero-suppression filter        24     0            96           10,800
-Event buffer bank              24     96           0            3,600
-Flag exchange and expansion    1      4            0            4,000
-Crossbar, builder, DAQ buffer  1      8            0            7,000
-Ethernet MAC with UDP          2      8            0            4,000
-Registers, timing, throttle    1      4            0            3,000
-Total                                 144          96           45,600
-Device                                208          156          83,640
-Use                                   69.2 %       61.5 %       54.5 %
-=============================  =====  ===========  ===========  ========
+=============================  =====  ===========  ===========  ========  ============
+Unit                           Count  Block RAMs   Multipliers  LUTs,     Logic cells,
+                                                                estimate  built
+=============================  =====  ===========  ===========  ========  ============
+Lane receiver                  24     36           0            13,200    13,716
+Zero-suppression filter        24     0            96           10,800    21,120
+and event buffer bank                 96                        3,600
+Flag exchange and expansion    1      6            0            4,000     4,487
+Crossbar, builder, DAQ buffer  1      4            0            7,000     2,761
+Ethernet MAC with UDP          2      3            0            4,000     4,036
+Registers, timing, throttle    1      1            0            3,000     1,900
+Total                                 146          96           45,600    48,020
+Device                                208          156          83,640    83,640
+Use                                   70.2 %       61.5 %       54.5 %    57.4 %
+=============================  =====  ===========  ===========  ========  ============
+
+The lane receivers use 12 more block RAMs than planned for their 8b/10b decode
+tables, two lanes to a table, and the flag exchange five more for the tables of
+its receive lanes. The whole design, synthesized and packed at once, takes
+51,484 logic cells (61.6 %) and 58,084 flip-flops (69.4 %) in the first routed
+run (runs/2026-12-21-full-size-routing).
 
 Two of the four PLLs are used (lower left for the core, upper left for the
 system), all four CLKDIVF and four ECLKSYNCB.
@@ -692,7 +701,7 @@ Buffer bank of 16 events of 250 words   Each of 16 slots of 256 words   Agrees
                                         words
 DAQ port about 60 % for 700 bytes       (700 + 74) x 8 bits x 100 kHz   Agrees
                                         / 1 Gb/s = 61.9 %
-70 % of block RAM                       144 / 208 = 69.2 %              Agrees
+70 % of block RAM                       146 / 208 = 70.2 % as built     Agrees
 45,600 LUTs                             Sum of the resource table       Agrees
 38 LVDS pairs                           24 + 4 + 1 + 4 + 4 + 1 = 38     Agrees
 600 crystals                            24 units x 25 crystals          Agrees
