@@ -370,10 +370,12 @@ def load_allowed(path):
     return rules
 
 
-def first_rule(rules, source, destination, sink):
+def first_rule(rules, source, destination, sink, net=""):
+    # the third field matches the sink cell or, failing that, the crossing net,
+    # because synthesis often names a capture register after another net
     for rule in rules:
         if rule["source"].search(source) and rule["destination"].search(destination) \
-                and rule["sink"].search(sink):
+                and (rule["sink"].search(sink) or (net and rule["sink"].search(net))):
             return rule
     return None
 
@@ -457,7 +459,8 @@ def judge(crossings, rules):
     classes = {}
     failures = []
     for crossing in crossings:
-        rule = first_rule(rules, crossing["source"], crossing["destination"], crossing["sink"])
+        rule = first_rule(rules, crossing["source"], crossing["destination"], crossing["sink"],
+                          crossing["net"])
         key = (crossing["source"], crossing["destination"], rule["line"] if rule else 0)
         row = classes.setdefault(key, {"rule": rule, "nets": set(), "sinks": 0, "worst": None,
                                        "logic": 0, "memory": 0, "failed": set()})
@@ -515,7 +518,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(
         description="List every clock crossing of a routed design and check it against "
                     "the crossing list (lines: source-clock-regex destination-clock-regex "
-                    "sink-cell-regex max-ns, first matching line decides).")
+                    "sink-cell-or-net-regex max-ns, first matching line decides).")
     parser.add_argument("--report", required=True, help="nextpnr --report file, with "
                         "--detailed-timing-report")
     parser.add_argument("--netlist", required=True, help="nextpnr --write file of the same run")

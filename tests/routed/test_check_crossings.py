@@ -251,3 +251,16 @@ def test_pll_lock_into_a_domain_is_an_untimed_listed_crossing(tmp_path, design):
     assert "FAIL not listed: pll/LOCK -> $glbnet$clk_b" in out and "untimed" in out
     code, out = check(tmp_path, design, nets, allowed=ALLOWED + "pll/LOCK clk_b lock_sync 1.0\n")
     assert code == 0, out
+
+
+def test_crossing_matched_by_its_net_when_the_sink_name_says_nothing(tmp_path, design):
+    # synthesis named the capture register after an unrelated net
+    design.ff("bridge.answer_FF", CLOCK_A, "answer_next", "bridge.answer_data")
+    design.ff("rx_path.stop_pulse_FF", CLOCK_B, "bridge.answer_data", "held")
+    nets = [("bridge.answer_data", "bridge.answer_FF", "Q", CLOCK_A,
+             [("rx_path.stop_pulse_FF", "M", CLOCK_B, 3.0, 3.5)])]
+    code, out = check(tmp_path, design, nets)
+    assert code == 1, out
+    assert "FAIL not listed" in out
+    code, out = check(tmp_path, design, nets, allowed=ALLOWED + "clk_a clk_b ^bridge\\.answer 16.0\n")
+    assert code == 0, out
