@@ -131,7 +131,7 @@ module lane_group
   logic [GROUP_LANES-1:0][12:0] table_entry;
 
   for (genvar i = 0; i < GROUP_LANES; i = i + 2) begin : g_table
-    link_decode_table u_table (
+    link_decode_table #(.IN_LOGIC (1'b1)) u_table (
       .clk     (sclk),
       .code_a  (table_code[i]),
       .entry_a (table_entry[i]),

@@ -1,11 +1,14 @@
 // ============================================================================
-// link_decode_table.sv : 8b/10b decode table in one block RAM, two ports
+// link_decode_table.sv : 8b/10b decode table with two ports
 // ============================================================================
 // Each entry holds, for one 10-bit code, {K, value, valid at negative
 // disparity, valid at positive, disparity after a negative start, after a
-// positive start}. An entry is read three cycles after its code.
+// positive start}. An entry is read three cycles after its code, from a block
+// RAM or, with IN_LOGIC, from logic.
 
-module link_decode_table (
+module link_decode_table #(
+  parameter bit IN_LOGIC = 1'b0
+) (
   input  logic        clk,
   input  logic [9:0]  code_a,
   output logic [12:0] entry_a,
@@ -94,25 +97,46 @@ module link_decode_table (
             six_class[12:8], ok[0], ok[1], after[0], after[1]};
   endfunction
 
-  // ==========================================================================
-  // Block RAM, registered output
-  // ==========================================================================
-  logic [12:0] table_rom [1024];
-  logic [12:0] read_a, read_b, near_a, near_b;
+  logic [12:0] near_a, near_b;
 
-  initial begin
-    for (int i = 0; i < 1024; i++) table_rom[i] = entry_of(10'(i));
-  end
+  if (IN_LOGIC) begin : g_logic
+    // ========================================================================
+    // Decode in logic
+    // ========================================================================
+    // A block RAM shared by two lanes sat too far from them in the full
+    // design for its 4.3 ns output, so the frame lanes decode in logic with
+    // the same three-cycle latency.
+    logic [9:0] held_a, held_b;
 
-  // The block RAM output is slow, so it lands in a register beside the RAM
-  // before the route to the two lanes that share the table.
-  always_ff @(posedge clk) begin
-    read_a  <= table_rom[code_a];
-    read_b  <= table_rom[code_b];
-    near_a  <= read_a;
-    near_b  <= read_b;
-    entry_a <= near_a;
-    entry_b <= near_b;
+    always_ff @(posedge clk) begin
+      held_a  <= code_a;
+      held_b  <= code_b;
+      near_a  <= entry_of(held_a);
+      near_b  <= entry_of(held_b);
+      entry_a <= near_a;
+      entry_b <= near_b;
+    end
+  end else begin : g_ram
+    // ========================================================================
+    // Block RAM, registered output
+    // ========================================================================
+    logic [12:0] table_rom [1024];
+    logic [12:0] read_a, read_b;
+
+    initial begin
+      for (int i = 0; i < 1024; i++) table_rom[i] = entry_of(10'(i));
+    end
+
+    // The block RAM output is slow, so it lands in a register beside the RAM
+    // before the route to the lane.
+    always_ff @(posedge clk) begin
+      read_a  <= table_rom[code_a];
+      read_b  <= table_rom[code_b];
+      near_a  <= read_a;
+      near_b  <= read_b;
+      entry_a <= near_a;
+      entry_b <= near_b;
+    end
   end
 
 endmodule

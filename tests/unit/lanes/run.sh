@@ -66,6 +66,19 @@ run_table() {
   else
     fail "decode table the same in synthesis and simulation"
   fi
+
+  # The frame lanes decode in logic. Its synthesized netlist must give every
+  # code the same entry as the table.
+  yosys -q -p "read_slang rtl/link/link_decode_table.sv --top link_decode_table -G IN_LOGIC=1
+               synth -flatten -top link_decode_table; rename link_decode_table link_decode_table_synth
+               write_verilog -noattr $out/table_logic_synth.v" > "$out/table_logic_yosys.log" 2>&1 &&
+    iverilog -g2012 -o "$out/tb_table_logic.vvp" rtl/link/link_decode_table.sv \
+      "$out/table_logic_synth.v" tests/unit/lanes/tb_table_logic.sv > "$out/table_logic_icarus.log" 2>&1
+  if vvp -n "$out/tb_table_logic.vvp" 2>&1 | grep -q "^PASS decode logic"; then
+    pass "decode logic after synthesis the same as the table"
+  else
+    fail "decode logic after synthesis the same as the table"
+  fi
 }
 
 # ============================================================================

@@ -13,7 +13,7 @@ module tb_table_dump;
   // highest entry first, as Yosys prints a memory's INIT parameter
   initial begin
     #1;
-    for (int i = 1023; i >= 0; i--) $write("%b", u_table.table_rom[i]);
+    for (int i = 1023; i >= 0; i--) $write("%b", u_table.g_ram.table_rom[i]);
     $write("\n");
     $finish;
   end
