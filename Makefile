@@ -99,13 +99,18 @@ pins: $(BUILD)/synth/$(TOP).json
 # ============================================================================
 PNR := $(BUILD)/pnr
 SEED_COMMITTED := $(firstword $(SEEDS))
+PNR_TIMEOUT    ?= 3h
+
+# nextpnr's static placer has stalled in its final legalisation on some seeds
+# at 71 % flip-flop use. A seed cut by the time-out leaves no report, which
+# timing_summary.py counts as a failure.
 
 # nextpnr exits non-zero on a missed clock but still writes every output, so
 # the checks below judge each seed from its files.
 pnr: $(BUILD)/synth/$(TOP).json
 	mkdir -p $(PNR)
 	for seed in $(SEEDS); do \
-	  nextpnr-ecp5 $(DEVICE_ARGS) --json $< --lpf $(LPF) --placer static --seed $$seed \
+	  timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE_ARGS) --json $< --lpf $(LPF) --placer static --seed $$seed \
 	    --pre-place flow/floorplan.py \
 	    --textcfg $(PNR)/seed$$seed.config --report $(PNR)/seed$$seed.json --detailed-timing-report \
 	    --write $(PNR)/seed$$seed.routed.json --sdf $(PNR)/seed$$seed.sdf \

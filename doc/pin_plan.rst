@@ -84,3 +84,17 @@ test.
 
 The plan was frozen when it first landed. From then on no pin, bank voltage
 or clock input moves.
+
+5 Floorplan
+===========
+
+The pre-place script flow/floorplan.py places the block RAMs of each frame
+group (its six lane FIFOs) in the block RAM rows beside the group's pins:
+columns 0 to 40 for groups 0 and 1 and 86 to 126 for groups 2 and 3, rows 40
+to 95, where the lanes enter at rows 47 to 77. The rest of the design is
+placed freely. Regions on logic cells, such as one half of the die for each
+half of the tile, stalled the static placer's final legalisation once
+flip-flop use passed 70 %, and without any region the frame groups spread
+so far that their divided clocks missed (runs/2026-12-21-full-size-routing).
+The global clock and reset buffers, PLLs and edge clock cells sit on fixed
+sites chosen by nextpnr from the pins.

@@ -1,34 +1,30 @@
 # ============================================================================
-# floorplan.py : nextpnr pre-place regions, left and right halves
+# floorplan.py : nextpnr pre-place regions
 # ============================================================================
 
 import re
 
-# Frame groups 0 and 1 and units 0 to 11 enter on the left side, the rest on
-# the right. Each half keeps a margin past the centre so the crossbar root
-# and the exchange can sit between them.
-HALVES = {
-    "left": (0, 0, 70, 95),
-    "right": (56, 0, 126, 95),
+# The block RAMs of each frame group (its lane FIFOs and 8b/10b decode
+# tables) are kept in the block RAM rows beside the group's pins, so their
+# slow outputs reach the group's logic over short routes. Only block RAMs are
+# constrained: regions on the logic cells stalled the placer's legaliser at
+# 71 % flip-flop use.
+REGIONS = {
+    "left_rams": (0, 40, 40, 95),
+    "right_rams": (86, 40, 126, 95),
 }
 
-for name, box in HALVES.items():
+for name, box in REGIONS.items():
     ctx.createRectangularRegion(name, *box)
 
-rules = [
-    (re.compile(r"^g_group\[([0-9]+)\]\."), lambda n: "left" if n < 2 else "right"),
-    (re.compile(r"^u_readout_core\.g_unit\[([0-9]+)\]\."), lambda n: "left" if n < 12 else "right"),
-]
-
-counts = {name: 0 for name in HALVES}
+group = re.compile(r"^g_group\[([0-9]+)\]\.")
+counts = {name: 0 for name in REGIONS}
 for cell_name, cell in ctx.cells:
-    for pattern, side in rules:
-        match = pattern.match(cell_name)
-        if match:
-            region = side(int(match.group(1)))
-            ctx.constrainCellToRegion(cell_name, region)
-            counts[region] += 1
-            break
+    match = group.match(cell_name)
+    if match and cell.type == "DP16KD":
+        region = "left_rams" if int(match.group(1)) < 2 else "right_rams"
+        ctx.constrainCellToRegion(cell_name, region)
+        counts[region] += 1
 
 for region, count in counts.items():
-    print(f"floorplan: {count} cells in region {region}")
+    print(f"floorplan: {count} block RAMs in region {region}")
