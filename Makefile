@@ -10,7 +10,9 @@ LPF         := constraints/ardeer_srp.lpf
 YOSYS_SHARE := $(shell yosys-config --datdir 2>/dev/null)
 CELLS_BB    := $(YOSYS_SHARE)/ecp5/cells_bb.v
 PYTHON      ?= python3
-SEEDS       ?= 1 2 3 4
+# the first seed is the committed one, the seed that met every clock in the
+# last full-size run; the others are reported beside it
+SEEDS       ?= 3 1 2 4
 
 # board package first, then the unit packages, then every other source
 ALL_SV   := $(shell find rtl -name '*.sv')

@@ -589,32 +589,34 @@ bits, 65,536 bits, in four DP16KD blocks of 1,024 x 16, one per word of the
 6.8 Resources
 -------------
 
-The planned use of the device is listed below, with the requirements' LUT
-estimates beside the logic cells of each unit as built. The built figures
-come from a flat synthesis of each unit alone (commit 6e86d65), a logic cell
-being one LUT4, two for a carry cell or a LUT RAM cell.
+The use of the device as built is listed below, with the requirements' LUT
+estimates beside the built logic cells. The logic cells come from a flat
+synthesis of each unit alone (commit 6e86d65, the lane receiver at a7183b9),
+a logic cell being one LUT4, two for a carry cell or a LUT RAM cell. The plan
+had 144 block RAMs (69.2 %).
 
 =============================  =====  ===========  ===========  ========  ============
 Unit                           Count  Block RAMs   Multipliers  LUTs,     Logic cells,
                                                                 estimate  built
 =============================  =====  ===========  ===========  ========  ============
-Lane receiver                  24     36           0            13,200    13,716
+Lane receiver                  24     24           0            13,200    16,020
 Zero-suppression filter        24     0            96           10,800    21,120
 and event buffer bank                 96                        3,600
 Flag exchange and expansion    1      6            0            4,000     4,487
 Crossbar, builder, DAQ buffer  1      4            0            7,000     2,761
 Ethernet MAC with UDP          2      3            0            4,000     4,036
 Registers, timing, throttle    1      1            0            3,000     1,900
-Total                                 146          96           45,600    48,020
+Total                                 134          96           45,600    50,324
 Device                                208          156          83,640    83,640
-Use                                   70.2 %       61.5 %       54.5 %    57.4 %
+Use                                   64.4 %       61.5 %       54.5 %    60.2 %
 =============================  =====  ===========  ===========  ========  ============
 
-The lane receivers use 12 more block RAMs than planned for their 8b/10b decode
-tables, two lanes to a table, and the flag exchange five more for the tables of
-its receive lanes. The whole design, synthesized and packed at once, takes
-51,484 logic cells (61.6 %) and 58,084 flip-flops (69.4 %) in the first routed
-run (runs/2026-12-21-full-size-routing).
+The frame lanes decode 8b/10b in logic. The flag exchange uses five block RAMs
+more than planned, for the decode tables of its receive lanes, and the
+crossbar, the MACs and the registers use fewer. The whole
+design, synthesized and packed at once, takes 54,637 logic cells (65.3 %),
+60,163 flip-flops (71.9 %) and 134 block RAMs (64.4 %) at commit a7183b9
+(runs/2026-12-21-full-size-routing).
 
 Two of the four PLLs are used (lower left for the core, upper left for the
 system), all four CLKDIVF and four ECLKSYNCB.
@@ -701,7 +703,7 @@ Buffer bank of 16 events of 250 words   Each of 16 slots of 256 words   Agrees
                                         words
 DAQ port about 60 % for 700 bytes       (700 + 74) x 8 bits x 100 kHz   Agrees
                                         / 1 Gb/s = 61.9 %
-70 % of block RAM                       146 / 208 = 70.2 % as built     Agrees
+70 % of block RAM                       144 / 208 = 69.2 % as planned   Agrees
 45,600 LUTs                             Sum of the resource table       Agrees
 38 LVDS pairs                           24 + 4 + 1 + 4 + 4 + 1 = 38     Agrees
 600 crystals                            24 units x 25 crystals          Agrees

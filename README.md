@@ -41,7 +41,7 @@ packets on a Gigabit Ethernet port.
 | `make model` | Murphi models of the neighbor exchange and the slot life cycle, with their broken copies (rumur, outside CI) |
 | `make model-figures` | Rate, throttle and data-reduction figures (outside CI) |
 | `make coverage` | Line coverage of rtl/ over the top-level cases |
-| `make pnr` | Place and route on four seeds side by side, then the routed crossing and hold checks |
+| `make pnr` | Place and route on four seeds side by side (the first, seed 3, is the committed one), then per seed the failing-path listing, the routed crossing and hold checks, a placement picture and the bitstream of the committed seed; about 40 minutes |
 | `make release` | All of the above and the bitstream, from a clean checkout |
 
 `.ci/run` installs Debian's python3-pytest and python3-numpy, checks that
@@ -55,80 +55,107 @@ Figures name the commit they come from.
 
 | Item | Result | Commit |
 |---|---|---|
-| Top-level cases | 19 of 19 pass (runs/2026-12-21-top-level-cases) | 82c2499 |
-| Line coverage of rtl/ | 96.7 % (3,489 of 3,608 lines), target 90 % | 82c2499 |
-| Unit tests with planted faults | all pass (common FIFO, lanes, exchange, readout, Ethernet, control) | a8dac3a |
-| CI in a clean clone with an empty HOME | `make test` passes in 10 min 14 s; planted faults 4 of 4 caught | 3191787 |
+| Top-level cases | 19 of 19 pass | a7183b9 |
+| Line coverage of rtl/ | 96.9 % (3,651 of 3,768 lines), target 90 % | 73abbcf |
+| Unit tests with planted faults | all pass (common FIFO with and without its output stage, lanes, exchange, readout, Ethernet, control) | a7183b9 |
+| CI in a clean clone with an empty HOME | `make test` passes in 7 min 16 s | a7183b9 |
+| Planted faults (mutation table) | 4 of 4 caught | a7183b9 |
 | Pin plan | frozen; check against the Trellis I/O database passes and fails on eleven broken copies | ef6775b |
 | Murphi models | exchange 6.48 M states in 69 s without error; slots 1.24 M states (safety), 66 k (liveness), 1.62 M (long copy) without error; all eight broken copies caught | a8dac3a |
 | Rate model, 100 kHz | busy on 0.553 % of accepts, no forced event, no overflow, worst map 5.69 us, DAQ load 63.4 % | d5cd2b4 |
-| Synthesis | 66,201 logic cells (79 %), 52,895 flip-flops, 129 of 208 block RAMs, 96 of 156 multipliers | 2d0e8b4 |
-| Place and route | placed; not routed (runs/2026-12-21-first-full-place-and-route) | 2d0e8b4 |
-| Out-of-context timing | see the table below | a8dac3a |
+| Synthesis | 54,637 logic cells (65.3 %), 60,163 flip-flops (71.9 %), 134 of 208 block RAMs, 96 of 156 multipliers | a7183b9 |
+| Place and route, four seeds | all routed; seed 3 meets every clock (core 123.5 MHz against 120, system 143.1, divided clocks 168.4 to 184.4 against 150); seeds 1, 2, 4 miss the core clock; crossing and hold checks pass on all four; bitstream packs (runs/2026-12-21-full-size-routing) | a7183b9 |
+| Out-of-context timing | see the table below | a7183b9 |
 
 Out-of-context runs put each unit alone on the device with its clocks a
 third above their targets.
 
-| Unit (one instance) | Clock, target | Fmax | Logic cells | Block RAM | Multipliers |
+| Unit (one instance) | Clock, target | Fmax, seeds 1 to 4 | Logic cells | Block RAM | Multipliers |
 |---|---|---|---|---|---|
-| lane_group | SCLK 200 MHz | 173.6 MHz, missed | 5,856 | 6 | 0 |
-| | core 160 MHz | 216.5 MHz | | | |
-| flag_exchange | core 160 MHz | 173.5 MHz | 9,024 | 1 | 0 |
-| unit_slice | core 160 MHz | 168.1, 164.9, 165.6, 169.9 MHz on seeds 1 to 4 | 1,032 | 4 | 4 |
-| readout_hub | core 160 MHz | 164.7, 156.3, 165.2, 154.4 MHz on seeds 1 to 4, missed on 2 and 4 | 4,058 | 4 | 0 |
-| | system 125 MHz | 229.2 to 240.2 MHz | | | |
-| eth_system | system 166 MHz | 149.3 MHz, missed | about 4,250 | 3 | 0 |
-| | receive 166 MHz | 196.5 and 209.4 MHz | | | |
-| | core 160 MHz | 267.9 MHz | | | |
-| core_ctrl | core 160 MHz | 168.9, 165.4, 165.3 MHz on seeds 1 to 3 | about 2,600 | 1 | 0 |
+| lane_group | SCLK 200 MHz | 162.2 MHz (one seed), missed | 4,005 | 6 | 0 |
+| | core 160 MHz | 220.9 MHz | | | |
+| flag_exchange | core 160 MHz | 162.8 MHz (one seed) | 4,487 | 6 | 0 |
+| unit_slice | core 160 MHz | 173.3, 156.3, 174.6, 164.4 MHz, missed on seed 2 | 880 | 4 | 4 |
+| readout_hub | core 160 MHz | 169.8, 186.6, 185.7, 185.6 MHz | 2,761 | 4 | 0 |
+| | system 125 MHz | 141.0 to 156.6 MHz | | | |
+| eth_system | system 166 MHz | 165.95, 172.4, 174.2, 169.2 MHz, missed on seed 1 by 0.05 MHz | 4,036 | 3 | 0 |
+| | receive 166 MHz | 181.8 to 209.6 MHz | | | |
+| | core 160 MHz | 238.2 to 273.3 MHz | | | |
+| core_ctrl | core 160 MHz | 168.9, 165.4, 165.3, 168.0 MHz | 1,900 | 1 | 0 |
+
+The logic cells are those of a flat synthesis of the unit alone (specification,
+section 6.8); nextpnr counts a few more once it packs them.
 
 ## Known issues
 
-1. **No routed full design.** The whole design places at 79 % of the logic
-   cells, and neither router converged in the runs of this release (runs/
-   2026-12-21-first-full-place-and-route). The placer estimates the core
-   clock at 67 to 73 MHz against 120 MHz and group 0's SCLK at 123 to 138
-   MHz against 150 MHz. No clock is therefore shown met, hold and the
-   routed crossing delays are unchecked, no seed was compared, and no
-   bitstream was packed. The core-clock paths are not known, because only a
-   routed report lists them.
-2. **Area above the estimate.** About 66,000 logic cells against the
-   customer's 45,600 LUTs: the lane receivers take about 976 cells a lane
-   since each lane has its own delay trainer, the exchange about 9,000 (its
-   nine link receivers and transmitters about 2,350 of them) and each unit
-   slice 1,032 after a 31 % cut. The unit slice cut stopped short of its
-   900-cell aim; the rest is in per-slot flags.
-3. **Out-of-context misses.** The lane group's SCLK reaches 173.6 MHz
-   against 200 MHz out of context, where nextpnr routes the divided clock on
-   fabric with up to 1.8 ns of skew; with the clock on its global network it
-   reached 181 to 195 MHz. The Ethernet block's system clock reaches
-   149.3 MHz against 166 MHz, and the readout hub 154.4 and 156.3 MHz on
-   seeds 4 and 2 against 160 MHz.
-4. **Release runs not made.** The full-length Verilator runs at the stated
-   rates, the smoke test on the synthesized netlist and the four-seed place
-   and route with its crossing and hold checks (scripts check_crossings.py
-   and check_hold.py, tested on small designs only) were not run. The
-   crossing allow-list flow/crossings.txt is not written yet.
-5. **Later change not built.** Per-crystal thresholds are not built; the
+1. **Every clock met on one seed only.** In the four-seed run at a7183b9
+   seed 3 meets every clock, with crossing and hold checks passing, but
+   seeds 1, 2 and 4 miss the core clock (115.4, 104.3 and 110.1 MHz against
+   120) and seed 4 also group 2's divided clock (131.8 MHz against 150). The
+   release needs a second seed. The paths are the throttle output register
+   feeding the slot logic, the run-length compare of the 240 Mb/s trainer and
+   the filter's multiplier (runs/2026-12-21-full-size-routing).
+2. **Flip-flop use at 71.9 %.** The whole design has 60,163 flip-flops. Above
+   70 % the static placer's final legalisation stalled on some seeds for
+   over 20 minutes (runs B to E of the record), and the heap placer found no
+   legal site for some flip-flops; make pnr stops a seed after PNR_TIMEOUT.
+   The filter holds 758 flip-flops a unit (18,000 in all), among them its
+   multiplier input and product registers, which Yosys keeps in the fabric
+   because it packs no register into MULT18X18D. The next step is to
+   instantiate the multipliers with their own registers.
+3. **Area above the estimate.** By unit, 50,324 logic cells against the
+   customer's 45,600 LUTs; the whole design takes 54,637 (65.3 %). The unit
+   slice (filter and bank) is 880 cells against 600 estimated, and a frame
+   lane 668 against 550 since it decodes in logic.
+4. **Out-of-context misses.** The lane group's divided clock reaches
+   162.2 MHz against 200 MHz out of context, where nextpnr routes it on
+   fabric (in the whole design it has its global network and reaches 151.6
+   to 190.0 MHz against 150). The unit slice reaches 156.3 MHz on seed 2
+   against 160 and the Ethernet system clock 165.95 MHz on seed 1 against
+   166; the other seeds meet.
+5. **Strobe capture margin.** The accept, BC0 and resync flip-flops are in
+   the fabric, and their routed input delay (3.4 to 3.7 ns on run A) is over
+   the 2.63 ns setup margin of BX_PHASE 1, its reset value, before the clock
+   insertion delay, which nextpnr does not report. Runs must set BX_PHASE to
+   2 (10.97 ns margin) until the input delay is shown to fit.
+6. **Release runs not made.** The full-length Verilator runs at the stated
+   rates and the smoke test on the synthesized netlist were not run. The
+   Murphi models were not rerun after the exchange receive path was rebuilt
+   around one shared engine; the models describe the protocol, not that
+   engine.
+7. **Later change not built.** Per-crystal thresholds are not built; the
    threshold lookup sits in one module (rtl/readout/zs_threshold.sv) for it.
-6. **Assumed figures.** The DELAYF tap of 25 ps, the MOVE pulse spacing and
+8. **Assumed figures.** The DELAYF tap of 25 ps, the MOVE pulse spacing and
    the sampling window of the cell models are assumed and unchecked against
    the device; the ECLKSYNCB STOP and CLKDIVF RST start-up sequence is not
-   implemented. The strobe and RGMII I/O budgets rest on assumed pin
-   figures, and nextpnr does not analyse I/O timing.
-7. **Margins the model shows.** In the worst legal burst with a primitives
+   implemented. The hold check assumes 0.30 ns of clock skew between logic
+   tiles and none within one tile. The strobe and RGMII I/O budgets rest on
+   assumed pin figures, and nextpnr does not analyse I/O timing.
+9. **Margins the model shows.** In the worst legal burst with a primitives
    message in flight, side messages arrive 0.16 to 0.24 us before the 4.9 us
    relay deadline. Busy falls on 0.553 % of accepts, above the 0.2 % to
    0.5 % the design review gave without the flag lane and the frame copy.
-8. **Weaknesses found and left.** The guard that holds a map at least 32
-   core cycles after its accept is shown by a unit case of the exchange
-   (with the guard at 0 the map came 10 cycles after the accept), but no
-   top-level case has every input down at an accept. An overlong message on
-   the tower-flag lane counts as bad flags only, because the message receiver
-   stops counting at its longest length. The frame checker relies on words
-   at least five cycles apart with no spare cycle. After one overflow a
-   later accept can overflow with fewer than 16 outstanding events, which
-   the held out-of-sync line already reports.
+10. **Weaknesses found and left.**
+    - The guard that holds a map at least 32 core cycles after its accept is
+      shown by a unit case of the exchange, but no top-level case has every
+      input down at an accept.
+    - An overlong message on the tower-flag lane counts as bad flags only.
+    - The exchange's shared receive engine relies on words at least five
+      cycles apart on each lane; a simulation check stops on a lost word.
+    - Lane training is shared per group: a lane that needs training waits
+      for a scan in progress, a dead lane delays its group by one comma wait
+      per scan, and the retrain wait is 3,072 to 4,096 cycles.
+    - Some lane counters and the CRC have no reset and are loaded before
+      use; only the 20 us Icarus run checks them for unknown values.
+    - The unit slice relies on the map of a slot reaching it on the down bus
+      before the builder's report command for that slot.
+    - The hub's slot RAMs hold unknown contents after a reset and are read
+      only while a slot is reserved. The Murphi slot model was not checked
+      against the cycle the hub now takes to see a reservation.
+    - The UDP checksum shortcut holds only while the IP total length is
+      below 0xFFFF, which every sent frame is.
+    - After one overflow a later accept can overflow with fewer than 16
+      outstanding events, which the held out-of-sync line already reports.
 
 ## Packages
 
