@@ -297,6 +297,10 @@ module core_ctrl
                        (!(&frame_locked_q) || !flag_locked_q || !(&group_running_q) ||
                         |(links_needed & ~neighbor_locked_q));
 
+  // The throttle registers drive pins at the bottom edge. The keep stops
+  // synthesis merging one of them with an equal register of the slot logic,
+  // which pulled slot paths out to the pin.
+  (* keep *)
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       outstanding_q    <= '0;
