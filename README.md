@@ -64,7 +64,8 @@ Figures name the commit they come from.
 | Murphi models | exchange 6.48 M states in 69 s without error; slots 1.24 M states (safety), 66 k (liveness), 1.62 M (long copy) without error; all eight broken copies caught | a8dac3a |
 | Rate model, 100 kHz | busy on 0.553 % of accepts, no forced event, no overflow, worst map 5.69 us, DAQ load 63.4 % | d5cd2b4 |
 | Synthesis | 54,637 logic cells (65.3 %), 60,163 flip-flops (71.9 %), 134 of 208 block RAMs, 96 of 156 multipliers | a7183b9 |
-| Place and route, four seeds | all routed; seed 3 meets every clock (core 123.5 MHz against 120, system 143.1, divided clocks 168.4 to 184.4 against 150); seeds 1, 2, 4 miss the core clock; crossing and hold checks pass on all four; bitstream packs (runs/2026-12-21-full-size-routing) | a7183b9 |
+| Place and route, four seeds | seed 3 meets every clock (core 120.6 MHz against 120, system 156.4 against 125, divided clocks 161.6 to 188.6 against 150, receive clocks 189.3 and 186.8 against 125); seed 1 misses group 2's divided clock (138.9 MHz), seed 2 the core clock (110.7 MHz), seed 4 was stopped while routing; crossing and hold checks pass on seeds 3, 1 and 2; bitstream packs (runs/2026-12-21-full-size-routing, run H) | ad82a81 |
+| Place and route, previous four seeds | all four routed; seed 3 met every clock, seeds 1, 2 and 4 missed the core clock (run G) | a7183b9 |
 | Out-of-context timing | see the table below | a7183b9 |
 
 Out-of-context runs put each unit alone on the device with its clocks a
@@ -88,13 +89,14 @@ section 6.8); nextpnr counts a few more once it packs them.
 
 ## Known issues
 
-1. **Every clock met on one seed only.** In the four-seed run at a7183b9
-   seed 3 meets every clock, with crossing and hold checks passing, but
-   seeds 1, 2 and 4 miss the core clock (115.4, 104.3 and 110.1 MHz against
-   120) and seed 4 also group 2's divided clock (131.8 MHz against 150). The
-   release needs a second seed. The paths are the throttle output register
-   feeding the slot logic, the run-length compare of the 240 Mb/s trainer and
-   the filter's multiplier (runs/2026-12-21-full-size-routing).
+1. **Every clock met on one seed only.** In the four-seed run at ad82a81
+   seed 3 meets every clock, with the crossing and hold checks passing, but
+   seed 1 misses group 2's divided clock (138.9 MHz against 150, one
+   endpoint in the framer's CRC check), seed 2 the core clock (110.7 MHz
+   against 120, the filter's multiplier path and the BX edge), and seed 4
+   was stopped after 33 minutes of routing with 54,473 arcs left. The
+   release needs a second seed that meets every clock
+   (runs/2026-12-21-full-size-routing, run H).
 2. **Flip-flop use at 71.9 %.** The whole design has 60,163 flip-flops. Above
    70 % the static placer's final legalisation stalled on some seeds for
    over 20 minutes (runs B to E of the record), and the heap placer found no

@@ -19,6 +19,7 @@ failed ones too.
 | E | 54eb65a | none, seeds 1 to 4; wider halves, seeds 1 and 2; heap placer seed 3 | no floorplan: seed 1 stalled in legalisation, seeds 2, 3 and 4 routed with the core at 121.1, 120.6 and 119.4 MHz; wider halves stalled; heap found no legal flip-flop site |
 | F | 54eb65a | block RAMs of each frame group beside its pins, seeds 1, 3, 4 | seeds 1 and 4 routed with the core at 111.8 and 118.9 MHz; seed 3 was still routing after 25 minutes |
 | G | a7183b9 | as F, `make pnr`, seeds 1 to 4 | all four routed in 37 minutes side by side; seed 3 meets every clock, seeds 1, 2 and 4 miss the core clock (115.4, 104.3, 110.1 MHz) and seed 4 group 2 SCLK |
+| H | ad82a81 | as G, `make pnr`, seeds 3, 1, 2, 4 | seed 3 meets every clock again; seed 1 misses only group 2 SCLK (138.9 MHz, one endpoint); seed 2 misses the core clock (110.7 MHz); seed 4 was stopped after 33 minutes of routing with 54,473 arcs left |
 
 Runs B to E stalled in the static placer's final legalisation once
 flip-flop use reached 71 % (59,467 flip-flops), just over the placer's 70 %
@@ -168,7 +169,41 @@ the 240 Mb/s trainer compares its run lengths in one cycle, and the filter's
 multiplier path runs flip-flop, MULT18X18D without its own registers,
 flip-flop. Each is a next fix; none was made in this record.
 
-placement.png shows seed 3, drawn from nextpnr's --placed-svg by
+## Run H, after two of those fixes
+
+Commit ad82a81 keeps the throttle registers from merging with the slot logic
+and compares the 240 Mb/s trainer's run lengths a cycle ahead. `make pnr`
+with SEEDS 3 1 2 4 gave the figures below; seed 4 was stopped by hand after
+33 minutes of routing (router1 at 47 s a batch, 54,473 arcs left), so the
+summary covers three seeds and the run's own summary step failed on the
+missing report, as it should.
+
+```
+clock                                      seed 3           seed 1           seed 2
+$glbnet$clk_core                      120.6 /  120.0   133.3 /  120.0   110.7 /  120.0
+$glbnet$clk_sys                       156.4 /  125.0   156.4 /  125.0   156.1 /  125.0
+$glbnet$g_group[0].u_lane_group.sclk  163.5 /  150.0   166.9 /  150.0   164.4 /  150.0
+$glbnet$g_group[1].u_lane_group.sclk  188.6 /  150.0   187.0 /  150.0   185.8 /  150.0
+$glbnet$g_group[2].u_lane_group.sclk  161.6 /  150.0   138.9 /  150.0   153.1 /  150.0
+$glbnet$g_group[3].u_lane_group.sclk  182.0 /  150.0   167.5 /  150.0   176.1 /  150.0
+$glbnet$rgmii_rxc[0]$TRELLIS_IO_IN    189.3 /  125.0   175.8 /  125.0   171.8 /  125.0
+$glbnet$rgmii_rxc[1]$TRELLIS_IO_IN    186.8 /  125.0   195.4 /  125.0   167.3 /  125.0
+u_clock_reset.clk_40                  783.7 /   40.0   883.4 /   40.0   937.2 /   40.0
+
+seed 1: 1 setup endpoints miss their clock period
+        1     -0.53  ...g_group[2].u_lane_group.sclk | ...u_lane.u_framer.crc_before -> ...u_lane.u_framer.close_bad
+seed 2: 33 setup endpoints miss their clock period
+       28     -0.70  $glbnet$clk_core | ...u_slice.u_filter.adc2 -> ...u_slice.u_filter.product3
+        5     -0.26  $glbnet$clk_core | u_core_ctrl.bx_edge -> u_core_ctrl.bx_now
+```
+
+Seed 3 uses 54,635 logic cells and 60,173 flip-flops. The crossing check
+passes on seeds 3, 1 and 2 (846 crossing nets in 74 classes) and the hold
+check with worst margins of 0.078, 0.017 and 0.078 ns; ecppack packs seed 3
+into a 1.6 MB bitstream. The throttle and trainer paths are gone. The
+framer's CRC check and the filter's multiplier path are the next fixes.
+
+placement.png shows seed 3 of run H, drawn from nextpnr's --placed-svg by
 scripts/placement_png.sh.
 
 ## Not checked
