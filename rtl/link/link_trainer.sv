@@ -208,15 +208,6 @@ module link_trainer #(
   // flip-flops' own set and reset inputs. LOAD clears the tap and the run
   // record, which the state after reset does first, and the wait counter is
   // loaded before SEEK and HOLD read it.
-  // The run record is compared a cycle ahead, which holds because RECORD
-  // never follows a state that changes the record.
-  logic not_shorter, run_empty;
-
-  always_ff @(posedge clk) begin
-    not_shorter <= run_length >= best_length;
-    run_empty   <= run_length == '0;
-  end
-
   always_ff @(posedge clk) begin
     if (!expired) countdown <= countdown - 1'b1;
 
@@ -234,11 +225,11 @@ module link_trainer #(
 
       RECORD: begin
         if (point_good) begin
-          if (run_empty) run_start <= point;
+          if (run_length == '0) run_start <= point;
           run_length <= run_length + 1'b1;
-          if (not_shorter) begin
+          if (run_length >= best_length) begin
             best_length <= run_length + 1'b1;
-            best_sum    <= {1'b0, run_empty ? point : run_start} + {1'b0, point};
+            best_sum    <= {1'b0, (run_length == '0) ? point : run_start} + {1'b0, point};
           end
         end else begin
           run_length <= '0;

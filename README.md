@@ -96,7 +96,10 @@ section 6.8); nextpnr counts a few more once it packs them.
    against 120, the filter's multiplier path and the BX edge), and seed 4
    was stopped after 33 minutes of routing with 54,473 arcs left. The
    release needs a second seed that meets every clock
-   (runs/2026-12-21-full-size-routing, run H).
+   (runs/2026-12-21-full-size-routing, run H). Run H includes a trainer
+   change of ad82a81 that was taken back in the next commit, see item 11,
+   so the design as it stands is run G's apart from the throttle
+   registers.
 2. **Flip-flop use at 71.9 %.** The whole design has 60,163 flip-flops. Above
    70 % the static placer's final legalisation stalled on some seeds for
    over 20 minutes (runs B to E of the record), and the heap placer found no
@@ -111,8 +114,8 @@ section 6.8); nextpnr counts a few more once it packs them.
    lane 668 against 550 since it decodes in logic.
 4. **Out-of-context misses.** The lane group's divided clock reaches
    162.2 MHz against 200 MHz out of context, where nextpnr routes it on
-   fabric (in the whole design it has its global network and reaches 151.6
-   to 190.0 MHz against 150). The unit slice reaches 156.3 MHz on seed 2
+   fabric (in the whole design it has its global network and reaches 131.8
+   to 190.0 MHz against 150 over runs G and H). The unit slice reaches 156.3 MHz on seed 2
    against 160 and the Ethernet system clock 165.95 MHz on seed 1 against
    166; the other seeds meet.
 5. **Strobe capture margin.** The accept, BC0 and resync flip-flops are in
@@ -158,6 +161,15 @@ section 6.8); nextpnr counts a few more once it packs them.
       below 0xFFFF, which every sent frame is.
     - After one overflow a later accept can overflow with fewer than 16
       outstanding events, which the held out-of-sync line already reports.
+11. **Thin out-of-context margin of the flag exchange.** Its unit test places
+    it alone at 160 MHz on one seed. Commit ad82a81 registered a compare in
+    the 240 Mb/s trainer, which removed a core-clock miss of run G's seed 2,
+    but the changed netlist placed the exchange at 153.6 MHz, and a
+    registered counter-pulse stage tried next gave 156.7 MHz with a
+    different path (read pointer, LUT RAM, east transmit register). Both
+    were taken back, and the exchange is again the netlist that reached
+    162.8 MHz. Its worst paths are the part-decision and transmit-select
+    logic, which need pipelining.
 
 ## Packages
 
