@@ -203,6 +203,12 @@ check with worst margins of 0.078, 0.017 and 0.078 ns; ecppack packs seed 3
 into a 1.6 MB bitstream. The throttle and trainer paths are gone. The
 framer's CRC check and the filter's multiplier path are the next fixes.
 
+The trainer change was taken back in 3c4fdfc. With it the flag exchange,
+placed alone by its unit test at 160 MHz, reached only 153.6 MHz on a path
+of its own part-decision logic, and a registered counter-pulse stage tried
+next gave 156.7 MHz on another path. The design at 3c4fdfc is therefore run
+G's apart from the throttle registers, and was not placed again.
+
 placement.png shows seed 3 of run H, drawn from nextpnr's --placed-svg by
 scripts/placement_png.sh.
 
