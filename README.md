@@ -55,11 +55,11 @@ Figures name the commit they come from.
 
 | Item | Result | Commit |
 |---|---|---|
-| Top-level cases | 19 of 19 pass | a7183b9 |
+| Top-level cases | 19 of 19 pass | 3c4fdfc |
 | Line coverage of rtl/ | 96.9 % (3,651 of 3,768 lines), target 90 % | 73abbcf |
-| Unit tests with planted faults | all pass (common FIFO with and without its output stage, lanes, exchange, readout, Ethernet, control) | a7183b9 |
-| CI in a clean clone with an empty HOME | `make test` passes in 7 min 16 s | a7183b9 |
-| Planted faults (mutation table) | 4 of 4 caught | a7183b9 |
+| Unit tests with planted faults | all pass (common FIFO with and without its output stage, lanes, exchange, readout, Ethernet, control) | 3c4fdfc |
+| CI in a clean clone with an empty HOME | `make test` passes in 7 min 3 s | 3c4fdfc |
+| Planted faults (mutation table) | 4 of 4 caught | 3c4fdfc |
 | Pin plan | frozen; check against the Trellis I/O database passes and fails on eleven broken copies | ef6775b |
 | Murphi models | exchange 6.48 M states in 69 s without error; slots 1.24 M states (safety), 66 k (liveness), 1.62 M (long copy) without error; all eight broken copies caught | a8dac3a |
 | Rate model, 100 kHz | busy on 0.553 % of accepts, no forced event, no overflow, worst map 5.69 us, DAQ load 63.4 % | d5cd2b4 |
