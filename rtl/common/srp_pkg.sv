@@ -167,7 +167,6 @@ package srp_pkg;
   localparam logic [15:0] REG_PRIM_TIMEOUT   = 16'h1009;
   localparam logic [15:0] REG_WINDOW         = 16'h100A;
   localparam logic [15:0] REG_GROUP_RESET    = 16'h100B;
-  localparam logic [15:0] REG_THRESHOLD      = 16'h1010;  // low, medium, high
   localparam logic [15:0] REG_WEIGHT         = 16'h1018;  // weights 0 to 9
   localparam logic [15:0] REG_STATUS         = 16'h1040;
   localparam logic [15:0] REG_EVENT_NUMBER   = 16'h1041;
@@ -176,6 +175,7 @@ package srp_pkg;
   localparam logic [15:0] REG_CORE_COUNTERS  = 16'h1050;  // 48 counters
   localparam logic [15:0] REG_LANE_FRAMES    = 16'h1100;  // 24 counters
   localparam logic [15:0] REG_LANE_ERRORS    = 16'h1120;  // 24 counters
+  localparam logic [15:0] REG_THRESHOLD_TABLE = 16'h2000; // + 32 unit + crystal
 
   // ==========================================================================
   // Core configuration, written only while the run is stopped
@@ -193,7 +193,6 @@ package srp_pkg;
     logic [15:0] frame_timeout;     // microseconds after the accept
     logic [15:0] prim_timeout;      // microseconds after the accept
     logic        window_5x5;
-    logic [2:0][31:0] threshold;    // signed, indexed by class
     logic [9:0][15:0] weight;       // signed, indexed by sample
   } core_config_t;
 
@@ -205,5 +204,15 @@ package srp_pkg;
   localparam logic [1:0]  DEFAULT_BX_PHASE       = 2'd1;
   localparam logic [15:0] DEFAULT_FRAME_TIMEOUT  = 16'd200;
   localparam logic [15:0] DEFAULT_PRIM_TIMEOUT   = 16'd100;
+
+  // ==========================================================================
+  // Threshold table write bus
+  // ==========================================================================
+  typedef struct packed {
+    logic        valid;
+    logic [4:0]  unit;
+    logic [4:0]  crystal;
+    logic [31:0] data;              // signed
+  } table_write_t;
 
 endpackage

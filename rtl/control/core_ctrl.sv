@@ -29,6 +29,8 @@ module core_ctrl
 
   output core_config_t cfg,
   output logic        us_tick,
+  output table_write_t threshold_write,
+  output logic        clearing,
 
   // events and slots
   output logic        ev_accept,
@@ -425,6 +427,8 @@ module core_ctrl
     .cfg                 (cfg),
     .group_reset_request (group_reset_request),
     .counter_clear       (counter_clear),
+    .threshold_write     (threshold_write),
+    .clearing            (clearing),
     .outstanding         (outstanding),
     .events_outstanding  (events_outstanding),
     .warning             (throttle_warning),

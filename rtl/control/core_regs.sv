@@ -21,6 +21,10 @@ module core_regs
   output logic [3:0]  group_reset_request,
   output logic        counter_clear,
 
+  // threshold table
+  output table_write_t threshold_write,
+  output logic        clearing,
+
   // status
   input  logic [4:0]  outstanding,
   input  logic        events_outstanding,
@@ -54,7 +58,8 @@ module core_regs
     KIND_PULSE,
     KIND_STATUS,
     KIND_COUNTER,
-    KIND_ZERO
+    KIND_ZERO,
+    KIND_TABLE
   } kind_t;
 
   logic [15:0] addr;
@@ -63,11 +68,14 @@ module core_regs
   kind_t       kind;
   logic [6:0]  index;
   logic [6:0]  offset;
-  logic        core_block, lane_block;
+  logic        core_block, lane_block, table_block;
 
-  assign offset     = addr[6:0];
-  assign core_block = addr[15:7] == REG_RUN_CONTROL[15:7];
-  assign lane_block = addr[15:6] == REG_LANE_FRAMES[15:6];
+  // table entries: units 0 to 23, crystals 0 to 24
+  assign offset      = addr[6:0];
+  assign core_block  = addr[15:7] == REG_RUN_CONTROL[15:7];
+  assign lane_block  = addr[15:6] == REG_LANE_FRAMES[15:6];
+  assign table_block = addr[15:10] == REG_THRESHOLD_TABLE[15:10] && !(addr[9] && addr[8])
+                       && (!(addr[4] && addr[3]) || addr[2:0] == 3'd0);
 
   always_comb begin
     kind  = KIND_NONE;
@@ -79,7 +87,6 @@ module core_regs
         7'h05, 7'h06, 7'h07, 7'h08,
         7'h09, 7'h0A:                  kind = KIND_CONFIG;
         7'h0B:                         kind = KIND_PULSE;
-        7'h10, 7'h11, 7'h12:           kind = KIND_CONFIG;
         7'b001_1???, 7'h20, 7'h21:     kind = KIND_CONFIG;
         7'b100_00??:                   kind = KIND_STATUS;
         7'b101_????, 7'b110_????:      kind = KIND_COUNTER;
@@ -90,6 +97,8 @@ module core_regs
     end else if (lane_block && !(addr[4] && addr[3])) begin
       kind  = KIND_COUNTER;
       index = (addr[5] ? 7'd64 : 7'd40) + {2'b00, addr[4:0]};
+    end else if (table_block) begin
+      kind  = KIND_TABLE;
     end
   end
 
@@ -108,7 +117,6 @@ module core_regs
   logic [15:0] frame_timeout;
   logic [15:0] prim_timeout;
   logic        window_5x5;
-  logic [2:0][31:0] threshold;
   logic [9:0][15:0] weight;
 
   // weights sit at offsets 0x18 to 0x21
@@ -122,7 +130,7 @@ module core_regs
   // The address is decoded into a registered one-hot hit before the execute
   // cycle, so the register enables and the answer have only an AND-OR of
   // registered terms behind them. An address that answers 0 sets no select.
-  localparam int READ_WORDS = 28;
+  localparam int READ_WORDS = 25;
 
   logic [READ_WORDS-1:0][31:0] read_word;
   logic [READ_WORDS-1:0]       read_hit, hit, read_select;
@@ -139,16 +147,13 @@ module core_regs
   assign read_word[8]  = {16'd0, frame_timeout};
   assign read_word[9]  = {16'd0, prim_timeout};
   assign read_word[10] = {31'd0, window_5x5};
-  assign read_word[11] = threshold[0];
-  assign read_word[12] = threshold[1];
-  assign read_word[13] = threshold[2];
   for (genvar w = 0; w < 10; w++) begin : g_weight_word
-    assign read_word[14 + w] = {16'd0, weight[w]};
+    assign read_word[11 + w] = {16'd0, weight[w]};
   end
-  assign read_word[24] = {19'd0, waiting, error, out_of_sync, busy, warning, 3'd0, outstanding};
-  assign read_word[25] = {8'd0, last_number};
-  assign read_word[26] = {8'd0, frame_locked};
-  assign read_word[27] = {27'd0, neighbor_locked, flag_locked};
+  assign read_word[21] = {19'd0, waiting, error, out_of_sync, busy, warning, 3'd0, outstanding};
+  assign read_word[22] = {8'd0, last_number};
+  assign read_word[23] = {8'd0, frame_locked};
+  assign read_word[24] = {27'd0, neighbor_locked, flag_locked};
 
   always_comb begin
     read_hit = '0;
@@ -156,9 +161,8 @@ module core_regs
       7'h00, 7'h01, 7'h02, 7'h03,
       7'h04, 7'h05, 7'h06, 7'h07,
       7'h08, 7'h09, 7'h0A:           read_hit[5'(offset[3:0])]           = 1'b1;
-      7'h10, 7'h11, 7'h12:           read_hit[5'd11 + 5'(offset[1:0])]   = 1'b1;
-      7'b001_1???, 7'h20, 7'h21:     read_hit[5'd14 + 5'(weight_index)]  = 1'b1;
-      7'b100_00??:                   read_hit[5'd24 + 5'(offset[1:0])]   = 1'b1;
+      7'b001_1???, 7'h20, 7'h21:     read_hit[5'd11 + 5'(weight_index)]  = 1'b1;
+      7'b100_00??:                   read_hit[5'd21 + 5'(offset[1:0])]   = 1'b1;
       default: ;
     endcase
   end
@@ -179,6 +183,12 @@ module core_regs
   // Configuration writes are refused during a run and while any slot is
   // still reserved, and so is setting run enable while a slot is reserved,
   // so no event in flight sees its configuration change.
+  //
+  // An accepted table write is answered only once the slices hold it, from
+  // its write on the bus through the side and slice stages, so a request
+  // that follows the answer sees the new entry. Every request is answered
+  // as core down while the clearing sweep runs. The register bridge already
+  // holds requests back until then, and the bus is busy with the sweep.
   logic config_refused, run_refused;
 
   assign config_refused = run_enable || events_outstanding;
@@ -189,30 +199,38 @@ module core_regs
     DECODE,
     EXECUTE,
     ANSWER,
-    COUNTER
+    COUNTER,
+    TABLE_SIDE,
+    TABLE_SLICE
   } state_t;
 
-  state_t     state;
-  kind_t      kind_q;
-  logic [6:0] index_q;
-  logic [7:0] status;
+  state_t      state;
+  kind_t       kind_q;
+  logic [6:0]  index_q;
+  logic [7:0]  status;
+  logic        table_select, table_written, table_write;
+  logic [31:0] table_data, table_value;
+
+  assign table_value = table_written ? wdata : table_data;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state        <= IDLE;
-      addr         <= '0;
-      write        <= 1'b0;
-      wdata        <= '0;
-      status       <= STATUS_OK;
-      reg_ack      <= 1'b0;
-      reg_status   <= STATUS_OK;
-      reg_rdata    <= '0;
-      counter_read <= 1'b0;
+      state         <= IDLE;
+      addr          <= '0;
+      write         <= 1'b0;
+      wdata         <= '0;
+      status        <= STATUS_OK;
+      reg_ack       <= 1'b0;
+      reg_status    <= STATUS_OK;
+      reg_rdata     <= '0;
+      counter_read  <= 1'b0;
       counter_index <= '0;
-      kind_q       <= KIND_NONE;
-      index_q      <= '0;
-      hit          <= '0;
-      read_select  <= '0;
+      kind_q        <= KIND_NONE;
+      index_q       <= '0;
+      hit           <= '0;
+      read_select   <= '0;
+      table_select  <= 1'b0;
+      table_written <= 1'b0;
     end else begin
       reg_ack      <= 1'b0;
       counter_read <= 1'b0;
@@ -235,10 +253,13 @@ module core_regs
         end
 
         EXECUTE: begin
-          state       <= ANSWER;
-          status      <= STATUS_OK;
-          read_select <= '0;
-          case (kind_q)
+          state         <= ANSWER;
+          status        <= STATUS_OK;
+          read_select   <= '0;
+          table_select  <= 1'b0;
+          table_written <= table_write;
+          if (clearing) status <= STATUS_CORE_DOWN;
+          else case (kind_q)
             KIND_NONE:
               status <= STATUS_BAD_ADDRESS;
             KIND_CONFIG: begin
@@ -262,14 +283,25 @@ module core_regs
                 counter_index <= index_q;
                 state         <= COUNTER;
               end
+            KIND_TABLE: begin
+              table_select <= 1'b1;
+              if (write) begin
+                state <= TABLE_SIDE;
+                if (config_refused) status <= STATUS_REFUSED;
+              end
+            end
             default: ;
           endcase
         end
 
+        // stage 0 of the bus, then the side stage
+        TABLE_SIDE:  state <= TABLE_SLICE;
+        TABLE_SLICE: state <= ANSWER;
+
         ANSWER: begin
           reg_ack    <= 1'b1;
           reg_status <= status;
-          reg_rdata  <= read_value;
+          reg_rdata  <= table_select ? table_value : read_value;
           state      <= IDLE;
         end
 
@@ -290,11 +322,13 @@ module core_regs
   // ==========================================================================
   // Configuration and pulse registers
   // ==========================================================================
-  logic config_write, run_write, pulse_write;
+  logic execute, config_write, run_write, pulse_write;
 
-  assign config_write = state == EXECUTE && write && kind_q == KIND_CONFIG && !config_refused;
-  assign run_write    = state == EXECUTE && write && kind_q == KIND_RUN && !run_refused;
-  assign pulse_write  = state == EXECUTE && write && kind_q == KIND_PULSE;
+  assign execute      = state == EXECUTE && write && !clearing;
+  assign config_write = execute && kind_q == KIND_CONFIG && !config_refused;
+  assign run_write    = execute && kind_q == KIND_RUN && !run_refused;
+  assign pulse_write  = execute && kind_q == KIND_PULSE;
+  assign table_write  = execute && kind_q == KIND_TABLE && !config_refused;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -310,7 +344,6 @@ module core_regs
       frame_timeout   <= DEFAULT_FRAME_TIMEOUT;
       prim_timeout    <= DEFAULT_PRIM_TIMEOUT;
       window_5x5      <= 1'b0;
-      threshold       <= '0;
       weight          <= '0;
     end else begin
       if (run_write) run_enable <= wdata[0];
@@ -331,10 +364,8 @@ module core_regs
         if (hit[8])  frame_timeout   <= wdata[15:0];
         if (hit[9])  prim_timeout    <= wdata[15:0];
         if (hit[10]) window_5x5      <= wdata[0];
-        for (int t = 0; t < 3; t++)
-          if (hit[11 + t]) threshold[t] <= wdata;
         for (int w = 0; w < 10; w++)
-          if (hit[14 + w]) weight[w] <= wdata[15:0];
+          if (hit[11 + w]) weight[w] <= wdata[15:0];
       end
     end
   end
@@ -342,7 +373,7 @@ module core_regs
   // field order of core_config_t
   assign cfg = {run_enable, board_id, neighbor_absent, class_table, map_deadline,
                 relay_deadline, warning_level, busy_level, bx_phase, frame_timeout,
-                prim_timeout, window_5x5, threshold, weight};
+                prim_timeout, window_5x5, weight};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -353,5 +384,23 @@ module core_regs
       counter_clear       <= pulse_write && wdata[4];
     end
   end
+
+  // ==========================================================================
+  // Threshold table
+  // ==========================================================================
+  // The table block's address bits 9 to 0 are the index u * 32 + c. A read
+  // takes the master copy two edges after the address is latched, in time
+  // for the answer cycle.
+  threshold_master u_master (
+    .clk         (clk),
+    .rst         (rst),
+    .write       (table_write),
+    .write_index (addr[9:0]),
+    .write_data  (wdata),
+    .read_index  (addr[9:0]),
+    .read_data   (table_data),
+    .bus         (threshold_write),
+    .clearing    (clearing)
+  );
 
 endmodule

@@ -26,7 +26,8 @@ module eth_reg_bridge
   output logic [31:0] creg_wdata,
   input  logic        creg_ack,
   input  logic [7:0]  creg_status,
-  input  logic [31:0] creg_rdata
+  input  logic [31:0] creg_rdata,
+  input  logic        clearing
 );
 
   // Four-phase handshake: request_level rises, the core side executes and
@@ -50,13 +51,23 @@ module eth_reg_bridge
   // ==========================================================================
   // Core state seen from the system domain
   // ==========================================================================
-  logic core_reset_seen, core_running, core_down;
+  // The core counts as down until its threshold table has been cleared
+  // after a core reset. The clearing level rises with rst_core, so the two
+  // synchronized levels overlap and leave no gap between them.
+  logic core_reset_seen, clearing_seen, core_running, core_down;
 
   cdc_sync u_core_reset_sync (
     .clk (clk_sys),
     .rst (rst_sys),
     .d   (rst_core),
     .q   (core_reset_seen)
+  );
+
+  cdc_sync u_clearing_sync (
+    .clk (clk_sys),
+    .rst (rst_sys),
+    .d   (clearing),
+    .q   (clearing_seen)
   );
 
   eth_clock_monitor u_core_monitor (
@@ -69,7 +80,7 @@ module eth_reg_bridge
 
   always_ff @(posedge clk_sys or posedge rst_sys) begin
     if (rst_sys) core_down <= 1'b1;
-    else         core_down <= core_reset_seen || !core_running;
+    else         core_down <= core_reset_seen || clearing_seen || !core_running;
   end
 
   // ==========================================================================

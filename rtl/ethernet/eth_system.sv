@@ -38,6 +38,7 @@ module eth_system
   input  logic            creg_ack,
   input  logic [7:0]      creg_status,
   input  logic [31:0]     creg_rdata,
+  input  logic            core_clearing,
 
   output logic            core_reset_request,
   input  logic [6:0]      clock_status
@@ -390,7 +391,8 @@ module eth_system
     .creg_wdata    (creg_wdata),
     .creg_ack      (creg_ack),
     .creg_status   (creg_status),
-    .creg_rdata    (creg_rdata)
+    .creg_rdata    (creg_rdata),
+    .clearing      (core_clearing)
   );
 
   // ==========================================================================

@@ -10,6 +10,7 @@ module readout_core
   input  logic                              rst_core,
   input  core_config_t                      cfg,
   input  logic                              us_tick,
+  input  table_write_t                      threshold_write,
 
   // events and slots
   input  logic                              ev_accept,
@@ -54,7 +55,7 @@ module readout_core
 
   slice_down_t [1:0]                  down;
   logic [1:0][9:0][15:0]              weight;
-  logic [1:0][2:0][31:0]              threshold;
+  table_write_t [1:0]                 threshold_side;
   logic [UNITS-1:0][15:0]             up_data;
   logic [UNITS-1:0][SLICE_COUNTS-1:0] up_count;
 
@@ -95,7 +96,8 @@ module readout_core
     .prim_rd_data     (prim_rd_data),
     .down             (down),
     .weight           (weight),
-    .threshold        (threshold),
+    .threshold_write  (threshold_write),
+    .threshold_side   (threshold_side),
     .up_data          (up_data),
     .up_count         (up_count),
     .clk_sys          (clk_sys),
@@ -122,7 +124,7 @@ module readout_core
       .frame_locked (frame_locked[u]),
       .down         (down[SIDE]),
       .weight       (weight[SIDE]),
-      .threshold    (threshold[SIDE]),
+      .threshold_write (threshold_side[SIDE]),
       .up_data      (up_data[u]),
       .up_count     (up_count[u]),
       .lane_silent  (frame_silent[u])

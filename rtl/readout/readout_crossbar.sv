@@ -12,14 +12,14 @@ module readout_crossbar
   // centre side
   input  slice_down_t                           down_in,
   input  logic [9:0][15:0]                      weight_in,
-  input  logic [2:0][31:0]                      threshold_in,
+  input  table_write_t                          table_in,
   output logic [15:0]                           gather_data,
   output logic [SLICE_COUNTS-1:0][4:0]          count_sum,
 
   // bank side, index 0 left (units 0 to 11) and 1 right (units 12 to 23)
   output slice_down_t [1:0]                     down_out,
   output logic [1:0][9:0][15:0]                 weight_out,
-  output logic [1:0][2:0][31:0]                 threshold_out,
+  output table_write_t [1:0]                    table_out,
   input  logic [UNITS-1:0][15:0]                up_data,
   input  logic [UNITS-1:0][SLICE_COUNTS-1:0]    up_count
 );
@@ -45,17 +45,19 @@ module readout_crossbar
     end
   end
 
-  // The weights and thresholds change only while the run is stopped, so one
-  // register per side is enough to cut the path across the die.
+  // The weights change only while the run is stopped, so one register per
+  // side is enough to cut the path across the die. The threshold table
+  // writes take the same single stage per side, and the slices add their
+  // own.
   (* keep *)
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      weight_out    <= '0;
-      threshold_out <= '0;
+      weight_out <= '0;
+      table_out  <= '0;
     end else begin
       for (int side = 0; side < 2; side++) begin
-        weight_out[side]    <= weight_in;
-        threshold_out[side] <= threshold_in;
+        weight_out[side] <= weight_in;
+        table_out[side]  <= table_in;
       end
     end
   end

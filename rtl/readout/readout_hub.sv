@@ -42,7 +42,8 @@ module readout_hub
   // slices
   output slice_down_t [1:0]                     down,
   output logic [1:0][9:0][15:0]                 weight,
-  output logic [1:0][2:0][31:0]                 threshold,
+  input  table_write_t                          threshold_write,
+  output table_write_t [1:0]                    threshold_side,
   input  logic [UNITS-1:0][15:0]                up_data,
   input  logic [UNITS-1:0][SLICE_COUNTS-1:0]    up_count,
 
@@ -190,12 +191,12 @@ module readout_hub
     .rst           (rst_core),
     .down_in       (down_in),
     .weight_in     (cfg.weight),
-    .threshold_in  (cfg.threshold),
+    .table_in      (threshold_write),
     .gather_data   (gather_data),
     .count_sum     (slice_sum),
     .down_out      (down),
     .weight_out    (weight),
-    .threshold_out (threshold),
+    .table_out     (threshold_side),
     .up_data       (up_data),
     .up_count      (up_count)
   );

@@ -23,7 +23,7 @@ module unit_slice
   // hub
   input  slice_down_t               down,
   input  logic [9:0][15:0]          weight,
-  input  logic [2:0][31:0]          threshold,
+  input  table_write_t              threshold_write,
   output logic [15:0]               up_data,
   output logic [SLICE_COUNTS-1:0]   up_count,
   output logic                      lane_silent
@@ -213,7 +213,16 @@ module unit_slice
   // Filter and keep masks
   // ==========================================================================
   logic [CRYSTALS-1:0] keep_mask;
-  logic [4:0]          keep_count;
+  logic [4:0]          keep_count, limit_crystal;
+  logic [31:0]         limit;
+
+  threshold_table #(.UNIT(UNIT)) u_thresholds (
+    .clk     (clk),
+    .rst     (rst),
+    .write   (threshold_write),
+    .crystal (limit_crystal),
+    .value   (limit)
+  );
 
   zs_filter u_filter (
     .clk        (clk),
@@ -222,7 +231,8 @@ module unit_slice
     .runnable   (runnable),
     .run_slot   (here),
     .weight     (weight),
-    .threshold  (threshold),
+    .crystal    (limit_crystal),
+    .limit      (limit),
     .rd_addr    (filter_addr),
     .rd_grant   (!serial_req),
     .rd_row     (rd_row),

@@ -10,11 +10,13 @@ module zs_filter
   input  logic                      rst,
   input  logic                      resync,
 
-  // slot offered for a run, and the weights and thresholds
+  // slot offered for a run, the weights, and the threshold table read
+  // port, whose value follows the crystal index by one cycle
   input  logic                      runnable,
   input  logic [SLOT_BITS-1:0]      run_slot,
   input  logic [9:0][15:0]          weight,
-  input  logic [2:0][31:0]          threshold,
+  output logic [4:0]                crystal,
+  input  logic [31:0]               limit,
 
   // shared bank read port, taken whenever the serializer leaves it free
   output logic [BANK_ADDR_BITS-1:0] rd_addr,
@@ -344,24 +346,9 @@ module zs_filter
   // ==========================================================================
   // Threshold and keep mask
   // ==========================================================================
-  // The crystal count runs at the accumulator so that a per-crystal table
-  // can be read a cycle ahead of the comparison.
-  logic [1:0]  filter_class;
-  logic [4:0]  crystal;
-  logic [31:0] limit;
-  logic        keep7, v7;
-
-  // only medium units are filtered
-  assign filter_class = CLASS_MEDIUM;
-
-  zs_threshold u_threshold (
-    .clk        (clk),
-    .rst        (rst),
-    .threshold  (threshold),
-    .class_code (filter_class),
-    .crystal    (crystal),
-    .value      (limit)
-  );
+  // The crystal count runs at the accumulator so that the threshold table
+  // is read a cycle ahead of the comparison.
+  logic keep7, v7;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

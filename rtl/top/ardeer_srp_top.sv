@@ -98,6 +98,8 @@ module ardeer_srp_top
   logic [15:0] creg_addr;
   logic [31:0] creg_wdata, creg_rdata;
   logic [7:0]  creg_status;
+  table_write_t threshold_write;
+  logic        clearing;
 
   logic [UNITS-1:0] frame_locked, frame_silent;
   logic [UNITS-1:0] lane_frame_pulse, lane_error_pulse;
@@ -128,6 +130,8 @@ module ardeer_srp_top
     .reg_rdata           (creg_rdata),
     .cfg                 (cfg),
     .us_tick             (us_tick),
+    .threshold_write     (threshold_write),
+    .clearing            (clearing),
     .ev_accept           (ev_accept),
     .ev_number           (ev_number),
     .ev_bx               (ev_bx),
@@ -219,6 +223,7 @@ module ardeer_srp_top
     .rst_core         (rst_core),
     .cfg              (cfg),
     .us_tick          (us_tick),
+    .threshold_write  (threshold_write),
     .ev_accept        (ev_accept),
     .ev_number        (ev_number),
     .ev_bx            (ev_bx),
@@ -281,6 +286,7 @@ module ardeer_srp_top
     .creg_ack           (creg_ack),
     .creg_status        (creg_status),
     .creg_rdata         (creg_rdata),
+    .core_clearing      (clearing),
     .core_reset_request (core_reset_request),
     .clock_status       ({machine_running, group_running, pll_locked})
   );

@@ -4,7 +4,7 @@
 
 import json
 
-from routed_design import CLOCK_A, CLOCK_B, report, run
+from routed_design import CLOCK_A, CLOCK_B, ROOT, report, run
 
 ALLOWED = """\
 # source   destination   sink            ns
@@ -278,3 +278,27 @@ def test_clock_cell_control_input_is_an_async_listed_crossing(tmp_path, design):
     assert "FAIL not listed" in out and "eclk_sync" in out
     code, out = check(tmp_path, design, nets, allowed=allowed + "clk_a <async> \\.stop 8.33\n")
     assert code == 0, out
+
+
+# ============================================================================
+# The project's crossing list
+# ============================================================================
+
+def test_table_clearing_level_is_listed_only_through_its_synchronizer(tmp_path, design):
+    core, system = "$glbnet$clk_core", "$glbnet$clk_sys"
+    design.clock(core)
+    design.clock(system)
+    design.ff("u_core_ctrl.u_regs.u_master.clearing_DFF", core, "clearing_next", "clearing")
+    design.ff("u_eth_system.u_bridge.u_clearing_sync.meta_DFF", system, "clearing", "meta")
+    sinks = [("u_eth_system.u_bridge.u_clearing_sync.meta_DFF", "M", system, 2.0, 2.4)]
+    nets = [("clearing", "u_core_ctrl.u_regs.u_master.clearing_DFF", "Q", core, sinks)]
+    allowed = (ROOT / "flow" / "crossings.txt").read_text()
+    code, out = check(tmp_path, design, nets, allowed=allowed)
+    assert code == 0, out
+
+    # the level taken straight into the core-down register is not
+    design.ff("u_eth_system.u_bridge.core_down_DFF", system, "clearing", "core_down")
+    sinks.append(("u_eth_system.u_bridge.core_down_DFF", "M", system, 2.0, 2.4))
+    code, out = check(tmp_path, design, nets, allowed=allowed)
+    assert code == 1, out
+    assert "FAIL not listed" in out and "core_down_DFF/M" in out

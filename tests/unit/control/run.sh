@@ -17,6 +17,7 @@ rtl=(
   rtl/common/cdc_sync.sv
   rtl/clocking/clock_reset.sv
   rtl/control/core_counters.sv
+  rtl/control/threshold_master.sv
   rtl/control/core_regs.sv
   rtl/control/core_ctrl.sv
 )
@@ -75,6 +76,26 @@ run_planted tb_core_ctrl busy13 "FAIL no overflow for the largest legal burst af
 run_planted tb_core_ctrl bxref "FAIL phase 1 latency"
 run_planted tb_core_ctrl inflight "FAIL configuration write 0x1001 refused while slots reserved"
 run_planted tb_core_ctrl silent "FAIL silent frame lane raises the error line"
+
+# register unit that answers a table write a cycle before the slices hold it
+mkdir -p "$build/early_ack"
+sed -e 's/TABLE_SIDE:  state <= TABLE_SLICE;/TABLE_SIDE:  state <= ANSWER;/' rtl/control/core_regs.sv \
+  > "$build/early_ack/core_regs.sv"
+! cmp -s rtl/control/core_regs.sv "$build/early_ack/core_regs.sv" \
+  || { echo "FAIL the early_ack fault changed nothing"; exit 1; }
+verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style \
+  -CFLAGS -O2 --top-module tb_core_ctrl -Mdir "$build/early_ack/obj" sim/models/ecp5_prims.sv \
+  $(printf '%s\n' "${rtl[@]}" | sed "s|^rtl/control/core_regs.sv$|$build/early_ack/core_regs.sv|") \
+  tests/unit/control/tb_core_ctrl.sv > "$build/early_ack/build.log" 2>&1 \
+  || { grep -E "%Error|error:" "$build/early_ack/build.log" | head -20; echo "FAIL build early_ack"; exit 1; }
+timeout 1200 "$build/early_ack/obj/Vtb_core_ctrl" > "$build/early_ack/run.log" 2>&1 || true
+if grep -q "^FAIL tb_core_ctrl:" "$build/early_ack/run.log" \
+   && grep -q "FAIL write: write answered after 5 cycles" "$build/early_ack/run.log"; then
+  echo "tb_core_ctrl: planted fault early_ack caught"
+else
+  echo "FAIL tb_core_ctrl: planted fault early_ack not caught"
+  exit 1
+fi
 
 # four-state run in Icarus
 iverilog -g2012 -o "$build/tb_core_ctrl.vvp" -s tb_core_ctrl sim/models/ecp5_prims.sv \

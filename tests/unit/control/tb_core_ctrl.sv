@@ -84,6 +84,8 @@ module tb_core_ctrl;
   logic [UNITS-1:0] lane_frame_pulse = '0, lane_error_pulse = '0;
   logic [15:0] exchange_count = '0, readout_count = '0;
   logic [3:0] group_reset_request;
+  table_write_t threshold_write;
+  logic clearing;
 
   // input registers of the strobes' I/O cells, as in the top level
   always @(posedge clk_core) begin
@@ -116,6 +118,8 @@ module tb_core_ctrl;
     .reg_rdata           (reg_rdata),
     .cfg                 (cfg),
     .us_tick             (us_tick),
+    .threshold_write     (threshold_write),
+    .clearing            (clearing),
     .ev_accept           (ev_accept),
     .ev_number           (ev_number),
     .ev_bx               (ev_bx),
@@ -199,10 +203,44 @@ module tb_core_ctrl;
       check(int'(dut.outstanding) == $countones(slot_busy),
             $sformatf("outstanding %0d with %0d slots reserved", dut.outstanding,
                       $countones(slot_busy)));
+    if (!rst_core && !clearing && threshold_write.valid)
+      check(busy_before == '0 && !run_before,
+            $sformatf("table write on the bus with slots %04x reserved", busy_before));
     settings_before = cfg[CONFIG_BITS-2:0];
     busy_before     = slot_busy;
     run_before      = cfg.run_enable;
     reset_before    = rst_core;
+  end
+
+  // Core edges of the last request, answer and bus write, each counted on
+  // the edge that ends its cycle, and the clearing sweep after the last
+  // core reset: its cycles and whether it wrote 0 to every index in order.
+  int           core_edge = 0, request_edge = 0, answer_edge = 0, bus_edge = 0;
+  int           bus_writes = 0, clear_cycles = 0, sweep_writes = 0;
+  bit           sweep_in_order = 1'b1;
+  table_write_t bus_last;
+
+  always @(posedge clk_core) begin
+    core_edge++;
+    if (reg_req) request_edge = core_edge;
+    if (reg_ack) answer_edge = core_edge;
+    if (rst_core) begin
+      clear_cycles   = 0;
+      sweep_writes   = 0;
+      sweep_in_order = 1'b1;
+    end else if (clearing) begin
+      clear_cycles++;
+      if (threshold_write.valid) begin
+        if ({threshold_write.unit, threshold_write.crystal} != 10'(sweep_writes) ||
+            threshold_write.data != '0)
+          sweep_in_order = 1'b0;
+        sweep_writes++;
+      end
+    end else if (threshold_write.valid) begin
+      bus_edge = core_edge;
+      bus_last = threshold_write;
+      bus_writes++;
+    end
   end
 
   // ==========================================================================
@@ -354,9 +392,6 @@ module tb_core_ctrl;
 
     reg_write(REG_BOARD_ID, 32'h5A, STATUS_OK);
     expect_reg(REG_BOARD_ID, 32'h5A);
-    reg_write(REG_THRESHOLD + 16'd2, 32'hFFFF_FF9C, STATUS_OK);
-    expect_reg(REG_THRESHOLD + 16'd2, 32'hFFFF_FF9C);
-    check(cfg.threshold[2] == 32'hFFFF_FF9C, "cfg threshold 2");
     reg_write(REG_WEIGHT + 16'd9, 32'h0001_8001, STATUS_OK);
     expect_reg(REG_WEIGHT + 16'd9, 32'h0000_8001);
     reg_write(REG_BX_PHASE, 32'd3, STATUS_OK);
@@ -377,6 +412,89 @@ module tb_core_ctrl;
 
     reg_read(REG_STATUS, value);
     check(value[12] && value[10] && value[9], "waiting, busy and out of sync after reset");
+  endtask
+
+  // Latencies in core cycles from the request to the answer: 6 for a table
+  // write, 4 for a table read as for every other register. The bus carries
+  // an accepted write 3 cycles after the request, so the answer comes 3
+  // cycles after stage 0 and 1 after the slices write it.
+  logic [31:0] value_seen;
+
+  localparam int TABLE_WRITE_CYCLES = 6;
+  localparam int TABLE_READ_CYCLES  = 4;
+  localparam int TABLE_BUS_CYCLES   = 3;
+
+  task automatic table_access(input bit write, input logic [15:0] address,
+                              input logic [31:0] data, input logic [7:0] expect_status,
+                              input logic [31:0] expect_value, input string what);
+    logic [31:0] value;
+    logic [7:0]  status;
+    int          writes;
+    writes = bus_writes;
+    reg_access(write, address, data, status, value);
+
+    // the monitor takes the answer on the edge that ends its cycle
+    @(posedge clk_core);
+    #100;
+    check(status == expect_status,
+          $sformatf("%s: 0x%04x status 0x%02x, expected 0x%02x", what, address, status,
+                    expect_status));
+    if (expect_status == STATUS_OK || expect_status == STATUS_REFUSED)
+      check(value == expect_value,
+            $sformatf("%s: 0x%04x answers 0x%08x, expected 0x%08x", what, address, value,
+                      expect_value));
+    if (write && expect_status == STATUS_OK) begin
+      check(bus_writes == writes + 1 && bus_edge - request_edge == TABLE_BUS_CYCLES &&
+            {bus_last.unit, bus_last.crystal} == address[9:0] && bus_last.data == data,
+            $sformatf("%s: 0x%04x on the bus %0d cycles after the request", what, address,
+                      bus_edge - request_edge));
+      check(answer_edge - request_edge == TABLE_WRITE_CYCLES,
+            $sformatf("%s: write answered after %0d cycles", what, answer_edge - request_edge));
+    end else begin
+      check(bus_writes == writes, $sformatf("%s: 0x%04x puts nothing on the bus", what, address));
+    end
+    if (!write && expect_status == STATUS_OK)
+      check(answer_edge - request_edge == TABLE_READ_CYCLES,
+            $sformatf("%s: read answered after %0d cycles", what, answer_edge - request_edge));
+  endtask
+
+  task automatic case_threshold_table();
+    logic [15:0] unknown [9];
+    $display("case threshold_table");
+    check(clear_cycles == 771 && sweep_writes == 768 && sweep_in_order,
+          $sformatf("clearing for %0d cycles with %0d sweep writes%s", clear_cycles,
+                    sweep_writes, sweep_in_order ? "" : " out of order"));
+
+    // cleared, written at the extremes, read back at once
+    table_access(1'b0, REG_THRESHOLD_TABLE, 32'd0, STATUS_OK, 32'd0, "cleared entry");
+    table_access(1'b0, REG_THRESHOLD_TABLE + 16'h02F8, 32'd0, STATUS_OK, 32'd0, "cleared entry");
+    table_access(1'b1, REG_THRESHOLD_TABLE + 16'h00A3, 32'h8000_0000, STATUS_OK, 32'h8000_0000, "write");
+    table_access(1'b0, REG_THRESHOLD_TABLE + 16'h00A3, 32'd0, STATUS_OK, 32'h8000_0000, "read back");
+    table_access(1'b1, REG_THRESHOLD_TABLE + 16'h02F8, 32'h7FFF_FFFF, STATUS_OK, 32'h7FFF_FFFF, "write");
+    table_access(1'b1, REG_THRESHOLD_TABLE + 16'h0018, 32'hFFFF_FF9C, STATUS_OK, 32'hFFFF_FF9C, "write");
+    table_access(1'b0, REG_THRESHOLD_TABLE + 16'h02F8, 32'd0, STATUS_OK, 32'h7FFF_FFFF, "read back");
+    table_access(1'b0, REG_THRESHOLD_TABLE + 16'h0018, 32'd0, STATUS_OK, 32'hFFFF_FF9C, "read back");
+    table_access(1'b0, REG_THRESHOLD_TABLE + 16'h0017, 32'd0, STATUS_OK, 32'd0, "neighbor entry");
+    reg_read(REG_BOARD_ID, value_seen);
+    @(posedge clk_core);
+    #100;
+    check(answer_edge - request_edge == TABLE_READ_CYCLES, "other registers keep their latency");
+
+    // removed class thresholds, gaps and units 24 to 31
+    unknown = '{16'h1010, 16'h1011, 16'h1012, 16'h2019, 16'h203F, 16'h22FF, 16'h2300, 16'h23FF,
+                16'h2400};
+    foreach (unknown[k]) begin
+      table_access(1'b1, unknown[k], 32'h1234_5678, STATUS_BAD_ADDRESS, 32'd0, "unknown address");
+      table_access(1'b0, unknown[k], 32'd0, STATUS_BAD_ADDRESS, 32'd0, "unknown address");
+    end
+
+    // refused during a run, answered with the entry it keeps
+    set_run(1'b1);
+    table_access(1'b1, REG_THRESHOLD_TABLE + 16'h00A3, 32'd5, STATUS_REFUSED, 32'h8000_0000,
+                 "write during a run");
+    set_run(1'b0);
+    table_access(1'b0, REG_THRESHOLD_TABLE + 16'h00A3, 32'd0, STATUS_OK, 32'h8000_0000,
+                 "entry kept after a refused write");
   endtask
 
   task automatic case_refused();
@@ -416,7 +534,7 @@ module tb_core_ctrl;
 
   function automatic logic [15:0] config_address(input int index);
     if (index < 10)      return REG_BOARD_ID + 16'(index);
-    else if (index < 13) return REG_THRESHOLD + 16'(index - 10);
+    else if (index < 13) return REG_THRESHOLD_TABLE + 16'((index - 10) * 299);
     else                 return REG_WEIGHT + 16'(index - 13);
   endfunction
 
@@ -537,6 +655,7 @@ module tb_core_ctrl;
   endtask
 
   task automatic case_reset_resync();
+    logic [7:0] reset_status;
     int previous;
     realtime reset_start, reset_end;
     $display("case reset_resync");
@@ -550,6 +669,28 @@ module tb_core_ctrl;
     reset_start = $realtime;
     wait (rst_clocking === 1'b0);
     reset_end = $realtime;
+
+    // core down during the clearing, answered in the first cycle after it
+    wait_core(2);
+    table_access(1'b1, REG_THRESHOLD_TABLE + 16'h00A3, 32'd9, STATUS_CORE_DOWN, 32'd0,
+                 "write during the clearing");
+    table_access(1'b0, REG_THRESHOLD_TABLE + 16'h00A3, 32'd0, STATUS_CORE_DOWN, 32'd0,
+                 "read during the clearing");
+    reg_access(1'b1, REG_BOARD_ID, 32'h66, reset_status, value_seen);
+    check(reset_status == STATUS_CORE_DOWN, "configuration write during the clearing");
+    wait (clearing === 1'b0);
+    #100;
+    reg_req  = 1'b1;
+    reg_we   = 1'b0;
+    reg_addr = REG_THRESHOLD_TABLE + 16'h00A3;
+    @(posedge clk_core);
+    #100;
+    reg_req = 1'b0;
+    wait (reg_ack === 1'b1);
+    check(reg_status == STATUS_OK && reg_rdata == 32'd0, "entry cleared in the first cycle after the clearing");
+    expect_reg(REG_BOARD_ID, 32'd0);
+    check(clear_cycles == 771 && sweep_writes == 768 && sweep_in_order,
+          "clearing sweep after a core reset request");
     check(reset_end - reset_start > 5.0e6,
           $sformatf("core reset held %0.2f us", (reset_end - reset_start) / 1.0e6));
 
@@ -733,6 +874,7 @@ module tb_core_ctrl;
     for (int position = 0; position < 3; position++) begin
       if (plant == "bxref" && position == 1) delay_bx_ref = 1'b1;
       core_reset_at(position);
+      wait (clearing === 1'b0);
       wait_bx(4);
       for (int phase = 0; phase < 3; phase++) begin
         reg_write(REG_BX_PHASE, 32'(phase), STATUS_OK);
@@ -876,16 +1018,20 @@ module tb_core_ctrl;
     wait (rst_clocking === 1'b1);
     wait (rst_clocking === 1'b0);
     wait_bx(4);
+    check(clearing === 1'b1, "clearing after reset");
 
     // XOR reduction is unknown when any bit is
     if (plant == "xout") force throttle_error = 1'bx;
     #1;
     check((^{throttle_warning, throttle_busy, throttle_oos, throttle_error, ev_accept,
               resync_clear, us_tick, reg_ack, slot_busy, slot_event, cfg,
-              group_reset_request}) !== 1'bx, "no unknown output after reset");
+              group_reset_request, threshold_write, clearing}) !== 1'bx,
+          "no unknown output after reset");
     release throttle_error;
+    wait (clearing === 1'b0);
 
     case_registers();
+    case_threshold_table();
     case_refused();
     case_in_flight();
     case_resync_start();

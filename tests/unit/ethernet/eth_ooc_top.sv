@@ -23,6 +23,7 @@ module eth_ooc_top
   input  logic            daq_last,
   input  logic            clk_core,
   input  logic            rst_core,
+  input  logic            core_clearing,
   output logic            core_reset_request,
   input  logic [6:0]      clock_status
 );
@@ -63,6 +64,7 @@ module eth_ooc_top
     .creg_ack           (creg_ack),
     .creg_status        (creg_status),
     .creg_rdata         (creg_rdata),
+    .core_clearing      (core_clearing),
     .core_reset_request (core_reset_request),
     .clock_status       (clock_status)
   );

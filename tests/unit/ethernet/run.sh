@@ -58,6 +58,26 @@ for seed in 2 3 4 5 6 7 8 9; do
 done
 echo "tb_eth_reg_bridge: seeds 2 to 9 pass"
 
+# a bridge that ignores the clearing sweep must pass requests into it
+mkdir -p "$build/clearing_fault"
+sed -e 's/core_reset_seen || clearing_seen ||/core_reset_seen ||/' rtl/ethernet/eth_reg_bridge.sv \
+  > "$build/clearing_fault/eth_reg_bridge.sv"
+! cmp -s rtl/ethernet/eth_reg_bridge.sv "$build/clearing_fault/eth_reg_bridge.sv" \
+  || { echo "FAIL the clearing fault changed nothing"; exit 1; }
+verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style \
+  -CFLAGS -O2 --top-module tb_eth_reg_bridge -Mdir "$build/clearing_fault/obj" \
+  $(printf '%s\n' "${common[@]}" | grep -v eth_reg_bridge) "$build/clearing_fault/eth_reg_bridge.sv" \
+  tests/unit/ethernet/tb_eth_reg_bridge.sv > "$build/clearing_fault/build.log" 2>&1 \
+  || { grep -E "%Error|error:" "$build/clearing_fault/build.log" | head -20; echo "FAIL build clearing fault"; exit 1; }
+timeout 1200 "$build/clearing_fault/obj/Vtb_eth_reg_bridge" +verilator+rand+reset+2 \
+  > "$build/clearing_fault/run.log" 2>&1 || true
+if grep -q "FAIL request issued while the table is cleared" "$build/clearing_fault/run.log"; then
+  echo "tb_eth_reg_bridge: planted fault clearing caught"
+else
+  echo "FAIL tb_eth_reg_bridge: planted fault clearing not caught"
+  exit 1
+fi
+
 check_bench tb_eth_system "FAIL ID: data" \
   tests/unit/ethernet/eth_phy_model.sv \
   tests/unit/ethernet/mdio_phy_model.sv \

@@ -12,7 +12,8 @@ module tb_eth_reg_bridge;
   // reset at random times, the core clock stops now and then and the core
   // sometimes answers too late. Every answer taken must belong to its own
   // request: a read returns a value made from its address, a write echoes
-  // its own data.
+  // its own data. No request may reach the core while its threshold table
+  // is cleared after a core reset.
 
   localparam int REQUESTS = 4000;
 
@@ -44,6 +45,7 @@ module tb_eth_reg_bridge;
   logic [15:0] creg_addr;
   logic [31:0] creg_wdata, creg_rdata;
   logic [7:0]  creg_status;
+  logic        clearing = 1'b1;
 
   eth_reg_bridge dut (
     .clk_sys       (clk_sys),
@@ -64,7 +66,8 @@ module tb_eth_reg_bridge;
     .creg_wdata    (creg_wdata),
     .creg_ack      (creg_ack),
     .creg_status   (creg_status),
-    .creg_rdata    (creg_rdata)
+    .creg_rdata    (creg_rdata),
+    .clearing      (clearing)
   );
 
   int errors = 0;
@@ -75,13 +78,32 @@ module tb_eth_reg_bridge;
   endfunction
 
   // ==========================================================================
+  // Clearing sweep model
+  // ==========================================================================
+  // High with rst_core and for 771 core cycles after its release, as the
+  // sweep of the register unit.
+  int clear_count;
+
+  always @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      clearing    <= 1'b1;
+      clear_count <= 0;
+    end else if (clearing) begin
+      clear_count <= clear_count + 1;
+      if (clear_count == 770) clearing <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
   // Core register file model
   // ==========================================================================
   // Latency 1 to 12 cycles, one answer in 8 takes 40 to 200 cycles and one
   // in 40 takes 1,300 cycles so the bridge gives up. Every request is answered exactly once, and a request
-  // that arrives before the previous answer is a bridge error.
+  // that arrives before the previous answer is a bridge error. A request
+  // taken during the clearing is answered as core down, as the register
+  // unit does.
   int          countdown;
-  bit          pending;
+  bit          pending, pending_down;
   logic        pending_we;
   logic [15:0] pending_addr;
   logic [31:0] pending_wdata;
@@ -96,6 +118,13 @@ module tb_eth_reg_bridge;
         errors++;
         $display("[%0t] FAIL request issued before the previous answer", $time);
       end
+      // A request raised before a short core reset can still reach the
+      // core in the first cycles after the release, before the system side
+      // has seen the reset, and the bridge throws its answer away.
+      if (creg_req && clearing && clear_count > 16) begin
+        errors++;
+        $display("[%0t] FAIL request issued while the table is cleared", $time);
+      end
       if (creg_req) begin
         pending       <= 1'b1;
         case ($urandom_range(39, 0))
@@ -103,6 +132,7 @@ module tb_eth_reg_bridge;
           1, 2, 3, 4, 5: countdown = $urandom_range(200, 40);
           default:       countdown = $urandom_range(12, 1);
         endcase
+        pending_down  <= clearing;
         pending_we    <= creg_we;
         pending_addr  <= creg_addr;
         pending_wdata <= creg_wdata;
@@ -111,7 +141,7 @@ module tb_eth_reg_bridge;
         if (countdown <= 0) begin
           pending     <= 1'b0;
           creg_ack    <= 1'b1;
-          creg_status <= STATUS_OK;
+          creg_status <= pending_down ? STATUS_CORE_DOWN : STATUS_OK;
           creg_rdata  <= pending_we ? pending_wdata : read_value(pending_addr);
         end
       end
@@ -207,7 +237,13 @@ module tb_eth_reg_bridge;
             $display("[%0t] FAIL request %0d to %04h took %08h, expected %08h", $time, n, address, rdata, want);
           end
         end
-        STATUS_CORE_DOWN: down++;
+        // A core-down answer takes a few cycles and the clearing after a
+        // core reset lasts 6.4 us, so the requester backs off for up to
+        // 1.6 us to keep the mix of outcomes.
+        STATUS_CORE_DOWN: begin
+          down++;
+          repeat ($urandom_range(200, 0)) @(negedge clk_sys);
+        end
         STATUS_TIMEOUT:   late++;
         default: begin
           errors++;

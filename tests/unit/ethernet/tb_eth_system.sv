@@ -90,6 +90,7 @@ module tb_eth_system;
     .creg_ack           (creg_ack),
     .creg_status        (creg_status),
     .creg_rdata         (creg_rdata),
+    .core_clearing      (1'b0),
     .core_reset_request (core_reset_request),
     .clock_status       (clock_status)
   );

@@ -20,7 +20,7 @@ device="--85k --package CABGA554 --speed 8"
 
 cells=$(echo rtl/cells/*.sv)
 slice_rtl=$(echo rtl/common/{srp_pkg,block_ram_1k}.sv rtl/readout/{readout_pkg,bank_ram,bank_writer}.sv \
-  rtl/readout/{zs_threshold,zs_filter,bank_serializer,unit_slice}.sv)
+  rtl/readout/{threshold_table,zs_filter,bank_serializer,unit_slice}.sv)
 hub_rtl=$(echo rtl/common/{srp_pkg,reset_sync,cdc_sync,cdc_fifo}.sv rtl/readout/readout_pkg.sv \
   rtl/readout/{slot_tracker,readout_crossbar,fragment_builder,readout_hub}.sv)
 

@@ -74,12 +74,15 @@ class Case:
         self.set_filter(weights, thresholds)
 
     def set_filter(self, weights, thresholds):
+        # Only medium units are filtered, so the class thresholds of the
+        # model act as a table that holds the medium one in every entry.
         self.cfg.weights = tuple(weights)
         self.cfg.thresholds = tuple(thresholds)
         for s, w in enumerate(weights):
             self.lines.append("0 weight %d %04x" % (s, w & 0xFFFF))
-        for c, t in enumerate(thresholds):
-            self.lines.append("0 threshold %d %08x" % (c, t & 0xFFFFFFFF))
+        for u in range(M.UNITS):
+            for c in range(M.CRYSTALS):
+                self.lines.append("0 table %d %d %08x" % (u, c, thresholds[1] & 0xFFFFFFFF))
 
     def cmd(self, delay, text):
         self.lines.append("%d %s" % (delay, text))

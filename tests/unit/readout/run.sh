@@ -28,7 +28,7 @@ rtl=(
   rtl/common/block_ram_1k.sv
   rtl/readout/bank_ram.sv
   rtl/readout/bank_writer.sv
-  rtl/readout/zs_threshold.sv
+  rtl/readout/threshold_table.sv
   rtl/readout/zs_filter.sv
   rtl/readout/bank_serializer.sv
   rtl/readout/unit_slice.sv

@@ -26,6 +26,7 @@ module tb_readout;
   // ==========================================================================
   core_config_t                     cfg;
   logic                             us_tick;
+  table_write_t                     threshold_write;
   logic                             ev_accept, resync_clear;
   logic [EVENT_BITS-1:0]            ev_number;
   logic [11:0]                      ev_bx;
@@ -219,7 +220,6 @@ module tb_readout;
   endtask
 
   logic [9:0][15:0]                  weights;
-  logic [2:0][31:0]                  thresholds;
   logic [FRAGMENT_MAP_WORDS-1:0][15:0] map_words;
   string       stimulus, results, command;
   int          fd, delay, unit, value, slot, index, count, status;
@@ -238,6 +238,7 @@ module tb_readout;
     end
 
     cfg = '0;
+    threshold_write = '0;
     cfg.board_id       = 8'h00;
     cfg.class_table    = DEFAULT_CLASS_TABLE;
     cfg.frame_timeout  = DEFAULT_FRAME_TIMEOUT;
@@ -271,11 +272,16 @@ module tb_readout;
         weights        = cfg.weight;
         weights[index] = word[15:0];
         cfg.weight     = weights;
-      end else if (command == "threshold") begin
-        status = $fscanf(fd, "%d %h", index, word);
-        thresholds        = cfg.threshold;
-        thresholds[index] = word;
-        cfg.threshold     = thresholds;
+      end else if (command == "table") begin
+        // one bus write a cycle, as the register unit sends them
+        status = $fscanf(fd, "%d %d %h", unit, index, word);
+        threshold_write.valid   = 1'b1;
+        threshold_write.unit    = 5'(unit);
+        threshold_write.crystal = 5'(index);
+        threshold_write.data    = word;
+        @(negedge clk_core);
+        #1;
+        threshold_write = '0;
       end else if (command == "timeout") begin
         status = $fscanf(fd, "%d", value);
         cfg.frame_timeout = 16'(value);
