@@ -20,9 +20,9 @@ module threshold_master
   // Clearing sweep
   // ==========================================================================
   // Every index of 24 units of 32, gaps included, is written with 0 once the
-  // reset is released. The sweep's last write leaves this stage three cycles
-  // before the slices write it, so clearing is held for the side and slice
-  // stages as well.
+  // reset is released, one a cycle. Clearing is held while the last write
+  // passes the side and slice stages, and falls in the first cycle in which
+  // every slice can read it, 771 cycles after the release.
   localparam int SWEEP_LAST = UNITS * 32 - 1;
 
   logic       sweeping;

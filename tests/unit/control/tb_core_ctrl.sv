@@ -414,12 +414,12 @@ module tb_core_ctrl;
     check(value[12] && value[10] && value[9], "waiting, busy and out of sync after reset");
   endtask
 
+  logic [31:0] value_seen;
+
   // Latencies in core cycles from the request to the answer: 6 for a table
   // write, 4 for a table read as for every other register. The bus carries
   // an accepted write 3 cycles after the request, so the answer comes 3
   // cycles after stage 0 and 1 after the slices write it.
-  logic [31:0] value_seen;
-
   localparam int TABLE_WRITE_CYCLES = 6;
   localparam int TABLE_READ_CYCLES  = 4;
   localparam int TABLE_BUS_CYCLES   = 3;
