@@ -460,10 +460,12 @@ module tb_core_ctrl;
 
   task automatic case_threshold_table();
     logic [15:0] unknown [9];
+    string       order;
     $display("case threshold_table");
+    order = sweep_in_order ? "in order" : "out of order";
     check(clear_cycles == 771 && sweep_writes == 768 && sweep_in_order,
-          $sformatf("clearing for %0d cycles with %0d sweep writes%s", clear_cycles,
-                    sweep_writes, sweep_in_order ? "" : " out of order"));
+          $sformatf("clearing for %0d cycles with %0d sweep writes %s", clear_cycles,
+                    sweep_writes, order));
 
     // cleared, written at the extremes, read back at once
     table_access(1'b0, REG_THRESHOLD_TABLE, 32'd0, STATUS_OK, 32'd0, "cleared entry");
