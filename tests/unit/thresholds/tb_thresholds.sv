@@ -100,6 +100,7 @@ module tb_thresholds;
   logic [31:0] slice_ref   [TABLE_UNITS][32];
   logic        slice_known [TABLE_UNITS][32];
   int          slice_checks[TABLE_UNITS][32];
+  int          busy_checks [TABLE_UNITS][32];
   int          master_checks[SWEEP];
 
   logic        pipe_valid[SLICE_WRITE+1];
@@ -152,6 +153,7 @@ module tb_thresholds;
       for (int c = 0; c < 32; c++) begin
         slice_known[u][c]  = 1'b0;
         slice_checks[u][c] = 0;
+        busy_checks[u][c]  = 0;
       end
     for (int i = 0; i < SWEEP; i++) master_checks[i] = 0;
   end
@@ -182,6 +184,7 @@ module tb_thresholds;
 
   task automatic monitor_cycle();
     logic [9:0] index;
+    logic       busy;
 
     // ------------------------------------------------------------------------
     // Clearing sweep
@@ -219,12 +222,14 @@ module tb_thresholds;
     // ------------------------------------------------------------------------
     // Slice read port: the value of cycle t for the crystal of cycle t-1
     // ------------------------------------------------------------------------
+    busy = write || pipe_valid[0] || pipe_valid[1] || pipe_valid[2];
     for (int u = 0; u < TABLE_UNITS; u++) begin
       if (value_check[u] && slice_value[u] !== value_want[u])
         fail($sformatf("unit %0d value %h, expected %h", u, slice_value[u], value_want[u]));
       value_check[u] = swept && slice_known[u][crystal[u]];
       value_want[u]  = slice_ref[u][crystal[u]];
       if (value_check[u]) slice_checks[u][crystal[u]]++;
+      if (value_check[u] && busy) busy_checks[u][crystal[u]]++;
     end
 
     if (!swept) return;
@@ -580,8 +585,9 @@ module tb_thresholds;
     // coverage of the checks themselves
     for (int u = 0; u < TABLE_UNITS; u++)
       for (int c = 0; c < 32; c++)
-        if (slice_checks[u][c] < 4) fail($sformatf("unit %0d crystal %0d checked %0d times", u, c,
-                                                   slice_checks[u][c]));
+        if (slice_checks[u][c] < 4 || (c < CRYSTALS && busy_checks[u][c] < 4))
+          fail($sformatf("unit %0d crystal %0d checked %0d times, %0d with writes in flight", u, c,
+                         slice_checks[u][c], busy_checks[u][c]));
     for (int i = 0; i < SWEEP; i++)
       if (i[4:0] < CRYSTALS && master_checks[i] < 3)
         fail($sformatf("master index %0d checked %0d times", i, master_checks[i]));
