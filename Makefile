@@ -43,7 +43,7 @@ test:
 	else echo "make test: FAILED (checks $$checks, synthesis and packing $$packed)"; exit 1; fi
 
 # unit testbenches of each unit, side by side, each with its planted fault
-UNITS_RUN := common control ethernet exchange
+UNITS_RUN := common control ethernet exchange thresholds
 unit:
 	@mkdir -p $(BUILD)/unitlog; failed=0; pids=""; \
 	for unit in $(UNITS_RUN); do \

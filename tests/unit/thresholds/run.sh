@@ -75,9 +75,10 @@ faults=(
   "unit_off_by_one|$table|s/stage.unit == 5'(UNIT);/stage.unit == 5'(UNIT == 7 ? 8 : UNIT);/|unit 7 value"
   "unit_four_bits|$table|s/stage.unit == 5'(UNIT);/stage.unit[3:0] == 4'(UNIT);/|unit 1?[0-9] value"
   "unit5_crystal3|$table|s/stage.unit == 5'(UNIT);/stage.unit == 5'(UNIT) \&\& !(UNIT == 5 \&\& stage.crystal == 5'd3 \&\& stage.data != '0);/|unit 5 value"
-  "sweep_short|$master|s/sweep == 10'd767/sweep == 10'd766/|sweep wrote 767 indices"
-  "clearing_early|$master|s/drain == 2'd2/drain == 2'd1/|clearing falls"
-  "read_unregistered|$table|s/^  always_ff @(posedge clk or posedge rst)\$/  always_comb/;s/if (rst) value <= '0; else value <= entries\[crystal\];/value = entries[crystal];/|value"
+  "read_unregistered|$table|s/if (rst) value <= '0;/if (rst) value_held <= '0;/;s/else     value <= entries\[crystal\];/else     value_held <= entries[crystal];/;s/^  logic \[31:0\] entries \[32\];\$/&\n  logic [31:0] value_held;\n  assign value = entries[crystal];/|value"
+  "sweep_short|$master|s/SWEEP_LAST = UNITS \* 32 - 1;/SWEEP_LAST = UNITS * 32 - 2;/|sweep wrote 767 indices"
+  "clearing_early|$master|s/drain    <= {drain\[0\], sweeping};/drain    <= {1'b0, sweeping};/|clearing falls"
+  "master_unit9|$master|s/\.wr_en   (bus.valid),/.wr_en   (bus.valid \&\& bus.unit != 5'd9),/|master index 3[0-9][0-9] read"
 )
 
 run_fault() {

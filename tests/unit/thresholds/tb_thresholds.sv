@@ -10,8 +10,9 @@ module tb_thresholds;
   // ==========================================================================
   // Published timing, in core cycles after the EXECUTE cycle E
   // ==========================================================================
-  // The slice figures are those of the interface document. MASTER_READ is
-  // the read latency that document gives for threshold_master.
+  // The bus and slice figures are those of the write bus timing table.
+  // MASTER_READ is the read latency stated for threshold_master, two edges
+  // through block_ram_1k with its output register.
   localparam int BUS_STAGE    = 1;
   localparam int SLICE_WRITE  = 3;
   localparam int SLICE_READ   = 4;
