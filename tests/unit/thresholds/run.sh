@@ -78,6 +78,7 @@ faults=(
   "read_unregistered|$table|s/if (rst) value <= '0;/if (rst) value_held <= '0;/;s/else     value <= entries\[crystal\];/else     value_held <= entries[crystal];/;s/^  logic \[31:0\] entries \[32\];\$/&\n  logic [31:0] value_held;\n  assign value = entries[crystal];/|value"
   "sweep_short|$master|s/SWEEP_LAST = UNITS \* 32 - 1;/SWEEP_LAST = UNITS * 32 - 2;/|sweep wrote 767 indices"
   "clearing_early|$master|s/drain    <= {drain\[0\], sweeping};/drain    <= {1'b0, sweeping};/|clearing falls"
+  "master_late|$master|s/^  block_ram_1k #(.WIDTH(32)) u_copy (\$/  table_write_t bus_late;\n  always_ff @(posedge clk) bus_late <= bus;\n\n&/;s/(bus\.valid),/(bus_late.valid),/;s/({bus\.unit, bus\.crystal})/({bus_late.unit, bus_late.crystal})/;s/(bus\.data)/(bus_late.data)/|readable from E\\+3, expected E\\+2"
   "master_unit9|$master|s/\.wr_en   (bus.valid),/.wr_en   (bus.valid \&\& bus.unit != 5'd9),/|master index 3[0-9][0-9] read"
 )
 

@@ -12,15 +12,12 @@ module tb_thresholds;
   // ==========================================================================
   // The bus and slice figures are those of the write bus timing table.
   // MASTER_READ is the read latency stated for threshold_master, two edges
-  // through block_ram_1k with its output register.
+  // through block_ram_1k with its output register. The master copy is
+  // written from stage 0, so an address presented in E+2 reads the new word.
   localparam int BUS_STAGE    = 1;
   localparam int SLICE_WRITE  = 3;
   localparam int SLICE_READ   = 4;
-`ifdef MASTER_READ_LATENCY
-  localparam int MASTER_READ  = `MASTER_READ_LATENCY;
-`else
   localparam int MASTER_READ  = 2;
-`endif
 
   localparam int TABLE_UNITS  = 24;
   localparam int CRYSTALS     = 25;
@@ -494,9 +491,9 @@ module tb_thresholds;
     if (slice_first != SLICE_READ)
       fail($sformatf("unit %0d crystal %0d readable from E+%0d, published E+%0d", u, c, slice_first,
                      SLICE_READ));
-    if (master_first > slice_first)
-      fail($sformatf("master index %0d readable from E+%0d, after the slice", u * 32 + c,
-                     master_first));
+    if (master_first != BUS_STAGE + 1)
+      fail($sformatf("master index %0d readable from E+%0d, expected E+%0d", u * 32 + c,
+                     master_first, BUS_STAGE + 1));
     if (slice_from < slice_first) slice_from = slice_first;
     if (master_from < master_first) master_from = master_first;
   endtask
