@@ -181,13 +181,15 @@ Core        Core PLL unlocked,  All core state, the   Frames in progress are
             0, held for a few   FIFOs), both sides    in the DAQ buffer are
             microseconds        of the DAQ buffer,    lost, and the rest of a
                                 core side of the      packet being sent goes out
-                                register bridge       with TX_ER set, so the DAQ
-                                                      drops it. The bridge
-                                                      answers core down.
-                                                      Neighbor boards see the
-                                                      outgoing lanes unlocked.
-                                                      After the release the core
-                                                      waits for resync
+                                register bridge, and  with TX_ER set, so the DAQ
+                                by a sweep after the  drops it. The bridge
+                                release the           answers core down until
+                                threshold table       the threshold table is
+                                                      cleared. Neighbor boards
+                                                      see the outgoing lanes
+                                                      unlocked. After the
+                                                      release the core waits
+                                                      for resync
 Lane group  Forwarded clock     Capture, training,    The core sees six lanes
             stopped (seen from  alignment and         unlocked, so their
             the core domain),   decoding of the       undecided events become
@@ -217,6 +219,18 @@ Receive     PHY receive clock   That port's receiver  The frame in progress is
 After a core reset the phase counter of the BX is set from bx_ref, never from
 the timing of the release. The ports around each reset are specified in the
 ardeer-srp Interface document, section 9.
+
+The threshold table is held in distributed RAM and in two DP16KD, none of
+which has a reset. After the core reset is released, the register unit
+therefore writes 0 to all 768 indices of the table, one a core cycle, through
+the bus that carries the table writes (ardeer-srp Specification, section
+3.3). Its clearing output is a register that is set by the core reset and
+falls once the last write of the sweep has reached the slices. The register
+bridge takes clearing into the system domain through cdc_sync (crossing 16)
+and answers core down while it is high, exactly as during the core reset.
+The number of core cycles from the release to the fall of clearing is given
+in the ardeer-srp Interface document, section 6.4. A group, system or receive
+reset leaves the table and its master copy unchanged.
 
 4 Crossings
 ===========
@@ -293,6 +307,10 @@ No.  From, to      Signals               Synchronizer              Bound
                                          released only while the
                                          edge clock is stopped
                                          (section 2.1)
+16   Core to       clearing of the       cdc_sync, level. Set by   Below 8.00 ns
+     system        threshold table       the core reset, so it
+                                         is high throughout the
+                                         reset and the sweep
 ===  ============  ====================  ========================  =============
 
 The 240 Mb/s lanes are mesochronous with the core clock and are not crossings.

@@ -71,18 +71,18 @@ The board sees an extended map of rows -2 to 5 and columns -2 to 7. It is
 divided into eight neighbor parts, numbered as in the following table. The
 same bit order is used in NEIGHBOR_ABSENT and in every status word.
 
-====  ======  =============================  ==============================
-Bit   Part    Rows and columns               Source
-====  ======  =============================  ==============================
-0     N       rows 4 and 5, columns 0 to 5   North message, own part
-1     NE      rows 4 and 5, columns 6 and 7  North message, east corner
-2     E       rows 0 to 3, columns 6 and 7   East message
-3     SE      rows -2 and -1, columns 6, 7   South message, east corner
-4     S       rows -2 and -1, columns 0 to 5 South message, own part
-5     SW      rows -2 and -1, columns -2, -1 South message, west corner
-6     W       rows 0 to 3, columns -2 and -1 West message
-7     NW      rows 4 and 5, columns -2, -1   North message, west corner
-====  ======  =============================  ==============================
+====  ======  ==============================  ==============================
+Bit   Part    Rows and columns                Source
+====  ======  ==============================  ==============================
+0     N       rows 4 and 5, columns 0 to 5    North message, own part
+1     NE      rows 4 and 5, columns 6 and 7   North message, east corner
+2     E       rows 0 to 3, columns 6 and 7    East message
+3     SE      rows -2 and -1, columns 6, 7    South message, east corner
+4     S       rows -2 and -1, columns 0 to 5  South message, own part
+5     SW      rows -2 and -1, columns -2, -1  South message, west corner
+6     W       rows 0 to 3, columns -2 and -1  West message
+7     NW      rows 4 and 5, columns -2, -1    North message, west corner
+====  ======  ==============================  ==============================
 
 The neighbor lanes are numbered 0 north, 1 east, 2 south and 3 west.
 
@@ -151,17 +151,17 @@ form a 64-bit vector ``p``. It carries the sender's two edge rows nearest
 the receiver and the two corners that the sender relays from its west and
 east neighbors. Row index ``i`` is 0 for the more southern row of a pair.
 
-==========  ===================================================  =========
-Bits        Contents                                             Towers
-==========  ===================================================  =========
-35..0       Own edge rows, tower ``(i, col)`` at ``3(6i + col)``  12
-47..36      West corner, tower ``(i, j)`` at ``36 + 3(2i + j)``   4
-59..48      East corner, tower ``(i, j)`` at ``48 + 3(2i + j)``   4
-60          Own part valid                                       
-61          West corner valid                                    
-62          East corner valid                                    
-63          Zero                                                 
-==========  ===================================================  =========
+==========  =====================================================  =========
+Bits        Contents                                               Towers
+==========  =====================================================  =========
+35..0       Own edge rows, tower ``(i, col)`` at ``3(6i + col)``   12
+47..36      West corner, tower ``(i, j)`` at ``36 + 3(2i + j)``    4
+59..48      East corner, tower ``(i, j)`` at ``48 + 3(2i + j)``    4
+60          Own part valid
+61          West corner valid
+62          East corner valid
+63          Zero
+==========  =====================================================  =========
 
 The west corner is the part of the sender's west neighbor that lies in the
 two rows being sent, taken from that neighbor's east message to the sender.
@@ -202,10 +202,12 @@ A unit is read in full when its tower is marked. An unmarked unit of class
 low sends nothing. An unmarked unit of class medium sends its kept crystals.
 
 A crystal is kept when the weighted sum of its ten samples is greater than
-or equal to the threshold of its unit's class, or when any of its samples
-has switched gain. The sum is ``S = sum(w[s] * adc[s])`` over s = 0 to 9,
-with 16-bit signed weights, unsigned 12-bit ADC values and a 32-bit signed
-result and threshold. The filter never works on a frame that failed its CRC.
+or equal to its own threshold, or when any of its samples has switched gain.
+The sum is ``S = sum(w[s] * adc[s])`` over s = 0 to 9, with 16-bit signed
+weights, unsigned 12-bit ADC values and a 32-bit signed result. The threshold
+of crystal ``c`` of unit ``u`` is the signed 32-bit register at
+``0x2000 + 32u + c`` (section 11). The filter never works on a frame that
+failed its CRC.
 
 8 Event Fragment
 ================
@@ -283,8 +285,10 @@ Code    Status            Meaning
 ======  ================  ===================================================
 0x00    OK                Done
 0x01    Bad address       No register at that address
-0x02    Core down         The core is in reset or its clock is stopped
-0x03    Refused           Configuration write while the run is enabled
+0x02    Core down         The core is in reset, its clock is stopped or its
+                          threshold table is being cleared
+0x03    Refused           Configuration write while the run is enabled or
+                          an event is outstanding
 0x04    Timeout           The core did not answer within 1,024 system cycles
 0x05    Bad operation     Operation byte not 0x01 or 0x02
 ======  ================  ===================================================
@@ -338,7 +342,6 @@ Address  Name              Mode  Contents
 0x100A   WINDOW            CFG   Bit 0 selects 5 x 5
 0x100B   GROUP_RESET       WO    Pulses: bits 3..0 reset lane groups 0 to
                                  3, bit 4 clears core counters
-0x1010+  THRESHOLD         CFG   Three signed thresholds, low to high
 0x1018+  WEIGHT            CFG   Ten signed 16-bit weights, sample 0 to 9
 0x1040   STATUS            RO    Bits 4..0 outstanding events, 8 warning,
                                  9 busy, 10 out of sync, 11 error, 12
@@ -351,8 +354,15 @@ Address  Name              Mode  Contents
                                  control, 8 to 23 exchange, 24 to 39 readout
 0x1100+  LANE_FRAMES       RO    Good frames per lane
 0x1120+  LANE_ERRORS       RO    Bad frames per lane
+0x2000+  THRESHOLD_TABLE   CFG   Signed threshold of crystal c of unit u at
+                                 0x2000 + 32u + c
 =======  ================  ====  =========================================
 
-A CFG register can be written only while RUN_CONTROL bit 0 is clear. A write
-while the run is enabled is refused and leaves the register unchanged, so
-every event of a run sees the same configuration.
+The threshold table takes 32 addresses per unit from 0x2000 to 0x22FF, of
+which the first 25 are registers. The other seven addresses of each unit,
+0x2300 to 0x23FF and 0x1010 to 0x1012, which held the per-class thresholds of
+release 1.0, have no register.
+
+A CFG register can be written only while RUN_CONTROL bit 0 is clear and no
+event is outstanding. Any other write to it is refused and leaves the
+register unchanged, so every event of a run sees the same configuration.

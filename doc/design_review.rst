@@ -13,8 +13,9 @@ as fixed was reviewed again and gave S1 to S6. Deriving the budgets of the
 ardeer-srp Specification gave F1 to F8, the first placement of the whole
 design gave F9 and F10, and the deadline sweeps of the exchange unit
 testbench gave F11. A second round reviewed the changes made while the design
-was built and gave V1 and V2 (section 2). Every fix below is part of the
-specification.
+was built and gave V1 and V2 (section 2), and a third round reviewed the
+per-crystal thresholds of release 1.1 and gave T1 (section 3). Every fix below
+is part of the specification.
 
 Severity is high for wrong data, a hang, an overflow or a lost budget under
 legal operation, medium for extra forced readout, extra data or a missing
@@ -289,4 +290,38 @@ V2   A front end stops sending     High      After one               silent_lane
                                              receiver's lock
                                              (Specification 4.4,
                                              4.5)
+===  ============================  ========  ======================  ===========
+
+3 Third Round
+=============
+
+The third round worked cases through the per-crystal thresholds of release
+1.1, against the requirements, the plan of the change, the specification, the
+data formats, the interface and the clock and reset plan, and the filter,
+slice and register RTL. The cases were a run loaded with a table, writes
+refused with events in flight, the first access after each reset, a write
+followed at once by a read or by run enable, extreme thresholds, unknown
+addresses, and the block RAM, logic, sweep and register latency budgets. Reads
+against writes, the crystal index timing, the extreme thresholds, the sweep
+against events and the bridge timeout, the address decode and the block RAM
+count were found sound. The fault that a case shows is listed below.
+
+===  ============================  ========  ======================  ===========
+ID   Failing case                  Severity  Fix or reason for none  Covered by
+===  ============================  ========  ======================  ===========
+T1   The 32-deep slice table is    Low       The logic budget        Synthesis
+     two 16-deep TRELLIS_DPR16X4             counts the read         and routed
+     halves, so each slice needs             multiplexer and the     use by unit
+     a 32-bit 2:1 read                       bus stages              of the
+     multiplexer. The wide                   (Specification 6.8)     release 1.1
+     function multiplexer cannot                                     closure run
+     take it, because the two
+     LUTs of a RAM slice hold
+     different data bits, and
+     synthesis runs with
+     -nowidelut. The tables take
+     about 3,100 LUT sites (3.7
+     %), not about 2,300 (3 %),
+     and the write bus adds about
+     1,000 flip-flops
 ===  ============================  ========  ======================  ===========

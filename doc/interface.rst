@@ -205,7 +205,9 @@ Status              Case                                  Data
 0x01 Bad address    Address without a register, or write  0
                     to a read-only register
 0x02 Core down      Core register while the core is in    0
-                    reset or its clock is stopped
+                    reset, its clock is stopped or the
+                    threshold table is being cleared
+                    (section 6.4)
 0x03 Refused        Write to a CFG register while run     Unchanged register
                     enable is set or any event is         value
                     outstanding, or a write of 1 to
@@ -219,8 +221,9 @@ Status              Case                                  Data
 Core registers (address 0x1000 and above) are reached through the register
 bridge. A command to a core register takes a round trip of a few core and
 system cycles. Inside the core a request is latched, decoded, executed and
-answered in four core cycles, and a counter read also waits for the counter
-block RAM. A request of 64 commands takes at most 64 x 8.19 = 524 us.
+answered in four core cycles. A counter read also waits for the counter block
+RAM, and a threshold table access takes the latencies of section 6.4. A
+request of 64 commands takes at most 64 x 8.19 = 524 us.
 A late answer to a command that timed out is discarded and never taken for a
 later command.
 
@@ -290,7 +293,8 @@ of old and new values.
 ------------------
 
 The core registers are reset by a core reset and are listed below. They are
-reached only while the core is out of reset and its clock runs.
+reached only while the core is out of reset, its clock runs and the threshold
+table has been cleared after the reset (section 6.4).
 
 =======  ===============  ====  ==========  ====================================
 Address  Name             Mode  Reset       Fields and effect
@@ -327,9 +331,6 @@ Address  Name             Mode  Reset       Fields and effect
 0x100B   GROUP_RESET      WO    0           Bits 3 to 0 reset lane groups 3 to
                                             0, bit 4 clears the core counters,
                                             LANE_FRAMES and LANE_ERRORS
-0x1010   THRESHOLD        CFG   0           Three registers to 0x1012, signed
-                                            32-bit thresholds of classes low,
-                                            medium and high
 0x1018   WEIGHT           CFG   0           Ten registers to 0x1021, bits 15 to
                                             0 the signed weight of samples 0 to
                                             9
@@ -350,6 +351,9 @@ Address  Name             Mode  Reset       Fields and effect
                                             per lane
 0x1120   LANE_ERRORS      RO    0           24 counters to 0x1137, bad frames
                                             per lane
+0x2000   THRESHOLD_TABLE  CFG   0           600 registers to 0x22F8, the signed
+                                            threshold of crystal c of unit u at
+                                            0x2000 + 32u + c, section 6.4
 =======  ===============  ====  ==========  ====================================
 
 A write to a CFG register while run enable is set, or while any event is
@@ -427,6 +431,40 @@ The exchange counters at indices 8 to 23 count, one index each, the bad
 messages, stale or late messages dropped, maps made at the deadline, forced
 events and relays sent at the deadline, with their order given by the flag
 exchange unit.
+
+6.4 Threshold Table
+-------------------
+
+The threshold table holds one signed 32-bit threshold for each crystal
+(ardeer-srp Specification, section 3). Entry c of unit u is the CFG register
+at 0x2000 + 32u + c, for u from 0 to 23 and c from 0 to 24. An entry is
+written and refused like every other CFG register, and a refused write leaves
+it unchanged in the slices and in the master copy. The seven addresses after
+the 25 entries of each unit, the addresses 0x2300 to 0x23FF and the per-class
+thresholds of release 1.0 at 0x1010 to 0x1012 have no register. A read or
+write there answers bad address (0x01) with data 0 and changes nothing, during
+a run as well.
+
+A write is answered only after the new value has reached the table of its
+unit slice, and a read is answered from the master copy. A core reset clears
+the table, and the register bridge answers core down until the clearing has
+ended (ardeer-srp Clocks and Resets, section 3). The latencies, measured in
+the unit testbench of the table, are listed below in core cycles. Cycle 0 is
+the cycle in which the register bridge presents the request on creg_req.
+
+==========================  ===========  ======================================
+Figure                      Core cycles  From, to
+==========================  ===========  ======================================
+Other core register         4            Request to reg_ack
+THRESHOLD_WRITE             PENDING      Request of a table write to reg_ack
+Entry in the slice table    6            Request of a table write to the first
+                                         cycle in which the filter reads the
+                                         new value
+THRESHOLD_READ              PENDING      Request of a table read to reg_ack
+                                         with the data
+Clearing                    PENDING      Release of rst_core to the fall of
+                                         clearing, 768 of them for the sweep
+==========================  ===========  ======================================
 
 7 DAQ Output
 ============
@@ -511,6 +549,27 @@ No.   Requests                        Outcome
 17    Resync while a fragment is      The fragment is abandoned and its open
       being built                     packet rolled back. Committed packets
                                       still leave
+18    Table write and a read of the   The read returns the new value, because
+      same entry back to back         the write is answered only after the
+                                      entry has reached its slice and the
+                                      read is taken after that answer
+19    Table write followed at once    Both accepted while no event is
+      by a write of 1 to RUN_CONTROL  outstanding. Every event of the run is
+                                      filtered with the new entry
+20    Table write while run enable    Refused (status 0x03) with the entry as
+      is set or any event is          data. The entry is unchanged in the
+      outstanding                     slices and the master copy, and the
+                                      events in flight are filtered with it
+21    Table read or write, or any     Core down (status 0x02), data 0,
+      other core register command,    nothing changed
+      while the table is cleared
+      after a core reset
+22    First command after the         Answered normally once the bridge sees
+      clearing ends                   the end of the clearing. A table read
+                                      returns 0 and a table write is taken
+23    Read or write of an address of  Bad address (status 0x01), data 0,
+      the table block that is not an  nothing changed, also during a run or
+      entry, or of 0x1010 to 0x1012   with events outstanding
 ====  ==============================  ========================================
 
 9 Ports Around Resets
@@ -525,12 +584,13 @@ cycle after it is listed below.
 Reset             During the reset              First access after it ends
 ================  ============================  ==============================
 Core              Register bridge answers core  Core registers answer normally
-                  down. Strobes ignored. Busy   once the release is seen in
-                  and out-of-sync high.         the system domain, core down
-                  Neighbor lanes out carry no   before that (order free).
-                  characters                    Accepts are ignored until a
-                                                resync. The frame lanes relock
-                                                before their frames count
+                  down, also while the          once the end of the clearing
+                  threshold table is cleared    of the threshold table is seen
+                  after the release. Strobes    in the system domain, core
+                  ignored. Busy and             down before that (order free).
+                  out-of-sync high. Neighbor    Accepts are ignored until a
+                  lanes out carry no            resync. The frame lanes relock
+                  characters                    before their frames count
 Lane group        The group's six lanes         The first frame counted is the
                   unlocked, their frames        first one whose start word
                   dropped                       arrives after the release

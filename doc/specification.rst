@@ -40,7 +40,8 @@ Clocking        clock_reset    all              Core and system PLLs, bx_ref,
                                                 domain resets
 Core control    core_ctrl      core             Strobe capture, BX and event
                                                 counting, slot accounting,
-                                                throttle, core registers
+                                                throttle, core registers,
+                                                threshold master copy
 Lane group (4)  lane_group     group, core      Capture, delay training, 1:4
                                                 gearing, alignment, decoding,
                                                 CRC and lane FIFO of six frame
@@ -51,7 +52,8 @@ Flag exchange   flag_exchange  core             Tower-flag lane, four neighbor
                                                 classing, expansion,
                                                 primitives store
 Readout         readout_core   core, system     Bank writers, event buffer
-                                                banks, filters, crossbar,
+                                                banks, filters and their
+                                                threshold tables, crossbar,
                                                 fragment builder, DAQ buffer
 Ethernet        eth_system     system, receive  Two RGMII MACs, ARP, UDP,
                                                 PAUSE, control protocol,
@@ -206,9 +208,9 @@ input message to the map (commit e9c1530).
 When the map of an event is made, each unit whose tower is unmarked and of
 class medium runs its filter once on its slot, as soon as its frame is
 present. Marked units are read in full, unmarked low units send nothing and
-missing units send nothing, so none of them needs the filter. Only the medium
-threshold acts under these rules, because a high tower is always inside its
-own window, but the threshold is looked up by class.
+missing units send nothing, so none of them needs the filter. Only the
+thresholds of medium units therefore act, but every entry of the threshold
+table (section 3.1) is written, read back and held alike.
 
 The filter reads the 63 rows of the slot that hold samples. A slot row is 64
 bits, four consecutive payload words, so payload word ``w`` lies in row
@@ -234,13 +236,93 @@ inside the 8.33 ns core period and the 6.25 ns out-of-context period.
 The sum of lanes 2 and 3 of the last row (words 254 and 255, which hold no
 sample) is cleared before it enters the crystal sums.
 
-A crystal is kept when S is greater than or equal to the 32-bit signed
-threshold of the unit's class, or when any of its ten samples has a gain other
-than 1 (the x12 range). The filter writes a 25-bit keep mask for the slot. The
-threshold is looked up in one small module beside the filters, which is where
-per-crystal thresholds (a table of 600) will replace the per-class ones. The
-filter never reads a frame that failed its CRC, because the lane FIFO makes a
-frame visible only after its CRC has passed.
+A crystal is kept when S is greater than or equal to its own 32-bit signed
+threshold, or when any of its ten samples has a gain other than 1 (the x12
+range). The filter writes a 25-bit keep mask for the slot. It never reads a
+frame that failed its CRC, because the lane FIFO makes a frame visible only
+after its CRC has passed.
+
+3.1 Threshold Table
+-------------------
+
+The thresholds form a table of 600 signed 32-bit entries, one for crystal c
+(0 to 24) of unit u (0 to 23). Each unit slice holds the 25 entries of its own
+unit in a table of 32 words of 32 bits beside its filter (threshold_table).
+The filter reads the entry of a crystal by its index in the cycle in which the
+crystal's sum completes and gets the value registered in the next cycle, so
+the compare path is as long as with the class thresholds of release 1.0. A
+crystal completes at most every 2.5 rows, so one read port is enough.
+
+The slice tables are distributed RAM, two 16-deep halves of eight
+TRELLIS_DPR16X4 each in every slice, 384 in all, with a 32-bit 2:1 read
+multiplexer. The storage was chosen from the options below.
+
+=======================  =======================================  ==========
+Storage                  Cost or limit                            Outcome
+=======================  =======================================  ==========
+Distributed RAM in each  16 TRELLIS_DPR16X4 and a 32-bit read     Used
+slice                    multiplexer per slice, about 3,100 LUT
+                         sites (3.7 %) in all (section 6.8)
+Block RAM in each slice  24 more DP16KD, 800 bits used in each,   Not used
+                         block RAM use from 134 to 158 of 208
+                         (76.0 %)
+One central table        24 filters running at once read up to    Not used
+                         24 / 2.5 = 9.6 entries a core cycle,
+                         and a block RAM has two ports
+=======================  =======================================  ==========
+
+3.2 Table Writes and Reads
+--------------------------
+
+An accepted write of an entry leaves the register unit (threshold_master) on
+one broadcast bus to all 24 slices. A bus word (table_write_t) holds a valid
+bit, the unit number, the crystal index and the 32 data bits, 43 bits in all.
+The bus has a register stage in the register unit, one at each side of the
+die in the crossbar and one in each slice, so that no bus net crosses the die
+in one cycle. Each slice compares the unit number of the slice stage with its
+own and writes its table on a match. The stages are listed below, counted from
+the cycle E in which the register unit executes the write.
+
+=======  =============================  ==================================
+Cycle    Register                       Action
+=======  =============================  ==================================
+E + 1    Bus stage 0, register unit     Bus word driven, master copy
+                                        written with the same word
+E + 2    Side stage, crossbar (one per  Bus word copied towards the slices
+         side)                          of that side
+E + 3    Slice stage, unit slice        Unit number compared, table entry
+                                        written at the end of the cycle
+E + 4    Slice table                    New value read by the filter
+=======  =============================  ==================================
+
+The register unit answers a table write only after its entry has reached the
+slices, so a read, a run enable or any other request that follows the answer
+sees the new value. The latencies at the register port are given in the
+ardeer-srp Interface document, section 6.4.
+
+Reads are answered from a master copy of the 600 entries in the register unit,
+at index 32u + c of two DP16KD of 1,024 x 18 side by side (36 bits, 32 used),
+read through the output register of the block RAM. The master copy is written
+only by bus stage 0 and the slice tables only by the bus, so the two can
+differ only by a fault between them. A read-back therefore cannot show such a
+fault, and the top-level cases check the slice tables through the keep masks
+of the filters.
+
+3.3 Clearing After a Core Reset
+-------------------------------
+
+A core reset returns every entry, in the slices and in the master copy, to 0.
+Neither TRELLIS_DPR16X4 nor DP16KD has a reset, so once the core reset is
+released the register unit writes 0 through the bus to all 768 indices 32u +
+c, for u from 0 to 23 and c from 0 to 31 with the unused indices included,
+one index a core cycle. The sweep takes 768 core cycles, 6.4 us. The
+register unit holds its clearing output high from the reset until the last
+write of the sweep has reached the slices, and the register bridge answers
+core down while it is high, as during the reset itself (ardeer-srp Clocks and
+Resets, section 3). No register access can therefore meet the sweep, and the
+first access after it sees every entry at 0. No filter runs during the sweep,
+because a core reset clears run enable and only the register port sets it
+again. A group, system or receive reset leaves the table unchanged.
 
 4 Events and Slots
 ==================
@@ -726,6 +808,34 @@ slice of the whole design holds 1,097 flip-flops, and the 24 slices take
 Two of the four PLLs are used (lower left for the core, upper left for the
 system), all four CLKDIVF and four ECLKSYNCB.
 
+The per-crystal thresholds of release 1.1 (section 3.1) add the resources
+derived below to the design of commit b565323. A TRELLIS_DPR16X4 occupies six
+LUT sites, four that hold its data and two beside them that serve its write
+port. The read multiplexer of the two table halves cannot use the wide
+function multiplexer, because the two LUTs of a RAM slice hold different data
+bits and synthesis runs with -nowidelut, so it takes 32 LUT4 a slice, and the
+write enables of the two halves take about two more (ardeer-srp Design
+Review, finding T1).
+
+=====================  ==================================  ================
+Resource               Derivation                          Change
+=====================  ==================================  ================
+LUT sites, slice RAM   384 TRELLIS_DPR16X4 x 6             +2,304
+LUT sites, read        24 slices x (32 + 2)                +816
+multiplexer and write
+enables
+LUT sites, tables      2,304 + 816                         +3,120 (3.7 %)
+LUT RAM cells          499 + 384                           883 (8.4 %)
+Flip-flops, bus        (1 + 2 + 24) stages x 43 bits       +1,161
+stages
+Flip-flops, class      3 x 32 in the register unit and     -288
+thresholds removed     2 x 3 x 32 at the sides
+Block RAMs             134 + 2 for the master copy         136 (65.4 %)
+=====================  ==================================  ================
+
+Finding T1 gives about 1,000 flip-flops for the bus stages, and with the
+class thresholds removed the design gains 1,161 - 288 = 873.
+
 6.9 Clocks
 ----------
 
@@ -826,7 +936,10 @@ DAQ port about 60 % for 700 bytes       (700 + 74) x 8 bits x 100 kHz   Agrees
 
 The neighbor exchange and the slot life cycle are model-checked (ardeer-srp
 Verification Plan, section 4). The rules below were fixed while writing the
-models and are part of this specification.
+models and are part of this specification. The per-crystal threshold table
+of release 1.1 changes no ordering or replay rule, so neither model changes.
+Its entries are written only while no event is outstanding, as every CFG
+register is, and the register port is closed while the table is cleared.
 
 - A bad message counts against the oldest undecided event of its lane, and a
   good message of a later event decides every older undecided event of the
