@@ -98,6 +98,9 @@ make sim-order-faults  Runs a copy of the hub with the map eight cycles late
 make sim-daq-fault     Runs reset_core_in_packet on a copy of the DAQ port
                        whose lost-packet test is tied low, and passes only
                        if the case fails on the fragment it forbids
+make PENDING           Runs a top-level case on the copy of threshold_table
+                       with the planted write miss (section 2), and passes
+                       only if the case fails on the keep mask it forbids
 make sim-icarus        Short four-state run in Icarus (section 1.2), beside a
                        copy with the MDIO pins driven unknown, which must
                        fail
@@ -187,7 +190,7 @@ nominal                  Six events on all 24 lanes  Fragments, neighbor
                          with per-lane skew and      messages out, no forced
                          group clock drift, mixed    tower, filter edges
                          classes, a crystal exactly
-                         at the threshold and one
+                         at its threshold and one
                          below it, a gain-switched
                          crystal
 burst_0_34_37            Accepts at 0, 34 and 37     No forced tower, no map
@@ -265,8 +268,8 @@ window_5x5               5 x 5 windows with the      Expansion and
                          south parts absent, a       substitution two deep,
                          corner invalid              absent parts taken as low
 register_access          Reads and writes during     All reply entries, a
-                         and between runs, a         threshold written between
-                         refused CFG write,          runs in force
+                         and between runs, a         table entry written
+                         refused CFG write,          between runs in force
                          addresses without a
                          register in both domains
 config_in_flight         Run stopped with an event   Every CFG write and the
@@ -326,7 +329,36 @@ map_guard                No cable on the flag lane   All 24 towers forced and
                          lanes                       missing, maps at least 32
                                                      core cycles after their
                                                      accepts, error line high
+PENDING_full_table       All 600 entries written     Every entry read back,
+                         with random values and the  keep masks decided by
+                         extremes, events in which   per-crystal differences,
+                         entries equal to a          entries equal to a sum
+                         crystal's sum and one       kept and one above
+                         above it decide the keep    dropped
+                         bits
+PENDING_table_in_flight  Run stopped with events in  Writes refused with the
+                         flight, table entries       entry unchanged, read
+                         written, then written       back and used by the
+                         again after the last        events in flight and by
+                         release                     the next run
+PENDING_table_reset      Core reset in mid-run,      Core down during the
+                         commands sent through the   clearing, an access
+                         clearing, entries across    right after it answered
+                         all units read after it,    and reading 0, entries
+                         events after the resync     0 and the filters using
+                                                     0
+PENDING_table_addresses  Reads and writes of         Bad address, data 0,
+                         0x1010 to 0x1012, gap       nothing changed
+                         addresses of several units
+                         and 0x2300 upwards
 =======================  ==========================  =========================
+
+Every case that filters loads a threshold table through the control port.
+The planted fault of the table is a copy of threshold_table in which unit 5
+misses every write of nonzero data to crystal 3. A case that writes a nonzero
+threshold to that crystal, whose keep bit depends on it, must fail on that
+keep mask. A read-back cannot show the fault, because reads are answered from
+the master copy.
 
 The model ends the silent state of a lane when the start word arrives on the
 lane, and the design ends it when the bank writer takes that word from the
@@ -342,6 +374,8 @@ out, exactly as in the ardeer-srp Data Formats document. A timing model places
 every message on its lane, applies the decisions and deadlines of the
 specification and follows the builder, the DAQ buffer and the DAQ port. The
 same code gives the event-level rate figures and the data-reduction figures.
+The configuration of a case holds the 600-entry threshold table, and the
+model gives the reply to every read or write of the table's register block.
 The commands are listed below.
 
 ====================  ======================================================
@@ -398,7 +432,8 @@ another event, and a map made before the hub records the reservation. The
 exchange model has three: stale tags that alias a pending event, a relay that
 waits for its corners to be present, and a bad message that decides nothing.
 The decisions fixed while writing the models are listed in the ardeer-srp
-Specification, section 9.
+Specification, section 9. The per-crystal threshold table of release 1.1
+leaves both models unchanged, for the reason given there.
 
 The figures of the make model run at commit e9c1530 (rumur with four threads,
 the generated C compiled with -O2 -mcx16) are given in the table below. The
@@ -470,6 +505,16 @@ Control         Accepts at 0, 3, 25, 100 and 240 BX after busy, core reset
 Ethernet        PHY model 200 ppm off, ARP, control reads and writes with
                 each status, PAUSE, DAQ framing and checksums, a receive
                 clock stop in mid-frame
+Thresholds      threshold_master, a side stage per side and the 24
+                threshold_table instances against a reference table: the
+                clearing sweep over tables filled before the reset, random
+                writes with both 32-bit extremes, gap and unit 24 to 31
+                indices that must change no entry, each write in its own
+                slice at the published cycle and not before the master
+                copy, writes in every cycle, the slice read port for all 25
+                crystals while writes go on, the master read latency, a core
+                reset inside a write burst and an access in the first cycle
+                after clearing falls
 Common          Dual-clock FIFO with commit, rollback and joint reset
 ==============  ============================================================
 
