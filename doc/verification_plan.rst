@@ -87,8 +87,9 @@ make sim CASE=name     Builds once and runs one case
 make sim-all           Runs every case and ends with a line N passed, N
                        failed
 make sim-selftest      Runs the planted faults of the ordering checks (make
-                       sim-order-faults) and of the DAQ port (make
-                       sim-daq-fault), then a copy of a case with one
+                       sim-order-faults), of the DAQ port (make
+                       sim-daq-fault) and of the threshold table (make
+                       sim-table-fault), then a copy of a case with one
                        expected word changed, and passes only if the
                        testbench reports each of them
 make sim-order-faults  Runs a copy of the hub with the map eight cycles late
@@ -98,9 +99,9 @@ make sim-order-faults  Runs a copy of the hub with the map eight cycles late
 make sim-daq-fault     Runs reset_core_in_packet on a copy of the DAQ port
                        whose lost-packet test is tied low, and passes only
                        if the case fails on the fragment it forbids
-make PENDING           Runs a top-level case on the copy of threshold_table
-                       with the planted write miss (section 2), and passes
-                       only if the case fails on the keep mask it forbids
+make sim-table-fault   Runs table_in_flight on a copy of threshold_table
+                       with a planted write miss (section 2), and passes
+                       only if the case fails on a fragment word
 make sim-icarus        Short four-state run in Icarus (section 1.2), beside a
                        copy with the MDIO pins driven unknown, which must
                        fail
@@ -329,36 +330,45 @@ map_guard                No cable on the flag lane   All 24 towers forced and
                          lanes                       missing, maps at least 32
                                                      core cycles after their
                                                      accepts, error line high
-PENDING_full_table       All 600 entries written     Every entry read back,
-                         with random values and the  keep masks decided by
-                         extremes, events in which   per-crystal differences,
-                         entries equal to a          entries equal to a sum
-                         crystal's sum and one       kept and one above
-                         above it decide the keep    dropped
-                         bits
-PENDING_table_in_flight  Run stopped with events in  Writes refused with the
-                         flight, table entries       entry unchanged, read
-                         written, then written       back and used by the
-                         again after the last        events in flight and by
-                         release                     the next run
-PENDING_table_reset      Core reset in mid-run,      Core down during the
-                         commands sent through the   clearing, an access
-                         clearing, entries across    right after it answered
-                         all units read after it,    and reading 0, entries
-                         events after the resync     0 and the filters using
-                                                     0
-PENDING_table_addresses  Reads and writes of         Bad address, data 0,
-                         0x1010 to 0x1012, gap       nothing changed
-                         addresses of several units
-                         and 0x2300 upwards
+table_full               All 600 entries loaded,     Every entry read back,
+                         two events with every unit  each bit of the 48 keep
+                         unmarked and medium and     masks decided by its own
+                         every sum on its entry or   entry, extremes and
+                         one below it, both 32-bit   negative entries applied
+                         extremes and negative
+                         entries
+table_in_flight          Run stopped with an event   Writes refused with the
+                         held by a late frame,       entry unchanged in the
+                         table writes while it is    read-back and in the
+                         outstanding and again       filter, the write taken
+                         after its release, then a   after the release used by
+                         second run                  the second run
+table_reset_core         Core reset in mid-run with  Core down until the
+                         entries loaded, a register  clearing ends, the first
+                         poll from inside the        OK reply reading 0, every
+                         reset, three entries of     sampled entry 0 and the
+                         every unit read after it,   second run filtered with
+                         a second run                0
+table_bad_address        Reads and writes of 0x1010  Bad address with data 0,
+                         to 0x1012, gap addresses    the entries that a wrong
+                         of four units and of        decode could reach read
+                         0x2300 to 0x23FF, during a  back unchanged and used
+                         run and after it            by the next run
 =======================  ==========================  =========================
 
-Every case that filters loads a threshold table through the control port.
+Every case that filters loads its threshold table through the control port:
+the 25 entries of each unit that it filters, random between 150 and 700, both
+32-bit extremes in two units that it filters and in two that it does not, and
+three entries equal to a crystal's sum and three one above it. Only
+table_full loads all 600, to keep the simulated time of the other cases
+short. Entries not written hold 0 from the core reset.
+
 The planted fault of the table is a copy of threshold_table in which unit 5
-misses every write of nonzero data to crystal 3. A case that writes a nonzero
-threshold to that crystal, whose keep bit depends on it, must fail on that
-keep mask. A read-back cannot show the fault, because reads are answered from
-the master copy.
+misses every write of nonzero data to crystal 3. make sim-table-fault runs
+table_in_flight on it, whose entry for that crystal is one above the
+crystal's sum, and passes only if the case fails on fragment words alone. A
+read-back cannot show the fault, because reads are answered from the master
+copy.
 
 The model ends the silent state of a lane when the start word arrives on the
 lane, and the design ends it when the bank writer takes that word from the
@@ -527,6 +537,13 @@ gearing is released through the sequence instead of with the clock running
 (gear_stopped). Five broken copies of the lane trainer move one of its
 registered step conditions (rotate, recording, storing, move_now,
 last_point), and a simulation check of the trainer stops each of them.
+
+The thresholds testbench runs five seeds in Verilator with random initial
+state and one four-state run in Icarus. Six copies changed by sed must each
+make it fail: a slice that takes another unit's writes (unit 7 those of unit
+8), a unit compare on four bits, unit 5 missing every nonzero write to crystal
+3, a sweep one index short, clearing falling a cycle early and a slice read
+port without its register.
 
 A second exchange testbench sends all 65,536 data words and the SOF, EOF and
 idle words through the 240 Mb/s transmitter into the receiver, and fails on a
