@@ -555,7 +555,9 @@ No.   Requests                        Outcome
                                       read is taken after that answer
 19    Table write followed at once    Both accepted while no event is
       by a write of 1 to RUN_CONTROL  outstanding. Every event of the run is
-                                      filtered with the new entry
+                                      filtered with the new entry, which has
+                                      reached its slice before the write is
+                                      answered
 20    Table write while run enable    Refused (status 0x03) with the entry as
       is set or any event is          data. The entry is unchanged in the
       outstanding                     slices and the master copy, and the
