@@ -446,25 +446,35 @@ write there answers bad address (0x01) with data 0 and changes nothing, during
 a run as well.
 
 A write is answered only after the new value has reached the table of its
-unit slice, and a read is answered from the master copy. A core reset clears
-the table, and the register bridge answers core down until the clearing has
-ended (ardeer-srp Clocks and Resets, section 3). The latencies, measured in
-the unit testbench of the table, are listed below in core cycles. Cycle 0 is
-the cycle in which the register bridge presents the request on creg_req.
+unit slice, and a read is answered from the master copy. A refused write is
+answered with the entry as the master copy holds it. The latencies are listed
+below in core cycles, counted from the cycle in which the register bridge
+presents the request on creg_req. They are checked in the control unit
+testbench (commit eaa55df).
 
 ==========================  ===========  ======================================
 Figure                      Core cycles  From, to
 ==========================  ===========  ======================================
 Other core register         4            Request to reg_ack
-THRESHOLD_WRITE             PENDING      Request of a table write to reg_ack
-Entry in the slice table    6            Request of a table write to the first
-                                         cycle in which the filter reads the
-                                         new value
-THRESHOLD_READ              PENDING      Request of a table read to reg_ack
+THRESHOLD_READ              4            Request of a table read to reg_ack
                                          with the data
-Clearing                    PENDING      Release of rst_core to the fall of
-                                         clearing, 768 of them for the sweep
+Bus stage 0                 3            Request of an accepted table write to
+                                         its bus word at stage 0
+THRESHOLD_WRITE             6            Request of a table write to reg_ack,
+                                         which is the first cycle in which the
+                                         filter reads the new value
+Clearing                    771          Release of rst_core to the first cycle
+                                         with clearing low, 768 for the sweep
+                                         and 3 for the bus stages
 ==========================  ===========  ======================================
+
+A core reset clears the table, and until clearing falls the register bridge
+answers core down (ardeer-srp Clocks and Resets, section 3). The bridge sees
+the fall through cdc_sync and its core-down register, two to four system
+cycles later, and then holds the first request for its quiet time of 64
+system cycles (0.51 us), as after the core reset itself. The register unit
+answers core down as well to any request that reaches it while clearing is
+high.
 
 7 DAQ Output
 ============
