@@ -248,10 +248,11 @@ after its CRC has passed.
 The thresholds form a table of 600 signed 32-bit entries, one for crystal c
 (0 to 24) of unit u (0 to 23). Each unit slice holds the 25 entries of its own
 unit in a table of 32 words of 32 bits beside its filter (threshold_table).
-The filter reads the entry of a crystal by its index in the cycle in which the
-crystal's sum completes and gets the value registered in the next cycle, so
-the compare path is as long as with the class thresholds of release 1.0. A
-crystal completes at most every 2.5 rows, so one read port is enough.
+The crystal count of the filter runs with the accumulator, so the entry of a
+crystal is read while its sum is formed and comes back registered, one cycle
+after the index, for the compare. The compare path is therefore as long as
+with the class thresholds of release 1.0. A crystal completes at most every
+2.5 rows, so one read port is enough.
 
 The slice tables are distributed RAM, two 16-deep halves of eight
 TRELLIS_DPR16X4 each in every slice, 384 in all, with a 32-bit 2:1 read
