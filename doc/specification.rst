@@ -303,7 +303,8 @@ ardeer-srp Interface document, section 6.4.
 
 Reads are answered from a master copy of the 600 entries in the register unit,
 at index 32u + c of two DP16KD of 1,024 x 18 side by side (36 bits, 32 used),
-read through the output register of the block RAM. Reading the slices instead
+read through the output register of the block RAM, so a word comes back two
+core cycles after its index. Reading the slices instead
 would take their read port from the filter and need a 32-bit return path
 across the die. The master copy is written
 only by bus stage 0 and the slice tables only by the bus, so the two can

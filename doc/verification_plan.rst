@@ -511,20 +511,24 @@ Control         Accepts at 0, 3, 25, 100 and 240 BX after busy, core reset
                 latency for each BX_PHASE, numbering after reset and resync,
                 accept in the resync BX, refused CFG write, CFG and
                 run-enable writes while events are in flight, the error line
-                with a silent lane, the slot model's counterexamples
+                with a silent lane, the slot model's counterexamples, the
+                threshold table latencies at the register port, its sweep,
+                unknown addresses, refusal and the access after the clearing
 Ethernet        PHY model 200 ppm off, ARP, control reads and writes with
                 each status, PAUSE, DAQ framing and checksums, a receive
-                clock stop in mid-frame
+                clock stop in mid-frame, the bridge holding requests back
+                while the threshold table is cleared
 Thresholds      threshold_master, a side stage per side and the 24
-                threshold_table instances against a reference table: the
-                clearing sweep over tables filled before the reset, random
-                writes with both 32-bit extremes, gap and unit 24 to 31
-                indices that must change no entry, each write in its own
-                slice at the published cycle and not before the master
-                copy, writes in every cycle, the slice read port for all 25
-                crystals while writes go on, the master read latency, a core
-                reset inside a write burst and an access in the first cycle
-                after clearing falls
+                threshold_table instances against a reference of all 768
+                indices: the clearing sweep over tables filled before the
+                reset, random and back-to-back writes with both 32-bit
+                extremes, gap and unit 24 to 31 indices that must change no
+                entry, the bus word at E + 1, each entry readable by its
+                slice from exactly E + 4 and by the master copy no later,
+                the slice read port one register after the crystal index,
+                the master read latency of exactly 2, a core reset inside a
+                write burst and inside a sweep, and a write and reads in the
+                first cycle with clearing low
 Common          Dual-clock FIFO with commit, rollback and joint reset
 ==============  ============================================================
 
@@ -539,11 +543,15 @@ registered step conditions (rotate, recording, storing, move_now,
 last_point), and a simulation check of the trainer stops each of them.
 
 The thresholds testbench runs five seeds in Verilator with random initial
-state and one four-state run in Icarus. Six copies changed by sed must each
-make it fail: a slice that takes another unit's writes (unit 7 those of unit
-8), a unit compare on four bits, unit 5 missing every nonzero write to crystal
-3, a sweep one index short, clearing falling a cycle early and a slice read
-port without its register.
+state and one four-state run in Icarus. Seven copies changed by sed must each
+make it fail in Icarus: a slice that takes another unit's writes (unit 7
+those of unit 8), a unit compare on four bits, unit 5 missing every nonzero
+write to crystal 3, a slice read port without its register, a sweep one index
+short, clearing falling a cycle early and a master copy that misses the
+writes of unit 9. A sed that leaves its copy unchanged fails the run. Master
+reads within four cycles of a write to the same index are not compared,
+because a DP16KD read and write of one address at one edge collide, so a
+master copy written one cycle late would pass.
 
 A second exchange testbench sends all 65,536 data words and the SOF, EOF and
 idle words through the 240 Mb/s transmitter into the receiver, and fails on a
@@ -559,11 +567,13 @@ cycle. The testbench models the strobes' input registers ahead of core_ctrl,
 so the accept latency check, counted from the machine clock edge that
 launches the strobe to the core clock edge that sees ev_accept high, expects
 4, 5 and 6 core cycles for BX_PHASE 1, 2 and 0. The planted faults inflight
-(refusal removed) and silent (silent lanes left out of the error line) must
+(refusal removed), silent (silent lanes left out of the error line) and
+early_ack (a table write answered one cycle before the slices hold it) must
 each make it fail. tests/unit/control/strobe_iologic.sh checks the packing
 log of the whole design for the three strobe registers in the input
 registers of their bottom-bank I/O cells, and fails on a copy of the log
-without the accept line.
+without the accept line. The Ethernet testbench fails on a copy of the
+register bridge that passes requests while the threshold table is cleared.
 
 6 Continuous Integration
 ========================
