@@ -204,10 +204,9 @@ low sends nothing. An unmarked unit of class medium sends its kept crystals.
 A crystal is kept when the weighted sum of its ten samples is greater than
 or equal to its own threshold, or when any of its samples has switched gain.
 The sum is ``S = sum(w[s] * adc[s])`` over s = 0 to 9, with 16-bit signed
-weights, unsigned 12-bit ADC values and a 32-bit signed result. The threshold
-of crystal ``c`` of unit ``u`` is the signed 32-bit register at
-``0x2000 + 32u + c`` (section 11). The filter never works on a frame that
-failed its CRC.
+weights, unsigned 12-bit ADC values and a 32-bit signed result. Each crystal
+has its own signed 32-bit threshold in the threshold table (section 11). The
+filter never works on a frame that failed its CRC.
 
 8 Event Fragment
 ================
@@ -359,9 +358,9 @@ Address  Name              Mode  Contents
 =======  ================  ====  =========================================
 
 The threshold table takes 32 addresses per unit from 0x2000 to 0x22FF, of
-which the first 25 are registers. The other seven addresses of each unit,
-0x2300 to 0x23FF and 0x1010 to 0x1012, which held the per-class thresholds of
-release 1.0, have no register.
+which the first 25 are registers. The other seven addresses of each unit and
+the addresses 0x2300 to 0x23FF have no register, nor have 0x1010 to 0x1012,
+which held the per-class thresholds of release 1.0.
 
 A CFG register can be written only while RUN_CONTROL bit 0 is clear and no
 event is outstanding. Any other write to it is refused and leaves the

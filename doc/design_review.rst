@@ -320,8 +320,8 @@ T1   The 32-deep slice table is    Low       The logic budget        Synthesis
      different data bits, and
      synthesis runs with
      -nowidelut. The tables take
-     about 3,100 LUT sites (3.7
-     %), not about 2,300 (3 %),
-     and the write bus adds about
-     1,000 flip-flops
+     about 3,100 LUT sites
+     (3.7 %), not about 2,300
+     (3 %), and the write bus adds
+     about 1,000 flip-flops
 ===  ============================  ========  ======================  ===========
