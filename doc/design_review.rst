@@ -322,6 +322,6 @@ T1   The 32-deep slice table is    Low       The logic budget        Synthesis
      -nowidelut. The tables take
      about 3,100 LUT sites
      (3.7 %), not about 2,300
-     (3 %), and the write bus adds
-     about 1,000 flip-flops
+     (3 %), and the write bus
+     adds about 1,000 flip-flops
 ===  ============================  ========  ======================  ===========
