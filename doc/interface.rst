@@ -473,7 +473,7 @@ answers core down (ardeer-srp Clocks and Resets, section 3). The bridge sees
 the fall through cdc_sync and its core-down register, two to four system
 cycles later, and then holds the first request for its quiet time of 64
 system cycles (0.51 us), as after the core reset itself. The register unit
-answers core down as well to any request that reaches it while clearing is
+answers core down as well to any request that it executes while clearing is
 high.
 
 7 DAQ Output

@@ -840,6 +840,25 @@ Block RAMs             134 + 2 for the master copy         136 (65.4 %)
 Finding T1 gives about 1,000 flip-flops for the bus stages, and with the
 class thresholds removed the design gains 1,161 - 288 = 873.
 
+The unit slice was synthesized alone, with the options of its out-of-context
+run, before and after the change (commits ed5fcfe and eaa55df). The results
+are listed below. The slice gains 38 LUT4 against the 34 derived above, and 48
+flip-flops against the 43 of its bus stage. Logic cells are counted as in
+the first table of this section.
+
+=====================  ==========  ==========  =========
+Cell                   ed5fcfe     eaa55df     Change
+=====================  ==========  ==========  =========
+LUT4                   745         783         +38
+TRELLIS_DPR16X4        10          26          +16
+Flip-flops             1,042       1,090       +48
+CCU2C                  90          90          0
+Logic cells            945         1,015       +70
+=====================  ==========  ==========  =========
+
+The register unit (core_ctrl) holds 4 DP16KD after the change, two for the
+counters and two for the master copy.
+
 6.9 Clocks
 ----------
 
