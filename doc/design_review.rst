@@ -310,16 +310,16 @@ count were found sound. The fault that a case shows is listed below.
 ID   Failing case                  Severity  Fix or reason for none  Covered by
 ===  ============================  ========  ======================  ===========
 T1   The 32-deep slice table is    Low       The logic budget        Synthesis
-     two 16-deep TRELLIS_DPR16X4             counts the read         and routed
-     halves, so each slice needs             multiplexer and the     use by unit
-     a 32-bit 2:1 read                       bus stages              of the
-     multiplexer. The wide                   (Specification 6.8)     release 1.1
-     function multiplexer cannot                                     closure run
-     take it, because the two
-     LUTs of a RAM slice hold
-     different data bits, and
-     synthesis runs with
-     -nowidelut. The tables take
+     two 16-deep TRELLIS_DPR16X4             counts the read         of the
+     halves, so each slice needs             multiplexer and the     whole
+     a 32-bit 2:1 read                       bus stages              design at
+     multiplexer. The wide                   (Specification 6.8)     eaa55df,
+     function multiplexer cannot                                     routed use
+     take it, because the two                                        of the
+     LUTs of a RAM slice hold                                        release
+     different data bits, and                                        1.1
+     synthesis runs with                                             closure
+     -nowidelut. The tables take                                     run
      about 3,100 LUT sites
      (3.7 %), not about 2,300
      (3 %), and the write bus

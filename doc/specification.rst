@@ -262,11 +262,11 @@ multiplexer. The storage was chosen from the options below.
 Storage                  Cost or limit                            Outcome
 =======================  =======================================  ==========
 Distributed RAM in each  16 TRELLIS_DPR16X4 and a 32-bit read     Used
-slice                    multiplexer per slice, about 3,100 LUT
-                         sites (3.7 %) in all (section 6.8)
+slice                    multiplexer per slice, about 3,400 LUT
+                         sites (4.1 %) in all (section 6.8)
 Block RAM in each slice  24 more DP16KD, 800 bits used in each,   Not used
-                         block RAM use from 134 to 158 of 208
-                         (76.0 %)
+                         block RAM use from 137 to 161 of 208
+                         (77.4 %)
 One central table        24 filters running at once read up to    Not used
                          24 / 2.5 = 9.6 entries a core cycle,
                          and a block RAM has two ports
@@ -813,13 +813,12 @@ Two of the four PLLs are used (lower left for the core, upper left for the
 system), all four CLKDIVF and four ECLKSYNCB.
 
 The per-crystal thresholds of release 1.1 (section 3.1) add the resources
-derived below to the design of commit b565323. A TRELLIS_DPR16X4 occupies six
-LUT sites, four that hold its data and two beside them that serve its write
-port. The read multiplexer of the two table halves cannot use the wide
-function multiplexer, because the two LUTs of a RAM slice hold different data
-bits and synthesis runs with -nowidelut, so it takes 32 LUT4 a slice, and the
-write enables of the two halves take about two more (ardeer-srp Design
-Review, finding T1).
+derived below. A TRELLIS_DPR16X4 occupies six LUT sites, four that hold its
+data and two beside them that serve its write port. The read multiplexer of
+the two table halves cannot use the wide function multiplexer, because the two
+LUTs of a RAM slice hold different data bits and synthesis runs with
+-nowidelut, so it takes 32 LUT4 a slice, and the write enables of the two
+halves take about two more (ardeer-srp Design Review, finding T1).
 
 =====================  ==================================  ================
 Resource               Derivation                          Change
@@ -829,35 +828,37 @@ LUT sites, read        24 slices x (32 + 2)                +816
 multiplexer and write
 enables
 LUT sites, tables      2,304 + 816                         +3,120 (3.7 %)
-LUT RAM cells          499 + 384                           883 (8.4 %)
 Flip-flops, bus        (1 + 2 + 24) stages x 43 bits       +1,161
 stages
 Flip-flops, class      3 x 32 in the register unit and     -288
 thresholds removed     2 x 3 x 32 at the sides
-Block RAMs             134 + 2 for the master copy         136 (65.4 %)
+Block RAMs             2 for the master copy               +2
 =====================  ==================================  ================
 
-Finding T1 gives about 1,000 flip-flops for the bus stages, and with the
-class thresholds removed the design gains 1,161 - 288 = 873.
+The whole design was synthesized before and after the change (commits
+ed5fcfe and eaa55df). The results are listed below, logic cells counted as
+above. The design of commit ed5fcfe already holds one block RAM more than the
+first table, because the core counters take two DP16KD since they read
+through the output register.
 
-The unit slice was synthesized alone, with the options of its out-of-context
-run, before and after the change (commits ed5fcfe and eaa55df). The results
-are listed below. The slice gains 38 LUT4 against the 34 derived above, and 48
-flip-flops against the 43 of its bus stage. Logic cells are counted as in
-the first table of this section.
+=====================  ================  ================  =========
+Cell                   ed5fcfe           eaa55df           Change
+=====================  ================  ================  =========
+LUT4                   43,547            44,687            +1,140
+CCU2C                  4,340             4,333             -7
+TRELLIS_DPR16X4        499               883               +384
+Logic cells            53,225 (63.6 %)   55,119 (65.9 %)   +1,894
+Flip-flops             53,400            54,408            +1,008
+Block RAMs             135 (64.9 %)      137 (65.9 %)      +2
+Multipliers            96                96                0
+=====================  ================  ================  =========
 
-=====================  ==========  ==========  =========
-Cell                   ed5fcfe     eaa55df     Change
-=====================  ==========  ==========  =========
-LUT4                   745         783         +38
-TRELLIS_DPR16X4        10          26          +16
-Flip-flops             1,042       1,090       +48
-CCU2C                  90          90          0
-Logic cells            945         1,015       +70
-=====================  ==========  ==========  =========
-
-The register unit (core_ctrl) holds 4 DP16KD after the change, two for the
-counters and two for the master copy.
+The flip-flops agree with the 1,000 of finding T1. The slices gain 38 LUT4
+each in the synthesis of unit_slice alone (745 to 783), 912 in all against
+the 816 derived, and the other 228 lie outside the slices. Counted in LUT
+sites, the tables and their logic take about 2,304 + 1,140 = 3,444 (4.1 %)
+against the 3,100 of finding T1. This figure is derived from the synthesis
+and was not measured in a placed design. Block RAM use becomes 137 of 208.
 
 6.9 Clocks
 ----------
