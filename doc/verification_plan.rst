@@ -524,7 +524,7 @@ Thresholds      threshold_master, a side stage per side and the 24
                 reset, random and back-to-back writes with both 32-bit
                 extremes, gap and unit 24 to 31 indices that must change no
                 entry, the bus word at E + 1, each entry readable by its
-                slice from exactly E + 4 and by the master copy no later,
+                slice from exactly E + 4 and by the master copy from E + 2,
                 the slice read port one register after the crystal index,
                 the master read latency of exactly 2, a core reset inside a
                 write burst and inside a sweep, and a write and reads in the
@@ -543,15 +543,16 @@ registered step conditions (rotate, recording, storing, move_now,
 last_point), and a simulation check of the trainer stops each of them.
 
 The thresholds testbench runs five seeds in Verilator with random initial
-state and one four-state run in Icarus. Seven copies changed by sed must each
+state and one four-state run in Icarus. Eight copies changed by sed must each
 make it fail in Icarus: a slice that takes another unit's writes (unit 7
 those of unit 8), a unit compare on four bits, unit 5 missing every nonzero
 write to crystal 3, a slice read port without its register, a sweep one index
-short, clearing falling a cycle early and a master copy that misses the
-writes of unit 9. A sed that leaves its copy unchanged fails the run. Master
-reads within four cycles of a write to the same index are not compared,
-because a DP16KD read and write of one address at one edge collide, so a
-master copy written one cycle late would pass.
+short, clearing falling a cycle early, a master copy written a cycle after
+stage 0 and a master copy that misses the writes of unit 9. A sed that leaves
+its copy unchanged fails the run. In the random traffic, master reads within
+four cycles of a write to the same index are not compared, because a DP16KD
+read and write of one address at one edge collide. The exact cycle from which
+the master copy holds a write is measured on 48 directed writes instead.
 
 A second exchange testbench sends all 65,536 data words and the SOF, EOF and
 idle words through the 240 Mb/s transmitter into the receiver, and fails on a
