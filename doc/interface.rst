@@ -450,12 +450,14 @@ unit slice, and a read is answered from the master copy. A refused write is
 answered with the entry as the master copy holds it. The latencies are listed
 below in core cycles, counted from the cycle in which the register bridge
 presents the request on creg_req. They are checked in the control unit
-testbench (commit eaa55df).
+testbench and the slice timing also in the thresholds unit testbench (commit
+eaa55df).
 
 ==========================  ===========  ======================================
 Figure                      Core cycles  From, to
 ==========================  ===========  ======================================
-Other core register         4            Request to reg_ack
+Other core register         4            Request to reg_ack, for every
+                                         register except the counters
 THRESHOLD_READ              4            Request of a table read to reg_ack
                                          with the data
 Bus stage 0                 3            Request of an accepted table write to
@@ -472,7 +474,8 @@ A core reset clears the table, and until clearing falls the register bridge
 answers core down (ardeer-srp Clocks and Resets, section 3). The bridge sees
 the fall through cdc_sync and its core-down register, two to four system
 cycles later, and then holds the first request for its quiet time of 64
-system cycles (0.51 us), as after the core reset itself. The register unit
+system cycles (0.51 us), as after the core reset itself. These system-side
+figures are read from the RTL and were not measured. The register unit
 answers core down as well to any request that it executes while clearing is
 high.
 

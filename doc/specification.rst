@@ -836,8 +836,8 @@ Block RAMs             2 for the master copy               +2
 =====================  ==================================  ================
 
 The whole design was synthesized before and after the change (commits
-ed5fcfe and eaa55df). The results are listed below, logic cells counted as
-above. The design of commit ed5fcfe already holds one block RAM more than the
+ed5fcfe and eaa55df, run record runs/2026-12-22-threshold-table). The results
+are listed below, logic cells counted as above. The design of commit ed5fcfe already holds one block RAM more than the
 first table, because the core counters take two DP16KD since they read
 through the output register.
 
@@ -853,9 +853,11 @@ Block RAMs             135 (64.9 %)      137 (65.9 %)      +2
 Multipliers            96                96                0
 =====================  ================  ================  =========
 
-The flip-flops agree with the 1,000 of finding T1. The slices gain 38 LUT4
-each in the synthesis of unit_slice alone (745 to 783), 912 in all against
-the 816 derived, and the other 228 lie outside the slices. Counted in LUT
+In the synthesis of unit_slice alone each slice gains 48 flip-flops (1,042
+to 1,090), five more than its bus stage, so the design gains 1,008 rather
+than the 873 derived, in line with the 1,000 of finding T1. Each slice also
+gains 38 LUT4 (745 to 783), 912 in all against the 816 derived, and the other
+228 lie outside the slices. Counted in LUT
 sites, the tables and their logic take about 2,304 + 1,140 = 3,444 (4.1 %)
 against the 3,100 of finding T1. This figure is derived from the synthesis
 and was not measured in a placed design. Block RAM use becomes 137 of 208.
