@@ -86,11 +86,11 @@ Command                Action
 make sim CASE=name     Builds once and runs one case
 make sim-all           Runs every case and ends with a line N passed, N
                        failed
-make sim-selftest      Runs the planted faults of the ordering checks (make
-                       sim-order-faults), of the DAQ port (make
-                       sim-daq-fault) and of the threshold table (make
-                       sim-table-fault), then a copy of a case with one
-                       expected word changed, and passes only if the
+make sim-selftest      Runs side by side the planted faults of the ordering
+                       checks (make sim-order-faults), of the DAQ port
+                       (make sim-daq-fault) and of the threshold table
+                       (make sim-table-fault), and a copy of a case with
+                       one expected word changed, and passes only if the
                        testbench reports each of them
 make sim-order-faults  Runs a copy of the hub with the map eight cycles late
                        on the down bus, then with the accept 2,048 cycles
@@ -151,7 +151,9 @@ committed, the smallest margins were four cycles from map to report
 ------------------
 
 make sim-icarus plays tb/icarus_case in Icarus without waiting for the frame
-lanes to lock. From 1 us after the board's core and system resets are
+lanes to lock. It polls RUN_CONTROL until the core answers before it writes
+the configuration, which would otherwise meet the clearing of the threshold
+table. From 1 us after the board's core and system resets are
 released, for at least 20 us, every control output below must be 0 or 1. The
 MDIO pins have pull-ups in the testbench, so a released pin reads 1 and only
 an unknown level fails. The outputs are listed below.
@@ -337,12 +339,12 @@ table_full               All 600 entries loaded,     Every entry read back,
                          one below it, both 32-bit   negative entries applied
                          extremes and negative
                          entries
-table_in_flight          Run stopped with an event   Writes refused with the
-                         held by a late frame,       entry unchanged in the
-                         table writes while it is    read-back and in the
-                         outstanding and again       filter, the write taken
-                         after its release, then a   after the release used by
-                         second run                  the second run
+table_in_flight          Table writes with run       Writes refused with the
+                         enable set and, after a     entry unchanged in the
+                         stop, while an event is     read-back and in the
+                         held by a late frame, the   filter, the write taken
+                         same after its release,     after the release used by
+                         then a second run           the second run
 table_reset_core         Core reset in mid-run with  Core down until the
                          entries loaded, a register  clearing ends, the first
                          poll from inside the        OK reply reading 0, every
@@ -361,7 +363,16 @@ the 25 entries of each unit that it filters, random between 150 and 700, both
 32-bit extremes in two units that it filters and in two that it does not, and
 three entries equal to a crystal's sum and three one above it. Only
 table_full loads all 600, to keep the simulated time of the other cases
-short. Entries not written hold 0 from the core reset.
+short. Entries not written hold 0 from the core reset. A table write takes
+0.44 us over the control port (commit eaa55df, 621 writes in 272.5 us), so
+all 600 entries take 264 us of simulated time.
+
+A poll line of a case reads one register from inside a core reset and again
+after every core down reply. The case passes only if the poll gets core down
+at least once, core down to a request sent during the sweep and then OK with
+the expected data. The top-level case reaches the end of the sweep only
+within one request round trip (about 2 us). The access in the first cycle
+with clearing low is made in the control and thresholds unit testbenches.
 
 The planted fault of the table is a copy of threshold_table in which unit 5
 misses every write of nonzero data to crystal 3. make sim-table-fault runs
@@ -702,7 +713,10 @@ h0p5_m10_w3_double    109     0.5 %, 10 %             3 x 3       2,000
 The occupancies are those of the reduction model (ardeer-srp Model Results,
 section 3). At 0.5 % and 10 % with 3 x 3 windows the mean fragment is about
 720 bytes, close to the 700-byte fragment of the ardeer-srp Specification,
-section 6.6. The runs are outside CI. The commands are listed below.
+section 6.6. Every run writes all 600 entries of the threshold table with 336,
+the medium class threshold of release 1.0, so its figures compare with the
+earlier runs. Runs with a varied table have not been made. The runs are
+outside CI. The commands are listed below.
 
 ====================================  ========================================
 Command                               Action
