@@ -251,7 +251,7 @@ unit in a table of 32 words of 32 bits beside its filter (threshold_table).
 The crystal count of the filter runs with the accumulator, so the entry of a
 crystal is read while its sum is formed and comes back registered, one cycle
 after the index, for the compare. The compare path is therefore as long as
-with the class thresholds of release 1.0. A crystal completes at most every
+with the class thresholds of release 1.0. A crystal completes at most once in
 2.5 rows, so one read port is enough.
 
 The slice tables are distributed RAM, two 16-deep halves of eight
@@ -837,9 +837,9 @@ Block RAMs             2 for the master copy               +2
 
 The whole design was synthesized before and after the change (commits
 ed5fcfe and eaa55df, run record runs/2026-12-22-threshold-table). The results
-are listed below, logic cells counted as above. The design of commit ed5fcfe already holds one block RAM more than the
-first table, because the core counters take two DP16KD since they read
-through the output register.
+are listed below, logic cells counted as above. The design of commit ed5fcfe
+already holds one block RAM more than the first table, because the core
+counters take two DP16KD since they read through the output register.
 
 =====================  ================  ================  =========
 Cell                   ed5fcfe           eaa55df           Change
