@@ -86,10 +86,11 @@ Command                Action
 make sim CASE=name     Builds once and runs one case
 make sim-all           Runs every case and ends with a line N passed, N
                        failed
-make sim-selftest      Runs the planted faults of the ordering checks (make
-                       sim-order-faults) and of the DAQ port (make
-                       sim-daq-fault), then a copy of a case with one
-                       expected word changed, and passes only if the
+make sim-selftest      Runs side by side the planted faults of the ordering
+                       checks (make sim-order-faults), of the DAQ port
+                       (make sim-daq-fault) and of the threshold table
+                       (make sim-table-fault), and a copy of a case with
+                       one expected word changed, and passes only if the
                        testbench reports each of them
 make sim-order-faults  Runs a copy of the hub with the map eight cycles late
                        on the down bus, then with the accept 2,048 cycles
@@ -98,6 +99,9 @@ make sim-order-faults  Runs a copy of the hub with the map eight cycles late
 make sim-daq-fault     Runs reset_core_in_packet on a copy of the DAQ port
                        whose lost-packet test is tied low, and passes only
                        if the case fails on the fragment it forbids
+make sim-table-fault   Runs table_in_flight on a copy of threshold_table
+                       with a planted write miss (section 2), and passes
+                       only if the case fails on a fragment word
 make sim-icarus        Short four-state run in Icarus (section 1.2), beside a
                        copy with the MDIO pins driven unknown, which must
                        fail
@@ -147,7 +151,9 @@ committed, the smallest margins were four cycles from map to report
 ------------------
 
 make sim-icarus plays tb/icarus_case in Icarus without waiting for the frame
-lanes to lock. From 1 us after the board's core and system resets are
+lanes to lock. It polls RUN_CONTROL until the core answers before it writes
+the configuration, which would otherwise meet the clearing of the threshold
+table. From 1 us after the board's core and system resets are
 released, for at least 20 us, every control output below must be 0 or 1. The
 MDIO pins have pull-ups in the testbench, so a released pin reads 1 and only
 an unknown level fails. The outputs are listed below.
@@ -187,7 +193,7 @@ nominal                  Six events on all 24 lanes  Fragments, neighbor
                          with per-lane skew and      messages out, no forced
                          group clock drift, mixed    tower, filter edges
                          classes, a crystal exactly
-                         at the threshold and one
+                         at its threshold and one
                          below it, a gain-switched
                          crystal
 burst_0_34_37            Accepts at 0, 34 and 37     No forced tower, no map
@@ -265,8 +271,8 @@ window_5x5               5 x 5 windows with the      Expansion and
                          south parts absent, a       substitution two deep,
                          corner invalid              absent parts taken as low
 register_access          Reads and writes during     All reply entries, a
-                         and between runs, a         threshold written between
-                         refused CFG write,          runs in force
+                         and between runs, a         table entry written
+                         refused CFG write,          between runs in force
                          addresses without a
                          register in both domains
 config_in_flight         Run stopped with an event   Every CFG write and the
@@ -326,7 +332,54 @@ map_guard                No cable on the flag lane   All 24 towers forced and
                          lanes                       missing, maps at least 32
                                                      core cycles after their
                                                      accepts, error line high
+table_full               All 600 entries loaded,     Every entry read back,
+                         two events with every unit  each bit of the 48 keep
+                         unmarked and medium and     masks decided by its own
+                         every sum on its entry or   entry, extremes and
+                         one below it, both 32-bit   negative entries applied
+                         extremes and negative
+                         entries
+table_in_flight          Table writes with run       Writes refused with the
+                         enable set and, after a     entry unchanged in the
+                         stop, while an event is     read-back and in the
+                         held by a late frame, the   filter, the write taken
+                         same after its release,     after the release used by
+                         then a second run           the second run
+table_reset_core         Core reset in mid-run with  Core down until the
+                         entries loaded, a register  clearing ends, the first
+                         poll from inside the        OK reply reading 0, every
+                         reset, three entries of     sampled entry 0 and the
+                         every unit read after it,   second run filtered with
+                         a second run                0
+table_bad_address        Reads and writes of 0x1010  Bad address with data 0,
+                         to 0x1012, gap addresses    the entries that a wrong
+                         of four units and of        decode could reach read
+                         0x2300 to 0x23FF, during a  back unchanged and used
+                         run and after it            by the next run
 =======================  ==========================  =========================
+
+Every case that filters loads its threshold table through the control port:
+the 25 entries of each unit that it filters, random between 150 and 700, both
+32-bit extremes in two units that it filters and in two that it does not, and
+three entries equal to a crystal's sum and three one above it. Only
+table_full loads all 600, to keep the simulated time of the other cases
+short. Entries not written hold 0 from the core reset. A table write takes
+0.44 us over the control port (commit eaa55df, 621 writes in 272.5 us), so
+all 600 entries take 264 us of simulated time.
+
+A poll line of a case reads one register from inside a core reset and again
+after every core down reply. The case passes only if the poll gets core down
+at least once, core down to a request sent during the sweep and then OK with
+the expected data. The top-level case reaches the end of the sweep only
+within one request round trip (about 2 us). The access in the first cycle
+with clearing low is made in the control and thresholds unit testbenches.
+
+The planted fault of the table is a copy of threshold_table in which unit 5
+misses every write of nonzero data to crystal 3. make sim-table-fault runs
+table_in_flight on it, whose entry for that crystal is one above the
+crystal's sum, and passes only if the case fails on fragment words alone. A
+read-back cannot show the fault, because reads are answered from the master
+copy.
 
 The model ends the silent state of a lane when the start word arrives on the
 lane, and the design ends it when the bank writer takes that word from the
@@ -342,6 +395,8 @@ out, exactly as in the ardeer-srp Data Formats document. A timing model places
 every message on its lane, applies the decisions and deadlines of the
 specification and follows the builder, the DAQ buffer and the DAQ port. The
 same code gives the event-level rate figures and the data-reduction figures.
+The configuration of a case holds the 600-entry threshold table, and the
+model gives the reply to every read or write of the table's register block.
 The commands are listed below.
 
 ====================  ======================================================
@@ -398,7 +453,8 @@ another event, and a map made before the hub records the reservation. The
 exchange model has three: stale tags that alias a pending event, a relay that
 waits for its corners to be present, and a bad message that decides nothing.
 The decisions fixed while writing the models are listed in the ardeer-srp
-Specification, section 9.
+Specification, section 9. The per-crystal threshold table of release 1.1
+leaves both models unchanged, for the reason given there.
 
 The figures of the make model run at commit e9c1530 (rumur with four threads,
 the generated C compiled with -O2 -mcx16) are given in the table below. The
@@ -466,10 +522,24 @@ Control         Accepts at 0, 3, 25, 100 and 240 BX after busy, core reset
                 latency for each BX_PHASE, numbering after reset and resync,
                 accept in the resync BX, refused CFG write, CFG and
                 run-enable writes while events are in flight, the error line
-                with a silent lane, the slot model's counterexamples
+                with a silent lane, the slot model's counterexamples, the
+                threshold table latencies at the register port, its sweep,
+                unknown addresses, refusal and the access after the clearing
 Ethernet        PHY model 200 ppm off, ARP, control reads and writes with
                 each status, PAUSE, DAQ framing and checksums, a receive
-                clock stop in mid-frame
+                clock stop in mid-frame, the bridge holding requests back
+                while the threshold table is cleared
+Thresholds      threshold_master, a side stage per side and the 24
+                threshold_table instances against a reference of all 768
+                indices: the clearing sweep over tables filled before the
+                reset, random and back-to-back writes with both 32-bit
+                extremes, gap and unit 24 to 31 indices that must change no
+                entry, the bus word at E + 1, each entry readable by its
+                slice from exactly E + 4 and by the master copy from E + 2,
+                the slice read port one register after the crystal index,
+                the master read latency of exactly 2, a core reset inside a
+                write burst and inside a sweep, and a write and reads in the
+                first cycle with clearing low
 Common          Dual-clock FIFO with commit, rollback and joint reset
 ==============  ============================================================
 
@@ -482,6 +552,18 @@ gearing is released through the sequence instead of with the clock running
 (gear_stopped). Five broken copies of the lane trainer move one of its
 registered step conditions (rotate, recording, storing, move_now,
 last_point), and a simulation check of the trainer stops each of them.
+
+The thresholds testbench runs five seeds in Verilator with random initial
+state and one four-state run in Icarus. Eight copies changed by sed must each
+make it fail in Icarus: a slice that takes another unit's writes (unit 7
+those of unit 8), a unit compare on four bits, unit 5 missing every nonzero
+write to crystal 3, a slice read port without its register, a sweep one index
+short, clearing falling a cycle early, a master copy written a cycle after
+stage 0 and a master copy that misses the writes of unit 9. A sed that leaves
+its copy unchanged fails the run. In the random traffic, master reads within
+four cycles of a write to the same index are not compared, because a DP16KD
+read and write of one address at one edge collide. The exact cycle from which
+the master copy holds a write is measured on 48 directed writes instead.
 
 A second exchange testbench sends all 65,536 data words and the SOF, EOF and
 idle words through the 240 Mb/s transmitter into the receiver, and fails on a
@@ -497,11 +579,13 @@ cycle. The testbench models the strobes' input registers ahead of core_ctrl,
 so the accept latency check, counted from the machine clock edge that
 launches the strobe to the core clock edge that sees ev_accept high, expects
 4, 5 and 6 core cycles for BX_PHASE 1, 2 and 0. The planted faults inflight
-(refusal removed) and silent (silent lanes left out of the error line) must
+(refusal removed), silent (silent lanes left out of the error line) and
+early_ack (a table write answered one cycle before the slices hold it) must
 each make it fail. tests/unit/control/strobe_iologic.sh checks the packing
 log of the whole design for the three strobe registers in the input
 registers of their bottom-bank I/O cells, and fails on a copy of the log
-without the accept line.
+without the accept line. The Ethernet testbench fails on a copy of the
+register bridge that passes requests while the threshold table is cleared.
 
 6 Continuous Integration
 ========================
@@ -629,7 +713,10 @@ h0p5_m10_w3_double    109     0.5 %, 10 %             3 x 3       2,000
 The occupancies are those of the reduction model (ardeer-srp Model Results,
 section 3). At 0.5 % and 10 % with 3 x 3 windows the mean fragment is about
 720 bytes, close to the 700-byte fragment of the ardeer-srp Specification,
-section 6.6. The runs are outside CI. The commands are listed below.
+section 6.6. Every run writes all 600 entries of the threshold table with 336,
+the medium class threshold of release 1.0, so its figures compare with the
+earlier runs. Runs with a varied table have not been made. The runs are
+outside CI. The commands are listed below.
 
 ====================================  ========================================
 Command                               Action
