@@ -43,6 +43,10 @@ ETHRX_RECOVERY_NS = 5000.0         # receive clock back to receiver working
 REG_LATENCY_NS = 5000.0            # request sent to register written
 REG_EXECUTE_NS = 2500.0            # request sent to command executed
 LINK_RELOCK_NS = 30000.0           # core released to its lanes relocked
+# After the core reset the register port stays down while the threshold
+# table is cleared, 768 core cycles and the bridge's synchronizer.
+TABLE_CLEAR_NS = 768 * CORE_NS + 500.0
+CORE_DOWN_MAX_NS = CORE_RESET_MAX_NS + TABLE_CLEAR_NS
 
 UNCERTAIN = "uncertain"
 
@@ -471,6 +475,7 @@ SYSTEM_DEFAULTS = {
 }
 SYSTEM_RW = {srp.REG_DAQ_ENABLE, srp.REG_DEST_PORTS}
 CFG_ADDRESSES = frozenset(a for a, _ in srp.Config().cfg_registers())
+TABLE_ADDRESSES = frozenset(a for a, _ in srp.Config().table_registers())
 WRITE_ONLY = {srp.REG_RESET_CONTROL, srp.REG_GROUP_RESET}
 GROUP_RESET_COUNTERS = 0x10        # GROUP_RESET bit that clears counters
 
@@ -481,13 +486,17 @@ def _in_flight(reservations, t):
 
 def valid_address(addr):
     ranges = [(0x0000, 0x001F), (srp.REG_RUN_CONTROL, srp.REG_GROUP_RESET),
-              (srp.REG_THRESHOLD, srp.REG_THRESHOLD + 2),
               (srp.REG_WEIGHT, srp.REG_WEIGHT + srp.SAMPLES - 1),
               (srp.REG_STATUS, srp.REG_LINK_STATUS),
               (srp.REG_CORE_COUNTERS, srp.REG_CORE_COUNTERS + 47),
               (srp.REG_LANE_FRAMES, srp.REG_LANE_FRAMES + srp.UNITS - 1),
               (srp.REG_LANE_ERRORS, srp.REG_LANE_ERRORS + srp.UNITS - 1)]
-    return any(low <= addr <= high for low, high in ranges)
+    return (any(low <= addr <= high for low, high in ranges)
+            or addr in TABLE_ADDRESSES)
+
+
+def is_config(addr):
+    return addr in CFG_ADDRESSES or addr in TABLE_ADDRESSES
 
 
 # ============================================================================
@@ -518,6 +527,8 @@ class CaseSpec:
     resyncs: list = field(default_factory=list)
     bc0s: list = field(default_factory=list)
     regs: list = field(default_factory=list)           # (t, op, addr, data)
+    table_writes: list = field(default_factory=list)   # config lines
+    polls: list = field(default_factory=list)          # (t, addr)
     resets: list = field(default_factory=list)         # (domain, start, len)
     pauses: list = field(default_factory=list)
     options: list = field(default_factory=list)
@@ -615,6 +626,7 @@ class BoardRun:
         self.messages = []
         self.outgoing = []
         self.reg_replies = []
+        self.poll_replies = []
         self.reg_context = []
         self.max_outstanding = 0
         self.group_stops = {}
@@ -648,7 +660,7 @@ class BoardRun:
 
     def _config_writes(self):
         return [t for t, op, addr, _ in self.spec.regs
-                if op == "w" and (addr in CFG_ADDRESSES
+                if op == "w" and (is_config(addr)
                                   or addr == srp.REG_RUN_CONTROL)]
 
     def _reserved(self):
@@ -707,7 +719,7 @@ class BoardRun:
                   for k, (bx, plan) in enumerate(spec.accepts)]
         for t, op, addr, data in spec.regs:
             if op == "w" and (addr == srp.REG_RUN_CONTROL
-                              or addr in CFG_ADDRESSES):
+                              or is_config(addr)):
                 items.append((t, 3, "write", (addr, data)))
             if op == "w" and addr in WRITE_ONLY and not (
                     addr == srp.REG_GROUP_RESET and not data & ~0x1F):
@@ -769,7 +781,7 @@ class BoardRun:
                 if not run_enable or waiting or epoch is None:
                     raise CaseError("accept at BX %d while the core does "
                                     "not run" % bx)
-                if written != CFG_ADDRESSES:
+                if not CFG_ADDRESSES <= written:
                     raise CaseError("accept at BX %d before every CFG "
                                     "register was written" % bx)
                 ev = Event(index=k, epoch=len(self.epochs) - 1,
@@ -795,7 +807,7 @@ class BoardRun:
                                     % (len(inside), window, bx))
 
     def _core_down(self, t):
-        return any(s <= t < s + CORE_RESET_MAX_NS for s in self.core_resets)
+        return any(s <= t < s + CORE_DOWN_MAX_NS for s in self.core_resets)
 
     def _bx_value(self, bx):
         t = bx * BX_NS
@@ -1260,6 +1272,26 @@ class BoardRun:
             self._check_port_up(t)
             reply = self._reply(t, op, addr, data, system)
             self.reg_replies.append((addr,) + reply)
+        for t, addr in self.spec.polls:
+            self._check_port_up(t)
+            self.poll_replies.append((addr, self._poll(t, addr)))
+
+    def _poll(self, t, addr):
+        """Value of the OK reply that ends a poll. The poll starts while
+        the core is surely in reset and is sent again after every core down
+        reply, so it ends with the first access after the table is
+        cleared."""
+        if not is_config(addr):
+            raise CaseError("poll of %04x, not a CFG register" % addr)
+        starts = [s for s in self.core_resets
+                  if s <= t and t + REG_EXECUTE_NS <= s + CORE_RESET_MIN_NS]
+        if not starts:
+            raise CaseError("poll at %.0f ns outside a core reset" % t)
+        end = starts[0] + CORE_DOWN_MAX_NS
+        for when, _, _, _ in self.spec.regs:
+            if t - REG_LATENCY_NS <= when <= end + REG_LATENCY_NS:
+                raise CaseError("access at %.0f ns during the poll" % when)
+        return _register_value(self._core_state(end)[1], addr)
 
     def _check_port_up(self, t):
         for start, recovered in self.sys_outages + self.ethrx_windows[1]:
@@ -1275,11 +1307,14 @@ class BoardRun:
         items += [(when, "write", (addr, data))
                   for when, op, addr, data in self.spec.regs
                   if op == "w" and when < t]
+        # table writes are gathered and applied once, as there may be many
+        entries = {}
         for when, what, data in sorted(items, key=lambda i: i[0]):
             if when >= t:
                 continue
             if what == "core":
                 cfg, run_enable = srp.Config(), False
+                entries = {}
                 continue
             addr, value = data
             if self._core_down(when):
@@ -1287,10 +1322,14 @@ class BoardRun:
             if addr == srp.REG_RUN_CONTROL:
                 if not (value & 1 and self._refused(when)):
                     run_enable = bool(value & 1)
-            elif (addr in CFG_ADDRESSES and not run_enable
+            elif (is_config(addr) and not run_enable
                   and not self._refused(when)):
-                cfg = _config_with(cfg, addr, value)
-        return run_enable, cfg
+                entry = srp.table_entry(addr)
+                if entry is None:
+                    cfg = _config_with(cfg, addr, value)
+                else:
+                    entries[entry] = value
+        return run_enable, cfg.with_entries(entries)
 
     def _reply(self, t, op, addr, data, system):
         if not valid_address(addr):
@@ -1309,7 +1348,7 @@ class BoardRun:
         for s in self.core_resets:
             if s <= t and t + REG_EXECUTE_NS <= s + CORE_RESET_MIN_NS:
                 return srp.STATUS_CORE_DOWN, 0
-            if s <= t + REG_LATENCY_NS and t <= s + CORE_RESET_MAX_NS:
+            if s <= t + REG_LATENCY_NS and t <= s + CORE_DOWN_MAX_NS:
                 raise CaseError("core register access at %.0f ns may meet "
                                 "the end of the core reset" % t)
         run_enable, cfg = self._core_state(t)
@@ -1321,14 +1360,14 @@ class BoardRun:
             return srp.STATUS_OK, int(run_enable)
         if addr == srp.REG_GROUP_RESET and op == "w":
             return srp.STATUS_OK, 0
-        if addr in CFG_ADDRESSES:
-            current = dict(cfg.cfg_registers())[addr]
+        if is_config(addr):
+            current = _register_value(cfg, addr)
             if op == "r":
                 return srp.STATUS_OK, current
             if run_enable or self._refused(t):
                 return srp.STATUS_REFUSED, current
-            return srp.STATUS_OK, dict(_config_with(cfg, addr, data)
-                                       .cfg_registers())[addr]
+            return srp.STATUS_OK, _register_value(_config_with(cfg, addr,
+                                                               data), addr)
         if op == "w":
             raise CaseError("write to read-only register %04x" % addr)
         return srp.STATUS_OK, self._status_register(t, addr, cfg)
@@ -1425,12 +1464,17 @@ def _config_with(cfg, addr, value):
         return replace(cfg, prim_timeout=value & 0xFFFF)
     if addr == srp.REG_WINDOW:
         return replace(cfg, window_5x5=bool(value & 1))
-    if srp.REG_THRESHOLD <= addr < srp.REG_THRESHOLD + 3:
-        values = list(cfg.thresholds)
-        values[addr - srp.REG_THRESHOLD] = value & 0xFFFFFFFF
-        return replace(cfg, thresholds=tuple(values))
+    if srp.table_entry(addr) is not None:
+        return cfg.with_entries({srp.table_entry(addr): value})
     if srp.REG_WEIGHT <= addr < srp.REG_WEIGHT + srp.SAMPLES:
         values = list(cfg.weights)
         values[addr - srp.REG_WEIGHT] = value & 0xFFFF
         return replace(cfg, weights=tuple(values))
     raise CaseError("not a CFG register %04x" % addr)
+
+
+def _register_value(cfg, addr):
+    entry = srp.table_entry(addr)
+    if entry is not None:
+        return cfg.table[srp.table_index(*entry)]
+    return dict(cfg.cfg_registers())[addr]

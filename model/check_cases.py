@@ -76,7 +76,7 @@ def parse_stimulus(case, lines):
     if not lines or lines[0] != HEADER:
         fail(case, "stimulus header line missing")
     stim = dict(config={}, variants=[{}], msgs=[], regs=[], options={},
-                accepts=[], resyncs=[])
+                accepts=[], resyncs=[], polls=[])
     for number, line in enumerate(lines[1:], 2):
         if not line or line.startswith("#"):
             continue
@@ -111,7 +111,8 @@ def parse_stimulus(case, lines):
             stim["regs"].append((int(f[1]), f[2], int(f[3], 16)))
             addr = int(f[3], 16)
             if f[2] == "w" and (0x1001 <= addr <= 0x100A
-                                or 0x1010 <= addr <= 0x1021):
+                                or 0x1018 <= addr <= 0x1021
+                                or table_register(addr)):
                 variant = dict(stim["variants"][-1])
                 variant[addr] = int(f[4], 16)
                 stim["variants"].append(variant)
@@ -119,8 +120,18 @@ def parse_stimulus(case, lines):
             if f[1] not in DOMAINS:
                 fail(case, "line %d: reset domain %s" % (number, f[1]))
             int(f[2]), int(f[3])
+            # a core reset clears the threshold table
+            if f[1] == "core":
+                stim["variants"].append(
+                    {a: v for a, v in stim["variants"][-1].items()
+                     if not table_register(a)})
         elif key == "pause":
             int(f[1]), int(f[2])
+        elif key == "poll":
+            int(f[1])
+            if len(f) != 3 or len(f[2]) != 4:
+                fail(case, "line %d: poll syntax" % number)
+            stim["polls"].append(int(f[2], 16))
         else:
             fail(case, "line %d: unknown keyword %s" % (number, key))
     return stim
@@ -148,14 +159,26 @@ def signed(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
-def keep_mask(config, frame):
-    weights = [signed(config[0x1018 + s], 16) for s in range(10)]
-    threshold = signed(config[0x1011], 32)
+def table_register(addr):
+    return 0x2000 <= addr < 0x2000 + 32 * 24 and addr & 31 < 25
+
+
+def unit_settings(config, unit):
+    """Weights and the 25 thresholds of a unit; an entry never written
+    holds its reset value 0."""
+    weights = tuple(signed(config[0x1018 + s], 16) for s in range(10))
+    thresholds = tuple(signed(config.get(0x2000 + 32 * unit + c, 0), 32)
+                       for c in range(25))
+    return weights, thresholds
+
+
+def keep_mask(settings, frame):
+    weights, thresholds = settings
     mask = 0
     for c in range(25):
         samples = frame[4 + 10 * c:14 + 10 * c]
         total = sum(w * (s & 0xFFF) for w, s in zip(weights, samples))
-        if any((s >> 12) & 3 != 1 for s in samples) or total >= threshold:
+        if any((s >> 12) & 3 != 1 for s in samples) or total >= thresholds[c]:
             mask |= 1 << c
     return mask
 
@@ -239,11 +262,12 @@ def check_fragment(case, stim, frames, prims, words):
         else:
             _, mask, samples = section
             found = False
+            settings = {unit_settings(config, unit)
+                        for config in stim["variants"]}
             for frame in candidates:
                 kept = [frame[4 + 10 * c:14 + 10 * c] for c in range(25)
                         if mask >> c & 1]
-                masks = [keep_mask(config, frame)
-                         for config in stim["variants"]]
+                masks = [keep_mask(one, frame) for one in settings]
                 if mask in masks and sum(kept, []) == samples:
                     found = True
             if not found:
@@ -296,6 +320,7 @@ def check_case(case, stimulus_lines, expected_lines):
     if not expected_lines or expected_lines[0] != HEADER:
         fail(case, "expected header line missing")
     regs = []
+    polls = []
     for line in expected_lines[1:]:
         if not line or line.startswith("#"):
             continue
@@ -318,6 +343,10 @@ def check_case(case, stimulus_lines, expected_lines):
             if len(f[1]) != 4 or len(f[2]) != 2 or len(f[3]) != 8:
                 fail(case, "reg line widths")
             regs.append(int(f[1], 16))
+        elif f[0] == "poll":
+            if len(f) != 3 or len(f[1]) != 4 or len(f[2]) != 8:
+                fail(case, "poll line widths")
+            polls.append(int(f[1], 16))
         elif f[0] in ("throttle_max_outstanding", "check_no_fragment"):
             int(f[1])
         elif f[0] == "throttle":
@@ -337,6 +366,8 @@ def check_case(case, stimulus_lines, expected_lines):
             fail(case, "unknown expected keyword %s" % f[0])
     if regs != [addr for _, _, addr in stim["regs"]]:
         fail(case, "reg replies do not answer the reg lines in order")
+    if polls != stim["polls"]:
+        fail(case, "poll replies do not answer the poll lines in order")
 
 
 def check_folder(folder):

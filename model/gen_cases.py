@@ -65,6 +65,17 @@ Conventions of the cases, beyond the case format:
   unlocked until its next start word, or at the latest until that frame
   reaches the bank writer. Accepts and readouts are kept out of the span
   between the two, so no case depends on which of them ends the state.
+* Every case that filters loads its threshold table in its config lines:
+  the 25 entries of each unit that it filters, random between 150 and
+  700, and the two 32-bit extremes in two units that it filters and in two
+  that it does not. Entries equal to a crystal's sum and one above it are
+  placed on delivered events, three of each. Entries not written hold 0
+  from the core reset. table_full loads all 600. Loading 600 in every case
+  would add about 240 us of simulated time to each (0.4 us a write).
+* A poll line reads one CFG register from inside a core reset and again
+  after every core down reply. Its expected line gives the data of the
+  first OK reply, which the board sends for the first access after the
+  clearing sweep of the threshold table.
 * A throttle line that a case checks is written as a level held over an
   interval, or as the core edge that samples a strobe, with the bound of
   three core cycles where the specification gives one (busy). BX_PHASE 0
@@ -90,6 +101,7 @@ import os
 import random
 import sys
 import tempfile
+from dataclasses import replace
 
 import board_timing as bt
 import pulses
@@ -122,11 +134,47 @@ def crystal_with_sum(target, weights=pulses.WEIGHTS):
 
 
 def base_config(**changes):
-    cfg = srp.Config(thresholds=(0, 336, 0),
-                     weights=tuple(w & 0xFFFF for w in pulses.WEIGHTS))
+    cfg = srp.Config(weights=tuple(w & 0xFFFF for w in pulses.WEIGHTS))
     for name, value in changes.items():
         setattr(cfg, name, value)
     return cfg
+
+
+# ============================================================================
+# Threshold table
+# ============================================================================
+# Random entries run from about 1.4 to 6.3 noise widths of a crystal sum, so
+# that hit crystals are kept or dropped by their own entry while noise alone
+# is rarely kept, as under the former medium threshold of 336.
+TABLE_LOW = 150
+TABLE_HIGH = 700
+TABLE_MAX = 0x7FFFFFFF
+TABLE_MIN = 0x80000000
+EDGE_PAIRS = 3
+
+# A case loads the 25 entries of every unit it filters, and the extremes in
+# two units that it does not filter; the full 600 are loaded by table_full.
+# Loading all 600 in every case would add about 240 us of simulated time to
+# each one, because a table write takes 0.4 us over the control port.
+TABLE_FULL = False
+
+
+def switched(samples):
+    return any(srp.sample_gain(s) != srp.GAIN_X12 for s in samples)
+
+
+def filtered_frames(run):
+    """(unit, frame) of every unmarked medium unit with a frame."""
+    found = []
+    for ev in run.events:
+        if not ev.map_entries:
+            continue
+        for unit, entry in enumerate(ev.map_entries):
+            frame = ev.record.frames[unit] if ev.record else None
+            if (frame is not None and not entry.marked
+                    and entry.class_code == srp.CLASS_MEDIUM):
+                found.append((unit, frame, ev))
+    return found
 
 
 class Scenario:
@@ -135,6 +183,76 @@ class Scenario:
         self.spec = bt.CaseSpec(name=name, seed=seed,
                                 cfg=base_config(**cfg_changes), title=title)
         self.spec.bc0s = list(ORBIT_BC0)
+        # the table has its own draws, so that the events stay as they were
+        self.table_rng = random.Random(1000 + seed)
+        self.table_values = {
+            (u, c): self.table_rng.randrange(TABLE_LOW, TABLE_HIGH) & 0xFFFFFFFF
+            for u in range(srp.UNITS) for c in range(srp.CRYSTALS)}
+        self.table_fixed = {}
+        self.table_full = TABLE_FULL
+        self.table_edges = []
+        self.draft_table()
+
+    def fix_entry(self, unit, crystal, value):
+        self.table_fixed[(unit, crystal)] = value & 0xFFFFFFFF
+
+    def draft_table(self):
+        self.spec.cfg = self.spec.cfg.with_entries(
+            dict(self.table_values) | self.table_fixed)
+
+    def load_table(self, run):
+        """Complete the table for the events of a first run, made with the
+        random entries alone, and put it in the config lines. The table
+        decides no map, so the final run sees the same events with a few
+        other keep masks."""
+        rng = self.table_rng
+        values = dict(self.table_values)
+        filtered = filtered_frames(run)
+        units = sorted({u for u, _, _ in filtered})
+        others = [u for u in range(srp.UNITS) if u not in units]
+
+        # extremes in two filtered units and in two that are not
+        chosen = set()
+        for pool in (units, others):
+            if len(pool) >= 2:
+                first, second = rng.sample(pool, 2)
+                for unit, value in ((first, TABLE_MAX), (second, TABLE_MIN)):
+                    crystal = rng.randrange(srp.CRYSTALS)
+                    values[(unit, crystal)] = value
+                    chosen.add((unit, crystal))
+
+        # an entry equal to a crystal's sum keeps it, one above drops it
+        delivered = [item for item in filtered if item[2].delivered]
+        rng.shuffle(delivered)
+        self.table_edges = []
+        for unit, frame, ev in delivered:
+            if len(self.table_edges) >= 2 * EDGE_PAIRS:
+                break
+            free = [c for c in range(srp.CRYSTALS) if (unit, c) not in chosen
+                    and (unit, c) not in self.table_fixed
+                    and not switched(srp.crystal_samples(frame, c))]
+            if not free:
+                continue
+            crystal = rng.choice(free)
+            total = srp.crystal_sum(ev.cfg, srp.crystal_samples(frame, crystal))
+            above = len(self.table_edges) % 2
+            values[(unit, crystal)] = (total + above) & 0xFFFFFFFF
+            chosen.add((unit, crystal))
+            self.table_edges.append((ev.number, unit, crystal, total, above))
+        values.update(self.table_fixed)
+
+        if self.table_full:
+            written = sorted(values)
+        else:
+            written = sorted({(u, c) for u in units
+                              for c in range(srp.CRYSTALS)}
+                             | {key for key in chosen if key[0] in others}
+                             | set(self.table_fixed))
+        table = {key: 0 for key in values}
+        table.update({key: values[key] for key in written})
+        self.spec.cfg = self.spec.cfg.with_entries(table)
+        self.spec.table_writes = [(srp.table_address(u, c), table[(u, c)])
+                                  for u, c in written]
 
     @property
     def cfg(self):
@@ -214,6 +332,8 @@ def set_crystal(plan, unit, crystal, samples):
 
 
 def run_checked(scenario):
+    scenario.draft_table()
+    scenario.load_table(bt.BoardRun(scenario.spec).run())
     return bt.BoardRun(scenario.spec).run()
 
 
@@ -246,6 +366,8 @@ def case_nominal():
     plan.samples[23] = pulses.tower_samples(case.rng, 0, 1.0)
     set_crystal(plan, 23, 3, crystal_with_sum(336))
     set_crystal(plan, 23, 7, crystal_with_sum(335))
+    case.fix_entry(23, 3, 336)
+    case.fix_entry(23, 7, 336)
     switched = crystal_with_sum(10)
     switched[6] = (pulses.GAIN_X6 << 12) | 0x120
     set_crystal(plan, 23, 12, switched)
@@ -448,10 +570,10 @@ def case_reset_core():
                                                  + bt.LINK_RELOCK_NS)))
     case.reg(50200, "r", srp.REG_BOARD_ID)
     case.reg(50300, "r", srp.REG_ID)
-    t = case.rewrite_config(72000)
+    t = case.rewrite_config(78000, spacing=700)
     case.reg(t, "w", srp.REG_RUN_CONTROL, 1)
     case.reg(t + 1000, "r", srp.REG_BOARD_ID)
-    case.reg(t + 7000, "r", srp.REG_LINK_STATUS)
+    case.reg(max(t + 7000, 102000), "r", srp.REG_LINK_STATUS)
     case.spec.resyncs.append(4100)
     case.accept(4500, p_medium=0.3)
     case.accept(4540, p_medium=0.3, high=[(3, 0)])
@@ -479,9 +601,10 @@ def case_reset_core_in_packet():
     start = int((begin + end - bt.REG_LATENCY_NS) / 2)
 
     case = scenario()
+    case.spec.end_limit_ns = 240000
     case.spec.resets.append(("core", start, int(bt.CORE_RESET_MAX_NS
                                                 + bt.LINK_RELOCK_NS)))
-    t = case.rewrite_config(start + 23000)
+    t = case.rewrite_config(start + 28000)
     case.reg(t, "w", srp.REG_RUN_CONTROL, 1)
     case.reg(t + 1000, "r", srp.REG_BOARD_ID)
     status = max(t + 7000, start + bt.CORE_RESET_MAX_NS + bt.LINK_RELOCK_NS
@@ -648,9 +771,10 @@ def case_register_access():
     case.reg(4000, "r", srp.REG_BOARD_ID)
     case.reg(4000, "r", srp.REG_CLASS_TABLE)
     case.reg(4000, "r", srp.REG_WINDOW)
-    case.reg(4000, "r", srp.REG_THRESHOLD + 1)
-    case.reg(5000, "w", srp.REG_THRESHOLD + 1, 500)
-    case.reg(6000, "r", srp.REG_THRESHOLD + 1)
+    entry = srp.table_address(12, 7)
+    case.reg(4000, "r", entry)
+    case.reg(5000, "w", entry, 500)
+    case.reg(6000, "r", entry)
     case.reg(6500, "r", 0x0FFF)
     case.reg(6500, "r", 0x1FFF)
     case.reg(6500, "w", 0x1044, 1)
@@ -665,14 +789,14 @@ def case_register_access():
     case.reg(60000, "r", srp.REG_FRAME_LOCKED)
     case.reg(60000, "r", srp.REG_LINK_STATUS)
     case.reg(62000, "w", srp.REG_RUN_CONTROL, 0)
-    case.reg(63000, "w", srp.REG_THRESHOLD + 1, 900)
-    case.reg(64000, "r", srp.REG_THRESHOLD + 1)
+    case.reg(63000, "w", entry, 900)
+    case.reg(64000, "r", entry)
     case.reg(65000, "w", srp.REG_RUN_CONTROL, 1)
     case.spec.resyncs.append(2900)
     case.accept(3300, p_medium=0.5)
     case.accept(3700, p_medium=0.5)
     run = run_checked(case)
-    require(run.events[-1].cfg.threshold(1) == 900,
+    require(run.events[-1].cfg.threshold(12, 7) == 900,
             "threshold written between runs not in force")
     return case, run
 
@@ -692,19 +816,22 @@ def case_config_in_flight():
                       class_table=0xA950, map_deadline=700,
                       relay_deadline=580, warning_level=9, busy_level=11,
                       bx_phase=2, frame_timeout=150, prim_timeout=120,
-                      window_5x5=True, thresholds=(5, 700, 9),
+                      window_5x5=True,
                       weights=tuple((2 * w) & 0xFFFF for w in pulses.WEIGHTS))
+    entries = {(0, 0): 5, (11, 12): 700, (23, 24): 9}
     for when in (25000, 60000):
         for addr, value in new.cfg_registers():
             case.reg(when, "w", addr, value)
+        for (unit, crystal), value in entries.items():
+            case.reg(when, "w", srp.table_address(unit, crystal), value)
         case.reg(when, "w", srp.REG_RUN_CONTROL, 1)
         if when == 25000:
             case.reg(when, "w", srp.REG_GROUP_RESET,
                      bt.GROUP_RESET_COUNTERS)
         for addr in (srp.REG_RUN_CONTROL, srp.REG_BOARD_ID,
                      srp.REG_NEIGHBOR_ABSENT, srp.REG_CLASS_TABLE,
-                     srp.REG_BX_PHASE, srp.REG_WINDOW, srp.REG_THRESHOLD + 1,
-                     srp.REG_WEIGHT + 5):
+                     srp.REG_BX_PHASE, srp.REG_WINDOW,
+                     srp.table_address(11, 12), srp.REG_WEIGHT + 5):
             case.reg(when + 5000, "r", addr)
 
     case.spec.resyncs.append(2800)
@@ -716,7 +843,10 @@ def case_config_in_flight():
             and late.release < 60000 - bt.MARGIN_NS,
             "event 2 is not in flight at the first writes only")
     require(all(ev.cfg.board_id == 0x34 for ev in run.events[:3])
-            and all(ev.cfg == new for ev in run.events[3:]),
+            and all(replace(ev.cfg, table=new.table) == new
+                    and all(ev.cfg.threshold(*key) == value
+                            for key, value in entries.items())
+                    for ev in run.events[3:]),
             "configuration of the runs")
     return case, run
 
@@ -927,6 +1057,213 @@ def case_map_guard():
     return case, run
 
 
+# ============================================================================
+# Threshold table cases
+# ============================================================================
+TABLE_READ_BATCH = 64
+
+
+def read_table(case, t, keys):
+    """Reads of table entries, all due at t; the testbench sends them in
+    requests of 64 commands, one after the other."""
+    for unit, crystal in keys:
+        case.reg(t, "r", srp.table_address(unit, crystal))
+
+
+def all_entries():
+    return [(u, c) for u in range(srp.UNITS) for c in range(srp.CRYSTALS)]
+
+
+def unit_of_sums(plan, unit, sums):
+    for crystal, total in enumerate(sums):
+        set_crystal(plan, unit, crystal, crystal_with_sum(total))
+
+
+def require_kept(ev, unit, crystal, kept):
+    entry = ev.map_entries[unit]
+    require(ev.delivered and not entry.marked
+            and entry.class_code == srp.CLASS_MEDIUM,
+            "event %d unit %d not filtered" % (ev.number, unit))
+    mask = srp.keep_mask(ev.cfg, ev.record.frames[unit], unit)
+    require(bool(mask >> crystal & 1) == kept,
+            "event %d unit %d crystal %d kept %s" % (ev.number, unit, crystal,
+                                                    not kept))
+
+
+def case_table_full():
+    # Every unit of the first two events is unmarked and medium, and every
+    # crystal sum lies on its own entry or one below it, so each bit of the
+    # 48 keep masks is decided by one entry of the table. The entry of unit 5,
+    # crystal 3 drops its crystal, which a slice that missed the write keeps.
+    case = Scenario("table_full", 30, "Full threshold table loaded, read "
+                    "back and used crystal by crystal", board_id=0x3F)
+    case.table_full = True
+    rng = random.Random(3000)
+    sums = {}
+    for plan_bx in (400, 800):
+        plan = case.accept(plan_bx, p_medium=1.0)
+        for unit in range(srp.UNITS):
+            totals = []
+            for crystal in range(srp.CRYSTALS):
+                key = (unit, crystal)
+                if key not in sums:
+                    sums[key] = rng.randrange(-400, 1200)
+                    case.fix_entry(unit, crystal, sums[key]
+                                   + rng.randrange(2))
+                # the second event moves half of the sums across the entry
+                shift = 0 if plan_bx == 400 else rng.choice((-1, 1))
+                totals.append(sums[key] + shift)
+            unit_of_sums(plan, unit, totals)
+
+    # extremes, negative entries and the planted fault's entry
+    plan = case.spec.accepts[0][1]
+    set_crystal(plan, 9, 0, crystal_with_sum(-5000))
+    set_crystal(plan, 9, 1, crystal_with_sum(30000))
+    set_crystal(plan, 10, 2, crystal_with_sum(-200))
+    set_crystal(plan, 10, 3, crystal_with_sum(-201))
+    set_crystal(plan, 5, 3, crystal_with_sum(400))
+    for key, value in (((9, 0), TABLE_MIN), ((9, 1), TABLE_MAX),
+                       ((10, 2), -200), ((10, 3), -200), ((5, 3), 401)):
+        case.fix_entry(*key, value)
+    case.accept(1200, p_medium=0.3, high=[(2, 2)])
+    read_table(case, 2000, all_entries())
+    run = run_checked(case)
+    require(len(case.spec.table_writes) == srp.TABLE_ENTRIES,
+            "full table not loaded")
+    first = run.events[0]
+    require_kept(first, 5, 3, False)
+    require_kept(first, 9, 0, True)
+    require_kept(first, 9, 1, False)
+    require_kept(first, 10, 2, True)
+    require_kept(first, 10, 3, False)
+    for ev in run.events[:2]:
+        require(all(not e.marked and e.class_code == srp.CLASS_MEDIUM
+                    for e in ev.map_entries), "event %d has a unit that "
+                "is not filtered" % ev.number)
+    return case, run
+
+
+def case_table_in_flight():
+    # Entry 8/4 is written only while events are outstanding, so the second
+    # run still drops its crystal; entry 15/11 is written again after the
+    # last release and keeps its crystal in the second run.
+    case = Scenario("table_in_flight", 31, "Table writes refused while "
+                    "events are in flight, then taken after the last one",
+                    board_id=0x40)
+    case.accept(400, p_medium=0.3)
+    case.accept(440, p_medium=0.3, high=[(3, 0)])
+    plan = case.accept(480, p_medium=0.3, medium=[(0, 5)])
+    plan.frame_delay[5] = 25000.0
+    set_crystal(plan, 5, 3, crystal_with_sum(420))
+    case.fix_entry(5, 3, 421)
+    case.fix_entry(8, 4, 501)
+    case.fix_entry(15, 11, 451)
+    held = srp.table_address(8, 4)
+    taken = srp.table_address(15, 11)
+
+    case.reg(12000, "w", held, 500)
+    case.reg(15000, "r", held)
+    case.reg(20000, "w", srp.REG_RUN_CONTROL, 0)
+    case.reg(25000, "w", held, 500)
+    case.reg(25000, "w", taken, 450)
+    case.reg(28000, "r", held)
+    case.reg(28000, "r", taken)
+    case.reg(60000, "w", taken, 450)
+    case.reg(63000, "r", held)
+    case.reg(63000, "r", taken)
+    case.reg(64000, "w", srp.REG_RUN_CONTROL, 1)
+
+    case.spec.resyncs.append(2800)
+    for bx in (3200, 3600):
+        plan = case.accept(bx, p_medium=0.3, medium=[(1, 2), (2, 3), (0, 5)])
+        set_crystal(plan, 8, 4, crystal_with_sum(500))
+        set_crystal(plan, 15, 11, crystal_with_sum(450))
+        set_crystal(plan, 5, 3, crystal_with_sum(420))
+    run = run_checked(case)
+    late = run.events[2]
+    require(late.time < 25000 < late.release - bt.MARGIN_NS
+            and late.release < 60000 - bt.MARGIN_NS,
+            "event 2 is not in flight at the refused writes only")
+    for ev in run.events[3:]:
+        require_kept(ev, 8, 4, False)
+        require_kept(ev, 15, 11, True)
+        require_kept(ev, 5, 3, False)
+    require_kept(late, 5, 3, False)
+    return case, run
+
+
+def case_table_reset_core():
+    # The poll reads entry 5/3 from inside the reset until the first OK
+    # reply, which comes with the first access after the clearing sweep.
+    # The second run keeps crystal 5/3 (sum 0) and drops 5/4 (sum -1),
+    # which the entries of the first run would have done the other way.
+    case = Scenario("table_reset_core", 32, "Core reset in mid-run clears "
+                    "the threshold table", board_id=0x41)
+    case.fix_entry(5, 3, 1)
+    case.fix_entry(5, 4, -5)
+    case.accept(400, p_medium=0.3, medium=[(0, 5)])
+    case.accept(800, p_medium=0.3)
+    case.accept(1200, p_medium=0.3)
+    case.accept(1600, p_medium=0.3, high=[(1, 1)])
+    start = 50000
+    case.spec.resets.append(("core", start, int(bt.CORE_RESET_MAX_NS
+                                                + bt.LINK_RELOCK_NS)))
+    case.spec.polls.append((start + 300, srp.table_address(5, 3)))
+    t = case.rewrite_config(int(start + bt.CORE_DOWN_MAX_NS + 6000),
+                            spacing=700)
+    sample = [(u, (7 * u + k) % srp.CRYSTALS) for u in range(srp.UNITS)
+              for k in range(3)]
+    read_table(case, t, sample + [(5, 3), (5, 4)])
+    case.reg(t + 40000, "w", srp.REG_RUN_CONTROL, 1)
+    case.spec.resyncs.append(5800)
+    case.spec.end_limit_ns = 260000
+    for bx in (6200, 6600):
+        plan = case.accept(bx, p_medium=0.3, medium=[(0, 5)])
+        set_crystal(plan, 5, 3, crystal_with_sum(0))
+        set_crystal(plan, 5, 4, crystal_with_sum(-1))
+    run = run_checked(case)
+    require(run.spec.cfg.threshold(5, 3) == 1, "entry 5/3 not loaded")
+    for ev in run.events[-2:]:
+        require(all(v == 0 for v in ev.cfg.table), "table not cleared")
+        require_kept(ev, 5, 3, True)
+        require_kept(ev, 5, 4, False)
+    return case, run
+
+
+def case_table_bad_address():
+    # The former class thresholds, gap addresses of four units and units 24
+    # to 31 answer bad address to reads and writes; every entry a faulty
+    # decode could alias is read back, and the second run uses them.
+    case = Scenario("table_bad_address", 33, "Unknown addresses around "
+                    "the threshold table", board_id=0x42)
+    gaps = [0x1010, 0x1011, 0x1012,
+            srp.REG_THRESHOLD_TABLE + 25, srp.REG_THRESHOLD_TABLE + 31,
+            srp.table_address(7, 0) + 28, srp.table_address(16, 0) + 25,
+            srp.table_address(23, 0) + 31, 0x2300, 0x2318, 0x23E0, 0x23FF]
+    for k, addr in enumerate(gaps):
+        case.reg(2000, "w", addr, 0x11110000 + k)
+        case.reg(2000, "r", addr)
+    case.accept(400, p_medium=0.4)
+    case.accept(800, p_medium=0.4, high=[(2, 4)])
+    case.reg(40000, "w", srp.REG_RUN_CONTROL, 0)
+    for k, addr in enumerate(gaps):
+        case.reg(45000, "w", addr, 0x22220000 + k)
+        case.reg(45000, "r", addr)
+    aliased = sorted({(u, c) for u in (0, 1, 7, 8, 16, 17, 23)
+                      for c in range(srp.CRYSTALS)})
+    read_table(case, 60000, aliased)
+    case.reg(150000, "w", srp.REG_RUN_CONTROL, 1)
+    case.spec.resyncs.append(6200)
+    case.accept(6600, p_medium=0.4, medium=[(0, 0), (1, 1), (2, 4)])
+    case.accept(7000, p_medium=0.4, medium=[(3, 5), (0, 1), (2, 5)])
+    case.spec.end_limit_ns = 260000
+    run = run_checked(case)
+    require(all(status == srp.STATUS_BAD_ADDRESS
+                for addr, status, _ in run.reg_replies if addr in gaps),
+            "unknown address answered")
+    return case, run
+
+
 CASES = [
     case_nominal, case_burst_0_34_37, case_truncated_frame, case_stall_gap,
     case_pause_daq, case_code_crc_errors, case_lane_lost_relock,
@@ -938,6 +1275,8 @@ CASES = [
     case_strobe_window_3ns, case_strobe_window_5ns,
     case_forwarded_clock_restart, case_bad_primitives_message,
     case_boundary_no_cable, case_map_guard, case_reset_core_in_packet,
+    case_table_full, case_table_in_flight, case_table_reset_core,
+    case_table_bad_address,
 ]
 
 
@@ -957,6 +1296,7 @@ def end_time(run):
     last += [ev.daq_end for ev in run.events if ev.delivered]
     last += [m.end for m in run.messages if m.end is not None]
     last += [t + 10000.0 for t, _, _, _ in run.spec.regs]
+    last += [t + bt.CORE_DOWN_MAX_NS + 10000.0 for t, _ in run.spec.polls]
     last += [s + n for _, s, n in run.spec.resets]
     last += [t + bt.tokens_words(tokens) * bt.SLOW_WORD_NS
              for _, t, tokens in run.spec.raw]
@@ -970,6 +1310,7 @@ def stimulus_lines(run, end_ns):
              "option end_ns %d" % end_ns]
     lines += ["option " + o for o in spec.options]
     lines += ["config %04x %08x" % (a, v) for a, v in spec.cfg.cfg_registers()]
+    lines += ["config %04x %08x" % (a, v) for a, v in spec.table_writes]
 
     timed = []
     for bx in spec.bc0s:
@@ -986,6 +1327,8 @@ def stimulus_lines(run, end_ns):
                       % (msg.lane, _ns(msg.start), " ".join(msg.tokens))))
     for lane, t, tokens in spec.raw:
         timed.append((t, 3, "msg %s %d %s" % (lane, _ns(t), " ".join(tokens))))
+    for t, addr in spec.polls:
+        timed.append((t, 4, "poll %d %04x" % (t, addr)))
     for t, op, addr, data in spec.regs:
         text = "reg %d %s %04x" % (t, op, addr)
         if op == "w":
@@ -1014,6 +1357,8 @@ def expected_lines(run):
                             " ".join(_word(w) for w in ev.outgoing[lane])))
     for addr, status, data in run.reg_replies:
         lines.append("reg %04x %02x %08x" % (addr, status, data))
+    for addr, data in run.poll_replies:
+        lines.append("poll %04x %08x" % (addr, data))
     if run.spec.report_outstanding:
         lines.append("throttle_max_outstanding %d" % run.max_outstanding)
     for line, value, first, last in run.spec.levels:

@@ -81,7 +81,8 @@ class RunError(Exception):
 # ============================================================================
 def run_config(window):
     return gen_cases.base_config(board_id=0x40, window_5x5=(window == 5),
-                                 prim_timeout=100, bx_phase=2)
+                                 prim_timeout=100, bx_phase=2,
+                                 table=(336,) * srp.TABLE_ENTRIES)
 
 
 def draw_candidates(seed, count):
@@ -168,7 +169,7 @@ def prepare(run, events, folder):
     with open(os.path.join(folder, "strobes.txt"), "w") as handle:
         handle.write("0 2\n")
     with open(os.path.join(folder, "config.txt"), "w") as handle:
-        for address, data in cfg.cfg_registers():
+        for address, data in cfg.cfg_registers() + cfg.table_registers():
             handle.write("%x %x\n" % (address, data))
     with open(os.path.join(folder, "run.pickle"), "wb") as handle:
         pickle.dump(dict(run=run[:5], events=events, cfg=cfg, plans=plans,

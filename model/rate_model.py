@@ -86,25 +86,25 @@ def draw_event(rng, cfg, forced_parts, own_missing):
                                     for t in range(srp.TOWERS)]
     entries = srp.make_map(cfg, own, part_state, flags)
     words = srp.FRAGMENT_HEADER_WORDS + srp.TOWERS + srp.FRAGMENT_MAP_WORDS + 1
-    threshold = cfg.threshold(srp.CLASS_MEDIUM)
     zs_units = 0
-    for entry in entries:
+    for unit, entry in enumerate(entries):
         if entry.marked:
             words += 1 + srp.FRAME_WORDS
         elif entry.class_code == srp.CLASS_MEDIUM:
             zs_units += 1
-            words += 3 + srp.SAMPLES * kept_crystals(rng, threshold)
+            thresholds = [cfg.threshold(unit, c) for c in range(srp.CRYSTALS)]
+            words += 3 + srp.SAMPLES * kept_crystals(rng, thresholds)
     return words, zs_units, any(e.forced for e in entries)
 
 
-def kept_crystals(rng, threshold):
+def kept_crystals(rng, thresholds):
     hits = rng.randrange(1, 5)
     kept = 0
     for c in range(srp.CRYSTALS):
         amplitude = rng.expovariate(1.0 / 12.0) if c < hits else 0.0
         total = amplitude * pulses.SUM_PER_COUNT + rng.gauss(0.0,
                                                              pulses.SUM_NOISE)
-        if total >= threshold:
+        if total >= thresholds[c]:
             kept += 1
     return kept
 
@@ -208,7 +208,8 @@ class DaqPath:
 class Simulation:
     def __init__(self, seed, rate_hz, window_5x5, events, prim_timeout=100):
         self.rng = random.Random(seed)
-        self.cfg = srp.Config(window_5x5=window_5x5, thresholds=(0, 336, 0),
+        self.cfg = srp.Config(window_5x5=window_5x5,
+                              table=(336,) * srp.TABLE_ENTRIES,
                               weights=tuple(w & 0xFFFF
                                             for w in pulses.WEIGHTS),
                               prim_timeout=prim_timeout)

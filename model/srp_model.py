@@ -3,7 +3,7 @@
 # ============================================================================
 
 import zlib
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 # ============================================================================
 # Link layer
@@ -200,7 +200,6 @@ REG_FRAME_TIMEOUT = 0x1008
 REG_PRIM_TIMEOUT = 0x1009
 REG_WINDOW = 0x100A
 REG_GROUP_RESET = 0x100B
-REG_THRESHOLD = 0x1010
 REG_WEIGHT = 0x1018
 REG_STATUS = 0x1040
 REG_EVENT_NUMBER = 0x1041
@@ -209,6 +208,11 @@ REG_LINK_STATUS = 0x1043
 REG_CORE_COUNTERS = 0x1050
 REG_LANE_FRAMES = 0x1100
 REG_LANE_ERRORS = 0x1120
+REG_THRESHOLD_TABLE = 0x2000
+
+# threshold table: crystal c of unit u at REG_THRESHOLD_TABLE + 32u + c
+TABLE_STRIDE = 32
+TABLE_ENTRIES = UNITS * CRYSTALS
 
 ID_CODE = 0x41524453
 VERSION_CODE = 0x00010000
@@ -227,7 +231,7 @@ class Config:
     frame_timeout: int = 200
     prim_timeout: int = 20
     window_5x5: bool = False
-    thresholds: tuple = (0, 0, 0)
+    table: tuple = (0,) * TABLE_ENTRIES
     weights: tuple = (0,) * SAMPLES
 
     def radius(self):
@@ -236,14 +240,22 @@ class Config:
     def weight(self, sample):
         return to_signed(self.weights[sample], 16)
 
-    def threshold(self, class_code):
-        return to_signed(self.thresholds[class_code], 32)
+    def threshold(self, unit, crystal):
+        return to_signed(self.table[table_index(unit, crystal)], 32)
+
+    def with_entries(self, entries):
+        """Copy with table entries replaced, entries (unit, crystal) ->
+        value."""
+        values = list(self.table)
+        for (unit, crystal), value in entries.items():
+            values[table_index(unit, crystal)] = value & 0xFFFFFFFF
+        return replace(self, table=tuple(values))
 
     def absent(self, part):
         return bool(self.neighbor_absent >> PART_BIT[part] & 1)
 
     def cfg_registers(self):
-        """CFG register writes, in address order."""
+        """CFG register writes other than the table, in address order."""
         regs = [
             (REG_BOARD_ID, self.board_id & 0xFF),
             (REG_NEIGHBOR_ABSENT, self.neighbor_absent & 0xFF),
@@ -257,11 +269,36 @@ class Config:
             (REG_PRIM_TIMEOUT, self.prim_timeout & 0xFFFF),
             (REG_WINDOW, int(self.window_5x5)),
         ]
-        regs += [(REG_THRESHOLD + k, self.thresholds[k] & 0xFFFFFFFF)
-                 for k in range(3)]
         regs += [(REG_WEIGHT + s, self.weights[s] & 0xFFFF)
                  for s in range(SAMPLES)]
         return regs
+
+    def table_registers(self, units=None, crystals=None):
+        """Table writes of the given units and crystals, all by default."""
+        units = range(UNITS) if units is None else units
+        crystals = range(CRYSTALS) if crystals is None else crystals
+        return [(table_address(u, c), self.table[table_index(u, c)])
+                for u in units for c in crystals]
+
+
+def table_index(unit, crystal):
+    return unit * CRYSTALS + crystal
+
+
+def table_address(unit, crystal):
+    return REG_THRESHOLD_TABLE + TABLE_STRIDE * unit + crystal
+
+
+def table_entry(addr):
+    """(unit, crystal) of a table register, None for any other address,
+    the seven gap addresses of each unit and units 24 to 31 included."""
+    offset = addr - REG_THRESHOLD_TABLE
+    if not 0 <= offset < UNITS * TABLE_STRIDE:
+        return None
+    unit, crystal = divmod(offset, TABLE_STRIDE)
+    if crystal >= CRYSTALS:
+        return None
+    return unit, crystal
 
 
 def class_of(class_table, flag):
@@ -359,14 +396,17 @@ def crystal_sum(cfg, samples):
     return to_signed(total, 32)
 
 
-def keep_mask(cfg, frame, class_code):
-    threshold = cfg.threshold(class_code)
+def crystal_samples(frame, crystal):
+    start = FRAME_HEADER_WORDS + SAMPLES * crystal
+    return frame[start:start + SAMPLES]
+
+
+def keep_mask(cfg, frame, unit):
     mask = 0
     for c in range(CRYSTALS):
-        samples = frame[FRAME_HEADER_WORDS + SAMPLES * c:
-                        FRAME_HEADER_WORDS + SAMPLES * (c + 1)]
+        samples = crystal_samples(frame, c)
         switched = any(sample_gain(s) != GAIN_X12 for s in samples)
-        if switched or crystal_sum(cfg, samples) >= threshold:
+        if switched or crystal_sum(cfg, samples) >= cfg.threshold(unit, c):
             mask |= 1 << c
     return mask
 
@@ -565,7 +605,7 @@ def unit_sections(cfg, record, entries):
         if entry.marked:
             sections.append([(SECTION_FULL << 14) | u] + list(frame))
         elif entry.class_code == CLASS_MEDIUM:
-            mask = keep_mask(cfg, frame, CLASS_MEDIUM)
+            mask = keep_mask(cfg, frame, u)
             words = [(SECTION_ZS << 14) | u, mask & 0xFFFF, mask >> 16]
             for c in range(CRYSTALS):
                 if mask >> c & 1:

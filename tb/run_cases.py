@@ -125,6 +125,7 @@ def parse_stimulus(path):
         'options': {'skew': {}, 'drift': {}, 'rx_drift': {}, 'end_ns': None, 'strobe_delay_ps': None,
                     'no_cable': set(), 'clock_start_check': False, 'map_guard_check': False},
         'config': [], 'strobes': [], 'messages': {}, 'regs': [], 'resets': [], 'pauses': [], 'seed': 0,
+        'polls': [],
     }
     for number, fields in content_lines(path):
         keyword = fields[0]
@@ -157,6 +158,11 @@ def parse_stimulus(path):
             case['messages'].setdefault(lane, []).append((start, tokens))
         elif keyword == 'reg':
             case['regs'].append(parse_reg(fields, number))
+        elif keyword == 'poll':
+            if len(fields) != 3:
+                raise CaseError('line %d: poll takes a time and an address' % number)
+            case['polls'].append((parse_number(fields[1], 'time', number),
+                                  parse_hex(fields[2], HEX4, 'address', number)))
         elif keyword == 'reset':
             case['resets'].append(parse_reset(fields, number))
         elif keyword == 'pause':
@@ -279,7 +285,7 @@ def parse_reset(fields, number):
 
 def parse_expected(path):
     expected = {'fragments': [], 'neighbor': {lane: [] for lane in NEIGHBOR_OUT}, 'regs': [],
-                'max_outstanding': None, 'no_fragment': [], 'throttle': [], 'sample_edges': []}
+                'max_outstanding': None, 'no_fragment': [], 'throttle': [], 'sample_edges': [], 'polls': []}
     for number, fields in content_lines(path):
         keyword = fields[0]
         if keyword == 'fragment':
@@ -304,6 +310,11 @@ def parse_expected(path):
                                      parse_hex(fields[2], HEX2, 'status', number),
                                      None if fields[3] == '????????' else
                                      parse_hex(fields[3], HEX8, 'data', number), number))
+        elif keyword == 'poll':
+            if len(fields) != 3:
+                raise CaseError('line %d: poll needs an address and data' % number)
+            expected['polls'].append((parse_hex(fields[1], HEX4, 'address', number),
+                                      parse_hex(fields[2], HEX8, 'data', number), number))
         elif keyword == 'throttle_max_outstanding':
             if len(fields) != 2:
                 raise CaseError('line %d: throttle_max_outstanding takes one value' % number)
@@ -383,6 +394,9 @@ def write_inputs(case, expected, folder, lock_timeout_us=None, lock_wait=True):
             requests[-1][2].append((op, address, data))
         else:
             requests.append([when, 0, [(op, address, data)]])
+        last_ns = max(last_ns, when)
+    for when, address in case['polls']:
+        requests.append([when, 4, [(1, address, 0)]])
         last_ns = max(last_ns, when)
     clocks = []
     windows = []
@@ -581,6 +595,28 @@ def judge(expected, folder, log_text, return_code, xcheck_us=0):
             failures.append('reply entry %d is %04x %02x %08x, expected %04x %02x %s (line %d)'
                             % (i, got[0], got[1], got[2], address, state,
                                '????????' if data is None else '%08x' % data, line))
+
+    # polls: core down replies until the first OK
+    received = read_received(os.path.join(folder, 'received_reg.txt'), 'poll') or []
+    replies = [(int(f[0], 16), int(f[1], 16), int(f[2], 16)) for f, _ in received]
+    for address, data, line in expected['polls']:
+        down = 0
+        while replies and replies[0][:2] == (address, 0x02):
+            replies.pop(0)
+            down += 1
+        if not replies:
+            failures.append('poll of %04x (line %d) has no OK reply after %d core down replies'
+                            % (address, line, down))
+            continue
+        got = replies.pop(0)
+        if down == 0:
+            failures.append('poll of %04x (line %d) was answered without a core down reply first'
+                            % (address, line))
+        if got != (address, 0x00, data):
+            failures.append('poll of %04x (line %d) ended with %04x %02x %08x, expected %04x 00 %08x'
+                            % ((address, line) + got + (address, data)))
+    for got in replies:
+        failures.append('poll reply %04x %02x %08x not expected' % got)
 
     # throttle lines
     if expected['throttle'] or expected['sample_edges']:

@@ -463,6 +463,11 @@ module tb_top;
   localparam int REQUEST_RESET = 1;
   localparam int REQUEST_POLL  = 2;
   localparam int REQUEST_SETUP = 3;
+  localparam int REQUEST_UNTIL = 4;
+
+  // A core register command takes about 0.4 us, so a request of 64 commands
+  // needs more than the base time-out
+  localparam longint COMMAND_PS = 1_000_000;
 
   // A request that meets a reset window may be lost with the port in reset,
   // so it is sent again, as a host would. Outside the windows a missing reply
@@ -473,7 +478,7 @@ module tb_top;
     for (int attempt = 0; attempt < 4; attempt++) begin
       windows_before = windows_opened;
       in_window = tolerate;
-      u_ctrl.transact(reply_timeout_ps, attempt > 0, answered);
+      u_ctrl.transact(reply_timeout_ps + COMMAND_PS * u_ctrl.command_count, attempt > 0, answered);
       if (answered) break;
       in_window = in_window || tolerate || windows_opened != windows_before;
       $display("%0t NOTE no reply to control request %h%s", $time, u_ctrl.request_sequence,
@@ -487,6 +492,9 @@ module tb_top;
                   u_ctrl.reply_data[i], $time);
         replies_logged++;
       end
+      if (kind == REQUEST_UNTIL)
+        $fdisplay(fd_replies, "poll %h %h %h # %0d ps", u_ctrl.reply_address[i], u_ctrl.reply_status[i],
+                  u_ctrl.reply_data[i], $time);
       if (u_ctrl.reply_status[i] == 8'h00 && u_ctrl.reply_op[i] == 8'h02 &&
           u_ctrl.reply_address[i] < 16'h1000)
         shadow_write(u_ctrl.reply_address[i], u_ctrl.reply_data[i]);
@@ -575,6 +583,12 @@ module tb_top;
         u_daq.allow_break();
       end
       run_request(kind, answered);
+
+      // a poll is sent again at once while the core is down
+      while (kind == REQUEST_UNTIL && answered && u_ctrl.reply_status[0] == 8'h02) begin
+        u_ctrl.command_count = batch;
+        run_request(kind, answered);
+      end
     end
   endtask
 

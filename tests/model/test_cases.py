@@ -35,7 +35,9 @@ def test_every_planned_case_exists(generated):
                "config_in_flight", "silent_lane", "strobe_window_1ns",
                "strobe_window_3ns", "strobe_window_5ns",
                "forwarded_clock_restart", "bad_primitives_message",
-               "boundary_no_cable", "map_guard", "reset_core_in_packet"}
+               "boundary_no_cable", "map_guard", "reset_core_in_packet",
+               "table_full", "table_in_flight", "table_reset_core",
+               "table_bad_address"}
     assert set(generated) == planned
 
 
@@ -251,11 +253,11 @@ def test_reduction_filter_is_bit_exact():
     adc = reduction.medium_unit_samples(rng, 20)
     sums = reduction.crystal_sums(adc)
     cfg = srp.Config(weights=tuple(w & 0xFFFF for w in pulses.WEIGHTS),
-                     thresholds=(0, 222, 0))
+                     table=(222,) * srp.TABLE_ENTRIES)
     for unit in range(20):
         samples = [(1 << 12) | int(v) for v in adc[unit].reshape(-1)]
         frame = srp.frame_payload(0, 0, 0, 0, samples)
-        mask = srp.keep_mask(cfg, frame, srp.CLASS_MEDIUM)
+        mask = srp.keep_mask(cfg, frame, unit)
         assert mask == sum(1 << c for c in range(25) if sums[unit, c] >= 222)
 
 

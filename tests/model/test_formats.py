@@ -135,7 +135,7 @@ def test_incoming_payload_matches_decode():
 # zero suppression
 # ----------------------------------------------------------------------------
 def filter_config():
-    return srp.Config(thresholds=(0, 336, 0),
+    return srp.Config(table=(336,) * srp.TABLE_ENTRIES,
                       weights=tuple(w & 0xFFFF for w in pulses.WEIGHTS))
 
 
@@ -158,9 +158,34 @@ def test_filter_threshold_edge():
     below = crystal([11, 0, -11, 0, 0, 9, 0, 0, 0, 0])     # 324 + 11
     assert srp.crystal_sum(cfg, equal) == 336
     assert srp.crystal_sum(cfg, below) == 335
-    mask = srp.keep_mask(cfg, frame_with({3: equal, 4: below}),
-                         srp.CLASS_MEDIUM)
+    mask = srp.keep_mask(cfg, frame_with({3: equal, 4: below}), 0)
     assert mask == 1 << 3
+
+
+def test_filter_takes_each_crystal_entry():
+    equal = crystal([12, 0, -12, 0, 0, 9, 0, 0, 0, 0])     # 336
+    frame = frame_with({c: equal for c in range(srp.CRYSTALS)})
+    cfg = filter_config().with_entries({(7, c): 336 + c % 2
+                                        for c in range(srp.CRYSTALS)})
+    odd = sum(1 << c for c in range(srp.CRYSTALS) if c % 2 == 0)
+    assert srp.keep_mask(cfg, frame, 7) == odd
+    assert srp.keep_mask(cfg, frame, 6) == (1 << 25) - 1
+    cfg = cfg.with_entries({(7, 4): -1, (7, 0): 0x7FFFFFFF})
+    assert srp.keep_mask(cfg, frame, 7) == odd ^ 1
+
+
+def test_table_addresses():
+    assert srp.table_address(0, 0) == 0x2000
+    assert srp.table_address(23, 24) == 0x2000 + 32 * 23 + 24
+    assert srp.table_entry(0x2000 + 32 * 5 + 3) == (5, 3)
+    for addr in (0x2000 + 25, 0x2000 + 32 * 7 + 31, 0x2300, 0x23FF, 0x1FFF,
+                 0x1010, 0x1011, 0x1012):
+        assert srp.table_entry(addr) is None
+    cfg = srp.Config().with_entries({(5, 3): 0x80000000})
+    assert cfg.threshold(5, 3) == -2**31
+    assert (srp.table_address(5, 3), 0x80000000) in cfg.table_registers()
+    assert len(cfg.table_registers()) == 600
+    assert all(addr < 0x2000 for addr, _ in cfg.cfg_registers())
 
 
 def test_filter_gain_switch_and_signs():
@@ -169,20 +194,19 @@ def test_filter_gain_switch_and_signs():
     switched[7] = (2 << 12) | 0x0FF
     negative = crystal([40, 40, 40, 0, 0, 0, 0, 0, 0, 0])
     assert srp.crystal_sum(cfg, negative) == -40 * 64
-    mask = srp.keep_mask(cfg, frame_with({0: switched, 24: negative}),
-                         srp.CLASS_MEDIUM)
+    mask = srp.keep_mask(cfg, frame_with({0: switched, 24: negative}), 0)
     assert mask == 1
 
 
 def test_filter_uses_unsigned_adc_and_full_weights():
-    cfg = srp.Config(thresholds=(0, 0x7FFFFFFF, 0),
+    cfg = srp.Config(table=(0x7FFFFFFF,) * srp.TABLE_ENTRIES,
                      weights=(0x7FFF,) * 10)
     top = [0x1FFF] * 10
     assert srp.crystal_sum(cfg, top) == 10 * 0x7FFF * 0xFFF
-    cfg = srp.Config(thresholds=(0, 0x80000000, 0), weights=(0x8000,) * 10)
+    cfg = srp.Config(table=(0x80000000,) * srp.TABLE_ENTRIES,
+                     weights=(0x8000,) * 10)
     assert srp.crystal_sum(cfg, top) == -10 * 0x8000 * 0xFFF
-    assert srp.keep_mask(cfg, frame_with({0: top}), srp.CLASS_MEDIUM) \
-        == (1 << 25) - 1
+    assert srp.keep_mask(cfg, frame_with({0: top}), 0) == (1 << 25) - 1
 
 
 # ----------------------------------------------------------------------------

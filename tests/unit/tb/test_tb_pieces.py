@@ -47,6 +47,7 @@ resync 900
 msg frame3 200 SOF 1003 0001 gap 2 0002 BADCODE EOF
 reg 20000 w 1003 0000aa50
 reg 20000 r 1040
+poll 25000 2005
 reset group1 30000 1000
 reset core 40000 clk 1500
 pause 50000 100
@@ -63,6 +64,7 @@ def test_stimulus_parses(tmp_path):
     assert tokens == [run_cases.TOKEN_SOF, 0x1003, 0x0001, run_cases.TOKEN_IDLE, run_cases.TOKEN_IDLE,
                       0x0002, run_cases.TOKEN_BADCODE, run_cases.TOKEN_EOF]
     assert case['resets'] == [('group1', 30000, 1000, False), ('core', 40000, 1500, True)]
+    assert case['polls'] == [(25000, 0x2005)]
 
 
 @pytest.mark.parametrize('line', [
@@ -78,6 +80,7 @@ def test_stimulus_parses(tmp_path):
     'option skew_ps frame0 1500',
     'option colour blue',
     'pause 100 70000',
+    'poll 100 2005 00000000',
     'trigger 100',
 ])
 def test_stimulus_rejects(tmp_path, line):
@@ -91,6 +94,7 @@ def test_stimulus_rejects(tmp_path, line):
     'neighbor nbr_q 1 4001',
     'reg 1000 0 00000001',
     'throttle_max_outstanding',
+    'poll 2005',
 ])
 def test_expected_rejects(tmp_path, line):
     with pytest.raises(run_cases.CaseError):
@@ -154,6 +158,27 @@ def test_judge_catches_differences(tmp_path, change, words):
     items[index] = items[index].replace(old, new)
     failures = judge(tmp_path, *items)
     assert any(words in f for f in failures), failures
+
+
+@pytest.mark.parametrize('replies, words', [
+    ('poll 2000 02 00000000\npoll 2000 02 00000000\npoll 2000 00 00000000\n', None),
+    ('poll 2000 00 00000000\n', 'without a core down reply'),
+    ('poll 2000 02 00000000\npoll 2000 00 00000005\n', 'ended with 2000 00 00000005'),
+    ('poll 2000 02 00000000\n', 'no OK reply after 1 core down'),
+    ('poll 2000 02 00000000\npoll 2000 00 00000000\npoll 2000 00 00000000\n', 'not expected'),
+])
+def test_judge_poll(tmp_path, replies, words):
+    folder = str(tmp_path / 'run')
+    for name in ('received_fragments.txt', 'received_neighbor.txt'):
+        write(os.path.join(folder, name), '')
+    write(os.path.join(folder, 'received_reg.txt'), replies)
+    write(os.path.join(folder, 'status.txt'), 'reason all\nend_ps 1\n')
+    expected = run_cases.parse_expected(write(str(tmp_path / 'e.txt'), 'poll 2000 00000000\n'))
+    failures, _ = run_cases.judge(expected, folder, '', 0)
+    if words is None:
+        assert failures == []
+    else:
+        assert any(words in f for f in failures), failures
 
 
 def test_judge_forbidden_fragment(tmp_path):

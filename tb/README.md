@@ -110,6 +110,12 @@ The points below are not fixed by the case format and were decided here.
   2 us, so case accesses that share a time or fall due while a request is out
   go together in the next request, in order, up to 64 commands. The replies
   to `config`, RUN_CONTROL and RESET_CONTROL must have status OK.
+* A request waits for its reply 20 us plus 1 us per command, since a core
+  register command takes about 0.4 us at the board.
+* `poll <time> <address>` reads the address at that time and again at once
+  after every Core down reply. The expected `poll <address> <data>` needs at
+  least one Core down reply and then an OK reply with the data. Poll replies
+  are logged as `poll` lines beside the reply entries.
 * `throttle_max_outstanding` makes the testbench read STATUS every 2 us while
   accepts are played, keeping clear of the case accesses.
 * `reset core <start> <length>` writes RESET_CONTROL bit 0 at the start. The
