@@ -29,7 +29,10 @@ model-figures:
 	    > $(MODEL_OUTPUT)/rate_window_5x5.txt
 	$(PYTHON) model/reduction.py --events 4000 --seed 1 \
 	    > $(MODEL_OUTPUT)/reduction.txt
+	$(PYTHON) model/reduction.py --events 4000 --seed 1 --spread 0.3 \
+	    > $(MODEL_OUTPUT)/reduction_table.txt
 	cat $(MODEL_OUTPUT)/rate_default.txt \
 	    $(MODEL_OUTPUT)/rate_prim_timeout_20.txt \
 	    $(MODEL_OUTPUT)/rate_accepted_100k.txt \
-	    $(MODEL_OUTPUT)/rate_window_5x5.txt $(MODEL_OUTPUT)/reduction.txt
+	    $(MODEL_OUTPUT)/rate_window_5x5.txt $(MODEL_OUTPUT)/reduction.txt \
+	    $(MODEL_OUTPUT)/reduction_table.txt

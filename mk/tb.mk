@@ -40,7 +40,8 @@ TB_SIM       := $(TB_BUILD)/obj/Vtb_top
 TB_COV_SIM   := $(TB_BUILD)/obj_cov/Vtb_top
 TB_CASE_DIRS  = $(sort $(patsubst %/stimulus.txt,%,$(wildcard $(TB_CASES)/*/stimulus.txt)))
 
-.PHONY: sim sim-all sim-selftest sim-icarus sim-order-faults sim-daq-fault coverage tb-unit tb-check-sources
+.PHONY: sim sim-all sim-selftest sim-icarus sim-order-faults sim-daq-fault sim-table-fault coverage tb-unit \
+        tb-check-sources
 
 tb-check-sources:
 	@for f in $(TB_ALL_SOURCES); do \
@@ -71,7 +72,7 @@ sim-all: $(TB_SIM)
 	  --jobs $(TB_JOBS) --summary $(TB_CASE_DIRS)
 
 # The ordering checks' planted faults, then the judge's planted difference
-sim-selftest: $(TB_SIM) sim-order-faults sim-daq-fault
+sim-selftest: $(TB_SIM) sim-order-faults sim-daq-fault sim-table-fault
 	@test -d $(TB_CASES)/$(TB_SELFTEST_CASE) || { echo "FAIL: no case $(TB_SELFTEST_CASE)"; exit 1; }
 	@$(PYTHON) $(TB_ROOT)/tb/run_cases.py --sim $(TB_SIM) --out $(TB_BUILD) --timeout $(TB_TIMEOUT) \
 	  --selftest $(TB_CASES)/$(TB_SELFTEST_CASE)
@@ -213,6 +214,42 @@ sim-daq-fault: $(TB_DAQ_SIM)
 	  echo "PASS sim-daq-fault: DAQ port without its abort caught: $(TB_DAQ_MESSAGE)"; \
 	else \
 	  echo "FAIL sim-daq-fault: DAQ port fault failed for another reason"; head -5 $(TB_DAQ_FAULT)/result.txt; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Slice table that misses writes on a planted fault
+# ----------------------------------------------------------------------------
+# In a copy of the slice table, unit 5 drops every write to crystal 3 with
+# nonzero data, so its slice keeps 0 there while the master copy holds the
+# written entry. Read-backs still match, and the case must fail on a keep
+# mask of a fragment alone.
+TB_TABLE_CASE    ?= table_in_flight
+TB_TABLE_FAULT   := $(TB_BUILD)/table_fault
+TB_TABLE_SIM     := $(TB_TABLE_FAULT)/obj/Vtb_top
+TB_TABLE_FILE    := $(TB_ROOT)/rtl/readout/threshold_table.sv
+TB_TABLE_SED     := "s/^  assign table_we = \(.*\);$$/  assign table_we = \1 \&\& !(UNIT == 5 \&\& stage.crystal == 5'd3 \&\& stage.data != '0);/"
+
+$(TB_TABLE_SIM): $(TB_ALL_SOURCES) | tb-check-sources
+	@mkdir -p $(TB_TABLE_FAULT)
+	sed $(TB_TABLE_SED) $(TB_TABLE_FILE) > $(TB_TABLE_FAULT)/threshold_table.sv
+	@test $$(grep -c "^  assign table_we = .*UNIT == 5 && stage.crystal == 5'd3" $(TB_TABLE_FAULT)/threshold_table.sv) -eq 1 || \
+	  { echo "FAIL sim-table-fault: fault not planted in the slice table copy"; exit 1; }
+	$(VERILATOR) $(TB_VFLAGS) --Mdir $(TB_TABLE_FAULT)/obj -o Vtb_top \
+	  $(subst $(TB_TABLE_FILE),$(TB_TABLE_FAULT)/threshold_table.sv,$(TB_ALL_SOURCES)) \
+	  > $(TB_TABLE_FAULT)/verilator.log 2>&1 || { tail -40 $(TB_TABLE_FAULT)/verilator.log; exit 1; }
+
+sim-table-fault: $(TB_TABLE_SIM)
+	@test -d $(TB_CASES)/$(TB_TABLE_CASE) || { echo "FAIL sim-table-fault: no case $(TB_TABLE_CASE)"; exit 1; }
+	@report=$(TB_TABLE_FAULT)/$(TB_TABLE_CASE)/report.txt; \
+	if $(PYTHON) $(TB_ROOT)/tb/run_cases.py --sim $(TB_TABLE_SIM) --out $(TB_TABLE_FAULT) \
+	     --timeout $(TB_TIMEOUT) $(TB_CASES)/$(TB_TABLE_CASE) > $(TB_TABLE_FAULT)/result.txt 2>&1; then \
+	  echo "FAIL sim-table-fault: slice table missing writes not caught"; exit 1; \
+	elif ! test -f $$report || tail -n +4 $$report | grep -qv '^fragment '; then \
+	  echo "FAIL sim-table-fault: slice table fault failed for another reason"; head -6 $(TB_TABLE_FAULT)/result.txt; exit 1; \
+	elif grep -qE '^fragment [0-9]+ \(event [0-9]+, line [0-9]+\)(: [0-9]+ words differ| has [0-9]+ words)' $$report; then \
+	  echo "PASS sim-table-fault: slice table missing writes caught: $$(grep -m1 -E '^fragment' $$report)"; \
+	else \
+	  echo "FAIL sim-table-fault: no fragment mismatch in the report"; head -6 $$report; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------

@@ -261,6 +261,23 @@ def test_reduction_filter_is_bit_exact():
         assert mask == sum(1 << c for c in range(25) if sums[unit, c] >= 222)
 
 
+def test_reduction_table_without_spread_is_the_class_threshold():
+    rows, noise = reduction.spread_table(200, 5, 0.0)
+    assert np.all(noise == pulses.NOISE_RMS)
+    for row in rows:
+        results = row["results"]
+        assert results[0::2] == results[1::2]
+
+
+def test_reduction_table_keeps_noise_at_its_own_rate():
+    rows, _ = reduction.spread_table(2000, 5, 0.3)
+    three_sigma = [row["results"][2:4] for row in rows]
+    # one threshold keeps more noise from the noisy crystals than the
+    # per-crystal table, which keeps about the Gaussian tail of 3 sigma
+    assert all(one[2] > table[2] for one, table in three_sigma)
+    assert all(0.0005 < table[2] < 0.003 for _, table in three_sigma)
+
+
 # ----------------------------------------------------------------------------
 # configuration refused while events are in flight
 # ----------------------------------------------------------------------------
