@@ -42,6 +42,12 @@ SYS_ONSET_NS = 1000.0              # oscillator stopped to system reset
 ETHRX_RECOVERY_NS = 5000.0         # receive clock back to receiver working
 REG_LATENCY_NS = 5000.0            # request sent to register written
 REG_EXECUTE_NS = 2500.0            # request sent to command executed
+# The control port takes the case accesses one request at a time, up to 64
+# commands each, at about 0.42 us a command (measured, 2.0 us spare a request)
+COMMAND_NS = 450.0
+REQUEST_NS = 2000.0
+REQUEST_COMMANDS = 64
+QUEUE_SLACK_NS = 3000.0
 LINK_RELOCK_NS = 30000.0           # core released to its lanes relocked
 # After the core reset the register port stays down while the threshold
 # table is cleared, 768 core cycles and the bridge's synchronizer.
@@ -1268,7 +1274,12 @@ class BoardRun:
     # ------------------------------------------------------------------
     def _registers(self):
         system = dict(SYSTEM_DEFAULTS)
-        for t, op, addr, data in self.spec.regs:
+        starts, self.control_end = control_queue(self.spec.regs)
+        for (t, op, addr, data), start in zip(self.spec.regs, starts):
+            if start > t + QUEUE_SLACK_NS and not (op == "r"
+                                                   and is_config(addr)):
+                raise CaseError("access to %04x at %.0f ns waits for the "
+                                "control port until %.0f ns" % (addr, t, start))
             self._check_port_up(t)
             reply = self._reply(t, op, addr, data, system)
             self.reg_replies.append((addr,) + reply)
@@ -1424,6 +1435,26 @@ class BoardRun:
 # ============================================================================
 # Utilities
 # ============================================================================
+def control_queue(regs):
+    """Latest start of the request that carries each case access, and the
+    end of the last request, with accesses due together sent in requests of
+    up to 64 commands."""
+    order = sorted(range(len(regs)), key=lambda k: regs[k][0])
+    starts = [0.0] * len(regs)
+    free = 0.0
+    batch = 0
+    for k in order:
+        t = regs[k][0]
+        if t >= free or batch == REQUEST_COMMANDS:
+            free = max(free, t) + REQUEST_NS
+            batch = 0
+            request = free - REQUEST_NS
+        starts[k] = request
+        free += COMMAND_NS
+        batch += 1
+    return starts, free
+
+
 def own_flags(truth):
     return [truth[srp.tower_position(t)] for t in range(srp.TOWERS)]
 

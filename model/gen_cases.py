@@ -1098,6 +1098,7 @@ def case_table_full():
     case = Scenario("table_full", 30, "Full threshold table loaded, read "
                     "back and used crystal by crystal", board_id=0x3F)
     case.table_full = True
+    case.spec.end_limit_ns = 320000
     rng = random.Random(3000)
     sums = {}
     for plan_bx in (400, 800):
@@ -1296,6 +1297,7 @@ def end_time(run):
     last += [ev.daq_end for ev in run.events if ev.delivered]
     last += [m.end for m in run.messages if m.end is not None]
     last += [t + 10000.0 for t, _, _, _ in run.spec.regs]
+    last += [run.control_end + 10000.0]
     last += [t + bt.CORE_DOWN_MAX_NS + 10000.0 for t, _ in run.spec.polls]
     last += [s + n for _, s, n in run.spec.resets]
     last += [t + bt.tokens_words(tokens) * bt.SLOW_WORD_NS

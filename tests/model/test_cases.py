@@ -278,6 +278,26 @@ def test_reduction_table_keeps_noise_at_its_own_rate():
     assert all(0.0005 < table[2] < 0.003 for _, table in three_sigma)
 
 
+def test_control_queue_sends_requests_of_64():
+    regs = [(1000.0, "r", 0x2000, None)] * 600 + [(2000.0, "r", 0x1001, None)]
+    starts, end = bt.control_queue(regs)
+    assert starts[0] == starts[63] == 1000.0
+    assert starts[64] == 1000.0 + bt.REQUEST_NS + 64 * bt.COMMAND_NS
+    assert starts[600] == starts[599]
+    assert end == 1000.0 + 10 * bt.REQUEST_NS + 601 * bt.COMMAND_NS
+
+
+def test_write_behind_a_long_request_is_refused():
+    s = small_scenario()
+    for unit, crystal in gen_cases.all_entries()[:200]:
+        s.reg(1000, "r", srp.table_address(unit, crystal))
+    s.reg(5000, "r", srp.table_address(0, 0))
+    bt.BoardRun(s.spec).run()
+    s.reg(6000, "r", srp.REG_ID)
+    with pytest.raises(bt.CaseError, match="waits for the control port"):
+        bt.BoardRun(s.spec).run()
+
+
 # ----------------------------------------------------------------------------
 # configuration refused while events are in flight
 # ----------------------------------------------------------------------------
