@@ -36,9 +36,10 @@ The targets below are defined in `mk/tb.mk`, `mk/netlist.mk` and `mk/long.mk`.
 |-------------------------|----------------------------------------------------------------------------|
 | `make sim CASE=<name>`  | Build once with Verilator and run one case                                 |
 | `make sim-all`          | Run every case folder, one line each, then `N passed, N failed`            |
-| `make sim-selftest`     | `make sim-order-faults` and `make sim-daq-fault`, then a copy of a case with one expected word changed, which must fail |
+| `make sim-selftest`     | `make sim-order-faults`, `make sim-daq-fault` and `make sim-table-fault`, then a copy of a case with one expected word changed, which must fail |
 | `make sim-order-faults` | Copies of the hub with the map late on the down bus and with the reservation late, each of which the ordering checks must stop |
 | `make sim-daq-fault`    | A copy of the DAQ port without its abort, on which `reset_core_in_packet` must fail |
+| `make sim-table-fault`  | A copy of the slice table in which unit 5 misses every nonzero write to crystal 3, on which `table_in_flight` must fail on fragment words alone |
 | `make sim-icarus`       | Short four-state run, no control output X or Z after reset, and a copy with the MDIO pins driven X that must fail |
 | `make coverage`         | Line coverage of `rtl/` over all cases, target 90%                         |
 | `make tb-unit`          | Tests of the case parser, the judge and the lane coding                    |
