@@ -185,6 +185,53 @@ The command is ``python3 model/reduction.py --events 4000 --seed 1``. Above
 units. The DAQ port sustains about 1.15 kB at 100 kHz, which the 3 x 3
 window meets only at the lowest occupancy.
 
+With the per-crystal threshold table each crystal can be cut at its own
+noise. For the figures below every crystal of the board is given its own
+noise rms, drawn once from a log-normal distribution with a median of
+2.0 ADC counts and a log standard deviation of 0.3. The 600 values run from
+0.90 to 4.77 counts. The same tiles as above are drawn with that noise,
+and each is filtered twice: with one threshold of k times the nominal noise
+of a sum (k x 111 counts, as the per-class threshold), and with a table
+whose entry for each crystal is k times that crystal's own noise of a sum,
+rounded (151 to 795 counts at 3 sigma). The table below gives the fraction
+of the 600 crystals kept and the mean fragment size at 3 sigma.
+
+=======  ======  ======  ==========  ==========  ==========  ==========
+Window   High    Medium  Kept, one   Kept,       Bytes, one  Bytes,
+                         threshold   table       threshold   table
+=======  ======  ======  ==========  ==========  ==========  ==========
+3 x 3    0.5 %   10 %    5.17 %      5.10 %      729         721
+3 x 3    1 %     10 %    9.17 %      9.11 %      1,218       1,211
+3 x 3    2 %     20 %    17.92 %     17.80 %     2,299       2,285
+3 x 3    5 %     20 %    37.85 %     37.75 %     4,733       4,722
+3 x 3    10 %    30 %    62.31 %     62.23 %     7,728       7,717
+5 x 5    0.5 %   10 %    12.45 %     12.38 %     1,619       1,611
+5 x 5    1 %     10 %    22.43 %     22.37 %     2,839       2,833
+5 x 5    2 %     20 %    40.50 %     40.41 %     5,057       5,046
+5 x 5    5 %     20 %    72.48 %     72.44 %     8,963       8,958
+5 x 5    10 %    30 %    93.13 %     93.11 %     11,486      11,484
+=======  ======  ======  ==========  ==========  ==========  ==========
+
+The gain is in the noise. The next table gives the fraction of crystals
+without a pulse that are kept, over the ten rows, beside the Gaussian tail
+that a crystal cut at its own noise should show.
+
+=========  ===============  ===============  =============
+Threshold  One threshold    Table            Gaussian tail
+=========  ===============  ===============  =============
+2 sigma    3.37 to 3.58 %   2.30 to 2.49 %   2.28 %
+3 sigma    0.64 to 0.72 %   0.13 to 0.17 %   0.13 %
+5 sigma    0.02 %           0.00 %           0.00 %
+=========  ===============  ===============  =============
+
+One threshold keeps about four times the noise of the table at 3 sigma,
+nearly all of it from the noisiest crystals, while the table keeps every
+crystal's noise at the same rate. Because unmarked medium units make up
+little of the fragment, the fragment shrinks by only 7 to 14 bytes at the
+design occupancies. The command is ``python3 model/reduction.py --events
+4000 --seed 1 --spread 0.3`` (``make model-figures``), run at commit
+fdde10b. The figures of the first two tables do not change with it.
+
 4 Testbench Cases
 =================
 
