@@ -225,10 +225,11 @@ Threshold  One threshold    Table            Gaussian tail
 =========  ===============  ===============  =============
 
 One threshold keeps about four times the noise of the table at 3 sigma,
-nearly all of it from the noisiest crystals, while the table keeps every
-crystal's noise at the same rate. Because unmarked medium units make up
-little of the fragment, the fragment shrinks by only 7 to 14 bytes at the
-design occupancies. The command is ``python3 model/reduction.py --events
+because a crystal noisier than the median crosses it far more often than a
+quieter one falls short, while the table keeps every crystal's noise at
+the same rate. Unmarked medium units make up little of a fragment, so the
+fragment shrinks by only 6 to 8 bytes at the design occupancies of 0.5 %
+and 1 % high towers. The command is ``python3 model/reduction.py --events
 4000 --seed 1 --spread 0.3`` (``make model-figures``), run at commit
 fdde10b. The figures of the first two tables do not change with it.
 
