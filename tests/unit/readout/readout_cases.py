@@ -56,7 +56,6 @@ class Case:
         self.name = name
         self.rng = random.Random(seed)
         self.cfg = M.Config(board_id=board_id, neighbor_absent=0xFF,
-                            thresholds=tuple(thresholds),
                             weights=tuple(weights),
                             frame_timeout=frame_timeout)
         self.lines = []
@@ -74,15 +73,15 @@ class Case:
         self.set_filter(weights, thresholds)
 
     def set_filter(self, weights, thresholds):
-        # Only medium units are filtered, so the class thresholds of the
-        # model act as a table that holds the medium one in every entry.
+        # Only medium units are filtered, so the medium one of the class
+        # thresholds goes in every entry of the table.
         self.cfg.weights = tuple(weights)
-        self.cfg.thresholds = tuple(thresholds)
+        self.cfg.table = (thresholds[1] & 0xFFFFFFFF,) * M.TABLE_ENTRIES
         for s, w in enumerate(weights):
             self.lines.append("0 weight %d %04x" % (s, w & 0xFFFF))
         for u in range(M.UNITS):
             for c in range(M.CRYSTALS):
-                self.lines.append("0 table %d %d %08x" % (u, c, thresholds[1] & 0xFFFFFFFF))
+                self.lines.append("0 table %d %d %08x" % (u, c, self.cfg.table[M.table_index(u, c)]))
 
     def cmd(self, delay, text):
         self.lines.append("%d %s" % (delay, text))
@@ -427,7 +426,7 @@ def case_filter():
     c.send_map(30, 0, flags)
     c.send_prim(5, 0, towers)
     c.expect(0, bx, flags, towers, frames)
-    mask = M.keep_mask(c.cfg, frames[0], M.CLASS_MEDIUM)
+    mask = M.keep_mask(c.cfg, frames[0], 0)
     assert mask & 0b101101 == 0b101101 and not mask & 0b10010, hex(mask)
     assert mask >> 24 & 1
 
@@ -448,7 +447,7 @@ def case_filter():
     c.send_map(30, 1, flags)
     c.send_prim(5, 1, towers)
     c.expect(1, 88, flags, towers, frames)
-    mask = M.keep_mask(c.cfg, frames[3], M.CLASS_MEDIUM)
+    mask = M.keep_mask(c.cfg, frames[3], 3)
     assert mask & 0b111 == 0b101, hex(mask)
     return c
 
