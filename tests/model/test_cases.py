@@ -321,6 +321,41 @@ def test_write_in_flight_is_refused():
                                    (srp.REG_RUN_CONTROL, srp.STATUS_OK, 1)]
 
 
+def test_table_registers_as_the_control_port_sees_them():
+    s = gen_cases.Scenario("table", 43, "table")
+    s.draft_table()
+    entry = srp.table_address(5, 3)
+    old = s.cfg.table[srp.table_index(5, 3)]
+    for addr in (0x1010, 0x1012, srp.table_address(7, 0) + 25, 0x2300, 0x23FF):
+        s.reg(1000, "w", addr, 7)
+        s.reg(1500, "r", addr)
+    s.reg(2000, "w", entry, 9)
+    s.reg(2500, "r", entry)
+    s.reg(3000, "w", srp.REG_RUN_CONTROL, 0)
+    s.reg(4000, "w", entry, 9)
+    s.reg(4500, "r", entry)
+    replies = bt.BoardRun(s.spec).run().reg_replies
+    assert all(r[1:] == (srp.STATUS_BAD_ADDRESS, 0) for r in replies[:10])
+    assert replies[10:] == [(entry, srp.STATUS_REFUSED, old),
+                            (entry, srp.STATUS_OK, old),
+                            (srp.REG_RUN_CONTROL, srp.STATUS_OK, 0),
+                            (entry, srp.STATUS_OK, 9),
+                            (entry, srp.STATUS_OK, 9)]
+
+
+def test_core_reset_clears_the_table_and_holds_the_port():
+    s = gen_cases.Scenario("table", 44, "table")
+    s.fix_entry(5, 3, 77)
+    s.draft_table()
+    s.spec.resets.append(("core", 10000, 50000))
+    s.spec.polls.append((10300, srp.table_address(5, 3)))
+    run = bt.BoardRun(s.spec).run()
+    assert run.poll_replies == [(srp.table_address(5, 3), 0)]
+    s.reg(10000 + bt.CORE_RESET_MAX_NS + 1000, "r", srp.table_address(5, 3))
+    with pytest.raises(bt.CaseError, match="during the poll|may meet"):
+        bt.BoardRun(s.spec).run()
+
+
 def test_write_near_the_last_release_is_refused():
     release = bt.BoardRun(in_flight_scenario(14000).spec).run().events[0].release
     with pytest.raises(bt.CaseError, match="close to an accept or a release"):
