@@ -40,8 +40,8 @@ TB_SIM       := $(TB_BUILD)/obj/Vtb_top
 TB_COV_SIM   := $(TB_BUILD)/obj_cov/Vtb_top
 TB_CASE_DIRS  = $(sort $(patsubst %/stimulus.txt,%,$(wildcard $(TB_CASES)/*/stimulus.txt)))
 
-.PHONY: sim sim-all sim-selftest sim-icarus sim-order-faults sim-daq-fault sim-table-fault coverage tb-unit \
-        tb-check-sources
+.PHONY: sim sim-all sim-selftest sim-judge-selftest sim-icarus sim-order-faults sim-daq-fault sim-table-fault \
+        coverage tb-unit tb-check-sources
 
 tb-check-sources:
 	@for f in $(TB_ALL_SOURCES); do \
@@ -71,8 +71,13 @@ sim-all: $(TB_SIM)
 	@$(PYTHON) $(TB_ROOT)/tb/run_cases.py --sim $(TB_SIM) --out $(TB_BUILD) --timeout $(TB_TIMEOUT) \
 	  --jobs $(TB_JOBS) --summary $(TB_CASE_DIRS)
 
-# The ordering checks' planted faults, then the judge's planted difference
-sim-selftest: $(TB_SIM) sim-order-faults sim-daq-fault sim-table-fault
+# The planted faults of the ordering checks, the DAQ port and the slice table
+# and the judge's planted difference, side by side
+sim-selftest: $(TB_SIM)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j4 sim-order-faults sim-daq-fault \
+	  sim-table-fault sim-judge-selftest
+
+sim-judge-selftest: $(TB_SIM)
 	@test -d $(TB_CASES)/$(TB_SELFTEST_CASE) || { echo "FAIL: no case $(TB_SELFTEST_CASE)"; exit 1; }
 	@$(PYTHON) $(TB_ROOT)/tb/run_cases.py --sim $(TB_SIM) --out $(TB_BUILD) --timeout $(TB_TIMEOUT) \
 	  --selftest $(TB_CASES)/$(TB_SELFTEST_CASE)

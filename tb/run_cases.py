@@ -491,6 +491,7 @@ def compare_words(expected, received):
 def judge(expected, folder, log_text, return_code, xcheck_us=0):
     """Return the list of failure lines, first failure first."""
     failures = []
+    notes = []
     status = {}
     status_path = os.path.join(folder, 'status.txt')
     if os.path.exists(status_path):
@@ -596,25 +597,51 @@ def judge(expected, folder, log_text, return_code, xcheck_us=0):
                             % (i, got[0], got[1], got[2], address, state,
                                '????????' if data is None else '%08x' % data, line))
 
-    # polls: core down replies until the first OK
+    # polls: core down replies until the first OK, placed against the notes
+    # of the table clearing check
     received = read_received(os.path.join(folder, 'received_reg.txt'), 'poll') or []
     replies = [(int(f[0], 16), int(f[1], 16), int(f[2], 16)) for f, _ in received]
+    sent = [int(m.group(1)) if m else None
+            for m in (re.search(r'sent (\d+) ps', c) for _, c in received)]
+    answered = [int(m.group(1)) if m else None
+                for m in (re.match(r'(\d+) ps', c) for _, c in received)]
+    releases = [int(t) for t in re.findall(r'^(\d+) NOTE table clear: core reset released', log_text, re.M)]
+    sweeps = [int(t) for t in re.findall(r'^(\d+) NOTE table clear: sweep ended', log_text, re.M)]
     for address, data, line in expected['polls']:
-        down = 0
+        down = []
         while replies and replies[0][:2] == (address, 0x02):
             replies.pop(0)
-            down += 1
+            down.append(sent.pop(0))
         if not replies:
             failures.append('poll of %04x (line %d) has no OK reply after %d core down replies'
-                            % (address, line, down))
+                            % (address, line, len(down)))
             continue
         got = replies.pop(0)
-        if down == 0:
+        ok_sent = sent.pop(0)
+        ok_answered = answered[len(down)]
+        del answered[:len(down) + 1]
+        if not down:
             failures.append('poll of %04x (line %d) was answered without a core down reply first'
                             % (address, line))
         if got != (address, 0x00, data):
             failures.append('poll of %04x (line %d) ended with %04x %02x %08x, expected %04x 00 %08x'
                             % ((address, line) + got + (address, data)))
+        if not down or ok_sent is None or ok_answered is None or None in down:
+            continue
+        release = [t for t in releases if down[0] <= t <= ok_answered]
+        sweep = [t for t in sweeps if release and release[0] <= t <= ok_answered]
+        if not release or not sweep:
+            failures.append('poll of %04x (line %d): no core reset release and sweep end between its first '
+                            'request and its OK reply in the log' % (address, line))
+            continue
+        during = sum(1 for t in down if release[0] <= t < sweep[0])
+        if during == 0:
+            failures.append('poll of %04x (line %d): no core down reply to a request sent during the sweep'
+                            % (address, line))
+        notes.append('poll of %04x: %d core down replies, %d to requests sent during the sweep, the OK request '
+                     'sent %.0f ns and answered %.0f ns from the end of the sweep'
+                     % (address, len(down), during, (ok_sent - sweep[0]) / PS_PER_NS,
+                        (ok_answered - sweep[0]) / PS_PER_NS))
     for got in replies:
         failures.append('poll reply %04x %02x %08x not expected' % got)
 
@@ -639,6 +666,7 @@ def judge(expected, folder, log_text, return_code, xcheck_us=0):
             failures.append('no STATUS reading for the outstanding bound')
         elif worst > expected['max_outstanding']:
             failures.append('outstanding events reached %d, bound %d' % (worst, expected['max_outstanding']))
+    status['notes'] = notes
     return failures, status
 
 
@@ -762,6 +790,8 @@ def run_case(sim, case_dir, out_root, timeout, expected_override=None, name=None
         report.write('%s\n' % ('PASS' if not failures else 'FAIL'))
         report.write('simulated %.1f us in %.1f s, %.1f us/s\n' % (sim_us, wall, sim_us / max(wall, 1e-3)))
         report.write('end: %s\n' % status.get('reason', 'none'))
+        for line in status.get('notes', []):
+            report.write('note: %s\n' % line)
         for line in failures:
             report.write(line + '\n')
     rate = 'sim %.1f us, wall %.1f s, %.1f us/s' % (sim_us, wall, sim_us / max(wall, 1e-3))

@@ -475,8 +475,10 @@ module tb_top;
   task automatic run_request(input int kind, output logic answered);
     int windows_before;
     logic in_window;
+    longint sent;
     for (int attempt = 0; attempt < 4; attempt++) begin
       windows_before = windows_opened;
+      sent = $time;
       in_window = tolerate;
       u_ctrl.transact(reply_timeout_ps + COMMAND_PS * u_ctrl.command_count, attempt > 0, answered);
       if (answered) break;
@@ -493,8 +495,8 @@ module tb_top;
         replies_logged++;
       end
       if (kind == REQUEST_UNTIL)
-        $fdisplay(fd_replies, "poll %h %h %h # %0d ps", u_ctrl.reply_address[i], u_ctrl.reply_status[i],
-                  u_ctrl.reply_data[i], $time);
+        $fdisplay(fd_replies, "poll %h %h %h # %0d ps, sent %0d ps", u_ctrl.reply_address[i],
+                  u_ctrl.reply_status[i], u_ctrl.reply_data[i], $time, sent);
       if (u_ctrl.reply_status[i] == 8'h00 && u_ctrl.reply_op[i] == 8'h02 &&
           u_ctrl.reply_address[i] < 16'h1000)
         shadow_write(u_ctrl.reply_address[i], u_ctrl.reply_data[i]);
@@ -770,6 +772,19 @@ module tb_top;
     if (!answered) start_failed("no ARP reply on the control port");
     arp_check(0, answered);
     if (!answered) tb_error("no ARP reply on the DAQ port");
+
+    // Without the lock wait, core registers are polled until the core is out
+    // of its reset and the clearing of the threshold table, which answer
+    // Core down.
+    locked = lock_wait;
+    while (!locked && $time < lock_timeout_ps) begin
+      set_command(0, 8'h01, 16'h1000, 32'h0);
+      u_ctrl.command_count = 1;
+      run_request(REQUEST_POLL, answered);
+      locked = answered && u_ctrl.reply_status[0] == 8'h00;
+      if (!locked) #(1_000_000);
+    end
+    if (!locked) start_failed("core registers answer Core down");
 
     // lanes locked
     // LINK_STATUS bit 0 is the flag lane, bits 4 to 1 the neighbor lanes

@@ -181,6 +181,33 @@ def test_judge_poll(tmp_path, replies, words):
         assert any(words in f for f in failures), failures
 
 
+CLEAR_LOG = '1000 NOTE table clear: core reset released\n9000 NOTE table clear: sweep ended\n'
+
+
+@pytest.mark.parametrize('sent, words', [
+    ((500, 3000, 6000, 11000), None),
+    ((500, 9500), 'no core down reply to a request sent during the sweep'),
+])
+def test_judge_poll_against_the_sweep(tmp_path, sent, words):
+    folder = str(tmp_path / 'run')
+    for name in ('received_fragments.txt', 'received_neighbor.txt'):
+        write(os.path.join(folder, name), '')
+    lines = ['poll 2000 02 00000000 # %d ps, sent %d ps' % (t + 1000, t) for t in sent[:-1]]
+    lines.append('poll 2000 00 00000000 # %d ps, sent %d ps' % (sent[-1] + 1000, sent[-1]))
+    write(os.path.join(folder, 'received_reg.txt'), '\n'.join(lines) + '\n')
+    write(os.path.join(folder, 'status.txt'), 'reason all\nend_ps 1\n')
+    expected = run_cases.parse_expected(write(str(tmp_path / 'e.txt'), 'poll 2000 00000000\n'))
+    failures, status = run_cases.judge(expected, folder, CLEAR_LOG, 0)
+    if words is None:
+        assert failures == []
+        assert status['notes'] == ['poll of 2000: 3 core down replies, 2 to requests sent during the sweep, '
+                                   'the OK request sent 2 ns and answered 3 ns from the end of the sweep']
+    else:
+        assert any(words in f for f in failures), failures
+    failures, _ = run_cases.judge(expected, folder, '', 0)
+    assert any('no core reset release' in f for f in failures), failures
+
+
 def test_judge_forbidden_fragment(tmp_path):
     items = list(GOOD)
     items[0] = items[0] + 'fragment 5 1 e1aa # 20 ps\n'

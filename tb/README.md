@@ -36,7 +36,7 @@ The targets below are defined in `mk/tb.mk`, `mk/netlist.mk` and `mk/long.mk`.
 |-------------------------|----------------------------------------------------------------------------|
 | `make sim CASE=<name>`  | Build once with Verilator and run one case                                 |
 | `make sim-all`          | Run every case folder, one line each, then `N passed, N failed`            |
-| `make sim-selftest`     | `make sim-order-faults`, `make sim-daq-fault` and `make sim-table-fault`, then a copy of a case with one expected word changed, which must fail |
+| `make sim-selftest`     | `make sim-order-faults`, `make sim-daq-fault` and `make sim-table-fault` side by side with a copy of a case with one expected word changed, which must fail |
 | `make sim-order-faults` | Copies of the hub with the map late on the down bus and with the reservation late, each of which the ordering checks must stop |
 | `make sim-daq-fault`    | A copy of the DAQ port without its abort, on which `reset_core_in_packet` must fail |
 | `make sim-table-fault`  | A copy of the slice table in which unit 5 misses every nonzero write to crystal 3, on which `table_in_flight` must fail on fragment words alone |
@@ -82,7 +82,14 @@ fails unless the closing note counts at least one map. `tb_order_checks.sv`
 binds to the unit slices and the slot tracker in every case and stops the case
 with an `ERROR order` line if a report command of a slot comes before the
 slot's map at a slice, or a map before its reservation at the tracker. Each of
-its checks prints the smallest margin seen at the end of a case. The bound
+its checks prints the smallest margin seen at the end of a case.
+`tb_table_clear_checks.sv` binds to `threshold_master` and notes the release
+of its reset and the end of each clearing sweep. A case with a poll fails
+unless both notes fall between the poll's first request and its OK reply and
+at least one Core down reply answers a request sent during the sweep. The
+report gives the time from the end of the sweep to the OK request, which is
+at most one request round trip (about 2 us), so the access in the first
+cycle after the sweep is left to the unit testbench of the register unit. The bound
 files are left out of the Icarus run, which has no `bind`, and of the netlist
 run, whose units are flattened.
 
