@@ -414,12 +414,12 @@ module tb_core_ctrl;
     check(value[12] && value[10] && value[9], "waiting, busy and out of sync after reset");
   endtask
 
+  logic [31:0] value_seen;
+
   // Latencies in core cycles from the request to the answer: 6 for a table
   // write, 4 for a table read as for every other register. The bus carries
   // an accepted write 3 cycles after the request, so the answer comes 3
   // cycles after stage 0 and 1 after the slices write it.
-  logic [31:0] value_seen;
-
   localparam int TABLE_WRITE_CYCLES = 6;
   localparam int TABLE_READ_CYCLES  = 4;
   localparam int TABLE_BUS_CYCLES   = 3;
@@ -460,10 +460,12 @@ module tb_core_ctrl;
 
   task automatic case_threshold_table();
     logic [15:0] unknown [9];
+    string       order;
     $display("case threshold_table");
+    order = sweep_in_order ? "in order" : "out of order";
     check(clear_cycles == 771 && sweep_writes == 768 && sweep_in_order,
-          $sformatf("clearing for %0d cycles with %0d sweep writes%s", clear_cycles,
-                    sweep_writes, sweep_in_order ? "" : " out of order"));
+          $sformatf("clearing for %0d cycles with %0d sweep writes %s", clear_cycles,
+                    sweep_writes, order));
 
     // cleared, written at the extremes, read back at once
     table_access(1'b0, REG_THRESHOLD_TABLE, 32'd0, STATUS_OK, 32'd0, "cleared entry");
