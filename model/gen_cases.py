@@ -152,10 +152,10 @@ TABLE_MAX = 0x7FFFFFFF
 TABLE_MIN = 0x80000000
 EDGE_PAIRS = 3
 
-# A case loads the 25 entries of every unit it filters, and the extremes in
-# two units that it does not filter; the full 600 are loaded by table_full.
-# Loading all 600 in every case would add about 240 us of simulated time to
-# each one, because a table write takes 0.4 us over the control port.
+# A case loads the 25 entries of every unit it filters and the extremes in
+# two units that it does not filter; table_full loads all 600. A table write
+# takes 0.44 us over the control port, so the 600 add 264 us of simulated
+# time before T0, about 50 us more than the units a case filters.
 TABLE_FULL = False
 
 
@@ -164,7 +164,7 @@ def switched(samples):
 
 
 def filtered_frames(run):
-    """(unit, frame) of every unmarked medium unit with a frame."""
+    """(unit, frame, event) of every unmarked medium unit with a frame."""
     found = []
     for ev in run.events:
         if not ev.map_entries:
