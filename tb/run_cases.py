@@ -125,6 +125,7 @@ def parse_stimulus(path):
         'options': {'skew': {}, 'drift': {}, 'rx_drift': {}, 'end_ns': None, 'strobe_delay_ps': None,
                     'no_cable': set(), 'clock_start_check': False, 'map_guard_check': False},
         'config': [], 'strobes': [], 'messages': {}, 'regs': [], 'resets': [], 'pauses': [], 'seed': 0,
+        'polls': [],
     }
     for number, fields in content_lines(path):
         keyword = fields[0]
@@ -157,6 +158,11 @@ def parse_stimulus(path):
             case['messages'].setdefault(lane, []).append((start, tokens))
         elif keyword == 'reg':
             case['regs'].append(parse_reg(fields, number))
+        elif keyword == 'poll':
+            if len(fields) != 3:
+                raise CaseError('line %d: poll takes a time and an address' % number)
+            case['polls'].append((parse_number(fields[1], 'time', number),
+                                  parse_hex(fields[2], HEX4, 'address', number)))
         elif keyword == 'reset':
             case['resets'].append(parse_reset(fields, number))
         elif keyword == 'pause':
@@ -279,7 +285,7 @@ def parse_reset(fields, number):
 
 def parse_expected(path):
     expected = {'fragments': [], 'neighbor': {lane: [] for lane in NEIGHBOR_OUT}, 'regs': [],
-                'max_outstanding': None, 'no_fragment': [], 'throttle': [], 'sample_edges': []}
+                'max_outstanding': None, 'no_fragment': [], 'throttle': [], 'sample_edges': [], 'polls': []}
     for number, fields in content_lines(path):
         keyword = fields[0]
         if keyword == 'fragment':
@@ -304,6 +310,11 @@ def parse_expected(path):
                                      parse_hex(fields[2], HEX2, 'status', number),
                                      None if fields[3] == '????????' else
                                      parse_hex(fields[3], HEX8, 'data', number), number))
+        elif keyword == 'poll':
+            if len(fields) != 3:
+                raise CaseError('line %d: poll needs an address and data' % number)
+            expected['polls'].append((parse_hex(fields[1], HEX4, 'address', number),
+                                      parse_hex(fields[2], HEX8, 'data', number), number))
         elif keyword == 'throttle_max_outstanding':
             if len(fields) != 2:
                 raise CaseError('line %d: throttle_max_outstanding takes one value' % number)
@@ -383,6 +394,9 @@ def write_inputs(case, expected, folder, lock_timeout_us=None, lock_wait=True):
             requests[-1][2].append((op, address, data))
         else:
             requests.append([when, 0, [(op, address, data)]])
+        last_ns = max(last_ns, when)
+    for when, address in case['polls']:
+        requests.append([when, 4, [(1, address, 0)]])
         last_ns = max(last_ns, when)
     clocks = []
     windows = []
@@ -477,6 +491,7 @@ def compare_words(expected, received):
 def judge(expected, folder, log_text, return_code, xcheck_us=0):
     """Return the list of failure lines, first failure first."""
     failures = []
+    notes = []
     status = {}
     status_path = os.path.join(folder, 'status.txt')
     if os.path.exists(status_path):
@@ -582,6 +597,54 @@ def judge(expected, folder, log_text, return_code, xcheck_us=0):
                             % (i, got[0], got[1], got[2], address, state,
                                '????????' if data is None else '%08x' % data, line))
 
+    # polls: core down replies until the first OK, placed against the notes
+    # of the table clearing check
+    received = read_received(os.path.join(folder, 'received_reg.txt'), 'poll') or []
+    replies = [(int(f[0], 16), int(f[1], 16), int(f[2], 16)) for f, _ in received]
+    sent = [int(m.group(1)) if m else None
+            for m in (re.search(r'sent (\d+) ps', c) for _, c in received)]
+    answered = [int(m.group(1)) if m else None
+                for m in (re.match(r'(\d+) ps', c) for _, c in received)]
+    releases = [int(t) for t in re.findall(r'^(\d+) NOTE table clear: core reset released', log_text, re.M)]
+    sweeps = [int(t) for t in re.findall(r'^(\d+) NOTE table clear: sweep ended', log_text, re.M)]
+    for address, data, line in expected['polls']:
+        down = []
+        while replies and replies[0][:2] == (address, 0x02):
+            replies.pop(0)
+            down.append(sent.pop(0))
+        if not replies:
+            failures.append('poll of %04x (line %d) has no OK reply after %d core down replies'
+                            % (address, line, len(down)))
+            continue
+        got = replies.pop(0)
+        ok_sent = sent.pop(0)
+        ok_answered = answered[len(down)]
+        del answered[:len(down) + 1]
+        if not down:
+            failures.append('poll of %04x (line %d) was answered without a core down reply first'
+                            % (address, line))
+        if got != (address, 0x00, data):
+            failures.append('poll of %04x (line %d) ended with %04x %02x %08x, expected %04x 00 %08x'
+                            % ((address, line) + got + (address, data)))
+        if not down or ok_sent is None or ok_answered is None or None in down:
+            continue
+        release = [t for t in releases if down[0] <= t <= ok_answered]
+        sweep = [t for t in sweeps if release and release[0] <= t <= ok_answered]
+        if not release or not sweep:
+            failures.append('poll of %04x (line %d): no core reset release and sweep end between its first '
+                            'request and its OK reply in the log' % (address, line))
+            continue
+        during = sum(1 for t in down if release[0] <= t < sweep[0])
+        if during == 0:
+            failures.append('poll of %04x (line %d): no core down reply to a request sent during the sweep'
+                            % (address, line))
+        notes.append('poll of %04x: %d core down replies, %d to requests sent during the sweep, the OK request '
+                     'sent %.0f ns and answered %.0f ns from the end of the sweep'
+                     % (address, len(down), during, (ok_sent - sweep[0]) / PS_PER_NS,
+                        (ok_answered - sweep[0]) / PS_PER_NS))
+    for got in replies:
+        failures.append('poll reply %04x %02x %08x not expected' % got)
+
     # throttle lines
     if expected['throttle'] or expected['sample_edges']:
         failures += judge_throttle(expected, folder, status)
@@ -603,6 +666,7 @@ def judge(expected, folder, log_text, return_code, xcheck_us=0):
             failures.append('no STATUS reading for the outstanding bound')
         elif worst > expected['max_outstanding']:
             failures.append('outstanding events reached %d, bound %d' % (worst, expected['max_outstanding']))
+    status['notes'] = notes
     return failures, status
 
 
@@ -726,6 +790,8 @@ def run_case(sim, case_dir, out_root, timeout, expected_override=None, name=None
         report.write('%s\n' % ('PASS' if not failures else 'FAIL'))
         report.write('simulated %.1f us in %.1f s, %.1f us/s\n' % (sim_us, wall, sim_us / max(wall, 1e-3)))
         report.write('end: %s\n' % status.get('reason', 'none'))
+        for line in status.get('notes', []):
+            report.write('note: %s\n' % line)
         for line in failures:
             report.write(line + '\n')
     rate = 'sim %.1f us, wall %.1f s, %.1f us/s' % (sim_us, wall, sim_us / max(wall, 1e-3))

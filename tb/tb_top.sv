@@ -463,6 +463,11 @@ module tb_top;
   localparam int REQUEST_RESET = 1;
   localparam int REQUEST_POLL  = 2;
   localparam int REQUEST_SETUP = 3;
+  localparam int REQUEST_UNTIL = 4;
+
+  // A core register command takes about 0.4 us, so a request of 64 commands
+  // needs more than the base time-out
+  localparam longint COMMAND_PS = 1_000_000;
 
   // A request that meets a reset window may be lost with the port in reset,
   // so it is sent again, as a host would. Outside the windows a missing reply
@@ -470,10 +475,12 @@ module tb_top;
   task automatic run_request(input int kind, output logic answered);
     int windows_before;
     logic in_window;
+    longint sent;
     for (int attempt = 0; attempt < 4; attempt++) begin
       windows_before = windows_opened;
+      sent = $time;
       in_window = tolerate;
-      u_ctrl.transact(reply_timeout_ps, attempt > 0, answered);
+      u_ctrl.transact(reply_timeout_ps + COMMAND_PS * u_ctrl.command_count, attempt > 0, answered);
       if (answered) break;
       in_window = in_window || tolerate || windows_opened != windows_before;
       $display("%0t NOTE no reply to control request %h%s", $time, u_ctrl.request_sequence,
@@ -487,6 +494,9 @@ module tb_top;
                   u_ctrl.reply_data[i], $time);
         replies_logged++;
       end
+      if (kind == REQUEST_UNTIL)
+        $fdisplay(fd_replies, "poll %h %h %h # %0d ps, sent %0d ps", u_ctrl.reply_address[i],
+                  u_ctrl.reply_status[i], u_ctrl.reply_data[i], $time, sent);
       if (u_ctrl.reply_status[i] == 8'h00 && u_ctrl.reply_op[i] == 8'h02 &&
           u_ctrl.reply_address[i] < 16'h1000)
         shadow_write(u_ctrl.reply_address[i], u_ctrl.reply_data[i]);
@@ -575,6 +585,12 @@ module tb_top;
         u_daq.allow_break();
       end
       run_request(kind, answered);
+
+      // a poll is sent again at once while the core is down
+      while (kind == REQUEST_UNTIL && answered && u_ctrl.reply_status[0] == 8'h02) begin
+        u_ctrl.command_count = batch;
+        run_request(kind, answered);
+      end
     end
   endtask
 
@@ -756,6 +772,19 @@ module tb_top;
     if (!answered) start_failed("no ARP reply on the control port");
     arp_check(0, answered);
     if (!answered) tb_error("no ARP reply on the DAQ port");
+
+    // Without the lock wait, core registers are polled until the core is out
+    // of its reset and the clearing of the threshold table, which answer
+    // Core down.
+    locked = lock_wait;
+    while (!locked && $time < lock_timeout_ps) begin
+      set_command(0, 8'h01, 16'h1000, 32'h0);
+      u_ctrl.command_count = 1;
+      run_request(REQUEST_POLL, answered);
+      locked = answered && u_ctrl.reply_status[0] == 8'h00;
+      if (!locked) #(1_000_000);
+    end
+    if (!locked) start_failed("core registers answer Core down");
 
     // lanes locked
     // LINK_STATUS bit 0 is the flag lane, bits 4 to 1 the neighbor lanes

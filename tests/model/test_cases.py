@@ -35,7 +35,9 @@ def test_every_planned_case_exists(generated):
                "config_in_flight", "silent_lane", "strobe_window_1ns",
                "strobe_window_3ns", "strobe_window_5ns",
                "forwarded_clock_restart", "bad_primitives_message",
-               "boundary_no_cable", "map_guard", "reset_core_in_packet"}
+               "boundary_no_cable", "map_guard", "reset_core_in_packet",
+               "table_full", "table_in_flight", "table_reset_core",
+               "table_bad_address"}
     assert set(generated) == planned
 
 
@@ -251,12 +253,49 @@ def test_reduction_filter_is_bit_exact():
     adc = reduction.medium_unit_samples(rng, 20)
     sums = reduction.crystal_sums(adc)
     cfg = srp.Config(weights=tuple(w & 0xFFFF for w in pulses.WEIGHTS),
-                     thresholds=(0, 222, 0))
+                     table=(222,) * srp.TABLE_ENTRIES)
     for unit in range(20):
         samples = [(1 << 12) | int(v) for v in adc[unit].reshape(-1)]
         frame = srp.frame_payload(0, 0, 0, 0, samples)
-        mask = srp.keep_mask(cfg, frame, srp.CLASS_MEDIUM)
+        mask = srp.keep_mask(cfg, frame, unit)
         assert mask == sum(1 << c for c in range(25) if sums[unit, c] >= 222)
+
+
+def test_reduction_table_without_spread_is_the_class_threshold():
+    rows, noise = reduction.spread_table(200, 5, 0.0)
+    assert np.all(noise == pulses.NOISE_RMS)
+    for row in rows:
+        results = row["results"]
+        assert results[0::2] == results[1::2]
+
+
+def test_reduction_table_keeps_noise_at_its_own_rate():
+    rows, _ = reduction.spread_table(2000, 5, 0.3)
+    three_sigma = [row["results"][2:4] for row in rows]
+    # one threshold keeps more noise from the noisy crystals than the
+    # per-crystal table, which keeps about the Gaussian tail of 3 sigma
+    assert all(one[2] > table[2] for one, table in three_sigma)
+    assert all(0.0005 < table[2] < 0.003 for _, table in three_sigma)
+
+
+def test_control_queue_sends_requests_of_64():
+    regs = [(1000.0, "r", 0x2000, None)] * 600 + [(2000.0, "r", 0x1001, None)]
+    starts, end = bt.control_queue(regs)
+    assert starts[0] == starts[63] == 1000.0
+    assert starts[64] == 1000.0 + bt.REQUEST_NS + 64 * bt.COMMAND_NS
+    assert starts[600] == starts[599]
+    assert end == 1000.0 + 10 * bt.REQUEST_NS + 601 * bt.COMMAND_NS
+
+
+def test_write_behind_a_long_request_is_refused():
+    s = small_scenario()
+    for unit, crystal in gen_cases.all_entries()[:200]:
+        s.reg(1000, "r", srp.table_address(unit, crystal))
+    s.reg(5000, "r", srp.table_address(0, 0))
+    bt.BoardRun(s.spec).run()
+    s.reg(6000, "r", srp.REG_ID)
+    with pytest.raises(bt.CaseError, match="waits for the control port"):
+        bt.BoardRun(s.spec).run()
 
 
 # ----------------------------------------------------------------------------
@@ -280,6 +319,41 @@ def test_write_in_flight_is_refused():
     run = bt.BoardRun(in_flight_scenario(int(release) + 3000).spec).run()
     assert run.reg_replies[1:] == [(srp.REG_BOARD_ID, srp.STATUS_OK, 0x55),
                                    (srp.REG_RUN_CONTROL, srp.STATUS_OK, 1)]
+
+
+def test_table_registers_as_the_control_port_sees_them():
+    s = gen_cases.Scenario("table", 43, "table")
+    s.draft_table()
+    entry = srp.table_address(5, 3)
+    old = s.cfg.table[srp.table_index(5, 3)]
+    for addr in (0x1010, 0x1012, srp.table_address(7, 0) + 25, 0x2300, 0x23FF):
+        s.reg(1000, "w", addr, 7)
+        s.reg(1500, "r", addr)
+    s.reg(2000, "w", entry, 9)
+    s.reg(2500, "r", entry)
+    s.reg(3000, "w", srp.REG_RUN_CONTROL, 0)
+    s.reg(4000, "w", entry, 9)
+    s.reg(4500, "r", entry)
+    replies = bt.BoardRun(s.spec).run().reg_replies
+    assert all(r[1:] == (srp.STATUS_BAD_ADDRESS, 0) for r in replies[:10])
+    assert replies[10:] == [(entry, srp.STATUS_REFUSED, old),
+                            (entry, srp.STATUS_OK, old),
+                            (srp.REG_RUN_CONTROL, srp.STATUS_OK, 0),
+                            (entry, srp.STATUS_OK, 9),
+                            (entry, srp.STATUS_OK, 9)]
+
+
+def test_core_reset_clears_the_table_and_holds_the_port():
+    s = gen_cases.Scenario("table", 44, "table")
+    s.fix_entry(5, 3, 77)
+    s.draft_table()
+    s.spec.resets.append(("core", 10000, 50000))
+    s.spec.polls.append((10300, srp.table_address(5, 3)))
+    run = bt.BoardRun(s.spec).run()
+    assert run.poll_replies == [(srp.table_address(5, 3), 0)]
+    s.reg(10000 + bt.CORE_RESET_MAX_NS + 1000, "r", srp.table_address(5, 3))
+    with pytest.raises(bt.CaseError, match="during the poll|may meet"):
+        bt.BoardRun(s.spec).run()
 
 
 def test_write_near_the_last_release_is_refused():
