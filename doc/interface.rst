@@ -245,7 +245,7 @@ The system registers are reset by a system reset and are listed below.
 Address  Name           Mode  Reset       Fields and effect
 =======  =============  ====  ==========  ======================================
 0x0000   ID             RO    0x41524453  Board code
-0x0001   VERSION        RO    0x00010000  Design version
+0x0001   VERSION        RO    0x00010001  Design version
 0x0002   RESET_CONTROL  WO    0           Bit 0 resets the core: every event in
                                           flight is lost and the core then waits
                                           for resync. Bit 1 clears the system
