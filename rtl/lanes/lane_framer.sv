@@ -66,7 +66,7 @@ module lane_framer
   // of them twice, and settle between words.
   logic        in_frame, dropping;
   logic [4:0]  reasons;
-  logic [1:0]  held_count;
+  logic [1:0]  held_fill;
   logic [15:0] held [2];
   logic [7:0]  count;
   logic [31:0] crc;
@@ -91,8 +91,8 @@ module lane_framer
     end else begin
       crc_match    <= (crc_pairs == '1);
       header_match <= (held[0] == HEADER);
-      header_bad   <= (held_count == 2'd2) && first_count && !header_match;
-      full_length  <= (held_count == 2'd2) && (count == 8'(FRAME_WORDS));
+      header_bad   <= held_fill[1] && first_count && !header_match;
+      full_length  <= held_fill[1] && (count == 8'(FRAME_WORDS));
       first_count  <= (count == 8'd0);
       last_count   <= (count == 8'(FRAME_WORDS - 1));
       room         <= (fifo_free >= 11'(ROOM_NEEDED));
@@ -189,7 +189,7 @@ module lane_framer
   logic [3:0] crc_phase, crc_nibble_in;
   logic       shift_in;
 
-  assign shift_in = act_valid && !act_eof && held_count != 2'd0;
+  assign shift_in = act_valid && !act_eof && held_fill[0];
 
   // At a shift the CRC covers every word before the one moving to held[0],
   // so at the EOF the last shift compared the payload's CRC with the two
@@ -235,77 +235,83 @@ module lane_framer
     else                  kind = ENTRY_BODY;
   end
 
+  // No register below takes its own output into its clock enable. The
+  // marker wait is cleared on every quiet cycle, written or not, and the
+  // held words are counted in a thermometer code. Otherwise the enable
+  // logic closes a loop back to its flip-flop, which the placer may put far
+  // from that logic when the lane's region is full.
+  logic quiet, marker_write, word_shift, frame_end;
+
+  assign quiet        = !in_valid && !act_valid && !act_sof && !act_close && !fifo_rollback &&
+                        marker_room;
+  assign marker_write = marker_pending && quiet;
+  assign word_shift   = act_valid && !act_eof;
+  assign frame_end    = act_valid && act_eof;
+
+  // marker, once the rollback is through, between words
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      in_frame       <= 1'b0;
-      dropping       <= 1'b0;
-      reasons        <= '0;
-      held_count     <= '0;
-      held[0]        <= '0;
-      held[1]        <= '0;
-      count          <= '0;
       marker_pending <= 1'b0;
       marker_reasons <= '0;
-      fifo_write     <= 1'b0;
-      fifo_entry     <= '0;
-      fifo_commit    <= 1'b0;
-      fifo_rollback  <= 1'b0;
-      frame_good     <= 1'b0;
-      frame_bad      <= 1'b0;
     end else begin
+      if (act_close) begin
+        marker_pending <= 1'b1;
+        marker_reasons <= marker_pending ? (marker_reasons | act_reasons) : act_reasons;
+      end else if (quiet) begin
+        marker_pending <= 1'b0;
+      end
+    end
+  end
+
+  // The entry is loaded on every cycle and read by the FIFO only with a
+  // write. A marker waits for a cycle without a word, and act_valid is never
+  // set beside act_sof, so the writes below cannot meet.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
       fifo_write    <= 1'b0;
+      fifo_entry    <= '0;
       fifo_commit   <= 1'b0;
       fifo_rollback <= 1'b0;
       frame_good    <= 1'b0;
       frame_bad     <= 1'b0;
+    end else begin
+      fifo_write    <= marker_write || (word_shift && held_fill[1] && !dropping);
+      fifo_entry    <= marker_write ? {ENTRY_BAD, 11'b0, marker_reasons} : {kind, held[0]};
+      fifo_commit   <= marker_write || frame_end;
+      fifo_rollback <= act_close;
+      frame_good    <= frame_end;
+      frame_bad     <= marker_write;
+    end
+  end
 
-      // marker, once the rollback is through, between words
-      if (marker_pending && !in_valid && !act_valid && !act_sof && !act_close &&
-          !fifo_rollback && marker_room) begin
-        marker_pending <= 1'b0;
-        fifo_write     <= 1'b1;
-        fifo_entry     <= {ENTRY_BAD, 11'b0, marker_reasons};
-        fifo_commit    <= 1'b1;
-        frame_bad      <= 1'b1;
-      end
-
-      if (act_close) begin
-        in_frame       <= 1'b0;
-        fifo_rollback  <= 1'b1;
-        marker_pending <= 1'b1;
-        marker_reasons <= marker_pending ? (marker_reasons | act_reasons) : act_reasons;
-      end
-
+  // frame state, a new frame dropped if it may not fit beside a waiting marker
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      in_frame  <= 1'b0;
+      dropping  <= 1'b0;
+      reasons   <= '0;
+      held_fill <= '0;
+      held[0]   <= '0;
+      held[1]   <= '0;
+      count     <= '0;
+    end else begin
       if (act_sof) begin
-        // new frame, dropped if it may not fit beside a waiting marker
-        in_frame   <= 1'b1;
-        held_count <= '0;
-        count      <= '0;
-        if (!room) begin
-          dropping <= 1'b1;
-          reasons  <= BAD_OVERFLOW[4:0];
-        end else begin
-          dropping <= 1'b0;
-          reasons  <= '0;
-        end
-      end else if (act_valid) begin
-        if (act_eof) begin
-          in_frame    <= 1'b0;
-          fifo_commit <= 1'b1;
-          frame_good  <= 1'b1;
-        end else begin
-          reasons <= reasons | (act_error  ? BAD_CODE[4:0]   : 5'b0) |
-                               (header_bad ? BAD_FORMAT[4:0] : 5'b0);
-          held[0] <= held[1];
-          held[1] <= act_word;
-          if (held_count != 2'd2) begin
-            held_count <= held_count + 2'd1;
-          end else begin
-            fifo_write <= !dropping;
-            fifo_entry <= {kind, held[0]};
-            count      <= count + 8'd1;
-          end
-        end
+        in_frame  <= 1'b1;
+        held_fill <= '0;
+        count     <= '0;
+        dropping  <= !room;
+        reasons   <= room ? 5'b0 : BAD_OVERFLOW[4:0];
+      end else if (act_close || frame_end) begin
+        in_frame <= 1'b0;
+      end
+
+      if (word_shift) begin
+        reasons   <= reasons | (act_error  ? BAD_CODE[4:0]   : 5'b0) |
+                                 (header_bad ? BAD_FORMAT[4:0] : 5'b0);
+        held[0]   <= held[1];
+        held[1]   <= act_word;
+        held_fill <= {held_fill[0], 1'b1};
+        if (held_fill[1]) count <= count + 8'd1;
       end
     end
   end
@@ -313,7 +319,7 @@ module lane_framer
 `ifndef SYNTHESIS
   // a frame word must never go in ahead of the marker of the frame before
   always @(posedge clk or posedge rst) begin
-    if (!rst && act_valid && !act_eof && held_count == 2'd2 && !dropping && marker_pending)
+    if (!rst && word_shift && held_fill[1] && !dropping && marker_pending)
       $error("lane_framer: frame word written ahead of its marker");
   end
 `endif

@@ -76,25 +76,27 @@ module lane_trainer #(
   logic [COUNT_BITS-1:0] count;
   logic [WAIT_BITS-1:0]  countdown;
   logic [6:0]            tap;
-  logic                  counted, expired, last_point, first_point, moved, step_move;
+  logic                  counted, expired, last_point, moved, step_move, step_aligned;
   logic                  move_gap, move_now, placing, recording;
   logic [LANES-1:0]      active, wanted, synced, failed, alive, aligned, reached, on_target;
+  logic [LANES-1:0]      eligible, settled;
   logic [LANES-1:0]      waiting, placed, good;
   logic                  searched;
 
-  assign counted     = count[COUNT_BITS-1];
-  assign expired     = countdown[WAIT_BITS-1];
-  assign first_point = (tap == '0);
+  assign counted = count[COUNT_BITS-1];
+  assign expired = countdown[WAIT_BITS-1];
 
   // A lane that has shown no comma in this scan is not waited for after the
   // first point, so a dead lane does not hold up the others at every point.
-  assign waiting = active & ~synced & (alive | {LANES{first_point}});
+  // eligible is registered, as the tap and the active lanes stand still
+  // from SETTLE_TAP on, and alive rises only together with synced.
+  assign waiting = eligible & ~synced;
 
   // A scan step ends on the next point, placing when every lane is on its
-  // tap. The tap compare is registered, which the gap between two moves
-  // allows for.
-  assign moved     = placing ? ((active & ~(reached | on_target)) == '0)
-                             : (tap[STEP_BITS-1:0] == '0);
+  // tap. The tap compares are registered, which the gap between two moves
+  // allows for. settled is taken in the gap from the tap compare itself and
+  // from reached as the gap cycle leaves it.
+  assign moved     = placing ? (settled == '1) : step_aligned;
   assign step_move = (move_now && !moved) || (recording && !last_point);
 
   // The step conditions are registered a cycle ahead. move_now is a MOVE
@@ -103,13 +105,17 @@ module lane_trainer #(
   // times before RECORD, so last_point may follow it a cycle late.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      move_now   <= 1'b0;
-      recording  <= 1'b0;
-      last_point <= 1'b0;
+      move_now     <= 1'b0;
+      recording    <= 1'b0;
+      last_point   <= 1'b0;
+      step_aligned <= 1'b1;
+      eligible     <= '0;
     end else begin
-      move_now   <= (state == LOAD && counted) || (state == MOVE && move_gap);
-      recording  <= (state == TEST && counted && !placing);
-      last_point <= (tap == 7'(LAST_TAP));
+      move_now     <= (state == LOAD && counted) || (state == MOVE && move_gap);
+      recording    <= (state == TEST && counted && !placing);
+      last_point   <= (tap == 7'(LAST_TAP));
+      step_aligned <= (tap[STEP_BITS-1:0] == '0);
+      eligible     <= active & (alive | {LANES{tap == '0}});
     end
   end
 
@@ -128,6 +134,12 @@ module lane_trainer #(
       $error("lane_trainer: recording out of step with the state");
     if (checking && recording && last_point != (tap == 7'(LAST_TAP)))
       $error("lane_trainer: last_point out of step with the tap");
+    if (checking && move_now && placing && settled != ~(active & ~(reached | on_target)))
+      $error("lane_trainer: settled out of step with the tap");
+    if (checking && move_now && step_aligned != (tap[STEP_BITS-1:0] == '0))
+      $error("lane_trainer: step_aligned out of step with the tap");
+    if (checking && state == SEEK && waiting != (active & ~synced & (alive | {LANES{tap == '0}})))
+      $error("lane_trainer: eligible out of step with the scan");
   end
 `endif
 
@@ -339,6 +351,8 @@ module lane_trainer #(
     // on_target follows the tap a cycle late.
     always_ff @(posedge clk) begin
       on_target[i] <= (tap == target[i]);
+      settled[i]   <= !active[i] || reached[i] || (tap == target[i]) ||
+                      (state == MOVE && placing && on_target[i]);
       if (recording)       point_map[i] <= {point_map[i][POINTS-2:0], good[i]};
       else if (rotate)     point_map[i] <= {point_map[i][POINTS-2:0], point_map[i][POINTS-1]};
       if (store[i] && active[i]) target[i] <= centre;

@@ -167,10 +167,13 @@ run_faults() {
 # sed expression, message of the check, separated by #
 broken=(
   "rotate#rtl/lanes/lane_trainer.sv#s/(search_point < STEP_WIDTH'(POINTS - 1) ||/(search_point < STEP_WIDTH'(POINTS) ||/#rotate out of step"
-  "recording#rtl/lanes/lane_trainer.sv#s/recording  <= (state == TEST \&\& counted \&\& !placing);/recording  <= (state == TEST \&\& counted);/#recording out of step"
+  "recording#rtl/lanes/lane_trainer.sv#s/<= (state == TEST \&\& counted \&\& !placing);/<= (state == TEST \&\& counted);/#recording out of step"
   "move_now#rtl/lanes/lane_trainer.sv#s/(state == MOVE \&\& move_gap);/(state == MOVE);/#move_now out of step"
-  "last_point#rtl/lanes/lane_trainer.sv#s/last_point <= (tap == 7'(LAST_TAP));/last_point <= (tap == 7'(LAST_TAP - 4));/#last_point out of step"
+  "last_point#rtl/lanes/lane_trainer.sv#s/<= (tap == 7'(LAST_TAP));/<= (tap == 7'(LAST_TAP - 4));/#last_point out of step"
   "storing#rtl/lanes/lane_trainer.sv#s/(search_point == {{(STEP_WIDTH-1){1'b1}}, 1'b0});/(search_point == '1);/#storing out of step"
+  "step_aligned#rtl/lanes/lane_trainer.sv#s/step_aligned <= (tap\[STEP_BITS-1:0\] == '0);/step_aligned <= (tap[0] == 1'b0);/#step_aligned out of step"
+  "settled#rtl/lanes/lane_trainer.sv#s/!active\[i\] || reached\[i\] || /!active[i] || /#settled out of step"
+  "eligible#rtl/lanes/lane_trainer.sv#s/(alive | {LANES{tap == '0}});/{LANES{tap == '0}};/#eligible out of step"
 )
 
 run_broken() {
