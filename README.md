@@ -83,8 +83,8 @@ seeds.
 
 | Unit (one instance) | Clock, target | Fmax, seeds 1 to 4 | Logic cells | Block RAM | Multipliers | Commit |
 |---|---|---|---|---|---|---|
-| lane_group | SCLK 200 MHz | 204.0, 189.3, 199.6, 202.7 MHz, missed (two of four) | 4,229 | 6 | 0 | 71aae3f |
-| | core 160 MHz | 215.9, 215.5, 233.2, 233.2 MHz | | | | |
+| lane_group | SCLK 200 MHz | 206.0, 220.7, 197.7, 200.6 MHz | 4,229 | 6 | 0 | d4a1df8 |
+| | core 160 MHz | 226.7, 233.2, 228.9, 228.5 MHz | | | | |
 | flag_exchange | core 160 MHz | 171.9, 172.6, 175.5, 171.1 MHz | 4,720 | 6 | 0 | e9c1530 |
 | unit_slice | core 160 MHz | 172.6, 180.8, 179.9, 168.3 MHz | 883 | 4 | 4 | 849f7c9 |
 | readout_hub | core 160 MHz | 169.8, 186.6, 185.7, 185.6 MHz | 2,814 | 4 | 0 | 2125828 |
@@ -108,16 +108,16 @@ commit d64a560; nextpnr counts a few more once it packs them.
    on nine endpoints (a bank's block RAM output into its fabric read
    register, -0.50 ns, 113.3 MHz, see item 10). The committed seed has
    16 % of margin on the core clock.
-2. **Lane group out of context.** Alone, with its divided clock on a global
-   network as in the whole design, the lane group meets 200 MHz on two of
-   four seeds (204.0, 189.3, 199.6, 202.7 MHz), against three required. Three
-   attempts were made: the divided clock on a DCCA with the framer, decode
-   and reset paths fixed (one of four), the trainer's step conditions
-   registered (one to two of four), and the lane FIFO's write side selecting
-   precomputed values (two of four). The remaining paths are the shared
-   trainer's search sequencer (six logic levels, 0.01 to 0.28 ns short) and
-   the FIFO write side. In the whole design the four divided clocks reach
-   148.2 to 210.2 MHz against 150 over the seeds of run s2d.
+2. **Lane group divided clock.** In the `make pnr` run of ed5fcfe group 0
+   missed on seeds 3 and 1 (139.9 and 146.9 MHz), both on the framer's
+   marker_pending, whose clock enable held its own output. That flip-flop
+   and the other enable loops of the framer and the trainer were removed in
+   d4a1df8 (runs/2026-12-22-lane-enable-loops), but the whole design has not
+   been placed again since, so the full-design figures of that commit are
+   not known. Alone, with its divided clock on a global network, the lane
+   group of d4a1df8 meets 200 MHz on three of four seeds (206.0, 220.7,
+   197.7, 200.6 MHz), seed 4 by 0.015 ns. What remains near the limit is the
+   link layer's decode logic and aligner.
 3. **Area above the estimate.** By unit, 51,763 logic cells against the
    customer's 45,600 LUTs; the whole design takes 51,686 (61.8 %). A unit
    slice is 883 cells against 600 estimated, and a lane group 4,229 against
