@@ -5,7 +5,8 @@
 # Usage: tests/unit/lanes/run.sh [lint|sim|faults|synth|all]
 # Builds go to build/unit/lanes (or $LANES_BUILD). A step that cannot run
 # counts as a failure. synth places the group alone on the seeds in
-# $OOC_SEEDS (1 2 3 4), side by side, and passes when three of four meet.
+# $OOC_SEEDS (1 2 3 4), side by side, and passes when three of four meet and
+# no framer or lane FIFO flip-flop takes its own output into its enable.
 
 set -u
 
@@ -218,6 +219,15 @@ run_synth() {
   pass "yosys synth_ecp5 lane_group"
   awk '/Printing statistics/,0' "$out/synth.log" |
     grep -E '^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|DP16KD|PFUMX|L6MUX21|DCCA)$' | tail -7
+
+  # A framer or FIFO flip-flop enabled by its own output can be placed far
+  # from its enable logic in the whole design.
+  if python3 scripts/check_enable_loops.py --netlist "$json" --top lane_group_ooc \
+       --scope .u_framer. --scope .u_fifo. > "$out/enable_loops.txt" 2>&1; then
+    pass "$(tail -1 "$out/enable_loops.txt")"
+  else
+    fail "enable loops of the framer and lane FIFO"; tail -5 "$out/enable_loops.txt"
+  fi
 
   # Out of context nextpnr only marks the clocks it would promote and leaves
   # their global routing to the whole design, after which its router stops on
