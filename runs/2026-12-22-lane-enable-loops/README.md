@@ -57,6 +57,12 @@ waited for in SEEK) and settled (a lane is placed or on its tap, taken in
 the gap cycle). Each is compared with its live term in simulation, and a
 broken copy of each in run.sh must be stopped by that comparison.
 
+`run.sh synth` now runs scripts/check_enable_loops.py on the group's
+netlist, which fails when a framer or lane FIFO flip-flop has its own
+output in its enable cone. On the netlist of ed5fcfe it fails with 18 of
+2,059 flip-flops (marker_pending and the two held_count bits of each lane),
+and on d4a1df8 it passes with 2,057 (commit 4bcc5bf).
+
 ## Results
 
 The table gives the routed Fmax of the divided clock in MHz.
