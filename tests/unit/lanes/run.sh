@@ -5,7 +5,8 @@
 # Usage: tests/unit/lanes/run.sh [lint|sim|faults|synth|all]
 # Builds go to build/unit/lanes (or $LANES_BUILD). A step that cannot run
 # counts as a failure. synth places the group alone on the seeds in
-# $OOC_SEEDS (1 2 3 4), side by side, and passes when three of four meet.
+# $OOC_SEEDS (1 2 3 4), side by side, and passes when three of four meet and
+# no framer or lane FIFO flip-flop takes its own output into its enable.
 
 set -u
 
@@ -167,10 +168,13 @@ run_faults() {
 # sed expression, message of the check, separated by #
 broken=(
   "rotate#rtl/lanes/lane_trainer.sv#s/(search_point < STEP_WIDTH'(POINTS - 1) ||/(search_point < STEP_WIDTH'(POINTS) ||/#rotate out of step"
-  "recording#rtl/lanes/lane_trainer.sv#s/recording  <= (state == TEST \&\& counted \&\& !placing);/recording  <= (state == TEST \&\& counted);/#recording out of step"
+  "recording#rtl/lanes/lane_trainer.sv#s/<= (state == TEST \&\& counted \&\& !placing);/<= (state == TEST \&\& counted);/#recording out of step"
   "move_now#rtl/lanes/lane_trainer.sv#s/(state == MOVE \&\& move_gap);/(state == MOVE);/#move_now out of step"
-  "last_point#rtl/lanes/lane_trainer.sv#s/last_point <= (tap == 7'(LAST_TAP));/last_point <= (tap == 7'(LAST_TAP - 4));/#last_point out of step"
+  "last_point#rtl/lanes/lane_trainer.sv#s/<= (tap == 7'(LAST_TAP));/<= (tap == 7'(LAST_TAP - 4));/#last_point out of step"
   "storing#rtl/lanes/lane_trainer.sv#s/(search_point == {{(STEP_WIDTH-1){1'b1}}, 1'b0});/(search_point == '1);/#storing out of step"
+  "step_aligned#rtl/lanes/lane_trainer.sv#s/step_aligned <= (tap\[STEP_BITS-1:0\] == '0);/step_aligned <= (tap[0] == 1'b0);/#step_aligned out of step"
+  "settled#rtl/lanes/lane_trainer.sv#s/!active\[i\] || reached\[i\] || /!active[i] || /#settled out of step"
+  "eligible#rtl/lanes/lane_trainer.sv#s/(alive | {LANES{tap == '0}});/{LANES{tap == '0}};/#eligible out of step"
 )
 
 run_broken() {
@@ -215,6 +219,15 @@ run_synth() {
   pass "yosys synth_ecp5 lane_group"
   awk '/Printing statistics/,0' "$out/synth.log" |
     grep -E '^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|DP16KD|PFUMX|L6MUX21|DCCA)$' | tail -7
+
+  # A framer or FIFO flip-flop enabled by its own output can be placed far
+  # from its enable logic in the whole design.
+  if python3 scripts/check_enable_loops.py --netlist "$json" --top lane_group_ooc \
+       --scope .u_framer. --scope .u_fifo. > "$out/enable_loops.txt" 2>&1; then
+    pass "$(tail -1 "$out/enable_loops.txt")"
+  else
+    fail "enable loops of the framer and lane FIFO"; tail -5 "$out/enable_loops.txt"
+  fi
 
   # Out of context nextpnr only marks the clocks it would promote and leaves
   # their global routing to the whole design, after which its router stops on
