@@ -154,7 +154,7 @@ bitstream: pnr
 # Planted faults
 # ============================================================================
 mutation:
-	$(PYTHON) scripts/mutation.py run --workdir /tmp
+	$(PYTHON) scripts/mutation.py run --workdir /tmp --jobs 3
 
 # ============================================================================
 # Release: every full-size result from a clean checkout

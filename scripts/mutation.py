@@ -6,11 +6,12 @@
 
 draw  picks lines of the design, constraints and flow settings at random
       from a seed and gives each one fault from the fixed operator list
-      below. New rows are appended to the table; rows already in it are
-      kept as they are.
+      below, optionally only among the lines that contain a given text.
+      New rows are appended to the table; rows already in it are kept as
+      they are.
 run   copies the checkout once per row, plants the row's fault on the line
       whose text the row holds, runs the row's check there and requires it
-      to fail. A row whose line is no longer found is an error, so a
+      to fail. A check that times out counts as a miss. A row whose line is no longer found is an error, so a
       rewritten line has to be carried into the table by hand.
 """
 
@@ -23,6 +24,7 @@ import shutil
 import subprocess
 import sys
 import tempfile
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
@@ -108,13 +110,15 @@ def write_table(rows):
         writer.writerows(rows)
 
 
-def candidate_lines(path):
+def candidate_lines(path, match=None):
     kind = kind_of(path)
     lines = (ROOT / path).read_text().splitlines()
     found = []
     for number, text in enumerate(lines):
         stripped = text.strip()
         if not stripped or stripped.startswith(("//", "#")):
+            continue
+        if match is not None and match not in stripped:
             continue
         for operator, (op_kind, pattern, _) in OPERATORS.items():
             if op_kind == kind and re.search(pattern, stripped):
@@ -129,9 +133,10 @@ def draw(args):
     next_id = max([int(r["id"]) for r in rows], default=0) + 1
     for spec in args.file:
         path, check = spec.split("=", 1)
-        candidates = candidate_lines(path)
+        candidates = candidate_lines(path, args.match)
         if not candidates:
-            sys.exit(f"mutation: no candidate line in {path}")
+            sys.exit(f"mutation: no candidate line in {path}"
+                     + (f" containing {args.match!r}" if args.match else ""))
         for _ in range(args.count):
             line, occurrence, operator = rng.choice(candidates)
             rows.append({"id": str(next_id), "file": path, "occurrence": str(occurrence),
@@ -162,6 +167,32 @@ def plant(copy, row):
     raise RuntimeError(f"row {row['id']}: line not found in {row['file']}: {row['line']}")
 
 
+def run_row(row, tracked, args):
+    """Plant one row in its own copy and run its check. Returns the
+    report line and whether the fault was caught."""
+    with tempfile.TemporaryDirectory(prefix=f"mutant{row['id']}-", dir=args.workdir) as temp:
+        copy = Path(temp) / "tree"
+        for name in tracked:
+            target = copy / name
+            target.parent.mkdir(parents=True, exist_ok=True)
+            if (ROOT / name).exists():
+                shutil.copy2(ROOT / name, target)
+        (copy / "build").mkdir()
+        try:
+            before, after = plant(copy, row)
+        except RuntimeError as exc:
+            return f"mutation: row {row['id']} ERROR {exc}", False
+        try:
+            result = subprocess.run(row["check"], shell=True, cwd=copy, capture_output=True,
+                                    text=True, timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            return f"mutation: row {row['id']} ERROR check timed out after {args.timeout} s", False
+        caught = result.returncode != 0
+        verdict = "caught" if caught else "MISSED"
+        return (f"mutation: row {row['id']} {verdict}: {row['file']}: {before} -> {after} "
+                f"[{row['check']}]"), caught
+
+
 def run(args):
     rows = read_table()
     if len(rows) < 3:
@@ -171,28 +202,14 @@ def run(args):
     selected = [r for r in rows if not args.id or r["id"] in args.id]
     tracked = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True,
                              check=True).stdout.split()
+
+    # rows side by side, reported in table order
+    with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        outcomes = list(pool.map(lambda row: run_row(row, tracked, args), selected))
     missed = 0
-    for row in selected:
-        with tempfile.TemporaryDirectory(prefix=f"mutant{row['id']}-", dir=args.workdir) as temp:
-            copy = Path(temp) / "tree"
-            for name in tracked:
-                target = copy / name
-                target.parent.mkdir(parents=True, exist_ok=True)
-                if (ROOT / name).exists():
-                    shutil.copy2(ROOT / name, target)
-            (copy / "build").mkdir()
-            try:
-                before, after = plant(copy, row)
-            except RuntimeError as exc:
-                print(f"mutation: row {row['id']} ERROR {exc}")
-                missed += 1
-                continue
-            result = subprocess.run(row["check"], shell=True, cwd=copy, capture_output=True,
-                                    text=True, timeout=args.timeout)
-            verdict = "caught" if result.returncode != 0 else "MISSED"
-            if result.returncode == 0:
-                missed += 1
-            print(f"mutation: row {row['id']} {verdict}: {row['file']}: {before} -> {after} [{row['check']}]")
+    for line, caught in outcomes:
+        print(line)
+        missed += not caught
     print(f"mutation: {len(selected) - missed} passed, {missed} failed")
     return 1 if missed else 0
 
@@ -203,11 +220,13 @@ def main():
     p_draw = sub.add_parser("draw")
     p_draw.add_argument("--seed", type=int, required=True)
     p_draw.add_argument("--count", type=int, default=1)
+    p_draw.add_argument("--match", help="draw only from lines that contain this text")
     p_draw.add_argument("file", nargs="+", help="path=check command")
     p_run = sub.add_parser("run")
     p_run.add_argument("--id", nargs="*")
     p_run.add_argument("--timeout", type=int, default=900)
     p_run.add_argument("--workdir", default=None)
+    p_run.add_argument("--jobs", type=int, default=1, help="rows run side by side")
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)

@@ -2,7 +2,7 @@
 # ============================================================================
 # run.sh : flag exchange unit tests and timing run
 # ============================================================================
-# Usage: tests/unit/exchange/run.sh [lint|sim|faults|synth|all] [seed ...]
+# Usage: tests/unit/exchange/run.sh [lint|sim|exchange|faults|synth|all] [seed ...]
 # Builds go to build/unit/exchange (or $EXCHANGE_BUILD). A step that cannot
 # run counts as a failure. Placement runs seeds 1 to 4 unless given others.
 
@@ -60,7 +60,7 @@ run_lint() {
 # ============================================================================
 # Simulation, then the same run with one expected value planted wrong
 # ============================================================================
-run_sim() {
+run_exchange() {
   verilator --binary --timing -Wno-fatal --timescale 1ps/1ps -j "$jobs" --top tb_exchange \
     -Mdir "$out/tb_exchange" $package $models $link $exchange tests/unit/exchange/tb_exchange.sv \
     > "$out/build.log" 2>&1
@@ -71,7 +71,11 @@ run_sim() {
   timeout 600 "$out/tb_exchange/Vtb_exchange" > "$out/sim.log" 2>&1
   grep -E '^case|FAIL|checks' "$out/sim.log"
   if grep -q '^tb_exchange: PASS' "$out/sim.log"; then pass "tb_exchange"; else fail "tb_exchange"; fi
+}
 
+run_sim() {
+  run_exchange
+  [ -x "$out/tb_exchange/Vtb_exchange" ] || return
   timeout 600 "$out/tb_exchange/Vtb_exchange" +plant > "$out/plant.log" 2>&1
   if grep -q '^tb_exchange: FAIL' "$out/plant.log" && grep -q 'FAIL  map, all inputs present' "$out/plant.log"; then
     pass "tb_exchange catches a planted wrong map"
@@ -197,12 +201,13 @@ EOF
 # Steps
 # ============================================================================
 case $what in
-  lint)   run_lint ;;
-  sim)    run_sim ;;
-  faults) run_faults ;;
-  synth)  run_synth ;;
-  all)    run_lint; run_sim; run_faults; run_synth ;;
-  *)      echo "usage: $0 [lint|sim|faults|synth|all] [seed ...]"; exit 2 ;;
+  lint)     run_lint ;;
+  sim)      run_sim ;;
+  exchange) run_exchange ;;
+  faults)   run_faults ;;
+  synth)    run_synth ;;
+  all)      run_lint; run_sim; run_faults; run_synth ;;
+  *)        echo "usage: $0 [lint|sim|exchange|faults|synth|all] [seed ...]"; exit 2 ;;
 esac
 
 echo "$failures failures"

@@ -2,7 +2,7 @@
 # ============================================================================
 # run.sh : lane, link and cell model unit tests
 # ============================================================================
-# Usage: tests/unit/lanes/run.sh [lint|sim|faults|synth|all]
+# Usage: tests/unit/lanes/run.sh [lint|sim|lanes|faults|synth|all]
 # Builds go to build/unit/lanes (or $LANES_BUILD). A step that cannot run
 # counts as a failure. synth places the group alone on the seeds in
 # $OOC_SEEDS (1 2 3 4), side by side, and passes when three of four meet.
@@ -273,10 +273,13 @@ run_synth() {
 case $what in
   lint)   run_lint ;;
   sim)    build_all; run_sim ;;
+  lanes)  build_verilator tb_lanes $common $models $link $lanes tests/unit/lanes/tb_lanes.sv ||
+            fail "verilator build tb_lanes"
+          run_tb "tb_lanes verilator" "$out/tb_lanes/Vtb_lanes" +seed="$seed" ;;
   faults) build_all; run_faults ;;
   synth)  run_synth ;;
   all)    run_lint; build_all; run_sim; run_faults; run_synth ;;
-  *)      echo "usage: $0 [lint|sim|faults|synth|all]"; exit 2 ;;
+  *)      echo "usage: $0 [lint|sim|lanes|faults|synth|all]"; exit 2 ;;
 esac
 
 echo "$failures failures"
