@@ -458,6 +458,14 @@ Resync              No gap. A fragment being built loses its remaining
 PAUSE               No gap, packets wait
 ==================  ========================================================
 
+A reset that cuts a fragment leaves the packets of it that were sent before
+the cut whole at the DAQ, so the DAQ sees the fragment without its last
+packets, or sees nothing of it when the first packet is cut. The cut frame is
+dropped by the receiver, with TX_ER after a core reset and by its FCS after a
+system reset. A system reset also loses the packet whose head the DAQ port
+has read, and the builder, which runs on, numbers the next packet past every
+lost one.
+
 8 Requests That Meet
 ====================
 
@@ -511,6 +519,17 @@ No.   Requests                        Outcome
 17    Resync while a fragment is      The fragment is abandoned and its open
       being built                     packet rolled back. Committed packets
                                       still leave
+18    Core reset while the DAQ port   The packets of the fragment sent before
+      sends a packet of a fragment    arrive whole, the rest of the packet
+                                      goes out with TX_ER, the later packets
+                                      are lost with the DAQ buffer and the
+                                      next packet is sequence number 0 of the
+                                      next run
+19    System reset while the DAQ      The frame still on the wire is cut
+      port reads the next packet's    short. The packet whose head was read
+      head                            is lost with the DAQ buffer, and the
+                                      first packet after the reset is whole,
+                                      numbered past the lost packets
 ====  ==============================  ========================================
 
 9 Ports Around Resets

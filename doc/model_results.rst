@@ -189,43 +189,46 @@ window meets only at the lowest occupancy.
 =================
 
 ``python3 model/gen_cases.py`` writes the cases below. Each scenario has a
-fixed seed (1 to 29 in the order generated), and the generator gives the same
+fixed seed (1 to 32 in the order generated), and the generator gives the same
 files on every run.
 
-=======================  ======  =========  =========  ===========  ========
-Case                     Events  Fragments  Words      Peak         end_ns
-                                                       outstanding  (us)
-=======================  ======  =========  =========  ===========  ========
-nominal                  6       6          4,974      4            126
-burst_0_34_37            4       4          2,941      4            91
-truncated_frame          4       4          2,604      3            95
-stall_gap                4       4          4,168      4            111
-pause_daq                5       5          5,381      4            167
-code_crc_errors          5       5          4,145      4            119
-lane_lost_relock         6       6          6,293      3            163
-missing_corner           4       4          4,725      3            120
-missing_own_flags        4       4          6,703      3            160
-dead_west_relay          4       4          8,756      4            197
-damaged_event_number     6       6          5,457      5            171
-reset_core               7       6          1,987      3            174
-reset_core_in_packet     5       4          2,305      3            188
-reset_sys                6       4          2,250      3            133
-reset_group              6       6          6,354      3            154
-reset_ethrx              5       5          4,539      4            123
-resync_restart           7       6          2,828      2            129
-throttle_burst           16      16         6,792      16           182
-window_5x5               4       4          8,490      3            183
-register_access          5       5          3,168      2            120
-config_in_flight         5       5          6,883      3            183
-silent_lane              16      16         1,967      5            358
-strobe_window_1ns        6       6          927        1            174
-strobe_window_3ns        6       6          1,018      1            176
-strobe_window_5ns        6       6          673        1            174
-forwarded_clock_restart  7       7          7,313      3            199
-bad_primitives_message   4       4          4,497      4            117
-boundary_no_cable        4       4          4,691      3            120
-map_guard                3       3          18,486     3            351
-=======================  ======  =========  =========  ===========  ========
+========================  ======  =========  =========  ===========  ========
+Case                      Events  Fragments  Words      Peak         end_ns
+                                                        outstanding  (us)
+========================  ======  =========  =========  ===========  ========
+nominal                   6       6          4,974      4            126
+burst_0_34_37             4       4          2,941      4            91
+truncated_frame           4       4          2,604      3            95
+stall_gap                 4       4          4,168      4            111
+pause_daq                 5       5          5,381      4            167
+code_crc_errors           5       5          4,145      4            119
+lane_lost_relock          6       6          6,293      3            163
+missing_corner            4       4          4,725      3            120
+missing_own_flags         4       4          6,703      3            160
+dead_west_relay           4       4          8,756      4            197
+damaged_event_number      6       6          5,457      5            171
+reset_core                7       6          1,987      3            174
+reset_core_in_packet      5       4          2,305      3            188
+reset_sys                 6       4          2,250      3            133
+reset_group               6       6          6,354      3            154
+reset_ethrx               5       5          4,539      4            123
+resync_restart            7       6          2,828      2            129
+throttle_burst            16      16         6,792      16           182
+window_5x5                4       4          8,490      3            183
+register_access           5       5          3,168      2            120
+config_in_flight          5       5          6,883      3            183
+silent_lane               16      16         1,967      5            358
+strobe_window_1ns         6       6          927        1            174
+strobe_window_3ns         6       6          1,018      1            176
+strobe_window_5ns         6       6          673        1            174
+forwarded_clock_restart   7       7          7,313      3            199
+bad_primitives_message    4       4          4,497      4            117
+boundary_no_cable         4       4          4,691      3            120
+map_guard                 3       3          18,486     3            351
+reset_core_first_packet   5       4          2,754      3            183
+reset_core_middle_packet  5       4          2,847      3            195
+reset_sys_daq_head        4       3          1,846      2            160
+========================  ======  =========  =========  ===========  ========
 
 The throttle_burst case needs 16 events to fill every slot, and it relies
 on one full-readout fragment (6,198 words with packet headers) not fitting

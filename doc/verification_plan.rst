@@ -42,11 +42,15 @@ the following.
 - The resets of a case: a core reset by RESET_CONTROL or by stopping the
   machine clock, a group reset by stopping a forwarded clock, a system reset
   by stopping the oscillator and a receive reset by stopping a PHY receive
-  clock.
+  clock. A system reset can wait for the DAQ port's next head read, which a
+  bound check marks (the DAQ head check below).
 
 It checks every fragment reassembled from the DAQ packets word for word, the
 packet headers (index, last bit, event number and a contiguous sequence except
-where a case expects a gap), every message on the four neighbor lanes out,
+where a case expects a gap), every DAQ frame in wire order against the list
+of the model, with the header fields of each packet and each frame that the
+DAQ drops for TX_ER or a damaged FCS, the words of every fragment that
+arrives without its last packets, every message on the four neighbor lanes out,
 every control reply entry, the largest outstanding count where a case asks for
 it, the throttle lines where a case asks for them, and that no accept of the
 case falls more than 240 BX after busy. A throttle line can be required to
@@ -60,7 +64,7 @@ Checks that read signals inside the design by hierarchical name are kept in
 their own files and bound to their units, so that the netlist smoke test can
 leave them out. The trigger of the full-length runs is the one exception, as
 tb_top reads five nets inside the board for it in every run (section 8). The
-two checks listed below act only in the cases that ask for them, and such a
+three checks listed below act only in the cases that ask for them, and such a
 case fails unless the check's closing note is in the log. The ordering checks
 of section 1.1 act in every case.
 
@@ -73,6 +77,12 @@ Clock start         After power-up and after every restart of its forwarded
                     then lowers STOP, within 30 us of the clock's return
 Map guard           No map is announced earlier than 32 core cycles after
                     the accept of its slot
+DAQ head            A system reset timed by the DAQ port reaches the port
+                    while it reads the head words of the next packet. The
+                    oscillator stops at the first cycle in which the buffer
+                    shows the last word of the packet being sent, and the
+                    PLL model drops its lock two to five system cycles
+                    later, so where the reset lands depends on that model
 ==================  ========================================================
 
 At start-up the testbench releases the resets, waits until FRAME_LOCKED and
@@ -180,153 +190,180 @@ to the resync at T0. The model keeps each input either at least 0.5 us from
 the deadline that decides its use or clearly missing, so that no case depends
 on cycle-exact latency inside the board. The cases are listed below.
 
-=======================  ==========================  =========================
-Case                     Drives                      Checks
-=======================  ==========================  =========================
-nominal                  Six events on all 24 lanes  Fragments, neighbor
-                         with per-lane skew and      messages out, no forced
-                         group clock drift, mixed    tower, filter edges
-                         classes, a crystal exactly
-                         at the threshold and one
-                         below it, a gain-switched
-                         crystal
-burst_0_34_37            Accepts at 0, 34 and 37     No forced tower, no map
-                         BX, the second flags        at the deadline, all
-                         message held by a           tower words present
-                         primitives message
-truncated_frame          Two frames cut short, one   Those units missing for
-                         without its CRC             those events only,
-                                                     LANE_ERRORS and
-                                                     LANE_FRAMES
-stall_gap                Idle words inside frames    Idles inside a message
-                         of two events and inside    are stalls and are
-                         one flags message           skipped (Data Formats,
-                                                     section 1): every
-                                                     fragment complete, no
-                                                     forced tower, no lane
-                                                     error
-pause_daq                PAUSE frames on the DAQ     All fragments delivered,
-                         port, among them one of     in order, no sequence gap
-                         zero quanta
-code_crc_errors          A code error and a CRC      Units missing, the east
-                         error on frame lanes and a  part missing and its
-                         CRC error on the east lane  towers forced, lane
-                                                     counters
-lane_lost_relock         Forwarded clock of group 2  The group's units missing
-                         stopped for 1 us in         for the affected events
-                         mid-frame                   only, later events
-                                                     complete
-missing_corner           North-west corner never     Only tower 18 forced, in
-                         sent valid                  every event
-missing_own_flags        Flags message of one event  All 24 towers of that
-                         with a CRC error            event forced, full
-                                                     readout
-dead_west_relay          West lane dead, accepts 3   North and south messages
-                         BX apart                    out with the west corner
-                                                     invalid, each sent before
-                                                     its relay deadline
-damaged_event_number     Frame of event 4 reading    Event 2 ships its own
-                         event 2 with a bad CRC,     frame, the unit missing
-                         while event 2 is            for event 4
-                         outstanding
-reset_core               Core reset in mid-traffic,  Core down answers,
-                         register reads during and   numbering from 0 after
-                         after it, configuration     the resync, no stale data
-                         rewritten, a resync, three
-                         more events
-reset_core_in_packet     Core reset inside the last  The cut packet dropped for
-                         of two packets of a 1,324   its TX_ER, no fragment of
-                         word fragment, 2.5 us       event 2, the packet
-                         from either end,            sequence restarting at 0,
-                         configuration rewritten, a  both later fragments
-                         resync, two events          whole and as the model
-                                                     gives them
-reset_sys                DAQ port paused with        Events 2 and 3 lost
-                         events in the DAQ buffer,   whole, sequence gap,
-                         then a system reset         register access after the
-                                                     reset
-reset_group              Forwarded clock of group 1  Group 1 units missing for
-                         stopped in mid-traffic,     the affected events only,
-                         register reads just after   register answers
-reset_ethrx              Receive clocks of both      Register access after
-                         ports stopped in turn,      each stop, DAQ stream
-                         PAUSE frames around the     unaffected
-                         first stop
-resync_restart           A resync in mid-run with    Event numbers 0, 1, 2, 3
-                         events in flight            then 0, 1, 2, no stale
-                                                     fragment
-throttle_burst           DAQ port paused until       Largest outstanding count
-                         busy, then accepts at 0,    16, no overflow, all
-                         3, 25, 100 and 240 BX       fragments delivered with
-                         after busy                  all tower words present
-                                                     (PRIM_TIMEOUT written to
-                                                     150)
-window_5x5               5 x 5 windows with the      Expansion and
-                         south parts absent, a       substitution two deep,
-                         corner invalid              absent parts taken as low
-register_access          Reads and writes during     All reply entries, a
-                         and between runs, a         threshold written between
-                         refused CFG write,          runs in force
-                         addresses without a
-                         register in both domains
-config_in_flight         Run stopped with an event   Every CFG write and the
-                         held by a late frame, then  run-enable write refused
-                         every CFG register and run  with the register
-                         enable written in one       unchanged, GROUP_RESET
-                         request and read back. The  taken, the old events
-                         same writes after the last  shipped with the old
-                         release, then a second run  configuration, the same
-                                                     writes taken once no
-                                                     event is outstanding and
-                                                     used by the second run
-silent_lane              Frame lane 9 locked on      The first event missing
-                         idles without frames,       at FRAME_TIMEOUT and the
-                         sparse accepts for 200 us,  later ones at once, unit
-                         then accepts at about 100   9 unlocked in the header,
-                         kHz with busy level 6,      error high while silent
-                         then the lane sends frames  and low otherwise, busy
-                         again                       never high, largest
-                                                     outstanding count 5,
-                                                     FRAME_LOCKED all ones,
-                                                     unit 9 back after its
-                                                     frames resume
-strobe_window_1ns        Strobes 1 ns after the      Each strobe taken in the
-                         machine clock edge, three   BX the specification
-                         runs with BX_PHASE 1, 2     gives, with BX_PHASE 0 in
-                         and 0, warning and busy     the next BX. Warning and
-                         levels 1                    busy follow every accept,
-                                                     and busy every run-start
-                                                     resync, by one fixed
-                                                     delay from the sampling
-                                                     edge, busy within three
-                                                     core cycles. BX words
-                                                     right
-strobe_window_3ns        As strobe_window_1ns,       As strobe_window_1ns
-                         strobes 3 ns after the
-                         edge
-strobe_window_5ns        As strobe_window_1ns,       As strobe_window_1ns
-                         strobes 5 ns after the
-                         edge
-forwarded_clock_restart  Forwarded clock of group 3  Start-up sequence of
-                         stopped for 2 us in         every group at power-up
-                         mid-traffic                 and of group 3 after the
-                                                     restart, group 3 units
-                                                     missing for the affected
-                                                     events only
-bad_primitives_message   A primitives message of     Primitives of event 0
-                         event 0 with a CRC error    missing, the flags of
-                         ahead of the flags message  event 1 present, no
-                         of event 1 (accepts 34 BX   forced tower
-                         apart)
-boundary_no_cable        No cable on the north       Error line low for the
-                         lane, north parts set in    whole run, absent towers
-                         NEIGHBOR_ABSENT             low, no forced tower
-map_guard                No cable on the flag lane   All 24 towers forced and
-                         and the four neighbor       read in full, primitives
-                         lanes                       missing, maps at least 32
-                                                     core cycles after their
-                                                     accepts, error line high
-=======================  ==========================  =========================
+=========================  ==========================  =========================
+Case                       Drives                      Checks
+=========================  ==========================  =========================
+nominal                    Six events on all 24 lanes  Fragments, neighbor
+                           with per-lane skew and      messages out, no forced
+                           group clock drift, mixed    tower, filter edges
+                           classes, a crystal exactly
+                           at the threshold and one
+                           below it, a gain-switched
+                           crystal
+burst_0_34_37              Accepts at 0, 34 and 37     No forced tower, no map
+                           BX, the second flags        at the deadline, all
+                           message held by a           tower words present
+                           primitives message
+truncated_frame            Two frames cut short, one   Those units missing for
+                           without its CRC             those events only,
+                                                       LANE_ERRORS and
+                                                       LANE_FRAMES
+stall_gap                  Idle words inside frames    Idles inside a message
+                           of two events and inside    are stalls and are
+                           one flags message           skipped (Data Formats,
+                                                       section 1): every
+                                                       fragment complete, no
+                                                       forced tower, no lane
+                                                       error
+pause_daq                  PAUSE frames on the DAQ     All fragments delivered,
+                           port, among them one of     in order, no sequence gap
+                           zero quanta
+code_crc_errors            A code error and a CRC      Units missing, the east
+                           error on frame lanes and a  part missing and its
+                           CRC error on the east lane  towers forced, lane
+                                                       counters
+lane_lost_relock           Forwarded clock of group 2  The group's units missing
+                           stopped for 1 us in         for the affected events
+                           mid-frame                   only, later events
+                                                       complete
+missing_corner             North-west corner never     Only tower 18 forced, in
+                           sent valid                  every event
+missing_own_flags          Flags message of one event  All 24 towers of that
+                           with a CRC error            event forced, full
+                                                       readout
+dead_west_relay            West lane dead, accepts 3   North and south messages
+                           BX apart                    out with the west corner
+                                                       invalid, each sent before
+                                                       its relay deadline
+damaged_event_number       Frame of event 4 reading    Event 2 ships its own
+                           event 2 with a bad CRC,     frame, the unit missing
+                           while event 2 is            for event 4
+                           outstanding
+reset_core                 Core reset in mid-traffic,  Core down answers,
+                           register reads during and   numbering from 0 after
+                           after it, configuration     the resync, no stale data
+                           rewritten, a resync, three
+                           more events
+reset_core_in_packet       Core reset inside the last  The cut packet dropped for
+                           of two packets of a 1,324   its TX_ER, no fragment of
+                           word fragment, 2.5 us       event 2, the packet
+                           from either end,            sequence restarting at 0,
+                           configuration rewritten, a  both later fragments
+                           resync, two events          whole and as the model
+                                                       gives them
+reset_core_first_packet    Core reset inside the       The cut packet dropped for
+                           first of two packets of     its TX_ER and no other
+                           event 2, whose packets      frame of event 2, no
+                           were all written while      partial fragment, the
+                           event 1 was sent,           sequence restarting at 0
+                           configuration rewritten, a  with the next run, every
+                           resync, two events          DAQ frame in the order and
+                                                       with the header fields
+                                                       that the model gives
+reset_core_middle_packet   Core reset inside packet 1  Packet 0 of event 2 whole
+                           of the four packets of      and as the model gives
+                           event 2, held whole in the  it, packet 1 dropped for
+                           DAQ buffer, configuration   its TX_ER, packets 2 and 3
+                           rewritten, a resync, two    never sent, the sequence
+                           events                      restarting at 0, every DAQ
+                                                       frame as the model lists
+                                                       it
+reset_sys_daq_head         Oscillator stopped for      The reset met the head
+                           2 us at the first cycle in  read (bound check), packet
+                           which the DAQ port goes     0 of event 1 whole and as
+                           from the last word of       the model gives it, packet
+                           packet 1 of event 1 to the  1 cut and dropped, packets
+                           head of packet 2, register  2 and 3 never sent, a
+                           reads and two events after  sequence gap of three, the
+                           the recovery                next fragments whole,
+                                                       register access after the
+                                                       reset
+reset_sys                  DAQ port paused with        Events 2 and 3 lost
+                           events in the DAQ buffer,   whole, sequence gap,
+                           then a system reset         register access after the
+                                                       reset
+reset_group                Forwarded clock of group 1  Group 1 units missing for
+                           stopped in mid-traffic,     the affected events only,
+                           register reads just after   register answers
+reset_ethrx                Receive clocks of both      Register access after
+                           ports stopped in turn,      each stop, DAQ stream
+                           PAUSE frames around the     unaffected
+                           first stop
+resync_restart             A resync in mid-run with    Event numbers 0, 1, 2, 3
+                           events in flight            then 0, 1, 2, no stale
+                                                       fragment
+throttle_burst             DAQ port paused until       Largest outstanding count
+                           busy, then accepts at 0,    16, no overflow, all
+                           3, 25, 100 and 240 BX       fragments delivered with
+                           after busy                  all tower words present
+                                                       (PRIM_TIMEOUT written to
+                                                       150)
+window_5x5                 5 x 5 windows with the      Expansion and
+                           south parts absent, a       substitution two deep,
+                           corner invalid              absent parts taken as low
+register_access            Reads and writes during     All reply entries, a
+                           and between runs, a         threshold written between
+                           refused CFG write,          runs in force
+                           addresses without a
+                           register in both domains
+config_in_flight           Run stopped with an event   Every CFG write and the
+                           held by a late frame, then  run-enable write refused
+                           every CFG register and run  with the register
+                           enable written in one       unchanged, GROUP_RESET
+                           request and read back. The  taken, the old events
+                           same writes after the last  shipped with the old
+                           release, then a second run  configuration, the same
+                                                       writes taken once no
+                                                       event is outstanding and
+                                                       used by the second run
+silent_lane                Frame lane 9 locked on      The first event missing
+                           idles without frames,       at FRAME_TIMEOUT and the
+                           sparse accepts for 200 us,  later ones at once, unit
+                           then accepts at about 100   9 unlocked in the header,
+                           kHz with busy level 6,      error high while silent
+                           then the lane sends frames  and low otherwise, busy
+                           again                       never high, largest
+                                                       outstanding count 5,
+                                                       FRAME_LOCKED all ones,
+                                                       unit 9 back after its
+                                                       frames resume
+strobe_window_1ns          Strobes 1 ns after the      Each strobe taken in the
+                           machine clock edge, three   BX the specification
+                           runs with BX_PHASE 1, 2     gives, with BX_PHASE 0 in
+                           and 0, warning and busy     the next BX. Warning and
+                           levels 1                    busy follow every accept,
+                                                       and busy every run-start
+                                                       resync, by one fixed
+                                                       delay from the sampling
+                                                       edge, busy within three
+                                                       core cycles. BX words
+                                                       right
+strobe_window_3ns          As strobe_window_1ns,       As strobe_window_1ns
+                           strobes 3 ns after the
+                           edge
+strobe_window_5ns          As strobe_window_1ns,       As strobe_window_1ns
+                           strobes 5 ns after the
+                           edge
+forwarded_clock_restart    Forwarded clock of group 3  Start-up sequence of
+                           stopped for 2 us in         every group at power-up
+                           mid-traffic                 and of group 3 after the
+                                                       restart, group 3 units
+                                                       missing for the affected
+                                                       events only
+bad_primitives_message     A primitives message of     Primitives of event 0
+                           event 0 with a CRC error    missing, the flags of
+                           ahead of the flags message  event 1 present, no
+                           of event 1 (accepts 34 BX   forced tower
+                           apart)
+boundary_no_cable          No cable on the north       Error line low for the
+                           lane, north parts set in    whole run, absent towers
+                           NEIGHBOR_ABSENT             low, no forced tower
+map_guard                  No cable on the flag lane   All 24 towers forced and
+                           and the four neighbor       read in full, primitives
+                           lanes                       missing, maps at least 32
+                                                       core cycles after their
+                                                       accepts, error line high
+=========================  ==========================  =========================
 
 The model ends the silent state of a lane when the start word arrives on the
 lane, and the design ends it when the bank writer takes that word from the

@@ -117,6 +117,7 @@ class Event:
     outgoing_time: dict = field(default_factory=dict)
     daq_end: float = 0.0
     packet_times: list = field(default_factory=list)
+    packet_fates: list = field(default_factory=list)
     cut_packet: int = None
 
 
@@ -528,6 +529,7 @@ class CaseSpec:
     sample_edges: bool = False                         # strobe timing lines
     levels: list = field(default_factory=list)         # (line, value, t, t)
     end_limit_ns: float = None
+    head_arms: dict = field(default_factory=dict)      # sys reset -> armed
 
 
 # ============================================================================
@@ -1166,6 +1168,7 @@ class BoardRun:
         onsets += [(s, REG_LATENCY_NS) for s in self.core_resets]
         port = DaqPort(self.spec.pauses, outages)
         sequence = 0
+        restarted = float("-inf")
         for epoch in self.epochs:
             for ev in epoch.events:
                 ev.ready = max(ev.map_time, ev.prim_time,
@@ -1174,6 +1177,12 @@ class BoardRun:
                 if start >= epoch.end + MARGIN_NS:
                     ev.lost = True
                     continue
+                # a core reset clears the builder's packet count
+                latest = max([s for s in self.core_resets if s < start],
+                             default=float("-inf"))
+                if latest > restarted:
+                    restarted = latest
+                    sequence = 0
                 (ev.record.frame_unlocked,
                  ev.record.link_unlocked) = self._readout_unlocked(start)
                 ev.fragment = srp.build_fragment(ev.cfg, ev.record)
@@ -1191,32 +1200,56 @@ class BoardRun:
                     continue
                 ev.release = release
                 ev.packet_times = timing
-                lost = [any(commit <= s < end for s, _ in outages)
-                        for commit, _, end in timing]
-                if any(lost) and not all(lost):
-                    # Only a core reset that lands surely inside a packet
-                    # on the wire may cut a fragment. The port sends the
-                    # rest of that packet with TX_ER and the fragment is
-                    # lost.
-                    first = lost.index(True)
-                    _, begin, end = timing[first]
-                    if not any(begin < s - MARGIN_NS
-                               and s + REG_LATENCY_NS + MARGIN_NS < end
-                               for s in self.core_resets):
-                        raise CaseError("event %d loses part of its packets"
-                                        % ev.number)
-                    ev.cut_packet = first
-                    lost = [True] * len(lost)
-                for commit, begin, end in timing:
+                ev.packet_fates = self._packet_fates(ev, timing, outages)
+                # the cut packet and, after a head-timed reset, the
+                # packet whose head was read meet the reset by design
+                for k, (commit, begin, end) in enumerate(timing):
+                    if ev.cut_packet is not None and (
+                            k == ev.cut_packet
+                            or k == ev.cut_packet + 1
+                            and ev.packet_fates[k - 1] == "cut"):
+                        continue
                     for onset, late in onsets:
                         if any(onset - MARGIN_NS < t < onset + late + MARGIN_NS
                                for t in (begin, end)):
                             raise CaseError("event %d: a packet is sent while "
                                             "a reset at %.0f ns may start"
                                             % (ev.number, onset))
-                ev.lost = all(lost)
+                ev.lost = any(f != "sent" for f in ev.packet_fates)
                 ev.delivered = not ev.lost
                 ev.daq_end = timing[-1][2]
+
+    def _packet_fates(self, ev, timing, outages):
+        """What the DAQ sees of each packet: sent whole, cut on the wire
+        (txer for a core reset, whose port marks the rest of the frame, or
+        cut for a system reset timed by the DAQ port's head read of the
+        next packet) or lost unseen. A fragment may lose only its last
+        packets, and only where the reset surely lands inside one packet on
+        the wire or at the head of the next."""
+        lost = [any(commit <= s < end for s, _ in outages)
+                or any(abs(s - end) < 1.0 for s in self.spec.head_arms)
+                for commit, _, end in timing]
+        if not any(lost):
+            return ["sent"] * len(timing)
+        first = lost.index(True)
+        _, begin, end = timing[first]
+        kind = self._cut_by(begin, end)
+        if not all(lost[first:]) or (kind is None and first > 0):
+            raise CaseError("event %d loses part of its packets" % ev.number)
+        if kind is None:
+            return ["lost"] * len(timing)
+        ev.cut_packet = first
+        return (["sent"] * first + [kind]
+                + ["lost"] * (len(timing) - first - 1))
+
+    def _cut_by(self, begin, end):
+        for s in self.core_resets:
+            if begin < s - MARGIN_NS and s + REG_LATENCY_NS + MARGIN_NS < end:
+                return "txer"
+        for s in self.spec.head_arms:
+            if abs(s - end) < 1.0:
+                return "cut"
+        return None
 
     # ------------------------------------------------------------------
     def _outstanding_changes(self):

@@ -296,6 +296,7 @@ def check_case(case, stimulus_lines, expected_lines):
     if not expected_lines or expected_lines[0] != HEADER:
         fail(case, "expected header line missing")
     regs = []
+    daq = []
     for line in expected_lines[1:]:
         if not line or line.startswith("#"):
             continue
@@ -320,6 +321,19 @@ def check_case(case, stimulus_lines, expected_lines):
             regs.append(int(f[1], 16))
         elif f[0] in ("throttle_max_outstanding", "check_no_fragment"):
             int(f[1])
+        elif f[0] == "daq_packet":
+            event, index, last, sequence, size = (int(v) for v in f[1:6])
+            if (len(f) != 6 or not 0 <= index < 16 or last not in (0, 1)
+                    or not 0 < size <= 1464 or size % 2):
+                fail(case, "daq_packet line %s" % " ".join(f[1:]))
+            daq.append((event, index, last, sequence))
+        elif f[0] == "daq_dropped":
+            if len(f) != 2 or f[1] not in ("txer", "any"):
+                fail(case, "daq_dropped line %s" % " ".join(f[1:]))
+            daq.append(None)
+        elif f[0] == "partial":
+            if len(f) != 4 + int(f[3]) or not 0 < int(f[2]) < 16:
+                fail(case, "partial line of event %s" % f[1])
         elif f[0] == "throttle":
             if (len(f) != 5 or f[1] not in THROTTLE_LINES
                     or f[2] not in ("0", "1")
@@ -337,6 +351,23 @@ def check_case(case, stimulus_lines, expected_lines):
             fail(case, "unknown expected keyword %s" % f[0])
     if regs != [addr for _, _, addr in stim["regs"]]:
         fail(case, "reg replies do not answer the reg lines in order")
+    check_daq(case, daq)
+
+
+def check_daq(case, daq):
+    """Packets of one fragment follow each other in index order with
+    consecutive sequence numbers, up to its last packet or a dropped
+    frame."""
+    previous = None
+    for item in daq:
+        if item is None:
+            previous = None
+            continue
+        event, index, last, sequence = item
+        if index and (previous is None or previous[:2] != (event, index - 1)
+                      or (previous[3] + 1) & 0xFFFF != sequence):
+            fail(case, "daq_packet %d of event %d out of order" % (index, event))
+        previous = None if last else item
 
 
 def check_folder(folder):

@@ -508,6 +508,112 @@ def case_reset_core_in_packet():
     return case, run
 
 
+def core_reset_in_packet(name, seed, title, board_id, plan_accepts, target,
+                         packet):
+    # As reset_core_in_packet, with the reset inside the given packet of the
+    # given event. The whole fragment must be in the DAQ buffer by then, so
+    # the DAQ sees exactly its packets before the cut one.
+    def scenario():
+        case = Scenario(name, seed, title, board_id=board_id)
+        plan_accepts(case)
+        return case
+
+    plain = run_checked(scenario())
+    _, begin, end = plain.events[target].packet_times[packet]
+    start = int((begin + end - bt.REG_LATENCY_NS) / 2)
+
+    case = scenario()
+    case.spec.resets.append(("core", start, int(bt.CORE_RESET_MAX_NS
+                                                + bt.LINK_RELOCK_NS)))
+    t = case.rewrite_config(start + 23000)
+    case.reg(t, "w", srp.REG_RUN_CONTROL, 1)
+    status = max(t + 7000, start + bt.CORE_RESET_MAX_NS + bt.LINK_RELOCK_NS
+                 + 2000)
+    case.reg(status, "r", srp.REG_LINK_STATUS)
+    resync = int(math.ceil((status + 500) / bt.BX_NS))
+    case.spec.resyncs.append(resync)
+    case.accept(resync + 400, p_medium=0.1)
+    case.accept(resync + 440, p_medium=0.1)
+    run = run_checked(case)
+
+    cut = run.events[target]
+    require(cut.cut_packet == packet
+            and len(cut.packets) >= packet + 2,
+            "the reset does not cut packet %d of event %d ahead of others"
+            % (packet, target))
+    last_commit = max(commit for commit, _, _ in cut.packet_times)
+    require(last_commit + 2000.0 < start,
+            "event %d is not in the DAQ buffer whole at the reset" % target)
+    require(all(ev.delivered for ev in run.events[:target])
+            and not any(ev.delivered for ev in run.events[target:-2])
+            and all(ev.delivered for ev in run.events[-2:]),
+            "fragments delivered %s" % [ev.delivered for ev in run.events])
+    require(run.events[-2].packets[0][2] == 0,
+            "the packet sequence does not restart at 0")
+    return case, run
+
+
+def case_reset_core_first_packet():
+    def accepts(case):
+        case.accept(400, p_medium=0.3)
+        case.accept(440, p_medium=0.45, high=[(2, 2)])
+        case.accept(460, p_medium=0.6, high=[(3, 5)])
+    return core_reset_in_packet(
+        "reset_core_first_packet", 30, "Core reset in the first packet of a "
+        "fragment held whole in the DAQ buffer", 0x3F, accepts, 2, 0)
+
+
+def case_reset_core_middle_packet():
+    def accepts(case):
+        case.accept(400, p_medium=0.3)
+        case.accept(440, p_medium=0.45, high=[(2, 2)])
+        case.accept(460, p_medium=0.9, high=[(1, 1), (4, 6)])
+    return core_reset_in_packet(
+        "reset_core_middle_packet", 31, "Core reset in the middle packet of "
+        "a fragment held whole in the DAQ buffer", 0x40, accepts, 2, 1)
+
+
+def case_reset_sys_daq_head():
+    # The oscillator stops when the DAQ port starts to read the head of
+    # packet 2 of event 1, while the MAC still sends the end of packet 1.
+    # The model takes the stop at the end of packet 1 on the wire. The
+    # testbench arms the stop halfway through packet 1.
+    def scenario():
+        case = Scenario("reset_sys_daq_head", 32, "System reset while the "
+                        "DAQ port reads the head of a fragment's third "
+                        "packet", board_id=0x41)
+        case.accept(400, p_medium=0.3)
+        case.accept(440, p_medium=0.95, high=[(2, 4), (5, 1)])
+        return case
+
+    plain = run_checked(scenario())
+    _, begin, end = plain.events[1].packet_times[1]
+
+    case = scenario()
+    case.spec.resets.append(("sys", end, 2000))
+    case.spec.head_arms[end] = int((begin + end) / 2)
+    after = end + 2000 + bt.SYS_RECOVERY_NS + 5000
+    case.reg(after, "r", srp.REG_ID)
+    case.reg(after, "r", srp.REG_DEST_PORTS)
+    case.reg(after, "r", srp.REG_BOARD_ID)
+    bx = int(math.ceil(after / bt.BX_NS))
+    case.accept(bx + 40, p_medium=0.3, high=[(0, 3)])
+    case.accept(bx + 80, p_medium=0.3)
+    run = run_checked(case)
+
+    cut = run.events[1]
+    require(cut.packet_fates[:3] == ["sent", "cut", "lost"],
+            "packets of event 1 are %s" % cut.packet_fates)
+    require(max(commit for commit, _, _ in cut.packet_times) + 2000.0 < end,
+            "event 1 is not in the DAQ buffer whole at the reset")
+    require([ev.delivered for ev in run.events] == [True, False, True, True],
+            "fragments delivered %s" % [ev.delivered for ev in run.events])
+    require(run.events[2].packets[0][2] == sum(len(ev.packets)
+                                               for ev in run.events[:2]),
+            "the sequence after the reset does not skip the lost packets")
+    return case, run
+
+
 def case_reset_sys():
     case = Scenario("reset_sys", 13, "System reset with events in the DAQ "
                     "buffer", board_id=0x2D)
@@ -938,6 +1044,8 @@ CASES = [
     case_strobe_window_3ns, case_strobe_window_5ns,
     case_forwarded_clock_restart, case_bad_primitives_message,
     case_boundary_no_cable, case_map_guard, case_reset_core_in_packet,
+    case_reset_core_first_packet, case_reset_core_middle_packet,
+    case_reset_sys_daq_head,
 ]
 
 
@@ -992,6 +1100,10 @@ def stimulus_lines(run, end_ns):
             text += " %08x" % data
         timed.append((t, 4, text))
     for domain, start, length in spec.resets:
+        if domain == "sys" and start in spec.head_arms:
+            armed = spec.head_arms[start]
+            timed.append((armed, 5, "reset sys %d %d head" % (armed, length)))
+            continue
         timed.append((start, 5, "reset %s %d %d" % (domain, start, length)))
     for t, quanta in spec.pauses:
         timed.append((t, 6, "pause %d %d" % (t, quanta)))
@@ -1007,6 +1119,7 @@ def expected_lines(run):
         lines.append("fragment %d %d %s" % (ev.number, len(ev.fragment),
                                             " ".join(_word(w)
                                                      for w in ev.fragment)))
+    lines += daq_lines(run)
     for ev in run.events:
         for lane in srp.LINKS:
             lines.append("neighbor %s %d %s"
@@ -1026,6 +1139,31 @@ def expected_lines(run):
         if number not in shipped:
             lines.append("check_no_fragment %d" % number)
     return lines
+
+
+def daq_lines(run):
+    """Every DAQ frame in wire order: the packets sent whole with their
+    header fields, and the frames cut by a reset. Then the fragments the
+    DAQ sees without their last packets, with the words that did arrive."""
+    frames = []
+    partial = []
+    for ev in run.events:
+        for packet, (_, begin, _), fate in zip(ev.packets, ev.packet_times,
+                                               ev.packet_fates):
+            if fate == "sent":
+                frames.append((begin, "daq_packet %d %d %d %d %d"
+                               % (ev.number, packet[0] >> 8 & 0xF,
+                                  packet[0] >> 15, packet[2], packet[3])))
+            elif fate == "txer":
+                frames.append((begin, "daq_dropped txer"))
+            elif fate == "cut":
+                frames.append((begin, "daq_dropped any"))
+        if ev.cut_packet:
+            words = ev.fragment[:ev.cut_packet * srp.PACKET_PAYLOAD_WORDS]
+            partial.append("partial %d %d %d %s"
+                           % (ev.number, ev.cut_packet, len(words),
+                              " ".join(_word(w) for w in words)))
+    return [text for _, text in sorted(frames)] + partial
 
 
 def sample_edge(bx, phase):

@@ -255,7 +255,9 @@ def parse_reg(fields, number):
 
 def parse_reset(fields, number):
     # reset <domain> <start> <length>, and for the core <length> may be 'clk'
-    # (machine clock stop), optionally followed by the stop length
+    # (machine clock stop), optionally followed by the stop length. A system
+    # reset may end in 'head': the oscillator then stops at the first head
+    # read of the DAQ port after the start, and by_clock holds 'head'.
     if len(fields) not in (4, 5):
         raise CaseError('line %d: reset takes a domain, a start and a length' % number)
     domain = fields[1]
@@ -268,6 +270,11 @@ def parse_reset(fields, number):
             raise CaseError('line %d: only the core reset can be a clock stop' % number)
         by_clock = True
         length = parse_number(fields[4], 'length', number) if len(fields) == 5 else CLOCK_STOP_DEFAULT_NS
+    elif len(fields) == 5 and fields[4] == 'head':
+        if domain != 'sys':
+            raise CaseError('line %d: only the system reset can wait for a DAQ head read' % number)
+        by_clock = 'head'
+        length = parse_number(fields[3], 'length', number)
     else:
         if len(fields) != 4:
             raise CaseError('line %d: too many fields' % number)
@@ -279,7 +286,8 @@ def parse_reset(fields, number):
 
 def parse_expected(path):
     expected = {'fragments': [], 'neighbor': {lane: [] for lane in NEIGHBOR_OUT}, 'regs': [],
-                'max_outstanding': None, 'no_fragment': [], 'throttle': [], 'sample_edges': []}
+                'max_outstanding': None, 'no_fragment': [], 'throttle': [], 'sample_edges': [],
+                'daq': [], 'partial': []}
     for number, fields in content_lines(path):
         keyword = fields[0]
         if keyword == 'fragment':
@@ -308,6 +316,29 @@ def parse_expected(path):
             if len(fields) != 2:
                 raise CaseError('line %d: throttle_max_outstanding takes one value' % number)
             expected['max_outstanding'] = parse_number(fields[1], 'bound', number, allow_float=False)
+        elif keyword == 'daq_packet':
+            # daq_packet <event> <index> <last> <sequence> <bytes>, in wire order
+            if len(fields) != 6:
+                raise CaseError('line %d: daq_packet takes an event, an index, a last bit, a sequence '
+                                'number and a length' % number)
+            values = tuple(parse_number(f, 'field', number, allow_float=False) for f in fields[1:])
+            expected['daq'].append((('daq_packet',) + values, number))
+        elif keyword == 'daq_dropped':
+            # daq_dropped txer|any: a frame dropped by the DAQ, in its place among the packets
+            if len(fields) != 2 or fields[1] not in ('txer', 'any'):
+                raise CaseError('line %d: daq_dropped takes txer or any' % number)
+            expected['daq'].append((('daq_dropped', fields[1]), number))
+        elif keyword == 'partial':
+            # partial <event> <packets> <length> <words>: a fragment seen without its last packets
+            if len(fields) < 4:
+                raise CaseError('line %d: partial needs an event, a packet count and a length' % number)
+            event = parse_number(fields[1], 'event', number, allow_float=False)
+            packets = parse_number(fields[2], 'packets', number, allow_float=False)
+            count = parse_number(fields[3], 'length', number, allow_float=False)
+            words = [None if w == '????' else parse_hex(w, HEX4, 'word', number) for w in fields[4:]]
+            if len(words) != count:
+                raise CaseError('line %d: partial of %d words lists %d' % (number, count, len(words)))
+            expected['partial'].append((event, packets, words, number))
         elif keyword == 'check_no_fragment':
             if len(fields) != 2:
                 raise CaseError('line %d: check_no_fragment takes one event' % number)
@@ -392,6 +423,8 @@ def write_inputs(case, expected, folder, lock_timeout_us=None, lock_wait=True):
         else:
             target = {'group0': 0, 'group1': 1, 'group2': 2, 'group3': 3, 'sys': 4, 'core': 5,
                       'ethrx0': 6, 'ethrx1': 7}[domain]
+            if by_clock == 'head':
+                target = 8
             clocks.append((start, target, length))
         windows.append((start, start + length + RESET_WINDOW_NS))
         last_ns = max(last_ns, start + length)
@@ -447,6 +480,8 @@ def write_inputs(case, expected, folder, lock_timeout_us=None, lock_wait=True):
         for name in ('clock_start_check', 'map_guard_check'):
             if options[name]:
                 handle.write('%s 1 0 0\n' % name)
+        if any(reset[3] == 'head' for reset in case['resets']):
+            handle.write('daq_head_check 1 0 0\n')
         neighbor = sum(len(v) for v in expected['neighbor'].values())
         handle.write('expect %d %d %d\n' % (len(expected['fragments']), neighbor, len(expected['regs'])))
 
@@ -502,6 +537,8 @@ def judge(expected, folder, log_text, return_code, xcheck_us=0):
         if notes != {'0', '1', '2', '3'}:
             failures.append('clock start check did not run for groups %s'
                             % ', '.join(g for g in '0123' if g not in notes))
+    if 'daq_head_check' in wanted and not re.search(r'NOTE daq head check: reset at head word \d', log_text):
+        failures.append('daq head check did not see the system reset meet a head read')
     if 'map_guard_check' in wanted:
         maps = re.findall(r'NOTE map guard check: (\d+) maps', log_text)
         if not maps or int(maps[0]) == 0:
@@ -541,6 +578,11 @@ def judge(expected, folder, log_text, return_code, xcheck_us=0):
         seen = sum(1 for f in frags if f[0] == event)
         if seen > allowed:
             failures.append('fragment of event %d delivered, the case forbids it' % event)
+
+    # DAQ frames in wire order and the fragments cut short, for a case that
+    # lists them
+    if expected['daq'] or expected['partial']:
+        failures += judge_daq(expected, folder)
 
     # neighbor messages, per lane
     received = read_received(os.path.join(folder, 'received_neighbor.txt'), 'neighbor') or []
@@ -604,6 +646,71 @@ def judge(expected, folder, log_text, return_code, xcheck_us=0):
         elif worst > expected['max_outstanding']:
             failures.append('outstanding events reached %d, bound %d' % (worst, expected['max_outstanding']))
     return failures, status
+
+
+def judge_daq(expected, folder):
+    """Every DAQ frame as the case lists it, in order, then the partial
+    fragments with their words."""
+    failures = []
+    path = os.path.join(folder, 'received_fragments.txt')
+    frames = []
+    partial = []
+    if os.path.exists(path):
+        with open(path) as handle:
+            for raw in handle:
+                body, _, comment = raw.partition('#')
+                fields = body.split()
+                if fields and fields[0] == 'daq_packet':
+                    frames.append((('daq_packet',) + tuple(int(f) for f in fields[1:6]), comment.strip()))
+                elif fields and fields[0] == 'daq_dropped':
+                    frames.append((('daq_dropped', fields[1]), comment.strip()))
+                elif fields and fields[0] == 'partial':
+                    partial.append((int(fields[1]), int(fields[2]), [int(w, 16) for w in fields[4:]],
+                                    comment.strip()))
+    else:
+        failures.append('no received_fragments.txt')
+
+    def shown(item):
+        return ' '.join(str(v) for v in item)
+
+    for i in range(max(len(frames), len(expected['daq']))):
+        if i >= len(frames):
+            item, line = expected['daq'][i]
+            failures.append('DAQ frame %d (%s, line %d) missing' % (i, shown(item), line))
+            break
+        if i >= len(expected['daq']):
+            failures.append('DAQ frame %d (%s) not expected, %s' % (i, shown(frames[i][0]), frames[i][1]))
+            break
+        item, line = expected['daq'][i]
+        got, when = frames[i]
+        if item == ('daq_dropped', 'any') and got[0] == 'daq_dropped':
+            continue
+        if got != item:
+            failures.append('DAQ frame %d is %s, expected %s (line %d), %s'
+                            % (i, shown(got), shown(item), line, when))
+            break
+
+    for i in range(max(len(partial), len(expected['partial']))):
+        if i >= len(partial):
+            event, packets, _, line = expected['partial'][i]
+            failures.append('partial fragment of event %d (line %d) not seen' % (event, line))
+            continue
+        if i >= len(expected['partial']):
+            failures.append('partial fragment of event %d with %d packets not expected, %s'
+                            % (partial[i][0], partial[i][1], partial[i][3]))
+            continue
+        event, packets, words, line = expected['partial'][i]
+        got_event, got_packets, got_words, when = partial[i]
+        if (got_event, got_packets, len(got_words)) != (event, packets, len(words)):
+            failures.append('partial fragment %d is event %d with %d packets and %d words, expected event %d '
+                            'with %d and %d (line %d)' % (i, got_event, got_packets, len(got_words), event,
+                                                           packets, len(words), line))
+            continue
+        bad = compare_words(words, got_words)
+        if bad:
+            failures.append('partial fragment of event %d (line %d): %d words differ, first word %d'
+                            % (event, line, len(bad), bad[0]))
+    return failures
 
 
 def read_throttle(path):

@@ -280,27 +280,34 @@ module tb_eth_port
     end
   end
 
+  // Every dropped frame of the DAQ port is listed in the dump in its place
+  // among the packets, so the judge sees where a reset cut the stream.
+  task automatic drop_frame(input string kind, input string what);
+    dropped_frames++;
+    if (PORT == 0) $fdisplay(dump_fd, "daq_dropped %s # %s, %0d ps", kind, what, $time);
+    port_error(what);
+  endtask
+
   task automatic take_frame();
     logic [31:0] crc;
     logic [31:0] fcs;
     int n;
     n = capture.size();
     if (error_byte >= 0) begin
-      dropped_frames++;
-      port_error($sformatf("frame of %0d bytes with TX_ER from byte %0d dropped", n, error_byte));
+      drop_frame("txer", $sformatf("frame of %0d bytes with TX_ER from byte %0d dropped", n, error_byte));
       return;
     end
     if (n < 8 + 64) begin
-      port_error($sformatf("short frame of %0d bytes with preamble", n));
+      drop_frame("damaged", $sformatf("short frame of %0d bytes with preamble", n));
       return;
     end
     for (int i = 0; i < 7; i++)
       if (capture[i] != 8'h55) begin
-        port_error($sformatf("preamble byte %0d is %h", i, capture[i]));
+        drop_frame("damaged", $sformatf("preamble byte %0d is %h", i, capture[i]));
         return;
       end
     if (capture[7] != 8'hD5) begin
-      port_error($sformatf("SFD is %h", capture[7]));
+      drop_frame("damaged", $sformatf("SFD is %h", capture[7]));
       return;
     end
     crc = 32'hFFFFFFFF;
@@ -308,7 +315,7 @@ module tb_eth_port
     crc = ~crc;
     fcs = {capture[n-1], capture[n-2], capture[n-3], capture[n-4]};
     if (crc != fcs) begin
-      port_error("FCS error");
+      drop_frame("damaged", $sformatf("FCS error in a frame of %0d bytes", n));
       return;
     end
     good_frames++;
@@ -518,6 +525,8 @@ module tb_eth_port
       else
         port_error($sformatf("packet sequence %0d after %0d", packet_sequence, last_sequence));
     end
+    $fdisplay(dump_fd, "daq_packet %0d %0d %0d %0d %0d # %0d ps", event_number, index, last, packet_sequence,
+              bytes, $time);
     if (!sequence_known || packet_sequence != last_sequence + 16'd1) restart_allowed = 1'b0;
     if (!tolerate) gap_allowed = 1'b0;
     sequence_known = 1'b1;
@@ -545,7 +554,15 @@ module tb_eth_port
     if (last) finish_fragment();
   endtask
 
+  // The packets that did arrive of a broken fragment are dumped for the
+  // judge, which compares them with the words the case expects.
   task automatic broken_fragment(input string what);
+    string line;
+    if (fragment_open) begin
+      line = $sformatf("partial %0d %0d %0d", fragment_event, fragment_index + 1, fragment_words.size());
+      foreach (fragment_words[i]) line = {line, $sformatf(" %h", fragment_words[i])};
+      $fdisplay(dump_fd, "%s # %s, %0d ps", line, what, $time);
+    end
     if (break_allowed)
       $display("%0t NOTE daq port: incomplete fragment of event %0d dropped, %s, allowed here",
                $time, fragment_event, what);

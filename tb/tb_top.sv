@@ -27,6 +27,9 @@ module tb_top;
   logic [4:0] no_cable    = '0;
   logic   clock_start_check = 1'b0;
   logic   map_guard_check   = 1'b0;
+  logic   daq_head_check    = 1'b0;
+  logic   daq_head_armed    = 1'b0;
+  logic   daq_head_seen     = 1'b0;
 
   int     fd_fragments;
   int     fd_neighbor;
@@ -61,6 +64,7 @@ module tb_top;
       else if (key == "no_cable")     no_cable[a - 24] = 1'b1;
       else if (key == "clock_start_check") clock_start_check = (a != 0);
       else if (key == "map_guard_check")   map_guard_check = (a != 0);
+      else if (key == "daq_head_check")    daq_head_check = (a != 0);
       else if (key == "expect") begin
         expected_fragments = int'(a);
         expected_neighbor  = int'(b);
@@ -631,9 +635,10 @@ module tb_top;
   // ==========================================================================
   // Clock stops and PAUSE frames
   // ==========================================================================
-  localparam int STOP_OSC     = 4;
-  localparam int STOP_MACHINE = 5;
-  localparam int STOP_RX0     = 6;
+  localparam int STOP_OSC      = 4;
+  localparam int STOP_MACHINE  = 5;
+  localparam int STOP_RX0      = 6;
+  localparam int STOP_OSC_HEAD = 8;
 
   task automatic set_stop(input int target, input logic value);
     if (target < STOP_OSC) group_stop[target] = value;
@@ -651,6 +656,15 @@ module tb_top;
     if (fd == 0) return;
     while ($fscanf(fd, "%d %d %d", time_ps, target, length_ps) == 3) begin
       wait_until(t0_ps + time_ps);
+
+      // the oscillator stop waits for the DAQ port's next head read, which
+      // the bound check tb_daq_head_check marks
+      if (target == STOP_OSC_HEAD) begin
+        daq_head_armed = 1'b1;
+        wait (daq_head_seen);
+        daq_head_armed = 1'b0;
+        target = STOP_OSC;
+      end
       $display("%0t NOTE clock %0d stopped for %0d ns", $time, target, length_ps / 1000);
       set_stop(target, 1'b1);
 

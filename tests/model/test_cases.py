@@ -35,7 +35,9 @@ def test_every_planned_case_exists(generated):
                "config_in_flight", "silent_lane", "strobe_window_1ns",
                "strobe_window_3ns", "strobe_window_5ns",
                "forwarded_clock_restart", "bad_primitives_message",
-               "boundary_no_cable", "map_guard", "reset_core_in_packet"}
+               "boundary_no_cable", "map_guard", "reset_core_in_packet",
+               "reset_core_first_packet", "reset_core_middle_packet",
+               "reset_sys_daq_head"}
     assert set(generated) == planned
 
 
@@ -180,6 +182,44 @@ def test_core_reset_inside_a_packet_cuts_its_fragment(generated):
     assert begin < start - bt.MARGIN_NS
     assert start + bt.REG_LATENCY_NS + bt.MARGIN_NS < end
     assert not cut.delivered and "check_no_fragment 2" in expected
+
+
+@pytest.mark.parametrize("name, event, fates, partial", [
+    ("reset_core_in_packet", 2, ["sent", "txer"], 1),
+    ("reset_core_first_packet", 2, ["txer", "lost"], 0),
+    ("reset_core_middle_packet", 2, ["sent", "txer", "lost", "lost"], 1),
+    ("reset_sys_daq_head", 1, ["sent", "cut", "lost", "lost"], 1)])
+def test_cut_fragment_lists_what_the_daq_sees(generated, name, event, fates,
+                                              partial):
+    _, expected, run = generated[name]
+    cut = run.events[event]
+    assert cut.packet_fates == fates
+    dropped = [line for line in expected if line.startswith("daq_dropped")]
+    assert dropped == ["daq_dropped " + ("any" if "cut" in fates else "txer")]
+    seen = [line for line in expected
+            if line.startswith("daq_packet %d " % event)]
+    assert len(seen) == partial
+    assert any(line.startswith("partial %d %d " % (event, partial))
+               for line in expected) == bool(partial)
+    assert "check_no_fragment %d" % event in expected
+
+
+def test_packet_sequence_restarts_after_a_core_reset(generated):
+    for name in ("reset_core", "reset_core_in_packet",
+                 "reset_core_first_packet", "reset_core_middle_packet"):
+        _, expected, run = generated[name]
+        sequences = [int(line.split()[4]) for line in expected
+                     if line.startswith("daq_packet")]
+        restarts = [k for k in range(1, len(sequences))
+                    if sequences[k] != sequences[k - 1] + 1]
+        assert len(restarts) == 1 and sequences[restarts[0]] == 0, name
+
+
+def test_packet_sequence_skips_lost_packets_after_a_system_reset(generated):
+    _, expected, _ = generated["reset_sys_daq_head"]
+    sequences = [int(line.split()[4]) for line in expected
+                 if line.startswith("daq_packet")]
+    assert sequences == [0, 1, 5, 6, 7, 8]
 
 
 @pytest.mark.parametrize("shift, refused", [(0, False), (-2500, True),

@@ -390,6 +390,73 @@ def test_clock_start_check_needs_its_notes(tmp_path):
 
 
 # ============================================================================
+# DAQ frames and partial fragments
+# ============================================================================
+
+DAQ_EXPECTED = """daq_packet 2 0 0 7 4
+daq_dropped txer
+daq_packet 0 0 1 0 2
+daq_dropped any
+partial 2 1 2 e1aa ????
+"""
+
+DAQ_GOOD = """daq_packet 2 0 0 7 4 # 10 ps
+daq_dropped txer # TX_ER, 20 ps
+daq_packet 0 0 1 0 2 # 30 ps
+partial 2 1 2 e1aa 1234 # a new fragment started, 30 ps
+fragment 0 1 e1ab # 31 ps
+daq_dropped damaged # FCS error, 40 ps
+"""
+
+
+def judge_daq(tmp_path, received):
+    folder = str(tmp_path / 'run')
+    write(os.path.join(folder, 'received_fragments.txt'), received)
+    expected = run_cases.parse_expected(write(str(tmp_path / 'e.txt'), DAQ_EXPECTED))
+    return run_cases.judge_daq(expected, folder)
+
+
+def test_daq_frames_pass_when_listed(tmp_path):
+    assert judge_daq(tmp_path, DAQ_GOOD) == []
+
+
+@pytest.mark.parametrize('old, new, words', [
+    ('daq_dropped txer # TX_ER, 20 ps\n', '', 'DAQ frame 1 is daq_packet 0 0 1 0 2, expected daq_dropped txer'),
+    ('daq_dropped txer', 'daq_dropped damaged', 'DAQ frame 1 is daq_dropped damaged'),
+    ('daq_packet 0 0 1 0 2', 'daq_packet 0 0 1 5 2', 'DAQ frame 2 is daq_packet 0 0 1 5 2'),
+    ('daq_dropped damaged # FCS error, 40 ps\n', '', 'DAQ frame 3 (daq_dropped any, line 4) missing'),
+    ('# 31 ps\n', '# 31 ps\ndaq_packet 2 1 1 8 2 # 35 ps\n', 'DAQ frame 3 is daq_packet 2 1 1 8 2'),
+    ('e1aa 1234', 'e1ab 1234', 'partial fragment of event 2 (line 5): 1 words differ'),
+    ('partial 2 1 2', 'partial 2 2 2', 'partial fragment 0 is event 2 with 2 packets'),
+    ('partial 2 1 2 e1aa 1234 # a new fragment started, 30 ps\n', '', 'partial fragment of event 2 (line 5) not seen'),
+])
+def test_daq_frames_catch_differences(tmp_path, old, new, words):
+    received = DAQ_GOOD.replace(old, new)
+    assert received != DAQ_GOOD
+    failures = judge_daq(tmp_path, received)
+    assert any(words in f for f in failures), failures
+
+
+def test_daq_head_check_needs_its_note(tmp_path):
+    folder = str(tmp_path / 'run')
+    write(os.path.join(folder, 'status.txt'), 'reason all\nend_ps 1\n')
+    write(os.path.join(folder, 'settings.txt'), 'end 1 0 0\ndaq_head_check 1 0 0\n')
+    parsed = run_cases.parse_expected(write(str(tmp_path / 'e.txt'), ''))
+    failures, _ = run_cases.judge(parsed, folder, '5 NOTE daq head check: no reset met a head read\n', 0)
+    assert any('did not see the system reset meet a head read' in f for f in failures), failures
+    failures, _ = run_cases.judge(parsed, folder, '5 NOTE daq head check: reset at head word 1\n', 0)
+    assert failures == []
+
+
+def test_head_timed_reset_parses(tmp_path):
+    text = GOOD_STIMULUS + 'reset sys 60000 2000 head\n'
+    case = run_cases.parse_stimulus(write(str(tmp_path / 's.txt'), text))
+    assert ('sys', 60000, 2000, 'head') in case['resets']
+    with pytest.raises(run_cases.CaseError, match='only the system reset'):
+        run_cases.parse_stimulus(write(str(tmp_path / 't.txt'), GOOD_STIMULUS + 'reset core 60000 2000 head\n'))
+
+
+# ============================================================================
 # Map guard checker on a stand-in flag exchange
 # ============================================================================
 

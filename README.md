@@ -37,7 +37,7 @@ packets on a Gigabit Ethernet port.
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: lint, unit tests, Python tests, the 29 top-level cases, self-test with the ordering checks' and the DAQ port's planted faults, Icarus four-state run with its planted X, planted faults, synthesis, packing with the LPF and the strobe register check, pin check |
+| `make test` | CI: lint, unit tests, Python tests, the 32 top-level cases, self-test with the ordering checks' and the DAQ port's planted faults, Icarus four-state run with its planted X, planted faults, synthesis, packing with the LPF and the strobe register check, pin check |
 | `make model` | Murphi models of the neighbor exchange and the slot life cycle, with their broken copies (rumur, outside CI) |
 | `make model-figures` | Rate, throttle and data-reduction figures (outside CI) |
 | `make coverage` | Line coverage of rtl/ over the top-level cases |
@@ -163,11 +163,18 @@ commit d64a560; nextpnr counts a few more once it packs them.
    messages come about 0.13 us before the 4.9 us deadline at worst, and
    busy falls on 0.553 % of accepts, above the 0.2 % to 0.5 % that the
    design review gave without the flag lane and the frame copy.
-9. **Cut packets covered at one place only.** The case reset_core_in_packet
-   (review finding F8) cuts the last packet of a fragment with a core reset.
-   A cut of a first or middle packet, or a reset while the DAQ port reads
-   the next packet's head, is not exercised, and no unit testbench cuts a
-   packet.
+9. **Cut packets at the top level only.** The cases reset_core_in_packet,
+   reset_core_first_packet and reset_core_middle_packet cut the last, the
+   first and a middle packet of a fragment with a core reset, and
+   reset_sys_daq_head stops the oscillator so that the system reset meets the
+   DAQ port's head read of a fragment's third packet. Each case lists every
+   DAQ frame the model expects, in order. The system reset is timed by a
+   bound check on the DAQ port and lands where the PLL model's lock check
+   puts it, two to five system cycles after the oscillator stops (head word
+   1 at the commit of the case), so a change of that model can move it out
+   of the head read, which fails the case. No unit testbench cuts a packet,
+   and no case cuts a packet with a machine clock stop or a system reset
+   inside a frame.
 10. **Weaknesses found and left.**
     - An overlong message on the tower-flag lane counts as bad flags only.
     - The exchange's shared receive engine relies on words at least five

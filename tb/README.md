@@ -22,7 +22,10 @@ sample the transmit data on both edges of `rgmii_txc`, check FCS, preamble, gap,
 IPv4 header checksum and UDP lengths, and check ARP replies, control replies
 and DAQ packets. A frame with TX_ER on any byte is dropped whole, whatever its
 FCS, and the log names the first byte that carried it. DAQ packets are reassembled into fragments with the packet
-index, last bit, event number and sequence number checked.
+index, last bit, event number and sequence number checked. Every DAQ packet
+and every dropped DAQ frame is also listed in `received_fragments.txt` in
+wire order (`daq_packet`, `daq_dropped`), and a fragment given up without its
+last packet is listed with the words that did arrive (`partial`).
 
 A case is run in three steps by `run_cases.py`: the case files are parsed and
 turned into plain numeric files, the simulation runs, and the received items
@@ -68,7 +71,8 @@ case used by the self-test (`nominal`). Each case leaves its files in
 
 Checks that look inside the design by hierarchical name sit in their own
 files, `tb/tb_*_checks.sv`, so that a run on the synthesized netlist can leave
-them out. `tb_clock_start_checks.sv` binds to every `lane_group` and follows
+them out. `tb_daq_head_checks.sv` binds to `eth_daq_tx` and times the system
+reset of `reset sys ... head` (section 4). `tb_clock_start_checks.sv` binds to every `lane_group` and follows
 STOP of its ECLKSYNCB and RST of its CLKDIVF. The sequence counts when STOP
 rises, RST falls while STOP is high and STOP falls again, after the forwarded
 clock was last seen resuming. One sequence is owed at power-up and after every
@@ -129,6 +133,18 @@ The points below are not fixed by the case format and were decided here.
   A fragment without its last packet is dropped with a note after a reset or
   a resync, until a whole fragment has arrived. The DAQ datagrams must carry
   identification 0, don't-fragment and TTL 64.
+* A case whose expected file has `daq_packet`, `daq_dropped` or `partial`
+  lines must see exactly those DAQ frames in that order, with the event,
+  index, last bit, sequence number and length of every packet, and exactly
+  those partial fragments with their words. `daq_dropped txer` needs a frame
+  with TX_ER, `daq_dropped any` accepts any dropped frame. This is stricter
+  than the rules above, which stay for expected files without these lines.
+* `reset sys <start> <length> head` stops the oscillator at the first cycle
+  after the start in which the DAQ buffer shows the port the last word of
+  the packet it sends. The check `tb_daq_head_checks.sv` marks that cycle and
+  fails the case unless the system reset then reaches the port in its head
+  read. Its closing note names the head word, and the judge fails a case with
+  such a reset that lacks the note.
 * `BADCODE` sends a character with five ones in the 6b block and none in the
   4b block (or the complement), then D0.0. Decoders that follow the disparity
   by sub-block, by character or not at all agree on the disparity after it,
