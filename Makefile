@@ -153,8 +153,12 @@ bitstream: pnr
 # ============================================================================
 # Planted faults
 # ============================================================================
+# A row that survives fails the target unless tests/known_failures_mutation.txt
+# lists it with its reason.
 mutation:
-	$(PYTHON) scripts/mutation.py run --workdir /tmp --jobs 3
+	mkdir -p $(BUILD)
+	-$(PYTHON) scripts/mutation.py run --workdir /tmp --jobs 3 | tee $(BUILD)/mutation.txt
+	$(PYTHON) scripts/known_failures.py $(BUILD)/mutation.txt tests/known_failures_mutation.txt
 
 # ============================================================================
 # Release: every full-size result from a clean checkout

@@ -11,7 +11,9 @@ draw  picks lines of the design, constraints and flow settings at random
       they are.
 run   copies the checkout once per row, plants the row's fault on the line
       whose text the row holds, runs the row's check there and requires it
-      to fail. A check that times out counts as a miss. A row whose line is no longer found is an error, so a
+      to fail. A check that times out counts as a miss. Each row ends in a
+      PASS or FAIL line that make mutation gates against the listed misses
+      of tests/known_failures_mutation.txt. A row whose line is no longer found is an error, so a
       rewritten line has to be carried into the table by hand.
 """
 
@@ -210,6 +212,9 @@ def run(args):
     for line, caught in outcomes:
         print(line)
         missed += not caught
+    # one result line per row for scripts/known_failures.py
+    for row, (_, caught) in zip(selected, outcomes):
+        print(f"{'PASS' if caught else 'FAIL'} mutation_row_{row['id']}")
     print(f"mutation: {len(selected) - missed} passed, {missed} failed")
     return 1 if missed else 0
 

@@ -275,7 +275,7 @@ case $what in
   sim)    build_all; run_sim ;;
   lanes)  build_verilator tb_lanes $common $models $link $lanes tests/unit/lanes/tb_lanes.sv ||
             fail "verilator build tb_lanes"
-          run_tb "tb_lanes verilator" "$out/tb_lanes/Vtb_lanes" +seed="$seed" ;;
+          run_tb "tb_lanes verilator" "$out/tb_lanes/Vtb_lanes" +seed="$seed" +stop_on_error ;;
   faults) build_all; run_faults ;;
   synth)  run_synth ;;
   all)    run_lint; build_all; run_sim; run_faults; run_synth ;;
