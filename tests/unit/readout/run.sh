@@ -146,6 +146,8 @@ if [ ${#cases[@]} -eq 0 ]; then
   cases=($(ls "$out/cases"))
 fi
 
+# A failing case stops the run, because a broken core makes every later
+# case wait for its timeout.
 passed=0
 failed=0
 for name in "${cases[@]}"; do
@@ -155,8 +157,9 @@ for name in "${cases[@]}"; do
   else
     [ -f "$dir/results.txt" ] || echo "FAIL $name: simulation failed, see $dir/sim.log"
     failed=$((failed + 1))
+    break
   fi
 done
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $(( ${#cases[@]} - passed - failed )) not run"
 [ "$failed" -eq 0 ]
