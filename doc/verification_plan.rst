@@ -559,7 +559,9 @@ Synthesis and packing   Yosys with read_slang and synth_ecp5 on the top
                         level, nextpnr packs it with the pin plan, each port
                         has its pin and I/O standard, and the three strobe
                         registers are in their input cells
-Mutation check          Every planted fault is caught
+Mutation check          Every planted fault is caught by its row's check,
+                        or listed with its reason in
+                        tests/known_failures_mutation.txt
 ======================  ====================================================
 
 The mutation check plants at least three faults in copies of the design, one
@@ -568,7 +570,17 @@ catch each one. A script draws the lines and picks each fault from a fixed
 list of operators. The table of faults is committed before any run and only
 grows. A row leaves it only if it no longer builds or its logic is deleted, a
 fault follows its line when the line is renamed, moved or rewritten, and a
-fault shown to be equivalent stays listed while another is drawn.
+fault shown to be equivalent stays listed while another is drawn. Each row
+names the cheapest unit run that covers its file, the rows run three side by
+side, and a row whose check times out counts as a miss. A draw can be held
+to the lines that contain a given text, which places a row on one compare.
+
+Turning a loop bound from < to <= makes the loop reach one index past an
+array. In a generate loop or an unrolled one with a constant bound that
+index is outside the array, so the two-state simulations read 0 and drop the
+write, and a unit run passes. make lint (SELRANGE) and read_slang (index-oob)
+reject such a copy where the index is a constant, so CI still fails on it,
+but not in the row's own check. Rows of this kind are listed as misses.
 
 The I/O budget check (scripts/io_budget.py) follows each pin through the
 routed SDF, from its pad to its capture or from its launch to its pad, and

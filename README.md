@@ -61,11 +61,11 @@ the commit they come from.
 
 | Item | Result | Commit |
 |---|---|---|
-| Top-level cases | 29 of 29 pass, no listed miss | e3ad4d9 |
+| Top-level cases | 32 of 32 pass, no listed miss; every case also checks the DAQ frames in wire order against the model's list, with the header fields of each packet | 2daf99d |
 | Line coverage of rtl/ | 97.1 % (3,887 of 4,004 lines) over the 28 cases of that commit, target 90 % | d64a560 |
 | Unit tests with planted faults | all pass (common FIFO, lanes with the start-up sequence faults, exchange with five broken copies and four placements, readout with four planted faults, Ethernet, control with the in-flight refusal and silent lane faults) | e3ad4d9 |
 | CI in a clean clone with an empty HOME | `make test` passes in 14 min 53 s | e3ad4d9 |
-| Planted faults (mutation table) | 4 of 4 caught | e3ad4d9 |
+| Planted faults (mutation table) | 13 rows run three side by side in 8 min 35 s here (JOBS=3, against 3 min 37 s for the first four rows one at a time): 10 caught, 3 listed in tests/known_failures_mutation.txt (row 8 equivalent, rows 10 and 11 caught by make lint and read_slang but not by their own checks) | 5efe91a |
 | Ordering checks and four-state run | the two ordering assertions never fire in the top-level cases and each fires on its planted fault, as does the DAQ port without its abort in reset_core_in_packet; the Icarus run checks 26 control output bits for at least 20 us after reset and catches a planted X on phy_mdio | e3ad4d9 |
 | Pin plan | frozen; check against the Trellis I/O database passes and fails on eleven broken copies | ef6775b |
 | Murphi models | `make model` from a clean clone: exchange 6.48 M states in 59 s without error (decisions only, 124 k); slots 1.55 M states (safety, 109 s), 79 k (liveness), 2.06 M (long copy, 94 s) without error; all nine broken copies caught; 8 min 31 s in all (the slot model has the hub's reservation cycle since e9c1530) | d64a560 |
@@ -216,6 +216,13 @@ commit d64a560; nextpnr counts a few more once it packs them.
     - The strobe window cases take the core clock edges exactly on the
       machine clock edges, as the PLL model places them, so the 0.7 ns edge
       error of the budget is not simulated.
+    - Three planted-fault rows survive their own unit runs and are listed
+      misses: one equivalent, and two loop bounds turned from < to <= in
+      generate loops, whose extra iteration touches only elements that do
+      not exist. make lint and read_slang reject those two copies. The
+      planted faults now take about 8.6 minutes of CPU-limited wall time
+      here against 3.6 before, and no clean-clone CI run has been made
+      since they were added.
 
 ## Packages
 
