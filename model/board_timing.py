@@ -44,6 +44,41 @@ REG_LATENCY_NS = 5000.0            # request sent to register written
 REG_EXECUTE_NS = 2500.0            # request sent to command executed
 LINK_RELOCK_NS = 30000.0           # core released to its lanes relocked
 
+# ============================================================================
+# Exchange cycles of the RTL
+# ============================================================================
+# Lowest and highest count in 240 Mb/s bit periods (half a core cycle) over
+# twenty input phases, as measured at the pins of flag_exchange by
+# tests/unit/exchange/tb_exchange_timing.sv, which fails on any difference.
+# A message ends with the last bit of its end word at the pin, its body
+# starts with the first bit of the word after the tag, and a decision counts
+# from the edge at which the map and transmitters see it.
+BIT_NS = SLOW_WORD_NS / 20
+EXCHANGE_BITS = {
+    "rx_flags":     (39, 48),      # flags message end to its decision
+    "rx_north":     (39, 48),      # neighbor message end to its decision
+    "rx_east":      (39, 48),
+    "rx_south":     (39, 48),
+    "rx_west":      (39, 48),
+    "tx_side":      (66, 86),      # own flags decision to east or west body
+    "tx_relay":     (68, 88),      # last of own, east, west to the body
+    "map_last":     (8, 8),        # last decision to the map
+    "relay_action": (70, 104),     # relay deadline to a message body
+    "map_action":   (10, 16),      # map deadline to the map
+    "tx_gap":       (0, 0),        # end of a message to the next start
+    "tx_queue":     (40, 40),      # end of a message to a waiting body
+    "side_tail":    (100, 100),    # east or west body to the message end
+    "relay_tail":   (140, 140),    # north or south body to the message end
+}
+ACCEPT_SAMPLE_NS = 4 * CORE_NS     # strobe at the pin to the sampled accept
+CABLE_NS = 50.0                    # neighbor cable (assumed)
+
+
+def exchange_ns(name, highest=True):
+    low, high = EXCHANGE_BITS[name]
+    return (high if highest else low) * BIT_NS
+
+
 UNCERTAIN = "uncertain"
 
 # header word 9: neighbor lanes in bits 3 to 0, the flag lane in bit 4

@@ -79,6 +79,26 @@ run_sim() {
     fail "tb_exchange catches a planted wrong map"
   fi
 
+  # Pin-to-pin cycle counts against the model's figures, then a log with
+  # one figure changed, which the comparison must refuse.
+  verilator --binary --timing -Wno-fatal --timescale 1ps/1ps -j "$jobs" --top tb_exchange_timing \
+    -Mdir "$out/tb_exchange_timing" $package $models $link $exchange \
+    tests/unit/exchange/tb_exchange_timing.sv > "$out/timing_build.log" 2>&1
+  timeout 600 "$out/tb_exchange_timing/Vtb_exchange_timing" > "$out/timing.log" 2>&1
+  grep -E '^figure|FAIL' "$out/timing.log"
+  if python3 tests/unit/exchange/check_timing.py "$out/timing.log"; then
+    pass "tb_exchange_timing agrees with model/board_timing.py"
+  else
+    fail "tb_exchange_timing agrees with model/board_timing.py"
+  fi
+  awk '/^figure rx_flags / { $4 = $4 + 1 } { print }' "$out/timing.log" > "$out/timing_changed.log"
+  if ! cmp -s "$out/timing.log" "$out/timing_changed.log" &&
+     ! python3 tests/unit/exchange/check_timing.py "$out/timing_changed.log" > /dev/null; then
+    pass "check_timing.py refuses a changed figure"
+  else
+    fail "check_timing.py refuses a changed figure"
+  fi
+
   # The transmitter's staged encoder against the receiver's table, then a
   # copy with one 3b/4b flip wrong.
   local broken=$out/tb_link_tx_broken
