@@ -5,7 +5,7 @@
 PYTHON       ?= python3
 MODEL_OUTPUT ?= build/model
 
-.PHONY: cases model-test model-figures
+.PHONY: cases model-test model-figures burst-search
 
 # testbench cases, written only by the generator
 cases:
@@ -33,3 +33,8 @@ model-figures:
 	    $(MODEL_OUTPUT)/rate_prim_timeout_20.txt \
 	    $(MODEL_OUTPUT)/rate_accepted_100k.txt \
 	    $(MODEL_OUTPUT)/rate_window_5x5.txt $(MODEL_OUTPUT)/reduction.txt
+
+# worst legal accept burst for the relay and the map, at the RTL's exchange
+# cycles and the register defaults, written to a committed file
+burst-search:
+	$(PYTHON) model/burst_search.py --out model/burst_search.txt

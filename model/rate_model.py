@@ -34,6 +34,173 @@ P_MEDIUM = 0.10
 
 
 # ============================================================================
+# Exchange timeline, RTL cycles
+# ============================================================================
+# Times count 240 Mb/s bit periods (4.17 ns), so a BX is 6 bits, a lane word
+# 20 and a core cycle 2. The tower-flag lane sends a flags message at the
+# first message boundary at which it is ready, with one idle word before
+# every message, and fills the lane with primitives messages otherwise. The
+# primitives queue is taken as never empty, which is the worst case for the
+# flags. offset is the first boundary at or after the first flags message
+# is ready, in bits after it (0 to 199), and sets the phase of the lane.
+BX_BITS = 6
+WORD_BITS = 20
+CYCLE_BITS = 2
+FLAGS_READY_BITS = int(round(bt.FLAG_LATENCY_NS / bt.BIT_NS))
+FLAGS_SLOT_BITS = 11 * WORD_BITS           # idle word and 10-word message
+PRIM_SLOT_BITS = 10 * WORD_BITS            # idle word and 9-word message
+CABLE_BITS = int(round(bt.CABLE_NS / bt.BIT_NS))
+SAMPLE_BITS = int(round(bt.ACCEPT_SAMPLE_NS / bt.BIT_NS))
+OFFSETS = range(PRIM_SLOT_BITS)
+# Each figure is rounded to a whole bit at the pins, and the map is seen at
+# a core edge, so the comparison with a run allows one core cycle per step
+# of the longest chain (flags, side, relay, map) on top of the model's own
+# range (ardeer-srp Specification, section 6.3).
+EXCHANGE_TOLERANCE_NS = 4 * bt.CORE_NS
+
+
+def figure_bits(name, highest=True):
+    low, high = bt.EXCHANGE_BITS[name]
+    return high if highest else low
+
+
+def flags_ends(accept_bits, offset):
+    """End of each flags message at the board, in bits."""
+    ends = []
+    for k, accept in enumerate(accept_bits):
+        ready = accept + FLAGS_READY_BITS
+        if k == 0:
+            boundary = ready + offset
+        else:
+            boundary = ends[-1]
+            if ready > boundary:
+                boundary += PRIM_SLOT_BITS * -(-(ready - boundary)
+                                               // PRIM_SLOT_BITS)
+        ends.append(boundary + FLAGS_SLOT_BITS)
+    return ends
+
+
+def side_chain(flag_ends, highest=True):
+    """Own flags decided, east or west body start at the neighbor board and
+    the decision of that message at the board that receives it. A message
+    ready while the one before is on the line waits for it, its idle word,
+    its own start word and its tag."""
+    decided = [end + figure_bits("rx_flags", highest) for end in flag_ends]
+    starts, arrivals = [], []
+    for k, d in enumerate(decided):
+        start = d + figure_bits("tx_side", highest)
+        if k:
+            start = max(start, starts[-1] + figure_bits("side_tail")
+                        + figure_bits("tx_queue", highest))
+        starts.append(start)
+        arrivals.append(start + figure_bits("side_tail") + CABLE_BITS
+                        + figure_bits("rx_east", highest))
+    return decided, starts, arrivals
+
+
+def relay_chain(accept_bits, ready, relay_deadline, highest=True):
+    """North or south body start at the relaying board, whether it went at
+    the relay deadline, and its decision at the board that receives it."""
+    starts, late, arrivals = [], [], []
+    for k, (accept, r) in enumerate(zip(accept_bits, ready)):
+        due = accept + CYCLE_BITS * relay_deadline
+        if r < due:
+            start = r + figure_bits("tx_relay", highest)
+        else:
+            start = (due + (SAMPLE_BITS if highest else 0)
+                     + figure_bits("relay_action", highest))
+        if k:
+            start = max(start, starts[-1] + figure_bits("relay_tail")
+                        + figure_bits("tx_queue", highest))
+        starts.append(start)
+        late.append(r >= due)
+        arrivals.append(start + figure_bits("relay_tail") + CABLE_BITS
+                        + figure_bits("rx_north", highest))
+    return starts, late, arrivals
+
+
+def map_times(accept_bits, inputs, map_deadline, highest=True):
+    """Map made and whether it was made at the map deadline."""
+    made, at_deadline = [], []
+    for accept, last in zip(accept_bits, inputs):
+        due = accept + CYCLE_BITS * map_deadline
+        if last < due:
+            made.append(last + figure_bits("map_last", highest))
+            at_deadline.append(False)
+        else:
+            made.append(due + (SAMPLE_BITS if highest else 0)
+                        + figure_bits("map_action", highest))
+            at_deadline.append(True)
+    return made, at_deadline
+
+
+def exchange_timeline(accept_bx, offsets, relay_deadline=588,
+                      map_deadline=720, highest=True):
+    """Timeline of a burst for one board and its eight neighbors.
+
+    offsets gives the flag-lane offset of each board: "own", "east", "west"
+    (the boards whose side messages this board takes), "north" and "south"
+    (the relaying boards) and "northwest", "northeast", "southwest",
+    "southeast" (the boards whose side messages they relay). Every board has
+    this board's RTL cycles. Times are bits after the first accept."""
+    accepts = [BX_BITS * bx for bx in accept_bx]
+    chains = {}
+    for board, offset in offsets.items():
+        chains[board] = side_chain(flags_ends(accepts, offset), highest)
+    own = chains["own"][0]
+    result = {"accepts": accepts, "own": own,
+              "side_start": chains["own"][1]}
+    inputs = [max(own[k], chains["east"][2][k], chains["west"][2][k])
+              for k in range(len(accepts))]
+    for relay, west, east in (("north", "northwest", "northeast"),
+                              ("south", "southwest", "southeast")):
+        ready = [max(chains[relay][0][k], chains[west][2][k],
+                     chains[east][2][k]) for k in range(len(accepts))]
+        starts, late, arrivals = relay_chain(accepts, ready, relay_deadline,
+                                             highest)
+        result[relay] = dict(ready=ready, start=starts, late=late)
+        inputs = [max(i, a) for i, a in zip(inputs, arrivals)]
+    # this board's own north and south messages relay its east and west
+    # neighbors' corners
+    own_ready = [max(own[k], chains["east"][2][k], chains["west"][2][k])
+                 for k in range(len(accepts))]
+    starts, late, _ = relay_chain(accepts, own_ready, relay_deadline, highest)
+    result["relay"] = dict(ready=own_ready, start=starts, late=late)
+    result["map"], result["map_at_deadline"] = map_times(
+        accepts, inputs, map_deadline, highest)
+    return result
+
+
+def exchange_times(accept_bx, relay_deadline=588, map_deadline=720):
+    """Earliest and latest relay start and map of every event, in ns after
+    its accept, over every flag-lane offset shared by all boards and over
+    the lowest and highest RTL cycles. Long runs compare the RTL's times
+    with these ranges, widened by EXCHANGE_TOLERANCE_NS."""
+    low = [None] * len(accept_bx)
+    high = [None] * len(accept_bx)
+    for offset in OFFSETS:
+        boards = dict.fromkeys(BOARDS, offset)
+        for highest, keep in ((False, low), (True, high)):
+            timeline = exchange_timeline(accept_bx, boards, relay_deadline,
+                                         map_deadline, highest)
+            pick = max if highest else min
+            for k, accept in enumerate(timeline["accepts"]):
+                relay = timeline["relay"]["start"][k] - accept
+                made = timeline["map"][k] - accept
+                if keep[k] is None:
+                    keep[k] = (relay, made)
+                else:
+                    keep[k] = (pick(keep[k][0], relay), pick(keep[k][1], made))
+    return [dict(relay_ns=(lo[0] * bt.BIT_NS, hi[0] * bt.BIT_NS),
+                 map_ns=(lo[1] * bt.BIT_NS, hi[1] * bt.BIT_NS))
+            for lo, hi in zip(low, high)]
+
+
+BOARDS = ("own", "east", "west", "north", "south", "northwest", "northeast",
+          "southwest", "southeast")
+
+
+# ============================================================================
 # Trigger
 # ============================================================================
 class Trigger:
