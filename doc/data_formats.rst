@@ -327,8 +327,8 @@ Address  Name              Mode  Contents
 0x1001   BOARD_ID          CFG   Bits 7..0
 0x1002   NEIGHBOR_ABSENT   CFG   Bits 7..0, one per part
 0x1003   CLASS_TABLE       CFG   Bits 15..0, default 0xAA50
-0x1004   MAP_DEADLINE      CFG   Core cycles, default 720 (6.0 us)
-0x1005   RELAY_DEADLINE    CFG   Core cycles, default 588 (4.9 us)
+0x1004   MAP_DEADLINE      CFG   Core cycles, default 750 (6.25 us)
+0x1005   RELAY_DEADLINE    CFG   Core cycles, default 608 (5.07 us)
 0x1006   THROTTLE          CFG   Bits 4..0 warning level (10), 12..8 busy
                                  level (12)
 0x1007   BX_PHASE          CFG   Bits 1..0, core cycle of the BX that

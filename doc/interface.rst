@@ -308,12 +308,12 @@ Address  Name             Mode  Reset       Fields and effect
 0x1002   NEIGHBOR_ABSENT  CFG   0           Bits 7 to 0, one per neighbor part
 0x1003   CLASS_TABLE      CFG   0x0000AA50  Bits 15 to 0, two bits per flag
                                             value
-0x1004   MAP_DEADLINE     CFG   0x000002D0  Bits 15 to 0, core cycles after the
-                                            accept (720). At most 752 for the
+0x1004   MAP_DEADLINE     CFG   0x000002EE  Bits 15 to 0, core cycles after the
+                                            accept (750). At most 756 for the
                                             6.4 us limit
-0x1005   RELAY_DEADLINE   CFG   0x0000024C  Bits 15 to 0, core cycles after the
-                                            accept (588). At most MAP_DEADLINE -
-                                            111
+0x1005   RELAY_DEADLINE   CFG   0x00000260  Bits 15 to 0, core cycles after the
+                                            accept (608). At most MAP_DEADLINE -
+                                            136
 0x1006   THROTTLE         CFG   0x00000C0A  Bits 4 to 0 warning level (10), 12
                                             to 8 busy level (12). A level above
                                             16 never asserts its line

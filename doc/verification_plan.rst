@@ -326,7 +326,21 @@ map_guard                No cable on the flag lane   All 24 towers forced and
                          lanes                       missing, maps at least 32
                                                      core cycles after their
                                                      accepts, error line high
+burst_0_3_25             The worst legal burst,      Every map within 6.4 us
+                         accepts at 0, 3 and 25 BX   of its accept at the pin,
+                         after an accept whose       no north or south body
+                         primitives fill the flag    released by the relay
+                         lane, neighbor messages at  deadline, no forced tower
+                         the RTL's exchange counts
 =======================  ==========================  =========================
+
+The burst_0_3_25 case keeps its inputs only 0.1 us from the deadlines, not
+0.5 us, because its neighbor messages follow the exchange counts of the RTL
+(ardeer-srp Specification, section 6.2). Its testbench lanes start each
+message on their own word grid, up to one word after the model. The latency
+judge is seen to fail on two copies of the case (make sim-latency-fault, part
+of the self-test), one with the map limit cut to 6.0 us and one with
+RELAY_DEADLINE cut to 576 cycles.
 
 The model ends the silent state of a lane when the start word arrives on the
 lane, and the design ends it when the bank writer takes that word from the

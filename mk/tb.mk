@@ -40,7 +40,8 @@ TB_SIM       := $(TB_BUILD)/obj/Vtb_top
 TB_COV_SIM   := $(TB_BUILD)/obj_cov/Vtb_top
 TB_CASE_DIRS  = $(sort $(patsubst %/stimulus.txt,%,$(wildcard $(TB_CASES)/*/stimulus.txt)))
 
-.PHONY: sim sim-all sim-selftest sim-icarus sim-order-faults sim-daq-fault coverage tb-unit tb-check-sources
+.PHONY: sim sim-all sim-selftest sim-icarus sim-order-faults sim-daq-fault sim-latency-fault coverage tb-unit \
+        tb-check-sources
 
 tb-check-sources:
 	@for f in $(TB_ALL_SOURCES); do \
@@ -71,10 +72,31 @@ sim-all: $(TB_SIM)
 	  --jobs $(TB_JOBS) --summary $(TB_CASE_DIRS)
 
 # The ordering checks' planted faults, then the judge's planted difference
-sim-selftest: $(TB_SIM) sim-order-faults sim-daq-fault
+sim-selftest: $(TB_SIM) sim-order-faults sim-daq-fault sim-latency-fault
 	@test -d $(TB_CASES)/$(TB_SELFTEST_CASE) || { echo "FAIL: no case $(TB_SELFTEST_CASE)"; exit 1; }
 	@$(PYTHON) $(TB_ROOT)/tb/run_cases.py --sim $(TB_SIM) --out $(TB_BUILD) --timeout $(TB_TIMEOUT) \
 	  --selftest $(TB_CASES)/$(TB_SELFTEST_CASE)
+
+# Two copies of the worst burst case, one with the map limit cut to 6.0 us
+# and one with RELAY_DEADLINE cut to 576 cycles, each of which the latency
+# judge must fail
+TB_LATENCY_CASE ?= burst_0_3_25
+sim-latency-fault: $(TB_SIM)
+	@test -d $(TB_CASES)/$(TB_LATENCY_CASE) || { echo "FAIL: no case $(TB_LATENCY_CASE)"; exit 1; }
+	@rm -rf $(TB_BUILD)/latency_fault && mkdir -p $(TB_BUILD)/latency_fault/limit $(TB_BUILD)/latency_fault/relay
+	@sed 's/^map_limit .*/map_limit 6000/' $(TB_CASES)/$(TB_LATENCY_CASE)/expected.txt \
+	  > $(TB_BUILD)/latency_fault/limit/expected.txt
+	@cp $(TB_CASES)/$(TB_LATENCY_CASE)/stimulus.txt $(TB_BUILD)/latency_fault/limit/
+	@cp $(TB_CASES)/$(TB_LATENCY_CASE)/expected.txt $(TB_BUILD)/latency_fault/relay/
+	@sed 's/^config 1005 .*/config 1005 00000240/' $(TB_CASES)/$(TB_LATENCY_CASE)/stimulus.txt \
+	  > $(TB_BUILD)/latency_fault/relay/stimulus.txt
+	@$(PYTHON) $(TB_ROOT)/tb/run_cases.py --sim $(TB_SIM) --out $(TB_BUILD)/latency_fault/out \
+	  --timeout $(TB_TIMEOUT) --jobs 2 $(TB_BUILD)/latency_fault/limit $(TB_BUILD)/latency_fault/relay \
+	  > $(TB_BUILD)/latency_fault/verdict.txt 2>&1; \
+	if grep -q '^FAIL limit: map of accept' $(TB_BUILD)/latency_fault/verdict.txt && \
+	   grep -q '^FAIL relay: nbr_[ns] message released by the relay deadline' $(TB_BUILD)/latency_fault/verdict.txt; then \
+	  echo "PASS latency judge fails a cut map limit and a cut relay deadline"; \
+	else cat $(TB_BUILD)/latency_fault/verdict.txt; echo "FAIL latency judge self-test"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Line coverage of the RTL

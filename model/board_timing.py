@@ -60,13 +60,13 @@ EXCHANGE_BITS = {
     "rx_east":      (39, 48),
     "rx_south":     (39, 48),
     "rx_west":      (39, 48),
-    "tx_side":      (66, 86),      # own flags decision to east or west body
-    "tx_relay":     (68, 88),      # last of own, east, west to the body
+    "tx_side":      (26, 46),      # own flags decision to east or west body
+    "tx_relay":     (28, 48),      # last of own, east, west to the body
     "map_last":     (8, 8),        # last decision to the map
-    "relay_action": (70, 104),     # relay deadline to a message body
+    "relay_action": (30, 64),      # relay deadline to a message body
     "map_action":   (10, 16),      # map deadline to the map
-    "tx_gap":       (0, 0),        # end of a message to the next start
-    "tx_queue":     (40, 40),      # end of a message to a waiting body
+    "tx_gap":       (20, 20),      # end of a message to the next start
+    "tx_queue":     (60, 60),      # end of a message to a waiting body
     "side_tail":    (100, 100),    # east or west body to the message end
     "relay_tail":   (140, 140),    # north or south body to the message end
 }
@@ -121,8 +121,10 @@ class Message:
     lost: bool = False
     payload: list = None
 
+    rx_ns: float = RX_LATENCY_NS
+
     def arrival(self):
-        return self.end + RX_LATENCY_NS
+        return self.end + self.rx_ns
 
 
 @dataclass(eq=False)
@@ -563,6 +565,9 @@ class CaseSpec:
     sample_edges: bool = False                         # strobe timing lines
     levels: list = field(default_factory=list)         # (line, value, t, t)
     end_limit_ns: float = None
+    rtl_neighbors: bool = False                        # neighbors at RTL timing
+    margin_ns: float = MARGIN_NS                       # from deadlines
+    map_limit_ns: float = None                         # judged by the testbench
 
 
 # ============================================================================
@@ -622,12 +627,12 @@ class Epoch:
     events: list = field(default_factory=list)
 
 
-def _deadline_state(decision, deadline, what):
+def _deadline_state(decision, deadline, what, margin=MARGIN_NS):
     """Input state when its deadline passes, with the time it is decided."""
     if decision.state == srp.PRESENT:
-        if decision.low <= deadline - MARGIN_NS:
+        if decision.low <= deadline - margin:
             return srp.PRESENT, decision.low, decision.low
-        if decision.low >= deadline + MARGIN_NS:
+        if decision.low >= deadline + margin:
             return srp.MISSING, deadline, deadline
         raise CaseError("%s arrives %.0f ns from its deadline"
                         % (what, decision.low - deadline))
@@ -903,6 +908,10 @@ class BoardRun:
         schedule_fifo(ew_nominal, SLOW_WORD_NS, flushes)
         ew_arrival = {m.event.index: m.arrival() for m in ew_nominal
                       if m.start is not None}
+        if self.spec.rtl_neighbors:
+            ew_ready, ns_ready = self._rtl_neighbors(flags_end)
+            for msg in flag_lane:
+                msg.rx_ns = exchange_ns("rx_flags")
 
         for link in srp.LINKS:
             if link in self.spec.dead_links:
@@ -926,11 +935,15 @@ class BoardRun:
                 tokens, good = bad_message_tokens(payload, fault)
                 if link in ("nbr_e", "nbr_w"):
                     ready = ew_ready[ev.index]
+                elif self.spec.rtl_neighbors:
+                    ready = ns_ready[ev.index]
                 else:
                     ready = max(flags_end[ev.index] + RX_LATENCY_NS,
                                 ew_arrival.get(ev.index, 0.0))
                 msg = Message(link, link, ev, tokens, good, ready,
                               number=ev.number)
+                if self.spec.rtl_neighbors:
+                    msg.rx_ns = exchange_ns("rx_north")
                 msg.payload = payload
                 lane_msgs.append(msg)
             self.messages += schedule_fifo(lane_msgs, SLOW_WORD_NS, flushes)
@@ -958,6 +971,30 @@ class BoardRun:
                 lane_msgs.append(msg)
             self.messages += schedule_fifo(lane_msgs, FRAME_WORD_NS, flushes,
                                            self.group_stops.get(group, ()))
+
+    def _rtl_neighbors(self, flags_end):
+        """Start of every neighbor message at this board's pins, for
+        neighbor boards whose tower-flag lanes end each flags message when
+        this board's does and that receive and send with the exchange
+        cycles of the RTL. A message goes whole from its start here, so it
+        ends where the held message of the RTL would."""
+        import rate_model as rm
+        order = [ev for ev in self.events if ev.index in flags_end]
+        ends = [flags_end[ev.index] / BIT_NS for ev in order]
+        accepts = [ev.time / BIT_NS for ev in order]
+        relay_deadline = order[0].cfg.relay_deadline if order else 0
+        decided, starts, arrivals = rm.side_chain(ends)
+        side_end = [s + rm.figure_bits("side_tail") + rm.CABLE_BITS
+                    for s in starts]
+        ready = [max(d, a) for d, a in zip(decided, arrivals)]
+        relay_starts, _, _ = rm.relay_chain(accepts, ready, relay_deadline)
+        relay_end = [s + rm.figure_bits("relay_tail") + rm.CABLE_BITS
+                     for s in relay_starts]
+        side = {ev.index: e * BIT_NS - 7 * SLOW_WORD_NS
+                for ev, e in zip(order, side_end)}
+        relay = {ev.index: e * BIT_NS - 9 * SLOW_WORD_NS
+                 for ev, e in zip(order, relay_end)}
+        return side, relay
 
     # ------------------------------------------------------------------
     def _lane_entries(self, lane, epoch, kind=None):
@@ -1035,12 +1072,14 @@ class BoardRun:
             deadline = map_deadline(ev)
             relay = ev.time + cfg.relay_deadline * CORE_NS
 
+            margin = self.spec.margin_ns
             at_map = {name: _deadline_state(d, deadline,
-                                            "event %d %s" % (ev.number, name))
+                                            "event %d %s" % (ev.number, name),
+                                            margin)
                       for name, d in inputs.items()}
             latest_high = max(high for _, _, high in at_map.values())
             latest_low = max(low for _, low, _ in at_map.values())
-            if latest_high <= deadline - MARGIN_NS:
+            if latest_high <= deadline - margin:
                 made_at_deadline = False
             elif latest_low >= deadline:
                 made_at_deadline = True
@@ -1051,7 +1090,7 @@ class BoardRun:
 
             at_relay = {name: _deadline_state(inputs[name], relay,
                                               "event %d %s relay"
-                                              % (ev.number, name))
+                                              % (ev.number, name), margin)
                         for name in ("own", "W", "E") if name in inputs}
             own_valid = at_relay["own"][0] == srp.PRESENT
             west_valid = "W" in at_relay and at_relay["W"][0] == srp.PRESENT

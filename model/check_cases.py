@@ -320,6 +320,9 @@ def check_case(case, stimulus_lines, expected_lines):
             regs.append(int(f[1], 16))
         elif f[0] in ("throttle_max_outstanding", "check_no_fragment"):
             int(f[1])
+        elif f[0] == "map_limit":
+            if len(f) != 2 or not 0 < float(f[1]):
+                fail(case, "map_limit line %s" % " ".join(f[1:]))
         elif f[0] == "throttle":
             if (len(f) != 5 or f[1] not in THROTTLE_LINES
                     or f[2] not in ("0", "1")

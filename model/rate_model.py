@@ -52,11 +52,12 @@ PRIM_SLOT_BITS = 10 * WORD_BITS            # idle word and 9-word message
 CABLE_BITS = int(round(bt.CABLE_NS / bt.BIT_NS))
 SAMPLE_BITS = int(round(bt.ACCEPT_SAMPLE_NS / bt.BIT_NS))
 OFFSETS = range(PRIM_SLOT_BITS)
-# Each figure is rounded to a whole bit at the pins, and the map is seen at
-# a core edge, so the comparison with a run allows one core cycle per step
-# of the longest chain (flags, side, relay, map) on top of the model's own
-# range (ardeer-srp Specification, section 6.3).
-EXCHANGE_TOLERANCE_NS = 4 * bt.CORE_NS
+# A testbench starts every input message on its lane's word grid, up to a
+# word after the time it was given, and only the last input of an event
+# decides its map. Each figure is rounded to a whole bit at the pins and
+# the map is seen at a core edge, a core cycle for each of the four steps
+# of the longest chain (ardeer-srp Specification, section 6.3).
+EXCHANGE_TOLERANCE_NS = bt.SLOW_WORD_NS + 4 * bt.CORE_NS
 
 
 def figure_bits(name, highest=True):
@@ -64,11 +65,21 @@ def figure_bits(name, highest=True):
     return high if highest else low
 
 
-def flags_ends(accept_bits, offset):
-    """End of each flags message at the board, in bits."""
+def flags_ends(accept_bits, offset, backlog=True):
+    """End of each flags message at the board, in bits. Without a backlog
+    the lane carries no primitives, offset (0 to 19) places the word
+    boundaries, and a flags message starts at the first boundary at which
+    it is ready and the idle word after the message before it has passed."""
     ends = []
     for k, accept in enumerate(accept_bits):
         ready = accept + FLAGS_READY_BITS
+        if not backlog:
+            grid = accept_bits[0] + FLAGS_READY_BITS + offset
+            start = grid + WORD_BITS * -(-(ready - grid) // WORD_BITS)
+            if k:
+                start = max(start, ends[-1] + WORD_BITS)
+            ends.append(start + FLAGS_SLOT_BITS - WORD_BITS)
+            continue
         if k == 0:
             boundary = ready + offset
         else:
@@ -134,8 +145,10 @@ def map_times(accept_bits, inputs, map_deadline, highest=True):
     return made, at_deadline
 
 
-def exchange_timeline(accept_bx, offsets, relay_deadline=588,
-                      map_deadline=720, highest=True):
+def exchange_timeline(accept_bx, offsets,
+                      relay_deadline=srp.Config.relay_deadline,
+                      map_deadline=srp.Config.map_deadline, highest=True,
+                      backlog=True):
     """Timeline of a burst for one board and its eight neighbors.
 
     offsets gives the flag-lane offset of each board: "own", "east", "west"
@@ -146,7 +159,8 @@ def exchange_timeline(accept_bx, offsets, relay_deadline=588,
     accepts = [BX_BITS * bx for bx in accept_bx]
     chains = {}
     for board, offset in offsets.items():
-        chains[board] = side_chain(flags_ends(accepts, offset), highest)
+        chains[board] = side_chain(flags_ends(accepts, offset, backlog),
+                                   highest)
     own = chains["own"][0]
     result = {"accepts": accepts, "own": own,
               "side_start": chains["own"][1]}
@@ -171,26 +185,29 @@ def exchange_timeline(accept_bx, offsets, relay_deadline=588,
     return result
 
 
-def exchange_times(accept_bx, relay_deadline=588, map_deadline=720):
+def exchange_times(accept_bx, relay_deadline=srp.Config.relay_deadline,
+                   map_deadline=srp.Config.map_deadline):
     """Earliest and latest relay start and map of every event, in ns after
     its accept, over every flag-lane offset shared by all boards and over
-    the lowest and highest RTL cycles. Long runs compare the RTL's times
-    with these ranges, widened by EXCHANGE_TOLERANCE_NS."""
+    the lowest and highest RTL cycles. The earliest takes an idle flag lane
+    and the latest a primitives message always ready. Long runs compare the
+    RTL's times with these ranges, widened by EXCHANGE_TOLERANCE_NS."""
     low = [None] * len(accept_bx)
     high = [None] * len(accept_bx)
-    for offset in OFFSETS:
+    readings = [(offset, False, low) for offset in range(WORD_BITS)]
+    readings += [(offset, True, high) for offset in OFFSETS]
+    for offset, highest, keep in readings:
         boards = dict.fromkeys(BOARDS, offset)
-        for highest, keep in ((False, low), (True, high)):
-            timeline = exchange_timeline(accept_bx, boards, relay_deadline,
-                                         map_deadline, highest)
-            pick = max if highest else min
-            for k, accept in enumerate(timeline["accepts"]):
-                relay = timeline["relay"]["start"][k] - accept
-                made = timeline["map"][k] - accept
-                if keep[k] is None:
-                    keep[k] = (relay, made)
-                else:
-                    keep[k] = (pick(keep[k][0], relay), pick(keep[k][1], made))
+        timeline = exchange_timeline(accept_bx, boards, relay_deadline,
+                                     map_deadline, highest, backlog=highest)
+        pick = max if highest else min
+        for k, accept in enumerate(timeline["accepts"]):
+            relay = timeline["relay"]["start"][k] - accept
+            made = timeline["map"][k] - accept
+            if keep[k] is None:
+                keep[k] = (relay, made)
+            else:
+                keep[k] = (pick(keep[k][0], relay), pick(keep[k][1], made))
     return [dict(relay_ns=(lo[0] * bt.BIT_NS, hi[0] * bt.BIT_NS),
                  map_ns=(lo[1] * bt.BIT_NS, hi[1] * bt.BIT_NS))
             for lo, hi in zip(low, high)]

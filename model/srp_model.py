@@ -219,8 +219,8 @@ class Config:
     board_id: int = 0
     neighbor_absent: int = 0
     class_table: int = 0xAA50
-    map_deadline: int = 720
-    relay_deadline: int = 588
+    map_deadline: int = 750
+    relay_deadline: int = 608
     warning_level: int = 10
     busy_level: int = 12
     bx_phase: int = 1

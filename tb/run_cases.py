@@ -123,7 +123,8 @@ def parse_tokens(fields, line_number):
 def parse_stimulus(path):
     case = {
         'options': {'skew': {}, 'drift': {}, 'rx_drift': {}, 'end_ns': None, 'strobe_delay_ps': None,
-                    'no_cable': set(), 'clock_start_check': False, 'map_guard_check': False},
+                    'no_cable': set(), 'clock_start_check': False, 'map_guard_check': False,
+                    'latency_check': False},
         'config': [], 'strobes': [], 'messages': {}, 'regs': [], 'resets': [], 'pauses': [], 'seed': 0,
     }
     for number, fields in content_lines(path):
@@ -224,7 +225,7 @@ def parse_option(options, fields, number):
         if lane < 24:
             raise CaseError('line %d: no_cable applies to the 240 Mb/s lanes only' % number)
         options['no_cable'].add(lane)
-    elif name in ('clock_start_check', 'map_guard_check'):
+    elif name in ('clock_start_check', 'map_guard_check', 'latency_check'):
         if len(fields) != 3 or fields[2] not in ('0', '1'):
             raise CaseError('line %d: %s takes 0 or 1' % (number, name))
         options[name] = fields[2] == '1'
@@ -279,7 +280,8 @@ def parse_reset(fields, number):
 
 def parse_expected(path):
     expected = {'fragments': [], 'neighbor': {lane: [] for lane in NEIGHBOR_OUT}, 'regs': [],
-                'max_outstanding': None, 'no_fragment': [], 'throttle': [], 'sample_edges': []}
+                'max_outstanding': None, 'no_fragment': [], 'throttle': [], 'sample_edges': [],
+                'map_limit_ns': None}
     for number, fields in content_lines(path):
         keyword = fields[0]
         if keyword == 'fragment':
@@ -337,6 +339,12 @@ def parse_expected(path):
             if bound is not None and not 0 < bound <= 2 * BX_NS:
                 raise CaseError('line %d: bound outside 0 to %d ns' % (number, 2 * BX_NS))
             expected['sample_edges'].append((line_name, value, bx, edge, bound, number))
+        elif keyword == 'map_limit':
+            # map_limit <ns>: every map within the limit of its accept at the pin, and no north
+            # or south message released by the relay deadline
+            if len(fields) != 2:
+                raise CaseError('line %d: map_limit takes one time' % number)
+            expected['map_limit_ns'] = parse_number(fields[1], 'limit', number)
         else:
             raise CaseError('line %d: unknown keyword "%s"' % (number, keyword))
     return expected
@@ -444,7 +452,7 @@ def write_inputs(case, expected, folder, lock_timeout_us=None, lock_wait=True):
             handle.write('strobe_delay %d 0 0\n' % options['strobe_delay_ps'])
         for lane in sorted(options['no_cable']):
             handle.write('no_cable %d 0 0\n' % lane)
-        for name in ('clock_start_check', 'map_guard_check'):
+        for name in ('clock_start_check', 'map_guard_check', 'latency_check'):
             if options[name]:
                 handle.write('%s 1 0 0\n' % name)
         neighbor = sum(len(v) for v in expected['neighbor'].values())
@@ -472,6 +480,35 @@ def read_received(path, keyword):
 def compare_words(expected, received):
     """Positions where the words differ, ???? skipped."""
     return [i for i, (e, r) in enumerate(zip(expected, received)) if e is not None and e != r]
+
+
+def judge_latency(expected, log_text, asked):
+    """Maps within the limit of their accepts, no relay by the deadline."""
+    if not asked:
+        return ['map_limit given without option latency_check']
+    closing = re.findall(r'NOTE latency check: (\d+) maps, (\d+) relays', log_text)
+    t0 = re.findall(r'NOTE T0 is (\d+) ps', log_text)
+    if not closing or not t0:
+        return ['latency check did not run']
+    accepts = expected.get('accepts', [])
+    delay = expected.get('strobe_delay_ps')
+    delay = 2000 if delay is None else delay
+    maps = [int(t) for t in re.findall(r'^(\d+) NOTE latency map slot', log_text, re.M)]
+    relays = re.findall(r'^(\d+) NOTE latency relay lane (\d) late (\d)', log_text, re.M)
+    failures = []
+    if len(maps) != len(accepts) or len(relays) != 2 * len(accepts):
+        failures.append('latency check saw %d maps and %d relays for %d accepts'
+                        % (len(maps), len(relays), len(accepts)))
+    for k, (bx, made) in enumerate(zip(accepts, maps)):
+        after = (made - int(t0[0]) - bx * BX_NS * PS_PER_NS - delay) / 1e6
+        if after * 1000.0 > expected['map_limit_ns']:
+            failures.append('map of accept %d (BX %d) made %.3f us after it, limit %.3f us'
+                            % (k, bx, after, expected['map_limit_ns'] / 1000.0))
+    for made, lane, late in relays:
+        if late != '0':
+            failures.append('%s message released by the relay deadline at %.3f us after T0'
+                            % ('nbr_n' if lane == '0' else 'nbr_s', (int(made) - int(t0[0])) / 1e6))
+    return failures
 
 
 def judge(expected, folder, log_text, return_code, xcheck_us=0):
@@ -506,6 +543,8 @@ def judge(expected, folder, log_text, return_code, xcheck_us=0):
         maps = re.findall(r'NOTE map guard check: (\d+) maps', log_text)
         if not maps or int(maps[0]) == 0:
             failures.append('map guard check did not run or saw no map')
+    if expected.get('map_limit_ns') is not None:
+        failures += judge_latency(expected, log_text, 'latency_check' in wanted)
 
     for line in log_text.splitlines():
         if ' ERROR ' in line or line.startswith('ERROR') or '%Error' in line or '%Fatal' in line:
@@ -693,6 +732,8 @@ def run_case(sim, case_dir, out_root, timeout, expected_override=None, name=None
     except (CaseError, OSError) as error:
         return False, 'FAIL %s: case does not parse: %s' % (name, error), [str(error)]
     write_inputs(case, expected, folder, lock_timeout_us, lock_wait)
+    expected['accepts'] = [bx for bx, kind in sorted(case['strobes']) if kind == 0]
+    expected['strobe_delay_ps'] = case['options']['strobe_delay_ps']
 
     started = time.monotonic()
     log_path = os.path.join(folder, 'sim.log')

@@ -27,6 +27,7 @@ module tb_top;
   logic [4:0] no_cable    = '0;
   logic   clock_start_check = 1'b0;
   logic   map_guard_check   = 1'b0;
+  logic   latency_check     = 1'b0;
 
   int     fd_fragments;
   int     fd_neighbor;
@@ -61,6 +62,7 @@ module tb_top;
       else if (key == "no_cable")     no_cable[a - 24] = 1'b1;
       else if (key == "clock_start_check") clock_start_check = (a != 0);
       else if (key == "map_guard_check")   map_guard_check = (a != 0);
+      else if (key == "latency_check")     latency_check = (a != 0);
       else if (key == "expect") begin
         expected_fragments = int'(a);
         expected_neighbor  = int'(b);

@@ -198,8 +198,8 @@ package srp_pkg;
   } core_config_t;
 
   localparam logic [15:0] DEFAULT_CLASS_TABLE    = 16'b10_10_10_10_01_01_00_00;
-  localparam logic [15:0] DEFAULT_MAP_DEADLINE   = 16'd720;    // 6.0 us
-  localparam logic [15:0] DEFAULT_RELAY_DEADLINE = 16'd588;    // 4.9 us
+  localparam logic [15:0] DEFAULT_MAP_DEADLINE   = 16'd750;    // 6.25 us
+  localparam logic [15:0] DEFAULT_RELAY_DEADLINE = 16'd608;    // 5.07 us
   localparam logic [4:0]  DEFAULT_WARNING_LEVEL  = 5'd10;
   localparam logic [4:0]  DEFAULT_BUSY_LEVEL     = 5'd12;
   localparam logic [1:0]  DEFAULT_BX_PHASE       = 2'd1;

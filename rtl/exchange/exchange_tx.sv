@@ -11,39 +11,50 @@ module exchange_tx
 ) (
   input  logic                 clk,
   input  logic                 rst,
-  input  logic                 start,
+  input  logic                 open,
   input  logic [15:0]          tag_word,
+  input  logic                 release_body,
+  input  logic                 close,
   input  logic [BODY_BITS-1:0] body,
   output logic                 busy,
+  output logic                 held,
   output logic                 pin
 );
 
   // ==========================================================================
   // Word sequence
   // ==========================================================================
+  // A message is opened with its tag before its body is known. The start
+  // word and the tag go out at once, and the lane then stalls on idle words
+  // until the body is released, so only the body, the CRC and the end word
+  // are left to send once the event's inputs are decided. A close releases
+  // an empty body, every part invalid. One idle word follows every message.
   typedef enum logic [2:0] {
     TX_IDLE,
     TX_SOF,
-    TX_PAYLOAD,
+    TX_TAG,
+    TX_HOLD,
+    TX_BODY,
     TX_CRC_HIGH,
     TX_CRC_LOW,
     TX_EOF
   } tx_state_t;
 
-  localparam int PAYLOAD_BITS = BODY_BITS + 16;
-
-  tx_state_t               state;
-  logic [2:0]              index;
-  logic [PAYLOAD_BITS-1:0] words;
-  logic [15:0]             current;
-  logic [15:0]             word;
-  logic [1:0]              kflag;
-  logic                    word_ready;
-  logic [31:0]             crc;
+  tx_state_t            state;
+  logic                 released, gap;
+  logic [1:0]           index;
+  logic [15:0]          tag_held;
+  logic [BODY_BITS-1:0] words;
+  logic [15:0]          word;
+  logic [1:0]           kflag;
+  logic                 word_ready;
+  logic [31:0]          crc, crc_next;
+  logic                 take_body;
 
   // The words shift down as they are sent, so the current one is the lowest.
-  assign busy    = state != TX_IDLE;
-  assign current = words[15:0];
+  assign busy      = state != TX_IDLE || gap;
+  assign held      = state == TX_HOLD || ((state == TX_SOF || state == TX_TAG) && !released);
+  assign take_body = held && (release_body || close);
 
   always_comb begin
     word  = WORD_IDLE;
@@ -53,8 +64,12 @@ module exchange_tx
         word  = WORD_SOF;
         kflag = KFLAG_SOF;
       end
-      TX_PAYLOAD: begin
-        word  = current;
+      TX_TAG: begin
+        word  = tag_held;
+        kflag = 2'b00;
+      end
+      TX_BODY: begin
+        word  = words[15:0];
         kflag = 2'b00;
       end
       TX_CRC_HIGH: begin
@@ -75,96 +90,102 @@ module exchange_tx
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state      <= TX_IDLE;
-      index      <= '0;
-      words      <= '0;
+      state    <= TX_IDLE;
+      released <= 1'b0;
+      gap      <= 1'b0;
+      index    <= '0;
+      tag_held <= '0;
     end else begin
+      if (take_body) released <= 1'b1;
+      if (word_ready) gap <= 1'b0;
       case (state)
         TX_IDLE:
-          if (start) begin
-            state      <= TX_SOF;
-            words      <= {body, tag_word};
-            index      <= '0;
+          if (open && !gap) begin
+            state    <= TX_SOF;
+            tag_held <= tag_word;
+            released <= 1'b0;
           end
         TX_SOF:
-          if (word_ready) state <= TX_PAYLOAD;
-        TX_PAYLOAD:
+          if (word_ready) state <= TX_TAG;
+        TX_TAG:
+          if (word_ready && (released || take_body)) state <= TX_BODY;
+          else if (word_ready)                       state <= TX_HOLD;
+        TX_HOLD:
+          if (take_body) state <= TX_BODY;
+        TX_BODY:
           if (word_ready) begin
-            index <= index + 3'd1;
-            words <= words >> 16;
-            if (index == 3'(LAST_WORD)) state <= TX_CRC_HIGH;
+            index <= index + 2'd1;
+            if (index == 2'(LAST_WORD - 1)) begin
+              index <= '0;
+              state <= TX_CRC_HIGH;
+            end
           end
         TX_CRC_HIGH:
           if (word_ready) state <= TX_CRC_LOW;
         TX_CRC_LOW:
           if (word_ready) state <= TX_EOF;
         TX_EOF:
-          if (word_ready) state <= TX_IDLE;
+          if (word_ready) begin
+            state <= TX_IDLE;
+            gap   <= 1'b1;
+          end
         default:
           state <= TX_IDLE;
       endcase
     end
   end
 
+  // The body register has no reset. A close loads zeros.
+  always_ff @(posedge clk) begin
+    if (take_body)                           words <= release_body ? body : BODY_BITS'(0);
+    else if (state == TX_BODY && word_ready) words <= words >> 16;
+  end
+
   // ==========================================================================
-  // CRC, two bits per cycle
+  // CRC, one word a cycle after it is sent
   // ==========================================================================
-  // Each payload word is current for ten cycles before it is sent, and the
-  // CRC takes it in eight, two bits at a time, high byte first and each
-  // byte least significant bit first. A copy of the word in that order
-  // shifts down by a pair at each step.
-  localparam logic [31:0] POLY_REFLECTED = 32'hEDB88320;
-
-  logic [2:0]  pair;
-  logic        pairs_done;
-  logic [15:0] ordered;
-  logic [1:0]  pair_bits;
-
-  function automatic logic [31:0] crc_bit(input logic [31:0] value, input logic data);
-    return (value >> 1) ^ ((value[0] ^ data) ? POLY_REFLECTED : 32'h0);
-  endfunction
-
-  function automatic logic [15:0] crc_order(input logic [15:0] value);
-    return {value[7:0], value[15:8]};
-  endfunction
-
-  assign pair_bits = ordered[1:0];
-
-  logic crc_step;
-
-  assign crc_step = (state == TX_SOF || (state == TX_PAYLOAD && !word_ready)) && !pairs_done;
+  // The word taken at a slot is registered and folded in the cycle after, so
+  // the CRC tree starts at flip-flops. The CRC words are not offered before
+  // the next slot, nine cycles later.
+  logic        crc_step;
+  logic [15:0] crc_data;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      pair       <= '0;
-      pairs_done <= 1'b0;
-      ordered    <= '0;
-    end else if (state == TX_IDLE) begin
-      pair       <= '0;
-      pairs_done <= 1'b0;
-      ordered    <= crc_order(tag_word);
-    end else if (state == TX_PAYLOAD && word_ready) begin
-      pair       <= '0;
-      pairs_done <= 1'b0;
-      ordered    <= crc_order(words[31:16]);
-    end else if (crc_step) begin
-      pair       <= pair + 3'd1;
-      pairs_done <= pair == 3'd7;
-      ordered    <= ordered >> 2;
+      crc_step <= 1'b0;
+      crc_data <= '0;
+    end else begin
+      crc_step <= word_ready && (state == TX_TAG || state == TX_BODY);
+      if (word_ready) crc_data <= (state == TX_TAG) ? tag_held : words[15:0];
     end
   end
+
+  crc32_word u_crc (
+    .crc  (crc),
+    .data (crc_data),
+    .next (crc_next)
+  );
 
   // The register has no reset, so the preset in idle can use the
   // flip-flops' synchronous set instead of a LUT on every bit.
   always_ff @(posedge clk) begin
     if (state == TX_IDLE) crc <= '1;
-    else if (crc_step)    crc <= crc_bit(crc_bit(crc, pair_bits[0]), pair_bits[1]);
+    else if (crc_step)    crc <= crc_next;
   end
 
 `ifndef SYNTHESIS
+  logic checking;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) checking <= 1'b0;
+    else     checking <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (state == TX_PAYLOAD && word_ready && !pairs_done)
-      $error("exchange_tx: word sent before the CRC took it");
+    if (checking && (release_body || close) && !held)
+      $error("exchange_tx: body released with no message held");
+    if (checking && open && busy)
+      $error("exchange_tx: message opened while the lane is busy");
   end
 `endif
 

@@ -647,18 +647,23 @@ module flag_exchange
   // ==========================================================================
   // Transmitters
   // ==========================================================================
-  // Each lane sends one message per ring entry in order. East and west wait
-  // for the own flags, north and south also for the west and east parts they
-  // relay, and every lane goes at the relay deadline at the latest.
+  // Each lane sends one message per ring entry in order. A message is opened
+  // as soon as its entry exists and the lane is free, and its start word
+  // and tag go out while the body waits. East and west release the body
+  // once the own flags are decided, north and south also once the west and
+  // east parts they relay are, and every lane at the relay deadline at the
+  // latest.
   //
   // Requests are registered and one lane is picked. The picked entry reads
   // the stores in the next cycle that the map leaves free, into a stage
-  // register, and the transmitter starts a cycle later. A lane is not asked
-  // again until its transmitter is busy. A pick whose entry an accept
-  // overwrites in the same cycle is dropped, and the lane asks again for
-  // its next entry.
+  // register, and the body is released a cycle later. A lane is not asked
+  // again until its body is taken. A pick whose entry an accept overwrites
+  // in the same cycle is dropped, and the lane asks again for its next
+  // entry. A held message whose entry is overwritten, or that a resync
+  // leaves behind, is closed with every part invalid.
   logic [4:0]  send_pointer [4];
-  logic [3:0]  send_open, send_ready, send_due, tx_busy, tx_start;
+  logic [3:0]  send_open, send_ready, send_due, tx_busy, tx_held;
+  logic [3:0]  tx_open, tx_release, tx_close, close_now;
   logic [3:0]  request, request_late, launching, abandon;
   logic [1:0]  pick_lane, grant_lane;
   logic        pick, pick_kept, picked, grant, grant_late;
@@ -717,10 +722,11 @@ module flag_exchange
       for (int l = 0; l < 4; l++) begin
         if (abandon[l] || (pick && pick_lane == 2'(l)))
           send_pointer[l] <= send_pointer[l] + 5'd1;
-        if (pick_kept && pick_lane == 2'(l)) launching[l] <= 1'b1;
-        else if (tx_busy[l])                  launching[l] <= 1'b0;
-        request[l]      <= send_open[l] && !tx_busy[l] && !launching[l] &&
-                           !(pick && pick_lane == 2'(l)) && (send_ready[l] || send_due[l]);
+        if (pick_kept && pick_lane == 2'(l))  launching[l] <= 1'b1;
+        else if (tx_release[l] || tx_close[l]) launching[l] <= 1'b0;
+        request[l]      <= send_open[l] && tx_held[l] && !launching[l] && !close_now[l] &&
+                           !tx_close[l] && !(pick && pick_lane == 2'(l)) &&
+                           (send_ready[l] || send_due[l]);
         request_late[l] <= !send_ready[l];
       end
     end
@@ -730,7 +736,6 @@ module flag_exchange
   // zero
   logic        stage_valid, stage_late;
   logic [1:0]  stage_lane;
-  logic [11:0] stage_tag;
   logic        own_ok_tx, west_ok_tx, east_ok_tx;
   logic        west_ok_now, east_ok_now;
   logic [71:0] own_tx;
@@ -744,7 +749,6 @@ module flag_exchange
       stage_valid <= 1'b0;
       stage_late  <= 1'b0;
       stage_lane  <= '0;
-      stage_tag   <= '0;
       own_ok_tx   <= 1'b0;
       west_ok_tx  <= 1'b0;
       east_ok_tx  <= 1'b0;
@@ -753,7 +757,6 @@ module flag_exchange
       if (grant) begin
         stage_late <= grant_late;
         stage_lane <= grant_lane;
-        stage_tag  <= entry_tag[grant_entry];
         own_ok_tx  <= grant_own;
         west_ok_tx <= west_ok_now;
         east_ok_tx <= east_ok_now;
@@ -796,8 +799,21 @@ module flag_exchange
         body_east[3*(2*row + j) +: 3] = own_sent[3*(COLS*row + COLS - 2 + j) +: 3];
         body_west[3*(2*row + j) +: 3] = own_sent[3*(COLS*row + j) +: 3];
       end
-    tx_start = '0;
-    tx_start[stage_lane] = stage_valid;
+    tx_release = '0;
+    tx_release[stage_lane] = stage_valid;
+    for (int l = 0; l < 4; l++) begin
+      tx_open[l]   = !tx_busy[l] && send_open[l] && !clear && !abandon[l];
+      close_now[l] = tx_held[l] && !tx_release[l] && !tx_close[l] &&
+                     (clear || (abandon[l] && !launching[l] && !(pick_kept && pick_lane == 2'(l))));
+    end
+  end
+
+  // A close is registered to keep the accept and the ring compare off the
+  // transmitters' body registers. No request is made for the lane in the
+  // cycle of the decision or the one after, while the close is on its way.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) tx_close <= '0;
+    else     tx_close <= close_now;
   end
 
   for (genvar l = 0; l < 4; l++) begin : g_tx
@@ -813,10 +829,13 @@ module flag_exchange
     exchange_tx #(.LONG (LONG)) u_tx (
       .clk          (clk),
       .rst          (rst),
-      .start        (tx_start[l]),
-      .tag_word     ({TAG_TYPE, stage_tag}),
+      .open         (tx_open[l]),
+      .tag_word     ({TAG_TYPE, entry_tag[send_pointer[l][3:0]]}),
+      .release_body (tx_release[l]),
+      .close        (tx_close[l]),
       .body         (body),
       .busy         (tx_busy[l]),
+      .held         (tx_held[l]),
       .pin          (neighbor_out[l])
     );
   end
@@ -866,7 +885,7 @@ module flag_exchange
     count_events[CNT_OWN_MISS]   = 3'(map_valid && map_status[0]);
     count_events[CNT_PART_MISS]  = 3'(map_valid && map_status[9:2] != '0);
     count_events[CNT_PRIM_MISS]  = 3'(prim_report_valid && !report_present);
-    count_events[CNT_SENT]       = 3'(|tx_start);
+    count_events[CNT_SENT]       = 3'(|(tx_release | tx_close));
     count_events[CNT_RELAY_LATE] = 3'(stage_valid && stage_late);
     for (int i = 0; i < 5; i++)
       count_events[CNT_LOCK_LOST] = count_events[CNT_LOCK_LOST] +

@@ -6,6 +6,7 @@ import numpy as np
 
 import burst_search
 import rate_model as rm
+import srp_model as srp
 
 
 def scalar(pattern, offset):
@@ -20,7 +21,9 @@ def test_search_matches_timeline():
                     [0, 22, 25, 239]):
         accepts = rm.BX_BITS * np.array([pattern], dtype=np.int64)
         decided, arrivals = burst_search.board_chains(accepts)
-        result = burst_search.judge(accepts, decided, arrivals, 588, 720)
+        result = burst_search.judge(accepts, decided, arrivals,
+                                    srp.Config.relay_deadline,
+                                    srp.Config.map_deadline)
         for offset in (0, 1, 57, 120, 199):
             relay, made = scalar(pattern, offset)
             assert int(result["start"][0, offset]) == relay

@@ -35,7 +35,8 @@ def test_every_planned_case_exists(generated):
                "config_in_flight", "silent_lane", "strobe_window_1ns",
                "strobe_window_3ns", "strobe_window_5ns",
                "forwarded_clock_restart", "bad_primitives_message",
-               "boundary_no_cable", "map_guard", "reset_core_in_packet"}
+               "boundary_no_cable", "map_guard", "reset_core_in_packet",
+                   "burst_0_3_25"}
     assert set(generated) == planned
 
 
@@ -116,7 +117,7 @@ def test_message_near_the_map_deadline_is_refused():
     run = bt.BoardRun(s.spec).run()
     arrival = [m for m in run.messages if m.lane == "nbr_n"
                and m.event is run.events[0]][0].arrival()
-    deadline = run.events[0].time + 720 * bt.CORE_NS
+    deadline = run.events[0].time + srp.Config().map_deadline * bt.CORE_NS
     # slow the neighbor down until its message lands next to the deadline
     s = small_scenario()
     s.cfg.map_deadline = int((arrival - run.events[0].time + 200.0)

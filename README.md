@@ -37,9 +37,10 @@ packets on a Gigabit Ethernet port.
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: lint, unit tests, Python tests, the 29 top-level cases, self-test with the ordering checks' and the DAQ port's planted faults, Icarus four-state run with its planted X, planted faults, synthesis, packing with the LPF and the strobe register check, pin check |
+| `make test` | CI: lint, unit tests, Python tests, the 30 top-level cases, self-test with the ordering checks', the latency judge's and the DAQ port's planted faults, Icarus four-state run with its planted X, planted faults, synthesis, packing with the LPF and the strobe register check, pin check |
 | `make model` | Murphi models of the neighbor exchange and the slot life cycle, with their broken copies (rumur, outside CI) |
 | `make model-figures` | Rate, throttle and data-reduction figures (outside CI) |
+| `make burst-search` | Every legal accept burst of 240 BX at the exchange counts of the RTL, worst relay and map into model/burst_search.txt (outside CI, about four minutes) |
 | `make coverage` | Line coverage of rtl/ over the top-level cases |
 | `make pnr` | Place and route on four seeds side by side (the first, seed 3, is the committed one), then per seed the failing-path listing and the routed crossing, hold and I/O budget checks, then a die map coloured by unit and the bitstream of the committed seed; about 30 minutes |
 | `make sim-netlist` | Nominal case on the netlist of `make synth`, beside a copy with one expected word changed that must fail (outside CI, about 17 minutes) |
@@ -153,16 +154,16 @@ commit d64a560; nextpnr counts a few more once it packs them.
    tiles and none within one tile. nextpnr does not time the path from the
    input to the output registers inside MULT18X18D; the Trellis speed 8
    figures bound it by 5.68 ns against the 8.33 ns core period.
-8. **Margins near the relay deadline.** In the full-length runs the latest
-   map came 5.67 us after its accept (accepts at 0, 18 and 26 BX), beyond
-   the specification's worst legal burst of 5.52 us, whose derivation takes
-   flags messages 0.83 us apart without the idle word between messages and
-   leaves out word boundaries. That event's north message left about
-   0.03 us before RELAY_DEADLINE. The rate model does not hold the 4 core
-   cycles that commit e9c1530 added before each side message, so its side
-   messages come about 0.13 us before the 4.9 us deadline at worst, and
-   busy falls on 0.553 % of accepts, above the 0.2 % to 0.5 % that the
-   design review gave without the flag lane and the frame copy.
+8. **Thin deadline margins.** The worst legal burst (accepts at 0, 3 and
+   25 BX behind a primitives message) has its relayed corners decided
+   5.012 us after its accept and its map at 6.079 us, from the exchange
+   counts of the RTL (model/burst_search.txt). The defaults RELAY_DEADLINE
+   608 and MAP_DEADLINE 750 leave 0.054 us over that relay, 0.050 us for a
+   relay sent at the deadline and 0.050 us to the 6.4 us budget. A change
+   that adds a cycle or two to the exchange's receive or transmit path
+   must be run through `make burst-search` again. The rate model's event
+   simulation (`make model-figures`) still uses 0.1 us per receive and not
+   these counts. The long runs of release 1.0 predate the change.
 9. **Cut packets covered at one place only.** The case reset_core_in_packet
    (review finding F8) cuts the last packet of a fragment with a core reset.
    A cut of a first or middle packet, or a reset while the DAQ port reads

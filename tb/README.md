@@ -77,7 +77,13 @@ only in a case with `option clock_start_check 1`, and such a case fails unless
 the closing note of all four groups is in the log. `tb_map_guard_checks.sv`
 binds to `flag_exchange` and fails a map announced less than 32 core cycles
 after the accept of its slot, in a case with `option map_guard_check 1`, which
-fails unless the closing note counts at least one map. `tb_order_checks.sv`
+fails unless the closing note counts at least one map. In a case with
+`option latency_check 1`, `tb_latency_checks.sv` notes the time of every map
+and of every north or south body that `flag_exchange` releases, marking a
+release by the relay deadline. A `map_limit <ns>` line of the expected file
+then makes the judge pair the maps with the accepts in order and fail any
+map made later than the limit after its strobe at the pin, any release by the
+relay deadline, and a log without the closing note. `tb_order_checks.sv`
 binds to the unit slices and the slot tracker in every case and stops the case
 with an `ERROR order` line if a report command of a slot comes before the
 slot's map at a slice, or a map before its reservation at the tracker. Each of
