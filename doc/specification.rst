@@ -125,16 +125,22 @@ counted.
 --------------------------------------
 
 A board sends one message per reserved event on each of its four outgoing
-neighbor lanes, in event order (ardeer-srp Data Formats, section 5). The east
-and west messages carry the board's two edge columns and go as soon as the own
-flags are decided. The north and south messages carry the board's two edge
-rows and relay the 2 x 2 corners of the west and east neighbors in those rows,
-taken from the west and east messages. They go as soon as the own flags and
-both relayed corners are decided.
+neighbor lanes, in event order (ardeer-srp Data Formats, section 5). A message
+is opened as soon as its event is reserved and its lane is free. Its SOF and
+tag go out at once, and the lane then stalls on idle words until the body is
+released, so that only the body, the CRC and the EOF are left to send once the
+inputs are decided. One idle word follows every EOF. The east and west
+messages carry the board's two edge columns, and their body is released as
+soon as the own flags are decided. The north and south messages carry the
+board's two edge rows and relay the 2 x 2 corners of the west and east
+neighbors in those rows, taken from the west and east messages. Their body is
+released as soon as the own flags and both relayed corners are decided.
 
-Each outgoing message goes at the latest RELAY_DEADLINE core cycles after the
-accept. A part that is not present when its message goes is sent as zero flags
-with its valid bit cleared. A relayed corner from a neighbor that is absent is
+Every body is released at the latest RELAY_DEADLINE core cycles after the
+accept. A part that is not present when its body is released is sent as zero
+flags with its valid bit cleared. A held message whose event is overwritten
+in the event ring, or that a resync leaves behind, is closed with every part
+invalid. A relayed corner from a neighbor that is absent is
 sent invalid, and the board that receives it must have the matching part set
 in its own NEIGHBOR_ABSENT, so the masks of neighboring boards must agree.
 While the core waits for resync or the run is disabled, no event is reserved
@@ -498,99 +504,156 @@ accepts bunch.
 6.2 Map Latency
 ---------------
 
-The latency of one event alone, from the accept to the map, is derived in the
-following table. A lane's decision reaches the map and the transmitters one
-core cycle after it is taken, and the 240 Mb/s transmitter encodes each byte
-in three register stages, which add two core cycles ahead of its first bit on
-the line. Both are included in the steps.
+The latency from the accept to the map is the sum of the steps below. The
+exchange steps are the pin-to-pin counts of the RTL, lowest and highest over
+twenty input phases, as measured by the exchange unit testbench
+(tb_exchange_timing) and held in the timing model (model/board_timing.py,
+EXCHANGE_BITS). A count
+runs from the end of a message's EOF at a pin to the edge at which the map
+and the transmitters see its decision, or from that edge to the first bit of
+a body at a pin. Counts are given in 240 Mb/s bit periods of 4.17 ns, half a
+core cycle. The figures are those of commit 45c6f20.
 
-============================================  ========  ========
-Step                                          Time      Ends at
-============================================  ========  ========
-Accept to start of flags message (assumed)    1.00 us   1.00 us
-Flags message, 10 words                       0.83 us   1.83 us
-Decode, CRC, store and decision seen          0.11 us   1.94 us
-Encode and east or west message, 7 words      0.60 us   2.54 us
-Cable (0.05 us, assumed), decode and seen     0.16 us   2.70 us
-Encode and north or south message, 9 words    0.77 us   3.47 us
-Cable, decode and seen                        0.16 us   3.63 us
-Merge, class, expand and write map            0.10 us   3.73 us
-============================================  ========  ========
+=========================================  ========  ====================
+Step                                       Bits      Time
+=========================================  ========  ====================
+Accept to flags message ready (assumed)    240       1.000 us
+Idle word and flags message, 10 words      220       0.917 us
+Flags decided (receive)                    39 to 48  0.163 to 0.200 us
+Decision to east or west body at the pin   26 to 46  0.108 to 0.192 us
+East or west body, CRC and EOF, 5 words    100       0.417 us
+Cable (assumed)                            12        0.050 us
+Side decided at the relaying board         39 to 48  0.163 to 0.200 us
+Decision to north or south body            28 to 48  0.117 to 0.200 us
+North or south body, CRC and EOF, 7 words  140       0.583 us
+Cable and north or south decided           51 to 60  0.213 to 0.250 us
+Last decision to the map                   8         0.033 us
+=========================================  ========  ====================
 
-The 1.89 us from the end of the flags message to the map are 227 core cycles.
-They include three decisions seen a cycle late and the encoder stages of two
-transmitters, 7 core cycles (0.06 us) in all.
+The SOF and tag of every neighbor message are already on the line when its
+body is released (section 2.3), so they do not appear in the chain. One event
+alone on an idle lane has its map 4.04 us after the accept at the highest
+counts. The tower-flag lane sends one idle word before every message, starts
+messages on word boundaries and gives a waiting flags message the next
+message boundary. A primitives message decided just before the flags are
+ready delays them by up to 199 bits (0.83 us), which gives 4.87 us.
 
-A flags message that is ready waits only for the message in progress, at most
-one primitives message of 0.75 us. When accepts bunch, flags messages of
-earlier events also queue ahead. The worst legal sequence puts two flags
-messages ahead of the third event. Three accepts within 100 BX is the most the
-assumed trigger rules allow, and the third comes at the earliest 25 BX after
-the first. With accepts at 0, 3 and 25 BX and a primitives message started
-just before the first flags message is ready, the three flags messages run
-from 1.75 us to 4.25 us, which ends the third 3.63 us after its accept at
-0.625 us.
+When accepts bunch, flags messages of earlier events queue ahead as well.
+The worst legal burst was found by model/burst_search.py, which walks all
+1,925,733 accept patterns of up to four accepts in 240 BX that the assumed
+trigger rules allow (make burst-search, result in model/burst_search.txt).
+Each of the nine boards that feed a map, this board, its four side
+neighbors and the four boards whose corners are relayed, has its own flag
+lane offset, 0 to 199 bits, with a primitives message always ready. Only the
+last accept of a pattern is judged, since every prefix of a pattern is a
+pattern too. A flags message is delayed only by the run of flags messages
+that follow each other ahead of it and by the primitives message before that
+run. If five flags messages followed each other in one run, the fifth would
+be ready at most 200 + 4 x 220 = 1,080 bits (180 BX) after the first, which
+the 4-in-240 rule forbids. Every flags message that delays an accept's own
+therefore belongs to an accept less than 240 BX before it, and what came
+before the run only sets the offset, which is searched in full. A side or
+relay message waits for the one before only when the inputs of two events
+come closer than a message, which the search follows too.
 
-The testbench burst of accepts at 0, 34 and 37 BX is milder. The second
-event's flags are ready at 1.85 us and wait at most for a primitives message
-started just before then, which ends before 2.60 us. The second and third
-flags messages follow back to back and the third ends by 4.27 us, 3.34 us
-after its accept at 0.925 us. The cases are summarized below. The later steps
-add the same 1.89 us as for one event, and each figure is computed from the
-exact step times.
+The worst pattern has accepts at 0, 3 and 25 BX, with a primitives message
+decided 1 bit before the first flags message is ready. Its figures, after
+the third accept, are listed below with the highest counts and one offset
+for all boards, which is also the bound over every mix of offsets.
 
-====================================  ==========  ===============  ========
-Case                                  Flags end   E or W at relay  Map made
-====================================  ==========  ===============  ========
-One event                             1.83 us     2.70 us          3.73 us
-One event, primitives in flight       2.58 us     3.45 us          4.48 us
-Accepts at 0, 34, 37 BX, third event  3.34 us     4.21 us          5.23 us
-Accepts at 0, 3, 25 BX, third event   3.63 us     4.49 us          5.52 us
-====================================  ==========  ===============  ========
+==============================  ========
+Point                           Time
+==============================  ========
+Third flags message ends        3.954 us
+Own flags decided               4.154 us
+Side body at the neighbor pin   4.346 us
+Side decided at the relay       5.012 us
+Relay body at the relay pin     5.212 us
+Relay decided at this board     6.046 us
+Map made                        6.079 us
+==============================  ========
 
-All times are after the accept of the event concerned. In none of these cases
-does an east, west, north or south message wait for the one before, because
-consecutive flags messages are 0.83 us apart and the neighbor messages last at
-most 0.75 us. The worst legal map time is 5.52 us, 0.88 us inside the 6.4 us
-budget, and no event is forced in normal running. The exchange unit testbench
-makes the maps of its 0, 34 and 37 BX burst 3.73, 4.48 and 5.23 us after
-their accepts (commit e9c1530).
+The latest map is 0.32 us inside the 6.4 us budget, and no event of any
+legal pattern is forced in normal running at the defaults of section 6.3.
+The top-level case burst_0_3_25 plays this pattern with an accept 202 BX
+earlier whose primitives fill the flag lane, and neighbor boards that send
+at the highest counts above. Its maps come 4.03, 4.90, 5.74 and 6.11 us after
+their accepts (commit 45c6f20), and no north or south body goes at the
+relay deadline. The
+third burst map is 0.03 us later than the model's worst, because the
+testbench starts every message on its own lanes' word grid, up to a word
+after the time the case gives, and notes a map at the edge after it is
+made.
 
 6.3 Relay and Map Deadlines
 ---------------------------
 
 Both deadlines count core cycles (8.33 ns) from the sampled accept, which is
-at most four core cycles after the strobe reaches the board. The defaults and
-their margins are derived below. A relay at the deadline reaches the far
-board's decision 111 core cycles later. These are two encoder cycles, 90 for
-the 9-word message, 6 for the cable, 12 for the decode and one in which the
-decision is seen. The path from the map deadline to the map has no added
-cycle.
+at most four core cycles (8 bits) after the strobe reaches the board. The
+counts of a deadline are listed below.
 
-==============================  ==============================================
-Figure                          Value
-==============================  ==============================================
-Latest east or west at a relay  4.49 us (539 cycles) in the worst legal burst
-RELAY_DEADLINE reset value      588 cycles (4.90 us), 0.41 us margin
-Relay at the deadline decoded   4.90 + 0.93 = 5.83 us at the receiving board
-MAP_DEADLINE reset value        720 cycles (6.00 us), 0.17 us after the latest
-                                relay
-Latest relayed input            5.42 us in the worst legal burst, 0.58 us
-                                before the map deadline
-Map final at the latest         6.00 + 0.10 = 6.10 us, 0.30 us inside 6.4 us
-Highest MAP_DEADLINE            768 - 12 - 4 = 752 cycles keeps the map within
-                                6.4 us
-Highest RELAY_DEADLINE          MAP_DEADLINE - 111 cycles (609 at the reset
-                                value) still reaches the neighbor's map
-==============================  ==============================================
+==============================================  ==========
+Step                                            Bits
+==============================================  ==========
+Relay deadline to a north or south body          30 to 64
+Map deadline to the map                          10 to 16
+==============================================  ==========
+
+The defaults follow from three conditions, each in bits after the strobe.
+The relayed corners of the worst burst are decided at 1,203 bits (5.012 us),
+so RELAY_DEADLINE must exceed 601.5 cycles. A body released at the relay
+deadline of a board that sampled the accept 8 bits late reaches the far
+board's decision 64 + 140 + 12 + 48 = 264 bits after its deadline, and must
+come before the far board's map deadline, so MAP_DEADLINE is at least
+RELAY_DEADLINE + 136 cycles. A map made at the deadline must be final within
+6.4 us (1,536 bits), so MAP_DEADLINE is at most (1,536 - 8 - 16) / 2 = 756
+cycles. The three margins share 37 bits, and the defaults split them evenly.
+
+============================  ============================  ==============
+Figure                        Value                         Margin
+============================  ============================  ==============
+RELAY_DEADLINE reset value    608 cycles (5.067 us)         13 bits
+                                                            (0.054 us) over
+                                                            the worst relay
+MAP_DEADLINE reset value      750 cycles (6.250 us)         12 bits
+                                                            (0.050 us) over
+                                                            a relay at the
+                                                            deadline
+Map final at the latest       6.250 + 0.033 + 0.067         12 bits
+                              = 6.350 us                    (0.050 us) to
+                                                            6.4 us
+Latest map with every input   6.079 us in the worst burst   0.171 us before
+                                                            the map deadline
+Highest MAP_DEADLINE          756 cycles
+Highest RELAY_DEADLINE        MAP_DEADLINE - 136 cycles
+============================  ============================  ==============
+
+Release 1.0 sent every neighbor message whole once its inputs were decided,
+with no idle word between messages. The SOF and tag then followed the
+decision, which put 40 bits more on each side and relay step and on the
+relay deadline step, and the worst burst had its corners decided 5.18 us
+after the accept, past the 4.9 us deadline of 588 cycles. 43,146 legal
+patterns sent a relay at the deadline and 79,950 made a map at the map
+deadline (commit cd89667).
+
+The long runs compare their relay and map times with the timing model
+(rate_model.exchange_times). It gives each event's range from the lowest
+counts on an idle flag lane to the highest counts with a primitives message
+always ready, over every flag lane offset. A measured time agrees when it
+lies within the range widened by 0.117 us on each side. The testbench starts
+every input message on its lane's word grid, up to one word (0.083 us) after
+the time it was given, and only the last input of an event decides its map.
+Every count is rounded to a whole bit at a pin and the map is seen at a core
+edge, up to one core cycle for each of the four steps of the longest chain
+(0.033 us).
 
 A relaying board whose neighbor lane is unlocked knows the corner missing at
 once and does not wait for the deadline. A neighbor that stays locked but
 sends no message, for example one waiting for resync after its own core reset,
 makes the relaying board wait for the relay deadline on every event. For two
-accepts closer than 23 BX the second message then queues behind the first and
-reaches the far board after its map deadline, so the relaying board's own rows
-are forced there. The map is still final in time (ardeer-srp Design Review,
+close accepts the second message then waits on the lane for the first, and
+its body can reach the far board after that board's map deadline, so the
+relaying board's own rows are forced there. The map is still final in time (ardeer-srp Design Review,
 finding F5).
 
 6.4 Slots and Throttle Headroom
