@@ -21,11 +21,8 @@ import srp_model as srp
 FRAME_NS = 258 * bt.FRAME_WORD_NS
 FLAGS_NS = 10 * bt.SLOW_WORD_NS
 PRIM_NS = 9 * bt.SLOW_WORD_NS
-EW_NS = 7 * bt.SLOW_WORD_NS
-NS_NS = 9 * bt.SLOW_WORD_NS
 IDLE_SLOW = bt.IDLE_WORDS * bt.SLOW_WORD_NS
 IDLE_FRAME = bt.IDLE_WORDS * bt.FRAME_WORD_NS
-MAP_COMPUTE_NS = 100.0
 TRIGGER_REACTION_BX = 240
 
 # tower occupancy giving a mean fragment near 700 bytes
@@ -399,8 +396,11 @@ class Simulation:
         self.trigger = Trigger(self.rng, rate_hz)
         self.events = events
         self.flag_lane = FlagLane()
-        self.ew_lane = Fifo(EW_NS, IDLE_SLOW)
-        self.ns_lane = Fifo(NS_NS, IDLE_SLOW)
+        # neighbor lanes from a body's first bit, at the RTL's highest counts
+        self.ew_lane = Fifo(bt.exchange_ns("side_tail"),
+                            bt.exchange_ns("tx_queue"))
+        self.ns_lane = Fifo(bt.exchange_ns("relay_tail"),
+                            bt.exchange_ns("tx_queue"))
         self.frame_lane = Fifo(FRAME_NS, IDLE_FRAME)
         self.daq = DaqPath()
         self.info = []
@@ -420,13 +420,19 @@ class Simulation:
     # --------------------------------------------------------------
     def _flags_done(self, index, end):
         info = self.info[index]
-        info["flags"] = end + bt.RX_LATENCY_NS
-        side = self.ew_lane.send(info["flags"]) + bt.RX_LATENCY_NS
+        received = bt.CABLE_NS + bt.exchange_ns("rx_north")
+        info["flags"] = end + bt.exchange_ns("rx_flags")
+        side = self.ew_lane.send(info["flags"] + bt.exchange_ns("tx_side"))
+        side += received
         relay_ready = max(info["flags"], side)
         relay_deadline = info["time"] + self.cfg.relay_deadline * bt.CORE_NS
-        corners_missing = relay_ready > relay_deadline
-        relay = self.ns_lane.send(min(relay_ready, relay_deadline))
-        relay += bt.RX_LATENCY_NS
+        corners_missing = relay_ready >= relay_deadline
+        if corners_missing:
+            relay_ready = (relay_deadline + bt.ACCEPT_SAMPLE_NS
+                           + bt.exchange_ns("relay_action"))
+        else:
+            relay_ready += bt.exchange_ns("tx_relay")
+        relay = self.ns_lane.send(relay_ready) + received
         map_deadline = info["time"] + self.cfg.map_deadline * bt.CORE_NS
         missing = set()
         if side > map_deadline:
@@ -437,7 +443,11 @@ class Simulation:
             missing |= {"N", "S", "NE", "NW", "SE", "SW"}
         own_missing = info["flags"] > map_deadline
         inputs = max(info["flags"], side, relay)
-        info["map"] = min(inputs, map_deadline) + MAP_COMPUTE_NS
+        if inputs < map_deadline:
+            info["map"] = inputs + bt.exchange_ns("map_last")
+        else:
+            info["map"] = (map_deadline + bt.ACCEPT_SAMPLE_NS
+                           + bt.exchange_ns("map_action"))
         info["missing"] = (missing, own_missing)
         stats = self.stats
         t = info["time"]

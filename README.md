@@ -162,8 +162,10 @@ commit d64a560; nextpnr counts a few more once it packs them.
    relay sent at the deadline and 0.050 us to the 6.4 us budget. A change
    that adds a cycle or two to the exchange's receive or transmit path
    must be run through `make burst-search` again. The rate model's event
-   simulation (`make model-figures`) still uses 0.1 us per receive and not
-   these counts. The long runs of release 1.0 predate the change.
+   simulation takes the same counts and at 100 kHz (200,000 accepts, seed 1)
+   gives a worst map of 6.08 us with no forced event, while
+   doc/model_results.rst still holds its figures from before the change.
+   The long runs of release 1.0 predate the change.
 9. **Cut packets covered at one place only.** The case reset_core_in_packet
    (review finding F8) cuts the last packet of a fragment with a core reset.
    A cut of a first or middle packet, or a reset while the DAQ port reads
