@@ -393,6 +393,12 @@ table_bad_address          Reads and writes of 0x1010  Bad address with data 0,
                            of four units and of        decode could reach read
                            0x2300 to 0x23FF, during a  back unchanged and used
                            run and after it            by the next run
+burst_0_3_25               The worst legal burst,      Every map within 6.4 us
+                           accepts at 0, 3 and 25 BX   of its accept at the pin,
+                           after an accept whose       no north or south body
+                           primitives fill the flag    released by the relay
+                           lane, neighbor messages at  deadline, no forced tower
+                           the RTL's exchange counts
 =========================  ==========================  =========================
 
 Every case that filters loads its threshold table through the control port:
@@ -417,6 +423,14 @@ table_in_flight on it, whose entry for that crystal is one above the
 crystal's sum, and passes only if the case fails on fragment words alone. A
 read-back cannot show the fault, because reads are answered from the master
 copy.
+
+The burst_0_3_25 case keeps its inputs only 0.1 us from the deadlines, not
+0.5 us, because its neighbor messages follow the exchange counts of the RTL
+(ardeer-srp Specification, section 6.2). Its testbench lanes start each
+message on their own word grid, up to one word after the model. The latency
+judge is seen to fail on two copies of the case (make sim-latency-fault, part
+of the self-test), one with the map limit cut to 6.0 us and one with
+RELAY_DEADLINE cut to 576 cycles.
 
 The model ends the silent state of a lane when the start word arrives on the
 lane, and the design ends it when the bank writer takes that word from the

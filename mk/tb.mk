@@ -41,7 +41,7 @@ TB_COV_SIM   := $(TB_BUILD)/obj_cov/Vtb_top
 TB_CASE_DIRS  = $(sort $(patsubst %/stimulus.txt,%,$(wildcard $(TB_CASES)/*/stimulus.txt)))
 
 .PHONY: sim sim-all sim-selftest sim-judge-selftest sim-icarus sim-order-faults sim-daq-fault sim-table-fault \
-        coverage tb-unit tb-check-sources
+        sim-latency-fault coverage tb-unit tb-check-sources
 
 tb-check-sources:
 	@for f in $(TB_ALL_SOURCES); do \
@@ -71,16 +71,37 @@ sim-all: $(TB_SIM)
 	@$(PYTHON) $(TB_ROOT)/tb/run_cases.py --sim $(TB_SIM) --out $(TB_BUILD) --timeout $(TB_TIMEOUT) \
 	  --jobs $(TB_JOBS) --summary $(TB_CASE_DIRS)
 
-# The planted faults of the ordering checks, the DAQ port and the slice table
-# and the judge's planted difference, side by side
+# The planted faults of the ordering checks, the DAQ port, the slice table
+# and the latency judge, and the judge's planted difference, side by side
 sim-selftest: $(TB_SIM)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j4 sim-order-faults sim-daq-fault \
-	  sim-table-fault sim-judge-selftest
+	  sim-table-fault sim-latency-fault sim-judge-selftest
 
 sim-judge-selftest: $(TB_SIM)
 	@test -d $(TB_CASES)/$(TB_SELFTEST_CASE) || { echo "FAIL: no case $(TB_SELFTEST_CASE)"; exit 1; }
 	@$(PYTHON) $(TB_ROOT)/tb/run_cases.py --sim $(TB_SIM) --out $(TB_BUILD) --timeout $(TB_TIMEOUT) \
 	  --selftest $(TB_CASES)/$(TB_SELFTEST_CASE)
+
+# Two copies of the worst burst case, one with the map limit cut to 6.0 us
+# and one with RELAY_DEADLINE cut to 576 cycles, each of which the latency
+# judge must fail
+TB_LATENCY_CASE ?= burst_0_3_25
+sim-latency-fault: $(TB_SIM)
+	@test -d $(TB_CASES)/$(TB_LATENCY_CASE) || { echo "FAIL: no case $(TB_LATENCY_CASE)"; exit 1; }
+	@rm -rf $(TB_BUILD)/latency_fault && mkdir -p $(TB_BUILD)/latency_fault/limit $(TB_BUILD)/latency_fault/relay
+	@sed 's/^map_limit .*/map_limit 6000/' $(TB_CASES)/$(TB_LATENCY_CASE)/expected.txt \
+	  > $(TB_BUILD)/latency_fault/limit/expected.txt
+	@cp $(TB_CASES)/$(TB_LATENCY_CASE)/stimulus.txt $(TB_BUILD)/latency_fault/limit/
+	@cp $(TB_CASES)/$(TB_LATENCY_CASE)/expected.txt $(TB_BUILD)/latency_fault/relay/
+	@sed 's/^config 1005 .*/config 1005 00000240/' $(TB_CASES)/$(TB_LATENCY_CASE)/stimulus.txt \
+	  > $(TB_BUILD)/latency_fault/relay/stimulus.txt
+	@$(PYTHON) $(TB_ROOT)/tb/run_cases.py --sim $(TB_SIM) --out $(TB_BUILD)/latency_fault/out \
+	  --timeout $(TB_TIMEOUT) --jobs 2 $(TB_BUILD)/latency_fault/limit $(TB_BUILD)/latency_fault/relay \
+	  > $(TB_BUILD)/latency_fault/verdict.txt 2>&1; \
+	if grep -q '^FAIL limit: map of accept' $(TB_BUILD)/latency_fault/verdict.txt && \
+	   grep -q '^FAIL relay: nbr_[ns] message released by the relay deadline' $(TB_BUILD)/latency_fault/verdict.txt; then \
+	  echo "PASS latency judge fails a cut map limit and a cut relay deadline"; \
+	else cat $(TB_BUILD)/latency_fault/verdict.txt; echo "FAIL latency judge self-test"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Line coverage of the RTL

@@ -363,6 +363,9 @@ def check_case(case, stimulus_lines, expected_lines):
         elif f[0] == "partial":
             if len(f) != 4 + int(f[3]) or not 0 < int(f[2]) < 16:
                 fail(case, "partial line of event %s" % f[1])
+        elif f[0] == "map_limit":
+            if len(f) != 2 or not 0 < float(f[1]):
+                fail(case, "map_limit line %s" % " ".join(f[1:]))
         elif f[0] == "throttle":
             if (len(f) != 5 or f[1] not in THROTTLE_LINES
                     or f[2] not in ("0", "1")

@@ -21,16 +21,197 @@ import srp_model as srp
 FRAME_NS = 258 * bt.FRAME_WORD_NS
 FLAGS_NS = 10 * bt.SLOW_WORD_NS
 PRIM_NS = 9 * bt.SLOW_WORD_NS
-EW_NS = 7 * bt.SLOW_WORD_NS
-NS_NS = 9 * bt.SLOW_WORD_NS
 IDLE_SLOW = bt.IDLE_WORDS * bt.SLOW_WORD_NS
 IDLE_FRAME = bt.IDLE_WORDS * bt.FRAME_WORD_NS
-MAP_COMPUTE_NS = 100.0
 TRIGGER_REACTION_BX = 240
 
 # tower occupancy giving a mean fragment near 700 bytes
 P_HIGH = 0.005
 P_MEDIUM = 0.10
+
+
+# ============================================================================
+# Exchange timeline, RTL cycles
+# ============================================================================
+# Times count 240 Mb/s bit periods (4.17 ns), so a BX is 6 bits, a lane word
+# 20 and a core cycle 2. The tower-flag lane sends a flags message at the
+# first message boundary at which it is ready, with one idle word before
+# every message, and fills the lane with primitives messages otherwise. The
+# primitives queue is taken as never empty, which is the worst case for the
+# flags. offset is the first boundary at or after the first flags message
+# is ready, in bits after it (0 to 199), and sets the phase of the lane.
+BX_BITS = 6
+WORD_BITS = 20
+CYCLE_BITS = 2
+FLAGS_READY_BITS = int(round(bt.FLAG_LATENCY_NS / bt.BIT_NS))
+FLAGS_SLOT_BITS = 11 * WORD_BITS           # idle word and 10-word message
+PRIM_SLOT_BITS = 10 * WORD_BITS            # idle word and 9-word message
+CABLE_BITS = int(round(bt.CABLE_NS / bt.BIT_NS))
+SAMPLE_BITS = int(round(bt.ACCEPT_SAMPLE_NS / bt.BIT_NS))
+OFFSETS = range(PRIM_SLOT_BITS)
+# A testbench starts every input message on its lane's word grid, up to a
+# word after the time it was given, and only the last input of an event
+# decides its map. Each figure is rounded to a whole bit at the pins and
+# the map is seen at a core edge, a core cycle for each of the four steps
+# of the longest chain (ardeer-srp Specification, section 6.3).
+EXCHANGE_TOLERANCE_NS = bt.SLOW_WORD_NS + 4 * bt.CORE_NS
+
+
+def figure_bits(name, highest=True):
+    low, high = bt.EXCHANGE_BITS[name]
+    return high if highest else low
+
+
+def flags_ends(accept_bits, offset, backlog=True):
+    """End of each flags message at the board, in bits. Without a backlog
+    the lane carries no primitives, offset (0 to 19) places the word
+    boundaries, and a flags message starts at the first boundary at which
+    it is ready and the idle word after the message before it has passed."""
+    ends = []
+    for k, accept in enumerate(accept_bits):
+        ready = accept + FLAGS_READY_BITS
+        if not backlog:
+            grid = accept_bits[0] + FLAGS_READY_BITS + offset
+            start = grid + WORD_BITS * -(-(ready - grid) // WORD_BITS)
+            if k:
+                start = max(start, ends[-1] + WORD_BITS)
+            ends.append(start + FLAGS_SLOT_BITS - WORD_BITS)
+            continue
+        if k == 0:
+            boundary = ready + offset
+        else:
+            boundary = ends[-1]
+            if ready > boundary:
+                boundary += PRIM_SLOT_BITS * -(-(ready - boundary)
+                                               // PRIM_SLOT_BITS)
+        ends.append(boundary + FLAGS_SLOT_BITS)
+    return ends
+
+
+def side_chain(flag_ends, highest=True):
+    """Own flags decided, east or west body start at the neighbor board and
+    the decision of that message at the board that receives it. A message
+    ready while the one before is on the line waits for it, its idle word,
+    its own start word and its tag."""
+    decided = [end + figure_bits("rx_flags", highest) for end in flag_ends]
+    starts, arrivals = [], []
+    for k, d in enumerate(decided):
+        start = d + figure_bits("tx_side", highest)
+        if k:
+            start = max(start, starts[-1] + figure_bits("side_tail")
+                        + figure_bits("tx_queue", highest))
+        starts.append(start)
+        arrivals.append(start + figure_bits("side_tail") + CABLE_BITS
+                        + figure_bits("rx_east", highest))
+    return decided, starts, arrivals
+
+
+def relay_chain(accept_bits, ready, relay_deadline, highest=True):
+    """North or south body start at the relaying board, whether it went at
+    the relay deadline, and its decision at the board that receives it."""
+    starts, late, arrivals = [], [], []
+    for k, (accept, r) in enumerate(zip(accept_bits, ready)):
+        due = accept + CYCLE_BITS * relay_deadline
+        if r < due:
+            start = r + figure_bits("tx_relay", highest)
+        else:
+            start = (due + (SAMPLE_BITS if highest else 0)
+                     + figure_bits("relay_action", highest))
+        if k:
+            start = max(start, starts[-1] + figure_bits("relay_tail")
+                        + figure_bits("tx_queue", highest))
+        starts.append(start)
+        late.append(r >= due)
+        arrivals.append(start + figure_bits("relay_tail") + CABLE_BITS
+                        + figure_bits("rx_north", highest))
+    return starts, late, arrivals
+
+
+def map_times(accept_bits, inputs, map_deadline, highest=True):
+    """Map made and whether it was made at the map deadline."""
+    made, at_deadline = [], []
+    for accept, last in zip(accept_bits, inputs):
+        due = accept + CYCLE_BITS * map_deadline
+        if last < due:
+            made.append(last + figure_bits("map_last", highest))
+            at_deadline.append(False)
+        else:
+            made.append(due + (SAMPLE_BITS if highest else 0)
+                        + figure_bits("map_action", highest))
+            at_deadline.append(True)
+    return made, at_deadline
+
+
+def exchange_timeline(accept_bx, offsets,
+                      relay_deadline=srp.Config.relay_deadline,
+                      map_deadline=srp.Config.map_deadline, highest=True,
+                      backlog=True):
+    """Timeline of a burst for one board and its eight neighbors.
+
+    offsets gives the flag-lane offset of each board: "own", "east", "west"
+    (the boards whose side messages this board takes), "north" and "south"
+    (the relaying boards) and "northwest", "northeast", "southwest",
+    "southeast" (the boards whose side messages they relay). Every board has
+    this board's RTL cycles. Times are bits after the first accept."""
+    accepts = [BX_BITS * bx for bx in accept_bx]
+    chains = {}
+    for board, offset in offsets.items():
+        chains[board] = side_chain(flags_ends(accepts, offset, backlog),
+                                   highest)
+    own = chains["own"][0]
+    result = {"accepts": accepts, "own": own,
+              "side_start": chains["own"][1]}
+    inputs = [max(own[k], chains["east"][2][k], chains["west"][2][k])
+              for k in range(len(accepts))]
+    for relay, west, east in (("north", "northwest", "northeast"),
+                              ("south", "southwest", "southeast")):
+        ready = [max(chains[relay][0][k], chains[west][2][k],
+                     chains[east][2][k]) for k in range(len(accepts))]
+        starts, late, arrivals = relay_chain(accepts, ready, relay_deadline,
+                                             highest)
+        result[relay] = dict(ready=ready, start=starts, late=late)
+        inputs = [max(i, a) for i, a in zip(inputs, arrivals)]
+    # this board's own north and south messages relay its east and west
+    # neighbors' corners
+    own_ready = [max(own[k], chains["east"][2][k], chains["west"][2][k])
+                 for k in range(len(accepts))]
+    starts, late, _ = relay_chain(accepts, own_ready, relay_deadline, highest)
+    result["relay"] = dict(ready=own_ready, start=starts, late=late)
+    result["map"], result["map_at_deadline"] = map_times(
+        accepts, inputs, map_deadline, highest)
+    return result
+
+
+def exchange_times(accept_bx, relay_deadline=srp.Config.relay_deadline,
+                   map_deadline=srp.Config.map_deadline):
+    """Earliest and latest relay start and map of every event, in ns after
+    its accept, over every flag-lane offset shared by all boards and over
+    the lowest and highest RTL cycles. The earliest takes an idle flag lane
+    and the latest a primitives message always ready. Long runs compare the
+    RTL's times with these ranges, widened by EXCHANGE_TOLERANCE_NS."""
+    low = [None] * len(accept_bx)
+    high = [None] * len(accept_bx)
+    readings = [(offset, False, low) for offset in range(WORD_BITS)]
+    readings += [(offset, True, high) for offset in OFFSETS]
+    for offset, highest, keep in readings:
+        boards = dict.fromkeys(BOARDS, offset)
+        timeline = exchange_timeline(accept_bx, boards, relay_deadline,
+                                     map_deadline, highest, backlog=highest)
+        pick = max if highest else min
+        for k, accept in enumerate(timeline["accepts"]):
+            relay = timeline["relay"]["start"][k] - accept
+            made = timeline["map"][k] - accept
+            if keep[k] is None:
+                keep[k] = (relay, made)
+            else:
+                keep[k] = (pick(keep[k][0], relay), pick(keep[k][1], made))
+    return [dict(relay_ns=(lo[0] * bt.BIT_NS, hi[0] * bt.BIT_NS),
+                 map_ns=(lo[1] * bt.BIT_NS, hi[1] * bt.BIT_NS))
+            for lo, hi in zip(low, high)]
+
+
+BOARDS = ("own", "east", "west", "north", "south", "northwest", "northeast",
+          "southwest", "southeast")
 
 
 # ============================================================================
@@ -216,8 +397,11 @@ class Simulation:
         self.trigger = Trigger(self.rng, rate_hz)
         self.events = events
         self.flag_lane = FlagLane()
-        self.ew_lane = Fifo(EW_NS, IDLE_SLOW)
-        self.ns_lane = Fifo(NS_NS, IDLE_SLOW)
+        # neighbor lanes from a body's first bit, at the RTL's highest counts
+        self.ew_lane = Fifo(bt.exchange_ns("side_tail"),
+                            bt.exchange_ns("tx_queue"))
+        self.ns_lane = Fifo(bt.exchange_ns("relay_tail"),
+                            bt.exchange_ns("tx_queue"))
         self.frame_lane = Fifo(FRAME_NS, IDLE_FRAME)
         self.daq = DaqPath()
         self.info = []
@@ -237,13 +421,19 @@ class Simulation:
     # --------------------------------------------------------------
     def _flags_done(self, index, end):
         info = self.info[index]
-        info["flags"] = end + bt.RX_LATENCY_NS
-        side = self.ew_lane.send(info["flags"]) + bt.RX_LATENCY_NS
+        received = bt.CABLE_NS + bt.exchange_ns("rx_north")
+        info["flags"] = end + bt.exchange_ns("rx_flags")
+        side = self.ew_lane.send(info["flags"] + bt.exchange_ns("tx_side"))
+        side += received
         relay_ready = max(info["flags"], side)
         relay_deadline = info["time"] + self.cfg.relay_deadline * bt.CORE_NS
-        corners_missing = relay_ready > relay_deadline
-        relay = self.ns_lane.send(min(relay_ready, relay_deadline))
-        relay += bt.RX_LATENCY_NS
+        corners_missing = relay_ready >= relay_deadline
+        if corners_missing:
+            relay_ready = (relay_deadline + bt.ACCEPT_SAMPLE_NS
+                           + bt.exchange_ns("relay_action"))
+        else:
+            relay_ready += bt.exchange_ns("tx_relay")
+        relay = self.ns_lane.send(relay_ready) + received
         map_deadline = info["time"] + self.cfg.map_deadline * bt.CORE_NS
         missing = set()
         if side > map_deadline:
@@ -254,7 +444,11 @@ class Simulation:
             missing |= {"N", "S", "NE", "NW", "SE", "SW"}
         own_missing = info["flags"] > map_deadline
         inputs = max(info["flags"], side, relay)
-        info["map"] = min(inputs, map_deadline) + MAP_COMPUTE_NS
+        if inputs < map_deadline:
+            info["map"] = inputs + bt.exchange_ns("map_last")
+        else:
+            info["map"] = (map_deadline + bt.ACCEPT_SAMPLE_NS
+                           + bt.exchange_ns("map_action"))
         info["missing"] = (missing, own_missing)
         stats = self.stats
         t = info["time"]

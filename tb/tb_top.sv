@@ -30,6 +30,7 @@ module tb_top;
   logic   daq_head_check    = 1'b0;
   logic   daq_head_armed    = 1'b0;
   logic   daq_head_seen     = 1'b0;
+  logic   latency_check     = 1'b0;
 
   int     fd_fragments;
   int     fd_neighbor;
@@ -65,6 +66,7 @@ module tb_top;
       else if (key == "clock_start_check") clock_start_check = (a != 0);
       else if (key == "map_guard_check")   map_guard_check = (a != 0);
       else if (key == "daq_head_check")    daq_head_check = (a != 0);
+      else if (key == "latency_check")     latency_check = (a != 0);
       else if (key == "expect") begin
         expected_fragments = int'(a);
         expected_neighbor  = int'(b);

@@ -39,7 +39,8 @@ def test_every_planned_case_exists(generated):
                "table_full", "table_in_flight", "table_reset_core",
                "table_bad_address",
                "reset_core_first_packet", "reset_core_middle_packet",
-               "reset_sys_daq_head"}
+               "reset_sys_daq_head",
+               "burst_0_3_25"}
     assert set(generated) == planned
 
 
@@ -120,7 +121,7 @@ def test_message_near_the_map_deadline_is_refused():
     run = bt.BoardRun(s.spec).run()
     arrival = [m for m in run.messages if m.lane == "nbr_n"
                and m.event is run.events[0]][0].arrival()
-    deadline = run.events[0].time + 720 * bt.CORE_NS
+    deadline = run.events[0].time + srp.Config().map_deadline * bt.CORE_NS
     # slow the neighbor down until its message lands next to the deadline
     s = small_scenario()
     s.cfg.map_deadline = int((arrival - run.events[0].time + 200.0)
