@@ -579,15 +579,149 @@ North and south       0.10 us after the later of the flags message and the
 ====================  ==========================================================
 
 Each message starts at the first word boundary of its lane at or after its
-ready time, with one idle word after the previous message. The DAQ port drains
-at line rate and no PAUSE is sent.
+ready time, with one idle word after the previous message.
+
+7.1 Lane Conditions
+-------------------
+
+Every run takes its lane conditions from its seed. In each frame group one
+lane is skewed by -1 ns and one by +1 ns against the forwarded clock, the
+limits of the ardeer-srp Specification, section 7, and the other four by
+values drawn between them. One group clock runs 40 ppm fast and one 40 ppm
+slow, and the other two at offsets drawn between. The testbench adds its slow
+wander of 8 ppm (period 61 us) to every group clock. The two PHY receive
+clocks run 200 ppm off the oscillator as in every case.
+
+7.2 Counter Polls
+-----------------
+
+Every 500 us while the trigger sends accepts, and once more after the last
+expected item has arrived, the testbench reads STATUS, EVENT_NUMBER, the 40
+core counters and the 16 system counters (ardeer-srp Interface, section 6.3)
+in one control request of 58 reads. The reply takes about 42 us, against the
+20 us allowed to a case request, so a poll waits up to 200 us. A poll holds
+the control port from its first command to its reply, as do the run's own
+requests. The rules below are checked after the run.
+
+==================  ==========================================================
+Poll                Rule
+==================  ==========================================================
+Every poll          Answered, every entry with status OK, no counter lower
+                    than in the poll before, accepts counted between those
+                    sent 1 us before the request and those sent by its reply,
+                    no overflow, at most 16 outstanding
+Final poll          Each counter of the table below at its expected value
+==================  ==========================================================
+
+The expected final values come from the accept log, the pins and the
+received fragments, after every fragment has matched the model. The
+counters of the table are core counters unless marked system.
+
+==========================  ==================================================
+Counter (index)             Expected at the end
+==========================  ==================================================
+Accepts counted (0)         Accepts sent
+Overflows (1), ignored (4)  0
+Resyncs (2)                 1
+BC0 strobes (3)             BC0 strobes sent
+Busy microseconds (5)       Value of the first poll plus the busy time on the
+                            pin since, within one per busy edge and two
+Warning, error rises (6,    Value of the first poll plus the rises on the pin
+7)                          since
+Flags, primitives stored    Accepts, six times the accepts
+(8, 9)
+Neighbor messages stored    Four per accept, fewer only in the window of a
+(10)                        neighbor lane fault
+Maps (14), at the deadline  Accepts, and the fragments with the deadline bit
+(15)
+Forced events (16), part    Fragments with own flags or a part missing, and
+missing (18)                with a part missing
+Own flags, primitives       0
+missing (17, 19)
+Messages sent (20)          Between one and four per accept
+Bad, stale, late, relay     0, except bad, stale, late, relay at the deadline
+at the deadline, lock       and lock lost in a neighbor lane fault, where the
+lost, abandoned (11 to 13,  lock lost count is 1 to 4
+21 to 23)
+Frames decided present      24 per accept less the missing units of the
+(24)                        fragments
+Missing by reason (25 to    0, except in the frame lane, group reset and
+29)                         silent front end runs, where 26 to 29 together
+                            equal the missing units
+Filter runs (30)            Unmarked medium units with a frame, over all
+                            fragments
+Fragments (32), packets     Accepts, the packets of the fragments, those with
+(33), with missing units    a missing unit and those of more than one packet
+(34), split (36)
+Malformed, abandoned,       0
+skipped, primitives
+missing (31, 35, 38, 39)
+System: dropped at receive  0
+(1, 3), requests dropped
+(9), discarded (12), clock
+stops (13, 14), bridge
+timeouts (15)
+System: PAUSE received (6)  PAUSE frames sent
+System: DAQ packets (11)    Packets of the fragments
+==========================  ==================================================
+
+7.3 Fault Runs
+--------------
+
+Five runs at the design occupancy inject one fault each. A fault has a window
+of events that may carry its marks. Inside it a fragment is rebuilt by the
+model with the marks that it carries in its header (missing units, parts,
+own flags and primitives, the deadline bit and the unlocked lanes), and each
+mark must be one that the fault can cause. Outside it every fragment must be
+complete. A run fails when no fragment carries a mark of its fault. The
+window of a cut or a reset reaches 250 us before it, over the frame timeout,
+and 200 us after it, over the relock bound of 30 us and 16 queued frames
+(138 us). The faults of 1,000 accepts are listed below, and a shorter run
+scales their times and event numbers with its accept count.
+
+==================  ====  ==============================  ===================
+Run                 Seed  Fault                           Marks in the window
+==================  ====  ==============================  ===================
+nbr_e_lost          111   East lane in held low for 60    East part missing,
+                          us from 3,000 us                the deadline bit,
+                                                          east link unlocked.
+                                                          Required on every
+                                                          event accepted from
+                                                          5 us after the cut
+                                                          to 10 us before its
+                                                          end. Window from 10
+                                                          us before to 50 us
+                                                          after
+frame_lane_lost     112   Frame lane 9 held low for 40    Unit 9 missing or
+                          us from 3,000 us                unlocked
+pause_daq           113   PAUSE frames of 1,000, 0, 400,  None
+                          400 and 100 quanta at 2,000,
+                          2,300, 5,000, 5,150 and 8,000
+                          us
+group_reset         114   GROUP_RESET of group 2 at       Units 12 to 17
+                          3,000 us                        missing or unlocked
+silent_front_end    115   Front end of unit 17 sends no   Unit 17 missing or
+                          frame for events 300 to 339     unlocked. Required on
+                                                          events 300 to 339,
+                                                          allowed up to event
+                                                          355
+==================  ====  ==============================  ===================
+
+The error line may be asserted only from the first accept of a window to
+twice the frame timeout after its last. A relayed north or south message of
+an event in the window is checked against the model with the west and east
+corners valid exactly where the fragment has those parts present.
+
+7.4 Judging a Run
+-----------------
 
 After the run the bit-exact model rebuilds, from the accept log, every
-fragment and every message on the four neighbor lanes out of an event with all
-inputs present, and each must match word for word and in order. A forced
-tower, a map made at its deadline or an invalid relayed corner therefore fails
-the run. The rate model then replays the same candidates and the same events.
-The figures below are recorded for each run beside the rate model's.
+fragment and every message on the four neighbor lanes out, and each must match
+word for word and in order. In a standard run every event has all inputs
+present, so a forced tower, a map made at its deadline or an invalid relayed
+corner fails the run. The rate model then replays the same candidates and the
+same events. The figures below are recorded for each run beside the rate
+model's.
 
 =================================  ===========================================
 Figure                             Source in the run
@@ -601,7 +735,13 @@ Overflows                          Accepts with 16 slots reserved (probe), and
                                    every rise of out-of-sync after the resync
 Worst map after the accept         map_valid inside the board (probe) against
                                    the accept strobe at the pin
+Least map margin                   6.4 us less the worst map
 Latest north or south message out  Start of the message on neighbor_out
+Least relay margin                 RELAY_DEADLINE (4.90 us) less the latest
+                                   start of a north or south message on the
+                                   pin, one 83.3 ns word before the monitor
+                                   has decoded its start word, over the events
+                                   outside a fault window
 DAQ port load                      Bytes on the DAQ transmit pins, with 12
                                    bytes of gap a frame
 =================================  ===========================================
@@ -609,21 +749,28 @@ DAQ port load                      Bytes on the DAQ transmit pins, with 12
 A run fails on any mismatch, a missing fragment or message, an error of the
 testbench, a trigger rule broken in the accept log, a candidate withheld
 without busy, an accept more than 240 BX after busy, an overflow, the error
-line asserted, a map later than 6.4 us after its accept, or a simulation that
-does not end with every expected item received. The runs are listed below.
+line asserted outside a fault window, a map later than 6.4 us after its
+accept, a poll or counter rule broken, or a simulation that does not end with
+every expected item received. The relay margin is reported but does not fail
+a run. The runs are listed below.
 
 ====================  ======  ======================  ==========  ============
 Run                   Seed    Towers high, medium     Window      Accepts
 ====================  ======  ======================  ==========  ============
 h5_m20_w3             108     5 %, 20 %               3 x 3       1,000
 h1_m10_w5             105     1 %, 10 %               5 x 5       1,000
+h0p5_m10_w3_double    109     0.5 %, 10 %             3 x 3       2,000
+h0p5_m10_w3_s106      106     0.5 %, 10 %             3 x 3       2,000
 h2_m20_w3             103     2 %, 20 %               3 x 3       1,000
 h0p5_m10_w5           104     0.5 %, 10 %             5 x 5       1,000
 h1_m10_w3             102     1 %, 10 %               3 x 3       1,000
+nbr_e_lost            111     0.5 %, 10 %             3 x 3       1,000
+frame_lane_lost       112     0.5 %, 10 %             3 x 3       1,000
+pause_daq             113     0.5 %, 10 %             3 x 3       1,000
+group_reset           114     0.5 %, 10 %             3 x 3       1,000
+silent_front_end      115     0.5 %, 10 %             3 x 3       1,000
 h0p5_m10_w3           101     0.5 %, 10 %             3 x 3       1,000
-h0p5_m10_w3_s106      106     0.5 %, 10 %             3 x 3       1,000
 h0p5_m10_w3_s107      107     0.5 %, 10 %             3 x 3       1,000
-h0p5_m10_w3_double    109     0.5 %, 10 %             3 x 3       2,000
 ====================  ======  ======================  ==========  ============
 
 The occupancies are those of the reduction model (ardeer-srp Model Results,
@@ -634,29 +781,29 @@ section 6.6. The runs are outside CI. The commands are listed below.
 ====================================  ========================================
 Command                               Action
 ====================================  ========================================
-make long-runs                        Builds the testbench, runs every run
-                                      five side by side, plants six faults in
-                                      a copy of the first passing run and
+make long-runs                        Builds the testbench, runs every run,
+                                      LONG_JOBS (default 10) side by side,
+                                      longest first, plants nine faults in a
+                                      copy of the first passing run and
                                       writes build/long/summary.txt. Fails on
                                       any failed run, missing record or
                                       uncaught planted fault
-make long-runs LONG_EVENTS=50         Short version for development, about
-                                      one minute a run
+make long-runs LONG_EVENTS=30         Short version for development
 make long-runs LONG_RUNS="a b"        Only the named runs
 ====================================  ========================================
 
 The planted faults are a changed fragment word, a changed neighbor word, a
-lost fragment, two accepts 2 BX apart in the log, a map 7 us late and a rise
-of out-of-sync, each in a copy of a passing run, and a summary asked for a run
+lost fragment, two accepts 2 BX apart in the log, a map 7 us late, a rise of
+out-of-sync, an accepts counter one too high in the final poll, an
+unanswered poll and a missing unit marked in a fragment outside any fault
+window, each in a copy of a passing run, and a summary asked for a run
 without a record. Each must fail the check.
 
 A run of 1,000 accepts at 100 kHz simulates about 10 ms. Verilator reached 9
 to 10.5 us a second on a lightly loaded machine (16 to 19 minutes a run) and
-4.3 to 6.2 us a second while the machine was shared. Runs that throttle
-simulate longer, 24 ms for h1_m10_w5 and 40 ms for h5_m20_w3, which took
-about 65 minutes on its own. The whole target has not been timed with all
-nine runs in one call. It is estimated at about 70 minutes with five jobs on
-an idle machine and two hours on a shared one. The figures of the runs are
+1.4 to 6.2 us a second while the machine was shared. Runs that throttle
+simulate longer, 24 ms for h1_m10_w5 and 40 ms for h5_m20_w3, and the
+longest run sets the time of the whole target. The figures of the runs are
 given in the ardeer-srp Model Results, section 5.
 
 8 Netlist Smoke Test
@@ -743,8 +890,9 @@ Protocol models           make model passes both models
 Bitstream                 ecppack packs the committed seed's result
 ========================  ==================================================
 
-The full-length simulation is make long-runs (section 7). Only one of its
-runs, h0p5_m10_w3_double, reaches 2,000 accepts, and the others stop at 1,000.
+The full-length simulation is make long-runs (section 7). Two of its runs,
+h0p5_m10_w3_double and h0p5_m10_w3_s106, reach 2,000 accepts at the design
+occupancy, and the others stop at 1,000.
 The target does not compare busy and DAQ load with the rate model's figures,
 so that part of the pass condition is judged by reading the summary
 (ardeer-srp Model Results, section 5).

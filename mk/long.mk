@@ -5,7 +5,7 @@
 LONG_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 LONG_BUILD  ?= $(LONG_ROOT)/build/long
 LONG_EVENTS ?= 1000
-LONG_JOBS   ?= 5
+LONG_JOBS   ?= 10
 LONG_RUNS   ?=
 
 .PHONY: long-runs

@@ -40,21 +40,70 @@ import srp_model as srp
 # ============================================================================
 # Runs
 # ============================================================================
-# name, seed, tower high, tower medium, window and, where given, a multiple of
-# the event count; the occupancies are those of
-# the reduction model, longest runs first. High 0.5 % and medium 10 % in 3 x 3
-# windows give fragments of about 700 bytes.
+# name, seed, tower high, tower medium, window, a multiple of the event count
+# and the fault; the occupancies are those of the reduction model, longest
+# runs first. High 0.5 % and medium 10 % in 3 x 3 windows give fragments of
+# about 700 bytes, the design occupancy of the fault runs.
+#
+# Fault times are microseconds after T0, given for 1,000 accepts and scaled
+# with the event count. A fault's window, in accept times or event numbers,
+# holds every event that may carry its marks, and every event outside it
+# must be complete. The windows reach back over the frame timeout (200 us)
+# and forward over the relock bound (30 us) and 16 queued frames (138 us).
+FAULTS = {
+    "nbr_e_lost": dict(kind="cut", lane=26, start_us=3000, length_us=60,
+                       parts=("E",), links=("nbr_e",), before_us=10,
+                       after_us=50, certain=(5, 10)),
+    "frame_lane_lost": dict(kind="cut", lane=9, start_us=3000, length_us=40,
+                            units=(9,), before_us=250, after_us=200),
+    "pause_daq": dict(kind="pause", pauses=[(2000, 1000), (2300, 0),
+                                            (5000, 400), (5150, 400),
+                                            (8000, 100)]),
+    "group_reset": dict(kind="group_reset", group=2, start_us=3000,
+                        units=tuple(range(12, 18)), before_us=250,
+                        after_us=200),
+    "silent_front_end": dict(kind="silent", unit=17, first=300, last=339,
+                             units=(17,), extra_events=16),
+}
+
+
+def scaled_fault(name, events):
+    fault = dict(FAULTS[name])
+    scale = events / 1000.0
+    if "start_us" in fault:
+        fault["start_us"] = int(fault["start_us"] * scale)
+    if "pauses" in fault:
+        fault["pauses"] = [(int(t * scale), q) for t, q in fault["pauses"]]
+    if "first" in fault:
+        fault["first"] = int(fault["first"] * scale)
+        fault["last"] = max(fault["first"] + 1, int(fault["last"] * scale))
+    return fault
+
 RUNS = [
     ("h5_m20_w3",   108, 0.050, 0.20, 3),
     ("h1_m10_w5",   105, 0.010, 0.10, 5),
+    ("h0p5_m10_w3_double", 109, 0.005, 0.10, 3, 2),
+    ("h0p5_m10_w3_s106", 106, 0.005, 0.10, 3, 2),
     ("h2_m20_w3",   103, 0.020, 0.20, 3),
     ("h0p5_m10_w5", 104, 0.005, 0.10, 5),
     ("h1_m10_w3",   102, 0.010, 0.10, 3),
+    ("nbr_e_lost",  111, 0.005, 0.10, 3, 1, "nbr_e_lost"),
+    ("frame_lane_lost", 112, 0.005, 0.10, 3, 1, "frame_lane_lost"),
+    ("pause_daq",   113, 0.005, 0.10, 3, 1, "pause_daq"),
+    ("group_reset", 114, 0.005, 0.10, 3, 1, "group_reset"),
+    ("silent_front_end", 115, 0.005, 0.10, 3, 1, "silent_front_end"),
     ("h0p5_m10_w3", 101, 0.005, 0.10, 3),
-    ("h0p5_m10_w3_s106", 106, 0.005, 0.10, 3),
     ("h0p5_m10_w3_s107", 107, 0.005, 0.10, 3),
-    ("h0p5_m10_w3_double", 109, 0.005, 0.10, 3, 2),
 ]
+
+
+def run_fault(run, events):
+    return scaled_fault(run[6], events) if len(run) > 6 else None
+
+
+def run_name_fault(saved):
+    fault = saved.get("fault")
+    return fault["kind"] if fault else None
 
 CANDIDATE_RATE_HZ = 100e3
 REACTION_BX = 240                  # specification, assumed external figures
@@ -68,6 +117,18 @@ BX_PS = 25_000
 TAIL_PS = 3_000_000_000
 
 LANE_INDEX = {"flag": 24, "nbr_n": 25, "nbr_e": 26, "nbr_s": 27, "nbr_w": 28}
+
+# Every standard run spans the specification's +-1 ns of frame lane skew and
+# the testbench's +-40 ppm of group clock offset, on top of which the
+# testbench adds its slow wander of 8 ppm.
+SKEW_LIMIT_PS = 1000
+DRIFT_LIMIT_MPPM = 40000
+POLL_PERIOD_PS = 500_000_000
+WORD_240_PS = 83_333               # one 20-bit word at 240 Mb/s
+REG_CORE_COUNTER = 0x1050
+REG_SYS_COUNTER = 0x0010
+POLL_ADDRESSES = ([0x1040, 0x1041] + [REG_CORE_COUNTER + i for i in range(40)]
+                  + [REG_SYS_COUNTER + i for i in range(16)])
 REF_ACCEPT, REF_FLAGS, REF_SIDES = 0, 1, 2
 TOKEN = {"SOF": 0x3F7FB, "EOF": 0x3FDF7}
 
@@ -126,8 +187,25 @@ def incoming_payloads(number, plan, cfg):
     return payloads
 
 
+def lane_conditions(seed):
+    """Skew of every frame lane and clock offset of every group. Each group
+    holds both ends of both ranges."""
+    rng = random.Random(seed * 1000 + 11)
+    skew = []
+    for _ in range(srp.GROUPS):
+        values = [-SKEW_LIMIT_PS, SKEW_LIMIT_PS] + [
+            rng.randint(-SKEW_LIMIT_PS, SKEW_LIMIT_PS) for _ in range(4)]
+        rng.shuffle(values)
+        skew += values
+    drift = [-DRIFT_LIMIT_MPPM, DRIFT_LIMIT_MPPM] + [
+        rng.randint(-DRIFT_LIMIT_MPPM, DRIFT_LIMIT_MPPM) for _ in range(2)]
+    rng.shuffle(drift)
+    return skew, drift
+
+
 def prepare(run, events, folder):
     name, seed, p_high, p_medium, window = run[:5]
+    fault = run_fault(run, events)
     os.makedirs(folder, exist_ok=True)
     cfg = run_config(window)
     plans = draw_plans(name, seed, p_high, p_medium, window, events)
@@ -154,6 +232,9 @@ def prepare(run, events, folder):
             write_message(handles[LANE_INDEX[link]], k, reference,
                           RX_LATENCY_PS, srp.message_tokens(payload))
         for unit in range(srp.UNITS):
+            if (fault and fault["kind"] == "silent" and unit == fault["unit"]
+                    and fault["first"] <= k <= fault["last"]):
+                continue
             payload = srp.frame_payload(unit, k, 0, plan.fe_status[unit],
                                         plan.samples[unit])
             write_message(handles[unit], k, REF_ACCEPT, FLAG_LATENCY_PS,
@@ -162,17 +243,39 @@ def prepare(run, events, folder):
         handle.close()
 
     end_ps = candidates[-1] * BX_PS + TAIL_PS
+    skew, drift = lane_conditions(seed)
     with open(os.path.join(folder, "settings.txt"), "w") as handle:
         handle.write("end %d 0 0\n" % end_ps)
         handle.write("expect %d %d 0\n" % (events, 4 * events))
+        for lane, value in enumerate(skew):
+            handle.write("skew %d %d 0\n" % (lane, value))
+        for group, value in enumerate(drift):
+            handle.write("drift %d %d 0\n" % (group, value))
+        handle.write("poll %d 0 0\n" % POLL_PERIOD_PS)
+        if fault and fault["kind"] == "cut":
+            handle.write("cut %d %d %d\n" % (fault["lane"],
+                                             fault["start_us"] * 1_000_000,
+                                             fault["length_us"] * 1_000_000))
+    with open(os.path.join(folder, "poll.txt"), "w") as handle:
+        handle.write("".join("%04x\n" % a for a in POLL_ADDRESSES))
+    if fault and fault["kind"] == "pause":
+        with open(os.path.join(folder, "pause.txt"), "w") as handle:
+            for start_us, quanta in fault["pauses"]:
+                handle.write("%d %d\n" % (start_us * 1_000_000, quanta))
+    if fault and fault["kind"] == "group_reset":
+        with open(os.path.join(folder, "control.txt"), "w") as handle:
+            handle.write("%d 3 1\n02 %04x %08x\n"
+                         % (fault["start_us"] * 1_000_000, srp.REG_GROUP_RESET,
+                            1 << fault["group"]))
     with open(os.path.join(folder, "strobes.txt"), "w") as handle:
         handle.write("0 2\n")
     with open(os.path.join(folder, "config.txt"), "w") as handle:
         for address, data in cfg.cfg_registers():
             handle.write("%x %x\n" % (address, data))
     with open(os.path.join(folder, "run.pickle"), "wb") as handle:
-        pickle.dump(dict(run=run[:5], events=events, cfg=cfg, plans=plans,
-                         candidates=candidates), handle)
+        pickle.dump(dict(run=run[:5], fault=fault, events=events, cfg=cfg,
+                         plans=plans, candidates=candidates, skew=skew,
+                         drift=drift), handle)
 
 
 def simulate(sim, folder, seed, timeout):
@@ -407,6 +510,266 @@ def model_figures(cfg, candidates, plans):
 
 
 # ============================================================================
+# Fault windows and marks
+# ============================================================================
+class Marks:
+    """Marks that one fragment carries in its header."""
+
+    def __init__(self, words):
+        status = words[4]
+        self.own_missing = bool(status & 1)
+        self.prims_missing = bool(status >> 1 & 1)
+        self.parts = {p for p in srp.PARTS if status >> (2 + srp.PART_BIT[p]) & 1}
+        self.at_deadline = bool(status >> 10 & 1)
+        self.units = words[5] | (words[6] << 16)
+        self.unlocked = words[7] | (words[8] << 16)
+        self.links = words[9]
+
+    def any(self):
+        return (self.own_missing or self.prims_missing or self.parts
+                or self.at_deadline or self.units or self.unlocked or self.links)
+
+
+def fault_window(fault, t0, accepts):
+    """Event numbers that may carry the fault's marks, and those that must."""
+    if fault is None or fault["kind"] == "pause":
+        return set(), set()
+    if fault["kind"] == "silent":
+        window = set(range(fault["first"], fault["last"] + fault["extra_events"] + 1))
+        return window, set(range(fault["first"], fault["last"] + 1))
+    start = t0 + fault["start_us"] * 1_000_000
+    end = start + fault.get("length_us", 0) * 1_000_000
+    window = {k for k, _, when, _, _ in accepts
+              if start - fault["before_us"] * 1_000_000 <= when
+              <= end + fault["after_us"] * 1_000_000}
+    certain = set()
+    if "certain" in fault:
+        first, last = fault["certain"]
+        certain = {k for k, _, when, _, _ in accepts
+                   if start + first * 1_000_000 <= when <= end - last * 1_000_000}
+    return window, certain
+
+
+def allowed_marks(fault, marks):
+    """Marks outside those the fault may cause, as text."""
+    units = sum(1 << u for u in fault.get("units", ()))
+    links = sum(1 << srp.LINK_INDEX[l] for l in fault.get("links", ()))
+    parts = set(fault.get("parts", ()))
+    wrong = []
+    if marks.own_missing:
+        wrong.append("own flags missing")
+    if marks.prims_missing:
+        wrong.append("primitives missing")
+    if marks.parts - parts:
+        wrong.append("parts %s missing" % sorted(marks.parts - parts))
+    if marks.at_deadline and not parts:
+        wrong.append("map at the deadline")
+    if marks.units & ~units:
+        wrong.append("units %06x missing" % (marks.units & ~units))
+    if marks.unlocked & ~units:
+        wrong.append("frame lanes %06x unlocked" % (marks.unlocked & ~units))
+    if marks.links & ~links:
+        wrong.append("links %02x unlocked" % (marks.links & ~links))
+    return wrong
+
+
+def marked_record(cfg, number, bx, plan, marks):
+    record = normal_record(cfg, number, bx, plan, missing=marks.parts,
+                           own_missing=marks.own_missing)
+    for u in range(srp.UNITS):
+        if marks.units >> u & 1:
+            record.frames[u] = None
+    record.made_at_deadline = marks.at_deadline
+    record.frame_unlocked = marks.unlocked
+    record.link_unlocked = marks.links
+    return record
+
+
+def expected_relay(number, plan, valid_parts):
+    view = {(r, c): flag for (r, c), flag in plan.truth.items()
+            if srp.part_of_cell(r, c) in (None, "W", "E")}
+    return srp.outgoing_messages(number, view, True, "W" in valid_parts,
+                                 "E" in valid_parts)
+
+
+# ============================================================================
+# Counters read over the control port
+# ============================================================================
+def read_polls(path):
+    """Polls of received_poll.txt: (number, sent, reply, {address: (status,
+    data)})."""
+    if not os.path.exists(path):
+        raise RunError("missing received_poll.txt")
+    polls = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            f = line.split()
+            if not f:
+                continue
+            try:
+                if f[0] == "poll" and len(f) == 5:
+                    polls.append((int(f[1]), int(f[2]), int(f[3]), {}))
+                elif f[0] == "reg" and len(f) == 4 and polls:
+                    polls[-1][3][int(f[1], 16)] = (int(f[2], 16), int(f[3], 16))
+                else:
+                    raise ValueError
+            except ValueError:
+                raise RunError("received_poll.txt line %d does not parse: %s"
+                               % (number, line.strip()))
+    return polls
+
+
+def core(values, index):
+    return values[REG_CORE_COUNTER + index][1]
+
+
+def system(values, index):
+    return values[REG_SYS_COUNTER + index][1]
+
+
+def rises(edges):
+    return sum(1 for _, value in edges if value)
+
+
+def check_polls(polls, accepts, fault):
+    """Rules for every poll taken while the run went on."""
+    failures = []
+    times = [a[2] for a in accepts]
+    previous = None
+    for number, sent, reply, values in polls:
+        if reply < 0:
+            failures.append("poll %d at %d ps not answered" % (number, sent))
+            continue
+        bad = [a for a in POLL_ADDRESSES if values.get(a, (1,))[0] != 0]
+        if bad:
+            failures.append("poll %d: no OK reply for %s"
+                            % (number, " ".join("%04x" % a for a in bad[:4])))
+            continue
+        before = sum(1 for t in times if t < sent - 1_000_000)
+        after = sum(1 for t in times if t <= reply)
+        if not before <= core(values, 0) <= after:
+            failures.append("poll %d: %d accepts counted, %d to %d sent"
+                            % (number, core(values, 0), before, after))
+        if core(values, 1):
+            failures.append("poll %d: %d overflows" % (number, core(values, 1)))
+        if values[0x1040][1] & 0x1F > srp.SLOTS:
+            failures.append("poll %d: %d outstanding" % (number, values[0x1040][1] & 0x1F))
+        if previous is not None:
+            fell = [a for a in POLL_ADDRESSES if a not in (0x1040, 0x1041)
+                    and values[a][1] < previous[a][1]]
+            if fell:
+                failures.append("poll %d: counters %s went down" % (
+                    number, " ".join("%04x" % a for a in fell[:4])))
+        previous = values
+    return failures
+
+
+def edges_between(edges, first, last):
+    return [(t, v) for t, v in edges if first <= t <= last]
+
+
+def expected_counters(n, observed, log, accepts, fault, first_poll, final_poll):
+    """Final counter values, exact or as a range, keyed by register. Busy
+    time and line rises count from the first poll, as the lines are logged
+    from T0 and the counters from the core reset."""
+    kind = fault["kind"] if fault else None
+    last_bx = accepts[-1][1] if accepts else 0
+    bc0 = len(range(FIRST_BC0, last_bx + 1, srp.BX_PER_ORBIT))
+    # A poll reads its registers between its send and its reply, so an edge
+    # inside the first poll may be counted in its values or after them.
+    first_sent, first_reply, first_values = first_poll[1], first_poll[2], first_poll[3]
+    final_reply = final_poll[2]
+    lines = log["lines"]
+    busy = edges_between(lines.get("busy", []), first_sent, final_reply)
+    busy_low = level_time(lines.get("busy", []), first_reply, final_reply) / 1e6
+    busy_high = level_time(lines.get("busy", []), first_sent, final_reply) / 1e6
+
+    def rises_after(name, base):
+        return (base + rises(edges_between(lines.get(name, []), first_reply, final_reply)),
+                base + rises(edges_between(lines.get(name, []), first_sent, final_reply)))
+
+    want = {
+        REG_CORE_COUNTER + 0: n,
+        REG_CORE_COUNTER + 1: 0,
+        REG_CORE_COUNTER + 2: 1,
+        REG_CORE_COUNTER + 3: bc0,
+        REG_CORE_COUNTER + 4: 0,
+        REG_CORE_COUNTER + 5: (core(first_values, 5) + int(busy_low) - rises(busy) - 2,
+                               core(first_values, 5) + int(busy_high) + rises(busy) + 2),
+        REG_CORE_COUNTER + 6: rises_after("warning", core(first_values, 6)),
+        REG_CORE_COUNTER + 7: rises_after("error", core(first_values, 7)),
+        REG_CORE_COUNTER + 8: n,
+        REG_CORE_COUNTER + 9: srp.PRIM_MESSAGES * n,
+        REG_CORE_COUNTER + 14: n,
+        REG_CORE_COUNTER + 15: observed["deadline"],
+        REG_CORE_COUNTER + 16: observed["part_or_own"],
+        REG_CORE_COUNTER + 17: 0,
+        REG_CORE_COUNTER + 18: observed["part"],
+        REG_CORE_COUNTER + 19: 0,
+        REG_CORE_COUNTER + 20: (n, 4 * n),
+        REG_CORE_COUNTER + 24: srp.UNITS * n - observed["units"],
+        REG_CORE_COUNTER + 30: observed["filter"],
+        REG_CORE_COUNTER + 31: 0,
+        REG_CORE_COUNTER + 32: n,
+        REG_CORE_COUNTER + 33: observed["packets"],
+        REG_CORE_COUNTER + 34: observed["unit_events"],
+        REG_CORE_COUNTER + 35: 0,
+        REG_CORE_COUNTER + 36: observed["split"],
+        REG_CORE_COUNTER + 38: 0,
+        REG_CORE_COUNTER + 39: 0,
+        REG_SYS_COUNTER + 1: 0,
+        REG_SYS_COUNTER + 3: 0,
+        REG_SYS_COUNTER + 6: len(fault["pauses"]) if kind == "pause" else 0,
+        REG_SYS_COUNTER + 9: 0,
+        REG_SYS_COUNTER + 11: observed["packets"],
+        REG_SYS_COUNTER + 12: 0,
+        REG_SYS_COUNTER + 13: 0,
+        REG_SYS_COUNTER + 14: 0,
+        REG_SYS_COUNTER + 15: 0,
+    }
+    clean = {REG_CORE_COUNTER + i: 0 for i in (11, 12, 13, 21, 22, 23, 25, 26,
+                                               27, 28, 29)}
+    clean[REG_CORE_COUNTER + 10] = 4 * n
+    if kind in ("cut", "group_reset", "silent"):
+        # the missing units of the fragments are decided once each, by
+        # one of the four reasons
+        clean = {a: v for a, v in clean.items()
+                 if a not in (REG_CORE_COUNTER + 25, REG_CORE_COUNTER + 26,
+                              REG_CORE_COUNTER + 27, REG_CORE_COUNTER + 28,
+                              REG_CORE_COUNTER + 29)}
+        want["missing_reasons"] = observed["units"]
+    if fault and fault.get("links"):
+        for i in (10, 11, 12, 13, 21, 22):
+            clean.pop(REG_CORE_COUNTER + i)
+        want[REG_CORE_COUNTER + 10] = (4 * n - len(observed["window"]), 4 * n)
+        want[REG_CORE_COUNTER + 22] = (1, 4)
+    want.update(clean)
+    return want
+
+
+def check_final_counters(values, want):
+    failures = []
+    for address, expected in sorted(want.items(), key=lambda x: str(x[0])):
+        if address == "missing_reasons":
+            got = sum(core(values, i) for i in (26, 27, 28, 29))
+        else:
+            got = values[address][1]
+        if isinstance(expected, tuple):
+            ok = expected[0] <= got <= expected[1]
+            text = "%d to %d" % expected
+        else:
+            ok = got == expected
+            text = "%d" % expected
+        if not ok:
+            label = (address if isinstance(address, str)
+                     else "core counter %d" % (address - REG_CORE_COUNTER)
+                     if address >= REG_CORE_COUNTER
+                     else "system counter %d" % (address - REG_SYS_COUNTER))
+            failures.append("%s is %d at the end, expected %s" % (label, got, text))
+    return failures
+
+
+# ============================================================================
 # Judging one run
 # ============================================================================
 def check(folder, partial=False):
@@ -418,6 +781,7 @@ def check(folder, partial=False):
     name, seed, p_high, p_medium, window = saved["run"]
     cfg, plans, candidates = saved["cfg"], saved["plans"], saved["candidates"]
     events = saved["events"]
+    fault = saved.get("fault")
 
     log = read_trigger_log(os.path.join(folder, "trigger_log.txt"), partial)
     if partial:
@@ -472,12 +836,14 @@ def check(folder, partial=False):
         elif rules and bx not in withheld:
             failures.append("candidate BX %d dropped without a reason" % bx)
 
-    # fragments and neighbor messages against the bit-exact model
+    # fragments and neighbor messages against the bit-exact model, each
+    # fragment inside a fault's window with the marks it carries
+    marked_window, certain = fault_window(fault, t0, accepts)
+    accept_of = {a[0]: a for a in accepts}
     expected = {}
     for k, bx, _, _, _ in accepts:
         if k < len(plans):
-            expected[k] = (srp.build_fragment(cfg, normal_record(cfg, k, bx, plans[k])),
-                           expected_outgoing(k, plans[k]))
+            expected[k] = (None, expected_outgoing(k, plans[k]))
     fragments = read_items(os.path.join(folder, "received_fragments.txt"),
                            "fragment", partial)
     if partial:
@@ -486,19 +852,56 @@ def check(folder, partial=False):
     deadline_maps = 0
     fragment_words = 0
     mismatched = 0
+    observed = dict(deadline=0, part_or_own=0, part=0, units=0, unit_events=0,
+                    filter=0, packets=0, split=0, marked=0, window=marked_window)
     for i, (fields, comment) in enumerate(fragments):
         event = int(fields[0])
         words = [int(w, 16) for w in fields[2:]]
         fragment_words += len(words)
+        marks = None
         if len(words) > 40:
             codes = [(words[35 + t // 4] >> (4 * (t % 4))) & 0xF for t in range(srp.TOWERS)]
             forced_events += any(c & 8 for c in codes)
             deadline_maps += bool(words[4] >> 10 & 1)
+            marks = Marks(words)
         if event != i:
             failures.append("fragment %d is event %d (%s)" % (i, event, comment))
         if event not in expected:
             failures.append("fragment of event %d was never accepted" % event)
             continue
+        plan = plans[event]
+        bx = accept_of[event][1]
+        record = normal_record(cfg, event, bx, plan)
+        if marks is not None and marks.any():
+            observed["marked"] += 1
+            if event not in marked_window:
+                failures.append("fragment of event %d carries marks outside any fault window"
+                                % event)
+            else:
+                wrong = allowed_marks(fault, marks)
+                if wrong:
+                    failures.append("fragment of event %d: %s" % (event, ", ".join(wrong)))
+                record = marked_record(cfg, event, bx, plan, marks)
+        if event in certain and not (marks and marks.any()):
+            failures.append("fragment of event %d has no mark of the fault" % event)
+        valid = {p for p in ("W", "E") if record.part_state[p] == srp.PRESENT}
+        expected[event] = (srp.build_fragment(cfg, record),
+                           expected_relay(event, plan, valid))
+        entries = srp.make_map(cfg, record.own_flags, record.part_state,
+                               record.neighbor_flags)
+        missing = record.missing_mask()
+        packets = -(-len(words) // srp.PACKET_PAYLOAD_WORDS)
+        observed["deadline"] += record.made_at_deadline
+        observed["part_or_own"] += bool(record.own_flags is None or any(
+            v == srp.MISSING for v in record.part_state.values()))
+        observed["part"] += any(v == srp.MISSING for v in record.part_state.values())
+        observed["units"] += bin(missing).count("1")
+        observed["unit_events"] += bool(missing)
+        observed["filter"] += sum(1 for u in range(srp.UNITS)
+                                  if record.frames[u] is not None and not entries[u].marked
+                                  and entries[u].class_code == srp.CLASS_MEDIUM)
+        observed["packets"] += packets
+        observed["split"] += packets > 1
         want = expected[event][0]
         if words != want:
             mismatched += 1
@@ -513,6 +916,8 @@ def check(folder, partial=False):
     if len(fragments) < len(expected):
         failures.append("%d fragments received, %d events accepted"
                         % (len(fragments), len(expected)))
+    if marked_window and not partial and not observed["marked"]:
+        failures.append("no fragment carries a mark of the fault")
 
     neighbor = read_items(os.path.join(folder, "received_neighbor.txt"),
                           "neighbor", partial)
@@ -565,15 +970,50 @@ def check(folder, partial=False):
     overflows = len(oos_rises) + sum(1 for _, n in log["core_accepts"] if n >= srp.SLOTS)
     if overflows:
         failures.append("%d overflows" % overflows)
-    if forced_events:
+    if forced_events and not fault:
         failures.append("%d events with forced towers" % forced_events)
     error_high = level_time(log["lines"].get("error", []), start, last)
+    if marked_window:
+        times = sorted(accept_of[k][2] for k in marked_window if k in accept_of)
+        span_end = times[-1] + 2 * cfg.frame_timeout * 1_000_000 if times else start
+        error_high -= level_time(log["lines"].get("error", []), times[0] if times else start,
+                                 min(span_end, last))
     if error_high:
-        failures.append("error line asserted for %.1f us while running" % (error_high / 1e6))
+        failures.append("error line asserted for %.1f us while running%s"
+                        % (error_high / 1e6, " outside the fault window" if marked_window else ""))
     accept_time = {a[0]: a[2] for a in accepts}
     relay_out = [int(comment.split()[0]) - accept_time[event]
                  for lane in ("nbr_n", "nbr_s") for event, _, comment in by_lane[lane]
                  if event in accept_time]
+
+    # margins: a relayed message is sent one word before the monitor sees
+    # its start word, and only events without marks count
+    relay_sent = {}
+    for lane in ("nbr_n", "nbr_s"):
+        for event, _, comment in by_lane[lane]:
+            if event in accept_time and event not in marked_window:
+                sent = int(comment.split()[0]) - WORD_240_PS - accept_time[event]
+                relay_sent[event] = max(relay_sent.get(event, sent), sent)
+    relay_deadline_ps = cfg.relay_deadline * bt.CORE_NS * 1000
+    relay_margin_us = ((relay_deadline_ps - max(relay_sent.values())) / 1e6
+                       if relay_sent else float("nan"))
+    relays_late = sorted(e for e, t in relay_sent.items() if t > relay_deadline_ps)
+    map_margin_us = (MAP_BUDGET_NS - worst_map) / 1e3
+
+    # counters over the control port
+    counter_final = {}
+    if not partial:
+        polls = read_polls(os.path.join(folder, "received_poll.txt"))
+        final = [p for p in polls if p[2] == int(status["end_ps"])]
+        if len(polls) < 2 or not final:
+            failures.append("%d counter polls, %s final poll" % (len(polls), "a" if final else "no"))
+        else:
+            failures += check_polls(polls, accepts, fault)
+            if polls[0][2] >= 0 and final[0][2] >= 0:
+                want = expected_counters(len(accepts), observed, log, accepts, fault,
+                                         polls[0], final[0])
+                failures += check_final_counters(final[0][3], want)
+                counter_final = {"%04x" % a: v[1] for a, v in final[0][3].items()}
     wire_bytes = sum(n + 12 for t, n in log["daq"] if t >= start)
     port_busy = sum(max(0, min(t + 8000 * (n + 12), last) - max(t, start))
                     for t, n in log["daq"])
@@ -591,6 +1031,9 @@ def check(folder, partial=False):
         forced_events=forced_events,
         worst_map_us=worst_map / 1e3,
         worst_relay_out_us=max(relay_out, default=0) / 1e6,
+        relay_margin_us=relay_margin_us,
+        relays_after_deadline=len(relays_late),
+        map_margin_us=map_margin_us,
         mean_fragment_bytes=2.0 * fragment_words / max(1, len(fragments)),
         daq_load_pct=100.0 * wire_bytes * 8e3 / span,
         daq_window_pct=100.0 * port_busy / span,
@@ -606,6 +1049,8 @@ def check(folder, partial=False):
                   neighbor_checked=sum(len(v) for v in by_lane.values()),
                   accepts_same_as_model=same,
                   simulated_us=(int(status.get("end_ps", 0)) - t0) / 1e6,
+                  fault=run_name_fault(saved), marked_events=observed["marked"],
+                  fault_window_events=len(marked_window), counters=counter_final,
                   rtl=rtl, model=model, failures=failures)
     return failures, record
 
@@ -639,6 +1084,8 @@ def record_text(record):
     for title, side, key, form in (
             ("DAQ port busy until the last accept (%)", "rtl", "daq_window_pct", "%.1f"),
             ("Latest north or south message out (us)", "rtl", "worst_relay_out_us", "%.2f"),
+            ("Least relay margin (us)", "rtl", "relay_margin_us", "%.3f"),
+            ("Least map margin (us)", "rtl", "map_margin_us", "%.3f"),
             ("Latest side message at the board (us)", "model", "worst_side_us", "%.2f")):
         value = form % record[side][key] if key in record[side] else "?"
         lines.append("%-34s %12s %12s" % (title, value if side == "rtl" else "-",
@@ -647,6 +1094,13 @@ def record_text(record):
                  "the deadline %d, accepts at the same BX as the rate model %d"
                  % (record["fragments_checked"], record["neighbor_checked"],
                     record["maps_at_deadline"], record["accepts_same_as_model"]))
+    if record["rtl"].get("relays_after_deadline"):
+        lines.append("relayed messages on the pin after RELAY_DEADLINE: %d events"
+                     % record["rtl"]["relays_after_deadline"])
+    if record.get("fault"):
+        lines.append("fault %s: %d fragments marked, %d events in its window"
+                     % (record["fault"], record["marked_events"],
+                        record["fault_window_events"]))
     lines.append("simulated %.0f us in %.0f s" % (record["simulated_us"],
                                                   record.get("wall_s", 0.0)))
     lines.append("verdict %s" % ("PASS" if not record["failures"] else "FAIL"))
@@ -820,6 +1274,30 @@ def command_selftest(args):
     def overflow(lines):
         return lines + ["line oos 1 %d" % (10 ** 15)]
 
+    def final_counter(lines):
+        index = max(i for i, l in enumerate(lines) if l.startswith("reg 1050 "))
+        f = lines[index].split()
+        f[3] = "%08x" % (int(f[3], 16) + 1)
+        lines[index] = " ".join(f)
+        return lines
+
+    def unanswered(lines):
+        index = [i for i, l in enumerate(lines) if l.startswith("poll ")][0]
+        f = lines[index].split()
+        f[3] = "-1"
+        lines[index] = " ".join(f)
+        return lines
+
+    def stray_mark(lines):
+        for i, line in enumerate(lines):
+            body, _, comment = line.partition("#")
+            f = body.split()
+            if f and f[0] == "fragment":
+                f[2 + 5] = "%04x" % (int(f[2 + 5], 16) | 1)
+                lines[i] = " ".join(f) + " #" + comment
+                return lines
+        raise RunError("no fragment line to change")
+
     plants = [
         ("fragment word", "received_fragments.txt",
          lambda l: flip_last_word(l, "fragment"), "differs from the model"),
@@ -832,6 +1310,11 @@ def command_selftest(args):
         ("map after the budget", "trigger_log.txt", late_map,
          "later than 6.4 us"),
         ("overflow", "trigger_log.txt", overflow, "overflows"),
+        ("accepts counter one high", "received_poll.txt", final_counter,
+         "core counter 0 is"),
+        ("poll not answered", "received_poll.txt", unanswered, "not answered"),
+        ("missing unit outside a fault", "received_fragments.txt", stray_mark,
+         "outside any fault window"),
     ]
     missed = 0
     for title, file_name, change, text in plants:

@@ -25,13 +25,20 @@ module tb_top;
   int     rx_drift [2]    = '{200000, -200000};
   longint strobe_delay_ps = 2_000;
   logic [4:0] no_cable    = '0;
+  longint poll_period_ps  = 0;
   logic   clock_start_check = 1'b0;
   logic   map_guard_check   = 1'b0;
 
   int     fd_fragments;
   int     fd_neighbor;
   int     fd_replies;
+  int     fd_poll = 0;
   int     fd_throttle = 0;
+
+  // lane cuts, played after T0
+  int     cut_lane [$];
+  longint cut_start [$];
+  longint cut_length [$];
 
   initial begin
     int     fd;
@@ -61,6 +68,12 @@ module tb_top;
       else if (key == "no_cable")     no_cable[a - 24] = 1'b1;
       else if (key == "clock_start_check") clock_start_check = (a != 0);
       else if (key == "map_guard_check")   map_guard_check = (a != 0);
+      else if (key == "poll")         poll_period_ps = a;
+      else if (key == "cut") begin
+        cut_lane.push_back(int'(a));
+        cut_start.push_back(b);
+        cut_length.push_back(c);
+      end
       else if (key == "expect") begin
         expected_fragments = int'(a);
         expected_neighbor  = int'(b);
@@ -109,6 +122,8 @@ module tb_top;
   logic        trigger_bc0;
   logic [3:0]  frame_clk;
   logic [23:0] frame_lane;
+  logic [23:0] frame_source;
+  logic [28:0] lane_cut = '0;
   logic        flag_lane;
   logic [3:0]  neighbor_in;
   logic [3:0]  neighbor_out;
@@ -168,7 +183,7 @@ module tb_top;
       .skew_ps    (group_skew[g]),
       .stop       (group_stop[g]),
       .fwd_clk    (frame_clk[g]),
-      .lane       (frame_lane[6*g +: 6]),
+      .lane       (frame_source[6*g +: 6]),
       .done       (group_done[g])
     );
   end
@@ -195,9 +210,10 @@ module tb_top;
     );
   end
 
-  // a lane without a cable stays low
-  assign flag_lane   = meso_serial[0] & ~no_cable[0];
-  assign neighbor_in = meso_serial[4:1] & ~no_cable[4:1];
+  // a lane without a cable stays low, and so does a cut lane
+  assign frame_lane  = frame_source & ~lane_cut[23:0];
+  assign flag_lane   = meso_serial[0] & ~no_cable[0] & ~lane_cut[24];
+  assign neighbor_in = meso_serial[4:1] & ~no_cable[4:1] & ~lane_cut[28:25];
 
   // ==========================================================================
   // Closed-loop trigger
@@ -417,6 +433,7 @@ module tb_top;
     $fclose(fd_neighbor);
     $fclose(fd_replies);
     if (fd_throttle != 0) $fclose(fd_throttle);
+    if (fd_poll != 0) $fclose(fd_poll);
     $display("%0t NOTE run ends: %s", $time, reason);
     $finish;
   endtask
@@ -463,6 +480,20 @@ module tb_top;
   localparam int REQUEST_RESET = 1;
   localparam int REQUEST_POLL  = 2;
   localparam int REQUEST_SETUP = 3;
+
+  // The case requests and the counter polls share the control port, and the
+  // command table of the port model is filled before each request, so each
+  // holds the port from its first command to its reply.
+  logic control_held = 1'b0;
+
+  task automatic control_acquire();
+    while (control_held) @(control_held);
+    control_held = 1'b1;
+  endtask
+
+  task automatic control_release();
+    control_held = 1'b0;
+  endtask
 
   // A request that meets a reset window may be lost with the port in reset,
   // so it is sent again, as a host would. Outside the windows a missing reply
@@ -554,6 +585,7 @@ module tb_top;
     command = 0;
     while (next < plan_time.size()) begin
       wait_until(t0_ps + plan_time[next]);
+      control_acquire();
       kind  = plan_kind[next];
       batch = 0;
 
@@ -568,13 +600,101 @@ module tb_top;
       end while (kind == REQUEST_CASE && next < plan_time.size() && plan_kind[next] == REQUEST_CASE &&
                  t0_ps + plan_time[next] <= $time && batch + plan_count[next] <= 64);
 
-      if (kind == REQUEST_POLL && $time > t0_ps + plan_time[next - 1] + 2_000_000) continue;
+      if (kind == REQUEST_POLL && $time > t0_ps + plan_time[next - 1] + 2_000_000) begin
+        control_release();
+        continue;
+      end
       u_ctrl.command_count = batch;
       if (kind == REQUEST_RESET) begin
         u_daq.allow_restart();
         u_daq.allow_break();
       end
       run_request(kind, answered);
+      control_release();
+    end
+  endtask
+
+  // ==========================================================================
+  // Counter polls
+  // ==========================================================================
+  // With a poll period set, the registers listed in poll.txt are read every
+  // period while the trigger of a closed-loop run sends accepts, and once
+  // more after the last expected item. Each poll is one request, logged with
+  // its send and reply times in received_poll.txt.
+  logic [15:0] poll_address [$];
+  int          polls = 0;
+
+  // A poll reads up to 64 registers, most through the register bridge, so
+  // its reply may take longer than the case timeout.
+  localparam longint POLL_TIMEOUT_PS = 200_000_000;
+
+  task automatic counter_poll();
+    logic   answered;
+    longint sent;
+    longint reply;
+    longint case_timeout;
+    control_acquire();
+    foreach (poll_address[i]) set_command(i, 8'h01, poll_address[i], 32'h0);
+    u_ctrl.command_count = poll_address.size();
+    sent = $time;
+    case_timeout = reply_timeout_ps;
+    reply_timeout_ps = POLL_TIMEOUT_PS;
+    run_request(REQUEST_POLL, answered);
+    reply_timeout_ps = case_timeout;
+    reply = answered ? longint'($time) : -1;
+    $fdisplay(fd_poll, "poll %0d %0d %0d %0d", polls, sent, reply, answered ? u_ctrl.reply_count : 0);
+    if (answered)
+      for (int i = 0; i < u_ctrl.reply_count; i++)
+        $fdisplay(fd_poll, "reg %h %h %h", u_ctrl.reply_address[i], u_ctrl.reply_status[i],
+                  u_ctrl.reply_data[i]);
+    $fflush(fd_poll);
+    polls++;
+    control_release();
+  endtask
+
+  task automatic poll_player();
+    int          fd;
+    logic [15:0] address;
+    if (poll_period_ps <= 0) return;
+    fd = $fopen({case_dir, "/poll.txt"}, "r");
+    if (fd == 0) begin
+      tb_error("poll period set without poll.txt");
+      return;
+    end
+    while ($fscanf(fd, "%h", address) == 1) poll_address.push_back(address);
+    $fclose(fd);
+    if (poll_address.size() == 0 || poll_address.size() > 64) begin
+      tb_error($sformatf("poll.txt lists %0d addresses, 1 to 64 allowed", poll_address.size()));
+      poll_address.delete();
+      return;
+    end
+    fd_poll = $fopen({case_dir, "/received_poll.txt"}, "w");
+    while (u_trigger.active && tb_long_pkg::accept_ps.size() < u_trigger.target_events) begin
+      wait_until($time + poll_period_ps);
+      counter_poll();
+    end
+  endtask
+
+  // ==========================================================================
+  // Lane cuts
+  // ==========================================================================
+  // A cut lane is held low from its start for its length, after T0, while
+  // its source runs on, so the words sent meanwhile are lost.
+  task automatic cut_player();
+    foreach (cut_lane[i]) begin
+      fork
+        automatic int     lane   = cut_lane[i];
+        automatic longint first  = t0_ps + cut_start[i];
+        automatic longint last   = t0_ps + cut_start[i] + cut_length[i];
+        begin
+          wait_until(first);
+          lane_cut[lane] = 1'b1;
+          $display("%0t NOTE lane %0d cut for %0d ns", $time, lane, (last - first) / 1000);
+          wait_until(last);
+          lane_cut[lane] = 1'b0;
+          $display("%0t NOTE lane %0d restored", $time, lane);
+        end
+      join_none
     end
   endtask
 
@@ -796,12 +916,14 @@ module tb_top;
     started = 1'b1;
     $display("%0t NOTE T0 is %0d ps, phy_reset_n %b", $time, t0_ps, phy_reset_n);
 
+    cut_player();
     fork
       strobe_player();
       control_player();
       clock_player();
       pause_player();
       window_player();
+      poll_player();
     join
     players_done = 1'b1;
   end
@@ -850,8 +972,10 @@ module tb_top;
       end
       if (players_done && &group_done && &meso_done && fragments >= expected_fragments &&
           neighbor_total >= expected_neighbor && replies_logged >= expected_replies &&
-          neighbor_busy == 4'b0 && !u_daq.in_frame && $time - last >= QUIET_PS)
+          neighbor_busy == 4'b0 && !u_daq.in_frame && $time - last >= QUIET_PS) begin
+        if (poll_address.size() != 0) counter_poll();
         finish("all expected items received");
+      end
     end
   end
 
