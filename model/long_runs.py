@@ -53,7 +53,7 @@ import srp_model as srp
 FAULTS = {
     "nbr_e_lost": dict(kind="cut", lane=26, start_us=3000, length_us=60,
                        parts=("E",), links=("nbr_e",), before_us=10,
-                       after_us=50, certain=(5, 10)),
+                       after_us=50, certain=(5, 10), readout_before_us=250),
     "frame_lane_lost": dict(kind="cut", lane=9, start_us=3000, length_us=40,
                             units=(9,), before_us=250, after_us=200),
     "pause_daq": dict(kind="pause", pauses=[(2000, 1000), (2300, 0),
@@ -111,7 +111,22 @@ FIRST_BC0 = 100
 BX_START = 400                     # first candidate, 10 us after the resync
 MAP_BUDGET_NS = 6400.0
 FLAG_LATENCY_PS = 1_000_000        # accept to flags message and frames ready
-RX_LATENCY_PS = 100_000            # neighbor boards: decoded to sent
+
+
+# The neighbor boards take this board's own exchange cycles at their lowest
+# (board_timing.EXCHANGE_BITS): a side message leaves its body word the
+# receive and transmit figures after the flags message ends, a relay the
+# same after the later of the flags and side messages, and each then crosses
+# the cable. The testbench starts the start word one word earlier, at the
+# next boundary of its lane, which adds up to one word as the RTL's own
+# transmit wait does.
+def neighbor_offset_ps(tx_figure):
+    bits = bt.EXCHANGE_BITS["rx_flags"][0] + bt.EXCHANGE_BITS[tx_figure][0] - 20
+    return int(round((bits * bt.BIT_NS + bt.CABLE_NS) * 1000))
+
+
+SIDE_OFFSET_PS = neighbor_offset_ps("tx_side")
+RELAY_OFFSET_PS = neighbor_offset_ps("tx_relay")
 STROBE_DELAY_PS = 2_000
 BX_PS = 25_000
 TAIL_PS = 3_000_000_000
@@ -228,9 +243,10 @@ def prepare(run, events, folder):
             write_message(handles[24], k, REF_ACCEPT, FLAG_LATENCY_PS,
                           srp.message_tokens(payload))
         for link, payload in incoming_payloads(k, plan, cfg).items():
-            reference = REF_FLAGS if link in ("nbr_e", "nbr_w") else REF_SIDES
-            write_message(handles[LANE_INDEX[link]], k, reference,
-                          RX_LATENCY_PS, srp.message_tokens(payload))
+            side = link in ("nbr_e", "nbr_w")
+            write_message(handles[LANE_INDEX[link]], k, REF_FLAGS if side else REF_SIDES,
+                          SIDE_OFFSET_PS if side else RELAY_OFFSET_PS,
+                          srp.message_tokens(payload))
         for unit in range(srp.UNITS):
             if (fault and fault["kind"] == "silent" and unit == fault["unit"]
                     and fault["first"] <= k <= fault["last"]):
@@ -531,23 +547,30 @@ class Marks:
 
 
 def fault_window(fault, t0, accepts):
-    """Event numbers that may carry the fault's marks, and those that must."""
+    """Event numbers that may carry the fault's marks, those that must, and
+    those that may show its lanes unlocked at readout only. An event is read
+    out up to a frame timeout after its accept, so the last window reaches
+    further back."""
     if fault is None or fault["kind"] == "pause":
-        return set(), set()
+        return set(), set(), set()
     if fault["kind"] == "silent":
         window = set(range(fault["first"], fault["last"] + fault["extra_events"] + 1))
-        return window, set(range(fault["first"], fault["last"] + 1))
+        return window, set(range(fault["first"], fault["last"] + 1)), window
     start = t0 + fault["start_us"] * 1_000_000
     end = start + fault.get("length_us", 0) * 1_000_000
-    window = {k for k, _, when, _, _ in accepts
-              if start - fault["before_us"] * 1_000_000 <= when
-              <= end + fault["after_us"] * 1_000_000}
+
+    def between(before_us, after_us):
+        return {k for k, _, when, _, _ in accepts
+                if start - before_us * 1_000_000 <= when <= end + after_us * 1_000_000}
+
+    window = between(fault["before_us"], fault["after_us"])
+    readout = between(fault.get("readout_before_us", fault["before_us"]), fault["after_us"])
     certain = set()
     if "certain" in fault:
         first, last = fault["certain"]
         certain = {k for k, _, when, _, _ in accepts
                    if start + first * 1_000_000 <= when <= end - last * 1_000_000}
-    return window, certain
+    return window, certain, readout | window
 
 
 def allowed_marks(fault, marks):
@@ -738,6 +761,8 @@ def expected_counters(n, observed, log, accepts, fault, first_poll, final_poll):
                               REG_CORE_COUNTER + 27, REG_CORE_COUNTER + 28,
                               REG_CORE_COUNTER + 29)}
         want["missing_reasons"] = observed["units"]
+        # a reset or a cut can stop a frame while its bank writer copies it
+        want[REG_CORE_COUNTER + 31] = (0, len(fault.get("units", ())))
     if fault and fault.get("links"):
         for i in (10, 11, 12, 13, 21, 22):
             clean.pop(REG_CORE_COUNTER + i)
@@ -770,6 +795,53 @@ def check_final_counters(values, want):
 
 
 # ============================================================================
+# Relay and map times against the rate model
+# ============================================================================
+def body_start(comment):
+    """Pin time of a message's first body word: the monitor decodes a word
+    one word time after it starts on the pin."""
+    f = comment.split()
+    if len(f) < 4 or f[2] != "body":
+        raise RunError("neighbor line without a body time: %s" % comment)
+    return int(f[3]) - WORD_240_PS
+
+
+def compare_exchange(cfg, accepts, t0, maps, by_lane, skipped):
+    """Relay body starts and maps of the events outside fault windows
+    against the rate model's range for the same accepts, widened by its
+    tolerance. Times count from the start of the accept's BX."""
+    if not hasattr(rate_model, "exchange_times"):
+        return ["rate model has no exchange_times, relay and map times not compared"], {}
+    times = rate_model.exchange_times([a[1] for a in accepts], cfg.relay_deadline,
+                                      cfg.map_deadline)
+    tolerance = rate_model.EXCHANGE_TOLERANCE_NS
+    edge = {a[0]: t0 + a[1] * BX_PS for a in accepts}
+    failures, worst = [], dict(relay=0.0, map=0.0, compared=0)
+
+    def judge(kind, event, got_ns, span):
+        low, high = span
+        off = max(low - tolerance - got_ns, got_ns - high - tolerance, 0.0)
+        worst[kind] = max(worst[kind], off)
+        if off > 0.0:
+            failures.append("event %d %s at %.3f us, rate model %.3f to %.3f us"
+                            % (event, kind, got_ns / 1e3, low / 1e3, high / 1e3))
+
+    for k, (_, when) in enumerate(maps):
+        if k < len(times) and k not in skipped:
+            judge("map", k, (when - edge[k]) / 1e3, times[k]["map_ns"])
+            worst["compared"] += 1
+    for lane in ("nbr_n", "nbr_s"):
+        for event, _, comment in by_lane[lane]:
+            if event < len(times) and event not in skipped:
+                judge("relay", event, (body_start(comment) - edge[event]) / 1e3,
+                      times[event]["relay_ns"])
+    if len(failures) > 20:
+        failures = failures[:20] + ["%d relay or map times outside the rate model's range"
+                                    % len(failures)]
+    return failures, worst
+
+
+# ============================================================================
 # Judging one run
 # ============================================================================
 def check(folder, partial=False):
@@ -781,7 +853,7 @@ def check(folder, partial=False):
     name, seed, p_high, p_medium, window = saved["run"]
     cfg, plans, candidates = saved["cfg"], saved["plans"], saved["candidates"]
     events = saved["events"]
-    fault = saved.get("fault")
+    fault = scaled_fault(name, events) if name in FAULTS else None
 
     log = read_trigger_log(os.path.join(folder, "trigger_log.txt"), partial)
     if partial:
@@ -838,7 +910,7 @@ def check(folder, partial=False):
 
     # fragments and neighbor messages against the bit-exact model, each
     # fragment inside a fault's window with the marks it carries
-    marked_window, certain = fault_window(fault, t0, accepts)
+    marked_window, certain, readout_window = fault_window(fault, t0, accepts)
     accept_of = {a[0]: a for a in accepts}
     expected = {}
     for k, bx, _, _, _ in accepts:
@@ -874,7 +946,9 @@ def check(folder, partial=False):
         record = normal_record(cfg, event, bx, plan)
         if marks is not None and marks.any():
             observed["marked"] += 1
-            if event not in marked_window:
+            unlocked_only = not (marks.own_missing or marks.prims_missing or marks.parts
+                                 or marks.at_deadline or marks.units)
+            if event not in marked_window and not (unlocked_only and event in readout_window):
                 failures.append("fragment of event %d carries marks outside any fault window"
                                 % event)
             else:
@@ -975,9 +1049,15 @@ def check(folder, partial=False):
     error_high = level_time(log["lines"].get("error", []), start, last)
     if marked_window:
         times = sorted(accept_of[k][2] for k in marked_window if k in accept_of)
+        span_start = times[0] if times else last
         span_end = times[-1] + 2 * cfg.frame_timeout * 1_000_000 if times else start
-        error_high -= level_time(log["lines"].get("error", []), times[0] if times else start,
-                                 min(span_end, last))
+        if "start_us" in fault:
+            cut = t0 + fault["start_us"] * 1_000_000
+            span_start = min(span_start, cut)
+            span_end = max(span_end, cut + (fault.get("length_us", 0) + fault["after_us"])
+                           * 1_000_000)
+        error_high -= level_time(log["lines"].get("error", []), span_start,
+                                 max(span_start, min(span_end, last)))
     if error_high:
         failures.append("error line asserted for %.1f us while running%s"
                         % (error_high / 1e6, " outside the fault window" if marked_window else ""))
@@ -999,6 +1079,11 @@ def check(folder, partial=False):
                        if relay_sent else float("nan"))
     relays_late = sorted(e for e, t in relay_sent.items() if t > relay_deadline_ps)
     map_margin_us = (MAP_BUDGET_NS - worst_map) / 1e3
+
+    # exchange times against the rate model
+    exchange_failures, exchange_worst = compare_exchange(
+        cfg, accepts, t0, maps, by_lane, marked_window)
+    failures += exchange_failures
 
     # counters over the control port
     counter_final = {}
@@ -1051,6 +1136,7 @@ def check(folder, partial=False):
                   simulated_us=(int(status.get("end_ps", 0)) - t0) / 1e6,
                   fault=run_name_fault(saved), marked_events=observed["marked"],
                   fault_window_events=len(marked_window), counters=counter_final,
+                  exchange=exchange_worst,
                   rtl=rtl, model=model, failures=failures)
     return failures, record
 
@@ -1094,6 +1180,11 @@ def record_text(record):
                  "the deadline %d, accepts at the same BX as the rate model %d"
                  % (record["fragments_checked"], record["neighbor_checked"],
                     record["maps_at_deadline"], record["accepts_same_as_model"]))
+    if record.get("exchange"):
+        lines.append("relay and map times of %d events against the rate model: "
+                     "furthest outside its range by %.3f us (relay) and %.3f us (map)"
+                     % (record["exchange"]["compared"], record["exchange"]["relay"] / 1e3,
+                        record["exchange"]["map"] / 1e3))
     if record["rtl"].get("relays_after_deadline"):
         lines.append("relayed messages on the pin after RELAY_DEADLINE: %d events"
                      % record["rtl"]["relays_after_deadline"])
@@ -1288,6 +1379,17 @@ def command_selftest(args):
         lines[index] = " ".join(f)
         return lines
 
+    def late_relay(lines):
+        for i, line in enumerate(lines):
+            body, _, comment = line.partition("#")
+            f = body.split()
+            c = comment.split()
+            if f and f[0] == "neighbor" and f[1] == "nbr_n" and len(c) >= 4:
+                c[3] = str(int(c[3]) + 2_000_000)
+                lines[i] = body + "# " + " ".join(c)
+                return lines
+        raise RunError("no north message line to change")
+
     def stray_mark(lines):
         for i, line in enumerate(lines):
             body, _, comment = line.partition("#")
@@ -1315,6 +1417,7 @@ def command_selftest(args):
         ("poll not answered", "received_poll.txt", unanswered, "not answered"),
         ("missing unit outside a fault", "received_fragments.txt", stray_mark,
          "outside any fault window"),
+        ("relay 2 us late", "received_neighbor.txt", late_relay, "relay at"),
     ]
     missed = 0
     for title, file_name, change, text in plants:

@@ -67,6 +67,7 @@ module tb_serial_monitor
   logic        message_bad;
   logic [15:0] words [$];
   longint      message_start;
+  longint      body_start;
 
   always @(serial) begin
     longint now;
@@ -196,7 +197,10 @@ module tb_serial_monitor
         report_line_error($sformatf("unknown control word %h", word));
       end
     end else begin
-      if (in_message) words.push_back(word);
+      if (in_message) begin
+        if (words.size() == 0) body_start = $time;
+        words.push_back(word);
+      end
       else if (!error) report_line_error($sformatf("data word %h outside a message", word));
     end
   endtask
@@ -243,7 +247,7 @@ module tb_serial_monitor
     last_message_ps = $time;
     line = $sformatf("neighbor %s %0d", NAME, word[11:0]);
     for (int i = 0; i < n - 2; i++) line = {line, $sformatf(" %h", words[i])};
-    $fdisplay(dump_fd, "%s # %0d ps", line, message_start);
+    $fdisplay(dump_fd, "%s # %0d ps body %0d ps", line, message_start, body_start);
   endtask
 
 endmodule
