@@ -79,11 +79,15 @@ def scaled_fault(name, events):
         fault["last"] = max(fault["first"] + 1, int(fault["last"] * scale))
     return fault
 
+# The run at 5 % and 20 % is throttled to about 25 kHz by the DAQ port, so
+# its 1,000 accepts are split over two seeds to keep the whole target within
+# the time of the longest other run.
 RUNS = [
-    ("h5_m20_w3",   108, 0.050, 0.20, 3),
     ("h1_m10_w5",   105, 0.010, 0.10, 5),
     ("h0p5_m10_w3_double", 109, 0.005, 0.10, 3, 2),
     ("h0p5_m10_w3_s106", 106, 0.005, 0.10, 3, 2),
+    ("h5_m20_w3",   108, 0.050, 0.20, 3, 0.5),
+    ("h5_m20_w3_s116", 116, 0.050, 0.20, 3, 0.5),
     ("h2_m20_w3",   103, 0.020, 0.20, 3),
     ("h0p5_m10_w5", 104, 0.005, 0.10, 5),
     ("h1_m10_w3",   102, 0.010, 0.10, 3),
@@ -133,9 +137,10 @@ TAIL_PS = 3_000_000_000
 
 LANE_INDEX = {"flag": 24, "nbr_n": 25, "nbr_e": 26, "nbr_s": 27, "nbr_w": 28}
 
-# Every standard run spans the specification's +-1 ns of frame lane skew and
-# the testbench's +-40 ppm of group clock offset, on top of which the
-# testbench adds its slow wander of 8 ppm.
+# Every run spans the specification's +-1 ns of frame lane skew and the
+# testbench's +-40 ppm of group clock offset, on top of which the testbench
+# adds its slow wander of 8 ppm. Each distinct skew adds a time step per bit
+# to the simulation, so the lanes take the two ends of the range only.
 SKEW_LIMIT_PS = 1000
 DRIFT_LIMIT_MPPM = 40000
 POLL_PERIOD_PS = 500_000_000
@@ -204,12 +209,12 @@ def incoming_payloads(number, plan, cfg):
 
 def lane_conditions(seed):
     """Skew of every frame lane and clock offset of every group. Each group
-    holds both ends of both ranges."""
+    has three lanes at each end of the skew range, and the groups hold both
+    ends of the offset range."""
     rng = random.Random(seed * 1000 + 11)
     skew = []
     for _ in range(srp.GROUPS):
-        values = [-SKEW_LIMIT_PS, SKEW_LIMIT_PS] + [
-            rng.randint(-SKEW_LIMIT_PS, SKEW_LIMIT_PS) for _ in range(4)]
+        values = [-SKEW_LIMIT_PS] * 3 + [SKEW_LIMIT_PS] * 3
         rng.shuffle(values)
         skew += values
     drift = [-DRIFT_LIMIT_MPPM, DRIFT_LIMIT_MPPM] + [
@@ -1229,7 +1234,7 @@ def one_run(sim, run, events, out, timeout):
     folder = os.path.join(out, run[0])
     shutil.rmtree(folder, ignore_errors=True)
     if len(run) > 5:
-        events *= run[5]
+        events = int(round(events * run[5]))
     prepare(run, events, folder)
     code, wall = simulate(sim, folder, run[1], timeout)
     failures, _ = judge_folder(folder, wall, code)
