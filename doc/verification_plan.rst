@@ -572,23 +572,32 @@ Frame lanes           258-word frame 1.00 us after the accept. The testbench
                       again when it starts the frame
 Tower-flag lane       Flags message and six primitives messages 1.00 us after
                       the accept, flags first at every message boundary
-East and west         0.10 us after the end of the event's flags message on the
+East and west         0.404 us after the end of the event's flags message on the
                       tower-flag lane
-North and south       0.10 us after the later of the flags message and the
+North and south       0.413 us after the later of the flags message and the
                       east and west messages of the event
 ====================  ==========================================================
 
 Each message starts at the first word boundary of its lane at or after its
-ready time, with one idle word after the previous message.
+ready time, with one idle word after the previous message. The neighbor
+boards take this board's own receive and transmit cycles at their lowest
+(model/board_timing.py, EXCHANGE_BITS), less the start word, and the cable
+of 50 ns. The receive is 39 bits of 4.17 ns and the transmit 66 bits for a
+side message and 68 for a relay, so the body of a side message leaves its
+board 0.27 us after the flags message ends, and the wait for a word boundary
+adds up to one word as the RTL's own transmit wait does.
 
 7.1 Lane Conditions
 -------------------
 
-Every run takes its lane conditions from its seed. In each frame group one
-lane is skewed by -1 ns and one by +1 ns against the forwarded clock, the
-limits of the ardeer-srp Specification, section 7, and the other four by
-values drawn between them. One group clock runs 40 ppm fast and one 40 ppm
-slow, and the other two at offsets drawn between. The testbench adds its slow
+Every run takes its lane conditions from its seed. In each frame group three
+lanes are skewed by -1 ns and three by +1 ns against the forwarded clock, the
+limits of the ardeer-srp Specification, section 7, so lanes of one group lie
+2 ns apart. Skews between the ends are left out because every distinct skew
+adds a time step per bit to the simulation. A run of 60 accepts simulated 4.6
+us a second with six distinct skews in each group, 7.3 with the two ends and
+10.5 without skew. One group clock runs 40 ppm fast and one 40 ppm slow, and
+the other two at offsets drawn between. The testbench adds its slow
 wander of 8 ppm (period 61 us) to every group clock. The two PHY receive
 clocks run 200 ppm off the oscillator as in every case.
 
@@ -676,7 +685,11 @@ mark must be one that the fault can cause. Outside it every fragment must be
 complete. A run fails when no fragment carries a mark of its fault. The
 window of a cut or a reset reaches 250 us before it, over the frame timeout,
 and 200 us after it, over the relock bound of 30 us and 16 queued frames
-(138 us). The faults of 1,000 accepts are listed below, and a shorter run
+(138 us). An event is read out up to a frame timeout after its accept, so a
+lane shown unlocked at readout, and nothing else, is allowed from 250 us
+before a neighbor lane cut. A reset or a cut can stop a frame while the bank
+writer copies it, so in those runs up to one abandoned entry sequence (core
+counter 31) per unit of the fault is allowed. The faults of 1,000 accepts are listed below, and a shorter run
 scales their times and event numbers with its accept count.
 
 ==================  ====  ==============================  ===================
@@ -707,8 +720,9 @@ silent_front_end    115   Front end of unit 17 sends no   Unit 17 missing or
                                                           355
 ==================  ====  ==============================  ===================
 
-The error line may be asserted only from the first accept of a window to
-twice the frame timeout after its last. A relayed north or south message of
+The error line may be asserted only from the earlier of the first accept of
+a window and the fault to the later of twice the frame timeout after its
+last accept and the end of the window. A relayed north or south message of
 an event in the window is checked against the model with the west and east
 corners valid exactly where the fragment has those parts present.
 
@@ -746,21 +760,32 @@ DAQ port load                      Bytes on the DAQ transmit pins, with 12
                                    bytes of gap a frame
 =================================  ===========================================
 
+The rate model gives, for the run's accept sequence, the earliest and latest
+start of the north and south bodies on the pins and of the map
+(rate_model.exchange_times, over every phase of the tower-flag lane and the
+lowest and highest RTL cycles). Every relay and map of an event outside a
+fault window must lie in that range widened by EXCHANGE_TOLERANCE_NS (four
+core cycles) on both sides, counted from the start of the accept's BX. The
+body start on the pin is taken one word before the monitor has decoded the
+first body word.
+
 A run fails on any mismatch, a missing fragment or message, an error of the
 testbench, a trigger rule broken in the accept log, a candidate withheld
 without busy, an accept more than 240 BX after busy, an overflow, the error
 line asserted outside a fault window, a map later than 6.4 us after its
-accept, a poll or counter rule broken, or a simulation that does not end with
-every expected item received. The relay margin is reported but does not fail
-a run. The runs are listed below.
+accept, a relay or map outside the rate model's range, a poll or counter
+rule broken, or a simulation that does not end with every expected item
+received. The relay margin is reported and fails a run only through the
+rate model's range. The runs are listed below.
 
 ====================  ======  ======================  ==========  ============
 Run                   Seed    Towers high, medium     Window      Accepts
 ====================  ======  ======================  ==========  ============
-h5_m20_w3             108     5 %, 20 %               3 x 3       1,000
 h1_m10_w5             105     1 %, 10 %               5 x 5       1,000
 h0p5_m10_w3_double    109     0.5 %, 10 %             3 x 3       2,000
 h0p5_m10_w3_s106      106     0.5 %, 10 %             3 x 3       2,000
+h5_m20_w3             108     5 %, 20 %               3 x 3       500
+h5_m20_w3_s116        116     5 %, 20 %               3 x 3       500
 h2_m20_w3             103     2 %, 20 %               3 x 3       1,000
 h0p5_m10_w5           104     0.5 %, 10 %             5 x 5       1,000
 h1_m10_w3             102     1 %, 10 %               3 x 3       1,000
@@ -774,7 +799,9 @@ h0p5_m10_w3_s107      107     0.5 %, 10 %             3 x 3       1,000
 ====================  ======  ======================  ==========  ============
 
 The occupancies are those of the reduction model (ardeer-srp Model Results,
-section 3). At 0.5 % and 10 % with 3 x 3 windows the mean fragment is about
+section 3). At 5 % and 20 % the DAQ port throttles the rate to about 25 kHz,
+and 1,000 accepts simulate 40 ms, so they are split over two seeds to keep
+the whole target within the time of the longest other run. At 0.5 % and 10 % with 3 x 3 windows the mean fragment is about
 720 bytes, close to the 700-byte fragment of the ardeer-srp Specification,
 section 6.6. The runs are outside CI. The commands are listed below.
 
@@ -783,7 +810,7 @@ Command                               Action
 ====================================  ========================================
 make long-runs                        Builds the testbench, runs every run,
                                       LONG_JOBS (default 10) side by side,
-                                      longest first, plants nine faults in a
+                                      longest first, plants ten faults in a
                                       copy of the first passing run and
                                       writes build/long/summary.txt. Fails on
                                       any failed run, missing record or
@@ -795,9 +822,10 @@ make long-runs LONG_RUNS="a b"        Only the named runs
 The planted faults are a changed fragment word, a changed neighbor word, a
 lost fragment, two accepts 2 BX apart in the log, a map 7 us late, a rise of
 out-of-sync, an accepts counter one too high in the final poll, an
-unanswered poll and a missing unit marked in a fragment outside any fault
-window, each in a copy of a passing run, and a summary asked for a run
-without a record. Each must fail the check.
+unanswered poll, a missing unit marked in a fragment outside any fault
+window and a north message's body 2 us late, each in a copy of a passing
+run, and a summary asked for a run without a record. Each must fail the
+check.
 
 A run of 1,000 accepts at 100 kHz simulates about 10 ms. Verilator reached 9
 to 10.5 us a second on a lightly loaded machine (16 to 19 minutes a run) and
