@@ -1259,10 +1259,29 @@ def command_run(args):
     return 1 if bad else 0
 
 
+def read_known(path):
+    """Runs listed as known failures, each with its reason."""
+    known = {}
+    if not path:
+        return known
+    with open(path) as handle:
+        for line in handle:
+            text = line.split("#", 1)[0].strip()
+            if not text:
+                continue
+            name, _, reason = text.partition(" ")
+            if not reason.strip():
+                raise RunError("known failure %s has no reason" % name)
+            known[name] = reason.strip()
+    return known
+
+
 def command_summary(args):
     names = args.names or [r[0] for r in RUNS]
     lines = []
     bad = 0
+    known = read_known(getattr(args, "known", None))
+    listed = 0
     for name in names:
         path = os.path.join(args.out, name, "record.json")
         if not os.path.exists(path):
@@ -1275,9 +1294,16 @@ def command_summary(args):
             lines.append("%s: %s\n" % (name, "; ".join(record["failures"])))
             bad += 1
             continue
+        if record["failures"] and name in known:
+            listed += 1
+            lines.append(record_text(record) + "listed miss: %s\n" % known[name])
+            continue
+        if not record["failures"] and name in known:
+            lines.append(record_text(record) + "listed miss now passes, take it off the list\n")
+            continue
         bad += bool(record["failures"])
         lines.append(record_text(record))
-    lines.append("%d runs, %d failed\n" % (len(names), bad))
+    lines.append("%d runs, %d failed, %d listed misses\n" % (len(names), bad, listed))
     text = "\n".join(lines)
     with open(os.path.join(args.out, "summary.txt"), "w") as handle:
         handle.write(text)
@@ -1459,6 +1485,7 @@ def main(argv=None):
     run.add_argument("names", nargs="*")
     summary = sub.add_parser("summary")
     summary.add_argument("--out", required=True)
+    summary.add_argument("--known", help="runs that fail for a listed reason")
     summary.add_argument("names", nargs="*")
     one = sub.add_parser("check")
     one.add_argument("folder")
