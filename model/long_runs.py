@@ -35,6 +35,7 @@ import time
 import board_timing as bt
 import gen_cases
 import rate_model
+import reduction
 import srp_model as srp
 
 # ============================================================================
@@ -160,10 +161,23 @@ class RunError(Exception):
 # ============================================================================
 # Stimulus
 # ============================================================================
+# Per-crystal table of 3 sigma of each crystal's own noise, the noise rms
+# spread log-normally (0.3) around the nominal, as in the reduction figures.
+TABLE_SIGMA = 3
+TABLE_SPREAD = 0.3
+TABLE_SEED = 1
+
+
+def long_table():
+    noise = reduction.crystal_noise(TABLE_SEED, TABLE_SPREAD)
+    return tuple(int(v) for v in
+                 reduction.table_counts(noise, TABLE_SIGMA).reshape(-1))
+
+
 def run_config(window):
     return gen_cases.base_config(board_id=0x40, window_5x5=(window == 5),
                                  prim_timeout=100, bx_phase=2,
-                                 table=(336,) * srp.TABLE_ENTRIES)
+                                 table=long_table())
 
 
 def draw_candidates(seed, count):
