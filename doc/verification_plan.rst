@@ -420,9 +420,9 @@ with clearing low is made in the control and thresholds unit testbenches.
 The planted fault of the table is a copy of threshold_table in which unit 5
 misses every write of nonzero data to crystal 3. make sim-table-fault runs
 table_in_flight on it, whose entry for that crystal is one above the
-crystal's sum, and passes only if the case fails on fragment words alone. A
-read-back cannot show the fault, because reads are answered from the master
-copy.
+crystal's sum, and passes only if the case fails on fragment words and the
+lengths of the DAQ frames that carry them alone. A read-back cannot show the
+fault, because reads are answered from the master copy.
 
 The burst_0_3_25 case keeps its inputs only 0.1 us from the deadlines, not
 0.5 us, because its neighbor messages follow the exchange counts of the RTL

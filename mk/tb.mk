@@ -270,7 +270,7 @@ sim-table-fault: $(TB_TABLE_SIM)
 	if $(PYTHON) $(TB_ROOT)/tb/run_cases.py --sim $(TB_TABLE_SIM) --out $(TB_TABLE_FAULT) \
 	     --timeout $(TB_TIMEOUT) $(TB_CASES)/$(TB_TABLE_CASE) > $(TB_TABLE_FAULT)/result.txt 2>&1; then \
 	  echo "FAIL sim-table-fault: slice table missing writes not caught"; exit 1; \
-	elif ! test -f $$report || tail -n +4 $$report | grep -qv '^fragment '; then \
+	elif ! test -f $$report || tail -n +4 $$report | grep -qvE '^(fragment|DAQ frame) '; then \
 	  echo "FAIL sim-table-fault: slice table fault failed for another reason"; head -6 $(TB_TABLE_FAULT)/result.txt; exit 1; \
 	elif grep -qE '^fragment [0-9]+ \(event [0-9]+, line [0-9]+\)(: [0-9]+ words differ| has [0-9]+ words)' $$report; then \
 	  echo "PASS sim-table-fault: slice table missing writes caught: $$(grep -m1 -E '^fragment' $$report)"; \
