@@ -2,7 +2,7 @@
 # ============================================================================
 # run.sh : flag exchange unit tests and timing run
 # ============================================================================
-# Usage: tests/unit/exchange/run.sh [lint|sim|exchange|faults|synth|all] [seed ...]
+# Usage: tests/unit/exchange/run.sh [lint|sim|exchange|pair|faults|synth|all] [seed ...]
 # Builds go to build/unit/exchange (or $EXCHANGE_BUILD). A step that cannot
 # run counts as a failure. Placement runs seeds 1 to 4 unless given others.
 
@@ -128,6 +128,39 @@ run_sim() {
 }
 
 # ============================================================================
+# Two boards, a relay sent at the deadline
+# ============================================================================
+# The relaying board's west neighbor is locked but silent, so its north
+# message goes at RELAY_DEADLINE. The far board must keep the relaying
+# board's own rows when both boards hold the same deadlines, and it loses
+# them when it holds a lower MAP_DEADLINE than the relaying board's
+# RELAY_DEADLINE + 136, each board inside its own register limits.
+run_pair() {
+  local obj=$out/tb_exchange_pair
+  verilator --binary --timing -Wno-fatal --timescale 1ps/1ps -j "$jobs" --top tb_exchange_pair \
+    -Mdir "$obj" $package $models $link $exchange tests/unit/exchange/tb_exchange_pair.sv \
+    > "$out/pair_build.log" 2>&1
+  if [ ! -x "$obj/Vtb_exchange_pair" ]; then
+    fail "verilator build tb_exchange_pair"; grep -m 5 -i error "$out/pair_build.log"; return
+  fi
+
+  local name arguments expected log
+  for entry in "defaults||PASS" \
+               "same_720|+far_map=720 +far_relay=584 +relay_map=720 +relay_relay=584|PASS" \
+               "far_720|+far_map=720 +far_relay=584|FAIL"; do
+    IFS='|' read -r name arguments expected <<< "$entry"
+    log=$out/pair_$name.log
+    timeout 300 "$obj/Vtb_exchange_pair" +far_release=4 $arguments > "$log" 2>&1
+    grep -h '^maps' "$log"
+    if grep -q "^tb_exchange_pair: $expected" "$log"; then
+      pass "tb_exchange_pair $name gives $expected"
+    else
+      fail "tb_exchange_pair $name gives $expected"
+    fi
+  done
+}
+
+# ============================================================================
 # Broken copies, each of which one simulation check must stop
 # ============================================================================
 # name, file, sed expression, message of the check. early_map is the map
@@ -224,10 +257,11 @@ case $what in
   lint)     run_lint ;;
   sim)      run_sim ;;
   exchange) run_exchange ;;
+  pair)     run_pair ;;
   faults)   run_faults ;;
   synth)    run_synth ;;
-  all)      run_lint; run_sim; run_faults; run_synth ;;
-  *)        echo "usage: $0 [lint|sim|exchange|faults|synth|all] [seed ...]"; exit 2 ;;
+  all)      run_lint; run_sim; run_pair; run_faults; run_synth ;;
+  *)        echo "usage: $0 [lint|sim|exchange|pair|faults|synth|all] [seed ...]"; exit 2 ;;
 esac
 
 echo "$failures failures"
