@@ -14,8 +14,10 @@ ardeer-srp Specification gave F1 to F8, the first placement of the whole
 design gave F9 and F10, and the deadline sweeps of the exchange unit
 testbench gave F11. A second round reviewed the changes made while the design
 was built and gave V1 and V2 (section 2), and a third round reviewed the
-per-crystal thresholds of release 1.1 and gave T1 (section 3). Every fix below
-is part of the specification.
+per-crystal thresholds of release 1.1 and gave T1 (section 3). A fourth
+round reviewed the held neighbor messages and the new deadlines and gave H1
+and H2 (section 4). Every fix below is part of the specification, and a fault
+without a fix is listed among the known issues of the README.
 
 Severity is high for wrong data, a hang, an overflow or a lost budget under
 legal operation, medium for extra forced readout, extra data or a missing
@@ -324,4 +326,87 @@ T1   The 32-deep slice table is    Low       The logic budget        Synthesis
      (3.7 %), not about 2,300
      (3 %), and the write bus
      adds about 1,000 flip-flops
+===  ============================  ========  ======================  ===========
+
+4 Fourth Round
+==============
+
+The fourth round worked cases through the held neighbor messages of commit
+45c6f20 and the deadlines derived again at 46448e5 (RELAY_DEADLINE 608,
+MAP_DEADLINE 750), against the requirements, the plan, the specification
+(sections 2.3, 6.2 and 6.3), the data formats, the interface, the exchange
+RTL and the burst search. The following cases were found sound:
+
+- A receiver of release 1.0 skips idle words inside a message, as the link
+  layer of that release already allowed, so it takes a held message.
+- The idle words of a held message reach the shared receive engine one word
+  in ten core cycles, as between messages, so the rule of words at least
+  five cycles apart on a lane still holds.
+- A core reset while a message is held keeps the outgoing lanes low for a
+  few microseconds. The far lane unlocks, which ends the open message and
+  decides the lane's events at once, and words that follow the relock
+  outside a message are ignored. A link loss ends the message the same way.
+- A resync closes a held message with every part invalid. Its old tag meets
+  no reserved event within the quiet time of 10 us (assumed).
+- On the tower-flag lane a run of five flags messages would need five
+  accepts within 180 BX, so the search over patterns of up to four accepts
+  covers the queue, including a primitives message before the run.
+- The ring entry of a held message is overwritten only when 16 events wait
+  on one lane, which busy at 12 and the relay deadline exclude in legal
+  operation. The close then sends every part invalid.
+- A relayed corner whose side message is held waits only for the side
+  neighbor's own flags, and a corner not decided by the relay deadline goes
+  invalid as before.
+- The three deadline conditions were derived again from the counts of
+  section 6.2 of the specification and give 601.5 cycles, a difference of
+  136 cycles and 756 cycles, with margins of 13, 12 and 12 bits.
+- Finding F5 still holds. At the highest counts the second of two relays
+  sent at the deadline reaches the far board after its map deadline when
+  the accepts are 3 to 7 BX apart.
+
+The two faults that a case shows are listed below.
+
+===  ============================  ========  ======================  ===========
+ID   Failing case                  Severity  Fix or reason for none  Covered by
+===  ============================  ========  ======================  ===========
+H1   The west neighbor of a        Medium    RELAY_DEADLINE of a     tb_exchange_pair
+     relaying board at the reset             board is at most the    (run.sh pair):
+     values is locked but silent,            MAP_DEADLINE of its     with both boards
+     so its north message goes at            north and south         at 720 and 584
+     RELAY_DEADLINE 608. The far             neighbors less 136      the rows are
+     board holds MAP_DEADLINE 720            cycles, so every board  kept in 20 of 20
+     and RELAY_DEADLINE 584,                 of a run holds the      events, with the
+     inside its own register                 same two deadlines, a   far board alone
+     limits. The relayed message             board of release 1.0    at 720 they are
+     is decided there up to                  included                forced in 20 of
+     1,216 + 8 + 264 = 1,488 bits            (Specification 6.3,     20 (commit
+     after the strobe, past its              Interface 6.2)          ae4c208)
+     deadline of 1,440 bits, and
+     the relaying board's own
+     rows are forced. A board of
+     release 1.0 at its reset
+     values is such a far board,
+     and at the counts of the
+     specification the relay of
+     the worst burst, decided at
+     6.046 us, misses its 6.0 us
+     deadline even without a
+     silent neighbor
+H2   Both deadlines count from     Low       None now. A bound on    Arithmetic of
+     each board's own strobe, and            the strobe skew         Specification
+     a relay sent at the deadline            between neighboring     6.3.
+     has 12 bits (0.050 us) over             boards must join the    tb_exchange_pair
+     the far board's map deadline            assumed figures and be  +far_release=4
+     at the highest counts. No               taken from that         +late=22, 2 of
+     assumed figure bounds the               margin. Listed in the   20 events
+     difference in strobe arrival            README known issues     forced (not in
+     between neighboring boards.                                     CI)
+     A strobe that reaches the
+     relaying board 0.054 us
+     after the far board leaves
+     no margin, and the relaying
+     board's own rows are forced
+     as in H1. The testbench,
+     below the highest counts,
+     forces them at 0.15 us
 ===  ============================  ========  ======================  ===========

@@ -317,7 +317,10 @@ Address  Name             Mode  Reset       Fields and effect
                                             6.4 us limit
 0x1005   RELAY_DEADLINE   CFG   0x00000260  Bits 15 to 0, core cycles after the
                                             accept (608). At most MAP_DEADLINE -
-                                            136
+                                            136, of this board and of its north
+                                            and south neighbors, so every board
+                                            of a run holds the same two
+                                            deadlines
 0x1006   THROTTLE         CFG   0x00000C0A  Bits 4 to 0 warning level (10), 12
                                             to 8 busy level (12). A level above
                                             16 never asserts its line

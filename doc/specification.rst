@@ -711,8 +711,20 @@ Map final at the latest       6.250 + 0.033 + 0.067         12 bits
 Latest map with every input   6.079 us in the worst burst   0.171 us before
                                                             the map deadline
 Highest MAP_DEADLINE          756 cycles
-Highest RELAY_DEADLINE        MAP_DEADLINE - 136 cycles
+Highest RELAY_DEADLINE        MAP_DEADLINE - 136 cycles,
+                              on this board and on its
+                              north and south neighbors
 ============================  ============================  ==============
+
+The second condition joins two boards, the one that relays and the one that
+receives the relayed message. RELAY_DEADLINE of a board must therefore be at
+most the MAP_DEADLINE of its north and south neighbors less 136 cycles, and
+every board of a run holds the same MAP_DEADLINE and RELAY_DEADLINE. A board
+of release 1.0 beside boards of release 1.1 must be loaded with their values
+too (ardeer-srp Design Review, finding H1). Both deadlines count from each
+board's own strobe, so a strobe that reaches the relaying board later than
+the far board takes its difference from the 12 bits of the second margin. No
+assumed figure bounds that difference (finding H2).
 
 Release 1.0 sent every neighbor message whole once its inputs were decided,
 with no idle word between messages. The SOF and tag then followed the

@@ -620,6 +620,16 @@ A second exchange testbench sends all 65,536 data words and the SOF, EOF and
 idle words through the 240 Mb/s transmitter into the receiver, and fails on a
 copy of the transmitter with one 3b/4b code wrong.
 
+A third exchange testbench (tb_exchange_pair) joins two boards through a
+50 ns cable, the north lane of a relaying board to the south lane of a far
+board. The relaying board's west neighbor is locked but silent, so each of
+20 north messages goes at RELAY_DEADLINE, and the relaying board samples each
+accept four core cycles after the far board. The run passes when the far
+board keeps the relaying board's own rows in every map and forces only the
+dead corner. It passes with both boards at the reset values and with both at
+MAP_DEADLINE 720 and RELAY_DEADLINE 584, and must fail with only the far
+board at 720 and 584 (ardeer-srp Design Review, finding H1).
+
 The control testbench checks configuration and run-enable writes while events
 are in flight in case in_flight: every CFG register, the setting and clearing
 of run enable and GROUP_RESET, the refusal with one slot left and the

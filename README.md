@@ -226,6 +226,18 @@ commit d64a560; nextpnr counts a few more once it packs them.
       planted faults now take about 8.6 minutes of CPU-limited wall time
       here against 3.6 before, and no clean-clone CI run has been made
       since they were added.
+11. **Strobe skew between boards not bounded.** RELAY_DEADLINE and
+    MAP_DEADLINE count from each board's own strobe, and a relay sent at
+    the deadline reaches the far board 12 bits (0.050 us) before its map
+    deadline at the highest counts (ardeer-srp Specification, section 6.3).
+    No assumed figure bounds how much later the accept strobe can reach a
+    relaying board than its north or south neighbor, and a difference above
+    0.050 us forces the relaying board's own rows there whenever a relay
+    goes at the deadline (ardeer-srp Design Review, finding H2).
+    tb_exchange_pair run with +far_release=4 +late=22, a strobe 0.15 us
+    later, forces them in 2 of 20 events (commit ae4c208); the run is not
+    part of CI. Every board of a run must also hold the same two deadlines
+    (finding H1).
 
 ## Packages
 
