@@ -188,7 +188,9 @@ F5   A neighbor that stays locked  Low       None. The map stays     make model
      board wait for the relay                step, which its own     case
      deadline on every event. For            out-of-sync line
      accepts less than 23 BX                 reports (Specification
-     apart the second relayed                6.3)
+     apart (3 to 7 BX with the               6.3)
+     held messages of section 4)
+     the second relayed
      message reaches the far
      board after its map deadline
      and the relaying board's own
