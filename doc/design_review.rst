@@ -308,7 +308,8 @@ followed at once by a read or by run enable, extreme thresholds, unknown
 addresses, and the block RAM, logic, sweep and register latency budgets. Reads
 against writes, the crystal index timing, the extreme thresholds, the sweep
 against events and the bridge timeout, the address decode and the block RAM
-count were found sound. The fault that a case shows is listed below.
+count were found sound. The fault that a case shows is listed below, with
+T2 and T3, which the work on the change found.
 
 ===  ============================  ========  ======================  ===========
 ID   Failing case                  Severity  Fix or reason for none  Covered by
@@ -328,6 +329,24 @@ T1   The 32-deep slice table is    Low       The logic budget        Synthesis
      (3.7 %), not about 2,300
      (3 %), and the write bus
      adds about 1,000 flip-flops
+T2   The plan's block RAM count    Low       The specification       Synthesis
+     for the change (134 to 136              states 137 of 208       of the
+     of 208) predates the output             (65.9 %)                whole
+     registers of release 1.0's                                      design at
+     event counters, which take                                      eaa55df
+     two DP16KD of 1,024 x 18.                                       (137
+     The design holds 135 before                                     DP16KD)
+     the change and 137 after it
+T3   A request that the bridge     Low       The register unit       tb_core_ctrl
+     forwards just before a short            answers core down to    (table and
+     core reset reaches the                  any request while       BOARD_ID
+     register unit in the first              clearing is high and    writes in
+     cycles of the clearing,                 changes nothing, and    the
+     before the system side sees             the bridge discards     clearing),
+     the reset. Taken as usual,              the answer              the bridge
+     a table write would go on                                       testbench
+     the bus that the sweep
+     drives
 ===  ============================  ========  ======================  ===========
 
 4 Fourth Round
