@@ -719,20 +719,23 @@ Frame lanes           258-word frame 1.00 us after the accept. The testbench
                       again when it starts the frame
 Tower-flag lane       Flags message and six primitives messages 1.00 us after
                       the accept, flags first at every message boundary
-East and west         0.404 us after the end of the event's flags message on the
+East and west         0.154 us after the end of the event's flags message on the
                       tower-flag lane
-North and south       0.413 us after the later of the flags message and the
+North and south       0.163 us after the later of the flags message and the
                       east and west messages of the event
 ====================  ==========================================================
 
 Each message starts at the first word boundary of its lane at or after its
 ready time, with one idle word after the previous message. The neighbor
 boards take this board's own receive and transmit cycles at their lowest
-(model/board_timing.py, EXCHANGE_BITS), less the start word, and the cable
-of 50 ns. The receive is 39 bits of 4.17 ns and the transmit 66 bits for a
-side message and 68 for a relay, so the body of a side message leaves its
-board 0.27 us after the flags message ends, and the wait for a word boundary
-adds up to one word as the RTL's own transmit wait does.
+(model/board_timing.py, EXCHANGE_BITS) and the cable of 50 ns. The receive
+is 39 bits of 4.17 ns and the transmit, from the decision to the body (the
+words after the tag), 26 bits for a side message and 28 for a relay. The
+testbench sends the start word and the tag just ahead of the body, so a
+message is ready two words before its body is due. The body of a side
+message then leaves its board 0.27 us after the flags message ends, and the
+wait for a word boundary adds up to one word as the RTL's own transmit wait
+does.
 
 7.1 Lane Conditions
 -------------------
@@ -898,11 +901,9 @@ Worst map after the accept         map_valid inside the board (probe) against
                                    the accept strobe at the pin
 Least map margin                   6.4 us less the worst map
 Latest north or south message out  Start of the message on neighbor_out
-Least relay margin                 RELAY_DEADLINE (4.90 us) less the latest
-                                   start of a north or south message on the
-                                   pin, one 83.3 ns word before the monitor
-                                   has decoded its start word, over the events
-                                   outside a fault window
+Least relay margin                 RELAY_DEADLINE less the latest start of
+                                   a north or south body on the pin, over the
+                                   events outside a fault window
 DAQ port load                      Bytes on the DAQ transmit pins, with 12
                                    bytes of gap a frame
 =================================  ===========================================
@@ -912,9 +913,10 @@ start of the north and south bodies on the pins and of the map
 (rate_model.exchange_times, over every phase of the tower-flag lane and the
 lowest and highest RTL cycles). Every relay and map of an event outside a
 fault window must lie in that range widened by EXCHANGE_TOLERANCE_NS (four
-core cycles) on both sides, counted from the start of the accept's BX. The
-body start on the pin is taken one word before the monitor has decoded the
-first body word.
+core cycles) on both sides, counted from the start of the accept's BX. A
+message's start word and tag may leave ahead of its body, so the body is the
+first word after the tag, and its start on the pin is taken one word (83.3
+ns) before the monitor has decoded that word.
 
 A run fails on any mismatch, a missing fragment or message, an error of the
 testbench, a trigger rule broken in the accept log, a candidate withheld

@@ -119,14 +119,14 @@ FLAG_LATENCY_PS = 1_000_000        # accept to flags message and frames ready
 
 
 # The neighbor boards take this board's own exchange cycles at their lowest
-# (board_timing.EXCHANGE_BITS): a side message leaves its body word the
-# receive and transmit figures after the flags message ends, a relay the
-# same after the later of the flags and side messages, and each then crosses
-# the cable. The testbench starts the start word one word earlier, at the
-# next boundary of its lane, which adds up to one word as the RTL's own
-# transmit wait does.
+# (board_timing.EXCHANGE_BITS): a side message leaves its body, the words
+# after its tag, the receive and transmit figures after the flags message
+# ends, a relay the same after the later of the flags and side messages, and
+# each then crosses the cable. The testbench starts the start word and the
+# tag two words earlier, at the next boundary of its lane, which adds up to
+# one word as the RTL's own transmit wait does.
 def neighbor_offset_ps(tx_figure):
-    bits = bt.EXCHANGE_BITS["rx_flags"][0] + bt.EXCHANGE_BITS[tx_figure][0] - 20
+    bits = bt.EXCHANGE_BITS["rx_flags"][0] + bt.EXCHANGE_BITS[tx_figure][0] - 40
     return int(round((bits * bt.BIT_NS + bt.CABLE_NS) * 1000))
 
 
@@ -818,8 +818,8 @@ def check_final_counters(values, want):
 # Relay and map times against the rate model
 # ============================================================================
 def body_start(comment):
-    """Pin time of a message's first body word: the monitor decodes a word
-    one word time after it starts on the pin."""
+    """Pin time of a message's first word after its tag: the monitor
+    decodes a word one word time after it starts on the pin."""
     f = comment.split()
     if len(f) < 4 or f[2] != "body":
         raise RunError("neighbor line without a body time: %s" % comment)
@@ -1086,13 +1086,13 @@ def check(folder, partial=False):
                  for lane in ("nbr_n", "nbr_s") for event, _, comment in by_lane[lane]
                  if event in accept_time]
 
-    # margins: a relayed message is sent one word before the monitor sees
-    # its start word, and only events without marks count
+    # margins: a relay counts from the start of its body on the pin, as its
+    # start word and tag may leave early, and only events without marks count
     relay_sent = {}
     for lane in ("nbr_n", "nbr_s"):
         for event, _, comment in by_lane[lane]:
             if event in accept_time and event not in marked_window:
-                sent = int(comment.split()[0]) - WORD_240_PS - accept_time[event]
+                sent = body_start(comment) - accept_time[event]
                 relay_sent[event] = max(relay_sent.get(event, sent), sent)
     relay_deadline_ps = cfg.relay_deadline * bt.CORE_NS * 1000
     relay_margin_us = ((relay_deadline_ps - max(relay_sent.values())) / 1e6

@@ -198,7 +198,8 @@ module tb_serial_monitor
       end
     end else begin
       if (in_message) begin
-        if (words.size() == 0) body_start = $time;
+        // the tag may leave ahead of the body, so the body starts after it
+        if (words.size() == 1) body_start = $time;
         words.push_back(word);
       end
       else if (!error) report_line_error($sformatf("data word %h outside a message", word));

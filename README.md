@@ -44,7 +44,7 @@ packets on a Gigabit Ethernet port.
 | `make coverage` | Line coverage of rtl/ over the top-level cases |
 | `make pnr` | Place and route on four seeds side by side (the first, seed 3, is the committed one), then per seed the failing-path listing and the routed crossing, hold and I/O budget checks, then a die map coloured by unit and the bitstream of the committed seed; about 30 minutes |
 | `make sim-netlist` | Nominal case on the netlist of `make synth`, beside a copy with one expected word changed that must fail (outside CI, about 17 minutes) |
-| `make long-runs` | Closed-loop full-length runs of the whole board at 100 kHz against the bit-exact model, with the rate model's figures beside the RTL's (outside CI, about an hour with nine runs side by side) |
+| `make long-runs` | Closed-loop full-length runs of the whole board at 100 kHz against the bit-exact model, with skewed frame lanes, drifting group clocks, counter polls over the control port and five fault runs, every relay and map checked against the rate model's range (outside CI, LONG_JOBS=10 side by side, runs failing for a listed reason in tests/known_failures_long.txt) |
 | `make release` | Checks every tool it uses (scripts/check_tools.sh), then all of the above side by side, with a log and time per step in build/release; run from a clean checkout |
 
 `.ci/run` calls scripts/check_tools.sh, which installs Debian's
@@ -71,7 +71,7 @@ the commit they come from.
 | Pin plan | frozen; check against the Trellis I/O database passes and fails on eleven broken copies | ef6775b |
 | Murphi models | `make model` from a clean clone: exchange 6.48 M states in 59 s without error (decisions only, 124 k); slots 1.55 M states (safety, 109 s), 79 k (liveness), 2.06 M (long copy, 94 s) without error; all nine broken copies caught; 8 min 31 s in all (the slot model has the hub's reservation cycle since e9c1530) | d64a560 |
 | Rate model, 100 kHz | busy on 0.553 % of accepts, no forced event, no overflow, worst map 5.69 us, DAQ load 63.4 % (the model lacks the exchange's decision and encoder cycles of e9c1530) | d5cd2b4 |
-| Full-length runs, closed loop at 100 kHz | 9 of 9 runs pass in one call of `make long-runs` (62 minutes, nine side by side), 10,000 accepts, every fragment and neighbor message as the bit-exact model, no overflow, no forced event, no map at its deadline, worst map 5.67 us against 6.4; at 0.5 % high and 10 % medium towers busy on 0.2 % to 0.95 % of accepts against 0.3 % to 1.1 % in the rate model on the same candidates, DAQ load 61.2 % to 69.5 % at 680 to 794 bytes (runs/2026-12-22-long-runs) | c33e2e0 |
+| Full-length runs, closed loop at 100 kHz | 9 of 9 runs pass in one call of `make long-runs` (62 minutes, nine side by side), 10,000 accepts, every fragment and neighbor message as the bit-exact model, no overflow, no forced event, no map at its deadline, worst map 5.67 us against 6.4; at 0.5 % high and 10 % medium towers busy on 0.2 % to 0.95 % of accepts against 0.3 % to 1.1 % in the rate model on the same candidates, DAQ load 61.2 % to 69.5 % at 680 to 794 bytes (runs/2026-12-22-long-runs); the runs have changed since, see item 5 | c33e2e0 |
 | Netlist smoke test | `make sim-netlist` from a clean clone on the netlist of b565323: the nominal case passes (173.2 us simulated in 47 s) and the copy with one expected word changed fails; 16 min 5 s in all | d64a560 |
 | Synthesis | 51,686 logic cells (61.8 %), 54,752 flip-flops (65.5 %), 134 of 208 block RAMs, 96 of 156 multipliers | b565323 |
 | Place and route, four seeds | seeds 3 (committed) and 2 meet every clock: core 139.3 and 129.8 MHz against 120, system 152.3 and 151.7 against 125, divided clocks 168.2 to 207.2 against 150, receive clocks 181.0 to 209.2 against 125; seed 1 misses group 2's divided clock (148.2 MHz, one endpoint) and seed 4 the core clock (113.3 MHz); crossing checks (855 nets in 78 classes) and hold checks (worst 0.078 ns) pass on all four; no seed needed the time-out; bitstream packs (runs/2026-12-22-closure, run s2d) | b565323 |
@@ -133,16 +133,20 @@ commit d64a560; nextpnr counts a few more once it packs them.
    same figures (run s2c). The throttle outputs and the strobes meet with
    wide margins, the frame lanes by 0.196 ns and the 240 Mb/s lanes by
    0.411 ns, both on assumed eye widths.
-5. **Full-length runs.** Only one of the nine runs has 2,000 accepts, and
-   `make long-runs` does not compare busy and DAQ load with the rate
-   model's figures. In two runs the RTL's share of accepts with busy is
-   above the rate model's (h5_m20_w3 32.2 % against 29.9 %, h0p5_m10_w5
-   6.2 % against 4.9 %); the accept sequences part at the first busy edge
-   that differs, so per-run figures differ by chance. The send time of a
-   relayed message is not checked against RELAY_DEADLINE, the frame lanes
-   run without skew, and no fault, reset or PAUSE is injected. The runs
-   were made at c33e2e0, whose RGMII receive delay (39 taps) differs from
-   the current 50, which the runs do not exercise.
+5. **Full-length runs.** The figures above come from the runs of c33e2e0.
+   Since then every run skews three lanes of each frame group by -1 ns and
+   three by +1 ns, runs the group clocks at -40, +40 ppm and two offsets
+   between, polls the counters over the control port and checks them at
+   the end, loads a per-crystal table, and takes neighbor boards at this
+   board's own exchange cycles. Every relay and map is checked against the
+   rate model's range, and five fault runs were added. The whole target has
+   not been run on the integrated design. Every run of 30 accepts passes
+   (runs/2026-12-22-long-runs-faults). Runs of 1,000 accepts took 3,100 to
+   3,260 s each with ten side by side at a machine load of 20 to 60, so the
+   target, about 225 ms of simulated time at 3 to 7 us a second, is not
+   shown within 75 minutes on ten cores. Skews between the ends of the range
+   are left out to save simulation time, and busy and DAQ load are compared
+   with the rate model's figures only by reading the summary.
 6. **Later change not built.** Per-crystal thresholds are not built; the
    threshold lookup sits in one module (rtl/readout/zs_threshold.sv) for it.
 7. **Assumed cell behaviour.** The DELAYF tap of 25 ps, the MOVE pulse
