@@ -57,4 +57,6 @@ meant to remove the wait. Run 7 is its only check here.
   1,000 accepts took about 52 minutes with ten side by side.
 - Intermediate skews are left out, and the burst of run 4 was not traced
   further.
-- make unit was not run after the integrated design was merged here.
+- At fa5a683, make lint, make pytest (338 passed) and make unit (7 of 7)
+  pass, and the cases burst_0_3_25 and dead_west_relay pass with the new
+  monitor. make sim-all was not run.
