@@ -12,7 +12,7 @@ CELLS_BB    := $(YOSYS_SHARE)/ecp5/cells_bb.v
 PYTHON      ?= python3
 # the first seed is the committed one, the seed that met every clock in the
 # last full-size run; the others are reported beside it
-SEEDS       ?= 3 1 2 4
+SEEDS       ?= 2 1 3 4
 
 # board package first, then the unit packages, then every other source; the
 # cell declarations of rtl/cells are read by synthesis alone, as simulation
