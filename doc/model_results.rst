@@ -75,9 +75,9 @@ Time with warning asserted                 4.96 %       6.69 %       54.0 %
 Peak outstanding events                    15           15           15
 Overflows                                  0            0            0
 Events with forced towers                  0            0            0
-Worst side message at the board            4.74 us      4.63 us      4.68 us
-Worst relayed message at the board         5.59 us      5.48 us      5.53 us
-Worst map made                             5.69 us      5.58 us      5.63 us
+Worst side message at the board            5.02 us      4.91 us      4.96 us
+Worst relayed message at the board         6.05 us      5.94 us      5.99 us
+Worst map made                             6.08 us      5.98 us      6.02 us
 Worst primitives complete                  58.8 us      58.7 us      58.1 us
 Events with primitives past PRIM_TIMEOUT   0            0            0
 Mean fragment                              708 bytes    712 bytes    1,611 bytes
@@ -97,21 +97,20 @@ frame copy. When the candidate rate is raised so that 100 kHz is actually
 accepted, the figure rises to 0.808 %. No event overflows, and the peak of
 15 outstanding events stays one below the 16 slots.
 
-No event is forced in normal running, and every map is made by 5.69 us,
-before the 6.0 us map deadline. The latest side message reaches the board
-4.74 us after its accept, so the relay deadline of 4.9 us is met with
-0.16 us to spare. The architecture's figure of 4.45 us assumes messages
-sent back to back. With one idle word between messages and 0.1 us to decode
-each message, the worst legal burst with a primitives message in flight
-comes within 0.5 us of the relay deadline. The throttle_burst case moves
-RELAY_DEADLINE to 660 cycles (5.5 us) for this reason.
+No event is forced in normal running, and every map is made by 6.08 us,
+before the 6.25 us map deadline of 750 cycles. The latest side message
+reaches the board 5.02 us after its accept, inside the relay deadline of 608
+cycles (5.07 us). The model takes the exchange's receive, decision and
+transmit cycles as measured in the RTL (ardeer-srp Specification, section
+6.2), with the start word and tag of each neighbor message sent ahead of its
+body and one idle word after every message, so these figures are later than
+those of release 1.0 (5.69 us map, 4.74 us side message), whose model left
+the idle word and the RTL's cycles out. The worst legal burst, found by
+``make burst-search`` over every legal pattern of 240 BX, gives 5.01 us and
+6.08 us (ardeer-srp Specification, section 6.3).
 
-The rate model takes 0.10 us from the end of a message to its decision at a
-board. It does not hold the decision and encoder cycles of the exchange
-(ardeer-srp Specification, section 6.2), which bring each side message 4
-core cycles (0.03 us) closer to the relay deadline, so the worst side message
-of seed 1 comes about 0.13 us before it. The rate model has not been run
-again with them.
+The figures of this section were made by ``make model-figures`` in the
+release run of commit 1d35f61.
 
 The primitives are the weak point of the flag lane. Flags go first, so the
 six primitives messages of an event wait behind every later flags message
