@@ -1061,7 +1061,11 @@ def check(folder, partial=False):
     last = accepts[-1][2] if accepts else start + 1
     span = last - start
     oos_rises = [t for t, v in log["lines"].get("oos", []) if v and t > start]
-    overflows = len(oos_rises) + sum(1 for _, n in log["core_accepts"] if n >= srp.SLOTS)
+    # A reserved accept is logged with its own slot already counted, and an
+    # accept that overflows is never logged, so 16 reserved slots at an
+    # accept is a full board, not an overflow. The overflow shows on the
+    # out-of-sync line.
+    overflows = len(oos_rises) + sum(1 for _, n in log["core_accepts"] if n > srp.SLOTS)
     if overflows:
         failures.append("%d overflows" % overflows)
     if forced_events and not fault:
