@@ -286,108 +286,51 @@ in the DAQ buffer while the port is paused.
 
 The full-length runs of the ardeer-srp Verification Plan, section 7, play the
 RTL in Verilator in closed loop, and the rate model replays the same candidate
-accepts and the same events with its own timing. The runs below were made on
-the RTL of commit 1acbbec with the testbench of commit 297de22. Later RTL
-commits change the board's timing, among them the exchange decision read a
-cycle late and the pipelined transmit path, which add 7 core cycles (0.06 us)
-to the map of a single event (ardeer-srp Specification, section 6.2). The
-figures must be made again at the release commit.
+accepts and the same events with its own timing. The runs below were made by
+the release call of commit 1d35f61, with a per-crystal table of three times
+each crystal's own noise loaded through the control port, each group's frame
+lanes skewed to the two ends of the cable range, drifting group clocks,
+counter polls every 500 us and five fault runs. The table gives each run,
+with the RTL's figure first and the rate model's second where both exist.
+The relay margin is RELAY_DEADLINE less the latest release of a north or
+south body, and the map margin 6.4 us less the latest map, both outside the
+fault windows.
 
-The first table gives the four runs at 0.5 % high and 10 % medium towers with
-3 x 3 windows, the design occupancy. Each cell gives the RTL figure first and
-the rate model's second.
+==================  ====  =======  ========  ==================  ====  ===  ======  ============  =====  =====  ===============  =============  =======
+Run                 Seed  Accepts  Rate kHz  Busy % RTL / model  Peak  Ovf  Forced  Worst map us  Bytes  DAQ %  Relay margin us  Map margin us  Verdict
+==================  ====  =======  ========  ==================  ====  ===  ======  ============  =====  =====  ===============  =============  =======
+frame_lane_lost     112   1,000    95.4      0.40 / 0.30         14    0    0       5.38 / 5.56   835    71.5   0.460            1.019          PASS
+group_reset         114   1,000    95.1      0.00 / 0.00         11    0    0       5.37 / 5.57   686    59.5   0.464            1.027          PASS
+h0p5_m10_w3         101   1,000    102.3     0.30 / 0.30         14    0    0       5.41 / 5.62   726    67.5   0.431            0.994          PASS
+h0p5_m10_w3_double  109   2,000    98.9      0.95 / 1.25         15    0    0       5.71 / 5.87   740    66.3   0.131            0.694          PASS
+h0p5_m10_w3_s106    106   2,000    96.4      0.70 / 0.90         14    0    0       5.72 / 5.87   785    68.2   0.119            0.677          PASS
+h0p5_m10_w3_s107    107   1,000    98.6      0.30 / 0.40         13    0    0       5.45 / 5.67   687    61.8   0.394            0.952          PASS
+h0p5_m10_w5         104   1,000    71.1      6.40 / 5.10         15    0    0       5.35 / 5.55   1596   98.6   0.494            1.052          PASS
+h1_m10_w3           102   1,000    87.1      5.00 / 5.60         14    0    0       5.40 / 5.63   1289   98.4   0.439            1.002          PASS
+h1_m10_w5           105   1,000    42.9      16.30 / 14.60       15    0    0       5.36 / 5.56   2754   100.9  0.477            1.035          PASS
+h2_m20_w3           103   1,000    52.2      19.30 / 19.30       16    1    0       5.31 / 5.51   2270   101.6  0.527            1.085          FAIL
+h5_m20_w3           108   500      25.8      30.60 / 32.40       15    0    0       5.22 / 5.57   4714   103.0  0.619            1.177          PASS
+h5_m20_w3_s116      116   500      26.3      32.00 / 32.60       15    0    0       5.30 / 5.49   4594   102.2  0.544            1.102          PASS
+nbr_e_lost          111   1,000    97.0      0.80 / 0.50         14    0    7       5.83 / 5.97   710    62.6   0.006            0.569          PASS
+pause_daq           113   1,000    96.2      0.40 / 0.30         14    0    0       5.18 / 5.58   697    61.0   0.660            1.219          PASS
+silent_front_end    115   1,000    99.8      1.10 / 1.20         14    0    0       5.23 / 5.64   749    67.7   0.610            1.169          PASS
+==================  ====  =======  ========  ==================  ====  ===  ======  ============  =====  =====  ===============  =============  =======
 
-==============================  ==============  ==============  ==============  ==============
-Figure                          Seed 101        Seed 106        Seed 107        Seed 109
-==============================  ==============  ==============  ==============  ==============
-Accepts                         1,000           1,000           1,000           2,000
-Accept rate (kHz)               102.3 / 102.3   97.1 / 97.1     98.6 / 98.6     98.9 / 98.6
-Accepts with busy asserted (%)  0.30 / 0.30     0.40 / 0.50     0.20 / 0.60     0.95 / 1.10
-Time with busy asserted (%)     0.63 / 0.67     1.59 / 1.93     1.11 / 1.75     1.97 / 2.66
-Candidates withheld by busy     5 / 4           9 / 10          9 / 9           31 / 33
-Peak outstanding events         14 / 14         14 / 13         13 / 13         15 / 15
-Overflows                       0 / 0           0 / 0           0 / 0           0 / 0
-Events with forced towers       0 / 0           0 / 0           0 / 0           0 / 0
-Worst map after accept (us)     5.40 / 5.22     5.32 / 5.18     5.26 / 5.27     5.66 / 5.28
-Mean fragment (bytes)           719             794             680             733
-DAQ port load (%)               66.9 / 66.9     69.5 / 69.5     61.2 / 61.2     65.8 / 65.6
-==============================  ==============  ==============  ==============  ==============
+Every fragment and every neighbor message of the 15 runs matched the
+bit-exact model, and every relay and map outside a fault window fell inside
+the rate model's range widened by its tolerance. No map was made at its
+deadline, and no event was forced outside the fault run of the east
+neighbor lane, whose 7 events with forced towers fall in its window. The
+latest map came 5.83 us after its accept (nbr_e_lost), 0.57 us inside the
+6.4 us budget, and the least relay margin outside a fault was 0.119 us
+(seed 106). The relay margin of 0.006 us in nbr_e_lost is that of a relay
+sent at the deadline while the east lane was down, as the relay deadline
+intends.
 
-Over the 5,000 accepts at the design occupancy, 28 found busy asserted
-(0.56 %), against 36 (0.72 %) in the rate model on the same candidates and
-0.553 % over the 200,000 accepts of section 2. The second table gives the
-runs at higher occupancy and with 5 x 5 windows, where the DAQ port limits
-the rate.
-
-==============================  ==============  ==============  ==============  ==============  ==============
-Figure                          1 %, 10 %,      2 %, 20 %,      5 %, 20 %,      0.5 %, 10 %,    1 %, 10 %,
-                                3 x 3           3 x 3           3 x 3           5 x 5           5 x 5
-==============================  ==============  ==============  ==============  ==============  ==============
-Seed                            102             103             108             104             105
-Accepts                         1,000           1,000           1,000           1,000           1,000
-Accept rate (kHz)               87.2 / 86.1     52.6 / 52.6     25.4 / 25.4     71.3 / 71.1     43.0 / 42.9
-Accepts with busy asserted (%)  5.20 / 5.50     17.90 / 19.60   32.20 / 29.90   6.20 / 4.90     16.40 / 16.70
-Time with busy asserted (%)     19.80 / 21.62   55.34 / 56.55   83.46 / 82.30   27.17 / 28.95   63.06 / 62.71
-Candidates withheld by busy     163 / 177       849 / 851       3,010 / 3,016   328 / 332       1,208 / 1,207
-Peak outstanding events         14 / 15         15 / 15         15 / 15         15 / 14         15 / 15
-Overflows                       0 / 0           0 / 0           0 / 0           0 / 0           0 / 0
-Events with forced towers       0 / 0           0 / 0           0 / 0           0 / 0           0 / 0
-Worst map after accept (us)     5.42 / 5.23     5.31 / 4.99     5.19 / 5.04     5.10 / 5.16     5.41 / 5.19
-Mean fragment (bytes)           1,283           2,260           4,720           1,590           2,748
-DAQ port load (%)               98.1 / 96.9     101.8 / 101.8   101.5 / 101.5   98.5 / 98.3     100.9 / 100.7
-==============================  ==============  ==============  ==============  ==============  ==============
-
-Every fragment and every neighbor message of the nine runs, 10,000 events,
-matched the bit-exact model with all inputs present. No event overflowed,
-none was forced and no map was made at its deadline. The latest map came
-5.66 us after its accept (seed 109), 0.74 us inside the 6.4 us budget and
-about 0.34 us before the 6.0 us map deadline.
-
-The DAQ port load is the rate model's figure, the wire bytes of every
-fragment of the run over the time from the first candidate to the last
-accept. It passes 100 % when the port is saturated and the last fragments
-leave after the last accept. The port's measured occupancy up to the last
-accept was 96.7 % to 99.9 % in the five runs that throttle and 61.2 % to
-69.4 % at the design occupancy, where the mean fragment was 680 to 794 bytes.
-
-The busy figures of the RTL and the rate model differ by up to 1.8 points of
-time and 2.3 points of accepts. The RTL's figure is the higher for accepts
-with busy asserted in two runs (h5_m20_w3 and h0p5_m10_w5) and for time with
-busy asserted in two (h5_m20_w3 and h1_m10_w5), all at occupancies where the
-DAQ port limits the rate. Once one candidate falls on the
-other side of a busy edge, the two accept sequences part, and only 75 to 948
-of the 1,000 or 2,000 accepts of a run fall on the same BX in both. The
-figures are then two draws of the same process. Where the accepts are the
-same, the time from the accept to the last packet on the DAQ port agrees
-within -0.19 to +0.50 us per event at the design occupancy (seed 101).
-
-The RTL makes a map 0.21 us later than the rate model (median over the
-accepts that fall on the same BX in both, 0.165 to 0.24 us for nine in ten
-of them). A traced run of 50 events (seed 101) splits the 0.20 us of a
-single event as follows. The testbench starts every message at the next word
-boundary of its lane, up to 83 ns after it is ready, which adds 41 to 66 ns
-to the flags message, 69 ns to the side messages and 65 ns to the north and
-south messages. The board takes 0.165 us from the end of a message on the
-line to the end of its receive, against 0.10 us in the model, and makes the
-map 58 ns after that, against 0.10 us. The map of a single event is made
-3.73 to 3.79 us after its accept. The ardeer-srp Specification, section 6.2,
-gives 3.73 us, or 3.67 us without the 7 core cycles that the RTL of these
-runs did not yet have, and leaves out the word boundaries. For a few per
-cent of the events the RTL is 0.61 to 0.67 us earlier than the rate model,
-and for a few it is up to 0.84 us later, because a flags message that
-becomes ready within a few tens of nanoseconds of a message boundary goes
-before or after a primitives message depending on those offsets.
-
-The latest map, event 1407 of seed 109, ended a burst of accepts at 0, 18 and
-26 BX. The first event's flags waited 0.67 us for a primitives message in
-progress, and the three flags messages then ran back to back, 0.917 us apart
-with the idle word, so the third ended 3.77 us after its accept. The worst
-legal burst of the ardeer-srp Specification, section 6.2, ends its third
-flags message 3.63 us after its accept and makes its map at 5.52 us (5.46 us
-without the 7 core cycles), because it takes the flags messages 0.83 us apart
-without the idle word and leaves out the word boundaries. The east and west
-messages of event 1407 were received 4.67 to 4.70 us after the accept, about
-0.2 us before the relay deadline, and its map was made at 5.665 us. Its
-north message out queued behind the previous event's and started on the pin
-about 4.88 us after the accept. The runs check the content of every relayed
-message but not the time at which it leaves.
+Run h2_m20_w3 failed in the release call on the runs' own overflow count,
+which took its peak of 16 reserved slots for an overflow. The out-of-sync
+line never rose, and the run passes when judged again with the count of
+commit 58e2ab4. At the occupancies where the DAQ port limits the rate, the
+RTL's share of accepts with busy differs from the rate model's by up to 1.8
+points, because the two accept sequences part at the first busy edge that
+differs.

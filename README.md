@@ -56,26 +56,50 @@ checkout before long runs.
 
 ## Status
 
-Release 1.0 is the design, testbench and flow of commit e3ad4d9. Its runs
-and their commits are listed in runs/2026-12-22-release-1.0. Figures name
-the commit they come from.
+Release 1.1 is the design, testbench and flow of commit 1d35f61, with
+the full-length runs' overflow count corrected in 58e2ab4. Its release call
+passed every step but one full-length run, which failed on that count, so
+the release condition of one passing call is still open (known issue 6). It
+replaces the three per-class thresholds of release 1.0 with one signed
+32-bit threshold per crystal (registers 0x2000 + 32u + c, specification
+section 3), and closes the whole design again on the pins, bank voltages,
+clock inputs and clocks of release 1.0. Its figures come from one
+`make release` call at that commit on a clean clone with an empty build
+folder and an empty HOME (runs/2026-12-23-release-1.1). Release 1.0 is
+commit e3ad4d9 (runs/2026-12-22-release-1.0).
+
+Changes since 1.0:
+
+| Change | Where |
+|---|---|
+| Per-crystal threshold table: 25 entries of distributed RAM in each unit slice, a pipelined write bus with a stage at each side of the die, a master copy in two DP16KD for reads, a clearing sweep of 768 cycles after a core reset while the register port answers core down; THRESHOLD 0x1010 to 0x1012 removed; VERSION 0x00010001 | rtl/readout/threshold_table.sv, rtl/control/threshold_master.sv, core_regs, eth_reg_bridge |
+| Neighbor messages held open: start word and tag leave as soon as the event is reserved, the body when its inputs are decided, one idle word after every message; RELAY_DEADLINE 608 and MAP_DEADLINE 750 cycles derived from the worst legal burst | rtl/exchange, specification 6.2 and 6.3 |
+| DP16KD output registers on the event banks and counters | rtl/common/block_ram_1k.sv, rtl/cells |
+| Lane framer and trainer enable loops removed | rtl/lanes |
+| Committed seed 2, the seed that met in run t3 of this RTL | Makefile |
+| Tests: 8 new top-level cases (four table cases, three cut-packet cases, the worst legal burst), unit testbenches of the table and of the exchange's cycles and of two boards, 9 new planted-fault rows, the full-length runs under skew, drift, counter polls and five faults | tests/, tb/, model/ |
+
+The table gives what is met and what is open, with the commit each figure
+comes from.
 
 | Item | Result | Commit |
 |---|---|---|
-| Top-level cases | 32 of 32 pass, no listed miss; every case also checks the DAQ frames in wire order against the model's list, with the header fields of each packet | 2daf99d |
-| Line coverage of rtl/ | 97.1 % (3,887 of 4,004 lines) over the 28 cases of that commit, target 90 % | d64a560 |
-| Unit tests with planted faults | all pass (common FIFO, lanes with the start-up sequence faults, exchange with five broken copies and four placements, readout with four planted faults, Ethernet, control with the in-flight refusal and silent lane faults) | e3ad4d9 |
-| CI in a clean clone with an empty HOME | `make test` passes in 14 min 53 s | e3ad4d9 |
-| Planted faults (mutation table) | 13 rows run three side by side in 8 min 35 s here (JOBS=3, against 3 min 37 s for the first four rows one at a time): 10 caught, 3 listed in tests/known_failures_mutation.txt (row 8 equivalent, rows 10 and 11 caught by make lint and read_slang but not by their own checks) | 5efe91a |
-| Ordering checks and four-state run | the two ordering assertions never fire in the top-level cases and each fires on its planted fault, as does the DAQ port without its abort in reset_core_in_packet; the Icarus run checks 26 control output bits for at least 20 us after reset and catches a planted X on phy_mdio | e3ad4d9 |
-| Pin plan | frozen; check against the Trellis I/O database passes and fails on eleven broken copies | ef6775b |
-| Murphi models | `make model` from a clean clone: exchange 6.48 M states in 59 s without error (decisions only, 124 k); slots 1.55 M states (safety, 109 s), 79 k (liveness), 2.06 M (long copy, 94 s) without error; all nine broken copies caught; 8 min 31 s in all (the slot model has the hub's reservation cycle since e9c1530) | d64a560 |
-| Rate model, 100 kHz | busy on 0.553 % of accepts, no forced event, no overflow, worst map 5.69 us, DAQ load 63.4 % (the model lacks the exchange's decision and encoder cycles of e9c1530) | d5cd2b4 |
-| Full-length runs, closed loop at 100 kHz | 9 of 9 runs pass in one call of `make long-runs` (62 minutes, nine side by side), 10,000 accepts, every fragment and neighbor message as the bit-exact model, no overflow, no forced event, no map at its deadline, worst map 5.67 us against 6.4; at 0.5 % high and 10 % medium towers busy on 0.2 % to 0.95 % of accepts against 0.3 % to 1.1 % in the rate model on the same candidates, DAQ load 61.2 % to 69.5 % at 680 to 794 bytes (runs/2026-12-22-long-runs); the runs have changed since, see item 5 | c33e2e0 |
-| Netlist smoke test | `make sim-netlist` from a clean clone on the netlist of b565323: the nominal case passes (173.2 us simulated in 47 s) and the copy with one expected word changed fails; 16 min 5 s in all | d64a560 |
-| Synthesis | 51,686 logic cells (61.8 %), 54,752 flip-flops (65.5 %), 134 of 208 block RAMs, 96 of 156 multipliers | b565323 |
-| Place and route, four seeds | seeds 3 (committed) and 2 meet every clock: core 139.3 and 129.8 MHz against 120, system 152.3 and 151.7 against 125, divided clocks 168.2 to 207.2 against 150, receive clocks 181.0 to 209.2 against 125; seed 1 misses group 2's divided clock (148.2 MHz, one endpoint) and seed 4 the core clock (113.3 MHz); crossing checks (855 nets in 78 classes) and hold checks (worst 0.078 ns) pass on all four; no seed needed the time-out; bitstream packs (runs/2026-12-22-closure, run s2d) | b565323 |
-| I/O budgets | all 78 pin directions within budget on all four seeds; worst margins: strobes 2.134 ns (setup, BX_PHASE 1), RGMII receive 0.195 ns, RGMII transmit 0.600 ns, frame lanes 0.196 ns, 240 Mb/s lanes 0.411 ns in and 0.494 ns out, MDIO 20.46 ns, throttle lines 22.6 ns, on the assumed figures of flow/io_budget.txt | b565323 |
+| Release call | `make release` at 1d35f61 from a clean clone, empty build folder and HOME: testbench, synthesis, coverage, Murphi models, rate and reduction figures, netlist smoke test, `make test` and `make pnr` pass; `make long-runs` failed one of 15 runs (h2_m20_w3) on a fault of its own overflow count, which 58e2ab4 fixes; that run's saved output judged again at 58e2ab4 passes (runs/2026-12-23-release-1.1) | 1d35f61 |
+| Top-level cases | 37 of 37 pass, no listed miss | 1d35f61 |
+| Line coverage of rtl/ | 97.3 % (3,928 of 4,039 lines), target 90 % | 1d35f61 |
+| Unit tests with planted faults | 7 of 7 units pass, with the thresholds testbench and its eight planted faults, the exchange cycle and two-board testbenches | 1d35f61 |
+| CI in a clean clone with an empty HOME | `.ci/run` passes in 19 min 49 s, with the last two full-length runs of the release call still running beside it | 5cb9fb7 |
+| Planted faults (mutation table) | 13 rows: 10 caught, 3 listed in tests/known_failures_mutation.txt (row 8 equivalent, rows 10 and 11 caught only by make lint and read_slang) | 1d35f61 |
+| Self-tests and four-state run | ordering checks, slice-table fault (fails through keep masks), latency judge, DAQ port abort and the judge's planted difference caught; Icarus four-state run and its planted X on phy_mdio | 1d35f61 |
+| Pin plan | frozen, unchanged since release 1.0; check passes | 1d35f61 |
+| Murphi models | exchange 6.48 M states (113 s), decisions 124 k, slots 1.55 M (safety), 79 k (liveness), 2.06 M (long copy), no error, every broken copy caught; unchanged by the table, because it changes no ordering or replay rule | 1d35f61 |
+| Worst legal burst | `make burst-search` over 1,925,733 legal patterns of 240 BX: relayed corners 5.012 us, map 6.079 us, no relay or map at a deadline; case burst_0_3_25 passes with maps at 4.03 to 6.11 us | 46448e5 |
+| Rate model, 100 kHz | busy on 0.553 % of accepts, no overflow, no forced event, worst side message 5.02 us, worst map 6.08 us, DAQ load 63.4 % | 1d35f61 |
+| Full-length runs | 15 runs, 14 pass and h2_m20_w3 fails on the runs' own overflow count (known issue 6); 16,000 accepts with a per-crystal table, skew at both ends of the cable range, drifting clocks, counter polls and five fault runs; every fragment and neighbor message as the bit-exact model, every relay and map inside the rate model's range, worst map 5.83 us, least relay margin 0.119 us outside the fault runs; two runs of 2,000 accepts at the design occupancy (ardeer-srp Model Results, section 5) | 1d35f61 |
+| Netlist smoke test | nominal case passes on the netlist, the copy with one word changed fails | 1d35f61 |
+| Synthesis | 55,192 logic cells (66.0 %): 44,734 LUT4, 4,337 CCU2C, 892 TRELLIS_DPR16X4; 54,432 flip-flops, 137 of 208 block RAMs, 96 of 156 multipliers | 1d35f61 |
+| Place and route, four seeds | seeds 2 (committed) and 4 meet every clock: core 128.5 and 126.1 MHz against 120, system 155.3 and 153.0 against 125, divided clocks 156.0 to 213.9 against 150, receive clocks 181.1 to 214.7 against 125; seed 3 misses group 0's divided clock (149.2 MHz) and seed 1 groups 0 and 2 (101.1 and 132.2 MHz); crossing (856 nets in 79 classes), hold (worst 0.078 ns) and I/O budget checks pass on all four; bitstream packs | 1d35f61 |
+| I/O budgets | all 78 pin directions within budget on all four seeds; worst margins of seed 2: strobes 2.134 ns, frame lanes 0.196 ns, 240 Mb/s lanes 0.411 ns in and 0.494 ns out, RGMII receive 0.195 ns and transmit 0.600 ns, throttle 24.0 ns, MDIO 20.24 ns, on the assumed figures of flow/io_budget.txt | 1d35f61 |
 | Out-of-context timing | see the table below | per row |
 
 Out-of-context runs put each unit alone on the device with its clocks a
@@ -86,44 +110,50 @@ seeds.
 |---|---|---|---|---|---|---|
 | lane_group | SCLK 200 MHz | 206.0, 220.7, 197.7, 200.6 MHz | 4,229 | 6 | 0 | d4a1df8 |
 | | core 160 MHz | 226.7, 233.2, 228.9, 228.5 MHz | | | | |
-| flag_exchange | core 160 MHz | 171.9, 172.6, 175.5, 171.1 MHz | 4,720 | 6 | 0 | e9c1530 |
-| unit_slice | core 160 MHz | 172.6, 180.8, 179.9, 168.3 MHz | 883 | 4 | 4 | 849f7c9 |
-| readout_hub | core 160 MHz | 169.8, 186.6, 185.7, 185.6 MHz | 2,814 | 4 | 0 | 2125828 |
-| | system 125 MHz | 148.9, 141.0, 156.6, 147.2 MHz | | | | |
-| eth_system | system 166 MHz | 173.6, 173.5, 174.2, 179.0 MHz | 4,221 | 3 | 0 | dbfa57d |
-| | receive 166 MHz | 201.1 to 218.8 MHz | | | | |
-| | core 160 MHz | 264.1 to 268.1 MHz | | | | |
-| core_ctrl | core 160 MHz | 168.1, 173.5, 167.9, 166.8 MHz | 1,900 | 1 | 0 | 2125828 |
+| flag_exchange | core 160 MHz | 175.6, 167.6, 160.9, 167.4 MHz | about 4,890 | 6 | 0 | 45c6f20 |
+| unit_slice | core 160 MHz | 185.7, 187.5, 179.6, 175.3 MHz | 1,015 | 4 | 4 | eaa55df |
+| readout_hub | core 160 MHz | 175.3, 192.1, 169.9, 194.8 MHz | 2,814 | 4 | 0 | eaa55df |
+| | system 125 MHz | 143.1, 155.6, 146.4, 148.6 MHz | | | | |
+| eth_system | system 166 MHz | 175.0, 175.0, 172.1, 169.9 MHz | 4,221 | 3 | 0 | 1d35f61 |
+| | receive 166 MHz | 196.8 to 223.7 MHz | | | | |
+| | core 160 MHz | 260.6 to 274.1 MHz | | | | |
+| core_ctrl | core 160 MHz | 172.2, 183.1, 183.8, 187.3 MHz | 1,957 | 4 | 0 | eaa55df |
 
 The logic cells are those of a flat synthesis of the unit alone (specification,
-section 6.8), counted as LUT4 plus two per CCU2C and two per DPR16X4, at
-commit d64a560; nextpnr counts a few more once it packs them.
+section 6.8), counted as LUT4 plus two per CCU2C and two per DPR16X4. The
+unit_slice and core_ctrl rows count the table and the master copy (eaa55df),
+flag_exchange adds the 173 LUT4 of the held messages to its count of
+e9c1530, and the other rows are from commit d64a560.
 
 ## Known issues
 
-1. **Two of four seeds miss.** In run s2d (runs/2026-12-22-closure) the
-   committed seed 3 and seed 2 meet every clock with the hold, crossing and
-   I/O budget checks passing, which is the release condition. Seed 1 misses
-   group 2's divided clock by one endpoint (lane FIFO commit into the
-   framer's close reasons, -0.08 ns, 148.2 MHz) and seed 4 the core clock
-   on nine endpoints (a bank's block RAM output into its fabric read
-   register, -0.50 ns, 113.3 MHz, see item 10). The committed seed has
-   16 % of margin on the core clock.
-2. **Lane group divided clock.** In the `make pnr` run of ed5fcfe group 0
-   missed on seeds 3 and 1 (139.9 and 146.9 MHz), both on the framer's
-   marker_pending, whose clock enable held its own output. That flip-flop
-   and the other enable loops of the framer and the trainer were removed in
-   d4a1df8 (runs/2026-12-22-lane-enable-loops), but the whole design has not
-   been placed again since, so the full-design figures of that commit are
-   not known. Alone, with its divided clock on a global network, the lane
-   group of d4a1df8 meets 200 MHz on three of four seeds (206.0, 220.7,
-   197.7, 200.6 MHz), seed 4 by 0.015 ns. What remains near the limit is the
-   link layer's decode logic and aligner.
-3. **Area above the estimate.** By unit, 51,763 logic cells against the
-   customer's 45,600 LUTs; the whole design takes 51,686 (61.8 %). A unit
-   slice is 883 cells against 600 estimated, and a lane group 4,229 against
-   3,300, since the lanes decode in logic and start their edge clocks
-   themselves.
+1. **Two of four seeds miss, on lane cells placed far from their logic.**
+   In the release call (runs/2026-12-23-release-1.1) the committed seed 2
+   and seed 4 meet every clock with the hold, crossing and I/O budget checks
+   passing, which is the release condition. Seed 3 misses group 0's divided
+   clock by 0.8 MHz (149.2 MHz) on a reset path into a pulse synchronizer,
+   and seed 1 misses groups 0 and 2 (101.1 and 132.2 MHz) on a framer
+   flip-flop placed 60 tiles from its logic. The committed seed was moved
+   from 3 to 2 after run t3 of the same RTL, by the project's rule that the
+   committed seed is the one that met in the last full-size run. A box for
+   each group's framers stalled the placer's legaliser (runs
+   2026-12-22-full-runs-t2-t3), so the cause, cells of a lane group that
+   the placer draws towards the core, is open. The bank RAM miss of seed 4
+   in release 1.0 is gone since the output registers (run t1).
+2. **Lane group divided clock out of context.** Alone, the lane group of
+   d4a1df8 meets 200 MHz on three of four seeds (206.0, 220.7, 197.7,
+   200.6 MHz), seed 4 by 0.015 ns, after the enable loops of the framer and
+   the trainer were removed (runs/2026-12-22-lane-enable-loops). The link
+   layer's decode logic and aligner are what remain near the limit.
+3. **Area above the estimate.** The whole design takes 55,192 logic cells
+   (66.0 %) in synthesis and 61,204 TRELLIS_COMB (73.2 %) placed, against
+   the customer's 45,600 LUTs. A unit slice is 1,015 cells against 600
+   estimated, and a lane group 4,229 against 3,300, since the lanes decode in
+   logic and start their edge clocks themselves. The per-crystal tables add
+   1,140 LUT4, 384 TRELLIS_DPR16X4 and 1,008 flip-flops in synthesis, and
+   3,535 TRELLIS_COMB placed (run t1 against run t3, the held messages'
+   173 LUT4 included), against the plan's 3,100 LUT sites (design review,
+   finding T1).
 4. **I/O budgets rest on assumed figures.** nextpnr gives the primary clock
    networks zero delay and leaves out the pad, DELAYF, ECLKSYNCB and PLL
    delays, so flow/io_budget.txt supplies them, each marked assumed. The
@@ -133,22 +163,22 @@ commit d64a560; nextpnr counts a few more once it packs them.
    same figures (run s2c). The throttle outputs and the strobes meet with
    wide margins, the frame lanes by 0.196 ns and the 240 Mb/s lanes by
    0.411 ns, both on assumed eye widths.
-5. **Full-length runs.** The figures above come from the runs of c33e2e0.
-   Since then every run skews three lanes of each frame group by -1 ns and
-   three by +1 ns, runs the group clocks at -40, +40 ppm and two offsets
-   between, polls the counters over the control port and checks them at
-   the end, loads a per-crystal table, and takes neighbor boards at this
-   board's own exchange cycles. Every relay and map is checked against the
-   rate model's range, and five fault runs were added. The whole target has
-   not been run on the integrated design. Every run of 30 accepts passes
-   (runs/2026-12-22-long-runs-faults). Runs of 1,000 accepts took 3,100 to
-   3,260 s each with ten side by side at a machine load of 20 to 60, so the
-   target, about 225 ms of simulated time at 3 to 7 us a second, is not
-   shown within 75 minutes on ten cores. Skews between the ends of the range
-   are left out to save simulation time, and busy and DAQ load are compared
-   with the rate model's figures only by reading the summary.
-6. **Later change not built.** Per-crystal thresholds are not built; the
-   threshold lookup sits in one module (rtl/readout/zs_threshold.sv) for it.
+5. **Full-length runs.** The relay margins at the design occupancy are
+   0.119 and 0.131 us in the two runs of 2,000 accepts, and 0.006 us in the
+   east-lane fault run, where a relay goes at the deadline while the lane is
+   down. Busy and the DAQ load are printed beside the rate model's but not
+   judged, and the fault windows are wide (250 us before a fault, 200 us
+   after). The call took 92 minutes with the other release steps beside it.
+6. **Release 1.1 not yet passed in one call.** The release call at
+   1d35f61 passed every step but `make long-runs`, which failed run
+   h2_m20_w3 on its own overflow count: it took an accept with all 16 slots
+   reserved for an overflow, though the core logs an accept with its own
+   slot counted and never logs one that overflows. The out-of-sync line never
+   rose and all 1,000 fragments matched the model. Commit 58e2ab4 fixes the
+   count, and the saved run judged again with it passes, with the overflow
+   planted fault still caught. A `make release` call at a commit with the
+   fix has not been made, so the release condition of one passing call at
+   one commit is open.
 7. **Assumed cell behaviour.** The DELAYF tap of 25 ps, the MOVE pulse
    spacing and the sampling window of the cell models are assumed and
    unchecked against the device. The edge clock start-up sequence is checked
@@ -167,9 +197,7 @@ commit d64a560; nextpnr counts a few more once it packs them.
    that adds a cycle or two to the exchange's receive or transmit path
    must be run through `make burst-search` again. The rate model's event
    simulation takes the same counts and at 100 kHz (200,000 accepts, seed 1)
-   gives a worst map of 6.08 us with no forced event, while
-   doc/model_results.rst still holds its figures from before the change.
-   The long runs of release 1.0 predate the change.
+   gives a worst map of 6.08 us with no forced event.
 9. **Cut packets at the top level only.** The cases reset_core_in_packet,
    reset_core_first_packet and reset_core_middle_packet cut the last, the
    first and a middle packet of a fragment with a core reset, and
@@ -211,11 +239,10 @@ commit d64a560; nextpnr counts a few more once it packs them.
       next read address a cycle ahead, the primitives store has a read
       latency of one cycle that the builder relies on, and the exchange
       decode tables are ROMs behind a fabric register. Out of context the
-      bank RAM path is no longer the worst path of unit_slice (176.2, 174.4,
-      181.2, 171.8 MHz) and core_ctrl reaches 182.3, 176.9, 164.4, 179.8 MHz.
-      The full design has not been placed and routed since, so the miss of
-      seed 4 in item 1 is not shown to be gone. The kept-word multiplexers
-      add about 1,500 LUT4 (53,225 logic cells, 63.6 %, in synthesis).
+      bank RAM path is no longer the worst path of unit_slice, and in the
+      whole design seed 4's core clock rose from 113.3 to 133.5 MHz (run t1,
+      runs/2026-12-22-full-run-t1). The kept-word multiplexers add about
+      1,500 LUT4.
     - The ordering check of reservations cannot tell that a reservation
       belongs to the same event as the map, because the hub interface
       carries no event number. The netlist run is two-state, and Icarus runs
@@ -226,10 +253,7 @@ commit d64a560; nextpnr counts a few more once it packs them.
     - Three planted-fault rows survive their own unit runs and are listed
       misses: one equivalent, and two loop bounds turned from < to <= in
       generate loops, whose extra iteration touches only elements that do
-      not exist. make lint and read_slang reject those two copies. The
-      planted faults now take about 8.6 minutes of CPU-limited wall time
-      here against 3.6 before, and no clean-clone CI run has been made
-      since they were added.
+      not exist. make lint and read_slang reject those two copies.
 11. **Strobe skew between boards not bounded.** RELAY_DEADLINE and
     MAP_DEADLINE count from each board's own strobe, and a relay sent at
     the deadline reaches the far board 12 bits (0.050 us) before its map
