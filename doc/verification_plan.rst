@@ -962,10 +962,11 @@ section 3). At 5 % and 20 % the DAQ port throttles the rate to about 25 kHz,
 and 1,000 accepts simulate 40 ms, so they are split over two seeds to keep
 the whole target within the time of the longest other run. At 0.5 % and 10 % with 3 x 3 windows the mean fragment is about
 720 bytes, close to the 700-byte fragment of the ardeer-srp Specification,
-section 6.6. Every run writes all 600 entries of the threshold table with 336,
-the medium class threshold of release 1.0, so its figures compare with the
-earlier runs. Runs with a varied table have not been made. The runs are
-outside CI. The commands are listed below.
+section 6.6. Every run writes all 600 entries of the threshold table, each
+three times its crystal's own noise of a sum (151 to 795 counts, median 334),
+with the noise spread log-normally as in the reduction figures (ardeer-srp
+Model Results, section 3). The runs are outside CI. The commands are listed
+below.
 
 ====================================  ========================================
 Command                               Action
