@@ -88,7 +88,7 @@ comes from.
 | Top-level cases | 37 of 37 pass, no listed miss | 1d35f61 |
 | Line coverage of rtl/ | 97.3 % (3,928 of 4,039 lines), target 90 % | 1d35f61 |
 | Unit tests with planted faults | 7 of 7 units pass, with the thresholds testbench and its eight planted faults, the exchange cycle and two-board testbenches | 1d35f61 |
-| CI in a clean clone with an empty HOME | `.ci/run` passes in 19 min 49 s, with the last two full-length runs of the release call still running beside it | 5cb9fb7 |
+| CI in a clean clone with an empty HOME | `.ci/run` passes in 18 min 16 s on an otherwise idle machine | dcadf75 |
 | Planted faults (mutation table) | 13 rows: 10 caught, 3 listed in tests/known_failures_mutation.txt (row 8 equivalent, rows 10 and 11 caught only by make lint and read_slang) | 1d35f61 |
 | Self-tests and four-state run | ordering checks, slice-table fault (fails through keep masks), latency judge, DAQ port abort and the judge's planted difference caught; Icarus four-state run and its planted X on phy_mdio | 1d35f61 |
 | Pin plan | frozen, unchanged since release 1.0; check passes | 1d35f61 |
