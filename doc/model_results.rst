@@ -110,7 +110,7 @@ the idle word and the RTL's cycles out. The worst legal burst, found by
 6.08 us (ardeer-srp Specification, section 6.3).
 
 The figures of this section were made by ``make model-figures`` in the
-release run of commit 1d35f61.
+release calls of commits 1d35f61 and a0f2cfb, which gave the same figures.
 
 The primitives are the weak point of the flag lane. Flags go first, so the
 six primitives messages of an event wait behind every later flags message
@@ -287,7 +287,7 @@ in the DAQ buffer while the port is paused.
 The full-length runs of the ardeer-srp Verification Plan, section 7, play the
 RTL in Verilator in closed loop, and the rate model replays the same candidate
 accepts and the same events with its own timing. The runs below were made by
-the release call of commit 1d35f61, with a per-crystal table of three times
+the release call of commit a0f2cfb, with a per-crystal table of three times
 each crystal's own noise loaded through the control port, each group's frame
 lanes skewed to the two ends of the cable range, drifting group clocks,
 counter polls every 500 us and five fault runs. The table gives each run,
@@ -308,7 +308,7 @@ h0p5_m10_w3_s107    107   1,000    98.6      0.30 / 0.40         13    0    0   
 h0p5_m10_w5         104   1,000    71.1      6.40 / 5.10         15    0    0       5.35 / 5.55   1596   98.6   0.494            1.052          PASS
 h1_m10_w3           102   1,000    87.1      5.00 / 5.60         14    0    0       5.40 / 5.63   1289   98.4   0.439            1.002          PASS
 h1_m10_w5           105   1,000    42.9      16.30 / 14.60       15    0    0       5.36 / 5.56   2754   100.9  0.477            1.035          PASS
-h2_m20_w3           103   1,000    52.2      19.30 / 19.30       16    1    0       5.31 / 5.51   2270   101.6  0.527            1.085          FAIL
+h2_m20_w3           103   1,000    52.2      19.30 / 19.30       16    0    0       5.31 / 5.51   2270   101.6  0.527            1.085          PASS
 h5_m20_w3           108   500      25.8      30.60 / 32.40       15    0    0       5.22 / 5.57   4714   103.0  0.619            1.177          PASS
 h5_m20_w3_s116      116   500      26.3      32.00 / 32.60       15    0    0       5.30 / 5.49   4594   102.2  0.544            1.102          PASS
 nbr_e_lost          111   1,000    97.0      0.80 / 0.50         14    0    7       5.83 / 5.97   710    62.6   0.006            0.569          PASS
@@ -327,10 +327,11 @@ latest map came 5.83 us after its accept (nbr_e_lost), 0.57 us inside the
 sent at the deadline while the east lane was down, as the relay deadline
 intends.
 
-Run h2_m20_w3 failed in the release call on the runs' own overflow count,
-which took its peak of 16 reserved slots for an overflow. The out-of-sync
-line never rose, and the run passes when judged again with the count of
-commit 58e2ab4. At the occupancies where the DAQ port limits the rate, the
-RTL's share of accepts with busy differs from the rate model's by up to 1.8
-points, because the two accept sequences part at the first busy edge that
-differs.
+Run h2_m20_w3 reached 16 reserved slots, the design's slot count, with no
+overflow and the out-of-sync line low. The release call of commit 1d35f61
+gave the same figures for every run but failed this one, because the runs'
+own overflow count of that commit took a board with 16 reserved slots for an
+overflow (fixed in 58e2ab4). At the occupancies where the DAQ port limits the
+rate, the RTL's share of accepts with busy differs from the rate model's by
+up to 1.8 points, because the two accept sequences part at the first busy
+edge that differs.

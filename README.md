@@ -56,17 +56,16 @@ checkout before long runs.
 
 ## Status
 
-Release 1.1 is the design, testbench and flow of commit 1d35f61, with
-the full-length runs' overflow count corrected in 58e2ab4. Its release call
-passed every step but one full-length run, which failed on that count, so
-the release condition of one passing call is still open (known issue 6). It
+Release 1.1 is commit a0f2cfb. One `make release` call at that commit, on a
+clean clone with an empty build folder and an empty HOME, passed every step
+in 78 minutes (runs/2026-12-23-release-1.1-call-2). Its RTL, LPF and flow
+are those of commit 1d35f61, whose earlier call failed one full-length run
+on the runs' own overflow count (runs/2026-12-23-release-1.1). Release 1.1
 replaces the three per-class thresholds of release 1.0 with one signed
 32-bit threshold per crystal (registers 0x2000 + 32u + c, specification
 section 3), and closes the whole design again on the pins, bank voltages,
-clock inputs and clocks of release 1.0. Its figures come from one
-`make release` call at that commit on a clean clone with an empty build
-folder and an empty HOME (runs/2026-12-23-release-1.1). Release 1.0 is
-commit e3ad4d9 (runs/2026-12-22-release-1.0).
+clock inputs and clocks of release 1.0. Release 1.0 is commit e3ad4d9
+(runs/2026-12-22-release-1.0).
 
 Changes since 1.0:
 
@@ -84,22 +83,22 @@ comes from.
 
 | Item | Result | Commit |
 |---|---|---|
-| Release call | `make release` at 1d35f61 from a clean clone, empty build folder and HOME: testbench, synthesis, coverage, Murphi models, rate and reduction figures, netlist smoke test, `make test` and `make pnr` pass; `make long-runs` failed one of 15 runs (h2_m20_w3) on a fault of its own overflow count, which 58e2ab4 fixes; that run's saved output judged again at 58e2ab4 passes (runs/2026-12-23-release-1.1) | 1d35f61 |
-| Top-level cases | 37 of 37 pass, no listed miss | 1d35f61 |
-| Line coverage of rtl/ | 97.3 % (3,928 of 4,039 lines), target 90 % | 1d35f61 |
-| Unit tests with planted faults | 7 of 7 units pass, with the thresholds testbench and its eight planted faults, the exchange cycle and two-board testbenches | 1d35f61 |
+| Release call | `make release` at a0f2cfb from a clean clone, empty build folder and HOME: testbench, synthesis, coverage, Murphi models, rate and reduction figures, netlist smoke test, `make test`, `make pnr` and `make long-runs` pass (runs/2026-12-23-release-1.1-call-2); the call at 1d35f61, same RTL, gave the same figures and failed one full-length run on the runs' overflow count, fixed in 58e2ab4 | a0f2cfb |
+| Top-level cases | 37 of 37 pass, no listed miss | a0f2cfb |
+| Line coverage of rtl/ | 97.3 % (3,928 of 4,039 lines), target 90 % | a0f2cfb |
+| Unit tests with planted faults | 7 of 7 units pass, with the thresholds testbench and its eight planted faults, the exchange cycle and two-board testbenches | a0f2cfb |
 | CI in a clean clone with an empty HOME | `.ci/run` passes in 18 min 16 s on an otherwise idle machine | dcadf75 |
-| Planted faults (mutation table) | 13 rows: 10 caught, 3 listed in tests/known_failures_mutation.txt (row 8 equivalent, rows 10 and 11 caught only by make lint and read_slang) | 1d35f61 |
-| Self-tests and four-state run | ordering checks, slice-table fault (fails through keep masks), latency judge, DAQ port abort and the judge's planted difference caught; Icarus four-state run and its planted X on phy_mdio | 1d35f61 |
-| Pin plan | frozen, unchanged since release 1.0; check passes | 1d35f61 |
-| Murphi models | exchange 6.48 M states (113 s), decisions 124 k, slots 1.55 M (safety), 79 k (liveness), 2.06 M (long copy), no error, every broken copy caught; unchanged by the table, because it changes no ordering or replay rule | 1d35f61 |
+| Planted faults (mutation table) | 13 rows: 10 caught, 3 listed in tests/known_failures_mutation.txt (row 8 equivalent, rows 10 and 11 caught only by make lint and read_slang) | a0f2cfb |
+| Self-tests and four-state run | ordering checks, slice-table fault (fails through keep masks), latency judge, DAQ port abort and the judge's planted difference caught; Icarus four-state run and its planted X on phy_mdio | a0f2cfb |
+| Pin plan | frozen, unchanged since release 1.0; check passes | a0f2cfb |
+| Murphi models | exchange 6.48 M states (86 s), decisions 124 k, slots 1.55 M (safety), 79 k (liveness), 2.06 M (long copy), no error, every broken copy caught; unchanged by the table, because it changes no ordering or replay rule | a0f2cfb |
 | Worst legal burst | `make burst-search` over 1,925,733 legal patterns of 240 BX: relayed corners 5.012 us, map 6.079 us, no relay or map at a deadline; case burst_0_3_25 passes with maps at 4.03 to 6.11 us | 46448e5 |
-| Rate model, 100 kHz | busy on 0.553 % of accepts, no overflow, no forced event, worst side message 5.02 us, worst map 6.08 us, DAQ load 63.4 % | 1d35f61 |
-| Full-length runs | 15 runs, 14 pass and h2_m20_w3 fails on the runs' own overflow count (known issue 6); 16,000 accepts with a per-crystal table, skew at both ends of the cable range, drifting clocks, counter polls and five fault runs; every fragment and neighbor message as the bit-exact model, every relay and map inside the rate model's range, worst map 5.83 us, least relay margin 0.119 us outside the fault runs; two runs of 2,000 accepts at the design occupancy (ardeer-srp Model Results, section 5) | 1d35f61 |
-| Netlist smoke test | nominal case passes on the netlist, the copy with one word changed fails | 1d35f61 |
-| Synthesis | 55,192 logic cells (66.0 %): 44,734 LUT4, 4,337 CCU2C, 892 TRELLIS_DPR16X4; 54,432 flip-flops, 137 of 208 block RAMs, 96 of 156 multipliers | 1d35f61 |
-| Place and route, four seeds | seeds 2 (committed) and 4 meet every clock: core 128.5 and 126.1 MHz against 120, system 155.3 and 153.0 against 125, divided clocks 156.0 to 213.9 against 150, receive clocks 181.1 to 214.7 against 125; seed 3 misses group 0's divided clock (149.2 MHz) and seed 1 groups 0 and 2 (101.1 and 132.2 MHz); crossing (856 nets in 79 classes), hold (worst 0.078 ns) and I/O budget checks pass on all four; bitstream packs | 1d35f61 |
-| I/O budgets | all 78 pin directions within budget on all four seeds; worst margins of seed 2: strobes 2.134 ns, frame lanes 0.196 ns, 240 Mb/s lanes 0.411 ns in and 0.494 ns out, RGMII receive 0.195 ns and transmit 0.600 ns, throttle 24.0 ns, MDIO 20.24 ns, on the assumed figures of flow/io_budget.txt | 1d35f61 |
+| Rate model, 100 kHz | busy on 0.553 % of accepts, no overflow, no forced event, worst side message 5.02 us, worst map 6.08 us, DAQ load 63.4 % | a0f2cfb |
+| Full-length runs | 15 of 15 pass: 16,000 accepts with a per-crystal table, skew at both ends of the cable range, drifting clocks, counter polls and five fault runs; every fragment and neighbor message as the bit-exact model, every relay and map inside the rate model's range, no overflow, worst map 5.83 us, least relay margin 0.119 us outside the fault runs; two runs of 2,000 accepts at the design occupancy (ardeer-srp Model Results, section 5) | a0f2cfb |
+| Netlist smoke test | nominal case passes on the netlist, the copy with one word changed fails | a0f2cfb |
+| Synthesis | 55,192 logic cells (66.0 %): 44,734 LUT4, 4,337 CCU2C, 892 TRELLIS_DPR16X4; 54,432 flip-flops, 137 of 208 block RAMs, 96 of 156 multipliers | a0f2cfb |
+| Place and route, four seeds | seeds 2 (committed) and 4 meet every clock: core 128.5 and 126.1 MHz against 120, system 155.3 and 153.0 against 125, divided clocks 156.0 to 213.9 against 150, receive clocks 181.1 to 214.7 against 125; seed 3 misses group 0's divided clock (149.2 MHz) and seed 1 groups 0 and 2 (101.1 and 132.2 MHz); crossing (856 nets in 79 classes), hold (worst 0.078 ns) and I/O budget checks pass on all four; bitstream packs | a0f2cfb |
+| I/O budgets | all 78 pin directions within budget on all four seeds; worst margins of seed 2: strobes 2.134 ns, frame lanes 0.196 ns, 240 Mb/s lanes 0.411 ns in and 0.494 ns out, RGMII receive 0.195 ns and transmit 0.600 ns, throttle 24.0 ns, MDIO 20.24 ns, on the assumed figures of flow/io_budget.txt | a0f2cfb |
 | Out-of-context timing | see the table below | per row |
 
 Out-of-context runs put each unit alone on the device with its clocks a
@@ -127,19 +126,25 @@ e9c1530, and the other rows are from commit d64a560.
 
 ## Known issues
 
-1. **Two of four seeds miss, on lane cells placed far from their logic.**
-   In the release call (runs/2026-12-23-release-1.1) the committed seed 2
-   and seed 4 meet every clock with the hold, crossing and I/O budget checks
-   passing, which is the release condition. Seed 3 misses group 0's divided
-   clock by 0.8 MHz (149.2 MHz) on a reset path into a pulse synchronizer,
-   and seed 1 misses groups 0 and 2 (101.1 and 132.2 MHz) on a framer
-   flip-flop placed 60 tiles from its logic. The committed seed was moved
-   from 3 to 2 after run t3 of the same RTL, by the project's rule that the
-   committed seed is the one that met in the last full-size run. A box for
-   each group's framers stalled the placer's legaliser (runs
-   2026-12-22-full-runs-t2-t3), so the cause, cells of a lane group that
-   the placer draws towards the core, is open. The bank RAM miss of seed 4
-   in release 1.0 is gone since the output registers (run t1).
+1. **Two of four seeds miss, on lane flip-flops spilled far from their
+   lane.** In the release call (runs/2026-12-23-release-1.1-call-2) the
+   committed seed 2 and seed 4 meet every clock with the hold, crossing and
+   I/O budget checks passing, which is the release condition. Seed 3 misses
+   group 0's divided clock by 0.8 MHz (149.2 MHz) on a reset path into a
+   pulse synchronizer, and seed 1 misses groups 0 and 2 (101.1 and
+   132.2 MHz) on a framer flip-flop placed 60 tiles from its logic. Each
+   limiting cell belongs to lane 0 of its group. Trial t4 gave every lane
+   its own write-side reset, because synthesis had merged the group's 18
+   write-side synchronizers into one net spanning the group. No seed met
+   and the change was dropped (runs/2026-12-23-lane-reset-trial-t4). The
+   far flip-flops of that trial have no net leading to where they sit.
+   They are flip-flops of one control set that the static placer's
+   legaliser put wherever it found room, out of a crowded part of the left
+   block RAM region, and its refinement did not move them back. Boxes on
+   the framers stalled the legaliser (runs 2026-12-22-full-runs-t2-t3), so
+   a fix must lower the density at the lane groups. The committed seed was
+   moved from 3 to 2 after run t3 of the same RTL, by the project's rule
+   that the committed seed is the one that met in the last full-size run.
 2. **Lane group divided clock out of context.** Alone, the lane group of
    d4a1df8 meets 200 MHz on three of four seeds (206.0, 220.7, 197.7,
    200.6 MHz), seed 4 by 0.015 ns, after the enable loops of the framer and
@@ -168,18 +173,9 @@ e9c1530, and the other rows are from commit d64a560.
    east-lane fault run, where a relay goes at the deadline while the lane is
    down. Busy and the DAQ load are printed beside the rate model's but not
    judged, and the fault windows are wide (250 us before a fault, 200 us
-   after). The call took 92 minutes with the other release steps beside it.
-6. **Release 1.1 not yet passed in one call.** The release call at
-   1d35f61 passed every step but `make long-runs`, which failed run
-   h2_m20_w3 on its own overflow count: it took an accept with all 16 slots
-   reserved for an overflow, though the core logs an accept with its own
-   slot counted and never logs one that overflows. The out-of-sync line never
-   rose and all 1,000 fragments matched the model. Commit 58e2ab4 fixes the
-   count, and the saved run judged again with it passes, with the overflow
-   planted fault still caught. A `make release` call at a commit with the
-   fix has not been made, so the release condition of one passing call at
-   one commit is open.
-7. **Assumed cell behaviour.** The DELAYF tap of 25 ps, the MOVE pulse
+   after). The runs took 77 minutes in the release call of a0f2cfb, with
+   the other release steps beside them.
+6. **Assumed cell behaviour.** The DELAYF tap of 25 ps, the MOVE pulse
    spacing and the sampling window of the cell models are assumed and
    unchecked against the device. The edge clock start-up sequence is checked
    in simulation against the project's models of ECLKSYNCB, CLKDIVF and
@@ -188,7 +184,7 @@ e9c1530, and the other rows are from commit d64a560.
    tiles and none within one tile. nextpnr does not time the path from the
    input to the output registers inside MULT18X18D; the Trellis speed 8
    figures bound it by 5.68 ns against the 8.33 ns core period.
-8. **Thin deadline margins.** The worst legal burst (accepts at 0, 3 and
+7. **Thin deadline margins.** The worst legal burst (accepts at 0, 3 and
    25 BX behind a primitives message) has its relayed corners decided
    5.012 us after its accept and its map at 6.079 us, from the exchange
    counts of the RTL (model/burst_search.txt). The defaults RELAY_DEADLINE
@@ -198,7 +194,7 @@ e9c1530, and the other rows are from commit d64a560.
    must be run through `make burst-search` again. The rate model's event
    simulation takes the same counts and at 100 kHz (200,000 accepts, seed 1)
    gives a worst map of 6.08 us with no forced event.
-9. **Cut packets at the top level only.** The cases reset_core_in_packet,
+8. **Cut packets at the top level only.** The cases reset_core_in_packet,
    reset_core_first_packet and reset_core_middle_packet cut the last, the
    first and a middle packet of a fragment with a core reset, and
    reset_sys_daq_head stops the oscillator so that the system reset meets the
@@ -210,7 +206,7 @@ e9c1530, and the other rows are from commit d64a560.
    of the head read, which fails the case. No unit testbench cuts a packet,
    and no case cuts a packet with a machine clock stop or a system reset
    inside a frame.
-10. **Weaknesses found and left.**
+9. **Weaknesses found and left.**
     - An overlong message on the tower-flag lane counts as bad flags only.
     - The exchange's shared receive engine relies on words at least five
       cycles apart on each lane; a simulation check stops on a lost word.
@@ -254,7 +250,7 @@ e9c1530, and the other rows are from commit d64a560.
       misses: one equivalent, and two loop bounds turned from < to <= in
       generate loops, whose extra iteration touches only elements that do
       not exist. make lint and read_slang reject those two copies.
-11. **Strobe skew between boards not bounded.** RELAY_DEADLINE and
+10. **Strobe skew between boards not bounded.** RELAY_DEADLINE and
     MAP_DEADLINE count from each board's own strobe, and a relay sent at
     the deadline reaches the far board 12 bits (0.050 us) before its map
     deadline at the highest counts (ardeer-srp Specification, section 6.3).
