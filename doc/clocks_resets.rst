@@ -168,6 +168,17 @@ shared delay trainer, the write sides of the lane FIFOs and the pulse
 crossings of the group. The gearing reset of IDDRX2F comes from the start-up
 sequence in the core domain (section 2.1), not from the group reset.
 
+nextpnr puts exactly one clock net and one LSR net on all flip-flops of a logic
+tile. Every flip-flop of a lane group's receivers, framers, decode logic and
+trainer therefore takes the lane or group reset, even where it is loaded
+before use, and no start value or clear in the group goes through the LSR
+input as a synchronous set or reset. A register on a net of its own would
+bind whole tiles near the lanes to a few flip-flops. A group then has eight
+reset nets on its logic: the group reset, the six lane copies, and one
+write-side reset of its lane FIFOs and pulse crossings, into which synthesis
+merges their 18 equal synchronizers. Four more reach only the first stages
+of reset synchronizers.
+
 What a reset of each domain alone does is listed below.
 
 ==========  ==================  ====================  ==========================

@@ -199,8 +199,10 @@ module lane_framer
 
   assign crc_words = {held[1], act_word};
 
-  always_ff @(posedge clk) begin
-    if (shift_in)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      crc_pairs <= '0;
+    else if (shift_in)
       for (int i = 0; i < 16; i++)
         crc_pairs[i] <= (~crc[2*i +: 2] == crc_words[2*i +: 2]);
   end
@@ -211,17 +213,22 @@ module lane_framer
     else              crc_phase <= {crc_phase[2:0], shift_in};
   end
 
-  // The CRC registers have no reset, so that the start value at SOF uses the
-  // flip-flops' own set input. Their value matters only after an SOF, and the
-  // compare pairs only once a full-length frame has shifted its last word.
-  always_ff @(posedge clk) begin
-    if (shift_in)          crc_nibble_in <= held[1][11:8];
-    else if (crc_phase[0]) crc_nibble_in <= held[0][15:12];
-    else if (crc_phase[1]) crc_nibble_in <= held[0][3:0];
-    else if (crc_phase[2]) crc_nibble_in <= held[0][7:4];
+  // The CRC registers take the lane reset, so that the placer can pack them
+  // into the tiles of the lane's other flip-flops (one reset net per tile).
+  // The start value at SOF is then loaded through the data input.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      crc_nibble_in <= '0;
+      crc           <= '1;
+    end else begin
+      if (shift_in)          crc_nibble_in <= held[1][11:8];
+      else if (crc_phase[0]) crc_nibble_in <= held[0][15:12];
+      else if (crc_phase[1]) crc_nibble_in <= held[0][3:0];
+      else if (crc_phase[2]) crc_nibble_in <= held[0][7:4];
 
-    if (act_sof)              crc <= '1;
-    else if (crc_phase != '0) crc <= crc_nibble(crc, crc_nibble_in);
+      if (act_sof)              crc <= '1;
+      else if (crc_phase != '0) crc <= crc_nibble(crc, crc_nibble_in);
+    end
   end
 
   // ==========================================================================

@@ -164,6 +164,7 @@ module lane_group
   for (genvar i = 0; i < GROUP_LANES; i = i + 2) begin : g_table
     link_decode_table #(.IN_LOGIC (1'b1)) u_table (
       .clk     (sclk),
+      .rst     (rst_sclk),
       .code_a  (table_code[i]),
       .entry_a (table_entry[i]),
       .code_b  (table_code[i + 1]),

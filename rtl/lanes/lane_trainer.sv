@@ -215,11 +215,13 @@ module lane_trainer #(
     end
   end
 
-  // The wait counter has no reset, so that its load uses the flip-flops' own
-  // set and reset inputs. It is loaded before SEEK reads it.
-  always_ff @(posedge clk) begin
-    if (state == SETTLE_TAP) countdown <= WAIT_BITS'(COMMA_WAIT - 1);
-    else if (!expired)       countdown <= countdown - 1'b1;
+  // Every flip-flop of the trainer takes the group reset, so that the placer
+  // can pack them into the tiles of the group's other flip-flops (one reset
+  // net per tile). Loads and clears go through the data inputs.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                      countdown <= '0;
+    else if (state == SETTLE_TAP) countdown <= WAIT_BITS'(COMMA_WAIT - 1);
+    else if (!expired)            countdown <= countdown - 1'b1;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -346,16 +348,22 @@ module lane_trainer #(
       end
     end
 
-    // The map and the target have no reset. A scan fills the whole map before
-    // the search reads it, and a target is read only after it is stored.
-    // on_target follows the tap a cycle late.
-    always_ff @(posedge clk) begin
-      on_target[i] <= (tap == target[i]);
-      settled[i]   <= !active[i] || reached[i] || (tap == target[i]) ||
-                      (state == MOVE && placing && on_target[i]);
-      if (recording)       point_map[i] <= {point_map[i][POINTS-2:0], good[i]};
-      else if (rotate)     point_map[i] <= {point_map[i][POINTS-2:0], point_map[i][POINTS-1]};
-      if (store[i] && active[i]) target[i] <= centre;
+    // A scan fills the whole map before the search reads it, and a target is
+    // read only after it is stored. on_target follows the tap a cycle late.
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        on_target[i] <= 1'b0;
+        settled[i]   <= 1'b0;
+        point_map[i] <= '0;
+        target[i]    <= '0;
+      end else begin
+        on_target[i] <= (tap == target[i]);
+        settled[i]   <= !active[i] || reached[i] || (tap == target[i]) ||
+                        (state == MOVE && placing && on_target[i]);
+        if (recording)       point_map[i] <= {point_map[i][POINTS-2:0], good[i]};
+        else if (rotate)     point_map[i] <= {point_map[i][POINTS-2:0], point_map[i][POINTS-1]};
+        if (store[i] && active[i]) target[i] <= centre;
+      end
     end
   end
 
@@ -415,29 +423,39 @@ module lane_trainer #(
     else if (storing)        searched <= (search_lane == LANE_BITS'(LANES - 1));
   end
 
-  // The search registers have no reset, so that their clears use the
-  // flip-flops' own reset input. They are cleared before every lane.
-  always_ff @(posedge clk) begin
-    if (state != PLACE) search_count <= '0;
-    else if (!searched) search_count <= search_count + 1'b1;
+  // The search registers are cleared before every lane.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      search_count <= '0;
+      map_bit_q    <= 1'b0;
+      judge        <= 1'b0;
+      judged_point <= '0;
+      run_length   <= '0;
+      best_length  <= '0;
+      run_start    <= '0;
+      best_sum     <= '0;
+    end else begin
+      if (state != PLACE) search_count <= '0;
+      else if (!searched) search_count <= search_count + 1'b1;
 
-    map_bit_q    <= map_bit;
-    judge        <= rotate;
-    judged_point <= POINT_BITS'(search_point);
+      map_bit_q    <= map_bit;
+      judge        <= rotate;
+      judged_point <= POINT_BITS'(search_point);
 
-    if (state != PLACE || storing) begin
-      run_length  <= '0;
-      best_length <= '0;
-    end else if (judge) begin
-      if (map_bit_q) begin
-        if (run_length == '0) run_start <= judged_point;
-        run_length <= run_length + 1'b1;
-        if (run_length >= best_length) begin
-          best_length <= run_length + 1'b1;
-          best_sum    <= {1'b0, (run_length == '0) ? judged_point : run_start} + {1'b0, judged_point};
+      if (state != PLACE || storing) begin
+        run_length  <= '0;
+        best_length <= '0;
+      end else if (judge) begin
+        if (map_bit_q) begin
+          if (run_length == '0) run_start <= judged_point;
+          run_length <= run_length + 1'b1;
+          if (run_length >= best_length) begin
+            best_length <= run_length + 1'b1;
+            best_sum    <= {1'b0, (run_length == '0) ? judged_point : run_start} + {1'b0, judged_point};
+          end
+        end else begin
+          run_length <= '0;
         end
-      end else begin
-        run_length <= '0;
       end
     end
   end

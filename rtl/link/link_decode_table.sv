@@ -10,6 +10,7 @@ module link_decode_table #(
   parameter bit IN_LOGIC = 1'b0
 ) (
   input  logic        clk,
+  input  logic        rst,
   input  logic [9:0]  code_a,
   output logic [12:0] entry_a,
   input  logic [9:0]  code_b,
@@ -117,13 +118,25 @@ module link_decode_table #(
     logic [9:0]  held_a, held_b;
     logic [21:0] classes_a, classes_b;
 
-    always_ff @(posedge clk) begin
-      held_a    <= code_a;
-      held_b    <= code_b;
-      classes_a <= classes_of(held_a);
-      classes_b <= classes_of(held_b);
-      entry_a   <= entry_from(classes_a);
-      entry_b   <= entry_from(classes_b);
+    // The reset only puts these registers on the reset net of the other
+    // flip-flops around them, since the placer takes one reset net per logic
+    // tile. The decoder ignores entries until its own pipeline fills.
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        held_a    <= '0;
+        held_b    <= '0;
+        classes_a <= '0;
+        classes_b <= '0;
+        entry_a   <= '0;
+        entry_b   <= '0;
+      end else begin
+        held_a    <= code_a;
+        held_b    <= code_b;
+        classes_a <= classes_of(held_a);
+        classes_b <= classes_of(held_b);
+        entry_a   <= entry_from(classes_a);
+        entry_b   <= entry_from(classes_b);
+      end
     end
   end else begin : g_ram
     // ========================================================================

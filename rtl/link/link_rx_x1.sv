@@ -69,6 +69,7 @@ module link_rx_x1 #(
 
   link_decode_table u_table (
     .clk     (clk),
+    .rst     (rst),
     .code_a  (table_code),
     .entry_a (table_entry),
     .code_b  (10'd0),

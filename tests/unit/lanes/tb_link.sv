@@ -133,7 +133,7 @@ module tb_link;
   always #4167 clk = ~clk;
 
   link_decode_table u_decode_table (
-    .clk (clk), .code_a (dec_table_code), .entry_a (dec_table_entry), .code_b (10'd0), .entry_b ()
+    .clk (clk), .rst (1'b0), .code_a (dec_table_code), .entry_a (dec_table_entry), .code_b (10'd0), .entry_b ()
   );
 
   link_decoder u_decoder (

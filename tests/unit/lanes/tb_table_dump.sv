@@ -7,7 +7,7 @@ module tb_table_dump;
   logic clk = 1'b0;
 
   link_decode_table u_table (
-    .clk (clk), .code_a (10'd0), .entry_a (), .code_b (10'd0), .entry_b ()
+    .clk (clk), .rst (1'b0), .code_a (10'd0), .entry_a (), .code_b (10'd0), .entry_b ()
   );
 
   // highest entry first, as Yosys prints a memory's INIT parameter

@@ -12,11 +12,11 @@ module tb_table_logic;
   always #5 clk = ~clk;
 
   link_decode_table #(.IN_LOGIC (1'b0)) u_table (
-    .clk (clk), .code_a (code), .entry_a (want), .code_b (10'd0), .entry_b ()
+    .clk (clk), .rst (1'b0), .code_a (code), .entry_a (want), .code_b (10'd0), .entry_b ()
   );
 
   link_decode_table_synth u_logic (
-    .clk (clk), .code_a (code), .entry_a (got), .code_b (~code), .entry_b ()
+    .clk (clk), .rst (1'b0), .code_a (code), .entry_a (got), .code_b (~code), .entry_b ()
   );
 
   // both give an entry three cycles after its code
