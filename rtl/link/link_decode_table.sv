@@ -10,7 +10,10 @@ module link_decode_table #(
   parameter bit IN_LOGIC = 1'b0
 ) (
   input  logic        clk,
+  // reset of the logic decode only
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        rst,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [9:0]  code_a,
   output logic [12:0] entry_a,
   input  logic [9:0]  code_b,
