@@ -67,6 +67,15 @@ section 3), and closes the whole design again on the pins, bank voltages,
 clock inputs and clocks of release 1.0. Release 1.0 is commit e3ad4d9
 (runs/2026-12-22-release-1.0).
 
+After release 1.1, commit bedcc1f puts every flip-flop of a lane group on
+the lane or group reset, because nextpnr binds each logic tile to one reset
+net and the lane groups' many small reset classes had pushed lane
+flip-flops across the die. With it all four seeds meet every clock (run t5,
+runs/2026-12-23-lane-control-sets-t5), against two of four in the release
+call. That change has passed `make pnr`, the lane unit tests, the lane
+group out of context and the CI check below, but no release call (known
+issue 1).
+
 Changes since 1.0:
 
 | Change | Where |
@@ -98,6 +107,7 @@ comes from.
 | Netlist smoke test | nominal case passes on the netlist, the copy with one word changed fails | a0f2cfb |
 | Synthesis | 55,192 logic cells (66.0 %): 44,734 LUT4, 4,337 CCU2C, 892 TRELLIS_DPR16X4; 54,432 flip-flops, 137 of 208 block RAMs, 96 of 156 multipliers | a0f2cfb |
 | Place and route, four seeds | seeds 2 (committed) and 4 meet every clock: core 128.5 and 126.1 MHz against 120, system 155.3 and 153.0 against 125, divided clocks 156.0 to 213.9 against 150, receive clocks 181.1 to 214.7 against 125; seed 3 misses group 0's divided clock (149.2 MHz) and seed 1 groups 0 and 2 (101.1 and 132.2 MHz); crossing (856 nets in 79 classes), hold (worst 0.078 ns) and I/O budget checks pass on all four; bitstream packs | a0f2cfb |
+| Place and route after the release, four seeds | run t5: seeds 2, 1, 3 and 4 meet every clock: core 124.8 to 136.2 MHz, system 137.5 to 162.2, divided clocks 165.5 to 213.9, receive clocks 159.9 to 213.9; crossing (856 nets in 79 classes), hold (worst 0.078 ns) and I/O budget checks pass on all four; bitstream packs (runs/2026-12-23-lane-control-sets-t5) | bedcc1f |
 | I/O budgets | all 78 pin directions within budget on all four seeds; worst margins of seed 2: strobes 2.134 ns, frame lanes 0.196 ns, 240 Mb/s lanes 0.411 ns in and 0.494 ns out, RGMII receive 0.195 ns and transmit 0.600 ns, throttle 24.0 ns, MDIO 20.24 ns, on the assumed figures of flow/io_budget.txt | a0f2cfb |
 | Out-of-context timing | see the table below | per row |
 
@@ -107,8 +117,8 @@ seeds.
 
 | Unit (one instance) | Clock, target | Fmax, seeds 1 to 4 | Logic cells | Block RAM | Multipliers | Commit |
 |---|---|---|---|---|---|---|
-| lane_group | SCLK 200 MHz | 206.0, 220.7, 197.7, 200.6 MHz | 4,229 | 6 | 0 | d4a1df8 |
-| | core 160 MHz | 226.7, 233.2, 228.9, 228.5 MHz | | | | |
+| lane_group | SCLK 200 MHz | 203.2, 199.2, 212.5, 201.1 MHz | 4,275 | 6 | 0 | bedcc1f |
+| | core 160 MHz | 237.1, 244.0, 232.3, 224.3 MHz | | | | |
 | flag_exchange | core 160 MHz | 175.6, 167.6, 160.9, 167.4 MHz | about 4,890 | 6 | 0 | 45c6f20 |
 | unit_slice | core 160 MHz | 185.7, 187.5, 179.6, 175.3 MHz | 1,015 | 4 | 4 | eaa55df |
 | readout_hub | core 160 MHz | 175.3, 192.1, 169.9, 194.8 MHz | 2,814 | 4 | 0 | eaa55df |
@@ -122,39 +132,38 @@ The logic cells are those of a flat synthesis of the unit alone (specification,
 section 6.8), counted as LUT4 plus two per CCU2C and two per DPR16X4. The
 unit_slice and core_ctrl rows count the table and the master copy (eaa55df),
 flag_exchange adds the 173 LUT4 of the held messages to its count of
-e9c1530, and the other rows are from commit d64a560.
+e9c1530, lane_group is counted at bedcc1f, and the other rows are from
+commit d64a560.
 
 ## Known issues
 
-1. **Two of four seeds miss, on lane flip-flops spilled far from their
-   lane.** In the release call (runs/2026-12-23-release-1.1-call-2) the
-   committed seed 2 and seed 4 meet every clock with the hold, crossing and
-   I/O budget checks passing, which is the release condition. Seed 3 misses
-   group 0's divided clock by 0.8 MHz (149.2 MHz) on a reset path into a
-   pulse synchronizer, and seed 1 misses groups 0 and 2 (101.1 and
-   132.2 MHz) on a framer flip-flop placed 60 tiles from its logic. Each
-   limiting cell belongs to lane 0 of its group. Trial t4 gave every lane
-   its own write-side reset, because synthesis had merged the group's 18
-   write-side synchronizers into one net spanning the group. No seed met
-   and the change was dropped (runs/2026-12-23-lane-reset-trial-t4). The
-   far flip-flops of that trial have no net leading to where they sit.
-   They are flip-flops of one control set that the static placer's
-   legaliser put wherever it found room, out of a crowded part of the left
-   block RAM region, and its refinement did not move them back. Boxes on
-   the framers stalled the legaliser (runs 2026-12-22-full-runs-t2-t3), so
-   a fix must lower the density at the lane groups. The committed seed was
-   moved from 3 to 2 after run t3 of the same RTL, by the project's rule
-   that the committed seed is the one that met in the last full-size run.
+1. **Four of four seeds met only after release 1.1.** In the release call
+   (runs/2026-12-23-release-1.1-call-2) the committed seed 2 and seed 4
+   meet every clock with the hold, crossing and I/O budget checks passing,
+   which is the release condition. Seeds 3 and 1 miss group 0's divided
+   clock (149.2 and 101.1 MHz), and seed 1 also group 2's (132.2 MHz), on
+   lane flip-flops that the placer's legaliser put tens of tiles from their
+   lane. nextpnr binds all flip-flops of a logic tile to one clock and one
+   LSR net, and a lane group spread its flip-flops over 22 LSR nets, some
+   small or half-filled (runs/2026-12-23-lane-reset-trial-t4, where a
+   change that split the resets further left no seed meeting). Commit
+   bedcc1f puts every lane-group flip-flop on the lane or group reset, and
+   in run t5 all four seeds meet every clock with every check passing
+   (runs/2026-12-23-lane-control-sets-t5). The full-length runs, coverage,
+   netlist smoke test and Murphi models were not rerun on it, and no
+   release call includes it.
 2. **Lane group divided clock out of context.** Alone, the lane group of
-   d4a1df8 meets 200 MHz on three of four seeds (206.0, 220.7, 197.7,
-   200.6 MHz), seed 4 by 0.015 ns, after the enable loops of the framer and
-   the trainer were removed (runs/2026-12-22-lane-enable-loops). The link
+   bedcc1f meets 200 MHz on three of four seeds (203.2, 199.2, 212.5,
+   201.1 MHz), seed 2 by 0.020 ns, as at d4a1df8 after the enable loops of
+   the framer and the trainer were removed (206.0, 220.7, 197.7, 200.6 MHz,
+   runs/2026-12-22-lane-enable-loops). The link
    layer's decode logic and aligner are what remain near the limit.
-3. **Area above the estimate.** The whole design takes 55,192 logic cells
+3. **Area above the estimate.** Release 1.1 takes 55,192 logic cells
    (66.0 %) in synthesis and 61,204 TRELLIS_COMB (73.2 %) placed, against
-   the customer's 45,600 LUTs. A unit slice is 1,015 cells against 600
-   estimated, and a lane group 4,229 against 3,300, since the lanes decode in
-   logic and start their edge clocks themselves. The per-crystal tables add
+   the customer's 45,600 LUTs, and bedcc1f adds 236 LUT4 and 12 CCU2C
+   (61,472 TRELLIS_COMB placed, run t5). A unit slice is 1,015 cells against
+   600 estimated, and a lane group 4,275 against 3,300, since the lanes
+   decode in logic and start their edge clocks themselves. The per-crystal tables add
    1,140 LUT4, 384 TRELLIS_DPR16X4 and 1,008 flip-flops in synthesis, and
    3,535 TRELLIS_COMB placed (run t1 against run t3, the held messages'
    173 LUT4 included), against the plan's 3,100 LUT sites (design review,
@@ -213,8 +222,10 @@ e9c1530, and the other rows are from commit d64a560.
     - Lane training is shared per group: a lane that needs training waits
       for a scan in progress, a dead lane delays its group by one comma wait
       per scan, and the retrain wait is 3,072 to 4,096 cycles.
-    - Some lane counters and the CRC compare have no reset and are loaded
-      before use; only the 20 us Icarus run checks them for unknown values.
+    - Some registers outside the lane groups (the trainers of the 240 Mb/s
+      lanes, the filters, the exchange) have no reset and are loaded before
+      use. Only the 20 us Icarus run checks them for unknown values. The
+      lane groups' registers all take a reset since bedcc1f.
     - The hub's slot RAMs hold unknown contents after a reset and are read
       only while a slot is reserved.
     - The UDP checksum shortcut holds only while the IP total length is

@@ -56,17 +56,43 @@ Each net on the far flip-flops at X61/Y86 was listed with the placement of
 every other cell on it. Every net was local to lane 0 (other cells at X2 to
 X9, Y40 to Y49) or was the lane's reset. Some of lane 0's framer
 flip-flops of seed 2 lie at X69/Y90, X61/Y11 and X67/Y15, in other corners
-of the die. No net draws them there. They are flip-flops that share one
-reset and clock enable and found no legal site near their lane, which sits
-in a crowded part of the left block RAM region. In seed 2 of the trial,
-the block RAM row at Y46 between X8 and X37 holds five of group 0's lane
-FIFOs, one of group 1's and the bank RAMs of unit slices 0, 3 and 6. They were then left where the static
-placer's legaliser put them, and its annealing refinement did not bring them back.
+of the die. No net draws them there.
+
+The routed netlists show why they found no site near their lane. In every
+one of the 10,391 logic tiles holding flip-flops in seed 2 of the release
+call, all flip-flops share one clock net and one LSR net, and the two of
+each slice share one clock enable. The placer binds a whole tile, eight
+flip-flops, to one clock and LSR pair. In the box X1 to X16, Y36 to Y56
+around group 0's lane 0 (seed 1 of the release call), each of the 300
+logic tiles holds flip-flops, none is free, and the tiles are split among
+these classes:
+
+| Clock, LSR net | Tiles | Flip-flops | Fill |
+|---|---|---|---|
+| group 0 SCLK, none | 49 | 215 | 55 % |
+| group 0 SCLK, merged write-side reset (net of lane 0) | 46 | 265 | 72 % |
+| group 0 SCLK, rst_lane of lanes 3, 4, 0, 2, 5, 1 | 32, 28, 23, 12, 11, 10 | 231, 186, 166, 80, 80, 78 | 83 to 98 % |
+| core, merged read-side reset (net of lane 0) | 22 | 176 | 100 % |
+| core, rst_core | 20 | 88 | 55 % |
+| group 0 SCLK, act_sof of lanes 3, 0, 1, 5 (CRC start value) | 19 | 107 | 70 % |
+| group 0 SCLK, rst_sclk | 9 | 14 | 19 % |
+| core, sync resets of unit slices 0, 3, 4, 6, 7, 9 (filter and silent lane) | 17 | 58 | 43 % |
+| core, a sync reset of the exchange's lane trainer | 2 | 5 | 31 % |
+
+A flip-flop of lane 0 on rst_lane can only go into a tile already bound to
+that net with a free site, or into an empty tile. Near its lane there was
+neither, so the legaliser put it in the nearest tile of its class with
+room, which was across the die, and the annealing refinement did not bring
+it back. Trial t4 made this worse. It replaced the group's one merged
+write-side reset class with one class a lane, so every lane's flip-flops
+were split over more classes.
 
 ## What followed
 
 The change was not kept. The release RTL stays as it was. Known issue 1 now
-names the cause as legalisation spill of lane flip-flops out of a crowded
-area, not a net that draws them. A fix must lower the cell density at the
-lane groups or give the legaliser room there. Boxes on the framers stalled
-the legaliser before (runs/2026-12-22-full-runs-t2-t3).
+names the cause as the placer's one clock and LSR net per logic tile. The
+lane groups spread their flip-flops over many such classes, with small and
+half-filled ones among them, and core flip-flops share the area. A fix must
+bring each lane's flip-flops into fewer classes. Trial t5 moves every
+flip-flop of a lane group onto the lane or group reset
+(runs/2026-12-23-lane-control-sets-t5).
