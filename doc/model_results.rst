@@ -110,7 +110,8 @@ the idle word and the RTL's cycles out. The worst legal burst, found by
 6.08 us (ardeer-srp Specification, section 6.3).
 
 The figures of this section were made by ``make model-figures`` in the
-release calls of commits 1d35f61 and a0f2cfb, which gave the same figures.
+release calls of commits 1d35f61, a0f2cfb and b437cc8, which gave the same
+figures.
 
 The primitives are the weak point of the flag lane. Flags go first, so the
 six primitives messages of an event wait behind every later flags message
@@ -287,7 +288,8 @@ in the DAQ buffer while the port is paused.
 The full-length runs of the ardeer-srp Verification Plan, section 7, play the
 RTL in Verilator in closed loop, and the rate model replays the same candidate
 accepts and the same events with its own timing. The runs below were made by
-the release call of commit a0f2cfb, with a per-crystal table of three times
+the release call of commit b437cc8 (and, to the figure, that of a0f2cfb),
+with a per-crystal table of three times
 each crystal's own noise loaded through the control port, each group's frame
 lanes skewed to the two ends of the cable range, drifting group clocks,
 counter polls every 500 us and five fault runs. The table gives each run,

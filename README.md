@@ -56,25 +56,21 @@ checkout before long runs.
 
 ## Status
 
-Release 1.1 is commit a0f2cfb. One `make release` call at that commit, on a
+Release 1.1 is commit b437cc8. One `make release` call at that commit, on a
 clean clone with an empty build folder and an empty HOME, passed every step
-in 78 minutes (runs/2026-12-23-release-1.1-call-2). Its RTL, LPF and flow
-are those of commit 1d35f61, whose earlier call failed one full-length run
-on the runs' own overflow count (runs/2026-12-23-release-1.1). Release 1.1
-replaces the three per-class thresholds of release 1.0 with one signed
-32-bit threshold per crystal (registers 0x2000 + 32u + c, specification
-section 3), and closes the whole design again on the pins, bank voltages,
-clock inputs and clocks of release 1.0. Release 1.0 is commit e3ad4d9
+in 93 minutes, with all four seeds meeting every clock
+(runs/2026-12-23-release-1.1-call-3). Release 1.1 replaces the three
+per-class thresholds of release 1.0 with one signed 32-bit threshold per
+crystal (registers 0x2000 + 32u + c, specification section 3), and closes
+the whole design again on the pins, bank voltages, clock inputs and clocks
+of release 1.0. Release 1.0 is commit e3ad4d9
 (runs/2026-12-22-release-1.0).
 
-After release 1.1, commit bedcc1f puts every flip-flop of a lane group on
-the lane or group reset, because nextpnr binds each logic tile to one reset
-net and the lane groups' many small reset classes had pushed lane
-flip-flops across the die. With it all four seeds meet every clock (run t5,
-runs/2026-12-23-lane-control-sets-t5), against two of four in the release
-call. That change has passed `make pnr`, the lane unit tests, the lane
-group out of context and the CI check below, but no release call (known
-issue 1).
+Two earlier calls placed the RTL without the lane-group reset change of
+bedcc1f. The call at a0f2cfb also passed every step, with seeds 2 and 4
+meeting (runs/2026-12-23-release-1.1-call-2). The call at 1d35f61 failed one
+full-length run, on the runs' own overflow count (runs/2026-12-23-release-1.1).
+Both report VERSION 0x00010001, with the registers and formats of 1.1.
 
 Changes since 1.0:
 
@@ -84,7 +80,8 @@ Changes since 1.0:
 | Neighbor messages held open: start word and tag leave as soon as the event is reserved, the body when its inputs are decided, one idle word after every message; RELAY_DEADLINE 608 and MAP_DEADLINE 750 cycles derived from the worst legal burst | rtl/exchange, specification 6.2 and 6.3 |
 | DP16KD output registers on the event banks and counters | rtl/common/block_ram_1k.sv, rtl/cells |
 | Lane framer and trainer enable loops removed | rtl/lanes |
-| Committed seed 2, the seed that met in run t3 of this RTL | Makefile |
+| Every lane-group flip-flop on the lane or group reset, since nextpnr binds each logic tile to one LSR net (clocks and resets, section 3) | rtl/lanes, rtl/link/link_decode_table.sv |
+| Committed seed 2 | Makefile |
 | Tests: 8 new top-level cases (four table cases, three cut-packet cases, the worst legal burst), unit testbenches of the table and of the exchange's cycles and of two boards, 9 new planted-fault rows, the full-length runs under skew, drift, counter polls and five faults | tests/, tb/, model/ |
 
 The table gives what is met and what is open, with the commit each figure
@@ -92,23 +89,22 @@ comes from.
 
 | Item | Result | Commit |
 |---|---|---|
-| Release call | `make release` at a0f2cfb from a clean clone, empty build folder and HOME: testbench, synthesis, coverage, Murphi models, rate and reduction figures, netlist smoke test, `make test`, `make pnr` and `make long-runs` pass (runs/2026-12-23-release-1.1-call-2); the call at 1d35f61, same RTL, gave the same figures and failed one full-length run on the runs' overflow count, fixed in 58e2ab4 | a0f2cfb |
-| Top-level cases | 37 of 37 pass, no listed miss | a0f2cfb |
-| Line coverage of rtl/ | 97.3 % (3,928 of 4,039 lines), target 90 % | a0f2cfb |
-| Unit tests with planted faults | 7 of 7 units pass, with the thresholds testbench and its eight planted faults, the exchange cycle and two-board testbenches | a0f2cfb |
-| CI in a clean clone with an empty HOME | `.ci/run` passes in 18 min 16 s on an otherwise idle machine | dcadf75 |
-| Planted faults (mutation table) | 13 rows: 10 caught, 3 listed in tests/known_failures_mutation.txt (row 8 equivalent, rows 10 and 11 caught only by make lint and read_slang) | a0f2cfb |
-| Self-tests and four-state run | ordering checks, slice-table fault (fails through keep masks), latency judge, DAQ port abort and the judge's planted difference caught; Icarus four-state run and its planted X on phy_mdio | a0f2cfb |
-| Pin plan | frozen, unchanged since release 1.0; check passes | a0f2cfb |
-| Murphi models | exchange 6.48 M states (86 s), decisions 124 k, slots 1.55 M (safety), 79 k (liveness), 2.06 M (long copy), no error, every broken copy caught; unchanged by the table, because it changes no ordering or replay rule | a0f2cfb |
+| Release call | `make release` at b437cc8 from a clean clone, empty build folder and HOME: testbench, synthesis, coverage, Murphi models, rate and reduction figures, netlist smoke test, `make test`, `make pnr` and `make long-runs` pass (runs/2026-12-23-release-1.1-call-3); the call at a0f2cfb, without the lane reset change, passed too with two of four seeds meeting | b437cc8 |
+| Top-level cases | 37 of 37 pass, no listed miss | b437cc8 |
+| Line coverage of rtl/ | 97.3 % (3,959 of 4,070 lines), target 90 % | b437cc8 |
+| Unit tests with planted faults | 7 of 7 units pass, with the thresholds testbench and its eight planted faults, the exchange cycle and two-board testbenches | b437cc8 |
+| CI in a clean clone with an empty HOME | `.ci/run` passes in 37 min 37 s at b437cc8 with the release call running beside it, and in 18 min 16 s at dcadf75 on an otherwise idle machine | b437cc8, dcadf75 |
+| Planted faults (mutation table) | 13 rows: 10 caught, 3 listed in tests/known_failures_mutation.txt (row 8 equivalent, rows 10 and 11 caught only by make lint and read_slang) | b437cc8 |
+| Self-tests and four-state run | ordering checks, slice-table fault (fails through keep masks), latency judge, DAQ port abort and the judge's planted difference caught; Icarus four-state run and its planted X on phy_mdio | b437cc8 |
+| Pin plan | frozen, unchanged since release 1.0; check passes | b437cc8 |
+| Murphi models | exchange 6.48 M states (119 s), decisions 124 k, slots 1.55 M (safety), 79 k (liveness), 2.06 M (long copy), no error, every broken copy caught; unchanged by the table, because it changes no ordering or replay rule | b437cc8 |
 | Worst legal burst | `make burst-search` over 1,925,733 legal patterns of 240 BX: relayed corners 5.012 us, map 6.079 us, no relay or map at a deadline; case burst_0_3_25 passes with maps at 4.03 to 6.11 us | 46448e5 |
-| Rate model, 100 kHz | busy on 0.553 % of accepts, no overflow, no forced event, worst side message 5.02 us, worst map 6.08 us, DAQ load 63.4 % | a0f2cfb |
-| Full-length runs | 15 of 15 pass: 16,000 accepts with a per-crystal table, skew at both ends of the cable range, drifting clocks, counter polls and five fault runs; every fragment and neighbor message as the bit-exact model, every relay and map inside the rate model's range, no overflow, worst map 5.83 us, least relay margin 0.119 us outside the fault runs; two runs of 2,000 accepts at the design occupancy (ardeer-srp Model Results, section 5) | a0f2cfb |
-| Netlist smoke test | nominal case passes on the netlist, the copy with one word changed fails | a0f2cfb |
-| Synthesis | 55,192 logic cells (66.0 %): 44,734 LUT4, 4,337 CCU2C, 892 TRELLIS_DPR16X4; 54,432 flip-flops, 137 of 208 block RAMs, 96 of 156 multipliers | a0f2cfb |
-| Place and route, four seeds | seeds 2 (committed) and 4 meet every clock: core 128.5 and 126.1 MHz against 120, system 155.3 and 153.0 against 125, divided clocks 156.0 to 213.9 against 150, receive clocks 181.1 to 214.7 against 125; seed 3 misses group 0's divided clock (149.2 MHz) and seed 1 groups 0 and 2 (101.1 and 132.2 MHz); crossing (856 nets in 79 classes), hold (worst 0.078 ns) and I/O budget checks pass on all four; bitstream packs | a0f2cfb |
-| Place and route after the release, four seeds | run t5: seeds 2, 1, 3 and 4 meet every clock: core 124.8 to 136.2 MHz, system 137.5 to 162.2, divided clocks 165.5 to 213.9, receive clocks 159.9 to 213.9; crossing (856 nets in 79 classes), hold (worst 0.078 ns) and I/O budget checks pass on all four; bitstream packs (runs/2026-12-23-lane-control-sets-t5) | bedcc1f |
-| I/O budgets | all 78 pin directions within budget on all four seeds; worst margins of seed 2: strobes 2.134 ns, frame lanes 0.196 ns, 240 Mb/s lanes 0.411 ns in and 0.494 ns out, RGMII receive 0.195 ns and transmit 0.600 ns, throttle 24.0 ns, MDIO 20.24 ns, on the assumed figures of flow/io_budget.txt | a0f2cfb |
+| Rate model, 100 kHz | busy on 0.553 % of accepts, no overflow, no forced event, worst side message 5.02 us, worst map 6.08 us, DAQ load 63.4 % | b437cc8 |
+| Full-length runs | 15 of 15 pass: 16,000 accepts with a per-crystal table, skew at both ends of the cable range, drifting clocks, counter polls and five fault runs; every fragment and neighbor message as the bit-exact model, every relay and map inside the rate model's range, no overflow, worst map 5.83 us, least relay margin 0.119 us outside the fault runs; two runs of 2,000 accepts at the design occupancy (ardeer-srp Model Results, section 5) | b437cc8 |
+| Netlist smoke test | nominal case passes on the netlist, the copy with one word changed fails | b437cc8 |
+| Synthesis | 55,452 logic cells (66.3 %): 44,970 LUT4, 4,349 CCU2C, 892 TRELLIS_DPR16X4; 54,432 flip-flops, 137 of 208 block RAMs, 96 of 156 multipliers | b437cc8 |
+| Place and route, four seeds | seeds 2 (committed), 1, 3 and 4 meet every clock: core 124.8 to 136.2 MHz against 120, system 137.5 to 162.2 against 125, divided clocks 165.5 to 213.9 against 150, receive clocks 159.9 to 213.9 against 125; crossing (856 nets in 79 classes), hold (worst 0.078 ns) and I/O budget checks pass on all four; bitstream packs | b437cc8 |
+| I/O budgets | all 78 pin directions within budget on all four seeds; worst margins of seed 2: strobes 2.134 ns, frame lanes 0.196 ns, 240 Mb/s lanes 0.411 ns in and 0.494 ns out, RGMII receive 0.195 ns and transmit 0.600 ns, throttle 23.4 ns, MDIO 20.68 ns, on the assumed figures of flow/io_budget.txt | b437cc8 |
 | Out-of-context timing | see the table below | per row |
 
 Out-of-context runs put each unit alone on the device with its clocks a
@@ -137,38 +133,23 @@ commit d64a560.
 
 ## Known issues
 
-1. **Four of four seeds met only after release 1.1.** In the release call
-   (runs/2026-12-23-release-1.1-call-2) the committed seed 2 and seed 4
-   meet every clock with the hold, crossing and I/O budget checks passing,
-   which is the release condition. Seeds 3 and 1 miss group 0's divided
-   clock (149.2 and 101.1 MHz), and seed 1 also group 2's (132.2 MHz), on
-   lane flip-flops that the placer's legaliser put tens of tiles from their
-   lane. nextpnr binds all flip-flops of a logic tile to one clock and one
-   LSR net, and a lane group spread its flip-flops over 22 LSR nets, some
-   small or half-filled (runs/2026-12-23-lane-reset-trial-t4, where a
-   change that split the resets further left no seed meeting). Commit
-   bedcc1f puts every lane-group flip-flop on the lane or group reset, and
-   in run t5 all four seeds meet every clock with every check passing
-   (runs/2026-12-23-lane-control-sets-t5). The full-length runs, coverage,
-   netlist smoke test and Murphi models were not rerun on it, and no
-   release call includes it.
-2. **Lane group divided clock out of context.** Alone, the lane group of
+1. **Lane group divided clock out of context.** Alone, the lane group of
    bedcc1f meets 200 MHz on three of four seeds (203.2, 199.2, 212.5,
    201.1 MHz), seed 2 by 0.020 ns, as at d4a1df8 after the enable loops of
    the framer and the trainer were removed (206.0, 220.7, 197.7, 200.6 MHz,
    runs/2026-12-22-lane-enable-loops). The link
    layer's decode logic and aligner are what remain near the limit.
-3. **Area above the estimate.** Release 1.1 takes 55,192 logic cells
-   (66.0 %) in synthesis and 61,204 TRELLIS_COMB (73.2 %) placed, against
-   the customer's 45,600 LUTs, and bedcc1f adds 236 LUT4 and 12 CCU2C
-   (61,472 TRELLIS_COMB placed, run t5). A unit slice is 1,015 cells against
-   600 estimated, and a lane group 4,275 against 3,300, since the lanes
-   decode in logic and start their edge clocks themselves. The per-crystal tables add
+2. **Area above the estimate.** Release 1.1 takes 55,452 logic cells
+   (66.3 %) in synthesis and 61,472 TRELLIS_COMB (73.5 %) placed, against
+   the customer's 45,600 LUTs. The lane-group resets of bedcc1f account for
+   236 LUT4 and 12 CCU2C of that. A unit slice is 1,015 cells against 600
+   estimated, and a lane group 4,275 against 3,300, since the lanes decode
+   in logic and start their edge clocks themselves. The per-crystal tables add
    1,140 LUT4, 384 TRELLIS_DPR16X4 and 1,008 flip-flops in synthesis, and
    3,535 TRELLIS_COMB placed (run t1 against run t3, the held messages'
    173 LUT4 included), against the plan's 3,100 LUT sites (design review,
    finding T1).
-4. **I/O budgets rest on assumed figures.** nextpnr gives the primary clock
+3. **I/O budgets rest on assumed figures.** nextpnr gives the primary clock
    networks zero delay and leaves out the pad, DELAYF, ECLKSYNCB and PLL
    delays, so flow/io_budget.txt supplies them, each marked assumed. The
    RGMII receive delay of 50 taps was chosen to centre the window on the
@@ -177,14 +158,14 @@ commit d64a560.
    same figures (run s2c). The throttle outputs and the strobes meet with
    wide margins, the frame lanes by 0.196 ns and the 240 Mb/s lanes by
    0.411 ns, both on assumed eye widths.
-5. **Full-length runs.** The relay margins at the design occupancy are
+4. **Full-length runs.** The relay margins at the design occupancy are
    0.119 and 0.131 us in the two runs of 2,000 accepts, and 0.006 us in the
    east-lane fault run, where a relay goes at the deadline while the lane is
    down. Busy and the DAQ load are printed beside the rate model's but not
    judged, and the fault windows are wide (250 us before a fault, 200 us
-   after). The runs took 77 minutes in the release call of a0f2cfb, with
-   the other release steps beside them.
-6. **Assumed cell behaviour.** The DELAYF tap of 25 ps, the MOVE pulse
+   after). The runs took 91 minutes in the release call of b437cc8 (77 in
+   that of a0f2cfb), with the other release steps beside them.
+5. **Assumed cell behaviour.** The DELAYF tap of 25 ps, the MOVE pulse
    spacing and the sampling window of the cell models are assumed and
    unchecked against the device. The edge clock start-up sequence is checked
    in simulation against the project's models of ECLKSYNCB, CLKDIVF and
@@ -193,7 +174,7 @@ commit d64a560.
    tiles and none within one tile. nextpnr does not time the path from the
    input to the output registers inside MULT18X18D; the Trellis speed 8
    figures bound it by 5.68 ns against the 8.33 ns core period.
-7. **Thin deadline margins.** The worst legal burst (accepts at 0, 3 and
+6. **Thin deadline margins.** The worst legal burst (accepts at 0, 3 and
    25 BX behind a primitives message) has its relayed corners decided
    5.012 us after its accept and its map at 6.079 us, from the exchange
    counts of the RTL (model/burst_search.txt). The defaults RELAY_DEADLINE
@@ -203,7 +184,7 @@ commit d64a560.
    must be run through `make burst-search` again. The rate model's event
    simulation takes the same counts and at 100 kHz (200,000 accepts, seed 1)
    gives a worst map of 6.08 us with no forced event.
-8. **Cut packets at the top level only.** The cases reset_core_in_packet,
+7. **Cut packets at the top level only.** The cases reset_core_in_packet,
    reset_core_first_packet and reset_core_middle_packet cut the last, the
    first and a middle packet of a fragment with a core reset, and
    reset_sys_daq_head stops the oscillator so that the system reset meets the
@@ -215,7 +196,7 @@ commit d64a560.
    of the head read, which fails the case. No unit testbench cuts a packet,
    and no case cuts a packet with a machine clock stop or a system reset
    inside a frame.
-9. **Weaknesses found and left.**
+8. **Weaknesses found and left.**
     - An overlong message on the tower-flag lane counts as bad flags only.
     - The exchange's shared receive engine relies on words at least five
       cycles apart on each lane; a simulation check stops on a lost word.
@@ -261,18 +242,18 @@ commit d64a560.
       misses: one equivalent, and two loop bounds turned from < to <= in
       generate loops, whose extra iteration touches only elements that do
       not exist. make lint and read_slang reject those two copies.
-10. **Strobe skew between boards not bounded.** RELAY_DEADLINE and
-    MAP_DEADLINE count from each board's own strobe, and a relay sent at
-    the deadline reaches the far board 12 bits (0.050 us) before its map
-    deadline at the highest counts (ardeer-srp Specification, section 6.3).
-    No assumed figure bounds how much later the accept strobe can reach a
-    relaying board than its north or south neighbor, and a difference above
-    0.050 us forces the relaying board's own rows there whenever a relay
-    goes at the deadline (ardeer-srp Design Review, finding H2).
-    tb_exchange_pair run with +far_release=4 +late=22, a strobe 0.15 us
-    later, forces them in 2 of 20 events (commit ae4c208); the run is not
-    part of CI. Every board of a run must also hold the same two deadlines
-    (finding H1).
+9. **Strobe skew between boards not bounded.** RELAY_DEADLINE and
+   MAP_DEADLINE count from each board's own strobe, and a relay sent at
+   the deadline reaches the far board 12 bits (0.050 us) before its map
+   deadline at the highest counts (ardeer-srp Specification, section 6.3).
+   No assumed figure bounds how much later the accept strobe can reach a
+   relaying board than its north or south neighbor, and a difference above
+   0.050 us forces the relaying board's own rows there whenever a relay
+   goes at the deadline (ardeer-srp Design Review, finding H2).
+   tb_exchange_pair run with +far_release=4 +late=22, a strobe 0.15 us
+   later, forces them in 2 of 20 events (commit ae4c208); the run is not
+   part of CI. Every board of a run must also hold the same two deadlines
+   (finding H1).
 
 ## Packages
 

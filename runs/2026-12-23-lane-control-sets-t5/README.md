@@ -64,9 +64,12 @@ seeds (203.2, 199.2, 212.5, 201.1 MHz), as before the change (206.0, 220.7,
 
 ![Placement of seed 2, run t5](placement.png)
 
-## Not run
+## What followed
 
-On this change, only `make pnr`, the lane unit tests and the lane group out
-of context were run before the CI check. The full-length runs, coverage,
-netlist smoke test and Murphi models were not rerun, and no release call was
-made. The CI check of the landed commit is in the README.
+Before the change landed, only `make pnr`, the lane unit tests and the lane
+group out of context were run on it. Its first CI check failed the unit lint
+of link_rx_x1 and flag_exchange, whose block RAM copy of the decode table
+leaves the new reset unread. d7d6fe4 wraps that port in the lint pragma,
+without changing the netlist. The release call at b437cc8 then ran every
+step on the change and reproduced this run to the figure
+(runs/2026-12-23-release-1.1-call-3).
