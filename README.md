@@ -70,7 +70,8 @@ Two earlier calls placed the RTL without the lane-group reset change of
 bedcc1f. The call at a0f2cfb also passed every step, with seeds 2 and 4
 meeting (runs/2026-12-23-release-1.1-call-2). The call at 1d35f61 failed one
 full-length run, on the runs' own overflow count (runs/2026-12-23-release-1.1).
-Both report VERSION 0x00010001, with the registers and formats of 1.1.
+All three commits report VERSION 0x00010001, with the registers and
+formats of 1.1.
 
 Changes since 1.0:
 
@@ -115,7 +116,7 @@ seeds.
 |---|---|---|---|---|---|---|
 | lane_group | SCLK 200 MHz | 203.2, 199.2, 212.5, 201.1 MHz | 4,275 | 6 | 0 | bedcc1f |
 | | core 160 MHz | 237.1, 244.0, 232.3, 224.3 MHz | | | | |
-| flag_exchange | core 160 MHz | 175.6, 167.6, 160.9, 167.4 MHz | about 4,890 | 6 | 0 | 45c6f20 |
+| flag_exchange | core 160 MHz | 171.9, 172.4, 170.1, 171.5 MHz | about 4,890 | 6 | 0 | d7d6fe4 |
 | unit_slice | core 160 MHz | 185.7, 187.5, 179.6, 175.3 MHz | 1,015 | 4 | 4 | eaa55df |
 | readout_hub | core 160 MHz | 175.3, 192.1, 169.9, 194.8 MHz | 2,814 | 4 | 0 | eaa55df |
 | | system 125 MHz | 143.1, 155.6, 146.4, 148.6 MHz | | | | |
@@ -127,9 +128,9 @@ seeds.
 The logic cells are those of a flat synthesis of the unit alone (specification,
 section 6.8), counted as LUT4 plus two per CCU2C and two per DPR16X4. The
 unit_slice and core_ctrl rows count the table and the master copy (eaa55df),
-flag_exchange adds the 173 LUT4 of the held messages to its count of
-e9c1530, lane_group is counted at bedcc1f, and the other rows are from
-commit d64a560.
+flag_exchange's cells are its count of e9c1530 with the 173 LUT4 of the
+held messages added, lane_group is counted at bedcc1f, and the other rows
+are from commit d64a560.
 
 ## Known issues
 
