@@ -94,7 +94,7 @@ comes from.
 | Top-level cases | 37 of 37 pass, no listed miss | b437cc8 |
 | Line coverage of rtl/ | 97.3 % (3,959 of 4,070 lines), target 90 % | b437cc8 |
 | Unit tests with planted faults | 7 of 7 units pass, with the thresholds testbench and its eight planted faults, the exchange cycle and two-board testbenches | b437cc8 |
-| CI in a clean clone with an empty HOME | `.ci/run` passes in 21 min 16 s on an otherwise idle machine, above the 20-minute aim (known issue 10); 18 min 16 s at dcadf75 | 0afc98d |
+| CI in a clean clone with an empty HOME | `.ci/run` passes in 15 min 20 s on an otherwise idle machine, with the unit tests beside the simulations (21 min 16 s at 0afc98d with them in sequence) | ec8f752 |
 | Planted faults (mutation table) | 13 rows: 10 caught, 3 listed in tests/known_failures_mutation.txt (row 8 equivalent, rows 10 and 11 caught only by make lint and read_slang) | b437cc8 |
 | Self-tests and four-state run | ordering checks, slice-table fault (fails through keep masks), latency judge, DAQ port abort and the judge's planted difference caught; Icarus four-state run and its planted X on phy_mdio | b437cc8 |
 | Pin plan | frozen, unchanged since release 1.0; check passes | b437cc8 |
@@ -255,10 +255,6 @@ are from commit d64a560.
    later, forces them in 2 of 20 events (commit ae4c208); the run is not
    part of CI. Every board of a run must also hold the same two deadlines
    (finding H1).
-10. **CI above twenty minutes.** `.ci/run` on a clean clone of 0afc98d with
-    an empty HOME took 21 min 16 s on an otherwise idle machine, against
-    18 min 16 s at dcadf75 with the same cases and planted faults. make
-    test logs no time per step, so the three minutes are not yet placed.
 
 ## Packages
 
