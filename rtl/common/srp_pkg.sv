@@ -50,8 +50,14 @@ package srp_pkg;
   localparam logic [3:0] MSG_FRAME      = 4'h1;
   localparam logic [3:0] MSG_FLAGS      = 4'h2;
   localparam logic [3:0] MSG_PRIMITIVES = 4'h3;
-  localparam logic [3:0] MSG_NEIGHBOR_EW = 4'h4;
-  localparam logic [3:0] MSG_NEIGHBOR_NS = 4'h5;
+  localparam logic [3:0] MSG_OLD_EW      = 4'h4;   // release 1.1, CRC-32
+  localparam logic [3:0] MSG_OLD_NS      = 4'h5;   // release 1.1, CRC-32
+  localparam logic [3:0] MSG_CONFIG      = 4'h6;
+  localparam logic [3:0] MSG_NEIGHBOR_EW = 4'h8;
+  localparam logic [3:0] MSG_NEIGHBOR_NS = 4'h9;
+
+  // configuration message tag = {MSG_CONFIG, CONFIG_FORMAT}
+  localparam logic [11:0] CONFIG_FORMAT = 12'h001;
 
   // payload words between the tag (or frame header) and the CRC
   localparam int FRAME_HEADER_WORDS = 4;
@@ -61,7 +67,11 @@ package srp_pkg;
   localparam int PRIM_WORDS         = 4;
   localparam int PRIM_MESSAGES      = 6;
   localparam int EW_WORDS           = 2;
-  localparam int NS_WORDS           = 4;
+  localparam int NS_WORDS           = 5;
+  localparam int NS_OWN_WORDS       = 3;   // sent at the own flags decision
+  localparam int CONFIG_WORDS       = 4;
+  localparam int OLD_EW_WORDS       = 2;
+  localparam int OLD_NS_WORDS       = 4;
 
   // lane FIFO entry kinds, bits [17:16] of an 18-bit entry
   localparam logic [1:0] ENTRY_BODY  = 2'b00;
@@ -151,7 +161,7 @@ package srp_pkg;
   localparam logic [15:0] REG_SYS_COUNTERS  = 16'h0010;   // 16 counters
 
   localparam logic [31:0] BOARD_ID_CODE = 32'h41524453;    // "ARDS"
-  localparam logic [31:0] VERSION_CODE  = 32'h00010001;
+  localparam logic [31:0] VERSION_CODE  = 32'h00010002;
 
   // core domain, through the register bridge
   localparam logic [15:0] CORE_BASE          = 16'h1000;
@@ -167,11 +177,15 @@ package srp_pkg;
   localparam logic [15:0] REG_PRIM_TIMEOUT   = 16'h1009;
   localparam logic [15:0] REG_WINDOW         = 16'h100A;
   localparam logic [15:0] REG_GROUP_RESET    = 16'h100B;
+  localparam logic [15:0] REG_OFFSET_LIMIT   = 16'h100C;
   localparam logic [15:0] REG_WEIGHT         = 16'h1018;  // weights 0 to 9
   localparam logic [15:0] REG_STATUS         = 16'h1040;
   localparam logic [15:0] REG_EVENT_NUMBER   = 16'h1041;
   localparam logic [15:0] REG_FRAME_LOCKED   = 16'h1042;
   localparam logic [15:0] REG_LINK_STATUS    = 16'h1043;
+  localparam logic [15:0] REG_CONFIG_STATUS  = 16'h1044;
+  localparam logic [15:0] REG_OFFSET_STATUS  = 16'h1045;
+  localparam logic [15:0] REG_OFFSET_RANGE   = 16'h1048;  // least, greatest per lane
   localparam logic [15:0] REG_CORE_COUNTERS  = 16'h1050;  // 48 counters
   localparam logic [15:0] REG_LANE_FRAMES    = 16'h1100;  // 24 counters
   localparam logic [15:0] REG_LANE_ERRORS    = 16'h1120;  // 24 counters
@@ -193,6 +207,7 @@ package srp_pkg;
     logic [15:0] frame_timeout;     // microseconds after the accept
     logic [15:0] prim_timeout;      // microseconds after the accept
     logic        window_5x5;
+    logic [15:0] offset_limit;      // signed core cycles
     logic [9:0][15:0] weight;       // signed, indexed by sample
   } core_config_t;
 
@@ -204,6 +219,7 @@ package srp_pkg;
   localparam logic [1:0]  DEFAULT_BX_PHASE       = 2'd1;
   localparam logic [15:0] DEFAULT_FRAME_TIMEOUT  = 16'd200;
   localparam logic [15:0] DEFAULT_PRIM_TIMEOUT   = 16'd100;
+  localparam logic [15:0] DEFAULT_OFFSET_LIMIT   = 16'd64;     // to be derived
 
   // ==========================================================================
   // Threshold table write bus
