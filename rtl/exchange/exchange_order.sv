@@ -29,7 +29,7 @@ module exchange_order #(
   // message from the lane
   input  logic             msg_valid,
   input  logic             msg_good,
-  input  logic [11:0]      msg_tag,
+  input  logic [11:0]      msg_tag,          // steady from a cycle before msg_valid
   input  logic             hit_completes,    // sampled with the pointer's tag
 
   // decisions taken elsewhere
@@ -51,13 +51,15 @@ module exchange_order #(
   // Message being walked
   // ==========================================================================
   // Each step takes two cycles: the tag of the pointer's entry is compared
-  // and registered, then the pointer acts on the result. A walk of up to
-  // sixteen entries ends well inside the 40 cycles before the lane can
-  // deliver its next payload.
-  logic        walking, good, judged;
+  // and registered, then the pointer acts on the result. The tag register
+  // follows msg_tag between walks, so the first comparison is made in the
+  // cycle of the message's end. A walk of up to sixteen entries ends well
+  // inside the 40 cycles before the lane can deliver its next payload.
+  logic        walking, good, judged, judge;
   logic [11:0] tag;
 
-  assign busy = walking;
+  assign busy  = walking;
+  assign judge = walking ? !judged : msg_valid;
 
   // ==========================================================================
   // Position of the tag against the pointer and the newest entry
@@ -163,15 +165,14 @@ module exchange_order #(
       judged  <= 1'b0;
       pointer <= '0;
     end else begin
+      if (!walking) tag <= msg_tag;
       if (msg_valid && !walking) begin
         walking <= 1'b1;
-        judged  <= 1'b0;
         good    <= msg_good;
-        tag     <= msg_tag;
       end
 
       // judge, unless the pointer or the ring moves under the comparison
-      if (walking && !judged) begin
+      if (judge) begin
         judged        <= !blocked && !alloc;
         was_open      <= open;
         was_equal     <= equal;

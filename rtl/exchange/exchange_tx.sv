@@ -5,56 +5,67 @@
 module exchange_tx
   import srp_pkg::*;
 #(
-  parameter logic LONG      = 1'b1,
-  localparam int  LAST_WORD = LONG ? NS_WORDS : EW_WORDS,
-  localparam int  BODY_BITS = 16 * LAST_WORD
+  parameter logic LONG       = 1'b1,
+  localparam int  OWN_WORDS  = LONG ? NS_OWN_WORDS : EW_WORDS,
+  localparam int  OWN_BITS   = 16 * OWN_WORDS
 ) (
-  input  logic                 clk,
-  input  logic                 rst,
-  input  logic                 open,
-  input  logic [15:0]          tag_word,
-  input  logic                 release_body,
-  input  logic                 close,
-  input  logic [BODY_BITS-1:0] body,
-  output logic                 busy,
-  output logic                 held,
-  output logic                 pin
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                open,
+  input  logic                open_config,
+  input  logic [15:0]         tag_word,
+  input  logic [63:0]         config_body,
+  input  logic                release_own,
+  input  logic                release_corner,
+  input  logic                close,
+  input  logic [OWN_BITS-1:0] own_body,
+  input  logic [31:0]         corner_body,
+  output logic                busy,
+  output logic                held,
+  output logic                own_waiting,
+  output logic                corner_waiting,
+  output logic                pin
 );
 
   // ==========================================================================
   // Word sequence
   // ==========================================================================
-  // A message is opened with its tag before its body is known. The start
-  // word and the tag go out at once, and the lane then stalls on idle words
-  // until the body is released, so only the body, the CRC and the end word
-  // are left to send once the event's inputs are decided. A close releases
-  // an empty body, every part invalid. One idle word follows every message.
-  typedef enum logic [2:0] {
+  // An event message is opened with its tag before its body is known. The
+  // start word and the tag go out at once, and the lane then stalls on idle
+  // words until the own part is released. A north or south message stalls
+  // again after the own rows until the relayed corners are released. A close
+  // takes every part not yet released as empty, all invalid. A configuration
+  // message goes out whole. One idle word follows every message.
+  typedef enum logic [3:0] {
     TX_IDLE,
     TX_SOF,
     TX_TAG,
     TX_HOLD,
-    TX_BODY,
-    TX_CRC_HIGH,
-    TX_CRC_LOW,
+    TX_OWN,
+    TX_STALL,
+    TX_CORNER,
+    TX_CONFIG,
+    TX_CRC,
     TX_EOF
   } tx_state_t;
 
-  tx_state_t            state;
-  logic                 released, gap;
-  logic [1:0]           index;
-  logic [15:0]          tag_held;
-  logic [BODY_BITS-1:0] words;
-  logic [15:0]          word;
-  logic [1:0]           kflag;
-  logic                 word_ready;
-  logic [31:0]          crc, crc_next;
-  logic                 take_body;
+  tx_state_t   state;
+  logic        gap, is_config;
+  logic [1:0]  index;
+  logic [15:0] tag_held;
+  logic [63:0] words;
+  logic [31:0] corner_words;
+  logic [15:0] word;
+  logic [1:0]  kflag;
+  logic        word_ready;
+  logic [15:0] crc, crc_next;
+  logic        take_own, take_corner;
 
   // The words shift down as they are sent, so the current one is the lowest.
-  assign busy      = state != TX_IDLE || gap;
-  assign held      = state == TX_HOLD || ((state == TX_SOF || state == TX_TAG) && !released);
-  assign take_body = held && (release_body || close);
+  assign busy           = state != TX_IDLE || gap;
+  assign held           = own_waiting || corner_waiting;
+  assign take_own       = own_waiting && (release_own || close);
+  assign take_corner    = corner_waiting && (release_corner || close);
 
   always_comb begin
     word  = WORD_IDLE;
@@ -65,19 +76,19 @@ module exchange_tx
         kflag = KFLAG_SOF;
       end
       TX_TAG: begin
-        word  = tag_held;
+        word  = is_config ? {MSG_CONFIG, CONFIG_FORMAT} : tag_held;
         kflag = 2'b00;
       end
-      TX_BODY: begin
+      TX_OWN, TX_CONFIG: begin
         word  = words[15:0];
         kflag = 2'b00;
       end
-      TX_CRC_HIGH: begin
-        word  = ~crc[31:16];
+      TX_CORNER: begin
+        word  = corner_words[15:0];
         kflag = 2'b00;
       end
-      TX_CRC_LOW: begin
-        word  = ~crc[15:0];
+      TX_CRC: begin
+        word  = crc;
         kflag = 2'b00;
       end
       TX_EOF: begin
@@ -90,39 +101,68 @@ module exchange_tx
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state    <= TX_IDLE;
-      released <= 1'b0;
-      gap      <= 1'b0;
-      index    <= '0;
-      tag_held <= '0;
+      state          <= TX_IDLE;
+      gap            <= 1'b0;
+      is_config      <= 1'b0;
+      index          <= '0;
+      tag_held       <= '0;
+      own_waiting    <= 1'b0;
+      corner_waiting <= 1'b0;
     end else begin
-      if (take_body) released <= 1'b1;
-      if (word_ready) gap <= 1'b0;
+      if (take_own)    own_waiting    <= 1'b0;
+      if (take_corner) corner_waiting <= 1'b0;
+      if (word_ready)  gap            <= 1'b0;
       case (state)
         TX_IDLE:
           if (open && !gap) begin
-            state    <= TX_SOF;
-            tag_held <= tag_word;
-            released <= 1'b0;
+            state          <= TX_SOF;
+            is_config      <= 1'b0;
+            tag_held       <= tag_word;
+            own_waiting    <= 1'b1;
+            corner_waiting <= LONG;
+          end else if (open_config && !gap) begin
+            state     <= TX_SOF;
+            is_config <= 1'b1;
           end
         TX_SOF:
           if (word_ready) state <= TX_TAG;
         TX_TAG:
-          if (word_ready && (released || take_body)) state <= TX_BODY;
-          else if (word_ready)                       state <= TX_HOLD;
+          if (word_ready) begin
+            if (is_config)                   state <= TX_CONFIG;
+            else if (!own_waiting || take_own) state <= TX_OWN;
+            else                             state <= TX_HOLD;
+          end
         TX_HOLD:
-          if (take_body) state <= TX_BODY;
-        TX_BODY:
+          if (take_own) state <= TX_OWN;
+        TX_OWN:
           if (word_ready) begin
             index <= index + 2'd1;
-            if (index == 2'(LAST_WORD - 1)) begin
+            if (index == 2'(OWN_WORDS - 1)) begin
               index <= '0;
-              state <= TX_CRC_HIGH;
+              if (!LONG)                                 state <= TX_CRC;
+              else if (!corner_waiting || take_corner) state <= TX_CORNER;
+              else                                       state <= TX_STALL;
             end
           end
-        TX_CRC_HIGH:
-          if (word_ready) state <= TX_CRC_LOW;
-        TX_CRC_LOW:
+        TX_STALL:
+          if (take_corner) state <= TX_CORNER;
+        TX_CORNER:
+          if (word_ready) begin
+            index <= index + 2'd1;
+            if (index == 2'd1) begin
+              index <= '0;
+              state <= TX_CRC;
+            end
+          end
+        TX_CONFIG:
+          if (word_ready) begin
+            index <= index + 2'd1;
+            if (index == 2'(CONFIG_WORDS - 1)) begin
+              index <= '0;
+              state <= TX_CRC;
+            end
+          end
+        TX_CRC:
           if (word_ready) state <= TX_EOF;
         TX_EOF:
           if (word_ready) begin
@@ -135,17 +175,24 @@ module exchange_tx
     end
   end
 
-  // The body register has no reset. A close loads zeros.
+  // The word registers have no reset. A close loads zeros.
   always_ff @(posedge clk) begin
-    if (take_body)                           words <= release_body ? body : BODY_BITS'(0);
-    else if (state == TX_BODY && word_ready) words <= words >> 16;
+    if (state == TX_IDLE && open_config)
+      words <= config_body;
+    else if (take_own)
+      words[OWN_BITS-1:0] <= release_own ? own_body : OWN_BITS'(0);
+    else if ((state == TX_OWN || state == TX_CONFIG) && word_ready)
+      words <= words >> 16;
+
+    if (take_corner)                          corner_words <= release_corner ? corner_body : '0;
+    else if (state == TX_CORNER && word_ready) corner_words <= corner_words >> 16;
   end
 
   // ==========================================================================
   // CRC, one word a cycle after it is sent
   // ==========================================================================
   // The word taken at a slot is registered and folded in the cycle after, so
-  // the CRC tree starts at flip-flops. The CRC words are not offered before
+  // the CRC tree starts at flip-flops. The CRC word is not offered before
   // the next slot, nine cycles later.
   logic        crc_step;
   logic [15:0] crc_data;
@@ -155,12 +202,12 @@ module exchange_tx
       crc_step <= 1'b0;
       crc_data <= '0;
     end else begin
-      crc_step <= word_ready && (state == TX_TAG || state == TX_BODY);
-      if (word_ready) crc_data <= (state == TX_TAG) ? tag_held : words[15:0];
+      crc_step <= word_ready && kflag == 2'b00 && state != TX_CRC;
+      if (word_ready) crc_data <= word;
     end
   end
 
-  crc32_word u_crc (
+  crc16_word u_crc (
     .crc  (crc),
     .data (crc_data),
     .next (crc_next)
@@ -182,10 +229,16 @@ module exchange_tx
   end
 
   always_ff @(posedge clk) begin
-    if (checking && (release_body || close) && !held)
-      $error("exchange_tx: body released with no message held");
-    if (checking && open && busy)
+    if (checking && release_own && !own_waiting)
+      $error("exchange_tx: own part released with none waiting");
+    if (checking && release_corner && !corner_waiting)
+      $error("exchange_tx: corners released with none waiting");
+    if (checking && release_corner && !LONG)
+      $error("exchange_tx: corners released on a side lane");
+    if (checking && (open || open_config) && busy)
       $error("exchange_tx: message opened while the lane is busy");
+    if (checking && open && open_config)
+      $error("exchange_tx: event and configuration message opened together");
   end
 `endif
 

@@ -32,7 +32,15 @@ module flag_exchange
 
   output logic                    flag_locked,
   output logic [3:0]              neighbor_locked,
-  output logic [15:0]             count_pulse
+
+  input  logic                    running,
+  input  logic                    monitor_clear,
+  output logic [31:0]             config_status,
+  output logic                    config_error,
+  output logic [3:0][15:0]        offset_least,
+  output logic [3:0][15:0]        offset_greatest,
+  output logic [3:0]              offset_late,
+  output logic [20:0]             count_pulse
 );
 
   // ==========================================================================
@@ -55,6 +63,11 @@ module flag_exchange
   //  13     messages sent at the relay deadline with an input undecided
   //  14     lane lock lost, flag or neighbor lane
   //  15     messages not sent because the event ring wrapped
+  //  16     offset blocks beyond OFFSET_LIMIT, any lane (core counter 40)
+  //  17     rises of the configuration error (core counter 41)
+  //  18     configuration messages received (core counter 42)
+  //  19     configuration messages sent (core counter 43)
+  //  20     messages of release 1.1 received (core counter 44)
   localparam int CNT_FLAGS      = 0;
   localparam int CNT_PRIMS      = 1;
   localparam int CNT_NEIGHBOR   = 2;
@@ -71,6 +84,12 @@ module flag_exchange
   localparam int CNT_RELAY_LATE = 13;
   localparam int CNT_LOCK_LOST  = 14;
   localparam int CNT_ABANDONED  = 15;
+  localparam int CNT_OFFSET     = 16;
+  localparam int CNT_DIFFERS    = 17;
+  localparam int CNT_CONFIG_IN  = 18;
+  localparam int CNT_CONFIG_OUT = 19;
+  localparam int CNT_OLDER      = 20;
+  localparam int COUNTERS       = 21;
 
   localparam int TIME_BITS = 17;
 
@@ -165,66 +184,86 @@ module flag_exchange
   // ==========================================================================
   // Receivers
   // ==========================================================================
-  // lane 0 is the flag lane, lanes 1 to 4 the neighbor lanes 0 to 3, and
-  // east and west messages are shorter, so their lanes close anything longer
-  localparam logic [14:0] LANE_WORDS = {3'(EW_WORDS + 1), 3'(NS_WORDS + 1), 3'(EW_WORDS + 1),
-                                        3'(NS_WORDS + 1), 3'(FLAGS_WORDS + 1)};
+  // The flag lane keeps the tag and five payload words. A neighbor lane
+  // keeps the tag and the longest payload it can take, the north or south
+  // message on those lanes and the configuration message on the others.
+  localparam int LONGEST_WORDS = 7;
 
-  logic [4:0]       lane_end, lane_good, lane_locked_rx;
-  logic [4:0][2:0]  lane_words;
-  logic [4:0][95:0] lane_payload;
+  logic        flag_end, flag_eof, flag_crc_ok;
+  logic [3:0]  flag_words;
+  logic [95:0] flag_payload;
 
-  exchange_rx #(.LANES (5), .MAX_WORDS (LANE_WORDS), .DWELL_CHARS (DWELL_CHARS)) u_rx (
-    .clk         (clk),
-    .rst         (rst),
-    .pin         ({neighbor_in, flag_lane}),
-    .locked      (lane_locked_rx),
-    .msg_end     (lane_end),
-    .msg_good    (lane_good),
-    .msg_words   (lane_words),
-    .msg_payload (lane_payload)
+  exchange_framer #(
+    .CRC32       (1'b1),
+    .KEEP_WORDS  (1 + FLAGS_WORDS),
+    .MAX_WORDS   (FLAGS_WORDS + 3),
+    .DWELL_CHARS (DWELL_CHARS)
+  ) u_flag_rx (
+    .clk        (clk),
+    .rst        (rst),
+    .pin        (flag_lane),
+    .locked     (flag_locked),
+    .msg_end    (flag_end),
+    .msg_eof    (flag_eof),
+    .msg_crc_ok (flag_crc_ok),
+    .msg_words  (flag_words),
+    .words      (flag_payload),
+    .tag_taken  (),
+    .idle_run   ()
   );
 
-  logic        flag_end, flag_good;
-  logic [2:0]  flag_words;
-  logic [95:0] flag_payload;
-  logic [3:0]  nbr_end, nbr_good;
-  logic [2:0]  nbr_words   [4];
-  logic [79:0] nbr_payload [4];
-
-  assign flag_locked     = lane_locked_rx[0];
-  assign flag_end        = lane_end[0];
-  assign flag_good       = lane_good[0];
-  assign flag_words      = lane_words[0];
-  assign flag_payload    = lane_payload[0];
-  assign neighbor_locked = lane_locked_rx[4:1];
-  assign nbr_end         = lane_end[4:1];
-  assign nbr_good        = lane_good[4:1];
+  logic [3:0]       nbr_end, nbr_eof, nbr_crc_ok, nbr_tag_taken, nbr_idle_run;
+  logic [3:0][3:0]  nbr_words;
+  logic [95:0]      nbr_payload [4];
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
-    assign nbr_words[l]   = lane_words[l + 1];
-    assign nbr_payload[l] = lane_payload[l + 1][79:0];
+    localparam int KEEP = (l == LINK_N || l == LINK_S) ? 1 + NS_WORDS : 1 + CONFIG_WORDS;
+    logic [16*KEEP-1:0] kept;
+
+    exchange_framer #(
+      .CRC32       (1'b0),
+      .KEEP_WORDS  (KEEP),
+      .MAX_WORDS   (LONGEST_WORDS),
+      .DWELL_CHARS (DWELL_CHARS)
+    ) u_rx (
+      .clk        (clk),
+      .rst        (rst),
+      .pin        (neighbor_in[l]),
+      .locked     (neighbor_locked[l]),
+      .msg_end    (nbr_end[l]),
+      .msg_eof    (nbr_eof[l]),
+      .msg_crc_ok (nbr_crc_ok[l]),
+      .msg_words  (nbr_words[l]),
+      .words      (kept),
+      .tag_taken  (nbr_tag_taken[l]),
+      .idle_run   (nbr_idle_run[l])
+    );
+
+    assign nbr_payload[l] = 96'(kept);
   end
 
   // ==========================================================================
   // Message checks
   // ==========================================================================
+  // Type, length and CRC are judged a cycle after each word and registered,
+  // so that a message's end only has to meet its EOF. The last word before
+  // the EOF comes at least ten cycles earlier.
+  //
   // A bad message on the flag lane is given to the kind its length names.
   // One of any other length counts against both kinds. A message longer
-  // than flags is closed at six words by the receiver and so reads as a bad
-  // flags message.
-  // A primitives message sits one word higher in the buffer than flags.
+  // than flags is closed at eight words by the receiver and so reads as a
+  // bad flags message.
   logic [3:0]  flag_type;
   logic [11:0] flag_tag, prim_tag;
   logic [63:0] prim_words;
-  logic        flags_ok, prims_ok, prims_format;
-  logic        flags_length, prims_length;
+  logic        prims_format, flags_length, prims_length;
+  logic        flags_form, prims_form;
   logic [2:0]  prim_index;
 
   assign flag_type  = flag_payload[15:12];
   assign flag_tag   = flag_payload[11:0];
-  assign prim_tag   = flag_payload[27:16];
-  assign prim_words = flag_payload[32 +: 64];
+  assign prim_tag   = flag_payload[11:0];
+  assign prim_words = flag_payload[16 +: 64];
   assign prim_index = prim_words[15:13];
 
   always_comb begin
@@ -233,29 +272,62 @@ module flag_exchange
       if (prim_words[16*k + 11 +: 5] != {prim_index, 2'(k)}) prims_format = 1'b0;
   end
 
-  assign flags_length = flag_words == 3'(FLAGS_WORDS + 1);
-  assign prims_length = flag_words == 3'(PRIM_WORDS + 1);
-  assign flags_ok     = flag_good && flags_length && flag_type == MSG_FLAGS;
-  assign prims_ok     = flag_good && prims_length &&
-                        flag_payload[31:28] == MSG_PRIMITIVES && prims_format;
-
-  logic flags_msg, prims_msg, flag_bad;
-  assign flag_bad  = flag_end && !flags_ok && !prims_ok;
-  assign flags_msg = flag_end && (flags_ok || (flag_bad && !prims_length));
-  assign prims_msg = flag_end && (prims_ok || (flag_bad && !flags_length));
-
-  logic [3:0] nbr_ok, nbr_bad;
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      if (l == LINK_N || l == LINK_S)
-        nbr_ok[l] = nbr_good[l] && nbr_words[l] == 3'(NS_WORDS + 1) &&
-                    nbr_payload[l][15:12] == MSG_NEIGHBOR_NS;
-      else
-        nbr_ok[l] = nbr_good[l] && nbr_words[l] == 3'(EW_WORDS + 1) &&
-                    nbr_payload[l][15:12] == MSG_NEIGHBOR_EW;
-      nbr_bad[l] = nbr_end[l] && !nbr_ok[l];
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      flags_length <= 1'b0;
+      prims_length <= 1'b0;
+      flags_form   <= 1'b0;
+      prims_form   <= 1'b0;
+    end else begin
+      flags_length <= flag_words == 4'(FLAGS_WORDS + 3);
+      prims_length <= flag_words == 4'(PRIM_WORDS + 3);
+      flags_form   <= flag_crc_ok && flag_words == 4'(FLAGS_WORDS + 3) && flag_type == MSG_FLAGS;
+      prims_form   <= flag_crc_ok && flag_words == 4'(PRIM_WORDS + 3) &&
+                      flag_type == MSG_PRIMITIVES && prims_format;
     end
   end
+
+  logic flags_ok, prims_ok, flags_msg, prims_msg, flag_bad;
+  assign flags_ok  = flag_eof && flags_form;
+  assign prims_ok  = flag_eof && prims_form;
+  assign flag_bad  = flag_end && !flags_ok && !prims_ok;
+  assign flags_msg = flag_end && (flags_ok || !prims_length);
+  assign prims_msg = flag_end && (prims_ok || !flags_length);
+
+  // A neighbor lane takes event messages of its own kind into the event
+  // order. Configuration messages and well-framed messages of release 1.1
+  // stay out of it, and everything else is bad.
+  logic [3:0] event_form, config_form, older_form;
+  logic [3:0] nbr_ok, config_ok, older_ok, nbr_bad, nbr_valid;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      event_form  <= '0;
+      config_form <= '0;
+      older_form  <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        if (l == LINK_N || l == LINK_S)
+          event_form[l] <= nbr_crc_ok[l] && nbr_words[l] == 4'(NS_WORDS + 2) &&
+                           nbr_payload[l][15:12] == MSG_NEIGHBOR_NS;
+        else
+          event_form[l] <= nbr_crc_ok[l] && nbr_words[l] == 4'(EW_WORDS + 2) &&
+                           nbr_payload[l][15:12] == MSG_NEIGHBOR_EW;
+        config_form[l] <= nbr_crc_ok[l] && nbr_words[l] == 4'(CONFIG_WORDS + 2) &&
+                          nbr_payload[l][15:12] == MSG_CONFIG;
+        older_form[l]  <= (nbr_words[l] == 4'(OLD_EW_WORDS + 3) &&
+                           nbr_payload[l][15:12] == MSG_OLD_EW) ||
+                          (nbr_words[l] == 4'(OLD_NS_WORDS + 3) &&
+                           nbr_payload[l][15:12] == MSG_OLD_NS);
+      end
+    end
+  end
+
+  assign nbr_ok    = nbr_eof & event_form;
+  assign config_ok = nbr_eof & config_form;
+  assign older_ok  = nbr_eof & older_form;
+  assign nbr_bad   = nbr_end & ~nbr_ok & ~config_ok & ~older_ok;
+  assign nbr_valid = nbr_end & ~config_ok & ~older_ok;
 
   // ==========================================================================
   // Lane decisions
@@ -281,7 +353,7 @@ module flag_exchange
 
   always_comb begin
     lane_locked     = {neighbor_locked, flag_locked, flag_locked};
-    order_valid     = {nbr_end, prims_msg, flags_msg};
+    order_valid     = {nbr_valid, prims_msg, flags_msg};
     order_good      = {nbr_ok, prims_ok, flags_ok};
     order_tag[0]    = flag_tag;
     order_tag[1]    = prim_tag;
@@ -399,11 +471,22 @@ module flag_exchange
     end
   end
 
+  // A north or south store entry is {east valid, west valid, own valid,
+  // east corner, west corner, own rows}, the message's zero bits left out.
+  logic [62:0] north_entry, south_entry;
+
+  assign north_entry = {nbr_payload[LINK_N][16 + 73], nbr_payload[LINK_N][16 + 72],
+                        nbr_payload[LINK_N][16 + 36], nbr_payload[LINK_N][16 + 48 +: 24],
+                        nbr_payload[LINK_N][16 +: 36]};
+  assign south_entry = {nbr_payload[LINK_S][16 + 73], nbr_payload[LINK_S][16 + 72],
+                        nbr_payload[LINK_S][16 + 36], nbr_payload[LINK_S][16 + 48 +: 24],
+                        nbr_payload[LINK_S][16 +: 36]};
+
   always_ff @(posedge clk) begin
     if (stored[0]) own_store[stored_entry[0]]   <= flag_payload[16 +: 72];
-    if (stored[2]) north_store[stored_entry[2]] <= nbr_payload[LINK_N][16 +: 63];
+    if (stored[2]) north_store[stored_entry[2]] <= north_entry;
     if (stored[3]) east_store[stored_entry[3]]  <= nbr_payload[LINK_E][16 +: 25];
-    if (stored[4]) south_store[stored_entry[4]] <= nbr_payload[LINK_S][16 +: 63];
+    if (stored[4]) south_store[stored_entry[4]] <= south_entry;
     if (stored[5]) west_store[stored_entry[5]]  <= nbr_payload[LINK_W][16 +: 25];
   end
 
@@ -650,91 +733,115 @@ module flag_exchange
   // Each lane sends one message per ring entry in order. A message is opened
   // as soon as its entry exists and the lane is free, and its start word
   // and tag go out while the body waits. East and west release the body
-  // once the own flags are decided, north and south also once the west and
-  // east parts they relay are, and every lane at the relay deadline at the
-  // latest.
+  // once the own flags are decided. North and south release the own rows
+  // then, and the relayed corners once the west and east parts are decided
+  // and the own rows have gone. Every part goes at the relay deadline at the
+  // latest, and a pick that finds both north or south steps due takes both.
   //
-  // Requests are registered and one lane is picked. The picked entry reads
-  // the stores in the next cycle that the map leaves free, into a stage
-  // register, and the body is released a cycle later. A lane is not asked
-  // again until its body is taken. A pick whose entry an accept overwrites
-  // in the same cycle is dropped, and the lane asks again for its next
-  // entry. A held message whose entry is overwritten, or that a resync
-  // leaves behind, is closed with every part invalid.
+  // Requests are registered and one lane is picked, east and west bodies
+  // first, then corner steps, then own rows, so that the own rows never
+  // delay a side body. The picked entry reads the stores in the next cycle
+  // that the map leaves free, into a stage register, and the part is
+  // released a cycle later. A lane is not asked again until its part is
+  // taken. A pick whose entry an accept overwrites in the same cycle is
+  // dropped. A held message whose entry is overwritten, or that a resync
+  // leaves behind, is closed with every part not yet released invalid.
   logic [4:0]  send_pointer [4];
-  logic [3:0]  send_open, send_ready, send_due, tx_busy, tx_held;
-  logic [3:0]  tx_open, tx_release, tx_close, close_now;
-  logic [3:0]  request, request_late, launching, abandon;
+  logic [3:0]  send_open, send_due, own_ready, corner_ready;
+  logic [3:0]  tx_busy, tx_held, own_waiting, corner_waiting;
+  logic [3:0]  tx_open, tx_open_config, release_own, release_corner, tx_close, close_now;
+  logic [3:0]  own_go, corner_go, asking;
+  logic [3:0]  request, request_own, request_corner, request_late;
+  logic [3:0]  launching, closing, abandon, config_start;
   logic [1:0]  pick_lane, grant_lane;
-  logic        pick, pick_kept, picked, grant, grant_late;
+  logic        pick, pick_kept, pick_final, picked, grant, grant_late;
+  logic        grant_step_own, grant_step_corner;
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      send_open[l]  = send_pointer[l] != tail;
-      send_due[l]   = passed(deadline_scan[DUE_RELAY], send_pointer[l]);
-      send_ready[l] = passed(order_seen[0], send_pointer[l]);
-      if (l == LINK_N || l == LINK_S)
-        send_ready[l] = send_ready[l] &&
-                        (passed(order_seen[5], send_pointer[l]) || absent[PART_W]) &&
+      send_open[l]    = send_pointer[l] != tail;
+      send_due[l]     = passed(deadline_scan[DUE_RELAY], send_pointer[l]);
+      own_ready[l]    = passed(order_seen[0], send_pointer[l]);
+      corner_ready[l] = (passed(order_seen[5], send_pointer[l]) || absent[PART_W]) &&
                         (passed(order_seen[3], send_pointer[l]) || absent[PART_E]);
-      abandon[l] = alloc && overrun(send_pointer[l], tail);
+      own_go[l]       = own_waiting[l] && (own_ready[l] || send_due[l]);
+      corner_go[l]    = corner_waiting[l] &&
+                        (send_due[l] || (corner_ready[l] && (!own_waiting[l] || own_go[l])));
+      abandon[l]      = alloc && overrun(send_pointer[l], tail);
     end
 
-    pick      = 1'b0;
-    pick_lane = '0;
-    for (int l = 3; l >= 0; l--)
-      if (request[l]) begin
-        pick      = !picked;
-        pick_lane = 2'(l);
-      end
-    pick_kept = pick && !abandon[pick_lane];
-
-    grant      = picked && !map_make;
+    grant       = picked && !map_make;
     grant_entry = grant_pointer[3:0];
     read_entry  = map_make ? head_entry : grant_entry;
+
+    // release order
+    pick_lane = '0;
+    if      (request[LINK_E])        pick_lane = 2'(LINK_E);
+    else if (request[LINK_W])        pick_lane = 2'(LINK_W);
+    else if (request_corner[LINK_N]) pick_lane = 2'(LINK_N);
+    else if (request_corner[LINK_S]) pick_lane = 2'(LINK_S);
+    else if (request[LINK_N])        pick_lane = 2'(LINK_N);
+    else                             pick_lane = 2'(LINK_S);
+    pick       = request != '0 && (!picked || grant);
+    pick_kept  = pick && !abandon[pick_lane];
+    pick_final = pick_lane == 2'(LINK_E) || pick_lane == 2'(LINK_W) || request_corner[pick_lane];
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       for (int l = 0; l < 4; l++) send_pointer[l] <= '0;
-      request      <= '0;
-      request_late <= '0;
-      launching    <= '0;
-      picked       <= 1'b0;
-      grant_lane   <= '0;
-      grant_pointer <= '0;
-      grant_late   <= 1'b0;
-    end else if (clear) begin
-      for (int l = 0; l < 4; l++) send_pointer[l] <= '0;
-      request      <= '0;
-      request_late <= '0;
-      launching    <= '0;
-      picked       <= 1'b0;
+      request           <= '0;
+      request_own       <= '0;
+      request_corner    <= '0;
+      request_late      <= '0;
+      launching         <= '0;
+      closing           <= '0;
+      picked            <= 1'b0;
+      grant_lane        <= '0;
+      grant_pointer     <= '0;
+      grant_late        <= 1'b0;
+      grant_step_own    <= 1'b0;
+      grant_step_corner <= 1'b0;
     end else begin
-      if (pick) begin
-        picked        <= pick_kept;
-        grant_lane    <= pick_lane;
-        grant_pointer <= send_pointer[pick_lane];
-        grant_late    <= request_late[pick_lane];
-      end else if (grant) begin
-        picked <= 1'b0;
-      end
-      for (int l = 0; l < 4; l++) begin
-        if (abandon[l] || (pick && pick_lane == 2'(l)))
-          send_pointer[l] <= send_pointer[l] + 5'd1;
-        if (pick_kept && pick_lane == 2'(l))  launching[l] <= 1'b1;
-        else if (tx_release[l] || tx_close[l]) launching[l] <= 1'b0;
-        request[l]      <= send_open[l] && tx_held[l] && !launching[l] && !close_now[l] &&
-                           !tx_close[l] && !(pick && pick_lane == 2'(l)) &&
-                           (send_ready[l] || send_due[l]);
-        request_late[l] <= !send_ready[l];
+      for (int l = 0; l < 4; l++)
+        closing[l] <= tx_held[l] && !close_now[l] && !tx_close[l] && (closing[l] || abandon[l] || clear);
+
+      if (clear) begin
+        for (int l = 0; l < 4; l++) send_pointer[l] <= '0;
+        request        <= '0;
+        request_own    <= '0;
+        request_corner <= '0;
+        request_late   <= '0;
+        launching      <= '0;
+        picked         <= 1'b0;
+      end else begin
+        if (pick) begin
+          picked            <= pick_kept;
+          grant_lane        <= pick_lane;
+          grant_pointer     <= send_pointer[pick_lane];
+          grant_late        <= request_late[pick_lane];
+          grant_step_own    <= request_own[pick_lane];
+          grant_step_corner <= request_corner[pick_lane];
+        end else if (grant) begin
+          picked <= 1'b0;
+        end
+        for (int l = 0; l < 4; l++) begin
+          if (abandon[l] || (pick && pick_final && pick_lane == 2'(l)))
+            send_pointer[l] <= send_pointer[l] + 5'd1;
+          if (pick_kept && pick_lane == 2'(l))                            launching[l] <= 1'b1;
+          else if (release_own[l] || release_corner[l] || tx_close[l]) launching[l] <= 1'b0;
+          request[l]        <= asking[l] && (own_go[l] || corner_go[l]);
+          request_own[l]    <= asking[l] && own_go[l];
+          request_corner[l] <= asking[l] && corner_go[l];
+          request_late[l]   <= (own_go[l] && !own_ready[l]) || (corner_go[l] && !corner_ready[l]);
+        end
       end
     end
   end
 
   // stage: the granted entry's stores and decisions, parts not present as
   // zero
-  logic        stage_valid, stage_late;
+  logic        stage_valid, stage_late, stage_own, stage_corner;
   logic [1:0]  stage_lane;
   logic        own_ok_tx, west_ok_tx, east_ok_tx;
   logic        west_ok_now, east_ok_now;
@@ -746,20 +853,24 @@ module flag_exchange
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      stage_valid <= 1'b0;
-      stage_late  <= 1'b0;
-      stage_lane  <= '0;
-      own_ok_tx   <= 1'b0;
-      west_ok_tx  <= 1'b0;
-      east_ok_tx  <= 1'b0;
+      stage_valid  <= 1'b0;
+      stage_late   <= 1'b0;
+      stage_own    <= 1'b0;
+      stage_corner <= 1'b0;
+      stage_lane   <= '0;
+      own_ok_tx    <= 1'b0;
+      west_ok_tx   <= 1'b0;
+      east_ok_tx   <= 1'b0;
     end else begin
       stage_valid <= grant && !clear;
       if (grant) begin
-        stage_late <= grant_late;
-        stage_lane <= grant_lane;
-        own_ok_tx  <= grant_own;
-        west_ok_tx <= west_ok_now;
-        east_ok_tx <= east_ok_now;
+        stage_late   <= grant_late;
+        stage_own    <= grant_step_own;
+        stage_corner <= grant_step_corner;
+        stage_lane   <= grant_lane;
+        own_ok_tx    <= grant_own;
+        west_ok_tx   <= west_ok_now;
+        east_ok_tx   <= east_ok_now;
       end
     end
   end
@@ -776,22 +887,23 @@ module flag_exchange
     end
   end
 
-  // message bodies
-  logic [63:0] body_north, body_south;
+  // message parts
+  logic [47:0] own_north, own_south;
+  logic [31:0] corner_north, corner_south;
   logic [31:0] body_east, body_west;
   logic [71:0] own_sent;
   logic [23:0] west_sent, east_sent;
 
   always_comb begin
-    own_sent   = own_ok_tx  ? own_tx  : '0;
-    west_sent  = west_ok_tx ? west_tx : '0;
-    east_sent  = east_ok_tx ? east_tx : '0;
-    body_north = {1'b0, east_ok_tx, west_ok_tx, own_ok_tx, east_sent[23:12],
-                  west_sent[23:12], own_sent[71:36]};
-    body_south = {1'b0, east_ok_tx, west_ok_tx, own_ok_tx, east_sent[11:0],
-                  west_sent[11:0], own_sent[35:0]};
-    body_east  = '0;
-    body_west  = '0;
+    own_sent     = own_ok_tx  ? own_tx  : '0;
+    west_sent    = west_ok_tx ? west_tx : '0;
+    east_sent    = east_ok_tx ? east_tx : '0;
+    own_north    = {11'b0, own_ok_tx, own_sent[71:36]};
+    own_south    = {11'b0, own_ok_tx, own_sent[35:0]};
+    corner_north = {6'b0, east_ok_tx, west_ok_tx, east_sent[23:12], west_sent[23:12]};
+    corner_south = {6'b0, east_ok_tx, west_ok_tx, east_sent[11:0], west_sent[11:0]};
+    body_east    = '0;
+    body_west    = '0;
     body_east[24] = own_ok_tx;
     body_west[24] = own_ok_tx;
     for (int row = 0; row < ROWS; row++)
@@ -799,70 +911,399 @@ module flag_exchange
         body_east[3*(2*row + j) +: 3] = own_sent[3*(COLS*row + COLS - 2 + j) +: 3];
         body_west[3*(2*row + j) +: 3] = own_sent[3*(COLS*row + j) +: 3];
       end
-    tx_release = '0;
-    tx_release[stage_lane] = stage_valid;
+    release_own    = '0;
+    release_corner = '0;
+    release_own[stage_lane]    = stage_valid && stage_own;
+    release_corner[stage_lane] = stage_valid && stage_corner;
     for (int l = 0; l < 4; l++) begin
-      tx_open[l]   = !tx_busy[l] && send_open[l] && !clear && !abandon[l];
-      close_now[l] = tx_held[l] && !tx_release[l] && !tx_close[l] &&
-                     (clear || (abandon[l] && !launching[l] && !(pick_kept && pick_lane == 2'(l))));
+      tx_open[l]   = !tx_busy[l] && send_open[l] && !clear && !abandon[l] && !config_start[l];
+      close_now[l] = tx_held[l] && !release_own[l] && !release_corner[l] && !tx_close[l] &&
+                     (clear || ((abandon[l] || closing[l]) && !launching[l] &&
+                                !(pick_kept && pick_lane == 2'(l))));
+      asking[l]    = send_open[l] && tx_held[l] && !launching[l] && !closing[l] && !close_now[l] &&
+                     !tx_close[l] && !(pick && pick_lane == 2'(l));
     end
   end
 
   // A close is registered to keep the accept and the ring compare off the
-  // transmitters' body registers. No request is made for the lane in the
-  // cycle of the decision or the one after, while the close is on its way.
+  // transmitters' word registers. No request is made for the lane from the
+  // cycle of the decision until the close is taken, and a close that finds
+  // a part on its way waits for it in closing.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) tx_close <= '0;
     else     tx_close <= close_now;
   end
 
+  // ==========================================================================
+  // Configuration messages
+  // ==========================================================================
+  // While the core is not running, every output is due a configuration
+  // message each 1,024 cycles. It is started once the lane is free and no
+  // event message waits to open, and opens in the next cycle, ahead of any
+  // event message that appears then. The start and the settings are
+  // registered, so the message carries the settings of the start cycle and
+  // the ring compares stay off the transmitters.
+  logic [9:0]       config_timer;
+  logic [3:0]       config_due;
+  logic [15:0]      sent_map, sent_relay, sent_class;
+  logic             sent_window;
+  logic [7:0]       sent_absent;
+  logic [3:0][63:0] config_body;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      config_timer <= '0;
+      config_due   <= '0;
+      config_start <= '0;
+      sent_map     <= '0;
+      sent_relay   <= '0;
+      sent_class   <= '0;
+      sent_window  <= 1'b0;
+      sent_absent  <= '0;
+    end else begin
+      config_timer <= config_timer + 10'd1;
+      for (int l = 0; l < 4; l++)
+        config_start[l] <= config_due[l] && !config_start[l] && !tx_busy[l] && !send_open[l] &&
+                           !running && !clear;
+      if (running) config_due <= '0;
+      else         config_due <= (config_due | {4{config_timer == '1}}) & ~config_start;
+      sent_map    <= cfg.map_deadline;
+      sent_relay  <= cfg.relay_deadline;
+      sent_class  <= cfg.class_table;
+      sent_window <= cfg.window_5x5;
+      sent_absent <= absent;
+    end
+  end
+
+  assign tx_open_config = config_start & ~{4{running}};
+
+  // last word: bit 0 WINDOW bit 0, bit 4 near, bit 5 west, bit 6 east
+  logic [3:0][2:0] config_absent;
+
+  assign config_absent[LINK_N] = {sent_absent[PART_E], sent_absent[PART_W], sent_absent[PART_N]};
+  assign config_absent[LINK_E] = {2'b00, sent_absent[PART_E]};
+  assign config_absent[LINK_S] = {sent_absent[PART_E], sent_absent[PART_W], sent_absent[PART_S]};
+  assign config_absent[LINK_W] = {2'b00, sent_absent[PART_W]};
+
+  for (genvar l = 0; l < 4; l++) begin : g_config
+    assign config_body[l] = {9'b0, config_absent[l], 3'b0, sent_window, sent_class, sent_relay,
+                             sent_map};
+  end
+
+  // ==========================================================================
+  // Lanes out
+  // ==========================================================================
   for (genvar l = 0; l < 4; l++) begin : g_tx
     localparam logic       LONG     = (l == LINK_N || l == LINK_S);
     localparam logic [3:0] TAG_TYPE = LONG ? MSG_NEIGHBOR_NS : MSG_NEIGHBOR_EW;
-    localparam int BODY_BITS = LONG ? 16 * NS_WORDS : 16 * EW_WORDS;
-    logic [BODY_BITS-1:0] body;
+    localparam int OWN_BITS = LONG ? 16 * NS_OWN_WORDS : 16 * EW_WORDS;
+    logic [OWN_BITS-1:0] own_body;
+    logic [31:0]         corner_body;
 
-    assign body = (l == LINK_N) ? BODY_BITS'(body_north) :
-                  (l == LINK_E) ? BODY_BITS'(body_east)  :
-                  (l == LINK_S) ? BODY_BITS'(body_south) : BODY_BITS'(body_west);
+    assign own_body    = (l == LINK_N) ? OWN_BITS'(own_north) :
+                         (l == LINK_E) ? OWN_BITS'(body_east) :
+                         (l == LINK_S) ? OWN_BITS'(own_south) : OWN_BITS'(body_west);
+    assign corner_body = (l == LINK_N) ? corner_north : corner_south;
 
     exchange_tx #(.LONG (LONG)) u_tx (
-      .clk          (clk),
-      .rst          (rst),
-      .open         (tx_open[l]),
-      .tag_word     ({TAG_TYPE, entry_tag[send_pointer[l][3:0]]}),
-      .release_body (tx_release[l]),
-      .close        (tx_close[l]),
-      .body         (body),
-      .busy         (tx_busy[l]),
-      .held         (tx_held[l]),
-      .pin          (neighbor_out[l])
+      .clk            (clk),
+      .rst            (rst),
+      .open           (tx_open[l]),
+      .open_config    (tx_open_config[l]),
+      .tag_word       ({TAG_TYPE, entry_tag[send_pointer[l][3:0]]}),
+      .config_body    (config_body[l]),
+      .release_own    (release_own[l]),
+      .release_corner (release_corner[l]),
+      .close          (tx_close[l]),
+      .own_body       (own_body),
+      .corner_body    (corner_body),
+      .busy           (tx_busy[l]),
+      .held           (tx_held[l]),
+      .own_waiting    (own_waiting[l]),
+      .corner_waiting (corner_waiting[l]),
+      .pin            (neighbor_out[l])
     );
+  end
+
+  // ==========================================================================
+  // Configuration agreement
+  // ==========================================================================
+  // Each lane keeps its last good configuration message and whether a
+  // message of release 1.1 came. Both go on a core reset, and while the
+  // lane is unlocked with the core not running, so that a lane reseated in
+  // a run keeps what it had.
+  logic [3:0]       config_seen, config_older, config_format;
+  logic [3:0][15:0] config_map, config_relay, config_class;
+  logic [3:0]       config_bits [4];   // east, west, near, window
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      config_seen   <= '0;
+      config_older  <= '0;
+      config_format <= '0;
+      config_map    <= '0;
+      config_relay  <= '0;
+      config_class  <= '0;
+      for (int l = 0; l < 4; l++) config_bits[l] <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        if (!neighbor_locked[l] && !running) begin
+          config_seen[l]  <= 1'b0;
+          config_older[l] <= 1'b0;
+        end else begin
+          if (older_ok[l]) config_older[l] <= 1'b1;
+          if (config_ok[l]) begin
+            config_seen[l]   <= 1'b1;
+            config_format[l] <= nbr_payload[l][11:0] == CONFIG_FORMAT;
+            config_map[l]    <= nbr_payload[l][16 +: 16];
+            config_relay[l]  <= nbr_payload[l][32 +: 16];
+            config_class[l]  <= nbr_payload[l][48 +: 16];
+            config_bits[l]   <= {nbr_payload[l][64 + 6], nbr_payload[l][64 + 5],
+                                 nbr_payload[l][64 + 4], nbr_payload[l][64]};
+          end
+        end
+      end
+    end
+  end
+
+  // compare with the own settings, then state, latch and report
+  logic [5:0]      differs [4];   // absence, class, window, relay, map, version
+  logic [7:0]      live_status [4];
+  logic [7:0]      latched_status [4];
+  logic [3:0]      latched, lane_present;
+  logic            config_error_before;
+
+  // The north and south messages name the sender's west and east
+  // neighbors, this board's corners on that side.
+  logic [3:0] absence_differs;
+
+  assign lane_present = {absent[PART_W] == 1'b0, need_south, absent[PART_E] == 1'b0, need_north};
+
+  assign absence_differs[LINK_N] = config_bits[LINK_N][1] || absent[PART_N] ||
+                                   config_bits[LINK_N][2] != absent[PART_NW] ||
+                                   config_bits[LINK_N][3] != absent[PART_NE];
+  assign absence_differs[LINK_E] = config_bits[LINK_E][1] || absent[PART_E];
+  assign absence_differs[LINK_S] = config_bits[LINK_S][1] || absent[PART_S] ||
+                                   config_bits[LINK_S][2] != absent[PART_SW] ||
+                                   config_bits[LINK_S][3] != absent[PART_SE];
+  assign absence_differs[LINK_W] = config_bits[LINK_W][1] || absent[PART_W];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int l = 0; l < 4; l++) begin
+        differs[l]        <= '0;
+        live_status[l]    <= '0;
+        latched_status[l] <= '0;
+      end
+      latched             <= '0;
+      config_status       <= '0;
+      config_error        <= 1'b0;
+      config_error_before <= 1'b0;
+    end else begin
+      for (int l = 0; l < 4; l++)
+        differs[l] <= {absence_differs[l], config_class[l] != cfg.class_table,
+                       config_bits[l][0] != cfg.window_5x5, config_relay[l] != cfg.relay_deadline,
+                       config_map[l] != cfg.map_deadline, !config_format[l]};
+
+      for (int l = 0; l < 4; l++) begin
+        if (config_older[l])      live_status[l] <= 8'd3;
+        else if (!config_seen[l]) live_status[l] <= 8'd0;
+        else if (differs[l] != '0) live_status[l] <= {differs[l], 2'd2};
+        else                      live_status[l] <= 8'd1;
+
+        if (!cfg.run_enable) begin
+          latched[l] <= 1'b0;
+        end else if (!latched[l] && live_status[l][1]) begin
+          latched[l]        <= 1'b1;
+          latched_status[l] <= live_status[l];
+        end
+        config_status[8*l +: 8] <= latched[l] ? latched_status[l] : live_status[l];
+      end
+
+      config_error <= cfg.run_enable &&
+                      (lane_present & {config_status[25], config_status[17], config_status[9],
+                                       config_status[1]}) != '0;
+      config_error_before <= config_error;
+    end
+  end
+
+  // ==========================================================================
+  // Strobe offset monitor
+  // ==========================================================================
+  // A good event message that hits a reserved event and followed two idle
+  // words or more is measured: the cycle its tag was taken less the event's
+  // accept cycle. The lanes' measurements share one pipeline, which is free
+  // because a lane measures at most once per message. Measurements on their
+  // way are dropped by a clear.
+  localparam logic [15:0] OFFSET_HIGHEST = 16'h7FFF;
+  localparam logic [15:0] OFFSET_LOWEST  = 16'h8000;
+
+  logic [3:0][TIME_BITS-1:0] tag_time, end_time, wait_time;
+  logic [3:0]                end_idle_run, waiting;
+  logic [3:0][3:0]           wait_entry;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      tag_time     <= '0;
+      end_time     <= '0;
+      end_idle_run <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        if (nbr_tag_taken[l]) tag_time[l] <= now;
+        if (nbr_end[l]) begin
+          end_time[l]     <= tag_time[l];
+          end_idle_run[l] <= nbr_idle_run[l];
+        end
+      end
+    end
+  end
+
+  // pick, read the accept time, saturate and compare, update
+  logic                 pick_valid, time_valid, compare_valid;
+  logic [1:0]           pick_which, time_lane, compare_lane;
+  logic [3:0]           pick_entry;
+  logic [TIME_BITS-1:0] pick_time, difference;
+  logic [15:0]          offset_now, offset;
+  logic [15:0]          lane_least, lane_greatest, lane_block;
+  logic [5:0]           lane_count;
+  logic                 below_least, above_greatest, below_block, block_end, block_late;
+  logic [3:0][15:0]     block_least;
+  logic [3:0][5:0]      block_count;
+  logic [1:0]           pick_next;
+
+  always_comb begin
+    pick_next = '0;
+    for (int l = 3; l >= 0; l--)
+      if (waiting[l]) pick_next = 2'(l);
+    if (difference[16] != difference[15]) offset_now = difference[16] ? OFFSET_LOWEST : OFFSET_HIGHEST;
+    else                                  offset_now = difference[15:0];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      waiting        <= '0;
+      wait_entry     <= '0;
+      wait_time      <= '0;
+      pick_valid     <= 1'b0;
+      pick_which     <= '0;
+      pick_entry     <= '0;
+      pick_time      <= '0;
+      time_valid     <= 1'b0;
+      time_lane      <= '0;
+      difference     <= '0;
+      lane_least     <= '0;
+      lane_greatest  <= '0;
+      lane_block     <= '0;
+      lane_count     <= '0;
+      compare_valid  <= 1'b0;
+      compare_lane   <= '0;
+      offset         <= '0;
+      below_least    <= 1'b0;
+      above_greatest <= 1'b0;
+      below_block    <= 1'b0;
+      block_end      <= 1'b0;
+      block_late     <= 1'b0;
+    end else begin
+      pick_valid <= waiting != '0 && !monitor_clear;
+      if (waiting != '0) begin
+        waiting[pick_next] <= 1'b0;
+        pick_which         <= pick_next;
+        pick_entry         <= wait_entry[pick_next];
+        pick_time          <= wait_time[pick_next];
+      end
+      for (int l = 0; l < 4; l++)
+        if (hit[l + 2] && end_idle_run[l]) begin
+          waiting[l]    <= 1'b1;
+          wait_entry[l] <= hit_entry[l + 2];
+          wait_time[l]  <= end_time[l];
+        end
+      if (monitor_clear) waiting <= '0;
+
+      time_valid    <= pick_valid && !monitor_clear;
+      time_lane     <= pick_which;
+      difference    <= pick_time - entry_time[pick_entry];
+      lane_least    <= offset_least[pick_which];
+      lane_greatest <= offset_greatest[pick_which];
+      lane_block    <= block_least[pick_which];
+      lane_count    <= block_count[pick_which];
+
+      compare_valid  <= time_valid && !monitor_clear;
+      compare_lane   <= time_lane;
+      offset         <= offset_now;
+      below_least    <= $signed(offset_now) < $signed(lane_least);
+      above_greatest <= $signed(offset_now) > $signed(lane_greatest);
+      below_block    <= $signed(offset_now) < $signed(lane_block);
+      block_end      <= lane_count == 6'd63;
+      block_late     <= $signed(offset_now) > $signed(cfg.offset_limit) &&
+                        $signed(lane_block) > $signed(cfg.offset_limit);
+    end
+  end
+
+  // A clear wins over an update in the same cycle.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      offset_least    <= {4{OFFSET_HIGHEST}};
+      offset_greatest <= {4{OFFSET_LOWEST}};
+      block_least     <= {4{OFFSET_HIGHEST}};
+      block_count     <= '0;
+      offset_late     <= '0;
+    end else if (monitor_clear) begin
+      offset_least    <= {4{OFFSET_HIGHEST}};
+      offset_greatest <= {4{OFFSET_LOWEST}};
+      block_least     <= {4{OFFSET_HIGHEST}};
+      block_count     <= '0;
+      offset_late     <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++)
+        if (compare_valid && compare_lane == 2'(l)) begin
+          if (below_least)    offset_least[l]    <= offset;
+          if (above_greatest) offset_greatest[l] <= offset;
+          if (block_end) begin
+            block_count[l] <= '0;
+            block_least[l] <= OFFSET_HIGHEST;
+            offset_late[l] <= block_late;
+          end else begin
+            block_count[l] <= block_count[l] + 6'd1;
+            if (below_block) block_least[l] <= offset;
+          end
+        end
+    end
   end
 
   // ==========================================================================
   // Counter pulses
   // ==========================================================================
-  logic [15:0][2:0] count_events;
-  logic [4:0]       locked_before;
+  logic [COUNTERS-1:0][2:0] count_events;
+  logic [4:0]               locked_before;
+  logic [3:0]               held_before, late_sent;
 
   // The lane events come from deep decision logic, so they are counted a
   // cycle later, hits as they are stored.
   logic [5:0] stale_seen, late_seen;
   logic       flag_bad_seen;
-  logic [3:0] nbr_bad_seen;
+  logic [3:0] nbr_bad_seen, config_seen_now, older_seen_now;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      stale_seen    <= '0;
-      late_seen     <= '0;
-      flag_bad_seen <= 1'b0;
-      nbr_bad_seen  <= '0;
+      stale_seen      <= '0;
+      late_seen       <= '0;
+      flag_bad_seen   <= 1'b0;
+      nbr_bad_seen    <= '0;
+      config_seen_now <= '0;
+      older_seen_now  <= '0;
+      held_before     <= '0;
+      late_sent       <= '0;
     end else begin
-      stale_seen    <= drop_stale;
-      late_seen     <= drop_late;
-      flag_bad_seen <= flag_bad;
-      nbr_bad_seen  <= nbr_bad;
+      stale_seen      <= drop_stale;
+      late_seen       <= drop_late;
+      flag_bad_seen   <= flag_bad;
+      nbr_bad_seen    <= nbr_bad;
+      config_seen_now <= config_ok;
+      older_seen_now  <= older_ok;
+      held_before     <= tx_held;
+      for (int l = 0; l < 4; l++)
+        if (tx_open[l])                                   late_sent[l] <= 1'b0;
+        else if (stage_valid && stage_late && stage_lane == 2'(l)) late_sent[l] <= 1'b1;
     end
   end
 
@@ -885,22 +1326,30 @@ module flag_exchange
     count_events[CNT_OWN_MISS]   = 3'(map_valid && map_status[0]);
     count_events[CNT_PART_MISS]  = 3'(map_valid && map_status[9:2] != '0);
     count_events[CNT_PRIM_MISS]  = 3'(prim_report_valid && !report_present);
-    count_events[CNT_SENT]       = 3'(|(tx_release | tx_close));
-    count_events[CNT_RELAY_LATE] = 3'(stage_valid && stage_late);
+    count_events[CNT_RELAY_LATE] = 3'(stage_valid && stage_late && !late_sent[stage_lane]);
+    count_events[CNT_OFFSET]     = 3'(compare_valid && block_end && block_late && !monitor_clear);
+    count_events[CNT_DIFFERS]    = 3'(config_error && !config_error_before);
     for (int i = 0; i < 5; i++)
       count_events[CNT_LOCK_LOST] = count_events[CNT_LOCK_LOST] +
                                     3'(locked_before[i] && !lane_locked[i + 1]);
-    for (int l = 0; l < 4; l++)
-      count_events[CNT_ABANDONED] = count_events[CNT_ABANDONED] + 3'(abandon[l]);
+    for (int l = 0; l < 4; l++) begin
+      count_events[CNT_SENT]       = count_events[CNT_SENT] + 3'(held_before[l] && !tx_held[l]);
+      count_events[CNT_ABANDONED]  = count_events[CNT_ABANDONED] + 3'(abandon[l]);
+      count_events[CNT_CONFIG_IN]  = count_events[CNT_CONFIG_IN] + 3'(config_seen_now[l]);
+      count_events[CNT_CONFIG_OUT] = count_events[CNT_CONFIG_OUT] + 3'(tx_open_config[l]);
+      count_events[CNT_OLDER]      = count_events[CNT_OLDER] + 3'(older_seen_now[l]);
+    end
   end
 
   // Several lanes can report to one counter in the same cycle, so those
   // counters keep a short backlog and pulse once per cycle until it is empty.
-  localparam logic [15:0] SHARED = (16'd1 << CNT_NEIGHBOR) | (16'd1 << CNT_BAD) |
-                                   (16'd1 << CNT_STALE) | (16'd1 << CNT_LATE) |
-                                   (16'd1 << CNT_LOCK_LOST) | (16'd1 << CNT_ABANDONED);
-  logic [15:0][3:0] backlog;
-  logic [15:0][2:0] counted;
+  localparam logic [COUNTERS-1:0] SHARED =
+    (COUNTERS'(1) << CNT_NEIGHBOR) | (COUNTERS'(1) << CNT_BAD) | (COUNTERS'(1) << CNT_STALE) |
+    (COUNTERS'(1) << CNT_LATE) | (COUNTERS'(1) << CNT_SENT) | (COUNTERS'(1) << CNT_LOCK_LOST) |
+    (COUNTERS'(1) << CNT_ABANDONED) | (COUNTERS'(1) << CNT_CONFIG_IN) |
+    (COUNTERS'(1) << CNT_CONFIG_OUT) | (COUNTERS'(1) << CNT_OLDER);
+  logic [COUNTERS-1:0][3:0] backlog;
+  logic [COUNTERS-1:0][2:0] counted;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -911,7 +1360,7 @@ module flag_exchange
     end else begin
       locked_before <= lane_locked[5:1];
       counted       <= count_events;
-      for (int c = 0; c < 16; c++) begin
+      for (int c = 0; c < COUNTERS; c++) begin
         count_pulse[c] <= backlog[c] != '0 || counted[c] != '0;
         if (SHARED[c] && (backlog[c] != '0 || counted[c] != '0))
           backlog[c] <= backlog[c] + 4'(counted[c]) - 4'd1;
@@ -940,21 +1389,28 @@ module flag_exchange
            passed(order_seen[i], grant_pointer))))
         $error("flag_exchange: store entry %0d of lane %0d read as present while written",
                read_entry, i);
+    for (int l = 0; l < 4; l++)
+      if (checking && (release_own[l] || release_corner[l]) && !launching[l])
+        $error("flag_exchange: part of lane %0d released with no pick", l);
   end
 
-  // A message's payload must hold still until its hit is stored.
-  logic [4:0][95:0] payload_before;
+  // A message's payload words must hold still until its hit is stored. The
+  // tag is held by the lane's event order.
+  logic [4:0][79:0] payload_before;
+  logic [4:0][79:0] payload_now;
   logic [4:0]       payload_used;
 
   always_comb begin
+    payload_now[0] = flag_payload[16 +: 80];
+    for (int l = 0; l < 4; l++) payload_now[l + 1] = nbr_payload[l][16 +: 80];
     payload_used = {order_busy[5:2] | stored[5:2],
                     order_busy[1] | order_busy[0] | stored[1] | stored[0]};
   end
 
   always_ff @(posedge clk) begin
-    payload_before <= lane_payload;
+    payload_before <= payload_now;
     for (int l = 0; l < 5; l++)
-      if (checking && !clear && payload_used[l] && lane_payload[l] != payload_before[l])
+      if (checking && !clear && payload_used[l] && payload_now[l] != payload_before[l])
         $error("flag_exchange: payload of lane %0d changed before its message was stored", l);
   end
 `endif

@@ -19,7 +19,7 @@ endmodule
 module flag_exchange_ooc (
   input          clk_core,
   input          rst_core,
-  input  [365:0] cfg,
+  input  [305:0] cfg,
   input          us_tick,
   input          ev_accept,
   input  [23:0]  ev_number,
@@ -38,7 +38,14 @@ module flag_exchange_ooc (
   output [15:0]  prim_rd_data,
   output         flag_locked,
   output [3:0]   neighbor_locked,
-  output [15:0]  count_pulse
+  input          running,
+  input          monitor_clear,
+  output [31:0]  config_status,
+  output         config_error,
+  output [63:0]  offset_least,
+  output [63:0]  offset_greatest,
+  output [3:0]   offset_late,
+  output [20:0]  count_pulse
 );
 
   wire       flag_lane;
@@ -85,6 +92,13 @@ module flag_exchange_ooc (
     .prim_rd_data    (prim_rd_data),
     .flag_locked     (flag_locked),
     .neighbor_locked (neighbor_locked),
+    .running         (running),
+    .monitor_clear   (monitor_clear),
+    .config_status   (config_status),
+    .config_error    (config_error),
+    .offset_least    (offset_least),
+    .offset_greatest (offset_greatest),
+    .offset_late     (offset_late),
     .count_pulse     (count_pulse)
   );
 
