@@ -31,7 +31,7 @@ module exchange_framer
   // ==========================================================================
   // Lane
   // ==========================================================================
-  logic        word_valid, code_error;
+  logic        word_valid, code_error, is_sof, is_eof, is_idle, is_data;
   logic [15:0] word;
   logic [1:0]  kflag;
 
@@ -43,18 +43,15 @@ module exchange_framer
     .word       (word),
     .kflag      (kflag),
     .code_error (code_error),
+    .word_idle  (is_idle),
+    .word_sof   (is_sof),
+    .word_eof   (is_eof),
     .locked     (locked)
   );
 
-  // ==========================================================================
-  // Word classes
-  // ==========================================================================
-  logic is_sof, is_eof, is_data, is_idle;
-
-  assign is_sof  = (word == WORD_SOF) && (kflag == KFLAG_SOF) && !code_error;
-  assign is_eof  = (word == WORD_EOF) && (kflag == KFLAG_EOF) && !code_error;
+  // The lane flags clean idle, start and end words, so a message's end is a
+  // couple of LUTs from the lane's registers.
   assign is_data = (kflag == 2'b00) || code_error;
-  assign is_idle = (word == WORD_IDLE) && (kflag == KFLAG_IDLE) && !code_error;
 
   // ==========================================================================
   // Message state

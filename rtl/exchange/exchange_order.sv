@@ -55,11 +55,10 @@ module exchange_order #(
   // follows msg_tag between walks, so the first comparison is made in the
   // cycle of the message's end. A walk of up to sixteen entries ends well
   // inside the 40 cycles before the lane can deliver its next payload.
-  logic        walking, good, judged, judge;
+  logic        walking, good, judged;
   logic [11:0] tag;
 
-  assign busy  = walking;
-  assign judge = walking ? !judged : msg_valid;
+  assign busy = walking;
 
   // ==========================================================================
   // Position of the tag against the pointer and the newest entry
@@ -165,15 +164,17 @@ module exchange_order #(
       judged  <= 1'b0;
       pointer <= '0;
     end else begin
-      if (!walking) tag <= msg_tag;
-      if (msg_valid && !walking) begin
-        walking <= 1'b1;
+      // Between walks the comparison is made every cycle and kept only
+      // for a message, so msg_valid reaches no enable.
+      if (!walking) begin
+        tag     <= msg_tag;
         good    <= msg_good;
+        walking <= msg_valid;
       end
 
       // judge, unless the pointer or the ring moves under the comparison
-      if (judge) begin
-        judged        <= !blocked && !alloc;
+      if (!walking || !judged) begin
+        judged        <= (walking || msg_valid) && !blocked && !alloc;
         was_open      <= open;
         was_equal     <= equal;
         was_newer     <= newer;

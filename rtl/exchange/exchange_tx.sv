@@ -112,12 +112,16 @@ module exchange_tx
       if (take_own)    own_waiting    <= 1'b0;
       if (take_corner) corner_waiting <= 1'b0;
       if (word_ready)  gap            <= 1'b0;
+
+      // The tag follows the caller's while idle, which keeps the open off
+      // sixteen enables.
+      if (state == TX_IDLE) tag_held <= tag_word;
+
       case (state)
         TX_IDLE:
           if (open && !gap) begin
             state          <= TX_SOF;
             is_config      <= 1'b0;
-            tag_held       <= tag_word;
             own_waiting    <= 1'b1;
             corner_waiting <= LONG;
           end else if (open_config && !gap) begin

@@ -757,13 +757,32 @@ module flag_exchange
   logic        pick, pick_kept, pick_final, picked, grant, grant_late;
   logic        grant_step_own, grant_step_corner;
 
+  // The decisions a lane waits for are registered from the event orders'
+  // pointers, which move a cycle ahead of order_seen, so the flags agree
+  // with what the map sees. A flag is a cycle stale only after its lane's
+  // pointer moves, while the lane sends or closes and makes no request. The
+  // lane's open is registered too and may come a cycle late.
+  logic [3:0] send_ready;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      send_ready   <= '0;
+      own_ready    <= '0;
+      corner_ready <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        send_ready[l]   <= send_pointer[l] != tail;
+        own_ready[l]    <= passed(order_pointer[0], send_pointer[l]);
+        corner_ready[l] <= (passed(order_pointer[5], send_pointer[l]) || absent[PART_W]) &&
+                           (passed(order_pointer[3], send_pointer[l]) || absent[PART_E]);
+      end
+    end
+  end
+
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       send_open[l]    = send_pointer[l] != tail;
       send_due[l]     = passed(deadline_scan[DUE_RELAY], send_pointer[l]);
-      own_ready[l]    = passed(order_seen[0], send_pointer[l]);
-      corner_ready[l] = (passed(order_seen[5], send_pointer[l]) || absent[PART_W]) &&
-                        (passed(order_seen[3], send_pointer[l]) || absent[PART_E]);
       own_go[l]       = own_waiting[l] && (own_ready[l] || send_due[l]);
       corner_go[l]    = corner_waiting[l] &&
                         (send_due[l] || (corner_ready[l] && (!own_waiting[l] || own_go[l])));
@@ -804,7 +823,8 @@ module flag_exchange
       grant_step_corner <= 1'b0;
     end else begin
       for (int l = 0; l < 4; l++)
-        closing[l] <= tx_held[l] && !close_now[l] && !tx_close[l] && (closing[l] || abandon[l] || clear);
+        closing[l] <= (tx_held[l] || tx_open[l]) && !close_now[l] && !tx_close[l] &&
+                      (closing[l] || abandon[l] || clear);
 
       if (clear) begin
         for (int l = 0; l < 4; l++) send_pointer[l] <= '0;
@@ -916,11 +936,11 @@ module flag_exchange
     release_own[stage_lane]    = stage_valid && stage_own;
     release_corner[stage_lane] = stage_valid && stage_corner;
     for (int l = 0; l < 4; l++) begin
-      tx_open[l]   = !tx_busy[l] && send_open[l] && !clear && !abandon[l] && !config_start[l];
+      tx_open[l]   = !tx_busy[l] && send_ready[l] && !clear && !config_start[l];
       close_now[l] = tx_held[l] && !release_own[l] && !release_corner[l] && !tx_close[l] &&
                      (clear || ((abandon[l] || closing[l]) && !launching[l] &&
                                 !(pick_kept && pick_lane == 2'(l))));
-      asking[l]    = send_open[l] && tx_held[l] && !launching[l] && !closing[l] && !close_now[l] &&
+      asking[l]    = tx_held[l] && !launching[l] && !closing[l] && !abandon[l] && !clear &&
                      !tx_close[l] && !(pick && pick_lane == 2'(l));
     end
   end
@@ -928,7 +948,8 @@ module flag_exchange
   // A close is registered to keep the accept and the ring compare off the
   // transmitters' word registers. No request is made for the lane from the
   // cycle of the decision until the close is taken, and a close that finds
-  // a part on its way waits for it in closing.
+  // a part on its way waits for it in closing, as does a message opened in
+  // the cycle its entry is overwritten.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) tx_close <= '0;
     else     tx_close <= close_now;
@@ -1158,14 +1179,15 @@ module flag_exchange
     end
   end
 
-  // pick, read the accept time, saturate and compare, update
-  logic                 pick_valid, time_valid, compare_valid;
-  logic [1:0]           pick_which, time_lane, compare_lane;
+  // pick, read the accept time, saturate, compare, update
+  logic                 pick_valid, time_valid, offset_valid, compare_valid;
+  logic [1:0]           pick_which, time_lane, offset_lane, compare_lane;
   logic [3:0]           pick_entry;
   logic [TIME_BITS-1:0] pick_time, difference;
-  logic [15:0]          offset_now, offset;
+  logic [15:0]          offset_now, offset, compare_offset;
   logic [15:0]          lane_least, lane_greatest, lane_block;
-  logic [5:0]           lane_count;
+  logic [15:0]          offset_least_lane, offset_greatest_lane, offset_block;
+  logic [5:0]           lane_count, offset_count;
   logic                 below_least, above_greatest, below_block, block_end, block_late;
   logic [3:0][15:0]     block_least;
   logic [3:0][5:0]      block_count;
@@ -1195,9 +1217,16 @@ module flag_exchange
       lane_greatest  <= '0;
       lane_block     <= '0;
       lane_count     <= '0;
+      offset_valid   <= 1'b0;
+      offset_lane    <= '0;
+      offset         <= '0;
+      offset_least_lane    <= '0;
+      offset_greatest_lane <= '0;
+      offset_block   <= '0;
+      offset_count   <= '0;
       compare_valid  <= 1'b0;
       compare_lane   <= '0;
-      offset         <= '0;
+      compare_offset <= '0;
       below_least    <= 1'b0;
       above_greatest <= 1'b0;
       below_block    <= 1'b0;
@@ -1227,15 +1256,23 @@ module flag_exchange
       lane_block    <= block_least[pick_which];
       lane_count    <= block_count[pick_which];
 
-      compare_valid  <= time_valid && !monitor_clear;
-      compare_lane   <= time_lane;
-      offset         <= offset_now;
-      below_least    <= $signed(offset_now) < $signed(lane_least);
-      above_greatest <= $signed(offset_now) > $signed(lane_greatest);
-      below_block    <= $signed(offset_now) < $signed(lane_block);
-      block_end      <= lane_count == 6'd63;
-      block_late     <= $signed(offset_now) > $signed(cfg.offset_limit) &&
-                        $signed(lane_block) > $signed(cfg.offset_limit);
+      offset_valid  <= time_valid && !monitor_clear;
+      offset_lane   <= time_lane;
+      offset        <= offset_now;
+      offset_least_lane    <= lane_least;
+      offset_greatest_lane <= lane_greatest;
+      offset_block  <= lane_block;
+      offset_count  <= lane_count;
+
+      compare_valid  <= offset_valid && !monitor_clear;
+      compare_lane   <= offset_lane;
+      compare_offset <= offset;
+      below_least    <= $signed(offset) < $signed(offset_least_lane);
+      above_greatest <= $signed(offset) > $signed(offset_greatest_lane);
+      below_block    <= $signed(offset) < $signed(offset_block);
+      block_end      <= offset_count == 6'd63;
+      block_late     <= $signed(offset) > $signed(cfg.offset_limit) &&
+                        $signed(offset_block) > $signed(cfg.offset_limit);
     end
   end
 
@@ -1256,15 +1293,15 @@ module flag_exchange
     end else begin
       for (int l = 0; l < 4; l++)
         if (compare_valid && compare_lane == 2'(l)) begin
-          if (below_least)    offset_least[l]    <= offset;
-          if (above_greatest) offset_greatest[l] <= offset;
+          if (below_least)    offset_least[l]    <= compare_offset;
+          if (above_greatest) offset_greatest[l] <= compare_offset;
           if (block_end) begin
             block_count[l] <= '0;
             block_least[l] <= OFFSET_HIGHEST;
             offset_late[l] <= block_late;
           end else begin
             block_count[l] <= block_count[l] + 6'd1;
-            if (below_block) block_least[l] <= offset;
+            if (below_block) block_least[l] <= compare_offset;
           end
         end
     end

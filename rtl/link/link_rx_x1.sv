@@ -12,6 +12,9 @@ module link_rx_x1 #(
   output logic [15:0] word,
   output logic [1:0]  kflag,
   output logic        code_error,
+  output logic        word_idle,
+  output logic        word_sof,
+  output logic        word_eof,
   output logic        locked
 );
 
@@ -62,6 +65,7 @@ module link_rx_x1 #(
   // ==========================================================================
   logic        char_valid, char_error, char_comma, lock_enable;
   logic        assembled_valid, assembled_error, link_locked;
+  logic        assembled_idle, assembled_sof, assembled_eof;
   logic [15:0] assembled_word;
   logic [1:0]  assembled_kflag;
   logic [9:0]  table_code;
@@ -90,9 +94,9 @@ module link_rx_x1 #(
     .word        (assembled_word),
     .kflag       (assembled_kflag),
     .word_error  (assembled_error),
-    .word_idle   (),
-    .word_sof    (),
-    .word_eof    (),
+    .word_idle   (assembled_idle),
+    .word_sof    (assembled_sof),
+    .word_eof    (assembled_eof),
     .locked      (link_locked)
   );
 
@@ -126,12 +130,18 @@ module link_rx_x1 #(
       word       <= '0;
       kflag      <= '0;
       code_error <= 1'b0;
+      word_idle  <= 1'b0;
+      word_sof   <= 1'b0;
+      word_eof   <= 1'b0;
       locked     <= 1'b0;
     end else begin
       word_valid <= assembled_valid & link_locked;
       word       <= assembled_word;
       kflag      <= assembled_kflag;
       code_error <= assembled_valid & link_locked & assembled_error;
+      word_idle  <= assembled_idle;
+      word_sof   <= assembled_sof;
+      word_eof   <= assembled_eof;
       locked     <= link_locked;
     end
   end
