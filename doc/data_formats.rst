@@ -24,40 +24,63 @@ SOF        0xF7FB      K23.7 K27.7           First word of a message
 EOF        0xFDF7      K29.7 K23.7           Last word of a message
 =========  ==========  ====================  ================================
 
-A message is SOF, its payload words, two CRC words and EOF. The CRC is the
-CRC-32 of IEEE 802.3 (polynomial 0x04C11DB7, reflected, initial value
-0xFFFFFFFF, final XOR 0xFFFFFFFF) over the payload bytes in lane order, that
-is high byte of each word first. It equals ``zlib.crc32`` of those bytes. The
-first CRC word holds bits 31 to 16 and the second bits 15 to 0.
+A message is SOF, its payload words, its CRC and EOF. Both CRCs are computed
+over the payload bytes in lane order, that is high byte of each word first,
+tag or header word 0 included.
+
+- Messages on the frame lanes and the tower-flag lane carry the CRC-32 of
+  IEEE 802.3 (polynomial 0x04C11DB7, reflected, initial value 0xFFFFFFFF,
+  final XOR 0xFFFFFFFF) in two words. It equals ``zlib.crc32`` of the bytes.
+  The first CRC word holds bits 31 to 16 and the second bits 15 to 0.
+- Messages on the neighbor lanes carry CRC-16/CCITT-FALSE (polynomial
+  0x1021, initial value 0xFFFF, not reflected, no final XOR) in one word,
+  sent as computed. It equals ``binascii.crc_hqx(bytes, 0xFFFF)``.
+
+The frame and tower-flag lanes keep CRC-32 because their senders are other
+systems. CRC-16 keeps a Hamming distance of 4 over the at most 6 words that a
+neighbor message covers.
 
 An idle word inside a message is a stall of the sender and is skipped, so
 a message may arrive with gaps. A message is bad when a character has a code
 or disparity error, a K character other than those of SOF, EOF and idle
 appears inside it, its length differs from its type's length, or its CRC
 does not match. A bad message is dropped whole. A SOF inside a message ends
-it as bad and starts the next one.
+it as bad and starts the next one. A message is decided at its EOF. The
+neighbor lanes refuse the message types of release 1.1 without counting them
+as bad (section 5.4).
 A receiver is locked after 128 consecutive words without a character error,
 at least one of them an idle, and unlocked after 4 code errors within 256
 characters. A sender puts at least one idle word between two messages.
 
 The first payload word of every message except a frame is a tag,
-``{type[3:0], event[11:0]}``, with the low 12 bits of the event number.
+``{type[3:0], event[11:0]}``, with the low 12 bits of the event number. The
+configuration message carries its format version in place of the event
+number (section 5.3). The message types are listed below, with the payload
+words counted from the tag (or header word 0) and without the CRC.
 
-=====  ========================  ========================  ==================
-Type   Message                   Lane                      Payload words
-=====  ========================  ========================  ==================
-0x1    Frame (header word 0)     Frame lane                254
-0x2    Flags                     Tower-flag lane           6
-0x3    Primitives                Tower-flag lane           5
-0x4    Neighbor east or west     Neighbor lane             3
-0x5    Neighbor north or south   Neighbor lane             5
-=====  ========================  ========================  ==================
+=====  ==========================  ===============  =======  ======  ========
+Type   Message                     Lane             Payload  CRC     Words on
+                                                    words            the lane
+=====  ==========================  ===============  =======  ======  ========
+0x1    Frame (header word 0)       Frame lane       254      CRC-32  258
+0x2    Flags                       Tower-flag lane  6        CRC-32  10
+0x3    Primitives                  Tower-flag lane  5        CRC-32  9
+0x6    Configuration               Neighbor lane    5        CRC-16  8
+0x8    Neighbor east or west       Neighbor lane    3        CRC-16  6
+0x9    Neighbor north or south     Neighbor lane    6        CRC-16  9
+0x4    Release 1.1 east or west    Neighbor lane    3        CRC-32  7
+0x5    Release 1.1 north or south  Neighbor lane    5        CRC-32  9
+=====  ==========================  ===============  =======  ======  ========
 
-Every lane carries exactly one message of each kind for every event, in
-event order. The tower-flag lane sends, for each event, one flags message
+A board of release 1.2 never sends types 0x4 and 0x5 and refuses them when
+received (section 5.4). Every other type code is unused.
+
+Every lane carries exactly one event message of each kind for every event,
+in event order. The tower-flag lane sends, for each event, one flags message
 and six primitives messages. A flags message that is ready waits only for
 the message in progress, so it goes before any primitives message that has
-not started.
+not started. Configuration messages belong to no event and are sent only
+while the core is not running (ardeer-srp Specification, section 2.3).
 
 2 Tile Geometry
 ===============
@@ -137,36 +160,112 @@ long.
 5 Neighbor Lanes
 ================
 
-The neighbor lanes run at 240 Mb/s in both directions.
+The neighbor lanes run at 240 Mb/s in both directions. Each outgoing lane
+carries the event messages of its side (sections 5.1 and 5.2) and, while the
+core is not running, configuration messages (section 5.3).
 
-An east or west message has a tag of type 0x4 and two payload words that
-form a 32-bit vector ``p``, word 0 holding ``p[15:0]``. The sender's two
-edge columns nearest the receiver go in ``p[23:0]``. Tower ``(row, j)``,
-where ``j`` is 0 for the more western of the two columns, is at bit
-``3(2 row + j)``. Bit 24 is the valid bit of the sender's own flags. On the
-lane the message is 7 words long.
+5.1 East and West Messages
+--------------------------
 
-A north or south message has a tag of type 0x5 and four payload words that
-form a 64-bit vector ``p``. It carries the sender's two edge rows nearest
-the receiver and the two corners that the sender relays from its west and
-east neighbors. Row index ``i`` is 0 for the more southern row of a pair.
+An east or west message has a tag of type 0x8 and two payload words that
+form a 32-bit vector ``p``, payload word ``k`` after the tag holding
+``p[16k+15:16k]``. The sender's two edge columns nearest the receiver go in
+``p[23:0]``. Tower ``(row, j)``, where ``j`` is 0 for the more western of the
+two columns, is at bit ``3(2 row + j)``. Bit 24 is the valid bit of the
+sender's own flags and bits 31 to 25 are zero. On the lane the message is 6
+words long.
+
+5.2 North and South Messages
+----------------------------
+
+A north or south message has a tag of type 0x9 and five payload words that
+form an 80-bit vector ``p``, payload word ``k`` (k = 0 to 4) after the tag
+holding ``p[16k+15:16k]``. It carries the sender's two edge rows nearest the
+receiver and the two corners that the sender relays from its west and east
+neighbors. Row index ``i`` is 0 for the more southern row of a pair, and
+column index ``j`` is 0 for the more western column of a corner. The layout
+of ``p`` is listed below.
 
 ==========  =====================================================  =========
 Bits        Contents                                               Towers
 ==========  =====================================================  =========
 35..0       Own edge rows, tower ``(i, col)`` at ``3(6i + col)``   12
-47..36      West corner, tower ``(i, j)`` at ``36 + 3(2i + j)``    4
-59..48      East corner, tower ``(i, j)`` at ``48 + 3(2i + j)``    4
-60          Own part valid
-61          West corner valid
-62          East corner valid
-63          Zero
+36          Own part valid
+47..37      Zero
+59..48      West corner, tower ``(i, j)`` at ``48 + 3(2i + j)``    4
+71..60      East corner, tower ``(i, j)`` at ``60 + 3(2i + j)``    4
+72          West corner valid
+73          East corner valid
+79..74      Zero
 ==========  =====================================================  =========
 
-The west corner is the part of the sender's west neighbor that lies in the
-two rows being sent, taken from that neighbor's east message to the sender.
-The east corner is taken likewise from the east neighbor's west message.
-On the lane the message is 9 words long.
+Payload words 0 to 2 hold the own part and words 3 and 4 the corners, so the
+sender can send the own rows before the corners are decided (ardeer-srp
+Specification, section 2.3). The west corner is the part of the sender's
+west neighbor that lies in the two rows being sent, taken from that
+neighbor's east message to the sender. The east corner is taken likewise
+from the east neighbor's west message. On the lane the message is 9 words
+long.
+
+5.3 Configuration Message
+-------------------------
+
+A configuration message holds the settings that neighboring boards must
+share. Its tag is ``{4'h6, version[11:0]}`` with the format version 0x001,
+so the tag reads 0x6001. Its words are listed below. The values are those of
+the sender's registers when the message opens. On the lane the message is 8
+words long.
+
+======  ======================================================================
+Word    Contents
+======  ======================================================================
+0       Tag, 0x6001
+1       MAP_DEADLINE, bits 15 to 0
+2       RELAY_DEADLINE, bits 15 to 0
+3       CLASS_TABLE, bits 15 to 0
+4       Bit 0 WINDOW bit 0, bit 4 ``near``, bit 5 ``west``, bit 6 ``east``,
+        other bits zero
+======  ======================================================================
+
+The three absence bits are taken from the sender's NEIGHBOR_ABSENT as listed
+below. ``near`` tells whether the sender takes the receiver as absent. On the
+north and south outputs ``west`` and ``east`` carry the sender's absent bits
+of its west and east neighbors, because the receiver takes those neighbors'
+flags as its corners through the sender.
+
+======  ==================  ==================  ==================
+Output  ``near``            ``west``            ``east``
+======  ==================  ==================  ==================
+North   Absent bit of N     Absent bit of W     Absent bit of E
+East    Absent bit of E     0                   0
+South   Absent bit of S     Absent bit of W     Absent bit of E
+West    Absent bit of W     0                   0
+======  ==================  ==================  ==================
+
+5.4 Receive Decode
+------------------
+
+Each neighbor input has a framer of its own that counts the words between SOF
+and EOF, tag and CRC included. A message is sorted at its EOF by its type and
+that count as listed below. A message with a code or disparity error or a
+stray K character (section 1) is bad whatever its type.
+
+======  ===========  ========  =================================================
+Type    Words        Check     Taken as
+        between SOF
+        and EOF
+======  ===========  ========  =================================================
+0x8     4            CRC-16    East or west event message
+0x9     7            CRC-16    North or south event message
+0x6     6            CRC-16    Configuration message
+0x4     5            None      Release 1.1 message, not counted as bad
+0x5     7            None      Release 1.1 message, not counted as bad
+======  ===========  ========  =================================================
+
+Any other message is bad, including one of types 0x8, 0x9 or 0x6 with a wrong
+length or a CRC-16 that does not match. The CRC-32 of a release 1.1 message
+is not checked. What the board does with each kind is given in the ardeer-srp
+Specification, sections 2.2, 2.3 and 2.7.
 
 6 Readout Map
 =============
@@ -189,11 +288,13 @@ input is known missing when its lane is unlocked, its message for the event
 was bad, a message of a later event arrived on the same lane, or the part's
 valid bit is cleared.
 
-A board sends its east and west messages as soon as its own flags are
-present or known missing, and at the latest at RELAY_DEADLINE. Its north and
-south messages go when the own flags and the relayed corners are each
-present or known missing, and at the latest at RELAY_DEADLINE. A part that
-is not present when the message goes is sent with its valid bit cleared.
+A board sends the body of its east and west messages as soon as its own
+flags are present or known missing. Its north and south messages go in two
+steps, the own rows (payload words 0 to 2) as soon as the own flags are
+present or known missing, and the corners, the CRC and the EOF once both
+relayed corners are present, known missing or absent. Every step goes at the
+latest at RELAY_DEADLINE. A part that is not present when its step goes is
+sent with its valid bit cleared.
 
 7 Zero Suppression
 ==================
@@ -305,7 +406,7 @@ are in the core domain and are reached through the register bridge.
 Address  Name              Mode  Contents
 =======  ================  ====  =========================================
 0x0000   ID                RO    0x41524453
-0x0001   VERSION           RO    0x00010001
+0x0001   VERSION           RO    0x00010002
 0x0002   RESET_CONTROL     WO    Pulses: bit 0 core reset, bit 1 clear
                                  system counters
 0x0003   CLOCK_STATUS      RO    Bit 0 core PLL lock, 1 system PLL lock,
@@ -340,7 +441,9 @@ Address  Name              Mode  Contents
 0x1009   PRIM_TIMEOUT      CFG   Microseconds, default 100
 0x100A   WINDOW            CFG   Bit 0 selects 5 x 5
 0x100B   GROUP_RESET       WO    Pulses: bits 3..0 reset lane groups 0 to
-                                 3, bit 4 clears core counters
+                                 3, bit 4 clears core counters, bit 5
+                                 clears the strobe offset monitor
+0x100C   OFFSET_LIMIT      CFG   Bits 15..0, signed core cycles
 0x1018+  WEIGHT            CFG   Ten signed 16-bit weights, sample 0 to 9
 0x1040   STATUS            RO    Bits 4..0 outstanding events, 8 warning,
                                  9 busy, 10 out of sync, 11 error, 12
@@ -349,8 +452,14 @@ Address  Name              Mode  Contents
 0x1042   FRAME_LOCKED      RO    Bits 23..0, frame lanes locked
 0x1043   LINK_STATUS       RO    Bit 0 flag lane locked, 4..1 neighbor
                                  lanes in locked
+0x1044   CONFIG_STATUS     RO    One byte per neighbor lane, configuration
+                                 state and differing fields
+0x1045   OFFSET_STATUS     RO    Bits 3..0, late bit per neighbor lane
+0x1048+  OFFSET_RANGE      RO    Least and greatest strobe offset per
+                                 neighbor lane, signed
 0x1050+  CORE_COUNTERS     RO    48 core-domain counters: 0 to 7 core
-                                 control, 8 to 23 exchange, 24 to 39 readout
+                                 control, 8 to 23 exchange, 24 to 39
+                                 readout, 40 to 44 exchange
 0x1100+  LANE_FRAMES       RO    Good frames per lane
 0x1120+  LANE_ERRORS       RO    Bad frames per lane
 0x2000+  THRESHOLD_TABLE   CFG   Signed threshold of crystal c of unit u at
