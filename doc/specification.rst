@@ -50,7 +50,9 @@ Flag exchange   flag_exchange  core             Tower-flag lane, four neighbor
                                                 lanes in and out, relay,
                                                 decisions, substitution,
                                                 classing, expansion,
-                                                primitives store
+                                                primitives store,
+                                                configuration agreement,
+                                                strobe offset monitor
 Readout         readout_core   core, system     Bank writers, event buffer
                                                 banks, filters and their
                                                 threshold tables, crossbar,
@@ -71,7 +73,8 @@ Each tower of the extended map is classed from its 3-bit flag through
 CLASS_TABLE (ardeer-srp Data Formats, section 6). The reset value 0xAA50
 classes flags 0 and 1 low, flags 2 and 3 medium and flags 4 to 7 high. Class
 code 3 counts as high. Neighbor towers are classed with the board's own table,
-so all boards of a run must hold the same CLASS_TABLE.
+so all boards of a run must hold the same CLASS_TABLE, which the
+configuration agreement checks (section 2.7).
 
 2.2 Map Inputs
 --------------
@@ -126,27 +129,73 @@ counted.
 2.3 Neighbor Exchange and Corner Relay
 --------------------------------------
 
-A board sends one message per reserved event on each of its four outgoing
-neighbor lanes, in event order (ardeer-srp Data Formats, section 5). A message
-is opened as soon as its event is reserved and its lane is free. Its SOF and
-tag go out at once, and the lane then stalls on idle words until the body is
-released, so that only the body, the CRC and the EOF are left to send once the
-inputs are decided. One idle word follows every EOF. The east and west
-messages carry the board's two edge columns, and their body is released as
-soon as the own flags are decided. The north and south messages carry the
-board's two edge rows and relay the 2 x 2 corners of the west and east
-neighbors in those rows, taken from the west and east messages. Their body is
-released as soon as the own flags and both relayed corners are decided.
+A board sends one event message per reserved event on each of its four
+outgoing neighbor lanes, in event order (ardeer-srp Data Formats, section 5).
+A message is opened as soon as its event is reserved and its lane is free. Its
+SOF and tag go out at once, and the lane then stalls on idle words until the
+message is released, so that only payload words, the CRC and the EOF are left
+to send once the inputs are decided. One idle word follows every EOF.
 
-Every body is released at the latest RELAY_DEADLINE core cycles after the
-accept. A part that is not present when its body is released is sent as zero
-flags with its valid bit cleared. A held message whose event is overwritten
-in the event ring, or that a resync leaves behind, is closed with every part
-invalid. A relayed corner from a neighbor that is absent is
-sent invalid, and the board that receives it must have the matching part set
-in its own NEIGHBOR_ABSENT, so the masks of neighboring boards must agree.
-While the core waits for resync or the run is disabled, no event is reserved
-and the lanes carry idles only.
+The east and west messages carry the board's two edge columns. Their body
+(two payload words, the CRC and the EOF) is released as soon as the own flags
+are decided. The north and south messages carry the board's two edge rows and
+relay the 2 x 2 corners of the west and east neighbors in those rows, taken
+from the west and east messages. They are released in two steps, listed
+below. The lane stalls on idle words between the steps. A message whose two
+steps are both due when it is picked sends them in one release.
+
+======  =====================  ===============================================
+Step    Words                  Released when
+======  =====================  ===============================================
+1       Own rows, payload      The own flags are decided
+        words 0 to 2
+2       Corners, payload       Both relayed corners are decided or their parts
+        words 3 and 4, CRC     are absent, and step 1 has been released
+        and EOF
+======  =====================  ===============================================
+
+Every body and every step is released at the latest RELAY_DEADLINE core
+cycles after the accept. A part that is not present when its words are
+released is sent as zero flags with its valid bit cleared. A message counts
+once in the counter of relays sent at the deadline with an input undecided
+if either of its steps went at the deadline with an input undecided.
+
+The four transmitters read the flag store through one port and take one
+release at a time. Of the releases that are due, the east and west bodies go
+first, then the corner steps of the north and south messages, then their
+own-row steps. An own-row step therefore never goes ahead of an east or west
+body requested in the same cycle. It is off the critical path, which runs
+through the corners (ardeer-srp Design Review, finding E3).
+
+A held message whose event is overwritten in the event ring, or that a
+resync leaves behind, is closed. Every part not yet sent goes invalid, and
+the rest of the message (its remaining words, the CRC and the EOF) is sent.
+A relayed corner from a neighbor that is absent is sent invalid, and the
+board that receives it must have the matching part set in its own
+NEIGHBOR_ABSENT, so the masks of neighboring boards must agree (section 2.7).
+
+While the core is not running (run enable clear, or waiting for resync), no
+event is reserved and the lanes carry idles and configuration messages
+(ardeer-srp Data Formats, section 5.3). A free-running interval of 1,024 core
+cycles (8.53 us) sets a due flag on each output. An output whose flag is set,
+whose transmitter is free (no message on the lane and its idle word sent) and
+which has no event message to open sends one configuration message and
+clears the flag. The values are sampled when the message opens. While the
+core is running the due flags are held clear and no configuration message
+starts, but one already started finishes. An event message that becomes
+ready while a configuration message is on the lane waits for it, at most 8
+words and the idle word (0.75 us). The first accept of a run comes at least
+10 us after the resync that starts it (section 4.6), so no event message of a
+run waits for a configuration message in normal operation.
+
+A receiver sorts each message by its type and length (ardeer-srp Data
+Formats, section 5.4). An event message decides inputs as in section 2.2,
+and a bad message counts against the oldest undecided event of its lane, as
+there. A good configuration message is accepted at any time, also during a
+run, and is stored for the lane (section 2.7). A well-framed message of
+release 1.1 (types 0x4 and 0x5) marks the lane as older release (section
+2.7) and counts in core counter 44. Neither kind enters the event order of
+the lane, decides an input or counts as bad or stale.
 
 2.4 Substitution
 ----------------
@@ -207,6 +256,148 @@ as taken and can still be relayed, but that map forces its part as for a
 missing input. The 12 core cycles of making the map come after that cycle.
 The exchange unit testbench measures 8 core cycles from the end of the last
 input message to the map (commit e9c1530).
+
+2.7 Configuration Agreement
+---------------------------
+
+Neighboring boards classify and expand each other's towers with their own
+settings, so every board of a run must hold the same MAP_DEADLINE and
+RELAY_DEADLINE (section 6.3), CLASS_TABLE (section 2.1) and WINDOW, and the
+absence masks of neighbors must agree (section 2.3). Every board of a run
+must also be on release 1.2. A board of release 1.1 sends messages of the old
+types, which are refused and shown as older release. The release 1.1 rule
+that let a board of an older release join a run loaded with the same
+deadlines (ardeer-srp Design Review, finding H1) is withdrawn (finding E1).
+
+Each neighbor input ``l`` (0 north, 1 east, 2 south, 3 west) keeps the
+payload of the last good configuration message it received with a seen bit,
+and an older bit that a well-framed release 1.1 message sets. In every core
+cycle the stored payload is compared with the board's own current settings.
+The fields and the rules under which they agree are listed below.
+
+==============  ==============================================================
+Field           Agrees when
+==============  ==============================================================
+Version         Tag bits 11 to 0 equal the format version 0x001
+MAP_DEADLINE    Received value equals the own register
+RELAY_DEADLINE  Received value equals the own register
+WINDOW          Received bit 0 equals own bit 0
+CLASS_TABLE     Received value equals the own register
+Absence         Received ``near`` is 0 and the own absent bit of the lane's
+                own part (N, E, S or W) is 0. On the north lane also received
+                ``west`` equals the own absent bit of NW and received ``east``
+                that of NE, and on the south lane received ``west`` equals the
+                own absent bit of SW and received ``east`` that of SE
+==============  ==============================================================
+
+The live state of a lane follows from these rules in the order of the table
+below.
+
+=====  =============  ========================================================
+State  Name           Condition
+=====  =============  ========================================================
+3      Older release  Older bit set
+0      None seen      Seen bit clear
+2      Differs        At least one field does not agree
+1      Agreed         Every field agrees
+=====  =============  ========================================================
+
+While run enable is clear, CONFIG_STATUS follows the live state. While run
+enable is set (waiting or running), the first live state of 2 or 3 of a lane
+is latched with its field bits, and the lane reports the latched state until
+run enable is cleared, whatever the live state does meanwhile. A cable that
+is reseated during a run therefore cannot hide a difference (finding E4).
+The register layout is given in the ardeer-srp Interface document, section
+6.2.
+
+The stored payload and the seen and older bits of a lane are cleared by a
+core reset, and by a loss of lock of the lane only while the core is not
+running (run enable clear, or waiting for resync). A loss of lock during a
+run and a resync leave them unchanged. A core reset also clears run enable
+and with it every latched state, so CONFIG_STATUS reads 0 after it. A board
+reset during a run sees no configuration message from neighbors that are
+running and reports none seen on those lanes until the neighbors stop.
+
+While run enable is set, the error line is asserted whenever a present lane
+reports state 2 or 3 (section 4.5). A lane is present unless all of its parts
+are set in NEIGHBOR_ABSENT, the same rule as for an unlocked lane. States 0
+and 1 raise nothing, so a neighbor that is already running when this board
+starts does not hold it in error. Each rise of this configuration error
+condition counts in core counter 41. Good configuration messages received on
+any lane count in core counter 42 and configuration messages sent on any
+lane in core counter 43.
+
+2.8 Strobe Offset Monitor
+-------------------------
+
+The tag of every event message leaves as soon as the sender reserves the
+event, so its arrival shows when the neighbor sampled the same accept. For
+each neighbor input the core measures the offset of a tag as the core cycle
+in which the lane's framer takes the tag word less the core cycle of the
+event's ev_accept on this board. The offset is signed, in core cycles, and
+saturated to the 16-bit signed range.
+
+A tag is measured only when its message is a good event message that matches
+a reserved event in the lane's order, and at least two idle words came on the
+lane just before its SOF, counted since the last EOF or since lock. A message
+that follows the previous EOF after a single idle word was queued behind it
+at the sender and is not measured, so that only the sender's word grid (0 to
+18 bits) delays a measured tag.
+
+Each lane keeps the least and the greatest measured offset since it was
+cleared (OFFSET_RANGE). Every 64 measured tags of a lane form a block. When a
+block ends, its least offset is compared with OFFSET_LIMIT. The lane's late
+bit (OFFSET_STATUS) is set if that least offset is greater than OFFSET_LIMIT
+and cleared otherwise, and it holds until the next block of the lane ends.
+Each late block counts in core counter 40. The warning line is asserted while
+any late bit is set (section 4.5).
+
+Writing 1 to GROUP_RESET bit 5 clears the least and greatest offsets, the
+block in progress and the late bits of all four lanes. A clear in the cycle
+of an update wins and the update is lost. A core reset clears them as well
+and returns OFFSET_LIMIT to its reset value. A cleared lane reads least
+0x00007FFF and greatest 0xFFFF8000, and OFFSET_STATUS reads 0. A resync and a
+loss of lock leave the monitor unchanged. Core counters 40 to 44 are cleared
+with the other core counters, by a core reset and by GROUP_RESET bit 4.
+
+Tags fall at every phase of the sender's word grid, so the least offset of a
+block normally belongs to a tag that did not wait for the grid, and it shows
+the neighbor's strobe timing without the grid term (finding E2). The limit
+is derived with the symbols below, all at the highest counts of the exchange
+timing testbench.
+
+==========  ==================================================================
+Symbol      Meaning
+==========  ==================================================================
+``T_tx``    Bits from the sender's ev_accept to the first bit of its SOF at
+            its pin, on a free lane with no wait for the word grid
+``T_rx``    Bits from the last bit of the tag at the receiver's pin to the
+            core edge at which the framer takes it
+``M_2``     Margin of the second deadline condition of section 6.3, in bits
+==========  ==================================================================
+
+The nominal offset is that of a neighbor whose strobe reaches it together
+with this board's strobe, over the assumed cable of 0.05 us (12 bits), when
+both boards sample the accept in the same core cycle. The SOF and the tag are
+40 bits on the lane, so
+
+``O_nom = (T_tx + 40 + 12 + T_rx) / 2`` core cycles.
+
+A least offset of ``O_nom + d + s`` shows a neighbor strobe ``d`` core cycles
+late (cable delay beyond 0.05 us included) and a difference ``s`` of the two
+boards' accept sampling, at most 4 core cycles either way. The second
+condition of section 6.3 already allows for a relaying board that samples 8
+bits (4 core cycles) late, so a relay sent at the deadline still reaches the
+far board in time while ``d + s`` is at most ``4 + M_2 / 2`` core cycles. The
+strobe alignment that the system must hold between neighbors (assumed,
+section 7) and the reset value of OFFSET_LIMIT are therefore
+
+``D_tol = floor(M_2 / 2)`` core cycles, and
+
+``OFFSET_LIMIT = O_nom + 4 + D_tol`` core cycles.
+
+The values of ``O_nom``, ``D_tol`` and the OFFSET_LIMIT reset value are
+derived in section 6.3.
 
 3 Zero Suppression
 ==================
@@ -495,16 +686,20 @@ The four throttle lines are levels, driven from the core domain as follows.
 Line          Asserted while
 ============  ==============================================================
 Warning       Outstanding is at least the warning level (THROTTLE bits 4 to
-              0, reset value 10)
+              0, reset value 10), or any late bit of the strobe offset
+              monitor is set (section 2.8)
 Busy          Outstanding is at least the busy level (THROTTLE bits 12 to 8,
               reset value 12), or the core is waiting or stopped
 Out-of-sync   An overflow has occurred since the last resync, or the core is
               waiting
 Error         While running, any frame lane is unlocked or silent (section
               4.4), the flag lane is unlocked or a neighbor lane is
-              unlocked. A neighbor lane whose parts are all set in
-              NEIGHBOR_ABSENT is left out, so a board on the detector
-              boundary is not in error for its missing cable
+              unlocked. While run enable is set (waiting or running), any
+              present neighbor lane reports a configuration state of
+              differs or older release (section 2.7). A neighbor lane
+              whose parts are all set in NEIGHBOR_ABSENT is left out of
+              both terms, so a board on the detector boundary is not in
+              error for its missing cable
 ============  ==============================================================
 
 4.6 Resync
@@ -517,6 +712,10 @@ fragment being built is abandoned and its partly written packet is rolled
 back, while packets already committed still leave. The DAQ then sees that
 fragment without its last packet. An accept sampled in the same BX as a resync
 is ignored.
+
+A resync leaves the stored configurations, the latched configuration states
+and the strobe offset monitor unchanged (sections 2.7 and 2.8). It stops the
+configuration messages, and one already on a lane finishes.
 
 The resync relies on three assumed external behaviours (section 7). The
 trigger sends no accept for at least 10 us after a resync. The front ends and
@@ -576,9 +775,14 @@ Lane                      Words            Time per event             Load
 ========================  ===============  =========================  ======
 Frame lane                258              8.60 us                    86.0 %
 Tower-flag lane           10 + 6 x 9 = 64  0.83 + 6 x 0.75 = 5.33 us  53.3 %
-Neighbor east or west     7                0.58 us                    5.8 %
+Neighbor east or west     6                0.50 us                    5.0 %
 Neighbor north or south   9                0.75 us                    7.5 %
 ========================  ===============  =========================  ======
+
+While the core is not running, each neighbor output also sends one
+configuration message of 8 words (0.67 us) every 1,024 core cycles
+(8.53 us), 7.8 % of the lane. No configuration message starts during a run,
+so the loads above are those of a run.
 
 The payload rate of a frame lane is 480 Mb/s. A frame carries 258 x 16 = 4,128
 bits, 412.8 Mb/s at 100 kHz, which is 86.0 % of 480 Mb/s. The 4,000 payload
@@ -719,12 +923,10 @@ Highest RELAY_DEADLINE        MAP_DEADLINE - 136 cycles,
 The second condition joins two boards, the one that relays and the one that
 receives the relayed message. RELAY_DEADLINE of a board must therefore be at
 most the MAP_DEADLINE of its north and south neighbors less 136 cycles, and
-every board of a run holds the same MAP_DEADLINE and RELAY_DEADLINE. A board
-of release 1.0 beside boards of release 1.1 must be loaded with their values
-too (ardeer-srp Design Review, finding H1). Both deadlines count from each
-board's own strobe, so a strobe that reaches the relaying board later than
-the far board takes its difference from the 12 bits of the second margin. No
-assumed figure bounds that difference (finding H2).
+every board of a run holds the same MAP_DEADLINE and RELAY_DEADLINE. Both
+deadlines count from each board's own strobe, so a strobe that reaches the
+relaying board later than the far board takes its difference from the 12 bits
+of the second margin. No assumed figure bounds that difference (finding H2).
 
 Release 1.0 sent every neighbor message whole once its inputs were decided,
 with no idle word between messages. The SOF and tag then followed the
@@ -989,12 +1191,17 @@ Trigger rules             Accepts at least 3 BX apart, at most 2    6.2, 6.4
                           in 25, 3 in 100 and 4 in 240 BX
 Trigger reaction to busy  No accept later than 240 BX (6.0 us)      6.4
                           after busy
-Neighbor cable delay      At most 0.05 us                           6.2
+Neighbor cable delay      At most 0.05 us                           2.8, 6.2
+Strobe alignment between  The strobes reach a neighbor at most      2.8, 6.3
+neighbors                 ``D_tol`` core cycles after they reach
+                          this board, its cable delay beyond
+                          0.05 us included. Value derived in
+                          section 6.3
 Frame lane skew           Within +-1 ns between a frame lane and    CR 5.4
                           its forwarded clock
 240 Mb/s lane phase       Fixed, every board clocked from the same  CR 5.5
                           machine clock
-Quiet time after resync   No accept for at least 10 us              4.6
+Quiet time after resync   No accept for at least 10 us              2.3, 4.6
 Resync at the sources     Front ends and neighbor boards flush      4.6
                           their queues, finish the message on the
                           lane, restart at event 0 and ignore an
