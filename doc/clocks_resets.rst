@@ -243,6 +243,40 @@ The number of core cycles from the release to the fall of clearing is given
 in the ardeer-srp Interface document, section 6.4. A group, system or receive
 reset leaves the table and its master copy unchanged.
 
+The configuration agreement and the strobe offset monitor of release 1.2 are
+core-domain logic in flag_exchange, and their registers (OFFSET_LIMIT,
+CONFIG_STATUS, OFFSET_STATUS, OFFSET_RANGE and core counters 40 to 44) are
+core registers with no crossing of their own. What each reset and a resync
+do to them is listed below.
+
+==============  ======================  ======================  ===============
+Reset or event  Configuration           Strobe offset monitor   OFFSET_LIMIT,
+                agreement                                       counters 40 to
+                                                                44
+==============  ======================  ======================  ===============
+Core            Stored messages, seen   Least and greatest      OFFSET_LIMIT
+                and older bits and      empty (0x00007FFF,      to its reset
+                latched states          0xFFFF8000), block in   value, counters
+                cleared, CONFIG_STATUS  progress and late bits  to 0
+                reads 0                 cleared
+Lane group      Unchanged, the          Unchanged               Unchanged
+                neighbor lanes are in
+                the core domain
+System          Unchanged, unreachable  Unchanged               Unchanged
+                until the register
+                bridge leaves reset
+Receive         Unchanged               Unchanged               Unchanged
+Resync          Unchanged, a latched    Unchanged               Unchanged
+                state stays while run
+                enable is set
+==============  ======================  ======================  ===============
+
+GROUP_RESET bit 5 clears the monitor as a core reset does, and bit 4 clears
+counters 40 to 44 with the other core counters. A neighbor lane that loses
+lock clears its stored configuration only while the core is not running (run
+enable clear, or waiting for resync), and never its latched state
+(ardeer-srp Specification, sections 2.7 and 2.8).
+
 4 Crossings
 ===========
 

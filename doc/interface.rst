@@ -135,7 +135,9 @@ The throttle lines are levels. Their conditions are given in the ardeer-srp
 Specification, section 4.5. A line changes at most three core cycles after the
 event that changes it, counted for a strobe from the core edge that captures
 it in its I/O cell. During a core reset and until the next resync, busy and
-out-of-sync are high and warning and error are low.
+out-of-sync are high and warning is low. Error is low during a core reset and
+until run enable is set, and until the next resync only its configuration
+term can raise it (ardeer-srp Specification, section 2.7).
 
 3 Serial Lanes
 ==============
@@ -149,9 +151,12 @@ carries idles.
 
 A receiver locks and unlocks as the formats document states and relocks
 without a reload. A frame lane counts a frame only from a start word received
-after its group's last reset. The outgoing neighbor lanes carry one message
-per reserved event and idles otherwise, and carry no valid characters while
-the core is in reset, so that a neighbor sees the lane unlocked.
+after its group's last reset. The outgoing neighbor lanes carry one event
+message per reserved event, configuration messages while the core is not
+running (ardeer-srp Specification, section 2.3) and idles otherwise. They
+carry no valid characters while the core is in reset, so that a neighbor sees
+the lane unlocked. A neighbor input accepts a configuration message at any
+time, also during a run.
 
 4 Ethernet Ports
 ================
@@ -245,7 +250,7 @@ The system registers are reset by a system reset and are listed below.
 Address  Name           Mode  Reset       Fields and effect
 =======  =============  ====  ==========  ======================================
 0x0000   ID             RO    0x41524453  Board code
-0x0001   VERSION        RO    0x00010001  Design version
+0x0001   VERSION        RO    0x00010002  Design version, release 1.2
 0x0002   RESET_CONTROL  WO    0           Bit 0 resets the core: every event in
                                           flight is lost and the core then waits
                                           for resync. Bit 1 clears the system
@@ -333,7 +338,16 @@ Address  Name             Mode  Reset       Fields and effect
 0x100A   WINDOW           CFG   0           Bit 0 selects the 5 x 5 window
 0x100B   GROUP_RESET      WO    0           Bits 3 to 0 reset lane groups 3 to
                                             0, bit 4 clears the core counters,
-                                            LANE_FRAMES and LANE_ERRORS
+                                            LANE_FRAMES and LANE_ERRORS, bit 5
+                                            clears the strobe offset monitor
+                                            (OFFSET_RANGE, OFFSET_STATUS and
+                                            the blocks in progress)
+0x100C   OFFSET_LIMIT     CFG   Derived     Bits 15 to 0, signed core cycles.
+                                            A block of measured tags whose
+                                            least offset is greater is late.
+                                            The reset value is derived in
+                                            ardeer-srp Specification, section
+                                            6.3
 0x1018   WEIGHT           CFG   0           Ten registers to 0x1021, bits 15 to
                                             0 the signed weight of samples 0 to
                                             9
@@ -349,6 +363,22 @@ Address  Name             Mode  Reset       Fields and effect
 0x1043   LINK_STATUS      RO    0           Bit 0 flag lane locked, 4 to 1
                                             neighbor lanes in locked (north,
                                             east, south, west)
+0x1044   CONFIG_STATUS    RO    0           Configuration state of each
+                                            neighbor lane, one byte a lane:
+                                            north bits 7 to 0, east 15 to 8,
+                                            south 23 to 16, west 31 to 24.
+                                            Fields below
+0x1045   OFFSET_STATUS    RO    0           Bits 3 to 0, late bit of the
+                                            north, east, south and west lanes
+                                            (ardeer-srp Specification, section
+                                            2.8)
+0x1048   OFFSET_RANGE     RO    0x00007FFF  Eight registers to 0x104F, the
+                                0xFFFF8000  least offset of lane l at 0x1048 +
+                                            2l (reset 0x00007FFF) and the
+                                            greatest at 0x1049 + 2l (reset
+                                            0xFFFF8000). Signed core cycles in
+                                            bits 15 to 0, sign-extended to bit
+                                            31
 0x1050   CORE_COUNTERS    RO    0           48 counters to 0x107F, section 6.3
 0x1100   LANE_FRAMES      RO    0           24 counters to 0x1117, good frames
                                             per lane
@@ -369,6 +399,26 @@ every read are accepted at any time. A group reset marks the undecided events
 of the group's six units missing and has no effect on other events. With
 thresholds and weights at their reset value of 0, every crystal of a medium
 unit has S = 0 and is kept.
+
+The fields of each CONFIG_STATUS byte are listed below. The rules behind them
+and the latching while run enable is set are given in the ardeer-srp
+Specification, section 2.7.
+
+=====  =====================================================================
+Bits   Field
+=====  =====================================================================
+1..0   State: 0 none seen, 1 agreed, 2 differs, 3 older release
+2      Format version differs
+3      MAP_DEADLINE differs
+4      RELAY_DEADLINE differs
+5      WINDOW differs
+6      CLASS_TABLE differs
+7      Absence bits differ
+=====  =====================================================================
+
+The field bits 7 to 2 are 0 unless the state is 2. While run enable is set, a
+byte that has shown state 2 or 3 keeps its latched value until run enable is
+cleared.
 
 6.3 Counters
 ------------
@@ -398,8 +448,9 @@ Index  System counter
 =====  =====================================================================
 
 The core counters hold the core control counters at indices 0 to 7, the
-exchange counters at 8 to 23 and the readout counters at 24 to 39. Indices 40
-to 47 read 0. The core control and readout counters are listed below.
+exchange counters at 8 to 23, the readout counters at 24 to 39 and the
+exchange counters of release 1.2 at 40 to 44. Indices 45 to 47 read 0. The
+core control and readout counters are listed below.
 
 =====  =====================================================================
 Index  Core counter
@@ -433,7 +484,18 @@ Index  Core counter
 The exchange counters at indices 8 to 23 count, one index each, the bad
 messages, stale or late messages dropped, maps made at the deadline, forced
 events and relays sent at the deadline, with their order given by the flag
-exchange unit.
+exchange unit. The exchange counters of release 1.2 are listed below.
+
+=====  =====================================================================
+Index  Core counter
+=====  =====================================================================
+40     Blocks of measured tags whose least offset exceeds OFFSET_LIMIT, any
+       lane
+41     Rises of the configuration error condition
+42     Good configuration messages received, any lane
+43     Configuration messages sent, any lane
+44     Well-framed release 1.1 messages received, any lane
+=====  =====================================================================
 
 6.4 Threshold Table
 -------------------
@@ -607,6 +669,26 @@ No.   Requests                        Outcome
       head                            is lost with the DAQ buffer, and the
                                       first packet after the reset is whole,
                                       numbered past the lost packets
+26    Configuration message and       The message already on the lane
+      event message on one output     finishes first. A configuration
+                                      message starts only when no event
+                                      message waits to open
+27    Configuration message received  Stored and compared. It never enters
+      during a run, between event     the event order and no event is
+      messages                        affected
+28    OFFSET_RANGE or OFFSET_STATUS   Order free: the value before or after
+      read in the cycle of an         the update
+      update
+29    Monitor clear (GROUP_RESET bit  The clear wins and the update is lost
+      5) in the cycle of an update
+30    CFG write while a               The message keeps the values sampled
+      configuration message is on     when it opened, and the next one
+      the lane                        carries the new values. The receive
+                                      compare uses the own settings of the
+                                      current cycle
+31    Neighbor lane unlock during a   The stored configuration message is
+      run with a difference latched   kept, and the latched state stays
+                                      until run enable is cleared
 ====  ==============================  ========================================
 
 9 Ports Around Resets
@@ -627,7 +709,9 @@ Core              Register bridge answers core  Core registers answer normally
                   ignored. Busy and             down before that (order free).
                   out-of-sync high. Neighbor    Accepts are ignored until a
                   lanes out carry no            resync. The frame lanes relock
-                  characters                    before their frames count
+                  characters                    before their frames count. The
+                                                neighbor lanes out carry idles
+                                                and configuration messages
 Lane group        The group's six lanes         The first frame counted is the
                   unlocked, their frames        first one whose start word
                   dropped                       arrives after the release
