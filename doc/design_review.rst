@@ -16,8 +16,10 @@ testbench gave F11. A second round reviewed the changes made while the design
 was built and gave V1 and V2 (section 2), and a third round reviewed the
 per-crystal thresholds of release 1.1 and gave T1 (section 3). A fourth
 round reviewed the held neighbor messages and the new deadlines and gave H1
-and H2 (section 4). Every fix below is part of the specification, and a fault
-without a fix is listed among the known issues of the README.
+and H2 (section 4), and a fifth round reviewed the exchange changes of
+release 1.2 and gave E1 to E4 (section 5). Every fix below is part of the
+specification, and a fault without a fix is listed among the known issues of
+the README.
 
 Severity is high for wrong data, a hang, an overflow or a lost budget under
 legal operation, medium for extra forced readout, extra data or a missing
@@ -430,4 +432,91 @@ H2   Both deadlines count from     Low       None now. A bound on    Arithmetic 
      as in H1. The testbench,
      below the highest counts,
      forces them at 0.15 us
+===  ============================  ========  ======================  ===========
+
+5 Fifth Round
+=============
+
+The fifth round worked cases through the exchange changes of release 1.2,
+against the requirements, the plan, the specification, the data formats,
+the interface, the clock and reset plan and the exchange RTL. The changes
+were the CRC-16 neighbor messages, the two-step release of the north and
+south messages, the shared release order, the strobe offset monitor and the
+configuration agreement. The deadline arithmetic with the shorter chain, the
+message lengths and lane loads, the Hamming distance of CRC-16 over a
+neighbor message, the worst burst with the two-step release and mixed flag
+lane offsets, a relay at the deadline before the own rows went, finding F5,
+which still holds, the idle-run rule of the offset monitor, closes and resets
+during a two-step message and boards on the detector boundary were found
+sound.
+
+The four faults that a case shows are listed below.
+
+===  ============================  ========  ======================  ===========
+ID   Failing case                  Severity  Fix or reason for none  Covered by
+===  ============================  ========  ======================  ===========
+E1   Board A of release 1.2        High      The CRC-16 messages     neighbor_old_release_side,
+     beside board B of release               take new types (0x8,    neighbor_old_release_north
+     1.1. B's 7-word west message            0x9), so release 1.1
+     fails A's length and CRC-16             messages are refused
+     checks and A's 6-word                   by type. A well-framed
+     message fails B's, so both              message of the old
+     parts are missing on every              types shows older
+     event. Each board forces 4              release, which raises
+     towers and reads 8 units in             the error line at run
+     full, about 4.8 kB a                    enable as a difference
+     fragment, and busy holds                does. Every board of a
+     both near 24 kHz. The lanes             run must be on release
+     stay locked and no                      1.2, and the
+     configuration seen is no                mixed-release rule of
+     error. With the plan's type             H1 is withdrawn
+     codes a release 1.1 north or            (Specification 2.3,
+     south message has the length            2.7, Data Formats 5.4)
+     of the new one, and its low
+     CRC-32 word passes CRC-16
+     about once in 65,536
+     messages, so a wrong layout
+     enters the map about 1.5
+     times a second
+E2   The relaying board's strobe   Low       Each lane is judged on  tb_exchange_pair
+     is 30 bits late and it                  the least offset of     runs
+     samples 8 bits after it,                each block of 64        pair_offset_tolerance
+     against a second margin of              measured tags, which    and
+     39 bits, so its relay at the            takes out the grid      pair_offset_beyond
+     deadline reaches the far                term, against           (tests/unit/exchange)
+     board 9 bits in time. Each              OFFSET_LIMIT, the
+     tag also carries the                    nominal offset plus
+     sender's word grid (0 to 18             the sampling allowance
+     bits), so nine of ten tags              and the second margin
+     land outside a window of the            (Specification 2.8,
+     margin alone and raise                  6.3)
+     warning. Tags of neighbors
+     within tolerance spread over
+     112 bits against a window 78
+     bits wide
+E3   Releases go through one       Low       The east and west       tb_exchange_timing,
+     store port every 2 core                 bodies go ahead of the  tx_side count
+     cycles, lowest lane first.              own-row steps in the    against
+     With the own rows of north              shared release order.   release 1.1
+     and south requesting at the             The own rows are off
+     own flags decision the order            the critical path
+     is N, E, S, W, so the west              until the corners are
+     body leaves 8 bits and the              decided
+     east 4 bits later than in               (Specification 2.3)
+     release 1.1. The worst
+     corners are then decided 12
+     bits earlier, not 20, and
+     the three conditions share
+     109 bits
+E4   Boards that differ in WINDOW  Low       A lane clears its       config_reseat_in_run
+     both show differs at run                stored message on an
+     start. A cable reseated                 unlock only while the
+     during the run unlocks and              run is disabled or
+     relocks both lanes, the                 waiting for resync,
+     stored configurations are               and a difference stays
+     cleared, and running boards             latched until run
+     send none, so both show none            enable is cleared
+     seen and the error line                 (Specification 2.7)
+     drops while the maps keep
+     differing at the shared edge
 ===  ============================  ========  ======================  ===========
