@@ -2,59 +2,59 @@
 -- exchange.m : neighbor flag exchange and corner relay protocol
 -- ===========================================================================
 --
--- Four boards: west, centre, east and the north neighbor of the centre. The
--- centre takes the west and east edge columns and relays their top rows in
--- its north message, so the north board's SW and SE corners pass through one
--- relay. The centre is modelled in full (flag lane, three receivers, the
--- relaying transmitter, deadlines, map). The north board runs the receiver
--- and the map for its south lane. The west and east boards, and the north
--- board's own transmitter, are reduced to sources that send one message per
--- event in order with the own part valid or not. The absent masks agree
--- across boards, so the north board sends both corners invalid and the
--- centre takes its NW and NE parts as absent.
+-- Boards: west, centre, east and the north neighbor of the centre. The
+-- centre is modelled in full: its flag lane, the receivers of its west, east
+-- and north lanes, the transmitters of its east, west and north lanes with
+-- their shared release, the deadlines and the map. The north board runs the
+-- receiver and the map of its south lane. The west and east boards, and the
+-- north board's own transmitter, are sources that send one message per event
+-- in order. Their receivers are not modelled, so the centre's east and west
+-- bodies only take their turn at the release. The absent masks agree, so
+-- the north board sends both corners invalid and the centre takes its NW and
+-- NE parts as absent.
 --
--- Left out, to stay within five minutes: primitives messages (they never
--- feed the map), the flag lanes of the west, east and north boards (their
--- effect is only the valid bit they send), faults on the east lane and on
--- the north board's own lane (they run the same receiver as the west lane),
--- resync and slot reuse (covered by the slot model), tag wrap beyond one
--- stale tag, the south lane of the centre, message timing beyond order, and
--- the cycle-level pipeline of the RTL. Faults hit the west lane, the relayed
--- lane and the centre's flag lane, at most FAULTS of them in one run. Each
--- deadline fires at any time after the accept, on all boards together and
--- in event order.
+-- Data is carried as the identity of its source (board and event), so a part
+-- taken from the wrong event or board is caught when the map is made. Every
+-- counter only grows and every fault uses up the budget, so a state from
+-- which no rule fires is a run that never makes all its maps, and stuck-state
+-- detection checks that every map is made.
 --
--- Data is carried as the identity of its source (board and event), so a
--- part taken from the wrong event or board is caught when the map is made.
--- Every counter in the state only grows and every fault uses up the budget,
--- so the state graph has no cycle apart from the idle rule of a finished
--- run. A state from which no rule fires is therefore a run that never makes
--- all its maps, and stuck-state detection checks that every map is made.
+-- Faults hit the west lane, the relayed lane and the centre's flag lane, and
+-- closes hit the centre's held messages, at most FAULTS of them in one run.
+-- A close may come at any time, which covers both of its causes. Each
+-- deadline fires at any time after the accept, on all boards together and in
+-- event order.
 --
--- The make target runs two variants that must pass: as written, and
--- without deadlines and silent losses, where every map and relay must
--- complete on the decisions alone. Three mutants must fail: aliasing stale
--- tags, a relay that waits for its corners to be present, and a bad message
--- that decides nothing.
+-- A release round takes no time. Steps asked in one cycle are taken back to
+-- back, because a lane cannot ask again within the round: its message still
+-- has at least three words to send, against two core cycles a pick. The east
+-- and west bodies of an event are asked together and taken in one round, so
+-- they share one count.
 
 const
   EVENTS      : 2;        -- events accepted in one run
   STALE       : 3;        -- tag of an event from before the run
   QUEUE       : 3;        -- messages on the relayed lane, one of them stale
-  FAULTS      : 2;        -- CRC errors, losses, unlocks, stale messages
+  FAULTS      : 2;        -- CRC errors, losses, unlocks, stale messages, closes
   DEADLINES   : true;     -- relay and map deadlines may fire
   SILENT_LOSS : true;     -- a message may vanish without a trace
   ALIASING    : false;    -- a stale message may carry a pending event's tag
 
-  -- design choices, each of which a mutant run shows to matter
-  RELAY_ON_DECIDED : true;  -- relay once the corners are decided, not present
-  BAD_TAKES_OLDEST : true;  -- a bad message decides the oldest open event
+  -- design choices, each of which a broken copy shows to matter
+  RELAY_ON_DECIDED    : true;  -- corners go once decided, not once present
+  BAD_TAKES_OLDEST    : true;  -- a bad message decides the oldest open event
+  BODIES_FIRST        : true;  -- east and west bodies ahead of the north steps
+  ROWS_BEFORE_CORNERS : true;  -- the corner step waits for the own rows
+  CLOSE_DROPS_REQUEST : true;  -- a close withdraws the lane's request
 
   WEST   : 0;
   CENTRE : 1;
   EAST   : 2;
   NORTH  : 3;
   NOBODY : 4;
+
+  TX_SIDES : 0;
+  TX_NORTH : 1;
 
 type
   board_t    : 0..3;
@@ -68,7 +68,9 @@ type
   fault_t    : 0..FAULTS;
   depth_t    : 0..QUEUE;
   slot_t     : 0..QUEUE-1;
+  tx_t       : 0..1;      -- the centre's east and west pair, and north
   decision_t : enum { UNDECIDED, PRESENT, MISSING };
+  step_t     : enum { ROWS_HELD, CORNERS_HELD };
 
   ident_t : record
     board : board_t;
@@ -107,6 +109,11 @@ var
   sent       : array [link_t] of count_t;
   lane       : array [link_t] of queue_t;
   link_up    : array [link_t] of boolean;
+
+  -- the centre's transmitters
+  side_sent  : count_t;
+  north_step : step_t;
+  north_own  : boolean;
 
 -- ===========================================================================
 -- Topology
@@ -198,18 +205,6 @@ begin
          forall l : lane_t do lane_decided(b, l, k) endforall;
 end;
 
--- The centre's north message waits for its own flags and the two parts it
--- relays.
-function relay_ready(k : event_t) : boolean;
-begin
-  if !RELAY_ON_DECIDED then
-    return own[k] != UNDECIDED &
-           in_state[CENTRE][1][k] = PRESENT & in_state[CENTRE][3][k] = PRESENT;
-  endif;
-  return own[k] != UNDECIDED &
-         lane_decided(CENTRE, 1, k) & lane_decided(CENTRE, 3, k);
-end;
-
 procedure mark_oldest(b : board_t; l : lane_t);
 var done : boolean;
 begin
@@ -232,6 +227,43 @@ begin
 end;
 
 -- ===========================================================================
+-- Release conditions
+-- ===========================================================================
+
+function rows_due(k : event_t) : boolean;
+begin
+  return own[k] != UNDECIDED | relay_due > k;
+end;
+
+function corners_decided(k : event_t) : boolean;
+begin
+  if !RELAY_ON_DECIDED then
+    return in_state[CENTRE][1][k] = PRESENT & in_state[CENTRE][3][k] = PRESENT;
+  endif;
+  return lane_decided(CENTRE, 1, k) & lane_decided(CENTRE, 3, k);
+end;
+
+-- At the relay deadline both steps are due, and one release carries both.
+function corners_due(k : event_t) : boolean;
+begin
+  if relay_due > k then
+    return true;
+  endif;
+  return (north_step = CORNERS_HELD | !ROWS_BEFORE_CORNERS) & corners_decided(k);
+end;
+
+function tx_due(t : tx_t) : boolean;
+begin
+  if t = TX_SIDES then
+    return side_sent < accepted & rows_due(side_sent);
+  endif;
+  if sent[2] >= accepted then
+    return false;
+  endif;
+  return (north_step = ROWS_HELD & rows_due(sent[2])) | corners_due(sent[2]);
+end;
+
+-- ===========================================================================
 -- Messages
 -- ===========================================================================
 
@@ -244,20 +276,6 @@ begin
       p := in_store[CENTRE][side][k].own;
     endif;
   endif;
-end;
-
-procedure relay_message(k : event_t; var m : message_t);
-begin
-  undefine m;
-  m.bad := false;
-  m.tag := k;
-  m.own.valid := own[k] = PRESENT;
-  if m.own.valid then
-    m.own.id.board := CENTRE;
-    m.own.id.tag := k;
-  endif;
-  corner(3, k, m.west);
-  corner(1, k, m.east);
 end;
 
 procedure source_message(s : board_t; k : event_t; valid : boolean; var m : message_t);
@@ -353,7 +371,7 @@ end;
 -- ===========================================================================
 
 -- A stored message is idle once the map is made and, at the centre, the
--- relay has gone. Clearing it keeps such states apart only where they
+-- corners have gone. Clearing it keeps such states apart only where they
 -- differ.
 procedure release(k : event_t);
 begin
@@ -397,7 +415,7 @@ begin
     endif;
   endfor;
 
-  -- what is still undecided is missing from now on
+  -- undecided inputs are missing from now on
   if b = CENTRE & own[k] = UNDECIDED then
     own[k] := MISSING;
   endif;
@@ -408,6 +426,57 @@ begin
   endfor;
   maps_made[b] := maps_made[b] + 1;
   release(k);
+end;
+
+-- ===========================================================================
+-- Centre's north message
+-- ===========================================================================
+
+-- Parts not yet sent go out invalid when the message is closed.
+procedure end_north(corners : boolean);
+var m : message_t;
+var k : event_t;
+begin
+  k := sent[2];
+  undefine m;
+  m.bad := false;
+  m.tag := k;
+  m.own.valid := north_step = CORNERS_HELD & north_own;
+  if m.own.valid then
+    m.own.id.board := CENTRE;
+    m.own.id.tag := k;
+  endif;
+  if corners then
+    corner(3, k, m.west);
+    corner(1, k, m.east);
+  else
+    m.west.valid := false;
+    m.east.valid := false;
+  endif;
+  north_step := ROWS_HELD;
+  undefine north_own;
+  send(2, m);
+  release(k);
+end;
+
+procedure release_north();
+var k : event_t;
+begin
+  if !tx_due(TX_NORTH) then
+    error "release of a step that is not due";
+  endif;
+  k := sent[2];
+  if north_step = ROWS_HELD then
+    if !rows_due(k) then
+      error "corner words ahead of the own rows";
+    endif;
+    north_step := CORNERS_HELD;
+    north_own := own[k] = PRESENT;
+    if !corners_due(k) then
+      return;
+    endif;
+  endif;
+  end_north(true);
 end;
 
 -- ===========================================================================
@@ -440,6 +509,9 @@ begin
     undefine lane[k].entry;
     link_up[k] := true;
   endfor;
+  side_sent := 0;
+  north_step := ROWS_HELD;
+  undefine north_own;
 end;
 
 -- ===========================================================================
@@ -535,20 +607,59 @@ begin
 end;
 
 -- ===========================================================================
--- Transmitters
+-- Centre's transmitters
 -- ===========================================================================
 
-rule "centre sends north"
-  sent[2] < accepted & (sent[2] < relay_due | relay_ready(sent[2]))
+-- One store read per pick. Steps asked in the same cycle are taken in one
+-- round, east and west bodies first, then the north step. The broken copy
+-- takes the lowest lane first, as the release of the previous format did.
+rule "release round"
+  tx_due(TX_SIDES) | tx_due(TX_NORTH)
 ==>
-var m : message_t;
-var k : event_t;
+var north_asked : boolean;
 begin
-  k := sent[2];
-  relay_message(k, m);
-  send(2, m);
-  release(k);
+  north_asked := tx_due(TX_NORTH);
+
+  if !BODIES_FIRST & north_asked then
+    release_north();
+    north_asked := false;
+    if tx_due(TX_SIDES) then
+      error "side body waits behind a second release";
+    endif;
+  endif;
+
+  -- the west body waits for the east body and for nothing else
+  if tx_due(TX_SIDES) then
+    side_sent := side_sent + 1;
+  endif;
+
+  if north_asked then
+    release_north();
+  endif;
 end;
+
+-- A held message whose event is overwritten in the ring, or that a resync
+-- leaves behind, is closed with the rest of its words. The broken copy keeps
+-- the north request, which the next pick then grants to the next message.
+ruleset k : event_t do
+  rule "close"
+    faults < FAULTS & k < accepted & (sent[2] = k | side_sent = k)
+  ==>
+  var north_asked : boolean;
+  begin
+    faults := faults + 1;
+    if side_sent = k then
+      side_sent := side_sent + 1;
+    endif;
+    if sent[2] = k then
+      north_asked := tx_due(TX_NORTH);
+      end_north(false);
+      if north_asked & !CLOSE_DROPS_REQUEST then
+        release_north();
+      endif;
+    endif;
+  end;
+endruleset;
 
 -- The west, east and north boards are sources that send in event order.
 -- Their send time is not visible, so each message is sent and received in
@@ -719,7 +830,8 @@ function finished() : boolean;
 begin
   return accepted = EVENTS &
          forall b : board_t do !has_map(b) | maps_made[b] = EVENTS endforall &
-         forall k : link_t do sent[k] = EVENTS & lane[k].count = 0 endforall;
+         forall k : link_t do sent[k] = EVENTS & lane[k].count = 0 endforall &
+         side_sent = EVENTS;
 end;
 
 rule "run finished"
