@@ -1035,12 +1035,18 @@ DAQ port about 60 % for 700 bytes       (700 + 74) x 8 bits x 100 kHz   Agrees
 9 Decisions Checked by the Protocol Models
 ==========================================
 
-The neighbor exchange and the slot life cycle are model-checked (ardeer-srp
-Verification Plan, section 4). The rules below were fixed while writing the
-models and are part of this specification. The per-crystal threshold table
-of release 1.1 changes no ordering or replay rule, so neither model changes.
-Its entries are written only while no event is outstanding, as every CFG
-register is, and the register port is closed while the table is cleared.
+The neighbor exchange, the configuration messages of release 1.2 and the slot
+life cycle are model-checked (ardeer-srp Verification Plan, section 4). The
+rules below were fixed while writing the models and are part of this
+specification. The per-crystal threshold table of release 1.1 changes no
+ordering or replay rule, so it leaves the models unchanged. Its entries are
+written only while no event is outstanding, as every CFG register is, and the
+register port is closed while the table is cleared.
+
+9.1 Event Order and Slots
+-------------------------
+
+The rules below come from the models of releases 1.0 and 1.1 and still hold.
 
 - A bad message counts against the oldest undecided event of its lane, and a
   good message of a later event decides every older undecided event of the
@@ -1057,8 +1063,9 @@ register is, and the register port is closed while the table is cleared.
   which the quiet time after resync provides.
 - Busy reaches the trigger at most three core cycles after the accept that
   raises it, which the 3 BX minimum spacing of accepts covers.
-- The receive path of the exchange is one shared engine for the five
-  240 Mb/s lanes, and it keeps every rule above. A message that ends in any
+- The receive path of release 1.1 is one shared engine for the five
+  240 Mb/s lanes, and in release 1.2 each neighbor input has a framer of its
+  own. Either must keep every rule above. A message that ends in any
   other way than a good EOF (a CRC or code error, a new SOF or a stray control
   word inside it, a lane lost in the middle, or more words than the lane's
   longest message) ends as one bad message and counts against the oldest
@@ -1089,3 +1096,79 @@ register is, and the register port is closed while the table is cleared.
   which the 3 BX minimum spacing of accepts (9 core cycles) covers against its
   watch of at most 8 cycles. The slot model fails when a map may come before
   the hub records the reservation.
+
+9.2 Two-Step Release and Closes
+-------------------------------
+
+The release 1.2 model sends the north message of the relaying board in two
+steps through the release shared with its east and west bodies, and closes
+held messages at any time. With these rules every map uses only the sender's
+true data or marks the part missing, each lane keeps one message per event in
+event order, and every map and message completes.
+
+- The corner step is asked only once the own rows have been released. When
+  the corners are already decided, or the relay deadline has passed, as the
+  own rows are picked, one release carries both. A corner step asked ahead of
+  the own rows would put corner words in the own-row positions. The model
+  reaches this with the west lane unlocked and the east message taken before
+  the own flags are decided.
+- Steps asked in the same core cycle are taken back to back, east and west
+  bodies first, east ahead of west. A side body therefore waits behind at
+  most the other side's body, as the side step of section 6.2 assumes. Taken
+  lowest lane first, the north own rows, asked by the same own flags
+  decision, go ahead of both bodies and the west body waits behind two
+  releases (ardeer-srp Design Review, finding E3). This relies on no lane
+  asking again within a round, which holds because a lane's message still
+  has at least three words to send against two core cycles a pick.
+- A request that will carry both steps ranks with the corner steps, since
+  the far board waits for its corners. The model has one north or south
+  transmitter and does not check the rank of a corner step against the own
+  rows of the other lane.
+- A close sends the rest of the message. Own rows already released keep
+  their contents and every part not yet released is sent invalid. The far
+  board takes a closed message like any other, in event order.
+- A close withdraws the lane's request, also one registered in the cycle of
+  the close. A request left standing is granted to the lane's next message
+  before it is due, which sends its own rows invalid. The model reaches this
+  with a close in the cycle after the own flags decision.
+
+9.3 Configuration Messages
+--------------------------
+
+The configuration model joins two boards by one lane each way, with run
+control, resync, event messages and configuration messages. It shows the
+rules below to keep every event message ahead of configuration messages and
+every event decision free of them, and a difference, once shown in a run, to
+stay shown.
+
+- A bad message of any type, also one whose type reads 0x6, counts against
+  the oldest undecided event of its lane, because its type cannot be trusted.
+  A good configuration message decides no event. Taken into the event order,
+  its tag (CONFIG_FORMAT, 0x001) would decide event 0 missing and take event
+  1 on a board that runs beside a stopped neighbor.
+- A configuration message starts only while its board does not run and has
+  no event message to open, and the first accept after a resync follows the
+  quiet time. Without either rule an event message waits behind a
+  configuration message. With both, a bad configuration message can only
+  decide an event whose message has already been sent or never will be.
+- An unlock drops the configuration message being received, as it drops an
+  event message.
+- The stored configuration is kept over an unlock while the board runs.
+  Cleared on every unlock, a difference received before the run is lost
+  once run enable is cleared and set again while the neighbor keeps
+  running, because a running neighbor sends no configuration message. The
+  latch alone does not cover this.
+- The latched state holds until run enable is cleared, also when a later
+  configuration message agrees or an unlock while waiting clears the stored
+  message. A difference corrected on the neighbor after run enable is set
+  therefore stays shown for the whole run.
+- No configuration seen is not an error. Boards that run with different
+  settings show it only if a configuration message reached one of them
+  after the last settings write of either board and before the resync that
+  starts the run. The model shows both lanes at none seen after settings
+  written, run enable set on both boards and a resync with no configuration
+  message in between. A message already on the lane at a settings write
+  carries the old value. The run control must therefore leave at least one
+  sending interval and one message (1,024 core cycles and 8 words, 9.2 us)
+  between the last settings write or lane lock on either board and the
+  resync.

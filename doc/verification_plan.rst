@@ -465,60 +465,131 @@ make model-figures    Rate model at 100 kHz (busy fraction, worst map time,
 4 Protocol Models
 =================
 
-The neighbor exchange and the slot life cycle are model-checked in Murphi with
-rumur, at the smallest size at which requests collide. A message that a state
-does not expect is an error. make model compiles the generated C with -O2
--mcx16 and runs both models outside CI. Each must finish within five minutes,
-and each counterexample found becomes a case of a unit testbench. The two
-models are listed below.
+The neighbor exchange, its configuration messages and the slot life cycle are
+model-checked in Murphi with rumur, at the smallest size at which requests
+collide. A message that a state does not expect is an error. make model
+compiles the generated C with -O2 -mcx16 and runs the models outside CI. Each
+must finish within five minutes, and each counterexample found becomes a case
+of a testbench. The three models are listed below.
 
-=========  ======================  ======================  =====================
-Model      Size                    Checks                  Left out
-=========  ======================  ======================  =====================
-Exchange   Three boards in a row   A part used in a map    Primitives, resync
-           and the north neighbor  is the sender's true    and slot reuse, tag
-           of the middle one, two  data or marked          wrap beyond one stale
-           events, up to two       missing, one message    tag, the middle
-           faults (CRC error,      per event and lane in   board's south lane,
-           loss, unlock, stale     order, all maps made    timing beyond order,
-           message), relock, both  and all messages sent   the RTL pipeline
-           deadlines at any time
-Slots      Cycle by cycle, 4       A slot reserved once,   Run enable,
-           slots, 2 units, event   a frame written only    primitives, map
-           numbers modulo 8, busy  to its own event's      inputs, frame words,
-           at 2 with 2 accepts     slot, no fragment with  the register path and
-           after busy, two         another event's frame,  the BX counter,
-           resyncs and one core    fragments in order, no  accepts less than two
-           reset, the hub seeing   overflow when the       cycles apart, frames
-           a reservation a cycle   trigger honours busy,   that reach the writer
-           after the accept, maps  each reserved event     before the hub sees
-           from 2 cycles after     released                their reservation
-           the accept to the
-           deadline at 3
-=========  ======================  ======================  =====================
+=============  ======================  ======================  =====================
+Model          Size                    Checks                  Left out
+=============  ======================  ======================  =====================
+Exchange       Three boards in a row   A part used in a map    Primitives, resync
+               and the north neighbor  is the sender's true    and slot reuse, tag
+               of the middle one, two  data or marked          wrap beyond one stale
+               events, up to two       missing, one message    tag, the middle
+               faults (CRC error,      per event and lane in   board's south lane,
+               loss, unlock, stale     order, every step       the receivers of the
+               message, close of the   released only when      east and west
+               held messages),         due and the corners     boards, timing beyond
+               relock, both deadlines  never ahead of the own  order and release
+               at any time, the two    rows, a side body       rounds, the RTL
+               release steps of the    behind at most one      pipeline
+               north message and the   other release, all
+               east and west bodies    maps made and all
+               in one release round    messages sent
+Configuration  Two boards, a lane      No event message        Event messages from
+               each way, two events    behind a configuration  B to A, release 1.1
+               per resync, up to two   message, none decided   neighbors and the
+               faults (bad or lost     by one, a difference    older state, the
+               message, unlock), run   shown in a run kept     sending interval,
+               enable, resync with     until run enable is     settings beyond one
+               its quiet time,         cleared, a difference   value of two, the
+               settings writes,        kept over an unlock in  error line and the
+               configuration messages  a run shown again       counters
+               at any time while not
+               running
+Slots          Cycle by cycle, 4       A slot reserved once,   Run enable,
+               slots, 2 units, event   a frame written only    primitives, map
+               numbers modulo 8, busy  to its own event's      inputs, frame words,
+               at 2 with 2 accepts     slot, no fragment with  the register path and
+               after busy, two         another event's frame,  the BX counter,
+               resyncs and one core    fragments in order, no  accepts less than two
+               reset, the hub seeing   overflow when the       cycles apart, frames
+               a reservation a cycle   trigger honours busy,   that reach the writer
+               after the accept, maps  each reserved event     before the hub sees
+               from 2 cycles after     released                their reservation
+               the accept to the
+               deadline at 3
+=============  ======================  ======================  =====================
+
+The exchange model takes a release round as instantaneous. Steps asked in one
+cycle are taken back to back, east and west bodies first, because no lane can
+ask again within a round. It has one north or south transmitter, so the rank
+of a corner step against the own rows of the other lane is not checked.
 
 The slot model also has switches that must each make the check fail: an
 overflow sent against busy, no quiet time after resync, units that reset a
 slot on an overflow accept, no frame timeout, a copy that completes for
 another event, and a map made before the hub records the reservation. The
-exchange model has three: stale tags that alias a pending event, a relay that
-waits for its corners to be present, and a bad message that decides nothing.
-The decisions fixed while writing the models are listed in the ardeer-srp
-Specification, section 9. The per-crystal threshold table of release 1.1
-leaves both models unchanged, for the reason given there.
+exchange models have the broken copies below, each of which must fail with
+its own message. A copy that sed leaves unchanged fails the run.
 
-The figures of the make model run at commit e9c1530 (rumur with four threads,
-the generated C compiled with -O2 -mcx16) are given in the table below. The
-whole target took 644 s.
+======================  =======================================  ==========================
+Copy                    Change                                   Caught by
+======================  =======================================  ==========================
+aliasing                Stale tags alias a pending event         Second message for one
+                                                                 event, or data of another
+                                                                 event in a map
+relay_on_present        Corners wait to be present, not decided  Deadlock
+bad_ignored             A bad message decides nothing            Deadlock
+own_rows_first          Lowest lane first, own rows ahead of     Side body behind a second
+                        the east and west bodies                 release
+corners_first           Corner step asked before the own rows    Corner words ahead of the
+                        are taken                                own rows
+close_keeps_request     A close leaves the lane's request        Release of a step that is
+                                                                 not due
+config_in_run           Configuration messages start in a run    Event message behind a
+                                                                 configuration message
+config_ahead_of_events  Configuration message ahead of an        Event message behind a
+                        event message to open                    configuration message
+cleared_in_run          Unlock clears the stored configuration   Difference kept over an
+                        also in a run                            unlock not shown
+no_latch                No latch while run enable is set         Difference shown in a run
+                                                                 dropped
+config_in_order         Configuration message taken into the     Configuration message
+                        event order by its tag                   decided an event
+======================  =======================================  ==========================
+
+One further run, run_start, checks that boards running with different
+settings show it on at least one side, and must fail. It is the limit of the
+agreement check stated in the ardeer-srp Specification, section 9.3. The
+decisions fixed while writing the models are listed in section 9 of that
+document. The per-crystal threshold table of release 1.1 leaves the models
+unchanged, for the reason given there.
+
+The figures of the exchange models are those of make model-exchange at commit
+3ac0904 (rumur with four threads, the generated C compiled with -O2 -mcx16).
+The target took 345 s, most of it compiling the fifteen copies. The state
+counts of a copy that fails depend on how the four threads meet the error.
 
 =================================  ==========  ========  =================
 Run                                States      Time      Result
 =================================  ==========  ========  =================
-Exchange, as written               6,481,600   108 s     No error
-Exchange, decisions only           124,447     2 s       No error
-Exchange, aliasing tags            124         0 s       Caught
-Exchange, relay on present         5,542       0 s       Caught (deadlock)
-Exchange, bad message ignored      40,291      0 s       Caught (deadlock)
+Exchange, as written               10,156,831  85 s      No error
+Exchange, decisions only           307,962     2 s       No error
+Configuration, as written          1,413,932   4 s       No error
+Exchange, aliasing tags            248         0 s       Caught
+Exchange, relay on present         101,395     0 s       Caught (deadlock)
+Exchange, bad message ignored      33,065      0 s       Caught (deadlock)
+Exchange, own rows first           56          1 s       Caught
+Exchange, corners first            178         0 s       Caught
+Exchange, close keeps request      55          0 s       Caught
+Configuration, started in a run    1,428       0 s       Caught
+Configuration, ahead of events     4,072       0 s       Caught
+Configuration, cleared in a run    6,408       0 s       Caught
+Configuration, no latch            560         0 s       Caught
+Configuration, in the event order  7,292       0 s       Caught
+Configuration, run start           321         0 s       Fails as stated
+=================================  ==========  ========  =================
+
+The slot model figures are those of the make model run at commit e9c1530,
+whose whole target took 644 s.
+
+=================================  ==========  ========  =================
+Run                                States      Time      Result
+=================================  ==========  ========  =================
 Slots, safety                      1,554,448   104 s     No error
 Slots, liveness                    78,501      21 s      No error
 Slots, long copy                   2,062,873   138 s     No error
@@ -529,6 +600,56 @@ Slots, no frame timeout            323,913     22 s      Caught (deadlock)
 Slots, no copy recheck             74,995      2 s       Caught
 Slots, map before the hub          16          0 s       Caught
 =================================  ==========  ========  =================
+
+Each counterexample of a broken copy is driven by a testbench case, listed
+below with what the case must drive and check.
+
+======================  ===================================================
+Counterexample          Case
+======================  ===================================================
+own_rows_first          Exchange timing testbench. One event with all four
+                        messages open and no corner decided, the own flags
+                        decided. The east body must be picked first and the
+                        west body next, both ahead of the north and south own
+                        rows, and the west body must leave no later than in
+                        release 1.1 (finding E3)
+corners_first           Exchange unit testbench. West lane unlocked, the east
+                        message of the event taken before the flags message.
+                        The north and south messages must send idles after
+                        their tag until the own flags are decided, then the
+                        own rows and corners in one release with no stall
+close_keeps_request     Exchange unit testbench. A held message closed in the
+                        cycle after its own flags are decided, by an overwrite
+                        and by a resync, with the next event open behind it.
+                        The closed message must end with its corners invalid
+                        and the next message must hold its body until its own
+                        flags are decided
+config_in_run           Top-level case. A configuration message on the lane at
+                        the resync, then accepts after the quiet time. No
+                        configuration message may start after the resync
+                        (counter 43 rises at most once, for the message
+                        already on the lane), and every event message must
+                        open at its reservation
+config_ahead_of_events  Exchange unit testbench. Run enable cleared with
+                        several event messages held on one lane past the
+                        sending interval. Every event message must leave
+                        before the first configuration message
+cleared_in_run          Top-level case. A neighbor with a different WINDOW, a
+                        lane reseated during the run, then run enable cleared
+                        and set again on this board while the neighbor keeps
+                        running. CONFIG_STATUS must show the lane as differs
+                        and the error line must rise on the new run enable
+                        (finding E4)
+no_latch                Top-level case. A difference received while waiting,
+                        then the lane unlocked while still waiting. The lane
+                        must stay at differs until run enable is cleared
+config_in_order         Top-level case. This board running with events 0 and
+                        1 open on a lane whose neighbor is stopped and sends a
+                        configuration message (tag 0x6001). Both events must
+                        stay undecided until the deadline, the bad message
+                        count must not rise and counter 42 must count the
+                        configuration message
+======================  ===================================================
 
 5 Unit Testbenches
 ==================
