@@ -4,17 +4,26 @@
 # ============================================================================
 """Planted-fault check.
 
-draw  picks lines of the design, constraints and flow settings at random
-      from a seed and gives each one fault from the fixed operator list
-      below, optionally only among the lines that contain a given text.
-      New rows are appended to the table; rows already in it are kept as
-      they are.
-run   copies the checkout once per row, plants the row's fault on the line
-      whose text the row holds, runs the row's check there and requires it
-      to fail. A check that times out counts as a miss. Each row ends in a
-      PASS or FAIL line that make mutation gates against the listed misses
-      of tests/known_failures_mutation.txt. A row whose line is no longer found is an error, so a
-      rewritten line has to be carried into the table by hand.
+draw    picks lines at random from a seed and gives each one fault from the
+        fixed operator list below. Named as path=check, only that file is
+        drawn from, optionally only among the lines that contain a given
+        text. Named with --pool, the file is drawn too, from every design
+        source and constraint file outside the --exclude folders, and the
+        row takes the check that CHECKS gives its folder. A line and fault
+        already in the table, or removed from it, is not drawn again. New
+        rows are appended to the table, and rows in it are kept as they are.
+remove  takes rows that do not build, or whose logic was deleted, out of
+        the table into tests/mutation/removed.tsv with the reason. A row is
+        taken out for not building only when the synthesis front end
+        (read_slang) reads the checkout and refuses the planted copy.
+run     copies the checkout once per row, plants the row's fault on the line
+        whose text the row holds, requires a design copy to pass the
+        synthesis front end, runs the row's check there and requires it to
+        fail. A check that times out counts as a miss. Each row ends in a
+        PASS or FAIL line that make mutation gates against the listed misses
+        of tests/known_failures_mutation.txt. A row whose line is no longer
+        found is an error, so a rewritten line has to be carried into the
+        table by hand.
 """
 
 import argparse
@@ -31,7 +40,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 TABLE = ROOT / "tests" / "mutation" / "table.tsv"
+REMOVED = ROOT / "tests" / "mutation" / "removed.tsv"
 FIELDS = ["id", "file", "occurrence", "operator", "line", "check"]
+REMOVED_FIELDS = FIELDS + ["reason", "evidence"]
 
 # ============================================================================
 # Operators
@@ -51,6 +62,25 @@ OPERATORS = {
     "lpf_iotype":    ("lpf", r"IO_TYPE=LVDS\b", "IO_TYPE=LVCMOS25"),
     "flow_drop_lpf": ("flow", r" --lpf \$\(LPF\)", ""),
 }
+
+
+# Check of a file drawn with --pool, by the first matching path prefix. A
+# file that no unit testbench covers takes the top-level nominal case.
+CHECKS = [
+    ("rtl/common/cdc_fifo.sv",     "bash tests/unit/common/run.sh"),
+    ("rtl/common/block_ram_1k.sv", "bash tests/unit/common/run.sh"),
+    ("rtl/readout/",               "bash tests/unit/readout/run.sh"),
+    ("rtl/lanes/",                 "bash tests/unit/lanes/run.sh lanes"),
+    ("rtl/link/",                  "bash tests/unit/lanes/run.sh sim"),
+    ("rtl/ethernet/",              "bash tests/unit/ethernet/run.sh"),
+    ("rtl/exchange/",              "bash tests/unit/exchange/run.sh exchange"),
+    ("rtl/control/",               "bash tests/unit/control/run.sh"),
+    ("rtl/",                       "make --no-print-directory sim CASE=nominal PYTHON=python3"),
+    ("constraints/",               "python3 -m pytest -q tests/pins -k frozen"),
+]
+
+# rtl/cells only declares vendor cells for synthesis
+POOL_SKIP = ("rtl/cells/",)
 
 
 def kind_of(path):
@@ -95,21 +125,34 @@ def apply_operator(operator, text):
 # Table
 # ============================================================================
 
-def read_table():
-    if not TABLE.exists():
+def read_rows(path):
+    if not path.exists():
         return []
-    with open(TABLE) as handle:
-        rows = [r for r in csv.DictReader((l for l in handle if not l.startswith("#")), delimiter="\t")]
-    return rows
+    with open(path) as handle:
+        return list(csv.DictReader((l for l in handle if not l.startswith("#")), delimiter="\t"))
+
+
+def read_table():
+    return read_rows(TABLE)
+
+
+def write_rows(path, rows, fields, banner):
+    path.parent.mkdir(parents=True, exist_ok=True)
+    with open(path, "w", newline="") as handle:
+        handle.write(banner)
+        writer = csv.DictWriter(handle, fieldnames=fields, delimiter="\t", lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(rows)
 
 
 def write_table(rows):
-    TABLE.parent.mkdir(parents=True, exist_ok=True)
-    with open(TABLE, "w", newline="") as handle:
-        handle.write("# generated by scripts/mutation.py draw; rows are only ever added\n")
-        writer = csv.DictWriter(handle, fieldnames=FIELDS, delimiter="\t", lineterminator="\n")
-        writer.writeheader()
-        writer.writerows(rows)
+    write_rows(TABLE, rows, FIELDS, "# generated by scripts/mutation.py draw; rows are only ever added\n")
+
+
+def write_removed(rows):
+    write_rows(REMOVED, rows, REMOVED_FIELDS,
+               "# written by scripts/mutation.py remove: rows taken out of table.tsv, each\n"
+               "# because it does not build or because its logic was deleted\n")
 
 
 def candidate_lines(path, match=None):
@@ -129,23 +172,155 @@ def candidate_lines(path, match=None):
     return found
 
 
+def pool_files(excluded):
+    tracked = subprocess.run(["git", "ls-files", "rtl", "constraints"], cwd=ROOT,
+                             capture_output=True, text=True, check=True).stdout.split()
+    files = []
+    for path in sorted(tracked):
+        if kind_of(path) == "flow" or path.startswith(POOL_SKIP):
+            continue
+        if any(path.startswith(prefix) for prefix in excluded):
+            continue
+        files.append(path)
+    return files
+
+
+def check_of(path):
+    for prefix, check in CHECKS:
+        if path.startswith(prefix):
+            return check
+    sys.exit(f"mutation: no check for {path}")
+
+
 def draw(args):
     rows = read_table()
+    removed = read_rows(REMOVED)
     rng = random.Random(args.seed)
-    next_id = max([int(r["id"]) for r in rows], default=0) + 1
-    for spec in args.file:
-        path, check = spec.split("=", 1)
-        candidates = candidate_lines(path, args.match)
-        if not candidates:
-            sys.exit(f"mutation: no candidate line in {path}"
-                     + (f" containing {args.match!r}" if args.match else ""))
+    next_id = max([int(r["id"]) for r in rows + removed], default=0) + 1
+    taken = {(r["file"], r["line"], r["occurrence"], r["operator"]) for r in rows + removed}
+    excluded = [prefix.rstrip("/") + "/" for prefix in args.exclude]
+
+    if args.pool:
+        if args.file or args.match:
+            sys.exit("mutation: --pool draws its own files, give no path=check or --match")
+        groups = [(path, check_of(path)) for path in pool_files(excluded)]
+    else:
+        groups = [tuple(spec.split("=", 1)) for spec in args.file]
+        for path, _ in groups:
+            if any(path.startswith(prefix) for prefix in excluded):
+                sys.exit(f"mutation: {path} is in an excluded folder")
+    if not groups:
+        sys.exit("mutation: nothing to draw from")
+
+    # one draw over every candidate of the pool, or per named file
+    pools = []
+    if args.pool:
+        pools.append([(path, check) + found for path, check in groups
+                      for found in candidate_lines(path)])
+    else:
+        for path, check in groups:
+            found = [(path, check) + f for f in candidate_lines(path, args.match)]
+            if not found:
+                sys.exit(f"mutation: no candidate line in {path}"
+                         + (f" containing {args.match!r}" if args.match else ""))
+            pools.append(found)
+
+    for candidates in pools:
+        fresh = [c for c in candidates if (c[0], c[2], str(c[3]), c[4]) not in taken]
         for _ in range(args.count):
-            line, occurrence, operator = rng.choice(candidates)
+            if not fresh:
+                sys.exit("mutation: every candidate is already in the table")
+            path, check, line, occurrence, operator = rng.choice(fresh)
+            fresh.remove((path, check, line, occurrence, operator))
+            taken.add((path, line, str(occurrence), operator))
             rows.append({"id": str(next_id), "file": path, "occurrence": str(occurrence),
                          "operator": operator, "line": line, "check": check})
+            print(f"mutation: drew row {next_id}: {path}: {operator}: {line}")
             next_id += 1
     write_table(rows)
     print(f"mutation: table has {len(rows)} rows")
+
+
+# ============================================================================
+# Remove
+# ============================================================================
+# The synthesis front end alone, on the sources and cell declarations that
+# make synth reads, taken from the Makefile so that both read the same list.
+def front_end(tree):
+    listing = subprocess.run(
+        ["make", "-s", "--no-print-directory", "--eval",
+         "mutation-sources: ; @echo $(CELLS_BB) $(SYNTH_CELLS) $(RTL) ; echo $(TOP)",
+         "mutation-sources"],
+        cwd=tree, capture_output=True, text=True)
+    lines = listing.stdout.split("\n")
+    if listing.returncode != 0 or len(lines) < 2 or not lines[0].strip() or not lines[1].strip():
+        raise RuntimeError(f"no source list from the Makefile: {listing.stderr.strip()}")
+    sources, top = lines[0].split(), lines[1].strip()
+    script = f"read_slang {' '.join(sources)} --top {top} --keep-hierarchy; hierarchy -top {top}"
+    result = subprocess.run(["yosys", "-p", script], cwd=tree, capture_output=True, text=True)
+    log = (result.stdout + result.stderr).splitlines()
+    errors = [l.strip() for l in log if ": error:" in l] + [l.strip() for l in log if "ERROR:" in l]
+    return result.returncode, errors
+
+
+def copy_tree(tracked, target):
+    for name in tracked:
+        path = target / name
+        path.parent.mkdir(parents=True, exist_ok=True)
+        if (ROOT / name).exists():
+            shutil.copy2(ROOT / name, path)
+
+
+def remove(args):
+    rows = read_table()
+    removed = read_rows(REMOVED)
+    chosen = [r for r in rows if r["id"] in args.id]
+    if sorted(r["id"] for r in chosen) != sorted(set(args.id)):
+        sys.exit(f"mutation: no row {' '.join(sorted(set(args.id) - {r['id'] for r in chosen}))}")
+    tracked = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True,
+                             check=True).stdout.split()
+
+    if args.reason == "build":
+        with tempfile.TemporaryDirectory(prefix="mutant-build-", dir=args.workdir) as temp:
+            tree = Path(temp) / "tree"
+            copy_tree(tracked, tree)
+            try:
+                code, errors = front_end(tree)
+            except RuntimeError as exc:
+                sys.exit(f"mutation: {exc}")
+            if code != 0:
+                sys.exit("mutation: the checkout itself does not build, nothing removed: "
+                         + (errors[0] if errors else f"yosys exit {code}"))
+            print("mutation: the checkout builds")
+            for row in chosen:
+                if kind_of(row["file"]) != "sv":
+                    sys.exit(f"mutation: row {row['id']} is not in the design, the build cannot refuse it")
+                mutant = Path(temp) / f"row{row['id']}"
+                copy_tree(tracked, mutant)
+                try:
+                    plant(mutant, row)
+                except RuntimeError as exc:
+                    sys.exit(f"mutation: {exc}")
+                code, errors = front_end(mutant)
+                if code == 0:
+                    sys.exit(f"mutation: row {row['id']} builds, nothing removed")
+                row["evidence"] = errors[0] if errors else f"yosys exit {code}"
+                row["reason"] = "does not build: read_slang refuses the planted copy"
+                print(f"mutation: row {row['id']} does not build: {row['evidence']}")
+    else:
+        if not args.note:
+            sys.exit("mutation: give --note with the commit and the logic that was deleted")
+        for row in chosen:
+            path = ROOT / row["file"]
+            if path.exists() and row["line"] in {l.strip() for l in path.read_text().splitlines()}:
+                sys.exit(f"mutation: row {row['id']}: its line is still in {row['file']}")
+            row["evidence"] = args.note
+            row["reason"] = "logic deleted"
+
+    removed += [{k: row[k] for k in REMOVED_FIELDS} for row in chosen]
+    write_removed(removed)
+    write_table([r for r in rows if r["id"] not in args.id])
+    print(f"mutation: removed {len(chosen)} rows, table has {len(rows) - len(chosen)} rows")
 
 
 # ============================================================================
@@ -174,16 +349,24 @@ def run_row(row, tracked, args):
     report line and whether the fault was caught."""
     with tempfile.TemporaryDirectory(prefix=f"mutant{row['id']}-", dir=args.workdir) as temp:
         copy = Path(temp) / "tree"
-        for name in tracked:
-            target = copy / name
-            target.parent.mkdir(parents=True, exist_ok=True)
-            if (ROOT / name).exists():
-                shutil.copy2(ROOT / name, target)
+        copy_tree(tracked, copy)
         (copy / "build").mkdir()
         try:
             before, after = plant(copy, row)
         except RuntimeError as exc:
             return f"mutation: row {row['id']} ERROR {exc}", False
+
+        # A copy that synthesis cannot read is no fault of the design, so the
+        # row fails until remove takes it out of the table.
+        if kind_of(row["file"]) == "sv":
+            try:
+                code, errors = front_end(copy)
+            except RuntimeError as exc:
+                return f"mutation: row {row['id']} ERROR {exc}", False
+            if code != 0:
+                return (f"mutation: row {row['id']} DOES NOT BUILD: {row['file']}: {before} -> "
+                        f"{after}: {errors[0] if errors else 'yosys exit %d' % code}"), False
+
         try:
             result = subprocess.run(row["check"], shell=True, cwd=copy, capture_output=True,
                                     text=True, timeout=args.timeout)
@@ -201,6 +384,9 @@ def run(args):
         sys.exit("mutation: FAIL, fewer than three rows in the table")
     if not any(kind_of(r["file"]) != "sv" for r in rows):
         sys.exit("mutation: FAIL, no row in constraints or flow settings")
+    overlap = {r["id"] for r in rows} & {r["id"] for r in read_rows(REMOVED)}
+    if overlap:
+        sys.exit(f"mutation: FAIL, rows {' '.join(sorted(overlap))} are both in the table and removed")
     selected = [r for r in rows if not args.id or r["id"] in args.id]
     tracked = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True,
                              check=True).stdout.split()
@@ -226,7 +412,16 @@ def main():
     p_draw.add_argument("--seed", type=int, required=True)
     p_draw.add_argument("--count", type=int, default=1)
     p_draw.add_argument("--match", help="draw only from lines that contain this text")
-    p_draw.add_argument("file", nargs="+", help="path=check command")
+    p_draw.add_argument("--pool", action="store_true",
+                        help="draw the files too, from rtl/ and constraints/")
+    p_draw.add_argument("--exclude", action="append", default=[], metavar="FOLDER",
+                        help="never draw from this folder")
+    p_draw.add_argument("file", nargs="*", help="path=check command")
+    p_remove = sub.add_parser("remove")
+    p_remove.add_argument("--id", nargs="+", required=True)
+    p_remove.add_argument("--reason", choices=("build", "deleted"), required=True)
+    p_remove.add_argument("--note", help="the commit and the logic it deleted")
+    p_remove.add_argument("--workdir", default=None)
     p_run = sub.add_parser("run")
     p_run.add_argument("--id", nargs="*")
     p_run.add_argument("--timeout", type=int, default=900)
@@ -235,6 +430,9 @@ def main():
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)
+        return 0
+    if args.command == "remove":
+        remove(args)
         return 0
     return run(args)
 
