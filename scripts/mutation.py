@@ -35,6 +35,7 @@ import shutil
 import subprocess
 import sys
 import tempfile
+import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -367,6 +368,7 @@ def run_row(row, tracked, args):
                 return (f"mutation: row {row['id']} DOES NOT BUILD: {row['file']}: {before} -> "
                         f"{after}: {errors[0] if errors else 'yosys exit %d' % code}"), False
 
+        started = time.monotonic()
         try:
             result = subprocess.run(row["check"], shell=True, cwd=copy, capture_output=True,
                                     text=True, timeout=args.timeout)
@@ -375,7 +377,7 @@ def run_row(row, tracked, args):
         caught = result.returncode != 0
         verdict = "caught" if caught else "MISSED"
         return (f"mutation: row {row['id']} {verdict}: {row['file']}: {before} -> {after} "
-                f"[{row['check']}]"), caught
+                f"[{row['check']}] ({time.monotonic() - started:.0f} s)"), caught
 
 
 def run(args):
