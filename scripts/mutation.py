@@ -80,6 +80,25 @@ CHECKS = [
     ("constraints/",               "python3 -m pytest -q tests/pins -k frozen"),
 ]
 
+# Seconds a check took with three rows side by side, to start the longest
+# rows first. A check not listed is taken as the longest.
+CHECK_SECONDS = {
+    "bash tests/unit/lanes/run.sh sim":                         410,
+    "make --no-print-directory sim CASE=nominal PYTHON=python3": 270,
+    "bash tests/unit/common/run.sh":                            175,
+    "bash tests/unit/ethernet/run.sh":                          140,
+    "bash tests/unit/exchange/run.sh exchange":                 125,
+    "bash tests/unit/readout/run.sh":                           50,
+    "bash tests/unit/readout/run.sh filter":                    50,
+    "bash tests/unit/lanes/run.sh lanes":                       30,
+    "python3 -m pytest -q tests/pins -k frozen":                1,
+}
+
+
+def check_seconds(check):
+    return CHECK_SECONDS.get(check, float("inf"))
+
+
 # rtl/cells only declares vendor cells for synthesis
 POOL_SKIP = ("rtl/cells/",)
 
@@ -393,9 +412,11 @@ def run(args):
     tracked = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True,
                              check=True).stdout.split()
 
-    # rows side by side, reported in table order
+    # rows side by side, longest checks first, reported in table order
+    order = sorted(selected, key=lambda row: -check_seconds(row["check"]))
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        outcomes = list(pool.map(lambda row: run_row(row, tracked, args), selected))
+        futures = {row["id"]: pool.submit(run_row, row, tracked, args) for row in order}
+        outcomes = [futures[row["id"]].result() for row in selected]
     missed = 0
     for line, caught in outcomes:
         print(line)
