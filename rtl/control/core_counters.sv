@@ -3,7 +3,7 @@
 // ============================================================================
 
 module core_counters #(
-  parameter int COUNTERS   = 88,
+  parameter int COUNTERS   = 93,
   parameter int INDEX_BITS = $clog2(COUNTERS)
 ) (
   input  logic                  clk,
@@ -18,12 +18,20 @@ module core_counters #(
 
   // Pulses collect in small pending counts, and a scan that never stops adds
   // one pending count per cycle into the RAM, so each pending count must hold
-  // the pulses of COUNTERS cycles. The widths follow the fastest pulse rate
-  // of each group:
-  //   0..7    core control, one per BX at most        5 bits
-  //   8..39   exchange and readout, one per cycle     7 bits
-  //   40..63  good frames, one per 8.6 us frame       1 bit
-  //   64..87  bad frames, one per 16 cycles at most   3 bits
+  // the pulses of COUNTERS (93) cycles. The widths follow the fastest pulse
+  // rate of each group:
+  //   0..7    core control, one per BX at most        31 in a scan   5 bits
+  //   8..39   exchange and readout, one per cycle     93             7 bits
+  //   40..44  exchange monitor, see below             12             4 bits
+  //   45..68  good frames, one per 8.6 us frame       1              1 bit
+  //   69..92  bad frames, one per 16 cycles at most   6              3 bits
+  // Counts 42 to 44 are messages of the four neighbor lanes, each at least
+  // 7 words of 10 cycles (configuration 8, release 1.1 at least 7), so one
+  // lane ends at most two in a scan and four lanes eight, as does count 43
+  // for the outputs. A late block (40) takes 64 measured tags of its lane.
+  // The configuration error (41) rises at most once per setting of run
+  // enable, which takes two register writes of at least 4 cycles each, so
+  // 12 in a scan.
   // A register read waits for the scan to pass its counter and returns the
   // sum being written, at most COUNTERS + 4 cycles later.
   localparam int PENDING_BITS = 7;
@@ -31,7 +39,8 @@ module core_counters #(
   function automatic int pending_bits(input int i);
     if (i < 8)  return 5;
     if (i < 40) return 7;
-    if (i < 64) return 1;
+    if (i < 45) return 4;
+    if (i < 69) return 1;
     return 3;
   endfunction
 

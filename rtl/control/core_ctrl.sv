@@ -37,6 +37,7 @@ module core_ctrl
   output logic [EVENT_BITS-1:0] ev_number,
   output logic [11:0] ev_bx,
   output logic        resync_clear,
+  output logic        running,
   output logic [SLOTS-1:0] slot_busy,
   output logic [SLOTS-1:0][EVENT_BITS-1:0] slot_event,
   input  logic        ev_release,
@@ -50,9 +51,17 @@ module core_ctrl
   input  logic [3:0]  neighbor_locked,
   input  logic [UNITS-1:0] lane_frame_pulse,
   input  logic [UNITS-1:0] lane_error_pulse,
-  input  logic [15:0] exchange_count,
+  input  logic [20:0] exchange_count,
   input  logic [15:0] readout_count,
-  output logic [3:0]  group_reset_request
+  output logic [3:0]  group_reset_request,
+
+  // configuration agreement and strobe offset monitor
+  input  logic [31:0] config_status,
+  input  logic [3:0][15:0] offset_least,
+  input  logic [3:0][15:0] offset_greatest,
+  input  logic [3:0]  offset_late,
+  input  logic        config_error,
+  output logic        monitor_clear
 );
 
   // ==========================================================================
@@ -200,6 +209,9 @@ module core_ctrl
     end
   end
 
+  // waiting rises a cycle after run enable, so that cycle is left out
+  assign running = cfg.run_enable && run_enable_q && !waiting;
+
   // ==========================================================================
   // Event numbers and slots
   // ==========================================================================
@@ -299,7 +311,9 @@ module core_ctrl
   // frame lane unlocked or silent, the flag lane unlocked, a lane group clock
   // stopped, or a neighbor link unlocked that carries a part not set in
   // NEIGHBOR_ABSENT. The north and south links also carry the relayed
-  // corners.
+  // corners. The exchange's configuration error adds to it, already gated
+  // by run enable, so it also holds while waiting for resync. Warning adds
+  // any lane whose last offset block was late.
   logic        events_outstanding;
   logic [3:0]  links_needed;
   logic        warning_now, busy_now, error_now;
@@ -307,6 +321,8 @@ module core_ctrl
   logic        flag_locked_q;
   logic [3:0]  neighbor_locked_q;
   logic [GROUPS-1:0] group_running_q;
+  logic [3:0]  offset_late_q;
+  logic        config_error_q;
 
   // A slot is reserved only while run enable is set, and a configuration
   // write needs it clear, which takes a RUN_CONTROL write at least three
@@ -331,21 +347,26 @@ module core_ctrl
       flag_locked_q     <= 1'b0;
       neighbor_locked_q <= '0;
       group_running_q   <= '0;
+      offset_late_q     <= '0;
+      config_error_q    <= 1'b0;
     end else begin
       frame_locked_q    <= frame_locked;
       frame_silent_q    <= frame_silent;
       flag_locked_q     <= flag_locked;
       neighbor_locked_q <= neighbor_locked;
       group_running_q   <= group_running;
+      offset_late_q     <= offset_late;
+      config_error_q    <= config_error;
     end
   end
 
-  assign warning_now = outstanding >= cfg.warning_level;
+  assign warning_now = outstanding >= cfg.warning_level || |offset_late_q;
   assign busy_now    = waiting || !cfg.run_enable || outstanding >= cfg.busy_level;
-  assign error_now   = !waiting && cfg.run_enable &&
-                       (!(&(frame_locked_q & ~frame_silent_q)) || !flag_locked_q ||
-                        !(&group_running_q) ||
-                        |(links_needed & ~neighbor_locked_q));
+  assign error_now   = (running &&
+                        (!(&(frame_locked_q & ~frame_silent_q)) || !flag_locked_q ||
+                         !(&group_running_q) ||
+                         |(links_needed & ~neighbor_locked_q))) ||
+                       config_error_q;
 
   // The throttle registers drive pins at the bottom edge. The keep stops
   // synthesis merging one of them with an equal register of the slot logic,
@@ -376,10 +397,11 @@ module core_ctrl
   //   5  microseconds with busy asserted
   //   6  warning rising edges
   //   7  error rising edges
-  //   8..23   exchange_count
+  //   8..23   exchange_count[15:0]
   //   24..39  readout_count
-  //   40..63  lane_frame_pulse
-  //   64..87  lane_error_pulse
+  //   40..44  exchange_count[20:16]
+  //   45..68  lane_frame_pulse
+  //   69..92  lane_error_pulse
   logic [7:0]  control_count;
   logic        counter_clear, counter_read, counter_ack;
   logic [6:0]  counter_index;
@@ -402,8 +424,8 @@ module core_ctrl
   core_counters u_counters (
     .clk         (clk_core),
     .rst         (rst_core),
-    .count_pulse ({lane_error_pulse, lane_frame_pulse, readout_count,
-                   exchange_count, control_count}),
+    .count_pulse ({lane_error_pulse, lane_frame_pulse, exchange_count[20:16],
+                   readout_count, exchange_count[15:0], control_count}),
     .clear       (counter_clear),
     .read_req    (counter_read),
     .read_index  (counter_index),
@@ -427,6 +449,7 @@ module core_ctrl
     .cfg                 (cfg),
     .group_reset_request (group_reset_request),
     .counter_clear       (counter_clear),
+    .monitor_clear       (monitor_clear),
     .threshold_write     (threshold_write),
     .clearing            (clearing),
     .outstanding         (outstanding),
@@ -440,6 +463,10 @@ module core_ctrl
     .frame_locked        (frame_locked_q),
     .flag_locked         (flag_locked_q),
     .neighbor_locked     (neighbor_locked_q),
+    .config_status       (config_status),
+    .offset_least        (offset_least),
+    .offset_greatest     (offset_greatest),
+    .offset_late         (offset_late),
     .counter_read        (counter_read),
     .counter_index       (counter_index),
     .counter_ack         (counter_ack),

@@ -20,6 +20,7 @@ module core_regs
   output core_config_t cfg,
   output logic [3:0]  group_reset_request,
   output logic        counter_clear,
+  output logic        monitor_clear,
 
   // threshold table
   output table_write_t threshold_write,
@@ -38,6 +39,12 @@ module core_regs
   input  logic        flag_locked,
   input  logic [3:0]  neighbor_locked,
 
+  // configuration agreement and strobe offsets
+  input  logic [31:0] config_status,
+  input  logic [3:0][15:0] offset_least,
+  input  logic [3:0][15:0] offset_greatest,
+  input  logic [3:0]  offset_late,
+
   // counter bank
   output logic        counter_read,
   output logic [6:0]  counter_index,
@@ -48,8 +55,8 @@ module core_regs
   // ==========================================================================
   // Address decode
   // ==========================================================================
-  // Counter map in the bank: 0 to 39 are CORE_COUNTERS 0 to 39, 40 to 63
-  // LANE_FRAMES and 64 to 87 LANE_ERRORS. CORE_COUNTERS 40 to 47 read zero.
+  // Counter map in the bank: 0 to 44 are CORE_COUNTERS 0 to 44, 45 to 68
+  // LANE_FRAMES and 69 to 92 LANE_ERRORS. CORE_COUNTERS 45 to 47 read zero.
   // The decode looks at address fields only, to keep comparators out.
   typedef enum logic [2:0] {
     KIND_NONE,
@@ -85,18 +92,20 @@ module core_regs
         7'h00:                         kind = KIND_RUN;
         7'h01, 7'h02, 7'h03, 7'h04,
         7'h05, 7'h06, 7'h07, 7'h08,
-        7'h09, 7'h0A:                  kind = KIND_CONFIG;
+        7'h09, 7'h0A, 7'h0C:           kind = KIND_CONFIG;
         7'h0B:                         kind = KIND_PULSE;
         7'b001_1???, 7'h20, 7'h21:     kind = KIND_CONFIG;
-        7'b100_00??:                   kind = KIND_STATUS;
+        7'b100_00??, 7'h44, 7'h45:     kind = KIND_STATUS;
+        7'b100_1???:                   kind = KIND_STATUS;
         7'b101_????, 7'b110_????:      kind = KIND_COUNTER;
-        7'b111_0???:                   kind = KIND_COUNTER;
-        7'b111_1???:                   kind = KIND_ZERO;
+        7'b111_0???, 7'b111_10??:      kind = KIND_COUNTER;
+        7'h7C:                         kind = KIND_COUNTER;
+        7'h7D, 7'b111_111?:            kind = KIND_ZERO;
         default:                       kind = KIND_NONE;
       endcase
     end else if (lane_block && !(addr[4] && addr[3])) begin
       kind  = KIND_COUNTER;
-      index = (addr[5] ? 7'd64 : 7'd40) + {2'b00, addr[4:0]};
+      index = (addr[5] ? 7'd69 : 7'd45) + {2'b00, addr[4:0]};
     end else if (table_block) begin
       kind  = KIND_TABLE;
     end
@@ -117,6 +126,7 @@ module core_regs
   logic [15:0] frame_timeout;
   logic [15:0] prim_timeout;
   logic        window_5x5;
+  logic [15:0] offset_limit;
   logic [9:0][15:0] weight;
 
   // weights sit at offsets 0x18 to 0x21
@@ -130,7 +140,7 @@ module core_regs
   // The address is decoded into a registered one-hot hit before the execute
   // cycle, so the register enables and the answer have only an AND-OR of
   // registered terms behind them. An address that answers 0 sets no select.
-  localparam int READ_WORDS = 25;
+  localparam int READ_WORDS = 36;
 
   logic [READ_WORDS-1:0][31:0] read_word;
   logic [READ_WORDS-1:0]       read_hit, hit, read_select;
@@ -154,15 +164,28 @@ module core_regs
   assign read_word[22] = {8'd0, last_number};
   assign read_word[23] = {8'd0, frame_locked};
   assign read_word[24] = {27'd0, neighbor_locked, flag_locked};
+  assign read_word[25] = {16'd0, offset_limit};
+  assign read_word[26] = config_status;
+  assign read_word[27] = {28'd0, offset_late};
+
+  // offset range, least then greatest for each lane, sign-extended
+  for (genvar l = 0; l < 4; l++) begin : g_offset_word
+    assign read_word[28 + 2*l] = {{16{offset_least[l][15]}}, offset_least[l]};
+    assign read_word[29 + 2*l] = {{16{offset_greatest[l][15]}}, offset_greatest[l]};
+  end
 
   always_comb begin
     read_hit = '0;
     casez (offset)
       7'h00, 7'h01, 7'h02, 7'h03,
       7'h04, 7'h05, 7'h06, 7'h07,
-      7'h08, 7'h09, 7'h0A:           read_hit[5'(offset[3:0])]           = 1'b1;
-      7'b001_1???, 7'h20, 7'h21:     read_hit[5'd11 + 5'(weight_index)]  = 1'b1;
-      7'b100_00??:                   read_hit[5'd21 + 5'(offset[1:0])]   = 1'b1;
+      7'h08, 7'h09, 7'h0A:           read_hit[6'(offset[3:0])]           = 1'b1;
+      7'b001_1???, 7'h20, 7'h21:     read_hit[6'd11 + 6'(weight_index)]  = 1'b1;
+      7'b100_00??:                   read_hit[6'd21 + 6'(offset[1:0])]   = 1'b1;
+      7'h0C:                         read_hit[25]                        = 1'b1;
+      7'h44:                         read_hit[26]                        = 1'b1;
+      7'h45:                         read_hit[27]                        = 1'b1;
+      7'b100_1???:                   read_hit[6'd28 + 6'(offset[2:0])]   = 1'b1;
       default: ;
     endcase
   end
@@ -344,6 +367,7 @@ module core_regs
       frame_timeout   <= DEFAULT_FRAME_TIMEOUT;
       prim_timeout    <= DEFAULT_PRIM_TIMEOUT;
       window_5x5      <= 1'b0;
+      offset_limit    <= DEFAULT_OFFSET_LIMIT;
       weight          <= '0;
     end else begin
       if (run_write) run_enable <= wdata[0];
@@ -364,6 +388,7 @@ module core_regs
         if (hit[8])  frame_timeout   <= wdata[15:0];
         if (hit[9])  prim_timeout    <= wdata[15:0];
         if (hit[10]) window_5x5      <= wdata[0];
+        if (hit[25]) offset_limit    <= wdata[15:0];
         for (int w = 0; w < 10; w++)
           if (hit[11 + w]) weight[w] <= wdata[15:0];
       end
@@ -373,15 +398,17 @@ module core_regs
   // field order of core_config_t
   assign cfg = {run_enable, board_id, neighbor_absent, class_table, map_deadline,
                 relay_deadline, warning_level, busy_level, bx_phase, frame_timeout,
-                prim_timeout, window_5x5, weight};
+                prim_timeout, window_5x5, offset_limit, weight};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       group_reset_request <= '0;
       counter_clear       <= 1'b0;
+      monitor_clear       <= 1'b0;
     end else begin
       group_reset_request <= pulse_write ? wdata[3:0] : 4'd0;
       counter_clear       <= pulse_write && wdata[4];
+      monitor_clear       <= pulse_write && wdata[5];
     end
   end
 

@@ -89,6 +89,7 @@ module ardeer_srp_top
   logic [EVENT_BITS-1:0] ev_number;
   logic [11:0] ev_bx;
   logic        resync_clear;
+  logic        running;
   logic [SLOTS-1:0] slot_busy;
   logic [SLOTS-1:0][EVENT_BITS-1:0] slot_event;
   logic        ev_release;
@@ -107,8 +108,14 @@ module ardeer_srp_top
   logic [3:0]  neighbor_locked;
   logic [3:0]  group_running;
   logic [3:0]  group_reset_request;
-  logic [15:0] exchange_count;
+  logic [20:0] exchange_count;
   logic [15:0] readout_count;
+
+  logic [31:0] config_status;
+  logic [3:0][15:0] offset_least, offset_greatest;
+  logic [3:0]  offset_late;
+  logic        config_error;
+  logic        monitor_clear;
 
   core_ctrl u_core_ctrl (
     .clk_core            (clk_core),
@@ -136,6 +143,7 @@ module ardeer_srp_top
     .ev_number           (ev_number),
     .ev_bx               (ev_bx),
     .resync_clear        (resync_clear),
+    .running             (running),
     .slot_busy           (slot_busy),
     .slot_event          (slot_event),
     .ev_release          (ev_release),
@@ -149,7 +157,13 @@ module ardeer_srp_top
     .lane_error_pulse    (lane_error_pulse),
     .exchange_count      (exchange_count),
     .readout_count       (readout_count),
-    .group_reset_request (group_reset_request)
+    .group_reset_request (group_reset_request),
+    .config_status       (config_status),
+    .offset_least        (offset_least),
+    .offset_greatest     (offset_greatest),
+    .offset_late         (offset_late),
+    .config_error        (config_error),
+    .monitor_clear       (monitor_clear)
   );
 
   // ==========================================================================
@@ -195,6 +209,8 @@ module ardeer_srp_top
     .ev_accept       (ev_accept),
     .ev_number       (ev_number),
     .resync_clear    (resync_clear),
+    .running         (running),
+    .monitor_clear   (monitor_clear),
     .flag_lane       (flag_lane),
     .neighbor_in     (neighbor_in),
     .neighbor_out    (neighbor_out),
@@ -209,6 +225,11 @@ module ardeer_srp_top
     .prim_rd_data    (prim_rd_data),
     .flag_locked     (flag_locked),
     .neighbor_locked (neighbor_locked),
+    .config_status   (config_status),
+    .offset_least    (offset_least),
+    .offset_greatest (offset_greatest),
+    .offset_late     (offset_late),
+    .config_error    (config_error),
     .count_pulse     (exchange_count)
   );
 

@@ -76,6 +76,7 @@ run_planted tb_core_ctrl busy13 "FAIL no overflow for the largest legal burst af
 run_planted tb_core_ctrl bxref "FAIL phase 1 latency"
 run_planted tb_core_ctrl inflight "FAIL configuration write 0x1001 refused while slots reserved"
 run_planted tb_core_ctrl silent "FAIL silent frame lane raises the error line"
+run_planted tb_core_ctrl late "FAIL late offset block raises the warning line"
 
 # register unit that answers a table write a cycle before the slices hold it
 mkdir -p "$build/early_ack"

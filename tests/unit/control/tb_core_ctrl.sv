@@ -16,7 +16,8 @@ module tb_core_ctrl;
   // with busy level 13, +plant=bxref delays bx_ref by one core cycle after
   // the second reset, +plant=xout shows an unknown throttle line,
   // +plant=inflight removes the refusal of writes while slots are reserved,
-  // +plant=silent leaves silent lanes out of the error line.
+  // +plant=silent leaves silent lanes out of the error line, +plant=late
+  // leaves the late offset bits out of the warning line.
   string plant;
 
   // ==========================================================================
@@ -82,8 +83,10 @@ module tb_core_ctrl;
   logic flag_locked = 1'b1;
   logic [3:0] neighbor_locked = '1;
   logic [UNITS-1:0] lane_frame_pulse = '0, lane_error_pulse = '0;
-  logic [15:0] exchange_count = '0, readout_count = '0;
+  logic [20:0] exchange_count = '0;
+  logic [15:0] readout_count = '0;
   logic [3:0] group_reset_request;
+  logic running, monitor_clear;
   table_write_t threshold_write;
   logic clearing;
 
@@ -97,6 +100,27 @@ module tb_core_ctrl;
   logic hide_silent = 1'b0;
 
   assign frame_silent_dut = hide_silent ? '0 : frame_silent;
+
+  // exchange monitor outputs, empty after every core reset as the
+  // exchange leaves them
+  localparam logic [15:0] LEAST_EMPTY    = 16'h7FFF;
+  localparam logic [15:0] GREATEST_EMPTY = 16'h8000;
+
+  logic [31:0]      config_status = '0;
+  logic [3:0][15:0] offset_least = {4{LEAST_EMPTY}}, offset_greatest = {4{GREATEST_EMPTY}};
+  logic [3:0]       offset_late = '0, offset_late_dut;
+  logic             config_error = 1'b0;
+  logic             hide_late = 1'b0;
+
+  assign offset_late_dut = hide_late ? '0 : offset_late;
+
+  always @(posedge rst_core) begin
+    config_status   = '0;
+    offset_least    = {4{LEAST_EMPTY}};
+    offset_greatest = {4{GREATEST_EMPTY}};
+    offset_late     = '0;
+    config_error    = 1'b0;
+  end
 
   core_ctrl dut (
     .clk_core            (clk_core),
@@ -137,7 +161,14 @@ module tb_core_ctrl;
     .lane_error_pulse    (lane_error_pulse),
     .exchange_count      (exchange_count),
     .readout_count       (readout_count),
-    .group_reset_request (group_reset_request)
+    .group_reset_request (group_reset_request),
+    .running             (running),
+    .config_status       (config_status),
+    .offset_least        (offset_least),
+    .offset_greatest     (offset_greatest),
+    .offset_late         (offset_late_dut),
+    .config_error        (config_error),
+    .monitor_clear       (monitor_clear)
   );
 
   // ==========================================================================
@@ -387,8 +418,10 @@ module tb_core_ctrl;
     expect_reg(REG_FRAME_TIMEOUT, 32'(DEFAULT_FRAME_TIMEOUT));
     expect_reg(REG_PRIM_TIMEOUT, 32'(DEFAULT_PRIM_TIMEOUT));
     check(cfg.busy_level == 5'd12 && cfg.warning_level == 5'd10, "cfg throttle defaults");
+    expect_reg(REG_OFFSET_LIMIT, 32'(DEFAULT_OFFSET_LIMIT));
     check(cfg.prim_timeout == DEFAULT_PRIM_TIMEOUT && cfg.class_table == 16'hAA50 &&
-          cfg.run_enable == 1'b0 && cfg.weight == '0, "cfg fields in struct order");
+          cfg.run_enable == 1'b0 && cfg.weight == '0 &&
+          cfg.offset_limit == DEFAULT_OFFSET_LIMIT, "cfg fields in struct order");
 
     reg_write(REG_BOARD_ID, 32'h5A, STATUS_OK);
     expect_reg(REG_BOARD_ID, 32'h5A);
@@ -398,15 +431,67 @@ module tb_core_ctrl;
     expect_reg(REG_BX_PHASE, 32'd2);
     reg_write(REG_BX_PHASE, 32'd1, STATUS_OK);
 
-    reg_access(1'b0, 16'h100C, 32'd0, status, value);
-    check(status == STATUS_BAD_ADDRESS, "unknown address 0x100c");
+    // bits 15 to 0 only, a signed count of core cycles
+    reg_write(REG_OFFSET_LIMIT, 32'hABCD_FFC0, STATUS_OK);
+    expect_reg(REG_OFFSET_LIMIT, 32'h0000_FFC0);
+    check(cfg.offset_limit == 16'hFFC0 && cfg.window_5x5 == 1'b0 && cfg.weight[0] == '0,
+          "OFFSET_LIMIT in cfg between WINDOW and the weights");
+    reg_write(REG_OFFSET_LIMIT, 32'(DEFAULT_OFFSET_LIMIT), STATUS_OK);
+
+    // agreement and offset registers as the exchange presents them, ranges
+    // sign-extended
+    config_status      = 32'h83C6_0241;
+    offset_least[0]    = 16'hFFF6;
+    offset_least[1]    = 16'h0023;
+    offset_least[2]    = 16'h8000;
+    offset_least[3]    = 16'h0000;
+    offset_greatest[0] = 16'h0040;
+    offset_greatest[1] = 16'hFFFF;
+    offset_greatest[2] = 16'h7FFF;
+    offset_greatest[3] = 16'h1234;
+    wait_core(2);
+    expect_reg(REG_CONFIG_STATUS, 32'h83C6_0241);
+    expect_reg(REG_OFFSET_STATUS, 32'd0);
+    expect_reg(REG_OFFSET_RANGE + 16'd0, 32'hFFFF_FFF6);
+    expect_reg(REG_OFFSET_RANGE + 16'd1, 32'h0000_0040);
+    expect_reg(REG_OFFSET_RANGE + 16'd2, 32'h0000_0023);
+    expect_reg(REG_OFFSET_RANGE + 16'd3, 32'hFFFF_FFFF);
+    expect_reg(REG_OFFSET_RANGE + 16'd4, 32'hFFFF_8000);
+    expect_reg(REG_OFFSET_RANGE + 16'd5, 32'h0000_7FFF);
+    expect_reg(REG_OFFSET_RANGE + 16'd6, 32'h0000_0000);
+    expect_reg(REG_OFFSET_RANGE + 16'd7, 32'h0000_1234);
+    foreach (offset_late[l]) begin
+      offset_late = 4'(1 << l);
+      wait_core(2);
+      expect_reg(REG_OFFSET_STATUS, 32'(1 << l));
+    end
+    offset_late = '0;
+    for (int a = 0; a < 10; a++) begin
+      reg_access(1'b1, REG_CONFIG_STATUS + 16'(a), 32'd0, status, value);
+      check(status == STATUS_BAD_ADDRESS,
+            $sformatf("write to read-only 0x%04x", REG_CONFIG_STATUS + 16'(a)));
+    end
+    config_status   = '0;
+    offset_least    = {4{LEAST_EMPTY}};
+    offset_greatest = {4{GREATEST_EMPTY}};
+
+    reg_access(1'b0, 16'h100D, 32'd0, status, value);
+    check(status == STATUS_BAD_ADDRESS, "unknown address 0x100d");
     reg_access(1'b0, 16'h1013, 32'd0, status, value);
     check(status == STATUS_BAD_ADDRESS, "unknown address 0x1013");
+    reg_access(1'b0, 16'h1046, 32'd0, status, value);
+    check(status == STATUS_BAD_ADDRESS, "unknown address 0x1046");
+    reg_access(1'b0, 16'h1047, 32'd0, status, value);
+    check(status == STATUS_BAD_ADDRESS, "unknown address 0x1047");
     reg_access(1'b1, REG_STATUS, 32'd0, status, value);
     check(status == STATUS_BAD_ADDRESS, "write to STATUS");
     reg_access(1'b1, REG_LANE_FRAMES, 32'd0, status, value);
     check(status == STATUS_BAD_ADDRESS, "write to a counter");
+    expect_reg(REG_CORE_COUNTERS + 16'd44, 32'd0);
+    expect_reg(REG_CORE_COUNTERS + 16'd45, 32'd0);
     expect_reg(REG_CORE_COUNTERS + 16'd47, 32'd0);
+    reg_access(1'b1, REG_CORE_COUNTERS + 16'd44, 32'd0, status, value);
+    check(status == STATUS_BAD_ADDRESS, "write to counter 44");
     reg_access(1'b0, REG_LANE_ERRORS + 16'd24, 32'd0, status, value);
     check(status == STATUS_BAD_ADDRESS, "address past LANE_ERRORS");
 
@@ -499,6 +584,29 @@ module tb_core_ctrl;
                  "entry kept after a refused write");
   endtask
 
+  // GROUP_RESET pulses: lane group requests and monitor_clear, each for
+  // exactly one cycle and in the same cycle
+  task automatic watch_group_reset(input logic [31:0] data, input logic [3:0] groups,
+                                   input bit clear);
+    int seen = 0, clears = 0, together = 0;
+    fork
+      reg_write(REG_GROUP_RESET, data, STATUS_OK);
+      repeat (20) begin
+        @(posedge clk_core);
+        if (group_reset_request != 4'h0) begin
+          seen++;
+          check(group_reset_request == groups, "group reset request shape");
+        end
+        if (monitor_clear) clears++;
+        if (monitor_clear && group_reset_request == groups) together++;
+      end
+    join
+    check(seen == ((groups != 4'h0) ? 1 : 0),
+          $sformatf("GROUP_RESET 0x%08x: group reset pulse lasts one cycle (%0d)", data, seen));
+    check(clears == (clear ? 1 : 0) && together == clears,
+          $sformatf("GROUP_RESET 0x%08x: %0d monitor_clear cycles", data, clears));
+  endtask
+
   task automatic case_refused();
     logic [31:0] value;
     logic [7:0]  status;
@@ -511,20 +619,17 @@ module tb_core_ctrl;
     check(cfg.board_id == 8'h5A, "cfg unchanged by a refused write");
     reg_access(1'b1, REG_WEIGHT, 32'h1234, status, value);
     check(status == STATUS_REFUSED, "weight write refused during a run");
+    reg_access(1'b1, REG_OFFSET_LIMIT, 32'h0000_0100, status, value);
+    check(status == STATUS_REFUSED && value == 32'(DEFAULT_OFFSET_LIMIT),
+          "OFFSET_LIMIT write refused during a run");
+    check(cfg.offset_limit == DEFAULT_OFFSET_LIMIT, "cfg.offset_limit unchanged by a refused write");
 
-    fork
-      reg_write(REG_GROUP_RESET, 32'h5, STATUS_OK);
-      begin : watch
-        int seen = 0;
-        repeat (20) begin
-          @(posedge clk_core);
-          if (group_reset_request == 4'h5) seen++;
-          else check(group_reset_request == 4'h0, "group reset request shape");
-        end
-        check(seen == 1, $sformatf("group reset pulse lasts one cycle (%0d)", seen));
-      end
-    join
+    watch_group_reset(32'h5, 4'h5, 1'b0);
+    watch_group_reset(32'h25, 4'h5, 1'b1);
+    watch_group_reset(32'h20, 4'h0, 1'b1);
+    watch_group_reset(32'hFFFF_FFCA, 4'hA, 1'b0);
     set_run(1'b0);
+    watch_group_reset(32'h20, 4'h0, 1'b1);
     reg_write(REG_BOARD_ID, 32'h77, STATUS_OK);
     expect_reg(REG_BOARD_ID, 32'h77);
   endtask
@@ -532,12 +637,13 @@ module tb_core_ctrl;
   // Second review, V1: while any slot is reserved every configuration write
   // and the write that sets run enable are refused and change nothing, and
   // clearing run enable, GROUP_RESET and reads still work.
-  localparam int CONFIG_REGISTERS = 23;
+  localparam int CONFIG_REGISTERS = 24;
 
   function automatic logic [15:0] config_address(input int index);
     if (index < 10)      return REG_BOARD_ID + 16'(index);
     else if (index < 13) return REG_THRESHOLD_TABLE + 16'((index - 10) * 299);
-    else                 return REG_WEIGHT + 16'(index - 13);
+    else if (index < 23) return REG_WEIGHT + 16'(index - 13);
+    else                 return REG_OFFSET_LIMIT;
   endfunction
 
   // a different legal value, since BX_PHASE reads 3 as 2
@@ -985,13 +1091,15 @@ module tb_core_ctrl;
     $display("case counters");
     // Each group at its fastest rate: good frames every 128 cycles (a real
     // frame takes 1,032), bad frames every 16, exchange and readout pulses
-    // every cycle.
+    // every cycle, and the exchange monitor counts every 8 (12 in a scan of
+    // the bank).
     for (int i = 0; i < 12800; i++) begin
       @(posedge clk_core);
       #100;
       lane_frame_pulse = (i % 128 == 0) ? 24'h800001 : '0;
       lane_error_pulse = (i % 16 == 7 && i < 1600) ? 24'h000100 : '0;
-      exchange_count   = (i < 300) ? 16'h0001 : '0;
+      exchange_count   = {(i < 800 && i % 8 == 0) ? 5'h1F : 5'h00,
+                          (i < 300) ? 16'h0001 : 16'h0000};
       readout_count    = (i < 300 && i % 2 == 0) ? 16'h8000 : '0;
     end
     @(posedge clk_core);
@@ -1005,9 +1113,121 @@ module tb_core_ctrl;
     expect_counter(REG_LANE_ERRORS + 16'd8, 100);
     expect_counter(REG_CORE_COUNTERS + 16'd8, 300);
     expect_counter(REG_CORE_COUNTERS + 16'd39, 150);
+    for (int c = 40; c < 45; c++) expect_counter(REG_CORE_COUNTERS + 16'(c), 100);
+    expect_reg(REG_CORE_COUNTERS + 16'd45, 32'd0);
+    expect_counter(REG_LANE_ERRORS + 16'd23, 0);
     reg_write(REG_GROUP_RESET, 32'h10, STATUS_OK);
     expect_counter(REG_CORE_COUNTERS + 16'd8, 0);
+    expect_counter(REG_CORE_COUNTERS + 16'd44, 0);
     expect_counter(REG_LANE_FRAMES + 16'd0, 0);
+  endtask
+
+  // Each register of the offset monitor and the configuration agreement is
+  // read in the first cycle after the clearing of a core reset of its own,
+  // with other values held before the reset.
+  task automatic first_cycle_read(input logic [15:0] address, input logic [31:0] expected);
+    reg_write(REG_OFFSET_LIMIT, 32'h0000_FF00, STATUS_OK);
+    config_status   = 32'hFFFF_FFFF;
+    offset_least    = {4{16'h0011}};
+    offset_greatest = {4{16'hFF22}};
+    offset_late     = 4'hF;
+    wait_core(4);
+    core_reset_at(0);
+    wait (clearing === 1'b0);
+    #100;
+    reg_req  = 1'b1;
+    reg_we   = 1'b0;
+    reg_addr = address;
+    @(posedge clk_core);
+    #100;
+    reg_req = 1'b0;
+    wait (reg_ack === 1'b1);
+    check(reg_status == STATUS_OK && reg_rdata == expected,
+          $sformatf("0x%04x reads 0x%08x status 0x%02x in the first cycle after a core reset, expected 0x%08x",
+                    address, reg_rdata, reg_status, expected));
+  endtask
+
+  task automatic case_first_cycle();
+    $display("case first_cycle");
+    first_cycle_read(REG_OFFSET_LIMIT, 32'(DEFAULT_OFFSET_LIMIT));
+    first_cycle_read(REG_CONFIG_STATUS, 32'd0);
+    first_cycle_read(REG_OFFSET_STATUS, 32'd0);
+    for (int l = 0; l < 4; l++) begin
+      first_cycle_read(REG_OFFSET_RANGE + 16'(2 * l), 32'h0000_7FFF);
+      first_cycle_read(REG_OFFSET_RANGE + 16'(2 * l + 1), 32'hFFFF_8000);
+    end
+    check(cfg.offset_limit == DEFAULT_OFFSET_LIMIT && !throttle_warning,
+          "offset limit and warning after the last core reset");
+  endtask
+
+  // Warning while any late bit is set, run enable set or not. The error
+  // line follows the exchange's configuration error also while waiting for
+  // resync, where an unlocked lane is not an error. The run state output
+  // is low while waiting, in the cycle run enable rises among them.
+  task automatic case_monitor();
+    logic [31:0] value;
+    int warnings, rises, high;
+    $display("case monitor");
+    reg_read(REG_CORE_COUNTERS + 16'd6, value);
+    warnings = int'(value);
+    reg_read(REG_CORE_COUNTERS + 16'd7, value);
+    rises = int'(value);
+
+    wait_bx(2);
+    check(!throttle_warning && !cfg.run_enable && !running, "stopped without warning");
+    offset_late[LINK_S] = 1'b1;
+    wait_core(3);
+    check(throttle_warning, "late offset block raises the warning line");
+    expect_reg(REG_OFFSET_STATUS, 32'h0000_0004);
+    offset_late = 4'b1000;
+    wait_core(3);
+    check(throttle_warning, "warning held while another lane is late");
+    offset_late = '0;
+    wait_core(3);
+    check(!throttle_warning, "warning clears with the last late bit");
+    expect_counter(REG_CORE_COUNTERS + 16'd6, warnings + 1);
+
+    set_run(1'b1);
+    wait_bx(2);
+    check(!running && !throttle_error, "waiting: not running, no error");
+    neighbor_locked[LINK_E] = 1'b0;
+    wait_bx(2);
+    check(!throttle_error, "unlocked lane ignored while waiting");
+    config_error = 1'b1;
+    wait_core(3);
+    check(throttle_error, "configuration error raises the error line while waiting");
+    config_error = 1'b0;
+    wait_core(3);
+    check(!throttle_error, "error clears with the configuration error");
+    neighbor_locked = '1;
+
+    strobe(1'b0, 1'b0, 1'b1);
+    wait_bx(2);
+    check(running && !throttle_error, "running after resync, no error");
+    config_error = 1'b1;
+    wait_core(3);
+    check(throttle_error, "configuration error raises the error line while running");
+    config_error = 1'b0;
+    wait_core(3);
+    check(!throttle_error, "error clears while running");
+    expect_counter(REG_CORE_COUNTERS + 16'd7, rises + 2);
+
+    // stopped after a run, then run enable set again
+    set_run(1'b0);
+    check(!running, "not running with run enable clear");
+    high = 0;
+    fork
+      set_run(1'b1);
+      repeat (12) begin
+        @(posedge clk_core);
+        if (running) high++;
+      end
+    join
+    check(high == 0, $sformatf("not running while run enable rises (%0d cycles)", high));
+    strobe(1'b0, 1'b0, 1'b1);
+    wait_bx(2);
+    check(running, "running after the next resync");
+    set_run(1'b0);
   endtask
 
   // ==========================================================================
@@ -1016,6 +1236,7 @@ module tb_core_ctrl;
   initial begin
     if (!$value$plusargs("plant=%s", plant)) plant = "";
     hide_silent = plant == "silent";
+    hide_late   = plant == "late";
     wait (pll_locked == 2'b11);
     wait (rst_clocking === 1'b1);
     wait (rst_clocking === 1'b0);
@@ -1027,7 +1248,8 @@ module tb_core_ctrl;
     #1;
     check((^{throttle_warning, throttle_busy, throttle_oos, throttle_error, ev_accept,
               resync_clear, us_tick, reg_ack, slot_busy, slot_event, cfg,
-              group_reset_request, threshold_write, clearing}) !== 1'bx,
+              group_reset_request, threshold_write, clearing, running,
+              monitor_clear}) !== 1'bx,
           "no unknown output after reset");
     release throttle_error;
     wait (clearing === 1'b0);
@@ -1046,9 +1268,11 @@ module tb_core_ctrl;
     case_overflow();
     case_release_bypass();
     case_bx_phase();
+    case_first_cycle();
     case_bc0();
     case_tick();
     case_error();
+    case_monitor();
     case_counters();
 
     if (errors == 0) $display("PASS tb_core_ctrl: %0d checks", checks);
