@@ -2,7 +2,7 @@
 # ============================================================================
 # run.sh : flag exchange unit tests and timing run
 # ============================================================================
-# Usage: tests/unit/exchange/run.sh [lint|sim|exchange|pair|faults|synth|all] [seed ...]
+# Usage: tests/unit/exchange/run.sh [lint|sim|exchange|timing|pair|faults|synth|all] [seed ...]
 # Builds go to build/unit/exchange (or $EXCHANGE_BUILD). A step that cannot
 # run counts as a failure. Placement runs seeds 1 to 4 unless given others.
 
@@ -83,26 +83,6 @@ run_sim() {
     fail "tb_exchange catches a planted wrong map"
   fi
 
-  # Pin-to-pin cycle counts against the model's figures, then a log with
-  # one figure changed, which the comparison must refuse.
-  verilator --binary --timing -Wno-fatal --timescale 1ps/1ps -j "$jobs" --top tb_exchange_timing \
-    -Mdir "$out/tb_exchange_timing" $package $models $link $exchange \
-    tests/unit/exchange/tb_exchange_timing.sv > "$out/timing_build.log" 2>&1
-  timeout 600 "$out/tb_exchange_timing/Vtb_exchange_timing" > "$out/timing.log" 2>&1
-  grep -E '^figure|FAIL' "$out/timing.log"
-  if python3 tests/unit/exchange/check_timing.py "$out/timing.log"; then
-    pass "tb_exchange_timing agrees with model/board_timing.py"
-  else
-    fail "tb_exchange_timing agrees with model/board_timing.py"
-  fi
-  awk '/^figure rx_flags / { $4 = $4 + 1 } { print }' "$out/timing.log" > "$out/timing_changed.log"
-  if ! cmp -s "$out/timing.log" "$out/timing_changed.log" &&
-     ! python3 tests/unit/exchange/check_timing.py "$out/timing_changed.log" > /dev/null; then
-    pass "check_timing.py refuses a changed figure"
-  else
-    fail "check_timing.py refuses a changed figure"
-  fi
-
   # The transmitter's staged encoder against the receiver's table, then a
   # copy with one 3b/4b flip wrong.
   local broken=$out/tb_link_tx_broken
@@ -128,13 +108,83 @@ run_sim() {
 }
 
 # ============================================================================
-# Two boards, a relay sent at the deadline
+# Pin-to-pin counts, written out for the timing model
 # ============================================================================
-# The relaying board's west neighbor is locked but silent, so its north
-# message goes at RELAY_DEADLINE. The far board must keep the relaying
-# board's own rows when both boards hold the same deadlines, and it loses
-# them when it holds a lower MAP_DEADLINE than the relaying board's
-# RELAY_DEADLINE + 136, each board inside its own register limits.
+# The figures go to exchange_bits.json, are checked against release 1.1's
+# side step and compared with model/board_timing.py. A log with the side
+# step one bit longer must be refused.
+run_timing() {
+  verilator --binary --timing -Wno-fatal --timescale 1ps/1ps -j "$jobs" --top tb_exchange_timing \
+    -Mdir "$out/tb_exchange_timing" $package $models $link $exchange \
+    tests/unit/exchange/tb_exchange_timing.sv > "$out/timing_build.log" 2>&1
+  if [ ! -x "$out/tb_exchange_timing/Vtb_exchange_timing" ]; then
+    fail "verilator build tb_exchange_timing"; grep -m 5 -i error "$out/timing_build.log"; return
+  fi
+  timeout 900 "$out/tb_exchange_timing/Vtb_exchange_timing" > "$out/timing.log" 2>&1
+  grep -E '^figure|FAIL' "$out/timing.log"
+  rm -f "$out/exchange_bits.json"
+  if python3 tests/unit/exchange/check_timing.py "$out/timing.log" --write "$out/exchange_bits.json"; then
+    pass "tb_exchange_timing figures written, tx_side within release 1.1"
+  else
+    fail "tb_exchange_timing figures written, tx_side within release 1.1"
+  fi
+  if python3 tests/unit/exchange/check_timing.py "$out/timing.log" --model; then
+    pass "tb_exchange_timing agrees with model/board_timing.py"
+  else
+    fail "tb_exchange_timing agrees with model/board_timing.py"
+  fi
+  awk '/^figure tx_side / { $4 = $4 + 1 } { print }' "$out/timing.log" > "$out/timing_changed.log"
+  if ! cmp -s "$out/timing.log" "$out/timing_changed.log" &&
+     ! python3 tests/unit/exchange/check_timing.py "$out/timing_changed.log" > /dev/null; then
+    pass "check_timing.py refuses a side step one bit longer"
+  else
+    fail "check_timing.py refuses a side step one bit longer"
+  fi
+
+  # the counts that the pair runs below are derived from
+  local name value expected measured
+  for entry in "relay_action 1 $relay_action" "relay_tail 1 $relay_tail" "rx_north 1 $rx_ns" \
+               "rx_south 1 $rx_ns" "tx_tag 0 $tx_tag" "rx_tag 1 $rx_tag"; do
+    read -r name value expected <<< "$entry"
+    measured=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['figures'][sys.argv[2]][int(sys.argv[3])])" \
+               "$out/exchange_bits.json" "$name" "$value" 2> /dev/null)
+    if [ "$measured" = "$expected" ]; then
+      pass "pair arithmetic uses the measured $name ($expected bits)"
+    else
+      fail "pair arithmetic uses the measured $name ($expected bits, measured ${measured:-none})"
+    fi
+  done
+}
+
+# ============================================================================
+# Boards relaying at the deadline
+# ============================================================================
+# The relaying board's west neighbor is locked but silent, so the corner
+# steps of its north and south messages go at RELAY_DEADLINE, to a far board
+# on each side. Counts of tb_exchange_timing in bits, compared with its log
+# by the timing step: the corner step leaves at most relay_action after the
+# deadline, the corner words, CRC and EOF take relay_tail, the cable 12,
+# and the far board decides at most rx_ns after the end word. The far
+# board's map keeps the relaying board's own rows while
+#   RELAY_DEADLINE + late + chain <= MAP_DEADLINE,
+# late being the cycles by which the relaying board samples the accept after
+# the far board and chain the bits above in core cycles, rounded up.
+relay_action=64
+relay_tail=80
+rx_ns=48
+chain=$(( (relay_action + relay_tail + 12 + rx_ns + 1) / 2 ))
+
+# The tag of each message leaves at least tx_tag bits after the sender's
+# sampled accept and counts at most rx_tag bits after it reaches the far
+# board's pin. The least offset of a block of tags sees the lowest sender
+# grid, so a relaying board on the same accept edge shows
+#   nominal = (tx_tag + 12 + rx_tag) / 2
+# core cycles, and one late by the tolerance shows nominal + tolerance,
+# the second margin and the 4 sampling cycles included.
+tx_tag=40
+rx_tag=30
+nominal=$(( (tx_tag + 12 + rx_tag) / 2 ))
+
 run_pair() {
   local obj=$out/tb_exchange_pair
   verilator --binary --timing -Wno-fatal --timescale 1ps/1ps -j "$jobs" --top tb_exchange_pair \
@@ -144,20 +194,44 @@ run_pair() {
     fail "verilator build tb_exchange_pair"; grep -m 5 -i error "$out/pair_build.log"; return
   fi
 
+  # same_720 puts both boards on the condition with the default 4 cycles
+  # late, far_720 gives the relaying board RELAY_DEADLINE 640, within its own
+  # MAP_DEADLINE 750 but beyond the far boards' 720
+  local boundary=$(( 720 - 4 - chain ))
+  # at 750 and 608 on every board
+  local tolerance=$(( 750 - 608 - chain ))
+  local limit=$(( nominal + tolerance ))
+  echo "chain $chain cycles, tolerance $tolerance cycles, nominal offset $nominal, OFFSET_LIMIT $limit"
+
   local name arguments expected log
   for entry in "defaults||PASS" \
-               "same_720|+far_map=720 +far_relay=584 +relay_map=720 +relay_relay=584|PASS" \
-               "far_720|+far_map=720 +far_relay=584|FAIL"; do
+               "same_720|+far_map=720 +far_relay=$boundary +relay_map=720 +relay_relay=$boundary|PASS" \
+               "far_720|+far_map=720 +far_relay=$boundary +relay_map=750 +relay_relay=640|FAIL" \
+               "offset_tolerance|+far_map=750 +far_relay=608 +relay_map=750 +relay_relay=608 +late=$tolerance +offset_limit=$limit +events=64 +spacing=1200|PASS" \
+               "offset_beyond|+far_map=750 +far_relay=608 +relay_map=750 +relay_relay=608 +late=$(( tolerance + 1 )) +offset_limit=$limit +events=64 +spacing=1200|FAIL"; do
     IFS='|' read -r name arguments expected <<< "$entry"
     log=$out/pair_$name.log
-    timeout 300 "$obj/Vtb_exchange_pair" +far_release=4 $arguments > "$log" 2>&1
-    grep -h '^maps' "$log"
+    timeout 600 "$obj/Vtb_exchange_pair" +far_release=4 $arguments > "$log" 2>&1
+    grep -h -E '^(maps|configuration|relaying board.s|far (north|south):)' "$log"
     if grep -q "^tb_exchange_pair: $expected" "$log"; then
       pass "tb_exchange_pair $name gives $expected"
     else
       fail "tb_exchange_pair $name gives $expected"
     fi
   done
+
+  # beyond the tolerance for the reasons expected: rows forced and late set
+  if grep -qE '^maps [0-9]+, own rows forced [1-9][0-9]*, late lanes [1-9]' "$out/pair_offset_beyond.log"; then
+    pass "tb_exchange_pair offset_beyond forces rows and sets offset_late"
+  else
+    fail "tb_exchange_pair offset_beyond forces rows and sets offset_late"
+  fi
+  if grep -qE '^far north: offset .* late 1' "$out/pair_offset_beyond.log" &&
+     grep -qE '^far south: offset .* late 1' "$out/pair_offset_beyond.log"; then
+    pass "tb_exchange_pair offset_beyond: late on both far boards' lanes from the relaying board"
+  else
+    fail "tb_exchange_pair offset_beyond: late on both far boards' lanes from the relaying board"
+  fi
 }
 
 # ============================================================================
@@ -257,11 +331,12 @@ case $what in
   lint)     run_lint ;;
   sim)      run_sim ;;
   exchange) run_exchange ;;
+  timing)   run_timing ;;
   pair)     run_pair ;;
   faults)   run_faults ;;
   synth)    run_synth ;;
-  all)      run_lint; run_sim; run_pair; run_faults; run_synth ;;
-  *)        echo "usage: $0 [lint|sim|exchange|pair|faults|synth|all] [seed ...]"; exit 2 ;;
+  all)      run_lint; run_sim; run_timing; run_pair; run_faults; run_synth ;;
+  *)        echo "usage: $0 [lint|sim|exchange|timing|pair|faults|synth|all] [seed ...]"; exit 2 ;;
 esac
 
 echo "$failures failures"

@@ -13,6 +13,9 @@ module tb_exchange;
   localparam time BX          = 25000;
   localparam int  MAP_LIMIT   = 720;
   localparam int  RELAY_LIMIT = 588;
+  localparam int  INTERVAL    = 1024;
+  localparam int  BLOCK       = 64;
+  localparam int  WORD_CYCLES = 10;
 
   // ==========================================================================
   // Clock, reset and configuration
@@ -23,6 +26,8 @@ module tb_exchange;
   always #(CYCLE / 2) clk = !clk;
 
   core_config_t cfg;
+  logic         running       = 1'b0;
+  logic         monitor_clear = 1'b0;
   logic         us_tick;
   logic [6:0]   tick_count;
 
@@ -38,7 +43,7 @@ module tb_exchange;
 
   task automatic default_config();
     cfg                 = '0;
-    cfg.run_enable      = 1'b1;
+    cfg.run_enable      = 1'b0;
     cfg.class_table     = DEFAULT_CLASS_TABLE;
     cfg.map_deadline    = 16'(MAP_LIMIT);
     cfg.relay_deadline  = 16'(RELAY_LIMIT);
@@ -46,6 +51,15 @@ module tb_exchange;
     cfg.frame_timeout   = DEFAULT_FRAME_TIMEOUT;
     cfg.window_5x5      = 1'b0;
     cfg.neighbor_absent = '0;
+    cfg.offset_limit    = DEFAULT_OFFSET_LIMIT;
+  endtask
+
+  // Settings and core state change at the falling edge, away from the edge
+  // that samples them.
+  task automatic set_run(input bit enable, input bit run);
+    @(negedge clk);
+    cfg.run_enable = enable;
+    running        = run;
   endtask
 
   // ==========================================================================
@@ -66,7 +80,11 @@ module tb_exchange;
   logic [15:0]             prim_rd_data;
   logic                    flag_locked;
   logic [3:0]              neighbor_locked;
-  logic [15:0]             count_pulse;
+  logic [31:0]             config_status;
+  logic [3:0][15:0]        offset_least, offset_greatest;
+  logic [3:0]              offset_late;
+  logic                    config_error;
+  logic [20:0]             count_pulse;
 
   flag_exchange #(.DWELL_CHARS (DWELL)) dut (
     .clk_core        (clk),
@@ -76,6 +94,8 @@ module tb_exchange;
     .ev_accept       (ev_accept),
     .ev_number       (ev_number),
     .resync_clear    (resync_clear),
+    .running         (running),
+    .monitor_clear   (monitor_clear),
     .flag_lane       (flag_lane),
     .neighbor_in     (neighbor_in),
     .neighbor_out    (neighbor_out),
@@ -90,6 +110,11 @@ module tb_exchange;
     .prim_rd_data    (prim_rd_data),
     .flag_locked     (flag_locked),
     .neighbor_locked (neighbor_locked),
+    .config_status   (config_status),
+    .offset_least    (offset_least),
+    .offset_greatest (offset_greatest),
+    .offset_late     (offset_late),
+    .config_error    (config_error),
     .count_pulse     (count_pulse)
   );
 
@@ -99,6 +124,7 @@ module tb_exchange;
   int checks   = 0;
   int failures = 0;
   bit plant    = 1'b0;
+  bit trace    = 1'b0;
 
   task automatic check(input bit ok, input string what);
     checks++;
@@ -111,9 +137,10 @@ module tb_exchange;
   endtask
 
   // ==========================================================================
-  // Lane CRC and message words
+  // Lane CRCs
   // ==========================================================================
-  function automatic logic [31:0] lane_crc(input logic [15:0] words [$]);
+  // CRC-32 of the flag lane and of release 1.1 neighbor messages
+  function automatic logic [31:0] crc32_of(input logic [15:0] words [$]);
     logic [31:0] value;
     logic [7:0]  data;
     value = 32'hFFFFFFFF;
@@ -127,20 +154,35 @@ module tb_exchange;
     return ~value;
   endfunction
 
+  // CRC-16/CCITT-FALSE of release 1.2 neighbor messages, high byte first
+  function automatic logic [15:0] crc16_step(input logic [15:0] value, input logic [15:0] word);
+    for (int b = 15; b >= 0; b--)
+      value = {value[14:0], 1'b0} ^ ((value[15] ^ word[b]) ? 16'h1021 : 16'h0);
+    return value;
+  endfunction
+
+  function automatic logic [15:0] crc16_of(input logic [15:0] words [$]);
+    logic [15:0] value;
+    value = 16'hFFFF;
+    foreach (words[k]) value = crc16_step(value, words[k]);
+    return value;
+  endfunction
+
   // ==========================================================================
   // Lane sources
   // ==========================================================================
   // Source 0 is the tower-flag lane, 1 to 4 the neighbor lanes 0 to 3 into
   // the board. A source sends whole messages and idles between them. On the
   // flag lane a queued flags message goes ahead of queued primitives.
-  // One queue for all sources, each word as {urgent, source, last, word}.
-  // A push_back on an array of queues with a variable index is lost in the
-  // simulator (5.046), so the sources share a flat queue.
-  logic [20:0] pending [$];
+  // One queue for all sources, each word as {urgent, source, last, control,
+  // word}. A push_back on an array of queues with a variable index is lost
+  // in the simulator (5.046), so the sources share a flat queue.
+  logic [21:0] pending [$];
   logic [17:0] current [5];
   logic [4:0]  source_pin;
   logic [4:0]  source_ready;
   logic [4:0]  source_dead = '0;
+  time         source_end [5];
 
   bit source_busy [5];
 
@@ -162,25 +204,32 @@ module tb_exchange;
     initial current[s] = {KFLAG_IDLE, WORD_IDLE};
 
     always @(posedge clk) begin
-      if (source_ready[s]) begin
+      if (rst) begin
+        in_message = 1'b0;
+      end else if (source_ready[s]) begin
         if (!in_message) begin
           foreach (pending[k])
-            if (pending[k][19:17] == 3'(s) && (!in_message || (pending[k][20] && !from_urgent))) begin
+            if (pending[k][20:18] == 3'(s) &&
+                (!in_message || (pending[k][21] && !from_urgent))) begin
               in_message  = 1'b1;
-              from_urgent = pending[k][20];
+              from_urgent = pending[k][21];
             end
         end
         if (in_message) begin
-          logic [16:0] w;
+          logic [17:0] w;
           int          at;
           at = -1;
           foreach (pending[k])
-            if (at < 0 && pending[k][19:17] == 3'(s) && pending[k][20] == from_urgent) at = k;
-          w = pending[at][16:0];
+            if (at < 0 && pending[k][20:18] == 3'(s) && pending[k][21] == from_urgent) at = k;
+          w = pending[at][17:0];
           pending.delete(at);
-          if (w[16]) in_message = 1'b0;
-          if (w[15:0] == WORD_SOF || w[15:0] == WORD_EOF) current[s] <= {2'b11, w[15:0]};
-          else                                            current[s] <= {2'b00, w[15:0]};
+          if (w[17]) begin
+            in_message    = 1'b0;
+            source_end[s] = $time;
+          end
+          if (!w[16])                current[s] <= {2'b00, w[15:0]};
+          else if (w[15:0] == WORD_IDLE) current[s] <= {KFLAG_IDLE, WORD_IDLE};
+          else                       current[s] <= {2'b11, w[15:0]};
         end else begin
           current[s] <= {KFLAG_IDLE, WORD_IDLE};
         end
@@ -194,32 +243,50 @@ module tb_exchange;
   // Upstream and the neighbors flush their queues at a resync (assumed), so
   // only messages already on the lane go on.
   task automatic flush_sources();
-    logic [20:0] kept [$];
+    logic [21:0] kept [$];
     bit          keeping [5];
     for (int k = 0; k < 5; k++) keeping[k] = source_busy[k];
     foreach (pending[k]) begin
-      int source = int'(pending[k][19:17]);
+      int source = int'(pending[k][20:18]);
       if (keeping[source]) begin
         kept.push_back(pending[k]);
-        if (pending[k][16]) keeping[source] = 1'b0;
+        if (pending[k][17]) keeping[source] = 1'b0;
       end
     end
     pending = kept;
   endtask
 
-  // payload words are the tag and the body; bad flips one CRC bit
-  task automatic post(input int source, input logic [15:0] payload [$],
-                      input bit urgent, input bit bad);
+  // gap idle words, SOF, the body (every word up to the CRC) and EOF
+  task automatic queue_words(input int source, input logic [15:0] body [$], input bit urgent,
+                             input int gap);
+    for (int g = 0; g < gap; g++) pending.push_back({urgent, 3'(source), 2'b01, WORD_IDLE});
+    pending.push_back({urgent, 3'(source), 2'b01, WORD_SOF});
+    foreach (body[k]) pending.push_back({urgent, 3'(source), 2'b00, body[k]});
+    pending.push_back({urgent, 3'(source), 2'b11, WORD_EOF});
+  endtask
+
+  // payload is the tag and the words after it; bad flips one CRC bit
+  task automatic post32(input int source, input logic [15:0] payload [$], input bit urgent,
+                        input bit bad, input int gap = 1);
     logic [31:0] crc;
-    logic [16:0] words [$];
-    crc = lane_crc(payload);
+    logic [15:0] body [$];
+    crc = crc32_of(payload);
     if (bad) crc[0] = !crc[0];
-    words.push_back({1'b0, WORD_SOF});
-    foreach (payload[k]) words.push_back({1'b0, payload[k]});
-    words.push_back({1'b0, crc[31:16]});
-    words.push_back({1'b0, crc[15:0]});
-    words.push_back({1'b1, WORD_EOF});
-    foreach (words[k]) pending.push_back({urgent, 3'(source), words[k]});
+    body = payload;
+    body.push_back(crc[31:16]);
+    body.push_back(crc[15:0]);
+    queue_words(source, body, urgent, gap);
+  endtask
+
+  // damage flips bit 0 of one word after the CRC is taken: 0 the tag, the
+  // payload words after it, payload.size() the CRC word, -1 none
+  task automatic post16(input int source, input logic [15:0] payload [$], input int damage,
+                        input int gap = 1);
+    logic [15:0] body [$];
+    body = payload;
+    body.push_back(crc16_of(payload));
+    if (damage >= 0) body[damage] = body[damage] ^ 16'h0001;
+    queue_words(source, body, 1'b0, gap);
   endtask
 
   function automatic logic [15:0] tag_of(input logic [3:0] kind, input int ev);
@@ -232,7 +299,7 @@ module tb_exchange;
     v = 80'(flags);
     p = {tag_of(MSG_FLAGS, ev)};
     for (int k = 0; k < FLAGS_WORDS; k++) p.push_back(v[16*k +: 16]);
-    post(0, p, 1'b1, bad);
+    post32(0, p, 1'b1, bad);
   endtask
 
   function automatic logic [15:0] tower_word(input int ev, input int t);
@@ -244,44 +311,192 @@ module tb_exchange;
       logic [15:0] p [$];
       p = {tag_of(MSG_PRIMITIVES, ev)};
       for (int k = 0; k < PRIM_WORDS; k++) p.push_back(tower_word(ev, 4*m + k));
-      post(0, p, 1'b0, m == bad_index);
+      post32(0, p, 1'b0, m == bad_index);
     end
   endtask
 
   task automatic post_ew(input int lane, input int ev, input logic [23:0] part,
-                         input bit valid, input bit bad);
+                         input bit valid, input int damage, input int gap = 1);
     logic [31:0] v;
     v = {7'b0, valid, valid ? part : 24'b0};
-    post(lane + 1, {tag_of(MSG_NEIGHBOR_EW, ev), v[15:0], v[31:16]}, 1'b0, bad);
+    post16(lane + 1, {tag_of(MSG_NEIGHBOR_EW, ev), v[15:0], v[31:16]}, damage, gap);
   endtask
+
+  // valid is {east corner, west corner, own rows}
+  function automatic logic [79:0] ns_vector(input logic [35:0] rows, input logic [11:0] west,
+                                            input logic [11:0] east, input logic [2:0] valid);
+    logic [79:0] v;
+    v        = '0;
+    v[35:0]  = valid[0] ? rows : 36'b0;
+    v[36]    = valid[0];
+    v[59:48] = valid[1] ? west : 12'b0;
+    v[71:60] = valid[2] ? east : 12'b0;
+    v[72]    = valid[1];
+    v[73]    = valid[2];
+    return v;
+  endfunction
 
   task automatic post_ns(input int lane, input int ev, input logic [35:0] rows,
                          input logic [11:0] west, input logic [11:0] east,
-                         input logic [2:0] valid, input bit bad);
+                         input logic [2:0] valid, input int damage, input int gap = 1);
+    logic [79:0] v;
+    v = ns_vector(rows, west, east, valid);
+    post16(lane + 1, {tag_of(MSG_NEIGHBOR_NS, ev), v[15:0], v[31:16], v[47:32], v[63:48],
+                      v[79:64]}, damage, gap);
+  endtask
+
+  // release 1.1 neighbor messages, CRC-32 and the old layouts
+  task automatic post_old_ew(input int lane, input int ev, input logic [23:0] part);
+    logic [31:0] v;
+    v = {7'b0, 1'b1, part};
+    post32(lane + 1, {tag_of(MSG_OLD_EW, ev), v[15:0], v[31:16]}, 1'b0, 1'b0);
+  endtask
+
+  task automatic post_old_ns(input int lane, input int ev, input logic [35:0] rows,
+                             input logic [11:0] west, input logic [11:0] east);
     logic [63:0] v;
-    v = {1'b0, valid, valid[2] ? east : 12'b0, valid[1] ? west : 12'b0,
-         valid[0] ? rows : 36'b0};
-    post(lane + 1, {tag_of(MSG_NEIGHBOR_NS, ev), v[15:0], v[31:16], v[47:32], v[63:48]},
-         1'b0, bad);
+    v = {4'b0111, east, west, rows};
+    post32(lane + 1, {tag_of(MSG_OLD_NS, ev), v[15:0], v[31:16], v[47:32], v[63:48]}, 1'b0,
+           1'b0);
+  endtask
+
+  // ==========================================================================
+  // Configuration messages
+  // ==========================================================================
+  typedef struct {
+    logic [11:0] version;
+    logic [15:0] map_deadline;
+    logic [15:0] relay_deadline;
+    logic [15:0] class_table;
+    logic        window;
+    logic        near;
+    logic        west;
+    logic        east;
+  } config_msg_t;
+
+  function automatic int own_part(input int lane);
+    case (lane)
+      LINK_N:  return PART_N;
+      LINK_E:  return PART_E;
+      LINK_S:  return PART_S;
+      default: return PART_W;
+    endcase
+  endfunction
+
+  // a message that agrees with this board's settings on input lane
+  function automatic config_msg_t agreeing(input int lane);
+    config_msg_t m;
+    m.version        = CONFIG_FORMAT;
+    m.map_deadline   = cfg.map_deadline;
+    m.relay_deadline = cfg.relay_deadline;
+    m.class_table    = cfg.class_table;
+    m.window         = cfg.window_5x5;
+    m.near           = 1'b0;
+    m.west           = (lane == LINK_N) ? cfg.neighbor_absent[PART_NW] :
+                       (lane == LINK_S) ? cfg.neighbor_absent[PART_SW] : 1'b0;
+    m.east           = (lane == LINK_N) ? cfg.neighbor_absent[PART_NE] :
+                       (lane == LINK_S) ? cfg.neighbor_absent[PART_SE] : 1'b0;
+    return m;
+  endfunction
+
+  // the message this board must send on output lane
+  function automatic config_msg_t own_config(input int lane);
+    config_msg_t m;
+    m.version        = CONFIG_FORMAT;
+    m.map_deadline   = cfg.map_deadline;
+    m.relay_deadline = cfg.relay_deadline;
+    m.class_table    = cfg.class_table;
+    m.window         = cfg.window_5x5;
+    m.near           = cfg.neighbor_absent[own_part(lane)];
+    m.west           = (lane == LINK_N || lane == LINK_S) ? cfg.neighbor_absent[PART_W] : 1'b0;
+    m.east           = (lane == LINK_N || lane == LINK_S) ? cfg.neighbor_absent[PART_E] : 1'b0;
+    return m;
+  endfunction
+
+  function automatic logic [15:0] config_word(input config_msg_t m, input int k);
+    case (k)
+      0:       return {MSG_CONFIG, m.version};
+      1:       return m.map_deadline;
+      2:       return m.relay_deadline;
+      3:       return m.class_table;
+      default: return {9'b0, m.east, m.west, m.near, 3'b0, m.window};
+    endcase
+  endfunction
+
+  task automatic post_config(input int lane, input config_msg_t m, input int damage = -1,
+                             input int gap = 1);
+    logic [15:0] p [$];
+    for (int k = 0; k <= CONFIG_WORDS; k++) p.push_back(config_word(m, k));
+    post16(lane + 1, p, damage, gap);
+  endtask
+
+  // CONFIG_STATUS byte of a lane: bits 1..0 state, 2 version, 3 MAP_DEADLINE,
+  // 4 RELAY_DEADLINE, 5 WINDOW, 6 CLASS_TABLE, 7 absence
+  localparam logic [7:0] STATE_NONE   = 8'h00;
+  localparam logic [7:0] STATE_AGREED = 8'h01;
+  localparam logic [7:0] STATE_OLDER  = 8'h03;
+  localparam int         FIELD_VERSION = 2;
+  localparam int         FIELD_MAP     = 3;
+  localparam int         FIELD_RELAY   = 4;
+  localparam int         FIELD_WINDOW  = 5;
+  localparam int         FIELD_CLASS   = 6;
+  localparam int         FIELD_ABSENCE = 7;
+
+  function automatic logic [7:0] differs(input int field);
+    return 8'h02 | 8'(1 << field);
+  endfunction
+
+  function automatic logic [7:0] status_of(input int lane);
+    return config_status[8*lane +: 8];
+  endfunction
+
+  task automatic check_status(input int lane, input logic [7:0] want, input string what);
+    logic [7:0] seen;
+    seen = status_of(lane);
+    check(seen == want, $sformatf("lane %0d: %s (status 0x%02h, want 0x%02h)", lane, what, seen,
+                                  want));
   endtask
 
   // ==========================================================================
   // Monitors of the neighbor outputs
   // ==========================================================================
-  // one record per message: payload words, their number, CRC good, end time
-  logic [95:0] out_payload [4][$];
-  int          out_size    [4][$];
-  bit          out_good    [4][$];
-  time         out_ended   [4][$];
-  logic  [3:0] out_locked;
+  // One record per message between SOF and EOF: the words with the CRC
+  // last, the idle words before each word, and the time each word and the
+  // message ends were taken. Configuration messages go to a queue of their
+  // own.
+  typedef struct {
+    logic [15:0] words  [12];
+    int          stalls [12];
+    time         at     [12];
+    int          count;
+    bit          good;
+    time         started;
+    time         ended;
+  } seen_t;
+
+  seen_t      event_out  [4][$];
+  seen_t      config_out [4][$];
+  int         stray_out  [4];
+  time        config_tag_at [4];
+  logic [3:0] out_locked;
+
+  function automatic logic [15:0] crc16_seen(input seen_t m, input int words);
+    logic [15:0] value;
+    value = 16'hFFFF;
+    for (int k = 0; k < words; k++) value = crc16_step(value, m.words[k]);
+    return value;
+  endfunction
 
   for (genvar l = 0; l < 4; l++) begin : g_sink
-    logic        word_valid, code_error, payload_valid, msg_end, msg_good;
-    logic [15:0] word, payload;
+    logic        word_valid, code_error;
+    logic [15:0] word;
     logic [1:0]  kflag;
-    logic [2:0]  msg_words;
-    logic [95:0] collected = '0;
-    int          count = 0;
+    seen_t       building;
+    bit          receiving = 1'b0;
+    bit          damaged = 1'b0;
+    int          stall = 0;
+
+    initial stray_out[l] = 0;
 
     link_rx_x1 #(.DWELL_CHARS (DWELL)) u_rx (
       .clk        (clk),
@@ -294,40 +509,47 @@ module tb_exchange;
       .locked     (out_locked[l])
     );
 
-    msg_rx #(.MAX_WORDS (6)) u_msg (
-      .clk           (clk),
-      .rst           (rst),
-      .word_valid    (word_valid),
-      .word          (word),
-      .kflag         (kflag),
-      .code_error    (code_error),
-      .locked        (out_locked[l]),
-      .payload_valid (payload_valid),
-      .payload_start (),
-      .payload       (payload),
-      .msg_end       (msg_end),
-      .msg_good      (msg_good),
-      .msg_words     (msg_words)
-    );
-
     always @(posedge clk) begin
-      if (payload_valid && count < 6) begin
-        collected[16*count +: 16] = payload;
-        count++;
-      end
-      if (msg_end) begin
-        out_payload[l].push_back(collected);
-        out_size[l].push_back(count);
-        out_good[l].push_back(msg_good);
-        out_ended[l].push_back($time);
-        collected = '0;
-        count     = 0;
+      if (word_valid && out_locked[l]) begin
+        if (word == WORD_SOF && kflag == KFLAG_SOF && !code_error) begin
+          if (receiving) stray_out[l]++;
+          receiving        = 1'b1;
+          damaged          = 1'b0;
+          stall            = 0;
+          building.count   = 0;
+          building.good    = 1'b0;
+          building.started = $time;
+        end else if (!receiving) begin
+        end else if (word == WORD_IDLE && kflag == KFLAG_IDLE && !code_error) begin
+          stall++;
+        end else if (word == WORD_EOF && kflag == KFLAG_EOF && !code_error) begin
+          receiving      = 1'b0;
+          building.ended = $time;
+          building.good  = !damaged && building.count >= 2 &&
+                           crc16_seen(building, building.count - 1) ==
+                           building.words[building.count - 1];
+          if (building.words[0][15:12] == MSG_CONFIG) config_out[l].push_back(building);
+          else                                        event_out[l].push_back(building);
+          if (trace) $display("        %0t lane %0d out: %s", $time, l, message_text(building));
+        end else if (kflag != 2'b00 || code_error) begin
+          damaged = 1'b1;
+        end else if (building.count < 12) begin
+          building.words[building.count]  = word;
+          building.stalls[building.count] = stall;
+          building.at[building.count]     = $time;
+          if (building.count == 0 && word[15:12] == MSG_CONFIG) config_tag_at[l] = $time;
+          building.count++;
+          stall = 0;
+        end else begin
+          damaged = 1'b1;
+          stray_out[l]++;
+        end
       end
     end
   end
 
   // ==========================================================================
-  // Maps, counters and accept times
+  // Maps, counters, accept times and locks
   // ==========================================================================
   typedef struct {
     logic [SLOT_BITS-1:0] slot;
@@ -337,7 +559,7 @@ module tb_exchange;
   } map_seen_t;
 
   map_seen_t maps [$];
-  int        counters [16];
+  int        counters [21];
   time       accepted_at [int];
 
   always @(posedge clk) begin
@@ -349,31 +571,24 @@ module tb_exchange;
       m.made    = $time;
       maps.push_back(m);
     end
-    for (int c = 0; c < 16; c++) if (count_pulse[c]) counters[c]++;
+    for (int c = 0; c < 21; c++) if (count_pulse[c]) counters[c]++;
   end
 
-  // lock losses other than the lanes killed on purpose
-  logic [8:0] locks_before = '0;
-  int         lock_losses  = 0;
-  bit         inputs_dead  = 1'b0;
+  // Lock losses other than those of lanes killed or reset on purpose. Bits
+  // 3..0 are the inputs, 7..4 the output monitors, 8 the flag lane.
+  logic [8:0] locks_before   = '0;
+  logic [8:0] unlock_allowed = '0;
+  int         lock_losses    = 0;
 
   always @(posedge clk) begin
     logic [8:0] now_locked;
     now_locked = {flag_locked, out_locked, neighbor_locked};
     for (int i = 0; i < 9; i++)
-      if (locks_before[i] && !now_locked[i] && !(i == LINK_W && source_dead[LINK_W + 1])
-          && !(inputs_dead && (i < 4 || i == 8)))
+      if (locks_before[i] && !now_locked[i] && !unlock_allowed[i]) begin
         lock_losses++;
+        $display("        lock lost on %0d at %0t", i, $time);
+      end
     locks_before <= now_locked;
-  end
-
-  // cycles from the end of the last input message to its map
-  time last_input_end;
-  int  map_latency [$];
-
-  always @(posedge clk) begin
-    if (dut.flag_end || dut.nbr_end != '0) last_input_end = $time;
-    if (map_valid) map_latency.push_back(int'(($time - last_input_end) / CYCLE));
   end
 
   task automatic accept(input int ev);
@@ -385,21 +600,22 @@ module tb_exchange;
     ev_accept <= 1'b0;
   endtask
 
+  task automatic clear_records();
+    maps = {};
+    for (int l = 0; l < 4; l++) begin
+      event_out[l]  = {};
+      config_out[l] = {};
+    end
+    for (int c = 0; c < 21; c++) counters[c] = 0;
+    accepted_at.delete();
+  endtask
+
   task automatic resync();
     @(posedge clk);
     resync_clear <= 1'b1;
     @(posedge clk);
     resync_clear <= 1'b0;
-    maps = {};
-    map_latency = {};
-    for (int l = 0; l < 4; l++) begin
-      out_payload[l] = {};
-      out_size[l]    = {};
-      out_good[l]    = {};
-      out_ended[l]   = {};
-    end
-    for (int c = 0; c < 16; c++) counters[c] = 0;
-    accepted_at.delete();
+    clear_records();
   endtask
 
   task automatic wait_locked(input logic [3:0] needed);
@@ -415,6 +631,47 @@ module tb_exchange;
 
   task automatic wait_us(input real us);
     #(us * 1.0e6);
+  endtask
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  // An input lane goes silent on purpose until it is revived and locked.
+  task automatic kill_lane(input int lane);
+    int waited = 0;
+    unlock_allowed[lane] = 1'b1;
+    source_dead[lane + 1] = 1'b1;
+    while (neighbor_locked[lane] && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(!neighbor_locked[lane], $sformatf("lane %0d unlocked", lane));
+  endtask
+
+  task automatic revive_lane(input int lane);
+    int waited = 0;
+    source_dead[lane + 1] = 1'b0;
+    while (!neighbor_locked[lane] && waited < 400000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(neighbor_locked[lane], $sformatf("lane %0d locked again", lane));
+    wait_cycles(4);
+    unlock_allowed[lane] = 1'b0;
+  endtask
+
+  task automatic core_reset();
+    unlock_allowed = '1;
+    @(negedge clk);
+    rst     = 1'b1;
+    pending = {};
+    repeat (20) @(negedge clk);
+    rst = 1'b0;
+    wait_locked(4'b1111);
+    wait_cycles(4);
+    unlock_allowed = '0;
+    clear_records();
   endtask
 
   // ==========================================================================
@@ -509,12 +766,13 @@ module tb_exchange;
       end
   endtask
 
-  // every input of one event, each part with its valid bit, at the usual times
+  // every input of one event, each part with its valid bit, at the usual
+  // times; a damage index of -1 sends the message whole
   typedef struct {
     bit flags_sent, flags_bad;
     int prims_bad;
     bit north_sent, east_sent, south_sent, west_sent;
-    bit north_bad, east_bad, south_bad, west_bad;
+    int north_damage, east_damage, south_damage, west_damage;
     logic [7:0] valid;
   } inputs_t;
 
@@ -522,7 +780,7 @@ module tb_exchange;
     inputs_t i;
     i.flags_sent = 1; i.flags_bad = 0; i.prims_bad = -1;
     i.north_sent = 1; i.east_sent = 1; i.south_sent = 1; i.west_sent = 1;
-    i.north_bad = 0; i.east_bad = 0; i.south_bad = 0; i.west_bad = 0;
+    i.north_damage = -1; i.east_damage = -1; i.south_damage = -1; i.west_damage = -1;
     i.valid = 8'hFF;
     return i;
   endfunction
@@ -532,34 +790,40 @@ module tb_exchange;
     post_prims(ev, in.prims_bad);
   endtask
 
+  task automatic post_east(input int ev, input inputs_t in);
+    if (in.east_sent) post_ew(LINK_E, ev, columns(COLS), in.valid[PART_E], in.east_damage);
+  endtask
+
+  task automatic post_west(input int ev, input inputs_t in);
+    if (in.west_sent) post_ew(LINK_W, ev, columns(-2), in.valid[PART_W], in.west_damage);
+  endtask
+
   task automatic post_east_west(input int ev, input inputs_t in);
-    if (in.east_sent) post_ew(LINK_E, ev, columns(COLS), in.valid[PART_E], in.east_bad);
-    if (in.west_sent) post_ew(LINK_W, ev, columns(-2), in.valid[PART_W], in.west_bad);
+    post_east(ev, in);
+    post_west(ev, in);
   endtask
 
   task automatic post_north_south(input int ev, input inputs_t in);
     if (in.north_sent)
       post_ns(LINK_N, ev, rows_of(ROWS), corner(ROWS, -2), corner(ROWS, COLS),
-              {in.valid[PART_NE], in.valid[PART_NW], in.valid[PART_N]}, in.north_bad);
+              {in.valid[PART_NE], in.valid[PART_NW], in.valid[PART_N]}, in.north_damage);
     if (in.south_sent)
       post_ns(LINK_S, ev, rows_of(-2), corner(-2, -2), corner(-2, COLS),
-              {in.valid[PART_SE], in.valid[PART_SW], in.valid[PART_S]}, in.south_bad);
+              {in.valid[PART_SE], in.valid[PART_SW], in.valid[PART_S]}, in.south_damage);
   endtask
 
-  // the four messages this board must send for an event
+  // the four messages this board must send for an event, k = 0 the tag
   function automatic logic [15:0] expected_word(input int lane, input int ev, input int k,
                                                 input bit own_ok, input bit west_ok,
                                                 input bit east_ok);
-    logic [63:0] v;
+    logic [79:0] v;
     logic [71:0] own;
-    own = own_ok ? own_flags() : 72'b0;
+    own = own_flags();
     v = '0;
     if (lane == LINK_N || lane == LINK_S) begin
       int first = (lane == LINK_N) ? 2 : 0;
-      v[35:0]  = own_ok  ? (lane == LINK_N ? own[71:36] : own[35:0]) : 36'b0;
-      v[47:36] = west_ok ? corner(first, -2) : 12'b0;
-      v[59:48] = east_ok ? corner(first, COLS) : 12'b0;
-      v[62:60] = {east_ok, west_ok, own_ok};
+      v = ns_vector(lane == LINK_N ? own[71:36] : own[35:0], corner(first, -2),
+                    corner(first, COLS), {east_ok, west_ok, own_ok});
       if (k == 0) return tag_of(MSG_NEIGHBOR_NS, ev);
     end else begin
       v[23:0] = own_ok ? columns(lane == LINK_E ? COLS - 2 : 0) : 24'b0;
@@ -569,18 +833,42 @@ module tb_exchange;
     return v[16*(k-1) +: 16];
   endfunction
 
+  function automatic int message_words(input int lane);
+    return (lane == LINK_N || lane == LINK_S) ? 1 + NS_WORDS : 1 + EW_WORDS;
+  endfunction
+
+  // a message is good, of its length with one CRC word, and as expected
+  function automatic bit sent_as(input int lane, input int index, input int ev, input bit own_ok,
+                                 input bit west_ok, input bit east_ok);
+    bit ok;
+    int words;
+    words = message_words(lane);
+    ok = event_out[lane].size() > index;
+    if (ok) begin
+      ok = event_out[lane][index].good && event_out[lane][index].count == words + 1;
+      for (int k = 0; k < words && ok; k++)
+        if (event_out[lane][index].words[k] !== expected_word(lane, ev, k, own_ok, west_ok,
+                                                              east_ok))
+          ok = 1'b0;
+    end
+    return ok;
+  endfunction
+
+  function automatic string message_text(input seen_t m);
+    string s;
+    s = $sformatf("%0d words, %s CRC:", m.count, m.good ? "good" : "bad");
+    for (int k = 0; k < m.count && k < 12; k++) s = {s, $sformatf(" %04h", m.words[k])};
+    return s;
+  endfunction
+
   task automatic check_sent(input int lane, input int index, input int ev, input bit own_ok,
                             input bit west_ok, input bit east_ok, input string what);
     bit ok;
-    int words;
-    words = (lane == LINK_N || lane == LINK_S) ? NS_WORDS + 1 : EW_WORDS + 1;
-    ok = out_size[lane].size() > index;
-    if (ok) begin
-      ok = out_good[lane][index] && out_size[lane][index] == words;
-      for (int k = 0; k < words && ok; k++)
-        if (out_payload[lane][index][16*k +: 16] !==
-            expected_word(lane, ev, k, own_ok, west_ok, east_ok)) ok = 1'b0;
-    end
+    ok = sent_as(lane, index, ev, own_ok, west_ok, east_ok);
+    if (!ok && event_out[lane].size() > index)
+      $display("        seen %s", message_text(event_out[lane][index]));
+    if (!ok && event_out[lane].size() <= index)
+      $display("        %0d messages seen on lane %0d", event_out[lane].size(), lane);
     check(ok, what);
   endtask
 
@@ -628,8 +916,28 @@ module tb_exchange;
     return t - accepted_at[ev];
   endfunction
 
+  function automatic real in_us(input time t);
+    return real'(t) / 1.0e6;
+  endfunction
+
+  function automatic int in_cycles(input time t);
+    return int'(t / CYCLE);
+  endfunction
+
+  // every counter of the unit zero but those named in the mask
+  function automatic bit counters_quiet(input logic [20:0] except);
+    for (int c = 0; c < 21; c++) if (!except[c] && counters[c] != 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit offsets_empty();
+    for (int l = 0; l < 4; l++)
+      if (offset_least[l] != 16'h7FFF || offset_greatest[l] != 16'h8000) return 1'b0;
+    return 1'b1;
+  endfunction
+
   // ==========================================================================
-  // Cases
+  // Cases of release 1.1, in the formats of release 1.2
   // ==========================================================================
   // Inputs go out at fixed times after the accept, well apart from both
   // deadlines: flags at 0.5 us, east and west at 1.6 us, north and south
@@ -653,8 +961,16 @@ module tb_exchange;
     accept(ev);
   endtask
 
+  // The end word of the last neighbor message leaves its source one word
+  // after it is taken. The map may follow by the receive count of release
+  // 1.1 (48 bits) and 12 cycles to make it, with 4 cycles for the source's
+  // serializer.
+  localparam int MAP_AFTER_INPUT = 40;
+
   task automatic case_nominal();
     inputs_t in;
+    time     last_end;
+    int      latency;
     $display("case nominal");
     resync();
     random_truth(1, 20);
@@ -664,19 +980,24 @@ module tb_exchange;
     check(maps.size() == 1 && maps[0].status[10] == 0 &&
           since_accept(0, maps[0].made) < 3.6e6, "map made before the deadline");
     check_map(0, 0, 1, 8'h00, 0, "map, all inputs present");
+    last_end = 0;
+    for (int s = 1; s < 5; s++) if (source_end[s] > last_end) last_end = source_end[s];
+    latency = maps.size() > 0 ? in_cycles(maps[0].made - last_end) - WORD_CYCLES : -1;
+    check(latency >= 0 && latency <= MAP_AFTER_INPUT,
+          $sformatf("map %0d cycles after the last message left its source, %0d allowed",
+                    latency, MAP_AFTER_INPUT));
     wait_us(3.0);
     for (int l = 0; l < 4; l++)
       check_sent(l, 0, 0, 1, 1, 1, $sformatf("message out on lane %0d", l));
-    check(out_size[LINK_N].size() == 1 && since_accept(0, out_ended[LINK_N][0]) < 4.0e6,
+    check(event_out[LINK_N].size() == 1 && since_accept(0, event_out[LINK_N][0].ended) < 4.0e6,
           "north message sent once the corners are in");
-    check(map_latency.size() == 1 && map_latency[0] <= 12,
-          $sformatf("map %0d cycles after the last message, 12 allowed",
-                    map_latency.size() > 0 ? map_latency[0] : -1));
     wait_us(8.0);
     check_prims(0, 0, "primitives present and stored");
     check(counters[0] == 1 && counters[1] == 6 && counters[2] == 4 && counters[3] == 0 &&
           counters[6] == 1 && counters[8] == 0 && counters[12] == 4,
           "counters of a clean event");
+    check(counters[16] == 0 && counters[17] == 0 && counters[18] == 0 && counters[19] == 0 &&
+          counters[20] == 0, "no configuration or offset counter while running");
   endtask
 
   task automatic case_missing_corner(input bit window_5x5);
@@ -712,11 +1033,12 @@ module tb_exchange;
     wait_us(1.0);
     for (int l = 0; l < 4; l++)
       check_sent(l, 0, 0, 0, 1, 1, $sformatf("message on lane %0d with own flags invalid", l));
-    check(out_size[LINK_E].size() == 1 &&
-          since_accept(0, out_ended[LINK_E][0]) >= RELAY_LIMIT * CYCLE,
+    check(event_out[LINK_E].size() == 1 &&
+          since_accept(0, event_out[LINK_E][0].ended) >= RELAY_LIMIT * CYCLE,
           "east message at the relay deadline");
     check(counters[7] == 1 && counters[9] == 1 && counters[13] == 4,
-          "deadline, own-missing and late-relay counters");
+          $sformatf("deadline, own-missing and late-relay counters (%0d %0d %0d)", counters[7],
+                    counters[9], counters[13]));
 
     // bad: known missing, so the map does not wait
     in = all_inputs();
@@ -737,7 +1059,7 @@ module tb_exchange;
     cfg.window_5x5 = window_5x5;
     random_truth(4, 0);
     in = all_inputs();
-    in.east_bad = 1;
+    in.east_damage = EW_WORDS + 1;
     run_event(0, in);
     wait_us(4.0);
     check(maps.size() == 1 && maps[0].status[10] == 0, "east message bad: map made early");
@@ -755,13 +1077,14 @@ module tb_exchange;
     end
     wait_us(3.0);
     check_sent(LINK_N, 0, 0, 1, 1, 0, "north message relays the east corner invalid");
+    check(counters[3] == 1, "bad CRC-16 counted");
     cfg.window_5x5 = 1'b0;
   endtask
 
   task automatic case_dead_west();
     inputs_t in;
     $display("case dead_west_relay, accepts 3 BX apart");
-    source_dead[LINK_W + 1] = 1'b1;
+    kill_lane(LINK_W);
     wait_us(2.0);
     resync();
     random_truth(5, 10);
@@ -774,14 +1097,14 @@ module tb_exchange;
     wait_us(4.5);
     for (int e = 0; e < 2; e++) begin
       check_map(e, e, 1, 8'(1 << PART_W), 0, $sformatf("event %0d: column 0 forced", e));
-      check(out_size[LINK_N].size() > e && out_size[LINK_S].size() > e &&
-            since_accept(e, out_ended[LINK_N][e]) < RELAY_LIMIT * CYCLE &&
-            since_accept(e, out_ended[LINK_S][e]) < RELAY_LIMIT * CYCLE,
+      check(event_out[LINK_N].size() > e && event_out[LINK_S].size() > e &&
+            since_accept(e, event_out[LINK_N][e].ended) < RELAY_LIMIT * CYCLE &&
+            since_accept(e, event_out[LINK_S][e].ended) < RELAY_LIMIT * CYCLE,
             $sformatf("event %0d: north and south out before the relay deadline", e));
       check_sent(LINK_N, e, e, 1, 0, 1, $sformatf("event %0d: west corner sent invalid", e));
     end
     check(counters[13] == 0, "no message waited for the relay deadline");
-    source_dead[LINK_W + 1] = 1'b0;
+    revive_lane(LINK_W);
   endtask
 
   // Accepts at 0, 34 and 37 BX. The flag lane carries each event's flags
@@ -827,7 +1150,7 @@ module tb_exchange;
     for (int e = 0; e < 3 && e < maps.size(); e++) begin
       check(maps[e].status[10] == 0 && since_accept(e, maps[e].made) < 6.0e6,
             $sformatf("event %0d: map at %0.2f us, before the deadline", e,
-                      real'(since_accept(e, maps[e].made)) / 1.0e6));
+                      in_us(since_accept(e, maps[e].made))));
       check_map(e, e, 1, 8'h00, 0, $sformatf("event %0d: no forced tower", e));
     end
     check(counters[8] == 0 && counters[13] == 0, "no forced event, no relay at the deadline");
@@ -845,14 +1168,14 @@ module tb_exchange;
     in.south_sent = 0;
     run_event(0, in);
     wait_us(0.3);
-    post_ew(LINK_E, 555, columns(COLS), 1, 0);
+    post_ew(LINK_E, 555, columns(COLS), 1, -1);
     wait_us(6.0);
     check(counters[4] == 1, "stale tag dropped and counted");
     check(maps.size() == 1 && maps[0].status[10] == 1, "map made at the deadline, south missing");
     check_map(0, 0, 1, 8'((1 << PART_S) | (1 << PART_SE) | (1 << PART_SW)), 1,
               "south part and its corners forced");
-    post_ns(LINK_S, 0, rows_of(-2), corner(-2, -2), corner(-2, COLS), 3'b111, 0);
-    post_ew(LINK_W, 0, columns(-2), 1, 0);
+    post_ns(LINK_S, 0, rows_of(-2), corner(-2, -2), corner(-2, COLS), 3'b111, -1);
+    post_ew(LINK_W, 0, columns(-2), 1, -1);
     wait_us(2.0);
     check(counters[5] == 2 && maps.size() == 1,
           "messages for an event already finalized dropped and counted");
@@ -868,8 +1191,8 @@ module tb_exchange;
     in.east_sent = 0;
     run_event(0, in);
     wait_us(1.6);
-    post_ew(LINK_E, 0, columns(COLS), 1, 0);
-    post_ew(LINK_E, 0, 24'hFFFFFF, 1, 0);
+    post_ew(LINK_E, 0, columns(COLS), 1, -1);
+    post_ew(LINK_E, 0, 24'hFFFFFF, 1, -1);
     wait_us(2.5);
     check(counters[5] == 1, "second message dropped as late");
     check_map(0, 0, 1, 8'h00, 0, "map uses the first message");
@@ -901,7 +1224,7 @@ module tb_exchange;
     fork
       begin
         wait_us(0.4);
-        post(0, {tag_of(MSG_FLAGS, 0), 16'h1234, 16'h5678}, 1'b1, 1'b0);
+        post32(0, {tag_of(MSG_FLAGS, 0), 16'h1234, 16'h5678}, 1'b1, 1'b0);
       end
     join_none
     run_event(0, in);
@@ -935,12 +1258,12 @@ module tb_exchange;
     check(counters[4] >= 4 && counters[0] == 0 && counters[2] == 0,
           $sformatf("messages of the cleared events dropped as stale (%0d)", counters[4]));
     random_truth(11, 10);
-    east_before = out_size[LINK_E].size();
+    east_before = event_out[LINK_E].size();
     run_event(0, in);
     wait_us(7.0);
     check_map(0, 0, 1, 8'h00, 0, "new event 0 after the resync");
-    check(out_size[LINK_E].size() == east_before + 1, "one east message for the new event");
-    if (out_size[LINK_E].size() == east_before + 1)
+    check(event_out[LINK_E].size() == east_before + 1, "one east message for the new event");
+    if (event_out[LINK_E].size() == east_before + 1)
       check_sent(LINK_E, east_before, 0, 1, 1, 1, "east message of the new event 0");
     wait_us(6.0);
     check_prims(0, 0, "primitives of the new event 0");
@@ -963,7 +1286,7 @@ module tb_exchange;
     for (int e = 0; e < 16 && e < maps.size(); e++)
       if (maps[e].status[9:0] == '0) clean++;
     check(maps.size() == 16 && clean == 16, $sformatf("%0d clean maps of 16", clean));
-    source_dead[LINK_W + 1] = 1'b1;
+    kill_lane(LINK_W);
     wait_us(2.0);
     in.west_sent = 0;
     for (int e = 16; e < 18; e++) begin
@@ -973,7 +1296,7 @@ module tb_exchange;
     wait_us(3.0);
     for (int e = 16; e < 18; e++)
       check_map(e, e, 1, 8'(1 << PART_W), 0, $sformatf("event %0d: west part missing", e));
-    source_dead[LINK_W + 1] = 1'b0;
+    revive_lane(LINK_W);
   endtask
 
   // Every input is decided at the accept when all input lanes are down, yet
@@ -981,7 +1304,7 @@ module tb_exchange;
   task automatic case_early_map();
     $display("case every input decided at the accept");
     resync();
-    inputs_dead = 1'b1;
+    unlock_allowed = 9'h10F;
     source_dead = '1;
     wait_us(20.0);
     check(!flag_locked && neighbor_locked == '0, "input lanes down");
@@ -991,10 +1314,11 @@ module tb_exchange;
     if (maps.size() == 1)
       check(maps[0].made - accepted_at[0] >= 32 * CYCLE,
             $sformatf("map %0d cycles after the accept, at least 32",
-                      int'((maps[0].made - accepted_at[0]) / CYCLE)));
+                      in_cycles(maps[0].made - accepted_at[0])));
     source_dead = '0;
-    wait_us(40.0);
-    inputs_dead = 1'b0;
+    wait_locked(4'b1111);
+    wait_cycles(4);
+    unlock_allowed = '0;
   endtask
 
   // Classes come from a copy of the table in distributed RAM. This table
@@ -1017,46 +1341,51 @@ module tb_exchange;
 
   // The north message is the last input, the south one going with east and
   // west, and the map deadline is swept across the cycle in which the north
-  // message is taken. Each round starts with a resync one cycle later than
-  // the round before, which moves the deadline scan against the lanes.
-  // Wherever the deadline falls, the map must hold either the north part of
-  // its own event or the north part forced. Each event has its own flags, so
-  // a store entry read before it is written shows as a wrong map.
-  time north_taken;
-
-  always @(posedge clk) if (dut.hit[LINK_N + 2]) north_taken = $time;
-
+  // message decides the map. That cycle is found first as the lowest
+  // MAP_DEADLINE that still gives the map on its inputs. Each round starts
+  // with a resync one cycle later than the round before, which moves the
+  // deadline scan against the lanes. Wherever the deadline falls, the map
+  // must hold either the north part of its own event or the north part
+  // forced. Each event has its own flags, so a store entry read before it
+  // is written shows as a wrong map.
   task automatic post_south_early(input int ev);
     fork
       begin
         wait_us(1.6);
-        post_ns(LINK_S, ev, rows_of(-2), corner(-2, -2), corner(-2, COLS), 3'b111, 1'b0);
+        post_ns(LINK_S, ev, rows_of(-2), corner(-2, -2), corner(-2, COLS), 3'b111, -1);
       end
     join_none
   endtask
 
   task automatic case_deadline_tie();
     inputs_t    in;
-    int         taken, limit, good = 0, early = 0, forced = 0;
+    int         low, high, middle, limit, good = 0, early = 0, forced = 0;
     logic [7:0] north_parts;
     $display("case map deadline swept across the north message");
     north_parts = 8'((1 << PART_N) | (1 << PART_NE) | (1 << PART_NW));
-    resync();
     in = all_inputs();
     in.south_sent = 0;
-    random_truth(20, 20);
-    post_south_early(0);
-    run_event(0, in);
-    wait_us(7.0);
-    taken = int'((north_taken - accepted_at[0]) / CYCLE);
-    check(maps.size() == 1 && maps[0].status[10] == 0,
-          $sformatf("north message taken %0d cycles after the accept", taken));
+    low  = 300;
+    high = MAP_LIMIT;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      resync();
+      random_truth(20, 20);
+      cfg.map_deadline = 16'(middle);
+      post_south_early(0);
+      run_event(0, in);
+      wait_us(real'(middle) * CYCLE / 1.0e6 + 1.0);
+      if (maps.size() == 1 && maps[0].status[10] == 0) high = middle;
+      else                                            low  = middle;
+      wait_us(2.0);
+    end
+    $display("        lowest MAP_DEADLINE with the map on its inputs: %0d cycles", high);
     for (int round = 0; round < 4; round++) begin
       repeat (round + 1) @(posedge clk);
       resync();
       for (int e = 0; e < 10; e++) begin
         random_truth(21 + 10 * round + e, 20);
-        limit = taken - 8 + e;
+        limit = high - 6 + e;
         cfg.map_deadline = 16'(limit);
         post_south_early(e);
         run_event(e, in);
@@ -1089,47 +1418,63 @@ module tb_exchange;
   endtask
 
   // The same sweep for the relay deadline across the own flags. Each east
-  // and west message must carry the flags of its own event or none.
-  time flags_taken;
-
-  always @(posedge clk) if (dut.hit[0]) flags_taken = $time;
+  // and west message must carry the flags of its own event or none. The
+  // north and south messages go whole at that deadline, since the side
+  // messages come later, with their own rows valid or invalid in the same
+  // way and both corners invalid.
+  function automatic bit own_or_none(input int lane, input int index, input int ev,
+                                     output bit valid);
+    bit as_valid, as_invalid;
+    as_valid   = sent_as(lane, index, ev, 1'b1, 1'b0, 1'b0);
+    as_invalid = sent_as(lane, index, ev, 1'b0, 1'b0, 1'b0);
+    valid = as_valid;
+    return as_valid || as_invalid;
+  endfunction
 
   task automatic case_relay_tie();
     inputs_t in;
-    int      taken, limit, good = 0, valid = 0, invalid = 0;
+    int      low, high, middle, limit, good = 0, valid = 0, invalid = 0, relayed = 0;
     $display("case relay deadline swept across the own flags");
-    resync();
     in = all_inputs();
-    random_truth(60, 20);
-    run_event(0, in);
-    wait_us(7.0);
-    taken = int'((flags_taken - accepted_at[0]) / CYCLE);
-    check(out_size[LINK_E].size() == 1 && out_size[LINK_W].size() == 1,
-          $sformatf("own flags taken %0d cycles after the accept", taken));
+    low  = 50;
+    high = RELAY_LIMIT;
+    while (high - low > 1) begin
+      bit carried;
+      middle = (low + high) / 2;
+      resync();
+      random_truth(60, 20);
+      cfg.relay_deadline = 16'(middle);
+      run_event(0, in);
+      wait_us(7.0);
+      carried = sent_as(LINK_E, 0, 0, 1'b1, 1'b1, 1'b1) && sent_as(LINK_W, 0, 0, 1'b1, 1'b1, 1'b1);
+      if (carried) high = middle;
+      else         low  = middle;
+    end
+    $display("        lowest RELAY_DEADLINE with the own flags sent: %0d cycles", high);
     for (int round = 0; round < 4; round++) begin
       repeat (round + 1) @(posedge clk);
       resync();
       for (int e = 0; e < 10; e++) begin
         random_truth(61 + 10 * round + e, 20);
-        limit = taken - 8 + e;
+        limit = high - 6 + e;
         cfg.relay_deadline = 16'(limit);
         run_event(e, in);
         wait_us(7.0);
         for (int l = LINK_E; l <= LINK_W; l += LINK_W - LINK_E) begin
           bit as_valid, as_invalid;
-          as_valid   = out_size[l].size() > e && out_good[l][e];
-          as_invalid = as_valid;
-          for (int k = 0; k <= EW_WORDS && as_valid; k++)
-            if (out_payload[l][e][16*k +: 16] !== expected_word(l, e, k, 1'b1, 1'b1, 1'b1))
-              as_valid = 1'b0;
-          for (int k = 0; k <= EW_WORDS && as_invalid; k++)
-            if (out_payload[l][e][16*k +: 16] !== expected_word(l, e, k, 1'b0, 1'b1, 1'b1))
-              as_invalid = 1'b0;
+          as_valid   = sent_as(l, e, e, 1'b1, 1'b1, 1'b1);
+          as_invalid = sent_as(l, e, e, 1'b0, 1'b1, 1'b1);
           if (as_valid || as_invalid) good++;
           else $display("        round %0d, relay deadline %0d: lane %0d message wrong", round,
                         limit, l);
           valid   += as_valid;
           invalid += as_invalid;
+        end
+        for (int l = LINK_N; l <= LINK_S; l += LINK_S - LINK_N) begin
+          bit rows_valid;
+          if (own_or_none(l, e, e, rows_valid)) relayed++;
+          else $display("        round %0d, relay deadline %0d: lane %0d message wrong", round,
+                        limit, l);
         end
       end
     end
@@ -1137,8 +1482,959 @@ module tb_exchange;
                                 good));
     check(valid > 0 && invalid > 0,
           $sformatf("%0d sent with the flags, %0d at the deadline without", valid, invalid));
+    check(relayed == 80,
+          $sformatf("%0d of 80 north and south messages with own rows or none, corners invalid",
+                    relayed));
     cfg.relay_deadline = 16'(RELAY_LIMIT);
     wait_us(10.0);
+  endtask
+
+  // ==========================================================================
+  // Values after a core reset
+  // ==========================================================================
+  task automatic check_reset_values(input string when);
+    check(config_status == 32'h0 && !config_error,
+          $sformatf("%s: CONFIG_STATUS 0x%08h, no configuration error", when, config_status));
+    check(offsets_empty() && offset_late == 4'h0,
+          $sformatf("%s: offset ranges empty (lane 0 0x%04h to 0x%04h), no late lane", when,
+                    offset_least[0], offset_greatest[0]));
+  endtask
+
+  // ==========================================================================
+  // Own configuration messages
+  // ==========================================================================
+  function automatic bit config_as(input seen_t m, input config_msg_t want);
+    bit ok;
+    ok = m.good && m.count == CONFIG_WORDS + 2;
+    for (int k = 0; k <= CONFIG_WORDS && ok; k++)
+      if (m.words[k] !== config_word(want, k)) ok = 1'b0;
+    return ok;
+  endfunction
+
+  // cycles from a reference time to a configuration message, off the
+  // nearest multiple of the interval
+  function automatic int off_interval(input time reference, input time at);
+    int cycles;
+    cycles = in_cycles(at - reference + CYCLE / 2);
+    return cycles - INTERVAL * ((cycles + INTERVAL / 2) / INTERVAL);
+  endfunction
+
+  // latest configuration message of a lane started before a time, -1 none
+  function automatic int config_before(input int lane, input time at);
+    int found = -1;
+    foreach (config_out[lane][k]) if (config_out[lane][k].started < at) found = k;
+    return found;
+  endfunction
+
+  task automatic wait_config_tag(input int lane);
+    time earlier;
+    int  waited = 0;
+    earlier = config_tag_at[lane];
+    while (config_tag_at[lane] == earlier && waited < 3 * INTERVAL) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  // A stopped board sends one configuration message on each output every
+  // 1,024 core cycles, with the settings it holds when the message opens.
+  // The word grid of an output moves a start by up to one word.
+  task automatic case_config_sent();
+    time         first, change, stopped, released, during;
+    int          spread, count_ok, fields_ok, late_start, previous;
+    config_msg_t earlier [4];
+    inputs_t     in;
+    $display("case own configuration messages");
+    set_run(1'b0, 1'b0);
+    cfg.map_deadline    = 16'd700;
+    cfg.relay_deadline  = 16'd571;
+    cfg.class_table     = 16'h6A54;
+    cfg.window_5x5      = 1'b1;
+    cfg.neighbor_absent = 8'((1 << PART_E) | (1 << PART_S) | (1 << PART_NE) | (1 << PART_SW));
+    wait_us(10.0);
+    clear_records();
+    wait_config_tag(LINK_N);
+    wait_us(1.0);
+    check(config_out[LINK_N].size() == 1, "a configuration message seen on the north output");
+    first = config_out[LINK_N].size() > 0 ? config_out[LINK_N][0].started : $time;
+
+    // four intervals counted from the middle of one
+    wait_cycles(INTERVAL / 2 - in_cycles($time - first));
+    clear_records();
+    wait_cycles(4 * INTERVAL);
+    count_ok  = 0;
+    fields_ok = 0;
+    spread    = 0;
+    for (int l = 0; l < 4; l++) begin
+      if (config_out[l].size() == 4) count_ok++;
+      foreach (config_out[l][k]) begin
+        int off;
+        if (config_as(config_out[l][k], own_config(l))) fields_ok++;
+        else $display("        lane %0d: %s", l, message_text(config_out[l][k]));
+        off = off_interval(first, config_out[l][k].started);
+        if (off < 0) off = -off;
+        if (off > spread) spread = off;
+      end
+    end
+    check(count_ok == 4, "four messages on each output in four intervals");
+    check(fields_ok == 16,
+          $sformatf("%0d of 16 messages with the settings and absent bits of their output",
+                    fields_ok));
+    check(spread <= WORD_CYCLES,
+          $sformatf("starts within %0d cycles of the 1,024-cycle interval, a word allowed",
+                    spread));
+    check(counters[19] == 16, $sformatf("configuration messages sent counted (%0d)",
+                                        counters[19]));
+    check(event_out[0].size() + event_out[1].size() + event_out[2].size() +
+          event_out[3].size() == 0, "no event message while stopped");
+
+    // new settings in the middle of an interval go into the next message
+    @(negedge clk);
+    cfg.map_deadline    = 16'd701;
+    cfg.class_table     = 16'h9A50;
+    cfg.window_5x5      = 1'b0;
+    cfg.neighbor_absent = 8'((1 << PART_N) | (1 << PART_W) | (1 << PART_NW) | (1 << PART_SE));
+    clear_records();
+    wait_cycles(INTERVAL);
+    fields_ok = 0;
+    for (int l = 0; l < 4; l++)
+      if (config_out[l].size() == 1 && config_as(config_out[l][0], own_config(l))) fields_ok++;
+    check(fields_ok == 4, "a settings change shows in the next message of every output");
+
+    // a change while a message is on the lane waits for the next one
+    for (int l = 0; l < 4; l++) earlier[l] = own_config(l);
+    clear_records();
+    wait_config_tag(LINK_N);
+    @(negedge clk);
+    change = $time;
+    cfg.map_deadline = 16'd702;
+    wait_cycles(INTERVAL + 100);
+    fields_ok = 0;
+    for (int l = 0; l < 4; l++) begin
+      int k;
+      k = config_before(l, change);
+      if (k >= 0 && config_as(config_out[l][k], earlier[l]) && config_out[l].size() > k + 1 &&
+          config_as(config_out[l][k + 1], own_config(l)))
+        fields_ok++;
+      else if (k < 0 && config_out[l].size() > 0 && config_as(config_out[l][0], own_config(l)))
+        fields_ok++;
+    end
+    check(fields_ok == 4, "a change during a message leaves it, the next one carries it");
+
+    // none while running; the due flags are cleared, the interval runs on
+    wait_cycles(INTERVAL / 2 - (in_cycles($time - first) % INTERVAL) + INTERVAL);
+    set_run(1'b1, 1'b1);
+    stopped = $time;
+    previous = counters[19];
+    clear_records();
+    wait_cycles(3 * INTERVAL);
+    late_start = 0;
+    for (int l = 0; l < 4; l++)
+      foreach (config_out[l][k]) if (config_out[l][k].started > stopped + 50 * CYCLE) late_start++;
+    check(late_start == 0 && counters[19] <= 4,
+          $sformatf("no configuration message starts while running (%0d started, %0d counted)",
+                    late_start, counters[19]));
+    set_run(1'b1, 1'b0);
+    released = $time;
+    clear_records();
+    wait_cycles(INTERVAL + 100);
+    check(config_out[LINK_N].size() == 1 &&
+          config_out[LINK_N][0].started > released + 100 * CYCLE,
+          "waiting for resync: the first message waits for the interval");
+    if (config_out[LINK_N].size() > 0) begin
+      int off;
+      off = off_interval(first, config_out[LINK_N][0].started);
+      check(off >= -WORD_CYCLES && off <= WORD_CYCLES,
+            $sformatf("the interval ran on while running (%0d cycles off)", off));
+    end
+
+    // an event that comes while a configuration message is on the lane
+    // waits for its end on every output
+    random_truth(13, 20);
+    in = all_inputs();
+    clear_records();
+    wait_config_tag(LINK_N);
+    @(negedge clk);
+    running = 1'b1;
+    during  = $time;
+    run_event(0, in);
+    wait_us(8.0);
+    check_map(0, 0, 1, 8'h00, 0, "map of an event opened behind a configuration message");
+    for (int l = 0; l < 4; l++) begin
+      int k;
+      k = config_before(l, during);
+      check_sent(l, 0, 0, 1, 1, 1, $sformatf("lane %0d: event message complete", l));
+      check(k >= 0 && event_out[l].size() > 0 &&
+            event_out[l][0].started > config_out[l][k].ended,
+            $sformatf("lane %0d: event message after the configuration message", l));
+    end
+    wait_us(6.0);
+    set_run(1'b0, 1'b0);
+    default_config();
+  endtask
+
+  // ==========================================================================
+  // Configuration agreement
+  // ==========================================================================
+  // The live state is reported while run enable is clear. A message takes
+  // 0.75 us on the lane, so each step waits 1.5 us.
+  task automatic send_and_wait(input int lane, input config_msg_t m);
+    post_config(lane, m);
+    wait_us(1.5);
+  endtask
+
+  task automatic case_config_fields();
+    config_msg_t m;
+    $display("case configuration agreement, each field");
+    set_run(1'b0, 1'b0);
+    clear_records();
+    for (int l = 0; l < 4; l++) check_status(l, STATE_NONE, "none seen");
+    for (int l = 0; l < 4; l++) post_config(l, agreeing(l));
+    wait_us(1.5);
+    for (int l = 0; l < 4; l++) check_status(l, STATE_AGREED, "agreed");
+    check(counters[18] == 4 && counters[3] == 0, "four good configuration messages counted");
+
+    // one field at a time
+    m = agreeing(LINK_N);
+    m.version = CONFIG_FORMAT + 12'd1;
+    send_and_wait(LINK_N, m);
+    check_status(LINK_N, differs(FIELD_VERSION), "format version differs");
+    m = agreeing(LINK_E);
+    m.map_deadline = cfg.map_deadline + 16'd1;
+    send_and_wait(LINK_E, m);
+    check_status(LINK_E, differs(FIELD_MAP), "MAP_DEADLINE differs");
+    m = agreeing(LINK_S);
+    m.relay_deadline = cfg.relay_deadline - 16'd1;
+    send_and_wait(LINK_S, m);
+    check_status(LINK_S, differs(FIELD_RELAY), "RELAY_DEADLINE differs");
+    m = agreeing(LINK_W);
+    m.window = !cfg.window_5x5;
+    send_and_wait(LINK_W, m);
+    check_status(LINK_W, differs(FIELD_WINDOW), "WINDOW differs");
+    m = agreeing(LINK_N);
+    m.class_table = cfg.class_table ^ 16'h0100;
+    send_and_wait(LINK_N, m);
+    check_status(LINK_N, differs(FIELD_CLASS), "CLASS_TABLE differs");
+    for (int l = 0; l < 4; l++) post_config(l, agreeing(l));
+    wait_us(1.5);
+    for (int l = 0; l < 4; l++) check_status(l, STATE_AGREED, "agreed again");
+
+    // every field at once
+    m = agreeing(LINK_W);
+    m.version        = 12'h000;
+    m.map_deadline   = 16'd1;
+    m.relay_deadline = 16'd2;
+    m.class_table    = ~cfg.class_table;
+    m.window         = !cfg.window_5x5;
+    m.near           = 1'b1;
+    send_and_wait(LINK_W, m);
+    check_status(LINK_W, 8'hFE, "every field differs");
+    send_and_wait(LINK_W, agreeing(LINK_W));
+
+    // absence: the sender's near part
+    m = agreeing(LINK_E);
+    m.near = 1'b1;
+    send_and_wait(LINK_E, m);
+    check_status(LINK_E, differs(FIELD_ABSENCE), "sender has this board absent");
+    send_and_wait(LINK_E, agreeing(LINK_E));
+
+    // absence: this board's part of the lane, compared with the settings of
+    // the current cycle
+    @(negedge clk);
+    cfg.neighbor_absent[PART_E] = 1'b1;
+    wait_cycles(4);
+    check_status(LINK_E, differs(FIELD_ABSENCE), "own east part absent");
+    @(negedge clk);
+    cfg.neighbor_absent[PART_E] = 1'b0;
+    wait_cycles(4);
+    check_status(LINK_E, STATE_AGREED, "own east part present again");
+
+    // absence: the corners relayed through the north neighbor
+    @(negedge clk);
+    cfg.neighbor_absent[PART_NW] = 1'b1;
+    cfg.neighbor_absent[PART_NE] = 1'b1;
+    wait_cycles(4);
+    check_status(LINK_N, differs(FIELD_ABSENCE), "own NW and NE absent, sender's present");
+    m = agreeing(LINK_N);
+    m.east = 1'b0;
+    send_and_wait(LINK_N, m);
+    check_status(LINK_N, differs(FIELD_ABSENCE), "sender's west absent, east present");
+    send_and_wait(LINK_N, agreeing(LINK_N));
+    check_status(LINK_N, STATE_AGREED, "sender's west and east absent as NW and NE");
+    @(negedge clk);
+    cfg.neighbor_absent[PART_NE] = 1'b0;
+    wait_cycles(4);
+    check_status(LINK_N, differs(FIELD_ABSENCE), "own NE present, sender's east absent");
+    @(negedge clk);
+    cfg.neighbor_absent[PART_NW] = 1'b0;
+    wait_cycles(4);
+    send_and_wait(LINK_N, agreeing(LINK_N));
+
+    // absence: the corners relayed through the south neighbor
+    @(negedge clk);
+    cfg.neighbor_absent[PART_SW] = 1'b1;
+    wait_cycles(4);
+    check_status(LINK_S, differs(FIELD_ABSENCE), "own SW absent, sender's west present");
+    send_and_wait(LINK_S, agreeing(LINK_S));
+    check_status(LINK_S, STATE_AGREED, "sender's west absent as SW");
+    @(negedge clk);
+    cfg.neighbor_absent[PART_SE] = 1'b1;
+    wait_cycles(4);
+    check_status(LINK_S, differs(FIELD_ABSENCE), "own SE absent, sender's east present");
+    send_and_wait(LINK_S, agreeing(LINK_S));
+    check_status(LINK_S, STATE_AGREED, "sender's east absent as SE");
+    @(negedge clk);
+    cfg.neighbor_absent = '0;
+    wait_cycles(4);
+    check_status(LINK_S, differs(FIELD_ABSENCE), "own SW and SE present again");
+    send_and_wait(LINK_S, agreeing(LINK_S));
+
+    // the west and east bits are compared on the north and south lanes only
+    m = agreeing(LINK_W);
+    m.west = 1'b1;
+    m.east = 1'b1;
+    send_and_wait(LINK_W, m);
+    check_status(LINK_W, STATE_AGREED, "west and east bits not compared on a side lane");
+    send_and_wait(LINK_W, agreeing(LINK_W));
+
+    // an own setting changed under the stored messages
+    @(negedge clk);
+    cfg.relay_deadline = cfg.relay_deadline + 16'd4;
+    wait_cycles(4);
+    for (int l = 0; l < 4; l++) check_status(l, differs(FIELD_RELAY), "own RELAY_DEADLINE changed");
+    @(negedge clk);
+    cfg.relay_deadline = 16'(RELAY_LIMIT);
+    wait_cycles(4);
+    for (int l = 0; l < 4; l++) check_status(l, STATE_AGREED, "own RELAY_DEADLINE back");
+    check(!config_error && counters[17] == 0, "no configuration error while run enable is clear");
+  endtask
+
+  // Bad configuration messages are counted as bad and leave the stored one.
+  task automatic case_config_bad();
+    config_msg_t m;
+    logic [15:0] p [$];
+    $display("case bad configuration messages");
+    clear_records();
+    m = agreeing(LINK_N);
+    m.map_deadline = cfg.map_deadline + 16'd8;
+    post_config(LINK_N, m, CONFIG_WORDS + 1);
+    wait_us(1.5);
+    check_status(LINK_N, STATE_AGREED, "bad CRC-16: the stored message stays");
+    post_config(LINK_N, m, 2);
+    wait_us(1.5);
+    check_status(LINK_N, STATE_AGREED, "a damaged payload word: the stored message stays");
+    for (int k = 0; k <= CONFIG_WORDS; k++) p.push_back(config_word(m, k));
+    p.push_back(16'h0000);
+    post16(LINK_S + 1, p, -1);
+    p = {config_word(m, 0), config_word(m, 1), config_word(m, 2), config_word(m, 3)};
+    post16(LINK_W + 1, p, -1);
+    wait_us(1.5);
+    check_status(LINK_S, STATE_AGREED, "one word too long: the stored message stays");
+    check_status(LINK_W, STATE_AGREED, "one word too short: the stored message stays");
+    check(counters[3] == 4 && counters[18] == 0,
+          $sformatf("four bad messages counted as bad (%0d), none as configuration (%0d)",
+                    counters[3], counters[18]));
+  endtask
+
+  // Well-framed messages of release 1.1 on a side lane and on a north or
+  // south lane: older release, not bad, and a configuration error once run
+  // enable is set with the lane present.
+  task automatic case_older_stopped();
+    $display("case release 1.1 messages while stopped");
+    set_run(1'b0, 1'b0);
+    clear_records();
+    random_truth(14, 20);
+    post_old_ew(LINK_E, 5, columns(COLS));
+    post_old_ns(LINK_N, 6, rows_of(ROWS), corner(ROWS, -2), corner(ROWS, COLS));
+    wait_us(2.0);
+    check_status(LINK_E, STATE_OLDER, "release 1.1 east or west message: older release");
+    check_status(LINK_N, STATE_OLDER, "release 1.1 north or south message: older release");
+    check_status(LINK_S, STATE_AGREED, "other lanes unchanged");
+    check(counters[20] == 2 && counters[3] == 0 && counters[4] == 0 && counters[5] == 0,
+          $sformatf("counted as release 1.1 (%0d), not as bad, stale or late", counters[20]));
+    check(!config_error && counters[17] == 0, "no configuration error while run enable is clear");
+
+    // old types of another length are bad
+    post32(LINK_S + 1, {tag_of(MSG_OLD_EW, 7), 16'h0001, 16'h0002, 16'h0003}, 1'b0, 1'b0);
+    post32(LINK_W + 1, {tag_of(MSG_OLD_NS, 7), 16'h0001, 16'h0002, 16'h0003}, 1'b0, 1'b0);
+    wait_us(2.0);
+    check(counters[3] == 2 && counters[20] == 2, "old types of the wrong length counted as bad");
+    check_status(LINK_S, STATE_AGREED, "south lane unchanged by a bad message");
+    check_status(LINK_W, STATE_AGREED, "west lane unchanged by a bad message");
+
+    // an older release outranks a good configuration message
+    send_and_wait(LINK_E, agreeing(LINK_E));
+    check_status(LINK_E, STATE_OLDER, "still older release after a good configuration message");
+
+    // error with run enable set and a present lane
+    set_run(1'b1, 1'b0);
+    wait_cycles(4);
+    check(config_error && counters[17] == 1, "run enable set: configuration error raised, counted");
+    set_run(1'b0, 1'b0);
+    wait_cycles(4);
+    check(!config_error, "run enable clear: configuration error gone");
+    @(negedge clk);
+    cfg.neighbor_absent = 8'((1 << PART_E) | (1 << PART_N) | (1 << PART_NE) | (1 << PART_NW));
+    set_run(1'b1, 1'b0);
+    wait_cycles(4);
+    check(!config_error, "both lanes not present: no configuration error");
+    set_run(1'b0, 1'b0);
+    @(negedge clk);
+    cfg.neighbor_absent = 8'((1 << PART_N) | (1 << PART_NE));
+    set_run(1'b1, 1'b0);
+    wait_cycles(4);
+    check(config_error && counters[17] == 2, "north lane present by NW alone: error raised");
+    set_run(1'b0, 1'b0);
+    @(negedge clk);
+    cfg.neighbor_absent = '0;
+
+    // the lane unlocked while stopped forgets the older release
+    kill_lane(LINK_E);
+    kill_lane(LINK_N);
+    wait_cycles(4);
+    check_status(LINK_E, STATE_NONE, "unlocked while stopped: cleared");
+    check_status(LINK_N, STATE_NONE, "unlocked while stopped: cleared");
+    revive_lane(LINK_E);
+    revive_lane(LINK_N);
+    check_status(LINK_E, STATE_NONE, "locked again: none seen");
+    send_and_wait(LINK_E, agreeing(LINK_E));
+    send_and_wait(LINK_N, agreeing(LINK_N));
+    check_status(LINK_E, STATE_AGREED, "agreed after the unlock");
+  endtask
+
+  // A difference seen with run enable set stays reported until run enable
+  // is cleared (finding E4).
+  task automatic case_config_latch();
+    config_msg_t window_differs, class_differs;
+    $display("case configuration state latched while run enable is set");
+    set_run(1'b0, 1'b0);
+    clear_records();
+    window_differs = agreeing(LINK_W);
+    window_differs.window = !cfg.window_5x5;
+    class_differs = agreeing(LINK_W);
+    class_differs.class_table = cfg.class_table ^ 16'h0003;
+    set_run(1'b1, 1'b0);
+    wait_cycles(4);
+    check(!config_error, "run enable set, every lane agreed: no error");
+    send_and_wait(LINK_W, window_differs);
+    check_status(LINK_W, differs(FIELD_WINDOW), "waiting: WINDOW differs");
+    check(config_error && counters[17] == 1, "configuration error raised and counted");
+    send_and_wait(LINK_W, agreeing(LINK_W));
+    check_status(LINK_W, differs(FIELD_WINDOW), "waiting: an agreeing message leaves it latched");
+    check(config_error, "configuration error held");
+    set_run(1'b1, 1'b1);
+    send_and_wait(LINK_W, agreeing(LINK_W));
+    check_status(LINK_W, differs(FIELD_WINDOW), "running: still latched");
+    set_run(1'b0, 1'b0);
+    wait_cycles(4);
+    check_status(LINK_W, STATE_AGREED, "run enable cleared: the live state is reported");
+    check(!config_error, "configuration error gone");
+
+    // stopped, nothing is latched
+    send_and_wait(LINK_W, class_differs);
+    check_status(LINK_W, differs(FIELD_CLASS), "stopped: CLASS_TABLE differs");
+    send_and_wait(LINK_W, agreeing(LINK_W));
+    check_status(LINK_W, STATE_AGREED, "stopped: agreed again");
+
+    // a difference already stored raises the error at run enable
+    send_and_wait(LINK_W, window_differs);
+    set_run(1'b1, 1'b0);
+    wait_cycles(4);
+    check(config_error && counters[17] == 2, "run enable set over a stored difference: raised");
+    set_run(1'b0, 1'b0);
+    send_and_wait(LINK_W, agreeing(LINK_W));
+  endtask
+
+  // An unlock clears the stored message while stopped or waiting, and keeps
+  // it while running, a latched difference included.
+  task automatic case_unlock();
+    config_msg_t m;
+    $display("case lane unlock and the stored configuration");
+    set_run(1'b0, 1'b0);
+    clear_records();
+    check_status(LINK_S, STATE_AGREED, "south agreed");
+    kill_lane(LINK_S);
+    wait_cycles(4);
+    check_status(LINK_S, STATE_NONE, "stopped: unlock clears the stored message");
+    revive_lane(LINK_S);
+    check_status(LINK_S, STATE_NONE, "stopped: none seen after the relock");
+
+    send_and_wait(LINK_S, agreeing(LINK_S));
+    set_run(1'b1, 1'b0);
+    kill_lane(LINK_S);
+    wait_cycles(4);
+    check_status(LINK_S, STATE_NONE, "waiting: unlock clears the stored message");
+    revive_lane(LINK_S);
+    set_run(1'b0, 1'b0);
+    send_and_wait(LINK_S, agreeing(LINK_S));
+
+    set_run(1'b1, 1'b1);
+    kill_lane(LINK_E);
+    wait_cycles(4);
+    check_status(LINK_E, STATE_AGREED, "running: unlock keeps the stored message");
+    revive_lane(LINK_E);
+    check_status(LINK_E, STATE_AGREED, "running: agreed after the relock");
+
+    // finding E4
+    set_run(1'b0, 1'b0);
+    m = agreeing(LINK_W);
+    m.map_deadline = cfg.map_deadline - 16'd10;
+    send_and_wait(LINK_W, m);
+    set_run(1'b1, 1'b1);
+    wait_cycles(4);
+    check_status(LINK_W, differs(FIELD_MAP), "running: MAP_DEADLINE differs");
+    check(config_error, "configuration error raised");
+    kill_lane(LINK_W);
+    wait_cycles(4);
+    check_status(LINK_W, differs(FIELD_MAP), "running, lane unlocked: difference still reported");
+    check(config_error, "configuration error held while unlocked");
+    revive_lane(LINK_W);
+    wait_us(2.0);
+    check_status(LINK_W, differs(FIELD_MAP), "running, lane locked again: still reported");
+    check(config_error, "configuration error held after the relock");
+    set_run(1'b0, 1'b0);
+    wait_cycles(4);
+    check_status(LINK_W, differs(FIELD_MAP), "run enable cleared: the kept message still differs");
+    check(!config_error, "no configuration error with run enable clear");
+    kill_lane(LINK_W);
+    wait_cycles(4);
+    check_status(LINK_W, STATE_NONE, "stopped: unlock clears it");
+    revive_lane(LINK_W);
+    send_and_wait(LINK_W, agreeing(LINK_W));
+    for (int l = 0; l < 4; l++) check_status(l, STATE_AGREED, "agreed before the run");
+  endtask
+
+  // ==========================================================================
+  // Damaged and old messages during a run
+  // ==========================================================================
+  // A damaged word of any message kind fails its CRC-16, so the whole
+  // message is bad and its parts are known missing at once.
+  task automatic case_bad_crc16();
+    inputs_t    in;
+    logic [7:0] north, south;
+    $display("case bad CRC-16 on each event message kind");
+    resync();
+    random_truth(15, 20);
+    north = 8'((1 << PART_N) | (1 << PART_NE) | (1 << PART_NW));
+    south = 8'((1 << PART_S) | (1 << PART_SE) | (1 << PART_SW));
+    in = all_inputs();
+    in.north_damage = 2;
+    in.south_damage = 5;
+    in.west_damage  = EW_WORDS + 1;
+    run_event(0, in);
+    wait_us(4.0);
+    check(maps.size() == 1 && maps[0].status[10] == 0, "event 0: map made before the deadline");
+    check_map(0, 0, 1, north | south | 8'(1 << PART_W), 0,
+              "north own-row word, south corner word and west CRC damaged: parts missing");
+    in = all_inputs();
+    in.north_damage = 4;
+    in.south_damage = 1;
+    in.east_damage  = 1;
+    run_event(1, in);
+    wait_us(4.0);
+    check(maps.size() == 2 && maps[1].status[10] == 0, "event 1: map made before the deadline");
+    check_map(1, 1, 1, north | south | 8'(1 << PART_E), 0,
+              "north corner word, south own-row word and east payload damaged: parts missing");
+    check(counters[3] == 6 && counters[2] == 2 && counters[20] == 0,
+          $sformatf("six bad messages (%0d), two taken (%0d)", counters[3], counters[2]));
+    wait_us(6.0);
+  endtask
+
+  // Release 1.1 messages never enter the event order, so the part waits
+  // for the map deadline.
+  task automatic case_older_running();
+    inputs_t in;
+    $display("case release 1.1 messages during a run");
+    resync();
+    random_truth(16, 20);
+    in = all_inputs();
+    in.east_sent = 0;
+    run_event(0, in);
+    fork
+      begin
+        wait_us(1.6);
+        post_old_ew(LINK_E, 0, columns(COLS));
+      end
+    join_none
+    wait_us(7.0);
+    check(maps.size() == 1 && maps[0].status[10] == 1, "east in release 1.1: map at the deadline");
+    check_map(0, 0, 1, 8'(1 << PART_E), 1, "east part missing");
+    in = all_inputs();
+    in.north_sent = 0;
+    run_event(1, in);
+    fork
+      begin
+        wait_us(2.4);
+        post_old_ns(LINK_N, 1, rows_of(ROWS), corner(ROWS, -2), corner(ROWS, COLS));
+      end
+    join_none
+    wait_us(7.0);
+    check(maps.size() == 2 && maps[1].status[10] == 1, "north in release 1.1: map at the deadline");
+    check_map(1, 1, 1, 8'((1 << PART_N) | (1 << PART_NE) | (1 << PART_NW)), 1,
+              "north part and its corners missing");
+    check(counters[20] == 2 && counters[3] == 0 && counters[4] == 0 && counters[5] == 0,
+          $sformatf("two release 1.1 messages counted (%0d), none bad, stale or late",
+                    counters[20]));
+    check_status(LINK_E, STATE_OLDER, "older release reported");
+    check_status(LINK_N, STATE_OLDER, "older release reported");
+    check(config_error && counters[17] == 1, "configuration error raised once");
+  endtask
+
+  // A configuration message between two event messages of one lane is
+  // stored and compared and touches no event.
+  task automatic case_config_during_run();
+    inputs_t in;
+    $display("case configuration message between event messages");
+    resync();
+    random_truth(17, 20);
+    in = all_inputs();
+    in.east_sent = 0;
+    run_event(0, in);
+    fork
+      begin
+        wait_us(1.6);
+        post_east(0, all_inputs());
+        post_config(LINK_E, agreeing(LINK_E));
+      end
+    join_none
+    wait_us(1.0);
+    run_event(1, in);
+    fork
+      begin
+        wait_us(1.6);
+        post_east(1, all_inputs());
+      end
+    join_none
+    wait_us(4.0);
+    check_map(0, 0, 1, 8'h00, 0, "event 0 unaffected");
+    check_map(1, 1, 1, 8'h00, 0, "event 1 unaffected");
+    check(counters[2] == 8 && counters[3] == 0 && counters[4] == 0 && counters[5] == 0,
+          $sformatf("eight event messages taken (%0d), none bad, stale or late", counters[2]));
+    check(counters[18] == 1, "configuration message counted");
+    check_status(LINK_E, STATE_AGREED, "configuration message stored and compared");
+    wait_us(8.0);
+  endtask
+
+  // ==========================================================================
+  // Two-step north and south messages
+  // ==========================================================================
+  // word index of the first own-row word and of the first corner word
+  localparam int OWN_WORD    = 1;
+  localparam int CORNER_WORD = 1 + NS_OWN_WORDS;
+
+  function automatic time word_at(input int lane, input int index, input int k);
+    if (event_out[lane].size() <= index || event_out[lane][index].count <= k) return 0;
+    return event_out[lane][index].at[k];
+  endfunction
+
+  function automatic int stalls_before(input int lane, input int index, input int k);
+    if (event_out[lane].size() <= index || event_out[lane][index].count <= k) return -1;
+    return event_out[lane][index].stalls[k];
+  endfunction
+
+  task automatic case_two_step();
+    inputs_t in;
+    int      in_order, deadline;
+    time     east_end, west_end;
+    $display("case two-step north and south messages");
+
+    // Own flags missing: every body and both steps are due at the relay
+    // deadline, in every cycle of the word grid. The east and west bodies
+    // go first, and every north or south message goes in one release.
+    resync();
+    random_truth(18, 20);
+    in = all_inputs();
+    in.flags_sent = 0;
+    in.east_sent  = 0;
+    in.west_sent  = 0;
+    in_order = 0;
+    for (int e = 0; e < 10; e++) begin
+      @(posedge clk iff source_ready[1]);
+      repeat (e) @(posedge clk);
+      run_event(e, in);
+      wait_us(real'(RELAY_LIMIT) * CYCLE / 1.0e6 + 1.2);
+      if (word_at(LINK_N, e, OWN_WORD) >= word_at(LINK_E, e, OWN_WORD) &&
+          word_at(LINK_N, e, OWN_WORD) >= word_at(LINK_W, e, OWN_WORD) &&
+          word_at(LINK_S, e, OWN_WORD) >= word_at(LINK_E, e, OWN_WORD) &&
+          word_at(LINK_S, e, OWN_WORD) >= word_at(LINK_W, e, OWN_WORD) &&
+          word_at(LINK_E, e, OWN_WORD) > 0 && word_at(LINK_W, e, OWN_WORD) > 0 &&
+          stalls_before(LINK_N, e, CORNER_WORD) == 0 && stalls_before(LINK_S, e, CORNER_WORD) == 0)
+        in_order++;
+      else
+        $display("        event %0d: first body words at %0t %0t %0t %0t", e,
+                 word_at(LINK_N, e, OWN_WORD), word_at(LINK_E, e, OWN_WORD),
+                 word_at(LINK_S, e, OWN_WORD), word_at(LINK_W, e, OWN_WORD));
+      wait_us(1.0);
+    end
+    check(in_order == 10,
+          $sformatf("%0d of 10 events: own rows not ahead of the side bodies, one release",
+                    in_order));
+
+    // Own flags first: the own rows follow the side bodies, then the lane
+    // stalls until both corners are decided, the west one last.
+    resync();
+    random_truth(19, 20);
+    in = all_inputs();
+    in.east_sent = 0;
+    in.west_sent = 0;
+    run_event(0, in);
+    fork
+      begin
+        wait_us(2.6);
+        post_east(0, all_inputs());
+        wait_us(0.8);
+        post_west(0, all_inputs());
+      end
+    join_none
+    wait_us(5.0);
+    west_end = source_end[LINK_W + 1];
+    east_end = source_end[LINK_E + 1];
+    for (int l = LINK_N; l <= LINK_S; l += LINK_S - LINK_N) begin
+      check_sent(l, 0, 0, 1, 1, 1, $sformatf("lane %0d: both corners relayed", l));
+      check(word_at(l, 0, OWN_WORD) > 0 && word_at(l, 0, OWN_WORD) < east_end,
+            $sformatf("lane %0d: own rows out before the side messages end", l));
+      check(word_at(l, 0, OWN_WORD) >= word_at(LINK_E, 0, OWN_WORD) &&
+            word_at(l, 0, OWN_WORD) >= word_at(LINK_W, 0, OWN_WORD),
+            $sformatf("lane %0d: own rows not ahead of the side bodies", l));
+      check(stalls_before(l, 0, CORNER_WORD) > 0 && word_at(l, 0, CORNER_WORD) > west_end,
+            $sformatf("lane %0d: idle words, then the corners after the west message (%0d idle)",
+                      l, stalls_before(l, 0, CORNER_WORD)));
+      check(stalls_before(l, 0, OWN_WORD + 1) == 0 && stalls_before(l, 0, OWN_WORD + 2) == 0 &&
+            stalls_before(l, 0, CORNER_WORD + 1) == 0 && stalls_before(l, 0, CORNER_WORD + 2) == 0,
+            $sformatf("lane %0d: no stall inside a step", l));
+    end
+    check_map(0, 0, 1, 8'h00, 0, "map of the event with a late west message");
+    check(counters[13] == 0, "nothing sent at the relay deadline");
+
+    // A corner never decided: the corner step goes at the relay deadline.
+    resync();
+    in = all_inputs();
+    in.west_sent = 0;
+    run_event(0, in);
+    wait_us(real'(RELAY_LIMIT) * CYCLE / 1.0e6 + 1.2);
+    for (int l = LINK_N; l <= LINK_S; l += LINK_S - LINK_N) begin
+      check_sent(l, 0, 0, 1, 0, 1, $sformatf("lane %0d: west corner invalid at the deadline", l));
+      deadline = in_cycles(word_at(l, 0, CORNER_WORD) - accepted_at[0]);
+      check(word_at(l, 0, OWN_WORD) > 0 &&
+            since_accept(0, word_at(l, 0, OWN_WORD)) < 3.0e6 &&
+            deadline >= RELAY_LIMIT && deadline <= RELAY_LIMIT + 60,
+            $sformatf("lane %0d: own rows early, corners %0d cycles after the accept", l,
+                      deadline));
+      check(stalls_before(l, 0, CORNER_WORD) > 0,
+            $sformatf("lane %0d: idle words between the steps", l));
+    end
+    check(counters[13] == 2, $sformatf("north and south counted once each at the deadline (%0d)",
+                                       counters[13]));
+    wait_us(2.0);
+
+    // Both corners decided before the own flags: one release, no stall.
+    resync();
+    random_truth(20, 20);
+    in = all_inputs();
+    in.flags_sent = 0;
+    run_event(0, in);
+    fork
+      begin
+        wait_us(3.2);
+        post_flags(0, own_flags(), 1'b0);
+      end
+    join_none
+    wait_us(6.0);
+    for (int l = LINK_N; l <= LINK_S; l += LINK_S - LINK_N) begin
+      check_sent(l, 0, 0, 1, 1, 1, $sformatf("lane %0d: own rows and corners valid", l));
+      check(stalls_before(l, 0, CORNER_WORD) == 0,
+            $sformatf("lane %0d: own rows and corners in one release", l));
+    end
+    check_map(0, 0, 1, 8'h00, 0, "map of the event with late own flags");
+
+    // A resync closes a message held after its own rows went: the corner
+    // words go invalid with the CRC and the end word.
+    resync();
+    random_truth(21, 20);
+    in = all_inputs();
+    in.east_sent = 0;
+    in.west_sent = 0;
+    in.north_sent = 0;
+    in.south_sent = 0;
+    run_event(0, in);
+    wait_us(2.5);
+    flush_sources();
+    @(posedge clk);
+    resync_clear <= 1'b1;
+    @(posedge clk);
+    resync_clear <= 1'b0;
+    wait_us(1.0);
+    for (int l = LINK_N; l <= LINK_S; l += LINK_S - LINK_N)
+      check_sent(l, 0, 0, 1, 0, 0,
+                 $sformatf("lane %0d: closed, own rows valid, corners invalid", l));
+    for (int l = LINK_E; l <= LINK_W; l += LINK_W - LINK_E)
+      check_sent(l, 0, 0, 1, 1, 1, $sformatf("lane %0d: side message sent whole", l));
+    wait_us(8.0);
+  endtask
+
+  // ==========================================================================
+  // Strobe offset monitor
+  // ==========================================================================
+  // Tags come on the east lane alone, every other part absent and the own
+  // flags never sent, so each map waits for its deadline. An accept is
+  // placed a set number of cycles after a word boundary of the east source
+  // and its message is queued half a cycle later, so the tag leaves at the
+  // next boundary and the offset falls by one cycle per cycle of delay.
+  localparam int OFFSET_LANE = LINK_E;
+
+  int          offset_event = 0;
+  time         least_changed = 0;
+  logic [15:0] least_before = '0;
+
+  always @(negedge clk) begin
+    if (offset_least[OFFSET_LANE] !== least_before) least_changed = $time - CYCLE / 2;
+    least_before = offset_least[OFFSET_LANE];
+  end
+
+  // returns the edge that samples the accept; clear_at >= 2 has
+  // monitor_clear sampled that many cycles after it
+  task automatic offset_tag(input int delay, output time sampled, input int clear_at = -1);
+    int ev;
+    ev = offset_event++;
+    @(posedge clk iff source_ready[OFFSET_LANE + 1]);
+    repeat (delay) @(posedge clk);
+    accept(ev);
+    sampled = $time;
+    @(negedge clk);
+    post_ew(OFFSET_LANE, ev, columns(COLS), 1'b1, -1, 0);
+    if (clear_at >= 2) begin
+      repeat (clear_at - 1) @(posedge clk);
+      monitor_clear <= 1'b1;
+      @(posedge clk);
+      monitor_clear <= 1'b0;
+    end
+    wait_us(1.0);
+  endtask
+
+  task automatic offset_tags(input int count, input int delay);
+    time sampled;
+    for (int k = 0; k < count; k++) offset_tag(delay, sampled);
+  endtask
+
+  // two events two cycles apart whose messages follow each other after
+  // the given number of idle words
+  task automatic offset_pair(input int idles);
+    int first, second;
+    first  = offset_event++;
+    second = offset_event++;
+    @(posedge clk iff source_ready[OFFSET_LANE + 1]);
+    repeat (2) @(posedge clk);
+    accept(first);
+    accept(second);
+    @(negedge clk);
+    post_ew(OFFSET_LANE, first, columns(COLS), 1'b1, -1, 0);
+    post_ew(OFFSET_LANE, second, columns(COLS), 1'b1, -1, idles);
+    wait_us(2.0);
+  endtask
+
+  task automatic clear_monitor();
+    @(posedge clk);
+    monitor_clear <= 1'b1;
+    @(posedge clk);
+    monitor_clear <= 1'b0;
+    wait_cycles(2);
+  endtask
+
+  function automatic bit range_is(input int least, input int greatest);
+    return int'($signed(offset_least[OFFSET_LANE])) == least &&
+           int'($signed(offset_greatest[OFFSET_LANE])) == greatest;
+  endfunction
+
+  function automatic string range_text();
+    return $sformatf("least %0d, greatest %0d", $signed(offset_least[OFFSET_LANE]),
+                     $signed(offset_greatest[OFFSET_LANE]));
+  endfunction
+
+  function automatic bit others_empty();
+    for (int l = 0; l < 4; l++)
+      if (l != OFFSET_LANE &&
+          (offset_least[l] != 16'h7FFF || offset_greatest[l] != 16'h8000 || offset_late[l]))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic case_offset_monitor();
+    time sampled;
+    int  base, update;
+    $display("case strobe offset monitor");
+    resync();
+    offset_event = 0;
+    random_truth(22, 20);
+    @(negedge clk);
+    cfg.neighbor_absent = 8'hFF & ~8'(1 << PART_E);
+    cfg.offset_limit    = 16'h7FFF;
+    clear_monitor();
+    check(offsets_empty() && offset_late == 4'h0, "empty after a clear");
+
+    // one cycle of offset per cycle of accept delay
+    offset_tag(5, sampled);
+    base = int'($signed(offset_least[OFFSET_LANE])) + 5;
+    update = in_cycles(least_changed - sampled);
+    check(range_is(base - 5, base - 5) && base - 5 > 2 * WORD_CYCLES,
+          $sformatf("one tag: %s, updated %0d cycles after the accept", range_text(), update));
+    offset_tag(2, sampled);
+    check(range_is(base - 5, base - 2), $sformatf("accept 3 cycles earlier: %s", range_text()));
+    offset_tag(7, sampled);
+    check(range_is(base - 7, base - 2), $sformatf("accept 2 cycles later: %s", range_text()));
+    check(others_empty(), "other lanes stay empty");
+
+    // a tag one idle word after an end word is not measured, after two it is
+    clear_monitor();
+    offset_pair(1);
+    check(range_is(base - 2, base - 2),
+          $sformatf("second tag one idle after the first message not measured: %s",
+                    range_text()));
+    offset_pair(2);
+    check(range_is(base - 2, base + 76),
+          $sformatf("second tag two idles after the first message measured: %s", range_text()));
+    check(counters[3] == 0 && counters[4] == 0 && counters[5] == 0,
+          "no message bad, stale or late");
+
+    // a clear in the cycle of an update wins
+    clear_monitor();
+    offset_tag(5, sampled, update - 1);
+    check(range_is(base - 5, base - 5),
+          $sformatf("clear a cycle before the update: the update stays (%s)", range_text()));
+    offset_tag(5, sampled, update + 1);
+    check(offsets_empty(), $sformatf("clear a cycle after the update: empty (%s)", range_text()));
+    offset_tag(5, sampled, update);
+    check(offsets_empty(), $sformatf("clear in the cycle of the update: empty (%s)",
+                                     range_text()));
+
+    // blocks of 64 measured tags against OFFSET_LIMIT, the lost update not
+    // counted in the first
+    @(negedge clk);
+    cfg.offset_limit = 16'(base - 3);
+    offset_tags(BLOCK - 1, 2);
+    check(offset_late == 4'h0 && counters[16] == 0, "63 tags beyond the limit: no block yet");
+    offset_tags(1, 2);
+    check(offset_late == 4'(1 << OFFSET_LANE) && counters[16] == 1,
+          $sformatf("64th tag ends a block beyond the limit: late (0x%h), counted (%0d)",
+                    offset_late, counters[16]));
+    offset_tags(9, 2);
+    offset_tags(1, 4);
+    offset_tags(BLOCK - 11, 2);
+    check(offset_late == 4'(1 << OFFSET_LANE), "late held until the block ends");
+    offset_tags(1, 2);
+    check(offset_late == 4'h0 && counters[16] == 1,
+          "a block with one tag within the limit: late cleared, not counted");
+    check(range_is(base - 4, base - 2), $sformatf("range since the clear: %s", range_text()));
+    offset_tags(BLOCK, 2);
+    check(offset_late == 4'(1 << OFFSET_LANE) && counters[16] == 2,
+          "a block judged on its own least, not the range since the clear");
+    check(others_empty(), "other lanes stay empty and not late");
+    clear_monitor();
+    check(offsets_empty() && offset_late == 4'h0 && counters[16] == 2,
+          "a clear empties the ranges and the late bits");
+    @(negedge clk);
+    cfg.neighbor_absent = '0;
+    cfg.offset_limit    = DEFAULT_OFFSET_LIMIT;
+    wait_us(8.0);
   endtask
 
   // ==========================================================================
@@ -1146,12 +2442,26 @@ module tb_exchange;
   // ==========================================================================
   initial begin
     if ($test$plusargs("plant")) plant = 1'b1;
+    if ($test$plusargs("trace")) trace = 1'b1;
     default_config();
     #(20 * CYCLE);
-    @(posedge clk);
-    rst <= 1'b0;
+    @(negedge clk);
+    rst = 1'b0;
     wait_locked(4'b1111);
+    check(crc16_of('{16'h3132, 16'h3334, 16'h3536, 16'h3738}) == 16'hA12B,
+          "CRC-16 of the testbench matches CRC-16/CCITT-FALSE");
+    check_reset_values("after reset");
 
+    // stopped: configuration messages
+    case_config_sent();
+    case_config_fields();
+    case_config_bad();
+    case_older_stopped();
+    case_config_latch();
+    case_unlock();
+
+    // running: the cases of release 1.1
+    set_run(1'b1, 1'b1);
     case_nominal();
     case_missing_corner(0);
     case_missing_corner(1);
@@ -1175,7 +2485,25 @@ module tb_exchange;
     case_deadline_tie();
     wait_locked(4'b1111);
     case_relay_tie();
+    check(!config_error && config_status == {4{STATE_AGREED}},
+          "every lane agreed through the run, no configuration error");
+    check(offset_least[LINK_N] != 16'h7FFF && offset_least[LINK_E] != 16'h7FFF &&
+          offset_least[LINK_S] != 16'h7FFF && offset_least[LINK_W] != 16'h7FFF,
+          "offsets measured on every lane");
+
+    // a core reset clears the stored configurations and the offsets
+    core_reset();
+    check_reset_values("after a core reset");
+
+    // running: the cases of release 1.2
+    case_bad_crc16();
+    case_config_during_run();
+    case_two_step();
+    case_offset_monitor();
+    case_older_running();
     check(lock_losses == 0, $sformatf("lanes stayed locked, %0d losses", lock_losses));
+    check(stray_out[0] + stray_out[1] + stray_out[2] + stray_out[3] == 0,
+          "no broken message on the outputs");
 
     $display("tb_exchange: %0d checks, %0d failed", checks, failures);
     if (failures != 0) $display("tb_exchange: FAIL");
@@ -1184,7 +2512,7 @@ module tb_exchange;
   end
 
   initial begin
-    #(5.0e9);
+    #(9.0e9);
     $display("tb_exchange: FAIL, timeout");
     $finish;
   end
