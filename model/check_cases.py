@@ -4,7 +4,8 @@
 # ============================================================================
 """Check testbench cases against their own stimulus.
 
-The check decodes every message of stimulus.txt (CRC by zlib) and confirms
+The check decodes every message of stimulus.txt (CRC-32 by zlib, CRC-16 by
+binascii for the message types that carry it) and confirms
 that the expected fragments carry exactly the frames, primitives and keep
 masks that the stimulus and the config lines imply, that the sections
 follow the map, and that both files follow the case format. It shares no
@@ -13,6 +14,7 @@ code with the model that wrote the cases.
 Usage: python3 model/check_cases.py [CASE_DIR ...]
 """
 
+import binascii
 import os
 import re
 import sys
@@ -24,7 +26,9 @@ LANES = (["frame%d" % u for u in range(24)] + ["flag"]
 DOMAINS = (["core", "sys"] + ["group%d" % g for g in range(4)]
            + ["ethrx0", "ethrx1"])
 HEX4 = re.compile(r"^[0-9a-f]{4}$")
+NEIGHBOR_LANES = ("nbr_n", "nbr_e", "nbr_s", "nbr_w")
 THROTTLE_LINES = ("warning", "busy", "oos", "error")
+CRC16_TYPES = (0x6, 0x8, 0x9)
 FRAME_NS = 100.0 / 3
 SLOW_NS = 250.0 / 3
 
@@ -64,10 +68,16 @@ def decode_tokens(tokens):
     data_tokens = [t for t in tokens[1:-1] if t != "gap"]
     framed = framed and all(HEX4.match(t) or t.isdigit() for t in data_tokens)
     good = False
-    if framed and not bad and len(words) >= 3:
-        payload, crc = words[:-2], (words[-2] << 16) | words[-1]
-        data = b"".join(w.to_bytes(2, "big") for w in payload)
-        good = zlib.crc32(data) == crc
+    short = bool(words) and words[0] >> 12 in CRC16_TYPES
+    if framed and not bad and len(words) >= (2 if short else 3):
+        if short:
+            payload, crc = words[:-1], words[-1]
+            data = b"".join(w.to_bytes(2, "big") for w in payload)
+            good = binascii.crc_hqx(data, 0xFFFF) == crc
+        else:
+            payload, crc = words[:-2], (words[-2] << 16) | words[-1]
+            data = b"".join(w.to_bytes(2, "big") for w in payload)
+            good = zlib.crc32(data) == crc
         words = payload
     return words, good, length
 
@@ -76,7 +86,7 @@ def parse_stimulus(case, lines):
     if not lines or lines[0] != HEADER:
         fail(case, "stimulus header line missing")
     stim = dict(config={}, variants=[{}], msgs=[], regs=[], options={},
-                accepts=[], resyncs=[], polls=[])
+                accepts=[], resyncs=[], polls=[], setup={})
     for number, line in enumerate(lines[1:], 2):
         if not line or line.startswith("#"):
             continue
@@ -103,6 +113,14 @@ def parse_stimulus(case, lines):
             words, good, length = decode_tokens(f[3:])
             stim["msgs"].append(dict(lane=f[1], start=int(f[2]), words=words,
                                      good=good, length=length))
+        elif key == "setup_msg":
+            if f[1] not in NEIGHBOR_LANES or f[1] in stim["setup"]:
+                fail(case, "line %d: setup message lane %s" % (number, f[1]))
+            words, good, _ = decode_tokens(f[2:])
+            if not good or len(words) != 5 or words[0] >> 12 != 0x6:
+                fail(case, "line %d: setup message is not a configuration "
+                     "message" % number)
+            stim["setup"][f[1]] = words
         elif key == "reg":
             if f[2] not in ("r", "w") or len(f[3]) != 4:
                 fail(case, "line %d: reg syntax" % number)
@@ -129,9 +147,9 @@ def parse_stimulus(case, lines):
             int(f[1]), int(f[2])
         elif key == "poll":
             int(f[1])
-            if len(f) != 3 or len(f[2]) != 4:
+            if len(f) < 3 or any(len(a) != 4 for a in f[2:]):
                 fail(case, "line %d: poll syntax" % number)
-            stim["polls"].append(int(f[2], 16))
+            stim["polls"] += [int(a, 16) for a in f[2:]]
         else:
             fail(case, "line %d: unknown keyword %s" % (number, key))
     return stim
@@ -278,7 +296,7 @@ def check_fragment(case, stim, frames, prims, words):
 
 def check_neighbor(case, lane, event, words):
     side = lane in ("nbr_e", "nbr_w")
-    kind, count = (4, 3) if side else (5, 5)
+    kind, count = (0x8, 3) if side else (0x9, 6)
     if (len(words) != count or words[0] >> 12 != kind
             or words[0] & 0xFFF != event & 0xFFF):
         fail(case, "neighbor %s %d tag or length" % (lane, event))
@@ -287,8 +305,9 @@ def check_neighbor(case, lane, event, words):
         fields = [(0, 24, 24)]
         spare = vector >> 25
     else:
-        fields = [(0, 36, 60), (36, 12, 61), (48, 12, 62)]
-        spare = vector >> 63
+        # own rows and their valid bit in words 0 to 2, corners in 3 and 4
+        fields = [(0, 36, 36), (48, 12, 72), (60, 12, 73)]
+        spare = (vector >> 37) & 0x7FF | vector >> 74
     if spare:
         fail(case, "neighbor %s %d spare bits set" % (lane, event))
     for low, width, valid in fields:
@@ -296,6 +315,37 @@ def check_neighbor(case, lane, event, words):
         if not vector >> valid & 1 and data:
             fail(case, "neighbor %s %d invalid part with flags"
                  % (lane, event))
+
+
+def config_words(config, lane):
+    """Configuration message that the board sends on an output lane, from
+    the formats document: the deadlines, the class table, WINDOW bit 0 and
+    the absence bits of NEIGHBOR_ABSENT (N, NE, E, SE, S, SW, W, NW)."""
+    absent = config.get(0x1002, 0)
+    facing = {"nbr_n": 0, "nbr_e": 2, "nbr_s": 4, "nbr_w": 6}[lane]
+    last = config.get(0x100A, 0) & 1 | (absent >> facing & 1) << 4
+    if lane in ("nbr_n", "nbr_s"):
+        last |= (absent >> 6 & 1) << 5 | (absent >> 2 & 1) << 6
+    return [0x6001, config.get(0x1004, 750) & 0xFFFF,
+            config.get(0x1005, 608) & 0xFFFF,
+            config.get(0x1003, 0xAA50) & 0xFFFF, last]
+
+
+def check_config_message(case, stim, f):
+    if (len(f) != 9 or f[1] not in NEIGHBOR_LANES
+            or not all(HEX4.match(w) for w in f[4:])):
+        fail(case, "config_message line %s" % " ".join(f[1:]))
+    words = [int(w, 16) for w in f[4:]]
+    first = None if f[2] == "setup" else int(f[2])
+    if first is not None and not 0 <= first <= int(f[3]):
+        fail(case, "config_message interval %s %s" % (f[2], f[3]))
+    if first is None and words != config_words(stim["config"], f[1]):
+        fail(case, "config_message %s at start-up does not follow the "
+             "config lines" % f[1])
+    if words[0] != 0x6001 or words[4] & ~0x71:
+        fail(case, "config_message %s tag or spare bits" % f[1])
+    if f[1] in ("nbr_e", "nbr_w") and words[4] & 0x60:
+        fail(case, "config_message %s corner bits on a side lane" % f[1])
 
 
 def check_case(case, stimulus_lines, expected_lines):
@@ -344,9 +394,22 @@ def check_case(case, stimulus_lines, expected_lines):
             if len(f[1]) != 4 or len(f[2]) != 2 or len(f[3]) != 8:
                 fail(case, "reg line widths")
             regs.append(int(f[1], 16))
+        elif f[0] == "reg_within":
+            if (len(f) != 5 or len(f[1]) != 4 or len(f[2]) != 2
+                    or len(f[3]) != 8 or len(f[4]) != 8
+                    or signed(int(f[3], 16), 32) > signed(int(f[4], 16), 32)):
+                fail(case, "reg_within line %s" % " ".join(f[1:]))
+            regs.append(int(f[1], 16))
+        elif f[0] == "config_message":
+            check_config_message(case, stim, f)
+        elif f[0] == "config_quiet":
+            if len(f) != 3 or not 0 <= int(f[1]) < int(f[2]):
+                fail(case, "config_quiet line %s" % " ".join(f[1:]))
         elif f[0] == "poll":
             if len(f) != 3 or len(f[1]) != 4 or len(f[2]) != 8:
                 fail(case, "poll line widths")
+            if f[2] != "????????":
+                int(f[2], 16)
             polls.append(int(f[1], 16))
         elif f[0] in ("throttle_max_outstanding", "check_no_fragment"):
             int(f[1])

@@ -101,7 +101,7 @@ import os
 import random
 import sys
 import tempfile
-from dataclasses import replace
+from dataclasses import dataclass, field, replace
 
 import board_timing as bt
 import pulses
@@ -197,6 +197,7 @@ class Scenario:
         self.table_fixed = {}
         self.table_full = TABLE_FULL
         self.table_edges = []
+        self.neighbors = NeighborPlan()
         self.draft_table()
 
     def fix_entry(self, unit, crystal, value):
@@ -338,9 +339,11 @@ def set_crystal(plan, unit, crystal, samples):
 
 
 def run_checked(scenario):
+    # replies come in time order, as the stimulus lists the accesses
+    scenario.spec.regs.sort(key=lambda reg: reg[0])
     scenario.draft_table()
-    scenario.load_table(bt.BoardRun(scenario.spec).run())
-    return bt.BoardRun(scenario.spec).run()
+    scenario.load_table(AgreementRun(scenario.spec, scenario.neighbors).run())
+    return AgreementRun(scenario.spec, scenario.neighbors).run()
 
 
 def require(condition, message):
@@ -351,6 +354,460 @@ def require(condition, message):
 def forced_count(run):
     return sum(entry.forced for ev in run.events if ev.fragment
                for entry in ev.map_entries)
+
+
+# ============================================================================
+# Configuration agreement, neighbors of release 1.1 and offsets
+# ============================================================================
+WORD_NS = bt.SLOW_WORD_NS
+CONFIG_INTERVAL_NS = 1024 * bt.CORE_NS
+# A configuration interval of the board at least this long must hold one
+# configuration message on every output.
+CONFIG_SEEN_NS = 20000.0
+# A neighbor lane relocks within this time after its errors stop (assumed,
+# as for the lanes of the core after a core reset).
+LANE_RELOCK_NS = bt.LINK_RELOCK_NS
+AGREEMENT_REGISTERS = frozenset(
+    [srp.REG_CONFIG_STATUS, srp.REG_OFFSET_STATUS, srp.REG_OFFSET_LIMIT]
+    + [srp.REG_OFFSET_RANGE + k for k in range(8)])
+NEW_COUNTERS = frozenset(range(40, 48))
+NEW_REGISTERS = ([srp.REG_OFFSET_LIMIT, srp.REG_CONFIG_STATUS,
+                  srp.REG_OFFSET_STATUS]
+                 + [srp.REG_OFFSET_RANGE + k for k in range(8)]
+                 + [srp.REG_CORE_COUNTERS + k for k in sorted(NEW_COUNTERS)])
+# writes that change what the agreement compares or sends
+AGREEMENT_WRITES = frozenset([srp.REG_RUN_CONTROL, srp.REG_NEIGHBOR_ABSENT,
+                              srp.REG_CLASS_TABLE, srp.REG_MAP_DEADLINE,
+                              srp.REG_RELAY_DEADLINE, srp.REG_WINDOW])
+
+
+@dataclass
+class NeighborPlan:
+    """What the neighbor boards send beside their event messages. setup
+    maps a lane to the configuration payload repeated before T0 (AGREE for
+    one that agrees with the case's configuration, None for none)."""
+    setup: dict = field(default_factory=dict)
+    config_msgs: list = field(default_factory=list)  # (lane, t, payload, damage)
+    old_release: set = field(default_factory=set)
+    reseats: list = field(default_factory=list)      # (lane, start, end)
+    shifts: dict = field(default_factory=dict)       # lane -> ns
+
+
+AGREE = "agree"
+
+
+def damaged_tokens(tokens, damage):
+    """A configuration or event message with one word damaged: the CRC
+    word, or payload word k (1 is the first after the tag)."""
+    tokens = list(tokens)
+    position = len(tokens) - 2 if damage == "crc" else 1 + damage
+    tokens[position] = srp.hex_word(int(tokens[position], 16) ^ 0x0100)
+    return tokens
+
+
+class AgreementRun(bt.BoardRun):
+    """A board run with the configuration messages in and out, neighbors of
+    release 1.1, lane reseats, neighbor strobe offsets and the registers
+    that show them."""
+
+    def __init__(self, spec, plan, reservations=None):
+        super().__init__(spec, reservations)
+        self.plan = plan
+        self.extra = []            # (lane, start, tokens) beside the events
+        self.arrivals = []         # (time, lane, kind, payload)
+        self.unlocks = []          # (lane, first, last, relocked)
+        self.monitor_clears = []
+        self.counter_clears = []
+        self.relocks = {}          # (lane, start) -> relocked, of a reseat
+        self.queued = set()        # starts of messages sent from a queue
+
+    # ------------------------------------------------------------------
+    def run(self):
+        # The event model takes GROUP_RESET bits 4 to 0 only, and bit 5
+        # clears the offset monitor, which it does not model.
+        regs = self.spec.regs
+        for t, op, addr, data in regs:
+            if op == "w" and addr == srp.REG_GROUP_RESET:
+                if data & srp.GROUP_RESET_MONITOR:
+                    self.monitor_clears.append(t)
+                if data & srp.GROUP_RESET_COUNTERS:
+                    self.counter_clears.append(t)
+        self.spec.regs = [
+            (t, op, addr, data & ~srp.GROUP_RESET_MONITOR
+             if op == "w" and addr == srp.REG_GROUP_RESET else data)
+            for t, op, addr, data in regs]
+        try:
+            # the first pass that finds the reservations reads the new
+            # registers too
+            if self.reservations is None and self._config_writes():
+                self.reservations = AgreementRun(
+                    self.spec, self.plan, []).run()._reserved()
+            super().run()
+        finally:
+            self.spec.regs = regs
+        self._check_lanes()
+        return self
+
+    # ------------------------------------------------------------------
+    def setup_messages(self):
+        """Configuration payload of each neighbor lane before T0."""
+        found = {}
+        for lane in srp.LINKS:
+            payload = self.plan.setup.get(lane, AGREE)
+            if (lane in self.spec.dead_links and
+                    self.spec.dead_links[lane] == NO_CABLE_NS):
+                payload = None
+            if payload == AGREE:
+                payload = (srp.agreeing_config(self.spec.cfg, lane)
+                           if srp.link_present(self.spec.cfg, lane)
+                           and lane not in self.plan.old_release else None)
+            if payload is not None:
+                found[lane] = list(payload)
+        return found
+
+    def _sources(self):
+        super()._sources()
+        for msg in self.messages:
+            msg.start += self.plan.shifts.get(msg.lane, 0.0)
+            msg.end += self.plan.shifts.get(msg.lane, 0.0)
+        self._old_release()
+        for lane, start, end in self.plan.reseats:
+            tokens = ["BADCODE"] * 8
+            t = start + 8 * WORD_NS
+            while t < end:
+                tokens += ["gap", "20", "BADCODE"]
+                t += 21 * WORD_NS
+            self.extra.append((lane, start, tokens))
+            self.unlocks.append((lane, start, start + bt.LINK_UNLOCK_NS,
+                                 t + LANE_RELOCK_NS))
+            self.relocks[(lane, start)] = t + LANE_RELOCK_NS
+        for lane, t, payload, damage in self.plan.config_msgs:
+            tokens = srp.message_tokens(payload)
+            if damage is not None:
+                tokens = damaged_tokens(tokens, damage)
+            self.extra.append((lane, t, tokens))
+            arrival = t + (len(tokens) + 1) * WORD_NS + bt.RX_LATENCY_NS
+            self.arrivals.append((arrival, lane, "config" if damage is None
+                                  else "bad", payload))
+        for msg in self.messages:
+            if (msg.lane in ("flag",) + srp.LINKS and not msg.good
+                    and not msg.lost and msg.start is not None):
+                self.arrivals.append((msg.arrival(), msg.lane, "bad", None))
+
+    def _old_release(self):
+        """The event messages of a neighbor of release 1.1 go out in the
+        old types, which the board never takes as events."""
+        flushes = [bx * bt.BX_NS for bx in self.spec.resyncs]
+        for lane in sorted(self.plan.old_release):
+            sent = [m for m in self.messages if m.lane == lane]
+            self.messages = [m for m in self.messages if m.lane != lane]
+            old = []
+            for msg in sent:
+                ev = msg.event
+                valid = {p: not ev.cfg.absent(p)
+                         and p not in ev.plan.invalid_parts
+                         for p in srp.LINK_PARTS[lane]}
+                payload = srp.incoming_payload(lane, ev.number,
+                                               ev.plan.truth, valid, old=True)
+                old.append(bt.Message(lane, "old", ev,
+                                      srp.message_tokens(payload), True,
+                                      msg.ready, number=ev.number))
+            for msg in bt.schedule_fifo(old, WORD_NS, flushes):
+                self.extra.append((lane, msg.start, msg.tokens))
+                self.queued.add((lane, msg.start))
+                self.arrivals.append((msg.arrival(), lane, "old", None))
+
+    def _check_lanes(self):
+        """Every message sent beside the events keeps an idle word and the
+        word grid clear of the others, so it delays none of them, and no
+        accept or readout meets a lane unlocked by a reseat."""
+        for lane in srp.LINKS:
+            spans = [(m.start, m.end, True) for m in self.messages
+                     if m.lane == lane and m.start is not None]
+            for name, t, tokens in self.extra:
+                if name == lane:
+                    end = self.relocks.get((lane, t), t + bt.tokens_words(
+                        tokens) * WORD_NS)
+                    spans.append((t, end, (lane, t) in self.queued))
+            spans.sort()
+            for (_, end, queued), (start, _, next_queued) in zip(spans,
+                                                                 spans[1:]):
+                if not (queued and next_queued) and start < end + 2 * WORD_NS:
+                    raise bt.CaseError("%s: message at %.0f ns too close to "
+                                       "the one before" % (lane, start))
+        for lane, first, _, relocked in self.unlocks:
+            for ev in self.events:
+                for t in (ev.time, ev.map_time, ev.build_start):
+                    if first - bt.MARGIN_NS < t < relocked + bt.MARGIN_NS:
+                        raise bt.CaseError("event %d meets the reseat of %s"
+                                           % (ev.number, lane))
+
+    # ------------------------------------------------------------------
+    def run_states(self):
+        """(time, run enable, running) after every change of either."""
+        items = [(bx * bt.BX_NS, 1, "resync") for bx in [0] + self.spec.resyncs]
+        items += [(s, 0, "core") for s in self.core_resets]
+        items += [(t, 2, "write") for t, op, addr, _ in self.spec.regs
+                  if op == "w" and addr == srp.REG_RUN_CONTROL]
+        items.sort()
+        run_enable, waiting = True, True
+        states = [(float("-inf"), True, False)]
+        for t, _, what in items:
+            if what == "core":
+                run_enable, waiting = False, True
+            elif what == "write":
+                now = self._core_state(t + 1.0)[0]
+                if now and not run_enable:
+                    waiting = True
+                run_enable = now
+            elif run_enable:
+                waiting = False
+            states.append((t, run_enable, run_enable and not waiting))
+        return states
+
+    def running_at(self, t):
+        return [s for s in self.run_states() if s[0] <= t][-1][2]
+
+    def _changes(self):
+        """Every change the agreement, the counters or the error line may
+        follow: (time, order, kind, lane, payload)."""
+        changes = [(t, 3, kind, lane, payload)
+                   for t, lane, kind, payload in self.arrivals]
+        changes += [(s, 0, "core", None, None) for s in self.core_resets]
+        changes += [(t, 1, "write", None, None)
+                    for t, op, addr, _ in self.spec.regs if op == "w"
+                    and addr in AGREEMENT_WRITES]
+        changes += [(t, 2, "counters", None, None) for t in self.counter_clears]
+        changes += [(bx * bt.BX_NS, 1, "resync", None, None)
+                    for bx in self.spec.resyncs]
+        for lane, first, last, _ in self.unlocks:
+            if self.running_at(first) != self.running_at(last):
+                raise bt.CaseError("%s unlocks while the run starts or stops"
+                                   % lane)
+            changes.append((last, 3, "unlock", lane, None))
+        changes.sort(key=lambda c: (c[0], c[1]))
+        return changes
+
+    def agreement_at(self, t):
+        """Lanes, counters and error condition after every change before
+        t. A counter that setup traffic may have moved reads None until
+        its first clear after T0."""
+        lanes = {lane: srp.ConfigAgreement(lane) for lane in srp.LINKS}
+        for lane, payload in self.setup_messages().items():
+            lanes[lane].stored = payload
+        counters = {index: 0 for index in NEW_COUNTERS}
+        counters[srp.COUNTER_BAD_MESSAGES] = None
+        counters[srp.COUNTER_CONFIG_RECEIVED] = None
+        counters[srp.COUNTER_CONFIG_SENT] = None
+        cfg, run_enable = self.spec.cfg, True
+        error = self._settle(lanes, cfg, run_enable)
+        counters[srp.COUNTER_CONFIG_ERROR] = int(error)
+        for when, _, kind, lane, payload in self._changes():
+            if when >= t:
+                break
+            if kind == "core":
+                for agreement in lanes.values():
+                    agreement.clear()
+                counters = {index: 0 for index in NEW_COUNTERS}
+                counters[srp.COUNTER_CONFIG_SENT] = None
+                counters[srp.COUNTER_BAD_MESSAGES] = 0
+            elif kind == "counters":
+                counters = {index: 0 for index in NEW_COUNTERS}
+                counters[srp.COUNTER_BAD_MESSAGES] = 0
+                counters[srp.COUNTER_CONFIG_SENT] = None
+            elif kind == "config":
+                lanes[lane].stored = list(payload)
+                _count(counters, srp.COUNTER_CONFIG_RECEIVED)
+            elif kind == "bad":
+                _count(counters, srp.COUNTER_BAD_MESSAGES)
+            elif kind == "old":
+                lanes[lane].older = True
+                _count(counters, srp.COUNTER_OLD_RELEASE)
+            elif kind == "unlock" and not self.running_at(when):
+                lanes[lane].clear()
+            run_enable, cfg = self._core_state(when + 1.0)
+            now = self._settle(lanes, cfg, run_enable)
+            if now and not error:
+                _count(counters, srp.COUNTER_CONFIG_ERROR)
+            error = now
+        return lanes, counters, error, cfg
+
+    @staticmethod
+    def _settle(lanes, cfg, run_enable):
+        for agreement in lanes.values():
+            agreement.settle(cfg, run_enable)
+        return run_enable and any(
+            srp.link_present(cfg, lane)
+            and lanes[lane].report(cfg)[0] in (srp.STATE_DIFFERS,
+                                               srp.STATE_OLDER)
+            for lane in srp.LINKS)
+
+    def _quiet(self, t, what):
+        """A read at t must not meet a change of what it reads. Writes and
+        reads keep their order, as the board answers one request before
+        the next."""
+        for when, _, kind, _, _ in self._changes():
+            if kind in ("write", "counters"):
+                continue
+            if t - 1000.0 < when < t + bt.REG_LATENCY_NS + 1000.0:
+                raise bt.CaseError("%s changes around the read at %.0f ns"
+                                   % (what, t))
+
+    # ------------------------------------------------------------------
+    def _reply(self, t, op, addr, data, system):
+        counter = addr - srp.REG_CORE_COUNTERS
+        if addr not in AGREEMENT_REGISTERS and counter not in NEW_COUNTERS \
+                and counter != srp.COUNTER_BAD_MESSAGES:
+            return super()._reply(t, op, addr, data, system)
+        for s in self.core_resets:
+            if s <= t and t + bt.REG_EXECUTE_NS <= s + bt.CORE_RESET_MIN_NS:
+                return srp.STATUS_CORE_DOWN, 0
+            if s <= t + bt.REG_LATENCY_NS and t <= s + bt.CORE_DOWN_MAX_NS:
+                raise bt.CaseError("core register access at %.0f ns may meet "
+                                   "the end of the core reset" % t)
+        if addr == srp.REG_OFFSET_LIMIT:
+            run_enable, _ = self._core_state(t)
+            current = self.offset_limit_at(t)
+            if op == "r":
+                return srp.STATUS_OK, current
+            if run_enable or self._refused(t):
+                return srp.STATUS_REFUSED, current
+            return srp.STATUS_OK, data & 0xFFFF
+        if op == "w":
+            return srp.STATUS_BAD_ADDRESS, 0
+        return srp.STATUS_OK, self.register_value(t, addr)
+
+    def register_value(self, t, addr, check=True):
+        """Value of a release 1.2 register read at t; a pair (least,
+        greatest) where only a range can be given."""
+        counter = addr - srp.REG_CORE_COUNTERS
+        if check:
+            self._quiet(t, "%04x" % addr)
+        if addr == srp.REG_CONFIG_STATUS:
+            lanes, _, _, cfg = self.agreement_at(t)
+            return srp.config_status_word([lanes[lane].report(cfg)
+                                           for lane in srp.LINKS])
+        if addr in (srp.REG_OFFSET_STATUS, srp.REG_OFFSET_LIMIT) or \
+                srp.REG_OFFSET_RANGE <= addr < srp.REG_OFFSET_RANGE + 8:
+            return self.offset_register(t, addr, check)
+        value = self.agreement_at(t)[1][counter] if counter < 45 else 0
+        if counter == srp.COUNTER_OFFSET_LATE:
+            value = self.offset_register(t, addr, check)
+        if value is None:
+            raise bt.CaseError("counter %d read at %.0f ns without a clear "
+                               "since the start-up" % (counter, t))
+        return value
+
+    def offset_limit_at(self, t):
+        limit = srp.DEFAULT_OFFSET_LIMIT
+        if not any(s < t for s in self.core_resets):
+            limit = self.spec.cfg.offset_limit
+        for when, op, addr, data in sorted(self.spec.regs,
+                                           key=lambda r: r[0]):
+            if when >= t:
+                break
+            if any(when < s < t for s in self.core_resets):
+                continue
+            if op == "w" and addr == srp.REG_OFFSET_LIMIT and not (
+                    self._core_state(when)[0] or self._refused(when)
+                    or self._core_down(when)):
+                limit = data & 0xFFFF
+        return limit
+
+    def offset_register(self, t, addr, check=True):
+        raise bt.CaseError("offset monitor registers are read only by the "
+                           "offset case")
+
+    def _poll(self, t, addr):
+        counter = addr - srp.REG_CORE_COUNTERS
+        if addr not in AGREEMENT_REGISTERS and counter not in NEW_COUNTERS:
+            return super()._poll(t, addr)
+        starts = [s for s in self.core_resets
+                  if s <= t and t + bt.REG_EXECUTE_NS <= s + bt.CORE_RESET_MIN_NS]
+        if not starts:
+            raise bt.CaseError("poll at %.0f ns outside a core reset" % t)
+        if counter == srp.COUNTER_CONFIG_SENT:
+            return None
+        if addr == srp.REG_OFFSET_LIMIT:
+            return srp.DEFAULT_OFFSET_LIMIT
+        if addr == srp.REG_OFFSET_STATUS or counter == srp.COUNTER_OFFSET_LATE:
+            return 0
+        if srp.REG_OFFSET_RANGE <= addr < srp.REG_OFFSET_RANGE + 8:
+            return srp.OffsetMonitor().registers()[(addr - srp.REG_OFFSET_RANGE)
+                                                  % 2]
+        return self.register_value(starts[0] + bt.CORE_DOWN_MAX_NS, addr,
+                                   check=False)
+
+    # ------------------------------------------------------------------
+    def config_out(self, end_ns):
+        """Intervals of the board's own configuration messages: (lane,
+        first, last, payload) with first None for the start-up, and the
+        quiet intervals (first, last) of the runs."""
+        spans = []
+        quiet = []
+        began = float("-inf")
+        states = self.run_states()
+        for (start, _, running), (stop, _, _) in zip(
+                states, states[1:] + [(end_ns, None, None)]):
+            if running and start >= 0.0:
+                if stop - start > 3000.0:
+                    quiet.append((start + 1000.0, stop - 1000.0))
+                if began is not None:
+                    spans.append((began, start))
+                began = None
+            elif not running and began is None:
+                began = start
+        if began is not None:
+            spans.append((began, end_ns))
+
+        cuts = sorted([t for t, op, addr, _ in self.spec.regs
+                       if op == "w" and addr in AGREEMENT_WRITES
+                       and addr != srp.REG_RUN_CONTROL]
+                      + list(self.core_resets))
+        intervals = []
+        for start, stop in spans:
+            pieces = [start] + [c for c in cuts if start < c < stop] + [stop]
+            for first, last in zip(pieces, pieces[1:]):
+                if first == float("-inf"):
+                    cfg, low = self.spec.cfg, None
+                else:
+                    low = first + bt.REG_LATENCY_NS + 1000.0
+                    if first in self.core_resets:
+                        low = first + bt.CORE_DOWN_MAX_NS + 5000.0
+                    cfg = self._core_state(low)[1]
+                high = last if last <= 0.0 else last - 1000.0
+                if low is not None and high - low < 1000.0:
+                    continue
+                for lane in srp.LINKS:
+                    intervals.append((lane, low, high,
+                                      srp.sent_config(cfg, lane)))
+        return intervals, quiet
+
+    # ------------------------------------------------------------------
+    def error_levels(self, end_ns):
+        """Error line levels that follow from the configuration agreement
+        alone, away from its changes and from lanes unlocked by a reseat."""
+        changes = [c[0] for c in self._changes()]
+        changes += [t for t, op, addr, _ in self.spec.regs if op == "w"]
+        blocked = [(c - 1000.0, c + bt.REG_LATENCY_NS + 1000.0)
+                   for c in changes]
+        blocked += [(first, relocked + 1000.0)
+                    for _, first, _, relocked in self.unlocks]
+        blocked += [(s, s + bt.CORE_DOWN_MAX_NS + 5000.0)
+                    for s in self.core_resets]
+        blocked.sort()
+        levels = []
+        t = 1000.0
+        for low, high in blocked + [(end_ns, end_ns)]:
+            if low - t > 2000.0:
+                levels.append((int(self.agreement_at(t)[2]), t, low))
+            t = max(t, high)
+        return levels
+
+
+def _count(counters, index):
+    if counters[index] is not None:
+        counters[index] += 1
 
 
 # ============================================================================
@@ -889,7 +1346,9 @@ def case_register_access():
     case.reg(6000, "r", entry)
     case.reg(6500, "r", 0x0FFF)
     case.reg(6500, "r", 0x1FFF)
-    case.reg(6500, "w", 0x1044, 1)
+    case.reg(6500, "w", 0x1046, 1)
+    case.reg(6500, "r", 0x1046)
+    case.reg(6500, "w", srp.REG_CONFIG_STATUS, 1)
     case.reg(7000, "w", srp.REG_DEST_PORTS, 50000)
     case.reg(7000, "r", srp.REG_DAQ_ENABLE)
     case.reg(7500, "r", srp.REG_RUN_CONTROL)
@@ -946,10 +1405,18 @@ def case_config_in_flight():
                      srp.table_address(11, 12), srp.REG_WEIGHT + 5):
             case.reg(when + 5000, "r", addr)
 
+    # the neighbor boards take the new settings too, and say so
+    for lane in srp.LINKS:
+        case.neighbors.config_msgs.append(
+            (lane, 40000.0, srp.agreeing_config(new, lane), None))
+    case.reg(64000, "r", srp.REG_CONFIG_STATUS)
+
     case.spec.resyncs.append(2800)
     case.accept(3200, p_medium=0.3, high=[(1, 1)])
     case.accept(3600, p_medium=0.4)
     run = run_checked(case)
+    require(reply_of(run, srp.REG_CONFIG_STATUS) == AGREED,
+            "neighbors do not agree with the second configuration")
     late = run.events[2]
     require(late.time < 25000 < late.release - bt.MARGIN_NS
             and late.release < 60000 - bt.MARGIN_NS,
@@ -1306,7 +1773,8 @@ def case_table_in_flight():
 
 
 def case_table_reset_core():
-    # The poll reads entry 5/3 from inside the reset until the first OK
+    # The poll reads entry 5/3 and the registers of release 1.2 from inside
+    # the reset until the first OK
     # reply, which comes with the first access after the clearing sweep.
     # The second run keeps crystal 5/3 (sum 0) and drops 5/4 (sum -1),
     # which the entries of the first run would have done the other way.
@@ -1322,6 +1790,10 @@ def case_table_reset_core():
     case.spec.resets.append(("core", start, int(bt.CORE_RESET_MAX_NS
                                                 + bt.LINK_RELOCK_NS)))
     case.spec.polls.append((start + 300, srp.table_address(5, 3)))
+    # the registers of release 1.2 in the same request, so that they too
+    # are read at their reset values with the first access after the reset
+    for addr in NEW_REGISTERS:
+        case.spec.polls.append((start + 300, addr))
     t = case.rewrite_config(int(start + bt.CORE_DOWN_MAX_NS + 6000),
                             spacing=700)
     sample = [(u, (7 * u + k) % srp.CRYSTALS) for u in range(srp.UNITS)
@@ -1408,6 +1880,308 @@ def case_burst_0_3_25():
     return case, run
 
 
+# ============================================================================
+# Configuration agreement cases
+# ============================================================================
+AGREED = 0x01010101
+COUNTER = {index: srp.REG_CORE_COUNTERS + index
+           for index in (srp.COUNTER_BAD_MESSAGES, srp.COUNTER_OFFSET_LATE,
+                         srp.COUNTER_CONFIG_ERROR,
+                         srp.COUNTER_CONFIG_RECEIVED,
+                         srp.COUNTER_CONFIG_SENT,
+                         srp.COUNTER_OLD_RELEASE)}
+
+
+def lane_report(word, lane):
+    byte = word >> (8 * srp.LINK_INDEX[lane]) & 0xFF
+    return byte & 3, byte & 0xFC
+
+
+def add_error_levels(run):
+    """Error line levels of the agreement up to the last expected item."""
+    last = max([ev.daq_end for ev in run.events if ev.delivered]
+               + [t for t, _, _, _ in run.spec.regs])
+    for value, first, low in run.error_levels(last):
+        run.spec.levels.append(("error", value, first, min(low, last)))
+
+
+def reply_of(run, addr, nth=0):
+    found = [data for a, status, data in run.reg_replies
+             if a == addr and status == srp.STATUS_OK]
+    return found[nth]
+
+
+def field_case(name, seed, title, board_id, lane, change):
+    """A neighbor that differs in one field from the start-up: the lane
+    reads differs with the field bit, run enable raises the error line and
+    counts once, a clear of run enable lowers it and the report follows
+    the live state, and an agreeing message ends the difference before a
+    second run."""
+    case = Scenario(name, seed, title, board_id=board_id)
+    payload = srp.agreeing_config(case.cfg, lane)
+    change(payload)
+    case.neighbors.setup[lane] = payload
+    case.accept(400, p_medium=0.3)
+    case.accept(800, p_medium=0.3, high=[(1, 3)])
+    case.accept(1200, p_medium=0.3)
+    case.reg(45000, "r", srp.REG_CONFIG_STATUS)
+    case.reg(45000, "r", COUNTER[srp.COUNTER_CONFIG_ERROR])
+    case.reg(60000, "w", srp.REG_RUN_CONTROL, 0)
+    case.reg(62000, "w", srp.REG_GROUP_RESET, srp.GROUP_RESET_COUNTERS)
+    case.reg(66000, "r", srp.REG_CONFIG_STATUS)
+    case.neighbors.config_msgs.append(
+        (lane, 72000.0, srp.agreeing_config(case.cfg, lane), None))
+    case.reg(78000, "r", srp.REG_CONFIG_STATUS)
+    case.reg(78000, "r", COUNTER[srp.COUNTER_CONFIG_RECEIVED])
+    case.reg(85000, "w", srp.REG_RUN_CONTROL, 1)
+    case.spec.resyncs.append(3600)
+    case.accept(4000, p_medium=0.3, high=[(2, 2)])
+    case.accept(4400, p_medium=0.3)
+    case.reg(130000, "r", srp.REG_CONFIG_STATUS)
+    case.reg(130000, "r", COUNTER[srp.COUNTER_CONFIG_ERROR])
+    run = run_checked(case)
+    field = srp.config_differences(case.cfg, lane, payload)
+    status = [reply_of(run, srp.REG_CONFIG_STATUS, k) for k in range(4)]
+    require(field and lane_report(status[0], lane) == (srp.STATE_DIFFERS,
+                                                       field)
+            and lane_report(status[1], lane) == (srp.STATE_DIFFERS, field),
+            "%s does not differ in one field" % lane)
+    require(status[2:] == [AGREED, AGREED], "agreement after the message")
+    require(reply_of(run, COUNTER[srp.COUNTER_CONFIG_ERROR]) == 1,
+            "run enable does not count the difference once")
+    add_error_levels(run)
+    return case, run
+
+
+def config_field(name, seed, board_id, lane, index, value=None, xor=0):
+    def change(payload):
+        payload[index] = value if value is not None else payload[index] ^ xor
+    return field_case(name, seed, "Neighbor %s differs in one field of its "
+                      "configuration" % lane, board_id, lane, change)
+
+
+def case_config_field_map_deadline():
+    return config_field("config_field_map_deadline", 50, 0x50, "nbr_e", 1,
+                        xor=0x0001)
+
+
+def case_config_field_relay_deadline():
+    return config_field("config_field_relay_deadline", 51, 0x51, "nbr_w", 2,
+                        xor=0x0010)
+
+
+def case_config_field_window():
+    return config_field("config_field_window", 52, 0x52, "nbr_n", 4,
+                        xor=srp.CONFIG_WINDOW)
+
+
+def case_config_field_class_table():
+    return config_field("config_field_class_table", 53, 0x53, "nbr_s", 3,
+                        xor=0x0100)
+
+
+def case_config_field_absence():
+    # the north neighbor takes its west neighbor, our north-west, as absent
+    return config_field("config_field_absence", 54, 0x54, "nbr_n", 4,
+                        xor=srp.CONFIG_WEST)
+
+
+def case_config_field_version():
+    return config_field("config_field_version", 55, 0x55, "nbr_e", 0,
+                        value=srp.tag_word(srp.MSG_CONFIG,
+                                           srp.CONFIG_FORMAT + 1))
+
+
+def case_config_none_seen():
+    case = Scenario("config_none_seen", 56, "Locked west lane without "
+                    "configuration messages", board_id=0x56)
+    case.neighbors.setup["nbr_w"] = None
+    case.accept(400, p_medium=0.3)
+    case.accept(800, p_medium=0.3, high=[(2, 0)])
+    case.accept(1200, p_medium=0.3)
+    case.reg(2000, "w", srp.REG_GROUP_RESET, srp.GROUP_RESET_COUNTERS)
+    case.reg(45000, "r", srp.REG_LINK_STATUS)
+    case.reg(45000, "r", srp.REG_CONFIG_STATUS)
+    case.reg(45000, "r", COUNTER[srp.COUNTER_CONFIG_ERROR])
+    case.reg(45000, "r", COUNTER[srp.COUNTER_CONFIG_RECEIVED])
+    run = run_checked(case)
+    require(reply_of(run, srp.REG_CONFIG_STATUS) == 0x00010101,
+            "west lane not reported as none seen")
+    add_error_levels(run)
+    return case, run
+
+
+def old_release_case(name, seed, board_id, lane, later):
+    """A neighbor of release 1.1 on one lane: its messages are refused by
+    type, never counted bad, and its parts go missing. The lane reads
+    older release, which raises the error line when the first message
+    comes during the run and again at the next run enable. The second run
+    starts later by the given time, as the forced parts make the first
+    fragments long on the DAQ port."""
+    case = Scenario(name, seed, "Neighbor of release 1.1 on %s" % lane,
+                    board_id=board_id)
+    case.neighbors.old_release.add(lane)
+    case.spec.end_limit_ns = 260000 + later
+    case.reg(2000, "w", srp.REG_GROUP_RESET, srp.GROUP_RESET_COUNTERS)
+    case.accept(400, p_medium=0.2)
+    case.accept(1000, p_medium=0.2, high=[(1, 2)])
+    case.reg(50000, "r", srp.REG_CONFIG_STATUS)
+    case.reg(50000, "r", COUNTER[srp.COUNTER_OLD_RELEASE])
+    case.reg(50000, "r", COUNTER[srp.COUNTER_BAD_MESSAGES])
+    case.reg(50000, "r", COUNTER[srp.COUNTER_CONFIG_ERROR])
+    case.reg(80000 + later, "w", srp.REG_RUN_CONTROL, 0)
+    case.reg(87000 + later, "r", srp.REG_CONFIG_STATUS)
+    case.reg(95000 + later, "w", srp.REG_RUN_CONTROL, 1)
+    resync = 4000 + later // 25
+    case.spec.resyncs.append(resync)
+    case.accept(resync + 400, p_medium=0.2, high=[(2, 4)])
+    for addr in (srp.REG_CONFIG_STATUS, COUNTER[srp.COUNTER_OLD_RELEASE],
+                 COUNTER[srp.COUNTER_BAD_MESSAGES],
+                 COUNTER[srp.COUNTER_CONFIG_ERROR]):
+        case.reg(140000 + later, "r", addr)
+    run = run_checked(case)
+    parts = srp.LINK_PARTS[lane]
+    require(all(ev.record.part_state[p] == srp.MISSING
+                for ev in run.events for p in parts),
+            "a part of the older neighbor is present")
+    require(all(lane_report(reply_of(run, srp.REG_CONFIG_STATUS, k),
+                            lane)[0] == srp.STATE_OLDER for k in (0, 1, 2)),
+            "%s does not read older release" % lane)
+    require(reply_of(run, COUNTER[srp.COUNTER_OLD_RELEASE], 1)
+            == len(run.events), "older messages not counted")
+    require(reply_of(run, COUNTER[srp.COUNTER_BAD_MESSAGES], 1) == 0,
+            "older messages counted bad")
+    require(reply_of(run, COUNTER[srp.COUNTER_CONFIG_ERROR], 1) == 2,
+            "error condition not raised twice")
+    add_error_levels(run)
+    return case, run
+
+
+def case_neighbor_old_release_side():
+    return old_release_case("neighbor_old_release_side", 57, 0x57, "nbr_e",
+                            0)
+
+
+def case_neighbor_old_release_north():
+    return old_release_case("neighbor_old_release_north", 58, 0x58, "nbr_n",
+                            40000)
+
+
+def case_config_reseat_in_run():
+    # The east neighbor differs in WINDOW from the start-up. Its cable is
+    # reseated in mid-run, with no event near, and the stored message and
+    # the latched state survive it. An agreeing message later in the run
+    # leaves the report latched until run enable is cleared.
+    case = Scenario("config_reseat_in_run", 59, "Lane with a configuration "
+                    "difference reseated during a run", board_id=0x59)
+    lane = "nbr_e"
+    payload = srp.agreeing_config(case.cfg, lane)
+    payload[4] ^= srp.CONFIG_WINDOW
+    case.neighbors.setup[lane] = payload
+    case.accept(400, p_medium=0.3)
+    case.accept(600, p_medium=0.3, high=[(2, 5)])
+    case.neighbors.reseats.append((lane, 42000.0, 47000.0))
+    case.reg(86000, "r", srp.REG_CONFIG_STATUS)
+    case.accept(3600, p_medium=0.3)
+    case.accept(4000, p_medium=0.3, high=[(1, 5)])
+    case.neighbors.config_msgs.append(
+        (lane, 112000.0, srp.agreeing_config(case.cfg, lane), None))
+    case.reg(118000, "r", srp.REG_CONFIG_STATUS)
+    case.reg(124000, "w", srp.REG_RUN_CONTROL, 0)
+    case.reg(131000, "r", srp.REG_CONFIG_STATUS)
+    run = run_checked(case)
+    status = [reply_of(run, srp.REG_CONFIG_STATUS, k) for k in range(3)]
+    require([lane_report(s, lane) for s in status]
+            == [(srp.STATE_DIFFERS, srp.FIELD_WINDOW)] * 2
+            + [(srp.STATE_AGREED, 0)], "reseat reports %s" % status)
+    add_error_levels(run)
+    return case, run
+
+
+def case_config_during_run():
+    # A configuration message on the north lane between the messages of two
+    # events: stored and counted, and no event changes.
+    def scenario(with_message):
+        case = Scenario("config_during_run", 60, "Configuration message "
+                        "between event messages during a run",
+                        board_id=0x5A)
+        case.reg(2000, "w", srp.REG_GROUP_RESET, srp.GROUP_RESET_COUNTERS)
+        case.accept(400, p_medium=0.3)
+        case.accept(800, p_medium=0.3, high=[(3, 2)])
+        case.accept(1200, p_medium=0.3)
+        case.accept(1600, p_medium=0.3, high=[(0, 4)])
+        case.reg(55000, "r", srp.REG_CONFIG_STATUS)
+        case.reg(55000, "r", COUNTER[srp.COUNTER_CONFIG_RECEIVED])
+        case.reg(55000, "r", COUNTER[srp.COUNTER_BAD_MESSAGES])
+        case.reg(55000, "r", COUNTER[srp.COUNTER_CONFIG_ERROR])
+        if with_message is not None:
+            case.neighbors.config_msgs.append(
+                ("nbr_n", with_message,
+                 srp.agreeing_config(case.cfg, "nbr_n"), None))
+        return case
+
+    plain = run_checked(scenario(None))
+    north = sorted(m.start for m in plain.messages if m.lane == "nbr_n")
+    start = north[1] + 2000.0
+    require(start + 1000.0 < north[2], "no gap between north messages")
+    case = scenario(start)
+    run = run_checked(case)
+    require([ev.fragment for ev in run.events]
+            == [ev.fragment for ev in plain.events],
+            "the configuration message changes an event")
+    require(reply_of(run, COUNTER[srp.COUNTER_CONFIG_RECEIVED]) == 1,
+            "configuration message not counted")
+    add_error_levels(run)
+    return case, run
+
+
+def case_bad_crc16():
+    # A bad CRC-16 on each message kind: the CRC word of an east message, an
+    # own-row word of a north message and a corner word of a south message,
+    # and a configuration message. Each is counted bad, the configuration
+    # message is not stored, and the parts of each event go missing as the
+    # model decides them.
+    case = Scenario("bad_crc16", 61, "Bad CRC-16 on an east, a north, a "
+                    "south and a configuration message", board_id=0x5B)
+    case.spec.end_limit_ns = 260000
+    case.reg(2000, "w", srp.REG_GROUP_RESET, srp.GROUP_RESET_COUNTERS)
+    case.accept(400, p_medium=0.3)
+    plan = case.accept(800, p_medium=0.3, high=[(1, 4)])
+    plan.link_fault["nbr_e"] = "crc"
+    case.accept(840, p_medium=0.3)
+    plan = case.accept(1200, p_medium=0.3)
+    plan.link_fault["nbr_n"] = "crc"
+    case.accept(1240, p_medium=0.3, high=[(3, 1)])
+    plan = case.accept(1600, p_medium=0.3)
+    plan.link_fault["nbr_s"] = "crc"
+    case.accept(1640, p_medium=0.3)
+    wrong = srp.agreeing_config(case.cfg, "nbr_w")
+    wrong[4] ^= srp.CONFIG_WINDOW
+    case.neighbors.config_msgs.append(("nbr_w", 52000.0, wrong, "crc"))
+    case.reg(75000, "r", COUNTER[srp.COUNTER_BAD_MESSAGES])
+    case.reg(75000, "r", COUNTER[srp.COUNTER_CONFIG_RECEIVED])
+    case.reg(75000, "r", srp.REG_CONFIG_STATUS)
+    run = run_checked(case)
+    damage = {("nbr_n", 3): 2, ("nbr_s", 5): 5}
+    for msg in run.messages:
+        key = (msg.lane, msg.event.index)
+        if key in damage:
+            msg.tokens = damaged_tokens(srp.message_tokens(msg.payload),
+                                        damage[key])
+    for index, parts in ((1, srp.LINK_PARTS["nbr_e"]),
+                         (3, srp.LINK_PARTS["nbr_n"]),
+                         (5, srp.LINK_PARTS["nbr_s"])):
+        require(all(run.events[index].record.part_state[p] == srp.MISSING
+                    for p in parts), "event %d keeps a damaged part" % index)
+    require(reply_of(run, COUNTER[srp.COUNTER_BAD_MESSAGES]) == 4,
+            "bad messages counted %d"
+            % reply_of(run, COUNTER[srp.COUNTER_BAD_MESSAGES]))
+    require(reply_of(run, srp.REG_CONFIG_STATUS) == AGREED,
+            "bad configuration message stored")
+    add_error_levels(run)
+    return case, run
+
+
 CASES = [
     case_nominal, case_burst_0_34_37, case_truncated_frame, case_stall_gap,
     case_pause_daq, case_code_crc_errors, case_lane_lost_relock,
@@ -1424,6 +2198,12 @@ CASES = [
     case_reset_core_first_packet, case_reset_core_middle_packet,
     case_reset_sys_daq_head,
     case_burst_0_3_25,
+    case_config_field_map_deadline, case_config_field_relay_deadline,
+    case_config_field_window, case_config_field_class_table,
+    case_config_field_absence, case_config_field_version,
+    case_config_none_seen, case_neighbor_old_release_side,
+    case_neighbor_old_release_north, case_config_reseat_in_run,
+    case_config_during_run, case_bad_crc16,
 ]
 
 
@@ -1438,6 +2218,10 @@ def _word(w):
     return "????" if w is None else "%04x" % w
 
 
+def _long(value):
+    return "????????" if value is None else "%08x" % (value & 0xFFFFFFFF)
+
+
 def end_time(run):
     last = [0.0]
     last += [ev.daq_end for ev in run.events if ev.delivered]
@@ -1447,7 +2231,7 @@ def end_time(run):
     last += [t + bt.CORE_DOWN_MAX_NS + 10000.0 for t, _ in run.spec.polls]
     last += [s + n for _, s, n in run.spec.resets]
     last += [t + bt.tokens_words(tokens) * bt.SLOW_WORD_NS
-             for _, t, tokens in run.spec.raw]
+             for _, t, tokens in run.spec.raw + run.extra]
     end = max(last) + 10000.0
     return int(math.ceil(end / 1000.0)) * 1000
 
@@ -1458,7 +2242,14 @@ def stimulus_lines(run, end_ns):
              "option end_ns %d" % end_ns]
     lines += ["option " + o for o in spec.options]
     lines += ["config %04x %08x" % (a, v) for a, v in spec.cfg.cfg_registers()]
+    if spec.cfg.offset_limit != srp.DEFAULT_OFFSET_LIMIT:
+        lines += ["config %04x %08x" % (a, v)
+                  for a, v in spec.cfg.monitor_registers()]
     lines += ["config %04x %08x" % (a, v) for a, v in spec.table_writes]
+    for lane, payload in sorted(run.setup_messages().items(),
+                                key=lambda item: srp.LINKS.index(item[0])):
+        lines.append("setup_msg %s %s" % (lane, " ".join(
+            srp.message_tokens(payload))))
 
     timed = []
     for bx in spec.bc0s:
@@ -1473,10 +2264,13 @@ def stimulus_lines(run, end_ns):
             continue
         timed.append((msg.start, 3, "msg %s %d %s"
                       % (msg.lane, _ns(msg.start), " ".join(msg.tokens))))
-    for lane, t, tokens in spec.raw:
+    for lane, t, tokens in spec.raw + run.extra:
         timed.append((t, 3, "msg %s %d %s" % (lane, _ns(t), " ".join(tokens))))
+    polls = {}
     for t, addr in spec.polls:
-        timed.append((t, 4, "poll %d %04x" % (t, addr)))
+        polls.setdefault(t, []).append("%04x" % addr)
+    for t, addrs in polls.items():
+        timed.append((t, 4, "poll %d %s" % (t, " ".join(addrs))))
     for t, op, addr, data in spec.regs:
         text = "reg %d %s %04x" % (t, op, addr)
         if op == "w":
@@ -1509,9 +2303,14 @@ def expected_lines(run):
                          % (lane, ev.number,
                             " ".join(_word(w) for w in ev.outgoing[lane])))
     for addr, status, data in run.reg_replies:
-        lines.append("reg %04x %02x %08x" % (addr, status, data))
+        if isinstance(data, tuple):
+            lines.append("reg_within %04x %02x %08x %08x"
+                         % (addr, status, data[0] & 0xFFFFFFFF,
+                            data[1] & 0xFFFFFFFF))
+        else:
+            lines.append("reg %04x %02x %s" % (addr, status, _long(data)))
     for addr, data in run.poll_replies:
-        lines.append("poll %04x %08x" % (addr, data))
+        lines.append("poll %04x %s" % (addr, _long(data)))
     if run.spec.report_outstanding:
         lines.append("throttle_max_outstanding %d" % run.max_outstanding)
     if run.spec.map_limit_ns is not None:
@@ -1525,6 +2324,13 @@ def expected_lines(run):
     for number in sorted({ev.number for ev in run.events if ev.lost}):
         if number not in shipped:
             lines.append("check_no_fragment %d" % number)
+    intervals, quiet = run.config_out(end_time(run))
+    for lane, first, last, payload in intervals:
+        lines.append("config_message %s %s %d %s"
+                     % (lane, "setup" if first is None else _ns(first),
+                        int(last), " ".join(_word(w) for w in payload)))
+    for first, last in quiet:
+        lines.append("config_quiet %d %d" % (_ns(first), int(last)))
     return lines
 
 

@@ -2,6 +2,7 @@
 # srp_model.py : bit-exact model of the selective-readout board
 # ============================================================================
 
+import binascii
 import zlib
 from dataclasses import dataclass, field, replace
 
@@ -15,8 +16,15 @@ WORD_EOF = 0xFDF7
 MSG_FRAME = 0x1
 MSG_FLAGS = 0x2
 MSG_PRIMITIVES = 0x3
-MSG_NEIGHBOR_EW = 0x4
-MSG_NEIGHBOR_NS = 0x5
+MSG_OLD_EW = 0x4                   # release 1.1, CRC-32
+MSG_OLD_NS = 0x5                   # release 1.1, CRC-32
+MSG_CONFIG = 0x6
+MSG_NEIGHBOR_EW = 0x8
+MSG_NEIGHBOR_NS = 0x9
+
+# neighbor messages of release 1.2 end in one CRC-16 word
+CRC16_TYPES = frozenset((MSG_CONFIG, MSG_NEIGHBOR_EW, MSG_NEIGHBOR_NS))
+CONFIG_FORMAT = 0x001
 
 # ============================================================================
 # Tile and formats
@@ -36,7 +44,11 @@ FLAGS_WORDS = 5
 PRIM_WORDS = 4
 PRIM_MESSAGES = 6
 EW_WORDS = 2
-NS_WORDS = 4
+NS_WORDS = 5
+NS_OWN_WORDS = 3
+CONFIG_WORDS = 4
+OLD_EW_WORDS = 2
+OLD_NS_WORDS = 4
 
 GAIN_X12 = 1
 
@@ -148,7 +160,19 @@ def crc32_words(words):
     return zlib.crc32(words_to_bytes(words)) & 0xFFFFFFFF
 
 
+def crc16_words(words):
+    """CRC-16/CCITT-FALSE, sent as is."""
+    return binascii.crc_hqx(words_to_bytes(words), 0xFFFF)
+
+
+def message_type(payload):
+    return (payload[0] >> 12) & 0xF
+
+
 def crc_words(words):
+    """CRC words of a message, chosen by the type in its tag."""
+    if message_type(words) in CRC16_TYPES:
+        return [crc16_words(words)]
     crc = crc32_words(words)
     return [crc >> 16, crc & 0xFFFF]
 
@@ -158,7 +182,7 @@ def hex_word(word):
 
 
 def message_tokens(payload):
-    """SOF, payload, two CRC words and EOF as lane tokens."""
+    """SOF, payload, CRC words and EOF as lane tokens."""
     words = list(payload) + crc_words(payload)
     return ["SOF"] + [hex_word(w) for w in words] + ["EOF"]
 
@@ -200,11 +224,15 @@ REG_FRAME_TIMEOUT = 0x1008
 REG_PRIM_TIMEOUT = 0x1009
 REG_WINDOW = 0x100A
 REG_GROUP_RESET = 0x100B
+REG_OFFSET_LIMIT = 0x100C
 REG_WEIGHT = 0x1018
 REG_STATUS = 0x1040
 REG_EVENT_NUMBER = 0x1041
 REG_FRAME_LOCKED = 0x1042
 REG_LINK_STATUS = 0x1043
+REG_CONFIG_STATUS = 0x1044
+REG_OFFSET_STATUS = 0x1045
+REG_OFFSET_RANGE = 0x1048          # least, greatest per lane
 REG_CORE_COUNTERS = 0x1050
 REG_LANE_FRAMES = 0x1100
 REG_LANE_ERRORS = 0x1120
@@ -215,7 +243,21 @@ TABLE_STRIDE = 32
 TABLE_ENTRIES = UNITS * CRYSTALS
 
 ID_CODE = 0x41524453
-VERSION_CODE = 0x00010001
+VERSION_CODE = 0x00010002
+
+# GROUP_RESET bits beside the four lane groups
+GROUP_RESET_COUNTERS = 0x10
+GROUP_RESET_MONITOR = 0x20
+
+# core counters of the exchange (8 + its own index) and of release 1.2
+COUNTER_BAD_MESSAGES = 11
+COUNTER_OFFSET_LATE = 40
+COUNTER_CONFIG_ERROR = 41
+COUNTER_CONFIG_RECEIVED = 42
+COUNTER_CONFIG_SENT = 43
+COUNTER_OLD_RELEASE = 44
+
+DEFAULT_OFFSET_LIMIT = 64
 
 
 @dataclass
@@ -233,6 +275,7 @@ class Config:
     window_5x5: bool = False
     table: tuple = (0,) * TABLE_ENTRIES
     weights: tuple = (0,) * SAMPLES
+    offset_limit: int = DEFAULT_OFFSET_LIMIT
 
     def radius(self):
         return 2 if self.window_5x5 else 1
@@ -272,6 +315,11 @@ class Config:
         regs += [(REG_WEIGHT + s, self.weights[s] & 0xFFFF)
                  for s in range(SAMPLES)]
         return regs
+
+    def monitor_registers(self):
+        """OFFSET_LIMIT, a CFG register written only by the cases that set
+        it, so that every other case runs on its reset value."""
+        return [(REG_OFFSET_LIMIT, self.offset_limit & 0xFFFF)]
 
     def table_registers(self, units=None, crystals=None):
         """Table writes of the given units and crystals, all by default."""
@@ -452,15 +500,30 @@ def _pack_block(view, rows, cols, base):
     return vector
 
 
-def ew_payload(event, view, cols, valid):
+def ew_payload(event, view, cols, valid, msg_type=MSG_NEIGHBOR_EW):
     """East or west message: the two columns nearest the receiver."""
     vector = _pack_block(view, _OWN_ROWS, cols, 0) if valid else 0
     vector |= int(valid) << 24
-    return [tag_word(MSG_NEIGHBOR_EW, event)] + _vector_words(vector, EW_WORDS)
+    return [tag_word(msg_type, event)] + _vector_words(vector, EW_WORDS)
 
 
 def ns_payload(event, view, rows, own_valid, west_valid, east_valid):
-    """North or south message: own rows and the two relayed corners."""
+    """North or south message: own rows in words 0 to 2, the two relayed
+    corners in words 3 and 4."""
+    vector = 0
+    if own_valid:
+        vector |= _pack_block(view, rows, _OWN_COLS, 0)
+    if west_valid:
+        vector |= _pack_block(view, rows, _WEST_COLS, 48)
+    if east_valid:
+        vector |= _pack_block(view, rows, _EAST_COLS, 60)
+    vector |= (int(own_valid) << 36) | (int(west_valid) << 72) \
+        | (int(east_valid) << 73)
+    return [tag_word(MSG_NEIGHBOR_NS, event)] + _vector_words(vector, NS_WORDS)
+
+
+def old_ns_payload(event, view, rows, own_valid, west_valid, east_valid):
+    """North or south message of release 1.1 (type 0x5, CRC-32)."""
     vector = 0
     if own_valid:
         vector |= _pack_block(view, rows, _OWN_COLS, 0)
@@ -470,22 +533,25 @@ def ns_payload(event, view, rows, own_valid, west_valid, east_valid):
         vector |= _pack_block(view, rows, _EAST_COLS, 48)
     vector |= (int(own_valid) << 60) | (int(west_valid) << 61) \
         | (int(east_valid) << 62)
-    return [tag_word(MSG_NEIGHBOR_NS, event)] + _vector_words(vector, NS_WORDS)
+    return [tag_word(MSG_OLD_NS, event)] + _vector_words(vector,
+                                                         OLD_NS_WORDS)
 
 
-def outgoing_messages(event, view, own_valid, west_valid, east_valid):
+def outgoing_messages(event, view, own_valid, west_valid, east_valid,
+                      old=False):
     """Payloads this board sends on its four neighbor outputs.
 
     view holds the board's own towers and its W and E parts in its own
-    coordinates. A part that is not valid is sent as zero flags.
+    coordinates. A part that is not valid is sent as zero flags. old gives
+    the messages of a board of release 1.1.
     """
+    ns = old_ns_payload if old else ns_payload
+    ew_type = MSG_OLD_EW if old else MSG_NEIGHBOR_EW
     return {
-        "nbr_n": ns_payload(event, view, (2, 3), own_valid, west_valid,
-                            east_valid),
-        "nbr_s": ns_payload(event, view, (0, 1), own_valid, west_valid,
-                            east_valid),
-        "nbr_e": ew_payload(event, view, (4, 5), own_valid),
-        "nbr_w": ew_payload(event, view, (0, 1), own_valid),
+        "nbr_n": ns(event, view, (2, 3), own_valid, west_valid, east_valid),
+        "nbr_s": ns(event, view, (0, 1), own_valid, west_valid, east_valid),
+        "nbr_e": ew_payload(event, view, (4, 5), own_valid, ew_type),
+        "nbr_w": ew_payload(event, view, (0, 1), own_valid, ew_type),
     }
 
 
@@ -502,7 +568,7 @@ def shifted_view(view, offset):
     return {(r - dr, c - dc): flag for (r, c), flag in view.items()}
 
 
-def incoming_payload(link, event, truth, valid):
+def incoming_payload(link, event, truth, valid, old=False):
     """Payload that the neighbor across link sends to this board.
 
     truth maps our extended coordinates to flags; valid maps the parts of
@@ -510,7 +576,7 @@ def incoming_payload(link, event, truth, valid):
     """
     neighbor_view = shifted_view(truth, LINK_OFFSET[link])
     own, west, east = _valid_triplet(link, valid)
-    sent = outgoing_messages(event, neighbor_view, own, west, east)
+    sent = outgoing_messages(event, neighbor_view, own, west, east, old)
     return sent[LINK_OPPOSITE[link]]
 
 
@@ -540,17 +606,193 @@ def decode_incoming(link, payload):
         return flags, valid
     rows = _NORTH_ROWS if link == "nbr_n" else _SOUTH_ROWS
     own, west, east = LINK_PARTS[link]
-    valid[own] = bool(vector >> 60 & 1)
-    valid[west] = bool(vector >> 61 & 1)
-    valid[east] = bool(vector >> 62 & 1)
+    if message_type(payload) == MSG_OLD_NS:
+        valid_bits, west_base, east_base = (60, 61, 62), 36, 48
+    else:
+        valid_bits, west_base, east_base = (36, 72, 73), 48, 60
+    for part, bit in zip((own, west, east), valid_bits):
+        valid[part] = bool(vector >> bit & 1)
     for i, row in enumerate(rows):
         for col in _OWN_COLS:
             flags[(row, col)] = (vector >> (3 * (6 * i + col))) & 7
         for j, col in enumerate(_WEST_COLS):
-            flags[(row, col)] = (vector >> (36 + 3 * (2 * i + j))) & 7
+            flags[(row, col)] = (vector >> (west_base + 3 * (2 * i + j))) & 7
         for j, col in enumerate(_EAST_COLS):
-            flags[(row, col)] = (vector >> (48 + 3 * (2 * i + j))) & 7
+            flags[(row, col)] = (vector >> (east_base + 3 * (2 * i + j))) & 7
     return flags, valid
+
+
+# ============================================================================
+# Configuration agreement
+# ============================================================================
+# Each lane faces the part of its own neighbor, and the north and south
+# lanes also the two corners that neighbor relays.
+LINK_OWN_PART = {"nbr_n": "N", "nbr_e": "E", "nbr_s": "S", "nbr_w": "W"}
+LINK_CORNERS = {"nbr_n": ("NW", "NE"), "nbr_s": ("SW", "SE")}
+
+CONFIG_WINDOW = 1 << 0
+CONFIG_NEAR = 1 << 4
+CONFIG_WEST = 1 << 5
+CONFIG_EAST = 1 << 6
+
+STATE_NONE = 0
+STATE_AGREED = 1
+STATE_DIFFERS = 2
+STATE_OLDER = 3
+
+FIELD_VERSION = 1 << 2
+FIELD_MAP_DEADLINE = 1 << 3
+FIELD_RELAY_DEADLINE = 1 << 4
+FIELD_WINDOW = 1 << 5
+FIELD_CLASS_TABLE = 1 << 6
+FIELD_ABSENCE = 1 << 7
+
+
+def config_payload(map_deadline, relay_deadline, class_table, last_word,
+                   version=CONFIG_FORMAT):
+    return [tag_word(MSG_CONFIG, version), map_deadline & 0xFFFF,
+            relay_deadline & 0xFFFF, class_table & 0xFFFF, last_word & 0xFFFF]
+
+
+def sent_config(cfg, link):
+    """Configuration message this board sends on its output link."""
+    word = int(cfg.window_5x5) | int(cfg.absent(LINK_OWN_PART[link])) << 4
+    if link in LINK_CORNERS:
+        word |= int(cfg.absent("W")) << 5 | int(cfg.absent("E")) << 6
+    return config_payload(cfg.map_deadline, cfg.relay_deadline,
+                          cfg.class_table, word)
+
+
+def agreeing_config(cfg, link):
+    """Configuration message that the neighbor across link sends when its
+    settings agree with cfg and it takes this board as present."""
+    word = int(cfg.window_5x5)
+    if link in LINK_CORNERS:
+        west, east = LINK_CORNERS[link]
+        word |= int(cfg.absent(west)) << 5 | int(cfg.absent(east)) << 6
+    return config_payload(cfg.map_deadline, cfg.relay_deadline,
+                          cfg.class_table, word)
+
+
+def config_differences(cfg, link, payload):
+    """CONFIG_STATUS field bits in which a received configuration message
+    differs from the own settings."""
+    _, map_deadline, relay_deadline, class_table, word = payload
+    fields = 0
+    if payload[0] & 0xFFF != CONFIG_FORMAT:
+        fields |= FIELD_VERSION
+    if map_deadline != cfg.map_deadline & 0xFFFF:
+        fields |= FIELD_MAP_DEADLINE
+    if relay_deadline != cfg.relay_deadline & 0xFFFF:
+        fields |= FIELD_RELAY_DEADLINE
+    if word & CONFIG_WINDOW != int(cfg.window_5x5):
+        fields |= FIELD_WINDOW
+    if class_table != cfg.class_table & 0xFFFF:
+        fields |= FIELD_CLASS_TABLE
+    absence = bool(word & CONFIG_NEAR) or cfg.absent(LINK_OWN_PART[link])
+    if link in LINK_CORNERS:
+        west, east = LINK_CORNERS[link]
+        absence = (absence or bool(word & CONFIG_WEST) != cfg.absent(west)
+                   or bool(word & CONFIG_EAST) != cfg.absent(east))
+    if absence:
+        fields |= FIELD_ABSENCE
+    return fields
+
+
+def link_present(cfg, link):
+    """A lane is present unless all of its parts are set absent."""
+    return not all(cfg.absent(p) for p in LINK_PARTS[link])
+
+
+class ConfigAgreement:
+    """Stored configuration message, older-release bit and latched state of
+    one neighbor input."""
+
+    def __init__(self, link):
+        self.link = link
+        self.latched = None
+        self.clear()
+
+    def clear(self):
+        self.stored = None
+        self.older = False
+
+    def live(self, cfg):
+        """(state, field bits) against the own settings of the moment."""
+        if self.older:
+            return STATE_OLDER, 0
+        if self.stored is None:
+            return STATE_NONE, 0
+        fields = config_differences(cfg, self.link, self.stored)
+        return (STATE_DIFFERS, fields) if fields else (STATE_AGREED, 0)
+
+    def settle(self, cfg, run_enable):
+        """Latch a difference or an older release while run enable is set,
+        drop the latch when it is clear."""
+        if not run_enable:
+            self.latched = None
+            return
+        state = self.live(cfg)
+        if self.latched is None and state[0] in (STATE_DIFFERS, STATE_OLDER):
+            self.latched = state
+
+    def report(self, cfg):
+        return self.latched if self.latched is not None else self.live(cfg)
+
+
+def config_status_word(states):
+    """CONFIG_STATUS from (state, field bits) of lanes N, E, S and W."""
+    word = 0
+    for lane, (state, fields) in enumerate(states):
+        if state != STATE_DIFFERS:
+            fields = 0
+        word |= ((state & 3) | fields) << (8 * lane)
+    return word
+
+
+# ============================================================================
+# Strobe offset monitor
+# ============================================================================
+OFFSET_BLOCK = 64
+
+
+def saturate16(value):
+    return max(-0x8000, min(0x7FFF, value))
+
+
+def sign_extend16(value):
+    return to_signed(value, 16) & 0xFFFFFFFF
+
+
+class OffsetMonitor:
+    """Least and greatest offset and late bit of one neighbor input."""
+
+    def __init__(self):
+        self.clear()
+
+    def clear(self):
+        self.least = 0x7FFF
+        self.greatest = -0x8000
+        self.count = 0
+        self.block_least = 0x7FFF
+        self.late = False
+
+    def measure(self, offset, limit):
+        """Take one measured tag; True when it ends a late block."""
+        offset = saturate16(offset)
+        self.least = min(self.least, offset)
+        self.greatest = max(self.greatest, offset)
+        self.block_least = min(self.block_least, offset)
+        self.count += 1
+        if self.count < OFFSET_BLOCK:
+            return False
+        self.late = self.block_least > to_signed(limit, 16)
+        self.count = 0
+        self.block_least = 0x7FFF
+        return self.late
+
+    def registers(self):
+        return sign_extend16(self.least), sign_extend16(self.greatest)
 
 
 # ============================================================================

@@ -1,12 +1,15 @@
 // ============================================================================
 // msg_rx.sv : message receiver for the testbenches
 // ============================================================================
-// Payload words leave two words behind the lane, so the two CRC words are
-// never shown as payload. msg_end closes every message that was started,
-// with msg_good set only for a message that passed every check.
+// Payload words leave behind the lane by the length of the CRC, so the CRC
+// words are never shown as payload. A message whose tag type has its bit
+// set in CRC16_TYPES ends in one CRC-16 word, sent as is, and any other in
+// two CRC-32 words. msg_end closes every message that was started, with
+// msg_good set only for a message that passed every check.
 
 module msg_rx #(
-  parameter int MAX_WORDS = 6,
+  parameter int          MAX_WORDS = 6,
+  parameter logic [15:0] CRC16_TYPES = '0,
   localparam int COUNT_BITS = $clog2(MAX_WORDS + 1)
 ) (
   input  logic                  clk,
@@ -37,14 +40,27 @@ module msg_rx #(
   assign is_idle = (word == WORD_IDLE) && (kflag == KFLAG_IDLE) && !code_error;
 
   // ==========================================================================
+  // CRC-16/CCITT-FALSE, one word, high byte first
+  // ==========================================================================
+  function automatic logic [15:0] crc16_word(input logic [15:0] crc, input logic [15:0] data);
+    crc = crc ^ data;
+    for (int i = 0; i < 16; i++)
+      crc = crc[15] ? ((crc << 1) ^ 16'h1021) : (crc << 1);
+    return crc;
+  endfunction
+
+  // ==========================================================================
   // Message state
   // ==========================================================================
-  // held[0] is the older of the two words that may still turn out to be CRC.
-  logic                  in_message, damaged;
+  // held[0] is the older of the words that may still turn out to be CRC. A
+  // message with a CRC-16 holds one word back, in held[1].
+  logic                  in_message, damaged, short_crc;
   logic [1:0]            held_count;
   logic [15:0]           held [2];
   logic [COUNT_BITS-1:0] count;
   logic [31:0]           crc, crc_next;
+  logic [15:0]           crc16;
+  logic [1:0]            depth;
 
   crc32_word u_crc (
     .crc  (crc),
@@ -52,15 +68,19 @@ module msg_rx #(
     .next (crc_next)
   );
 
+  assign depth = short_crc ? 2'd1 : 2'd2;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       in_message    <= 1'b0;
       damaged       <= 1'b0;
+      short_crc     <= 1'b0;
       held_count    <= '0;
       held[0]       <= '0;
       held[1]       <= '0;
       count         <= '0;
       crc           <= '1;
+      crc16         <= '1;
       payload_valid <= 1'b0;
       payload_start <= 1'b0;
       payload       <= '0;
@@ -87,15 +107,17 @@ module msg_rx #(
           end
           in_message <= 1'b1;
           damaged    <= 1'b0;
+          short_crc  <= 1'b0;
           held_count <= '0;
           count      <= '0;
           crc        <= '1;
+          crc16      <= '1;
         end else if (in_message && is_eof) begin
           in_message <= 1'b0;
           msg_end    <= 1'b1;
           msg_words  <= count;
-          msg_good   <= !damaged && held_count == 2'd2 && count != '0 &&
-                        ~crc == {held[0], held[1]};
+          msg_good   <= !damaged && held_count == depth && count != '0 &&
+                        (short_crc ? crc16 == held[1] : ~crc == {held[0], held[1]});
         end else if (in_message && !is_data) begin
           // stray control word inside a message
           in_message <= 1'b0;
@@ -103,9 +125,10 @@ module msg_rx #(
           msg_words  <= count;
         end else if (in_message) begin
           if (code_error) damaged <= 1'b1;
+          if (held_count == '0) short_crc <= CRC16_TYPES[word[15:12]];
           held[0] <= held[1];
           held[1] <= word;
-          if (held_count != 2'd2) begin
+          if (held_count != depth) begin
             held_count <= held_count + 2'd1;
           end else if (count == COUNT_BITS'(MAX_WORDS)) begin
             // longer than any message of this lane
@@ -115,9 +138,10 @@ module msg_rx #(
           end else begin
             payload_valid <= 1'b1;
             payload_start <= (count == '0);
-            payload       <= held[0];
+            payload       <= short_crc ? held[1] : held[0];
             count         <= count + 1'b1;
             crc           <= crc_next;
+            crc16         <= crc16_word(crc16, held[1]);
           end
         end
       end

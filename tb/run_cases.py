@@ -49,6 +49,7 @@ STROBE_DELAY_MIN_PS = 1_000       # assumed strobe window at the pins
 STROBE_DELAY_MAX_PS = 5_000
 THROTTLE_LINES = ['warning', 'busy', 'oos', 'error']
 EDGE_SLACK_NS = 0.002             # core edges fall on whole picoseconds
+CONFIG_SEEN_NS = 20_000           # an interval this long holds a configuration message
 
 HEX4 = re.compile(r'^[0-9a-fA-F]{4}$')
 HEX2 = re.compile(r'^[0-9a-fA-F]{2}$')
@@ -126,7 +127,7 @@ def parse_stimulus(path):
                     'no_cable': set(), 'clock_start_check': False, 'map_guard_check': False,
                     'latency_check': False},
         'config': [], 'strobes': [], 'messages': {}, 'regs': [], 'resets': [], 'pauses': [], 'seed': 0,
-        'polls': [],
+        'polls': [], 'setup': {},
     }
     for number, fields in content_lines(path):
         keyword = fields[0]
@@ -157,13 +158,19 @@ def parse_stimulus(path):
                 raise CaseError('line %d: negative start time' % number)
             tokens = parse_tokens(fields[3:], number)
             case['messages'].setdefault(lane, []).append((start, tokens))
+        elif keyword == 'setup_msg':
+            # setup_msg <lane> <tokens>: repeated on a neighbor lane from the lock until T0
+            if len(fields) < 3 or fields[1] not in NEIGHBOR_OUT or fields[1] in case['setup']:
+                raise CaseError('line %d: setup_msg needs a neighbor lane, once, and tokens' % number)
+            case['setup'][fields[1]] = parse_tokens(fields[2:], number)
         elif keyword == 'reg':
             case['regs'].append(parse_reg(fields, number))
         elif keyword == 'poll':
-            if len(fields) != 3:
-                raise CaseError('line %d: poll takes a time and an address' % number)
-            case['polls'].append((parse_number(fields[1], 'time', number),
-                                  parse_hex(fields[2], HEX4, 'address', number)))
+            # poll <time> <address>...: one request, sent again while the first answers Core down
+            if len(fields) < 3:
+                raise CaseError('line %d: poll takes a time and addresses' % number)
+            case['polls'].append((parse_number(fields[1], 'time', number),)
+                                 + tuple(parse_hex(f, HEX4, 'address', number) for f in fields[2:]))
         elif keyword == 'reset':
             case['resets'].append(parse_reset(fields, number))
         elif keyword == 'pause':
@@ -294,7 +301,7 @@ def parse_reset(fields, number):
 def parse_expected(path):
     expected = {'fragments': [], 'neighbor': {lane: [] for lane in NEIGHBOR_OUT}, 'regs': [],
                 'max_outstanding': None, 'no_fragment': [], 'throttle': [], 'sample_edges': [], 'polls': [],
-                'daq': [], 'partial': [], 'map_limit_ns': None}
+                'daq': [], 'partial': [], 'map_limit_ns': None, 'config_messages': [], 'config_quiet': []}
     for number, fields in content_lines(path):
         keyword = fields[0]
         if keyword == 'fragment':
@@ -319,11 +326,42 @@ def parse_expected(path):
                                      parse_hex(fields[2], HEX2, 'status', number),
                                      None if fields[3] == '????????' else
                                      parse_hex(fields[3], HEX8, 'data', number), number))
+        elif keyword == 'reg_within':
+            # reg_within <address> <status> <low> <high>: data, signed, from low to high
+            if len(fields) != 5:
+                raise CaseError('line %d: reg_within needs an address, a status and two bounds' % number)
+            low = signed32(parse_hex(fields[3], HEX8, 'bound', number))
+            high = signed32(parse_hex(fields[4], HEX8, 'bound', number))
+            if low > high:
+                raise CaseError('line %d: reg_within bounds out of order' % number)
+            expected['regs'].append((parse_hex(fields[1], HEX4, 'address', number),
+                                     parse_hex(fields[2], HEX2, 'status', number), (low, high), number))
         elif keyword == 'poll':
             if len(fields) != 3:
                 raise CaseError('line %d: poll needs an address and data' % number)
             expected['polls'].append((parse_hex(fields[1], HEX4, 'address', number),
+                                      None if fields[2] == '????????' else
                                       parse_hex(fields[2], HEX8, 'data', number), number))
+        elif keyword == 'config_message':
+            # config_message <lane> <from_ns>|setup <to_ns> <words>: every configuration message that
+            # starts on the output in the interval carries the words
+            if len(fields) != 9 or fields[1] not in NEIGHBOR_OUT:
+                raise CaseError('line %d: config_message needs a lane, two times and five words' % number)
+            first = None if fields[2] == 'setup' else parse_number(fields[2], 'time', number)
+            last = parse_number(fields[3], 'time', number)
+            if first is not None and not 0 <= first <= last:
+                raise CaseError('line %d: config_message interval out of order' % number)
+            words = [parse_hex(w, HEX4, 'word', number) for w in fields[4:]]
+            expected['config_messages'].append((fields[1], first, last, words, number))
+        elif keyword == 'config_quiet':
+            # config_quiet <from_ns> <to_ns>: no configuration message starts on any output
+            if len(fields) != 3:
+                raise CaseError('line %d: config_quiet takes two times' % number)
+            first = parse_number(fields[1], 'time', number)
+            last = parse_number(fields[2], 'time', number)
+            if not 0 <= first <= last:
+                raise CaseError('line %d: config_quiet interval out of order' % number)
+            expected['config_quiet'].append((first, last, number))
         elif keyword == 'throttle_max_outstanding':
             if len(fields) != 2:
                 raise CaseError('line %d: throttle_max_outstanding takes one value' % number)
@@ -399,6 +437,10 @@ def ps(ns):
     return int(round(ns * PS_PER_NS))
 
 
+def signed32(value):
+    return value - (1 << 32) if value >> 31 else value
+
+
 def write_inputs(case, expected, folder, lock_timeout_us=None, lock_wait=True):
     options = case['options']
 
@@ -415,6 +457,13 @@ def write_inputs(case, expected, folder, lock_timeout_us=None, lock_wait=True):
                     handle.write(' '.join('%05x' % t for t in tokens[i:i + 16]) + '\n')
                 free_ns = max(free_ns, start) + len(tokens) * word_ns
         last_ns = max(last_ns, free_ns)
+
+    # start-up messages of the neighbor boards
+    for lane, tokens in case['setup'].items():
+        with open(os.path.join(folder, 'lane_%s_setup.txt' % lane), 'w') as handle:
+            handle.write('%d\n' % len(tokens))
+            for i in range(0, len(tokens), 16):
+                handle.write(' '.join('%05x' % t for t in tokens[i:i + 16]) + '\n')
 
     # strobes, with the resync that opens the run at BX 0
     strobes = sorted([(0, 2)] + case['strobes'])
@@ -433,8 +482,8 @@ def write_inputs(case, expected, folder, lock_timeout_us=None, lock_wait=True):
         else:
             requests.append([when, 0, [(op, address, data)]])
         last_ns = max(last_ns, when)
-    for when, address in case['polls']:
-        requests.append([when, 4, [(1, address, 0)]])
+    for when, *addresses in case['polls']:
+        requests.append([when, 4, [(1, address, 0) for address in addresses]])
         last_ns = max(last_ns, when)
     clocks = []
     windows = []
@@ -672,13 +721,19 @@ def judge(expected, folder, log_text, return_code, xcheck_us=0):
             continue
         address, state, data, line = expected['regs'][i]
         got = replies[i]
-        if got[0] != address or got[1] != state or (data is not None and got[2] != data):
+        if isinstance(data, tuple):
+            fits = data[0] <= signed32(got[2]) <= data[1]
+            shown = '%d to %d' % data
+        else:
+            fits = data is None or got[2] == data
+            shown = '????????' if data is None else '%08x' % data
+        if got[0] != address or got[1] != state or not fits:
             failures.append('reply entry %d is %04x %02x %08x, expected %04x %02x %s (line %d)'
-                            % (i, got[0], got[1], got[2], address, state,
-                               '????????' if data is None else '%08x' % data, line))
+                            % (i, got[0], got[1], got[2], address, state, shown, line))
 
     # polls: core down replies until the first OK, placed against the notes
-    # of the table clearing check
+    # of the table clearing check. A poll of several addresses is one
+    # request, judged by its first reply.
     received = read_received(os.path.join(folder, 'received_reg.txt'), 'poll') or []
     replies = [(int(f[0], 16), int(f[1], 16), int(f[2], 16)) for f, _ in received]
     sent = [int(m.group(1)) if m else None
@@ -687,25 +742,39 @@ def judge(expected, folder, log_text, return_code, xcheck_us=0):
                 for m in (re.match(r'(\d+) ps', c) for _, c in received)]
     releases = [int(t) for t in re.findall(r'^(\d+) NOTE table clear: core reset released', log_text, re.M)]
     sweeps = [int(t) for t in re.findall(r'^(\d+) NOTE table clear: sweep ended', log_text, re.M)]
-    for address, data, line in expected['polls']:
+    sizes = expected.get('poll_sizes') or [1] * len(expected['polls'])
+    wanted = list(expected['polls'])
+    if sum(sizes) != len(wanted):
+        failures.append('%d poll lines expected for %d polled addresses' % (len(wanted), sum(sizes)))
+    for size in sizes:
+        group, wanted = wanted[:size], wanted[size:]
+        if not group:
+            break
+        address, _, line = group[0]
         down = []
-        while replies and replies[0][:2] == (address, 0x02):
-            replies.pop(0)
-            down.append(sent.pop(0))
-        if not replies:
+        while len(replies) >= size and replies[0][:2] == (address, 0x02):
+            del replies[:size]
+            down.append(sent[0])
+            del sent[:size]
+            del answered[:size]
+        if len(replies) < size or not replies:
             failures.append('poll of %04x (line %d) has no OK reply after %d core down replies'
                             % (address, line, len(down)))
             continue
-        got = replies.pop(0)
-        ok_sent = sent.pop(0)
-        ok_answered = answered[len(down)]
-        del answered[:len(down) + 1]
+        got = replies[:size]
+        ok_sent = sent[0]
+        ok_answered = answered[0]
+        del replies[:size]
+        del sent[:size]
+        del answered[:size]
         if not down:
             failures.append('poll of %04x (line %d) was answered without a core down reply first'
                             % (address, line))
-        if got != (address, 0x00, data):
-            failures.append('poll of %04x (line %d) ended with %04x %02x %08x, expected %04x 00 %08x'
-                            % ((address, line) + got + (address, data)))
+        for (want_address, data, want_line), reply in zip(group, got):
+            if reply[:2] != (want_address, 0x00) or (data is not None and reply[2] != data):
+                failures.append('poll of %04x (line %d) ended with %04x %02x %08x, expected %04x 00 %s'
+                                % ((want_address, want_line) + reply
+                                   + (want_address, '????????' if data is None else '%08x' % data)))
         if not down or ok_sent is None or ok_answered is None or None in down:
             continue
         release = [t for t in releases if down[0] <= t <= ok_answered]
@@ -724,6 +793,10 @@ def judge(expected, folder, log_text, return_code, xcheck_us=0):
                         (ok_answered - sweep[0]) / PS_PER_NS))
     for got in replies:
         failures.append('poll reply %04x %02x %08x not expected' % got)
+
+    # configuration messages of the board
+    if expected['config_messages'] or expected['config_quiet']:
+        failures += judge_config(expected, folder, status)
 
     # throttle lines
     if expected['throttle'] or expected['sample_edges']:
@@ -815,6 +888,43 @@ def judge_daq(expected, folder):
     return failures
 
 
+def judge_config(expected, folder, status):
+    """Configuration messages on the neighbor outputs: the fields of the
+    interval each starts in, none while running, and one at least in every
+    long interval and in the start-up."""
+    failures = []
+    t0 = int(status.get('t0_ps', '-1'))
+    configured = int(status.get('configured_ps', '-1'))
+    if t0 < 0 or configured < 0:
+        return ['no start-up times in the status file for the configuration messages']
+    received = read_received(os.path.join(folder, 'received_neighbor.txt'), 'config')
+    if received is None:
+        return ['no received_neighbor.txt']
+    messages = []
+    for fields, comment in received:
+        found = re.match(r'(\d+) ps', comment)
+        if not found or len(fields) < 2:
+            return ['configuration record "%s" does not parse' % ' '.join(fields)]
+        messages.append((fields[0], (int(found.group(1)) - t0) / PS_PER_NS, [int(w, 16) for w in fields[2:]]))
+
+    for lane, first, last, words, line in expected['config_messages']:
+        start = (configured - t0) / PS_PER_NS if first is None else first
+        inside = [(t, got) for name, t, got in messages if name == lane and start <= t <= last]
+        for t, got in inside:
+            if got != words:
+                failures.append('%s configuration message at %.0f ns is %s, expected %s (line %d)'
+                                % (lane, t, ' '.join('%04x' % w for w in got),
+                                   ' '.join('%04x' % w for w in words), line))
+        if not inside and (first is None or last - first >= CONFIG_SEEN_NS):
+            failures.append('%s sent no configuration message from %.0f to %.0f ns (line %d)'
+                            % (lane, start, last, line))
+    for first, last, line in expected['config_quiet']:
+        for name, t, _ in messages:
+            if first <= t <= last:
+                failures.append('%s configuration message at %.0f ns while running (line %d)' % (name, t, line))
+    return failures
+
+
 def read_throttle(path):
     """Changes of each throttle line, (ns after T0, value), in time order."""
     if not os.path.exists(path):
@@ -902,6 +1012,7 @@ def run_case(sim, case_dir, out_root, timeout, expected_override=None, name=None
     except (CaseError, OSError) as error:
         return False, 'FAIL %s: case does not parse: %s' % (name, error), [str(error)]
     write_inputs(case, expected, folder, lock_timeout_us, lock_wait)
+    expected['poll_sizes'] = [len(poll) - 1 for poll in case['polls']]
     expected['accepts'] = [bx for bx, kind in sorted(case['strobes']) if kind == 0]
     expected['strobe_delay_ps'] = case['options']['strobe_delay_ps']
 

@@ -42,6 +42,28 @@ module tb_lane_source
     message_pending = (count == 2);
   endtask
 
+  // Start-up message, "<words>" and its tokens, repeated every
+  // SETUP_PERIOD_PS from the lock of the lanes until T0
+  localparam longint SETUP_PERIOD_PS = 2_000_000;
+
+  logic [18:0] setup_tokens [$];
+  longint      setup_next = 0;
+  int          setup_left = 0;
+  int          setup_index = 0;
+  int          setup_sent = 0;
+
+  task automatic read_setup(input string case_dir);
+    int          setup_fd;
+    int          count;
+    logic [18:0] token;
+    setup_fd = $fopen({case_dir, "/lane_", name, "_setup.txt"}, "r");
+    if (setup_fd == 0) return;
+    if ($fscanf(setup_fd, "%d", count) == 1)
+      for (int i = 0; i < count; i++)
+        if ($fscanf(setup_fd, "%h", token) == 1) setup_tokens.push_back(token);
+    $fclose(setup_fd);
+  endtask
+
   initial begin
     string case_dir;
     name = lane_name(LANE);
@@ -52,6 +74,7 @@ module tb_lane_source
     if ($value$plusargs("case_dir=%s", case_dir)) begin
       fd = $fopen({case_dir, "/lane_", name, ".txt"}, "r");
       if (fd != 0) read_header();
+      read_setup(case_dir);
     end
   end
 
@@ -64,7 +87,7 @@ module tb_lane_source
     .done   (events_done)
   );
 
-  assign done = !message_pending && words_left == 0 && events_done;
+  assign done = !message_pending && words_left == 0 && setup_left == 0 && events_done;
 
   // ==========================================================================
   // Encoder
@@ -78,7 +101,22 @@ module tb_lane_source
     logic [10:0] result;
     token = TOKEN_IDLE;
 
-    if (words_left == 0 && message_pending && started && $time >= t0_ps + message_start) begin
+    // start-up message, finished before any message of the case
+    if (words_left == 0 && setup_left == 0 && !started && setup_messages_on &&
+        setup_tokens.size() != 0 && $time >= setup_next) begin
+      setup_left  = setup_tokens.size();
+      setup_index = 0;
+      setup_next  = $time + SETUP_PERIOD_PS;
+    end
+    if (setup_left > 0) begin
+      token = setup_tokens[setup_index];
+      setup_index++;
+      setup_left--;
+      if (setup_left == 0) setup_sent++;
+    end
+
+    if (words_left == 0 && setup_left == 0 && token == TOKEN_IDLE && message_pending && started &&
+        $time >= t0_ps + message_start) begin
       words_left = message_words;
       message_pending = 1'b0;
       messages_sent++;

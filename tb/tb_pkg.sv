@@ -136,4 +136,26 @@ package tb_pkg;
     return crc;
   endfunction
 
+  // ==========================================================================
+  // CRC-16/CCITT-FALSE of the neighbor messages, as binascii.crc_hqx
+  // ==========================================================================
+  function automatic logic [15:0] crc16_byte(input logic [15:0] crc, input logic [7:0] data);
+    crc = crc ^ {data, 8'b0};
+    for (int i = 0; i < 8; i++)
+      crc = crc[15] ? ((crc << 1) ^ 16'h1021) : (crc << 1);
+    return crc;
+  endfunction
+
+  // message types that end in one CRC-16 word in place of two CRC-32 words
+  function automatic logic crc16_type(input logic [3:0] kind);
+    return kind == 4'h6 || kind == 4'h8 || kind == 4'h9;
+  endfunction
+
+  // ==========================================================================
+  // Start-up messages
+  // ==========================================================================
+  // Set by the testbench once the lanes are locked. The lane sources then
+  // repeat their start-up message until T0.
+  logic setup_messages_on = 1'b0;
+
 endpackage

@@ -152,6 +152,10 @@ module tb_serial_monitor
   // ==========================================================================
   assign busy = in_message;
 
+  // configuration messages, kept apart from the event messages
+  int     config_messages = 0;
+  longint config_start_ps = -1;
+
   initial begin
     messages = 0;
     last_message_ps = 0;
@@ -206,6 +210,7 @@ module tb_serial_monitor
     end
   endtask
 
+  // words between SOF and EOF ahead of the CRC, the tag included
   function automatic int payload_words(input logic [3:0] kind);
     case (kind)
       4'h1:    return 254;
@@ -213,42 +218,72 @@ module tb_serial_monitor
       4'h3:    return 5;
       4'h4:    return 3;
       4'h5:    return 5;
+      4'h6:    return 5;
+      4'h8:    return 3;
+      4'h9:    return 6;
       default: return -1;
     endcase
   endfunction
 
   task automatic finish_message();
     logic [31:0] crc;
+    logic [31:0] sent;
     logic [15:0] word;
+    logic        short_crc;
     int n;
+    int body;
     string line;
     n = words.size();
     if (message_bad) return;
-    if (n < 3) begin
+    if (n < 2) begin
       message_error($sformatf("only %0d words", n));
       return;
     end
-    crc = 32'hFFFFFFFF;
-    for (int i = 0; i < n - 2; i++) begin
-      word = words[i];
-      crc = crc32_byte(crc, word[15:8]);
-      crc = crc32_byte(crc, word[7:0]);
+    word = words[0];
+    short_crc = crc16_type(word[15:12]);
+    body = short_crc ? n - 1 : n - 2;
+    if (body < 1) begin
+      message_error($sformatf("only %0d words", n));
+      return;
     end
-    crc = ~crc;
-    if (crc != {words[n-2], words[n-1]}) begin
-      message_error($sformatf("CRC %h, expected %h", {words[n-2], words[n-1]}, crc));
+
+    // CRC-16 sent as is, CRC-32 inverted
+    crc = short_crc ? 32'h0000FFFF : 32'hFFFFFFFF;
+    for (int i = 0; i < body; i++) begin
+      word = words[i];
+      if (short_crc) begin
+        crc[15:0] = crc16_byte(crc[15:0], word[15:8]);
+        crc[15:0] = crc16_byte(crc[15:0], word[7:0]);
+      end else begin
+        crc = crc32_byte(crc, word[15:8]);
+        crc = crc32_byte(crc, word[7:0]);
+      end
+    end
+    if (short_crc) sent = {16'b0, words[n-1]};
+    else begin
+      crc  = ~crc;
+      sent = {words[n-2], words[n-1]};
+    end
+    if (crc != sent) begin
+      message_error($sformatf("CRC %h, expected %h", sent, crc));
       return;
     end
     word = words[0];
-    if (n - 2 != payload_words(word[15:12])) begin
-      message_error($sformatf("type %h with %0d payload words", word[15:12], n - 2));
+    if (body != payload_words(word[15:12])) begin
+      message_error($sformatf("type %h with %0d payload words", word[15:12], body));
       return;
     end
-    messages++;
-    last_message_ps = $time;
-    line = $sformatf("neighbor %s %0d", NAME, word[11:0]);
-    for (int i = 0; i < n - 2; i++) line = {line, $sformatf(" %h", words[i])};
+
+    line = $sformatf("%s %s %0d", word[15:12] == 4'h6 ? "config" : "neighbor", NAME, word[11:0]);
+    for (int i = 0; i < body; i++) line = {line, $sformatf(" %h", words[i])};
     $fdisplay(dump_fd, "%s # %0d ps body %0d ps", line, message_start, body_start);
+    if (word[15:12] == 4'h6) begin
+      config_messages++;
+      config_start_ps = message_start;
+    end else begin
+      messages++;
+      last_message_ps = $time;
+    end
   endtask
 
 endmodule

@@ -434,6 +434,7 @@ module tb_top;
     $fdisplay(fd, "max_outstanding %0d", max_outstanding);
     $fdisplay(fd, "status_reads %0d", status_reads);
     $fdisplay(fd, "xcheck_from_ps %0d", xcheck_from);
+    $fdisplay(fd, "configured_ps %0d", configured_ps);
     $fclose(fd);
     $fclose(fd_fragments);
     $fclose(fd_neighbor);
@@ -726,6 +727,7 @@ module tb_top;
   // Strobes change strobe_delay_ps after the rising edge of the machine
   // clock, 2 ns unless the case sets it, and last one BX.
   localparam longint BX_PS = 25_000;
+  localparam longint WORD_GRID_PS = 250_000;
 
   always @(posedge throttle_busy) busy_since = $time;
 
@@ -891,6 +893,63 @@ module tb_top;
     $fclose(fd);
   endtask
 
+  // Before run enable the board must have sent a configuration message on
+  // each output since the configuration writes, and each neighbor lane with
+  // a start-up message must have sent it whole since the lock, so that the
+  // board holds it.
+  localparam longint CONFIG_WAIT_PS = 40_000_000;
+
+  longint configured_ps = -1;
+
+  function automatic longint output_config_start(input int lane);
+    case (lane)
+      0:       return u_monitor_n.config_start_ps;
+      1:       return u_monitor_e.config_start_ps;
+      2:       return u_monitor_s.config_start_ps;
+      default: return u_monitor_w.config_start_ps;
+    endcase
+  endfunction
+
+  function automatic int setup_count(input int lane);
+    case (lane)
+      0:       return g_neighbor_in[0].u_lane.u_source.setup_sent;
+      1:       return g_neighbor_in[1].u_lane.u_source.setup_sent;
+      2:       return g_neighbor_in[2].u_lane.u_source.setup_sent;
+      default: return g_neighbor_in[3].u_lane.u_source.setup_sent;
+    endcase
+  endfunction
+
+  function automatic logic setup_pending(input int lane);
+    case (lane)
+      0:       return g_neighbor_in[0].u_lane.u_source.setup_tokens.size() != 0;
+      1:       return g_neighbor_in[1].u_lane.u_source.setup_tokens.size() != 0;
+      2:       return g_neighbor_in[2].u_lane.u_source.setup_tokens.size() != 0;
+      default: return g_neighbor_in[3].u_lane.u_source.setup_tokens.size() != 0;
+    endcase
+  endfunction
+
+  task automatic wait_for_configuration(input int setup_base [4]);
+    longint deadline;
+    logic   ready;
+    deadline = $time + CONFIG_WAIT_PS;
+    do begin
+      ready = 1'b1;
+      for (int l = 0; l < 4; l++) begin
+        if (output_config_start(l) <= configured_ps) ready = 1'b0;
+        if (setup_pending(l) && !no_cable[1 + l] && setup_count(l) <= setup_base[l]) ready = 1'b0;
+      end
+      if (!ready) #(100_000);
+    end while (!ready && $time < deadline);
+    for (int l = 0; l < 4; l++) begin
+      if (output_config_start(l) <= configured_ps)
+        tb_error($sformatf("no configuration message on neighbor output %0d within %0d us of the configuration",
+                           l, CONFIG_WAIT_PS / 1_000_000));
+      if (setup_pending(l) && !no_cable[1 + l] && setup_count(l) <= setup_base[l])
+        tb_error($sformatf("start-up message of neighbor lane %0d not sent", l));
+    end
+    if (ready) $display("%0t NOTE configuration messages seen on every output", $time);
+  endtask
+
   logic players_done = 1'b0;
 
   initial begin : sequencer
@@ -898,6 +957,7 @@ module tb_top;
     logic locked;
     logic [79:0] lock_seen;
     logic [4:0]  links_expected;
+    int          setup_base [4];
     #1;
 
     // Control port up. The PHY models do not wait for phy_reset_n, which the
@@ -948,16 +1008,23 @@ module tb_top;
                              u_ctrl.reply_status[0], u_ctrl.reply_status[1]));
     if (locked) $display("%0t NOTE all lanes locked", $time);
 
-    // configuration, then run enable
+    // neighbor boards' start-up messages, configuration, then run enable
+    for (int l = 0; l < 4; l++) setup_base[l] = setup_count(l);
+    tb_pkg::setup_messages_on = lock_wait;
     configure();
+    configured_ps = $time;
+    if (lock_wait) wait_for_configuration(setup_base);
     set_command(0, 8'h02, 16'h1000, 32'h1);
     u_ctrl.command_count = 1;
     run_request(REQUEST_SETUP, answered);
     if (!answered) start_failed("no reply to the RUN_CONTROL write");
 
-    // T0 on the next machine clock edge after a short wait
+    // T0 on a machine clock edge after a short wait. The 240 Mb/s lanes
+    // start their words on the first edge at 25 ns, so an edge 25 ns after
+    // a multiple of 250 ns starts a word on every lane, and every lane
+    // word then falls at a known time after T0.
     #(1_000_000);
-    t0_ps = ($time / BX_PS + 1) * BX_PS;
+    t0_ps = ($time / WORD_GRID_PS + 1) * WORD_GRID_PS + BX_PS;
     started = 1'b1;
     $display("%0t NOTE T0 is %0d ps, phy_reset_n %b", $time, t0_ps, phy_reset_n);
 

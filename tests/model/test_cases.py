@@ -3,6 +3,7 @@
 # ============================================================================
 
 import os
+import re
 
 import numpy as np
 import pytest
@@ -40,7 +41,13 @@ def test_every_planned_case_exists(generated):
                "table_bad_address",
                "reset_core_first_packet", "reset_core_middle_packet",
                "reset_sys_daq_head",
-               "burst_0_3_25"}
+               "burst_0_3_25",
+               "config_field_map_deadline", "config_field_relay_deadline",
+               "config_field_window", "config_field_class_table",
+               "config_field_absence", "config_field_version",
+               "config_none_seen", "neighbor_old_release_side",
+               "neighbor_old_release_north", "config_reseat_in_run",
+               "config_during_run", "bad_crc16"}
     assert set(generated) == planned
 
 
@@ -450,3 +457,113 @@ def test_checker_catches_a_bad_throttle_level(generated):
     assert broken != expected
     with pytest.raises(check_cases.CaseFault):
         check_cases.check_case("boundary_no_cable", stimulus, broken)
+
+
+# ----------------------------------------------------------------------------
+# configuration agreement and the registers of release 1.2
+# ----------------------------------------------------------------------------
+def package_value(name):
+    with open(os.path.join(ROOT, "rtl", "common", "srp_pkg.sv")) as handle:
+        text = handle.read()
+    found = re.search(r"\b%s\s*=\s*(?:(\d+)'([hd]))?([0-9a-fA-F_]+)\s*;"
+                      % name, text)
+    assert found, "%s not in the package" % name
+    return int(found.group(3).replace("_", ""),
+               16 if found.group(2) == "h" else 10)
+
+
+def test_model_constants_follow_the_package():
+    assert srp.DEFAULT_OFFSET_LIMIT == package_value("DEFAULT_OFFSET_LIMIT")
+    assert srp.VERSION_CODE == package_value("VERSION_CODE")
+    assert srp.CONFIG_FORMAT == package_value("CONFIG_FORMAT")
+    for name in ("MSG_NEIGHBOR_EW", "MSG_NEIGHBOR_NS", "MSG_CONFIG",
+                 "MSG_OLD_EW", "MSG_OLD_NS", "EW_WORDS", "NS_WORDS",
+                 "NS_OWN_WORDS", "CONFIG_WORDS", "OLD_EW_WORDS",
+                 "OLD_NS_WORDS"):
+        assert getattr(srp, name) == package_value(name), name
+
+
+def test_checker_catches_a_wrong_configuration_field(generated):
+    stimulus, expected, _ = generated["nominal"]
+    index = next(k for k, line in enumerate(expected)
+                 if line.startswith("config_message nbr_s setup"))
+    broken = list(expected)
+    broken[index] = broken[index].replace(" 02ee ", " 02ef ")
+    with pytest.raises(check_cases.CaseFault):
+        check_cases.check_case("nominal", stimulus, broken)
+
+
+def test_checker_catches_a_damaged_crc16(generated):
+    stimulus, expected, _ = generated["nominal"]
+    broken = list(stimulus)
+    index = next(k for k, line in enumerate(broken)
+                 if line.startswith("setup_msg nbr_e "))
+    tokens = broken[index].split()
+    tokens[-2] = "%04x" % (int(tokens[-2], 16) ^ 0x0004)
+    broken[index] = " ".join(tokens)
+    with pytest.raises(check_cases.CaseFault):
+        check_cases.check_case("nominal", broken, expected)
+
+
+def test_checker_catches_an_old_layout(generated):
+    stimulus, expected, _ = generated["nominal"]
+    index = next(k for k, line in enumerate(expected)
+                 if line.startswith("neighbor nbr_n 0 "))
+    broken = list(expected)
+    words = broken[index].split()
+    words[6] = "%04x" % (int(words[6], 16) | 0x8000)    # bit 47, spare
+    broken[index] = " ".join(words)
+    with pytest.raises(check_cases.CaseFault):
+        check_cases.check_case("nominal", stimulus, broken)
+
+
+def reseat_scenario(start):
+    s = gen_cases.Scenario("reseat", 45, "reseat")
+    wrong = srp.agreeing_config(s.cfg, "nbr_w")
+    wrong[1] += 1
+    s.neighbors.setup["nbr_w"] = wrong
+    s.accept(400, p_medium=0.3)
+    s.accept(500, p_medium=0.3)
+    s.accept(600, p_medium=0.3)
+    s.reg(50000, "w", srp.REG_RUN_CONTROL, 0)
+    s.neighbors.reseats.append(("nbr_w", start, start + 3000.0))
+    return s
+
+
+@pytest.mark.parametrize("start, state", [(45000.0, srp.STATE_DIFFERS),
+                                          (60000.0, srp.STATE_NONE)])
+def test_unlock_clears_the_lane_only_while_not_running(start, state):
+    s = reseat_scenario(start)
+    run = gen_cases.AgreementRun(s.spec, s.neighbors).run()
+    lanes, _, error, cfg = run.agreement_at(140000.0)
+    assert lanes["nbr_w"].report(cfg) == (state, srp.FIELD_MAP_DEADLINE
+                                          if state == srp.STATE_DIFFERS else 0)
+    assert not error
+
+
+def test_a_configuration_message_meeting_an_event_message_is_refused():
+    s = gen_cases.Scenario("meet", 46, "meet")
+    s.accept(400, p_medium=0.3)
+    s.accept(800, p_medium=0.3)
+    s.accept(1200, p_medium=0.3)
+    run = gen_cases.AgreementRun(s.spec, s.neighbors).run()
+    start = [m.start for m in run.messages if m.lane == "nbr_e"][0]
+    s.neighbors.config_msgs.append(("nbr_e", start + 100.0,
+                                    srp.agreeing_config(s.cfg, "nbr_e"),
+                                    None))
+    with pytest.raises(bt.CaseError, match="too close"):
+        gen_cases.AgreementRun(s.spec, s.neighbors).run()
+
+
+def test_counters_moved_by_the_start_up_need_a_clear():
+    s = gen_cases.Scenario("clear", 47, "clear")
+    s.accept(400, p_medium=0.3)
+    s.accept(800, p_medium=0.3)
+    s.accept(1200, p_medium=0.3)
+    s.reg(50000, "r", srp.REG_CORE_COUNTERS + srp.COUNTER_CONFIG_RECEIVED)
+    with pytest.raises(bt.CaseError, match="without a clear"):
+        gen_cases.AgreementRun(s.spec, s.neighbors).run()
+    s.spec.regs.insert(0, (2000, "w", srp.REG_GROUP_RESET,
+                           srp.GROUP_RESET_COUNTERS))
+    run = gen_cases.AgreementRun(s.spec, s.neighbors).run()
+    assert run.reg_replies[-1][1:] == (srp.STATUS_OK, 0)

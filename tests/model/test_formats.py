@@ -19,12 +19,39 @@ def test_crc_check_value():
     assert srp.crc_words([0x3132, 0x3334, 0x3536, 0x3738]) == [0x9AE0, 0xDAAF]
 
 
+def crc16_bitwise(data):
+    crc = 0xFFFF
+    for byte in data:
+        crc ^= byte << 8
+        for _ in range(8):
+            crc = ((crc << 1) ^ 0x1021 if crc & 0x8000 else crc << 1) & 0xFFFF
+    return crc
+
+
+def test_crc16_check_value():
+    # CRC-16/CCITT-FALSE: check value 0x29B1 for the ASCII string "123456789"
+    assert crc16_bitwise(b"123456789") == 0x29B1
+    words = [0x3132, 0x3334, 0x3536, 0x3738]
+    assert srp.crc16_words(words) == crc16_bitwise(b"12345678") == 0xA12B
+
+
 def test_message_tokens():
     payload = [0x4005, 0x1234, 0x0100]
     tokens = srp.message_tokens(payload)
     crc = srp.crc32_words(payload)
     assert tokens == ["SOF", "4005", "1234", "0100", "%04x" % (crc >> 16),
                       "%04x" % (crc & 0xFFFF), "EOF"]
+
+
+@pytest.mark.parametrize("tag, words", [(0x8005, 1), (0x9005, 1), (0x6001, 1),
+                                        (0x4005, 2), (0x5005, 2),
+                                        (0x1005, 2), (0x2005, 2), (0x3005, 2)])
+def test_crc_follows_the_type(tag, words):
+    payload = [tag, 0x1234, 0x0100]
+    tokens = srp.message_tokens(payload)
+    assert len(tokens) == 2 + len(payload) + words
+    if words == 1:
+        assert int(tokens[-2], 16) == srp.crc16_words(payload)
 
 
 def test_flags_and_primitives_layout():
@@ -56,29 +83,51 @@ def test_frame_layout():
 def test_side_message_bits():
     view = {(1, 5): 7}
     east = srp.outgoing_messages(9, view, True, True, True)["nbr_e"]
-    assert east == [0x4009, 0x0E00, 0x0100]
+    assert east == [0x8009, 0x0E00, 0x0100]
     west = srp.outgoing_messages(9, {(2, 0): 5}, True, True, True)["nbr_w"]
-    assert west == [0x4009, 5 << 12, 0x0100]
+    assert west == [0x8009, 5 << 12, 0x0100]
+    old = srp.outgoing_messages(9, view, True, True, True, old=True)
+    assert old["nbr_e"] == [0x4009, 0x0E00, 0x0100]
 
 
 def test_north_message_bits():
     view = {(3, 2): 7, (2, -2): 1, (3, 7): 6}
     north = srp.outgoing_messages(1, view, True, True, True)["nbr_n"]
+    assert len(north) == 1 + srp.NS_WORDS
     vector = sum(w << (16 * k) for k, w in enumerate(north[1:]))
-    assert north[0] == 0x5001
+    assert north[0] == 0x9001
     assert (vector >> 24) & 7 == 7            # own row 3 is i = 1
-    assert (vector >> 36) & 7 == 1            # west corner (0, 0)
-    assert (vector >> (48 + 9)) & 7 == 6      # east corner (1, 1)
+    assert (vector >> 36) & 1 == 1            # own part valid
+    assert (vector >> 37) & 0x7FF == 0
+    assert (vector >> 48) & 7 == 1            # west corner (0, 0)
+    assert (vector >> (60 + 9)) & 7 == 6      # east corner (1, 1)
+    assert vector >> 72 == 0b11
+    # own rows fill words 0 to 2, the corners words 3 and 4
+    only_own = srp.outgoing_messages(1, view, True, False, False)["nbr_n"]
+    assert only_own[4:] == [0, 0] and only_own[1:4] == north[1:4]
+
+
+def test_old_north_message_bits():
+    view = {(3, 2): 7, (2, -2): 1, (3, 7): 6}
+    north = srp.outgoing_messages(1, view, True, True, True,
+                                  old=True)["nbr_n"]
+    vector = sum(w << (16 * k) for k, w in enumerate(north[1:]))
+    assert north[0] == 0x5001 and len(north) == 5
+    assert (vector >> 24) & 7 == 7
+    assert (vector >> 36) & 7 == 1
+    assert (vector >> (48 + 9)) & 7 == 6
     assert vector >> 60 == 0b0111
+    flags, valid = srp.decode_incoming("nbr_s", north)
+    assert all(valid.values()) and flags[(-1, 2)] == 7
 
 
 def test_invalid_parts_are_sent_as_zero():
     view = {cell: 7 for cell in srp.extended_cells()}
     sent = srp.outgoing_messages(3, view, False, False, True)
-    assert sent["nbr_e"] == [0x4003, 0, 0]
+    assert sent["nbr_e"] == [0x8003, 0, 0]
     vector = sum(w << (16 * k) for k, w in enumerate(sent["nbr_s"][1:]))
-    assert vector & ((1 << 48) - 1) == 0
-    assert vector >> 60 == 0b0100
+    assert vector & ((1 << 60) - 1) == 0
+    assert vector >> 60 == (1 << 13) | 0xFFF
 
 
 def test_relay_round_trip():
@@ -129,6 +178,95 @@ def test_incoming_payload_matches_decode():
         for part in srp.LINK_PARTS[link]:
             for cell in srp.part_cells(part):
                 assert flags[cell] == truth[cell]
+
+
+# ----------------------------------------------------------------------------
+# configuration messages
+# ----------------------------------------------------------------------------
+def test_sent_configuration_fields():
+    cfg = srp.Config(map_deadline=700, relay_deadline=580,
+                     class_table=0xA950, window_5x5=True,
+                     neighbor_absent=(1 << srp.PART_BIT["N"])
+                     | (1 << srp.PART_BIT["W"]))
+    north = srp.sent_config(cfg, "nbr_n")
+    assert north == [0x6001, 700, 580, 0xA950, 0x0001 | 0x10 | 0x20]
+    assert srp.sent_config(cfg, "nbr_w") == [0x6001, 700, 580, 0xA950,
+                                             0x11]
+    assert srp.sent_config(cfg, "nbr_e") == [0x6001, 700, 580, 0xA950, 1]
+    tokens = srp.message_tokens(north)
+    assert len(tokens) == 8 and int(tokens[-2], 16) == \
+        srp.crc16_words(north)
+
+
+def test_agreeing_neighbors_agree_with_each_other():
+    # a board and its north neighbor, each taking the other as present,
+    # with the north neighbor's west neighbor absent
+    own = srp.Config(neighbor_absent=1 << srp.PART_BIT["NW"])
+    north = srp.Config(neighbor_absent=1 << srp.PART_BIT["W"])
+    received = srp.sent_config(north, "nbr_s")
+    assert received == srp.agreeing_config(own, "nbr_n")
+    assert srp.config_differences(own, "nbr_n", received) == 0
+    assert srp.config_differences(north, "nbr_s",
+                                  srp.sent_config(own, "nbr_n")) == 0
+
+
+@pytest.mark.parametrize("index, value, field", [
+    (0, 0x6002, srp.FIELD_VERSION), (1, 751, srp.FIELD_MAP_DEADLINE),
+    (2, 607, srp.FIELD_RELAY_DEADLINE), (3, 0xAA51, srp.FIELD_CLASS_TABLE),
+    (4, 0x0001, srp.FIELD_WINDOW), (4, 0x0010, srp.FIELD_ABSENCE),
+    (4, 0x0020, srp.FIELD_ABSENCE), (4, 0x0040, srp.FIELD_ABSENCE)])
+def test_each_field_difference(index, value, field):
+    cfg = srp.Config()
+    payload = srp.agreeing_config(cfg, "nbr_n")
+    payload[index] = value
+    assert srp.config_differences(cfg, "nbr_n", payload) == field
+    # west and east are not compared on a side lane
+    if index == 4 and value in (0x20, 0x40):
+        assert srp.config_differences(cfg, "nbr_e", payload) == 0
+
+
+def test_own_absent_part_differs():
+    cfg = srp.Config(neighbor_absent=1 << srp.PART_BIT["E"])
+    assert srp.config_differences(cfg, "nbr_e", srp.agreeing_config(
+        cfg, "nbr_e")) == srp.FIELD_ABSENCE
+    assert not srp.link_present(cfg, "nbr_e")
+
+
+def test_agreement_latch_and_status_word():
+    cfg = srp.Config()
+    lane = srp.ConfigAgreement("nbr_e")
+    assert lane.report(cfg) == (srp.STATE_NONE, 0)
+    wrong = srp.agreeing_config(cfg, "nbr_e")
+    wrong[1] += 1
+    lane.stored = wrong
+    lane.settle(cfg, False)
+    assert lane.report(cfg) == (srp.STATE_DIFFERS, srp.FIELD_MAP_DEADLINE)
+    lane.settle(cfg, True)
+    lane.stored = srp.agreeing_config(cfg, "nbr_e")
+    lane.settle(cfg, True)
+    assert lane.live(cfg) == (srp.STATE_AGREED, 0)
+    assert lane.report(cfg) == (srp.STATE_DIFFERS, srp.FIELD_MAP_DEADLINE)
+    lane.settle(cfg, False)
+    assert lane.report(cfg) == (srp.STATE_AGREED, 0)
+    lane.older = True
+    assert lane.report(cfg) == (srp.STATE_OLDER, 0)
+    word = srp.config_status_word([(1, 0), (2, 0x08), (0, 0), (3, 0x80)])
+    assert word == 0x03000A01
+
+
+def test_offset_monitor_blocks():
+    monitor = srp.OffsetMonitor()
+    assert monitor.registers() == (0x00007FFF, 0xFFFF8000)
+    late = [monitor.measure(100 + k % 7, 90) for k in range(srp.OFFSET_BLOCK)]
+    assert late == [False] * 63 + [True] and monitor.late
+    assert monitor.registers() == (100, 106)
+    late = [monitor.measure(-5, 90) for _ in range(srp.OFFSET_BLOCK)]
+    assert not any(late) and not monitor.late
+    assert monitor.registers() == (0xFFFFFFFB, 106)
+    monitor.measure(40000, 90)
+    assert monitor.registers()[1] == 0x7FFF
+    monitor.clear()
+    assert monitor.registers() == (0x00007FFF, 0xFFFF8000)
 
 
 # ----------------------------------------------------------------------------

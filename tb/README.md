@@ -14,7 +14,12 @@ the four neighbor lanes run at 240 Mb/s from the machine clock at a fixed phase
 per lane. A 240 Mb/s lane can be left without a cable, in which case its
 line stays low. The four `neighbor_out` lanes are recovered from their
 transitions, aligned on commas, decoded and checked for code, disparity and
-CRC errors. Every change of the four throttle lines is recorded with its time.
+CRC errors. Idle words inside a message are stalls, so the two release steps
+of a north or south message arrive as one message. The CRC follows the type
+in the tag: one CRC-16 word, sent as is, for the neighbor and configuration
+messages (types 0x8, 0x9 and 0x6), and two CRC-32 words for every other type.
+Configuration messages are listed apart from the event messages. Every change
+of the four throttle lines is recorded with its time.
 
 Two RGMII PHY models send frames with preamble and FCS, with the receive clock
 200 ppm off the oscillator and delayed by 2 ns (PHY delay mode, assumed). They
@@ -66,7 +71,7 @@ case used by the self-test (`nominal`). Each case leaves its files in
 | `report.txt`              | Verdict, simulated time and speed, every mismatch         |
 | `sim.log`                 | Simulation log, errors marked `ERROR`                     |
 | `received_fragments.txt`  | Fragments in the format of the expected file, with times  |
-| `received_neighbor.txt`   | Messages on `neighbor_out`                                |
+| `received_neighbor.txt`   | Messages on `neighbor_out`, event messages as `neighbor` and configuration messages as `config` lines |
 | `received_reg.txt`        | Reply entries of the case accesses                        |
 | `received_throttle.txt`   | Throttle line changes, ps after T0, the levels at start first |
 
@@ -108,9 +113,17 @@ run, whose units are flattened.
 The testbench sends an ARP request on each port and polls FRAME_LOCKED and LINK_STATUS until every lane is locked, within
 1 ms of time zero. The PHY models do not wait for `phy_reset_n`, which the
 board holds low for 16 ms after a system reset. The seed of the case seeds the
-random draws of the primitive models, so every run of a case is the same. It then writes the `config` registers in one request,
-writes RUN_CONTROL, and issues the resync strobe at T0, which is a rising edge
-of the machine clock. Strobes change 2 ns after a rising edge and last one BX,
+random draws of the primitive models, so every run of a case is the same. Once
+the lanes are locked, each neighbor lane with a `setup_msg` line repeats that
+message every 2 us until T0, as a neighbor board that waits for its run would
+send its configuration. The testbench then writes the `config` registers in
+requests of up to 64 commands. Before it writes RUN_CONTROL it waits, for at
+most 40 us, until the board has sent a configuration message on every output
+since the last of those writes and every neighbor lane has sent its start-up
+message whole since the lock, and it fails the case otherwise. It issues the
+resync strobe at T0, which is a rising edge of the machine clock 25 ns after a
+multiple of 250 ns. The 240 Mb/s lanes start their first word on the edge at
+25 ns, so a word of every such lane starts at T0 plus the lane's phase. Strobes change 2 ns after a rising edge and last one BX,
 or `option strobe_delay_ps` after it (1,000 to 5,000 ps, the assumed window at
 the pins). A lane given in `option no_cable` is left out of the lock wait and
 must read unlocked in LINK_STATUS.
@@ -171,7 +184,22 @@ The points below are not fixed by the case format and were decided here.
   and no comma forms with the characters around it.
 * A frame from the DAQ port that starts more than 2 us after a PAUSE frame and
   before its quanta run out is an error. A system reset ends the PAUSE.
-* `reg` data may be written `????????` to skip the compare.
+* `reg` data may be written `????????` to skip the compare. A `reg_within
+  <address> <status> <low> <high>` line answers a case access like a `reg`
+  line and requires the data, read as a signed 32-bit number, to lie from
+  low to high.
+* `poll <time> <address> ...` with several addresses sends them in one
+  request, sent again while its first command answers Core down. The
+  expected `poll` lines follow in the same order, and their data may be
+  `????????`.
+* `config_message <lane> <from> <to> <words>` requires every configuration
+  message whose start word the output sends from `from` to `to` (ns after
+  T0) to carry the five words, tag first. `setup` as `from` stands for the
+  reply to the last configuration write of the start-up. An interval of the
+  start-up, or one of at least 20 us, must hold one message at least.
+  Messages outside every interval are checked for their CRC, length and type
+  only. `config_quiet <from> <to>` forbids a configuration message to start
+  on any output in the interval.
 * `throttle <line> <value> <from> <to>` (times in ns after T0) requires the
   line to hold the value over the whole interval, which must end before the
   run does.
