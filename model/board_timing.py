@@ -59,10 +59,13 @@ CORE_DOWN_MAX_NS = CORE_RESET_MAX_NS + TABLE_CLEAR_NS
 # ============================================================================
 # Lowest and highest count in 240 Mb/s bit periods (half a core cycle) over
 # twenty input phases, as measured at the pins of flag_exchange by
-# tests/unit/exchange/tb_exchange_timing.sv, which fails on any difference.
-# A message ends with the last bit of its end word at the pin, its body
-# starts with the first bit of the word after the tag, and a decision counts
-# from the edge at which the map and transmitters see it.
+# tests/unit/exchange/tb_exchange_timing.sv. A message ends with the last
+# bit of its end word at the pin, a body or step starts with the first bit
+# of its first word, and a decision counts from the edge at which the map
+# and transmitters see it. The receive and transmit counts are those of
+# release 1.1 until the release 1.2 RTL is measured. tx_own is then the side
+# count two release slots (8 bits) later, since the own rows go after the
+# east and west bodies, and both deadline steps take the 1.1 deadline count.
 BIT_NS = SLOW_WORD_NS / 20
 EXCHANGE_BITS = {
     "rx_flags":     (39, 48),      # flags message end to its decision
@@ -71,17 +74,34 @@ EXCHANGE_BITS = {
     "rx_south":     (39, 48),
     "rx_west":      (39, 48),
     "tx_side":      (26, 46),      # own flags decision to east or west body
-    "tx_relay":     (28, 48),      # last of own, east, west to the body
+    "tx_own":       (34, 54),      # own flags decision to the own rows
+    "tx_relay":     (28, 48),      # later corner decision to the corner step
     "map_last":     (8, 8),        # last decision to the map
-    "relay_action": (30, 64),      # relay deadline to a message body
+    "relay_action": (30, 64),      # relay deadline to a corner step
+    "relay_both":   (30, 64),      # relay deadline to both steps at once
+    "relay_side":   (30, 64),      # relay deadline to east or west body
     "map_action":   (10, 16),      # map deadline to the map
     "tx_gap":       (20, 20),      # end of a message to the next start
     "tx_queue":     (60, 60),      # end of a message to a waiting body
-    "side_tail":    (100, 100),    # east or west body to the message end
-    "relay_tail":   (140, 140),    # north or south body to the message end
+    "side_tail":    (80, 80),      # east or west body to the message end
+    "relay_tail":   (80, 80),      # corner step to the message end
 }
+ROWS_BITS = 3 * 20                 # own rows, first word to the corner words
 ACCEPT_SAMPLE_NS = 4 * CORE_NS     # strobe at the pin to the sampled accept
 CABLE_NS = 50.0                    # neighbor cable (assumed)
+
+# One store read serves one release every two core cycles, east and west
+# bodies first, then the corner steps, then the own rows, and a map takes the
+# port for one cycle. A request waits one slot for a release of another event
+# requested up to four slots before it, or for a map of another event made
+# within six slots after it. A corner step also waits two slots for east and
+# west bodies of another event requested up to two slots after it.
+PORT_SLOT_BITS = 4
+PORT_BEFORE_BITS = 4 * PORT_SLOT_BITS
+PORT_AFTER_BITS = 2 * PORT_SLOT_BITS
+PORT_MAP_BITS = 6 * PORT_SLOT_BITS
+PORT_HOLD_BITS = PORT_SLOT_BITS
+PORT_AHEAD_BITS = 2 * PORT_SLOT_BITS
 
 
 def exchange_ns(name, highest=True):
@@ -917,6 +937,7 @@ class BoardRun:
         self.messages += flag_lane
 
         # neighbor boards, each with the same trigger and flag timing
+        side_tokens = srp.message_tokens([0] * (1 + srp.EW_WORDS))
         ew_ready = {}
         ew_nominal = []
         for ev in events:
@@ -924,12 +945,13 @@ class BoardRun:
                 continue
             ready = flags_end[ev.index] + RX_LATENCY_NS
             ew_ready[ev.index] = ready
-            ew_nominal.append(Message("ew", "ew", ev, ["x"] * 7, True, ready))
+            ew_nominal.append(Message("ew", "ew", ev, side_tokens, True,
+                                      ready))
         schedule_fifo(ew_nominal, SLOW_WORD_NS, flushes)
         ew_arrival = {m.event.index: m.arrival() for m in ew_nominal
                       if m.start is not None}
         if self.spec.rtl_neighbors:
-            ew_ready, ns_ready = self._rtl_neighbors(flags_end)
+            ew_ends, ns_ends = self._rtl_neighbors(flags_end)
             for msg in flag_lane:
                 msg.rx_ns = exchange_ns("rx_flags")
 
@@ -953,10 +975,12 @@ class BoardRun:
                 payload = srp.incoming_payload(link, ev.number, plan.truth,
                                                valid)
                 tokens, good = bad_message_tokens(payload, fault)
-                if link in ("nbr_e", "nbr_w"):
+                if self.spec.rtl_neighbors:
+                    ends = ew_ends if link in ("nbr_e", "nbr_w") else ns_ends
+                    ready = (ends[ev.index]
+                             - tokens_words(tokens) * SLOW_WORD_NS)
+                elif link in ("nbr_e", "nbr_w"):
                     ready = ew_ready[ev.index]
-                elif self.spec.rtl_neighbors:
-                    ready = ns_ready[ev.index]
                 else:
                     ready = max(flags_end[ev.index] + RX_LATENCY_NS,
                                 ew_arrival.get(ev.index, 0.0))
@@ -993,11 +1017,11 @@ class BoardRun:
                                            self.group_stops.get(group, ()))
 
     def _rtl_neighbors(self, flags_end):
-        """Start of every neighbor message at this board's pins, for
-        neighbor boards whose tower-flag lanes end each flags message when
-        this board's does and that receive and send with the exchange
-        cycles of the RTL. A message goes whole from its start here, so it
-        ends where the held message of the RTL would."""
+        """End of every neighbor message at this board's pins, for neighbor
+        boards whose tower-flag lanes end each flags message when this
+        board's does and that receive and send with the exchange cycles of
+        the RTL. A message goes whole so that it ends where the held message
+        of the RTL would."""
         import rate_model as rm
         order = [ev for ev in self.events if ev.index in flags_end]
         ends = [flags_end[ev.index] / BIT_NS for ev in order]
@@ -1006,14 +1030,12 @@ class BoardRun:
         decided, starts, arrivals = rm.side_chain(ends)
         side_end = [s + rm.figure_bits("side_tail") + rm.CABLE_BITS
                     for s in starts]
-        ready = [max(d, a) for d, a in zip(decided, arrivals)]
-        relay_starts, _, _ = rm.relay_chain(accepts, ready, relay_deadline)
+        _, relay_starts, _, _ = rm.relay_chain(accepts, decided, arrivals,
+                                               relay_deadline)
         relay_end = [s + rm.figure_bits("relay_tail") + rm.CABLE_BITS
                      for s in relay_starts]
-        side = {ev.index: e * BIT_NS - 7 * SLOW_WORD_NS
-                for ev, e in zip(order, side_end)}
-        relay = {ev.index: e * BIT_NS - 9 * SLOW_WORD_NS
-                 for ev, e in zip(order, relay_end)}
+        side = {ev.index: e * BIT_NS for ev, e in zip(order, side_end)}
+        relay = {ev.index: e * BIT_NS for ev, e in zip(order, relay_end)}
         return side, relay
 
     # ------------------------------------------------------------------

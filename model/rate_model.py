@@ -88,15 +88,16 @@ def flags_ends(accept_bits, offset, backlog=True):
     return ends
 
 
-def side_chain(flag_ends, highest=True):
+def side_chain(flag_ends, highest=True, waits=None):
     """Own flags decided, east or west body start at the neighbor board and
     the decision of that message at the board that receives it. A message
     ready while the one before is on the line waits for it, its idle word,
-    its own start word and its tag."""
+    its own start word and its tag. waits are store port waits in bits."""
+    waits = waits or [0] * len(flag_ends)
     decided = [end + figure_bits("rx_flags", highest) for end in flag_ends]
     starts, arrivals = [], []
     for k, d in enumerate(decided):
-        start = d + figure_bits("tx_side", highest)
+        start = d + figure_bits("tx_side", highest) + waits[k]
         if k:
             start = max(start, starts[-1] + figure_bits("side_tail")
                         + figure_bits("tx_queue", highest))
@@ -106,25 +107,62 @@ def side_chain(flag_ends, highest=True):
     return decided, starts, arrivals
 
 
-def relay_chain(accept_bits, ready, relay_deadline, highest=True):
-    """North or south body start at the relaying board, whether it went at
-    the relay deadline, and its decision at the board that receives it."""
-    starts, late, arrivals = [], [], []
-    for k, (accept, r) in enumerate(zip(accept_bits, ready)):
-        due = accept + CYCLE_BITS * relay_deadline
-        if r < due:
-            start = r + figure_bits("tx_relay", highest)
+def port_waits(own, corners, maps):
+    """Store port waits, in bits, of each event's east and west bodies and
+    of its corner step at one board, from the other events' own flags
+    decisions, corner decisions and maps."""
+    side, corner = [], []
+    for k in range(len(own)):
+        others = [j for j in range(len(own)) if j != k]
+
+        def near(t, times, before, after):
+            return any(t - before <= times[j] <= t + after for j in others)
+
+        side.append(bt.PORT_HOLD_BITS
+                    if near(own[k], corners, bt.PORT_BEFORE_BITS, 0)
+                    or near(own[k], maps, 0, bt.PORT_MAP_BITS) else 0)
+        if near(corners[k], own, bt.PORT_BEFORE_BITS, bt.PORT_AFTER_BITS):
+            corner.append(bt.PORT_HOLD_BITS + bt.PORT_AHEAD_BITS)
+        elif near(corners[k], maps, 0, bt.PORT_MAP_BITS):
+            corner.append(bt.PORT_HOLD_BITS)
         else:
-            start = (due + (SAMPLE_BITS if highest else 0)
-                     + figure_bits("relay_action", highest))
+            corner.append(0)
+    return side, corner
+
+
+def relay_chain(accept_bits, own, corners, relay_deadline, highest=True,
+                waits=None):
+    """North or south message of the relaying board in two steps: the own
+    rows at the own flags decision, the corner words once both corners are
+    decided, each at the relay deadline at the latest. A step at the
+    deadline may be held one slot at the store port. Returns the start of
+    the rows and of the corner words, whether a step went at the deadline,
+    and the decision at the board that receives the message."""
+    waits = waits or [0] * len(own)
+    rows_starts, starts, late, arrivals = [], [], [], []
+    extra = SAMPLE_BITS + bt.PORT_HOLD_BITS if highest else 0
+    for k, accept in enumerate(accept_bits):
+        due = accept + CYCLE_BITS * relay_deadline
+        if own[k] < due:
+            rows = own[k] + figure_bits("tx_own", highest)
+        else:
+            rows = due + figure_bits("relay_both", highest) + extra
         if k:
-            start = max(start, starts[-1] + figure_bits("relay_tail")
-                        + figure_bits("tx_queue", highest))
+            rows = max(rows, starts[-1] + figure_bits("relay_tail")
+                       + figure_bits("tx_queue", highest))
+        if corners[k] < due:
+            start = corners[k] + figure_bits("tx_relay", highest) + waits[k]
+        elif own[k] < due:
+            start = due + figure_bits("relay_action", highest) + extra
+        else:
+            start = rows
+        start = max(start, rows + bt.ROWS_BITS)
+        rows_starts.append(rows)
         starts.append(start)
-        late.append(r >= due)
+        late.append(own[k] >= due or corners[k] >= due)
         arrivals.append(start + figure_bits("relay_tail") + CABLE_BITS
                         + figure_bits("rx_north", highest))
-    return starts, late, arrivals
+    return rows_starts, starts, late, arrivals
 
 
 def map_times(accept_bits, inputs, map_deadline, highest=True):
@@ -152,31 +190,55 @@ def exchange_timeline(accept_bx, offsets,
     (the boards whose side messages this board takes), "north" and "south"
     (the relaying boards) and "northwest", "northeast", "southwest",
     "southeast" (the boards whose side messages they relay). Every board has
-    this board's RTL cycles. Times are bits after the first accept."""
+    this board's RTL cycles. Times are bits after the first accept.
+
+    Store port waits are judged on the timeline without them and taken as
+    this board's on every board, which holds when all nine offsets are the
+    same."""
     accepts = [BX_BITS * bx for bx in accept_bx]
-    chains = {}
-    for board, offset in offsets.items():
-        chains[board] = side_chain(flags_ends(accepts, offset, backlog),
-                                   highest)
+    ends = {board: flags_ends(accepts, offset, backlog)
+            for board, offset in offsets.items()}
+    side_wait = corner_wait = None
+    for _ in range(2):
+        chains = {board: side_chain(ends[board], highest, side_wait)
+                  for board in ends}
+        result = _relay_and_map(accepts, chains, relay_deadline, map_deadline,
+                                highest, corner_wait)
+        if side_wait is not None or not highest:
+            break
+        side_wait, corner_wait = port_waits(result["own"], result["corners"],
+                                            result["map"])
+    result["side_wait"], result["corner_wait"] = side_wait, corner_wait
+    return result
+
+
+def _relay_and_map(accepts, chains, relay_deadline, map_deadline, highest,
+                   corner_wait):
+    events = range(len(accepts))
     own = chains["own"][0]
+    corners = [max(chains["east"][2][k], chains["west"][2][k])
+               for k in events]
     result = {"accepts": accepts, "own": own,
-              "side_start": chains["own"][1]}
-    inputs = [max(own[k], chains["east"][2][k], chains["west"][2][k])
-              for k in range(len(accepts))]
+              "side_start": chains["own"][1], "corners": corners}
+    inputs = [max(own[k], corners[k]) for k in events]
     for relay, west, east in (("north", "northwest", "northeast"),
                               ("south", "southwest", "southeast")):
-        ready = [max(chains[relay][0][k], chains[west][2][k],
-                     chains[east][2][k]) for k in range(len(accepts))]
-        starts, late, arrivals = relay_chain(accepts, ready, relay_deadline,
-                                             highest)
-        result[relay] = dict(ready=ready, start=starts, late=late)
+        relay_own = chains[relay][0]
+        relay_corners = [max(chains[west][2][k], chains[east][2][k])
+                         for k in events]
+        rows, starts, late, arrivals = relay_chain(
+            accepts, relay_own, relay_corners, relay_deadline, highest,
+            corner_wait)
+        result[relay] = dict(own=relay_own, corners=relay_corners, rows=rows,
+                             start=starts, late=late, arrivals=arrivals)
         inputs = [max(i, a) for i, a in zip(inputs, arrivals)]
     # this board's own north and south messages relay its east and west
     # neighbors' corners
-    own_ready = [max(own[k], chains["east"][2][k], chains["west"][2][k])
-                 for k in range(len(accepts))]
-    starts, late, _ = relay_chain(accepts, own_ready, relay_deadline, highest)
-    result["relay"] = dict(ready=own_ready, start=starts, late=late)
+    rows, starts, late, _ = relay_chain(accepts, own, corners, relay_deadline,
+                                        highest, corner_wait)
+    result["relay"] = dict(ready=[max(o, c) for o, c in zip(own, corners)],
+                           rows=rows, start=starts, late=late)
+    result["inputs"] = inputs
     result["map"], result["map_at_deadline"] = map_times(
         accepts, inputs, map_deadline, highest)
     return result
@@ -187,8 +249,10 @@ def exchange_times(accept_bx, relay_deadline=srp.Config.relay_deadline,
     """Earliest and latest relay start and map of every event, in ns after
     its accept, over every flag-lane offset shared by all boards and over
     the lowest and highest RTL cycles. The earliest takes an idle flag lane
-    and the latest a primitives message always ready. Long runs compare the
-    RTL's times with these ranges, widened by EXCHANGE_TOLERANCE_NS."""
+    and the latest a primitives message always ready. relay_ns is the first
+    word after the tag of the north or south message (its own rows) and
+    corner_ns its corner words. Long runs compare the RTL's times with these
+    ranges, widened by EXCHANGE_TOLERANCE_NS."""
     low = [None] * len(accept_bx)
     high = [None] * len(accept_bx)
     readings = [(offset, False, low) for offset in range(WORD_BITS)]
@@ -199,14 +263,14 @@ def exchange_times(accept_bx, relay_deadline=srp.Config.relay_deadline,
                                      map_deadline, highest, backlog=highest)
         pick = max if highest else min
         for k, accept in enumerate(timeline["accepts"]):
-            relay = timeline["relay"]["start"][k] - accept
-            made = timeline["map"][k] - accept
-            if keep[k] is None:
-                keep[k] = (relay, made)
-            else:
-                keep[k] = (pick(keep[k][0], relay), pick(keep[k][1], made))
+            times = (timeline["relay"]["rows"][k] - accept,
+                     timeline["relay"]["start"][k] - accept,
+                     timeline["map"][k] - accept)
+            keep[k] = times if keep[k] is None else tuple(
+                pick(a, b) for a, b in zip(keep[k], times))
     return [dict(relay_ns=(lo[0] * bt.BIT_NS, hi[0] * bt.BIT_NS),
-                 map_ns=(lo[1] * bt.BIT_NS, hi[1] * bt.BIT_NS))
+                 corner_ns=(lo[1] * bt.BIT_NS, hi[1] * bt.BIT_NS),
+                 map_ns=(lo[2] * bt.BIT_NS, hi[2] * bt.BIT_NS))
             for lo, hi in zip(low, high)]
 
 
@@ -346,6 +410,22 @@ class Fifo:
         return end
 
 
+class RelayLane:
+    """North or south lane from the own rows' first bit: the corner words
+    follow the rows, at once or after stalls, and the next message's rows
+    wait for the end, its idle word, start word and tag."""
+
+    def __init__(self):
+        self.free = -1e18
+
+    def send(self, rows_ready, corners_ready):
+        rows = max(rows_ready, self.free)
+        corners = max(corners_ready, rows + bt.ROWS_BITS * bt.BIT_NS)
+        end = corners + bt.exchange_ns("relay_tail")
+        self.free = end + bt.exchange_ns("tx_queue")
+        return end
+
+
 class DaqPath:
     """Builder, DAQ buffer and port, one event at a time in order."""
 
@@ -400,8 +480,7 @@ class Simulation:
         # neighbor lanes from a body's first bit, at the RTL's highest counts
         self.ew_lane = Fifo(bt.exchange_ns("side_tail"),
                             bt.exchange_ns("tx_queue"))
-        self.ns_lane = Fifo(bt.exchange_ns("relay_tail"),
-                            bt.exchange_ns("tx_queue"))
+        self.ns_lane = RelayLane()
         self.frame_lane = Fifo(FRAME_NS, IDLE_FRAME)
         self.daq = DaqPath()
         self.info = []
@@ -425,15 +504,19 @@ class Simulation:
         info["flags"] = end + bt.exchange_ns("rx_flags")
         side = self.ew_lane.send(info["flags"] + bt.exchange_ns("tx_side"))
         side += received
-        relay_ready = max(info["flags"], side)
         relay_deadline = info["time"] + self.cfg.relay_deadline * bt.CORE_NS
-        corners_missing = relay_ready >= relay_deadline
-        if corners_missing:
-            relay_ready = (relay_deadline + bt.ACCEPT_SAMPLE_NS
-                           + bt.exchange_ns("relay_action"))
+        late = (relay_deadline + bt.ACCEPT_SAMPLE_NS
+                + bt.PORT_HOLD_BITS * bt.BIT_NS)
+        corners_missing = side >= relay_deadline
+        if info["flags"] >= relay_deadline:
+            rows_ready = late + bt.exchange_ns("relay_both")
+            corners_ready = rows_ready
         else:
-            relay_ready += bt.exchange_ns("tx_relay")
-        relay = self.ns_lane.send(relay_ready) + received
+            rows_ready = info["flags"] + bt.exchange_ns("tx_own")
+            corners_ready = (late + bt.exchange_ns("relay_action")
+                             if corners_missing
+                             else side + bt.exchange_ns("tx_relay"))
+        relay = self.ns_lane.send(rows_ready, corners_ready) + received
         map_deadline = info["time"] + self.cfg.map_deadline * bt.CORE_NS
         missing = set()
         if side > map_deadline:

@@ -2,32 +2,137 @@
 # test_burst.py : burst search against the scalar exchange timeline
 # ============================================================================
 
+import os
+
 import numpy as np
 
+import board_timing as bt
 import burst_search
 import rate_model as rm
 import srp_model as srp
 
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(
+    os.path.abspath(__file__))))
+RELAY = srp.Config.relay_deadline
+MAP = srp.Config.map_deadline
 
-def scalar(pattern, offset):
-    timeline = rm.exchange_timeline(pattern, dict.fromkeys(rm.BOARDS, offset))
+
+def scalar(pattern, offset, relay_deadline=RELAY, map_deadline=MAP):
+    timeline = rm.exchange_timeline(pattern, dict.fromkeys(rm.BOARDS, offset),
+                                    relay_deadline, map_deadline)
     last = timeline["accepts"][-1]
-    return (timeline["relay"]["start"][-1] - last,
+    return (timeline["relay"]["rows"][-1] - last,
+            timeline["relay"]["start"][-1] - last,
             timeline["map"][-1] - last)
+
+
+def shared(pattern, relay_deadline=RELAY, map_deadline=MAP):
+    accepts = rm.BX_BITS * np.array([pattern], dtype=np.int64)
+    return burst_search.judge(burst_search.shared_reading(
+        accepts, relay_deadline, map_deadline), accepts)
 
 
 def test_search_matches_timeline():
     for pattern in ([0], [0, 3, 25], [0, 34, 37], [0, 3, 25, 100],
-                    [0, 22, 25, 239]):
-        accepts = rm.BX_BITS * np.array([pattern], dtype=np.int64)
-        decided, arrivals = burst_search.board_chains(accepts)
-        result = burst_search.judge(accepts, decided, arrivals,
-                                    srp.Config.relay_deadline,
-                                    srp.Config.map_deadline)
+                    [0, 22, 25, 239], [0, 40, 140, 200]):
+        result = shared(pattern)
         for offset in (0, 1, 57, 120, 199):
-            relay, made = scalar(pattern, offset)
-            assert int(result["start"][0, offset]) == relay
+            rows, start, made = scalar(pattern, offset)
+            assert int(result["rows"][0, offset]) == rows
+            assert int(result["start"][0, offset]) == start
             assert int(result["map"][0, offset]) == made
+
+
+def test_search_matches_timeline_at_the_deadlines():
+    # deadlines low enough that corners, rows and maps go at them
+    for relay_deadline, map_deadline in ((450, 560), (520, 600)):
+        result = shared([0, 3, 25], relay_deadline, map_deadline)
+        assert result["late"].any() and result["at_deadline"].any()
+        for offset in (0, 99, 199):
+            rows, start, made = scalar([0, 3, 25], offset, relay_deadline,
+                                       map_deadline)
+            assert int(result["rows"][0, offset]) == rows
+            assert int(result["start"][0, offset]) == start
+            assert int(result["map"][0, offset]) == made
+
+
+def test_bound_covers_every_offset():
+    every = burst_search.patterns(3)[::97]
+    accepts = rm.BX_BITS * every
+    chains = burst_search.board_chains(accepts)
+    low = burst_search.judge(burst_search.shared_reading(
+        accepts, RELAY, MAP, chains), accepts)
+    high = burst_search.judge(burst_search.bound_reading(
+        accepts, RELAY, MAP, chains), accepts)
+    for key in ("own", "corners", "rows", "start", "map"):
+        assert (high[key] >= low[key].max(axis=1)).all()
+
+
+def test_corner_words_follow_the_rows():
+    # corners decided before the own flags: one release, no stall
+    accepts = [0]
+    rows, starts, late, _ = rm.relay_chain(accepts, [900], [800], RELAY)
+    assert starts[0] == rows[0] + bt.ROWS_BITS
+    assert rows[0] == 900 + rm.figure_bits("tx_own")
+    assert not late[0]
+    # corners decided well after: the lane stalls between the steps
+    rows, starts, _, _ = rm.relay_chain(accepts, [900], [1100], RELAY)
+    assert starts[0] == 1100 + rm.figure_bits("tx_relay")
+
+
+def test_relay_at_the_deadline_reaches_the_far_board():
+    due = rm.CYCLE_BITS * RELAY
+    _, starts, late, arrivals = rm.relay_chain([0], [500], [due + 50], RELAY)
+    assert late[0]
+    assert arrivals[0] - due == burst_search.relay_reach_bits()
+    # both steps at the deadline go in one release, rows first
+    rows, starts, _, _ = rm.relay_chain([0], [due], [due], RELAY)
+    assert rows[0] - due == (rm.SAMPLE_BITS + bt.PORT_HOLD_BITS
+                             + rm.figure_bits("relay_both"))
+    assert starts[0] == rows[0] + bt.ROWS_BITS
+
+
+def test_store_port_waits():
+    own = [1000, 1300]
+    far = [1200, 1600]
+    maps = [2000, 2400]
+    assert rm.port_waits(own, far, maps) == ([0, 0], [0, 0])
+    # east and west of the second event a slot after the first's corners
+    corners = [1296, 1600]
+    side, corner = rm.port_waits(own, corners, maps)
+    assert corner[0] == bt.PORT_HOLD_BITS + bt.PORT_AHEAD_BITS
+    assert side[1] == bt.PORT_HOLD_BITS
+    # a map made just after a corner request
+    side, corner = rm.port_waits(own, far, [1210, 2400])
+    assert corner == [0, 0] and side == [0, 0]
+    side, corner = rm.port_waits(own, [1200, 1590], [1600, 1800])
+    assert corner == [0, bt.PORT_HOLD_BITS]
+
+
+def test_vector_port_waits_match_scalar():
+    rng = np.random.default_rng(5)
+    for _ in range(200):
+        own = np.sort(rng.integers(0, 400, 3)) + np.array([0, 220, 440])
+        corners = own + rng.integers(150, 220, 3)
+        maps = corners + rng.integers(-60, 200, 3)
+        side, corner = burst_search.port_waits(own[None], corners[None],
+                                               maps[None])
+        expect = rm.port_waits(list(own), list(corners), list(maps))
+        assert list(side[0]) == expect[0]
+        assert list(corner[0]) == expect[1]
+
+
+def test_margins_share_a_fixed_sum():
+    corners = 1187
+    total = sum(burst_search.margins(corners, 600, 720))
+    assert total == sum(burst_search.margins(corners, 612, 738))
+    relay_deadline, map_deadline = burst_search.split(corners)
+    best = min(burst_search.margins(corners, relay_deadline, map_deadline))
+    for shift_relay in (-1, 0, 1):
+        for shift_map in (-1, 0, 1):
+            other = burst_search.margins(corners, relay_deadline + shift_relay,
+                                         map_deadline + shift_map)
+            assert min(other) <= best
 
 
 def test_patterns_are_legal():
@@ -44,5 +149,49 @@ def test_patterns_are_legal():
 def test_exchange_times_ranges():
     times = rm.exchange_times([0, 3, 25])
     for event in times:
-        assert event["relay_ns"][0] <= event["relay_ns"][1]
-        assert event["map_ns"][0] <= event["map_ns"][1]
+        for key in ("relay_ns", "corner_ns", "map_ns"):
+            assert event[key][0] <= event[key][1]
+        assert event["relay_ns"][1] < event["corner_ns"][1]
+
+
+def test_committed_search_is_current():
+    """The committed result names the counts and deadlines it was run
+    with. A full search takes minutes, so only those lines are compared."""
+    with open(os.path.join(ROOT, "model", "burst_search.txt")) as handle:
+        lines = handle.read().splitlines()
+    assert lines[0] == burst_search.HEADER
+    header = burst_search.report(_empty(), RELAY, MAP)
+    assert lines[2:5] == header[2:5]
+
+
+def _empty():
+    readings = {}
+    for reading in ("shared", "bound"):
+        tally = dict(patterns=0, late=0, at_deadline=0, over_budget=0,
+                     waited=0)
+        for key, _ in burst_search.FIGURES:
+            tally[key] = burst_search.Worst()
+            tally[key].value, tally[key].pattern = 0, (0,)
+        readings[reading] = tally
+    return readings
+
+
+def test_offset_limit_keeps_a_neighbor_within_tolerance(monkeypatch):
+    table = dict(bt.EXCHANGE_BITS, tx_tag=(20, 40), rx_tag=(25, 28))
+    monkeypatch.setattr(bt, "EXCHANGE_BITS", table)
+    second = 36
+    (low, high), limit = burst_search.offset_figures(second)
+    assert (low, high) == ((20 + rm.CABLE_BITS + 25) / 2,
+                           (20 + rm.CABLE_BITS + 28) / 2)
+    # the latest whole-cycle offset of a neighbor at the tolerance, at the
+    # slowest receive phase and word grid 0, is not late; a cycle more is
+    latest = (20 + rm.CABLE_BITS + 28 + second + rm.SAMPLE_BITS) // 2
+    assert latest <= limit < latest + 1
+    table.pop("rx_tag")
+    assert burst_search.offset_figures(second) is None
+
+
+def test_block_flag_probability():
+    assert abs(burst_search.flag_probability(0) - 0.9 ** 64) < 1e-15
+    assert burst_search.flag_probability(1) < 1e-6
+    assert burst_search.flag_probability(9) == 0.0
