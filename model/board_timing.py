@@ -64,7 +64,7 @@ CORE_DOWN_MAX_NS = CORE_RESET_MAX_NS + TABLE_CLEAR_NS
 # of its first word, and a decision counts from the edge at which the map
 # and transmitters see it. The receive and transmit counts are those of
 # release 1.1 until the release 1.2 RTL is measured. tx_own is then the side
-# count two release slots (8 bits) later, since the own rows go after the
+# count two release slots (4 bits) later, since the own rows go after the
 # east and west bodies, and both deadline steps take the 1.1 deadline count.
 BIT_NS = SLOW_WORD_NS / 20
 EXCHANGE_BITS = {
@@ -74,7 +74,7 @@ EXCHANGE_BITS = {
     "rx_south":     (39, 48),
     "rx_west":      (39, 48),
     "tx_side":      (26, 46),      # own flags decision to east or west body
-    "tx_own":       (34, 54),      # own flags decision to the own rows
+    "tx_own":       (30, 50),      # own flags decision to the own rows
     "tx_relay":     (28, 48),      # later corner decision to the corner step
     "map_last":     (8, 8),        # last decision to the map
     "relay_action": (30, 64),      # relay deadline to a corner step
@@ -90,17 +90,18 @@ ROWS_BITS = 3 * 20                 # own rows, first word to the corner words
 ACCEPT_SAMPLE_NS = 4 * CORE_NS     # strobe at the pin to the sampled accept
 CABLE_NS = 50.0                    # neighbor cable (assumed)
 
-# One store read serves one release every two core cycles, east and west
-# bodies first, then the corner steps, then the own rows, and a map takes the
-# port for one cycle. A request waits one slot for a release of another event
-# requested up to four slots before it, or for a map of another event made
-# within six slots after it. A corner step also waits two slots for east and
-# west bodies of another event requested up to two slots after it.
-PORT_SLOT_BITS = 4
+# The store port serves one release a core cycle, east and west bodies
+# first, then the corner steps, then the own rows, and a map takes the port
+# for one cycle. A request can be held two slots by a release of another
+# event already picked and a map, when another event's request came up to
+# four slots before it or its map is made within twelve slots after it. A
+# corner step also lets the east and west bodies of another event requested
+# up to two slots after it go first.
+PORT_SLOT_BITS = 2
 PORT_BEFORE_BITS = 4 * PORT_SLOT_BITS
 PORT_AFTER_BITS = 2 * PORT_SLOT_BITS
-PORT_MAP_BITS = 6 * PORT_SLOT_BITS
-PORT_HOLD_BITS = PORT_SLOT_BITS
+PORT_MAP_BITS = 12 * PORT_SLOT_BITS
+PORT_HOLD_BITS = 2 * PORT_SLOT_BITS
 PORT_AHEAD_BITS = 2 * PORT_SLOT_BITS
 
 

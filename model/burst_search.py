@@ -407,7 +407,7 @@ def report(readings, relay_deadline, map_deadline):
              + ", ".join("%s %d" % (name, high) for name, (_, high)
                          in bt.EXCHANGE_BITS.items()),
              "Accept sampled up to %d bits after the strobe, cable %d bits, "
-             "store port wait %d bits a slot"
+             "store port %d bits a release"
              % (rm.SAMPLE_BITS, rm.CABLE_BITS, bt.PORT_SLOT_BITS),
              ""]
     for reading in ("shared", "bound"):
