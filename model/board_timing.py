@@ -59,32 +59,33 @@ CORE_DOWN_MAX_NS = CORE_RESET_MAX_NS + TABLE_CLEAR_NS
 # ============================================================================
 # Lowest and highest count in 240 Mb/s bit periods (half a core cycle) over
 # twenty input phases, as measured at the pins of flag_exchange by
-# tests/unit/exchange/tb_exchange_timing.sv. A message ends with the last
-# bit of its end word at the pin, a body or step starts with the first bit
-# of its first word, and a decision counts from the edge at which the map
-# and transmitters see it. The receive and transmit counts are those of
-# release 1.1 until the release 1.2 RTL is measured. tx_own is then the side
-# count two release slots (4 bits) later, since the own rows go after the
-# east and west bodies, and both deadline steps take the 1.1 deadline count.
+# tests/unit/exchange/tb_exchange_timing.sv (run.sh timing). A message ends
+# with the last bit of its end word at the pin, a body or step starts with
+# the first bit of its first word, and a decision counts from the edge at
+# which the map and transmitters see it. The tag counts run from the
+# sender's sampled accept to the first bit of the tag at its pin, and from
+# there to the cycle in which the receiver takes the tag.
 BIT_NS = SLOW_WORD_NS / 20
 EXCHANGE_BITS = {
-    "rx_flags":     (39, 48),      # flags message end to its decision
-    "rx_north":     (39, 48),      # neighbor message end to its decision
-    "rx_east":      (39, 48),
-    "rx_south":     (39, 48),
-    "rx_west":      (39, 48),
+    "rx_flags":     (31, 32),      # flags message end to its decision
+    "rx_north":     (31, 32),      # neighbor message end to its decision
+    "rx_east":      (31, 32),
+    "rx_south":     (31, 32),
+    "rx_west":      (31, 32),
     "tx_side":      (26, 46),      # own flags decision to east or west body
     "tx_own":       (30, 50),      # own flags decision to the own rows
-    "tx_relay":     (28, 48),      # later corner decision to the corner step
+    "tx_relay":     (26, 46),      # later corner decision to the corner step
     "map_last":     (8, 8),        # last decision to the map
-    "relay_action": (30, 64),      # relay deadline to a corner step
-    "relay_both":   (30, 64),      # relay deadline to both steps at once
-    "relay_side":   (30, 64),      # relay deadline to east or west body
+    "relay_action": (30, 52),      # relay deadline to a corner step
+    "relay_both":   (34, 56),      # relay deadline to both steps at once
+    "relay_side":   (30, 50),      # relay deadline to east or west body
     "map_action":   (10, 16),      # map deadline to the map
     "tx_gap":       (20, 20),      # end of a message to the next start
     "tx_queue":     (60, 60),      # end of a message to a waiting body
     "side_tail":    (80, 80),      # east or west body to the message end
     "relay_tail":   (80, 80),      # corner step to the message end
+    "tx_tag":       (40, 58),      # sampled accept to the tag
+    "rx_tag":       (47, 48),      # tag to the cycle the offset counts to
 }
 ROWS_BITS = 3 * 20                 # own rows, first word to the corner words
 ACCEPT_SAMPLE_NS = 4 * CORE_NS     # strobe at the pin to the sampled accept
@@ -95,8 +96,10 @@ CABLE_NS = 50.0                    # neighbor cable (assumed)
 # for one cycle. A request can be held two slots by a release of another
 # event already picked and a map, when another event's request came up to
 # four slots before it or its map is made within twelve slots after it. A
-# corner step also lets the east and west bodies of another event requested
-# up to two slots after it go first.
+# corner step or an own-row step also lets the releases of another event
+# that go first in the order, requested up to two slots after it, pass.
+# The measured counts hold each event's own order, and the deadline counts
+# take every lane due at once, except relay_action, whose own rows had gone.
 PORT_SLOT_BITS = 2
 PORT_BEFORE_BITS = 4 * PORT_SLOT_BITS
 PORT_AFTER_BITS = 2 * PORT_SLOT_BITS

@@ -127,14 +127,16 @@ def _events_shape(accepts, like):
 
 def relay(accepts, own, corners, relay_deadline, waits):
     """Start of the own rows and of the corner words, late flag and decision
-    at the far board, per event."""
+    at the far board, per event, as rate_model.relay_chain."""
+    rows_wait, corner_wait = waits
     events = own.shape[-1]
     due = _events_shape(accepts, own) + rm.CYCLE_BITS * relay_deadline
-    late = due + rm.SAMPLE_BITS + bt.PORT_HOLD_BITS
-    rows = np.where(own < due, own + figure("tx_own"),
-                    late + figure("relay_both"))
-    starts = np.where(corners < due, corners + figure("tx_relay") + waits,
-                      np.where(own < due, late + figure("relay_action"), 0))
+    rows = np.where(own < due, own + figure("tx_own") + rows_wait,
+                    due + rm.deadline_bits("relay_both"))
+    starts = np.where(corners < due,
+                      corners + figure("tx_relay") + corner_wait,
+                      np.where(own < due,
+                               due + rm.deadline_bits("relay_action"), 0))
     for k in range(events):
         if k:
             rows[..., k] = np.maximum(rows[..., k], starts[..., k - 1]
@@ -156,12 +158,11 @@ def maps(accepts, inputs, map_deadline):
     return made, at_deadline
 
 
-def timeline(accepts, own, corners, relay_deadline, map_deadline,
-             corner_waits):
+def timeline(accepts, own, corners, relay_deadline, map_deadline, waits):
     """Relay and map of every event for one board whose relaying neighbors
     see the same own and corner decisions as it does."""
     rows, starts, late, arrivals = relay(accepts, own, corners,
-                                         relay_deadline, corner_waits)
+                                         relay_deadline, waits)
     inputs = np.maximum(np.maximum(own, corners), arrivals)
     made, at_deadline = maps(accepts, inputs, map_deadline)
     return dict(own=own, corners=corners, rows=rows, start=starts, late=late,
@@ -179,16 +180,24 @@ def window(times, others, before, after):
 
 
 def port_waits(own, corners, made):
-    """Store port waits of the side bodies and corner steps, as
+    """Store port waits of the side bodies, own rows and corner steps, as
     rate_model.port_waits."""
-    side = window(own, corners, bt.PORT_BEFORE_BITS, 0) \
-        | window(own, made, 0, bt.PORT_MAP_BITS)
-    ahead = window(corners, own, bt.PORT_BEFORE_BITS, bt.PORT_AFTER_BITS)
-    held = window(corners, made, 0, bt.PORT_MAP_BITS)
-    side_wait = np.where(side, bt.PORT_HOLD_BITS, 0)
-    corner_wait = np.where(ahead, bt.PORT_HOLD_BITS + bt.PORT_AHEAD_BITS,
-                           np.where(held, bt.PORT_HOLD_BITS, 0))
-    return side_wait, corner_wait
+    hold = bt.PORT_HOLD_BITS
+    ahead = bt.PORT_HOLD_BITS + bt.PORT_AHEAD_BITS
+    first = (bt.PORT_BEFORE_BITS, bt.PORT_AFTER_BITS)
+    own_mapped = window(own, made, 0, bt.PORT_MAP_BITS)
+    side = window(own, corners, bt.PORT_BEFORE_BITS, 0) | own_mapped
+    side_wait = np.where(side, hold, 0)
+    rows_wait = np.where(window(own, corners, *first), ahead,
+                         np.where(own_mapped, hold, 0))
+    corner_wait = np.where(window(corners, own, *first), ahead,
+                           np.where(window(corners, made, 0,
+                                           bt.PORT_MAP_BITS), hold, 0))
+    return side_wait, rows_wait, corner_wait
+
+
+def no_waits(like):
+    return np.zeros_like(like), np.zeros_like(like)
 
 
 def shared_reading(accepts, relay_deadline, map_deadline, chains=None):
@@ -196,14 +205,16 @@ def shared_reading(accepts, relay_deadline, map_deadline, chains=None):
     without them, as in rate_model.exchange_timeline."""
     own, corners = chains or board_chains(accepts)
     result = timeline(accepts, own, corners, relay_deadline, map_deadline,
-                      np.zeros_like(own))
-    side_wait, corner_wait = port_waits(own, corners, result["map"])
+                      no_waits(own))
+    side_wait, rows_wait, corner_wait = port_waits(own, corners,
+                                                   result["map"])
+    waited = (side_wait > 0) | (rows_wait > 0) | (corner_wait > 0)
     if side_wait.any():
         corners = side_chain(own, side_wait)
-    if side_wait.any() or corner_wait.any():
+    if waited.any():
         result = timeline(accepts, own, corners, relay_deadline, map_deadline,
-                          corner_wait)
-    result["waited"] = (side_wait > 0) | (corner_wait > 0)
+                          (rows_wait, corner_wait))
+    result["waited"] = waited
     return result
 
 
@@ -213,9 +224,9 @@ def bound_reading(accepts, relay_deadline, map_deadline, chains=None):
     own, _ = chains or board_chains(accepts)
     corners = side_chain(own, np.full_like(own, bt.PORT_HOLD_BITS))
     own, corners = own.max(axis=1), corners.max(axis=1)
-    corner_wait = np.full_like(own, bt.PORT_HOLD_BITS + bt.PORT_AHEAD_BITS)
+    wait = np.full_like(own, bt.PORT_HOLD_BITS + bt.PORT_AHEAD_BITS)
     result = timeline(accepts, own, corners, relay_deadline, map_deadline,
-                      corner_wait)
+                      (wait, wait))
     result["waited"] = np.ones(own.shape, dtype=bool)
     return result
 
@@ -319,8 +330,8 @@ def search(relay_deadline, map_deadline, jobs=4):
 def relay_reach_bits():
     """A corner step released at the relay deadline of a board that sampled
     its accept late, to its decision at the far board."""
-    return (rm.SAMPLE_BITS + figure("relay_action") + bt.PORT_HOLD_BITS
-            + figure("relay_tail") + rm.CABLE_BITS + figure("rx_north"))
+    return (rm.deadline_bits("relay_action") + figure("relay_tail")
+            + rm.CABLE_BITS + figure("rx_north"))
 
 
 def map_reach_bits():

@@ -108,52 +108,69 @@ def side_chain(flag_ends, highest=True, waits=None):
 
 
 def port_waits(own, corners, maps):
-    """Store port waits, in bits, of each event's east and west bodies and
-    of its corner step at one board, from the other events' own flags
+    """Store port waits, in bits, of each event's east and west bodies, own
+    rows and corner step at one board, from the other events' own flags
     decisions, corner decisions and maps."""
-    side, corner = [], []
+    side, rows, corner = [], [], []
+    hold, ahead = bt.PORT_HOLD_BITS, bt.PORT_HOLD_BITS + bt.PORT_AHEAD_BITS
     for k in range(len(own)):
         others = [j for j in range(len(own)) if j != k]
 
         def near(t, times, before, after):
             return any(t - before <= times[j] <= t + after for j in others)
 
-        side.append(bt.PORT_HOLD_BITS
-                    if near(own[k], corners, bt.PORT_BEFORE_BITS, 0)
-                    or near(own[k], maps, 0, bt.PORT_MAP_BITS) else 0)
-        if near(corners[k], own, bt.PORT_BEFORE_BITS, bt.PORT_AFTER_BITS):
-            corner.append(bt.PORT_HOLD_BITS + bt.PORT_AHEAD_BITS)
-        elif near(corners[k], maps, 0, bt.PORT_MAP_BITS):
-            corner.append(bt.PORT_HOLD_BITS)
-        else:
-            corner.append(0)
-    return side, corner
+        def mapped(t):
+            return near(t, maps, 0, bt.PORT_MAP_BITS)
+
+        first = (bt.PORT_BEFORE_BITS, bt.PORT_AFTER_BITS)
+        side.append(hold if near(own[k], corners, bt.PORT_BEFORE_BITS, 0)
+                    or mapped(own[k]) else 0)
+        rows.append(ahead if near(own[k], corners, *first)
+                    else hold if mapped(own[k]) else 0)
+        corner.append(ahead if near(corners[k], own, *first)
+                      else hold if mapped(corners[k]) else 0)
+    return side, rows, corner
+
+
+def deadline_bits(name, highest=True):
+    """Relay deadline to a step at the pin, with the late sampling of the
+    accept and the store port waits that the measured count leaves out: a
+    hold, and for a corner step alone the bodies of another event that may
+    go first."""
+    bits = figure_bits(name, highest)
+    if highest:
+        bits += SAMPLE_BITS + bt.PORT_HOLD_BITS
+        if name == "relay_action":
+            bits += bt.PORT_AHEAD_BITS
+    return bits
 
 
 def relay_chain(accept_bits, own, corners, relay_deadline, highest=True,
                 waits=None):
     """North or south message of the relaying board in two steps: the own
     rows at the own flags decision, the corner words once both corners are
-    decided, each at the relay deadline at the latest. A step at the
-    deadline may be held one slot at the store port. Returns the start of
-    the rows and of the corner words, whether a step went at the deadline,
-    and the decision at the board that receives the message."""
-    waits = waits or [0] * len(own)
+    decided, each at the relay deadline at the latest, and both in one
+    release if neither went before it. waits are the store port waits of
+    the rows and of the corner step. Returns the start of the rows and of
+    the corner words, whether a step went at the deadline, and the decision
+    at the board that receives the message."""
+    count = len(own)
+    rows_wait, corner_wait = waits or ([0] * count, [0] * count)
     rows_starts, starts, late, arrivals = [], [], [], []
-    extra = SAMPLE_BITS + bt.PORT_HOLD_BITS if highest else 0
     for k, accept in enumerate(accept_bits):
         due = accept + CYCLE_BITS * relay_deadline
         if own[k] < due:
-            rows = own[k] + figure_bits("tx_own", highest)
+            rows = own[k] + figure_bits("tx_own", highest) + rows_wait[k]
         else:
-            rows = due + figure_bits("relay_both", highest) + extra
+            rows = due + deadline_bits("relay_both", highest)
         if k:
             rows = max(rows, starts[-1] + figure_bits("relay_tail")
                        + figure_bits("tx_queue", highest))
         if corners[k] < due:
-            start = corners[k] + figure_bits("tx_relay", highest) + waits[k]
+            start = (corners[k] + figure_bits("tx_relay", highest)
+                     + corner_wait[k])
         elif own[k] < due:
-            start = due + figure_bits("relay_action", highest) + extra
+            start = due + deadline_bits("relay_action", highest)
         else:
             start = rows
         start = max(start, rows + bt.ROWS_BITS)
@@ -163,6 +180,10 @@ def relay_chain(accept_bits, own, corners, relay_deadline, highest=True,
         arrivals.append(start + figure_bits("relay_tail") + CABLE_BITS
                         + figure_bits("rx_north", highest))
     return rows_starts, starts, late, arrivals
+
+
+def deadline_ns(name):
+    return deadline_bits(name) * bt.BIT_NS
 
 
 def map_times(accept_bits, inputs, map_deadline, highest=True):
@@ -198,22 +219,22 @@ def exchange_timeline(accept_bx, offsets,
     accepts = [BX_BITS * bx for bx in accept_bx]
     ends = {board: flags_ends(accepts, offset, backlog)
             for board, offset in offsets.items()}
-    side_wait = corner_wait = None
+    side_wait = waits = None
     for _ in range(2):
         chains = {board: side_chain(ends[board], highest, side_wait)
                   for board in ends}
         result = _relay_and_map(accepts, chains, relay_deadline, map_deadline,
-                                highest, corner_wait)
+                                highest, waits)
         if side_wait is not None or not highest:
             break
-        side_wait, corner_wait = port_waits(result["own"], result["corners"],
-                                            result["map"])
-    result["side_wait"], result["corner_wait"] = side_wait, corner_wait
+        side_wait, *waits = port_waits(result["own"], result["corners"],
+                                       result["map"])
+    result["port_waits"] = (side_wait, *waits) if waits else None
     return result
 
 
 def _relay_and_map(accepts, chains, relay_deadline, map_deadline, highest,
-                   corner_wait):
+                   waits):
     events = range(len(accepts))
     own = chains["own"][0]
     corners = [max(chains["east"][2][k], chains["west"][2][k])
@@ -227,15 +248,14 @@ def _relay_and_map(accepts, chains, relay_deadline, map_deadline, highest,
         relay_corners = [max(chains[west][2][k], chains[east][2][k])
                          for k in events]
         rows, starts, late, arrivals = relay_chain(
-            accepts, relay_own, relay_corners, relay_deadline, highest,
-            corner_wait)
+            accepts, relay_own, relay_corners, relay_deadline, highest, waits)
         result[relay] = dict(own=relay_own, corners=relay_corners, rows=rows,
                              start=starts, late=late, arrivals=arrivals)
         inputs = [max(i, a) for i, a in zip(inputs, arrivals)]
     # this board's own north and south messages relay its east and west
     # neighbors' corners
     rows, starts, late, _ = relay_chain(accepts, own, corners, relay_deadline,
-                                        highest, corner_wait)
+                                        highest, waits)
     result["relay"] = dict(ready=[max(o, c) for o, c in zip(own, corners)],
                            rows=rows, start=starts, late=late)
     result["inputs"] = inputs
@@ -505,15 +525,13 @@ class Simulation:
         side = self.ew_lane.send(info["flags"] + bt.exchange_ns("tx_side"))
         side += received
         relay_deadline = info["time"] + self.cfg.relay_deadline * bt.CORE_NS
-        late = (relay_deadline + bt.ACCEPT_SAMPLE_NS
-                + bt.PORT_HOLD_BITS * bt.BIT_NS)
         corners_missing = side >= relay_deadline
         if info["flags"] >= relay_deadline:
-            rows_ready = late + bt.exchange_ns("relay_both")
+            rows_ready = relay_deadline + deadline_ns("relay_both")
             corners_ready = rows_ready
         else:
             rows_ready = info["flags"] + bt.exchange_ns("tx_own")
-            corners_ready = (late + bt.exchange_ns("relay_action")
+            corners_ready = (relay_deadline + deadline_ns("relay_action")
                              if corners_missing
                              else side + bt.exchange_ns("tx_relay"))
         relay = self.ns_lane.send(rows_ready, corners_ready) + received

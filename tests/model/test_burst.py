@@ -85,6 +85,10 @@ def test_relay_at_the_deadline_reaches_the_far_board():
     _, starts, late, arrivals = rm.relay_chain([0], [500], [due + 50], RELAY)
     assert late[0]
     assert arrivals[0] - due == burst_search.relay_reach_bits()
+    assert burst_search.relay_reach_bits() == (
+        rm.SAMPLE_BITS + rm.figure_bits("relay_action") + bt.PORT_HOLD_BITS
+        + bt.PORT_AHEAD_BITS + rm.figure_bits("relay_tail") + rm.CABLE_BITS
+        + rm.figure_bits("rx_north"))
     # both steps at the deadline go in one release, rows first
     rows, starts, _, _ = rm.relay_chain([0], [due], [due], RELAY)
     assert rows[0] - due == (rm.SAMPLE_BITS + bt.PORT_HOLD_BITS
@@ -93,33 +97,29 @@ def test_relay_at_the_deadline_reaches_the_far_board():
 
 
 def test_store_port_waits():
+    hold = bt.PORT_HOLD_BITS
+    ahead = bt.PORT_HOLD_BITS + bt.PORT_AHEAD_BITS
     own = [1000, 1300]
-    far = [1200, 1600]
     maps = [2000, 2400]
-    assert rm.port_waits(own, far, maps) == ([0, 0], [0, 0])
-    # east and west of the second event a slot after the first's corners
-    corners = [1296, 1600]
-    side, corner = rm.port_waits(own, corners, maps)
-    assert corner[0] == bt.PORT_HOLD_BITS + bt.PORT_AHEAD_BITS
-    assert side[1] == bt.PORT_HOLD_BITS
-    # a map made just after a corner request
-    side, corner = rm.port_waits(own, far, [1210, 2400])
-    assert corner == [0, 0] and side == [0, 0]
-    side, corner = rm.port_waits(own, [1200, 1590], [1600, 1800])
-    assert corner == [0, bt.PORT_HOLD_BITS]
+    assert rm.port_waits(own, [1200, 1600], maps) == ([0, 0], [0, 0], [0, 0])
+    # the second event's own decision a slot after the first's corners
+    side, rows, corner = rm.port_waits(own, [1298, 1600], maps)
+    assert corner == [ahead, 0] and side == [0, hold] and rows == [0, ahead]
+    # a map made before a request never holds it, one made after may
+    assert rm.port_waits(own, [1200, 1600], [1190, 2400]) == (
+        [0, 0], [0, 0], [0, 0])
+    assert rm.port_waits(own, [1200, 1590], [1600, 1800])[2] == [0, hold]
 
 
 def test_vector_port_waits_match_scalar():
     rng = np.random.default_rng(5)
-    for _ in range(200):
+    for _ in range(300):
         own = np.sort(rng.integers(0, 400, 3)) + np.array([0, 220, 440])
-        corners = own + rng.integers(150, 220, 3)
+        corners = own + rng.integers(150, 240, 3)
         maps = corners + rng.integers(-60, 200, 3)
-        side, corner = burst_search.port_waits(own[None], corners[None],
-                                               maps[None])
+        found = burst_search.port_waits(own[None], corners[None], maps[None])
         expect = rm.port_waits(list(own), list(corners), list(maps))
-        assert list(side[0]) == expect[0]
-        assert list(corner[0]) == expect[1]
+        assert [list(w[0]) for w in found] == list(expect)
 
 
 def test_margins_share_a_fixed_sum():
