@@ -59,29 +59,53 @@ CORE_DOWN_MAX_NS = CORE_RESET_MAX_NS + TABLE_CLEAR_NS
 # ============================================================================
 # Lowest and highest count in 240 Mb/s bit periods (half a core cycle) over
 # twenty input phases, as measured at the pins of flag_exchange by
-# tests/unit/exchange/tb_exchange_timing.sv, which fails on any difference.
-# A message ends with the last bit of its end word at the pin, its body
-# starts with the first bit of the word after the tag, and a decision counts
-# from the edge at which the map and transmitters see it.
+# tests/unit/exchange/tb_exchange_timing.sv (run.sh timing). A message ends
+# with the last bit of its end word at the pin, a body or step starts with
+# the first bit of its first word, and a decision counts from the edge at
+# which the map and transmitters see it. The tag counts run from the
+# sender's sampled accept to the first bit of the tag at its pin, and from
+# there to the cycle in which the receiver takes the tag.
 BIT_NS = SLOW_WORD_NS / 20
 EXCHANGE_BITS = {
-    "rx_flags":     (39, 48),      # flags message end to its decision
-    "rx_north":     (39, 48),      # neighbor message end to its decision
-    "rx_east":      (39, 48),
-    "rx_south":     (39, 48),
-    "rx_west":      (39, 48),
+    "rx_flags":     (31, 32),      # flags message end to its decision
+    "rx_north":     (31, 32),      # neighbor message end to its decision
+    "rx_east":      (31, 32),
+    "rx_south":     (31, 32),
+    "rx_west":      (31, 32),
     "tx_side":      (26, 46),      # own flags decision to east or west body
-    "tx_relay":     (28, 48),      # last of own, east, west to the body
+    "tx_own":       (30, 50),      # own flags decision to the own rows
+    "tx_relay":     (26, 46),      # later corner decision to the corner step
     "map_last":     (8, 8),        # last decision to the map
-    "relay_action": (30, 64),      # relay deadline to a message body
+    "relay_action": (30, 52),      # relay deadline to a corner step
+    "relay_both":   (34, 56),      # relay deadline to both steps at once
+    "relay_side":   (30, 50),      # relay deadline to east or west body
     "map_action":   (10, 16),      # map deadline to the map
     "tx_gap":       (20, 20),      # end of a message to the next start
     "tx_queue":     (60, 60),      # end of a message to a waiting body
-    "side_tail":    (100, 100),    # east or west body to the message end
-    "relay_tail":   (140, 140),    # north or south body to the message end
+    "side_tail":    (80, 80),      # east or west body to the message end
+    "relay_tail":   (80, 80),      # corner step to the message end
+    "tx_tag":       (40, 58),      # sampled accept to the tag
+    "rx_tag":       (47, 48),      # tag to the cycle the offset counts to
 }
+ROWS_BITS = 3 * 20                 # own rows, first word to the corner words
 ACCEPT_SAMPLE_NS = 4 * CORE_NS     # strobe at the pin to the sampled accept
 CABLE_NS = 50.0                    # neighbor cable (assumed)
+
+# The store port serves one release a core cycle, east and west bodies
+# first, then the corner steps, then the own rows, and a map takes the port
+# for one cycle. A request can be held two slots by a release of another
+# event already picked and a map, when another event's request came up to
+# four slots before it or its map is made within twelve slots after it. A
+# corner step or an own-row step also lets the releases of another event
+# that go first in the order, requested up to two slots after it, pass.
+# The measured counts hold each event's own order, and the deadline counts
+# take every lane due at once, except relay_action, whose own rows had gone.
+PORT_SLOT_BITS = 2
+PORT_BEFORE_BITS = 4 * PORT_SLOT_BITS
+PORT_AFTER_BITS = 2 * PORT_SLOT_BITS
+PORT_MAP_BITS = 12 * PORT_SLOT_BITS
+PORT_HOLD_BITS = 2 * PORT_SLOT_BITS
+PORT_AHEAD_BITS = 2 * PORT_SLOT_BITS
 
 
 def exchange_ns(name, highest=True):
@@ -917,6 +941,7 @@ class BoardRun:
         self.messages += flag_lane
 
         # neighbor boards, each with the same trigger and flag timing
+        side_tokens = srp.message_tokens([0] * (1 + srp.EW_WORDS))
         ew_ready = {}
         ew_nominal = []
         for ev in events:
@@ -924,12 +949,13 @@ class BoardRun:
                 continue
             ready = flags_end[ev.index] + RX_LATENCY_NS
             ew_ready[ev.index] = ready
-            ew_nominal.append(Message("ew", "ew", ev, ["x"] * 7, True, ready))
+            ew_nominal.append(Message("ew", "ew", ev, side_tokens, True,
+                                      ready))
         schedule_fifo(ew_nominal, SLOW_WORD_NS, flushes)
         ew_arrival = {m.event.index: m.arrival() for m in ew_nominal
                       if m.start is not None}
         if self.spec.rtl_neighbors:
-            ew_ready, ns_ready = self._rtl_neighbors(flags_end)
+            ew_ends, ns_ends = self._rtl_neighbors(flags_end)
             for msg in flag_lane:
                 msg.rx_ns = exchange_ns("rx_flags")
 
@@ -953,10 +979,12 @@ class BoardRun:
                 payload = srp.incoming_payload(link, ev.number, plan.truth,
                                                valid)
                 tokens, good = bad_message_tokens(payload, fault)
-                if link in ("nbr_e", "nbr_w"):
+                if self.spec.rtl_neighbors:
+                    ends = ew_ends if link in ("nbr_e", "nbr_w") else ns_ends
+                    ready = (ends[ev.index]
+                             - tokens_words(tokens) * SLOW_WORD_NS)
+                elif link in ("nbr_e", "nbr_w"):
                     ready = ew_ready[ev.index]
-                elif self.spec.rtl_neighbors:
-                    ready = ns_ready[ev.index]
                 else:
                     ready = max(flags_end[ev.index] + RX_LATENCY_NS,
                                 ew_arrival.get(ev.index, 0.0))
@@ -993,11 +1021,11 @@ class BoardRun:
                                            self.group_stops.get(group, ()))
 
     def _rtl_neighbors(self, flags_end):
-        """Start of every neighbor message at this board's pins, for
-        neighbor boards whose tower-flag lanes end each flags message when
-        this board's does and that receive and send with the exchange
-        cycles of the RTL. A message goes whole from its start here, so it
-        ends where the held message of the RTL would."""
+        """End of every neighbor message at this board's pins, for neighbor
+        boards whose tower-flag lanes end each flags message when this
+        board's does and that receive and send with the exchange cycles of
+        the RTL. A message goes whole so that it ends where the held message
+        of the RTL would."""
         import rate_model as rm
         order = [ev for ev in self.events if ev.index in flags_end]
         ends = [flags_end[ev.index] / BIT_NS for ev in order]
@@ -1006,14 +1034,12 @@ class BoardRun:
         decided, starts, arrivals = rm.side_chain(ends)
         side_end = [s + rm.figure_bits("side_tail") + rm.CABLE_BITS
                     for s in starts]
-        ready = [max(d, a) for d, a in zip(decided, arrivals)]
-        relay_starts, _, _ = rm.relay_chain(accepts, ready, relay_deadline)
+        _, relay_starts, _, _ = rm.relay_chain(accepts, decided, arrivals,
+                                               relay_deadline)
         relay_end = [s + rm.figure_bits("relay_tail") + rm.CABLE_BITS
                      for s in relay_starts]
-        side = {ev.index: e * BIT_NS - 7 * SLOW_WORD_NS
-                for ev, e in zip(order, side_end)}
-        relay = {ev.index: e * BIT_NS - 9 * SLOW_WORD_NS
-                 for ev, e in zip(order, relay_end)}
+        side = {ev.index: e * BIT_NS for ev, e in zip(order, side_end)}
+        relay = {ev.index: e * BIT_NS for ev, e in zip(order, relay_end)}
         return side, relay
 
     # ------------------------------------------------------------------
