@@ -396,9 +396,9 @@ table_bad_address          Reads and writes of 0x1010  Bad address with data 0,
 burst_0_3_25               The worst legal burst,      Every map within 6.4 us
                            accepts at 0, 3 and 25 BX   of its accept at the pin,
                            after an accept whose       no north or south body
-                           primitives fill the flag    released by the relay
-                           lane, neighbor messages at  deadline, no forced tower
-                           the RTL's exchange counts
+                           primitives fill the flag    step released by the
+                           lane, neighbor messages at  relay deadline, no forced
+                           the RTL's exchange counts   tower
 =========================  ==========================  =========================
 
 Every case that filters loads its threshold table through the control port:
@@ -428,9 +428,12 @@ The burst_0_3_25 case keeps its inputs only 0.1 us from the deadlines, not
 0.5 us, because its neighbor messages follow the exchange counts of the RTL
 (ardeer-srp Specification, section 6.2). Its testbench lanes start each
 message on their own word grid, up to one word after the model. The latency
-judge is seen to fail on two copies of the case (make sim-latency-fault, part
-of the self-test), one with the map limit cut to 6.0 us and one with
-RELAY_DEADLINE cut to 576 cycles.
+judge counts two corner steps for each accept, alone or in one release with
+the own rows, and fails any north or south step released by the relay
+deadline. It is seen to fail on two copies of the case (make
+sim-latency-fault, part of the self-test), one with the map limit cut to
+5.0 us and one with RELAY_DEADLINE cut to 544 cycles, whose own
+configuration messages are then not compared.
 
 The model ends the silent state of a lane when the start word arrives on the
 lane, and the design ends it when the bank writer takes that word from the

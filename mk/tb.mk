@@ -82,19 +82,23 @@ sim-judge-selftest: $(TB_SIM)
 	@$(PYTHON) $(TB_ROOT)/tb/run_cases.py --sim $(TB_SIM) --out $(TB_BUILD) --timeout $(TB_TIMEOUT) \
 	  --selftest $(TB_CASES)/$(TB_SELFTEST_CASE)
 
-# Two copies of the worst burst case, one with the map limit cut to 6.0 us
-# and one with RELAY_DEADLINE cut to 576 cycles, each of which the latency
-# judge must fail
+# Two copies of the worst burst case, one with the map limit cut to 5.0 us
+# and one with RELAY_DEADLINE cut to 544 cycles, each of which the latency
+# judge must fail. The second copy's own configuration messages carry the
+# cut value, so their lines are left out of its expected file.
 TB_LATENCY_CASE ?= burst_0_3_25
 sim-latency-fault: $(TB_SIM)
 	@test -d $(TB_CASES)/$(TB_LATENCY_CASE) || { echo "FAIL: no case $(TB_LATENCY_CASE)"; exit 1; }
 	@rm -rf $(TB_BUILD)/latency_fault && mkdir -p $(TB_BUILD)/latency_fault/limit $(TB_BUILD)/latency_fault/relay
-	@sed 's/^map_limit .*/map_limit 6000/' $(TB_CASES)/$(TB_LATENCY_CASE)/expected.txt \
+	@sed 's/^map_limit .*/map_limit 5000/' $(TB_CASES)/$(TB_LATENCY_CASE)/expected.txt \
 	  > $(TB_BUILD)/latency_fault/limit/expected.txt
 	@cp $(TB_CASES)/$(TB_LATENCY_CASE)/stimulus.txt $(TB_BUILD)/latency_fault/limit/
-	@cp $(TB_CASES)/$(TB_LATENCY_CASE)/expected.txt $(TB_BUILD)/latency_fault/relay/
-	@sed 's/^config 1005 .*/config 1005 00000240/' $(TB_CASES)/$(TB_LATENCY_CASE)/stimulus.txt \
+	@grep -v '^config_message ' $(TB_CASES)/$(TB_LATENCY_CASE)/expected.txt \
+	  > $(TB_BUILD)/latency_fault/relay/expected.txt
+	@sed 's/^config 1005 .*/config 1005 00000220/' $(TB_CASES)/$(TB_LATENCY_CASE)/stimulus.txt \
 	  > $(TB_BUILD)/latency_fault/relay/stimulus.txt
+	@! cmp -s $(TB_CASES)/$(TB_LATENCY_CASE)/stimulus.txt $(TB_BUILD)/latency_fault/relay/stimulus.txt || \
+	  { echo "FAIL latency judge self-test: RELAY_DEADLINE not cut"; exit 1; }
 	@$(PYTHON) $(TB_ROOT)/tb/run_cases.py --sim $(TB_SIM) --out $(TB_BUILD)/latency_fault/out \
 	  --timeout $(TB_TIMEOUT) --jobs 2 $(TB_BUILD)/latency_fault/limit $(TB_BUILD)/latency_fault/relay \
 	  > $(TB_BUILD)/latency_fault/verdict.txt 2>&1; \

@@ -400,6 +400,12 @@ def check_case(case, stimulus_lines, expected_lines):
                     or signed(int(f[3], 16), 32) > signed(int(f[4], 16), 32)):
                 fail(case, "reg_within line %s" % " ".join(f[1:]))
             regs.append(int(f[1], 16))
+        elif f[0] == "reg_near":
+            if (len(f) != 6 or len(f[1]) != 4 or len(f[2]) != 2
+                    or not 0 <= int(f[3]) < len(regs)
+                    or int(f[4]) > int(f[5])):
+                fail(case, "reg_near line %s" % " ".join(f[1:]))
+            regs.append(int(f[1], 16))
         elif f[0] == "config_message":
             check_config_message(case, stim, f)
         elif f[0] == "config_quiet":

@@ -391,9 +391,32 @@ class NeighborPlan:
     old_release: set = field(default_factory=set)
     reseats: list = field(default_factory=list)      # (lane, start, end)
     shifts: dict = field(default_factory=dict)       # lane -> ns
+    opens: dict = field(default_factory=dict)        # lane -> ns, see below
 
 
 AGREE = "agree"
+
+# A lane in NeighborPlan.opens sends the start word and the tag of each
+# event message the given time after the accept, as a neighbor whose message
+# opens at its reservation, then idle words until the body is due.
+
+# phases of the 240 Mb/s lanes in the testbench, ps, unless a case sets them
+LANE_PHASE_PS = {"flag": 700, "nbr_n": 1900, "nbr_e": 3100, "nbr_s": 400,
+                 "nbr_w": 2600}
+
+# The framer takes a tag word a fixed count after the first bit of the tag
+# at the pin (rx_tag, 20 bits more than from its last bit), and the event's
+# accept follows its sampling edge by up to ACCEPT_SAMPLE_NS. A measured
+# offset is therefore the whole core cycles from the sampling edge to the
+# end of the tag word on the lane's word grid plus a constant of the board
+# within these bounds, one cycle wider each side for the lane phase. Lanes
+# of one phase share the constant up to one core cycle, the sampling point
+# that each receiver trains to.
+TAG_TAKE_BITS = tuple(bits - 20 for bits in bt.EXCHANGE_BITS["rx_tag"])
+OFFSET_CONSTANT = (TAG_TAKE_BITS[0] // 2
+                   - int(round(bt.ACCEPT_SAMPLE_NS / bt.CORE_NS)) - 1,
+                   -(-TAG_TAKE_BITS[1] // 2) + 1)
+OFFSET_TOLERANCE = 1
 
 
 def damaged_tokens(tokens, damage):
@@ -470,6 +493,16 @@ class AgreementRun(bt.BoardRun):
         for msg in self.messages:
             msg.start += self.plan.shifts.get(msg.lane, 0.0)
             msg.end += self.plan.shifts.get(msg.lane, 0.0)
+            if msg.lane in self.plan.opens and msg.tokens is not None:
+                opened = msg.event.time + self.plan.opens[msg.lane]
+                stall = int((msg.start - opened) // WORD_NS)
+                if stall < 0:
+                    raise bt.CaseError("%s message of event %d opens after "
+                                       "its body" % (msg.lane, msg.event.number))
+                msg.tokens = msg.tokens[:2] + ["gap", str(stall)] \
+                    + msg.tokens[2:]
+                msg.start = opened
+                msg.end = opened + bt.tokens_words(msg.tokens) * WORD_NS
         self._old_release()
         for lane, start, end in self.plan.reseats:
             tokens = ["BADCODE"] * 8
@@ -687,7 +720,7 @@ class AgreementRun(bt.BoardRun):
             lanes, _, _, cfg = self.agreement_at(t)
             return srp.config_status_word([lanes[lane].report(cfg)
                                            for lane in srp.LINKS])
-        if addr in (srp.REG_OFFSET_STATUS, srp.REG_OFFSET_LIMIT) or \
+        if addr == srp.REG_OFFSET_STATUS or \
                 srp.REG_OFFSET_RANGE <= addr < srp.REG_OFFSET_RANGE + 8:
             return self.offset_register(t, addr, check)
         value = self.agreement_at(t)[1][counter] if counter < 45 else 0
@@ -714,9 +747,121 @@ class AgreementRun(bt.BoardRun):
                 limit = data & 0xFFFF
         return limit
 
+    def lane_phase_ps(self, lane):
+        for option in self.spec.options:
+            words = option.split()
+            if words[:2] == ["skew_ps", lane]:
+                return int(words[2])
+        return LANE_PHASE_PS[lane]
+
+    def measured_tags(self):
+        """(take, done, lane, cycles) of every tag the offset monitor
+        measures, in the order decided. take is the end of the tag word at
+        the pin, done the end of its message with the receive latency, as
+        the monitor takes a tag once its message is decided good, and
+        cycles the whole core cycles from the accept's sampling edge to
+        take. Messages are placed on the lane's word grid as the testbench
+        sends them, and a tag is measured when two idle words at least come
+        before its start word."""
+        tags = []
+        grid = 250000.0 / 3
+        for lane in srp.LINKS:
+            phase = self.lane_phase_ps(lane)
+            items = [(_ns(m.start), bt.tokens_words(m.tokens), m)
+                     for m in self.messages if m.lane == lane
+                     and m.start is not None and m.tokens is not None]
+            items += [(_ns(t), bt.tokens_words(tokens), None)
+                      for name, t, tokens in self.extra if name == lane]
+            items.sort(key=lambda item: item[0])
+            free = float("-inf")
+            for start, words, msg in items:
+                first = math.ceil((start * 1000.0 - phase) / grid - 1e-6)
+                if abs(first * grid + phase - start * 1000.0) < 2.0:
+                    raise bt.CaseError("%s message at %d ns on a word "
+                                       "boundary" % (lane, start))
+                first = max(first, free)
+                idle = first - free
+                free = first + words
+                if msg is None or not msg.good or msg.lost:
+                    continue
+                ev = msg.event
+                if msg.arrival() > ev.time + ev.cfg.map_deadline * bt.CORE_NS:
+                    continue
+                if idle < 2:
+                    continue
+                edge = ev.bx * 25000.0 + ev.cfg.bx_phase * 25000.0 / 3
+                cycles = (first + 2) * 10 - int(round(edge * 3 / 25000.0))
+                tags.append(((phase + (first + 2) * grid) / 1000.0,
+                             (phase + free * grid) / 1000.0 + msg.rx_ns,
+                             lane, cycles))
+        tags.sort(key=lambda tag: tag[1])
+        return tags
+
+    def monitors_at(self, t):
+        """Offset monitors and late block count after every tag decided
+        before t. A block is judged late when its least offset passes
+        OFFSET_LIMIT for every value of the board's constant."""
+        clears = sorted([(c, "monitor") for c in self.monitor_clears]
+                        + [(c, "core") for c in self.core_resets]
+                        + [(c, "counters") for c in self.counter_clears])
+        monitors = {lane: srp.OffsetMonitor() for lane in srp.LINKS}
+        late_blocks = 0
+        items = [(done, 1, (take, lane, cycles))
+                 for take, done, lane, cycles in self.measured_tags()]
+        items += [(c, 0, kind) for c, kind in clears]
+        for when, what, data in sorted(items, key=lambda i: (i[0], i[1])):
+            if when >= t:
+                break
+            if what == 0:
+                if data in ("monitor", "core"):
+                    monitors = {lane: srp.OffsetMonitor()
+                                for lane in srp.LINKS}
+                if data in ("counters", "core"):
+                    late_blocks = 0
+                continue
+            take, lane, cycles = data
+            for c, kind in clears:
+                near = (take - 1000.0 < c + bt.REG_LATENCY_NS
+                        and c < when + 1000.0)
+                if near and kind != "counters":
+                    raise bt.CaseError("tag at %.0f ns close to a clear"
+                                       % take)
+            limit = srp.to_signed(self.offset_limit_at(when), 16)
+            monitor = monitors[lane]
+            if monitor.count == srp.OFFSET_BLOCK - 1:
+                least = min(monitor.block_least, cycles)
+                if (least + OFFSET_CONSTANT[0] <= limit
+                        < least + OFFSET_CONSTANT[1]):
+                    raise bt.CaseError("block of %s at %.0f ns late or not "
+                                       "by the board's constant" % (lane, when))
+            # offsets kept as cycles past the constant's low bound
+            if monitor.measure(cycles, limit - OFFSET_CONSTANT[0]):
+                late_blocks += 1
+                if any(abs(when - c) < bt.REG_LATENCY_NS + 1000.0
+                       for c, kind in clears if kind == "counters"):
+                    raise bt.CaseError("late block at %.0f ns close to a "
+                                       "counter clear" % when)
+        return monitors, late_blocks
+
     def offset_register(self, t, addr, check=True):
-        raise bt.CaseError("offset monitor registers are read only by the "
-                           "offset case")
+        """OFFSET_STATUS, the late block count, or ("offset", cycles) for
+        an OFFSET_RANGE register that holds a measured offset."""
+        monitors, late_blocks = self.monitors_at(t)
+        for take, done, _, _ in self.measured_tags():
+            if check and take - 1000.0 < t + bt.REG_LATENCY_NS \
+                    and t < done + 1000.0:
+                raise bt.CaseError("tag measured around the read at %.0f ns"
+                                   % t)
+        if addr == srp.REG_OFFSET_STATUS:
+            return sum(int(monitors[lane].late) << k
+                       for k, lane in enumerate(srp.LINKS))
+        if addr == srp.REG_CORE_COUNTERS + srp.COUNTER_OFFSET_LATE:
+            return late_blocks
+        lane, greatest = divmod(addr - srp.REG_OFFSET_RANGE, 2)
+        monitor = monitors[srp.LINKS[lane]]
+        if monitor.least > monitor.greatest:
+            return monitor.registers()[greatest]
+        return ("offset", monitor.greatest if greatest else monitor.least)
 
     def _poll(self, t, addr):
         counter = addr - srp.REG_CORE_COUNTERS
@@ -2182,6 +2327,97 @@ def case_bad_crc16():
     return case, run
 
 
+# ============================================================================
+# Strobe offset monitor
+# ============================================================================
+OFFSET_OPEN_NS = 100.0             # a neighbor's accept at its pin to its tag
+OFFSET_EARLY_NS = -250.0           # east neighbor's strobe
+OFFSET_LATE_NS = 600.0             # west neighbor's strobe
+OFFSET_PHASE_PS = 1000
+OFFSET_MIDDLE = 30                 # event after which the late bit is read
+OFFSET_PAUSE_BX = 640              # pause of the accepts for reads and clear
+OFFSET_READ_NS = 5000              # accept to the reads that follow it
+
+
+def case_offset_monitor():
+    """Every neighbor opens its message with the tag at its reservation,
+    the east one with its strobe 250 ns early and the west one 600 ns late.
+    The lanes share one phase, so that the offsets of all four follow the
+    model to one core cycle about the first one read, which is held to the
+    bounds of the board's constant. OFFSET_LIMIT lies between the blocks
+    of the west lane and the others for every value of that constant, so
+    that the first block of 64 tags sets the west lane's late bit alone,
+    raises warning and counts once. A monitor clear then empties the
+    ranges and the late bit, and two more events fill the ranges again."""
+    case = Scenario("offset_monitor", 62, "Neighbor strobes early and late "
+                    "against the offset monitor", board_id=0x5C)
+    case.spec.end_limit_ns = 900000
+    case.spec.options += ["skew_ps %s %d" % (lane, OFFSET_PHASE_PS)
+                          for lane in srp.LINKS]
+    for lane in srp.LINKS:
+        strobe = {"nbr_e": OFFSET_EARLY_NS,
+                  "nbr_w": OFFSET_LATE_NS}.get(lane, 0.0)
+        case.neighbors.shifts[lane] = strobe
+        case.neighbors.opens[lane] = OFFSET_OPEN_NS + strobe
+    rng = case.rng
+    bx = 400
+    accepts = []
+    while len(accepts) < srp.OFFSET_BLOCK:
+        accepts.append(bx)
+        bx += 360 + rng.randrange(0, 40)
+        if len(accepts) in (OFFSET_MIDDLE + 1, srp.OFFSET_BLOCK):
+            bx += OFFSET_PAUSE_BX
+    accepts += [bx, bx + 400]
+    for bx in accepts:
+        case.accept(bx, p_medium=0.0, p_high=0.0)
+
+    # the limit halfway between the other lanes' highest block least and
+    # the late lane's lowest, as the board's constant may place them
+    tags = AgreementRun(case.spec, case.neighbors).run().measured_tags()
+    first = [[cycles for _, _, name, cycles in tags if name == lane]
+             [:srp.OFFSET_BLOCK] for lane in srp.LINKS]
+    others = max(min(cycles) for cycles in first[:3])
+    case.cfg.offset_limit = (others + OFFSET_CONSTANT[1] + min(first[3])
+                             + OFFSET_CONSTANT[0]) // 2
+
+    # reads and the clear in pauses of the accepts, after the messages of
+    # the last event end
+    ranges = [srp.REG_OFFSET_RANGE + k for k in range(8)]
+    case.reg(accepts[OFFSET_MIDDLE] * bt.BX_NS + OFFSET_READ_NS, "r",
+             srp.REG_OFFSET_STATUS)
+    end = accepts[srp.OFFSET_BLOCK - 1] * bt.BX_NS + OFFSET_READ_NS
+    for addr in [srp.REG_OFFSET_STATUS,
+                 srp.REG_CORE_COUNTERS + srp.COUNTER_OFFSET_LATE] + ranges:
+        case.reg(end, "r", addr)
+    clear = end + 7000
+    case.reg(clear, "w", srp.REG_GROUP_RESET, srp.GROUP_RESET_MONITOR)
+    for addr in [srp.REG_OFFSET_STATUS] + ranges:
+        case.reg(clear + 3500, "r", addr)
+    final = accepts[-1] * bt.BX_NS + OFFSET_READ_NS
+    for addr in [srp.REG_OFFSET_STATUS,
+                 srp.REG_CORE_COUNTERS + srp.COUNTER_OFFSET_LATE] + ranges:
+        case.reg(final, "r", addr)
+    run = run_checked(case)
+
+    tags = run.measured_tags()
+    for lane in srp.LINKS:
+        require(sum(1 for _, _, name, _ in tags if name == lane)
+                == len(accepts), "%s has tags not measured" % lane)
+    blocks = [done for _, done, lane, _ in tags if lane == "nbr_w"]
+    block_end = blocks[srp.OFFSET_BLOCK - 1]
+    require(reply_of(run, srp.REG_OFFSET_STATUS, 1) == 0b1000
+            and reply_of(run, srp.REG_OFFSET_STATUS, 2) == 0
+            and reply_of(run, srp.REG_OFFSET_STATUS, 3) == 0,
+            "late bits %s" % [reply_of(run, srp.REG_OFFSET_STATUS, k)
+                              for k in range(4)])
+    last = max(ev.daq_end for ev in run.events if ev.delivered)
+    case.spec.levels += [("warning", 0, 1000.0, block_end - 1000.0),
+                         ("warning", 1, block_end + 1000.0, clear - 1000.0),
+                         ("warning", 0, clear + 1000.0 + bt.REG_LATENCY_NS,
+                          min(last, final))]
+    return case, run
+
+
 CASES = [
     case_nominal, case_burst_0_34_37, case_truncated_frame, case_stall_gap,
     case_pause_daq, case_code_crc_errors, case_lane_lost_relock,
@@ -2203,7 +2439,7 @@ CASES = [
     case_config_field_absence, case_config_field_version,
     case_config_none_seen, case_neighbor_old_release_side,
     case_neighbor_old_release_north, case_config_reseat_in_run,
-    case_config_during_run, case_bad_crc16,
+    case_config_during_run, case_bad_crc16, case_offset_monitor,
 ]
 
 
@@ -2302,11 +2538,21 @@ def expected_lines(run):
             lines.append("neighbor %s %d %s"
                          % (lane, ev.number,
                             " ".join(_word(w) for w in ev.outgoing[lane])))
-    for addr, status, data in run.reg_replies:
-        if isinstance(data, tuple):
+    reference = None
+    for entry, (addr, status, data) in enumerate(run.reg_replies):
+        if isinstance(data, tuple) and reference is None:
+            # the first measured offset bounds the board's constant
+            reference = entry, data[1]
             lines.append("reg_within %04x %02x %08x %08x"
-                         % (addr, status, data[0] & 0xFFFFFFFF,
-                            data[1] & 0xFFFFFFFF))
+                         % (addr, status,
+                            (data[1] + OFFSET_CONSTANT[0]) & 0xFFFFFFFF,
+                            (data[1] + OFFSET_CONSTANT[1]) & 0xFFFFFFFF))
+        elif isinstance(data, tuple):
+            delta = data[1] - reference[1]
+            lines.append("reg_near %04x %02x %d %d %d"
+                         % (addr, status, reference[0],
+                            delta - OFFSET_TOLERANCE,
+                            delta + OFFSET_TOLERANCE))
         else:
             lines.append("reg %04x %02x %s" % (addr, status, _long(data)))
     for addr, data in run.poll_replies:

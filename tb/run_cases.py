@@ -336,6 +336,17 @@ def parse_expected(path):
                 raise CaseError('line %d: reg_within bounds out of order' % number)
             expected['regs'].append((parse_hex(fields[1], HEX4, 'address', number),
                                      parse_hex(fields[2], HEX2, 'status', number), (low, high), number))
+        elif keyword == 'reg_near':
+            # reg_near <address> <status> <entry> <low> <high>: data, signed, less that of reply entry
+            if len(fields) != 6:
+                raise CaseError('line %d: reg_near needs an address, a status, an entry and two bounds' % number)
+            entry = parse_number(fields[3], 'entry', number, allow_float=False)
+            low = parse_number(fields[4], 'bound', number, allow_float=False)
+            high = parse_number(fields[5], 'bound', number, allow_float=False)
+            if low > high or not 0 <= entry < len(expected['regs']):
+                raise CaseError('line %d: reg_near bounds out of order or entry not before it' % number)
+            expected['regs'].append((parse_hex(fields[1], HEX4, 'address', number),
+                                     parse_hex(fields[2], HEX2, 'status', number), (low, high, entry), number))
         elif keyword == 'poll':
             if len(fields) != 3:
                 raise CaseError('line %d: poll needs an address and data' % number)
@@ -580,7 +591,8 @@ def compare_words(expected, received):
 
 
 def judge_latency(expected, log_text, asked):
-    """Maps within the limit of their accepts, no relay by the deadline."""
+    """Maps within the limit of their accepts, one corner step on each north
+    and south message, no step released by the relay deadline."""
     if not asked:
         return ['map_limit given without option latency_check']
     closing = re.findall(r'NOTE latency check: (\d+) maps, (\d+) relays', log_text)
@@ -591,20 +603,23 @@ def judge_latency(expected, log_text, asked):
     delay = expected.get('strobe_delay_ps')
     delay = 2000 if delay is None else delay
     maps = [int(t) for t in re.findall(r'^(\d+) NOTE latency map slot', log_text, re.M)]
-    relays = re.findall(r'^(\d+) NOTE latency relay lane (\d) late (\d)', log_text, re.M)
+    relays = re.findall(r'^(\d+) NOTE latency relay lane (\d) late (\d) own (\d) corner (\d)', log_text, re.M)
+    corners = [r for r in relays if r[4] == '1']
     failures = []
-    if len(maps) != len(accepts) or len(relays) != 2 * len(accepts):
-        failures.append('latency check saw %d maps and %d relays for %d accepts'
-                        % (len(maps), len(relays), len(accepts)))
+    if len(maps) != len(accepts) or len(corners) != 2 * len(accepts):
+        failures.append('latency check saw %d maps and %d corner steps for %d accepts'
+                        % (len(maps), len(corners), len(accepts)))
     for k, (bx, made) in enumerate(zip(accepts, maps)):
         after = (made - int(t0[0]) - bx * BX_NS * PS_PER_NS - delay) / 1e6
         if after * 1000.0 > expected['map_limit_ns']:
             failures.append('map of accept %d (BX %d) made %.3f us after it, limit %.3f us'
                             % (k, bx, after, expected['map_limit_ns'] / 1000.0))
-    for made, lane, late in relays:
+    for made, lane, late, own, corner in relays:
         if late != '0':
-            failures.append('%s message released by the relay deadline at %.3f us after T0'
-                            % ('nbr_n' if lane == '0' else 'nbr_s', (int(made) - int(t0[0])) / 1e6))
+            failures.append('%s message released by the relay deadline at %.3f us after T0 (%s)'
+                            % ('nbr_n' if lane == '0' else 'nbr_s', (int(made) - int(t0[0])) / 1e6,
+                               'own rows and corners' if own == '1' and corner == '1' else
+                               'corners' if corner == '1' else 'own rows'))
     return failures
 
 
@@ -721,7 +736,11 @@ def judge(expected, folder, log_text, return_code, xcheck_us=0):
             continue
         address, state, data, line = expected['regs'][i]
         got = replies[i]
-        if isinstance(data, tuple):
+        if isinstance(data, tuple) and len(data) == 3:
+            base = signed32(replies[data[2]][2]) if data[2] < len(replies) else None
+            fits = base is not None and data[0] <= signed32(got[2]) - base <= data[1]
+            shown = '%d to %d from entry %d' % data
+        elif isinstance(data, tuple):
             fits = data[0] <= signed32(got[2]) <= data[1]
             shown = '%d to %d' % data
         else:

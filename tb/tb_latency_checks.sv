@@ -7,10 +7,11 @@
 // ============================================================================
 // Map and relay notes
 // ============================================================================
-// Every map and every release of a north or south body is noted with its
-// time, a release by the relay deadline marked late. The case judge pairs
-// them with the accepts of the stimulus, in order. The notes are printed
-// only in cases that ask for them (tb_top.latency_check).
+// Every map and every release of a north or south step is noted with its
+// time, the steps it carries, and a release by the relay deadline marked
+// late. The case judge pairs them with the accepts of the stimulus, in
+// order. The notes are printed only in cases that ask for them
+// (tb_top.latency_check).
 module tb_latency_check
   import srp_pkg::*;
 (
@@ -20,7 +21,9 @@ module tb_latency_check
   input logic [SLOT_BITS-1:0] map_slot,
   input logic                 stage_valid,
   input logic [1:0]           stage_lane,
-  input logic                 stage_late
+  input logic                 stage_late,
+  input logic                 stage_own,
+  input logic                 stage_corner
 );
 
   int maps   = 0;
@@ -34,7 +37,8 @@ module tb_latency_check
       end
       if (stage_valid && (stage_lane == 2'(LINK_N) || stage_lane == 2'(LINK_S))) begin
         relays++;
-        $display("%0t NOTE latency relay lane %0d late %0d", $time, stage_lane, stage_late);
+        $display("%0t NOTE latency relay lane %0d late %0d own %0d corner %0d", $time, stage_lane,
+                 stage_late, stage_own, stage_corner);
       end
     end
   end
@@ -52,6 +56,8 @@ bind flag_exchange tb_latency_check u_latency_check (
   .map_slot    (map_slot),
   .stage_valid (stage_valid),
   .stage_lane  (stage_lane),
-  .stage_late  (stage_late)
+  .stage_late  (stage_late),
+  .stage_own   (stage_own),
+  .stage_corner(stage_corner)
 );
 `endif

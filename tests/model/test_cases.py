@@ -47,7 +47,7 @@ def test_every_planned_case_exists(generated):
                "config_field_absence", "config_field_version",
                "config_none_seen", "neighbor_old_release_side",
                "neighbor_old_release_north", "config_reseat_in_run",
-               "config_during_run", "bad_crc16"}
+               "config_during_run", "bad_crc16", "offset_monitor"}
     assert set(generated) == planned
 
 
@@ -56,7 +56,9 @@ def test_case_matches_its_stimulus(generated, name):
     stimulus, expected, run = generated[name]
     check_cases.check_case(name, stimulus, expected)
     events = len(run.events)
-    assert 3 <= events <= 16
+    # a block of the offset monitor takes 64 measured tags
+    most = srp.OFFSET_BLOCK + 2 if name == "offset_monitor" else 16
+    assert 3 <= events <= most
     end = int([line for line in stimulus
                if line.startswith("option end_ns")][0].split()[-1])
     assert end <= (run.spec.end_limit_ns or gen_cases.END_LIMIT_NS)

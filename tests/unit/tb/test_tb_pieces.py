@@ -208,6 +208,57 @@ def test_judge_poll_against_the_sweep(tmp_path, sent, words):
     assert any('no core reset release' in f for f in failures), failures
 
 
+@pytest.mark.parametrize('replies, words', [
+    ('0000002a 00000033 ffffffff', None),
+    ('00000027 00000033 ffffffff', 'reply entry 0 is 1048 00 00000027'),
+    ('0000002a 00000035 ffffffff', 'reply entry 1 is 1049 00 00000035'),
+    ('0000002a 00000033 00000001', 'reply entry 2 is 104a 00 00000001'),
+])
+def test_judge_offset_ranges(tmp_path, replies, words):
+    folder = str(tmp_path / 'run')
+    for name in ('received_fragments.txt', 'received_neighbor.txt'):
+        write(os.path.join(folder, name), '')
+    data = replies.split()
+    write(os.path.join(folder, 'received_reg.txt'),
+          ''.join('reg %x 00 %s # 1 ps\n' % (0x1048 + k, d) for k, d in enumerate(data)))
+    write(os.path.join(folder, 'status.txt'), 'reason all\nend_ps 1\n')
+    expected = run_cases.parse_expected(write(str(tmp_path / 'e.txt'),
+                                              'reg_within 1048 00 00000028 0000002f\n'
+                                              'reg_near 1049 00 0 8 10\nreg_near 104a 00 0 -44 -42\n'))
+    failures, _ = run_cases.judge(expected, folder, '', 0)
+    if words is None:
+        assert failures == []
+    else:
+        assert any(words in f for f in failures), failures
+
+
+LATENCY_LOG = """10 NOTE T0 is 1000000 ps
+%s
+9 NOTE latency check: 1 maps, 2 relays
+"""
+
+
+@pytest.mark.parametrize('notes, words', [
+    (['5000000 NOTE latency relay lane 0 late 0 own 1 corner 0',
+      '5100000 NOTE latency relay lane 0 late 0 own 0 corner 1',
+      '5200000 NOTE latency relay lane 2 late 0 own 1 corner 1'], None),
+    (['5000000 NOTE latency relay lane 0 late 0 own 1 corner 0',
+      '5200000 NOTE latency relay lane 2 late 0 own 1 corner 1'], '1 corner steps for 1 accepts'),
+    (['5000000 NOTE latency relay lane 0 late 0 own 1 corner 1',
+      '5200000 NOTE latency relay lane 2 late 1 own 0 corner 1'], 'nbr_s message released by the relay deadline'),
+    (['5000000 NOTE latency relay lane 0 late 0 own 1 corner 1',
+      '5200000 NOTE latency relay lane 2 late 0 own 1 corner 1'], 'map of accept 0'),
+])
+def test_judge_latency_corner_steps(notes, words):
+    maps = '7000000 NOTE latency map slot 0' if words != 'map of accept 0' else '8000000 NOTE latency map slot 0'
+    log = LATENCY_LOG % '\n'.join([maps] + notes)
+    failures = run_cases.judge_latency({'accepts': [0], 'map_limit_ns': 6400.0}, log, True)
+    if words is None:
+        assert failures == []
+    else:
+        assert any(words in f for f in failures), failures
+
+
 def test_judge_forbidden_fragment(tmp_path):
     items = list(GOOD)
     items[0] = items[0] + 'fragment 5 1 e1aa # 20 ps\n'

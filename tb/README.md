@@ -89,11 +89,13 @@ binds to `flag_exchange` and fails a map announced less than 32 core cycles
 after the accept of its slot, in a case with `option map_guard_check 1`, which
 fails unless the closing note counts at least one map. In a case with
 `option latency_check 1`, `tb_latency_checks.sv` notes the time of every map
-and of every north or south body that `flag_exchange` releases, marking a
-release by the relay deadline. A `map_limit <ns>` line of the expected file
-then makes the judge pair the maps with the accepts in order and fail any
-map made later than the limit after its strobe at the pin, any release by the
-relay deadline, and a log without the closing note. `tb_order_checks.sv`
+and of every north or south step that `flag_exchange` releases, with the
+steps it carries (own rows, corners or both) and a mark on a release by the
+relay deadline. A `map_limit <ns>` line of the expected file then makes the
+judge pair the maps with the accepts in order and fail any map made later
+than the limit after its strobe at the pin, a count of corner steps other
+than two for each accept, any release by the relay deadline, and a log
+without the closing note. `tb_order_checks.sv`
 binds to the unit slices and the slot tracker in every case and stops the case
 with an `ERROR order` line if a report command of a slot comes before the
 slot's map at a slice, or a map before its reservation at the tracker. Each of
@@ -187,7 +189,9 @@ The points below are not fixed by the case format and were decided here.
 * `reg` data may be written `????????` to skip the compare. A `reg_within
   <address> <status> <low> <high>` line answers a case access like a `reg`
   line and requires the data, read as a signed 32-bit number, to lie from
-  low to high.
+  low to high. A `reg_near <address> <status> <entry> <low> <high>` line
+  requires the data less that of reply entry `<entry>` (counted from 0 over
+  the `reg` lines), both signed, to lie from low to high.
 * `poll <time> <address> ...` with several addresses sends them in one
   request, sent again while its first command answers Core down. The
   expected `poll` lines follow in the same order, and their data may be
