@@ -395,10 +395,10 @@ table_bad_address          Reads and writes of 0x1010  Bad address with data 0,
                            run and after it            by the next run
 burst_0_3_25               The worst legal burst,      Every map within 6.4 us
                            accepts at 0, 3 and 25 BX   of its accept at the pin,
-                           after an accept whose       no north or south body
-                           primitives fill the flag    step released by the
-                           lane, neighbor messages at  relay deadline, no forced
-                           the RTL's exchange counts   tower
+                           after an accept whose       no north or south step
+                           primitives fill the flag    released by the relay
+                           lane, neighbor messages at  deadline, no forced tower
+                           the RTL's exchange counts
 =========================  ==========================  =========================
 
 Every case that filters loads its threshold table through the control port:
