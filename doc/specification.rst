@@ -594,35 +594,52 @@ The latency from the accept to the map is the sum of the steps below. The
 exchange steps are the pin-to-pin counts of the RTL, lowest and highest over
 twenty input phases, as measured by the exchange unit testbench
 (tb_exchange_timing) and held in the timing model (model/board_timing.py,
-EXCHANGE_BITS). A count
-runs from the end of a message's EOF at a pin to the edge at which the map
-and the transmitters see its decision, or from that edge to the first bit of
-a body at a pin. Counts are given in 240 Mb/s bit periods of 4.17 ns, half a
-core cycle. The figures are those of commit 45c6f20.
+EXCHANGE_BITS). A count runs from the end of a message's EOF at a pin to the
+edge at which the map and the transmitters see its decision, or from that
+edge to the first bit of a body or step at a pin. Counts are given in 240 Mb/s
+bit periods of 4.17 ns, half a core cycle. The figures are those of commit
+74d333b.
 
 =========================================  ========  ====================
 Step                                       Bits      Time
 =========================================  ========  ====================
 Accept to flags message ready (assumed)    240       1.000 us
 Idle word and flags message, 10 words      220       0.917 us
-Flags decided (receive)                    39 to 48  0.163 to 0.200 us
+Flags decided (receive)                    31 to 32  0.129 to 0.133 us
 Decision to east or west body at the pin   26 to 46  0.108 to 0.192 us
-East or west body, CRC and EOF, 5 words    100       0.417 us
+East or west body, CRC and EOF, 4 words    80        0.333 us
 Cable (assumed)                            12        0.050 us
-Side decided at the relaying board         39 to 48  0.163 to 0.200 us
-Decision to north or south body            28 to 48  0.117 to 0.200 us
-North or south body, CRC and EOF, 7 words  140       0.583 us
-Cable and north or south decided           51 to 60  0.213 to 0.250 us
+Side decided at the relaying board         31 to 32  0.129 to 0.133 us
+Decision to the corner step at the pin     26 to 46  0.108 to 0.192 us
+Corner words, CRC and EOF, 4 words         80        0.333 us
+Cable and north or south decided           43 to 44  0.179 to 0.183 us
 Last decision to the map                   8         0.033 us
 =========================================  ========  ====================
 
 The SOF and tag of every neighbor message are already on the line when its
-body is released (section 2.3), so they do not appear in the chain. One event
-alone on an idle lane has its map 4.04 us after the accept at the highest
-counts. The tower-flag lane sends one idle word before every message, starts
-messages on word boundaries and gives a waiting flags message the next
-message boundary. A primitives message decided just before the flags are
-ready delays them by up to 199 bits (0.83 us), which gives 4.87 us.
+body is released (section 2.3), so they do not appear in the chain. The own
+rows of a north or south message leave 30 to 50 bits after the own flags
+decision and take 60 bits, while the corners are decided 170 bits after it
+at the highest counts when the boards' flags end together, so the own rows
+are not on the chain either. One event alone on an idle lane has its map 3.50
+us after the accept at the highest counts (4.04 us in release 1.1). The
+tower-flag lane sends one idle word before every message, starts messages on
+word boundaries and gives a waiting flags message the next message boundary.
+A primitives message decided just before the flags are ready delays them by
+up to 199 bits (0.83 us), which gives 4.33 us.
+
+Every release reads the stores through one port, one release a core cycle,
+in the order east and west bodies, corner steps, own rows, and a map takes
+the port for one cycle (ardeer-srp Design Review, finding E3). The measured
+counts hold an event's own releases in that order, so the own rows come two
+releases after the east and west bodies, and the side step keeps the counts
+of release 1.1. A request can also meet releases of another event, when the
+two events' decisions come within a few core cycles. It then waits at most
+two cycles (4 bits) for a release already picked and a map, and a corner step
+or own-row step waits two cycles more for releases of the other event that go
+first. At one flag lane offset for all boards no legal pattern brings two
+events that close. With mixed offsets they can meet, so the bound below takes
+4 bits on every side step and 8 bits on every corner and own-row step.
 
 When accepts bunch, flags messages of earlier events queue ahead as well.
 The worst legal burst was found by model/burst_search.py, which walks all
@@ -645,114 +662,166 @@ come closer than a message, which the search follows too.
 The worst pattern has accepts at 0, 3 and 25 BX, with a primitives message
 decided 1 bit before the first flags message is ready. Its figures, after
 the third accept, are listed below with the highest counts and one offset
-for all boards, which is also the bound over every mix of offsets.
+for all boards.
 
 ==============================  ========
 Point                           Time
 ==============================  ========
 Third flags message ends        3.954 us
-Own flags decided               4.154 us
-Side body at the neighbor pin   4.346 us
-Side decided at the relay       5.012 us
-Relay body at the relay pin     5.212 us
-Relay decided at this board     6.046 us
-Map made                        6.079 us
+Own flags decided               4.087 us
+Side body at the neighbor pin   4.279 us
+Own rows at the relay pin       4.654 us
+Side decided at the relay       4.796 us
+Corner step at the relay pin    4.987 us
+Relay decided at this board     5.504 us
+Map made                        5.537 us
 ==============================  ========
 
-The latest map is 0.32 us inside the 6.4 us budget, and no event of any
-legal pattern is forced in normal running at the defaults of section 6.3.
-The top-level case burst_0_3_25 plays this pattern with an accept 202 BX
-earlier whose primitives fill the flag lane, and neighbor boards that send
-at the highest counts above. Its maps come 4.03, 4.90, 5.74 and 6.11 us after
-their accepts (commit 45c6f20), and no north or south body goes at the
-relay deadline. The
-third burst map is 0.03 us later than the model's worst, because the
-testbench starts every message on its own lanes' word grid, up to a word
-after the time the case gives, and notes a map at the edge after it is
-made.
+The own rows of the third event wait on the lane for the second event's
+message, which holds it from its tag to its EOF, and still leave 34 bits
+before the corners are decided. The bound over every mix of offsets, with
+every store port wait taken, has the corners decided at 4.812 us and the map
+made at 5.587 us. The latest map is then 0.81 us inside the 6.4 us budget
+(0.32 us in release 1.1), and no event of any legal pattern is forced in
+normal running at the defaults of section 6.3. The top-level case
+burst_0_3_25 plays this pattern with an accept 202 BX earlier whose
+primitives fill the flag lane, and neighbor boards that send at the highest
+counts above. On release 1.1 its maps came 4.03, 4.90, 5.74 and 6.11 us after
+their accepts (commit 45c6f20). It has not been run on release 1.2.
 
 6.3 Relay and Map Deadlines
 ---------------------------
 
 Both deadlines count core cycles (8.33 ns) from the sampled accept, which is
 at most four core cycles (8 bits) after the strobe reaches the board. The
-counts of a deadline are listed below.
+counts of a deadline are listed below. Each was measured with every lane due
+at once, except the corner step alone, whose own rows had gone before the
+deadline.
 
-==============================================  ==========
-Step                                            Bits
-==============================================  ==========
-Relay deadline to a north or south body          30 to 64
-Map deadline to the map                          10 to 16
-==============================================  ==========
+==========================================================  ==========
+Step                                                        Bits
+==========================================================  ==========
+Relay deadline to a corner step, own rows already sent      30 to 52
+Relay deadline to both north or south steps in one release  34 to 56
+Relay deadline to an east or west body                      30 to 50
+Map deadline to the map                                     10 to 16
+==========================================================  ==========
+
+A step at the relay deadline can also meet releases of other events at the
+store port (section 6.2). The corner step alone then waits up to 8 bits more,
+for a release already picked, a map, and the east and west bodies of another
+event, and a release of both steps up to 4 bits.
 
 The defaults follow from three conditions, each in bits after the strobe.
-The relayed corners of the worst burst are decided at 1,203 bits (5.012 us),
-so RELAY_DEADLINE must exceed 601.5 cycles. A body released at the relay
-deadline of a board that sampled the accept 8 bits late reaches the far
-board's decision 64 + 140 + 12 + 48 = 264 bits after its deadline, and must
-come before the far board's map deadline, so MAP_DEADLINE is at least
-RELAY_DEADLINE + 136 cycles. A map made at the deadline must be final within
-6.4 us (1,536 bits), so MAP_DEADLINE is at most (1,536 - 8 - 16) / 2 = 756
-cycles. The three margins share 37 bits, and the defaults split them evenly.
+The relayed corners of the worst burst are decided at 1,155 bits (4.812 us,
+the bound over every mix of offsets), so RELAY_DEADLINE must exceed 577.5
+cycles. A corner step released at the relay deadline of a board that sampled
+the accept 8 bits late reaches the far board's decision 52 + 8 + 80 + 12 + 32
+= 184 bits after its deadline, the 8 bits being the store port waits, and
+must come before the far board's map deadline, so MAP_DEADLINE is at least
+RELAY_DEADLINE + 96 cycles. A map made
+at the deadline must be final within 6.4 us (1,536 bits), so MAP_DEADLINE is
+at most (1,536 - 8 - 16) / 2 = 756 cycles. The three margins share 165 bits,
+and the defaults split them evenly.
 
 ============================  ============================  ==============
 Figure                        Value                         Margin
 ============================  ============================  ==============
-RELAY_DEADLINE reset value    608 cycles (5.067 us)         13 bits
-                                                            (0.054 us) over
-                                                            the worst relay
-MAP_DEADLINE reset value      750 cycles (6.250 us)         12 bits
-                                                            (0.050 us) over
+RELAY_DEADLINE reset value    605 cycles (5.042 us)         55 bits
+                                                            (0.229 us) over
+                                                            the worst
+                                                            corners
+MAP_DEADLINE reset value      728 cycles (6.067 us)         54 bits
+                                                            (0.225 us) over
                                                             a relay at the
                                                             deadline
-Map final at the latest       6.250 + 0.033 + 0.067         12 bits
-                              = 6.350 us                    (0.050 us) to
+Map final at the latest       6.067 + 0.033 + 0.067         56 bits
+                              = 6.167 us                    (0.233 us) to
                                                             6.4 us
-Latest map with every input   6.079 us in the worst burst   0.171 us before
+Latest map with every input   5.587 us in the worst burst   0.479 us before
                                                             the map deadline
 Highest MAP_DEADLINE          756 cycles
-Highest RELAY_DEADLINE        MAP_DEADLINE - 136 cycles,
+Highest RELAY_DEADLINE        MAP_DEADLINE - 96 cycles,
                               on this board and on its
                               north and south neighbors
 ============================  ============================  ==============
 
 The second condition joins two boards, the one that relays and the one that
 receives the relayed message. RELAY_DEADLINE of a board must therefore be at
-most the MAP_DEADLINE of its north and south neighbors less 136 cycles, and
-every board of a run holds the same MAP_DEADLINE and RELAY_DEADLINE. A board
-of release 1.0 beside boards of release 1.1 must be loaded with their values
-too (ardeer-srp Design Review, finding H1). Both deadlines count from each
+most the MAP_DEADLINE of its north and south neighbors less 96 cycles, and
+every board of a run holds the same MAP_DEADLINE and RELAY_DEADLINE, which the
+configuration agreement checks (section 2.7). Both deadlines count from each
 board's own strobe, so a strobe that reaches the relaying board later than
-the far board takes its difference from the 12 bits of the second margin. No
-assumed figure bounds that difference (finding H2).
+the far board takes its difference from the 54 bits of the second margin.
+The system must therefore hold the strobe of a north or south neighbor at
+most 27 core cycles (0.225 us) later than the board's own, an assumed figure
+(section 7) that the strobe offset monitor checks in a run (ardeer-srp
+Design Review, findings H2 and E2).
 
-Release 1.0 sent every neighbor message whole once its inputs were decided,
-with no idle word between messages. The SOF and tag then followed the
-decision, which put 40 bits more on each side and relay step and on the
-relay deadline step, and the worst burst had its corners decided 5.18 us
-after the accept, past the 4.9 us deadline of 588 cycles. 43,146 legal
-patterns sent a relay at the deadline and 79,950 made a map at the map
+The figures of the strobe offset monitor (section 2.8) are derived below from
+the tag counts of the exchange timing testbench. A tag reaches the sender's
+pin 40 to 58 bits after its sampled accept, the range being the sender's
+word grid, so its SOF starts 20 bits after the accept when it does not wait
+for the grid. The receiver takes the tag 47 to 48 bits after the first bit
+of the tag reaches its pin, which is 27 to 28 bits after the last.
+
+==================================  ==========================================
+Figure                              Value
+==================================  ==========================================
+``T_tx``                            20 bits
+``T_rx``                            28 bits (27 to 28)
+``O_nom``                           (20 + 40 + 12 + 28) / 2 = 50 core cycles
+``M_2``                             54 bits
+``D_tol``, strobe alignment         floor(54 / 2) = 27 core cycles (0.225 us)
+OFFSET_LIMIT reset value            50 + 4 + 27 = 81 core cycles
+==================================  ==========================================
+
+An offset is a whole number of core cycles, so a neighbor within the
+tolerance shows a least offset of at most 81 cycles, provided the least tag
+of its block did not wait for the sender's word grid. The grid phase of an
+accept is uniform over the 10 core cycles of a word. A block of 64 tags from
+a neighbor exactly at the tolerance is therefore judged late when every one
+of its tags waited at least one grid cycle, with probability 0.9^64 = 1.2e-3.
+One core cycle inside the tolerance this falls to 0.8^64 = 6.3e-7, and two
+cycles inside to 1.2e-10. A lane ends at most about 1,560 blocks a second at
+100 kHz, so a neighbor exactly at the tolerance raises the warning up to
+about twice a second, and one a core cycle inside up to about once in 17
+minutes.
+
+Release 1.1 sent the north and south body whole once the own flags and both
+corners were decided, each message carried CRC-32, and a shared receive
+engine took 39 to 48 bits to decide a message. Its worst corners were
+decided at 1,203 bits, a relay at the deadline reached the far board 264 bits
+after it, and the three margins shared 37 bits (13, 12 and 12 bits at 608 and
+750 cycles). Release 1.0 sent every neighbor message whole once its inputs
+were decided, with no idle word between messages. The SOF and tag then
+followed the decision, which put 40 bits more on each side and relay step
+and on the relay deadline step, and the worst burst had its corners decided
+5.18 us after the accept, past the 4.9 us deadline of 588 cycles. 43,146
+legal patterns sent a relay at the deadline and 79,950 made a map at the map
 deadline (commit cd89667).
 
 The long runs compare their relay and map times with the timing model
 (rate_model.exchange_times). It gives each event's range from the lowest
 counts on an idle flag lane to the highest counts with a primitives message
-always ready, over every flag lane offset. A measured time agrees when it
-lies within the range widened by 0.117 us on each side. The testbench starts
-every input message on its lane's word grid, up to one word (0.083 us) after
-the time it was given, and only the last input of an event decides its map.
-Every count is rounded to a whole bit at a pin and the map is seen at a core
-edge, up to one core cycle for each of the four steps of the longest chain
-(0.033 us).
+always ready, over every flag lane offset, for the own rows and for the
+corner step of the north and south messages and for the map. A measured time
+agrees when it lies within the range widened by 0.117 us on each side. The
+testbench starts every input message on its lane's word grid, up to one word
+(0.083 us) after the time it was given, and only the last input of an event
+decides its map. Every count is rounded to a whole bit at a pin and the map
+is seen at a core edge, up to one core cycle for each of the four steps of
+the longest chain (0.033 us).
 
 A relaying board whose neighbor lane is unlocked knows the corner missing at
 once and does not wait for the deadline. A neighbor that stays locked but
 sends no message, for example one waiting for resync after its own core reset,
-makes the relaying board wait for the relay deadline on every event. For two
-close accepts the second message then waits on the lane for the first, and
-its body can reach the far board after that board's map deadline, so the
-relaying board's own rows are forced there. The map is still final in time (ardeer-srp Design Review,
-finding F5).
+makes the relaying board send the corner step at the relay deadline on every
+event. For two accepts 3 BX apart the second message then waits on the lane
+for the first, and reaches the far board 128 bits after that board's map
+deadline at the defaults, so the relaying board's own rows, which travel in
+the same message, are forced there. The map is still final in time
+(ardeer-srp Design Review, finding F5).
 
 6.4 Slots and Throttle Headroom
 -------------------------------
