@@ -317,12 +317,12 @@ Address  Name             Mode  Reset       Fields and effect
 0x1002   NEIGHBOR_ABSENT  CFG   0           Bits 7 to 0, one per neighbor part
 0x1003   CLASS_TABLE      CFG   0x0000AA50  Bits 15 to 0, two bits per flag
                                             value
-0x1004   MAP_DEADLINE     CFG   0x000002EE  Bits 15 to 0, core cycles after the
-                                            accept (750). At most 756 for the
+0x1004   MAP_DEADLINE     CFG   0x000002D8  Bits 15 to 0, core cycles after the
+                                            accept (728). At most 756 for the
                                             6.4 us limit
-0x1005   RELAY_DEADLINE   CFG   0x00000260  Bits 15 to 0, core cycles after the
-                                            accept (608). At most MAP_DEADLINE -
-                                            136, of this board and of its north
+0x1005   RELAY_DEADLINE   CFG   0x0000025D  Bits 15 to 0, core cycles after the
+                                            accept (605). At most MAP_DEADLINE -
+                                            96, of this board and of its north
                                             and south neighbors, so every board
                                             of a run holds the same two
                                             deadlines
@@ -342,10 +342,10 @@ Address  Name             Mode  Reset       Fields and effect
                                             clears the strobe offset monitor
                                             (OFFSET_RANGE, OFFSET_STATUS and
                                             the blocks in progress)
-0x100C   OFFSET_LIMIT     CFG   Derived     Bits 15 to 0, signed core cycles.
-                                            A block of measured tags whose
-                                            least offset is greater is late.
-                                            The reset value is derived in
+0x100C   OFFSET_LIMIT     CFG   0x00000052  Bits 15 to 0, signed core cycles
+                                            (82). A block of measured tags
+                                            whose least offset is greater is
+                                            late. The reset value is derived in
                                             ardeer-srp Specification, section
                                             6.3
 0x1018   WEIGHT           CFG   0           Ten registers to 0x1021, bits 15 to

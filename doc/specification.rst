@@ -801,8 +801,8 @@ twenty input phases, as measured by the exchange unit testbench
 EXCHANGE_BITS). A count runs from the end of a message's EOF at a pin to the
 edge at which the map and the transmitters see its decision, or from that
 edge to the first bit of a body or step at a pin. Counts are given in 240 Mb/s
-bit periods of 4.17 ns, half a core cycle. The figures are those of commit
-74d333b.
+bit periods of 4.17 ns, half a core cycle. The figures were measured at
+commit 0c22fde.
 
 =========================================  ========  ====================
 Step                                       Bits      Time
@@ -826,9 +826,9 @@ rows of a north or south message leave 30 to 50 bits after the own flags
 decision and take 60 bits, while the corners are decided 170 bits after it
 at the highest counts when the boards' flags end together, so the own rows
 are not on the chain either. One event alone on an idle lane has its map 3.50
-us after the accept at the highest counts (4.04 us in release 1.1). The
-tower-flag lane sends one idle word before every message, starts messages on
-word boundaries and gives a waiting flags message the next message boundary.
+us after the accept at the highest counts. The tower-flag lane sends one idle
+word before every message, starts messages on word boundaries and gives a
+waiting flags message the next message boundary.
 A primitives message decided just before the flags are ready delays them by
 up to 199 bits (0.83 us), which gives 4.33 us.
 
@@ -836,8 +836,8 @@ Every release reads the stores through one port, one release a core cycle,
 in the order east and west bodies, corner steps, own rows, and a map takes
 the port for one cycle (ardeer-srp Design Review, finding E3). The measured
 counts hold an event's own releases in that order, so the own rows come two
-releases after the east and west bodies, and the side step keeps the counts
-of release 1.1. A request can also meet releases of another event, when the
+releases after the east and west bodies and never delay the side step (26
+to 46 bits). A request can also meet releases of another event, when the
 two events' decisions come within a few core cycles. It then waits at most
 two cycles (4 bits) for a release already picked and a map, and a corner step
 or own-row step waits two cycles more for releases of the other event that go
@@ -885,13 +885,12 @@ The own rows of the third event wait on the lane for the second event's
 message, which holds it from its tag to its EOF, and still leave 34 bits
 before the corners are decided. The bound over every mix of offsets, with
 every store port wait taken, has the corners decided at 4.812 us and the map
-made at 5.587 us. The latest map is then 0.81 us inside the 6.4 us budget
-(0.32 us in release 1.1), and no event of any legal pattern is forced in
-normal running at the defaults of section 6.3. The top-level case
-burst_0_3_25 plays this pattern with an accept 202 BX earlier whose
-primitives fill the flag lane, and neighbor boards that send at the highest
-counts above. On release 1.1 its maps came 4.03, 4.90, 5.74 and 6.11 us after
-their accepts (commit 45c6f20). It has not been run on release 1.2.
+made at 5.587 us. The latest map is then 0.81 us inside the 6.4 us budget,
+and no event of any legal pattern is forced in normal running at the defaults
+of section 6.3. The top-level case burst_0_3_25 plays this pattern with an
+accept 202 BX earlier whose primitives fill the flag lane, and neighbor
+boards that send at the highest counts above. Its maps have not been measured
+on release 1.2.
 
 6.3 Relay and Map Deadlines
 ---------------------------
@@ -916,17 +915,21 @@ store port (section 6.2). The corner step alone then waits up to 8 bits more,
 for a release already picked, a map, and the east and west bodies of another
 event, and a release of both steps up to 4 bits.
 
-The defaults follow from three conditions, each in bits after the strobe.
+The defaults follow from three conditions, each in bits after the strobe,
+at the counts measured at commit 0c22fde and the worst burst of section 6.2.
 The relayed corners of the worst burst are decided at 1,155 bits (4.812 us,
 the bound over every mix of offsets), so RELAY_DEADLINE must exceed 577.5
 cycles. A corner step released at the relay deadline of a board that sampled
 the accept 8 bits late reaches the far board's decision 52 + 8 + 80 + 12 + 32
-= 184 bits after its deadline, the 8 bits being the store port waits, and
-must come before the far board's map deadline, so MAP_DEADLINE is at least
-RELAY_DEADLINE + 96 cycles. A map made
-at the deadline must be final within 6.4 us (1,536 bits), so MAP_DEADLINE is
-at most (1,536 - 8 - 16) / 2 = 756 cycles. The three margins share 165 bits,
-and the defaults split them evenly.
+= 184 bits after that board's deadline, the 8 bits in the sum being the store
+port waits, so 192 bits after the strobe. It must come before the far board's
+map deadline, so MAP_DEADLINE is at least RELAY_DEADLINE + 96 cycles. A map
+made at the deadline must be final within 6.4 us (1,536 bits), so
+MAP_DEADLINE is at most (1,536 - 8 - 16) / 2 = 756 cycles. The three margins
+share 165 bits, and the defaults split them evenly. Each margin is above the
+30 bits that release 1.2 must keep.
+
+The reset values and their margins are listed below.
 
 ============================  ============================  ==============
 Figure                        Value                         Margin
@@ -942,6 +945,9 @@ MAP_DEADLINE reset value      728 cycles (6.067 us)         54 bits
 Map final at the latest       6.067 + 0.033 + 0.067         56 bits
                               = 6.167 us                    (0.233 us) to
                                                             6.4 us
+Latest relayed corner step    5.037 us at the relaying
+                              board's pin in the worst
+                              burst
 Latest map with every input   5.587 us in the worst burst   0.479 us before
                                                             the map deadline
 Highest MAP_DEADLINE          756 cycles
@@ -963,25 +969,26 @@ most 27 core cycles (0.225 us) later than the board's own, an assumed figure
 Design Review, findings H2 and E2).
 
 The figures of the strobe offset monitor (section 2.8) are derived below from
-the tag counts of the exchange timing testbench. A tag reaches the sender's
-pin 40 to 58 bits after its sampled accept, the range being the sender's
-word grid, so its SOF starts 20 bits after the accept when it does not wait
-for the grid. The receiver takes the tag 47 to 48 bits after the first bit
-of the tag reaches its pin, which is 27 to 28 bits after the last.
+the tag counts of the exchange timing testbench at commit 0c22fde. A tag
+reaches the sender's pin 42 to 60 bits after its sampled accept, the range
+being the sender's word grid, so its SOF starts 22 bits after the accept when
+it does not wait for the grid. The receiver takes the tag 47 to 48 bits
+after the first bit of the tag reaches its pin, which is 27 to 28 bits after
+the last.
 
 ==================================  ==========================================
 Figure                              Value
 ==================================  ==========================================
-``T_tx``                            20 bits
+``T_tx``                            22 bits
 ``T_rx``                            28 bits (27 to 28)
-``O_nom``                           (20 + 40 + 12 + 28) / 2 = 50 core cycles
+``O_nom``                           (22 + 40 + 12 + 28) / 2 = 51 core cycles
 ``M_2``                             54 bits
 ``D_tol``, strobe alignment         floor(54 / 2) = 27 core cycles (0.225 us)
-OFFSET_LIMIT reset value            50 + 4 + 27 = 81 core cycles
+OFFSET_LIMIT reset value            51 + 4 + 27 = 82 core cycles
 ==================================  ==========================================
 
 An offset is a whole number of core cycles, so a neighbor within the
-tolerance shows a least offset of at most 81 cycles, provided the least tag
+tolerance shows a least offset of at most 82 cycles, provided the least tag
 of its block did not wait for the sender's word grid. The grid phase of an
 accept is uniform over the 10 core cycles of a word. A block of 64 tags from
 a neighbor exactly at the tolerance is therefore judged late when every one
@@ -994,10 +1001,13 @@ minutes.
 
 Release 1.1 sent the north and south body whole once the own flags and both
 corners were decided, each message carried CRC-32, and a shared receive
-engine took 39 to 48 bits to decide a message. Its worst corners were
-decided at 1,203 bits, a relay at the deadline reached the far board 264 bits
-after it, and the three margins shared 37 bits (13, 12 and 12 bits at 608 and
-750 cycles). Release 1.0 sent every neighbor message whole once its inputs
+engine took 39 to 48 bits to decide a message. One event alone had its map
+4.04 us after the accept. Its worst corners were decided at 1,203 bits, a
+relay at the deadline reached the far board 264 bits after it, and the three
+margins shared 37 bits (13, 12 and 12 bits at 608 and 750 cycles). The latest
+map of the worst burst came 0.32 us inside the budget, and the top-level case
+burst_0_3_25 had its maps 4.03, 4.90, 5.74 and 6.11 us after their accepts
+(commit 45c6f20). Release 1.0 sent every neighbor message whole once its inputs
 were decided, with no idle word between messages. The SOF and tag then
 followed the decision, which put 40 bits more on each side and relay step
 and on the relay deadline step, and the worst burst had its corners decided
@@ -1264,10 +1274,9 @@ Trigger reaction to busy  No accept later than 240 BX (6.0 us)      6.4
                           after busy
 Neighbor cable delay      At most 0.05 us                           2.8, 6.2
 Strobe alignment between  The strobes reach a neighbor at most      2.8, 6.3
-neighbors                 ``D_tol`` core cycles after they reach
-                          this board, its cable delay beyond
-                          0.05 us included. Value derived in
-                          section 6.3
+neighbors                 ``D_tol`` = 27 core cycles (0.225 us)
+                          after they reach this board, its cable
+                          delay beyond 0.05 us included
 Frame lane skew           Within +-1 ns between a frame lane and    CR 5.4
                           its forwarded clock
 240 Mb/s lane phase       Fixed, every board clocked from the same  CR 5.5

@@ -257,7 +257,7 @@ COUNTER_CONFIG_RECEIVED = 42
 COUNTER_CONFIG_SENT = 43
 COUNTER_OLD_RELEASE = 44
 
-DEFAULT_OFFSET_LIMIT = 64
+DEFAULT_OFFSET_LIMIT = 82
 
 
 @dataclass
@@ -265,8 +265,8 @@ class Config:
     board_id: int = 0
     neighbor_absent: int = 0
     class_table: int = 0xAA50
-    map_deadline: int = 750
-    relay_deadline: int = 608
+    map_deadline: int = 728
+    relay_deadline: int = 605
     warning_level: int = 10
     busy_level: int = 12
     bx_phase: int = 1

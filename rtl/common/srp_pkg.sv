@@ -212,14 +212,14 @@ package srp_pkg;
   } core_config_t;
 
   localparam logic [15:0] DEFAULT_CLASS_TABLE    = 16'b10_10_10_10_01_01_00_00;
-  localparam logic [15:0] DEFAULT_MAP_DEADLINE   = 16'd750;    // 6.25 us
-  localparam logic [15:0] DEFAULT_RELAY_DEADLINE = 16'd608;    // 5.07 us
+  localparam logic [15:0] DEFAULT_MAP_DEADLINE   = 16'd728;    // 6.07 us
+  localparam logic [15:0] DEFAULT_RELAY_DEADLINE = 16'd605;    // 5.04 us
   localparam logic [4:0]  DEFAULT_WARNING_LEVEL  = 5'd10;
   localparam logic [4:0]  DEFAULT_BUSY_LEVEL     = 5'd12;
   localparam logic [1:0]  DEFAULT_BX_PHASE       = 2'd1;
   localparam logic [15:0] DEFAULT_FRAME_TIMEOUT  = 16'd200;
   localparam logic [15:0] DEFAULT_PRIM_TIMEOUT   = 16'd100;
-  localparam logic [15:0] DEFAULT_OFFSET_LIMIT   = 16'd64;     // to be derived
+  localparam logic [15:0] DEFAULT_OFFSET_LIMIT   = 16'd82;     // signed core cycles
 
   // ==========================================================================
   // Threshold table write bus

@@ -488,7 +488,10 @@ def test_checker_catches_a_wrong_configuration_field(generated):
     index = next(k for k, line in enumerate(expected)
                  if line.startswith("config_message nbr_s setup"))
     broken = list(expected)
-    broken[index] = broken[index].replace(" 02ee ", " 02ef ")
+    value = srp.Config.map_deadline
+    assert " %04x " % value in broken[index]
+    broken[index] = broken[index].replace(" %04x " % value,
+                                          " %04x " % (value + 1))
     with pytest.raises(check_cases.CaseFault):
         check_cases.check_case("nominal", stimulus, broken)
 
