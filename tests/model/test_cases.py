@@ -474,6 +474,8 @@ def package_value(name):
 
 def test_model_constants_follow_the_package():
     assert srp.DEFAULT_OFFSET_LIMIT == package_value("DEFAULT_OFFSET_LIMIT")
+    assert srp.Config.map_deadline == package_value("DEFAULT_MAP_DEADLINE")
+    assert srp.Config.relay_deadline == package_value("DEFAULT_RELAY_DEADLINE")
     assert srp.VERSION_CODE == package_value("VERSION_CODE")
     assert srp.CONFIG_FORMAT == package_value("CONFIG_FORMAT")
     for name in ("MSG_NEIGHBOR_EW", "MSG_NEIGHBOR_NS", "MSG_CONFIG",
