@@ -476,6 +476,8 @@ def package_value(name):
 
 def test_model_constants_follow_the_package():
     assert srp.DEFAULT_OFFSET_LIMIT == package_value("DEFAULT_OFFSET_LIMIT")
+    assert srp.Config.map_deadline == package_value("DEFAULT_MAP_DEADLINE")
+    assert srp.Config.relay_deadline == package_value("DEFAULT_RELAY_DEADLINE")
     assert srp.VERSION_CODE == package_value("VERSION_CODE")
     assert srp.CONFIG_FORMAT == package_value("CONFIG_FORMAT")
     for name in ("MSG_NEIGHBOR_EW", "MSG_NEIGHBOR_NS", "MSG_CONFIG",
@@ -490,7 +492,10 @@ def test_checker_catches_a_wrong_configuration_field(generated):
     index = next(k for k, line in enumerate(expected)
                  if line.startswith("config_message nbr_s setup"))
     broken = list(expected)
-    broken[index] = broken[index].replace(" 02ee ", " 02ef ")
+    value = srp.Config.map_deadline
+    assert " %04x " % value in broken[index]
+    broken[index] = broken[index].replace(" %04x " % value,
+                                          " %04x " % (value + 1))
     with pytest.raises(check_cases.CaseFault):
         check_cases.check_case("nominal", stimulus, broken)
 
