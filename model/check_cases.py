@@ -408,6 +408,14 @@ def check_case(case, stimulus_lines, expected_lines):
             regs.append(int(f[1], 16))
         elif f[0] == "config_message":
             check_config_message(case, stim, f)
+        elif f[0] == "config_meets_resync":
+            if len(f) < 2 or any(int(t) < 0 for t in f[1:]):
+                fail(case, "config_meets_resync line %s" % " ".join(f[1:]))
+            resyncs = {int(b) * 25 for b in re.findall(r"^resync (\d+)$",
+                                                       "\n".join(stimulus_lines),
+                                                       re.M)}
+            if not set(int(t) for t in f[1:]) <= resyncs:
+                fail(case, "config_meets_resync time without its resync")
         elif f[0] == "config_quiet":
             if len(f) != 3 or not 0 <= int(f[1]) < int(f[2]):
                 fail(case, "config_quiet line %s" % " ".join(f[1:]))

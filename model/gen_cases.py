@@ -2327,6 +2327,163 @@ def case_bad_crc16():
     return case, run
 
 
+def case_cleared_in_run():
+    # The east neighbor differs in WINDOW and keeps running, so it sends no
+    # configuration message after the start-up. Its cable is reseated in
+    # this board's run, then this board stops and starts again. The stored
+    # message survives the reseat, so the lane reads differs while stopped
+    # and the new run enable raises the error line and counts.
+    case = Scenario("cleared_in_run", 63, "Reseat in a run with a "
+                    "difference, then run enable cleared and set again",
+                    board_id=0x5D)
+    lane = "nbr_e"
+    payload = srp.agreeing_config(case.cfg, lane)
+    payload[4] ^= srp.CONFIG_WINDOW
+    case.neighbors.setup[lane] = payload
+    case.reg(2000, "w", srp.REG_GROUP_RESET, srp.GROUP_RESET_COUNTERS)
+    case.accept(400, p_medium=0.3)
+    case.accept(600, p_medium=0.3, high=[(2, 5)])
+    case.neighbors.reseats.append((lane, 42000.0, 47000.0))
+    case.reg(60000, "r", srp.REG_CONFIG_STATUS)
+    case.reg(68000, "w", srp.REG_RUN_CONTROL, 0)
+    case.reg(75000, "r", srp.REG_CONFIG_STATUS)
+    case.reg(75000, "r", COUNTER[srp.COUNTER_CONFIG_ERROR])
+    case.reg(84000, "w", srp.REG_RUN_CONTROL, 1)
+    case.spec.resyncs.append(3600)
+    case.accept(4000, p_medium=0.3, high=[(1, 4)])
+    case.accept(4400, p_medium=0.3)
+    case.reg(125000, "r", srp.REG_CONFIG_STATUS)
+    case.reg(125000, "r", COUNTER[srp.COUNTER_CONFIG_ERROR])
+    run = run_checked(case)
+    status = [reply_of(run, srp.REG_CONFIG_STATUS, k) for k in range(3)]
+    require([lane_report(s, lane) for s in status]
+            == [(srp.STATE_DIFFERS, srp.FIELD_WINDOW)] * 3,
+            "lane reports %s" % status)
+    require([reply_of(run, COUNTER[srp.COUNTER_CONFIG_ERROR], k)
+             for k in range(2)] == [0, 1],
+            "the new run enable does not count the difference")
+    add_error_levels(run)
+    return case, run
+
+
+def case_no_latch():
+    # This board stops and starts again, and while it waits for the resync
+    # the west neighbor sends a message that differs in MAP_DEADLINE. The
+    # cable is then reseated, which clears the stored message while the
+    # board is not running, and the neighbor sends an agreeing message.
+    # The lane keeps the latched difference until run enable is cleared.
+    case = Scenario("no_latch", 64, "Difference latched while waiting, "
+                    "lane unlocked before the resync", board_id=0x5E)
+    lane = "nbr_w"
+    wrong = srp.agreeing_config(case.cfg, lane)
+    wrong[1] ^= 0x0004
+    case.reg(2000, "w", srp.REG_GROUP_RESET, srp.GROUP_RESET_COUNTERS)
+    case.accept(400, p_medium=0.3)
+    case.accept(800, p_medium=0.3, high=[(3, 3)])
+    case.reg(42000, "w", srp.REG_RUN_CONTROL, 0)
+    case.reg(50000, "w", srp.REG_RUN_CONTROL, 1)
+    case.neighbors.config_msgs.append((lane, 57000.0, wrong, None))
+    case.reg(62000, "r", srp.REG_CONFIG_STATUS)
+    case.neighbors.reseats.append((lane, 70000.0, 74000.0))
+    case.reg(86000, "r", srp.REG_CONFIG_STATUS)
+    case.neighbors.config_msgs.append(
+        (lane, 108000.0, srp.agreeing_config(case.cfg, lane), None))
+    case.reg(114000, "r", srp.REG_CONFIG_STATUS)
+    case.spec.resyncs.append(4840)
+    case.accept(5240, p_medium=0.3, high=[(0, 1)])
+    case.accept(5640, p_medium=0.3)
+    case.reg(166000, "r", srp.REG_CONFIG_STATUS)
+    case.reg(173000, "w", srp.REG_RUN_CONTROL, 0)
+    case.reg(180000, "r", srp.REG_CONFIG_STATUS)
+    case.reg(180000, "r", COUNTER[srp.COUNTER_CONFIG_ERROR])
+    run = run_checked(case)
+    status = [lane_report(reply_of(run, srp.REG_CONFIG_STATUS, k), lane)
+              for k in range(5)]
+    require(status == [(srp.STATE_DIFFERS, srp.FIELD_MAP_DEADLINE)] * 4
+            + [(srp.STATE_AGREED, 0)], "lane reports %s" % status)
+    lanes, _, _, cfg = run.agreement_at(80000.0)
+    require(lanes[lane].live(cfg) == (srp.STATE_NONE, 0),
+            "the reseat does not clear the stored message")
+    require(reply_of(run, COUNTER[srp.COUNTER_CONFIG_ERROR]) == 1,
+            "the difference does not count once")
+    add_error_levels(run)
+    return case, run
+
+
+def case_config_in_order():
+    # The south neighbor is stopped: it sends no event message and, while
+    # events 0 and 1 are open on its lane, one configuration message, whose
+    # tag 0x6001 carries event number 1 in its low bits. Both events wait
+    # for the map deadline with the south parts missing, and the message
+    # counts as received, not as bad.
+    case = Scenario("config_in_order", 65, "Configuration message while "
+                    "events 0 and 1 are open on its lane", board_id=0x5F)
+    lane = "nbr_s"
+    case.reg(2000, "w", srp.REG_GROUP_RESET, srp.GROUP_RESET_COUNTERS)
+    for bx in (400, 410):
+        plan = case.accept(bx, p_medium=0.3)
+        plan.link_fault[lane] = "omit"
+    case.neighbors.config_msgs.append(
+        (lane, 400 * bt.BX_NS + 3000.0, srp.agreeing_config(case.cfg, lane),
+         None))
+    case.accept(1200, p_medium=0.3, high=[(2, 3)])
+    case.accept(1600, p_medium=0.3)
+    case.reg(55000, "r", srp.REG_CONFIG_STATUS)
+    case.reg(55000, "r", COUNTER[srp.COUNTER_CONFIG_RECEIVED])
+    case.reg(55000, "r", COUNTER[srp.COUNTER_BAD_MESSAGES])
+    run = run_checked(case)
+    for ev in run.events[:2]:
+        require(ev.record.made_at_deadline
+                and all(ev.record.part_state[p] == srp.MISSING
+                        for p in srp.LINK_PARTS[lane]),
+                "event %d decided before its deadline" % ev.number)
+    require(not any(ev.record.made_at_deadline for ev in run.events[2:]),
+            "a later event waits for its deadline")
+    require(reply_of(run, COUNTER[srp.COUNTER_CONFIG_RECEIVED]) == 1
+            and reply_of(run, COUNTER[srp.COUNTER_BAD_MESSAGES]) == 0,
+            "configuration message counted wrong")
+    require(reply_of(run, srp.REG_CONFIG_STATUS) == AGREED,
+            "configuration status %08x" % reply_of(run, srp.REG_CONFIG_STATUS))
+    add_error_levels(run)
+    return case, run
+
+
+CONFIG_INTERVAL_NS = 1024 * bt.CORE_NS
+CONFIG_TRIALS = 16
+CONFIG_TRIAL_BX = 705              # two intervals and 558 ns
+CONFIG_MEET_NS = 600               # window of config_meets_resync
+
+
+def case_config_in_run():
+    # The board stops and starts again sixteen times, each resync 558 ns
+    # later in the free-running configuration interval than the one before,
+    # so that one resync at least meets a configuration message that the
+    # board is sending, whose 8 words last 667 ns. No configuration message
+    # may start while running, and accepts follow the last resync after its
+    # quiet time.
+    case = Scenario("config_in_run", 66, "Resyncs at every phase of the "
+                    "configuration interval", board_id=0x60)
+    case.spec.end_limit_ns = 420000
+    case.accept(400, p_medium=0.3)
+    first = 1400
+    resyncs = [first + k * CONFIG_TRIAL_BX for k in range(CONFIG_TRIALS)]
+    for bx in resyncs:
+        case.reg(bx * bt.BX_NS - 12000, "w", srp.REG_RUN_CONTROL, 0)
+        case.reg(bx * bt.BX_NS - 6000, "w", srp.REG_RUN_CONTROL, 1)
+        case.spec.resyncs.append(bx)
+    case.accept(resyncs[-1] + 400, p_medium=0.3, high=[(2, 2)])
+    case.accept(resyncs[-1] + 800, p_medium=0.3)
+    run = run_checked(case)
+    step = (CONFIG_TRIAL_BX * bt.BX_NS) % CONFIG_INTERVAL_NS
+    require(step * CONFIG_TRIALS >= CONFIG_INTERVAL_NS
+            and step <= CONFIG_MEET_NS,
+            "resyncs do not cover the interval")
+    require(all(run.running_at(bx * bt.BX_NS + 1000.0) for bx in resyncs),
+            "a resync does not start a run")
+    case.spec.config_meets = [bx * bt.BX_NS for bx in resyncs]
+    return case, run
+
+
 # ============================================================================
 # Strobe offset monitor
 # ============================================================================
@@ -2440,6 +2597,8 @@ CASES = [
     case_config_none_seen, case_neighbor_old_release_side,
     case_neighbor_old_release_north, case_config_reseat_in_run,
     case_config_during_run, case_bad_crc16, case_offset_monitor,
+    case_cleared_in_run, case_no_latch, case_config_in_order,
+    case_config_in_run,
 ]
 
 
@@ -2577,6 +2736,9 @@ def expected_lines(run):
                         int(last), " ".join(_word(w) for w in payload)))
     for first, last in quiet:
         lines.append("config_quiet %d %d" % (_ns(first), int(last)))
+    meets = getattr(run.spec, "config_meets", ())
+    if meets:
+        lines.append("config_meets_resync " + " ".join(str(_ns(t)) for t in meets))
     return lines
 
 

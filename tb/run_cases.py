@@ -50,6 +50,8 @@ STROBE_DELAY_MAX_PS = 5_000
 THROTTLE_LINES = ['warning', 'busy', 'oos', 'error']
 EDGE_SLACK_NS = 0.002             # core edges fall on whole picoseconds
 CONFIG_SEEN_NS = 20_000           # an interval this long holds a configuration message
+CONFIG_MEET_BEFORE_NS = 100       # resync before a configuration message's start word is seen
+CONFIG_MEET_AFTER_NS = 500        # and after it
 
 HEX4 = re.compile(r'^[0-9a-fA-F]{4}$')
 HEX2 = re.compile(r'^[0-9a-fA-F]{2}$')
@@ -373,6 +375,11 @@ def parse_expected(path):
             if not 0 <= first <= last:
                 raise CaseError('line %d: config_quiet interval out of order' % number)
             expected['config_quiet'].append((first, last, number))
+        elif keyword == 'config_meets_resync':
+            # config_meets_resync <ns> ...: one resync at least meets a configuration message on an output
+            if len(fields) < 2:
+                raise CaseError('line %d: config_meets_resync needs a time' % number)
+            expected['config_meets'] = ([parse_number(f, 'time', number) for f in fields[1:]], number)
         elif keyword == 'throttle_max_outstanding':
             if len(fields) != 2:
                 raise CaseError('line %d: throttle_max_outstanding takes one value' % number)
@@ -814,7 +821,7 @@ def judge(expected, folder, log_text, return_code, xcheck_us=0):
         failures.append('poll reply %04x %02x %08x not expected' % got)
 
     # configuration messages of the board
-    if expected['config_messages'] or expected['config_quiet']:
+    if expected['config_messages'] or expected['config_quiet'] or expected.get('config_meets'):
         failures += judge_config(expected, folder, status)
 
     # throttle lines
@@ -941,6 +948,15 @@ def judge_config(expected, folder, status):
         for name, t, _ in messages:
             if first <= t <= last:
                 failures.append('%s configuration message at %.0f ns while running (line %d)' % (name, t, line))
+    # A message is on the lane at a resync that comes at most 100 ns before
+    # its start word is recorded, or up to 500 ns after, of its 667 ns.
+    if expected.get('config_meets'):
+        resyncs, line = expected['config_meets']
+        met = [r for r in resyncs if any(t - CONFIG_MEET_BEFORE_NS <= r < t + CONFIG_MEET_AFTER_NS
+                                         for _, t, _ in messages)]
+        if not met:
+            failures.append('no configuration message on an output at any of %d resyncs (line %d)'
+                            % (len(resyncs), line))
     return failures
 
 

@@ -47,7 +47,9 @@ def test_every_planned_case_exists(generated):
                "config_field_absence", "config_field_version",
                "config_none_seen", "neighbor_old_release_side",
                "neighbor_old_release_north", "config_reseat_in_run",
-               "config_during_run", "bad_crc16", "offset_monitor"}
+               "config_during_run", "bad_crc16", "offset_monitor",
+               "cleared_in_run", "no_latch", "config_in_order",
+               "config_in_run"}
     assert set(generated) == planned
 
 

@@ -259,6 +259,24 @@ def test_judge_latency_corner_steps(notes, words):
         assert any(words in f for f in failures), failures
 
 
+@pytest.mark.parametrize('seen_ps, words', [
+    (1_035_050_000, None),
+    (1_034_600_000, None),
+    (1_035_200_000, 'no configuration message on an output at any of 2 resyncs'),
+    (1_034_400_000, 'no configuration message on an output at any of 2 resyncs'),
+])
+def test_judge_configuration_message_at_a_resync(tmp_path, seen_ps, words):
+    folder = str(tmp_path / 'run')
+    write(os.path.join(folder, 'received_neighbor.txt'),
+          'config nbr_e 001 6001 02d8 025d aa50 0000 # %d ps body 0 ps\n' % seen_ps)
+    expected = run_cases.parse_expected(write(str(tmp_path / 'e.txt'), 'config_meets_resync 20000 35000\n'))
+    failures = run_cases.judge_config(expected, folder, {'t0_ps': '1000000000', 'configured_ps': '900000000'})
+    if words is None:
+        assert failures == []
+    else:
+        assert any(words in f for f in failures), failures
+
+
 def test_judge_forbidden_fragment(tmp_path):
     items = list(GOOD)
     items[0] = items[0] + 'fragment 5 1 e1aa # 20 ps\n'

@@ -203,7 +203,11 @@ The points below are not fixed by the case format and were decided here.
   start-up, or one of at least 20 us, must hold one message at least.
   Messages outside every interval are checked for their CRC, length and type
   only. `config_quiet <from> <to>` forbids a configuration message to start
-  on any output in the interval.
+  on any output in the interval. `config_meets_resync <t> ...` requires one
+  of the resyncs at these times (ns after T0) to come at most 100 ns before
+  the start word of a configuration message on an output is seen, or less
+  than 500 ns after it, so that the message is on the lane as the run
+  starts.
 * `throttle <line> <value> <from> <to>` (times in ns after T0) requires the
   line to hold the value over the whole interval, which must end before the
   run does.
