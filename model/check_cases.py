@@ -30,6 +30,8 @@ NEIGHBOR_LANES = ("nbr_n", "nbr_e", "nbr_s", "nbr_w")
 THROTTLE_LINES = ("warning", "busy", "oos", "error")
 CRC16_TYPES = (0x6, 0x8, 0x9)
 FRAME_NS = 100.0 / 3
+RESET_MAP_DEADLINE = 728
+RESET_RELAY_DEADLINE = 605
 SLOW_NS = 250.0 / 3
 
 
@@ -326,8 +328,8 @@ def config_words(config, lane):
     last = config.get(0x100A, 0) & 1 | (absent >> facing & 1) << 4
     if lane in ("nbr_n", "nbr_s"):
         last |= (absent >> 6 & 1) << 5 | (absent >> 2 & 1) << 6
-    return [0x6001, config.get(0x1004, 750) & 0xFFFF,
-            config.get(0x1005, 608) & 0xFFFF,
+    return [0x6001, config.get(0x1004, RESET_MAP_DEADLINE) & 0xFFFF,
+            config.get(0x1005, RESET_RELAY_DEADLINE) & 0xFFFF,
             config.get(0x1003, 0xAA50) & 0xFFFF, last]
 
 

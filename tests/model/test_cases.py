@@ -480,6 +480,9 @@ def test_model_constants_follow_the_package():
     assert srp.DEFAULT_OFFSET_LIMIT == package_value("DEFAULT_OFFSET_LIMIT")
     assert srp.Config.map_deadline == package_value("DEFAULT_MAP_DEADLINE")
     assert srp.Config.relay_deadline == package_value("DEFAULT_RELAY_DEADLINE")
+    assert check_cases.RESET_MAP_DEADLINE == package_value("DEFAULT_MAP_DEADLINE")
+    assert check_cases.RESET_RELAY_DEADLINE == \
+        package_value("DEFAULT_RELAY_DEADLINE")
     assert srp.VERSION_CODE == package_value("VERSION_CODE")
     assert srp.CONFIG_FORMAT == package_value("CONFIG_FORMAT")
     for name in ("MSG_NEIGHBOR_EW", "MSG_NEIGHBOR_NS", "MSG_CONFIG",
