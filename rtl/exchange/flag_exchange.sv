@@ -1089,6 +1089,7 @@ module flag_exchange
 
   // compare with the own settings, then state, latch and report
   logic [5:0]      differs [4];   // absence, class, window, relay, map, version
+  logic [3:0]      compared_seen, compared_older;
   logic [7:0]      live_status [4];
   logic [7:0]      latched_status [4];
   logic [3:0]      latched, lane_present;
@@ -1117,20 +1118,27 @@ module flag_exchange
         latched_status[l] <= '0;
       end
       latched             <= '0;
+      compared_seen       <= '0;
+      compared_older      <= '0;
       config_status       <= '0;
       config_error        <= 1'b0;
       config_error_before <= 1'b0;
     end else begin
+      // The seen and older bits are delayed with the compare. Taken as
+      // stored, a first message would show the fields of the empty store for
+      // a cycle, and a run would latch that as a difference.
+      compared_seen  <= config_seen;
+      compared_older <= config_older;
       for (int l = 0; l < 4; l++)
         differs[l] <= {absence_differs[l], config_class[l] != cfg.class_table,
                        config_bits[l][0] != cfg.window_5x5, config_relay[l] != cfg.relay_deadline,
                        config_map[l] != cfg.map_deadline, !config_format[l]};
 
       for (int l = 0; l < 4; l++) begin
-        if (config_older[l])      live_status[l] <= 8'd3;
-        else if (!config_seen[l]) live_status[l] <= 8'd0;
-        else if (differs[l] != '0) live_status[l] <= {differs[l], 2'd2};
-        else                      live_status[l] <= 8'd1;
+        if (compared_older[l])      live_status[l] <= 8'd3;
+        else if (!compared_seen[l]) live_status[l] <= 8'd0;
+        else if (differs[l] != '0)  live_status[l] <= {differs[l], 2'd2};
+        else                        live_status[l] <= 8'd1;
 
         if (!cfg.run_enable) begin
           latched[l] <= 1'b0;
