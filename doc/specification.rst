@@ -354,8 +354,10 @@ any late bit is set (section 4.5).
 
 Writing 1 to GROUP_RESET bit 5 clears the least and greatest offsets, the
 block in progress and the late bits of all four lanes. A clear in the cycle
-of an update wins and the update is lost. A core reset clears them as well
-and returns OFFSET_LIMIT to its reset value. A cleared lane reads least
+of an update wins and the update is lost. An update in any later cycle is
+applied to the cleared lane, also when its tag was taken before the clear, and
+starts the lane's new block. A core reset clears them as well and returns
+OFFSET_LIMIT to its reset value. A cleared lane reads least
 0x00007FFF and greatest 0xFFFF8000, and OFFSET_STATUS reads 0. A resync and a
 loss of lock leave the monitor unchanged. Core counters 40 to 44 are cleared
 with the other core counters, by a core reset and by GROUP_RESET bit 4.

@@ -1162,8 +1162,11 @@ module flag_exchange
   // A good event message that hits a reserved event and followed two idle
   // words or more is measured: the cycle its tag was taken less the event's
   // accept cycle. The lanes' measurements share one pipeline, which is free
-  // because a lane measures at most once per message. Measurements on their
-  // way are dropped by a clear.
+  // because a lane measures at most once per message.
+  //
+  // A clear loses only an update in its own cycle. A measurement on its way
+  // whose lane registers were read before the clear is marked fresh and
+  // compared as against an empty lane, so it lands as the first of a block.
   localparam logic [15:0] OFFSET_HIGHEST = 16'h7FFF;
   localparam logic [15:0] OFFSET_LOWEST  = 16'h8000;
 
@@ -1197,9 +1200,12 @@ module flag_exchange
   logic [15:0]          offset_least_lane, offset_greatest_lane, offset_block;
   logic [5:0]           lane_count, offset_count;
   logic                 below_least, above_greatest, below_block, block_end, block_late;
+  logic                 time_fresh, offset_fresh, fresh;
   logic [3:0][15:0]     block_least;
   logic [3:0][5:0]      block_count;
   logic [1:0]           pick_next;
+
+  assign fresh = offset_fresh || monitor_clear;
 
   always_comb begin
     pick_next = '0;
@@ -1219,6 +1225,7 @@ module flag_exchange
       pick_entry     <= '0;
       pick_time      <= '0;
       time_valid     <= 1'b0;
+      time_fresh     <= 1'b0;
       time_lane      <= '0;
       difference     <= '0;
       lane_least     <= '0;
@@ -1226,6 +1233,7 @@ module flag_exchange
       lane_block     <= '0;
       lane_count     <= '0;
       offset_valid   <= 1'b0;
+      offset_fresh   <= 1'b0;
       offset_lane    <= '0;
       offset         <= '0;
       offset_least_lane    <= '0;
@@ -1241,7 +1249,7 @@ module flag_exchange
       block_end      <= 1'b0;
       block_late     <= 1'b0;
     end else begin
-      pick_valid <= waiting != '0 && !monitor_clear;
+      pick_valid <= waiting != '0;
       if (waiting != '0) begin
         waiting[pick_next] <= 1'b0;
         pick_which         <= pick_next;
@@ -1254,9 +1262,9 @@ module flag_exchange
           wait_entry[l] <= hit_entry[l + 2];
           wait_time[l]  <= end_time[l];
         end
-      if (monitor_clear) waiting <= '0;
 
-      time_valid    <= pick_valid && !monitor_clear;
+      time_valid    <= pick_valid;
+      time_fresh    <= monitor_clear;
       time_lane     <= pick_which;
       difference    <= pick_time - entry_time[pick_entry];
       lane_least    <= offset_least[pick_which];
@@ -1264,7 +1272,8 @@ module flag_exchange
       lane_block    <= block_least[pick_which];
       lane_count    <= block_count[pick_which];
 
-      offset_valid  <= time_valid && !monitor_clear;
+      offset_valid  <= time_valid;
+      offset_fresh  <= time_fresh || monitor_clear;
       offset_lane   <= time_lane;
       offset        <= offset_now;
       offset_least_lane    <= lane_least;
@@ -1272,13 +1281,13 @@ module flag_exchange
       offset_block  <= lane_block;
       offset_count  <= lane_count;
 
-      compare_valid  <= offset_valid && !monitor_clear;
+      compare_valid  <= offset_valid;
       compare_lane   <= offset_lane;
       compare_offset <= offset;
-      below_least    <= $signed(offset) < $signed(offset_least_lane);
-      above_greatest <= $signed(offset) > $signed(offset_greatest_lane);
-      below_block    <= $signed(offset) < $signed(offset_block);
-      block_end      <= offset_count == 6'd63;
+      below_least    <= fresh || $signed(offset) < $signed(offset_least_lane);
+      above_greatest <= fresh || $signed(offset) > $signed(offset_greatest_lane);
+      below_block    <= fresh || $signed(offset) < $signed(offset_block);
+      block_end      <= !fresh && offset_count == 6'd63;
       block_late     <= $signed(offset) > $signed(cfg.offset_limit) &&
                         $signed(offset_block) > $signed(cfg.offset_limit);
     end
