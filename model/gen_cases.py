@@ -80,6 +80,12 @@ Conventions of the cases, beyond the case format:
   interval, or as the core edge that samples a strobe, with the bound of
   three core cycles where the specification gives one (busy). BX_PHASE 0
   samples a strobe at the first edge of the next BX.
+* An offset monitor range is known only up to a constant of the board, the
+  cycles from the tag at the pin to the framer less those from the strobe
+  to ev_accept. The first range read is expected within the constant's
+  bounds and every later one within a core cycle of the first, plus the
+  difference that the model gives. The monitor takes a tag when its
+  message is decided, so reads keep clear of whole messages.
 * Inside the board some times are only bounded: the core reset lasts 3 to
   20 us, a frame-lane group relocks within 30 us of its clock returning,
   the core's lanes within 30 us of a core reset, the control port works

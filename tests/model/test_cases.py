@@ -579,3 +579,27 @@ def test_counters_moved_by_the_start_up_need_a_clear():
                            srp.GROUP_RESET_COUNTERS))
     run = gen_cases.AgreementRun(s.spec, s.neighbors).run()
     assert run.reg_replies[-1][1:] == (srp.STATUS_OK, 0)
+
+
+def offset_scenario(read_after_ns):
+    s = gen_cases.Scenario("offset", 48, "offset")
+    for lane in srp.LINKS:
+        s.neighbors.opens[lane] = gen_cases.OFFSET_OPEN_NS
+    s.accept(400, p_medium=0.0, p_high=0.0)
+    s.accept(800, p_medium=0.0, p_high=0.0)
+    s.accept(1400, p_medium=0.0, p_high=0.0)
+    s.reg(800 * bt.BX_NS + read_after_ns, "r", srp.REG_OFFSET_RANGE)
+    return s
+
+
+def test_offset_read_meets_no_message_in_flight():
+    run = gen_cases.AgreementRun(*vars_of(offset_scenario(5000.0))).run()
+    tags = run.measured_tags()
+    assert len(tags) == 12
+    assert all(take < done for take, done, _, _ in tags)
+    with pytest.raises(bt.CaseError, match="tag measured around the read"):
+        gen_cases.AgreementRun(*vars_of(offset_scenario(1500.0))).run()
+
+
+def vars_of(scenario):
+    return scenario.spec, scenario.neighbors
