@@ -431,8 +431,8 @@ Address  Name              Mode  Contents
 0x1001   BOARD_ID          CFG   Bits 7..0
 0x1002   NEIGHBOR_ABSENT   CFG   Bits 7..0, one per part
 0x1003   CLASS_TABLE       CFG   Bits 15..0, default 0xAA50
-0x1004   MAP_DEADLINE      CFG   Core cycles, default 750 (6.25 us)
-0x1005   RELAY_DEADLINE    CFG   Core cycles, default 608 (5.07 us)
+0x1004   MAP_DEADLINE      CFG   Core cycles, default 728 (6.07 us)
+0x1005   RELAY_DEADLINE    CFG   Core cycles, default 605 (5.04 us)
 0x1006   THROTTLE          CFG   Bits 4..0 warning level (10), 12..8 busy
                                  level (12)
 0x1007   BX_PHASE          CFG   Bits 1..0, core cycle of the BX that
@@ -443,7 +443,8 @@ Address  Name              Mode  Contents
 0x100B   GROUP_RESET       WO    Pulses: bits 3..0 reset lane groups 0 to
                                  3, bit 4 clears core counters, bit 5
                                  clears the strobe offset monitor
-0x100C   OFFSET_LIMIT      CFG   Bits 15..0, signed core cycles
+0x100C   OFFSET_LIMIT      CFG   Bits 15..0, signed core cycles, default
+                                 82
 0x1018+  WEIGHT            CFG   Ten signed 16-bit weights, sample 0 to 9
 0x1040   STATUS            RO    Bits 4..0 outstanding events, 8 warning,
                                  9 busy, 10 out of sync, 11 error, 12
