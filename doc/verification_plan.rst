@@ -196,210 +196,301 @@ to the resync at T0. The model keeps each input either at least 0.5 us from
 the deadline that decides its use or clearly missing, so that no case depends
 on cycle-exact latency inside the board. The cases are listed below.
 
-=========================  ==========================  =========================
-Case                       Drives                      Checks
-=========================  ==========================  =========================
-nominal                    Six events on all 24 lanes  Fragments, neighbor
-                           with per-lane skew and      messages out, no forced
-                           group clock drift, mixed    tower, filter edges
-                           classes, a crystal exactly
-                           at its threshold and one
-                           below it, a gain-switched
-                           crystal
-burst_0_34_37              Accepts at 0, 34 and 37     No forced tower, no map
-                           BX, the second flags        at the deadline, all
-                           message held by a           tower words present
-                           primitives message
-truncated_frame            Two frames cut short, one   Those units missing for
-                           without its CRC             those events only,
-                                                       LANE_ERRORS and
-                                                       LANE_FRAMES
-stall_gap                  Idle words inside frames    Idles inside a message
-                           of two events and inside    are stalls and are
-                           one flags message           skipped (Data Formats,
-                                                       section 1): every
-                                                       fragment complete, no
-                                                       forced tower, no lane
-                                                       error
-pause_daq                  PAUSE frames on the DAQ     All fragments delivered,
-                           port, among them one of     in order, no sequence gap
-                           zero quanta
-code_crc_errors            A code error and a CRC      Units missing, the east
-                           error on frame lanes and a  part missing and its
-                           CRC error on the east lane  towers forced, lane
-                                                       counters
-lane_lost_relock           Forwarded clock of group 2  The group's units missing
-                           stopped for 1 us in         for the affected events
-                           mid-frame                   only, later events
-                                                       complete
-missing_corner             North-west corner never     Only tower 18 forced, in
-                           sent valid                  every event
-missing_own_flags          Flags message of one event  All 24 towers of that
-                           with a CRC error            event forced, full
-                                                       readout
-dead_west_relay            West lane dead, accepts 3   North and south messages
-                           BX apart                    out with the west corner
-                                                       invalid, each sent before
-                                                       its relay deadline
-damaged_event_number       Frame of event 4 reading    Event 2 ships its own
-                           event 2 with a bad CRC,     frame, the unit missing
-                           while event 2 is            for event 4
-                           outstanding
-reset_core                 Core reset in mid-traffic,  Core down answers,
-                           register reads during and   numbering from 0 after
-                           after it, configuration     the resync, no stale data
-                           rewritten, a resync, three
-                           more events
-reset_core_in_packet       Core reset inside the last  The cut packet dropped for
-                           of two packets of a 1,324   its TX_ER, no fragment of
-                           word fragment, 2.5 us       event 2, the packet
-                           from either end,            sequence restarting at 0,
-                           configuration rewritten, a  both later fragments
-                           resync, two events          whole and as the model
-                                                       gives them
-reset_core_first_packet    Core reset inside the       The cut packet dropped for
-                           first of two packets of     its TX_ER and no other
-                           event 2, whose packets      frame of event 2, no
-                           were all written while      partial fragment, the
-                           event 1 was sent,           sequence restarting at 0
-                           configuration rewritten, a  with the next run, every
-                           resync, two events          DAQ frame in the order and
-                                                       with the header fields
-                                                       that the model gives
-reset_core_middle_packet   Core reset inside packet 1  Packet 0 of event 2 whole
-                           of the four packets of      and as the model gives
-                           event 2, held whole in the  it, packet 1 dropped for
-                           DAQ buffer, configuration   its TX_ER, packets 2 and 3
-                           rewritten, a resync, two    never sent, the sequence
-                           events                      restarting at 0, every DAQ
-                                                       frame as the model lists
-                                                       it
-reset_sys_daq_head         Oscillator stopped for      The reset met the head
-                           2 us at the first cycle in  read (bound check), packet
-                           which the DAQ port goes     0 of event 1 whole and as
-                           from the last word of       the model gives it, packet
-                           packet 1 of event 1 to the  1 cut and dropped, packets
-                           head of packet 2, register  2 and 3 never sent, a
-                           reads and two events after  sequence gap of three, the
-                           the recovery                next fragments whole,
-                                                       register access after the
-                                                       reset
-reset_sys                  DAQ port paused with        Events 2 and 3 lost
-                           events in the DAQ buffer,   whole, sequence gap,
-                           then a system reset         register access after the
-                                                       reset
-reset_group                Forwarded clock of group 1  Group 1 units missing for
-                           stopped in mid-traffic,     the affected events only,
-                           register reads just after   register answers
-reset_ethrx                Receive clocks of both      Register access after
-                           ports stopped in turn,      each stop, DAQ stream
-                           PAUSE frames around the     unaffected
-                           first stop
-resync_restart             A resync in mid-run with    Event numbers 0, 1, 2, 3
-                           events in flight            then 0, 1, 2, no stale
-                                                       fragment
-throttle_burst             DAQ port paused until       Largest outstanding count
-                           busy, then accepts at 0,    16, no overflow, all
-                           3, 25, 100 and 240 BX       fragments delivered with
-                           after busy                  all tower words present
-                                                       (PRIM_TIMEOUT written to
-                                                       150)
-window_5x5                 5 x 5 windows with the      Expansion and
-                           south parts absent, a       substitution two deep,
-                           corner invalid              absent parts taken as low
-register_access            Reads and writes during     All reply entries, a
-                           and between runs, a         table entry written
-                           refused CFG write,          between runs in force
-                           addresses without a
-                           register in both domains
-config_in_flight           Run stopped with an event   Every CFG write and the
-                           held by a late frame, then  run-enable write refused
-                           every CFG register and run  with the register
-                           enable written in one       unchanged, GROUP_RESET
-                           request and read back. The  taken, the old events
-                           same writes after the last  shipped with the old
-                           release, then a second run  configuration, the same
-                                                       writes taken once no
-                                                       event is outstanding and
-                                                       used by the second run
-silent_lane                Frame lane 9 locked on      The first event missing
-                           idles without frames,       at FRAME_TIMEOUT and the
-                           sparse accepts for 200 us,  later ones at once, unit
-                           then accepts at about 100   9 unlocked in the header,
-                           kHz with busy level 6,      error high while silent
-                           then the lane sends frames  and low otherwise, busy
-                           again                       never high, largest
-                                                       outstanding count 5,
-                                                       FRAME_LOCKED all ones,
-                                                       unit 9 back after its
-                                                       frames resume
-strobe_window_1ns          Strobes 1 ns after the      Each strobe taken in the
-                           machine clock edge, three   BX the specification
-                           runs with BX_PHASE 1, 2     gives, with BX_PHASE 0 in
-                           and 0, warning and busy     the next BX. Warning and
-                           levels 1                    busy follow every accept,
-                                                       and busy every run-start
-                                                       resync, by one fixed
-                                                       delay from the sampling
-                                                       edge, busy within three
-                                                       core cycles. BX words
-                                                       right
-strobe_window_3ns          As strobe_window_1ns,       As strobe_window_1ns
-                           strobes 3 ns after the
-                           edge
-strobe_window_5ns          As strobe_window_1ns,       As strobe_window_1ns
-                           strobes 5 ns after the
-                           edge
-forwarded_clock_restart    Forwarded clock of group 3  Start-up sequence of
-                           stopped for 2 us in         every group at power-up
-                           mid-traffic                 and of group 3 after the
-                                                       restart, group 3 units
-                                                       missing for the affected
-                                                       events only
-bad_primitives_message     A primitives message of     Primitives of event 0
-                           event 0 with a CRC error    missing, the flags of
-                           ahead of the flags message  event 1 present, no
-                           of event 1 (accepts 34 BX   forced tower
-                           apart)
-boundary_no_cable          No cable on the north       Error line low for the
-                           lane, north parts set in    whole run, absent towers
-                           NEIGHBOR_ABSENT             low, no forced tower
-map_guard                  No cable on the flag lane   All 24 towers forced and
-                           and the four neighbor       read in full, primitives
-                           lanes                       missing, maps at least 32
-                                                       core cycles after their
-                                                       accepts, error line high
-table_full                 All 600 entries loaded,     Every entry read back,
-                           two events with every unit  each bit of the 48 keep
-                           unmarked and medium and     masks decided by its own
-                           every sum on its entry or   entry, extremes and
-                           one below it, both 32-bit   negative entries applied
-                           extremes and negative
-                           entries
-table_in_flight            Table writes with run       Writes refused with the
-                           enable set and, after a     entry unchanged in the
-                           stop, while an event is     read-back and in the
-                           held by a late frame, the   filter, the write taken
-                           same after its release,     after the release used by
-                           then a second run           the second run
-table_reset_core           Core reset in mid-run with  Core down until the
-                           entries loaded, a register  clearing ends, the first
-                           poll from inside the        OK reply reading 0, every
-                           reset, three entries of     sampled entry 0 and the
-                           every unit read after it,   second run filtered with
-                           a second run                0
-table_bad_address          Reads and writes of 0x1010  Bad address with data 0,
-                           to 0x1012, gap addresses    the entries that a wrong
-                           of four units and of        decode could reach read
-                           0x2300 to 0x23FF, during a  back unchanged and used
-                           run and after it            by the next run
-burst_0_3_25               The worst legal burst,      Every map within 6.4 us
-                           accepts at 0, 3 and 25 BX   of its accept at the pin,
-                           after an accept whose       no north or south step
-                           primitives fill the flag    released by the relay
-                           lane, neighbor messages at  deadline, no forced tower
-                           the RTL's exchange counts
-=========================  ==========================  =========================
+===========================  ==========================  =========================
+Case                         Drives                      Checks
+===========================  ==========================  =========================
+nominal                      Six events on all 24 lanes  Fragments, neighbor
+                             with per-lane skew and      messages out, no forced
+                             group clock drift, mixed    tower, filter edges
+                             classes, a crystal exactly
+                             at its threshold and one
+                             below it, a gain-switched
+                             crystal
+burst_0_34_37                Accepts at 0, 34 and 37     No forced tower, no map
+                             BX, the second flags        at the deadline, all
+                             message held by a           tower words present
+                             primitives message
+truncated_frame              Two frames cut short, one   Those units missing for
+                             without its CRC             those events only,
+                                                         LANE_ERRORS and
+                                                         LANE_FRAMES
+stall_gap                    Idle words inside frames    Idles inside a message
+                             of two events and inside    are stalls and are
+                             one flags message           skipped (Data Formats,
+                                                         section 1): every
+                                                         fragment complete, no
+                                                         forced tower, no lane
+                                                         error
+pause_daq                    PAUSE frames on the DAQ     All fragments delivered,
+                             port, among them one of     in order, no sequence gap
+                             zero quanta
+code_crc_errors              A code error and a CRC      Units missing, the east
+                             error on frame lanes and a  part missing and its
+                             CRC error on the east lane  towers forced, lane
+                                                         counters
+lane_lost_relock             Forwarded clock of group 2  The group's units missing
+                             stopped for 1 us in         for the affected events
+                             mid-frame                   only, later events
+                                                         complete
+missing_corner               North-west corner never     Only tower 18 forced, in
+                             sent valid                  every event
+missing_own_flags            Flags message of one event  All 24 towers of that
+                             with a CRC error            event forced, full
+                                                         readout
+dead_west_relay              West lane dead, accepts 3   North and south messages
+                             BX apart                    out with the west corner
+                                                         invalid, each sent before
+                                                         its relay deadline
+damaged_event_number         Frame of event 4 reading    Event 2 ships its own
+                             event 2 with a bad CRC,     frame, the unit missing
+                             while event 2 is            for event 4
+                             outstanding
+reset_core                   Core reset in mid-traffic,  Core down answers,
+                             register reads during and   numbering from 0 after
+                             after it, configuration     the resync, no stale data
+                             rewritten, a resync, three
+                             more events
+reset_core_in_packet         Core reset inside the last  The cut packet dropped for
+                             of two packets of a 1,324   its TX_ER, no fragment of
+                             word fragment, 2.5 us       event 2, the packet
+                             from either end,            sequence restarting at 0,
+                             configuration rewritten, a  both later fragments
+                             resync, two events          whole and as the model
+                                                         gives them
+reset_core_first_packet      Core reset inside the       The cut packet dropped for
+                             first of two packets of     its TX_ER and no other
+                             event 2, whose packets      frame of event 2, no
+                             were all written while      partial fragment, the
+                             event 1 was sent,           sequence restarting at 0
+                             configuration rewritten, a  with the next run, every
+                             resync, two events          DAQ frame in the order and
+                                                         with the header fields
+                                                         that the model gives
+reset_core_middle_packet     Core reset inside packet 1  Packet 0 of event 2 whole
+                             of the four packets of      and as the model gives
+                             event 2, held whole in the  it, packet 1 dropped for
+                             DAQ buffer, configuration   its TX_ER, packets 2 and 3
+                             rewritten, a resync, two    never sent, the sequence
+                             events                      restarting at 0, every DAQ
+                                                         frame as the model lists
+                                                         it
+reset_sys_daq_head           Oscillator stopped for      The reset met the head
+                             2 us at the first cycle in  read (bound check), packet
+                             which the DAQ port goes     0 of event 1 whole and as
+                             from the last word of       the model gives it, packet
+                             packet 1 of event 1 to the  1 cut and dropped, packets
+                             head of packet 2, register  2 and 3 never sent, a
+                             reads and two events after  sequence gap of three, the
+                             the recovery                next fragments whole,
+                                                         register access after the
+                                                         reset
+reset_sys                    DAQ port paused with        Events 2 and 3 lost
+                             events in the DAQ buffer,   whole, sequence gap,
+                             then a system reset         register access after the
+                                                         reset
+reset_group                  Forwarded clock of group 1  Group 1 units missing for
+                             stopped in mid-traffic,     the affected events only,
+                             register reads just after   register answers
+reset_ethrx                  Receive clocks of both      Register access after
+                             ports stopped in turn,      each stop, DAQ stream
+                             PAUSE frames around the     unaffected
+                             first stop
+resync_restart               A resync in mid-run with    Event numbers 0, 1, 2, 3
+                             events in flight            then 0, 1, 2, no stale
+                                                         fragment
+throttle_burst               DAQ port paused until       Largest outstanding count
+                             busy, then accepts at 0,    16, no overflow, all
+                             3, 25, 100 and 240 BX       fragments delivered with
+                             after busy                  all tower words present
+                                                         (PRIM_TIMEOUT written to
+                                                         150)
+window_5x5                   5 x 5 windows with the      Expansion and
+                             south parts absent, a       substitution two deep,
+                             corner invalid              absent parts taken as low
+register_access              Reads and writes during     All reply entries, a
+                             and between runs, a         table entry written
+                             refused CFG write,          between runs in force
+                             addresses without a
+                             register in both domains
+config_in_flight             Run stopped with an event   Every CFG write and the
+                             held by a late frame, then  run-enable write refused
+                             every CFG register and run  with the register
+                             enable written in one       unchanged, GROUP_RESET
+                             request and read back. The  taken, the old events
+                             same writes after the last  shipped with the old
+                             release, then a second run  configuration, the same
+                                                         writes taken once no
+                                                         event is outstanding and
+                                                         used by the second run
+silent_lane                  Frame lane 9 locked on      The first event missing
+                             idles without frames,       at FRAME_TIMEOUT and the
+                             sparse accepts for 200 us,  later ones at once, unit
+                             then accepts at about 100   9 unlocked in the header,
+                             kHz with busy level 6,      error high while silent
+                             then the lane sends frames  and low otherwise, busy
+                             again                       never high, largest
+                                                         outstanding count 5,
+                                                         FRAME_LOCKED all ones,
+                                                         unit 9 back after its
+                                                         frames resume
+strobe_window_1ns            Strobes 1 ns after the      Each strobe taken in the
+                             machine clock edge, three   BX the specification
+                             runs with BX_PHASE 1, 2     gives, with BX_PHASE 0 in
+                             and 0, warning and busy     the next BX. Warning and
+                             levels 1                    busy follow every accept,
+                                                         and busy every run-start
+                                                         resync, by one fixed
+                                                         delay from the sampling
+                                                         edge, busy within three
+                                                         core cycles. BX words
+                                                         right
+strobe_window_3ns            As strobe_window_1ns,       As strobe_window_1ns
+                             strobes 3 ns after the
+                             edge
+strobe_window_5ns            As strobe_window_1ns,       As strobe_window_1ns
+                             strobes 5 ns after the
+                             edge
+forwarded_clock_restart      Forwarded clock of group 3  Start-up sequence of
+                             stopped for 2 us in         every group at power-up
+                             mid-traffic                 and of group 3 after the
+                                                         restart, group 3 units
+                                                         missing for the affected
+                                                         events only
+bad_primitives_message       A primitives message of     Primitives of event 0
+                             event 0 with a CRC error    missing, the flags of
+                             ahead of the flags message  event 1 present, no
+                             of event 1 (accepts 34 BX   forced tower
+                             apart)
+boundary_no_cable            No cable on the north       Error line low for the
+                             lane, north parts set in    whole run, absent towers
+                             NEIGHBOR_ABSENT             low, no forced tower
+map_guard                    No cable on the flag lane   All 24 towers forced and
+                             and the four neighbor       read in full, primitives
+                             lanes                       missing, maps at least 32
+                                                         core cycles after their
+                                                         accepts, error line high
+table_full                   All 600 entries loaded,     Every entry read back,
+                             two events with every unit  each bit of the 48 keep
+                             unmarked and medium and     masks decided by its own
+                             every sum on its entry or   entry, extremes and
+                             one below it, both 32-bit   negative entries applied
+                             extremes and negative
+                             entries
+table_in_flight              Table writes with run       Writes refused with the
+                             enable set and, after a     entry unchanged in the
+                             stop, while an event is     read-back and in the
+                             held by a late frame, the   filter, the write taken
+                             same after its release,     after the release used by
+                             then a second run           the second run
+table_reset_core             Core reset in mid-run with  Core down until the
+                             entries loaded, a register  clearing ends, the first
+                             poll from inside the        OK reply reading 0, every
+                             reset, three entries of     sampled entry 0 and the
+                             every unit read after it,   second run filtered with
+                             a second run                0
+table_bad_address            Reads and writes of 0x1010  Bad address with data 0,
+                             to 0x1012, gap addresses    the entries that a wrong
+                             of four units and of        decode could reach read
+                             0x2300 to 0x23FF, during a  back unchanged and used
+                             run and after it            by the next run
+burst_0_3_25                 The worst legal burst,      Every map within 6.4 us
+                             accepts at 0, 3 and 25 BX   of its accept at the pin,
+                             after an accept whose       no north or south step
+                             primitives fill the flag    released by the relay
+                             lane, neighbor messages at  deadline, no forced tower
+                             the RTL's exchange counts
+config_field_map_deadline    East neighbor's             The lane reads differs
+                             configuration message       with the field's bit, run
+                             differing in MAP_DEADLINE   enable raises the error
+                             from the start-up, a run,   line and counts once, the
+                             a stop, an agreeing         stop lowers it and the
+                             message, a second run       lane follows the live
+                                                         state, agreed before the
+                                                         second run
+config_field_relay_deadline  As                          As
+                             config_field_map_deadline,  config_field_map_deadline
+                             west lane, RELAY_DEADLINE
+config_field_window          As                          As
+                             config_field_map_deadline,  config_field_map_deadline
+                             north lane, WINDOW
+config_field_class_table     As                          As
+                             config_field_map_deadline,  config_field_map_deadline
+                             south lane, CLASS_TABLE
+config_field_absence         As                          As
+                             config_field_map_deadline,  config_field_map_deadline
+                             north lane, the absence
+                             bit of its west neighbor
+config_field_version         As                          As
+                             config_field_map_deadline,  config_field_map_deadline
+                             east lane, format version
+                             0x002
+config_none_seen             A locked west lane that     The west lane reads none
+                             carries no configuration    seen and the others
+                             message                     agreed, no configuration
+                                                         error
+neighbor_old_release_side    East neighbor of release    East parts missing in
+                             1.1 (type 0x4), a stop and  every event, the lane
+                             a second run                reads older release,
+                                                         every message counted in
+                                                         counter 44 and none as
+                                                         bad, the error line
+                                                         raised in the run and
+                                                         again at the next run
+                                                         enable (finding E1)
+neighbor_old_release_north   As                          As
+                             neighbor_old_release_side,  neighbor_old_release_side
+                             north lane (type 0x5), the
+                             second run 40 us later
+config_reseat_in_run         East neighbor differing in  The lane reads differs in
+                             WINDOW, its cable reseated  WINDOW after the reseat
+                             in mid-run, then an         and after the agreeing
+                             agreeing message in the     message, then agreed once
+                             run, then run enable        run enable is cleared
+                             cleared                     (finding E4)
+config_during_run            A configuration message on  Stored and counted as
+                             the north lane between the  received, every fragment
+                             event messages of two       as in the same case
+                             events                      without it
+bad_crc16                    A bad CRC-16 on an east     The parts of each damaged
+                             message, on an own-row      message missing, four bad
+                             word of a north message,    messages counted, the bad
+                             on a corner word of a       configuration message not
+                             south message and on a      stored
+                             configuration message
+offset_monitor               Every neighbor opening its  OFFSET_RANGE of each
+                             message at its              lane, the first block
+                             reservation, the east       setting the west late bit
+                             strobe 250 ns early and     alone, warning asserted
+                             the west 600 ns late, 66    until the clear and
+                             accepts, a monitor clear    counter 40 at 1, the
+                             after the first block       clear emptying ranges and
+                                                         late bits
+cleared_in_run               East neighbor differing in  The lane reads differs in
+                             WINDOW and running on, its  WINDOW in the run, while
+                             cable reseated in this      stopped and in the new
+                             board's run, then run       run, whose run enable
+                             enable cleared and set      raises the error line and
+                             again                       counts once (finding E4)
+no_latch                     A west configuration        The lane reads differs
+                             message differing in        until run enable is
+                             MAP_DEADLINE while waiting  cleared, then agreed, the
+                             for resync, the cable       stored message cleared by
+                             reseated while still        the reseat, the
+                             waiting, an agreeing        difference counted once
+                             message, a run, a stop
+config_in_order              South neighbor stopped, no  Both events made at the
+                             event message from it, one  map deadline with the
+                             configuration message (tag  south parts missing,
+                             0x6001) while events 0 and  later events made sooner,
+                             1 are open on its lane      the message counted as
+                                                         received and not as bad
+config_in_run                Run enable cleared and set  At least one resync meets
+                             again sixteen times, each   a configuration message
+                             resync 558 ns later in the  on an output, none starts
+                             1,024-cycle configuration   while running, the
+                             interval, then two accepts  accepts after the last
+                                                         resync read out
+===========================  ==========================  =========================
 
 Every case that filters loads its threshold table through the control port:
 the 25 entries of each unit that it filters, random between 150 and 700, both
