@@ -695,54 +695,73 @@ Slots, no copy recheck             74,995      2 s       Caught
 Slots, map before the hub          16          0 s       Caught
 =================================  ==========  ========  =================
 
-Each counterexample of a broken copy is driven by a testbench case, listed
-below with what the case must drive and check.
+The counterexamples of the broken copies below are each driven by a
+testbench case, listed with what the case drives and checks. A row says so
+where the case is not yet written.
 
 ======================  ===================================================
 Counterexample          Case
 ======================  ===================================================
-own_rows_first          Exchange timing testbench. One event with all four
-                        messages open and no corner decided, the own flags
-                        decided. The east body must be picked first and the
-                        west body next, both ahead of the north and south own
-                        rows, and the west body must leave no later than in
-                        release 1.1 (finding E3)
-corners_first           Exchange unit testbench. West lane unlocked, the east
-                        message of the event taken before the flags message.
-                        The north and south messages must send idles after
-                        their tag until the own flags are decided, then the
-                        own rows and corners in one release with no stall
-close_keeps_request     Exchange unit testbench. A held message closed in the
-                        cycle after its own flags are decided, by an overwrite
-                        and by a resync, with the next event open behind it.
-                        The closed message must end with its corners invalid
-                        and the next message must hold its body until its own
-                        flags are decided
-config_in_run           Top-level case. A configuration message on the lane at
-                        the resync, then accepts after the quiet time. No
-                        configuration message may start after the resync
-                        (counter 43 rises at most once, for the message
-                        already on the lane), and every event message must
-                        open at its reservation
-config_ahead_of_events  Exchange unit testbench. Run enable cleared with
-                        several event messages held on one lane past the
-                        sending interval. Every event message must leave
-                        before the first configuration message
-cleared_in_run          Top-level case. A neighbor with a different WINDOW, a
-                        lane reseated during the run, then run enable cleared
-                        and set again on this board while the neighbor keeps
-                        running. CONFIG_STATUS must show the lane as differs
-                        and the error line must rise on the new run enable
-                        (finding E4)
-no_latch                Top-level case. A difference received while waiting,
-                        then the lane unlocked while still waiting. The lane
-                        must stay at differs until run enable is cleared
-config_in_order         Top-level case. This board running with events 0 and
-                        1 open on a lane whose neighbor is stopped and sends a
-                        configuration message (tag 0x6001). Both events must
-                        stay undecided until the deadline, the bad message
-                        count must not rise and counter 42 must count the
-                        configuration message
+own_rows_first          Exchange timing testbench (tb_exchange_timing). Its
+                        first event of each phase has all four messages
+                        open and no corner decided at the own flags
+                        decision, and check_timing.py fails the run if an
+                        east or west body leaves the decision later than
+                        the 26 to 46 bits of release 1.1 (finding E3). The
+                        two-step case of the exchange unit testbench
+                        (tb_exchange) checks that the own rows never leave
+                        ahead of the east and west bodies, in ten events
+                        with every step due at the relay deadline and in
+                        one with the own flags first. Which of the two side
+                        bodies goes first is not checked
+corners_first           Two-step case of the exchange unit testbench. Both
+                        corners are decided before the own flags, which
+                        come 3.2 us after the accept, and the north and
+                        south messages must send their own rows and corners
+                        in one release with no stall. With the own flags
+                        first, the lane must stall between the steps and
+                        send the corners after the west message. The
+                        variant with the west lane unlocked is not yet
+                        written
+close_keeps_request     Two-step case of the exchange unit testbench. A
+                        resync closes north and south messages held after
+                        their own rows went, and the corner words must go
+                        invalid with the CRC and EOF while the side
+                        messages go whole. A close in the cycle after the
+                        own flags are decided, a close by an overwrite in
+                        the event ring and a next event open behind the
+                        closed message are not yet written
+config_in_run           Top-level case config_in_run. Sixteen stops and
+                        resyncs, each 558 ns later in the 1,024-cycle
+                        configuration interval, so that at least one resync
+                        meets a configuration message on an output, which
+                        the case checks. No configuration message may start
+                        while running, and the accepts after the last
+                        resync must be read out
+config_ahead_of_events  Not yet written. The exchange unit testbench checks
+                        only the opposite order, in which an event that
+                        comes while a configuration message is on the lane
+                        waits for its end on every output
+cleared_in_run          Top-level case cleared_in_run. The east neighbor
+                        differs in WINDOW and keeps running, its cable is
+                        reseated during this board's run, then run enable
+                        is cleared and set again. CONFIG_STATUS must show
+                        the lane as differs in WINDOW throughout, and the
+                        new run enable must raise the error line and count
+                        once (finding E4)
+no_latch                Top-level case no_latch. A west message differing
+                        in MAP_DEADLINE arrives while the board waits for
+                        resync, the cable is then reseated, which clears
+                        the stored message, and an agreeing message
+                        follows. The lane must read differs until run
+                        enable is cleared, and agreed after
+config_in_order         Top-level case config_in_order. The south neighbor
+                        is stopped and sends, while events 0 and 1 are open
+                        on its lane, one configuration message whose tag
+                        0x6001 carries event number 1. Both events must be
+                        made at the map deadline with the south parts
+                        missing, the bad message count must not rise and
+                        counter 42 must count the message
 ======================  ===================================================
 
 5 Unit Testbenches
