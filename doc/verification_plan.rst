@@ -854,15 +854,23 @@ A second exchange testbench sends all 65,536 data words and the SOF, EOF and
 idle words through the 240 Mb/s transmitter into the receiver, and fails on a
 copy of the transmitter with one 3b/4b code wrong.
 
-A third exchange testbench (tb_exchange_pair) joins two boards through a
-50 ns cable, the north lane of a relaying board to the south lane of a far
-board. The relaying board's west neighbor is locked but silent, so each of
-20 north messages goes at RELAY_DEADLINE, and the relaying board samples each
-accept four core cycles after the far board. The run passes when the far
-board keeps the relaying board's own rows in every map and forces only the
-dead corner. It passes with both boards at the reset values and with both at
-MAP_DEADLINE 720 and RELAY_DEADLINE 584, and must fail with only the far
-board at 720 and 584 (ardeer-srp Design Review, finding H1).
+A third exchange testbench (tb_exchange_pair) joins a relaying board through
+50 ns cables to a far board north of it and one south of it. The relaying
+board's west neighbor is locked but silent, so the corner step of each of its
+north and south messages goes at RELAY_DEADLINE, and it samples each accept
+four core cycles after the far boards. A run passes when both far boards keep
+the relaying board's own rows in every map and force only the dead corner. It
+must pass with every board at the reset values and with every board at
+MAP_DEADLINE 720 and a RELAY_DEADLINE on the second condition of the
+ardeer-srp Specification, section 6.3, and must fail when the relaying board
+alone holds a RELAY_DEADLINE beyond that condition (ardeer-srp Design Review,
+finding H1). The offset runs set OFFSET_LIMIT on the far boards and make the
+relaying board late by the strobe tolerance, which must pass with no late
+block, and beyond it, which must force rows and set the late bit of the
+relaying board's lane on both far boards (finding E2).
+tests/unit/exchange/run.sh pair derives the deadlines, the tolerance and the
+limit of these runs from exchange counts that its timing step compares with
+the log of tb_exchange_timing.
 
 The control testbench checks configuration and run-enable writes while events
 are in flight in case in_flight: every CFG register, the setting and clearing
