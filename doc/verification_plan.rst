@@ -792,7 +792,14 @@ Exchange        Missing corner, missing own flags, dead west link with
                 before it is written, a wrong registered open flag, a wrong
                 registered finalize match, a payload that changes under a
                 message being matched, a stale run compare in the 240 Mb/s
-                trainer)
+                trainer). For release 1.2, the own configuration messages
+                and their interval, each field of the agreement, bad
+                configuration messages, release 1.1 messages while stopped
+                and during a run, the latch while run enable is set, an
+                unlock while stopped and while running, a bad CRC-16 on each
+                message kind, a configuration message between event
+                messages, the two-step north and south release and the
+                strobe offset monitor
 Readout         Damaged event number, a later frame marking an older one
                 missing, timeout, unlock, a silent locked lane (one timeout,
                 later events missing at once, the unit back with its next
