@@ -978,9 +978,9 @@ Frame lanes           258-word frame 1.00 us after the accept. The testbench
                       again when it starts the frame
 Tower-flag lane       Flags message and six primitives messages 1.00 us after
                       the accept, flags first at every message boundary
-East and west         0.154 us after the end of the event's flags message on the
+East and west         0.121 us after the end of the event's flags message on the
                       tower-flag lane
-North and south       0.163 us after the later of the flags message and the
+North and south       0.121 us after the later of the flags message and the
                       east and west messages of the event
 ====================  ==========================================================
 
@@ -988,11 +988,11 @@ Each message starts at the first word boundary of its lane at or after its
 ready time, with one idle word after the previous message. The neighbor
 boards take this board's own receive and transmit cycles at their lowest
 (model/board_timing.py, EXCHANGE_BITS) and the cable of 50 ns. The receive
-is 39 bits of 4.17 ns and the transmit, from the decision to the body (the
-words after the tag), 26 bits for a side message and 28 for a relay. The
+is 31 bits of 4.17 ns and the transmit, from the decision to the body (the
+words after the tag), 26 bits for a side message and for a corner step. The
 testbench sends the start word and the tag just ahead of the body, so a
 message is ready two words before its body is due. The body of a side
-message then leaves its board 0.27 us after the flags message ends, and the
+message then leaves its board 0.24 us after the flags message ends, and the
 wait for a word boundary adds up to one word as the RTL's own transmit wait
 does.
 
@@ -1019,7 +1019,8 @@ core counters and the 16 system counters (ardeer-srp Interface, section 6.3)
 in one control request of 58 reads. The reply takes about 42 us, against the
 20 us allowed to a case request, so a poll waits up to 200 us. A poll holds
 the control port from its first command to its reply, as do the run's own
-requests. The rules below are checked after the run.
+requests. The polls leave out core counters 40 to 44 of release 1.2. The
+rules below are checked after the run.
 
 ==================  ==========================================================
 Poll                Rule
