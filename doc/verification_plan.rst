@@ -1172,11 +1172,11 @@ The rate model gives, for the run's accept sequence, the earliest and latest
 start of the north and south bodies on the pins and of the map
 (rate_model.exchange_times, over every phase of the tower-flag lane and the
 lowest and highest RTL cycles). Every relay and map of an event outside a
-fault window must lie in that range widened by EXCHANGE_TOLERANCE_NS (four
-core cycles) on both sides, counted from the start of the accept's BX. A
-message's start word and tag may leave ahead of its body, so the body is the
-first word after the tag, and its start on the pin is taken one word (83.3
-ns) before the monitor has decoded that word.
+fault window must lie in that range widened by EXCHANGE_TOLERANCE_NS (one 240
+Mb/s word and four core cycles, 0.117 us) on both sides, counted from the
+start of the accept's BX. A message's start word and tag may leave ahead of
+its body, so the body is the first word after the tag, and its start on the
+pin is taken one word (83.3 ns) before the monitor has decoded that word.
 
 A run fails on any mismatch, a missing fragment or message, an error of the
 testbench, a trigger rule broken in the accept log, a candidate withheld
