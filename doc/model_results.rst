@@ -45,9 +45,11 @@ DAQ port overhead per packet               74 bytes          Headers, FCS, gap
 =========================================  ================  ====================
 
 Every testbench case keeps each message at least 0.5 us from the deadline
-that decides its use, or sends it so that it is clearly missing. The
-generator refuses a scenario that breaks this rule, so a case never depends
-on cycle-exact latency inside the board.
+that decides its use, or sends it so that it is clearly missing. The generator
+refuses a scenario that breaks this rule, so a case never depends on
+cycle-exact latency inside the board. The one exception is burst_0_3_25, which
+keeps 0.1 us, because its neighbor messages follow the exchange counts of the
+RTL (ardeer-srp Verification Plan, section 2).
 
 2 Rate and Throttle
 ===================
@@ -75,9 +77,9 @@ Time with warning asserted                 4.96 %       6.69 %       54.0 %
 Peak outstanding events                    15           15           15
 Overflows                                  0            0            0
 Events with forced towers                  0            0            0
-Worst side message at the board            5.02 us      4.91 us      4.96 us
-Worst relayed message at the board         6.05 us      5.94 us      5.99 us
-Worst map made                             6.08 us      5.98 us      6.02 us
+Worst side message at the board            4.80 us      4.69 us      4.74 us
+Worst relayed message at the board         5.51 us      5.40 us      5.45 us
+Worst map made                             5.54 us      5.43 us      5.48 us
 Worst primitives complete                  58.8 us      58.7 us      58.1 us
 Events with primitives past PRIM_TIMEOUT   0            0            0
 Mean fragment                              708 bytes    712 bytes    1,611 bytes
@@ -97,21 +99,26 @@ frame copy. When the candidate rate is raised so that 100 kHz is actually
 accepted, the figure rises to 0.808 %. No event overflows, and the peak of
 15 outstanding events stays one below the 16 slots.
 
-No event is forced in normal running, and every map is made by 6.08 us,
-before the 6.25 us map deadline of 750 cycles. The latest side message
-reaches the board 5.02 us after its accept, inside the relay deadline of 608
-cycles (5.07 us). The model takes the exchange's receive, decision and
-transmit cycles as measured in the RTL (ardeer-srp Specification, section
-6.2), with the start word and tag of each neighbor message sent ahead of its
-body and one idle word after every message, so these figures are later than
-those of release 1.0 (5.69 us map, 4.74 us side message), whose model left
-the idle word and the RTL's cycles out. The worst legal burst, found by
-``make burst-search`` over every legal pattern of 240 BX, gives 5.01 us and
-6.08 us (ardeer-srp Specification, section 6.3).
+No event is forced in normal running, and every map is made by 5.54 us, before
+the 6.07 us map deadline of 728 cycles. The latest side message reaches the
+board 4.80 us after its accept, inside the relay deadline of 605 cycles (5.04
+us). The model takes the exchange's receive, decision and transmit cycles as
+measured in the RTL (ardeer-srp Specification, section 6.2), with the start
+word and tag of each neighbor message sent ahead of its body and one idle word
+after every message. The worst legal burst, found by ``make burst-search``
+over every legal pattern of 240 BX, has its relay decided at 5.50 us and its
+map made at 5.54 us with one flag lane offset for all boards, and its map made
+at 5.59 us at the bound over every mix of offsets (ardeer-srp Specification,
+section 6.2).
 
-The figures of this section were made by ``make model-figures`` in the
-release calls of commits 1d35f61, a0f2cfb and b437cc8, which gave the same
-figures.
+The figures of this section were made by the four rate model commands of
+``make model-figures`` at commit 2ddf60c. Release 1.1 gave the same figures
+except the three exchange times, which were 0.22 to 0.55 us later (side
+message 5.02 us, relay 6.05 us and map 6.08 us in the default run), because
+its messages carried CRC-32 and were longer, its receivers took 39 to 48 bits
+to decide a message and its north and south messages went whole once both
+corners were decided. Those figures were made by the release calls of commits
+1d35f61, a0f2cfb and b437cc8.
 
 The primitives are the weak point of the flag lane. Flags go first, so the
 six primitives messages of an event wait behind every later flags message
@@ -231,52 +238,78 @@ the same rate. Unmarked medium units make up little of a fragment, so the
 fragment shrinks by only 6 to 8 bytes at the design occupancies of 0.5 %
 and 1 % high towers. The command is ``python3 model/reduction.py --events
 4000 --seed 1 --spread 0.3`` (``make model-figures``), run at commit
-fdde10b. The figures of the first two tables do not change with it.
+fdde10b. The figures of the first two tables do not change with it. Both
+reduction commands were run again at commit 2ddf60c and gave every figure of
+this section unchanged.
 
 4 Testbench Cases
 =================
 
 ``python3 model/gen_cases.py`` writes the cases below. Each scenario has a
-fixed seed (1 to 32 in the order generated), and the generator gives the same
-files on every run.
+fixed seed, and the generator gives the same files on every run. The figures
+below are those of its summary at commit 2ddf60c, whose output matched the
+committed cases file for file. Words count the fragments delivered, without
+packet headers, and end_ns is the end of the simulation that the case sets.
 
-========================  ======  =========  =========  ===========  ========
-Case                      Events  Fragments  Words      Peak         end_ns
+===========================  ======  =========  ======  ===========  ========
+Case                         Events  Fragments  Words   Peak         end_ns
                                                         outstanding  (us)
-========================  ======  =========  =========  ===========  ========
-nominal                   6       6          4,974      4            126
-burst_0_34_37             4       4          2,941      4            91
-truncated_frame           4       4          2,604      3            95
-stall_gap                 4       4          4,168      4            111
-pause_daq                 5       5          5,381      4            167
-code_crc_errors           5       5          4,145      4            119
-lane_lost_relock          6       6          6,293      3            163
-missing_corner            4       4          4,725      3            120
-missing_own_flags         4       4          6,703      3            160
-dead_west_relay           4       4          8,756      4            197
-damaged_event_number      6       6          5,457      5            171
-reset_core                7       6          1,987      3            174
-reset_core_in_packet      5       4          2,305      3            188
-reset_sys                 6       4          2,250      3            133
-reset_group               6       6          6,354      3            154
-reset_ethrx               5       5          4,539      4            123
-resync_restart            7       6          2,828      2            129
-throttle_burst            16      16         6,792      16           182
-window_5x5                4       4          8,490      3            183
-register_access           5       5          3,168      2            120
-config_in_flight          5       5          6,883      3            183
-silent_lane               16      16         1,967      5            358
-strobe_window_1ns         6       6          927        1            174
-strobe_window_3ns         6       6          1,018      1            176
-strobe_window_5ns         6       6          673        1            174
-forwarded_clock_restart   7       7          7,313      3            199
-bad_primitives_message    4       4          4,497      4            117
-boundary_no_cable         4       4          4,691      3            120
-map_guard                 3       3          18,486     3            351
-reset_core_first_packet   5       4          2,754      3            183
-reset_core_middle_packet  5       4          2,847      3            195
-reset_sys_daq_head        4       3          1,846      2            160
-========================  ======  =========  =========  ===========  ========
+===========================  ======  =========  ======  ===========  ========
+nominal                      6       6          5,084   4            128
+burst_0_34_37                4       4          2,991   4            92
+truncated_frame              4       4          2,644   3            99
+stall_gap                    4       4          4,238   4            113
+pause_daq                    5       5          5,461   4            169
+code_crc_errors              5       5          4,215   4            120
+lane_lost_relock             6       6          6,423   2            164
+missing_corner               4       4          4,795   3            121
+missing_own_flags            4       4          6,763   3            160
+dead_west_relay              4       4          8,826   4            197
+damaged_event_number         6       6          5,507   5            171
+reset_core                   7       6          3,537   3            192
+reset_sys                    6       4          2,230   3            133
+reset_group                  6       6          6,544   3            156
+reset_ethrx                  5       5          4,659   4            125
+resync_restart               7       6          2,908   2            129
+throttle_burst               16      16         6,792   16           182
+window_5x5                   4       4          8,490   3            183
+register_access              5       5          3,478   2            122
+config_in_flight             5       5          7,153   3            186
+silent_lane                  16      16         2,067   5            358
+strobe_window_1ns            6       6          997     1            174
+strobe_window_3ns            6       6          1,098   1            177
+strobe_window_5ns            6       6          783     1            175
+forwarded_clock_restart      7       7          7,343   3            199
+bad_primitives_message       4       4          4,527   4            118
+boundary_no_cable            4       4          4,711   3            121
+map_guard                    3       3          18,486  3            351
+reset_core_in_packet         5       4          4,425   3            226
+table_full                   3       3          8,703   3            312
+table_in_flight              5       5          2,109   3            121
+table_reset_core             6       5          2,962   2            228
+table_bad_address            4       4          3,377   2            206
+reset_core_first_packet      5       4          3,204   3            191
+reset_core_middle_packet     5       4          3,637   3            210
+reset_sys_daq_head           4       3          1,876   2            161
+burst_0_3_25                 4       4          2,670   4            92
+config_field_map_deadline    5       5          5,509   2            176
+config_field_relay_deadline  5       5          5,270   2            174
+config_field_window          5       5          5,448   2            173
+config_field_class_table     5       5          5,687   2            177
+config_field_absence         5       5          5,413   2            175
+config_field_version         5       5          5,321   2            174
+config_none_seen             3       3          2,067   2            82
+neighbor_old_release_side    3       3          9,405   2            198
+neighbor_old_release_north   3       3          11,709  2            245
+config_reseat_in_run         4       4          4,061   2            160
+config_during_run            4       4          3,843   3            112
+bad_crc16                    7       7          11,700  6            245
+offset_monitor               66      66         2,772   2            691
+cleared_in_run               4       4          4,558   2            174
+no_latch                     4       4          3,790   2            203
+config_in_order              4       4          8,868   4            191
+config_in_run                3       3          2,829   2            385
+===========================  ======  =========  ======  ===========  ========
 
 The throttle_burst case needs 16 events to fill every slot, and it relies
 on one full-readout fragment (6,198 words with packet headers) not fitting
@@ -288,15 +321,17 @@ in the DAQ buffer while the port is paused.
 The full-length runs of the ardeer-srp Verification Plan, section 7, play the
 RTL in Verilator in closed loop, and the rate model replays the same candidate
 accepts and the same events with its own timing. The runs below were made by
-the release call of commit b437cc8 (and, to the figure, that of a0f2cfb),
-with a per-crystal table of three times
-each crystal's own noise loaded through the control port, each group's frame
-lanes skewed to the two ends of the cable range, drifting group clocks,
-counter polls every 500 us and five fault runs. The table gives each run,
-with the RTL's figure first and the rate model's second where both exist.
-The relay margin is RELAY_DEADLINE less the latest release of a north or
-south body, and the map margin 6.4 us less the latest map, both outside the
-fault windows.
+the release call of commit b437cc8 (and, to the figure, that of a0f2cfb), with
+a per-crystal table of three times each crystal's own noise loaded through the
+control port, each group's frame lanes skewed to the two ends of the cable
+range, drifting group clocks, counter polls every 500 us and five fault runs.
+The table gives each run, with the RTL's figure first and the rate model's
+second where both exist. The relay margin is RELAY_DEADLINE less the latest
+release of a north or south body, and the map margin 6.4 us less the latest
+map, both outside the fault windows. Commit b437cc8 is of release 1.1, with
+VERSION 0x00010001, RELAY_DEADLINE 608 and MAP_DEADLINE 750 and the CRC-32
+neighbor messages of types 0x4 and 0x5, so every figure of this section is as
+of that commit. The runs have not been made on release 1.2.
 
 ==================  ====  =======  ========  ==================  ====  ===  ======  ============  =====  =====  ===============  =============  =======
 Run                 Seed  Accepts  Rate kHz  Busy % RTL / model  Peak  Ovf  Forced  Worst map us  Bytes  DAQ %  Relay margin us  Map margin us  Verdict
