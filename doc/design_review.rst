@@ -434,6 +434,14 @@ H2   Both deadlines count from     Low       None now. A bound on    Arithmetic 
      forces them at 0.15 us
 ===  ============================  ========  ======================  ===========
 
+The fixes of H1 and H2 above are those of release 1.1. Release 1.2 derived the
+deadlines again, so the second condition now reads MAP_DEADLINE at least
+RELAY_DEADLINE + 96 cycles, with reset values of 728 and 605 cycles, and the
+rule that let a board of an older release join a run is withdrawn (finding
+E1). The strobe of a north or south neighbor must now reach the board at most
+27 core cycles after its own, an assumed figure that the strobe offset monitor
+checks in a run (Specification 2.8 and 6.3, finding E2).
+
 5 Fifth Round
 =============
 
@@ -455,12 +463,12 @@ The four faults that a case shows are listed below.
 ===  ============================  ========  ======================  ===========
 ID   Failing case                  Severity  Fix or reason for none  Covered by
 ===  ============================  ========  ======================  ===========
-E1   Board A of release 1.2        High      The CRC-16 messages     neighbor_old_release_side,
-     beside board B of release               take new types (0x8,    neighbor_old_release_north
-     1.1. B's 7-word west message            0x9), so release 1.1
-     fails A's length and CRC-16             messages are refused
-     checks and A's 6-word                   by type. A well-framed
-     message fails B's, so both              message of the old
+E1   Board A of release 1.2        High      The CRC-16 messages     neighbor_old_release_side
+     beside board B of release               take new types (0x8,    and
+     1.1. B's 7-word west message            0x9), so release 1.1    neighbor_old_release_north.
+     fails A's length and CRC-16             messages are refused    The release 1.1 cases
+     checks and A's 6-word                   by type. A well-framed  of tb_exchange,
+     message fails B's, so both              message of the old      stopped and running
      parts are missing on every              types shows older
      event. Each board forces 4              release, which raises
      towers and reads 8 units in             the error line at run
@@ -478,13 +486,13 @@ E1   Board A of release 1.2        High      The CRC-16 messages     neighbor_ol
      messages, so a wrong layout
      enters the map about 1.5
      times a second
-E2   The relaying board's strobe   Low       Each lane is judged on  tb_exchange_pair
-     is 30 bits late and it                  the least offset of     runs
-     samples 8 bits after it,                each block of 64        pair_offset_tolerance
-     against a second margin of              measured tags, which    and
-     39 bits, so its relay at the            takes out the grid      pair_offset_beyond
-     deadline reaches the far                term, against           (tests/unit/exchange)
-     board 9 bits in time. Each              OFFSET_LIMIT, the
+E2   The relaying board's strobe   Low       Each lane is judged on  Offset runs of
+     is 30 bits late and it                  the least offset of     tb_exchange_pair
+     samples 8 bits after it,                each block of 64        (run.sh pair, logs
+     against a second margin of              measured tags, which    pair_offset_tolerance
+     39 bits, so its relay at the            takes out the grid      and
+     deadline reaches the far                term, against           pair_offset_beyond).
+     board 9 bits in time. Each              OFFSET_LIMIT, the       offset_monitor
      tag also carries the                    nominal offset plus
      sender's word grid (0 to 18             the sampling allowance
      bits), so nine of ten tags              and the second margin
@@ -494,23 +502,23 @@ E2   The relaying board's strobe   Low       Each lane is judged on  tb_exchange
      within tolerance spread over
      112 bits against a window 78
      bits wide
-E3   Releases go through one       Low       The east and west       tb_exchange_timing,
-     store port every 2 core                 bodies go ahead of the  tx_side count
-     cycles, lowest lane first.              own-row steps in the    against
-     With the own rows of north              shared release order.   release 1.1
-     and south requesting at the             The own rows are off
-     own flags decision the order            the critical path
+E3   Releases go through one       Low       The east and west       tb_exchange_timing
+     store port every 2 core                 bodies go ahead of the  with check_timing.py,
+     cycles, lowest lane first.              own-row steps in the    tx_side within the 26
+     With the own rows of north              shared release order.   to 46 bits of release
+     and south requesting at the             The own rows are off    1.1. Two-step case of
+     own flags decision the order            the critical path       tb_exchange
      is N, E, S, W, so the west              until the corners are
-     body leaves 8 bits and the              decided
-     east 4 bits later than in               (Specification 2.3)
+     body leaves 8 bits and the              decided (Specification
+     east 4 bits later than in               2.3)
      release 1.1. The worst
      corners are then decided 12
      bits earlier, not 20, and
      the three conditions share
      109 bits
-E4   Boards that differ in WINDOW  Low       A lane clears its       config_reseat_in_run
-     both show differs at run                stored message on an
-     start. A cable reseated                 unlock only while the
+E4   Boards that differ in WINDOW  Low       A lane clears its       config_reseat_in_run,
+     both show differs at run                stored message on an    cleared_in_run. Unlock
+     start. A cable reseated                 unlock only while the   case of tb_exchange
      during the run unlocks and              run is disabled or
      relocks both lanes, the                 waiting for resync,
      stored configurations are               and a difference stays
