@@ -425,6 +425,11 @@ module tb_top;
     $display("%0t ERROR %s", $time, what);
   endtask
 
+  // time of the configuration writes, and each lane's start-up messages
+  // sent before them
+  longint configured_ps = -1;
+  int     setup_base [4];
+
   task automatic finish(input string reason);
     int fd;
     fd = $fopen({case_dir, "/status.txt"}, "w");
@@ -899,8 +904,6 @@ module tb_top;
   // board holds it.
   localparam longint CONFIG_WAIT_PS = 40_000_000;
 
-  longint configured_ps = -1;
-
   function automatic longint output_config_start(input int lane);
     case (lane)
       0:       return u_monitor_n.config_start_ps;
@@ -928,7 +931,7 @@ module tb_top;
     endcase
   endfunction
 
-  task automatic wait_for_configuration(input int setup_base [4]);
+  task automatic wait_for_configuration();
     longint deadline;
     logic   ready;
     deadline = $time + CONFIG_WAIT_PS;
@@ -957,7 +960,6 @@ module tb_top;
     logic locked;
     logic [79:0] lock_seen;
     logic [4:0]  links_expected;
-    int          setup_base [4];
     #1;
 
     // Control port up. The PHY models do not wait for phy_reset_n, which the
@@ -1010,10 +1012,10 @@ module tb_top;
 
     // neighbor boards' start-up messages, configuration, then run enable
     for (int l = 0; l < 4; l++) setup_base[l] = setup_count(l);
-    tb_pkg::setup_messages_on = lock_wait;
+    setup_messages_on = lock_wait;
     configure();
     configured_ps = $time;
-    if (lock_wait) wait_for_configuration(setup_base);
+    if (lock_wait) wait_for_configuration();
     set_command(0, 8'h02, 16'h1000, 32'h1);
     u_ctrl.command_count = 1;
     run_request(REQUEST_SETUP, answered);
