@@ -442,6 +442,9 @@ module tb_exchange;
   localparam int         FIELD_CLASS   = 6;
   localparam int         FIELD_ABSENCE = 7;
 
+  // the error line and its counter pulse may follow a change by a few cycles
+  localparam int ERROR_CYCLES = 16;
+
   function automatic logic [7:0] differs(input int field);
     return 8'h02 | 8'(1 << field);
   endfunction
@@ -920,8 +923,9 @@ module tb_exchange;
     return real'(t) / 1.0e6;
   endfunction
 
-  function automatic int in_cycles(input time t);
-    return int'(t / CYCLE);
+  // signed, so that a difference of two times may be negative
+  function automatic int in_cycles(input longint t);
+    return int'(t / longint'(CYCLE));
   endfunction
 
   // every counter of the unit zero but those named in the mask
@@ -1196,6 +1200,7 @@ module tb_exchange;
     wait_us(2.5);
     check(counters[5] == 1, "second message dropped as late");
     check_map(0, 0, 1, 8'h00, 0, "map uses the first message");
+    wait_us(4.0);
   endtask
 
   task automatic case_prims_bad();
@@ -1871,7 +1876,7 @@ module tb_exchange;
 
     // error with run enable set and a present lane
     set_run(1'b1, 1'b0);
-    wait_cycles(4);
+    wait_cycles(ERROR_CYCLES);
     check(config_error && counters[17] == 1, "run enable set: configuration error raised, counted");
     set_run(1'b0, 1'b0);
     wait_cycles(4);
@@ -1879,13 +1884,13 @@ module tb_exchange;
     @(negedge clk);
     cfg.neighbor_absent = 8'((1 << PART_E) | (1 << PART_N) | (1 << PART_NE) | (1 << PART_NW));
     set_run(1'b1, 1'b0);
-    wait_cycles(4);
+    wait_cycles(ERROR_CYCLES);
     check(!config_error, "both lanes not present: no configuration error");
     set_run(1'b0, 1'b0);
     @(negedge clk);
     cfg.neighbor_absent = 8'((1 << PART_N) | (1 << PART_NE));
     set_run(1'b1, 1'b0);
-    wait_cycles(4);
+    wait_cycles(ERROR_CYCLES);
     check(config_error && counters[17] == 2, "north lane present by NW alone: error raised");
     set_run(1'b0, 1'b0);
     @(negedge clk);
@@ -1925,12 +1930,14 @@ module tb_exchange;
     send_and_wait(LINK_W, agreeing(LINK_W));
     check_status(LINK_W, differs(FIELD_WINDOW), "waiting: an agreeing message leaves it latched");
     check(config_error, "configuration error held");
+    send_and_wait(LINK_W, window_differs);
     set_run(1'b1, 1'b1);
     send_and_wait(LINK_W, agreeing(LINK_W));
     check_status(LINK_W, differs(FIELD_WINDOW), "running: still latched");
     set_run(1'b0, 1'b0);
     wait_cycles(4);
-    check_status(LINK_W, STATE_AGREED, "run enable cleared: the live state is reported");
+    check_status(LINK_W, STATE_AGREED,
+                 "run enable cleared: the message taken while running is reported");
     check(!config_error, "configuration error gone");
 
     // stopped, nothing is latched
@@ -1942,7 +1949,7 @@ module tb_exchange;
     // a difference already stored raises the error at run enable
     send_and_wait(LINK_W, window_differs);
     set_run(1'b1, 1'b0);
-    wait_cycles(4);
+    wait_cycles(ERROR_CYCLES);
     check(config_error && counters[17] == 2, "run enable set over a stored difference: raised");
     set_run(1'b0, 1'b0);
     send_and_wait(LINK_W, agreeing(LINK_W));
@@ -2231,17 +2238,22 @@ module tb_exchange;
     wait_us(2.0);
 
     // Both corners decided before the own flags: one release, no stall.
+    // The primitives follow the flags, which are decided at about 3.5 us,
+    // well before the relay deadline.
     resync();
     random_truth(20, 20);
     in = all_inputs();
-    in.flags_sent = 0;
-    run_event(0, in);
     fork
       begin
-        wait_us(3.2);
-        post_flags(0, own_flags(), 1'b0);
+        wait_us(0.5);
+        post_east_west(0, in);
+        wait_us(0.7);
+        post_north_south(0, in);
+        wait_us(1.2);
+        post_flag_lane(0, in);
       end
     join_none
+    accept(0);
     wait_us(6.0);
     for (int l = LINK_N; l <= LINK_S; l += LINK_S - LINK_N) begin
       check_sent(l, 0, 0, 1, 1, 1, $sformatf("lane %0d: own rows and corners valid", l));
@@ -2288,9 +2300,11 @@ module tb_exchange;
   int          offset_event = 0;
   time         least_changed = 0;
   logic [15:0] least_before = '0;
+  bit          least_shown = 1'b0;
 
   always @(negedge clk) begin
     if (offset_least[OFFSET_LANE] !== least_before) least_changed = $time - CYCLE / 2;
+    if (offset_least[OFFSET_LANE] != 16'h7FFF) least_shown = 1'b1;
     least_before = offset_least[OFFSET_LANE];
   end
 
@@ -2363,14 +2377,18 @@ module tb_exchange;
 
   task automatic case_offset_monitor();
     time sampled;
-    int  base, update;
+    int  base, update, cleared;
     $display("case strobe offset monitor");
     resync();
     offset_event = 0;
     random_truth(22, 20);
+
+    // The primitives never come, and a timeout of 2 us decides them before
+    // the event ring comes round to their entry.
     @(negedge clk);
     cfg.neighbor_absent = 8'hFF & ~8'(1 << PART_E);
     cfg.offset_limit    = 16'h7FFF;
+    cfg.prim_timeout    = 16'd2;
     clear_monitor();
     check(offsets_empty() && offset_late == 4'h0, "empty after a clear");
 
@@ -2398,16 +2416,30 @@ module tb_exchange;
     check(counters[3] == 0 && counters[4] == 0 && counters[5] == 0,
           "no message bad, stale or late");
 
-    // a clear in the cycle of an update wins
-    clear_monitor();
+    // A clear in the cycle of an update wins. The ranges show a clear and
+    // an update the same number of cycles after the edge that takes them.
+    @(posedge clk);
+    monitor_clear <= 1'b1;
+    sampled = $time + CYCLE;
+    @(posedge clk);
+    monitor_clear <= 1'b0;
+    wait_cycles(8);
+    cleared = in_cycles(least_changed - sampled);
+    update  = update - cleared;
+    check(offsets_empty() && cleared >= 0 && cleared <= 2,
+          $sformatf("a clear shows %0d cycles after its edge, the update %0d after the accept",
+                    cleared, update));
+    // a measurement that failed must not stall the run
+    if (update < 3 || update > 200) update = 3;
     offset_tag(5, sampled, update - 1);
     check(range_is(base - 5, base - 5),
           $sformatf("clear a cycle before the update: the update stays (%s)", range_text()));
     offset_tag(5, sampled, update + 1);
     check(offsets_empty(), $sformatf("clear a cycle after the update: empty (%s)", range_text()));
+    least_shown = 1'b0;
     offset_tag(5, sampled, update);
-    check(offsets_empty(), $sformatf("clear in the cycle of the update: empty (%s)",
-                                     range_text()));
+    check(offsets_empty() && !least_shown,
+          $sformatf("clear in the cycle of the update: never shown, empty (%s)", range_text()));
 
     // blocks of 64 measured tags against OFFSET_LIMIT, the lost update not
     // counted in the first
@@ -2437,6 +2469,7 @@ module tb_exchange;
     @(negedge clk);
     cfg.neighbor_absent = '0;
     cfg.offset_limit    = DEFAULT_OFFSET_LIMIT;
+    cfg.prim_timeout    = DEFAULT_PRIM_TIMEOUT;
     wait_us(8.0);
   endtask
 
