@@ -132,7 +132,7 @@ module tb_exchange;
       $display("  ok    %s", what);
     end else begin
       failures++;
-      $display("  FAIL  %s", what);
+      $display("  FAIL  %s, at %.3f us", what, real'($time) / 1.0e6);
     end
   endtask
 
@@ -2055,6 +2055,12 @@ module tb_exchange;
   task automatic case_older_running();
     inputs_t in;
     $display("case release 1.1 messages during a run");
+
+    // every lane agreed before the run, so that no state is latched
+    set_run(1'b0, 1'b0);
+    for (int l = 0; l < 4; l++) post_config(l, agreeing(l));
+    wait_us(1.5);
+    set_run(1'b1, 1'b1);
     resync();
     random_truth(16, 20);
     in = all_inputs();
@@ -2377,7 +2383,7 @@ module tb_exchange;
 
   task automatic case_offset_monitor();
     time sampled;
-    int  base, update, cleared;
+    int  base, update;
     $display("case strobe offset monitor");
     resync();
     offset_event = 0;
@@ -2416,33 +2422,46 @@ module tb_exchange;
     check(counters[3] == 0 && counters[4] == 0 && counters[5] == 0,
           "no message bad, stale or late");
 
-    // A clear in the cycle of an update wins. The ranges show a clear and
-    // an update the same number of cycles after the edge that takes them.
-    @(posedge clk);
-    monitor_clear <= 1'b1;
-    sampled = $time + CYCLE;
-    @(posedge clk);
-    monitor_clear <= 1'b0;
-    wait_cycles(8);
-    cleared = in_cycles(least_changed - sampled);
-    update  = update - cleared;
-    check(offsets_empty() && cleared >= 0 && cleared <= 2,
-          $sformatf("a clear shows %0d cycles after its edge, the update %0d after the accept",
-                    cleared, update));
-    // a measurement that failed must not stall the run
-    if (update < 3 || update > 200) update = 3;
-    offset_tag(5, sampled, update - 1);
-    check(range_is(base - 5, base - 5),
-          $sformatf("clear a cycle before the update: the update stays (%s)", range_text()));
-    offset_tag(5, sampled, update + 1);
-    check(offsets_empty(), $sformatf("clear a cycle after the update: empty (%s)", range_text()));
-    least_shown = 1'b0;
-    offset_tag(5, sampled, update);
-    check(offsets_empty() && !least_shown,
-          $sformatf("clear in the cycle of the update: never shown, empty (%s)", range_text()));
+    // A clear in the cycle of an update wins. The clear is swept across the
+    // edge at which the update shows, since the ranges may show an update
+    // some cycles after the edge that takes it. Clears before that edge keep
+    // the update, later ones empty the ranges, and the first that empties
+    // them must never have let the update show.
+    check(update >= 10 && update <= 200,
+          $sformatf("the update shows %0d cycles after the accept", update));
+    if (update < 10 || update > 200) update = 10;
+    clear_monitor();
+    begin
+      bit    kept [10], shown [10];
+      int    first_empty = -1;
+      bit    in_order = 1'b1;
+      string pattern = "";
+      for (int d = 0; d < 10; d++) begin
+        least_shown = 1'b0;
+        offset_tag(5, sampled, update - 8 + d);
+        kept[d]  = range_is(base - 5, base - 5);
+        shown[d] = least_shown;
+        if (!kept[d] && !offsets_empty()) in_order = 1'b0;
+        if (!kept[d] && first_empty < 0) first_empty = d;
+        if (kept[d] && first_empty >= 0)  in_order = 1'b0;
+        pattern = {pattern, kept[d] ? " kept" : shown[d] ? " shown" : " lost"};
+        clear_monitor();
+      end
+      check(in_order && first_empty > 0 && first_empty <= 8,
+            $sformatf("clears %0d to %0d cycles after the accept:%s", update - 8, update + 1,
+                      pattern));
+      check(first_empty > 0 && !shown[first_empty],
+            "clear in the cycle of the update: the update never shown");
 
-    // blocks of 64 measured tags against OFFSET_LIMIT, the lost update not
-    // counted in the first
+      // the lost update must not count in the block below
+      if (first_empty < 0) first_empty = 8;
+      least_shown = 1'b0;
+      offset_tag(5, sampled, update - 8 + first_empty);
+      check(offsets_empty() && !least_shown,
+            $sformatf("clear in the cycle of the update again: empty (%s)", range_text()));
+    end
+
+    // blocks of 64 measured tags against OFFSET_LIMIT
     @(negedge clk);
     cfg.offset_limit = 16'(base - 3);
     offset_tags(BLOCK - 1, 2);
