@@ -163,29 +163,65 @@ run_timing() {
 # steps of its north and south messages go at RELAY_DEADLINE, to a far board
 # on each side. Counts of tb_exchange_timing in bits, compared with its log
 # by the timing step: the corner step leaves at most relay_action after the
-# deadline, the corner words, CRC and EOF take relay_tail, the cable 12,
-# and the far board decides at most rx_ns after the end word. The far
-# board's map keeps the relaying board's own rows while
-#   RELAY_DEADLINE + late + chain <= MAP_DEADLINE,
-# late being the cycles by which the relaying board samples the accept after
-# the far board and chain the bits above in core cycles, rounded up.
-relay_action=64
+# deadline, the corner words, CRC and EOF take relay_tail, the cable 12, and
+# the far board decides at most rx_ns after the end word. The specification
+# adds port_waits for releases of other events at the store port, and a
+# relaying board that samples the accept 4 core cycles late. That gives the
+# second condition MAP_DEADLINE >= RELAY_DEADLINE + relay_gap and, at the
+# reset values, its margin in bits.
+map_deadline=728
+relay_deadline=605
+relay_action=52
+port_waits=8
 relay_tail=80
-rx_ns=48
-chain=$(( (relay_action + relay_tail + 12 + rx_ns + 1) / 2 ))
+rx_ns=32
+sampling=4
+chain=$(( relay_action + port_waits + relay_tail + 12 + rx_ns ))
+relay_gap=$(( (chain + 2 * sampling + 1) / 2 ))
+margin=$(( 2 * (map_deadline - relay_deadline) - chain - 2 * sampling ))
 
 # The tag of each message leaves at least tx_tag bits after the sender's
-# sampled accept and counts at most rx_tag bits after it reaches the far
-# board's pin. The least offset of a block of tags sees the lowest sender
-# grid, so a relaying board on the same accept edge shows
+# sampled accept and counts at most rx_tag bits after its first bit reaches
+# the far board's pin. The least offset of a block of tags sees the lowest
+# sender grid, so a relaying board on the same accept edge shows
 #   nominal = (tx_tag + 12 + rx_tag) / 2
-# core cycles, and one late by the tolerance shows nominal + tolerance,
-# the second margin and the 4 sampling cycles included.
-tx_tag=40
-rx_tag=30
+# core cycles, or one less where the far board takes the tag at its lower
+# count. A strobe late by the tolerance, sampled 4 cycles late, shows
+# OFFSET_LIMIT at most and still relays in time.
+tx_tag=42
+rx_tag=48
 nominal=$(( (tx_tag + 12 + rx_tag) / 2 ))
+tolerance=$(( margin / 2 ))
+limit=$(( nominal + sampling + tolerance ))
+
+# The pair runs one event at a time, so no release of another event meets
+# a corner step at the store port, and the highest counts let the relaying
+# board be highest cycles late before its rows can be forced.
+highest=$(( map_deadline - relay_deadline - (relay_action + relay_tail + 12 + rx_ns + 1) / 2 ))
+
+# ardeer-srp Specification, section 6.3
+spec_relay_gap=96
+spec_tolerance=27
+spec_limit=82
 
 run_pair() {
+  if [ $relay_gap -eq $spec_relay_gap ] && [ $tolerance -eq $spec_tolerance ] &&
+     [ $limit -eq $spec_limit ]; then
+    pass "pair arithmetic gives the specification's RELAY_DEADLINE + $relay_gap, D_tol $tolerance and OFFSET_LIMIT $limit"
+  else
+    fail "pair arithmetic gives the specification's RELAY_DEADLINE + $spec_relay_gap, D_tol $spec_tolerance and OFFSET_LIMIT $spec_limit (derived $relay_gap, $tolerance, $limit)"
+  fi
+
+  # reset values of the package against the specification
+  local values
+  values=$(grep -E "DEFAULT_(MAP_DEADLINE|RELAY_DEADLINE|OFFSET_LIMIT) " $package |
+           sed -E "s/.*DEFAULT_([A-Z_]+) *= *16'd([0-9]+).*/\1=\2/" | sort | tr '\n' ' ')
+  if [ "$values" = "MAP_DEADLINE=$map_deadline OFFSET_LIMIT=$limit RELAY_DEADLINE=$relay_deadline " ]; then
+    pass "package reset values MAP_DEADLINE $map_deadline, RELAY_DEADLINE $relay_deadline, OFFSET_LIMIT $limit"
+  else
+    fail "package reset values MAP_DEADLINE $map_deadline, RELAY_DEADLINE $relay_deadline, OFFSET_LIMIT $limit (package: ${values:-none})"
+  fi
+
   local obj=$out/tb_exchange_pair
   verilator --binary --timing -Wno-fatal --timescale 1ps/1ps -j "$jobs" --top tb_exchange_pair \
     -Mdir "$obj" $package $models $link $exchange tests/unit/exchange/tb_exchange_pair.sv \
@@ -194,43 +230,85 @@ run_pair() {
     fail "verilator build tb_exchange_pair"; grep -m 5 -i error "$out/pair_build.log"; return
   fi
 
-  # same_720 puts both boards on the condition with the default 4 cycles
-  # late, far_720 gives the relaying board RELAY_DEADLINE 640, within its own
-  # MAP_DEADLINE 750 but beyond the far boards' 720
-  local boundary=$(( 720 - 4 - chain ))
-  # at 750 and 608 on every board
-  local tolerance=$(( 750 - 608 - chain ))
-  local limit=$(( nominal + tolerance ))
-  echo "chain $chain cycles, tolerance $tolerance cycles, nominal offset $nominal, OFFSET_LIMIT $limit"
+  # same_720 puts every board on the second condition, far_720 gives the
+  # relaying board a RELAY_DEADLINE 40 cycles beyond it, within its own
+  # MAP_DEADLINE but not the far boards'. The offset runs put the relaying
+  # board late by the tolerance and the 4 sampling cycles, then by every
+  # cycle beyond that up to 8 cycles past what the highest counts allow.
+  local boundary=$(( 720 - relay_gap ))
+  local deadlines="+far_map=$map_deadline +far_relay=$relay_deadline"
+  deadlines="$deadlines +relay_map=$map_deadline +relay_relay=$relay_deadline"
+  local monitor="+offset_limit=$limit +events=64 +spacing=1200"
+  local within=$(( sampling + tolerance ))
+  echo "relay gap $relay_gap cycles, second margin $margin bits, D_tol $tolerance cycles," \
+       "nominal offset $nominal, OFFSET_LIMIT $limit, the highest counts allow $highest cycles late"
 
-  local name arguments expected log
-  for entry in "defaults||PASS" \
-               "same_720|+far_map=720 +far_relay=$boundary +relay_map=720 +relay_relay=$boundary|PASS" \
-               "far_720|+far_map=720 +far_relay=$boundary +relay_map=750 +relay_relay=640|FAIL" \
-               "offset_tolerance|+far_map=750 +far_relay=608 +relay_map=750 +relay_relay=608 +late=$tolerance +offset_limit=$limit +events=64 +spacing=1200|PASS" \
-               "offset_beyond|+far_map=750 +far_relay=608 +relay_map=750 +relay_relay=608 +late=$(( tolerance + 1 )) +offset_limit=$limit +events=64 +spacing=1200|FAIL"; do
+  local name arguments expected late running=0
+  local entries=(
+    "defaults||PASS"
+    "same_720|+far_map=720 +far_relay=$boundary +relay_map=720 +relay_relay=$boundary|PASS"
+    "far_720|+far_map=720 +far_relay=$boundary +relay_map=$map_deadline +relay_relay=$(( boundary + 40 ))|FAIL"
+    "pair_offset_tolerance|$deadlines +late=$within $monitor|PASS"
+  )
+  for (( late = within + 1; late <= highest + 8; late++ )); do
+    entries+=("pair_late_$late|$deadlines +late=$late $monitor|FAIL")
+  done
+  for entry in "${entries[@]}"; do
     IFS='|' read -r name arguments expected <<< "$entry"
-    log=$out/pair_$name.log
-    timeout 600 "$obj/Vtb_exchange_pair" +far_release=4 $arguments > "$log" 2>&1
-    grep -h -E '^(maps|configuration|relaying board.s|far (north|south):)' "$log"
-    if grep -q "^tb_exchange_pair: $expected" "$log"; then
+    timeout 900 "$obj/Vtb_exchange_pair" +far_release=4 $arguments > "$out/$name.log" 2>&1 &
+    running=$((running + 1))
+    if [ $running -ge "$jobs" ]; then wait -n; running=$((running - 1)); fi
+  done
+  wait
+  for entry in "${entries[@]}"; do
+    IFS='|' read -r name arguments expected <<< "$entry"
+    case $name in pair_late_*) continue ;; esac
+    echo "$name:"
+    grep -h -E '^(maps|configuration|relaying board.s|far (north|south):)' "$out/$name.log"
+    if grep -q "^tb_exchange_pair: $expected" "$out/$name.log"; then
       pass "tb_exchange_pair $name gives $expected"
     else
       fail "tb_exchange_pair $name gives $expected"
     fi
   done
 
-  # beyond the tolerance for the reasons expected: rows forced and late set
-  if grep -qE '^maps [0-9]+, own rows forced [1-9][0-9]*, late lanes [1-9]' "$out/pair_offset_beyond.log"; then
-    pass "tb_exchange_pair offset_beyond forces rows and sets offset_late"
+  # Every far map forces the dead corner and counts as forced. Within the
+  # tolerance no block is late. The relaying board's rows are forced first
+  # at some cycle beyond what the highest counts allow, since those counts
+  # are upper bounds, and that run is pair_offset_beyond. From two cycles
+  # beyond the tolerance up to it, every run raises the warning on both far
+  # lanes.
+  # Further out, messages that reach a far board after its map are dropped
+  # unmeasured, so a block may not complete.
+  if grep -qE '^maps 128, own rows forced 0, forced counted 128, late lanes 0, late blocks 0$' \
+       "$out/pair_offset_tolerance.log"; then
+    pass "pair_offset_tolerance: $within cycles late, no row forced, no late block"
   else
-    fail "tb_exchange_pair offset_beyond forces rows and sets offset_late"
+    fail "pair_offset_tolerance: $within cycles late, no row forced, no late block"
   fi
-  if grep -qE '^far north: offset .* late 1' "$out/pair_offset_beyond.log" &&
-     grep -qE '^far south: offset .* late 1' "$out/pair_offset_beyond.log"; then
-    pass "tb_exchange_pair offset_beyond: late on both far boards' lanes from the relaying board"
+  local first=0 warned=0 summary
+  for (( late = within + 1; late <= highest + 8; late++ )); do
+    summary=$(grep -E '^maps ' "$out/pair_late_$late.log")
+    echo "$late cycles late: ${summary:-no summary}"
+    if [ $first -eq 0 ] && [[ $summary =~ own\ rows\ forced\ [1-9] ]]; then first=$late; fi
+  done
+  if [ $first -gt $highest ]; then
+    cp "$out/pair_late_$first.log" "$out/pair_offset_beyond.log"
+    pass "pair_offset_beyond: rows forced first at $first cycles late, none up to the $highest that the highest counts allow"
   else
-    fail "tb_exchange_pair offset_beyond: late on both far boards' lanes from the relaying board"
+    fail "pair_offset_beyond: rows forced first beyond the $highest cycles that the highest counts allow (first at ${first/#0/none})"
+    first=$(( highest + 1 ))
+  fi
+  for (( late = within + 2; late <= first; late++ )); do
+    if grep -qE '^maps 128, own rows forced [0-9]+, forced counted 128, late lanes 2, late blocks [1-9]' \
+         "$out/pair_late_$late.log"; then
+      warned=$((warned + 1))
+    fi
+  done
+  if [ $warned -eq $(( first - within - 1 )) ]; then
+    pass "pair_offset_warning: both far lanes late from $(( within + 2 )) to $first cycles late"
+  else
+    fail "pair_offset_warning: both far lanes late from $(( within + 2 )) to $first cycles late ($warned of $(( first - within - 1 )) runs)"
   fi
 }
 
@@ -238,12 +316,14 @@ run_pair() {
 # Broken copies, each of which one simulation check must stop
 # ============================================================================
 # name, file, sed expression, message of the check. early_map is the map
-# path as it was before the decisions were seen a cycle late.
+# path as it was before the decisions were seen a cycle late. payload
+# overwrites a framer's kept words with the next SOF, which can come two
+# words after the EOF, before the message is stored.
 faults=(
   "early_map|rtl/exchange/flag_exchange.sv|s/assign head_passed\[i\]  = passed(order_seen\[i\], map_head);/assign head_passed[i]  = passed(order_pointer[i], map_head);/;s/if (present_write) present_ram\[present_entry\] <= present_value;/if (order_advance[i]) present_ram[order_pointer[i][3:0]] <= order_present[i];/|read as present while written"
   "open|rtl/exchange/exchange_order.sv|s/(advance ? pointer_next != tail_next : pointer != tail_next)/(pointer != tail_next)/|registered open differs"
   "finalize|rtl/exchange/exchange_order.sv|s/at_finalize <= advance ? finalize_entry == pointer_next : finalize_entry == pointer;/at_finalize <= finalize_entry == pointer;/|finalize entry moved"
-  "payload|rtl/exchange/exchange_rx.sv|s/else if (payload_valid \&\& payload_lane == LANE_BITS'(l))/else if (payload_valid)/|changed before its message was stored"
+  "payload|rtl/exchange/exchange_framer.sv|s/if (take_data \&\& count == 4'(k)) words\[k\] <= word;/if (word_valid \&\& is_sof ? 1'b1 : take_data \&\& count == 4'(k)) words[k] <= word;/|changed before its message was stored"
   "record|rtl/link/link_trainer.sv|s/not_shorter <= run_length >= best_length;/not_shorter <= run_length > best_length;/|run record changed"
 )
 

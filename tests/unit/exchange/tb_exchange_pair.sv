@@ -407,11 +407,19 @@ module tb_exchange_pair;
     maps[board]++;
   endtask
 
+  // exchange counter pulses of forced events and late blocks
+  localparam int FORCED_COUNT = 8;
+  localparam int LATE_COUNT   = 16;
+
+  int forced_counted [2];
+
   always @(posedge clk) begin
     if (north_map_valid && maps[0] < far_accepted.size()) note_map(0, north_map_status);
     if (south_map_valid && maps[1] < far_accepted.size()) note_map(1, south_map_status);
-    if (north_count[16]) late_blocks[0]++;
-    if (south_count[16]) late_blocks[1]++;
+    if (north_count[FORCED_COUNT]) forced_counted[0]++;
+    if (south_count[FORCED_COUNT]) forced_counted[1]++;
+    if (north_count[LATE_COUNT]) late_blocks[0]++;
+    if (south_count[LATE_COUNT]) late_blocks[1]++;
   end
 
   // corner steps of the relaying board against its relay deadline
@@ -424,20 +432,24 @@ module tb_exchange_pair;
     int bits;
     bits = int'((real'(start) - real'(relay_accepted[relay_accepted.size() - 1] +
                                       relay_relay * CYCLE)) / real'(BIT));
+    $display("event %0d: %s corner step %0d bits after the relay deadline",
+             relay_accepted.size() - 1, board == 0 ? "north" : "south", bits);
     if (bits < corner_low[board])  corner_low[board]  = bits;
     if (bits > corner_high[board]) corner_high[board] = bits;
   endtask
 
   int north_corners = 0, south_corners = 0;
 
+  // Configuration messages before the run pass the same word count, so
+  // only steps after the first accept are noted.
   always @(negedge clk) begin
-    if (u_north_pin.corners != north_corners && relay_accepted.size() > 0) begin
+    if (u_north_pin.corners != north_corners) begin
       north_corners = u_north_pin.corners;
-      if (running) note_corner(0, u_north_pin.corner_start);
+      if (running && relay_accepted.size() > 0) note_corner(0, u_north_pin.corner_start);
     end
-    if (u_south_pin.corners != south_corners && relay_accepted.size() > 0) begin
+    if (u_south_pin.corners != south_corners) begin
       south_corners = u_south_pin.corners;
-      if (running) note_corner(1, u_south_pin.corner_start);
+      if (running && relay_accepted.size() > 0) note_corner(1, u_south_pin.corner_start);
     end
   end
 
@@ -457,6 +469,7 @@ module tb_exchange_pair;
       corner_kept[b] = 0;
       own_missing[b] = 0;
       late_blocks[b] = 0;
+      forced_counted[b] = 0;
       corner_low[b]  = 1 << 30;
       corner_high[b] = -(1 << 30);
     end
@@ -509,21 +522,25 @@ module tb_exchange_pair;
     for (int b = 0; b < 2; b++)
       $display("relaying board's %s corner step %0d to %0d bits after its relay deadline",
                b == 0 ? "north" : "south", corner_low[b], corner_high[b]);
-    $display("far north: maps %0d, own rows forced %0d, dead corner kept %0d, own missing %0d",
-             maps[0], rows_forced[0], corner_kept[0], own_missing[0]);
-    $display("far south: maps %0d, own rows forced %0d, dead corner kept %0d, own missing %0d",
-             maps[1], rows_forced[1], corner_kept[1], own_missing[1]);
+    $display("far north: maps %0d, rows forced %0d, corner kept %0d, own missing %0d, forced %0d",
+             maps[0], rows_forced[0], corner_kept[0], own_missing[0], forced_counted[0]);
+    $display("far south: maps %0d, rows forced %0d, corner kept %0d, own missing %0d, forced %0d",
+             maps[1], rows_forced[1], corner_kept[1], own_missing[1], forced_counted[1]);
     $display("far north: offset least %0d greatest %0d, late %0d, late blocks %0d",
              $signed(north_least[LINK_S]), $signed(north_greatest[LINK_S]), north_late[LINK_S],
              late_blocks[0]);
     $display("far south: offset least %0d greatest %0d, late %0d, late blocks %0d",
              $signed(south_least[LINK_N]), $signed(south_greatest[LINK_N]), south_late[LINK_N],
              late_blocks[1]);
-    $display("maps %0d, own rows forced %0d, late lanes %0d", maps[0] + maps[1],
-             rows_forced[0] + rows_forced[1], north_late[LINK_S] + south_late[LINK_N]);
+    $display("maps %0d, own rows forced %0d, forced counted %0d, late lanes %0d, late blocks %0d",
+             maps[0] + maps[1], rows_forced[0] + rows_forced[1],
+             forced_counted[0] + forced_counted[1],
+             int'(north_late[LINK_S]) + int'(south_late[LINK_N]),
+             late_blocks[0] + late_blocks[1]);
     clean = lanes_ok;
     for (int b = 0; b < 2; b++)
-      if (maps[b] != events || rows_forced[b] != 0 || corner_kept[b] != 0 || own_missing[b] != 0)
+      if (maps[b] != events || rows_forced[b] != 0 || corner_kept[b] != 0 ||
+          own_missing[b] != 0 || late_blocks[b] != 0)
         clean = 1'b0;
     if (north_late != 4'h0 || south_late != 4'h0) clean = 1'b0;
     if (clean) $display("tb_exchange_pair: PASS");
