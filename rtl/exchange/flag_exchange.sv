@@ -761,7 +761,9 @@ module flag_exchange
   // pointers, which move a cycle ahead of order_seen, so the flags agree
   // with what the map sees. A flag is a cycle stale only after its lane's
   // pointer moves, while the lane sends or closes and makes no request. The
-  // lane's open is registered too and may come a cycle late.
+  // lane's open is registered too. An accept sets it at once, so the tag
+  // leaves as early as from the ring compare, and a resync clears it, so no
+  // message opens for an entry that the resync took away.
   logic [3:0] send_ready;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -771,7 +773,7 @@ module flag_exchange
       corner_ready <= '0;
     end else begin
       for (int l = 0; l < 4; l++) begin
-        send_ready[l]   <= send_pointer[l] != tail;
+        send_ready[l]   <= alloc || (!clear && send_pointer[l] != tail);
         own_ready[l]    <= passed(order_pointer[0], send_pointer[l]);
         corner_ready[l] <= (passed(order_pointer[5], send_pointer[l]) || absent[PART_W]) &&
                            (passed(order_pointer[3], send_pointer[l]) || absent[PART_E]);
