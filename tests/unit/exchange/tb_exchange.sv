@@ -2314,22 +2314,33 @@ module tb_exchange;
     least_before = offset_least[OFFSET_LANE];
   end
 
-  // returns the edge that samples the accept; clear_at >= 2 has
+  // The accepts and clears of this case are driven at a falling edge, so
+  // that the rising edge after it takes them in any simulator.
+  task automatic accept_on_fall(input int ev);
+    @(negedge clk);
+    ev_accept = 1'b1;
+    ev_number = EVENT_BITS'(ev);
+    @(posedge clk);
+    accepted_at[ev] = $time;
+    @(negedge clk);
+    ev_accept = 1'b0;
+  endtask
+
+  // returns the edge that samples the accept; clear_at >= 1 has
   // monitor_clear sampled that many cycles after it
   task automatic offset_tag(input int delay, output time sampled, input int clear_at = -1);
     int ev;
     ev = offset_event++;
     @(posedge clk iff source_ready[OFFSET_LANE + 1]);
     repeat (delay) @(posedge clk);
-    accept(ev);
-    sampled = $time;
-    @(negedge clk);
+    accept_on_fall(ev);
+    sampled = accepted_at[ev];
     post_ew(OFFSET_LANE, ev, columns(COLS), 1'b1, -1, 0);
-    if (clear_at >= 2) begin
-      repeat (clear_at - 1) @(posedge clk);
-      monitor_clear <= 1'b1;
-      @(posedge clk);
-      monitor_clear <= 1'b0;
+    if (clear_at >= 1) begin
+      repeat (clear_at - 1) @(negedge clk);
+      monitor_clear = 1'b1;
+      @(negedge clk);
+      monitor_clear = 1'b0;
     end
     wait_us(1.0);
   endtask
@@ -2347,9 +2358,8 @@ module tb_exchange;
     second = offset_event++;
     @(posedge clk iff source_ready[OFFSET_LANE + 1]);
     repeat (2) @(posedge clk);
-    accept(first);
-    accept(second);
-    @(negedge clk);
+    accept_on_fall(first);
+    accept_on_fall(second);
     post_ew(OFFSET_LANE, first, columns(COLS), 1'b1, -1, 0);
     post_ew(OFFSET_LANE, second, columns(COLS), 1'b1, -1, idles);
     wait_us(2.0);
