@@ -188,7 +188,7 @@ margin=$(( 2 * (map_deadline - relay_deadline) - chain - 2 * sampling ))
 # core cycles, or one less where the far board takes the tag at its lower
 # count. A strobe late by the tolerance, sampled 4 cycles late, shows
 # OFFSET_LIMIT at most and still relays in time.
-tx_tag=42
+tx_tag=40
 rx_tag=48
 nominal=$(( (tx_tag + 12 + rx_tag) / 2 ))
 tolerance=$(( margin / 2 ))
@@ -202,7 +202,7 @@ highest=$(( map_deadline - relay_deadline - (relay_action + relay_tail + 12 + rx
 # ardeer-srp Specification, section 6.3
 spec_relay_gap=96
 spec_tolerance=27
-spec_limit=82
+spec_limit=81
 
 run_pair() {
   if [ $relay_gap -eq $spec_relay_gap ] && [ $tolerance -eq $spec_tolerance ] &&
