@@ -60,6 +60,7 @@ module exchange_tx
   logic        word_ready;
   logic [15:0] crc, crc_next;
   logic        take_own, take_corner;
+  logic        own_blank, corner_blank;
 
   // The words shift down as they are sent, so the current one is the lowest.
   assign busy           = state != TX_IDLE || gap;
@@ -79,12 +80,16 @@ module exchange_tx
         word  = is_config ? {MSG_CONFIG, CONFIG_FORMAT} : tag_held;
         kflag = 2'b00;
       end
-      TX_OWN, TX_CONFIG: begin
+      TX_OWN: begin
+        word  = own_blank ? 16'h0000 : words[15:0];
+        kflag = 2'b00;
+      end
+      TX_CONFIG: begin
         word  = words[15:0];
         kflag = 2'b00;
       end
       TX_CORNER: begin
-        word  = corner_words[15:0];
+        word  = corner_blank ? 16'h0000 : corner_words[15:0];
         kflag = 2'b00;
       end
       TX_CRC: begin
@@ -179,16 +184,21 @@ module exchange_tx
     end
   end
 
-  // The word registers have no reset. A close loads zeros.
+  // The word registers have no reset. A closed part is sent as zeros by
+  // masking the word rather than by loading zeros, so the close stays off
+  // the registers' set and reset inputs.
   always_ff @(posedge clk) begin
+    if (take_own)    own_blank    <= !release_own;
+    if (take_corner) corner_blank <= !release_corner;
+
     if (state == TX_IDLE && open_config)
       words <= config_body;
-    else if (take_own)
-      words[OWN_BITS-1:0] <= release_own ? own_body : OWN_BITS'(0);
+    else if (release_own && own_waiting)
+      words[OWN_BITS-1:0] <= own_body;
     else if ((state == TX_OWN || state == TX_CONFIG) && word_ready)
       words <= words >> 16;
 
-    if (take_corner)                          corner_words <= release_corner ? corner_body : '0;
+    if (release_corner && corner_waiting)      corner_words <= corner_body;
     else if (state == TX_CORNER && word_ready) corner_words <= corner_words >> 16;
   end
 

@@ -863,8 +863,9 @@ module flag_exchange
 
   // stage: the granted entry's stores and decisions, parts not present as
   // zero
-  logic        stage_valid, stage_late, stage_own, stage_corner;
+  logic        stage_valid, stage_late;
   logic [1:0]  stage_lane;
+  logic [3:0]  stage_own, stage_corner;
   logic        own_ok_tx, west_ok_tx, east_ok_tx;
   logic        west_ok_now, east_ok_now;
   logic [71:0] own_tx;
@@ -877,18 +878,20 @@ module flag_exchange
     if (rst) begin
       stage_valid  <= 1'b0;
       stage_late   <= 1'b0;
-      stage_own    <= 1'b0;
-      stage_corner <= 1'b0;
+      stage_own    <= '0;
+      stage_corner <= '0;
       stage_lane   <= '0;
       own_ok_tx    <= 1'b0;
       west_ok_tx   <= 1'b0;
       east_ok_tx   <= 1'b0;
     end else begin
       stage_valid <= grant && !clear;
+      for (int l = 0; l < 4; l++) begin
+        stage_own[l]    <= grant && !clear && grant_step_own && grant_lane == 2'(l);
+        stage_corner[l] <= grant && !clear && grant_step_corner && grant_lane == 2'(l);
+      end
       if (grant) begin
         stage_late   <= grant_late;
-        stage_own    <= grant_step_own;
-        stage_corner <= grant_step_corner;
         stage_lane   <= grant_lane;
         own_ok_tx    <= grant_own;
         west_ok_tx   <= west_ok_now;
@@ -933,10 +936,8 @@ module flag_exchange
         body_east[3*(2*row + j) +: 3] = own_sent[3*(COLS*row + COLS - 2 + j) +: 3];
         body_west[3*(2*row + j) +: 3] = own_sent[3*(COLS*row + j) +: 3];
       end
-    release_own    = '0;
-    release_corner = '0;
-    release_own[stage_lane]    = stage_valid && stage_own;
-    release_corner[stage_lane] = stage_valid && stage_corner;
+    release_own    = stage_own;
+    release_corner = stage_corner;
     for (int l = 0; l < 4; l++) begin
       tx_open[l]   = !tx_busy[l] && send_ready[l] && !clear && !config_start[l];
       close_now[l] = tx_held[l] && !release_own[l] && !release_corner[l] && !tx_close[l] &&

@@ -77,13 +77,18 @@ module link_trainer #(
   assign expired    = countdown[WAIT_BITS-1];
   assign counted    = count[COUNT_BITS-1];
   assign point      = tap[6:STEP_BITS];
-  assign last_point = (tap == 7'(LAST_TAP));
 
   // the centre of the best run, in taps
   assign target = 7'({best_sum, {STEP_BITS{1'b0}}} >> 1);
 
-  // a scan step ends on the next point, placing ends on the target
-  assign moved = placing ? (tap == target) : (tap[STEP_BITS-1:0] == '0);
+  // A scan step ends on the next point, placing ends on the target. Both
+  // compares are registered, because they are only read where the tap has
+  // held for a cycle: a move pulse leaves a gap cycle in MOVE, and RECORD
+  // follows SEEK or TEST, which never move the tap.
+  always_ff @(posedge clk) begin
+    moved      <= placing ? (tap == target) : (tap[STEP_BITS-1:0] == '0);
+    last_point <= tap == 7'(LAST_TAP);
+  end
 
   // ==========================================================================
   // Sequence
@@ -258,6 +263,11 @@ module link_trainer #(
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
+    if (state == MOVE && !move_gap &&
+        moved != (placing ? (tap == target) : (tap[STEP_BITS-1:0] == '0)))
+      $error("link_trainer: tap moved in the cycle before its compare was read");
+    if (state == RECORD && last_point != (tap == 7'(LAST_TAP)))
+      $error("link_trainer: tap moved in the cycle before its compare was read");
     if (state == RECORD && point_good &&
         (not_shorter != (run_length >= best_length) || run_empty != (run_length == '0)))
       $error("link_trainer: run record changed in the cycle before RECORD");
