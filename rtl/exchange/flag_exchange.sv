@@ -761,7 +761,9 @@ module flag_exchange
   // pointers, which move a cycle ahead of order_seen, so the flags agree
   // with what the map sees. A flag is a cycle stale only after its lane's
   // pointer moves, while the lane sends or closes and makes no request. The
-  // lane's open is registered too and may come a cycle late.
+  // lane's open is registered too. An accept sets it at once, so the tag
+  // leaves as early as from the ring compare, and a resync clears it, so no
+  // message opens for an entry that the resync took away.
   logic [3:0] send_ready;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -771,7 +773,7 @@ module flag_exchange
       corner_ready <= '0;
     end else begin
       for (int l = 0; l < 4; l++) begin
-        send_ready[l]   <= send_pointer[l] != tail;
+        send_ready[l]   <= alloc || (!clear && send_pointer[l] != tail);
         own_ready[l]    <= passed(order_pointer[0], send_pointer[l]);
         corner_ready[l] <= (passed(order_pointer[5], send_pointer[l]) || absent[PART_W]) &&
                            (passed(order_pointer[3], send_pointer[l]) || absent[PART_E]);
@@ -861,8 +863,9 @@ module flag_exchange
 
   // stage: the granted entry's stores and decisions, parts not present as
   // zero
-  logic        stage_valid, stage_late, stage_own, stage_corner;
+  logic        stage_valid, stage_late;
   logic [1:0]  stage_lane;
+  logic [3:0]  stage_own, stage_corner;
   logic        own_ok_tx, west_ok_tx, east_ok_tx;
   logic        west_ok_now, east_ok_now;
   logic [71:0] own_tx;
@@ -875,18 +878,20 @@ module flag_exchange
     if (rst) begin
       stage_valid  <= 1'b0;
       stage_late   <= 1'b0;
-      stage_own    <= 1'b0;
-      stage_corner <= 1'b0;
+      stage_own    <= '0;
+      stage_corner <= '0;
       stage_lane   <= '0;
       own_ok_tx    <= 1'b0;
       west_ok_tx   <= 1'b0;
       east_ok_tx   <= 1'b0;
     end else begin
       stage_valid <= grant && !clear;
+      for (int l = 0; l < 4; l++) begin
+        stage_own[l]    <= grant && !clear && grant_step_own && grant_lane == 2'(l);
+        stage_corner[l] <= grant && !clear && grant_step_corner && grant_lane == 2'(l);
+      end
       if (grant) begin
         stage_late   <= grant_late;
-        stage_own    <= grant_step_own;
-        stage_corner <= grant_step_corner;
         stage_lane   <= grant_lane;
         own_ok_tx    <= grant_own;
         west_ok_tx   <= west_ok_now;
@@ -931,10 +936,8 @@ module flag_exchange
         body_east[3*(2*row + j) +: 3] = own_sent[3*(COLS*row + COLS - 2 + j) +: 3];
         body_west[3*(2*row + j) +: 3] = own_sent[3*(COLS*row + j) +: 3];
       end
-    release_own    = '0;
-    release_corner = '0;
-    release_own[stage_lane]    = stage_valid && stage_own;
-    release_corner[stage_lane] = stage_valid && stage_corner;
+    release_own    = stage_own;
+    release_corner = stage_corner;
     for (int l = 0; l < 4; l++) begin
       tx_open[l]   = !tx_busy[l] && send_ready[l] && !clear && !config_start[l];
       close_now[l] = tx_held[l] && !release_own[l] && !release_corner[l] && !tx_close[l] &&
@@ -1089,6 +1092,7 @@ module flag_exchange
 
   // compare with the own settings, then state, latch and report
   logic [5:0]      differs [4];   // absence, class, window, relay, map, version
+  logic [3:0]      compared_seen, compared_older;
   logic [7:0]      live_status [4];
   logic [7:0]      latched_status [4];
   logic [3:0]      latched, lane_present;
@@ -1117,20 +1121,27 @@ module flag_exchange
         latched_status[l] <= '0;
       end
       latched             <= '0;
+      compared_seen       <= '0;
+      compared_older      <= '0;
       config_status       <= '0;
       config_error        <= 1'b0;
       config_error_before <= 1'b0;
     end else begin
+      // The seen and older bits are delayed with the compare. Taken as
+      // stored, a first message would show the fields of the empty store for
+      // a cycle, and a run would latch that as a difference.
+      compared_seen  <= config_seen;
+      compared_older <= config_older;
       for (int l = 0; l < 4; l++)
         differs[l] <= {absence_differs[l], config_class[l] != cfg.class_table,
                        config_bits[l][0] != cfg.window_5x5, config_relay[l] != cfg.relay_deadline,
                        config_map[l] != cfg.map_deadline, !config_format[l]};
 
       for (int l = 0; l < 4; l++) begin
-        if (config_older[l])      live_status[l] <= 8'd3;
-        else if (!config_seen[l]) live_status[l] <= 8'd0;
-        else if (differs[l] != '0) live_status[l] <= {differs[l], 2'd2};
-        else                      live_status[l] <= 8'd1;
+        if (compared_older[l])      live_status[l] <= 8'd3;
+        else if (!compared_seen[l]) live_status[l] <= 8'd0;
+        else if (differs[l] != '0)  live_status[l] <= {differs[l], 2'd2};
+        else                        live_status[l] <= 8'd1;
 
         if (!cfg.run_enable) begin
           latched[l] <= 1'b0;
@@ -1154,8 +1165,11 @@ module flag_exchange
   // A good event message that hits a reserved event and followed two idle
   // words or more is measured: the cycle its tag was taken less the event's
   // accept cycle. The lanes' measurements share one pipeline, which is free
-  // because a lane measures at most once per message. Measurements on their
-  // way are dropped by a clear.
+  // because a lane measures at most once per message.
+  //
+  // A clear loses only an update in its own cycle. A measurement on its way
+  // whose lane registers were read before the clear is marked fresh and
+  // compared as against an empty lane, so it lands as the first of a block.
   localparam logic [15:0] OFFSET_HIGHEST = 16'h7FFF;
   localparam logic [15:0] OFFSET_LOWEST  = 16'h8000;
 
@@ -1189,9 +1203,12 @@ module flag_exchange
   logic [15:0]          offset_least_lane, offset_greatest_lane, offset_block;
   logic [5:0]           lane_count, offset_count;
   logic                 below_least, above_greatest, below_block, block_end, block_late;
+  logic                 time_fresh, offset_fresh, fresh;
   logic [3:0][15:0]     block_least;
   logic [3:0][5:0]      block_count;
   logic [1:0]           pick_next;
+
+  assign fresh = offset_fresh || monitor_clear;
 
   always_comb begin
     pick_next = '0;
@@ -1211,6 +1228,7 @@ module flag_exchange
       pick_entry     <= '0;
       pick_time      <= '0;
       time_valid     <= 1'b0;
+      time_fresh     <= 1'b0;
       time_lane      <= '0;
       difference     <= '0;
       lane_least     <= '0;
@@ -1218,6 +1236,7 @@ module flag_exchange
       lane_block     <= '0;
       lane_count     <= '0;
       offset_valid   <= 1'b0;
+      offset_fresh   <= 1'b0;
       offset_lane    <= '0;
       offset         <= '0;
       offset_least_lane    <= '0;
@@ -1233,7 +1252,7 @@ module flag_exchange
       block_end      <= 1'b0;
       block_late     <= 1'b0;
     end else begin
-      pick_valid <= waiting != '0 && !monitor_clear;
+      pick_valid <= waiting != '0;
       if (waiting != '0) begin
         waiting[pick_next] <= 1'b0;
         pick_which         <= pick_next;
@@ -1246,9 +1265,9 @@ module flag_exchange
           wait_entry[l] <= hit_entry[l + 2];
           wait_time[l]  <= end_time[l];
         end
-      if (monitor_clear) waiting <= '0;
 
-      time_valid    <= pick_valid && !monitor_clear;
+      time_valid    <= pick_valid;
+      time_fresh    <= monitor_clear;
       time_lane     <= pick_which;
       difference    <= pick_time - entry_time[pick_entry];
       lane_least    <= offset_least[pick_which];
@@ -1256,7 +1275,8 @@ module flag_exchange
       lane_block    <= block_least[pick_which];
       lane_count    <= block_count[pick_which];
 
-      offset_valid  <= time_valid && !monitor_clear;
+      offset_valid  <= time_valid;
+      offset_fresh  <= time_fresh || monitor_clear;
       offset_lane   <= time_lane;
       offset        <= offset_now;
       offset_least_lane    <= lane_least;
@@ -1264,13 +1284,13 @@ module flag_exchange
       offset_block  <= lane_block;
       offset_count  <= lane_count;
 
-      compare_valid  <= offset_valid && !monitor_clear;
+      compare_valid  <= offset_valid;
       compare_lane   <= offset_lane;
       compare_offset <= offset;
-      below_least    <= $signed(offset) < $signed(offset_least_lane);
-      above_greatest <= $signed(offset) > $signed(offset_greatest_lane);
-      below_block    <= $signed(offset) < $signed(offset_block);
-      block_end      <= offset_count == 6'd63;
+      below_least    <= fresh || $signed(offset) < $signed(offset_least_lane);
+      above_greatest <= fresh || $signed(offset) > $signed(offset_greatest_lane);
+      below_block    <= fresh || $signed(offset) < $signed(offset_block);
+      block_end      <= !fresh && offset_count == 6'd63;
       block_late     <= $signed(offset) > $signed(cfg.offset_limit) &&
                         $signed(offset_block) > $signed(cfg.offset_limit);
     end
