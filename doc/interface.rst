@@ -342,8 +342,8 @@ Address  Name             Mode  Reset       Fields and effect
                                             clears the strobe offset monitor
                                             (OFFSET_RANGE, OFFSET_STATUS and
                                             the blocks in progress)
-0x100C   OFFSET_LIMIT     CFG   0x00000052  Bits 15 to 0, signed core cycles
-                                            (82). A block of measured tags
+0x100C   OFFSET_LIMIT     CFG   0x00000051  Bits 15 to 0, signed core cycles
+                                            (81). A block of measured tags
                                             whose least offset is greater is
                                             late. The reset value is derived in
                                             ardeer-srp Specification, section

@@ -804,7 +804,7 @@ EXCHANGE_BITS). A count runs from the end of a message's EOF at a pin to the
 edge at which the map and the transmitters see its decision, or from that
 edge to the first bit of a body or step at a pin. Counts are given in 240 Mb/s
 bit periods of 4.17 ns, half a core cycle. The figures were measured at
-commit 0c22fde.
+commit 29bb47c.
 
 =========================================  ========  ====================
 Step                                       Bits      Time
@@ -891,8 +891,9 @@ made at 5.587 us. The latest map is then 0.81 us inside the 6.4 us budget,
 and no event of any legal pattern is forced in normal running at the defaults
 of section 6.3. The top-level case burst_0_3_25 plays this pattern with an
 accept 202 BX earlier whose primitives fill the flag lane, and neighbor
-boards that send at the highest counts above. Its maps have not been measured
-on release 1.2.
+boards that send at the highest counts above. At commit 2ddf60c its maps
+came 3.43, 4.29, 5.22 and 5.50 us after their accepts, inside the 5.537 us of
+the model at one offset, and no step went at a deadline.
 
 6.3 Relay and Map Deadlines
 ---------------------------
@@ -918,7 +919,7 @@ for a release already picked, a map, and the east and west bodies of another
 event, and a release of both steps up to 4 bits.
 
 The defaults follow from three conditions, each in bits after the strobe,
-at the counts measured at commit 0c22fde and the worst burst of section 6.2.
+at the counts measured at commit 29bb47c and the worst burst of section 6.2.
 The relayed corners of the worst burst are decided at 1,155 bits (4.812 us,
 the bound over every mix of offsets), so RELAY_DEADLINE must exceed 577.5
 cycles. A corner step released at the relay deadline of a board that sampled
@@ -971,9 +972,9 @@ most 27 core cycles (0.225 us) later than the board's own, an assumed figure
 Design Review, findings H2 and E2).
 
 The figures of the strobe offset monitor (section 2.8) are derived below from
-the tag counts of the exchange timing testbench at commit 0c22fde. A tag
-reaches the sender's pin 42 to 60 bits after its sampled accept, the range
-being the sender's word grid, so its SOF starts 22 bits after the accept when
+the tag counts of the exchange timing testbench at commit 29bb47c. A tag
+reaches the sender's pin 40 to 58 bits after its sampled accept, the range
+being the sender's word grid, so its SOF starts 20 bits after the accept when
 it does not wait for the grid. The receiver takes the tag 47 to 48 bits
 after the first bit of the tag reaches its pin, which is 27 to 28 bits after
 the last.
@@ -981,16 +982,16 @@ the last.
 ==================================  ==========================================
 Figure                              Value
 ==================================  ==========================================
-``T_tx``                            22 bits
+``T_tx``                            20 bits
 ``T_rx``                            28 bits (27 to 28)
-``O_nom``                           (22 + 40 + 12 + 28) / 2 = 51 core cycles
+``O_nom``                           (20 + 40 + 12 + 28) / 2 = 50 core cycles
 ``M_2``                             54 bits
 ``D_tol``, strobe alignment         floor(54 / 2) = 27 core cycles (0.225 us)
-OFFSET_LIMIT reset value            51 + 4 + 27 = 82 core cycles
+OFFSET_LIMIT reset value            50 + 4 + 27 = 81 core cycles
 ==================================  ==========================================
 
 An offset is a whole number of core cycles, so a neighbor within the
-tolerance shows a least offset of at most 82 cycles, provided the least tag
+tolerance shows a least offset of at most 81 cycles, provided the least tag
 of its block did not wait for the sender's word grid. The grid phase of an
 accept is uniform over the 10 core cycles of a word. A block of 64 tags from
 a neighbor exactly at the tolerance is therefore judged late when every one

@@ -84,7 +84,7 @@ EXCHANGE_BITS = {
     "tx_queue":     (60, 60),      # end of a message to a waiting body
     "side_tail":    (80, 80),      # east or west body to the message end
     "relay_tail":   (80, 80),      # corner step to the message end
-    "tx_tag":       (42, 60),      # sampled accept to the tag
+    "tx_tag":       (40, 58),      # sampled accept to the tag
     "rx_tag":       (47, 48),      # tag to the cycle the offset counts to
 }
 ROWS_BITS = 3 * 20                 # own rows, first word to the corner words

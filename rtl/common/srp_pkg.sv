@@ -219,7 +219,7 @@ package srp_pkg;
   localparam logic [1:0]  DEFAULT_BX_PHASE       = 2'd1;
   localparam logic [15:0] DEFAULT_FRAME_TIMEOUT  = 16'd200;
   localparam logic [15:0] DEFAULT_PRIM_TIMEOUT   = 16'd100;
-  localparam logic [15:0] DEFAULT_OFFSET_LIMIT   = 16'd82;     // signed core cycles
+  localparam logic [15:0] DEFAULT_OFFSET_LIMIT   = 16'd81;     // signed core cycles
 
   // ==========================================================================
   // Threshold table write bus
