@@ -184,14 +184,15 @@ module exchange_tx
     end
   end
 
-  // The word registers have no reset. A closed part is sent as zeros by
-  // masking the word rather than by loading zeros, so the close stays off
-  // the registers' set and reset inputs.
+  // The word registers have no reset. They follow the configuration body
+  // while idle, so the open reaches only the state register. A closed part
+  // is sent as zeros by masking the word rather than by loading zeros, so
+  // the close stays off the registers' set and reset inputs.
   always_ff @(posedge clk) begin
     if (take_own)    own_blank    <= !release_own;
     if (take_corner) corner_blank <= !release_corner;
 
-    if (state == TX_IDLE && open_config)
+    if (state == TX_IDLE)
       words <= config_body;
     else if (release_own && own_waiting)
       words[OWN_BITS-1:0] <= own_body;

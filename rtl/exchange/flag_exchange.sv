@@ -1338,7 +1338,7 @@ module flag_exchange
   // cycle later, hits as they are stored.
   logic [5:0] stale_seen, late_seen;
   logic       flag_bad_seen;
-  logic [3:0] nbr_bad_seen, config_seen_now, older_seen_now;
+  logic [3:0] nbr_bad_seen, config_seen_now, older_seen_now, config_opened;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -1348,6 +1348,7 @@ module flag_exchange
       nbr_bad_seen    <= '0;
       config_seen_now <= '0;
       older_seen_now  <= '0;
+      config_opened   <= '0;
       held_before     <= '0;
       late_sent       <= '0;
     end else begin
@@ -1357,6 +1358,7 @@ module flag_exchange
       nbr_bad_seen    <= nbr_bad;
       config_seen_now <= config_ok;
       older_seen_now  <= older_ok;
+      config_opened   <= tx_open_config;
       held_before     <= tx_held;
       for (int l = 0; l < 4; l++)
         if (tx_open[l])                                   late_sent[l] <= 1'b0;
@@ -1393,7 +1395,7 @@ module flag_exchange
       count_events[CNT_SENT]       = count_events[CNT_SENT] + 3'(held_before[l] && !tx_held[l]);
       count_events[CNT_ABANDONED]  = count_events[CNT_ABANDONED] + 3'(abandon[l]);
       count_events[CNT_CONFIG_IN]  = count_events[CNT_CONFIG_IN] + 3'(config_seen_now[l]);
-      count_events[CNT_CONFIG_OUT] = count_events[CNT_CONFIG_OUT] + 3'(tx_open_config[l]);
+      count_events[CNT_CONFIG_OUT] = count_events[CNT_CONFIG_OUT] + 3'(config_opened[l]);
       count_events[CNT_OLDER]      = count_events[CNT_OLDER] + 3'(older_seen_now[l]);
     end
   end
