@@ -84,11 +84,10 @@ module exchange_order #(
   // one that stays, which keeps the compares off the advance path. The
   // finalize entry cannot move in the cycle before a finalize, because the
   // map never finalizes in two cycles running.
-  logic       expire_held;
-  logic [4:0] pointer_next, tail_next;
+  logic       expire_held, moving, moving_present;
+  logic [4:0] pointer_next;
 
   assign pointer_next = pointer + 5'd1;
-  assign tail_next    = alloc ? tail + 5'd1 : tail;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -97,7 +96,7 @@ module exchange_order #(
       at_finalize <= 1'b0;
     end else begin
       expire_held <= expire && open && !clear && !advance;
-      open        <= !clear && (advance ? pointer_next != tail_next : pointer != tail_next);
+      open        <= !clear && (alloc || (moving ? pointer_next != tail : pointer != tail));
       at_finalize <= advance ? finalize_entry == pointer_next : finalize_entry == pointer;
     end
   end
@@ -124,27 +123,30 @@ module exchange_order #(
   // ==========================================================================
   // Pointer
   // ==========================================================================
-  // An unlocked lane passes every open entry as missing, one per cycle.
+  // An unlocked lane passes every open entry as missing, one per cycle. An
+  // accept and a resync act last, so the ring's inputs reach the registers
+  // through a single gate.
   always_comb begin
-    advance         = 1'b0;
-    advance_present = 1'b0;
-    if (clear) begin
-      advance = 1'b0;
-    end else if (!locked || blocked) begin
-      advance = open;
+    moving         = 1'b0;
+    moving_present = 1'b0;
+    if (!locked || blocked) begin
+      moving = open;
     end else if (act) begin
       if (!good) begin
         // a bad message belongs to the oldest undecided entry
-        advance = was_open;
+        moving = was_open;
       end else if (was_open && was_equal) begin
-        advance         = was_completes;
-        advance_present = was_completes;
+        moving         = was_completes;
+        moving_present = was_completes;
       end else begin
         // a later event's message: this entry's message is not coming
-        advance = was_open && was_newer && !was_future;
+        moving = was_open && was_newer && !was_future;
       end
     end
   end
+
+  assign advance         = moving && !clear;
+  assign advance_present = moving_present && !clear;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

@@ -105,6 +105,27 @@ module flag_exchange
   assign clear = resync_clear;
 
   // ==========================================================================
+  // Settings
+  // ==========================================================================
+  // The deadlines, the map and the offset compare take local copies of the
+  // CFG registers. These change only while no event is outstanding, so the
+  // copies may lag a cycle, and the register file stays off the internal
+  // paths. The configuration compare and the error line use the registers.
+  logic [15:0] map_deadline, relay_deadline, prim_timeout, offset_limit, class_table;
+  logic        window_5x5;
+  logic [7:0]  absent;
+
+  always_ff @(posedge clk) begin
+    map_deadline   <= cfg.map_deadline;
+    relay_deadline <= cfg.relay_deadline;
+    prim_timeout   <= cfg.prim_timeout;
+    offset_limit   <= cfg.offset_limit;
+    class_table    <= cfg.class_table;
+    window_5x5     <= cfg.window_5x5;
+    absent         <= cfg.neighbor_absent;
+  end
+
+  // ==========================================================================
   // Time bases
   // ==========================================================================
   logic [TIME_BITS-1:0] now, now_us;
@@ -590,10 +611,10 @@ module flag_exchange
   logic [3:0][15:0] deadline_limit;
 
   always_comb begin
-    deadline_limit[DUE_RELAY]    = cfg.relay_deadline;
-    deadline_limit[DUE_MAP]      = cfg.map_deadline;
+    deadline_limit[DUE_RELAY]    = relay_deadline;
+    deadline_limit[DUE_MAP]      = map_deadline;
     deadline_limit[DUE_EARLIEST] = MAP_EARLIEST;
-    deadline_limit[DUE_PRIM]     = cfg.prim_timeout;
+    deadline_limit[DUE_PRIM]     = prim_timeout;
   end
 
   exchange_deadline #(
@@ -618,11 +639,9 @@ module flag_exchange
   // ==========================================================================
   // Map head
   // ==========================================================================
-  logic [7:0] absent;
   logic       need_north, need_south;
   logic       head_open, head_decided, head_deadline;
 
-  assign absent     = cfg.neighbor_absent;
   assign need_north = !(absent[PART_N] && absent[PART_NE] && absent[PART_NW]);
   assign need_south = !(absent[PART_S] && absent[PART_SE] && absent[PART_SW]);
   assign head_entry = map_head[3:0];
@@ -711,8 +730,8 @@ module flag_exchange
     .slot          (merge_slot),
     .at_deadline   (merge_deadline),
     .prims_missing (merge_prims_missing),
-    .class_table   (cfg.class_table),
-    .window_5x5    (cfg.window_5x5),
+    .class_table   (class_table),
+    .window_5x5    (window_5x5),
     .absent        (absent),
     .own_ok        (merge_own_ok),
     .own_flags     (merge_own),
@@ -752,9 +771,10 @@ module flag_exchange
   logic [3:0]  tx_open, tx_open_config, release_own, release_corner, tx_close, close_now;
   logic [3:0]  own_go, corner_go, asking;
   logic [3:0]  request, request_own, request_corner, request_late;
-  logic [3:0]  launching, closing, abandon, config_start;
+  logic [3:0]  launching, closing, abandon, lane_overrun, config_start;
   logic [1:0]  pick_lane, grant_lane;
   logic        pick, pick_kept, pick_final, picked, grant, grant_late;
+  logic        pick_overrun;
   logic        grant_step_own, grant_step_corner;
 
   // The decisions a lane waits for are registered from the event orders'
@@ -788,7 +808,8 @@ module flag_exchange
       own_go[l]       = own_waiting[l] && (own_ready[l] || send_due[l]);
       corner_go[l]    = corner_waiting[l] &&
                         (send_due[l] || (corner_ready[l] && (!own_waiting[l] || own_go[l])));
-      abandon[l]      = alloc && overrun(send_pointer[l], tail);
+      lane_overrun[l] = overrun(send_pointer[l], tail);
+      abandon[l]      = alloc && lane_overrun[l];
     end
 
     grant       = picked && !map_make;
@@ -803,9 +824,10 @@ module flag_exchange
     else if (request_corner[LINK_S]) pick_lane = 2'(LINK_S);
     else if (request[LINK_N])        pick_lane = 2'(LINK_N);
     else                             pick_lane = 2'(LINK_S);
-    pick       = request != '0 && (!picked || grant);
-    pick_kept  = pick && !abandon[pick_lane];
-    pick_final = pick_lane == 2'(LINK_E) || pick_lane == 2'(LINK_W) || request_corner[pick_lane];
+    pick         = request != '0 && (!picked || grant);
+    pick_overrun = lane_overrun[pick_lane];
+    pick_kept    = pick && !(alloc && pick_overrun);
+    pick_final   = pick_lane == 2'(LINK_E) || pick_lane == 2'(LINK_W) || request_corner[pick_lane];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -850,7 +872,7 @@ module flag_exchange
         for (int l = 0; l < 4; l++) begin
           if (abandon[l] || (pick && pick_final && pick_lane == 2'(l)))
             send_pointer[l] <= send_pointer[l] + 5'd1;
-          if (pick_kept && pick_lane == 2'(l))                            launching[l] <= 1'b1;
+          if (pick && pick_lane == 2'(l) && !abandon[l])                  launching[l] <= 1'b1;
           else if (release_own[l] || release_corner[l] || tx_close[l]) launching[l] <= 1'b0;
           request[l]        <= asking[l] && (own_go[l] || corner_go[l]);
           request_own[l]    <= asking[l] && own_go[l];
@@ -941,8 +963,8 @@ module flag_exchange
     for (int l = 0; l < 4; l++) begin
       tx_open[l]   = !tx_busy[l] && send_ready[l] && !clear && !config_start[l];
       close_now[l] = tx_held[l] && !release_own[l] && !release_corner[l] && !tx_close[l] &&
-                     (clear || ((abandon[l] || closing[l]) && !launching[l] &&
-                                !(pick_kept && pick_lane == 2'(l))));
+                     (clear || (!launching[l] &&
+                                (abandon[l] || (closing[l] && !(pick && pick_lane == 2'(l))))));
       asking[l]    = tx_held[l] && !launching[l] && !closing[l] && !abandon[l] && !clear &&
                      !tx_close[l] && !(pick && pick_lane == 2'(l));
     end
@@ -995,7 +1017,7 @@ module flag_exchange
       sent_relay  <= cfg.relay_deadline;
       sent_class  <= cfg.class_table;
       sent_window <= cfg.window_5x5;
-      sent_absent <= absent;
+      sent_absent <= cfg.neighbor_absent;
     end
   end
 
@@ -1100,18 +1122,23 @@ module flag_exchange
 
   // The north and south messages name the sender's west and east
   // neighbors, this board's corners on that side.
+  logic [7:0] own_absent;
   logic [3:0] absence_differs;
 
-  assign lane_present = {absent[PART_W] == 1'b0, need_south, absent[PART_E] == 1'b0, need_north};
+  assign own_absent   = cfg.neighbor_absent;
+  assign lane_present = {!own_absent[PART_W],
+                         !(own_absent[PART_S] && own_absent[PART_SE] && own_absent[PART_SW]),
+                         !own_absent[PART_E],
+                         !(own_absent[PART_N] && own_absent[PART_NE] && own_absent[PART_NW])};
 
-  assign absence_differs[LINK_N] = config_bits[LINK_N][1] || absent[PART_N] ||
-                                   config_bits[LINK_N][2] != absent[PART_NW] ||
-                                   config_bits[LINK_N][3] != absent[PART_NE];
-  assign absence_differs[LINK_E] = config_bits[LINK_E][1] || absent[PART_E];
-  assign absence_differs[LINK_S] = config_bits[LINK_S][1] || absent[PART_S] ||
-                                   config_bits[LINK_S][2] != absent[PART_SW] ||
-                                   config_bits[LINK_S][3] != absent[PART_SE];
-  assign absence_differs[LINK_W] = config_bits[LINK_W][1] || absent[PART_W];
+  assign absence_differs[LINK_N] = config_bits[LINK_N][1] || own_absent[PART_N] ||
+                                   config_bits[LINK_N][2] != own_absent[PART_NW] ||
+                                   config_bits[LINK_N][3] != own_absent[PART_NE];
+  assign absence_differs[LINK_E] = config_bits[LINK_E][1] || own_absent[PART_E];
+  assign absence_differs[LINK_S] = config_bits[LINK_S][1] || own_absent[PART_S] ||
+                                   config_bits[LINK_S][2] != own_absent[PART_SW] ||
+                                   config_bits[LINK_S][3] != own_absent[PART_SE];
+  assign absence_differs[LINK_W] = config_bits[LINK_W][1] || own_absent[PART_W];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -1203,7 +1230,7 @@ module flag_exchange
   logic [15:0]          offset_least_lane, offset_greatest_lane, offset_block;
   logic [5:0]           lane_count, offset_count;
   logic                 below_least, above_greatest, below_block, block_end, block_late;
-  logic                 time_fresh, offset_fresh, fresh;
+  logic                 time_fresh, offset_fresh, fresh, block_over;
   logic [3:0][15:0]     block_least;
   logic [3:0][5:0]      block_count;
   logic [1:0]           pick_next;
@@ -1237,6 +1264,7 @@ module flag_exchange
       lane_count     <= '0;
       offset_valid   <= 1'b0;
       offset_fresh   <= 1'b0;
+      block_over     <= 1'b0;
       offset_lane    <= '0;
       offset         <= '0;
       offset_least_lane    <= '0;
@@ -1283,6 +1311,7 @@ module flag_exchange
       offset_greatest_lane <= lane_greatest;
       offset_block  <= lane_block;
       offset_count  <= lane_count;
+      block_over    <= $signed(lane_block) > $signed(offset_limit);
 
       compare_valid  <= offset_valid;
       compare_lane   <= offset_lane;
@@ -1291,8 +1320,7 @@ module flag_exchange
       above_greatest <= fresh || $signed(offset) > $signed(offset_greatest_lane);
       below_block    <= fresh || $signed(offset) < $signed(offset_block);
       block_end      <= !fresh && offset_count == 6'd63;
-      block_late     <= $signed(offset) > $signed(cfg.offset_limit) &&
-                        $signed(offset_block) > $signed(cfg.offset_limit);
+      block_late     <= $signed(offset) > $signed(offset_limit) && block_over;
     end
   end
 
@@ -1338,7 +1366,7 @@ module flag_exchange
   // cycle later, hits as they are stored.
   logic [5:0] stale_seen, late_seen;
   logic       flag_bad_seen;
-  logic [3:0] nbr_bad_seen, config_seen_now, older_seen_now, config_opened;
+  logic [3:0] nbr_bad_seen, config_seen_now, older_seen_now, config_opened, abandoned;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -1349,6 +1377,7 @@ module flag_exchange
       config_seen_now <= '0;
       older_seen_now  <= '0;
       config_opened   <= '0;
+      abandoned       <= '0;
       held_before     <= '0;
       late_sent       <= '0;
     end else begin
@@ -1359,6 +1388,7 @@ module flag_exchange
       config_seen_now <= config_ok;
       older_seen_now  <= older_ok;
       config_opened   <= tx_open_config;
+      abandoned       <= abandon;
       held_before     <= tx_held;
       for (int l = 0; l < 4; l++)
         if (tx_open[l])                                   late_sent[l] <= 1'b0;
@@ -1393,7 +1423,7 @@ module flag_exchange
                                     3'(locked_before[i] && !lane_locked[i + 1]);
     for (int l = 0; l < 4; l++) begin
       count_events[CNT_SENT]       = count_events[CNT_SENT] + 3'(held_before[l] && !tx_held[l]);
-      count_events[CNT_ABANDONED]  = count_events[CNT_ABANDONED] + 3'(abandon[l]);
+      count_events[CNT_ABANDONED]  = count_events[CNT_ABANDONED] + 3'(abandoned[l]);
       count_events[CNT_CONFIG_IN]  = count_events[CNT_CONFIG_IN] + 3'(config_seen_now[l]);
       count_events[CNT_CONFIG_OUT] = count_events[CNT_CONFIG_OUT] + 3'(config_opened[l]);
       count_events[CNT_OLDER]      = count_events[CNT_OLDER] + 3'(older_seen_now[l]);

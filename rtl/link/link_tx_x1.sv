@@ -23,15 +23,17 @@ module link_tx_x1 (
   logic [15:0] taken_word;
   logic [1:0]  taken_kflag;
 
-  assign word_ready = (slot_phase == 4'd0);
-
+  // word_ready is slot 0, registered because it enables every word
+  // register of the caller
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       slot_phase  <= '0;
+      word_ready  <= 1'b1;
       taken_word  <= WORD_IDLE;
       taken_kflag <= KFLAG_IDLE;
     end else begin
       slot_phase <= (slot_phase == 4'd9) ? 4'd0 : slot_phase + 4'd1;
+      word_ready <= slot_phase == 4'd9;
       if (word_ready) begin
         taken_word  <= word;
         taken_kflag <= kflag;
