@@ -913,6 +913,12 @@ Relay deadline to an east or west body                      30 to 50
 Map deadline to the map                                     10 to 16
 ==========================================================  ==========
 
+The map head sees the map deadline a few cycles after it has passed, and
+this delay is part of the map deadline step. An input decided in those cycles
+is used. The head starts the map of a decided entry and of an entry past its
+deadline by the same path, so such a map comes no later than one made at the
+deadline. This follows from the RTL and is not measured on its own.
+
 A step at the relay deadline can also meet releases of other events at the
 store port (section 6.2). The corner step alone then waits up to 8 bits more,
 for a release already picked, a map, and the east and west bodies of another
