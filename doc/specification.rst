@@ -241,11 +241,15 @@ forced tower being high.
 
 The map of an event is made once, as soon as all nine inputs are decided or
 MAP_DEADLINE core cycles after the accept, whichever comes first. Inputs still
-undecided at the deadline are missing. Making the map (merge, class, expand
-and write) takes at most 12 core cycles (0.10 us). Maps are made in event
-order, so an event whose inputs are complete waits for the map of the event
-before it, which is bounded by that event's own deadline. A map made at the
-deadline sets bit 10 of the event status word.
+undecided when the map sees the deadline are missing. The map sees it a few
+core cycles after MAP_DEADLINE, within the map deadline step of section 6.3,
+so an input decided in those cycles is still taken. The deadline conditions
+of section 6.3 do not count on it. The transmitters see RELAY_DEADLINE in the
+same way. Making the map (merge, class, expand and write) takes at most 12
+core cycles (0.10 us). Maps are made in event order, so an event whose inputs
+are complete waits for the map of the event before it, which is bounded by
+that event's own deadline. A map made at the deadline sets bit 10 of the
+event status word.
 
 A message is taken into a map only once its part is stored. The map and the
 transmitters see a lane's decision in the core cycle after the lane takes it,
