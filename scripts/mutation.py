@@ -7,7 +7,7 @@
 draw    picks lines at random from a seed and gives each one fault from the
         fixed operator list below. Named as path=check, only that file is
         drawn from, optionally only among the lines that contain a given
-        text. Named with --pool, the file is drawn too, from every design
+        text or that lie under given ruled section titles. Named with --pool, the file is drawn too, from every design
         source and constraint file outside the --exclude folders, and the
         row takes the check that CHECKS gives its folder. A line and fault
         already in the table, or removed from it, is not drawn again. New
@@ -16,14 +16,19 @@ remove  takes rows that do not build, or whose logic was deleted, out of
         the table into tests/mutation/removed.tsv with the reason. A row is
         taken out for not building only when the synthesis front end
         (read_slang) reads the checkout and refuses the planted copy.
+locate  finds every row's line and applies its fault in memory, so that
+        a merge that moved or rewrote a line is seen before any run.
+carry   moves a row to the rewritten or moved text of its line. The row
+        keeps its id, operator and check.
 run     copies the checkout once per row, plants the row's fault on the line
         whose text the row holds, requires a design copy to pass the
         synthesis front end, runs the row's check there and requires it to
         fail. A check that times out counts as a miss. Each row ends in a
         PASS or FAIL line that make mutation gates against the listed misses
         of tests/known_failures_mutation.txt. A row whose line is no longer
-        found is an error, so a rewritten line has to be carried into the
-        table by hand.
+        found is an error until carry moves it. With --baseline every
+        check is first run on an unplanted copy, and a row whose check
+        fails there is an error rather than caught.
 """
 
 import argparse
@@ -72,6 +77,7 @@ CHECKS = [
     ("rtl/common/block_ram_1k.sv", "bash tests/unit/common/run.sh"),
     ("rtl/readout/",               "bash tests/unit/readout/run.sh"),
     ("rtl/lanes/",                 "bash tests/unit/lanes/run.sh lanes"),
+    ("rtl/link/crc16_word.sv",     "bash tests/unit/exchange/run.sh exchange"),
     ("rtl/link/",                  "bash tests/unit/lanes/run.sh sim"),
     ("rtl/ethernet/",              "bash tests/unit/ethernet/run.sh"),
     ("rtl/exchange/",              "bash tests/unit/exchange/run.sh exchange"),
@@ -95,8 +101,20 @@ CHECK_SECONDS = {
 }
 
 
+# The exchange testbench is 78 MB of C++, whose compile at -Os took 440 s of
+# the check's 470 s on one core. At -O0 the compile takes about 100 s and the
+# simulation 60 s, with the same log, so the rows of that check build it at -O0.
+CHECK_ENV = {
+    "bash tests/unit/exchange/run.sh exchange": {"MAKEFLAGS": "OPT_FAST=-O0 OPT_GLOBAL=-O0"},
+}
+
+
 def check_seconds(check):
     return CHECK_SECONDS.get(check, float("inf"))
+
+
+def check_env(check):
+    return {**os.environ, **CHECK_ENV.get(check, {})}
 
 
 # rtl/cells only declares vendor cells for synthesis
@@ -175,15 +193,33 @@ def write_removed(rows):
                "# because it does not build or because its logic was deleted\n")
 
 
-def candidate_lines(path, match=None):
+RULE = re.compile(r"^(//|#) ?={20,}$")
+
+
+def section_titles(lines):
+    """Title of the ruled section each line is in, '' before the first."""
+    titles, title = [], ""
+    for number, text in enumerate(lines):
+        above = lines[number - 1].strip() if number else ""
+        below = lines[number + 1].strip() if number + 1 < len(lines) else ""
+        if RULE.match(above) and RULE.match(below):
+            title = text.strip().lstrip("/#").strip()
+        titles.append(title)
+    return titles
+
+
+def candidate_lines(path, match=None, sections=()):
     kind = kind_of(path)
     lines = (ROOT / path).read_text().splitlines()
+    titles = section_titles(lines)
     found = []
     for number, text in enumerate(lines):
         stripped = text.strip()
         if not stripped or stripped.startswith(("//", "#")):
             continue
         if match is not None and match not in stripped:
+            continue
+        if sections and titles[number] not in sections:
             continue
         for operator, (op_kind, pattern, _) in OPERATORS.items():
             if op_kind == kind and re.search(pattern, stripped):
@@ -221,7 +257,7 @@ def draw(args):
     excluded = [prefix.rstrip("/") + "/" for prefix in args.exclude]
 
     if args.pool:
-        if args.file or args.match:
+        if args.file or args.match or args.section:
             sys.exit("mutation: --pool draws its own files, give no path=check or --match")
         groups = [(path, check_of(path)) for path in pool_files(excluded)]
     else:
@@ -239,10 +275,11 @@ def draw(args):
                       for found in candidate_lines(path)])
     else:
         for path, check in groups:
-            found = [(path, check) + f for f in candidate_lines(path, args.match)]
+            found = [(path, check) + f for f in candidate_lines(path, args.match, args.section)]
             if not found:
                 sys.exit(f"mutation: no candidate line in {path}"
-                         + (f" containing {args.match!r}" if args.match else ""))
+                         + (f" containing {args.match!r}" if args.match else "")
+                         + (f" in {', '.join(args.section)}" if args.section else ""))
             pools.append(found)
 
     for candidates in pools:
@@ -344,6 +381,59 @@ def remove(args):
 
 
 # ============================================================================
+# Locate and carry
+# ============================================================================
+
+def find_line(row):
+    """Line number of the row's line, or None."""
+    lines = (ROOT / row["file"]).read_text().splitlines() if (ROOT / row["file"]).exists() else []
+    seen = 0
+    for number, text in enumerate(lines):
+        if text.strip() == row["line"]:
+            if seen == int(row["occurrence"]):
+                return number
+            seen += 1
+    return None
+
+
+def locate(args):
+    failed = 0
+    for row in read_table():
+        number = find_line(row)
+        if number is None:
+            print(f"mutation: row {row['id']} LOST: {row['file']}: {row['line']}")
+            failed += 1
+        elif apply_operator(row["operator"], row["line"]) in (None, row["line"]):
+            print(f"mutation: row {row['id']} operator {row['operator']} does not apply: {row['line']}")
+            failed += 1
+        else:
+            print(f"mutation: row {row['id']} {row['file']}:{number + 1}: {row['operator']}: {row['line']}")
+    return 1 if failed else 0
+
+
+def carry(args):
+    rows = read_table()
+    chosen = [r for r in rows if r["id"] == args.id]
+    if not chosen:
+        sys.exit(f"mutation: no row {args.id}")
+    row = dict(chosen[0])
+    row["file"] = args.file or row["file"]
+    row["line"] = args.line.strip()
+    row["occurrence"] = str(args.occurrence)
+    number = find_line(row)
+    if number is None:
+        sys.exit(f"mutation: {row['file']} has no occurrence {args.occurrence} of: {row['line']}")
+    if apply_operator(row["operator"], row["line"]) in (None, row["line"]):
+        sys.exit(f"mutation: operator {row['operator']} does not apply to: {row['line']}")
+    if kind_of(row["file"]) != kind_of(chosen[0]["file"]):
+        sys.exit("mutation: a row stays in its kind of file")
+    chosen[0].update(row)
+    write_table(rows)
+    print(f"mutation: row {row['id']} carried to {row['file']}:{number + 1}: {row['line']}")
+    return 0
+
+
+# ============================================================================
 # Run
 # ============================================================================
 
@@ -362,6 +452,24 @@ def plant(copy, row):
                 return text.strip(), mutated.strip()
             seen += 1
     raise RuntimeError(f"row {row['id']}: line not found in {row['file']}: {row['line']}")
+
+
+def run_clean(check, tracked, args):
+    """Run one check on an unplanted copy. Returns the report line and
+    whether the check passed."""
+    with tempfile.TemporaryDirectory(prefix="clean-", dir=args.workdir) as temp:
+        copy = Path(temp) / "tree"
+        copy_tree(tracked, copy)
+        (copy / "build").mkdir()
+        started = time.monotonic()
+        try:
+            result = subprocess.run(check, shell=True, cwd=copy, capture_output=True,
+                                    text=True, timeout=args.timeout, env=check_env(check))
+        except subprocess.TimeoutExpired:
+            return f"mutation: baseline [{check}] timed out after {args.timeout} s", False
+        passed = result.returncode == 0
+        return (f"mutation: baseline [{check}] {'passes' if passed else 'FAILS'} on the "
+                f"unplanted copy ({time.monotonic() - started:.0f} s)"), passed
 
 
 def run_row(row, tracked, args):
@@ -390,7 +498,7 @@ def run_row(row, tracked, args):
         started = time.monotonic()
         try:
             result = subprocess.run(row["check"], shell=True, cwd=copy, capture_output=True,
-                                    text=True, timeout=args.timeout)
+                                    text=True, timeout=args.timeout, env=check_env(row["check"]))
         except subprocess.TimeoutExpired:
             return f"mutation: row {row['id']} ERROR check timed out after {args.timeout} s", False
         caught = result.returncode != 0
@@ -414,9 +522,21 @@ def run(args):
 
     # rows side by side, longest checks first, reported in table order
     order = sorted(selected, key=lambda row: -check_seconds(row["check"]))
+    checks = sorted({row["check"] for row in selected}, key=lambda check: -check_seconds(check))
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        clean = {check: pool.submit(run_clean, check, tracked, args)
+                 for check in (checks if args.baseline else [])}
         futures = {row["id"]: pool.submit(run_row, row, tracked, args) for row in order}
         outcomes = [futures[row["id"]].result() for row in selected]
+        baseline = {check: future.result() for check, future in clean.items()}
+    for line, _ in baseline.values():
+        print(line)
+
+    # A check that fails unplanted catches nothing.
+    for index, row in enumerate(selected):
+        if row["check"] in baseline and not baseline[row["check"]][1]:
+            outcomes[index] = (f"mutation: row {row['id']} ERROR its check fails on the "
+                               f"unplanted copy too [{row['check']}]", False)
     missed = 0
     for line, caught in outcomes:
         print(line)
@@ -435,6 +555,8 @@ def main():
     p_draw.add_argument("--seed", type=int, required=True)
     p_draw.add_argument("--count", type=int, default=1)
     p_draw.add_argument("--match", help="draw only from lines that contain this text")
+    p_draw.add_argument("--section", action="append", default=[], metavar="TITLE",
+                        help="draw only from lines under this ruled section title")
     p_draw.add_argument("--pool", action="store_true",
                         help="draw the files too, from rtl/ and constraints/")
     p_draw.add_argument("--exclude", action="append", default=[], metavar="FOLDER",
@@ -450,6 +572,14 @@ def main():
     p_run.add_argument("--timeout", type=int, default=900)
     p_run.add_argument("--workdir", default=None)
     p_run.add_argument("--jobs", type=int, default=1, help="rows run side by side")
+    p_run.add_argument("--baseline", action="store_true",
+                       help="first run every check on an unplanted copy")
+    sub.add_parser("locate")
+    p_carry = sub.add_parser("carry")
+    p_carry.add_argument("--id", required=True)
+    p_carry.add_argument("--line", required=True, help="the line's text as it is now")
+    p_carry.add_argument("--occurrence", type=int, default=0)
+    p_carry.add_argument("--file", help="the file the line moved to")
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)
@@ -457,6 +587,10 @@ def main():
     if args.command == "remove":
         remove(args)
         return 0
+    if args.command == "locate":
+        return locate(args)
+    if args.command == "carry":
+        return carry(args)
     return run(args)
 
 
