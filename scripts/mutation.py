@@ -454,6 +454,20 @@ def plant(copy, row):
     raise RuntimeError(f"row {row['id']}: line not found in {row['file']}: {row['line']}")
 
 
+def check_name(check):
+    return re.sub(r"\W+", "_", check.replace("tests/unit/", "")).strip("_")
+
+
+def save_log(args, name, result):
+    if args.logs:
+        Path(args.logs).mkdir(parents=True, exist_ok=True)
+        (Path(args.logs) / f"{name}.log").write_text(result.stdout + result.stderr)
+
+
+def failure_lines(output):
+    return [l.strip() for l in output.splitlines() if re.search(r"\bFAIL|%Error|Error:", l)]
+
+
 def run_clean(check, tracked, args):
     """Run one check on an unplanted copy. Returns the report line and
     whether the check passed."""
@@ -466,10 +480,11 @@ def run_clean(check, tracked, args):
             result = subprocess.run(check, shell=True, cwd=copy, capture_output=True,
                                     text=True, timeout=args.timeout, env=check_env(check))
         except subprocess.TimeoutExpired:
-            return f"mutation: baseline [{check}] timed out after {args.timeout} s", False
+            return f"mutation: baseline [{check}] timed out after {args.timeout} s", False, ""
         passed = result.returncode == 0
+        save_log(args, f"clean-{check_name(check)}", result)
         return (f"mutation: baseline [{check}] {'passes' if passed else 'FAILS'} on the "
-                f"unplanted copy ({time.monotonic() - started:.0f} s)"), passed
+                f"unplanted copy ({time.monotonic() - started:.0f} s)"), passed, result.stdout
 
 
 def run_row(row, tracked, args):
@@ -482,7 +497,7 @@ def run_row(row, tracked, args):
         try:
             before, after = plant(copy, row)
         except RuntimeError as exc:
-            return f"mutation: row {row['id']} ERROR {exc}", False
+            return f"mutation: row {row['id']} ERROR {exc}", False, ""
 
         # A copy that synthesis cannot read is no fault of the design, so the
         # row fails until remove takes it out of the table.
@@ -490,21 +505,22 @@ def run_row(row, tracked, args):
             try:
                 code, errors = front_end(copy)
             except RuntimeError as exc:
-                return f"mutation: row {row['id']} ERROR {exc}", False
+                return f"mutation: row {row['id']} ERROR {exc}", False, ""
             if code != 0:
                 return (f"mutation: row {row['id']} DOES NOT BUILD: {row['file']}: {before} -> "
-                        f"{after}: {errors[0] if errors else 'yosys exit %d' % code}"), False
+                        f"{after}: {errors[0] if errors else 'yosys exit %d' % code}"), False, ""
 
         started = time.monotonic()
         try:
             result = subprocess.run(row["check"], shell=True, cwd=copy, capture_output=True,
                                     text=True, timeout=args.timeout, env=check_env(row["check"]))
         except subprocess.TimeoutExpired:
-            return f"mutation: row {row['id']} ERROR check timed out after {args.timeout} s", False
+            return f"mutation: row {row['id']} ERROR check timed out after {args.timeout} s", False, ""
         caught = result.returncode != 0
+        save_log(args, f"row{row['id']}", result)
         verdict = "caught" if caught else "MISSED"
         return (f"mutation: row {row['id']} {verdict}: {row['file']}: {before} -> {after} "
-                f"[{row['check']}] ({time.monotonic() - started:.0f} s)"), caught
+                f"[{row['check']}] ({time.monotonic() - started:.0f} s)"), caught, result.stdout
 
 
 def run(args):
@@ -529,20 +545,25 @@ def run(args):
         futures = {row["id"]: pool.submit(run_row, row, tracked, args) for row in order}
         outcomes = [futures[row["id"]].result() for row in selected]
         baseline = {check: future.result() for check, future in clean.items()}
-    for line, _ in baseline.values():
+    for line, _, _ in baseline.values():
         print(line)
 
-    # A check that fails unplanted catches nothing.
+    # A check that fails unplanted catches nothing. The failure lines that
+    # only the planted copy shows are reported to help judge the row.
     for index, row in enumerate(selected):
         if row["check"] in baseline and not baseline[row["check"]][1]:
+            clean_lines = set(failure_lines(baseline[row["check"]][2]))
+            new = [l for l in failure_lines(outcomes[index][2]) if l not in clean_lines]
             outcomes[index] = (f"mutation: row {row['id']} ERROR its check fails on the "
-                               f"unplanted copy too [{row['check']}]", False)
+                               f"unplanted copy too [{row['check']}]; {len(new)} failure lines "
+                               f"of the planted copy only" + (f", first: {new[0]}" if new else ""),
+                               False, "")
     missed = 0
-    for line, caught in outcomes:
+    for line, caught, _ in outcomes:
         print(line)
         missed += not caught
     # one result line per row for scripts/known_failures.py
-    for row, (_, caught) in zip(selected, outcomes):
+    for row, (_, caught, _) in zip(selected, outcomes):
         print(f"{'PASS' if caught else 'FAIL'} mutation_row_{row['id']}")
     print(f"mutation: {len(selected) - missed} passed, {missed} failed")
     return 1 if missed else 0
@@ -574,6 +595,7 @@ def main():
     p_run.add_argument("--jobs", type=int, default=1, help="rows run side by side")
     p_run.add_argument("--baseline", action="store_true",
                        help="first run every check on an unplanted copy")
+    p_run.add_argument("--logs", help="folder for each check's output")
     sub.add_parser("locate")
     p_carry = sub.add_parser("carry")
     p_carry.add_argument("--id", required=True)
