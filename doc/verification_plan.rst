@@ -1053,10 +1053,39 @@ A run fails on any mismatch, a missing fragment or message, an error of the
 testbench, a trigger rule broken in the accept log, a candidate withheld
 without busy, an accept more than 240 BX after busy, an overflow, the error
 line asserted outside a fault window, a map later than 6.4 us after its
-accept, a relay or map outside the rate model's range, a poll or counter
-rule broken, or a simulation that does not end with every expected item
-received. The relay margin is reported and fails a run only through the
-rate model's range. The runs are listed below.
+accept, a relay or map outside the rate model's range, busy or the DAQ load
+outside the rate model's bounds below, a poll or counter rule broken, or a
+simulation that does not end with every expected item received. The relay
+margin is reported and fails a run only through the rate model's range.
+
+Busy and the DAQ load of a run without a fault are judged against the rate
+model's figures for the same candidates and events, at 99.9 % confidence
+two-sided. Busy is taken as two counts, the accepts sent with busy asserted
+and the candidates due in the time with busy asserted (one per 10 us at 100
+kHz). The count of the RTL and that of the model are treated as Poisson
+counts with rates in proportion to their exposures, the accepts or the span.
+Given their sum, the RTL's count is then binomial with p equal to its share
+of the exposure, and the run fails when the exact two-sided probability of
+that count is below 0.001. With 55 busy accepts of 1,000 in the model, the
+RTL may show 25 to 96.
+
+The DAQ load is the wire bytes over the span up to the last accept. Both
+sides ship the same events, which are compared word for word, so the loads
+can differ only through the span, that is through the candidates refused
+before the last accept. With those refused counts taken as Poisson, the
+loads may differ by 3.29 sqrt(r_rtl + r_model) / (N + r_model) of the
+model's load, where N is the number of accepts and r_rtl and r_model are the
+refused counts. The rate model has no pause, cut, reset or silent unit, so the
+fault runs report these figures without judging them. The summary gives each
+count with its allowed range and each load with its tolerance.
+
+Applied to the published figures of the runs at commit c33e2e0, the rule
+passes all nine, the least probability being 0.18 (busy time of
+h0p5_m10_w3_double). The DAQ load tolerance there ranges from 0.22 points
+of load (h0p5_m10_w3, which refused no candidate) to 7.48 points
+(h2_m20_w3). These figures were computed from the published table, with the
+refused candidates taken from the accept rate, and the runs were not made
+again. The runs are listed below.
 
 ====================  ======  ======================  ==========  ============
 Run                   Seed    Towers high, medium     Window      Accepts
@@ -1095,10 +1124,12 @@ Command                               Action
 make long-runs                        Builds the testbench, runs every run,
                                       LONG_JOBS (default 10) side by side,
                                       longest first, plants ten faults in a
-                                      copy of the first passing run and
-                                      writes build/long/summary.txt. Fails on
-                                      any failed run, missing record or
-                                      uncaught planted fault
+                                      copy of the first passing run, changes
+                                      the busy and DAQ load figures of its
+                                      record and writes
+                                      build/long/summary.txt. Fails on any
+                                      failed run, missing record or uncaught
+                                      planted fault
 make long-runs LONG_EVENTS=30         Short version for development
 make long-runs LONG_RUNS="a b"        Only the named runs
 ====================================  ========================================
@@ -1109,7 +1140,11 @@ out-of-sync, an accepts counter one too high in the final poll, an
 unanswered poll, a missing unit marked in a fragment outside any fault
 window and a north message's body 2 us late, each in a copy of a passing
 run, and a summary asked for a run without a record. Each must fail the
-check.
+check. The stored record of the same run is then judged with its busy
+accepts and busy time set to the top of their allowed ranges and one count
+beyond either end, and with its DAQ load 0.99 and 1.01 times its tolerance
+away from the model's. The edges must pass and the others fail. A fault
+run's record takes the model's figures as its own first.
 
 A run of 1,000 accepts at 100 kHz simulates about 10 ms. Verilator reached 9
 to 10.5 us a second on a lightly loaded machine (16 to 19 minutes a run) and

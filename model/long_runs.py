@@ -546,6 +546,122 @@ def model_figures(cfg, candidates, plans):
 
 
 # ============================================================================
+# Busy and DAQ load against the rate model
+# ============================================================================
+# The rate model replays the run's own candidates and events, so its busy and
+# DAQ load figures are the stated rates that the RTL must show, within the
+# scatter of a run of this many accepts, at 99.9 % confidence two-sided.
+#
+# Busy is judged as two counts, the accepts sent with busy asserted and the
+# candidates due in the time with busy asserted (one per 10 us at 100 kHz).
+# Counts a and b of exposures ea and eb (accepts, or the span) are taken as
+# Poisson. Given a + b, a is then binomial with p = ea / (ea + eb), and the
+# run fails when the exact two-sided probability of a is below 0.001.
+#
+# The DAQ load is the wire bytes over the span. Both sides ship the same
+# events, which the fragment check compares word by word, so the loads differ
+# only through the spans, that is through the candidates refused before the
+# last accept (100 kHz x span - accepts). Taking those as Poisson counts, the
+# loads may differ by 3.29 sigma of their difference, sqrt(refused RTL +
+# refused model) candidates, over the model's candidates in its span.
+RATE_ALPHA = 0.001
+RATE_Z = 3.29
+CANDIDATE_US = 1e6 / CANDIDATE_RATE_HZ
+
+
+def binomial_tail(count, total, p):
+    """P(X <= count) and P(X >= count) for X binomial(total, p)."""
+    terms = [math.exp(math.lgamma(total + 1) - math.lgamma(k + 1) - math.lgamma(total - k + 1)
+                      + (k * math.log(p) if k else 0.0)
+                      + ((total - k) * math.log1p(-p) if total - k else 0.0))
+             for k in range(total + 1)]
+    return min(1.0, sum(terms[:count + 1])), min(1.0, sum(terms[count:]))
+
+
+def count_probability(a, b, exposure_a, exposure_b):
+    """Exact two-sided probability of Poisson counts a and b as far apart
+    as this, given their sum, with rates proportional to the exposures."""
+    if a + b == 0:
+        return 1.0
+    low, high = binomial_tail(a, a + b, exposure_a / (exposure_a + exposure_b))
+    return min(1.0, 2.0 * min(low, high))
+
+
+def count_band(b, exposure_a, exposure_b):
+    """Least and greatest count a that passes against b."""
+    def passes(a):
+        return count_probability(a, b, exposure_a, exposure_b) >= RATE_ALPHA
+
+    centre = int(round(b * exposure_a / exposure_b))
+    lowest = centre
+    while lowest > 0 and passes(lowest - 1):
+        lowest -= 1
+    step, greatest = 1, centre
+    while passes(greatest + step):
+        greatest += step
+        step *= 2
+    while step > 1:
+        step //= 2
+        if passes(greatest + step):
+            greatest += step
+    return lowest, greatest
+
+
+def span_us(figures):
+    return 1e3 * figures["accepts"] / figures["accept_rate_khz"]
+
+
+def refused(figures):
+    """Candidates refused before the last accept, from the run's candidate
+    list, or for an older record from the span at 100 kHz."""
+    if "refused_candidates" in figures:
+        return figures["refused_candidates"]
+    return max(0.0, span_us(figures) / CANDIDATE_US - figures["accepts"])
+
+
+def refused_before(candidates, accept_bx):
+    if not accept_bx:
+        return 0
+    return sum(1 for bx in candidates if bx <= accept_bx[-1]) - len(accept_bx)
+
+
+def judge_rates(rtl, model):
+    """Busy and DAQ load of the RTL against the rate model. Returns the
+    failures and one line per figure for the record."""
+    failures, lines = [], []
+    rtl_span, model_span = span_us(rtl), span_us(model)
+
+    counts = (
+        ("busy accepts", "busy_accept_pct", rtl["accepts"], model["accepts"], 1.0),
+        ("candidates due in busy time", "busy_time_pct", rtl_span, model_span, CANDIDATE_US),
+    )
+    for title, key, rtl_exposure, model_exposure, unit in counts:
+        a = int(round(rtl[key] / 100.0 * rtl_exposure / unit))
+        b = int(round(model[key] / 100.0 * model_exposure / unit))
+        probability = count_probability(a, b, rtl_exposure, model_exposure)
+        lowest, greatest = count_band(b, rtl_exposure, model_exposure)
+        lines.append("%s: RTL %d, rate model %d, allowed %d to %d, probability %.3g"
+                     % (title, a, b, lowest, greatest, probability))
+        if probability < RATE_ALPHA:
+            failures.append("%s %d, rate model %d, outside %d to %d at 99.9 %%"
+                            % (title, a, b, lowest, greatest))
+
+    refused_rtl = refused(rtl)
+    refused_model = refused(model)
+    tolerance = (model["daq_load_pct"] * RATE_Z * math.sqrt(max(1.0, refused_rtl + refused_model))
+                 / (model["accepts"] + refused_model))
+    difference = rtl["daq_load_pct"] - model["daq_load_pct"]
+    lines.append("DAQ load: RTL %.2f %%, rate model %.2f %%, allowed +-%.2f %% "
+                 "(%.0f and %.0f candidates refused)"
+                 % (rtl["daq_load_pct"], model["daq_load_pct"], tolerance,
+                    refused_rtl, refused_model))
+    if abs(difference) > tolerance:
+        failures.append("DAQ load %.2f %%, rate model %.2f %%, apart by more than %.2f %%"
+                        % (rtl["daq_load_pct"], model["daq_load_pct"], tolerance))
+    return failures, lines
+
+
+# ============================================================================
 # Fault windows and marks
 # ============================================================================
 class Marks:
@@ -1150,6 +1266,15 @@ def check(folder, partial=False):
     model, model_bx = model_figures(cfg, candidates,
                                     plans[:len(accepts)] if partial else plans)
     same = sum(1 for a, b in zip(accept_bx, model_bx) if a == b)
+    rtl["refused_candidates"] = refused_before(candidates, accept_bx)
+    model["refused_candidates"] = refused_before(candidates, model_bx)
+
+    # The rate model has no pause, cut, reset or silent unit, so a run with a
+    # fault shows its rates unjudged.
+    rates = []
+    if not partial and fault is None:
+        rate_failures, rates = judge_rates(rtl, model)
+        failures += rate_failures
     record = dict(name=name, seed=seed, tower_high_pct=100 * p_high,
                   tower_medium_pct=100 * p_medium, window=window,
                   events=events, reaction_bx=REACTION_BX,
@@ -1160,7 +1285,7 @@ def check(folder, partial=False):
                   simulated_us=(int(status.get("end_ps", 0)) - t0) / 1e6,
                   fault=run_name_fault(saved), marked_events=observed["marked"],
                   fault_window_events=len(marked_window), counters=counter_final,
-                  exchange=exchange_worst,
+                  exchange=exchange_worst, rates=rates,
                   rtl=rtl, model=model, failures=failures)
     return failures, record
 
@@ -1209,6 +1334,11 @@ def record_text(record):
                      "furthest outside its range by %.3f us (relay) and %.3f us (map)"
                      % (record["exchange"]["compared"], record["exchange"]["relay"] / 1e3,
                         record["exchange"]["map"] / 1e3))
+    if record.get("rates"):
+        lines.append("busy and DAQ load against the rate model, 99.9 % two-sided:")
+        lines += ["  " + line for line in record["rates"]]
+    elif record.get("fault"):
+        lines.append("busy and DAQ load not judged: the rate model has no faults")
     if record["rtl"].get("relays_after_deadline"):
         lines.append("relayed messages on the pin after RELAY_DEADLINE: %d events"
                      % record["rtl"]["relays_after_deadline"])
@@ -1356,6 +1486,42 @@ def plant(folder, scratch, file_name, change):
     return failures
 
 
+def rate_plants(record):
+    """Copies of a stored record's figures, each with one figure changed:
+    (title, RTL figures, model figures, whether the judge must pass)."""
+    rtl, model = dict(record["rtl"]), dict(record["model"])
+    if record.get("fault"):
+        # The rate model has no faults, so a fault run's RTL figures start
+        # as the model's own.
+        for key in ("accepts", "accept_rate_khz", "busy_accept_pct", "busy_time_pct",
+                    "daq_load_pct", "refused_candidates"):
+            if key in model:
+                rtl[key] = model[key]
+    plants = [("unchanged record", rtl, model, True)]
+
+    counts = (("busy accepts", "busy_accept_pct", rtl["accepts"], model["accepts"], 1.0),
+              ("busy time", "busy_time_pct", span_us(rtl), span_us(model), CANDIDATE_US))
+    for title, key, rtl_exposure, model_exposure, unit in counts:
+        b = int(round(model[key] / 100.0 * model_exposure / unit))
+        lowest, greatest = count_band(b, rtl_exposure, model_exposure)
+        for count, good, where in ((greatest, True, "at the top of its band"),
+                                   (greatest + 1, False, "one above its band"),
+                                   (lowest - 1, False, "one below its band")):
+            if count < 0:
+                continue
+            changed = dict(rtl, **{key: 100.0 * count * unit / rtl_exposure})
+            plants.append(("%s %s" % (title, where), changed, model, good))
+
+    tolerance = (model["daq_load_pct"] * RATE_Z
+                 * math.sqrt(max(1.0, refused(rtl) + refused(model)))
+                 / (model["accepts"] + refused(model)))
+    for factor, good, where in ((0.99, True, "just inside"), (1.01, False, "just above"),
+                                (-1.01, False, "just below")):
+        changed = dict(rtl, daq_load_pct=model["daq_load_pct"] + factor * tolerance)
+        plants.append(("DAQ load %s its tolerance" % where, changed, model, good))
+    return plants
+
+
 def flip_last_word(lines, keyword):
     for i, line in enumerate(lines):
         body, _, comment = line.partition("#")
@@ -1477,6 +1643,23 @@ def command_selftest(args):
         print("%s selftest: %s %s" % ("PASS" if caught else "FAIL", title,
                                       "caught" if caught else "not caught: %s" % got[:2]))
     shutil.rmtree(scratch, ignore_errors=True)
+
+    # busy and DAQ load of the stored record, one figure changed at a time
+    path = os.path.join(args.folder, "record.json")
+    try:
+        with open(path) as handle:
+            plants = rate_plants(json.load(handle))
+    except (OSError, KeyError, ValueError) as error:
+        plants = []
+        missed += 1
+        print("FAIL selftest: no stored record to change figures in (%s)" % error)
+    for title, rtl, model, good in plants:
+        got, _ = judge_rates(rtl, model)
+        right = not got if good else bool(got)
+        missed += not right
+        print("%s selftest: %s %s" % ("PASS" if right else "FAIL", title,
+                                      ("passes" if not got else "fails: %s" % got[0])))
+
     summary_args = argparse.Namespace(out=os.path.dirname(os.path.normpath(args.folder)),
                                       names=["no_such_run"])
     with open(os.devnull, "w") as sink:
