@@ -1452,6 +1452,10 @@ def command_summary(args):
             continue
         bad += bool(record["failures"])
         lines.append(record_text(record))
+    lines.append("busy and DAQ load of runs without a fault against the rate model: busy "
+                 "accepts and candidates due in busy time as Poisson counts, failing below an "
+                 "exact two-sided probability of %g; DAQ load within %.2f sigma of the "
+                 "difference of the refused candidates\n" % (RATE_ALPHA, RATE_Z))
     lines.append("%d runs, %d failed, %d listed misses\n" % (len(names), bad, listed))
     text = "\n".join(lines)
     with open(os.path.join(args.out, "summary.txt"), "w") as handle:

@@ -86,17 +86,17 @@ CHECKS = [
     ("constraints/",               "python3 -m pytest -q tests/pins -k frozen"),
 ]
 
-# Seconds a check took with three rows side by side, to start the longest
-# rows first. A check not listed is taken as the longest.
+# Seconds a check took with three rows side by side on three cores, to start
+# the longest rows first. A check not listed is taken as the longest.
 CHECK_SECONDS = {
-    "bash tests/unit/lanes/run.sh sim":                         410,
-    "make --no-print-directory sim CASE=nominal PYTHON=python3": 270,
-    "bash tests/unit/common/run.sh":                            175,
-    "bash tests/unit/ethernet/run.sh":                          140,
-    "bash tests/unit/exchange/run.sh exchange":                 125,
-    "bash tests/unit/readout/run.sh":                           50,
-    "bash tests/unit/readout/run.sh filter":                    50,
-    "bash tests/unit/lanes/run.sh lanes":                       30,
+    "bash tests/unit/lanes/run.sh sim":                         505,
+    "make --no-print-directory sim CASE=nominal PYTHON=python3": 351,
+    "bash tests/unit/exchange/run.sh exchange":                 200,
+    "bash tests/unit/ethernet/run.sh":                          125,
+    "bash tests/unit/common/run.sh":                            103,
+    "bash tests/unit/readout/run.sh":                           40,
+    "bash tests/unit/readout/run.sh filter":                    33,
+    "bash tests/unit/lanes/run.sh lanes":                       24,
     "python3 -m pytest -q tests/pins -k frozen":                1,
 }
 
