@@ -1540,7 +1540,10 @@ def flip_last_word(lines, keyword):
 def command_selftest(args):
     """Each planted fault in a copy of a passing run must fail the check."""
     if args.out:
-        names = args.names or [r[0] for r in RUNS]
+        # make long-runs names its runs after --out, and the first lands in
+        # the folder argument
+        names = ([args.folder] if args.folder else []) + args.names
+        names = names or [r[0] for r in RUNS]
         passing = []
         for name in names:
             folder = os.path.join(args.out, name)
