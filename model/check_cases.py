@@ -30,6 +30,8 @@ NEIGHBOR_LANES = ("nbr_n", "nbr_e", "nbr_s", "nbr_w")
 THROTTLE_LINES = ("warning", "busy", "oos", "error")
 CRC16_TYPES = (0x6, 0x8, 0x9)
 FRAME_NS = 100.0 / 3
+RESET_MAP_DEADLINE = 728
+RESET_RELAY_DEADLINE = 605
 SLOW_NS = 250.0 / 3
 
 
@@ -326,8 +328,8 @@ def config_words(config, lane):
     last = config.get(0x100A, 0) & 1 | (absent >> facing & 1) << 4
     if lane in ("nbr_n", "nbr_s"):
         last |= (absent >> 6 & 1) << 5 | (absent >> 2 & 1) << 6
-    return [0x6001, config.get(0x1004, 750) & 0xFFFF,
-            config.get(0x1005, 608) & 0xFFFF,
+    return [0x6001, config.get(0x1004, RESET_MAP_DEADLINE) & 0xFFFF,
+            config.get(0x1005, RESET_RELAY_DEADLINE) & 0xFFFF,
             config.get(0x1003, 0xAA50) & 0xFFFF, last]
 
 
@@ -400,8 +402,22 @@ def check_case(case, stimulus_lines, expected_lines):
                     or signed(int(f[3], 16), 32) > signed(int(f[4], 16), 32)):
                 fail(case, "reg_within line %s" % " ".join(f[1:]))
             regs.append(int(f[1], 16))
+        elif f[0] == "reg_near":
+            if (len(f) != 6 or len(f[1]) != 4 or len(f[2]) != 2
+                    or not 0 <= int(f[3]) < len(regs)
+                    or int(f[4]) > int(f[5])):
+                fail(case, "reg_near line %s" % " ".join(f[1:]))
+            regs.append(int(f[1], 16))
         elif f[0] == "config_message":
             check_config_message(case, stim, f)
+        elif f[0] == "config_meets_resync":
+            if len(f) < 2 or any(int(t) < 0 for t in f[1:]):
+                fail(case, "config_meets_resync line %s" % " ".join(f[1:]))
+            resyncs = {int(b) * 25 for b in re.findall(r"^resync (\d+)$",
+                                                       "\n".join(stimulus_lines),
+                                                       re.M)}
+            if not set(int(t) for t in f[1:]) <= resyncs:
+                fail(case, "config_meets_resync time without its resync")
         elif f[0] == "config_quiet":
             if len(f) != 3 or not 0 <= int(f[1]) < int(f[2]):
                 fail(case, "config_quiet line %s" % " ".join(f[1:]))

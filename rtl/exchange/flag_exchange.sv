@@ -1089,6 +1089,7 @@ module flag_exchange
 
   // compare with the own settings, then state, latch and report
   logic [5:0]      differs [4];   // absence, class, window, relay, map, version
+  logic [3:0]      compared_seen, compared_older;
   logic [7:0]      live_status [4];
   logic [7:0]      latched_status [4];
   logic [3:0]      latched, lane_present;
@@ -1117,20 +1118,27 @@ module flag_exchange
         latched_status[l] <= '0;
       end
       latched             <= '0;
+      compared_seen       <= '0;
+      compared_older      <= '0;
       config_status       <= '0;
       config_error        <= 1'b0;
       config_error_before <= 1'b0;
     end else begin
+      // The seen and older bits are delayed with the compare. Taken as
+      // stored, a first message would show the fields of the empty store for
+      // a cycle, and a run would latch that as a difference.
+      compared_seen  <= config_seen;
+      compared_older <= config_older;
       for (int l = 0; l < 4; l++)
         differs[l] <= {absence_differs[l], config_class[l] != cfg.class_table,
                        config_bits[l][0] != cfg.window_5x5, config_relay[l] != cfg.relay_deadline,
                        config_map[l] != cfg.map_deadline, !config_format[l]};
 
       for (int l = 0; l < 4; l++) begin
-        if (config_older[l])      live_status[l] <= 8'd3;
-        else if (!config_seen[l]) live_status[l] <= 8'd0;
-        else if (differs[l] != '0) live_status[l] <= {differs[l], 2'd2};
-        else                      live_status[l] <= 8'd1;
+        if (compared_older[l])      live_status[l] <= 8'd3;
+        else if (!compared_seen[l]) live_status[l] <= 8'd0;
+        else if (differs[l] != '0)  live_status[l] <= {differs[l], 2'd2};
+        else                        live_status[l] <= 8'd1;
 
         if (!cfg.run_enable) begin
           latched[l] <= 1'b0;
@@ -1154,8 +1162,11 @@ module flag_exchange
   // A good event message that hits a reserved event and followed two idle
   // words or more is measured: the cycle its tag was taken less the event's
   // accept cycle. The lanes' measurements share one pipeline, which is free
-  // because a lane measures at most once per message. Measurements on their
-  // way are dropped by a clear.
+  // because a lane measures at most once per message.
+  //
+  // A clear loses only an update in its own cycle. A measurement on its way
+  // whose lane registers were read before the clear is marked fresh and
+  // compared as against an empty lane, so it lands as the first of a block.
   localparam logic [15:0] OFFSET_HIGHEST = 16'h7FFF;
   localparam logic [15:0] OFFSET_LOWEST  = 16'h8000;
 
@@ -1189,9 +1200,12 @@ module flag_exchange
   logic [15:0]          offset_least_lane, offset_greatest_lane, offset_block;
   logic [5:0]           lane_count, offset_count;
   logic                 below_least, above_greatest, below_block, block_end, block_late;
+  logic                 time_fresh, offset_fresh, fresh;
   logic [3:0][15:0]     block_least;
   logic [3:0][5:0]      block_count;
   logic [1:0]           pick_next;
+
+  assign fresh = offset_fresh || monitor_clear;
 
   always_comb begin
     pick_next = '0;
@@ -1211,6 +1225,7 @@ module flag_exchange
       pick_entry     <= '0;
       pick_time      <= '0;
       time_valid     <= 1'b0;
+      time_fresh     <= 1'b0;
       time_lane      <= '0;
       difference     <= '0;
       lane_least     <= '0;
@@ -1218,6 +1233,7 @@ module flag_exchange
       lane_block     <= '0;
       lane_count     <= '0;
       offset_valid   <= 1'b0;
+      offset_fresh   <= 1'b0;
       offset_lane    <= '0;
       offset         <= '0;
       offset_least_lane    <= '0;
@@ -1233,7 +1249,7 @@ module flag_exchange
       block_end      <= 1'b0;
       block_late     <= 1'b0;
     end else begin
-      pick_valid <= waiting != '0 && !monitor_clear;
+      pick_valid <= waiting != '0;
       if (waiting != '0) begin
         waiting[pick_next] <= 1'b0;
         pick_which         <= pick_next;
@@ -1246,9 +1262,9 @@ module flag_exchange
           wait_entry[l] <= hit_entry[l + 2];
           wait_time[l]  <= end_time[l];
         end
-      if (monitor_clear) waiting <= '0;
 
-      time_valid    <= pick_valid && !monitor_clear;
+      time_valid    <= pick_valid;
+      time_fresh    <= monitor_clear;
       time_lane     <= pick_which;
       difference    <= pick_time - entry_time[pick_entry];
       lane_least    <= offset_least[pick_which];
@@ -1256,7 +1272,8 @@ module flag_exchange
       lane_block    <= block_least[pick_which];
       lane_count    <= block_count[pick_which];
 
-      offset_valid  <= time_valid && !monitor_clear;
+      offset_valid  <= time_valid;
+      offset_fresh  <= time_fresh || monitor_clear;
       offset_lane   <= time_lane;
       offset        <= offset_now;
       offset_least_lane    <= lane_least;
@@ -1264,13 +1281,13 @@ module flag_exchange
       offset_block  <= lane_block;
       offset_count  <= lane_count;
 
-      compare_valid  <= offset_valid && !monitor_clear;
+      compare_valid  <= offset_valid;
       compare_lane   <= offset_lane;
       compare_offset <= offset;
-      below_least    <= $signed(offset) < $signed(offset_least_lane);
-      above_greatest <= $signed(offset) > $signed(offset_greatest_lane);
-      below_block    <= $signed(offset) < $signed(offset_block);
-      block_end      <= offset_count == 6'd63;
+      below_least    <= fresh || $signed(offset) < $signed(offset_least_lane);
+      above_greatest <= fresh || $signed(offset) > $signed(offset_greatest_lane);
+      below_block    <= fresh || $signed(offset) < $signed(offset_block);
+      block_end      <= !fresh && offset_count == 6'd63;
       block_late     <= $signed(offset) > $signed(cfg.offset_limit) &&
                         $signed(offset_block) > $signed(cfg.offset_limit);
     end

@@ -47,7 +47,9 @@ def test_every_planned_case_exists(generated):
                "config_field_absence", "config_field_version",
                "config_none_seen", "neighbor_old_release_side",
                "neighbor_old_release_north", "config_reseat_in_run",
-               "config_during_run", "bad_crc16"}
+               "config_during_run", "bad_crc16", "offset_monitor",
+               "cleared_in_run", "no_latch", "config_in_order",
+               "config_in_run"}
     assert set(generated) == planned
 
 
@@ -56,7 +58,9 @@ def test_case_matches_its_stimulus(generated, name):
     stimulus, expected, run = generated[name]
     check_cases.check_case(name, stimulus, expected)
     events = len(run.events)
-    assert 3 <= events <= 16
+    # a block of the offset monitor takes 64 measured tags
+    most = srp.OFFSET_BLOCK + 2 if name == "offset_monitor" else 16
+    assert 3 <= events <= most
     end = int([line for line in stimulus
                if line.startswith("option end_ns")][0].split()[-1])
     assert end <= (run.spec.end_limit_ns or gen_cases.END_LIMIT_NS)
@@ -474,6 +478,11 @@ def package_value(name):
 
 def test_model_constants_follow_the_package():
     assert srp.DEFAULT_OFFSET_LIMIT == package_value("DEFAULT_OFFSET_LIMIT")
+    assert srp.Config.map_deadline == package_value("DEFAULT_MAP_DEADLINE")
+    assert srp.Config.relay_deadline == package_value("DEFAULT_RELAY_DEADLINE")
+    assert check_cases.RESET_MAP_DEADLINE == package_value("DEFAULT_MAP_DEADLINE")
+    assert check_cases.RESET_RELAY_DEADLINE == \
+        package_value("DEFAULT_RELAY_DEADLINE")
     assert srp.VERSION_CODE == package_value("VERSION_CODE")
     assert srp.CONFIG_FORMAT == package_value("CONFIG_FORMAT")
     for name in ("MSG_NEIGHBOR_EW", "MSG_NEIGHBOR_NS", "MSG_CONFIG",
@@ -488,7 +497,10 @@ def test_checker_catches_a_wrong_configuration_field(generated):
     index = next(k for k, line in enumerate(expected)
                  if line.startswith("config_message nbr_s setup"))
     broken = list(expected)
-    broken[index] = broken[index].replace(" 02ee ", " 02ef ")
+    value = srp.Config.map_deadline
+    assert " %04x " % value in broken[index]
+    broken[index] = broken[index].replace(" %04x " % value,
+                                          " %04x " % (value + 1))
     with pytest.raises(check_cases.CaseFault):
         check_cases.check_case("nominal", stimulus, broken)
 
@@ -567,3 +579,27 @@ def test_counters_moved_by_the_start_up_need_a_clear():
                            srp.GROUP_RESET_COUNTERS))
     run = gen_cases.AgreementRun(s.spec, s.neighbors).run()
     assert run.reg_replies[-1][1:] == (srp.STATUS_OK, 0)
+
+
+def offset_scenario(read_after_ns):
+    s = gen_cases.Scenario("offset", 48, "offset")
+    for lane in srp.LINKS:
+        s.neighbors.opens[lane] = gen_cases.OFFSET_OPEN_NS
+    s.accept(400, p_medium=0.0, p_high=0.0)
+    s.accept(800, p_medium=0.0, p_high=0.0)
+    s.accept(1400, p_medium=0.0, p_high=0.0)
+    s.reg(800 * bt.BX_NS + read_after_ns, "r", srp.REG_OFFSET_RANGE)
+    return s
+
+
+def test_offset_read_meets_no_message_in_flight():
+    run = gen_cases.AgreementRun(*vars_of(offset_scenario(5000.0))).run()
+    tags = run.measured_tags()
+    assert len(tags) == 12
+    assert all(take < done for take, done, _, _ in tags)
+    with pytest.raises(bt.CaseError, match="tag measured around the read"):
+        gen_cases.AgreementRun(*vars_of(offset_scenario(1500.0))).run()
+
+
+def vars_of(scenario):
+    return scenario.spec, scenario.neighbors
