@@ -805,7 +805,19 @@ fault follows its line when the line is renamed, moved or rewritten, and a
 fault shown to be equivalent stays listed while another is drawn. Each row
 names the cheapest unit run that covers its file, the rows run three side by
 side, and a row whose check times out counts as a miss. A draw can be held
-to the lines that contain a given text, which places a row on one compare.
+to the lines that contain a given text, which places a row on one compare,
+or to the lines under given section titles of a file.
+
+After a merge, scripts/mutation.py locate finds the line of every row and
+applies its fault in memory, and carry moves a row to the rewritten or moved
+text of its line with the same operator and check. With --baseline, run
+first runs each check on an unplanted copy, and a row whose check fails
+there is an error rather than caught. The exchange rows build their
+testbench at -O0 instead of -Os, which cuts its compile from 440 s to about
+100 s of one core with the same log. At commit b413862 the 18 rows took 14
+min 53 s under make mutation on three cores. The longest rows were the
+lanes check of row 15 (505 s, against 26 s for the same check unplanted) and
+the nominal case of row 16 (351 s).
 
 Turning a loop bound from < to <= makes the loop reach one index past an
 array. In a generate loop or an unrolled one with a constant bound that
