@@ -102,10 +102,12 @@ CHECK_SECONDS = {
 
 
 # The exchange testbench is 78 MB of C++, whose compile at -Os took 440 s of
-# the check's 470 s on one core. At -O0 the compile takes about 100 s and the
-# simulation 60 s, with the same log, so the rows of that check build it at -O0.
+# the check's 470 s on one core. With its own code at -O0 the check took
+# 112 s on three cores (66 s build, 46 s simulation) with the same log, and
+# at -O1 also 112 s but with twice the compile, so the rows of that check
+# build it at -O0. The runtime library stays at -Os, which saved 16 s.
 CHECK_ENV = {
-    "bash tests/unit/exchange/run.sh exchange": {"MAKEFLAGS": "OPT_FAST=-O0 OPT_GLOBAL=-O0"},
+    "bash tests/unit/exchange/run.sh exchange": {"MAKEFLAGS": "OPT_FAST=-O0"},
 }
 
 
