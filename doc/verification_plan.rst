@@ -939,10 +939,9 @@ text of its line with the same operator and check. With --baseline, run
 first runs each check on an unplanted copy, and a row whose check fails
 there is an error rather than caught. The exchange rows build their
 testbench at -O0 instead of -Os, which cuts its compile from 440 s to about
-100 s of one core with the same log. At commit b413862 the 18 rows took 14
-min 53 s under make mutation on three cores. The longest rows were the
-lanes check of row 15 (505 s, against 26 s for the same check unplanted) and
-the nominal case of row 16 (351 s).
+100 s of one core with the same log. At commit a2fb051 the 18 rows took 11
+min 4 s under make mutation on three cores, the nominal case of row 16
+(326 s) being the longest.
 
 Turning a loop bound from < to <= makes the loop reach one index past an
 array. In a generate loop or an unrolled one with a constant bound that
