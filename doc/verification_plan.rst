@@ -941,7 +941,10 @@ there is an error rather than caught. The exchange rows build their
 testbench at -O0 instead of -Os, which cuts its compile from 440 s to about
 100 s of one core with the same log. At commit a2fb051 the 18 rows took 11
 min 4 s under make mutation on three cores, the nominal case of row 16
-(326 s) being the longest.
+(326 s) being the longest. tb_exchange failed unplanted at that commit, so
+run --baseline counted the six exchange rows (6, 12 and 20 to 23) as errors
+there. On commit ae6732d merged with commit f5786c2, where tb_exchange passed
+unplanted, run --baseline found all six caught.
 
 Turning a loop bound from < to <= makes the loop reach one index past an
 array. In a generate loop or an unrolled one with a constant bound that
