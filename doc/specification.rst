@@ -808,7 +808,7 @@ EXCHANGE_BITS). A count runs from the end of a message's EOF at a pin to the
 edge at which the map and the transmitters see its decision, or from that
 edge to the first bit of a body or step at a pin. Counts are given in 240 Mb/s
 bit periods of 4.17 ns, half a core cycle. The figures were measured at
-commit b144bd9.
+commit fc2f46c.
 
 =========================================  ========  ====================
 Step                                       Bits      Time
@@ -929,7 +929,7 @@ for a release already picked, a map, and the east and west bodies of another
 event, and a release of both steps up to 4 bits.
 
 The defaults follow from three conditions, each in bits after the strobe,
-at the counts measured at commit b144bd9 and the worst burst of section 6.2.
+at the counts measured at commit fc2f46c and the worst burst of section 6.2.
 The relayed corners of the worst burst are decided at 1,155 bits (4.812 us,
 the bound over every mix of offsets), so RELAY_DEADLINE must exceed 577.5
 cycles. A corner step released at the relay deadline of a board that sampled
@@ -982,7 +982,7 @@ most 27 core cycles (0.225 us) later than the board's own, an assumed figure
 Design Review, findings H2 and E2).
 
 The figures of the strobe offset monitor (section 2.8) are derived below from
-the tag counts of the exchange timing testbench at commit b144bd9. A tag
+the tag counts of the exchange timing testbench at commit fc2f46c. A tag
 reaches the sender's pin 40 to 58 bits after its sampled accept, the range
 being the sender's word grid, so its SOF starts 20 bits after the accept when
 it does not wait for the grid. The receiver takes the tag 47 to 48 bits
