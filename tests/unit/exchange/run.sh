@@ -321,7 +321,7 @@ run_pair() {
 # stored payload changes before the CRC is judged.
 faults=(
   "early_map|rtl/exchange/flag_exchange.sv|s/assign head_passed\[i\]  = passed(order_seen\[i\], map_head);/assign head_passed[i]  = passed(order_pointer[i], map_head);/;s/if (present_write) present_ram\[present_entry\] <= present_value;/if (order_advance[i]) present_ram[order_pointer[i][3:0]] <= order_present[i];/|read as present while written"
-  "open|rtl/exchange/exchange_order.sv|s/(advance ? pointer_next != tail_next : pointer != tail_next)/(pointer != tail_next)/|registered open differs"
+  "open|rtl/exchange/exchange_order.sv|s/(moving ? pointer_next != tail : pointer != tail)/(pointer != tail)/|registered open differs"
   "finalize|rtl/exchange/exchange_order.sv|s/at_finalize <= advance ? finalize_entry == pointer_next : finalize_entry == pointer;/at_finalize <= finalize_entry == pointer;/|finalize entry moved"
   "payload|rtl/exchange/exchange_framer.sv|s/if (take_data \&\& count == 4'(k)) words\[k\] <= word;/if (take_data \&\& (count == 4'(k) ? 1'b1 : k == KEEP_WORDS - 1 \&\& count > 4'(k))) words[k] <= word;/|FAIL  map, all inputs present"
   "record|rtl/link/link_trainer.sv|s/not_shorter <= run_length >= best_length;/not_shorter <= run_length > best_length;/|run record changed"
