@@ -22,8 +22,8 @@ module tb_latency_check
   input logic                 stage_valid,
   input logic [1:0]           stage_lane,
   input logic                 stage_late,
-  input logic                 stage_own,
-  input logic                 stage_corner
+  input logic [3:0]           stage_own,
+  input logic [3:0]           stage_corner
 );
 
   int maps   = 0;
@@ -38,7 +38,7 @@ module tb_latency_check
       if (stage_valid && (stage_lane == 2'(LINK_N) || stage_lane == 2'(LINK_S))) begin
         relays++;
         $display("%0t NOTE latency relay lane %0d late %0d own %0d corner %0d", $time, stage_lane,
-                 stage_late, stage_own, stage_corner);
+                 stage_late, stage_own[stage_lane], stage_corner[stage_lane]);
       end
     end
   end
