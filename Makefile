@@ -31,19 +31,22 @@ all: test
 # CI: everything below runs on a clean checkout in about twenty minutes
 # ============================================================================
 # Synthesis takes about eleven minutes on one core, so it runs beside the
-# simulations and the pin and packing checks follow it. The unit tests run
-# beside them too, since the exchange's out-of-context place and route alone
-# keeps them busy for about seven minutes on four cores.
+# simulations and the pin and packing checks follow it. The unit tests and
+# the planted faults run beside them too, since the exchange's
+# out-of-context place and route alone keeps the units busy for about seven
+# minutes on four cores and the planted faults take about twelve on three.
 test:
 	@mkdir -p $(BUILD); \
 	$(MAKE) --no-print-directory synth > $(BUILD)/synth.out 2>&1 & synth=$$!; \
 	$(MAKE) --no-print-directory unit > $(BUILD)/unit.out 2>&1 & units=$$!; \
-	$(MAKE) --no-print-directory lint pytest sim-gate sim-selftest sim-icarus mutation; checks=$$?; \
+	$(MAKE) --no-print-directory mutation > $(BUILD)/mutation.out 2>&1 & planted=$$!; \
+	$(MAKE) --no-print-directory lint pytest sim-gate sim-selftest sim-icarus; checks=$$?; \
 	wait $$units; unit_result=$$?; cat $(BUILD)/unit.out; \
+	wait $$planted; planted_result=$$?; cat $(BUILD)/mutation.out; \
 	wait $$synth; synthesized=$$?; tail -5 $(BUILD)/synth.out; \
 	if [ $$synthesized -eq 0 ]; then $(MAKE) --no-print-directory pack pins; packed=$$?; \
 	else echo "make test: synthesis FAILED"; packed=1; fi; \
-	if [ $$unit_result -ne 0 ]; then checks=1; fi; \
+	if [ $$unit_result -ne 0 ] || [ $$planted_result -ne 0 ]; then checks=1; fi; \
 	if [ $$checks -eq 0 ] && [ $$packed -eq 0 ]; then echo "make test: all steps passed"; \
 	else echo "make test: FAILED (checks $$checks, synthesis and packing $$packed)"; exit 1; fi
 

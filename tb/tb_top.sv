@@ -953,6 +953,24 @@ module tb_top;
     if (ready) $display("%0t NOTE configuration messages seen on every output", $time);
   endtask
 
+  // The players start with join_none and are counted down. Verilator 5.046
+  // with line coverage split the long sequencer block between a fork's join
+  // counter and its join, which did not compile.
+  int players_left = 0;
+
+  task automatic run_players();
+    players_left = 6;
+    fork
+      begin strobe_player();  players_left--; end
+      begin control_player(); players_left--; end
+      begin clock_player();   players_left--; end
+      begin pause_player();   players_left--; end
+      begin window_player();  players_left--; end
+      begin poll_player();    players_left--; end
+    join_none
+    wait (players_left == 0);
+  endtask
+
   logic players_done = 1'b0;
 
   initial begin : sequencer
@@ -1031,14 +1049,7 @@ module tb_top;
     $display("%0t NOTE T0 is %0d ps, phy_reset_n %b", $time, t0_ps, phy_reset_n);
 
     cut_player();
-    fork
-      strobe_player();
-      control_player();
-      clock_player();
-      pause_player();
-      window_player();
-      poll_player();
-    join
+    run_players();
     players_done = 1'b1;
   end
 
