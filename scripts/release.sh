@@ -40,6 +40,10 @@ synth_pid=$!
 step testbench mk testbench
 testbench=$?
 
+# The Murphi models run beside synthesis alone. Beside every other step the
+# exchange model ran past its five-minute limit in the first release 1.2 call.
+step model mk model
+
 # ============================================================================
 # Steps side by side
 # ============================================================================
@@ -48,7 +52,6 @@ if [ $testbench -eq 0 ]; then
   step long-runs mk long-runs & pids+=($!)
   step coverage mk coverage & pids+=($!)
 fi
-step model mk model & pids+=($!)
 step model-figures mk model-figures & pids+=($!)
 
 if wait $synth_pid && [ $testbench -eq 0 ]; then
