@@ -59,8 +59,8 @@ checkout before long runs.
 Release 1.1 is commit b437cc8, released from one `make release` call on a
 clean clone (runs/2026-12-23-release-1.1-call-3), and release 1.0 is commit
 e3ad4d9 (runs/2026-12-22-release-1.0). The release 1.2 design is on main and
-reports VERSION 0x00010002. Its release call is recorded in runs/ once made,
-and until then the release 1.1 figures below are marked as such.
+reports VERSION 0x00010002. Its first release call failed (runs/2026-12-23-release-1.2-call-1), so the
+release 1.1 figures below stand until a call passes.
 
 Release 1.2 shortens the neighbor exchange chain, measures each neighbor's
 strobe offset and checks that neighbors share their settings. Pins, bank
@@ -96,6 +96,8 @@ figure comes from.
 | Full-size place and route | trial t6: committed seed 2 and seed 4 meet every clock, seeds 1 and 3 miss the core clock (108.2 and 112.8 MHz against 120) on run enable into the transmitters, which 74857e6 took off that path; crossing, hold and I/O budget checks pass on all four (runs/2026-12-23-release-1.2-trial-t6) | f3d088d |
 | Synthesis | 46,218 LUT4, 4,406 CCU2C, 881 TRELLIS_DPR16X4, 55,610 flip-flops, 137 DP16KD, 96 multipliers (trial t6) | f3d088d |
 | Full-length runs, busy and DAQ load judged | not yet run on release 1.2; the judging passes the stored figures of release 1.1 (least p 0.18) | d8caba1 |
+| Release call | first call at ee9c765 failed: model time-out, committed seed 2, long-run map range (runs/2026-12-23-release-1.2-call-1); coverage 97.7 %, netlist smoke test and `make test` passed | ee9c765 |
+| CI in a clean clone with an empty HOME | `.ci/run` passed in 38 min 10 s beside the release call; the idle time was not measured | ee9c765 |
 | Release 1.1 items | coverage 97.3 %, netlist smoke test, Icarus four-state run, I/O budgets and four-seed closure as recorded in runs/2026-12-23-release-1.1-call-3 | b437cc8 |
 
 Out-of-context runs put each unit alone on the device with its clocks a
@@ -125,11 +127,20 @@ rows are from commit d64a560.
 
 ## Known issues
 
-1. **Release 1.2 not yet called.** The release 1.2 design has been placed
-   and routed once (trial t6), before its last timing changes. Coverage,
-   the netlist smoke test, the full-length runs and the four-seed closure
-   are figures of release 1.1 until one `make release` call at a release
-   1.2 commit passes.
+1. **Release 1.2 not yet released.** The first `make release` call at
+   ee9c765 failed three steps (runs/2026-12-23-release-1.2-call-1). The
+   exchange Murphi model ran past its 300 s time-out beside the other
+   steps, which now start after the models. The committed seed 2 missed
+   the group 0 divided clock (133.3 MHz against 150) on lane 0's framer and
+   the system clock by 0.5 MHz, while seeds 1 and 4 met every clock. Every
+   full-length run read so far had one map up to 0.062 us after the rate
+   model's widened range (latest 4.508 us), whose cause is not yet found.
+   Coverage (97.7 %), the netlist smoke test and `make test` passed in the
+   call.
+   The CI time against the twenty-minute aim is open: `make test` took
+   16 min 24 s at 64ffd73 with the planted faults after the simulations, and
+   `.ci/run` 38 min 10 s at ee9c765 beside the release call, with the planted
+   faults beside the simulations; no idle run was made.
 2. **Release 1.3 not built.** Link commissioning (training records,
    character error counters, the long scan and neighbor test messages) is
    not specified or built yet.
