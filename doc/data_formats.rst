@@ -444,7 +444,7 @@ Address  Name              Mode  Contents
                                  3, bit 4 clears core counters, bit 5
                                  clears the strobe offset monitor
 0x100C   OFFSET_LIMIT      CFG   Bits 15..0, signed core cycles, default
-                                 82
+                                 81
 0x1018+  WEIGHT            CFG   Ten signed 16-bit weights, sample 0 to 9
 0x1040   STATUS            RO    Bits 4..0 outstanding events, 8 warning,
                                  9 busy, 10 out of sync, 11 error, 12

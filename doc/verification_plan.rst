@@ -992,23 +992,36 @@ Frame lanes           258-word frame 1.00 us after the accept. The testbench
                       again when it starts the frame
 Tower-flag lane       Flags message and six primitives messages 1.00 us after
                       the accept, flags first at every message boundary
-East and west         0.121 us after the end of the event's flags message on the
-                      tower-flag lane
-North and south       0.121 us after the later of the flags message and the
-                      east and west messages of the event
+Neighbor lanes        Three configuration messages that agree with the run's
+                      settings, at 100, 150 and 200 us, after every lane has
+                      locked and before run enable
+Neighbor, start word  0.167 us after the accept: the SOF 20 bits (T_tx) after
+and tag               the neighbor's sampled accept, taken at its latest, 4
+                      core cycles after the strobe, and the cable
+East and west body    0.288 us after the end of the event's flags message on
+                      the tower-flag lane
+North and south own   0.304 us after the end of the flags message
+rows
+North and south       0.288 us after the later of the flags message and the
+corner step           east and west messages of the event
 ====================  ==========================================================
 
 Each message starts at the first word boundary of its lane at or after its
-ready time, with one idle word after the previous message. The neighbor
-boards take this board's own receive and transmit cycles at their lowest
-(model/board_timing.py, EXCHANGE_BITS) and the cable of 50 ns. The receive
-is 31 bits of 4.17 ns and the transmit, from the decision to the body (the
-words after the tag), 26 bits for a side message and for a corner step. The
-testbench sends the start word and the tag just ahead of the body, so a
-message is ready two words before its body is due. The body of a side
-message then leaves its board 0.24 us after the flags message ends, and the
-wait for a word boundary adds up to one word as the RTL's own transmit wait
-does.
+ready time, with one idle word after the previous message. A neighbor event
+message is sent in parts as a board of release 1.2 sends it (ardeer-srp
+Specification, section 2.3): the start word and the tag when the neighbor
+reserves the event, then the body of an east or west message, or the own
+rows and then the corner step of a north or south message. The lane stalls on
+idle words between the parts, and a part that is ready when the one before
+ends follows it at once. The neighbor boards take this board's own receive
+and transmit cycles at their lowest (model/board_timing.py, EXCHANGE_BITS)
+and the cable of 50 ns: the receive is 31 bits of 4.17 ns, and the transmit
+from the decision to the body or step 26 bits for a side message and a
+corner step and 30 bits for the own rows. The corner step of a north or
+south message takes the east and west messages at this board as those at
+the relaying board. A run may set each neighbor's strobe some core cycles
+after this board's (section 7.4); every part of that neighbor's messages
+then moves by as much.
 
 7.1 Lane Conditions
 -------------------
@@ -1028,13 +1041,15 @@ clocks run 200 ppm off the oscillator as in every case.
 -----------------
 
 Every 500 us while the trigger sends accepts, and once more after the last
-expected item has arrived, the testbench reads STATUS, EVENT_NUMBER, the 40
-core counters and the 16 system counters (ardeer-srp Interface, section 6.3)
-in one control request of 58 reads. The reply takes about 42 us, against the
+expected item has arrived, the testbench reads STATUS, CONFIG_STATUS,
+OFFSET_STATUS, the eight OFFSET_RANGE registers, core counters 0 to 44 and
+the system counters that a rule below judges (ardeer-srp Interface, section
+6.3) in one control request of 64 reads, the most that a request holds.
+EVENT_NUMBER, core counter 37 and system counters 0, 2, 4, 5, 7, 8 and 10,
+which no rule judges, are left out. The reply takes about 42 us, against the
 20 us allowed to a case request, so a poll waits up to 200 us. A poll holds
 the control port from its first command to its reply, as do the run's own
-requests. The polls leave out core counters 40 to 44 of release 1.2. The
-rules below are checked after the run.
+requests. The rules below are checked after the run.
 
 ==================  ==========================================================
 Poll                Rule
@@ -1043,7 +1058,9 @@ Every poll          Answered, every entry with status OK, no counter lower
                     than in the poll before, accepts counted between those
                     sent 1 us before the request and those sent by its reply,
                     no overflow, at most 16 outstanding
-Final poll          Each counter of the table below at its expected value
+Final poll          Each counter of the table below at its expected value,
+                    and the configuration and offset registers as in the
+                    second table
 ==================  ==========================================================
 
 The expected final values come from the accept log, the pins and the
@@ -1096,6 +1113,30 @@ stops (13, 14), bridge
 timeouts (15)
 System: PAUSE received (6)  PAUSE frames sent
 System: DAQ packets (11)    Packets of the fragments
+==========================  ==================================================
+
+The neighbor boards of every run agree with its configuration and lie within
+the strobe alignment, so the final poll must show the following.
+
+==========================  ==================================================
+Register                    Expected at the end
+==========================  ==================================================
+CONFIG_STATUS               0x01010101, every lane agreed
+OFFSET_STATUS               0
+OFFSET_RANGE, least         At most OFFSET_LIMIT, and within the bounds of
+                            the lane's tag timing: the whole core cycles from
+                            the sampling edge to the end of the tag word plus
+                            the board's constant of the top-level cases (8 to
+                            15 cycles), one cycle wider each side
+OFFSET_RANGE, greatest      From the least to the same bound with 19 bits of
+                            word grid wait
+Late blocks (40),           0
+configuration errors (41),
+release 1.1 messages (44)
+Configuration messages      12, three on each lane
+received (42)
+Configuration messages      4 to four per 1,024 core cycles up to T0, and
+sent (43)                   eight more
 ==========================  ==================================================
 
 7.3 Fault Runs
@@ -1185,7 +1226,8 @@ DAQ port load                      Bytes on the DAQ transmit pins, with 12
 The rate model gives, for the run's accept sequence, the earliest and latest
 start of the north and south bodies on the pins and of the map
 (rate_model.exchange_times, over every phase of the tower-flag lane and the
-lowest and highest RTL cycles). Every relay and map of an event outside a
+lowest and highest RTL cycles, with every neighbor's strobe at the earliest
+and at the latest of the run's neighbor strobes). Every relay and map of an event outside a
 fault window must lie in that range widened by EXCHANGE_TOLERANCE_NS (one 240
 Mb/s word and four core cycles, 0.117 us) on both sides, counted from the
 start of the accept's BX. A message's start word and tag may leave ahead of
@@ -1197,9 +1239,10 @@ testbench, a trigger rule broken in the accept log, a candidate withheld
 without busy, an accept more than 240 BX after busy, an overflow, the error
 line asserted outside a fault window, a map later than 6.4 us after its
 accept, a relay or map outside the rate model's range, busy or the DAQ load
-outside the rate model's bounds below, a poll or counter rule broken, or a
-simulation that does not end with every expected item received. The relay
-margin is reported and fails a run only through the rate model's range.
+outside the rate model's bounds below, a poll, counter, configuration or
+offset rule broken, or a simulation that does not end with every expected
+item received. The relay margin is reported and fails a run only through the
+rate model's range.
 
 Busy and the DAQ load of a run without a fault are judged against the rate
 model's figures for the same candidates and events, at 99.9 % confidence
@@ -1248,7 +1291,17 @@ group_reset           114     0.5 %, 10 %             3 x 3       1,000
 silent_front_end      115     0.5 %, 10 %             3 x 3       1,000
 h0p5_m10_w3           101     0.5 %, 10 %             3 x 3       1,000
 h0p5_m10_w3_s107      107     0.5 %, 10 %             3 x 3       1,000
+h0p5_m10_w3_strobe    117     0.5 %, 10 %             3 x 3       1,000
 ====================  ======  ======================  ==========  ============
+
+In h0p5_m10_w3_strobe the neighbor strobes come 26 (north), 13 (south), -13
+(east) and -26 (west) core cycles after this board's. The north neighbor is
+one cycle inside the strobe alignment of 27 cycles (ardeer-srp
+Specification, section 6.3), and its least offset must still be at most
+OFFSET_LIMIT. The east and west neighbors come early, so that each relayed
+corner step of the testbench, which follows the east and west messages at
+this board, stays within the rate model's range taken with every neighbor at
+-26 and at +26 cycles. In every other run all four strobes are at 0.
 
 The occupancies are those of the reduction model (ardeer-srp Model Results,
 section 3). At 5 % and 20 % the DAQ port throttles the rate to about 25 kHz,
@@ -1266,7 +1319,7 @@ Command                               Action
 ====================================  ========================================
 make long-runs                        Builds the testbench, runs every run,
                                       LONG_JOBS (default 10) side by side,
-                                      longest first, plants ten faults in a
+                                      longest first, plants 13 faults in a
                                       copy of the first passing run, changes
                                       the busy and DAQ load figures of its
                                       record and writes
@@ -1281,8 +1334,9 @@ The planted faults are a changed fragment word, a changed neighbor word, a
 lost fragment, two accepts 2 BX apart in the log, a map 7 us late, a rise of
 out-of-sync, an accepts counter one too high in the final poll, an
 unanswered poll, a missing unit marked in a fragment outside any fault
-window and a north message's body 2 us late, each in a copy of a passing
-run, and a summary asked for a run without a record. Each must fail the
+window, a north message's body 2 us late, a map 1 us early, a north least
+offset one above OFFSET_LIMIT in the final poll and an east lane whose
+configuration differs in the final poll, each in a copy of a passing run, and a summary asked for a run without a record. Each must fail the
 check. The stored record of the same run is then judged with its busy
 accepts and busy time set to the top of their allowed ranges and one count
 beyond either end, and with its DAQ load 0.99 and 1.01 times its tolerance

@@ -99,7 +99,23 @@ RUNS = [
     ("silent_front_end", 115, 0.005, 0.10, 3, 1, "silent_front_end"),
     ("h0p5_m10_w3", 101, 0.005, 0.10, 3),
     ("h0p5_m10_w3_s107", 107, 0.005, 0.10, 3),
+    ("h0p5_m10_w3_strobe", 117, 0.005, 0.10, 3),
 ]
+
+# Strobes of the neighbor boards, in core cycles after this board's, of the
+# runs that set them; every other run has all four at 0. The north neighbor
+# is one cycle inside the strobe alignment of the specification (27 cycles
+# late), and the east and west neighbors come early, which keeps every
+# relayed corner of the testbench within the rate model's range taken with
+# every neighbor at the earliest and at the latest strobe.
+STROBES = {
+    "h0p5_m10_w3_strobe": {"nbr_n": 26, "nbr_s": 13, "nbr_e": -13,
+                           "nbr_w": -26},
+}
+
+
+def run_strobes(name):
+    return dict(STROBES.get(name, dict.fromkeys(srp.LINKS, 0)))
 
 
 def run_fault(run, events):
@@ -118,20 +134,34 @@ MAP_BUDGET_NS = 6400.0
 FLAG_LATENCY_PS = 1_000_000        # accept to flags message and frames ready
 
 
-# The neighbor boards take this board's own exchange cycles at their lowest
-# (board_timing.EXCHANGE_BITS): a side message leaves its body, the words
-# after its tag, the receive and transmit figures after the flags message
-# ends, a relay the same after the later of the flags and side messages, and
-# each then crosses the cable. The testbench starts the start word and the
-# tag two words earlier, at the next boundary of its lane, which adds up to
-# one word as the RTL's own transmit wait does.
-def neighbor_offset_ps(tx_figure):
-    bits = bt.EXCHANGE_BITS["rx_flags"][0] + bt.EXCHANGE_BITS[tx_figure][0] - 40
+# The neighbor boards send their event messages as boards of release 1.2
+# do (ardeer-srp Specification, section 2.3), with this board's exchange
+# cycles at their lowest (board_timing.EXCHANGE_BITS), each part crossing
+# the cable and starting at the next word boundary of its lane:
+# - the start word and the tag when the neighbor reserves the event, its
+#   SOF T_tx (20 bits) after its sampled accept, which the testbench takes
+#   at its latest, ACCEPT_SAMPLE_NS after the strobe at the pin;
+# - an east or west body, and the own rows of a north or south message,
+#   the receive and transmit figures after the flags message ends;
+# - the corner step of a north or south message the receive and relay
+#   figures after the later of the flags and side messages at this board,
+#   which stand for those at the relaying board.
+# The lane stalls on idle words between the parts.
+def neighbor_offset_ps(rx_figure, tx_figure):
+    bits = bt.EXCHANGE_BITS[rx_figure][0] + bt.EXCHANGE_BITS[tx_figure][0]
     return int(round((bits * bt.BIT_NS + bt.CABLE_NS) * 1000))
 
 
-SIDE_OFFSET_PS = neighbor_offset_ps("tx_side")
-RELAY_OFFSET_PS = neighbor_offset_ps("tx_relay")
+T_TX_BITS = 20
+TAG_OFFSET_PS = int(round(((T_TX_BITS + rate_model.SAMPLE_BITS) * bt.BIT_NS
+                           + bt.CABLE_NS) * 1000))
+SIDE_OFFSET_PS = neighbor_offset_ps("rx_flags", "tx_side")
+ROWS_OFFSET_PS = neighbor_offset_ps("rx_flags", "tx_own")
+CORNER_OFFSET_PS = neighbor_offset_ps("rx_east", "tx_relay")
+CORE_PS = int(round(bt.CORE_NS * 1000))
+# Each neighbor lane carries three configuration messages that agree with
+# the run's settings, after every lane has locked and before run enable.
+CONFIG_MESSAGE_PS = (100_000_000, 150_000_000, 200_000_000)
 STROBE_DELAY_PS = 2_000
 BX_PS = 25_000
 TAIL_PS = 3_000_000_000
@@ -148,9 +178,17 @@ POLL_PERIOD_PS = 500_000_000
 WORD_240_PS = 83_333               # one 20-bit word at 240 Mb/s
 REG_CORE_COUNTER = 0x1050
 REG_SYS_COUNTER = 0x0010
-POLL_ADDRESSES = ([0x1040, 0x1041] + [REG_CORE_COUNTER + i for i in range(40)]
-                  + [REG_SYS_COUNTER + i for i in range(16)])
-REF_ACCEPT, REF_FLAGS, REF_SIDES = 0, 1, 2
+# A poll is one control request of at most 64 reads (ardeer-srp Data
+# Formats, section 10): STATUS, the configuration and offset monitor
+# registers and every counter that a rule judges. EVENT_NUMBER, core counter
+# 37 and system counters 0, 2, 4, 5, 7, 8 and 10, which no rule judges, are
+# left out.
+REG_STATUS = 0x1040
+POLL_COUNTERS = ([REG_CORE_COUNTER + i for i in range(45) if i != 37]
+                 + [REG_SYS_COUNTER + i for i in (1, 3, 6, 9, 11, 12, 13, 14, 15)])
+POLL_ADDRESSES = ([REG_STATUS, srp.REG_CONFIG_STATUS, srp.REG_OFFSET_STATUS]
+                  + [srp.REG_OFFSET_RANGE + i for i in range(8)] + POLL_COUNTERS)
+REF_ACCEPT, REF_FLAGS, REF_SIDES, REF_TIME = 0, 1, 2, 3
 TOKEN = {"SOF": 0x3F7FB, "EOF": 0x3FDF7}
 
 
@@ -214,6 +252,21 @@ def write_message(handle, event, reference, offset_ps, tokens):
         handle.write(" ".join("%05x" % v for v in values[i:i + 16]) + "\n")
 
 
+def neighbor_parts(link, tokens, shift_ps):
+    """(reference, offset_ps, tokens) of each part of an event message of a
+    release 1.2 neighbor whose strobe comes shift_ps after this board's."""
+    if link in ("nbr_e", "nbr_w"):
+        if len(tokens) != 6:
+            raise RunError("%s message of %d words" % (link, len(tokens)))
+        return [(REF_ACCEPT, TAG_OFFSET_PS + shift_ps, tokens[:2]),
+                (REF_FLAGS, SIDE_OFFSET_PS + shift_ps, tokens[2:])]
+    if len(tokens) != 9:
+        raise RunError("%s message of %d words" % (link, len(tokens)))
+    return [(REF_ACCEPT, TAG_OFFSET_PS + shift_ps, tokens[:2]),
+            (REF_FLAGS, ROWS_OFFSET_PS + shift_ps, tokens[2:5]),
+            (REF_SIDES, CORNER_OFFSET_PS + shift_ps, tokens[5:])]
+
+
 def incoming_payloads(number, plan, cfg):
     payloads = {}
     for link in srp.LINKS:
@@ -255,6 +308,12 @@ def prepare(run, events, folder):
     # end's BX and the CRC once the accept is known.
     handles = {lane: open(os.path.join(folder, "events_%d.txt" % lane), "w")
                for lane in range(29)}
+    strobes = run_strobes(name)
+    for link in srp.LINKS:
+        payload = srp.agreeing_config(cfg, link)
+        for when in CONFIG_MESSAGE_PS:
+            write_message(handles[LANE_INDEX[link]], 0, REF_TIME, when,
+                          srp.message_tokens(payload))
     for k, plan in enumerate(plans):
         flags = srp.flags_payload(k, bt.own_flags(plan.truth))
         write_message(handles[24], k, REF_ACCEPT, FLAG_LATENCY_PS,
@@ -263,10 +322,10 @@ def prepare(run, events, folder):
             write_message(handles[24], k, REF_ACCEPT, FLAG_LATENCY_PS,
                           srp.message_tokens(payload))
         for link, payload in incoming_payloads(k, plan, cfg).items():
-            side = link in ("nbr_e", "nbr_w")
-            write_message(handles[LANE_INDEX[link]], k, REF_FLAGS if side else REF_SIDES,
-                          SIDE_OFFSET_PS if side else RELAY_OFFSET_PS,
-                          srp.message_tokens(payload))
+            for reference, offset, tokens in neighbor_parts(
+                    link, srp.message_tokens(payload), strobes[link] * CORE_PS):
+                write_message(handles[LANE_INDEX[link]], k, reference, offset,
+                              tokens)
         for unit in range(srp.UNITS):
             if (fault and fault["kind"] == "silent" and unit == fault["unit"]
                     and fault["first"] <= k <= fault["last"]):
@@ -811,11 +870,10 @@ def check_polls(polls, accepts, fault):
                             % (number, core(values, 0), before, after))
         if core(values, 1):
             failures.append("poll %d: %d overflows" % (number, core(values, 1)))
-        if values[0x1040][1] & 0x1F > srp.SLOTS:
-            failures.append("poll %d: %d outstanding" % (number, values[0x1040][1] & 0x1F))
+        if values[REG_STATUS][1] & 0x1F > srp.SLOTS:
+            failures.append("poll %d: %d outstanding" % (number, values[REG_STATUS][1] & 0x1F))
         if previous is not None:
-            fell = [a for a in POLL_ADDRESSES if a not in (0x1040, 0x1041)
-                    and values[a][1] < previous[a][1]]
+            fell = [a for a in POLL_COUNTERS if values[a][1] < previous[a][1]]
             if fell:
                 failures.append("poll %d: counters %s went down" % (
                     number, " ".join("%04x" % a for a in fell[:4])))
@@ -908,6 +966,76 @@ def expected_counters(n, observed, log, accepts, fault, first_poll, final_poll):
     return want
 
 
+# The offset of a tag is the whole core cycles from the sampling edge of the
+# accept to the end of the tag word on the lane's word grid plus a constant
+# of the board (gen_cases.OFFSET_CONSTANT, the bounds that the top-level
+# cases use). A testbench neighbor sends its SOF TAG_OFFSET_PS after the
+# strobe at the pin, on the next word boundary, so the least offset of a
+# lane, a tag that waited at most one bit for the boundary, and the
+# greatest, a tag that waited up to 19 bits, lie within these bounds, with
+# one cycle more each side for the sampling edge and the rounding.
+def offset_bounds(shift_cycles):
+    end_bits = (TAG_OFFSET_PS / 1000.0) / bt.BIT_NS + 40 + 2 * shift_cycles
+    low = math.floor(end_bits / 2) + gen_cases.OFFSET_CONSTANT[0] - 1
+    high = math.ceil((end_bits + 1) / 2) + gen_cases.OFFSET_CONSTANT[1] + 1
+    return low, high, math.ceil((end_bits + 19) / 2) + gen_cases.OFFSET_CONSTANT[1] + 1
+
+
+def signed16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
+def check_agreement_and_offsets(cfg, values, strobes, t0):
+    """Final CONFIG_STATUS, OFFSET_STATUS, OFFSET_RANGE and core counters 40
+    to 44 of a run whose neighbors all agree and lie within the strobe
+    alignment."""
+    failures = []
+    config_status = values[srp.REG_CONFIG_STATUS][1]
+    agreed = srp.config_status_word([(srp.STATE_AGREED, 0)] * len(srp.LINKS))
+    if config_status != agreed:
+        failures.append("CONFIG_STATUS 0x%08x at the end, expected 0x%08x"
+                        % (config_status, agreed))
+    if values[srp.REG_OFFSET_STATUS][1]:
+        failures.append("OFFSET_STATUS 0x%x at the end, expected 0"
+                        % values[srp.REG_OFFSET_STATUS][1])
+    limit = signed16(cfg.offset_limit)
+    ranges = {}
+    for k, link in enumerate(srp.LINKS):
+        least = signed16(values[srp.REG_OFFSET_RANGE + 2 * k][1])
+        greatest = signed16(values[srp.REG_OFFSET_RANGE + 2 * k + 1][1])
+        ranges[link] = (least, greatest)
+        low, high, top = offset_bounds(strobes[link])
+        if not low <= least <= high:
+            failures.append("%s least strobe offset %d, expected %d to %d"
+                            % (link, least, low, high))
+        if not least <= greatest <= top:
+            failures.append("%s greatest strobe offset %d, expected %d to %d"
+                            % (link, greatest, least, top))
+        if least > limit:
+            failures.append("%s least strobe offset %d above OFFSET_LIMIT %d"
+                            % (link, least, limit))
+    counters = {i: core(values, i) for i in range(40, 45)}
+    for index, name in ((40, "late blocks"), (41, "configuration errors"),
+                        (44, "release 1.1 messages")):
+        if counters[index]:
+            failures.append("%s (core counter %d) %d at the end, expected 0"
+                            % (name, index, counters[index]))
+    received = len(CONFIG_MESSAGE_PS) * len(srp.LINKS)
+    if counters[42] != received:
+        failures.append("configuration messages received (core counter 42) %d, "
+                        "expected %d" % (counters[42], received))
+    # one per output at the first due flag, then one per interval until run
+    # enable, which comes before T0
+    interval_ps = 1024 * CORE_PS
+    most = len(srp.LINKS) * (t0 // interval_ps + 2)
+    if not len(srp.LINKS) <= counters[43] <= most:
+        failures.append("configuration messages sent (core counter 43) %d, "
+                        "expected %d to %d" % (counters[43], len(srp.LINKS), most))
+    return failures, dict(config_status=config_status, offset_ranges=ranges,
+                          counters=counters)
+
+
 def check_final_counters(values, want):
     failures = []
     for address, expected in sorted(want.items(), key=lambda x: str(x[0])):
@@ -942,14 +1070,16 @@ def body_start(comment):
     return int(f[3]) - WORD_240_PS
 
 
-def compare_exchange(cfg, accepts, t0, maps, by_lane, skipped):
+def compare_exchange(cfg, accepts, t0, maps, by_lane, skipped, strobes):
     """Relay body starts and maps of the events outside fault windows
-    against the rate model's range for the same accepts, widened by its
-    tolerance. Times count from the start of the accept's BX."""
+    against the rate model's range for the same accepts and the run's
+    earliest and latest neighbor strobe, widened by its tolerance. Times
+    count from the start of the accept's BX."""
     if not hasattr(rate_model, "exchange_times"):
         return ["rate model has no exchange_times, relay and map times not compared"], {}
+    shifts = [rate_model.CYCLE_BITS * c for c in strobes.values()]
     times = rate_model.exchange_times([a[1] for a in accepts], cfg.relay_deadline,
-                                      cfg.map_deadline)
+                                      cfg.map_deadline, (min(shifts), max(shifts)))
     tolerance = rate_model.EXCHANGE_TOLERANCE_NS
     edge = {a[0]: t0 + a[1] * BX_PS for a in accepts}
     failures, worst = [], dict(relay=0.0, map=0.0, compared=0)
@@ -1221,12 +1351,14 @@ def check(folder, partial=False):
     map_margin_us = (MAP_BUDGET_NS - worst_map) / 1e3
 
     # exchange times against the rate model
+    strobes = run_strobes(name)
     exchange_failures, exchange_worst = compare_exchange(
-        cfg, accepts, t0, maps, by_lane, marked_window)
+        cfg, accepts, t0, maps, by_lane, marked_window, strobes)
     failures += exchange_failures
 
     # counters over the control port
     counter_final = {}
+    monitor = {}
     if not partial:
         polls = read_polls(os.path.join(folder, "received_poll.txt"))
         final = [p for p in polls if p[2] == int(status["end_ps"])]
@@ -1239,6 +1371,9 @@ def check(folder, partial=False):
                                          polls[0], final[0])
                 failures += check_final_counters(final[0][3], want)
                 counter_final = {"%04x" % a: v[1] for a, v in final[0][3].items()}
+                monitor_failures, monitor = check_agreement_and_offsets(
+                    cfg, final[0][3], strobes, t0)
+                failures += monitor_failures
     wire_bytes = sum(n + 12 for t, n in log["daq"] if t >= start)
     port_busy = sum(max(0, min(t + 8000 * (n + 12), last) - max(t, start))
                     for t, n in log["daq"])
@@ -1285,7 +1420,8 @@ def check(folder, partial=False):
                   simulated_us=(int(status.get("end_ps", 0)) - t0) / 1e6,
                   fault=run_name_fault(saved), marked_events=observed["marked"],
                   fault_window_events=len(marked_window), counters=counter_final,
-                  exchange=exchange_worst, rates=rates,
+                  exchange=exchange_worst, rates=rates, strobes=strobes,
+                  monitor=monitor,
                   rtl=rtl, model=model, failures=failures)
     return failures, record
 
@@ -1334,6 +1470,18 @@ def record_text(record):
                      "furthest outside its range by %.3f us (relay) and %.3f us (map)"
                      % (record["exchange"]["compared"], record["exchange"]["relay"] / 1e3,
                         record["exchange"]["map"] / 1e3))
+    if record.get("monitor"):
+        monitor = record["monitor"]
+        strobes = record.get("strobes") or {}
+        lines.append("neighbor strobes (core cycles after this board's): %s"
+                     % ", ".join("%s %+d" % (k, v) for k, v in sorted(strobes.items())))
+        lines.append("strobe offsets, least to greatest (core cycles): %s"
+                     % ", ".join("%s %d to %d" % (k, v[0], v[1])
+                                 for k, v in sorted(monitor["offset_ranges"].items())))
+        lines.append("CONFIG_STATUS 0x%08x; core counters 40 to 44: %s"
+                     % (monitor["config_status"],
+                        " ".join("%d" % monitor["counters"][i]
+                                 for i in sorted(monitor["counters"]))))
     if record.get("rates"):
         lines.append("busy and DAQ load against the rate model, 99.9 % two-sided:")
         lines += ["  " + line for line in record["rates"]]
@@ -1595,6 +1743,23 @@ def command_selftest(args):
         lines[index] = " ".join(f)
         return lines
 
+    def final_register(address, value):
+        def change(lines):
+            index = max(i for i, l in enumerate(lines)
+                        if l.startswith("reg %04x " % address))
+            f = lines[index].split()
+            f[3] = "%08x" % value
+            lines[index] = " ".join(f)
+            return lines
+        return change
+
+    def early_map(lines):
+        maps = [i for i, l in enumerate(lines) if l.startswith("map ")]
+        f = lines[maps[0]].split()
+        f[2] = str(int(f[2]) - 1_000_000)
+        lines[maps[0]] = " ".join(f)
+        return lines
+
     def unanswered(lines):
         index = [i for i, l in enumerate(lines) if l.startswith("poll ")][0]
         f = lines[index].split()
@@ -1641,6 +1806,17 @@ def command_selftest(args):
         ("missing unit outside a fault", "received_fragments.txt", stray_mark,
          "outside any fault window"),
         ("relay 2 us late", "received_neighbor.txt", late_relay, "relay at"),
+        ("map 1 us early", "trigger_log.txt", early_map, "rate model"),
+        ("north least offset above OFFSET_LIMIT", "received_poll.txt",
+         final_register(srp.REG_OFFSET_RANGE, srp.DEFAULT_OFFSET_LIMIT + 1),
+         "above OFFSET_LIMIT"),
+        ("east configuration differs", "received_poll.txt",
+         final_register(srp.REG_CONFIG_STATUS,
+                        srp.config_status_word([(srp.STATE_AGREED, 0),
+                                                (srp.STATE_DIFFERS, srp.FIELD_WINDOW),
+                                                (srp.STATE_AGREED, 0),
+                                                (srp.STATE_AGREED, 0)])),
+         "CONFIG_STATUS"),
     ]
     missed = 0
     for title, file_name, change, text in plants:

@@ -146,19 +146,21 @@ def deadline_bits(name, highest=True):
 
 
 def relay_chain(accept_bits, own, corners, relay_deadline, highest=True,
-                waits=None):
+                waits=None, shift=0):
     """North or south message of the relaying board in two steps: the own
     rows at the own flags decision, the corner words once both corners are
     decided, each at the relay deadline at the latest, and both in one
     release if neither went before it. waits are the store port waits of
-    the rows and of the corner step. Returns the start of the rows and of
+    the rows and of the corner step. shift is the bits by which the
+    relaying board's strobe comes after this board's, which moves its
+    relay deadline. Returns the start of the rows and of
     the corner words, whether a step went at the deadline, and the decision
     at the board that receives the message."""
     count = len(own)
     rows_wait, corner_wait = waits or ([0] * count, [0] * count)
     rows_starts, starts, late, arrivals = [], [], [], []
     for k, accept in enumerate(accept_bits):
-        due = accept + CYCLE_BITS * relay_deadline
+        due = accept + shift + CYCLE_BITS * relay_deadline
         if own[k] < due:
             rows = own[k] + figure_bits("tx_own", highest) + rows_wait[k]
         else:
@@ -204,7 +206,7 @@ def map_times(accept_bits, inputs, map_deadline, highest=True):
 def exchange_timeline(accept_bx, offsets,
                       relay_deadline=srp.Config.relay_deadline,
                       map_deadline=srp.Config.map_deadline, highest=True,
-                      backlog=True):
+                      backlog=True, shifts=None):
     """Timeline of a burst for one board and its eight neighbors.
 
     offsets gives the flag-lane offset of each board: "own", "east", "west"
@@ -213,18 +215,24 @@ def exchange_timeline(accept_bx, offsets,
     "southeast" (the boards whose side messages they relay). Every board has
     this board's RTL cycles. Times are bits after the first accept.
 
+    shifts gives, in bits, how much later than this board's a board's
+    strobe comes (0 for a board not named): its flags, messages and relay
+    deadline move with it.
+
     Store port waits are judged on the timeline without them and taken as
     this board's on every board, which holds when all nine offsets are the
     same."""
+    shifts = shifts or {}
     accepts = [BX_BITS * bx for bx in accept_bx]
-    ends = {board: flags_ends(accepts, offset, backlog)
+    ends = {board: flags_ends([a + shifts.get(board, 0) for a in accepts],
+                              offset, backlog)
             for board, offset in offsets.items()}
     side_wait = waits = None
     for _ in range(2):
         chains = {board: side_chain(ends[board], highest, side_wait)
                   for board in ends}
         result = _relay_and_map(accepts, chains, relay_deadline, map_deadline,
-                                highest, waits)
+                                highest, waits, shifts)
         if side_wait is not None or not highest:
             break
         side_wait, *waits = port_waits(result["own"], result["corners"],
@@ -234,7 +242,7 @@ def exchange_timeline(accept_bx, offsets,
 
 
 def _relay_and_map(accepts, chains, relay_deadline, map_deadline, highest,
-                   waits):
+                   waits, shifts):
     events = range(len(accepts))
     own = chains["own"][0]
     corners = [max(chains["east"][2][k], chains["west"][2][k])
@@ -248,7 +256,8 @@ def _relay_and_map(accepts, chains, relay_deadline, map_deadline, highest,
         relay_corners = [max(chains[west][2][k], chains[east][2][k])
                          for k in events]
         rows, starts, late, arrivals = relay_chain(
-            accepts, relay_own, relay_corners, relay_deadline, highest, waits)
+            accepts, relay_own, relay_corners, relay_deadline, highest, waits,
+            shifts.get(relay, 0))
         result[relay] = dict(own=relay_own, corners=relay_corners, rows=rows,
                              start=starts, late=late, arrivals=arrivals)
         inputs = [max(i, a) for i, a in zip(inputs, arrivals)]
@@ -265,22 +274,29 @@ def _relay_and_map(accepts, chains, relay_deadline, map_deadline, highest,
 
 
 def exchange_times(accept_bx, relay_deadline=srp.Config.relay_deadline,
-                   map_deadline=srp.Config.map_deadline):
+                   map_deadline=srp.Config.map_deadline, strobe_bits=(0, 0)):
     """Earliest and latest relay start and map of every event, in ns after
     its accept, over every flag-lane offset shared by all boards and over
     the lowest and highest RTL cycles. The earliest takes an idle flag lane
     and the latest a primitives message always ready. relay_ns is the first
     word after the tag of the north or south message (its own rows) and
-    corner_ns its corner words. Long runs compare the RTL's times with these
-    ranges, widened by EXCHANGE_TOLERANCE_NS."""
+    corner_ns its corner words. strobe_bits (earliest, latest) bounds how
+    much later than this board's the neighbors' strobes come, in bits: the
+    earliest times take every neighbor at the first and the latest every
+    neighbor at the second, and the chain only moves later with each
+    input. Long runs compare the RTL's times with these ranges, widened by
+    EXCHANGE_TOLERANCE_NS."""
     low = [None] * len(accept_bx)
     high = [None] * len(accept_bx)
     readings = [(offset, False, low) for offset in range(WORD_BITS)]
     readings += [(offset, True, high) for offset in OFFSETS]
     for offset, highest, keep in readings:
         boards = dict.fromkeys(BOARDS, offset)
+        shift = strobe_bits[1] if highest else strobe_bits[0]
+        shifts = {board: shift for board in BOARDS if board != "own"}
         timeline = exchange_timeline(accept_bx, boards, relay_deadline,
-                                     map_deadline, highest, backlog=highest)
+                                     map_deadline, highest, backlog=highest,
+                                     shifts=shifts)
         pick = max if highest else min
         for k, accept in enumerate(timeline["accepts"]):
             times = (timeline["relay"]["rows"][k] - accept,

@@ -17,6 +17,11 @@ module tb_event_source
   // ==========================================================================
   // Each message is a line "<event> <reference> <offset_ps> <words>" followed
   // by its tokens. It is ready once the reference time of its event is known.
+  // A neighbor message may be written in parts, the first starting with SOF
+  // and the last ending with EOF. A part that does not end with EOF keeps
+  // the message open: the lane stalls on idle words until the next part is
+  // ready and sends it with no idle word before it, as a board's
+  // transmitter releases a held message.
   int          message_event [$];
   int          message_reference [$];
   longint      message_offset [$];
@@ -128,11 +133,20 @@ module tb_event_source
         $display("%0t ERROR flag lane sent the flags of event %0d out of order", $time, event_index);
       flags_end_ps.push_back($time);
     end
-    if (LANE == 26) east_end_ps.push_back($time);
-    if (LANE == 28) west_end_ps.push_back($time);
+    // the end of an event message; a message sent at a fixed time (a
+    // configuration message) belongs to no event
+    if (word_buffer[word_buffer.size() - 1] == TOKEN_EOF && message_reference[current] != REF_TIME) begin
+      if (LANE == 26) east_end_ps.push_back($time);
+      if (LANE == 28) west_end_ps.push_back($time);
+    end
   endtask
 
-  // next word of the lane; one idle word separates two messages
+  function automatic logic part_open();
+    return word_buffer.size() != 0 && word_buffer[word_buffer.size() - 1] != TOKEN_EOF;
+  endfunction
+
+  // next word of the lane; one idle word separates two messages, and the
+  // next part of an open message follows its last word at once when ready
   task automatic next_token(output logic [18:0] token);
     token = TOKEN_IDLE;
     if (sending && position < word_buffer.size()) begin
@@ -142,6 +156,12 @@ module tb_event_source
       sending = 1'b0;
       note_end();
       choose();
+      if (chosen >= 0 && part_open()) begin
+        load_message(chosen);
+        chosen = -1;
+        token = word_buffer[0];
+        position = 1;
+      end
     end else begin
       if (chosen < 0) choose();
       if (chosen >= 0) begin

@@ -16,11 +16,13 @@ package tb_long_pkg;
   localparam int REF_ACCEPT = 0;
   localparam int REF_FLAGS  = 1;
   localparam int REF_SIDES  = 2;
+  localparam int REF_TIME   = 3;   // offset_ps is the time itself
 
   // Ready time of a message of an event, or -1 while it is not yet known.
   function automatic longint ready_ps(input int event_index, input int reference, input longint offset_ps);
     longint base;
     case (reference)
+      REF_TIME: return offset_ps;
       REF_ACCEPT: begin
         if (accept_ps.size() <= event_index) return -1;
         base = accept_ps[event_index];

@@ -154,6 +154,17 @@ def test_exchange_times_ranges():
         assert event["relay_ns"][1] < event["corner_ns"][1]
 
 
+def test_exchange_times_strobe_shift():
+    """Neighbor strobes all later by a number of bits move the map of an
+    isolated event by as many bits and leave this board's own rows."""
+    plain = rm.exchange_times([0])[0]
+    late = rm.exchange_times([0], strobe_bits=(-20, 40))[0]
+    bit = rm.bt.BIT_NS
+    assert abs(late["map_ns"][1] - plain["map_ns"][1] - 40 * bit) < 1e-6
+    assert abs(late["map_ns"][0] - plain["map_ns"][0] + 20 * bit) < 1e-6
+    assert late["relay_ns"] == plain["relay_ns"]
+
+
 def test_committed_search_is_current():
     """The committed result names the counts and deadlines it was run
     with. A full search takes minutes, so only those lines are compared."""
