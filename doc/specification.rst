@@ -41,18 +41,21 @@ Clocking        clock_reset    all              Core and system PLLs, bx_ref,
 Core control    core_ctrl      core             Strobe capture, BX and event
                                                 counting, slot accounting,
                                                 throttle, core registers,
-                                                threshold master copy
+                                                threshold master copy, scan
+                                                table
 Lane group (4)  lane_group     group, core      Capture, delay training, 1:4
                                                 gearing, alignment, decoding,
                                                 CRC and lane FIFO of six frame
-                                                lanes
+                                                lanes, their error counts,
+                                                training records and scan
 Flag exchange   flag_exchange  core             Tower-flag lane, four neighbor
                                                 lanes in and out, relay,
                                                 decisions, substitution,
                                                 classing, expansion,
                                                 primitives store,
                                                 configuration agreement,
-                                                strobe offset monitor
+                                                strobe offset monitor, test
+                                                messages
 Readout         readout_core   core, system     Bank writers, event buffer
                                                 banks, filters and their
                                                 threshold tables, crossbar,
@@ -1472,3 +1475,284 @@ stay shown.
   sending interval and one message (1,024 core cycles and 8 words, 9.2 us)
   between the last settings write or lane lock on either board and the
   resync.
+
+10 Link Commissioning
+=====================
+
+Release 1.3 gives an installer what is needed to qualify every lane before
+data taking: a record of each lane's delay training, character error counters,
+a long scan of one lane's delay and test messages on the neighbor lanes. None
+of it changes the data path or a lane format used in a run. The figures of the
+trainers below are those of the RTL at commit 54b8e6f.
+
+10.1 Trained Lanes
+------------------
+
+Every lane with a DELAYF is trained, 29 in all, and each has an index used by
+the registers of this section. The trainers step the delay in test points and
+place the lane at the centre of the longest run of good points. The lanes and
+the figures of their trainers are listed below.
+
+=======  =================  ============  ===========  ==========  ==========
+Index    Lane               Clock         Test points  Point p at  Scan limit
+=======  =================  ============  ===========  ==========  ==========
+0 to 23  Frame lane u,      Group u / 6,  24, p = 0    Tap 4p      Tap 95
+         unit u             divided 150   to 23
+                            MHz
+24       Tower-flag lane    Core          16, p = 0    Tap 8p      Tap 127
+                                          to 15
+25 to    Neighbor input     Core          16, p = 0    Tap 8p      Tap 127
+28       north, east,                     to 15
+         south, west
+=======  =================  ============  ===========  ==========  ==========
+
+A frame lane's point is good when 16 characters decode without error, and a
+240 Mb/s lane's when 8 do. The point after a bad one waits for a comma first.
+The six lanes of a group share one trainer (lane_trainer), and each 240 Mb/s
+lane has its own (link_trainer). The scan limit is the last tap of the
+trainer's scan, 96 and 128 taps.
+
+10.2 Training Record
+--------------------
+
+A training is one pass of a lane's trainer over its test points, ended when
+the trainer picks a tap or finds no good point. Of the runs of good points the
+trainer takes the longest, the earliest of equal ones, and places the lane at
+
+``tap = (first + last) x step / 2``,
+
+where first and last are the first and last point of that run and the step is
+4 taps for a frame lane and 8 for a 240 Mb/s lane. The record of each lane
+holds the found bit, the first and last point of the chosen run, the chosen
+tap and the number of trainings since it was cleared, which saturates at 255.
+A training that finds no good point writes the found bit as 0 and the points
+and tap as 0, and the trainer starts again. The record is written when the
+training ends, before the dwell check. A lane that then fails the dwell check
+or goes without lock for the retrain wait is trained again and counts again.
+
+The record gives the run that set the tap, not the first and last good point
+of the whole pass. On a 240 Mb/s lane the delay line covers only 3.2 ns of the
+4.17 ns unit interval, so the good points can lie at both ends of the line
+with the edge between them (ardeer-srp Design Review, finding C6).
+
+The record of a frame lane is written in its group's divided clock and copied
+into the core domain (ardeer-srp Clocks and Resets, section 4), where the
+training count is kept. The register layout and the effect of each reset are
+given in the ardeer-srp Interface document, section 6.5.
+
+10.3 Character Error Counters
+-----------------------------
+
+Every trained lane counts its code errors and its disparity errors. A code
+error is a character that is valid at neither running disparity, and a
+disparity error one that is valid only at the other running disparity, so one
+character is never both. The counts are kept while the lane is locked, so the
+trainer's own passes and the long scan do not fill them, and the errors that
+unlock a lane are counted.
+
+Each lane counts in its own clock domain. A frame lane keeps an 8-bit Gray
+count of each kind in its group's divided clock, and the core takes it through
+a synchronizer. Each time the counter scan reaches the lane's counter, it adds
+the difference from the value that it took at its last visit. The 240 Mb/s
+lanes count in the core domain and pulse the counter scan as the other core
+counters do. All 58 counts are 32-bit counters of the core counter block
+(ardeer-srp Interface, section 6.3). A group reset restarts the Gray counts and
+their copies in the core together, so no count is taken twice, and the
+errors of the last few characters before the reset that have not yet crossed
+are not counted.
+
+10.4 Long Scan
+--------------
+
+A write to SCAN_CONTROL starts a scan of one lane, chosen by its index, with a
+dwell of 2^k characters per tap, k from 0 to 20. The lane leaves lock at once.
+Its unit or parts are then missing as for any unlocked lane, and FRAME_LOCKED
+or LINK_STATUS shows it unlocked within 0.1 us of the answer to the write. The
+lane's trainer leaves the lane alone while it is scanned, and the other lanes
+of a group keep their lock and their taps.
+
+The scan sets the delay to tap 0 and takes every tap up to the lane's scan
+limit in turn. At each tap the steps below are taken.
+
+1. Settle for 16 cycles of the lane's clock after the tap is set.
+2. Wait for a comma, for at most the trainer's comma wait (2,048 divided
+   clock cycles, 13.65 us, on a frame lane and 1,024 core cycles, 8.53 us,
+   on a 240 Mb/s lane).
+3. Count the code and disparity errors in the 2^k characters that follow the
+   comma, starting with the character after it, and store their sum in the
+   tap's entry, saturated at 0xFFFF.
+
+A tap at which no comma comes within the wait stores 0xFFFF. After a bad tap
+the aligner and the running disparity can be wrong until the next comma, and
+the comma itself can read as a disparity error, so nothing before the
+character after the comma is counted (finding C3). When the entry of the last
+tap is stored the scan is done, and the lane is trained again as after an
+unlock.
+
+The board keeps one scan table of 128 entries of 16 bits in the core domain,
+which holds the last scan of any lane (ardeer-srp Data Formats, section 12).
+An entry reads 0xFFFF until its tap has been measured, and a start sets every
+entry to 0xFFFF at once, so a tap that was not measured never reads as clean.
+The entries above a frame lane's scan limit keep 0xFFFF. SCAN_STATUS shows the
+scan as idle, running with the tap being measured, done, or cut with its
+cause. One scan runs at a time on the board.
+
+The time of a scan is the scan limit plus one times the time of a tap, which
+is the settling, the comma wait and the dwell. On an idle lane a comma comes
+within a word, so the tap time is set by the dwell. The durations at the
+built tap counts are listed below.
+
+=================  ===========  ========  =========  ============  ==========
+Lane               Characters   Taps      Settling   Tap at        Scan at
+                   a second               and move   k = 20        k = 20
+=================  ===========  ========  =========  ============  ==========
+Frame lane         60 million   96        0.12 us    17.476 ms     1.678 s
+240 Mb/s lane      24 million   128       0.15 us    43.691 ms     5.592 s
+=================  ===========  ========  =========  ============  ==========
+
+At k = 4 a frame lane takes about 96 x (0.267 + 0.12 + 0.03) = 40 us and a
+240 Mb/s lane 128 x (0.667 + 0.15 + 0.08) = 115 us, which the top-level cases
+use. A frame lane that carries frames has a comma at least once a frame, 8.60
+us, inside its comma wait. The retraining after the scan takes about as long
+as a relock, 2,262 to 2,602 core cycles for a frame lane (ardeer-srp Clocks
+and Resets, section 2.1).
+
+10.5 Neighbor Test Messages
+---------------------------
+
+While TEST_CONTROL bit 0 is set, the four neighbor outputs send test messages
+(type 0x7) back to back, each followed by its one idle word, 10 words or
+0.833 us a message, 1.2 million messages a second on each lane. A message is
+the tag with a 12-bit sequence number, five payload words from a PRBS-31
+generator and the CRC-16 of the other neighbor messages (ardeer-srp Data
+Formats, section 5.5). Each output has its own sequence number and generator,
+both set by a core reset only, so they run on across test periods and a stop
+and restart of the test mode leaves no gap. No configuration message starts
+while the test mode is set. A message already on a lane when the bit is set
+or cleared is finished, with its idle word, before the next kind starts.
+
+Each neighbor input sorts a test message by its type, length and CRC-16
+(ardeer-srp Data Formats, section 5.4) and keeps three 48-bit counts, listed
+below. The input has an expected sequence number with a valid bit, and a count
+of bad messages since the last good test message.
+
+=====  ======================================================================
+Count  Rule
+=====  ======================================================================
+Good   Every good test message
+Bad    Every bad message on the input while the expected sequence number is
+       valid, whatever its type reads
+Lost   At a good test message with sequence S while the expected number E is
+       valid, the gap (S - E) mod 4096 less the bad messages since the last
+       good test message, if that is above 0
+=====  ======================================================================
+
+A good test message sets the expected number to S + 1 modulo 4096, marks it
+valid and clears the bad count since the last good one. A core reset, a loss
+of lock of the input and a good message of any other type mark the expected
+number invalid, so the next good test message starts the sequence again
+without counting a loss. A counter clear (GROUP_RESET bit 4) zeroes the three
+counts and the bad count since the last good message and keeps the expected
+number. The payload pattern is not checked at the receiver, because the
+character checks and CRC-16 already see every single flipped line bit.
+
+One flipped line bit gives one or two character errors. A flipped data bit of
+D23.5 gives a code error and then a disparity error, and a flipped bit of an
+idle's D16.2 gives a valid D11.2 whose wrong disparity then damages the next
+SOF. The message hit is counted bad, or is lost whole and counted as lost at
+the next good message, so each flipped bit adds one to bad plus lost when
+flipped bits are at least one good message apart (finding C4).
+
+A good test message never enters the event order of its lane, decides no
+input and is not counted as bad or stale, as a configuration message. A bad
+one counts against the oldest undecided event of its lane and in the bad
+message counter as any bad message (section 2.3). The 48-bit counts are read
+through a latch. A write to TEST_LATCH copies all twelve at once, so the counts
+of one latch belong to one core cycle, and a 32-bit count of good messages,
+which would wrap after 59.65 minutes, is not used (finding C5). The error
+counters of section 10.3 count on the neighbor inputs as on every lane. The
+tower-flag lane and the frame lanes are driven by other systems and have the
+counters and the scan only.
+
+10.6 Error Rate Bound
+---------------------
+
+Every flipped line bit of a lane shows as a character error, at once or at the
+next character whose disparity it contradicts, and a flipped bit inside a test
+message also makes it bad or lost. A lane is taken as error-free over a time
+when its code and disparity error counts, its bad and its lost test message
+counts stay at 0. With independent bit errors at a rate p, the chance of no
+error in N bits is exp(-pN). The highest rate that still gives no error with a
+chance of 5 % is therefore p = ln(20) / N. One hour at 240 Mb/s is N = 240e6 x
+3,600 = 8.64e11 line bits, so one hour without an error bounds the bit error
+rate of the lane below
+
+``p = 2.996 / 8.64e11 = 3.47e-12`` at 95 % confidence.
+
+The bound holds for the line bits of idles as well as of messages, since a
+flipped idle bit is a character error too. It does not hold for bursts of
+errors, which a run of this length cannot tell apart from single errors.
+
+10.7 Rules Against Running and Resets
+-------------------------------------
+
+A scan and the test mode take lanes away from data taking, so they are allowed
+only while no run can use them (finding C1). The requests that the register
+unit refuses with status 0x03, changing nothing, are listed below.
+
+==========================  ==================================================
+Request                     Refused while
+==========================  ==================================================
+Scan start (SCAN_CONTROL    Run enable is set, any event is outstanding, a
+bit 16 set)                 scan is running on any lane, the lane index is
+                            above 28, k is above 20, or, for a frame lane,
+                            its group is in reset or its forwarded clock is
+                            not running
+Setting TEST_CONTROL bit 0  Run enable is set or any event is outstanding
+Setting RUN_CONTROL bit 0   Any event is outstanding (section 4.2), a scan is
+                            running or TEST_CONTROL bit 0 is set
+==========================  ==================================================
+
+Clearing TEST_CONTROL bit 0, clearing run enable and an abort (a write to
+SCAN_CONTROL with bit 16 clear) are always accepted. An abort with no scan
+running changes nothing. Any other register write leaves a scan running.
+
+A scan ends early, or is cut, by the events listed below. A cut hands the lane
+back to its trainer at once (finding C2).
+
+========================================  ====================================
+Event                                     Scan
+========================================  ====================================
+Abort write                               Cut, cause 1. Measured taps kept,
+                                          the tap in progress and later taps
+                                          0xFFFF
+Group reset of the lane's group, from     Cut, cause 2, as for an abort. The
+GROUP_RESET, a stop of its forwarded      lane is trained when its group
+clock or the start-up sequence            leaves reset
+Core reset                                Lost with the rest of the core:
+                                          SCAN_STATUS idle, every entry
+                                          0xFFFF, TEST_CONTROL 0
+Reset of another group, system reset,     No effect
+receive reset, resync, counter clear
+========================================  ====================================
+
+A system reset leaves the core running, so a scan or the test mode goes on,
+and its state is read once the register bridge answers again. The outcomes
+where these requests meet other requests or each other are listed in the
+ardeer-srp Interface document, section 8, rows 32 to 43.
+
+The protocol models of section 9 are unchanged. A test message stays out of
+the event order as a configuration message does, and scans and test messages
+run only while no event is outstanding and run enable cannot be set.
+
+10.8 Resources
+--------------
+
+The character error counters take 58 more words of the counter block RAM,
+151 of its 1,024, so block RAM use stays at 137 of 208. The scan table is 128
+x 16 bits of distributed RAM (32 TRELLIS_DPR16X4) with a measured bit per
+entry. The largest additions in flip-flops are the twelve 48-bit test message
+counts and their latch (1,152), the 48 Gray counts of the frame lanes with
+their two synchronizer stages and the last values taken (1,536 in all, 8
+bits each), and the 24 copied training records (432). These figures are
+derived from this specification and not from a synthesis.
