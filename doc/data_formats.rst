@@ -66,6 +66,7 @@ Type   Message                     Lane             Payload  CRC     Words on
 0x2    Flags                       Tower-flag lane  6        CRC-32  10
 0x3    Primitives                  Tower-flag lane  5        CRC-32  9
 0x6    Configuration               Neighbor lane    5        CRC-16  8
+0x7    Test                        Neighbor lane    6        CRC-16  9
 0x8    Neighbor east or west       Neighbor lane    3        CRC-16  6
 0x9    Neighbor north or south     Neighbor lane    6        CRC-16  9
 0x4    Release 1.1 east or west    Neighbor lane    3        CRC-32  7
@@ -80,7 +81,9 @@ in event order. The tower-flag lane sends, for each event, one flags message
 and six primitives messages. A flags message that is ready waits only for
 the message in progress, so it goes before any primitives message that has
 not started. Configuration messages belong to no event and are sent only
-while the core is not running (ardeer-srp Specification, section 2.3).
+while the core is not running (ardeer-srp Specification, section 2.3). Test
+messages belong to no event either and are sent only in the test mode
+(ardeer-srp Specification, section 10.5).
 
 2 Tile Geometry
 ===============
@@ -162,7 +165,8 @@ long.
 
 The neighbor lanes run at 240 Mb/s in both directions. Each outgoing lane
 carries the event messages of its side (sections 5.1 and 5.2) and, while the
-core is not running, configuration messages (section 5.3).
+core is not running, configuration messages (section 5.3) or, in the test
+mode, test messages (section 5.5).
 
 5.1 East and West Messages
 --------------------------
@@ -258,14 +262,49 @@ Type    Words        Check     Taken as
 0x8     4            CRC-16    East or west event message
 0x9     7            CRC-16    North or south event message
 0x6     6            CRC-16    Configuration message
+0x7     7            CRC-16    Test message
 0x4     5            None      Release 1.1 message, not counted as bad
 0x5     7            None      Release 1.1 message, not counted as bad
 ======  ===========  ========  =================================================
 
-Any other message is bad, including one of types 0x8, 0x9 or 0x6 with a wrong
-length or a CRC-16 that does not match. The CRC-32 of a release 1.1 message
+Any other message is bad, including one of types 0x8, 0x9, 0x6 or 0x7 with a
+wrong length or a CRC-16 that does not match. The CRC-32 of a release 1.1 message
 is not checked. What the board does with each kind is given in the ardeer-srp
-Specification, sections 2.2, 2.3 and 2.7.
+Specification, sections 2.2, 2.3, 2.7 and 10.5.
+
+5.5 Test Message
+----------------
+
+A test message checks a neighbor lane with a pseudo-random pattern. Its tag
+is ``{4'h7, sequence[11:0]}``, where the sequence number of an output is 0 for
+its first test message after a core reset and one more, modulo 4,096, for
+each test message after it. Five payload words follow the tag, then the
+CRC-16 of section 1 over the tag and the payload, so the message is 9 words
+on the lane and 7 between SOF and EOF. The sender puts one idle word after
+each message and no more.
+
+The payload is the output of a PRBS-31 generator with the polynomial x^31 +
+x^28 + 1 (ITU-T O.150), whose bits satisfy ``b[n] = b[n-31] xor b[n-28]``.
+Each output has its own generator. A core reset sets its 31 register bits to
+1, and the first bit sent is the first bit computed from them, b[31] when the
+seed is taken as b[0] to b[30]. The generator advances 80 bits for every test
+message and runs on from one message to the next and across periods without
+the test mode. Payload word w (w = 0 to 4) of the m-th test message after a
+core reset holds the bits from ``b[31 + 80m + 16w]`` in bit 15 to
+``b[31 + 80m + 16w + 15]`` in bit 0, so the earliest bit is sent first. The
+first three messages of an output after a core reset are listed below.
+
+==========  ==========================================  ========
+Tag         Payload words 0 to 4                        CRC-16
+==========  ==========================================  ========
+0x7000      0x0000 0x000E 0x0000 0x00FC 0x0000          0xA4F2
+0x7001      0x0E38 0x0000 0xFFF0 0x000E 0x00E0          0xB1CF
+0x7002      0x00FC 0x0FC0 0x0E38 0xE380 0xFFFF          0x1957
+==========  ==========================================  ========
+
+The receiver checks the type, the length and the CRC-16 and does not check the
+payload pattern. How it counts good, bad and lost test messages is given in
+the ardeer-srp Specification, section 10.5.
 
 6 Readout Map
 =============
@@ -388,7 +427,9 @@ Code    Status            Meaning
 0x02    Core down         The core is in reset, its clock is stopped or its
                           threshold table is being cleared
 0x03    Refused           Configuration write while the run is enabled or
-                          an event is outstanding
+                          an event is outstanding, or a scan start, test
+                          enable or run enable that the rules of link
+                          commissioning refuse
 0x04    Timeout           The core did not answer within 1,024 system cycles
 0x05    Bad operation     Operation byte not 0x01 or 0x02
 ======  ================  ===================================================
@@ -406,7 +447,7 @@ are in the core domain and are reached through the register bridge.
 Address  Name              Mode  Contents
 =======  ================  ====  =========================================
 0x0000   ID                RO    0x41524453
-0x0001   VERSION           RO    0x00010002
+0x0001   VERSION           RO    0x00010003
 0x0002   RESET_CONTROL     WO    Pulses: bit 0 core reset, bit 1 clear
                                  system counters
 0x0003   CLOCK_STATUS      RO    Bit 0 core PLL lock, 1 system PLL lock,
@@ -445,6 +486,10 @@ Address  Name              Mode  Contents
                                  clears the strobe offset monitor
 0x100C   OFFSET_LIMIT      CFG   Bits 15..0, signed core cycles, default
                                  81
+0x100D   SCAN_CONTROL      WO    Bits 4..0 lane, 12..8 k, 16 start, clear
+                                 aborts a scan
+0x100E   TEST_CONTROL      RW    Bit 0 sends test messages
+0x100F   TEST_LATCH        WO    Any write latches the test message counts
 0x1018+  WEIGHT            CFG   Ten signed 16-bit weights, sample 0 to 9
 0x1040   STATUS            RO    Bits 4..0 outstanding events, 8 warning,
                                  9 busy, 10 out of sync, 11 error, 12
@@ -456,6 +501,8 @@ Address  Name              Mode  Contents
 0x1044   CONFIG_STATUS     RO    One byte per neighbor lane, configuration
                                  state and differing fields
 0x1045   OFFSET_STATUS     RO    Bits 3..0, late bit per neighbor lane
+0x1046   SCAN_STATUS       RO    State, cut cause, tap, lane and k of the
+                                 last scan
 0x1048+  OFFSET_RANGE      RO    Least and greatest strobe offset per
                                  neighbor lane, signed
 0x1050+  CORE_COUNTERS     RO    48 core-domain counters: 0 to 7 core
@@ -463,6 +510,12 @@ Address  Name              Mode  Contents
                                  readout, 40 to 44 exchange
 0x1100+  LANE_FRAMES       RO    Good frames per lane
 0x1120+  LANE_ERRORS       RO    Bad frames per lane
+0x1140+  TRAIN_RECORD      RO    Training record per trained lane
+0x1160+  CODE_ERRORS       RO    Code errors per trained lane
+0x1180+  DISPARITY_ERRORS  RO    Disparity errors per trained lane
+0x11A0+  TEST_COUNTS       RO    Latched good, bad and lost test messages
+                                 per neighbor input, 48 bits each
+0x1200+  SCAN_TABLE        RO    Two taps of the scan table per register
 0x2000+  THRESHOLD_TABLE   CFG   Signed threshold of crystal c of unit u at
                                  0x2000 + 32u + c
 =======  ================  ====  =========================================
@@ -475,3 +528,30 @@ which held the per-class thresholds of release 1.0.
 A CFG register can be written only while RUN_CONTROL bit 0 is clear and no
 event is outstanding. Any other write to it is refused and leaves the
 register unchanged, so every event of a run sees the same configuration.
+
+The registers of link commissioning are specified in the ardeer-srp Interface
+document, section 6.5. Within their blocks the addresses 0x115D to 0x115F,
+0x117D to 0x117F, 0x119D to 0x119F and 0x11B8 to 0x11FF have no register.
+
+12 Scan Table
+=============
+
+The scan table holds the error count of every tap of the last long scan
+(ardeer-srp Specification, section 10.4), two taps to a register. Register
+0x1200 + j, for j from 0 to 63, holds the entry of tap 2j in bits 15 to 0 and
+that of tap 2j + 1 in bits 31 to 16.
+
+======  ==================================================================
+Value   Meaning of an entry
+======  ==================================================================
+0       No code or disparity error in the 2^k characters of the tap
+1 to    That many errors
+0xFFFE
+0xFFFF  65,535 errors or more, no comma within the comma wait, or the tap
+        not measured
+======  ==================================================================
+
+A frame lane fills the entries of taps 0 to 95 (registers 0x1200 to 0x122F),
+and its registers 0x1230 to 0x123F read 0xFFFFFFFF. A 240 Mb/s lane fills all
+128 entries, so one control request of 64 reads takes a whole table. The lane,
+the dwell and whether the scan ended or was cut are read from SCAN_STATUS.
