@@ -155,8 +155,9 @@ after its group's last reset. The outgoing neighbor lanes carry one event
 message per reserved event, configuration messages while the core is not
 running (ardeer-srp Specification, section 2.3) and idles otherwise. They
 carry no valid characters while the core is in reset, so that a neighbor sees
-the lane unlocked. A neighbor input accepts a configuration message at any
-time, also during a run.
+the lane unlocked. In the test mode they carry test messages back to back in
+place of configuration messages. A neighbor input accepts a configuration
+message or a test message at any time, also during a run.
 
 4 Ethernet Ports
 ================
@@ -215,9 +216,12 @@ Status              Case                                  Data
                     (section 6.4)
 0x03 Refused        Write to a CFG register while run     Unchanged register
                     enable is set or any event is         value
-                    outstanding, or a write of 1 to
+                    outstanding, a write of 1 to
                     RUN_CONTROL while any event is
-                    outstanding
+                    outstanding, a scan runs or the
+                    test mode is set, or a scan start
+                    or test enable refused by the rules
+                    of section 6.5
 0x04 Timeout        Core register not answered within     0
                     1,024 system cycles (8.19 us)
 0x05 Bad operation  Operation byte not 0x01 or 0x02       0
@@ -250,7 +254,7 @@ The system registers are reset by a system reset and are listed below.
 Address  Name           Mode  Reset       Fields and effect
 =======  =============  ====  ==========  ======================================
 0x0000   ID             RO    0x41524453  Board code
-0x0001   VERSION        RO    0x00010002  Design version, release 1.2
+0x0001   VERSION        RO    0x00010003  Design version, release 1.3
 0x0002   RESET_CONTROL  WO    0           Bit 0 resets the core: every event in
                                           flight is lost and the core then waits
                                           for resync. Bit 1 clears the system
@@ -309,7 +313,9 @@ Address  Name             Mode  Reset       Fields and effect
                                             resync starts the run. A write of 1
                                             is refused while any event is
                                             outstanding, also while run enable
-                                            is already set. Clearing it is
+                                            is already set, and while a scan
+                                            runs or TEST_CONTROL bit 0 is set
+                                            (section 6.5). Clearing it is
                                             always accepted, stops accepts,
                                             asserts busy and lets the events in
                                             flight complete
@@ -338,7 +344,8 @@ Address  Name             Mode  Reset       Fields and effect
 0x100A   WINDOW           CFG   0           Bit 0 selects the 5 x 5 window
 0x100B   GROUP_RESET      WO    0           Bits 3 to 0 reset lane groups 3 to
                                             0, bit 4 clears the core counters,
-                                            LANE_FRAMES and LANE_ERRORS, bit 5
+                                            LANE_FRAMES, LANE_ERRORS and the
+                                            counts of section 6.5, bit 5
                                             clears the strobe offset monitor
                                             (OFFSET_RANGE, OFFSET_STATUS and
                                             the blocks in progress)
@@ -391,8 +398,8 @@ Address  Name             Mode  Reset       Fields and effect
 
 A write to a CFG register while run enable is set, or while any event is
 outstanding, is refused with status 0x03 and leaves the register unchanged. A
-write of 1 to RUN_CONTROL while any event is outstanding is refused the same
-way. Events stay outstanding after run enable is cleared until the builder
+write of 1 to RUN_CONTROL while any event is outstanding, while a scan runs
+or while TEST_CONTROL bit 0 is set is refused the same way. Events stay outstanding after run enable is cleared until the builder
 releases them, so after a stop the new configuration and run enable are
 accepted once STATUS bits 4 to 0 read 0. Clearing run enable, GROUP_RESET and
 every read are accepted at any time. A group reset marks the undecided events
@@ -497,6 +504,51 @@ Index  Core counter
 44     Well-framed release 1.1 messages received, any lane
 =====  =====================================================================
 
+The counter block also holds LANE_FRAMES at indices 45 to 68, LANE_ERRORS at
+69 to 92 and, from release 1.3, the character error counters of the 29
+trained lanes (ardeer-srp Specification, section 10.3). The code errors of
+lane l are at index 93 + l and the disparity errors at 122 + l, read at
+CODE_ERRORS and DISPARITY_ERRORS (section 6.5). A frame lane's counts are kept
+in its group's divided clock and taken into the block as differences of Gray
+counts. Those of the 240 Mb/s lanes are counted in the core domain.
+
+All 151 counters share one block RAM. Each counter gathers its increments in
+a pending count, and a scan that never stops adds one pending count into the
+RAM every core cycle, so it visits each counter once in 151 core cycles. A
+pending count must hold what its counter can gain in that time. In release 1.2
+the block held 93 counters and its widest pending count, 7 bits, held 127
+(commit 54b8e6f), which the 151 counters pass. The widths are therefore
+derived again below.
+
+==============  ===================  ==========================  =====  =======
+Indices         Counters             Fastest rate                Most   Bits,
+                                                                 in a   1.2 to
+                                                                 visit  1.3
+==============  ===================  ==========================  =====  =======
+0 to 7          Core control         One per BX, 3 core cycles   51     5 to 6
+8 to 39         Exchange, readout    One per core cycle          151    7 to 8
+40 to 44        Exchange monitor     Counter 41 once per run     19     4 to 5
+                                     enable setting, two writes
+                                     at least 4 cycles each.
+                                     Counters 42 to 44 three
+                                     messages of at least 70
+                                     cycles on each of 4 lanes
+45 to 68        Good frames          One per 8.60 us frame       1      1
+69 to 92        Bad frames           One per 16 core cycles      10     3 to 4
+93 to 116,      Frame lane code and  One character per 2 core    77     7
+122 to 145      disparity errors     cycles, over 152 cycles
+117 to 121,     240 Mb/s lane code   One character per 5 core    31     5
+146 to 150      and disparity        cycles
+                errors
+==============  ===================  ==========================  =====  =======
+
+A frame lane's count is taken through a synchronizer whose delay varies by one
+core cycle, so one visit can see the characters of 152 core cycles, at most
+77 errors of one kind. Its Gray count is 8 bits, so it wraps only after 256
+errors, over three times that. The counter index of a register read becomes 8
+bits, and a read waits for the scan to pass its counter, at most 151 + 4 = 155
+core cycles (1.29 us) after the request.
+
 6.4 Threshold Table
 -------------------
 
@@ -543,6 +595,157 @@ system cycles (0.51 us), as after the core reset itself. These system-side
 figures are read from the RTL and were not measured. The register unit
 answers core down as well to any request that it executes while clearing is
 high.
+
+6.5 Link Commissioning Registers
+--------------------------------
+
+The registers of release 1.3 give the training record and the character error
+counts of every trained lane, run the long scan and the neighbor test
+messages, and read their results (ardeer-srp Specification, section 10). A
+trained lane is addressed by its index l: 0 to 23 for frame lanes 0 to 23, 24
+for the tower-flag lane and 25 to 28 for the neighbor inputs north, east,
+south and west. Every register is reached through the register bridge and
+answers in four core cycles, except CODE_ERRORS and DISPARITY_ERRORS, which
+are read from the counter block (section 6.3). The registers are listed below.
+The domain is the clock in which the value is formed. Lane means the divided
+clock of group g for frame lanes 6g to 6g + 5 and the core clock for the
+240 Mb/s lanes. A value formed in a group is copied into the core domain
+(ardeer-srp Clocks and Resets, section 4), where its register is read and
+where the training count is kept.
+
+=======  ================  ====  ==========  ==========  ========================
+Address  Name              Mode  Reset       Domain      Fields and effect
+=======  ================  ====  ==========  ==========  ========================
+0x100D   SCAN_CONTROL      WO    0           Core        Bits 4 to 0 lane index,
+                                                         12 to 8 k (dwell 2^k
+                                                         characters a tap), bit
+                                                         16 start. A write with
+                                                         bit 16 set starts a
+                                                         scan or is refused. A
+                                                         write with bit 16 clear
+                                                         aborts a running scan
+                                                         and is always accepted
+0x100E   TEST_CONTROL      RW    0           Core        Bit 0 test mode, the
+                                                         neighbor outputs send
+                                                         test messages. Setting
+                                                         it is refused while run
+                                                         enable is set or any
+                                                         event is outstanding.
+                                                         Clearing it is always
+                                                         accepted
+0x100F   TEST_LATCH        WO    0           Core        Any write copies the
+                                                         twelve test message
+                                                         counts into TEST_COUNTS
+                                                         in one core cycle
+0x1046   SCAN_STATUS       RO    0           Core        State of the last scan,
+                                                         fields below
+0x1140   TRAIN_RECORD      RO    0           Lane        29 registers to 0x115C,
+                                                         the training record of
+                                                         lane l at 0x1140 + l,
+                                                         fields below
+0x1160   CODE_ERRORS       RO    0           Lane        29 counters to 0x117C,
+                                                         the code errors of lane
+                                                         l at 0x1160 + l while it
+                                                         is locked
+0x1180   DISPARITY_ERRORS  RO    0           Lane        29 counters to 0x119C,
+                                                         the disparity errors of
+                                                         lane l at 0x1180 + l
+                                                         while it is locked
+0x11A0   TEST_COUNTS       RO    0           Core        24 registers to 0x11B7,
+                                                         the latched counts of
+                                                         neighbor input n (0 to
+                                                         3) at 0x11A0 + 6n: good
+                                                         bits 31 to 0, good bits
+                                                         47 to 32, bad bits 31 to
+                                                         0, bad bits 47 to 32,
+                                                         lost bits 31 to 0, lost
+                                                         bits 47 to 32, each high
+                                                         part in bits 15 to 0
+0x1200   SCAN_TABLE        RO    0xFFFFFFFF  Core        64 registers to 0x123F,
+                                                         taps 2j and 2j + 1 at
+                                                         0x1200 + j (ardeer-srp
+                                                         Data Formats, section
+                                                         12)
+=======  ================  ====  ==========  ==========  ========================
+
+Reads of WO registers return 0, and a write to an RO register answers bad
+address, as for every other register. The addresses 0x115D to 0x115F, 0x117D
+to 0x117F, 0x119D to 0x119F and 0x11B8 to 0x11FF have no register and answer
+bad address with data 0. The fields of SCAN_STATUS are listed below.
+
+========  ====================================================================
+Bits      Field
+========  ====================================================================
+1..0      State: 0 idle, 1 running, 2 done, 3 cut
+3..2      Cut cause: 0 none, 1 abort write, 2 group reset or clock stop
+14..8     Tap: while running the tap being measured, when done the scan
+          limit, when cut the tap in progress at the cut, which is not
+          measured
+20..16    Lane index of the scan
+28..24    k of the scan
+========  ====================================================================
+
+SCAN_STATUS reads running, tap 0, from the answer to an accepted start, and
+the lane reads unlocked in FRAME_LOCKED or LINK_STATUS within 0.1 us of that
+answer. A start that is refused leaves SCAN_STATUS and the table unchanged. The
+fields of TRAIN_RECORD are listed below.
+
+========  ====================================================================
+Bits      Field
+========  ====================================================================
+6..0      Chosen tap, (first + last) x 2 on a frame lane, (first + last) x 4
+          on a 240 Mb/s lane
+7         Found, a run of good points was found. When 0, bits 20 to 0 are 0
+12..8     First test point of the chosen run
+20..16    Last test point of the chosen run
+31..24    Trainings since cleared, saturating at 255
+========  ====================================================================
+
+A start is refused with status 0x03 while run enable is set, any event is
+outstanding, a scan is running on any lane, the lane index is above 28, k is
+above 20, or, for a frame lane, its group is in reset or its forwarded clock
+is not running (CLOCK_STATUS bits 5 to 2). The register unit takes these
+conditions in the core cycle that executes the write. What each reset, the
+counter clear and a loss of lock do to these registers is listed below.
+
+================  ================  ================  ============  ===========
+Register          Core reset        Group reset of    Counter       Loss of
+                                    group g           clear         lock of the
+                                                      (GROUP_RESET  lane
+                                                      bit 4)
+================  ================  ================  ============  ===========
+SCAN_STATUS       0, idle           Cut, cause 2, if  Unchanged     Unchanged
+                                    the scanned lane
+                                    is in group g,
+                                    else unchanged
+SCAN_TABLE        Every entry       Unchanged, the    Unchanged     Unchanged
+                  0xFFFF            measured taps of
+                                    a cut scan kept
+TEST_CONTROL      0                 Unchanged         Unchanged     Unchanged
+TEST_COUNTS       0, live counts    Unchanged         Live counts   Unchanged,
+                  and latch                           0, latch      the next
+                                                      unchanged     good test
+                                                                    message
+                                                                    restarts
+                                                                    the
+                                                                    sequence
+TRAIN_RECORD      0                 Unchanged until   Trainings 0,  Unchanged
+                                    the group's       other fields  until the
+                                    lanes end their   unchanged     lane's next
+                                    next training                   training
+                                                                    ends
+CODE_ERRORS,      0                 Unchanged,        0             Not
+DISPARITY_ERRORS                    nothing counted                 counted
+                                    while the group                 until the
+                                    is in reset                     lane locks
+                                                                    again
+================  ================  ================  ============  ===========
+
+A system reset and a receive reset change none of these registers, which are
+reached again once the register bridge answers. A resync changes none of
+them. After a core reset every frame lane and 240 Mb/s lane is trained again,
+so each TRAIN_RECORD reads a training count of 1 once its lane has finished
+its first training.
 
 7 DAQ Output
 ============
