@@ -892,6 +892,50 @@ No.   Requests                        Outcome
 31    Neighbor lane unlock during a   The stored configuration message is
       run with a difference latched   kept, and the latched state stays
                                       until run enable is cleared
+32    Scan start and a write of 1 to  Never in one core cycle, because the
+      RUN_CONTROL, in one request or  register unit executes one command at a
+      in two                          time. The first executed is taken and
+                                      the second refused (status 0x03)
+33    Write of 1 to TEST_CONTROL and  As row 32
+      a write of 1 to RUN_CONTROL
+34    Scan start while a scan runs,   Refused (status 0x03), the running scan
+      on the same lane or another     goes on unchanged
+35    Scan start on a frame lane      Refused (status 0x03), SCAN_STATUS and
+      whose group is in reset or      the table unchanged
+      whose forwarded clock has
+      stopped
+36    Scan start and GROUP_RESET of   Executed in order. A reset first holds
+      the lane's group in one         the group in reset and the start is
+      request                         refused. A start first is taken and the
+                                      reset then cuts the scan (cause 2)
+37    Abort write and the end of the  Order free. If the last tap's entry is
+      scan                            stored before the abort executes, the
+                                      scan reads done and the abort changes
+                                      nothing. Otherwise, also in the same
+                                      cycle, the scan is cut (cause 1) and
+                                      the last tap reads 0xFFFF. Either way
+                                      the lane is trained again
+38    SCAN_TABLE or SCAN_STATUS read  Order free: the entry and the tap
+      in the cycle that an entry is   before or after the store, each 16-bit
+      stored                          entry whole
+39    CODE_ERRORS or                  Order free as in row 15. A frame lane's
+      DISPARITY_ERRORS read while     count holds the errors taken at the
+      the lane counts errors          counter's last visit, up to 155 core
+                                      cycles before the answer, and later
+                                      errors show in a later read
+40    TRAIN_RECORD read while a       Order free: the old or the new record,
+      training ends                   never fields of both
+41    TEST_LATCH write in the cycle   The latch takes the counts before the
+      of a test message count update  update, which shows at the next latch
+42    TEST_COUNTS read after a        The values of the last latch write,
+      counter clear (GROUP_RESET bit  which the clear does not change. A
+      4)                              latch write after the clear takes the
+                                      counts since the clear
+43    Test mode set while an event,   The message on the lane finishes with
+      configuration or test message   its idle word, and the next kind starts
+      is on an output, or cleared     after it. No event message waits,
+      while a test message is on it   because none is outstanding while the
+                                      test mode can be set
 ====  ==============================  ========================================
 
 9 Ports Around Resets
