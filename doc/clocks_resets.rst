@@ -30,7 +30,10 @@ Group 0 to 3  edge,         300 MHz,   frame_clk[g] on a  Capture, delay
                                        ECLKSYNCB, then    alignment, decoding
                                        CLKDIVF by 2       and CRC of six frame
                                                           lanes, write side of
-                                                          their lane FIFOs
+                                                          their lane FIFOs,
+                                                          their error counts,
+                                                          training records and
+                                                          scan
 System        clk_sys,      125 MHz    Upper-left PLL     MAC transmit, control
               clk_sys90                from osc_clk       protocol, system
                                        (ULC_GPLL1T_IN),   registers, register
@@ -277,6 +280,36 @@ lock clears its stored configuration only while the core is not running (run
 enable clear, or waiting for resync), and never its latched state
 (ardeer-srp Specification, sections 2.7 and 2.8).
 
+The link commissioning functions of release 1.3 (ardeer-srp Specification,
+section 10) keep their registers in the core domain. A frame lane counts its
+character errors, records its training and runs its scan in its group's
+divided clock, and each value is copied into the core through crossings 17 to
+20 below. The core side of crossings 17 to 19 is reset with the group reset
+(rst_group, which the core domain forms), and the group side with its copy in
+the divided clock, so both sides restart together. A group's scan is cut in
+the core domain as soon as rst_group rises or the group's clock stops,
+without waiting for the group. What each reset does to a scan and to the
+commissioning registers is listed below.
+
+==============  ========================  ======================  ============
+Reset           Scan                      Records and counts      Test mode
+==============  ========================  ======================  ============
+Core            Lost, SCAN_STATUS idle,   Records, error          Cleared,
+                every table entry 0xFFFF  counters and test       outputs carry
+                                          message counts 0, the   no characters
+                                          lanes trained again     during the
+                                                                  reset
+Lane group g    Scan of a lane of group   Records kept until the  Unchanged
+                g cut, cause 2, measured  lanes end their next
+                taps kept                 training, error
+                                          counters kept, nothing
+                                          counted in reset
+System          Runs on, read again once  Unchanged               Unchanged,
+                the bridge answers                                test messages
+                                                                  go on
+Receive         Unchanged                 Unchanged               Unchanged
+==============  ========================  ======================  ============
+
 4 Crossings
 ===========
 
@@ -356,7 +389,36 @@ No.  From, to      Signals               Synchronizer              Bound
      system        threshold table       the core reset, so it
                                          is high throughout the
                                          reset and the sweep
+17   Group to      Character error       8-bit Gray counts         Count bits
+     core (48)     counts, code and      through cdc_sync, taken   below 6.67 ns
+                   disparity of each     by the counter scan as
+                   frame lane            differences
+18   Group to      Training record of    Held from the end of one  Held data
+     core (24)     each frame lane       training to the end of    below 16.7 ns
+                   (tap, points, found)  the next, a toggle
+                                         through cdc_sync
+19   Group to      Scan result: tap,     Held until the next       Held data
+     core (4)      16-bit count, no      result, at least 18       below 16.7 ns
+                   comma                 divided clock cycles
+                                         later, a toggle through
+                                         cdc_sync
+20   Core to       Scan request: lane    Held still while          Held data
+     group (4)     of the group, k       request_level is up,      below 13.3 ns
+                                         request_level through
+                                         cdc_sync in the divided
+                                         clock. Its fall aborts
 ===  ============  ====================  ========================  =============
+
+A Gray count of crossing 17 changes at most once a character, 2.5 divided
+clock cycles (16.7 ns), so bits within one divided clock period of each other
+keep the value that the scan takes within one code step. The results and
+records of crossings 18 and 19 are written in the divided clock cycle before
+their toggle, and the core copies them two core edges after it sees the
+toggle, as the bridge does with its request (crossing 8). The request of
+crossing 20 is written in the core cycle before its level rises and held while
+the level is up, and the group takes it two divided clock edges after it sees
+the level. The 240 Mb/s lanes count, record and scan in the core
+domain and need no crossing.
 
 The 240 Mb/s lanes are mesochronous with the core clock and are not crossings.
 Their phase is fixed and is taken up by delay training (section 5.5). Within
