@@ -17,7 +17,9 @@ was built and gave V1 and V2 (section 2), and a third round reviewed the
 per-crystal thresholds of release 1.1 and gave T1 (section 3). A fourth
 round reviewed the held neighbor messages and the new deadlines and gave H1
 and H2 (section 4), and a fifth round reviewed the exchange changes of
-release 1.2 and gave E1 to E4 (section 5). Every fix below is part of the
+release 1.2 and gave E1 to E4 (section 5). A sixth round reviewed the link
+commissioning plan of release 1.3 and gave C1 to C5, and writing its
+specification gave C6 and C7 (section 6). Every fix below is part of the
 specification, and a fault without a fix is listed among the known issues of
 the README.
 
@@ -527,4 +529,97 @@ E4   Boards that differ in WINDOW  Low       A lane clears its       config_rese
      seen and the error line                 (Specification 2.7)
      drops while the maps keep
      differing at the shared edge
+===  ============================  ========  ======================  ===========
+
+6 Sixth Round
+=============
+
+The sixth round worked cases through the link commissioning plan of release
+1.3, against the requirements, the whole plan, the specification, the data
+formats, the interface, the clock and reset plan and the lane and link RTL.
+The scan times, the error rate bound, CRC-16 for test messages, the 16-bit
+saturation of the scan counts, the block RAM budget, the clock crossing of
+the frame lanes' error counts, test messages beside a running neighbor and
+the training record were found sound. The five faults that a case shows are
+listed below, with C6 and C7, which writing the specification found. No test
+of this round has been written or run yet. Every test named below is planned,
+as a top-level case or a unit testbench of the ardeer-srp Verification Plan,
+section 10.
+
+===  ============================  ========  ======================  ===========
+ID   Failing case                  Severity  Fix or reason for none  Covered by
+===  ============================  ========  ======================  ===========
+C1   A scan of the tower-flag      High      A scan start and the    scan_refused
+     lane with k = 20 takes 5.6              test mode follow the    and
+     s. Run enable written at                CFG rule (run enable    run_refused_in_scan,
+     0.2 s is accepted, since no             clear and no event      planned
+     event is outstanding. For               outstanding), run
+     5.4 s the own flags are                 enable is refused
+     missing, all 24 towers are              while a scan runs or
+     forced, each fragment is                the test mode is set,
+     about 12 kB and busy                    and an abort write
+     throttles the trigger. A                ends a scan
+     scan started with the stop,             (Specification 10.7)
+     while the last run's events
+     are outstanding, decides
+     about seven events' units
+     missing although their
+     frames arrive
+C2   Group 2's front end restarts  Medium    SCAN_STATUS shows       scan_cut_group_reset,
+     at tap 45 of a scan of lane             idle, running with its  scan_cut_core_reset,
+     14. The group reset clears              tap, done or cut. Any   scan_clock_stopped,
+     the scan and the trainer                group or core reset or  planned
+     retrains, and taps 46 to 95             clock stop cuts the
+     keep zeros or old counts, so            scan, a start is
+     the window reads open with              refused while the
+     nothing to show the cut.                group is in reset or
+     With group 1 unpowered and              its clock is down, and
+     held in reset, a scan of                every entry reads
+     lane 8 is still accepted and            0xFFFF until measured
+     reads clean at every tap                (Specification 10.4,
+                                             10.7)
+C3   After the bad taps of a scan  Low       After each step the     scan_frame_lane,
+     the aligner and the running             lane settles, waits     scan_flag_lane,
+     disparity are wrong, so the             for a comma and counts  scan_neighbor_west,
+     first good tap counts the               from the character      each checked to
+     characters before the next              after it                the tap, planned
+     comma, and the first K28.5              (Specification 10.4)
+     gives a disparity error half
+     the time. The window comes
+     out a tap narrow at random
+C4   A flipped bit of D23.5 gives  Low       A sequence number in    test_messages_errors,
+     a code error and then a                 the tag and a count of  planned
+     disparity error. A flipped              lost messages. Planted
+     bit of an idle's D16.2 gives            bits are checked
+     a valid D11.2 whose wrong               against bad plus lost
+     disparity damages the next              messages, with one or
+     SOF, so that test message is            two character errors
+     counted neither good nor bad            per planted bit
+                                             (Specification 10.5)
+C5   Back-to-back test messages    Low       48-bit counts read      Unit testbench
+     of 9 words and their idle               through a latch that    tb_test_counts,
+     word come 1.2 million a                 takes all twelve at     planned
+     second, so a 32-bit count               once (Specification
+     wraps after 59.65 minutes               10.5)
+     and reads about 25 million
+     after one hour
+C6   A 240 Mb/s lane whose good    Low       The record holds the    training_record,
+     taps are 0 to 30 and 88 to              first and last point    planned
+     127 has good points 0 to 3              of the run that set
+     and 11 to 15. A record of               the tap, here 11 and
+     the first and last good                 15 with tap 104
+     point of the whole pass                 (Specification 10.2)
+     reads 0 and 15, whose centre
+     (tap 60) lies in the bad
+     taps, while the trainer
+     chose tap 104
+C7   A scan table per lane group,  Low       One scan table in the   scan_clock_stopped,
+     written in the group's                  core domain, which      planned
+     divided clock, cannot be                takes each tap's
+     read once the group's                   result through a
+     forwarded clock stops, so a             crossing, and one scan
+     scan cut by the clock stop              on the board at a time
+     shows neither its measured              (Specification 10.4,
+     taps nor its cut in the                 Clocks and Resets 4)
+     table
 ===  ============================  ========  ======================  ===========
