@@ -1440,3 +1440,186 @@ occupancy, and the others stop at 1,000.
 The target does not compare busy and DAQ load with the rate model's figures,
 so that part of the pass condition is judged by reading the summary
 (ardeer-srp Model Results, section 5).
+
+10 Release 1.3 Checks, Planned
+==============================
+
+The checks below are planned for link commissioning (ardeer-srp
+Specification, section 10). None of them has been written or run, and no
+figure of this section comes from a run. They keep the rules of this plan:
+each check is seen to fail once on a planted fault, and a check that cannot
+run fails.
+
+10.1 Delay Cell Window
+----------------------
+
+In simulation the delay cell model passes every tap cleanly, because its
+transport delay has no setup or hold, so a scan would read clean at nearly
+every tap. The DELAYF model therefore gets a sampling window per lane, the
+first and last good tap, which a case sets for the lane that it names. At a
+tap outside the window the model replaces every bit that it passes by a bit
+drawn from the case's seed, and inside the window it passes the bit as it does
+now. A lane without a window behaves as today. The window of a frame lane and
+that of a 240 Mb/s lane are set the same way. The model predicts from the
+window every scan entry (0 inside, at least 1 outside for k of 4 or more) and
+the training record: the points whose taps lie in the window, the longest run
+of them, the earliest of equal runs, and the tap of section 10.2 of the
+specification.
+
+10.2 Cases
+----------
+
+The planned top-level cases are listed below. The scans run at k = 4, which
+takes about 40 us for a frame lane and 115 us for a 240 Mb/s lane.
+
+=======================  ============================  =======================
+Case                     Drives                        Checks
+=======================  ============================  =======================
+scan_frame_lane          Window of taps 30 to 70 on    Every entry to the tap
+                         frame lane 14, a run, a       (0 on taps 30 to 70,
+                         stop, a scan of lane 14,      nonzero elsewhere, taps
+                         SCAN_STATUS polled, a second  96 to 127 0xFFFF),
+                         run                           status running then
+                                                       done with tap 95, lane
+                                                       14 unlocked during the
+                                                       scan, its record before
+                                                       and after (points 8 to
+                                                       17, tap 50, one more
+                                                       training), its frames
+                                                       back in the second run
+                                                       and as the model gives
+                                                       them
+scan_flag_lane           As scan_frame_lane on the     As scan_frame_lane,
+                         tower-flag lane, window of    128 entries, the flags
+                         taps 16 to 100                present again in the
+                                                       second run
+scan_neighbor_west       As scan_frame_lane on the     As scan_frame_lane, the
+                         west input, window of taps    west lane none seen
+                         40 to 127                     after the scan until
+                                                       the next configuration
+                                                       message, the west parts
+                                                       present in the second
+                                                       run
+scan_refused             Scan starts with run enable   Each refused (status
+                         set while waiting and while   0x03) with SCAN_STATUS
+                         running, after a stop while   and the table
+                         an event is held by a late    unchanged, the start
+                         frame, with lane index 29     after the release taken
+                         and with k = 21, then after
+                         the release
+run_refused_in_scan      A write of 1 to RUN_CONTROL   Refused during the scan
+                         during a scan and during the  and the test mode,
+                         test mode, a scan start and   taken after the scan is
+                         a run enable in one request   done and the test mode
+                         in both orders                cleared, the first of
+                                                       each pair taken and the
+                                                       second refused
+scan_cut_group_reset     GROUP_RESET of group 2 at     Cut, cause 2, the tap
+                         about tap 45 of a scan of     of the cut, the entries
+                         lane 14                       before it as the model
+                                                       gives them and 0xFFFF
+                                                       from it, lane 14 locked
+                                                       again, a new start
+                                                       taken
+scan_cut_core_reset      Core reset during a scan of   SCAN_STATUS idle, the
+                         the tower-flag lane, a poll   64 table registers
+                         from inside the reset         0xFFFFFFFF, TEST_CONTROL
+                                                       0, every record with one
+                                                       training once relocked
+scan_clock_stopped       Forwarded clock of group 1    The first start
+                         stopped, a scan start of      refused, the second
+                         lane 8, the clock back, a     scan cut with cause 2,
+                         second scan of lane 8 and     its measured taps read
+                         the clock stopped at about    after the stop (finding
+                         tap 30                        C7), lane 8 locked
+                                                       after the clock returns
+scan_abort               Abort writes while idle, in   Nothing changed while
+                         mid-scan and after done       idle or done, cut with
+                                                       cause 1 in mid-scan
+test_messages_clean      Test mode on this board and   Every test message out
+                         on the four testbench         against the model
+                         neighbors for 2,000 messages  (sequence, payload,
+                         a lane, a latch write, a      CRC, one idle word
+                         clear, a second latch write   between), good counts
+                                                       from the latch, bad and
+                                                       lost 0, the latch kept
+                                                       by the clear, no
+                                                       configuration message
+                                                       in the test mode
+test_messages_errors     Single line bits flipped by   Per input, bad plus
+                         the neighbor models in test   lost equal to the
+                         messages and idles (a data    planted bits, code plus
+                         character, the D16.2 of an    disparity errors
+                         idle, a SOF, a CRC word), at  between one and two per
+                         least one good message apart  planted bit (finding C4)
+commission_resets        Every register of Interface   Values as Interface 6.5
+                         6.5 read after a core reset,  gives them after each
+                         a group reset, a system       reset, read within one
+                         reset and a receive reset,    request round trip of
+                         in mid-traffic                the end of the reset
+training_record          Windows on one frame lane of  Each TRAIN_RECORD
+                         each group and on the north   against the model, the
+                         input, and a split window     flag lane at points 11
+                         (taps 0 to 30 and 88 to 127)  and 15, tap 104 (finding
+                         on the tower-flag lane        C6)
+=======================  ============================  =======================
+
+Each scan case also checks that no event is accepted and no fragment is sent
+while the scan runs. The bit-exact model must give the test messages (PRBS-31,
+sequence and CRC), the window predictions of section 10.1 and the register
+replies of the new registers before these cases can be written.
+
+10.3 Unit Testbenches
+---------------------
+
+The planned unit testbenches and additions are listed below.
+
+==================  ==========================================================
+Testbench           Checks
+==================  ==========================================================
+Control             Every register of Interface 6.5 read in the first cycle
+(tb_core_ctrl)      with clearing low after a core reset and in the first
+                    cycle after rst_group of a group falls. The refusal rules
+                    and the orders of Interface 8, rows 32 to 36, a latch
+                    write in the cycle of a count update (row 41). The counter
+                    block with all 151 counters driven at the fastest rate
+                    of each group of Interface 6.3 over many scans, every
+                    total exact, with a planted copy whose frame lane error
+                    width is one bit short
+tb_test_counts      The test message counts of one input alone, preloaded
+                    to 2^32 - 3 good messages, counting across the 32-bit
+                    wrap and read through the latch (finding C5). The lost
+                    and bad rules with gaps, bad messages, a wrapped sequence
+                    and an unlock. A planted copy whose latch misses the high
+                    16 bits must fail
+Lanes (tb_lanes)    A scan of each lane of a group with the cell window, the
+                    other lanes kept locked, a group reset and a clock stop
+                    in mid-scan, the records of a retraining, and the Gray
+                    error counts taken by a model of the counter scan over a
+                    burst of errors at the full character rate, every error
+                    counted once
+Link and exchange   A scan of a 240 Mb/s lane with the window, the test
+(tb_link,           message sender against the model for 5,000 messages,
+tb_exchange)        test messages between event and configuration messages,
+                    and the receiver's sorting of type 0x7 by length and
+                    CRC-16
+==================  ==========================================================
+
+10.4 Planted Faults and Long Runs
+---------------------------------
+
+New rows of the mutation table are to be drawn by scripts/mutation.py draw on
+the files that release 1.3 changes (rtl/lanes/lane_trainer.sv,
+rtl/lanes/lane_group.sv, rtl/lanes/lane_rx.sv, rtl/link/link_trainer.sv,
+rtl/link/link_rx_x1.sv, rtl/control/core_counters.sv,
+rtl/control/core_regs.sv, rtl/control/core_ctrl.sv,
+rtl/exchange/exchange_framer.sv, rtl/exchange/exchange_tx.sv and
+rtl/exchange/flag_exchange.sv) and on its new files, at least one row a file,
+each with the cheapest unit run of that file as its check. The rows are
+committed once the RTL has landed and before any run of them.
+
+The counter poll of the full-length runs already holds 64 reads. The 58
+character error counters and the 29 records are to be read in a second
+request after the final poll, each error counter expected at 0 and each
+record at one training with the tap that the lane's skew gives, within one
+test point.
