@@ -1455,8 +1455,9 @@ run fails.
 
 In simulation the delay cell model passes every tap cleanly, because its
 transport delay has no setup or hold, so a scan would read clean at nearly
-every tap. The DELAYF model therefore gets a sampling window per lane, the
-first and last good tap, which a case sets for the lane that it names. At a
+every tap. The DELAYF model therefore gets a sampling window per lane, one or
+two ranges of good taps given by their first and last tap, which a case sets
+for the lane that it names. At a
 tap outside the window the model replaces every bit that it passes by a bit
 drawn from the case's seed, and inside the window it passes the bit as it does
 now. A lane without a window behaves as today. The window of a frame lane and
