@@ -2,7 +2,7 @@
 # ============================================================================
 # run.sh : flag exchange unit tests and timing run
 # ============================================================================
-# Usage: tests/unit/exchange/run.sh [lint|sim|exchange|timing|pair|faults|synth|all] [seed ...]
+# Usage: tests/unit/exchange/run.sh [lint|sim|exchange|timing|pair|faults|testmsg|synth|all] [seed ...]
 # Builds go to build/unit/exchange (or $EXCHANGE_BUILD). A step that cannot
 # run counts as a failure. Placement runs seeds 1 to 4 unless given others.
 
@@ -351,6 +351,34 @@ run_faults() {
 }
 
 # ============================================================================
+# Test message source and counts
+# ============================================================================
+testmsg_rtl="rtl/exchange/test_message_source.sv rtl/exchange/test_message_counts.sv"
+
+# build and run tb_test_message on the given sources into the given folder
+testmsg_sim() {
+  local obj=$1 sources=$2
+  rm -rf "$obj"
+  verilator --binary --timing -Wno-fatal --timescale 1ps/1ps -j "$jobs" --top tb_test_message \
+    -Mdir "$obj" $package $sources tests/unit/exchange/tb_test_message.sv > "$obj.build.log" 2>&1
+  if [ ! -x "$obj/Vtb_test_message" ]; then
+    echo "no Vtb_test_message built"; grep -m 5 -i error "$obj.build.log"; return 1
+  fi
+  timeout 120 "$obj/Vtb_test_message" > "$obj.log" 2>&1
+}
+
+run_testmsg() {
+  testmsg_sim "$out/tb_test_message" "$testmsg_rtl"
+  local status=$?
+  grep -E '^(FAIL|tb_test_message)' "$out/tb_test_message.log" 2> /dev/null
+  if [ $status -eq 0 ] && grep -q '^tb_test_message: PASS' "$out/tb_test_message.log"; then
+    pass "tb_test_message"
+  else
+    fail "tb_test_message"
+  fi
+}
+
+# ============================================================================
 # Synthesis and out-of-context place and route at 160 MHz
 # ============================================================================
 run_synth() {
@@ -414,9 +442,10 @@ case $what in
   timing)   run_timing ;;
   pair)     run_pair ;;
   faults)   run_faults ;;
+  testmsg)  run_testmsg ;;
   synth)    run_synth ;;
-  all)      run_lint; run_sim; run_timing; run_pair; run_faults; run_synth ;;
-  *)        echo "usage: $0 [lint|sim|exchange|timing|pair|faults|synth|all] [seed ...]"; exit 2 ;;
+  all)      run_lint; run_sim; run_timing; run_pair; run_faults; run_testmsg; run_synth ;;
+  *)        echo "usage: $0 [lint|sim|exchange|timing|pair|faults|testmsg|synth|all] [seed ...]"; exit 2 ;;
 esac
 
 echo "$failures failures"
