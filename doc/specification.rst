@@ -1653,8 +1653,12 @@ of lock of the input and a good message of any other type mark the expected
 number invalid, so the next good test message starts the sequence again
 without counting a loss. A counter clear (GROUP_RESET bit 4) zeroes the three
 counts and the bad count since the last good message and keeps the expected
-number. The payload pattern is not checked at the receiver, because the
-character checks and CRC-16 already see every single flipped line bit.
+number. A clear in the cycle of a count update wins, as the monitor clear of
+section 2.8 does, so the update is lost, but the message still sets or
+invalidates the expected number. A latch write in the cycle of a clear takes
+the counts before the clear. The payload pattern is not checked at the
+receiver, because the character checks and CRC-16 already see every single
+flipped line bit.
 
 One flipped line bit gives one or two character errors. A flipped data bit of
 D23.5 gives a code error and then a disparity error, and a flipped bit of an
