@@ -355,11 +355,13 @@ run_faults() {
 # ============================================================================
 testmsg_rtl="rtl/exchange/test_message_source.sv rtl/exchange/test_message_counts.sv"
 
-# build and run tb_test_message on the given sources into the given folder
+# Build and run tb_test_message on the given sources. The run takes under a
+# second, so the C++ is compiled without optimisation to halve the build.
 testmsg_sim() {
   local obj=$1 sources=$2
   rm -rf "$obj"
   verilator --binary --timing -Wno-fatal --timescale 1ps/1ps -j "$jobs" --top tb_test_message \
+    -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -CFLAGS -O0 \
     -Mdir "$obj" $package $sources tests/unit/exchange/tb_test_message.sv > "$obj.build.log" 2>&1
   if [ ! -x "$obj/Vtb_test_message" ]; then
     echo "no Vtb_test_message built"; grep -m 5 -i error "$obj.build.log"; return 1
