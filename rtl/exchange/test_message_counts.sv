@@ -58,15 +58,26 @@ module test_message_counts (
   // ==========================================================================
   // Counts
   // ==========================================================================
+  // The loss of a message is added a cycle later, to keep the sequence check
+  // and the 48-bit carry out of one cycle. The lost count is therefore
+  // lost_count + lost_pending wherever it is seen, also by the latch, so the
+  // counts behave as if the loss were added at once.
+  logic [11:0] lost_pending;
+  logic [47:0] lost_total;
+
+  assign lost_total = lost_count + 48'(lost_pending);
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      good_count <= '0;
-      bad_count  <= '0;
-      lost_count <= '0;
+      good_count   <= '0;
+      bad_count    <= '0;
+      lost_count   <= '0;
+      lost_pending <= '0;
     end else begin
-      good_count <= (clear ? '0 : good_count) + 48'(good_test);
-      bad_count  <= (clear ? '0 : bad_count)  + 48'(bad_counted);
-      lost_count <= (clear ? '0 : lost_count) + 48'(lost_step);
+      good_count   <= (clear ? '0 : good_count) + 48'(good_test);
+      bad_count    <= (clear ? '0 : bad_count)  + 48'(bad_counted);
+      lost_count   <= clear ? '0 : lost_total;
+      lost_pending <= lost_step;
     end
   end
 
@@ -82,7 +93,7 @@ module test_message_counts (
     end else if (latch) begin
       good_latched <= good_count;
       bad_latched  <= bad_count;
-      lost_latched <= lost_count;
+      lost_latched <= lost_total;
     end
   end
 
