@@ -2,9 +2,10 @@
 # ============================================================================
 # run.sh : flag exchange unit tests and timing run
 # ============================================================================
-# Usage: tests/unit/exchange/run.sh [lint|sim|exchange|timing|pair|faults|synth|all] [seed ...]
+# Usage: tests/unit/exchange/run.sh [lint|sim|exchange|timing|pair|faults|synth|testmsg-ooc|all] [seed ...]
 # Builds go to build/unit/exchange (or $EXCHANGE_BUILD). A step that cannot
-# run counts as a failure. Placement runs seeds 1 to 4 unless given others.
+# run counts as a failure. Placement runs seeds 1 to 4 unless given others,
+# and seeds 1 and 2 for the test message units.
 
 set -u
 
@@ -14,6 +15,7 @@ out=${EXCHANGE_BUILD:-$repo/build/unit/exchange}
 what=${1:-all}
 shift $(( $# > 0 ? 1 : 0 ))
 seeds=${*:-1 2 3 4}
+testmsg_seeds=${*:-1 2}
 jobs=${JOBS:-$(nproc)}
 mkdir -p "$out"
 cd "$repo" || exit 1
@@ -405,6 +407,66 @@ EOF
 }
 
 # ============================================================================
+# Test message units alone at 160 MHz
+# ============================================================================
+# Not part of all. Each unit is synthesized in its wrapper, placed with every
+# seed side by side and passes on the rule of the exchange above.
+run_testmsg_ooc() {
+  local unit seed json
+  for unit in source counts; do
+    json=$out/test_message_${unit}_ooc.json
+    yosys -p "read_slang rtl/exchange/test_message_$unit.sv --top test_message_$unit
+              read_verilog tests/unit/exchange/test_message_ooc.v
+              hierarchy -top test_message_${unit}_ooc
+              synth_ecp5 -top test_message_${unit}_ooc -nowidelut -json $json
+              stat" > "$out/test_message_${unit}_synth.log" 2>&1
+    if [ $? -ne 0 ]; then
+      fail "yosys synth_ecp5 test_message_$unit"; grep -m 5 -iE "error" "$out/test_message_${unit}_synth.log"
+      continue
+    fi
+    pass "yosys synth_ecp5 test_message_$unit"
+    awk '/Printing statistics/,0' "$out/test_message_${unit}_synth.log" |
+      grep -E '^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|PFUMX|L6MUX21)$' | tail -3
+
+    for seed in $testmsg_seeds; do
+      rm -f "$out/test_message_${unit}_seed$seed.json"
+      nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$json" --out-of-context \
+        --placer static --seed "$seed" --threads 1 --timing-allow-fail \
+        --pre-pack tests/unit/exchange/flag_exchange_ooc.py \
+        --report "$out/test_message_${unit}_seed$seed.json" \
+        --log "$out/test_message_${unit}_seed$seed.log" > /dev/null 2>&1 &
+    done
+    wait
+
+    python3 - "$out/test_message_$unit" $testmsg_seeds <<'EOF'
+import json, sys
+stem, seeds = sys.argv[1], sys.argv[2:]
+met = 0
+for seed in seeds:
+    try:
+        report = json.load(open("%s_seed%s.json" % (stem, seed)))
+        clock = report["fmax"]["clk_core"]
+        used = report["utilization"]
+        cells = (used["TRELLIS_COMB"]["used"], used["TRELLIS_FF"]["used"])
+    except (OSError, KeyError, ValueError) as error:
+        print("seed %s: no usable report (%r)" % (seed, error))
+        continue
+    good = clock["achieved"] >= clock["constraint"]
+    met += good
+    print("seed %s: clk_core %.1f MHz against %.0f, %s (comb %d, ff %d)"
+          % ((seed, clock["achieved"], clock["constraint"], "met" if good else "missed") + cells))
+print("met on %d of %d seeds" % (met, len(seeds)))
+sys.exit(0 if 4 * met >= 3 * len(seeds) else 1)
+EOF
+    if [ $? -eq 0 ]; then
+      pass "nextpnr-ecp5 test_message_$unit 160 MHz"
+    else
+      fail "nextpnr-ecp5 test_message_$unit 160 MHz"
+    fi
+  done
+}
+
+# ============================================================================
 # Steps
 # ============================================================================
 case $what in
@@ -415,8 +477,9 @@ case $what in
   pair)     run_pair ;;
   faults)   run_faults ;;
   synth)    run_synth ;;
+  testmsg-ooc) run_testmsg_ooc ;;
   all)      run_lint; run_sim; run_timing; run_pair; run_faults; run_synth ;;
-  *)        echo "usage: $0 [lint|sim|exchange|timing|pair|faults|synth|all] [seed ...]"; exit 2 ;;
+  *)        echo "usage: $0 [lint|sim|exchange|timing|pair|faults|synth|testmsg-ooc|all] [seed ...]"; exit 2 ;;
 esac
 
 echo "$failures failures"
