@@ -1651,10 +1651,16 @@ A good test message sets the expected number to S + 1 modulo 4096, marks it
 valid and clears the bad count since the last good one. A core reset, a loss
 of lock of the input and a good message of any other type mark the expected
 number invalid, so the next good test message starts the sequence again
-without counting a loss. A counter clear (GROUP_RESET bit 4) zeroes the three
-counts and the bad count since the last good message and keeps the expected
-number. The payload pattern is not checked at the receiver, because the
-character checks and CRC-16 already see every single flipped line bit.
+without counting a loss. The number stays invalid in every cycle in which
+the input is unlocked, so a good test message that ends in such a cycle is
+counted good but counts no loss and leaves the number invalid, and a bad one
+is not counted. A counter clear (GROUP_RESET bit 4) zeroes the three counts
+and the bad count since the last good message and keeps the expected number.
+A message that ends in the cycle of a clear is counted after it, as if it had
+ended a cycle later, so the clear loses no update. A latch in the cycle of a
+clear takes the counts before it. The payload pattern is not checked at the
+receiver, because the character checks and CRC-16 already see every single
+flipped line bit.
 
 One flipped line bit gives one or two character errors. A flipped data bit of
 D23.5 gives a code error and then a disparity error, and a flipped bit of an
