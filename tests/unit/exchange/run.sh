@@ -371,6 +371,14 @@ testmsg_sim() {
   timeout 120 "$obj/Vtb_test_message" > "$obj.log" 2>&1
 }
 
+# Broken copies of the counts, each with the check that must fail on it:
+# name, sed expression, check. count32 counts good messages in 32 bits,
+# since_clear keeps the bad count since the last good across a clear.
+testmsg_faults=(
+  "count32|s/good_count   <= (clear ? '0 : good_count) + 48'(good_test);/good_count   <= 48'((clear ? 32'd0 : good_count[31:0]) + 32'(good_test));/|good, bad and lost across the 32-bit wrap"
+  "since_clear|s/assign bad_before  = clear ? '0 : bad_since_good;/assign bad_before  = bad_since_good;/|clear zeroes the bad since the last good"
+)
+
 run_testmsg() {
   testmsg_sim "$out/tb_test_message" "$testmsg_rtl"
   local status=$?
@@ -380,6 +388,25 @@ run_testmsg() {
   else
     fail "tb_test_message"
   fi
+
+  local entry name expression message file=rtl/exchange/test_message_counts.sv copy
+  for entry in "${testmsg_faults[@]}"; do
+    IFS='|' read -r name expression message <<< "$entry"
+    copy=$out/testmsg_fault_$name
+    mkdir -p "$copy"
+    sed "$expression" $file > "$copy/test_message_counts.sv"
+    if cmp -s $file "$copy/test_message_counts.sv"; then
+      fail "broken copy $name of test_message_counts made"; continue
+    fi
+    testmsg_sim "$copy/obj" "rtl/exchange/test_message_source.sv $copy/test_message_counts.sv"
+    status=$?
+    if [ $status -ne 0 ] && grep -q '^tb_test_message: FAIL' "$copy/obj.log" &&
+       grep -qF "FAIL  $message  (" "$copy/obj.log"; then
+      pass "tb_test_message stops broken copy $name ($message)"
+    else
+      fail "tb_test_message stops broken copy $name ($message)"
+    fi
+  done
 }
 
 # ============================================================================
