@@ -936,6 +936,10 @@ No.   Requests                        Outcome
       is on an output, or cleared     after it. No event message waits,
       while a test message is on it   because none is outstanding while the
                                       test mode can be set
+44    Counter clear (GROUP_RESET bit  The message is counted after the clear,
+      4) in the cycle of a test       as if it had ended a cycle later. A
+      message count update            TEST_LATCH write in that cycle takes
+                                      the counts before the clear
 ====  ==============================  ========================================
 
 9 Ports Around Resets

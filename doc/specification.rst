@@ -1656,11 +1656,13 @@ the input is unlocked, so a good test message that ends in such a cycle is
 counted good but counts no loss and leaves the number invalid, and a bad one
 is not counted. A counter clear (GROUP_RESET bit 4) zeroes the three counts
 and the bad count since the last good message and keeps the expected number.
-A clear in the cycle of a count update wins, as the monitor clear of section
-2.8 does, so the update is lost, but the message still sets or invalidates
-the expected number. A latch in the cycle of a clear takes the counts before
-it. The payload pattern is not checked at the receiver, because the character
-checks and CRC-16 already see every single flipped line bit.
+A message that ends in the cycle of a clear is counted after the clear, as if
+it had ended a cycle later, so no message is missing from both the counts
+before the clear and those after it. Unlike the monitor clear of section 2.8,
+this clear therefore loses no update. A latch in the cycle of a clear takes
+the counts before it. The payload pattern is not checked at the receiver,
+because the character checks and CRC-16 already see every single flipped line
+bit.
 
 One flipped line bit gives one or two character errors. A flipped data bit of
 D23.5 gives a code error and then a disparity error, and a flipped bit of an
@@ -1745,7 +1747,7 @@ receive reset, resync, counter clear
 A system reset leaves the core running, so a scan or the test mode goes on,
 and its state is read once the register bridge answers again. The outcomes
 where these requests meet other requests or each other are listed in the
-ardeer-srp Interface document, section 8, rows 32 to 43.
+ardeer-srp Interface document, section 8, rows 32 to 44.
 
 The protocol models of section 9 are unchanged. A test message stays out of
 the event order as a configuration message does, and scans and test messages
