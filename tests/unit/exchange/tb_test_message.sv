@@ -7,7 +7,7 @@
 module tb_test_message;
 
   localparam time CYCLE  = 8334;
-  localparam int  CHECKS = 78;
+  localparam int  CHECKS = 79;
 
   logic clk = 1'b0;
 
@@ -251,6 +251,12 @@ module tb_test_message;
       model_lost_latched = model_lost;
     end
 
+    // clear first, so a message in its cycle counts after it
+    if (clear) begin
+      {model_good, model_bad, model_lost} = '0;
+      model_bad_since_good = 0;
+    end
+
     if (!locked) model_valid = 1'b0;
     if (good_test) begin
       model_good++;
@@ -259,19 +265,13 @@ module tb_test_message;
         if (longint'(gap) > model_bad_since_good) model_lost += 48'(longint'(gap) - model_bad_since_good);
       end
       model_expected       = sequence_number + 12'd1;
-      model_valid          = 1'b1;
+      model_valid          = locked;
       model_bad_since_good = 0;
     end else if (good_other) begin
       model_valid = 1'b0;
     end else if (bad && model_valid) begin
       model_bad++;
       model_bad_since_good++;
-    end
-
-    // the clear wins over an update in its cycle and keeps the expected number
-    if (clear) begin
-      {model_good, model_bad, model_lost} = '0;
-      model_bad_since_good = 0;
     end
   endfunction
 
@@ -407,6 +407,15 @@ module tb_test_message;
     send_good(715);
     latch_counts("4,100 bad since the last good, gap of 5, no loss", 20, 4108, 4104);
 
+    // good test message in an unlocked cycle
+    locked = 1'b0;
+    send_good(720);
+    locked = 1'b1;
+    send_bad();
+    send_good(730);
+    send_good(732);
+    latch_counts("good message while unlocked counted good, no loss, number left invalid", 23, 4108, 4105);
+
     // reset in the middle, the latch holding counts
     counts_reset();
     expect_latched("counts first cycle after a mid-run reset", 0, 0, 0);
@@ -453,40 +462,40 @@ module tb_test_message;
     latch_counts("counts before the clears", 5, 1, 4);
     clear = 1'b1;
     send_good(27);
-    latch_counts("clear with a good message, the count lost", 0, 0, 0);
+    latch_counts("clear with a good message, counted after the clear", 1, 0, 0);
     send_good(28);
-    latch_counts("clear with a good message, its number taken as expected", 1, 0, 0);
+    latch_counts("clear with a good message, its number taken as expected", 2, 0, 0);
     clear = 1'b1;
     send_bad();
     send_good(30);
-    latch_counts("clear with a bad message, not counted as bad, gap of 1 lost", 1, 0, 1);
+    latch_counts("clear with a bad message, counted after the clear, gap of 1 less 1 bad", 1, 1, 0);
     send_good(31);
     clear = 1'b1;
     send_good(35);
-    latch_counts("clear with a gap of 3, the loss not counted", 0, 0, 0);
+    latch_counts("clear with a gap of 3, the loss counted after the clear", 1, 0, 3);
     send_good(36);
-    latch_counts("after the clear with a gap, the sequence goes on", 1, 0, 0);
+    latch_counts("after the clear with a gap, the sequence goes on", 2, 0, 3);
 
     // latch in the cycle of a clear
     send_bad();
     send_good(39);
-    latch_counts("counts before the latch and clear", 2, 1, 1);
+    latch_counts("counts before the latch and clear", 3, 1, 4);
     send_good(40);
     latch = 1'b1;
     clear = 1'b1;
     counts_cycle();
-    expect_latched("latch with a clear takes the counts before the clear", 3, 1, 1);
+    expect_latched("latch with a clear takes the counts before the clear", 4, 1, 4);
     latch_counts("the next latch shows the clear", 0, 0, 0);
     send_good(42);
     latch = 1'b1;
     clear = 1'b1;
     send_bad();
     expect_latched("latch, clear and bad message together, counts before them", 1, 0, 1);
-    latch_counts("the next latch shows the clear alone", 0, 0, 0);
+    latch_counts("the next latch shows the bad message counted after the clear", 0, 1, 0);
 
     // reset wins over a latch and a message
     send_good(43);
-    latch_counts("counts before the reset with latch", 1, 0, 0);
+    latch_counts("counts before the reset with latch", 1, 1, 0);
     latch = 1'b1;
     good_test = 1'b1;
     sequence_number = 12'd44;
