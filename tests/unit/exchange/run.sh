@@ -361,7 +361,7 @@ testmsg_rtl="rtl/exchange/test_message_source.sv rtl/exchange/test_message_count
 # second, so the C++ is compiled without optimisation to halve the build.
 testmsg_sim() {
   local obj=$1 sources=$2
-  rm -rf "$obj"
+  rm -rf "$obj" "$obj.log" "$obj.build.log"
   verilator --binary --timing -Wno-fatal --timescale 1ps/1ps -j "$jobs" --top tb_test_message \
     -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -CFLAGS -O0 \
     -Mdir "$obj" $package $sources tests/unit/exchange/tb_test_message.sv > "$obj.build.log" 2>&1

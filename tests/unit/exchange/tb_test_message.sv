@@ -601,12 +601,15 @@ module tb_test_message;
 
     $display("tb_test_message: %0d checks, %0d failures, %0d expected checks", checks, failures,
              CHECKS);
+    // The failing branch is kept apart because the simulator runs on past
+    // $finish to the end of the block.
     if (failures == 0 && checks == CHECKS) begin
       $display("tb_test_message: PASS");
       $finish;
+    end else begin
+      $display("tb_test_message: FAIL");
+      $fatal(1);
     end
-    $display("tb_test_message: FAIL");
-    $fatal(1);
   end
 
   initial begin
