@@ -8,6 +8,7 @@ Usage: python3 model/rate_model.py [--events N] [--seed S] [--window 3|5]
 """
 
 import argparse
+import bisect
 import heapq
 import math
 import random
@@ -113,11 +114,15 @@ def port_waits(own, corners, maps):
     decisions, corner decisions and maps."""
     side, rows, corner = [], [], []
     hold, ahead = bt.PORT_HOLD_BITS, bt.PORT_HOLD_BITS + bt.PORT_AHEAD_BITS
+    ordered = {id(times): sorted(times) for times in (own, corners, maps)}
     for k in range(len(own)):
-        others = [j for j in range(len(own)) if j != k]
 
         def near(t, times, before, after):
-            return any(t - before <= times[j] <= t + after for j in others)
+            """Another event's time within [t - before, t + after]."""
+            line = ordered[id(times)]
+            count = (bisect.bisect_right(line, t + after)
+                     - bisect.bisect_left(line, t - before))
+            return count > int(t - before <= times[k] <= t + after)
 
         def mapped(t):
             return near(t, maps, 0, bt.PORT_MAP_BITS)
