@@ -3,6 +3,7 @@
 # ============================================================================
 
 import os
+import random
 
 import numpy as np
 
@@ -206,3 +207,35 @@ def test_block_flag_probability():
     assert abs(burst_search.flag_probability(0) - 0.9 ** 64) < 1e-15
     assert burst_search.flag_probability(1) < 1e-6
     assert burst_search.flag_probability(9) == 0.0
+
+
+def test_port_waits_match_a_full_search():
+    """The bisection finds another event in a window exactly when a search
+    over every other event does."""
+    def search(own, corners, maps):
+        hold = rm.bt.PORT_HOLD_BITS
+        ahead = hold + rm.bt.PORT_AHEAD_BITS
+        first = (rm.bt.PORT_BEFORE_BITS, rm.bt.PORT_AFTER_BITS)
+        waits = ([], [], [])
+        for k in range(len(own)):
+            def near(t, times, before, after):
+                return any(t - before <= times[j] <= t + after
+                           for j in range(len(own)) if j != k)
+
+            def mapped(t):
+                return near(t, maps, 0, rm.bt.PORT_MAP_BITS)
+            waits[0].append(hold if near(own[k], corners, first[0], 0)
+                            or mapped(own[k]) else 0)
+            waits[1].append(ahead if near(own[k], corners, *first)
+                            else hold if mapped(own[k]) else 0)
+            waits[2].append(ahead if near(corners[k], own, *first)
+                            else hold if mapped(corners[k]) else 0)
+        return waits
+
+    rng = random.Random(5)
+    for _ in range(200):
+        base = sorted(rng.randint(0, 3000) for _ in range(rng.randint(1, 25)))
+        own = [b + rng.randint(0, 5) for b in base]
+        corners = [b + rng.randint(0, 40) for b in base]
+        maps = [b + rng.randint(0, 80) for b in base]
+        assert tuple(rm.port_waits(own, corners, maps)) == search(own, corners, maps)
