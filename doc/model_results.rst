@@ -321,48 +321,49 @@ in the DAQ buffer while the port is paused.
 The full-length runs of the ardeer-srp Verification Plan, section 7, play the
 RTL in Verilator in closed loop, and the rate model replays the same candidate
 accepts and the same events with its own timing. The runs below were made by
-the release call of commit b437cc8 (and, to the figure, that of a0f2cfb), with
-a per-crystal table of three times each crystal's own noise loaded through the
-control port, each group's frame lanes skewed to the two ends of the cable
-range, drifting group clocks, counter polls every 500 us and five fault runs.
-The table gives each run, with the RTL's figure first and the rate model's
-second where both exist. The relay margin is RELAY_DEADLINE less the latest
-release of a north or south body, and the map margin 6.4 us less the latest
-map, both outside the fault windows. Commit b437cc8 is of release 1.1, with
-VERSION 0x00010001, RELAY_DEADLINE 608 and MAP_DEADLINE 750 and the CRC-32
-neighbor messages of types 0x4 and 0x5, so every figure of this section is as
-of that commit. The runs have not been made on release 1.2.
+the release call of commit 54b8e6f (release 1.2), with a per-crystal table of
+three times each crystal's own noise loaded through the control port, each
+group's frame lanes skewed to the two ends of the cable range, drifting group
+clocks, neighbor boards that send their messages in the parts of release 1.2,
+counter and monitor polls every 500 us, one run with the neighbor strobes
+offset and five fault runs. The table gives each run, with the RTL's figure
+first and the rate model's second where both exist. The relay margin is
+RELAY_DEADLINE less the latest release of a north or south body, and the map
+margin 6.4 us less the latest map, both outside the fault windows.
 
 ==================  ====  =======  ========  ==================  ====  ===  ======  ============  =====  =====  ===============  =============  =======
 Run                 Seed  Accepts  Rate kHz  Busy % RTL / model  Peak  Ovf  Forced  Worst map us  Bytes  DAQ %  Relay margin us  Map margin us  Verdict
 ==================  ====  =======  ========  ==================  ====  ===  ======  ============  =====  =====  ===============  =============  =======
-frame_lane_lost     112   1,000    95.4      0.40 / 0.30         14    0    0       5.38 / 5.56   835    71.5   0.460            1.019          PASS
-group_reset         114   1,000    95.1      0.00 / 0.00         11    0    0       5.37 / 5.57   686    59.5   0.464            1.027          PASS
-h0p5_m10_w3         101   1,000    102.3     0.30 / 0.30         14    0    0       5.41 / 5.62   726    67.5   0.431            0.994          PASS
-h0p5_m10_w3_double  109   2,000    98.9      0.95 / 1.25         15    0    0       5.71 / 5.87   740    66.3   0.131            0.694          PASS
-h0p5_m10_w3_s106    106   2,000    96.4      0.70 / 0.90         14    0    0       5.72 / 5.87   785    68.2   0.119            0.677          PASS
-h0p5_m10_w3_s107    107   1,000    98.6      0.30 / 0.40         13    0    0       5.45 / 5.67   687    61.8   0.394            0.952          PASS
-h0p5_m10_w5         104   1,000    71.1      6.40 / 5.10         15    0    0       5.35 / 5.55   1596   98.6   0.494            1.052          PASS
-h1_m10_w3           102   1,000    87.1      5.00 / 5.60         14    0    0       5.40 / 5.63   1289   98.4   0.439            1.002          PASS
-h1_m10_w5           105   1,000    42.9      16.30 / 14.60       15    0    0       5.36 / 5.56   2754   100.9  0.477            1.035          PASS
-h2_m20_w3           103   1,000    52.2      19.30 / 19.30       16    0    0       5.31 / 5.51   2270   101.6  0.527            1.085          PASS
-h5_m20_w3           108   500      25.8      30.60 / 32.40       15    0    0       5.22 / 5.57   4714   103.0  0.619            1.177          PASS
-h5_m20_w3_s116      116   500      26.3      32.00 / 32.60       15    0    0       5.30 / 5.49   4594   102.2  0.544            1.102          PASS
-nbr_e_lost          111   1,000    97.0      0.80 / 0.50         14    0    7       5.83 / 5.97   710    62.6   0.006            0.569          PASS
-pause_daq           113   1,000    96.2      0.40 / 0.30         14    0    0       5.18 / 5.58   697    61.0   0.660            1.219          PASS
-silent_front_end    115   1,000    99.8      1.10 / 1.20         14    0    0       5.23 / 5.64   749    67.7   0.610            1.169          PASS
+frame_lane_lost     112   1,000    95.4      0.40 / 0.30         14    0    0       4.99 / 5.02   835    71.5   0.935            1.410          PASS
+group_reset         114   1,000    95.1      0.00 / 0.00         11    0    0       4.98 / 5.03   686    59.5   0.944            1.419          PASS
+h0p5_m10_w3         101   1,000    102.3     0.30 / 0.30         14    0    0       5.01 / 5.07   726    67.5   0.910            1.385          PASS
+h0p5_m10_w3_double  109   2,000    98.9      0.95 / 1.25         15    0    0       5.31 / 5.33   740    66.3   0.610            1.085          PASS
+h0p5_m10_w3_s106    106   2,000    96.4      0.70 / 0.90         14    0    0       5.33 / 5.32   785    68.2   0.594            1.069          PASS
+h0p5_m10_w3_s107    107   1,000    98.6      0.30 / 0.40         13    0    0       5.06 / 5.12   687    61.8   0.869            1.344          PASS
+h0p5_m10_w3_strobe  117   1,000    97.8      0.40 / 0.40         14    0    0       5.09 / 5.01   707    62.8   1.081            1.310          PASS
+h0p5_m10_w5         104   1,000    71.1      6.40 / 5.10         15    0    0       4.96 / 5.01   1596   98.6   0.969            1.444          PASS
+h1_m10_w3           102   1,000    87.1      5.10 / 5.60         14    0    0       5.01 / 5.08   1289   98.4   0.914            1.394          PASS
+h1_m10_w5           105   1,000    42.9      16.10 / 14.60       15    0    0       4.97 / 5.02   2754   100.9  0.948            1.427          PASS
+h2_m20_w3           103   1,000    52.2      19.30 / 19.30       16    0    0       4.92 / 4.97   2270   101.6  1.002            1.477          PASS
+h5_m20_w3           108   500      25.8      30.60 / 32.40       15    0    0       4.83 / 5.03   4714   103.0  1.094            1.569          PASS
+h5_m20_w3_s116      116   500      26.3      32.00 / 32.60       15    0    0       4.91 / 4.95   4594   102.2  1.019            1.494          PASS
+nbr_e_lost          111   1,000    97.0      0.90 / 0.50         14    0    7       5.44 / 5.43   710    62.6   0.481            0.960          PASS
+pause_daq           113   1,000    96.2      0.40 / 0.30         14    0    0       4.79 / 5.03   697    61.0   1.135            1.610          PASS
+silent_front_end    115   1,000    99.7      1.40 / 1.20         14    0    0       4.84 / 5.10   749    67.6   1.085            1.560          PASS
 ==================  ====  =======  ========  ==================  ====  ===  ======  ============  =====  =====  ===============  =============  =======
 
-Every fragment and every neighbor message of the 15 runs matched the
+Every fragment and every neighbor message of the 16 runs matched the
 bit-exact model, and every relay and map outside a fault window fell inside
 the rate model's range widened by its tolerance. No map was made at its
 deadline, and no event was forced outside the fault run of the east
 neighbor lane, whose 7 events with forced towers fall in its window. The
-latest map came 5.83 us after its accept (nbr_e_lost), 0.57 us inside the
-6.4 us budget, and the least relay margin outside a fault was 0.119 us
-(seed 106). The relay margin of 0.006 us in nbr_e_lost is that of a relay
-sent at the deadline while the east lane was down, as the relay deadline
-intends.
+latest map came 5.44 us after its accept (nbr_e_lost), 0.96 us inside the
+6.4 us budget, and the least relay margin outside a fault was 0.594 us
+(seed 106). In release 1.1 (commit b437cc8) these were 5.83 us and 0.119 us.
+Every run ended with every neighbor lane's configuration agreed, no late
+block of the strobe offset monitor and a north least offset of 50 core
+cycles, or 76 in h0p5_m10_w3_strobe, whose north neighbor's strobe is 26
+cycles late, against OFFSET_LIMIT 81.
 
 Run h2_m20_w3 reached 16 reserved slots, the design's slot count, with no
 overflow and the out-of-sync line low. The release call of commit 1d35f61
