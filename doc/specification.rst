@@ -1763,4 +1763,16 @@ entry. The largest additions in flip-flops are the twelve 48-bit test message
 counts and their latch (1,152), the 48 Gray counts of the frame lanes with
 their two synchronizer stages and the last values taken (1,536 in all, 8
 bits each), and the 24 copied training records (432). These figures are
-derived from this specification and not from a synthesis.
+derived from this specification and not from a synthesis of the image.
+
+The test message units alone, placed out of context at 160 MHz (commit
+71483c9, seeds 1 and 2), take the cells listed below, with the flip-flops of
+their input registers included.
+
+=============================  ==============  ==============  ================
+Unit                           TRELLIS_COMB    TRELLIS_FF      Fmax, seeds 1, 2
+=============================  ==============  ==============  ================
+Test message source, one       99              93              447.0, 464.9 MHz
+Test message counts, one       412             343             194.1, 199.6 MHz
+=============================  ==============  ==============  ================
+
