@@ -94,6 +94,8 @@ module lane_rx #(
     .table_entry (table_entry),
     .char_valid  (char_valid),
     .char_error  (char_error),
+    .code_error      (),
+    .disparity_error (),
     .char_comma  (char_comma),
     .lock_enable (lock_enable),
     .word_valid  (word_valid),

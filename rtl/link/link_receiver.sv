@@ -15,6 +15,8 @@ module link_receiver #(
   input  logic [12:0]     table_entry,
   output logic            char_valid,
   output logic            char_error,
+  output logic            code_error,
+  output logic            disparity_error,
   output logic            char_comma,
   input  logic            lock_enable,
   output logic            word_valid,
@@ -34,7 +36,7 @@ module link_receiver #(
   logic            realign;
   logic            code_valid, code_comma;
   logic [9:0]      code;
-  logic            char_k, char_code_error, char_disparity_error;
+  logic            char_k;
   logic [7:0]      char_data;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -64,11 +66,11 @@ module link_receiver #(
     .char_data       (char_data),
     .char_k          (char_k),
     .char_comma      (char_comma),
-    .code_error      (char_code_error),
-    .disparity_error (char_disparity_error)
+    .code_error      (code_error),
+    .disparity_error (disparity_error)
   );
 
-  assign char_error = char_code_error | char_disparity_error;
+  assign char_error = code_error | disparity_error;
 
   // ==========================================================================
   // Words
