@@ -189,7 +189,35 @@ package srp_pkg;
   localparam logic [15:0] REG_CORE_COUNTERS  = 16'h1050;  // 48 counters
   localparam logic [15:0] REG_LANE_FRAMES    = 16'h1100;  // 24 counters
   localparam logic [15:0] REG_LANE_ERRORS    = 16'h1120;  // 24 counters
+  localparam logic [15:0] REG_SCAN_CONTROL   = 16'h100D;
+  localparam logic [15:0] REG_TEST_CONTROL   = 16'h100E;
+  localparam logic [15:0] REG_TEST_LATCH     = 16'h100F;
+  localparam logic [15:0] REG_SCAN_STATUS    = 16'h1046;
+  localparam logic [15:0] REG_TRAIN_RECORD   = 16'h1140;  // 29 lanes
+  localparam logic [15:0] REG_CODE_ERRORS    = 16'h1160;  // 29 counters
+  localparam logic [15:0] REG_DISPARITY_ERRORS = 16'h1180; // 29 counters
+  localparam logic [15:0] REG_TEST_COUNTS    = 16'h11A0;  // 4 inputs x 6
+  localparam logic [15:0] REG_SCAN_TABLE     = 16'h1200;  // 64, two taps each
   localparam logic [15:0] REG_THRESHOLD_TABLE = 16'h2000; // + 32 unit + crystal
+
+  // ==========================================================================
+  // Link commissioning
+  // ==========================================================================
+  // Trained lane index: frame lanes 0 to 23, the tower-flag lane 24, the
+  // neighbor inputs 25 to 28 in LINK_N to LINK_W order. The 240 Mb/s lanes
+  // are also numbered 0 to 4 among themselves, the tower-flag lane first.
+  localparam int TRAINED_LANES   = 29;
+  localparam int LINK_LANES      = 5;
+  localparam int FRAME_SCAN_TAPS = 96;
+  localparam int LINK_SCAN_TAPS  = 128;
+  localparam int SCAN_K_MAX      = 20;
+
+  typedef struct packed {
+    logic       found;
+    logic [4:0] first;    // first test point of the chosen run
+    logic [4:0] last;     // last test point of the chosen run
+    logic [6:0] tap;
+  } train_record_t;
 
   // ==========================================================================
   // Core configuration, written only while the run is stopped
