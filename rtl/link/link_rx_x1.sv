@@ -116,8 +116,6 @@ module link_rx_x1 #(
     .rst         (rst),
     .char_valid  (char_valid),
     .char_error  (char_error),
-    .code_error      (),
-    .disparity_error (),
     .char_comma  (char_comma),
     .locked      (link_locked),
     .lock_enable (lock_enable),
