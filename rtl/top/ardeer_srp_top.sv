@@ -117,6 +117,26 @@ module ardeer_srp_top
   logic        config_error;
   logic        monitor_clear;
 
+  // link commissioning
+  logic [GROUPS-1:0]                 group_in_reset, group_scan_request;
+  logic [2:0]                        scan_lane_in_group;
+  logic [4:0]                        scan_k;
+  logic [GROUPS-1:0]                 group_scan_result_valid;
+  logic [GROUPS-1:0][6:0]            group_scan_result_tap;
+  logic [GROUPS-1:0][15:0]           group_scan_result_count;
+  logic [UNITS-1:0]                  frame_record_valid;
+  train_record_t [UNITS-1:0]         frame_record;
+  logic [UNITS-1:0][7:0]             frame_code_count, frame_disparity_count;
+  logic [LINK_LANES-1:0]             link_scan_request;
+  logic [LINK_LANES-1:0]             link_scan_result_valid;
+  logic [LINK_LANES-1:0][6:0]        link_scan_result_tap;
+  logic [LINK_LANES-1:0][15:0]       link_scan_result_count;
+  logic [LINK_LANES-1:0]             link_record_valid;
+  train_record_t [LINK_LANES-1:0]    link_record;
+  logic [LINK_LANES-1:0]             link_code_error, link_disparity_error;
+  logic                              test_mode, test_latch, counter_clear;
+  logic [3:0][2:0][47:0]             test_counts;
+
   core_ctrl u_core_ctrl (
     .clk_core            (clk_core),
     .rst_core            (rst_core),
@@ -163,7 +183,30 @@ module ardeer_srp_top
     .offset_greatest     (offset_greatest),
     .offset_late         (offset_late),
     .config_error        (config_error),
-    .monitor_clear       (monitor_clear)
+    .monitor_clear       (monitor_clear),
+    .group_in_reset          (group_in_reset),
+    .group_scan_request      (group_scan_request),
+    .scan_lane_in_group      (scan_lane_in_group),
+    .scan_k                  (scan_k),
+    .group_scan_result_valid (group_scan_result_valid),
+    .group_scan_result_tap   (group_scan_result_tap),
+    .group_scan_result_count (group_scan_result_count),
+    .frame_record_valid      (frame_record_valid),
+    .frame_record            (frame_record),
+    .frame_code_count        (frame_code_count),
+    .frame_disparity_count   (frame_disparity_count),
+    .link_scan_request       (link_scan_request),
+    .link_scan_result_valid  (link_scan_result_valid),
+    .link_scan_result_tap    (link_scan_result_tap),
+    .link_scan_result_count  (link_scan_result_count),
+    .link_record_valid       (link_record_valid),
+    .link_record             (link_record),
+    .link_code_error         (link_code_error),
+    .link_disparity_error    (link_disparity_error),
+    .test_mode               (test_mode),
+    .test_latch              (test_latch),
+    .counter_clear           (counter_clear),
+    .test_counts             (test_counts)
   );
 
   // ==========================================================================
@@ -185,7 +228,18 @@ module ardeer_srp_top
       .lane_locked      (frame_locked[g*GROUP_LANES +: GROUP_LANES]),
       .clock_running    (group_running[g]),
       .frame_good_pulse (lane_frame_pulse[g*GROUP_LANES +: GROUP_LANES]),
-      .frame_bad_pulse  (lane_error_pulse[g*GROUP_LANES +: GROUP_LANES])
+      .frame_bad_pulse  (lane_error_pulse[g*GROUP_LANES +: GROUP_LANES]),
+      .group_in_reset    (group_in_reset[g]),
+      .scan_request      (group_scan_request[g]),
+      .scan_lane         (scan_lane_in_group),
+      .scan_k            (scan_k),
+      .scan_result_valid (group_scan_result_valid[g]),
+      .scan_result_tap   (group_scan_result_tap[g]),
+      .scan_result_count (group_scan_result_count[g]),
+      .record_valid      (frame_record_valid[g*GROUP_LANES +: GROUP_LANES]),
+      .record            (frame_record[g*GROUP_LANES +: GROUP_LANES]),
+      .code_count        (frame_code_count[g*GROUP_LANES +: GROUP_LANES]),
+      .disparity_count   (frame_disparity_count[g*GROUP_LANES +: GROUP_LANES])
     );
   end
 
@@ -230,7 +284,20 @@ module ardeer_srp_top
     .offset_greatest (offset_greatest),
     .offset_late     (offset_late),
     .config_error    (config_error),
-    .count_pulse     (exchange_count)
+    .count_pulse     (exchange_count),
+    .link_scan_request      (link_scan_request),
+    .scan_k                 (scan_k),
+    .link_scan_result_valid (link_scan_result_valid),
+    .link_scan_result_tap   (link_scan_result_tap),
+    .link_scan_result_count (link_scan_result_count),
+    .link_record_valid      (link_record_valid),
+    .link_record            (link_record),
+    .link_code_error        (link_code_error),
+    .link_disparity_error   (link_disparity_error),
+    .test_mode              (test_mode),
+    .counter_clear          (counter_clear),
+    .test_latch             (test_latch),
+    .test_counts            (test_counts)
   );
 
   // ==========================================================================
