@@ -7,7 +7,8 @@
 // for a comma. The tap is then set to the centre of the longest run of good
 // points and the lock logic is enabled. An error within the first DWELL_CHARS
 // characters after the next comma, or RETRAIN_WAIT cycles without lock, start
-// the training again.
+// the training again. While hold is set the lane belongs to another unit,
+// and when it falls the lane is trained again as after an unlock.
 
 module link_trainer #(
   parameter int SCAN_TAPS    = 96,
@@ -23,9 +24,12 @@ module link_trainer #(
   input  logic char_error,
   input  logic char_comma,
   input  logic locked,
+  input  logic hold,
   output logic lock_enable,
   output logic delay_loadn,
-  output logic delay_move
+  output logic delay_move,
+  output logic record_valid,
+  output srp_pkg::train_record_t record
 );
 
   // STEP_TAPS must be a power of two of at least 2
@@ -45,7 +49,7 @@ module link_trainer #(
   localparam int COUNT_BITS   = $clog2(MOST_COUNT) + 1;
 
   typedef enum logic [2:0] {
-    LOAD, MOVE, SETTLE_TAP, SEEK, TEST, RECORD, PLACE, HOLD
+    LOAD, MOVE, SETTLE_TAP, SEEK, TEST, RECORD, PLACE, TRAINED
   } state_t;
 
   state_t                 state;
@@ -55,7 +59,7 @@ module link_trainer #(
   logic                   expired, counted, moved, last_point;
   logic                   move_gap, placing, aligned, point_good;
   logic                   check_armed, check_done;
-  logic [POINT_BITS-1:0]  point, run_start;
+  logic [POINT_BITS-1:0]  point, run_start, best_first, best_last;
   logic [LENGTH_BITS-1:0] run_length, best_length;
   logic [POINT_BITS:0]    best_sum;
 
@@ -109,12 +113,15 @@ module link_trainer #(
       point_good  <= 1'b0;
       check_armed <= 1'b0;
       check_done  <= 1'b0;
-      lock_enable <= 1'b0;
-      delay_loadn <= 1'b1;
-      delay_move  <= 1'b0;
+      lock_enable  <= 1'b0;
+      delay_loadn  <= 1'b1;
+      delay_move   <= 1'b0;
+      record_valid <= 1'b0;
+      record       <= '0;
     end else begin
-      delay_loadn <= 1'b1;
-      delay_move  <= step_move;
+      delay_loadn  <= 1'b1;
+      delay_move   <= step_move;
+      record_valid <= 1'b0;
 
       case (state)
         // tap 0, then either a fresh scan or the steps to the chosen tap
@@ -143,7 +150,7 @@ module link_trainer #(
             count <= placing ? COUNT_BITS'(DWELL_CHARS - 2) : COUNT_BITS'(TAP_CHARS - 2);
             if (placing) begin
               lock_enable <= 1'b1;
-              state       <= HOLD;
+              state       <= TRAINED;
             end else if (aligned) begin
               state <= TEST;
             end else begin
@@ -180,13 +187,21 @@ module link_trainer #(
 
         // centre of the longest run, nothing good means scan again
         PLACE: begin
-          placing <= (best_length != '0);
-          count   <= COUNT_BITS'(LOAD_CYCLES - 1);
-          state   <= LOAD;
+          placing      <= (best_length != '0);
+          count        <= COUNT_BITS'(LOAD_CYCLES - 1);
+          state        <= LOAD;
+          record_valid <= 1'b1;
+          record       <= '0;
+          if (best_length != '0) begin
+            record.found <= 1'b1;
+            record.first <= 5'(best_first);
+            record.last  <= 5'(best_last);
+            record.tap   <= target;
+          end
         end
 
-        // trained, the lock logic runs
-        HOLD: begin
+        // the lock logic runs
+        TRAINED: begin
           if (seen_comma) check_armed <= 1'b1;
           if (check_armed && seen_valid && !check_done) begin
             count <= count - 1'b1;
@@ -203,6 +218,17 @@ module link_trainer #(
 
         default: state <= LOAD;
       endcase
+
+      // lane lent out, start afresh once it is back
+      if (hold) begin
+        lock_enable  <= 1'b0;
+        placing      <= 1'b0;
+        delay_loadn  <= 1'b1;
+        delay_move   <= 1'b0;
+        record_valid <= 1'b0;
+        count        <= COUNT_BITS'(LOAD_CYCLES - 1);
+        state        <= LOAD;
+      end
     end
   end
 
@@ -212,7 +238,7 @@ module link_trainer #(
   // These registers have no reset, so that their clears and loads use the
   // flip-flops' own set and reset inputs. LOAD clears the tap and the run
   // record, which the state after reset does first, and the wait counter is
-  // loaded before SEEK and HOLD read it.
+  // loaded before SEEK and TRAINED read it.
   // The run record is compared a cycle ahead. RECORD follows only SEEK and
   // TEST, which leave the record alone, so the registered compare still
   // holds in RECORD.
@@ -245,13 +271,15 @@ module link_trainer #(
           if (not_shorter) begin
             best_length <= run_length + 1'b1;
             best_sum    <= {1'b0, run_empty ? point : run_start} + {1'b0, point};
+            best_first  <= run_empty ? point : run_start;
+            best_last   <= point;
           end
         end else begin
           run_length <= '0;
         end
       end
 
-      HOLD: begin
+      TRAINED: begin
         if (locked) countdown <= WAIT_BITS'(RETRAIN_WAIT - 1);
       end
 
