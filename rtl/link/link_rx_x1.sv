@@ -5,17 +5,26 @@
 module link_rx_x1 #(
   parameter int DWELL_CHARS = 128
 ) (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic        pin,
-  output logic        word_valid,
-  output logic [15:0] word,
-  output logic [1:0]  kflag,
-  output logic        code_error,
-  output logic        word_idle,
-  output logic        word_sof,
-  output logic        word_eof,
-  output logic        locked
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   pin,
+  output logic                   word_valid,
+  output logic [15:0]            word,
+  output logic [1:0]             kflag,
+  output logic                   code_error,
+  output logic                   word_idle,
+  output logic                   word_sof,
+  output logic                   word_eof,
+  output logic                   locked,
+  input  logic                   scan_request,
+  input  logic [4:0]             scan_k,
+  output logic                   scan_result_valid,
+  output logic [6:0]             scan_result_tap,
+  output logic [15:0]            scan_result_count,
+  output logic                   record_valid,
+  output srp_pkg::train_record_t record,
+  output logic                   char_code_error,
+  output logic                   char_disparity_error
 );
 
   // ==========================================================================
@@ -61,9 +70,11 @@ module link_rx_x1 #(
   end
 
   // ==========================================================================
-  // Lane and its delay training
+  // Lane
   // ==========================================================================
   logic        char_valid, char_error, char_comma, lock_enable;
+  logic        char_code, char_disparity;
+  logic        trainer_loadn, trainer_move, scan_active, scan_loadn, scan_move;
   logic        assembled_valid, assembled_error, link_locked;
   logic        assembled_idle, assembled_sof, assembled_eof;
   logic [15:0] assembled_word;
@@ -88,10 +99,10 @@ module link_rx_x1 #(
     .table_entry (table_entry),
     .char_valid  (char_valid),
     .char_error  (char_error),
-    .code_error      (),
-    .disparity_error (),
+    .code_error      (char_code),
+    .disparity_error (char_disparity),
     .char_comma  (char_comma),
-    .lock_enable (lock_enable),
+    .lock_enable (lock_enable && !scan_active),
     .word_valid  (assembled_valid),
     .word        (assembled_word),
     .kflag       (assembled_kflag),
@@ -102,6 +113,9 @@ module link_rx_x1 #(
     .locked      (link_locked)
   );
 
+  // ==========================================================================
+  // Delay training and long scan
+  // ==========================================================================
   // One UI is 167 taps of 25 ps, more than the delay line holds, so the
   // whole line is scanned in coarse steps. The retrain wait covers 128 words.
   link_trainer #(
@@ -112,41 +126,70 @@ module link_rx_x1 #(
     .COMMA_WAIT   (1024),
     .RETRAIN_WAIT (2048)
   ) u_trainer (
-    .clk         (clk),
-    .rst         (rst),
-    .char_valid  (char_valid),
-    .char_error  (char_error),
-    .code_error      (),
-    .disparity_error (),
-    .char_comma  (char_comma),
-    .locked      (link_locked),
-    .lock_enable (lock_enable),
-    .delay_loadn (delay_loadn),
-    .delay_move  (delay_move)
+    .clk          (clk),
+    .rst          (rst),
+    .char_valid   (char_valid),
+    .char_error   (char_error),
+    .char_comma   (char_comma),
+    .locked       (link_locked),
+    .hold         (scan_active),
+    .lock_enable  (lock_enable),
+    .delay_loadn  (trainer_loadn),
+    .delay_move   (trainer_move),
+    .record_valid (record_valid),
+    .record       (record)
   );
+
+  link_scan #(
+    .SCAN_TAPS  (srp_pkg::LINK_SCAN_TAPS),
+    .COMMA_WAIT (1024),
+    .SETTLE     (16)
+  ) u_scan (
+    .clk          (clk),
+    .rst          (rst),
+    .request      (scan_request),
+    .k            (scan_k),
+    .char_valid   (char_valid),
+    .char_error   (char_error),
+    .char_comma   (char_comma),
+    .active       (scan_active),
+    .delay_loadn  (scan_loadn),
+    .delay_move   (scan_move),
+    .result_valid (scan_result_valid),
+    .result_tap   (scan_result_tap),
+    .result_count (scan_result_count)
+  );
+
+  // the scan has the delay while it runs
+  assign delay_loadn = scan_active ? scan_loadn : trainer_loadn;
+  assign delay_move  = scan_active ? scan_move  : trainer_move;
 
   // ==========================================================================
   // Outputs
   // ==========================================================================
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      word_valid <= 1'b0;
-      word       <= '0;
-      kflag      <= '0;
-      code_error <= 1'b0;
-      word_idle  <= 1'b0;
-      word_sof   <= 1'b0;
-      word_eof   <= 1'b0;
-      locked     <= 1'b0;
+      word_valid           <= 1'b0;
+      word                 <= '0;
+      kflag                <= '0;
+      code_error           <= 1'b0;
+      word_idle            <= 1'b0;
+      word_sof             <= 1'b0;
+      word_eof             <= 1'b0;
+      locked               <= 1'b0;
+      char_code_error      <= 1'b0;
+      char_disparity_error <= 1'b0;
     end else begin
-      word_valid <= assembled_valid & link_locked;
-      word       <= assembled_word;
-      kflag      <= assembled_kflag;
-      code_error <= assembled_valid & link_locked & assembled_error;
-      word_idle  <= assembled_idle;
-      word_sof   <= assembled_sof;
-      word_eof   <= assembled_eof;
-      locked     <= link_locked;
+      word_valid           <= assembled_valid & link_locked;
+      word                 <= assembled_word;
+      kflag                <= assembled_kflag;
+      code_error           <= assembled_valid & link_locked & assembled_error;
+      word_idle            <= assembled_idle;
+      word_sof             <= assembled_sof;
+      word_eof             <= assembled_eof;
+      locked               <= link_locked;
+      char_code_error      <= char_code & link_locked;
+      char_disparity_error <= char_disparity & link_locked;
     end
   end
 

@@ -324,7 +324,8 @@ module tb_link;
     .COMMA_WAIT (1024), .RETRAIN_WAIT (2048)
   ) u_clean_trainer (
     .clk (clk), .rst (tr_rst), .char_valid (tr_valid), .char_error (1'b0), .char_comma (tr_comma),
-    .locked (tr_locked), .lock_enable (tr_enable), .delay_loadn (tr_loadn), .delay_move (tr_move)
+    .locked (tr_locked), .hold (1'b0), .lock_enable (tr_enable), .delay_loadn (tr_loadn),
+    .delay_move (tr_move), .record_valid (), .record ()
   );
 
   task automatic clean_trainer_checks();
@@ -383,7 +384,8 @@ module tb_link;
 
   link_rx_x1 #(.DWELL_CHARS (16)) u_rx (
     .clk (clk), .rst (rst), .pin (line_2), .word_valid (rx_valid), .word (rx_word),
-    .kflag (rx_kflag), .code_error (rx_code_error), .locked (rx_locked)
+    .kflag (rx_kflag), .code_error (rx_code_error), .locked (rx_locked), .scan_request (1'b0),
+    .scan_k (5'd0)
   );
 
   wire        pay_valid, pay_start, msg_end, msg_good;
