@@ -2,46 +2,73 @@
 // core_counters.sv : 32-bit event counters in block RAM
 // ============================================================================
 
-module core_counters #(
-  parameter int COUNTERS   = 93,
+module core_counters
+  import srp_pkg::*;
+#(
+  parameter int COUNTERS   = 151,
+  parameter int PULSES     = 103,
   parameter int INDEX_BITS = $clog2(COUNTERS)
 ) (
-  input  logic                  clk,
-  input  logic                  rst,
-  input  logic [COUNTERS-1:0]   count_pulse,
-  input  logic                  clear,
-  input  logic                  read_req,
-  input  logic [INDEX_BITS-1:0] read_index,
-  output logic                  read_ack,
-  output logic [31:0]           read_data
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic [PULSES-1:0]             count_pulse,
+  input  logic [UNITS-1:0][7:0]         code_count,
+  input  logic [UNITS-1:0][7:0]         disparity_count,
+  input  logic [GROUPS-1:0]             group_in_reset,
+  input  logic                          clear,
+  input  logic                          read_req,
+  input  logic [INDEX_BITS-1:0]         read_index,
+  output logic                          read_ack,
+  output logic [31:0]                   read_data
 );
+
+  // ==========================================================================
+  // Counter map
+  // ==========================================================================
+  //   0..92     pulses 0 to 92
+  //   93..116   code errors of frame lanes 0 to 23, Gray count differences
+  //   117..121  code errors of the 240 Mb/s lanes, pulses 93 to 97
+  //   122..145  disparity errors of frame lanes 0 to 23
+  //   146..150  disparity errors of the 240 Mb/s lanes, pulses 98 to 102
+  localparam int CODE_BASE      = 93;
+  localparam int DISPARITY_BASE = 122;
+
+  function automatic bit frame_lane(input int i);
+    return (i >= CODE_BASE && i < CODE_BASE + UNITS) ||
+           (i >= DISPARITY_BASE && i < DISPARITY_BASE + UNITS);
+  endfunction
+
+  function automatic int pulse_of(input int i);
+    if (i < CODE_BASE)      return i;
+    if (i < DISPARITY_BASE) return i - UNITS;
+    return i - 2 * UNITS;
+  endfunction
 
   // Pulses collect in small pending counts, and a scan that never stops adds
   // one pending count per cycle into the RAM, so each pending count must hold
-  // the pulses of COUNTERS (93) cycles. The widths follow the fastest pulse
-  // rate of each group:
-  //   0..7    core control, one per BX at most        31 in a scan   5 bits
-  //   8..39   exchange and readout, one per cycle     93             7 bits
-  //   40..44  exchange monitor, see below             12             4 bits
-  //   45..68  good frames, one per 8.6 us frame       1              1 bit
-  //   69..92  bad frames, one per 16 cycles at most   6              3 bits
-  // Counts 42 to 44 are messages of the four neighbor lanes, each at least
-  // 7 words of 10 cycles (configuration 8, release 1.1 at least 7), so one
-  // lane ends at most two in a scan and four lanes eight, as does count 43
-  // for the outputs. A late block (40) takes 64 measured tags of its lane.
-  // The configuration error (41) rises at most once per setting of run
-  // enable, which takes two register writes of at least 4 cycles each, so
-  // 12 in a scan.
+  // what its counter gains in COUNTERS (151) cycles:
+  //   0..7      core control, one per BX at most          51    6 bits
+  //   8..39     exchange and readout, one per cycle       151   8 bits
+  //   40..44    exchange monitor, see below               19    5 bits
+  //   45..68    good frames, one per 8.6 us frame         1     1 bit
+  //   69..92    bad frames, one per 16 cycles at most     10    4 bits
+  //   240 Mb/s  character errors, one per 5 cycles        31    5 bits
+  // Counts 42 to 44 are messages of the four neighbor lanes of at least 70
+  // cycles, three a lane in a scan. The configuration error (41) rises at
+  // most once per setting of run enable, two writes of at least 4 cycles.
+  // A frame lane adds the change of its Gray count since the last visit, at
+  // most 77 errors of one kind, in 8 bits.
   // A register read waits for the scan to pass its counter and returns the
   // sum being written, at most COUNTERS + 4 cycles later.
-  localparam int PENDING_BITS = 7;
+  localparam int PENDING_BITS = 8;
 
   function automatic int pending_bits(input int i);
-    if (i < 8)  return 5;
-    if (i < 40) return 7;
-    if (i < 45) return 4;
+    if (i < 8)  return 6;
+    if (i < 40) return 8;
+    if (i < 45) return 5;
     if (i < 69) return 1;
-    return 3;
+    if (i < 93) return 4;
+    return 5;
   endfunction
 
   // ==========================================================================
@@ -70,24 +97,43 @@ module core_counters #(
   // ==========================================================================
   // Pending counts
   // ==========================================================================
+  // The value taken from a frame lane's count is held at 0 while its group
+  // is in reset, because the group restarts the count from 0 and an old
+  // value would be taken again as a wrap.
   logic [COUNTERS-1:0][PENDING_BITS-1:0] pending;
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_pending
-    localparam int BITS = pending_bits(i);
-    logic [BITS-1:0] count;
+    if (frame_lane(i)) begin : g_lane
+      localparam int LANE = (i < DISPARITY_BASE) ? i - CODE_BASE : i - DISPARITY_BASE;
+      localparam int GROUP = LANE / GROUP_LANES;
+      logic [7:0] count, taken;
 
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst)
-        count <= '0;
-      else if (token[i])
-        count <= BITS'(count_pulse[i]);
-      else if (BITS == 1)
-        count <= count | BITS'(count_pulse[i]);
-      else
-        count <= count + BITS'(count_pulse[i]);
+      assign count = (i < DISPARITY_BASE) ? code_count[LANE] : disparity_count[LANE];
+
+      always_ff @(posedge clk or posedge rst) begin
+        if (rst)                        taken <= '0;
+        else if (group_in_reset[GROUP]) taken <= '0;
+        else if (token[i])              taken <= count;
+      end
+
+      assign pending[i] = group_in_reset[GROUP] ? 8'd0 : count - taken;
+    end else begin : g_pulse
+      localparam int BITS = pending_bits(i);
+      logic [BITS-1:0] count;
+
+      always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+          count <= '0;
+        else if (token[i])
+          count <= BITS'(count_pulse[pulse_of(i)]);
+        else if (BITS == 1)
+          count <= count | BITS'(count_pulse[pulse_of(i)]);
+        else
+          count <= count + BITS'(count_pulse[pulse_of(i)]);
+      end
+
+      assign pending[i] = PENDING_BITS'(count);
     end
-
-    assign pending[i] = PENDING_BITS'(count);
   end
 
   // ==========================================================================

@@ -61,7 +61,34 @@ module core_ctrl
   input  logic [3:0][15:0] offset_greatest,
   input  logic [3:0]  offset_late,
   input  logic        config_error,
-  output logic        monitor_clear
+  output logic        monitor_clear,
+
+  // link commissioning: lane groups
+  input  logic [GROUPS-1:0]                group_in_reset,
+  output logic [GROUPS-1:0]                group_scan_request,
+  output logic [2:0]                       scan_lane_in_group,
+  output logic [4:0]                       scan_k,
+  input  logic [GROUPS-1:0]                group_scan_result_valid,
+  input  logic [GROUPS-1:0][6:0]           group_scan_result_tap,
+  input  logic [GROUPS-1:0][15:0]          group_scan_result_count,
+  input  logic [UNITS-1:0]                 frame_record_valid,
+  input  train_record_t [UNITS-1:0]        frame_record,
+  input  logic [UNITS-1:0][7:0]            frame_code_count,
+  input  logic [UNITS-1:0][7:0]            frame_disparity_count,
+
+  // link commissioning: 240 Mb/s lanes and test messages
+  output logic [LINK_LANES-1:0]            link_scan_request,
+  input  logic [LINK_LANES-1:0]            link_scan_result_valid,
+  input  logic [LINK_LANES-1:0][6:0]       link_scan_result_tap,
+  input  logic [LINK_LANES-1:0][15:0]      link_scan_result_count,
+  input  logic [LINK_LANES-1:0]            link_record_valid,
+  input  train_record_t [LINK_LANES-1:0]   link_record,
+  input  logic [LINK_LANES-1:0]            link_code_error,
+  input  logic [LINK_LANES-1:0]            link_disparity_error,
+  output logic                             test_mode,
+  output logic                             test_latch,
+  output logic                             counter_clear,
+  input  logic [3:0][2:0][47:0]            test_counts
 );
 
   // ==========================================================================
@@ -320,7 +347,7 @@ module core_ctrl
   logic [UNITS-1:0] frame_locked_q, frame_silent_q;
   logic        flag_locked_q;
   logic [3:0]  neighbor_locked_q;
-  logic [GROUPS-1:0] group_running_q;
+  logic [GROUPS-1:0] group_running_q, group_in_reset_q;
   logic [3:0]  offset_late_q;
   logic        config_error_q;
 
@@ -347,6 +374,7 @@ module core_ctrl
       flag_locked_q     <= 1'b0;
       neighbor_locked_q <= '0;
       group_running_q   <= '0;
+      group_in_reset_q  <= '1;
       offset_late_q     <= '0;
       config_error_q    <= 1'b0;
     end else begin
@@ -355,6 +383,7 @@ module core_ctrl
       flag_locked_q     <= flag_locked;
       neighbor_locked_q <= neighbor_locked;
       group_running_q   <= group_running;
+      group_in_reset_q  <= group_in_reset;
       offset_late_q     <= offset_late;
       config_error_q    <= config_error;
     end
@@ -402,9 +431,11 @@ module core_ctrl
   //   40..44  exchange_count[20:16]
   //   45..68  lane_frame_pulse
   //   69..92  lane_error_pulse
+  //   93..121   code errors of trained lanes 0 to 28
+  //   122..150  disparity errors of trained lanes 0 to 28
   logic [7:0]  control_count;
-  logic        counter_clear, counter_read, counter_ack;
-  logic [6:0]  counter_index;
+  logic        counter_read, counter_ack;
+  logic [7:0]  counter_index;
   logic [31:0] counter_data;
 
   always_ff @(posedge clk_core or posedge rst_core) begin
@@ -421,16 +452,83 @@ module core_ctrl
     };
   end
 
+  // The frame lane counts come from the lane groups at both sides of the
+  // die. They are registered here together with group_in_reset, which
+  // keeps the two aligned for the counter scan.
+  logic [UNITS-1:0][7:0] code_count_q, disparity_count_q;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      code_count_q      <= '0;
+      disparity_count_q <= '0;
+    end else begin
+      code_count_q      <= frame_code_count;
+      disparity_count_q <= frame_disparity_count;
+    end
+  end
+
   core_counters u_counters (
-    .clk         (clk_core),
-    .rst         (rst_core),
-    .count_pulse ({lane_error_pulse, lane_frame_pulse, exchange_count[20:16],
-                   readout_count, exchange_count[15:0], control_count}),
-    .clear       (counter_clear),
-    .read_req    (counter_read),
-    .read_index  (counter_index),
-    .read_ack    (counter_ack),
-    .read_data   (counter_data)
+    .clk             (clk_core),
+    .rst             (rst_core),
+    .count_pulse     ({link_disparity_error, link_code_error, lane_error_pulse,
+                       lane_frame_pulse, exchange_count[20:16], readout_count,
+                       exchange_count[15:0], control_count}),
+    .code_count      (code_count_q),
+    .disparity_count (disparity_count_q),
+    .group_in_reset  (group_in_reset_q),
+    .clear           (counter_clear),
+    .read_req        (counter_read),
+    .read_index      (counter_index),
+    .read_ack        (counter_ack),
+    .read_data       (counter_data)
+  );
+
+  // ==========================================================================
+  // Link commissioning
+  // ==========================================================================
+  logic        scan_start, scan_abort, scan_running;
+  logic [4:0]  start_lane, start_k;
+  logic        test_write, test_value, latch_write;
+  logic [31:0] scan_status, commission_data;
+  logic [5:0]  commission_index;
+  logic        commission_table, commission_counts;
+
+  link_commission u_commission (
+    .clk                     (clk_core),
+    .rst                     (rst_core),
+    .scan_start              (scan_start),
+    .scan_abort              (scan_abort),
+    .start_lane              (start_lane),
+    .start_k                 (start_k),
+    .test_write              (test_write),
+    .test_value              (test_value),
+    .latch_write             (latch_write),
+    .counter_clear           (counter_clear),
+    .scan_running            (scan_running),
+    .scan_status             (scan_status),
+    .test_mode               (test_mode),
+    .test_latch              (test_latch),
+    .read_index              (commission_index),
+    .read_table              (commission_table),
+    .read_counts             (commission_counts),
+    .read_data               (commission_data),
+    .group_in_reset          (group_in_reset_q),
+    .group_running           (group_running_q),
+    .group_scan_request      (group_scan_request),
+    .scan_lane_in_group      (scan_lane_in_group),
+    .scan_k                  (scan_k),
+    .group_scan_result_valid (group_scan_result_valid),
+    .group_scan_result_tap   (group_scan_result_tap),
+    .group_scan_result_count (group_scan_result_count),
+    .frame_record_valid      (frame_record_valid),
+    .frame_record            (frame_record),
+    .link_scan_request       (link_scan_request),
+    .link_scan_result_valid  (link_scan_result_valid),
+    .link_scan_result_tap    (link_scan_result_tap),
+    .link_scan_result_count  (link_scan_result_count),
+    .link_record_valid       (link_record_valid),
+    .link_record             (link_record),
+    .test_counts             (test_counts)
   );
 
   // ==========================================================================
@@ -467,6 +565,22 @@ module core_ctrl
     .offset_least        (offset_least),
     .offset_greatest     (offset_greatest),
     .offset_late         (offset_late),
+    .scan_start          (scan_start),
+    .scan_abort          (scan_abort),
+    .start_lane          (start_lane),
+    .start_k             (start_k),
+    .test_write          (test_write),
+    .test_value          (test_value),
+    .latch_write         (latch_write),
+    .scan_running        (scan_running),
+    .scan_status         (scan_status),
+    .test_mode           (test_mode),
+    .group_in_reset      (group_in_reset_q),
+    .group_running       (group_running_q),
+    .commission_index    (commission_index),
+    .commission_table    (commission_table),
+    .commission_counts   (commission_counts),
+    .commission_data     (commission_data),
     .counter_read        (counter_read),
     .counter_index       (counter_index),
     .counter_ack         (counter_ack),

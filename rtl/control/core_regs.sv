@@ -45,9 +45,27 @@ module core_regs
   input  logic [3:0][15:0] offset_greatest,
   input  logic [3:0]  offset_late,
 
+  // link commissioning
+  output logic        scan_start,
+  output logic        scan_abort,
+  output logic [4:0]  start_lane,
+  output logic [4:0]  start_k,
+  output logic        test_write,
+  output logic        test_value,
+  output logic        latch_write,
+  input  logic        scan_running,
+  input  logic [31:0] scan_status,
+  input  logic        test_mode,
+  input  logic [GROUPS-1:0] group_in_reset,
+  input  logic [GROUPS-1:0] group_running,
+  output logic [5:0]  commission_index,
+  output logic        commission_table,
+  output logic        commission_counts,
+  input  logic [31:0] commission_data,
+
   // counter bank
   output logic        counter_read,
-  output logic [6:0]  counter_index,
+  output logic [7:0]  counter_index,
   input  logic        counter_ack,
   input  logic [31:0] counter_data
 );
@@ -56,9 +74,10 @@ module core_regs
   // Address decode
   // ==========================================================================
   // Counter map in the bank: 0 to 44 are CORE_COUNTERS 0 to 44, 45 to 68
-  // LANE_FRAMES and 69 to 92 LANE_ERRORS. CORE_COUNTERS 45 to 47 read zero.
-  // The decode looks at address fields only, to keep comparators out.
-  typedef enum logic [2:0] {
+  // LANE_FRAMES, 69 to 92 LANE_ERRORS, 93 to 121 CODE_ERRORS and 122 to 150
+  // DISPARITY_ERRORS. CORE_COUNTERS 45 to 47 read zero. The decode looks at
+  // address fields only, to keep comparators out.
+  typedef enum logic [3:0] {
     KIND_NONE,
     KIND_CONFIG,
     KIND_RUN,
@@ -66,27 +85,37 @@ module core_regs
     KIND_STATUS,
     KIND_COUNTER,
     KIND_ZERO,
-    KIND_TABLE
+    KIND_TABLE,
+    KIND_SCAN,
+    KIND_TEST,
+    KIND_LATCH,
+    KIND_COMMISSION
   } kind_t;
 
   logic [15:0] addr;
   logic        write;
   logic [31:0] wdata;
   kind_t       kind;
-  logic [6:0]  index;
+  logic [7:0]  index;
   logic [6:0]  offset;
-  logic        core_block, lane_block, table_block;
+  logic        core_block, lane_block, table_block, scan_block;
+  logic        unit_field, lane_field;
 
   // table entries: units 0 to 23, crystals 0 to 24
   assign offset      = addr[6:0];
   assign core_block  = addr[15:7] == REG_RUN_CONTROL[15:7];
-  assign lane_block  = addr[15:6] == REG_LANE_FRAMES[15:6];
+  assign lane_block  = addr[15:8] == REG_LANE_FRAMES[15:8];
+  assign scan_block  = addr[15:6] == REG_SCAN_TABLE[15:6];
   assign table_block = addr[15:10] == REG_THRESHOLD_TABLE[15:10] && !(addr[9] && addr[8])
                        && (!(addr[4] && addr[3]) || addr[2:0] == 3'd0);
 
+  // low five bits up to 23 (a unit) and up to 28 (a trained lane)
+  assign unit_field = !(addr[4] && addr[3]);
+  assign lane_field = !(addr[4] && addr[3] && addr[2] && addr[1:0] != 2'd0);
+
   always_comb begin
     kind  = KIND_NONE;
-    index = offset - 7'h50;
+    index = {1'b0, offset - 7'h50};
     if (core_block) begin
       casez (offset)
         7'h00:                         kind = KIND_RUN;
@@ -94,8 +123,12 @@ module core_regs
         7'h05, 7'h06, 7'h07, 7'h08,
         7'h09, 7'h0A, 7'h0C:           kind = KIND_CONFIG;
         7'h0B:                         kind = KIND_PULSE;
+        7'h0D:                         kind = KIND_SCAN;
+        7'h0E:                         kind = KIND_TEST;
+        7'h0F:                         kind = KIND_LATCH;
         7'b001_1???, 7'h20, 7'h21:     kind = KIND_CONFIG;
-        7'b100_00??, 7'h44, 7'h45:     kind = KIND_STATUS;
+        7'b100_00??, 7'b100_010?:      kind = KIND_STATUS;
+        7'h46:                         kind = KIND_STATUS;
         7'b100_1???:                   kind = KIND_STATUS;
         7'b101_????, 7'b110_????:      kind = KIND_COUNTER;
         7'b111_0???, 7'b111_10??:      kind = KIND_COUNTER;
@@ -103,13 +136,34 @@ module core_regs
         7'h7D, 7'b111_111?:            kind = KIND_ZERO;
         default:                       kind = KIND_NONE;
       endcase
-    end else if (lane_block && !(addr[4] && addr[3])) begin
-      kind  = KIND_COUNTER;
-      index = (addr[5] ? 7'd69 : 7'd45) + {2'b00, addr[4:0]};
+    end else if (lane_block) begin
+      // one block of 32 addresses each, by address bits 7 to 5
+      case (addr[7:5])
+        3'd0: if (unit_field) kind = KIND_COUNTER;
+        3'd1: if (unit_field) kind = KIND_COUNTER;
+        3'd2: if (lane_field) kind = KIND_COMMISSION;
+        3'd3: if (lane_field) kind = KIND_COUNTER;
+        3'd4: if (lane_field) kind = KIND_COUNTER;
+        3'd5: if (unit_field) kind = KIND_COMMISSION;
+        default: ;
+      endcase
+      case (addr[7:5])
+        3'd0:    index = 8'd45  + {3'd0, addr[4:0]};
+        3'd1:    index = 8'd69  + {3'd0, addr[4:0]};
+        3'd3:    index = 8'd93  + {3'd0, addr[4:0]};
+        default: index = 8'd122 + {3'd0, addr[4:0]};
+      endcase
+    end else if (scan_block) begin
+      kind  = KIND_COMMISSION;
     end else if (table_block) begin
       kind  = KIND_TABLE;
     end
   end
+
+  // TRAIN_RECORD, TEST_COUNTS and SCAN_TABLE are read in link_commission
+  assign commission_index  = addr[5:0];
+  assign commission_table  = addr[9];
+  assign commission_counts = addr[7];
 
   // ==========================================================================
   // Configuration registers
@@ -140,7 +194,7 @@ module core_regs
   // The address is decoded into a registered one-hot hit before the execute
   // cycle, so the register enables and the answer have only an AND-OR of
   // registered terms behind them. An address that answers 0 sets no select.
-  localparam int READ_WORDS = 36;
+  localparam int READ_WORDS = 38;
 
   logic [READ_WORDS-1:0][31:0] read_word;
   logic [READ_WORDS-1:0]       read_hit, hit, read_select;
@@ -174,6 +228,9 @@ module core_regs
     assign read_word[29 + 2*l] = {{16{offset_greatest[l][15]}}, offset_greatest[l]};
   end
 
+  assign read_word[36] = {31'd0, test_mode};
+  assign read_word[37] = scan_status;
+
   always_comb begin
     read_hit = '0;
     casez (offset)
@@ -185,6 +242,8 @@ module core_regs
       7'h0C:                         read_hit[25]                        = 1'b1;
       7'h44:                         read_hit[26]                        = 1'b1;
       7'h45:                         read_hit[27]                        = 1'b1;
+      7'h0E:                         read_hit[36]                        = 1'b1;
+      7'h46:                         read_hit[37]                        = 1'b1;
       7'b100_1???:                   read_hit[6'd28 + 6'(offset[2:0])]   = 1'b1;
       default: ;
     endcase
@@ -205,17 +264,28 @@ module core_regs
   //
   // Configuration writes are refused during a run and while any slot is
   // still reserved, and so is setting run enable while a slot is reserved,
-  // so no event in flight sees its configuration change.
+  // so no event in flight sees its configuration change. A scan start and
+  // setting the test mode follow the configuration rule, and setting run
+  // enable is also refused while either is active.
   //
   // An accepted table write is answered only once the slices hold it, from
   // its write on the bus through the side and slice stages, so a request
   // that follows the answer sees the new entry. Every request is answered
   // as core down while the clearing sweep runs. The register bridge already
   // holds requests back until then, and the bus is busy with the sweep.
-  logic config_refused, run_refused;
+  logic config_refused, run_refused, test_refused, scan_refused;
+  logic start_invalid;
+  logic [GROUPS-1:0] start_group;
 
   assign config_refused = run_enable || events_outstanding;
-  assign run_refused    = wdata[0] && events_outstanding;
+  assign run_refused    = wdata[0] && (events_outstanding || scan_running || test_mode);
+  assign test_refused   = wdata[0] && config_refused;
+
+  // A GROUP_RESET write reaches group_in_reset three cycles after it
+  // executes, before the next command can execute, so a start behind it in
+  // one request is refused.
+  assign scan_refused   = config_refused || scan_running || start_invalid
+                          || |(start_group & (group_in_reset | ~group_running));
 
   typedef enum logic [2:0] {
     IDLE,
@@ -229,9 +299,10 @@ module core_regs
 
   state_t      state;
   kind_t       kind_q;
-  logic [6:0]  index_q;
+  logic [7:0]  index_q;
   logic [7:0]  status;
   logic        table_select, table_written, table_write;
+  logic        commission_select;
   logic [31:0] table_data, table_value;
 
   assign table_value = table_written ? wdata : table_data;
@@ -254,6 +325,9 @@ module core_regs
       read_select   <= '0;
       table_select  <= 1'b0;
       table_written <= 1'b0;
+      commission_select <= 1'b0;
+      start_invalid <= 1'b0;
+      start_group   <= '0;
     end else begin
       reg_ack      <= 1'b0;
       counter_read <= 1'b0;
@@ -273,6 +347,12 @@ module core_regs
           index_q <= index;
           hit     <= read_hit;
           state   <= EXECUTE;
+
+          // scan start fields: lane up to 28, k up to 20, group of a frame lane
+          start_invalid <= wdata[4:0] > 5'(TRAINED_LANES - 1) || wdata[12:8] > 5'(SCAN_K_MAX);
+          for (int g = 0; g < GROUPS; g++)
+            start_group[g] <= wdata[4:0] >= 5'(g * GROUP_LANES)
+                              && wdata[4:0] < 5'((g + 1) * GROUP_LANES);
         end
 
         EXECUTE: begin
@@ -280,6 +360,7 @@ module core_regs
           status        <= STATUS_OK;
           read_select   <= '0;
           table_select  <= 1'b0;
+          commission_select <= 1'b0;
           table_written <= table_write;
           if (clearing) status <= STATUS_CORE_DOWN;
           else case (kind_q)
@@ -293,6 +374,15 @@ module core_regs
               read_select <= hit;
               if (write && run_refused) status <= STATUS_REFUSED;
             end
+            KIND_TEST: begin
+              read_select <= hit;
+              if (write && test_refused) status <= STATUS_REFUSED;
+            end
+            KIND_SCAN:
+              if (write && wdata[16] && scan_refused) status <= STATUS_REFUSED;
+            KIND_COMMISSION:
+              if (write) status <= STATUS_BAD_ADDRESS;
+              else       commission_select <= 1'b1;
             KIND_STATUS:
               if (write) status <= STATUS_BAD_ADDRESS;
               else       read_select <= hit;
@@ -324,7 +414,8 @@ module core_regs
         ANSWER: begin
           reg_ack    <= 1'b1;
           reg_status <= status;
-          reg_rdata  <= table_select ? table_value : read_value;
+          reg_rdata  <= table_select      ? table_value :
+                        commission_select ? commission_data : read_value;
           state      <= IDLE;
         end
 
@@ -352,6 +443,15 @@ module core_regs
   assign run_write    = execute && kind_q == KIND_RUN && !run_refused;
   assign pulse_write  = execute && kind_q == KIND_PULSE;
   assign table_write  = execute && kind_q == KIND_TABLE && !config_refused;
+
+  // commands of link_commission, abort and clearing the test mode always taken
+  assign scan_start   = execute && kind_q == KIND_SCAN && wdata[16] && !scan_refused;
+  assign scan_abort   = execute && kind_q == KIND_SCAN && !wdata[16];
+  assign test_write   = execute && kind_q == KIND_TEST && !test_refused;
+  assign latch_write  = execute && kind_q == KIND_LATCH;
+  assign start_lane   = wdata[4:0];
+  assign start_k      = wdata[12:8];
+  assign test_value   = wdata[0];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

@@ -14,7 +14,8 @@ device=(--85k --package CABGA554 --speed 8)
 cells_bb=$(yosys-config --datdir)/ecp5/cells_bb.v
 cells=(rtl/cells/*.sv)
 control=(rtl/common/srp_pkg.sv rtl/common/block_ram_1k.sv rtl/control/core_counters.sv
-         rtl/control/threshold_master.sv rtl/control/core_regs.sv rtl/control/core_ctrl.sv)
+         rtl/control/threshold_master.sv rtl/control/link_commission.sv rtl/control/core_regs.sv
+         rtl/control/core_ctrl.sv)
 clocking=(rtl/common/reset_sync.sv rtl/common/cdc_sync.sv rtl/clocking/clock_reset.sv)
 
 # ----------------------------------------------------------------------------

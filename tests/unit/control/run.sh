@@ -18,6 +18,7 @@ rtl=(
   rtl/clocking/clock_reset.sv
   rtl/control/core_counters.sv
   rtl/control/threshold_master.sv
+  rtl/control/link_commission.sv
   rtl/control/core_regs.sv
   rtl/control/core_ctrl.sv
 )

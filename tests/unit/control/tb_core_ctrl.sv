@@ -90,6 +90,13 @@ module tb_core_ctrl;
   table_write_t threshold_write;
   logic clearing;
 
+  // link commissioning, tied off
+  logic [GROUPS-1:0]     group_scan_request;
+  logic [2:0]            scan_lane_in_group;
+  logic [4:0]            scan_k;
+  logic [LINK_LANES-1:0] link_scan_request;
+  logic                  test_mode, test_latch, counter_clear;
+
   // input registers of the strobes' I/O cells, as in the top level
   always @(posedge clk_core) begin
     accept_in <= accept;
@@ -168,7 +175,30 @@ module tb_core_ctrl;
     .offset_greatest     (offset_greatest),
     .offset_late         (offset_late_dut),
     .config_error        (config_error),
-    .monitor_clear       (monitor_clear)
+    .monitor_clear       (monitor_clear),
+    .group_in_reset          ('0),
+    .group_scan_request      (group_scan_request),
+    .scan_lane_in_group      (scan_lane_in_group),
+    .scan_k                  (scan_k),
+    .group_scan_result_valid ('0),
+    .group_scan_result_tap   ('0),
+    .group_scan_result_count ('0),
+    .frame_record_valid      ('0),
+    .frame_record            ('0),
+    .frame_code_count        ('0),
+    .frame_disparity_count   ('0),
+    .link_scan_request       (link_scan_request),
+    .link_scan_result_valid  ('0),
+    .link_scan_result_tap    ('0),
+    .link_scan_result_count  ('0),
+    .link_record_valid       ('0),
+    .link_record             ('0),
+    .link_code_error         ('0),
+    .link_disparity_error    ('0),
+    .test_mode               (test_mode),
+    .test_latch              (test_latch),
+    .counter_clear           (counter_clear),
+    .test_counts             ('0)
   );
 
   // ==========================================================================
@@ -475,12 +505,12 @@ module tb_core_ctrl;
     offset_least    = {4{LEAST_EMPTY}};
     offset_greatest = {4{GREATEST_EMPTY}};
 
-    reg_access(1'b0, 16'h100D, 32'd0, status, value);
-    check(status == STATUS_BAD_ADDRESS, "unknown address 0x100d");
+    reg_access(1'b0, 16'h1022, 32'd0, status, value);
+    check(status == STATUS_BAD_ADDRESS, "unknown address 0x1022");
     reg_access(1'b0, 16'h1013, 32'd0, status, value);
     check(status == STATUS_BAD_ADDRESS, "unknown address 0x1013");
-    reg_access(1'b0, 16'h1046, 32'd0, status, value);
-    check(status == STATUS_BAD_ADDRESS, "unknown address 0x1046");
+    reg_access(1'b0, 16'h11B8, 32'd0, status, value);
+    check(status == STATUS_BAD_ADDRESS, "unknown address 0x11b8");
     reg_access(1'b0, 16'h1047, 32'd0, status, value);
     check(status == STATUS_BAD_ADDRESS, "unknown address 0x1047");
     reg_access(1'b1, REG_STATUS, 32'd0, status, value);
@@ -1089,14 +1119,14 @@ module tb_core_ctrl;
 
   task automatic case_counters();
     $display("case counters");
-    // Each group at its fastest rate: good frames every 128 cycles (a real
-    // frame takes 1,032), bad frames every 16, exchange and readout pulses
-    // every cycle, and the exchange monitor counts every 8 (12 in a scan of
-    // the bank).
-    for (int i = 0; i < 12800; i++) begin
+    // Each group at its fastest rate: good frames every 160 cycles, more
+    // than one scan of the bank (a real frame takes 1,032), bad frames every
+    // 16, exchange and readout pulses every cycle, and the exchange monitor
+    // counts every 8 (19 in a scan of the bank).
+    for (int i = 0; i < 16000; i++) begin
       @(posedge clk_core);
       #100;
-      lane_frame_pulse = (i % 128 == 0) ? 24'h800001 : '0;
+      lane_frame_pulse = (i % 160 == 0) ? 24'h800001 : '0;
       lane_error_pulse = (i % 16 == 7 && i < 1600) ? 24'h000100 : '0;
       exchange_count   = {(i < 800 && i % 8 == 0) ? 5'h1F : 5'h00,
                           (i < 300) ? 16'h0001 : 16'h0000};
