@@ -59,7 +59,7 @@ module core_counters
   // A frame lane adds the change of its Gray count since the last visit, at
   // most 77 errors of one kind, in 8 bits.
   // A register read waits for the scan to pass its counter and returns the
-  // sum being written, at most COUNTERS + 4 cycles later.
+  // sum being written, at most COUNTERS + 5 cycles later.
   localparam int PENDING_BITS = 8;
 
   function automatic int pending_bits(input int i);
@@ -97,26 +97,33 @@ module core_counters
   // ==========================================================================
   // Pending counts
   // ==========================================================================
-  // The value taken from a frame lane's count is held at 0 while its group
-  // is in reset, because the group restarts the count from 0 and an old
-  // value would be taken again as a wrap.
+  // A frame lane's difference is taken in the cycle before its visit, when
+  // the token is on the counter below, so the scan reads it from a register.
+  // The counts are 0 while their group is in reset, so the value taken is
+  // loaded with 0 then and the count restarts from it without a wrap. The
+  // difference register needs no reset, because every lane is taken in the
+  // cycle before its first visit.
   logic [COUNTERS-1:0][PENDING_BITS-1:0] pending;
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_pending
     if (frame_lane(i)) begin : g_lane
       localparam int LANE = (i < DISPARITY_BASE) ? i - CODE_BASE : i - DISPARITY_BASE;
       localparam int GROUP = LANE / GROUP_LANES;
-      logic [7:0] count, taken;
+      logic [7:0] count, taken, difference;
 
       assign count = (i < DISPARITY_BASE) ? code_count[LANE] : disparity_count[LANE];
 
       always_ff @(posedge clk or posedge rst) begin
-        if (rst)                        taken <= '0;
-        else if (group_in_reset[GROUP]) taken <= '0;
-        else if (token[i])              taken <= count;
+        if (rst)                                      taken <= '0;
+        else if (token[i-1] || group_in_reset[GROUP]) taken <= count;
       end
 
-      assign pending[i] = group_in_reset[GROUP] ? 8'd0 : count - taken;
+      always_ff @(posedge clk) begin
+        if (group_in_reset[GROUP]) difference <= '0;
+        else if (token[i-1])       difference <= count - taken;
+      end
+
+      assign pending[i] = difference;
     end else begin : g_pulse
       localparam int BITS = pending_bits(i);
       logic [BITS-1:0] count;
@@ -139,15 +146,40 @@ module core_counters
   // ==========================================================================
   // Read-modify-write pipeline
   // ==========================================================================
-  // Read, RAM output register, add, write: four stages, so the RAM and the
-  // 32-bit add sit in separate cycles. A counter is written four cycles after
-  // it is read and read again a scan later, so the scan never reads a counter
-  // whose update is still in flight.
+  // Take, read, RAM output register, add, write: five stages, so the RAM
+  // and the 32-bit add sit in separate cycles. The pending counts are taken
+  // by the low four index bits into one register per block of 16 counters,
+  // and the block is chosen in the read stage, so no cycle holds the whole
+  // 151-way multiplexer. A counter is written five cycles after it is taken
+  // and taken again a scan later, so the scan never reads a counter whose
+  // update is still in flight.
   typedef struct packed {
     logic [INDEX_BITS-1:0]   index;
     logic [PENDING_BITS-1:0] amount;
     logic                    clear;
   } stage_t;
+
+  localparam int BLOCKS = (COUNTERS + 15) / 16;
+
+  logic [16*BLOCKS-1:0][PENDING_BITS-1:0] pending_all;
+  logic [BLOCKS-1:0][PENDING_BITS-1:0]    block_pending;
+  logic [INDEX_BITS-1:0]                  block_index;
+  logic                                   block_clear;
+
+  assign pending_all = (16*BLOCKS*PENDING_BITS)'(pending);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      block_pending <= '0;
+      block_index   <= '0;
+      block_clear   <= 1'b0;
+    end else begin
+      for (int b = 0; b < BLOCKS; b++)
+        block_pending[b] <= pending_all[16*b + 32'(scan_index[3:0])];
+      block_index   <= scan_index;
+      block_clear   <= clear_left != '0;
+    end
+  end
 
   logic [31:0]           memory_qq, sum;
   stage_t                stage_read_out, stage_add;
@@ -159,7 +191,7 @@ module core_counters
     .wr_en   (1'b1),
     .wr_addr (10'(write_index)),
     .wr_data (write_value),
-    .rd_addr (10'(scan_index)),
+    .rd_addr (10'(block_index)),
     .rd_data (memory_qq)
   );
 
@@ -172,7 +204,7 @@ module core_counters
       write_value    <= '0;
       write_index    <= '0;
     end else begin
-      stage_read_out <= {scan_index, pending[scan_index], clear_left != '0};
+      stage_read_out <= {block_index, block_pending[block_index[INDEX_BITS-1:4]], block_clear};
       stage_add      <= stage_read_out;
       write_value    <= sum;
       write_index    <= stage_add.index;

@@ -273,19 +273,39 @@ module core_regs
   // that follows the answer sees the new entry. Every request is answered
   // as core down while the clearing sweep runs. The register bridge already
   // holds requests back until then, and the bus is busy with the sweep.
+  // scan start fields: lane up to 28, k up to 20, group of a frame lane
+  logic              start_fields_bad;
+  logic [GROUPS-1:0] start_group;
+
+  assign start_fields_bad = wdata[4:0] > 5'(TRAINED_LANES - 1) || wdata[12:8] > 5'(SCAN_K_MAX);
+
+  logic [GROUPS-1:0] start_below;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_start_group
+    assign start_below[g] = wdata[4:0] < 5'((g + 1) * GROUP_LANES);
+    if (g == 0) begin : g_first
+      assign start_group[g] = start_below[g];
+    end else begin : g_next
+      assign start_group[g] = start_below[g] && !start_below[g-1];
+    end
+  end
+
   logic config_refused, run_refused, test_refused, scan_refused;
   logic start_invalid;
-  logic [GROUPS-1:0] start_group;
 
   assign config_refused = run_enable || events_outstanding;
   assign run_refused    = wdata[0] && (events_outstanding || scan_running || test_mode);
   assign test_refused   = wdata[0] && config_refused;
 
-  // A GROUP_RESET write reaches group_in_reset three cycles after it
-  // executes, before the next command can execute, so a start behind it in
-  // one request is refused.
-  assign scan_refused   = config_refused || scan_running || start_invalid
-                          || |(start_group & (group_in_reset | ~group_running));
+  // The fields of a start and its group's state are judged in the decode
+  // cycle from the unregistered group levels, which equals their registered
+  // copies in the execute cycle. A GROUP_RESET write reaches them two cycles
+  // after it executes, before the next command is decoded, so a start
+  // behind it in one request is refused.
+  assign scan_refused   = config_refused || scan_running || start_invalid;
+
+  // scan commands decoded a cycle ahead of the execute cycle
+  logic start_command, abort_command;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -302,7 +322,7 @@ module core_regs
   logic [7:0]  index_q;
   logic [7:0]  status;
   logic        table_select, table_written, table_write;
-  logic        commission_select;
+  logic        link_select;
   logic [31:0] table_data, table_value;
 
   assign table_value = table_written ? wdata : table_data;
@@ -325,9 +345,10 @@ module core_regs
       read_select   <= '0;
       table_select  <= 1'b0;
       table_written <= 1'b0;
-      commission_select <= 1'b0;
+      link_select   <= 1'b0;
       start_invalid <= 1'b0;
-      start_group   <= '0;
+      start_command <= 1'b0;
+      abort_command <= 1'b0;
     end else begin
       reg_ack      <= 1'b0;
       counter_read <= 1'b0;
@@ -348,11 +369,10 @@ module core_regs
           hit     <= read_hit;
           state   <= EXECUTE;
 
-          // scan start fields: lane up to 28, k up to 20, group of a frame lane
-          start_invalid <= wdata[4:0] > 5'(TRAINED_LANES - 1) || wdata[12:8] > 5'(SCAN_K_MAX);
-          for (int g = 0; g < GROUPS; g++)
-            start_group[g] <= wdata[4:0] >= 5'(g * GROUP_LANES)
-                              && wdata[4:0] < 5'((g + 1) * GROUP_LANES);
+          start_invalid <= start_fields_bad || |(start_group & (group_in_reset | ~group_running));
+          start_command <= write && kind == KIND_SCAN &&  wdata[16] && !start_fields_bad
+                           && !(|(start_group & (group_in_reset | ~group_running)));
+          abort_command <= write && kind == KIND_SCAN && !wdata[16];
         end
 
         EXECUTE: begin
@@ -360,7 +380,7 @@ module core_regs
           status        <= STATUS_OK;
           read_select   <= '0;
           table_select  <= 1'b0;
-          commission_select <= 1'b0;
+          link_select   <= 1'b0;
           table_written <= table_write;
           if (clearing) status <= STATUS_CORE_DOWN;
           else case (kind_q)
@@ -382,7 +402,7 @@ module core_regs
               if (write && wdata[16] && scan_refused) status <= STATUS_REFUSED;
             KIND_COMMISSION:
               if (write) status <= STATUS_BAD_ADDRESS;
-              else       commission_select <= 1'b1;
+              else       link_select <= 1'b1;
             KIND_STATUS:
               if (write) status <= STATUS_BAD_ADDRESS;
               else       read_select <= hit;
@@ -414,8 +434,8 @@ module core_regs
         ANSWER: begin
           reg_ack    <= 1'b1;
           reg_status <= status;
-          reg_rdata  <= table_select      ? table_value :
-                        commission_select ? commission_data : read_value;
+          reg_rdata  <= table_select ? table_value :
+                        link_select  ? commission_data : read_value;
           state      <= IDLE;
         end
 
@@ -445,8 +465,9 @@ module core_regs
   assign table_write  = execute && kind_q == KIND_TABLE && !config_refused;
 
   // commands of link_commission, abort and clearing the test mode always taken
-  assign scan_start   = execute && kind_q == KIND_SCAN && wdata[16] && !scan_refused;
-  assign scan_abort   = execute && kind_q == KIND_SCAN && !wdata[16];
+  assign scan_start   = state == EXECUTE && start_command && !clearing
+                        && !config_refused && !scan_running;
+  assign scan_abort   = state == EXECUTE && abort_command && !clearing;
   assign test_write   = execute && kind_q == KIND_TEST && !test_refused;
   assign latch_write  = execute && kind_q == KIND_LATCH;
   assign start_lane   = wdata[4:0];

@@ -135,11 +135,20 @@ module link_commission
   logic [4:0]  lane;
   logic        frame_scan, cut_group, store, last_tap, ending;
   logic [3:0]  request_age;
+  logic        request_up, request_settled;
+
+  assign request_up = |group_scan_request || |link_scan_request;
+
+  // The cut is registered, a cycle after the group's level, so that it
+  // starts from a flip-flop beside the scan state.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) cut_group <= 1'b0;
+    else     cut_group <= scan_running && !scan_abort
+                          && |(source[GROUPS-1:0] & (group_in_reset | ~group_running));
+  end
 
   assign scan_running = state == SCAN_RUNNING;
-  assign cut_group    = scan_running
-                        && |(source[GROUPS-1:0] & (group_in_reset | ~group_running));
-  assign store        = scan_running && result_valid && request_age == '1
+  assign store        = scan_running && result_valid && request_settled
                         && !scan_abort && !cut_group;
   assign last_tap     = result_tap == (frame_scan ? FRAME_LIMIT : LINK_LIMIT);
   assign ending       = scan_abort || cut_group || (store && last_tap);
@@ -184,11 +193,13 @@ module link_commission
       group_scan_request <= '0;
       link_scan_request  <= '0;
       request_age        <= '0;
+      request_settled    <= 1'b0;
     end else begin
       group_scan_request <= (scan_running && !ending) ? source[GROUPS-1:0] : '0;
       link_scan_request  <= (scan_running && !ending) ? source[SOURCES-1:GROUPS] : '0;
-      if (!(|group_scan_request || |link_scan_request)) request_age <= '0;
-      else if (request_age != '1)                       request_age <= request_age + 4'd1;
+      if (!request_up)              request_age <= '0;
+      else if (request_age != '1)   request_age <= request_age + 4'd1;
+      request_settled <= request_age == 4'd14 || (request_settled && request_up);
     end
   end
 
@@ -262,46 +273,48 @@ module link_commission
   // ==========================================================================
   // Register reads
   // ==========================================================================
-  // TRAIN_RECORD and TEST_COUNTS by address bits 4 to 0, SCAN_TABLE by bits
-  // 5 to 0. Addresses without a register are refused by the register unit.
-  logic [31:0][31:0] record_word, counts_word;
-  logic [31:0]       record_read, counts_read, table_read;
+  // TRAIN_RECORD by address bits 4 to 0 and SCAN_TABLE by bits 5 to 0. The
+  // TEST_COUNTS word 2m + h is half h of count m, so bits 4 to 1 choose the
+  // count. Addresses without a register are refused by the register unit.
+  logic [31:0][31:0] record_word;
+  logic [15:0][47:0] count_word;
+  logic [31:0]       record_read, table_read;
+  logic [47:0]       count_read;
 
-  for (genvar w = 0; w < 32; w++) begin : g_read_word
-    if (w < TRAINED_LANES) begin : g_record
+  for (genvar w = 0; w < 32; w++) begin : g_record_word
+    if (w < TRAINED_LANES) begin : g_lane
       assign record_word[w] = {trainings[w], 3'd0, record[w].last, 3'd0, record[w].first,
                                record[w].found, record[w].tap};
-    end else begin : g_record_none
+    end else begin : g_none
       assign record_word[w] = '0;
     end
+  end
 
-    // good, bad and lost of input n, low word first
-    if (w < 24) begin : g_counts
-      localparam int N = w / 6;
-      localparam int C = (w % 6) / 2;
-      if (w % 2 == 0) begin : g_low
-        assign counts_word[w] = test_counts[N][C][31:0];
-      end else begin : g_high
-        assign counts_word[w] = {16'd0, test_counts[N][C][47:32]};
-      end
-    end else begin : g_counts_none
-      assign counts_word[w] = '0;
+  // good, bad and lost of each input in turn
+  for (genvar m = 0; m < 16; m++) begin : g_count_word
+    if (m < 12) begin : g_count
+      assign count_word[m] = test_counts[m / 3][m % 3];
+    end else begin : g_none
+      assign count_word[m] = '0;
     end
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       record_read <= '0;
-      counts_read <= '0;
+      count_read  <= '0;
       table_read  <= '0;
       read_data   <= '0;
     end else begin
       record_read <= record_word[read_index[4:0]];
-      counts_read <= counts_word[read_index[4:0]];
+      count_read  <= count_word[read_index[4:1]];
       table_read  <= {measured[{read_index, 1'b1}] ? table_odd[read_index]  : 16'hFFFF,
                       measured[{read_index, 1'b0}] ? table_even[read_index] : 16'hFFFF};
-      read_data   <= read_table  ? table_read  :
-                     read_counts ? counts_read : record_read;
+
+      if (read_table)         read_data <= table_read;
+      else if (!read_counts)  read_data <= record_read;
+      else if (read_index[0]) read_data <= {16'd0, count_read[47:32]};
+      else                    read_data <= count_read[31:0];
     end
   end
 
