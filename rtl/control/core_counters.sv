@@ -2,46 +2,73 @@
 // core_counters.sv : 32-bit event counters in block RAM
 // ============================================================================
 
-module core_counters #(
-  parameter int COUNTERS   = 93,
+module core_counters
+  import srp_pkg::*;
+#(
+  parameter int COUNTERS   = 151,
+  parameter int PULSES     = 103,
   parameter int INDEX_BITS = $clog2(COUNTERS)
 ) (
-  input  logic                  clk,
-  input  logic                  rst,
-  input  logic [COUNTERS-1:0]   count_pulse,
-  input  logic                  clear,
-  input  logic                  read_req,
-  input  logic [INDEX_BITS-1:0] read_index,
-  output logic                  read_ack,
-  output logic [31:0]           read_data
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic [PULSES-1:0]             count_pulse,
+  input  logic [UNITS-1:0][7:0]         code_count,
+  input  logic [UNITS-1:0][7:0]         disparity_count,
+  input  logic [GROUPS-1:0]             group_in_reset,
+  input  logic                          clear,
+  input  logic                          read_req,
+  input  logic [INDEX_BITS-1:0]         read_index,
+  output logic                          read_ack,
+  output logic [31:0]                   read_data
 );
+
+  // ==========================================================================
+  // Counter map
+  // ==========================================================================
+  //   0..92     pulses 0 to 92
+  //   93..116   code errors of frame lanes 0 to 23, Gray count differences
+  //   117..121  code errors of the 240 Mb/s lanes, pulses 93 to 97
+  //   122..145  disparity errors of frame lanes 0 to 23
+  //   146..150  disparity errors of the 240 Mb/s lanes, pulses 98 to 102
+  localparam int CODE_BASE      = 93;
+  localparam int DISPARITY_BASE = 122;
+
+  function automatic bit frame_lane(input int i);
+    return (i >= CODE_BASE && i < CODE_BASE + UNITS) ||
+           (i >= DISPARITY_BASE && i < DISPARITY_BASE + UNITS);
+  endfunction
+
+  function automatic int pulse_of(input int i);
+    if (i < CODE_BASE)      return i;
+    if (i < DISPARITY_BASE) return i - UNITS;
+    return i - 2 * UNITS;
+  endfunction
 
   // Pulses collect in small pending counts, and a scan that never stops adds
   // one pending count per cycle into the RAM, so each pending count must hold
-  // the pulses of COUNTERS (93) cycles. The widths follow the fastest pulse
-  // rate of each group:
-  //   0..7    core control, one per BX at most        31 in a scan   5 bits
-  //   8..39   exchange and readout, one per cycle     93             7 bits
-  //   40..44  exchange monitor, see below             12             4 bits
-  //   45..68  good frames, one per 8.6 us frame       1              1 bit
-  //   69..92  bad frames, one per 16 cycles at most   6              3 bits
-  // Counts 42 to 44 are messages of the four neighbor lanes, each at least
-  // 7 words of 10 cycles (configuration 8, release 1.1 at least 7), so one
-  // lane ends at most two in a scan and four lanes eight, as does count 43
-  // for the outputs. A late block (40) takes 64 measured tags of its lane.
-  // The configuration error (41) rises at most once per setting of run
-  // enable, which takes two register writes of at least 4 cycles each, so
-  // 12 in a scan.
+  // what its counter gains in COUNTERS (151) cycles:
+  //   0..7      core control, one per BX at most          51    6 bits
+  //   8..39     exchange and readout, one per cycle       151   8 bits
+  //   40..44    exchange monitor, see below               19    5 bits
+  //   45..68    good frames, one per 8.6 us frame         1     1 bit
+  //   69..92    bad frames, one per 16 cycles at most     10    4 bits
+  //   240 Mb/s  character errors, one per 5 cycles        31    5 bits
+  // Counts 42 to 44 are messages of the four neighbor lanes of at least 70
+  // cycles, three a lane in a scan. The configuration error (41) rises at
+  // most once per setting of run enable, two writes of at least 4 cycles.
+  // A frame lane adds the change of its Gray count since the last visit, at
+  // most 77 errors of one kind, in 8 bits.
   // A register read waits for the scan to pass its counter and returns the
-  // sum being written, at most COUNTERS + 4 cycles later.
-  localparam int PENDING_BITS = 7;
+  // sum being written, at most COUNTERS + 5 cycles later.
+  localparam int PENDING_BITS = 8;
 
   function automatic int pending_bits(input int i);
-    if (i < 8)  return 5;
-    if (i < 40) return 7;
-    if (i < 45) return 4;
+    if (i < 8)  return 6;
+    if (i < 40) return 8;
+    if (i < 45) return 5;
     if (i < 69) return 1;
-    return 3;
+    if (i < 93) return 4;
+    return 5;
   endfunction
 
   // ==========================================================================
@@ -70,38 +97,89 @@ module core_counters #(
   // ==========================================================================
   // Pending counts
   // ==========================================================================
+  // A frame lane's difference is taken in the cycle before its visit, when
+  // the token is on the counter below, so the scan reads it from a register.
+  // The counts are 0 while their group is in reset, so the value taken is
+  // loaded with 0 then and the count restarts from it without a wrap. The
+  // difference register needs no reset, because every lane is taken in the
+  // cycle before its first visit.
   logic [COUNTERS-1:0][PENDING_BITS-1:0] pending;
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_pending
-    localparam int BITS = pending_bits(i);
-    logic [BITS-1:0] count;
+    if (frame_lane(i)) begin : g_lane
+      localparam int LANE = (i < DISPARITY_BASE) ? i - CODE_BASE : i - DISPARITY_BASE;
+      localparam int GROUP = LANE / GROUP_LANES;
+      logic [7:0] count, taken, difference;
 
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst)
-        count <= '0;
-      else if (token[i])
-        count <= BITS'(count_pulse[i]);
-      else if (BITS == 1)
-        count <= count | BITS'(count_pulse[i]);
-      else
-        count <= count + BITS'(count_pulse[i]);
+      assign count = (i < DISPARITY_BASE) ? code_count[LANE] : disparity_count[LANE];
+
+      always_ff @(posedge clk or posedge rst) begin
+        if (rst)                                      taken <= '0;
+        else if (token[i-1] || group_in_reset[GROUP]) taken <= count;
+      end
+
+      always_ff @(posedge clk) begin
+        if (group_in_reset[GROUP]) difference <= '0;
+        else if (token[i-1])       difference <= count - taken;
+      end
+
+      assign pending[i] = difference;
+    end else begin : g_pulse
+      localparam int BITS = pending_bits(i);
+      logic [BITS-1:0] count;
+
+      always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+          count <= '0;
+        else if (token[i])
+          count <= BITS'(count_pulse[pulse_of(i)]);
+        else if (BITS == 1)
+          count <= count | BITS'(count_pulse[pulse_of(i)]);
+        else
+          count <= count + BITS'(count_pulse[pulse_of(i)]);
+      end
+
+      assign pending[i] = PENDING_BITS'(count);
     end
-
-    assign pending[i] = PENDING_BITS'(count);
   end
 
   // ==========================================================================
   // Read-modify-write pipeline
   // ==========================================================================
-  // Read, RAM output register, add, write: four stages, so the RAM and the
-  // 32-bit add sit in separate cycles. A counter is written four cycles after
-  // it is read and read again a scan later, so the scan never reads a counter
-  // whose update is still in flight.
+  // Take, read, RAM output register, add, write: five stages, so the RAM
+  // and the 32-bit add sit in separate cycles. The pending counts are taken
+  // by the low four index bits into one register per block of 16 counters,
+  // and the block is chosen in the read stage, so no cycle holds the whole
+  // 151-way multiplexer. A counter is written five cycles after it is taken
+  // and taken again a scan later, so the scan never reads a counter whose
+  // update is still in flight.
   typedef struct packed {
     logic [INDEX_BITS-1:0]   index;
     logic [PENDING_BITS-1:0] amount;
     logic                    clear;
   } stage_t;
+
+  localparam int BLOCKS = (COUNTERS + 15) / 16;
+
+  logic [16*BLOCKS-1:0][PENDING_BITS-1:0] pending_all;
+  logic [BLOCKS-1:0][PENDING_BITS-1:0]    block_pending;
+  logic [INDEX_BITS-1:0]                  block_index;
+  logic                                   block_clear;
+
+  assign pending_all = (16*BLOCKS*PENDING_BITS)'(pending);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      block_pending <= '0;
+      block_index   <= '0;
+      block_clear   <= 1'b0;
+    end else begin
+      for (int b = 0; b < BLOCKS; b++)
+        block_pending[b] <= pending_all[16*b + 32'(scan_index[3:0])];
+      block_index   <= scan_index;
+      block_clear   <= clear_left != '0;
+    end
+  end
 
   logic [31:0]           memory_qq, sum;
   stage_t                stage_read_out, stage_add;
@@ -113,7 +191,7 @@ module core_counters #(
     .wr_en   (1'b1),
     .wr_addr (10'(write_index)),
     .wr_data (write_value),
-    .rd_addr (10'(scan_index)),
+    .rd_addr (10'(block_index)),
     .rd_data (memory_qq)
   );
 
@@ -126,7 +204,7 @@ module core_counters #(
       write_value    <= '0;
       write_index    <= '0;
     end else begin
-      stage_read_out <= {scan_index, pending[scan_index], clear_left != '0};
+      stage_read_out <= {block_index, block_pending[block_index[INDEX_BITS-1:4]], block_clear};
       stage_add      <= stage_read_out;
       write_value    <= sum;
       write_index    <= stage_add.index;
