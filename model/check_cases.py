@@ -408,6 +408,17 @@ def check_case(case, stimulus_lines, expected_lines):
                     or int(f[4]) > int(f[5])):
                 fail(case, "reg_near line %s" % " ".join(f[1:]))
             regs.append(int(f[1], 16))
+        elif f[0] == "reg_mask":
+            if (len(f) != 5 or len(f[1]) != 4 or len(f[2]) != 2
+                    or len(f[3]) != 8 or int(f[4], 16) & ~int(f[3], 16)):
+                fail(case, "reg_mask line %s" % " ".join(f[1:]))
+            regs.append(int(f[1], 16))
+        elif f[0] == "reg_scan":
+            if (len(f) not in (5, 6) or not 0x1200 <= int(f[1], 16) <= 0x123F
+                    or any(e != "nz" and not HEX4.match(e) for e in f[3:5])
+                    or (len(f) == 6 and not 0 <= int(f[5]) < len(regs))):
+                fail(case, "reg_scan line %s" % " ".join(f[1:]))
+            regs.append(int(f[1], 16))
         elif f[0] == "config_message":
             check_config_message(case, stim, f)
         elif f[0] == "config_meets_resync":

@@ -2799,8 +2799,9 @@ def sample_edge_lines(run):
 
 
 def generate(names=None):
+    import gen_commission
     cases = {}
-    for make in CASES:
+    for make in CASES + gen_commission.CASES:
         name = make.__name__[len("case_"):]
         if names and name not in names:
             continue
@@ -2808,7 +2809,9 @@ def generate(names=None):
         end_ns = end_time(run)
         if end_ns > (run.spec.end_limit_ns or END_LIMIT_NS):
             raise bt.CaseError("%s ends at %d ns" % (name, end_ns))
-        cases[name] = (stimulus_lines(run, end_ns), expected_lines(run), run)
+        stimulus, expected = gen_commission.merged_lines(
+            run, stimulus_lines(run, end_ns), expected_lines(run))
+        cases[name] = (stimulus, expected, run)
     return cases
 
 

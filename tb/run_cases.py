@@ -22,6 +22,8 @@ import subprocess
 import sys
 import time
 
+import commission
+
 # ============================================================================
 # Case format
 # ============================================================================
@@ -127,7 +129,7 @@ def parse_stimulus(path):
     case = {
         'options': {'skew': {}, 'drift': {}, 'rx_drift': {}, 'end_ns': None, 'strobe_delay_ps': None,
                     'no_cable': set(), 'clock_start_check': False, 'map_guard_check': False,
-                    'latency_check': False},
+                    'latency_check': False, 'windows': {}},
         'config': [], 'strobes': [], 'messages': {}, 'regs': [], 'resets': [], 'pauses': [], 'seed': 0,
         'polls': [], 'setup': {},
     }
@@ -240,6 +242,12 @@ def parse_option(options, fields, number):
         if lane < 24:
             raise CaseError('line %d: no_cable applies to the 240 Mb/s lanes only' % number)
         options['no_cable'].add(lane)
+    elif name == 'delay_window':
+        try:
+            lane, bounds = commission.parse_window(fields, LANES, number)
+        except commission.WindowError as error:
+            raise CaseError(str(error))
+        options['windows'][lane] = bounds
     elif name in ('clock_start_check', 'map_guard_check', 'latency_check'):
         if len(fields) != 3 or fields[2] not in ('0', '1'):
             raise CaseError('line %d: %s takes 0 or 1' % (number, name))
@@ -306,7 +314,13 @@ def parse_expected(path):
                 'daq': [], 'partial': [], 'map_limit_ns': None, 'config_messages': [], 'config_quiet': []}
     for number, fields in content_lines(path):
         keyword = fields[0]
-        if keyword == 'fragment':
+        try:
+            checked = commission.parse_expected_line(fields, number, parse_hex)
+        except commission.WindowError as error:
+            raise CaseError(str(error))
+        if checked is not None:
+            expected['regs'].append(checked)
+        elif keyword == 'fragment':
             if len(fields) < 3:
                 raise CaseError('line %d: fragment needs an event and a length' % number)
             event = parse_number(fields[1], 'event', number, allow_float=False)
@@ -548,6 +562,8 @@ def write_inputs(case, expected, folder, lock_timeout_us=None, lock_wait=True):
         for address, data in case['config']:
             handle.write('%x %x\n' % (address, data))
 
+    commission.write_windows(folder, options['windows'])
+
     end_ns = options['end_ns'] if options['end_ns'] is not None else last_ns + DEFAULT_TAIL_NS
     with open(os.path.join(folder, 'settings.txt'), 'w') as handle:
         handle.write('end %d 0 0\n' % ps(end_ns))
@@ -667,6 +683,7 @@ def judge(expected, folder, log_text, return_code, xcheck_us=0):
             failures.append('map guard check did not run or saw no map')
     if expected.get('map_limit_ns') is not None:
         failures += judge_latency(expected, log_text, 'latency_check' in wanted)
+    failures += commission.judge_windows(expected.get('windows', {}), log_text)
 
     for line in log_text.splitlines():
         if ' ERROR ' in line or line.startswith('ERROR') or '%Error' in line or '%Fatal' in line:
@@ -743,7 +760,10 @@ def judge(expected, folder, log_text, return_code, xcheck_us=0):
             continue
         address, state, data, line = expected['regs'][i]
         got = replies[i]
-        if isinstance(data, tuple) and len(data) == 3:
+        if hasattr(data, 'fits'):
+            fits = data.fits(got[2], replies)
+            shown = data.shown()
+        elif isinstance(data, tuple) and len(data) == 3:
             base = signed32(replies[data[2]][2]) if data[2] < len(replies) else None
             fits = base is not None and data[0] <= signed32(got[2]) - base <= data[1]
             shown = '%d to %d from entry %d' % data
@@ -1050,6 +1070,7 @@ def run_case(sim, case_dir, out_root, timeout, expected_override=None, name=None
     expected['poll_sizes'] = [len(poll) - 1 for poll in case['polls']]
     expected['accepts'] = [bx for bx, kind in sorted(case['strobes']) if kind == 0]
     expected['strobe_delay_ps'] = case['options']['strobe_delay_ps']
+    expected['windows'] = case['options']['windows']
 
     started = time.monotonic()
     log_path = os.path.join(folder, 'sim.log')

@@ -394,6 +394,58 @@ module DELAYF #(
     else if (!DIRECTION && tap < TAP_MAX) tap <= tap + 1;
   end
 
+  // --------------------------------------------------------------------------
+  // Sampling window of a case
+  // --------------------------------------------------------------------------
+  // A case may give the cell of one lane one or two ranges of good taps in
+  // delay_windows.txt of its run folder, one line per cell: the end of the
+  // instance path, the unit interval in ps and the two ranges (-1 -1 for
+  // none). Outside the ranges every bit is replaced by a random bit, so the
+  // receiver sees noise there. A cell without a line passes every tap as
+  // before and draws no random number.
+  logic    windowed = 1'b0;
+  int      window_first [2] = '{-1, -1};
+  int      window_last  [2] = '{-1, -1};
+  realtime unit_interval = 0.0;
+
+  function automatic logic outside_window();
+    return windowed && !((tap >= window_first[0] && tap <= window_last[0]) ||
+                         (tap >= window_first[1] && tap <= window_last[1]));
+  endfunction
+
+  function automatic logic passed_bit(input logic value);
+    return outside_window() ? 1'($urandom_range(1, 0)) : value;
+  endfunction
+
+  initial begin : window_lookup
+    string case_dir;
+    string path;
+    string name;
+    int    fd;
+    int    interval;
+    int    bounds [4];
+    if ($value$plusargs("case_dir=%s", case_dir)) begin
+      fd = $fopen({case_dir, "/delay_windows.txt"}, "r");
+      path = $sformatf("%m");
+      while (fd != 0 && $fscanf(fd, "%s %d %d %d %d %d", name, interval, bounds[0], bounds[1],
+                                bounds[2], bounds[3]) == 6) begin
+        name = {name, ".window_lookup"};
+        if (path.len() >= name.len() && path.substr(path.len() - name.len(), path.len() - 1) == name) begin
+          windowed        = 1'b1;
+          unit_interval   = interval;
+          window_first[0] = bounds[0];
+          window_last[0]  = bounds[1];
+          window_first[1] = bounds[2];
+          window_last[1]  = bounds[3];
+          $display("%0t NOTE delay window %s taps %0d to %0d and %0d to %0d", $time,
+                   name.substr(0, name.len() - 15),
+                   bounds[0], bounds[1], bounds[2], bounds[3]);
+        end
+      end
+      if (fd != 0) $fclose(fd);
+    end
+  end
+
   // Transport delay. Verilator evaluates the right-hand side of an
   // intra-assignment delay when the delay ends, so it gets a forked process.
 `ifdef VERILATOR
@@ -405,10 +457,23 @@ module DELAYF #(
     join_none
   endtask
 
-  always @(A) launch(A, tap * TAP_DELAY);
+  always @(A) launch(passed_bit(A), tap * TAP_DELAY);
 `else
-  always @(A) delayed <= #(tap * TAP_DELAY) A;
+  always @(A) delayed <= #(tap * TAP_DELAY) passed_bit(A);
 `endif
+
+  // noise at the bit rate also while the input holds its level
+  initial begin
+    #2;
+    while (windowed) begin
+      #(unit_interval);
+`ifdef VERILATOR
+      if (outside_window()) launch(passed_bit(1'b0), tap * TAP_DELAY);
+`else
+      if (outside_window()) delayed <= #(tap * TAP_DELAY) passed_bit(1'b0);
+`endif
+    end
+  end
 
   assign Z     = delayed;
   assign CFLAG = DIRECTION ? (tap == 0) : (tap == TAP_MAX);
