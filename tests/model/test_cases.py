@@ -11,6 +11,7 @@ import pytest
 import board_timing as bt
 import check_cases
 import gen_cases
+import gen_commission
 import pulses
 import rate_model
 import reduction
@@ -50,6 +51,7 @@ def test_every_planned_case_exists(generated):
                "config_during_run", "bad_crc16", "offset_monitor",
                "cleared_in_run", "no_latch", "config_in_order",
                "config_in_run"}
+    planned |= {make.__name__[len("case_"):] for make in gen_commission.CASES}
     assert set(generated) == planned
 
 

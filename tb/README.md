@@ -221,6 +221,24 @@ The points below are not fixed by the case format and were decided here.
   edges are counted from the machine clock edge at the pin, on which the PLL
   model places the core clock edges without insertion delay.
 
+* `option delay_window <lane> <first> <last> [<first> <last>]` gives the
+  DELAYF of the lane one or two ranges of good taps. The testbench writes
+  `delay_windows.txt` into the run folder with the end of the cell's
+  instance name and the lane's unit interval, and the cell reads it at time
+  zero. Outside the ranges the cell replaces every bit, at each input edge
+  and once a unit interval while the input holds, by a random bit of the
+  case's seed. A cell without a window draws no random number, so the other
+  cases run as before. A case fails unless every window is taken by its
+  cell (`NOTE delay window` in the log). The input registers keep their own
+  setup and hold, so a case must place the lane's skew or phase such that
+  their bad taps lie outside the window.
+* `reg_mask <address> <status> <mask> <value>` answers a case access and
+  requires the data under the mask to equal the value. `reg_scan <address>
+  <status> <low> <high> [<entry>]` requires the two taps of a scan table
+  register to read the given entries, `nz` standing for any nonzero count.
+  With the reply entry of a SCAN_STATUS read, every tap at or above that
+  reply's tap field must read ffff instead.
+
 ## 5 Closed-Loop Runs
 
 When the run folder holds `candidates.txt`, the trigger of `tb_trigger.sv`
