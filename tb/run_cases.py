@@ -22,6 +22,8 @@ import subprocess
 import sys
 import time
 
+import judge_test_messages
+
 # ============================================================================
 # Case format
 # ============================================================================
@@ -56,6 +58,8 @@ CONFIG_MEET_AFTER_NS = 500        # and after it
 HEX4 = re.compile(r'^[0-9a-fA-F]{4}$')
 HEX2 = re.compile(r'^[0-9a-fA-F]{2}$')
 HEX8 = re.compile(r'^[0-9a-fA-F]{8}$')
+FLIPPED = re.compile(r'^(.+)@(\d+)$')
+LINE_BITS = 20
 
 
 class CaseError(Exception):
@@ -96,6 +100,15 @@ def parse_tokens(fields, line_number):
     i = 0
     while i < len(fields):
         field = fields[i]
+        # <token>@<bit>: the token with one line bit flipped, bit 0 first on the line
+        flipped = FLIPPED.match(field)
+        if flipped and flipped.group(1).lower() != 'gap':
+            bit = int(flipped.group(2))
+            if not 0 <= bit < LINE_BITS:
+                raise CaseError('line %d: flipped line bit %d outside 0 to %d' % (line_number, bit, LINE_BITS - 1))
+            tokens += [t | (bit + 1) << 20 for t in parse_tokens([flipped.group(1)], line_number)]
+            i += 1
+            continue
         upper = field.upper()
         if upper == 'SOF':
             tokens.append(TOKEN_SOF)
@@ -165,6 +178,8 @@ def parse_stimulus(path):
             if len(fields) < 3 or fields[1] not in NEIGHBOR_OUT or fields[1] in case['setup']:
                 raise CaseError('line %d: setup_msg needs a neighbor lane, once, and tokens' % number)
             case['setup'][fields[1]] = parse_tokens(fields[2:], number)
+            if any(t >> 20 for t in case['setup'][fields[1]]):
+                raise CaseError('line %d: setup_msg with a flipped line bit' % number)
         elif keyword == 'reg':
             case['regs'].append(parse_reg(fields, number))
         elif keyword == 'poll':
@@ -442,6 +457,14 @@ def parse_expected(path):
             if len(fields) != 2:
                 raise CaseError('line %d: map_limit takes one time' % number)
             expected['map_limit_ns'] = parse_number(fields[1], 'limit', number)
+        elif keyword in ('test_out', 'reg_sum'):
+            try:
+                if keyword == 'test_out':
+                    expected.setdefault('test_out', []).append(judge_test_messages.parse_test_out(fields, number))
+                else:
+                    expected.setdefault('reg_sums', []).append(judge_test_messages.parse_reg_sum(fields, number))
+            except judge_test_messages.CaseLineError as error:
+                raise CaseError(str(error))
         else:
             raise CaseError('line %d: unknown keyword "%s"' % (number, keyword))
     return expected
@@ -729,6 +752,9 @@ def judge(expected, folder, log_text, return_code, xcheck_us=0):
                 failures.append('%s message %d (event %d, line %d) is %s, expected %s'
                                 % (lane, i, event, line, ' '.join('%04x' % w for w in got[i][0]),
                                    ' '.join('????' if w is None else '%04x' % w for w in words)))
+
+    # test messages of the outputs and sums of replies
+    failures += judge_test_messages.judge(expected, folder)
 
     # control replies
     received = read_received(os.path.join(folder, 'received_reg.txt'), 'reg') or []

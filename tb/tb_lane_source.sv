@@ -98,8 +98,11 @@ module tb_lane_source
 
   task automatic load_word();
     logic [18:0] token;
+    logic [24:0] read_token;
+    logic [4:0]  flip;
     logic [10:0] result;
     token = TOKEN_IDLE;
+    flip  = '0;
 
     // start-up message, finished before any message of the case
     if (words_left == 0 && setup_left == 0 && !started && setup_messages_on &&
@@ -125,10 +128,12 @@ module tb_lane_source
     end
 
     if (words_left > 0) begin
-      if ($fscanf(fd, "%h", token) != 1) begin
+      if ($fscanf(fd, "%h", read_token) != 1) begin
         $display("%0t ERROR lane %s message file ends inside a message", $time, name);
-        token = TOKEN_IDLE;
+        read_token = 25'(TOKEN_IDLE);
       end
+      token = read_token[18:0];
+      flip  = read_token[24:20];
       words_left--;
       if (words_left == 0) read_header();
     end
@@ -142,6 +147,12 @@ module tb_lane_source
     result = encode_char(token[7:0], token[16], disparity);
     disparity  = result[10];
     code[9:0]  = result[9:0];
+
+    // planted line bit, after the encoder so the disparity runs on unchanged
+    if (flip != 0) begin
+      code[20 - flip] = ~code[20 - flip];
+      $display("%0t NOTE lane %s line bit %0d of word %h flipped", $time, name, flip - 1, token[15:0]);
+    end
   endtask
 
   // next line bit, bit a of the high character first

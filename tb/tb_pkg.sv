@@ -8,7 +8,9 @@ package tb_pkg;
   // Lane word tokens
   // ==========================================================================
   // A token is {badcode, k_high, k_low, word}. The case preparation script
-  // writes these as hex numbers, one per lane word.
+  // writes these as hex numbers, one per lane word. A message token may
+  // carry a planted line bit in bits 24 to 20, the bit number plus one,
+  // counted from the first bit of the word on the line.
   localparam logic [18:0] TOKEN_IDLE    = 19'h2BC50;
   localparam logic [18:0] TOKEN_SOF     = 19'h3F7FB;
   localparam logic [18:0] TOKEN_EOF     = 19'h3FDF7;
@@ -148,7 +150,7 @@ package tb_pkg;
 
   // message types that end in one CRC-16 word in place of two CRC-32 words
   function automatic logic crc16_type(input logic [3:0] kind);
-    return kind == 4'h6 || kind == 4'h8 || kind == 4'h9;
+    return kind == 4'h6 || kind == 4'h7 || kind == 4'h8 || kind == 4'h9;
   endfunction
 
   // ==========================================================================

@@ -69,6 +69,12 @@ module tb_serial_monitor
   longint      message_start;
   longint      body_start;
 
+  // idle words since the last EOF, -1 until one is seen aligned, and the
+  // lane words of the message from its SOF to its EOF, stalls included
+  int          idle_run = -1;
+  int          gap_before = -1;
+  int          lane_words = 0;
+
   always @(serial) begin
     longint now;
     longint count;
@@ -87,6 +93,7 @@ module tb_serial_monitor
     if (aligned && in_message) message_error($sformatf("alignment lost (%s)", why));
     aligned = 1'b0;
     in_message = 1'b0;
+    idle_run = -1;
   endtask
 
   task automatic push_bit(input logic value);
@@ -156,6 +163,9 @@ module tb_serial_monitor
   int     config_messages = 0;
   longint config_start_ps = -1;
 
+  // test messages, listed apart from both
+  int     test_messages = 0;
+
   initial begin
     messages = 0;
     last_message_ps = 0;
@@ -183,17 +193,26 @@ module tb_serial_monitor
 
     if (k_high && k_low && word == 16'hF7FB) begin
       if (in_message) message_error("SOF inside a message");
+      gap_before    = in_message ? -1 : idle_run;
+      lane_words    = 1;
       in_message    = 1'b1;
       message_bad   = 1'b0;
       message_start = $time;
       words.delete();
     end else if (k_high && k_low && word == 16'hFDF7) begin
       if (!in_message) report_line_error("EOF outside a message");
-      else finish_message();
+      else begin
+        lane_words++;
+        finish_message();
+      end
       in_message = 1'b0;
+      idle_run = 0;
     end else if (k_high && !k_low && word == 16'hBC50) begin
       // idle, a stall when inside a message
+      if (in_message) lane_words++;
+      else if (idle_run >= 0) idle_run++;
     end else if (k_high || k_low) begin
+      idle_run = -1;
       if (in_message) begin
         message_error($sformatf("control word %h inside a message", word));
         in_message = 1'b0;
@@ -205,8 +224,11 @@ module tb_serial_monitor
         // the tag may leave ahead of the body, so the body starts after it
         if (words.size() == 1) body_start = $time;
         words.push_back(word);
+        lane_words++;
+      end else begin
+        idle_run = -1;
+        if (!error) report_line_error($sformatf("data word %h outside a message", word));
       end
-      else if (!error) report_line_error($sformatf("data word %h outside a message", word));
     end
   endtask
 
@@ -219,6 +241,7 @@ module tb_serial_monitor
       4'h4:    return 3;
       4'h5:    return 5;
       4'h6:    return 5;
+      4'h7:    return 6;
       4'h8:    return 3;
       4'h9:    return 6;
       default: return -1;
@@ -271,6 +294,16 @@ module tb_serial_monitor
     word = words[0];
     if (body != payload_words(word[15:12])) begin
       message_error($sformatf("type %h with %0d payload words", word[15:12], body));
+      return;
+    end
+
+    // a test message carries its gap and length on the lane, for the judge
+    if (word[15:12] == 4'h7) begin
+      line = $sformatf("test %s %0d", NAME, word[11:0]);
+      for (int i = 0; i < n; i++) line = {line, $sformatf(" %h", words[i])};
+      $fdisplay(dump_fd, "%s # %0d ps gap %0d words %0d", line, message_start, gap_before, lane_words);
+      test_messages++;
+      last_message_ps = $time;
       return;
     end
 
