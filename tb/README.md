@@ -71,7 +71,7 @@ case used by the self-test (`nominal`). Each case leaves its files in
 | `report.txt`              | Verdict, simulated time and speed, every mismatch         |
 | `sim.log`                 | Simulation log, errors marked `ERROR`                     |
 | `received_fragments.txt`  | Fragments in the format of the expected file, with times  |
-| `received_neighbor.txt`   | Messages on `neighbor_out`, event messages as `neighbor` and configuration messages as `config` lines |
+| `received_neighbor.txt`   | Messages on `neighbor_out`, event messages as `neighbor`, configuration messages as `config` and test messages as `test` lines |
 | `received_reg.txt`        | Reply entries of the case accesses                        |
 | `received_throttle.txt`   | Throttle line changes, ps after T0, the levels at start first |
 
@@ -184,6 +184,18 @@ The points below are not fixed by the case format and were decided here.
   4b block (or the complement), then D0.0. Decoders that follow the disparity
   by sub-block, by character or not at all agree on the disparity after it,
   and no comma forms with the characters around it.
+* A message token written `<token>@<bit>` (for example `SOF@3` or `a4f2@17`)
+  is sent with one line bit inverted after the encoder, bit 0 being the
+  first bit of the word on the line, so the running disparity of the
+  source is not changed by it.
+* `test_out <lane> <first> <low> <high>` requires the output to send from
+  low to high test messages, the i-th equal to test message first + i of
+  the model (`model/gen_test_messages.py`), each 9 words on the lane and
+  each but the first one idle word after the one ahead of it. An output
+  that sends a test message without such a line fails the case.
+* `reg_sum <low> <high> <entry> ...` requires the data of the reply entries
+  (counted from 0 over the `reg` lines) to add up to a value from low to
+  high. It answers no case access.
 * A frame from the DAQ port that starts more than 2 us after a PAUSE frame and
   before its quanta run out is an error. A system reset ends the PAUSE.
 * `reg` data may be written `????????` to skip the compare. A `reg_within
