@@ -28,7 +28,7 @@ DOMAINS = (["core", "sys"] + ["group%d" % g for g in range(4)]
 HEX4 = re.compile(r"^[0-9a-f]{4}$")
 NEIGHBOR_LANES = ("nbr_n", "nbr_e", "nbr_s", "nbr_w")
 THROTTLE_LINES = ("warning", "busy", "oos", "error")
-CRC16_TYPES = (0x6, 0x8, 0x9)
+CRC16_TYPES = (0x6, 0x7, 0x8, 0x9)
 FRAME_NS = 100.0 / 3
 RESET_MAP_DEADLINE = 728
 RESET_RELAY_DEADLINE = 605
@@ -59,6 +59,10 @@ def decode_tokens(tokens):
             k += 2
             continue
         length += 1
+        # a token with a flipped line bit spoils its message
+        if re.match(r"^.+@\d+$", token):
+            bad = True
+            token = token.rsplit("@", 1)[0]
         if token == "BADCODE":
             bad = True
         elif HEX4.match(token):
@@ -114,7 +118,8 @@ def parse_stimulus(case, lines):
                 fail(case, "line %d: lane %s" % (number, f[1]))
             words, good, length = decode_tokens(f[3:])
             stim["msgs"].append(dict(lane=f[1], start=int(f[2]), words=words,
-                                     good=good, length=length))
+                                     good=good, length=length,
+                                     flipped=any("@" in t for t in f[3:])))
         elif key == "setup_msg":
             if f[1] not in NEIGHBOR_LANES or f[1] in stim["setup"]:
                 fail(case, "line %d: setup message lane %s" % (number, f[1]))
@@ -357,6 +362,11 @@ def check_case(case, stimulus_lines, expected_lines):
     frames = {}
     prims = {}
     for msg in stim["msgs"]:
+        test = msg["words"] and msg["words"][0] >> 12 == 0x7
+        if (test and msg["lane"] in NEIGHBOR_LANES and not msg["good"]
+                and not msg["flipped"]):
+            fail(case, "%s test message at %d ns is bad without a flipped "
+                 "bit" % (msg["lane"], msg["start"]))
         if not msg["good"]:
             continue
         words = msg["words"]
@@ -374,6 +384,7 @@ def check_case(case, stimulus_lines, expected_lines):
     regs = []
     polls = []
     daq = []
+    sums = []
     for line in expected_lines[1:]:
         if not line or line.startswith("#"):
             continue
@@ -418,6 +429,14 @@ def check_case(case, stimulus_lines, expected_lines):
                                                        re.M)}
             if not set(int(t) for t in f[1:]) <= resyncs:
                 fail(case, "config_meets_resync time without its resync")
+        elif f[0] == "test_out":
+            if (len(f) != 5 or f[1] not in NEIGHBOR_LANES
+                    or not 0 <= int(f[3]) <= int(f[4]) or int(f[2]) < 0):
+                fail(case, "test_out line %s" % " ".join(f[1:]))
+        elif f[0] == "reg_sum":
+            if len(f) < 4 or int(f[1]) > int(f[2]) or any(int(e) < 0 for e in f[3:]):
+                fail(case, "reg_sum line %s" % " ".join(f[1:]))
+            sums.append([int(e) for e in f[3:]])
         elif f[0] == "config_quiet":
             if len(f) != 3 or not 0 <= int(f[1]) < int(f[2]):
                 fail(case, "config_quiet line %s" % " ".join(f[1:]))
@@ -462,6 +481,8 @@ def check_case(case, stimulus_lines, expected_lines):
             fail(case, "unknown expected keyword %s" % f[0])
     if regs != [addr for _, _, addr in stim["regs"]]:
         fail(case, "reg replies do not answer the reg lines in order")
+    if any(e >= len(regs) for entries in sums for e in entries):
+        fail(case, "reg_sum names a reply entry beyond the reg lines")
     if polls != stim["polls"]:
         fail(case, "poll replies do not answer the poll lines in order")
     check_daq(case, daq)

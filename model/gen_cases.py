@@ -110,6 +110,7 @@ import tempfile
 from dataclasses import dataclass, field, replace
 
 import board_timing as bt
+import gen_test_messages
 import pulses
 import srp_model as srp
 
@@ -2840,6 +2841,7 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     cases = generate(args.names)
+    cases.update(gen_test_messages.generate(args.names))
     if args.check:
         with tempfile.TemporaryDirectory() as scratch:
             write_cases(cases, scratch)
@@ -2857,7 +2859,7 @@ def main(argv=None):
 
     write_cases(cases, args.out)
     for name, (_, _, run) in cases.items():
-        print(summary(name, run))
+        print(summary(name, run) if run else name)
     return 0
 
 
