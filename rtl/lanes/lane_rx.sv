@@ -31,7 +31,9 @@ module lane_rx #(
   input  logic        frm_ready,
   output logic        locked_core,
   output logic        frame_good_core,
-  output logic        frame_bad_core
+  output logic        frame_bad_core,
+  output logic [7:0]  code_count_core,
+  output logic [7:0]  disparity_count_core
 );
 
   // ==========================================================================
@@ -83,6 +85,7 @@ module lane_rx #(
   // Link layer
   // ==========================================================================
   logic        word_valid, word_error, word_idle, word_sof, word_eof;
+  logic        code_error, disparity_error;
   logic [15:0] word;
   logic [1:0]  kflag;
 
@@ -94,8 +97,8 @@ module lane_rx #(
     .table_entry (table_entry),
     .char_valid  (char_valid),
     .char_error  (char_error),
-    .code_error      (),
-    .disparity_error (),
+    .code_error      (code_error),
+    .disparity_error (disparity_error),
     .char_comma  (char_comma),
     .lock_enable (lock_enable),
     .word_valid  (word_valid),
@@ -165,6 +168,29 @@ module lane_rx #(
   assign frm_valid = !fifo_empty;
 
   // ==========================================================================
+  // Character error counts
+  // ==========================================================================
+  // Counted only while locked, which still takes the errors that unlock the
+  // lane. The Gray copies are registered so that each step changes one bit
+  // at the synchronizer, and a step comes at most once a character.
+  logic [7:0] code_count, disparity_count;
+  logic [7:0] code_gray, disparity_gray;
+
+  always_ff @(posedge sclk or posedge rst_lane) begin
+    if (rst_lane) begin
+      code_count      <= '0;
+      disparity_count <= '0;
+      code_gray       <= '0;
+      disparity_gray  <= '0;
+    end else begin
+      if (char_valid && code_error && locked)      code_count      <= code_count + 8'd1;
+      if (char_valid && disparity_error && locked) disparity_count <= disparity_count + 8'd1;
+      code_gray      <= code_count ^ (code_count >> 1);
+      disparity_gray <= disparity_count ^ (disparity_count >> 1);
+    end
+  end
+
+  // ==========================================================================
   // Status into the core domain
   // ==========================================================================
   cdc_sync u_locked_sync (
@@ -173,6 +199,27 @@ module lane_rx #(
     .d   (locked),
     .q   (locked_core)
   );
+
+  logic [7:0] code_gray_core, disparity_gray_core;
+
+  cdc_sync #(.WIDTH (8)) u_code_sync (
+    .clk (clk_core),
+    .rst (rst_core),
+    .d   (code_gray),
+    .q   (code_gray_core)
+  );
+
+  cdc_sync #(.WIDTH (8)) u_disparity_sync (
+    .clk (clk_core),
+    .rst (rst_core),
+    .d   (disparity_gray),
+    .q   (disparity_gray_core)
+  );
+
+  for (genvar b = 0; b < 8; b++) begin : g_binary
+    assign code_count_core[b]      = ^(code_gray_core >> b);
+    assign disparity_count_core[b] = ^(disparity_gray_core >> b);
+  end
 
   cdc_pulse u_good_pulse (
     .clk_src   (sclk),
