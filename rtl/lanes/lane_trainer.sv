@@ -7,9 +7,12 @@
 // a comma if the point before was bad. The longest run of each map is found
 // by one search that takes the lanes in turn. A lane that fails its dwell
 // check or goes RETRAIN_WAIT cycles without lock is trained again, while the
-// other lanes keep their taps.
+// other lanes keep their taps. A held lane is left to the long scan and is
+// trained again once hold falls.
 
-module lane_trainer #(
+module lane_trainer
+  import srp_pkg::train_record_t;
+#(
   parameter int LANES        = 6,
   parameter int BITS         = 4,
   parameter int SCAN_TAPS    = 96,
@@ -25,9 +28,12 @@ module lane_trainer #(
   input  logic [LANES-1:0] char_error,
   input  logic [LANES-1:0] char_comma,
   input  logic [LANES-1:0] locked,
+  input  logic [LANES-1:0] hold,
   output logic [LANES-1:0] lock_enable,
   output logic [LANES-1:0] delay_loadn,
-  output logic [LANES-1:0] delay_move
+  output logic [LANES-1:0] delay_move,
+  output logic [LANES-1:0] record_valid,
+  output train_record_t [LANES-1:0] record
 );
 
   // STEP_TAPS must be a power of two of at least 2
@@ -80,7 +86,7 @@ module lane_trainer #(
   logic                  move_gap, move_now, placing, recording;
   logic [LANES-1:0]      active, wanted, synced, failed, alive, aligned, reached, on_target;
   logic [LANES-1:0]      eligible, settled;
-  logic [LANES-1:0]      waiting, placed, good;
+  logic [LANES-1:0]      waiting, placed, good, dropped;
   logic                  searched;
 
   assign counted = count[COUNT_BITS-1];
@@ -90,7 +96,7 @@ module lane_trainer #(
   // first point, so a dead lane does not hold up the others at every point.
   // eligible is registered, as the tap and the active lanes stand still
   // from SETTLE_TAP on, and alive rises only together with synced.
-  assign waiting = eligible & ~synced;
+  assign waiting = eligible & ~synced & ~dropped;
 
   // A scan step ends on the next point, placing when every lane is on its
   // tap. The tap compares are registered, which the gap between two moves
@@ -138,7 +144,7 @@ module lane_trainer #(
       $error("lane_trainer: settled out of step with the tap");
     if (checking && move_now && step_aligned != (tap[STEP_BITS-1:0] == '0))
       $error("lane_trainer: step_aligned out of step with the tap");
-    if (checking && state == SEEK && waiting != (active & ~synced & (alive | {LANES{tap == '0}})))
+    if (checking && state == SEEK && waiting != (active & ~synced & ~dropped & (alive | {LANES{tap == '0}})))
       $error("lane_trainer: eligible out of step with the scan");
   end
 `endif
@@ -153,10 +159,10 @@ module lane_trainer #(
     end else begin
       case (state)
         IDLE: begin
-          active  <= wanted;
+          active  <= wanted & ~hold;
           placing <= 1'b0;
           count   <= COUNT_BITS'(LOAD_CYCLES - 1);
-          if (wanted != '0) state <= LOAD;
+          if ((wanted & ~hold) != '0) state <= LOAD;
         end
 
         // tap 0, then either a fresh scan or the steps to the chosen taps
@@ -238,8 +244,8 @@ module lane_trainer #(
       delay_loadn <= '1;
       delay_move  <= '0;
     end else begin
-      delay_loadn <= ~(active & {LANES{state == LOAD && !counted}});
-      delay_move  <= active & {LANES{step_move}} & ~({LANES{placing}} & (reached | on_target));
+      delay_loadn <= ~(active & ~dropped & {LANES{state == LOAD && !counted}});
+      delay_move  <= active & ~dropped & {LANES{step_move}} & ~({LANES{placing}} & (reached | on_target));
     end
   end
 
@@ -265,7 +271,7 @@ module lane_trainer #(
   logic                   rotate, storing, found, map_bit;
   logic [POINT_BITS-1:0]  run_start;
   logic [LENGTH_BITS-1:0] run_length, best_length;
-  logic [POINT_BITS:0]    best_sum;
+  logic [POINT_BITS-1:0]  best_first, best_last;
   logic [6:0]             centre;
   logic [POINTS-1:0]      point_map [LANES];
   logic [6:0]             target    [LANES];
@@ -286,6 +292,7 @@ module lane_trainer #(
         aligned[i]     <= 1'b0;
         reached[i]     <= 1'b0;
         placed[i]      <= 1'b0;
+        dropped[i]     <= 1'b0;
         timer[i]       <= '0;
       end else begin
         if (state == IDLE && wanted[i]) wanted[i] <= 1'b0;
@@ -307,7 +314,7 @@ module lane_trainer #(
             SETTLE_TAP: begin
               synced[i] <= !placing && aligned[i];
               failed[i] <= 1'b0;
-              if (counted && placing) lock_enable[i] <= 1'b1;
+              if (counted && placing && !dropped[i]) lock_enable[i] <= 1'b1;
             end
 
             SEEK, TEST: begin
@@ -327,7 +334,7 @@ module lane_trainer #(
             end
 
             PLACE: begin
-              if (store[i])           placed[i] <= found;
+              if (store[i])           placed[i] <= found && !dropped[i];
               if (store[i] && !found) wanted[i] <= 1'b1;
             end
 
@@ -344,6 +351,32 @@ module lane_trainer #(
             lock_enable[i] <= 1'b0;
             wanted[i]      <= 1'b1;
           end
+        end
+
+        // A lane held during a training sits out the rest of it, and is
+        // trained from the start once hold has fallen.
+        if (state == IDLE)  dropped[i] <= 1'b0;
+        else if (hold[i])   dropped[i] <= 1'b1;
+
+        if (hold[i]) begin
+          lock_enable[i] <= 1'b0;
+          wanted[i]      <= 1'b1;
+        end
+      end
+    end
+
+    // training record, written as the lane's search ends
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        record_valid[i] <= 1'b0;
+        record[i]       <= '0;
+      end else begin
+        record_valid[i] <= store[i] && active[i] && !dropped[i];
+        if (store[i] && active[i] && !dropped[i]) begin
+          record[i].found <= found;
+          record[i].first <= found ? 5'(best_first) : 5'd0;
+          record[i].last  <= found ? 5'(best_last) : 5'd0;
+          record[i].tap   <= found ? centre : 7'd0;
         end
       end
     end
@@ -411,7 +444,7 @@ module lane_trainer #(
 
   assign map_bit      = point_map[search_lane][POINTS-1];
   assign found        = (best_length != '0);
-  assign centre       = 7'({best_sum, {STEP_BITS{1'b0}}} >> 1);
+  assign centre       = 7'({{1'b0, best_first} + {1'b0, best_last}, {STEP_BITS{1'b0}}} >> 1);
 
   always_comb begin
     for (int i = 0; i < LANES; i++) store[i] = storing && (search_lane == LANE_BITS'(i));
@@ -433,7 +466,8 @@ module lane_trainer #(
       run_length   <= '0;
       best_length  <= '0;
       run_start    <= '0;
-      best_sum     <= '0;
+      best_first   <= '0;
+      best_last    <= '0;
     end else begin
       if (state != PLACE) search_count <= '0;
       else if (!searched) search_count <= search_count + 1'b1;
@@ -451,7 +485,8 @@ module lane_trainer #(
           run_length <= run_length + 1'b1;
           if (run_length >= best_length) begin
             best_length <= run_length + 1'b1;
-            best_sum    <= {1'b0, (run_length == '0) ? judged_point : run_start} + {1'b0, judged_point};
+            best_first  <= (run_length == '0) ? judged_point : run_start;
+            best_last   <= judged_point;
           end
         end else begin
           run_length <= '0;
