@@ -20,7 +20,20 @@ module lane_group
   output logic [GROUP_LANES-1:0]            lane_locked,
   output logic                              clock_running,
   output logic [GROUP_LANES-1:0]            frame_good_pulse,
-  output logic [GROUP_LANES-1:0]            frame_bad_pulse
+  output logic [GROUP_LANES-1:0]            frame_bad_pulse,
+
+  // link commissioning, core clock
+  output logic                              group_in_reset,
+  input  logic                              scan_request,
+  input  logic [2:0]                        scan_lane,
+  input  logic [4:0]                        scan_k,
+  output logic                              scan_result_valid,
+  output logic [6:0]                        scan_result_tap,
+  output logic [15:0]                       scan_result_count,
+  output logic [GROUP_LANES-1:0]            record_valid,
+  output train_record_t [GROUP_LANES-1:0]   record,
+  output logic [GROUP_LANES-1:0][7:0]       code_count,
+  output logic [GROUP_LANES-1:0][7:0]       disparity_count
 );
 
   // ==========================================================================
@@ -155,6 +168,8 @@ module lane_group
     .rst_out (rst_sclk)
   );
 
+  assign group_in_reset = rst_group;
+
   // ==========================================================================
   // Decode tables, one block RAM for two lanes
   // ==========================================================================
@@ -179,6 +194,9 @@ module lane_group
   // The retrain wait covers 128 words and a frame without an idle.
   logic [GROUP_LANES-1:0] char_valid, char_error, char_comma, locked;
   logic [GROUP_LANES-1:0] lock_enable, delay_loadn, delay_move;
+  logic [GROUP_LANES-1:0] train_lock_enable, train_loadn, train_move;
+  logic [GROUP_LANES-1:0] train_hold, train_record_valid;
+  train_record_t [GROUP_LANES-1:0] train_record;
 
   lane_trainer #(
     .LANES        (GROUP_LANES),
@@ -195,11 +213,160 @@ module lane_group
     .char_valid  (char_valid),
     .char_error  (char_error),
     .char_comma  (char_comma),
-    .locked      (locked),
-    .lock_enable (lock_enable),
-    .delay_loadn (delay_loadn),
-    .delay_move  (delay_move)
+    .locked       (locked),
+    .hold         (train_hold),
+    .lock_enable  (train_lock_enable),
+    .delay_loadn  (train_loadn),
+    .delay_move   (train_move),
+    .record_valid (train_record_valid),
+    .record       (train_record)
   );
+
+  // ==========================================================================
+  // Long scan request, crossing 20
+  // ==========================================================================
+  // The lane and k are held while the request level is up. They are taken
+  // two divided clock edges after the synchronized level is seen.
+  logic                   request_seen, request_delayed, request_group;
+  logic [GROUP_LANES-1:0] scan_select;
+  logic [4:0]             scan_k_group;
+
+  cdc_sync u_request_sync (
+    .clk (sclk),
+    .rst (rst_sclk),
+    .d   (scan_request),
+    .q   (request_seen)
+  );
+
+  always_ff @(posedge sclk or posedge rst_sclk) begin
+    if (rst_sclk) begin
+      request_delayed <= 1'b0;
+      request_group   <= 1'b0;
+      scan_select     <= '0;
+      scan_k_group    <= '0;
+    end else begin
+      request_delayed <= request_seen;
+      request_group   <= request_delayed;
+      if (request_delayed && !request_group) begin
+        for (int i = 0; i < GROUP_LANES; i++) scan_select[i] <= (scan_lane == 3'(i));
+        scan_k_group <= scan_k;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Long scan of one lane
+  // ==========================================================================
+  // The scanned lane's characters are registered on their way in, and its
+  // delay and lock enable are taken from the trainer while the scan is
+  // active. The trainer sees hold a cycle later, which is safe because its
+  // lock enable is gated here at once.
+  logic        scan_char_valid, scan_char_error, scan_char_comma;
+  logic        scan_active, scan_loadn, scan_move;
+  logic        result_valid;
+  logic [6:0]  result_tap;
+  logic [15:0] result_count;
+  logic [GROUP_LANES-1:0] scan_hold;
+
+  always_ff @(posedge sclk or posedge rst_sclk) begin
+    if (rst_sclk) begin
+      scan_char_valid <= 1'b0;
+      scan_char_error <= 1'b0;
+      scan_char_comma <= 1'b0;
+      train_hold      <= '0;
+    end else begin
+      scan_char_valid <= |(char_valid & scan_select);
+      scan_char_error <= |(char_error & scan_select);
+      scan_char_comma <= |(char_comma & scan_select);
+      train_hold      <= scan_hold;
+    end
+  end
+
+  link_scan #(
+    .SCAN_TAPS  (96),
+    .COMMA_WAIT (2048),
+    .SETTLE     (16)
+  ) u_scan (
+    .clk          (sclk),
+    .rst          (rst_sclk),
+    .request      (request_group),
+    .k            (scan_k_group),
+    .char_valid   (scan_char_valid),
+    .char_error   (scan_char_error),
+    .char_comma   (scan_char_comma),
+    .active       (scan_active),
+    .delay_loadn  (scan_loadn),
+    .delay_move   (scan_move),
+    .result_valid (result_valid),
+    .result_tap   (result_tap),
+    .result_count (result_count)
+  );
+
+  assign scan_hold   = scan_select & {GROUP_LANES{scan_active}};
+  assign lock_enable = train_lock_enable & ~scan_hold;
+  assign delay_loadn = (train_loadn & ~scan_hold) | ({GROUP_LANES{scan_loadn}} & scan_hold);
+  assign delay_move  = (train_move & ~scan_hold) | ({GROUP_LANES{scan_move}} & scan_hold);
+
+  // ==========================================================================
+  // Scan results and training records, crossings 19 and 18
+  // ==========================================================================
+  // Each is held in the divided clock from the cycle before its toggle until
+  // the next one, and copied two core edges after the toggle is seen. The
+  // core side is reset with rst_group, the divided clock side with rst_sclk.
+  logic                   result_toggle, result_toggle_core, result_toggle_seen, result_take;
+  logic [GROUP_LANES-1:0] record_toggle, record_toggle_core, record_toggle_seen, record_take;
+
+  always_ff @(posedge sclk or posedge rst_sclk) begin
+    if (rst_sclk) begin
+      result_toggle <= 1'b0;
+      record_toggle <= '0;
+    end else begin
+      result_toggle <= result_toggle ^ result_valid;
+      record_toggle <= record_toggle ^ train_record_valid;
+    end
+  end
+
+  cdc_sync u_result_sync (
+    .clk (clk_core),
+    .rst (rst_group),
+    .d   (result_toggle),
+    .q   (result_toggle_core)
+  );
+
+  cdc_sync #(.WIDTH (GROUP_LANES)) u_record_sync (
+    .clk (clk_core),
+    .rst (rst_group),
+    .d   (record_toggle),
+    .q   (record_toggle_core)
+  );
+
+  always_ff @(posedge clk_core or posedge rst_group) begin
+    if (rst_group) begin
+      result_toggle_seen <= 1'b0;
+      result_take        <= 1'b0;
+      scan_result_valid  <= 1'b0;
+      scan_result_tap    <= '0;
+      scan_result_count  <= '0;
+      record_toggle_seen <= '0;
+      record_take        <= '0;
+      record_valid       <= '0;
+      record             <= '0;
+    end else begin
+      result_toggle_seen <= result_toggle_core;
+      result_take        <= result_toggle_core ^ result_toggle_seen;
+      scan_result_valid  <= result_take;
+      if (result_take) begin
+        scan_result_tap   <= result_tap;
+        scan_result_count <= result_count;
+      end
+
+      record_toggle_seen <= record_toggle_core;
+      record_take        <= record_toggle_core ^ record_toggle_seen;
+      record_valid       <= record_take;
+      for (int i = 0; i < GROUP_LANES; i++)
+        if (record_take[i]) record[i] <= train_record[i];
+    end
+  end
 
   // ==========================================================================
   // Lanes
@@ -231,7 +398,9 @@ module lane_group
       .frm_ready       (frm_ready[i]),
       .locked_core     (locked_core[i]),
       .frame_good_core (frame_good_pulse[i]),
-      .frame_bad_core  (frame_bad_pulse[i])
+      .frame_bad_core  (frame_bad_pulse[i]),
+      .code_count_core      (code_count[i]),
+      .disparity_count_core (disparity_count[i])
     );
   end
 

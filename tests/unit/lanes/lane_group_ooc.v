@@ -28,7 +28,18 @@ module lane_group_ooc (
   output [5:0]   lane_locked,
   output         clock_running,
   output [5:0]   frame_good_pulse,
-  output [5:0]   frame_bad_pulse
+  output [5:0]   frame_bad_pulse,
+  output         group_in_reset,
+  input          scan_request,
+  input  [2:0]   scan_lane,
+  input  [4:0]   scan_k,
+  output         scan_result_valid,
+  output [6:0]   scan_result_tap,
+  output [15:0]  scan_result_count,
+  output [5:0]   record_valid,
+  output [107:0] record,
+  output [47:0]  code_count,
+  output [47:0]  disparity_count
 );
 
   wire       fwd_clk;
@@ -50,18 +61,29 @@ module lane_group_ooc (
   TRELLIS_IO #(.DIR ("INPUT")) u_lane_pad_5 (.B (lane_pad[5]), .I (1'b0), .T (1'b1), .O (lane[5]));
 
   lane_group u_lane_group (
-    .fwd_clk          (fwd_clk),
-    .lane             (lane),
-    .clk_core         (clk_core),
-    .rst_core         (rst_core),
-    .reset_request    (reset_request),
-    .frm_valid        (frm_valid),
-    .frm_entry        (frm_entry),
-    .frm_ready        (frm_ready),
-    .lane_locked      (lane_locked),
-    .clock_running    (clock_running),
-    .frame_good_pulse (frame_good_pulse),
-    .frame_bad_pulse  (frame_bad_pulse)
+    .fwd_clk           (fwd_clk),
+    .lane              (lane),
+    .clk_core          (clk_core),
+    .rst_core          (rst_core),
+    .reset_request     (reset_request),
+    .frm_valid         (frm_valid),
+    .frm_entry         (frm_entry),
+    .frm_ready         (frm_ready),
+    .lane_locked       (lane_locked),
+    .clock_running     (clock_running),
+    .frame_good_pulse  (frame_good_pulse),
+    .frame_bad_pulse   (frame_bad_pulse),
+    .group_in_reset    (group_in_reset),
+    .scan_request      (scan_request),
+    .scan_lane         (scan_lane),
+    .scan_k            (scan_k),
+    .scan_result_valid (scan_result_valid),
+    .scan_result_tap   (scan_result_tap),
+    .scan_result_count (scan_result_count),
+    .record_valid      (record_valid),
+    .record            (record),
+    .code_count        (code_count),
+    .disparity_count   (disparity_count)
   );
 
 endmodule

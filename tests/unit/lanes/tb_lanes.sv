@@ -158,18 +158,29 @@ module tb_lanes;
     .GROUP       (GROUP),
     .DWELL_CHARS (16)
   ) u_dut (
-    .fwd_clk          (fwd_clk),
-    .lane             (lane_pins),
-    .clk_core         (clk_core),
-    .rst_core         (rst_core),
-    .reset_request    (reset_request),
-    .frm_valid        (frm_valid),
-    .frm_entry        (frm_entry),
-    .frm_ready        (frm_ready),
-    .lane_locked      (lane_locked),
-    .clock_running    (clock_running),
-    .frame_good_pulse (good_pulse),
-    .frame_bad_pulse  (bad_pulse)
+    .fwd_clk           (fwd_clk),
+    .lane              (lane_pins),
+    .clk_core          (clk_core),
+    .rst_core          (rst_core),
+    .reset_request     (reset_request),
+    .frm_valid         (frm_valid),
+    .frm_entry         (frm_entry),
+    .frm_ready         (frm_ready),
+    .lane_locked       (lane_locked),
+    .clock_running     (clock_running),
+    .frame_good_pulse  (good_pulse),
+    .frame_bad_pulse   (bad_pulse),
+    .group_in_reset    (),
+    .scan_request      (1'b0),
+    .scan_lane         (3'd0),
+    .scan_k            (5'd0),
+    .scan_result_valid (),
+    .scan_result_tap   (),
+    .scan_result_count (),
+    .record_valid      (),
+    .record            (),
+    .code_count        (),
+    .disparity_count   ()
   );
 
   // ==========================================================================
