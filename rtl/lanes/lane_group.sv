@@ -259,8 +259,9 @@ module lane_group
   // ==========================================================================
   // The scanned lane's characters are registered on their way in, and its
   // delay and lock enable are taken from the trainer while the scan is
-  // active. The trainer sees hold a cycle later, which is safe because its
-  // lock enable is gated here at once.
+  // active. The lane controls are registered after the choice, because the
+  // DELAYF cells sit at the pads, away from the trainer and the scan. The
+  // trainer sees hold as the lane does, a cycle after the scan takes it.
   logic        scan_char_valid, scan_char_error, scan_char_comma;
   logic        scan_active, scan_loadn, scan_move;
   logic        result_valid;
@@ -274,11 +275,17 @@ module lane_group
       scan_char_error <= 1'b0;
       scan_char_comma <= 1'b0;
       train_hold      <= '0;
+      lock_enable     <= '0;
+      delay_loadn     <= '1;
+      delay_move      <= '0;
     end else begin
       scan_char_valid <= |(char_valid & scan_select);
       scan_char_error <= |(char_error & scan_select);
       scan_char_comma <= |(char_comma & scan_select);
       train_hold      <= scan_hold;
+      lock_enable     <= train_lock_enable & ~scan_hold;
+      delay_loadn     <= (train_loadn & ~scan_hold) | ({GROUP_LANES{scan_loadn}} & scan_hold);
+      delay_move      <= (train_move & ~scan_hold) | ({GROUP_LANES{scan_move}} & scan_hold);
     end
   end
 
@@ -302,10 +309,7 @@ module lane_group
     .result_count (result_count)
   );
 
-  assign scan_hold   = scan_select & {GROUP_LANES{scan_active}};
-  assign lock_enable = train_lock_enable & ~scan_hold;
-  assign delay_loadn = (train_loadn & ~scan_hold) | ({GROUP_LANES{scan_loadn}} & scan_hold);
-  assign delay_move  = (train_move & ~scan_hold) | ({GROUP_LANES{scan_move}} & scan_hold);
+  assign scan_hold = scan_select & {GROUP_LANES{scan_active}};
 
   // ==========================================================================
   // Scan results and training records, crossings 19 and 18
