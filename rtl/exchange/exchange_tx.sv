@@ -7,12 +7,14 @@ module exchange_tx
 #(
   parameter logic LONG       = 1'b1,
   localparam int  OWN_WORDS  = LONG ? NS_OWN_WORDS : EW_WORDS,
-  localparam int  OWN_BITS   = 16 * OWN_WORDS
+  localparam int  OWN_BITS   = 16 * OWN_WORDS,
+  localparam int  TEST_WORDS = 5
 ) (
   input  logic                clk,
   input  logic                rst,
   input  logic                open,
   input  logic                open_config,
+  input  logic                test_mode,
   input  logic [15:0]         tag_word,
   input  logic [63:0]         config_body,
   input  logic                release_own,
@@ -34,8 +36,12 @@ module exchange_tx
   // start word and the tag go out at once, and the lane then stalls on idle
   // words until the own part is released. A north or south message stalls
   // again after the own rows until the relayed corners are released. A close
-  // takes every part not yet released as empty, all invalid. A configuration
-  // message goes out whole. One idle word follows every message.
+  // takes every part not yet released as empty, all invalid. Configuration
+  // and test messages go out whole. One idle word follows every message.
+  //
+  // The test mode wins over a configuration open, which is then dropped, so
+  // no configuration message starts while it is set. A message on the lane
+  // when the mode changes finishes with its idle word first.
   typedef enum logic [3:0] {
     TX_IDLE,
     TX_SOF,
@@ -45,15 +51,16 @@ module exchange_tx
     TX_STALL,
     TX_CORNER,
     TX_CONFIG,
+    TX_TEST,
     TX_CRC,
     TX_EOF
   } tx_state_t;
 
-  tx_state_t   state;
-  logic        gap, is_config;
-  logic [1:0]  index;
+  tx_state_t   phase;
+  logic        gap, is_config, is_test;
+  logic [2:0]  index;
   logic [15:0] tag_held;
-  logic [63:0] words;
+  logic [79:0] words;
   logic [31:0] corner_words;
   logic [15:0] word;
   logic [1:0]  kflag;
@@ -61,9 +68,12 @@ module exchange_tx
   logic [15:0] crc, crc_next;
   logic        take_own, take_corner;
   logic        own_blank, corner_blank;
+  logic [15:0] test_tag;
+  logic [79:0] test_payload;
+  logic        test_sent;
 
   // The words shift down as they are sent, so the current one is the lowest.
-  assign busy           = state != TX_IDLE || gap;
+  assign busy           = phase != TX_IDLE || gap;
   assign held           = own_waiting || corner_waiting;
   assign take_own       = own_waiting && (release_own || close);
   assign take_corner    = corner_waiting && (release_corner || close);
@@ -71,20 +81,20 @@ module exchange_tx
   always_comb begin
     word  = WORD_IDLE;
     kflag = KFLAG_IDLE;
-    case (state)
+    case (phase)
       TX_SOF: begin
         word  = WORD_SOF;
         kflag = KFLAG_SOF;
       end
       TX_TAG: begin
-        word  = is_config ? {MSG_CONFIG, CONFIG_FORMAT} : tag_held;
+        word  = is_config ? {MSG_CONFIG, CONFIG_FORMAT} : is_test ? test_tag : tag_held;
         kflag = 2'b00;
       end
       TX_OWN: begin
         word  = own_blank ? 16'h0000 : words[15:0];
         kflag = 2'b00;
       end
-      TX_CONFIG: begin
+      TX_CONFIG, TX_TEST: begin
         word  = words[15:0];
         kflag = 2'b00;
       end
@@ -106,9 +116,10 @@ module exchange_tx
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state          <= TX_IDLE;
+      phase          <= TX_IDLE;
       gap            <= 1'b0;
       is_config      <= 1'b0;
+      is_test        <= 1'b0;
       index          <= '0;
       tag_held       <= '0;
       own_waiting    <= 1'b0;
@@ -120,88 +131,119 @@ module exchange_tx
 
       // The tag follows the caller's while idle, which keeps the open off
       // sixteen enables.
-      if (state == TX_IDLE) tag_held <= tag_word;
+      if (phase == TX_IDLE) tag_held <= tag_word;
 
-      case (state)
+      case (phase)
         TX_IDLE:
           if (open && !gap) begin
-            state          <= TX_SOF;
+            phase          <= TX_SOF;
             is_config      <= 1'b0;
+            is_test        <= 1'b0;
             own_waiting    <= 1'b1;
             corner_waiting <= LONG;
+          end else if (test_mode && !gap) begin
+            phase     <= TX_SOF;
+            is_config <= 1'b0;
+            is_test   <= 1'b1;
           end else if (open_config && !gap) begin
-            state     <= TX_SOF;
+            phase     <= TX_SOF;
             is_config <= 1'b1;
+            is_test   <= 1'b0;
           end
         TX_SOF:
-          if (word_ready) state <= TX_TAG;
+          if (word_ready) phase <= TX_TAG;
         TX_TAG:
           if (word_ready) begin
-            if (is_config)                   state <= TX_CONFIG;
-            else if (!own_waiting || take_own) state <= TX_OWN;
-            else                             state <= TX_HOLD;
+            if (is_config)                     phase <= TX_CONFIG;
+            else if (is_test)                  phase <= TX_TEST;
+            else if (!own_waiting || take_own) phase <= TX_OWN;
+            else                               phase <= TX_HOLD;
           end
         TX_HOLD:
-          if (take_own) state <= TX_OWN;
+          if (take_own) phase <= TX_OWN;
         TX_OWN:
           if (word_ready) begin
-            index <= index + 2'd1;
-            if (index == 2'(OWN_WORDS - 1)) begin
+            index <= index + 3'd1;
+            if (index == 3'(OWN_WORDS - 1)) begin
               index <= '0;
-              if (!LONG)                                 state <= TX_CRC;
-              else if (!corner_waiting || take_corner) state <= TX_CORNER;
-              else                                       state <= TX_STALL;
+              if (!LONG)                                 phase <= TX_CRC;
+              else if (!corner_waiting || take_corner) phase <= TX_CORNER;
+              else                                       phase <= TX_STALL;
             end
           end
         TX_STALL:
-          if (take_corner) state <= TX_CORNER;
+          if (take_corner) phase <= TX_CORNER;
         TX_CORNER:
           if (word_ready) begin
-            index <= index + 2'd1;
-            if (index == 2'd1) begin
+            index <= index + 3'd1;
+            if (index == 3'd1) begin
               index <= '0;
-              state <= TX_CRC;
+              phase <= TX_CRC;
             end
           end
         TX_CONFIG:
           if (word_ready) begin
-            index <= index + 2'd1;
-            if (index == 2'(CONFIG_WORDS - 1)) begin
+            index <= index + 3'd1;
+            if (index == 3'(CONFIG_WORDS - 1)) begin
               index <= '0;
-              state <= TX_CRC;
+              phase <= TX_CRC;
+            end
+          end
+        TX_TEST:
+          if (word_ready) begin
+            index <= index + 3'd1;
+            if (index == 3'(TEST_WORDS - 1)) begin
+              index <= '0;
+              phase <= TX_CRC;
             end
           end
         TX_CRC:
-          if (word_ready) state <= TX_EOF;
+          if (word_ready) phase <= TX_EOF;
         TX_EOF:
           if (word_ready) begin
-            state <= TX_IDLE;
+            phase <= TX_IDLE;
             gap   <= 1'b1;
           end
         default:
-          state <= TX_IDLE;
+          phase <= TX_IDLE;
       endcase
     end
   end
 
-  // The word registers have no reset. They follow the configuration body
-  // while idle, so the open reaches only the state register. A closed part
-  // is sent as zeros by masking the word rather than by loading zeros, so
-  // the close stays off the registers' set and reset inputs.
+  // The word registers have no reset. They follow the configuration body,
+  // or the test payload in the test mode, while idle, so the open reaches
+  // only the state register. A closed part is sent as zeros by masking the
+  // word rather than by loading zeros, so the close stays off the
+  // registers' set and reset inputs.
   always_ff @(posedge clk) begin
     if (take_own)    own_blank    <= !release_own;
     if (take_corner) corner_blank <= !release_corner;
 
-    if (state == TX_IDLE)
-      words <= config_body;
+    if (phase == TX_IDLE)
+      words <= test_mode ? test_payload : 80'(config_body);
     else if (release_own && own_waiting)
       words[OWN_BITS-1:0] <= own_body;
-    else if ((state == TX_OWN || state == TX_CONFIG) && word_ready)
+    else if ((phase == TX_OWN || phase == TX_CONFIG || phase == TX_TEST) && word_ready)
       words <= words >> 16;
 
     if (release_corner && corner_waiting)      corner_words <= corner_body;
-    else if (state == TX_CORNER && word_ready) corner_words <= corner_words >> 16;
+    else if (phase == TX_CORNER && word_ready) corner_words <= corner_words >> 16;
   end
+
+  // ==========================================================================
+  // Test messages
+  // ==========================================================================
+  // The source steps at the EOF, so its tag and payload hold still for the
+  // whole message and are loaded again during the idle word after it.
+  assign test_sent = phase == TX_EOF && word_ready && is_test;
+
+  test_message_source u_test (
+    .clk     (clk),
+    .rst     (rst),
+    .take    (test_sent),
+    .tag     (test_tag),
+    .payload (test_payload)
+  );
 
   // ==========================================================================
   // CRC, one word a cycle after it is sent
@@ -217,7 +259,7 @@ module exchange_tx
       crc_step <= 1'b0;
       crc_data <= '0;
     end else begin
-      crc_step <= word_ready && kflag == 2'b00 && state != TX_CRC;
+      crc_step <= word_ready && kflag == 2'b00 && phase != TX_CRC;
       if (word_ready) crc_data <= word;
     end
   end
@@ -231,7 +273,7 @@ module exchange_tx
   // The register has no reset, so the preset in idle can use the
   // flip-flops' synchronous set instead of a LUT on every bit.
   always_ff @(posedge clk) begin
-    if (state == TX_IDLE) crc <= '1;
+    if (phase == TX_IDLE) crc <= '1;
     else if (crc_step)    crc <= crc_next;
   end
 
@@ -254,6 +296,8 @@ module exchange_tx
       $error("exchange_tx: message opened while the lane is busy");
     if (checking && open && open_config)
       $error("exchange_tx: event and configuration message opened together");
+    if (checking && open_config && test_mode)
+      $error("exchange_tx: configuration message opened in the test mode");
   end
 `endif
 
