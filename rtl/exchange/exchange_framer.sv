@@ -25,7 +25,17 @@ module exchange_framer
   output logic [3:0]                  msg_words,    // words between SOF and EOF
   output logic [KEEP_WORDS-1:0][15:0] words,
   output logic                        tag_taken,
-  output logic                        idle_run      // two idle words or more before the SOF
+  output logic                        idle_run,     // two idle words or more before the SOF
+
+  input  logic                        scan_request,
+  input  logic [4:0]                  scan_k,
+  output logic                        scan_result_valid,
+  output logic [6:0]                  scan_result_tap,
+  output logic [15:0]                 scan_result_count,
+  output logic                        record_valid,
+  output train_record_t               record,
+  output logic                        char_code_error,
+  output logic                        char_disparity_error
 );
 
   // ==========================================================================
@@ -36,17 +46,26 @@ module exchange_framer
   logic [1:0]  kflag;
 
   link_rx_x1 #(.DWELL_CHARS (DWELL_CHARS)) u_link (
-    .clk        (clk),
-    .rst        (rst),
-    .pin        (pin),
-    .word_valid (word_valid),
-    .word       (word),
-    .kflag      (kflag),
-    .code_error (code_error),
-    .word_idle  (is_idle),
-    .word_sof   (is_sof),
-    .word_eof   (is_eof),
-    .locked     (locked)
+    .clk                  (clk),
+    .rst                  (rst),
+    .pin                  (pin),
+    .word_valid           (word_valid),
+    .word                 (word),
+    .kflag                (kflag),
+    .code_error           (code_error),
+    .word_idle            (is_idle),
+    .word_sof             (is_sof),
+    .word_eof             (is_eof),
+    .locked               (locked),
+    .scan_request         (scan_request),
+    .scan_k               (scan_k),
+    .scan_result_valid    (scan_result_valid),
+    .scan_result_tap      (scan_result_tap),
+    .scan_result_count    (scan_result_count),
+    .record_valid         (record_valid),
+    .record               (record),
+    .char_code_error      (char_code_error),
+    .char_disparity_error (char_disparity_error)
   );
 
   // The lane flags clean idle, start and end words, so a message's end is a

@@ -7,40 +7,55 @@ module flag_exchange
 #(
   parameter int DWELL_CHARS = 128
 ) (
-  input  logic                    clk_core,
-  input  logic                    rst_core,
-  input  core_config_t            cfg,
-  input  logic                    us_tick,
-  input  logic                    ev_accept,
-  input  logic [EVENT_BITS-1:0]   ev_number,
-  input  logic                    resync_clear,
+  input  logic                           clk_core,
+  input  logic                           rst_core,
+  input  core_config_t                   cfg,
+  input  logic                           us_tick,
+  input  logic                           ev_accept,
+  input  logic [EVENT_BITS-1:0]          ev_number,
+  input  logic                           resync_clear,
 
-  input  logic                    flag_lane,
-  input  logic [3:0]              neighbor_in,
-  output logic [3:0]              neighbor_out,
+  input  logic                           flag_lane,
+  input  logic [3:0]                     neighbor_in,
+  output logic [3:0]                     neighbor_out,
 
-  output logic                    map_valid,
-  output logic [SLOT_BITS-1:0]    map_slot,
-  output map_entry_t [TOWERS-1:0] map,
-  output logic [15:0]             map_status,
+  output logic                           map_valid,
+  output logic [SLOT_BITS-1:0]           map_slot,
+  output map_entry_t [TOWERS-1:0]        map,
+  output logic [15:0]                    map_status,
 
-  output logic [SLOTS-1:0]        prim_done,
-  output logic [SLOTS-1:0]        prim_missing,
-  input  logic [SLOT_BITS-1:0]    prim_rd_slot,
-  input  logic [4:0]              prim_rd_tower,
-  output logic [15:0]             prim_rd_data,
+  output logic [SLOTS-1:0]               prim_done,
+  output logic [SLOTS-1:0]               prim_missing,
+  input  logic [SLOT_BITS-1:0]           prim_rd_slot,
+  input  logic [4:0]                     prim_rd_tower,
+  output logic [15:0]                    prim_rd_data,
 
-  output logic                    flag_locked,
-  output logic [3:0]              neighbor_locked,
+  output logic                           flag_locked,
+  output logic [3:0]                     neighbor_locked,
 
-  input  logic                    running,
-  input  logic                    monitor_clear,
-  output logic [31:0]             config_status,
-  output logic                    config_error,
-  output logic [3:0][15:0]        offset_least,
-  output logic [3:0][15:0]        offset_greatest,
-  output logic [3:0]              offset_late,
-  output logic [20:0]             count_pulse
+  input  logic                           running,
+  input  logic                           monitor_clear,
+  output logic [31:0]                    config_status,
+  output logic                           config_error,
+  output logic [3:0][15:0]               offset_least,
+  output logic [3:0][15:0]               offset_greatest,
+  output logic [3:0]                     offset_late,
+  output logic [20:0]                    count_pulse,
+
+  input  logic [LINK_LANES-1:0]          link_scan_request,
+  input  logic [4:0]                     scan_k,
+  output logic [LINK_LANES-1:0]          link_scan_result_valid,
+  output logic [LINK_LANES-1:0][6:0]     link_scan_result_tap,
+  output logic [LINK_LANES-1:0][15:0]    link_scan_result_count,
+  output logic [LINK_LANES-1:0]          link_record_valid,
+  output train_record_t [LINK_LANES-1:0] link_record,
+  output logic [LINK_LANES-1:0]          link_code_error,
+  output logic [LINK_LANES-1:0]          link_disparity_error,
+
+  input  logic                           test_mode,
+  input  logic                           counter_clear,
+  input  logic                           test_latch,
+  output logic [3:0][2:0][47:0]          test_counts
 );
 
   // ==========================================================================
@@ -220,17 +235,26 @@ module flag_exchange
     .MAX_WORDS   (FLAGS_WORDS + 3),
     .DWELL_CHARS (DWELL_CHARS)
   ) u_flag_rx (
-    .clk        (clk),
-    .rst        (rst),
-    .pin        (flag_lane),
-    .locked     (flag_locked),
-    .msg_end    (flag_end),
-    .msg_eof    (flag_eof),
-    .msg_crc_ok (flag_crc_ok),
-    .msg_words  (flag_words),
-    .words      (flag_payload),
-    .tag_taken  (),
-    .idle_run   ()
+    .clk                  (clk),
+    .rst                  (rst),
+    .pin                  (flag_lane),
+    .locked               (flag_locked),
+    .msg_end              (flag_end),
+    .msg_eof              (flag_eof),
+    .msg_crc_ok           (flag_crc_ok),
+    .msg_words            (flag_words),
+    .words                (flag_payload),
+    .tag_taken            (),
+    .idle_run             (),
+    .scan_request         (link_scan_request[0]),
+    .scan_k               (scan_k),
+    .scan_result_valid    (link_scan_result_valid[0]),
+    .scan_result_tap      (link_scan_result_tap[0]),
+    .scan_result_count    (link_scan_result_count[0]),
+    .record_valid         (link_record_valid[0]),
+    .record               (link_record[0]),
+    .char_code_error      (link_code_error[0]),
+    .char_disparity_error (link_disparity_error[0])
   );
 
   logic [3:0]       nbr_end, nbr_eof, nbr_crc_ok, nbr_tag_taken, nbr_idle_run;
@@ -247,17 +271,26 @@ module flag_exchange
       .MAX_WORDS   (LONGEST_WORDS),
       .DWELL_CHARS (DWELL_CHARS)
     ) u_rx (
-      .clk        (clk),
-      .rst        (rst),
-      .pin        (neighbor_in[l]),
-      .locked     (neighbor_locked[l]),
-      .msg_end    (nbr_end[l]),
-      .msg_eof    (nbr_eof[l]),
-      .msg_crc_ok (nbr_crc_ok[l]),
-      .msg_words  (nbr_words[l]),
-      .words      (kept),
-      .tag_taken  (nbr_tag_taken[l]),
-      .idle_run   (nbr_idle_run[l])
+      .clk                  (clk),
+      .rst                  (rst),
+      .pin                  (neighbor_in[l]),
+      .locked               (neighbor_locked[l]),
+      .msg_end              (nbr_end[l]),
+      .msg_eof              (nbr_eof[l]),
+      .msg_crc_ok           (nbr_crc_ok[l]),
+      .msg_words            (nbr_words[l]),
+      .words                (kept),
+      .tag_taken            (nbr_tag_taken[l]),
+      .idle_run             (nbr_idle_run[l]),
+      .scan_request         (link_scan_request[l + 1]),
+      .scan_k               (scan_k),
+      .scan_result_valid    (link_scan_result_valid[l + 1]),
+      .scan_result_tap      (link_scan_result_tap[l + 1]),
+      .scan_result_count    (link_scan_result_count[l + 1]),
+      .record_valid         (link_record_valid[l + 1]),
+      .record               (link_record[l + 1]),
+      .char_code_error      (link_code_error[l + 1]),
+      .char_disparity_error (link_disparity_error[l + 1])
     );
 
     assign nbr_payload[l] = 96'(kept);
@@ -316,15 +349,19 @@ module flag_exchange
   assign prims_msg = flag_end && (prims_ok || !flags_length);
 
   // A neighbor lane takes event messages of its own kind into the event
-  // order. Configuration messages and well-framed messages of release 1.1
-  // stay out of it, and everything else is bad.
-  logic [3:0] event_form, config_form, older_form;
-  logic [3:0] nbr_ok, config_ok, older_ok, nbr_bad, nbr_valid;
+  // order. Configuration messages, test messages and well-framed messages
+  // of release 1.1 stay out of it, and everything else is bad.
+  localparam logic [3:0] MSG_TEST   = 4'h7;
+  localparam int         TEST_WORDS = 5;
+
+  logic [3:0] event_form, config_form, test_form, older_form;
+  logic [3:0] nbr_ok, config_ok, test_ok, older_ok, nbr_bad, nbr_valid;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       event_form  <= '0;
       config_form <= '0;
+      test_form   <= '0;
       older_form  <= '0;
     end else begin
       for (int l = 0; l < 4; l++) begin
@@ -336,6 +373,8 @@ module flag_exchange
                            nbr_payload[l][15:12] == MSG_NEIGHBOR_EW;
         config_form[l] <= nbr_crc_ok[l] && nbr_words[l] == 4'(CONFIG_WORDS + 2) &&
                           nbr_payload[l][15:12] == MSG_CONFIG;
+        test_form[l]   <= nbr_crc_ok[l] && nbr_words[l] == 4'(TEST_WORDS + 2) &&
+                          nbr_payload[l][15:12] == MSG_TEST;
         older_form[l]  <= (nbr_words[l] == 4'(OLD_EW_WORDS + 3) &&
                            nbr_payload[l][15:12] == MSG_OLD_EW) ||
                           (nbr_words[l] == 4'(OLD_NS_WORDS + 3) &&
@@ -346,9 +385,10 @@ module flag_exchange
 
   assign nbr_ok    = nbr_eof & event_form;
   assign config_ok = nbr_eof & config_form;
+  assign test_ok   = nbr_eof & test_form;
   assign older_ok  = nbr_eof & older_form;
-  assign nbr_bad   = nbr_end & ~nbr_ok & ~config_ok & ~older_ok;
-  assign nbr_valid = nbr_end & ~config_ok & ~older_ok;
+  assign nbr_bad   = nbr_end & ~nbr_ok & ~config_ok & ~test_ok & ~older_ok;
+  assign nbr_valid = nbr_end & ~config_ok & ~test_ok & ~older_ok;
 
   // ==========================================================================
   // Lane decisions
@@ -981,6 +1021,52 @@ module flag_exchange
   end
 
   // ==========================================================================
+  // Test messages
+  // ==========================================================================
+  // The counts take each input's sorting a cycle late, from registers, with
+  // its lock, the clear and the latch delayed alike, so a clear or a latch
+  // meets the same message as it would undelayed. The tag holds far longer.
+  logic       test_sending, test_clear, test_take;
+  logic [3:0] test_locked, test_good, test_other, test_bad;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      test_sending <= 1'b0;
+      test_clear   <= 1'b0;
+      test_take    <= 1'b0;
+      test_locked  <= '0;
+      test_good    <= '0;
+      test_other   <= '0;
+      test_bad     <= '0;
+    end else begin
+      test_sending <= test_mode;
+      test_clear   <= counter_clear;
+      test_take    <= test_latch;
+      test_locked  <= neighbor_locked;
+      test_good    <= test_ok;
+      test_other   <= nbr_ok | config_ok | older_ok;
+      test_bad     <= nbr_bad;
+    end
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_test
+    test_message_counts u_counts (
+      .clk             (clk),
+      .rst             (rst),
+      .locked          (test_locked[l]),
+      .good_test       (test_good[l]),
+      .sequence_number (nbr_payload[l][11:0]),
+      .good_other      (test_other[l]),
+      .bad             (test_bad[l]),
+      .clear           (test_clear),
+      .latch           (test_take),
+      .good_latched    (test_counts[l][0]),
+      .bad_latched     (test_counts[l][1]),
+      .lost_latched    (test_counts[l][2])
+    );
+  end
+
+  // ==========================================================================
   // Configuration messages
   // ==========================================================================
   // While the core is not running, every output is due a configuration
@@ -988,7 +1074,8 @@ module flag_exchange
   // event message waits to open, and opens in the next cycle, ahead of any
   // event message that appears then. The start and the settings are
   // registered, so the message carries the settings of the start cycle and
-  // the ring compares stay off the transmitters.
+  // the ring compares stay off the transmitters. None starts in the test
+  // mode, and one started as the mode is set is dropped.
   logic [9:0]       config_timer;
   logic [3:0]       config_due;
   logic [15:0]      sent_map, sent_relay, sent_class;
@@ -1010,7 +1097,7 @@ module flag_exchange
       config_timer <= config_timer + 10'd1;
       for (int l = 0; l < 4; l++)
         config_start[l] <= config_due[l] && !config_start[l] && !tx_busy[l] && !send_open[l] &&
-                           !running && !clear;
+                           !running && !clear && !test_sending;
       if (running) config_due <= '0;
       else         config_due <= (config_due | {4{config_timer == '1}}) & ~config_start;
       sent_map    <= cfg.map_deadline;
@@ -1021,7 +1108,7 @@ module flag_exchange
     end
   end
 
-  assign tx_open_config = config_start & ~{4{running}};
+  assign tx_open_config = config_start & ~{4{running || test_sending}};
 
   // last word: bit 0 WINDOW bit 0, bit 4 near, bit 5 west, bit 6 east
   logic [3:0][2:0] config_absent;
@@ -1056,6 +1143,7 @@ module flag_exchange
       .rst            (rst),
       .open           (tx_open[l]),
       .open_config    (tx_open_config[l]),
+      .test_mode      (test_sending),
       .tag_word       ({TAG_TYPE, entry_tag[send_pointer[l][3:0]]}),
       .config_body    (config_body[l]),
       .release_own    (release_own[l]),

@@ -35,14 +35,16 @@ module tb_link_tx;
   );
 
   link_rx_x1 #(.DWELL_CHARS (8)) u_rx (
-    .clk        (clk),
-    .rst        (rst),
-    .pin        (pin),
-    .word_valid (rx_valid),
-    .word       (rx_word),
-    .kflag      (rx_kflag),
-    .code_error (rx_error),
-    .locked     (rx_locked)
+    .clk          (clk),
+    .rst          (rst),
+    .pin          (pin),
+    .word_valid   (rx_valid),
+    .word         (rx_word),
+    .kflag        (rx_kflag),
+    .code_error   (rx_error),
+    .locked       (rx_locked),
+    .scan_request (1'b0),
+    .scan_k       ('0)
   );
 
   // ==========================================================================
