@@ -33,7 +33,7 @@ module core_counters
   localparam int CODE_BASE      = 93;
   localparam int DISPARITY_BASE = 122;
 
-  function automatic bit frame_lane(input int i);
+  function automatic bit is_frame_lane(input int i);
     return (i >= CODE_BASE && i < CODE_BASE + UNITS) ||
            (i >= DISPARITY_BASE && i < DISPARITY_BASE + UNITS);
   endfunction
@@ -106,7 +106,7 @@ module core_counters
   logic [COUNTERS-1:0][PENDING_BITS-1:0] pending;
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_pending
-    if (frame_lane(i)) begin : g_lane
+    if (is_frame_lane(i)) begin : g_lane
       localparam int LANE = (i < DISPARITY_BASE) ? i - CODE_BASE : i - DISPARITY_BASE;
       localparam int GROUP = LANE / GROUP_LANES;
       logic [7:0] count, taken, difference;
