@@ -171,22 +171,35 @@ module lane_rx #(
   // Character error counts
   // ==========================================================================
   // Counted only while locked, which still takes the errors that unlock the
-  // lane. The Gray copies are registered so that each step changes one bit
-  // at the synchronizer, and a step comes at most once a character.
-  logic [7:0] code_count, disparity_count;
+  // lane. The counts step in Gray code itself, so that each step changes one
+  // bit at the synchronizer, and a step comes at most once a character. The
+  // parity of each count is kept beside it to keep the step logic shallow.
+  function automatic logic [7:0] gray_step(input logic [7:0] gray, input logic parity);
+    logic [7:0] step;
+    step[0] = !parity;
+    for (int b = 1; b < 7; b++) step[b] = parity && gray[b - 1] && (gray & 8'((1 << (b - 1)) - 1)) == '0;
+    step[7] = parity && (gray[6] || gray[7]) && gray[5:0] == '0;
+    return gray ^ step;
+  endfunction
+
   logic [7:0] code_gray, disparity_gray;
+  logic       code_parity, disparity_parity;
 
   always_ff @(posedge sclk or posedge rst_lane) begin
     if (rst_lane) begin
-      code_count      <= '0;
-      disparity_count <= '0;
-      code_gray       <= '0;
-      disparity_gray  <= '0;
+      code_gray        <= '0;
+      disparity_gray   <= '0;
+      code_parity      <= 1'b0;
+      disparity_parity <= 1'b0;
     end else begin
-      if (char_valid && code_error && locked)      code_count      <= code_count + 8'd1;
-      if (char_valid && disparity_error && locked) disparity_count <= disparity_count + 8'd1;
-      code_gray      <= code_count ^ (code_count >> 1);
-      disparity_gray <= disparity_count ^ (disparity_count >> 1);
+      if (char_valid && code_error && locked) begin
+        code_gray   <= gray_step(code_gray, code_parity);
+        code_parity <= !code_parity;
+      end
+      if (char_valid && disparity_error && locked) begin
+        disparity_gray   <= gray_step(disparity_gray, disparity_parity);
+        disparity_parity <= !disparity_parity;
+      end
     end
   end
 

@@ -277,6 +277,9 @@ module lane_trainer
   logic [6:0]             target    [LANES];
   logic [TIMER_BITS-1:0]  timer     [LANES];
   logic [LANES-1:0]       store;
+  logic [LANES-1:0]       record_found;
+  logic [4:0]             record_first [LANES];
+  logic [4:0]             record_last  [LANES];
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     assign good[i] = synced[i] && !failed[i];
@@ -365,21 +368,27 @@ module lane_trainer
       end
     end
 
-    // training record, written as the lane's search ends
+    // Training record, written as the lane's search ends. Its tap is the
+    // target, which is written in the same cycle.
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
         record_valid[i] <= 1'b0;
-        record[i]       <= '0;
+        record_found[i] <= 1'b0;
+        record_first[i] <= '0;
+        record_last[i]  <= '0;
       end else begin
         record_valid[i] <= store[i] && active[i] && !dropped[i];
         if (store[i] && active[i] && !dropped[i]) begin
-          record[i].found <= found;
-          record[i].first <= found ? 5'(best_first) : 5'd0;
-          record[i].last  <= found ? 5'(best_last) : 5'd0;
-          record[i].tap   <= found ? centre : 7'd0;
+          record_found[i] <= found;
+          record_first[i] <= found ? 5'(best_first) : 5'd0;
+          record_last[i]  <= found ? 5'(best_last) : 5'd0;
         end
       end
     end
+
+    // found, first, last, tap
+    assign record[i] = {record_found[i], record_first[i], record_last[i],
+                        record_found[i] ? target[i] : 7'd0};
 
     // A scan fills the whole map before the search reads it, and a target is
     // read only after it is stored. on_target follows the tap a cycle late.
@@ -395,7 +404,7 @@ module lane_trainer
                         (state == MOVE && placing && on_target[i]);
         if (recording)       point_map[i] <= {point_map[i][POINTS-2:0], good[i]};
         else if (rotate)     point_map[i] <= {point_map[i][POINTS-2:0], point_map[i][POINTS-1]};
-        if (store[i] && active[i]) target[i] <= centre;
+        if (store[i] && active[i] && !dropped[i]) target[i] <= centre;
       end
     end
   end
