@@ -72,11 +72,18 @@ module link_decode_table #(
 
   // The lookup is split in two, so that the logic decode can register the
   // sub-block classes between them. classes_of gives {six_class, four_class,
-  // y}, 22 bits.
-  function automatic logic [21:0] classes_of(input logic [9:0] code);
-    logic [3:0] four;
-    four = (code[9:4] == 6'b110000) ? ~code[3:0] : code[3:0];
+  // y}, 22 bits. The y lookup takes the four-bit block complemented after
+  // 110000, which the logic decode forms a stage early.
+  function automatic logic [3:0] four_of(input logic [9:0] code);
+    return (code[9:4] == 6'b110000) ? ~code[3:0] : code[3:0];
+  endfunction
+
+  function automatic logic [21:0] classes_from(input logic [9:0] code, input logic [3:0] four);
     return {SIX_CLASS[13*code[9:4] +: 13], FOUR_CLASS[6*code[3:0] +: 6], Y_VALUE[3*four +: 3]};
+  endfunction
+
+  function automatic logic [21:0] classes_of(input logic [9:0] code);
+    return classes_from(code, four_of(code));
   endfunction
 
   function automatic logic [12:0] entry_from(input logic [21:0] classes);
@@ -119,6 +126,7 @@ module link_decode_table #(
     // the same three-cycle latency: the code, its sub-block classes, the
     // entry.
     logic [9:0]  held_a, held_b;
+    logic [3:0]  four_a, four_b;
     logic [21:0] classes_a, classes_b;
 
     // The reset only puts these registers on the reset net of the other
@@ -128,6 +136,8 @@ module link_decode_table #(
       if (rst) begin
         held_a    <= '0;
         held_b    <= '0;
+        four_a    <= '0;
+        four_b    <= '0;
         classes_a <= '0;
         classes_b <= '0;
         entry_a   <= '0;
@@ -135,8 +145,10 @@ module link_decode_table #(
       end else begin
         held_a    <= code_a;
         held_b    <= code_b;
-        classes_a <= classes_of(held_a);
-        classes_b <= classes_of(held_b);
+        four_a    <= four_of(code_a);
+        four_b    <= four_of(code_b);
+        classes_a <= classes_from(held_a, four_a);
+        classes_b <= classes_from(held_b, four_b);
         entry_a   <= entry_from(classes_a);
         entry_b   <= entry_from(classes_b);
       end
