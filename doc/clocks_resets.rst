@@ -417,7 +417,11 @@ their toggle, and the core copies them two core edges after it sees the
 toggle, as the bridge does with its request (crossing 8). The request of
 crossing 20 is written in the core cycle before its level rises and held while
 the level is up, and the group takes it two divided clock edges after it sees
-the level. The 240 Mb/s lanes count, record and scan in the core
+the level. The core stores a scan result only once the request level has
+been up for 15 core cycles. A result that was crossing when a scan was
+aborted can arrive up to about 10 core cycles after the level falls, and so
+inside a new scan of the same group started at once, while the first result
+of any scan comes after the 16 settling cycles of its first tap. The 240 Mb/s lanes count, record and scan in the core
 domain and need no crossing.
 
 The 240 Mb/s lanes are mesochronous with the core clock and are not crossings.

@@ -546,8 +546,9 @@ A frame lane's count is taken through a synchronizer whose delay varies by one
 core cycle, so one visit can see the characters of 152 core cycles, at most
 77 errors of one kind. Its Gray count is 8 bits, so it wraps only after 256
 errors, over three times that. The counter index of a register read becomes 8
-bits, and a read waits for the scan to pass its counter, at most 151 + 4 = 155
-core cycles (1.29 us) after the request.
+bits, and a read waits for the scan to pass its counter, at most 151 + 5 = 156
+core cycles (1.30 us) after the request. The fifth cycle is a register stage
+that splits the multiplexer of the 151 pending counts.
 
 6.4 Threshold Table
 -------------------
@@ -920,7 +921,7 @@ No.   Requests                        Outcome
       stored                          entry whole
 39    CODE_ERRORS or                  Order free as in row 15. A frame lane's
       DISPARITY_ERRORS read while     count holds the errors taken at the
-      the lane counts errors          counter's last visit, up to 155 core
+      the lane counts errors          counter's last visit, up to 157 core
                                       cycles before the answer, and later
                                       errors show in a later read
 40    TRAIN_RECORD read while a       Order free: the old or the new record,
