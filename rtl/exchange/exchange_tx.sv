@@ -87,7 +87,7 @@ module exchange_tx
         kflag = KFLAG_SOF;
       end
       TX_TAG: begin
-        word  = is_config ? {MSG_CONFIG, CONFIG_FORMAT} : is_test ? test_tag : tag_held;
+        word  = is_config ? {MSG_CONFIG, CONFIG_FORMAT} : tag_held;
         kflag = 2'b00;
       end
       TX_OWN: begin
@@ -130,8 +130,10 @@ module exchange_tx
       if (word_ready)  gap            <= 1'b0;
 
       // The tag follows the caller's while idle, which keeps the open off
-      // sixteen enables.
-      if (phase == TX_IDLE) tag_held <= tag_word;
+      // sixteen enables. A test message takes its own tag during the start
+      // word, which keeps it out of the word mux.
+      if (phase == TX_IDLE)                tag_held <= tag_word;
+      else if (phase == TX_SOF && is_test) tag_held <= test_tag;
 
       case (phase)
         TX_IDLE:

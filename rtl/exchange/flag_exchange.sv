@@ -354,8 +354,30 @@ module flag_exchange
   localparam logic [3:0] MSG_TEST   = 4'h7;
   localparam int         TEST_WORDS = 5;
 
-  logic [3:0] event_form, config_form, test_form, older_form;
+  // The three forms kept out of the order are registered once more as one,
+  // so the order sees a message's end through a single LUT.
+  logic [3:0] event_next, config_next, test_next, older_next;
+  logic [3:0] event_form, config_form, test_form, older_form, aside_form;
   logic [3:0] nbr_ok, config_ok, test_ok, older_ok, nbr_bad, nbr_valid;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      if (l == LINK_N || l == LINK_S)
+        event_next[l] = nbr_crc_ok[l] && nbr_words[l] == 4'(NS_WORDS + 2) &&
+                        nbr_payload[l][15:12] == MSG_NEIGHBOR_NS;
+      else
+        event_next[l] = nbr_crc_ok[l] && nbr_words[l] == 4'(EW_WORDS + 2) &&
+                        nbr_payload[l][15:12] == MSG_NEIGHBOR_EW;
+      config_next[l] = nbr_crc_ok[l] && nbr_words[l] == 4'(CONFIG_WORDS + 2) &&
+                       nbr_payload[l][15:12] == MSG_CONFIG;
+      test_next[l]   = nbr_crc_ok[l] && nbr_words[l] == 4'(TEST_WORDS + 2) &&
+                       nbr_payload[l][15:12] == MSG_TEST;
+      older_next[l]  = (nbr_words[l] == 4'(OLD_EW_WORDS + 3) &&
+                        nbr_payload[l][15:12] == MSG_OLD_EW) ||
+                       (nbr_words[l] == 4'(OLD_NS_WORDS + 3) &&
+                        nbr_payload[l][15:12] == MSG_OLD_NS);
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -363,23 +385,13 @@ module flag_exchange
       config_form <= '0;
       test_form   <= '0;
       older_form  <= '0;
+      aside_form  <= '0;
     end else begin
-      for (int l = 0; l < 4; l++) begin
-        if (l == LINK_N || l == LINK_S)
-          event_form[l] <= nbr_crc_ok[l] && nbr_words[l] == 4'(NS_WORDS + 2) &&
-                           nbr_payload[l][15:12] == MSG_NEIGHBOR_NS;
-        else
-          event_form[l] <= nbr_crc_ok[l] && nbr_words[l] == 4'(EW_WORDS + 2) &&
-                           nbr_payload[l][15:12] == MSG_NEIGHBOR_EW;
-        config_form[l] <= nbr_crc_ok[l] && nbr_words[l] == 4'(CONFIG_WORDS + 2) &&
-                          nbr_payload[l][15:12] == MSG_CONFIG;
-        test_form[l]   <= nbr_crc_ok[l] && nbr_words[l] == 4'(TEST_WORDS + 2) &&
-                          nbr_payload[l][15:12] == MSG_TEST;
-        older_form[l]  <= (nbr_words[l] == 4'(OLD_EW_WORDS + 3) &&
-                           nbr_payload[l][15:12] == MSG_OLD_EW) ||
-                          (nbr_words[l] == 4'(OLD_NS_WORDS + 3) &&
-                           nbr_payload[l][15:12] == MSG_OLD_NS);
-      end
+      event_form  <= event_next;
+      config_form <= config_next;
+      test_form   <= test_next;
+      older_form  <= older_next;
+      aside_form  <= config_next | test_next | older_next;
     end
   end
 
@@ -387,8 +399,8 @@ module flag_exchange
   assign config_ok = nbr_eof & config_form;
   assign test_ok   = nbr_eof & test_form;
   assign older_ok  = nbr_eof & older_form;
-  assign nbr_bad   = nbr_end & ~nbr_ok & ~config_ok & ~test_ok & ~older_ok;
-  assign nbr_valid = nbr_end & ~config_ok & ~test_ok & ~older_ok;
+  assign nbr_bad   = nbr_end & ~(nbr_eof & (event_form | aside_form));
+  assign nbr_valid = nbr_end & ~(nbr_eof & aside_form);
 
   // ==========================================================================
   // Lane decisions
@@ -1025,19 +1037,21 @@ module flag_exchange
   // ==========================================================================
   // The counts take each input's sorting a cycle late, from registers, with
   // its lock, the clear and the latch delayed alike, so a clear or a latch
-  // meets the same message as it would undelayed. The tag holds far longer.
-  logic       test_sending, test_clear, test_take;
-  logic [3:0] test_locked, test_good, test_other, test_bad;
+  // meets the same message as it would undelayed.
+  logic             test_sending, test_clear, test_take;
+  logic [3:0]       test_locked, test_good, test_other, test_bad;
+  logic [3:0][11:0] test_sequence;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      test_sending <= 1'b0;
-      test_clear   <= 1'b0;
-      test_take    <= 1'b0;
-      test_locked  <= '0;
-      test_good    <= '0;
-      test_other   <= '0;
-      test_bad     <= '0;
+      test_sending  <= 1'b0;
+      test_clear    <= 1'b0;
+      test_take     <= 1'b0;
+      test_locked   <= '0;
+      test_good     <= '0;
+      test_other    <= '0;
+      test_bad      <= '0;
+      test_sequence <= '0;
     end else begin
       test_sending <= test_mode;
       test_clear   <= counter_clear;
@@ -1046,6 +1060,7 @@ module flag_exchange
       test_good    <= test_ok;
       test_other   <= nbr_ok | config_ok | older_ok;
       test_bad     <= nbr_bad;
+      for (int l = 0; l < 4; l++) test_sequence[l] <= nbr_payload[l][11:0];
     end
   end
 
@@ -1055,7 +1070,7 @@ module flag_exchange
       .rst             (rst),
       .locked          (test_locked[l]),
       .good_test       (test_good[l]),
-      .sequence_number (nbr_payload[l][11:0]),
+      .sequence_number (test_sequence[l]),
       .good_other      (test_other[l]),
       .bad             (test_bad[l]),
       .clear           (test_clear),
