@@ -135,6 +135,8 @@ build_all() {
     fail "verilator build tb_link"
   build_verilator tb_lanes $common $models $link $lanes tests/unit/lanes/tb_lanes.sv ||
     fail "verilator build tb_lanes"
+  build_verilator tb_link_scan rtl/common/srp_pkg.sv rtl/link/link_scan.sv tests/unit/lanes/tb_link_scan.sv ||
+    fail "verilator build tb_link_scan"
 }
 
 run_sim() {
@@ -142,6 +144,7 @@ run_sim() {
   run_tb "tb_prims verilator" "$out/tb_prims/Vtb_prims"
   run_tb "tb_link verilator" "$out/tb_link/Vtb_link" +seed="$seed"
   run_tb "tb_lanes verilator" "$out/tb_lanes/Vtb_lanes" +seed="$seed"
+  run_tb "tb_link_scan verilator" "$out/tb_link_scan/Vtb_link_scan"
 }
 
 run_faults() {
@@ -161,7 +164,8 @@ run_faults() {
     assertion=$release_assertion run_fault "tb_lanes fault $fault" "$out/tb_lanes/Vtb_lanes" \
       +seed="$seed" +inject=$fault
   done
-  run_broken
+  run_broken tb_lanes "${broken[@]}"
+  run_broken tb_link_scan "${scan_broken[@]}"
 }
 
 # Broken copies, each of which one simulation check must stop: name, file,
@@ -177,9 +181,17 @@ broken=(
   "eligible#rtl/lanes/lane_trainer.sv#s/(alive | {LANES{tap == '0}});/{LANES{tap == '0}};/#eligible out of step"
 )
 
+# the scan counting the comma, and its count wrapping instead of saturating
+scan_broken=(
+  "scan_comma#rtl/link/link_scan.sv#s/        errors <= '0;/        errors <= {16'b0, seen_error};/#from the first comma after the settling"
+  "scan_wrap#rtl/link/link_scan.sv#s/result_count <= errors\[16\] ? 16'hFFFF : errors\[15:0\];/result_count <= errors[15:0];/#FAIL link k 16: 65536 errors read 0xFFFF"
+)
+
+# run_broken <testbench> <entry...>
 run_broken() {
-  local entry name file expression message copy sources
-  for entry in "${broken[@]}"; do
+  local top=$1 entry name file expression message copy sources
+  shift
+  for entry in "$@"; do
     IFS='#' read -r name file expression message <<< "$entry"
     copy=$out/broken_$name
     mkdir -p "$copy"
@@ -188,10 +200,10 @@ run_broken() {
       fail "broken copy $name made"; continue
     fi
     sources=$(echo $common $models $link $lanes | tr ' ' '\n' | grep -vx "$file")
-    verilator --binary --timing -Wno-fatal --timescale 1ps/1ps -j "$jobs" --top tb_lanes \
-      -Mdir "$copy/obj" $sources "$copy/$(basename "$file")" tests/unit/lanes/tb_lanes.sv \
+    verilator --binary --timing -Wno-fatal --timescale 1ps/1ps -j "$jobs" --top "$top" \
+      -Mdir "$copy/obj" $sources "$copy/$(basename "$file")" "tests/unit/lanes/$top.sv" \
       > "$copy/build.log" 2>&1
-    timeout 1800 "$copy/obj/Vtb_lanes" +seed="$seed" > "$copy/sim.log" 2>&1
+    timeout 1800 "$copy/obj/V$top" +seed="$seed" > "$copy/sim.log" 2>&1
     if grep -q "$message" "$copy/sim.log"; then
       pass "broken copy $name stopped ($message)"
     else
