@@ -114,3 +114,27 @@ echo "tb_core_ctrl: planted fault xout caught in Icarus"
 build_bench tb_clock_reset
 run_clean tb_clock_reset
 run_planted tb_clock_reset hold "FAIL core reset held"
+
+# ----------------------------------------------------------------------------
+# Link commissioning registers
+# ----------------------------------------------------------------------------
+commission_rtl=("${rtl[@]}")
+[[ " ${rtl[*]} " == *" rtl/control/link_commission.sv "* ]] ||
+  commission_rtl+=(rtl/control/link_commission.sv)
+[ -f rtl/control/link_commission.sv ] || { echo "FAIL missing source rtl/control/link_commission.sv"; exit 1; }
+
+build_commission() {
+  local obj=$1; shift
+  verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style \
+    -CFLAGS -O2 --top-module tb_commission -Mdir "$obj" \
+    sim/models/ecp5_prims.sv "$@" tests/unit/control/tb_commission.sv \
+    > "$obj.build.log" 2>&1 \
+    || { grep -E "%Error|error:" "$obj.build.log" | head -20; echo "FAIL build tb_commission"; exit 1; }
+}
+
+started=$SECONDS
+build_commission "$build/tb_commission" "${commission_rtl[@]}"
+timeout 600 "$build/tb_commission/Vtb_commission" > "$build/tb_commission.log" 2>&1 || true
+grep -E "^(PASS|FAIL|abort against|counter block)" "$build/tb_commission.log" | head -30
+grep -q "^PASS tb_commission" "$build/tb_commission.log" || { echo "FAIL tb_commission"; exit 1; }
+echo "tb_commission: $((SECONDS - started)) s"
