@@ -139,3 +139,24 @@ timeout 600 "$build/tb_commission/Vtb_commission" > "$build/tb_commission.log" 2
 grep -E "^(PASS|FAIL|abort against|counter block)" "$build/tb_commission.log" | head -30
 grep -q "^PASS tb_commission" "$build/tb_commission.log" || { echo "FAIL tb_commission"; exit 1; }
 echo "tb_commission: $((SECONDS - started)) s"
+
+# Broken copy whose frame lane pending difference is one bit short of the 7
+# bits of Interface 6.3. name|file|sed expression|message
+commission_faults=(
+  "pending6|rtl/control/core_counters.sv|s/: count - taken;/: 8'(6'(count - taken));/|FAIL counter 93 "
+)
+for entry in "${commission_faults[@]}"; do
+  IFS='|' read -r name file expression message <<< "$entry"
+  copy=$build/commission_$name
+  mkdir -p "$copy"
+  sed "$expression" "$file" > "$copy/$(basename "$file")"
+  ! cmp -s "$file" "$copy/$(basename "$file")" || { echo "FAIL the $name fault changed nothing"; exit 1; }
+  build_commission "$copy/obj" $(printf '%s\n' "${commission_rtl[@]}" | sed "s|^$file$|$copy/$(basename "$file")|")
+  timeout 600 "$copy/obj/Vtb_commission" > "$copy/run.log" 2>&1 || true
+  if grep -q "^FAIL tb_commission" "$copy/run.log" && grep -q "$message" "$copy/run.log"; then
+    echo "tb_commission: planted fault $name caught ($(grep -m 1 "$message" "$copy/run.log" | cut -c1-80))"
+  else
+    echo "FAIL tb_commission: planted fault $name not caught"
+    exit 1
+  fi
+done

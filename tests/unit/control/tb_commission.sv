@@ -12,6 +12,7 @@ module tb_commission;
   localparam int  STROBE_DELAY = 2000;
   localparam int  GROUP_RESET_CYCLES = 300;
   localparam int  RESULT_GAP   = 20;
+  localparam int  FIRST_RESULT = 24;
 
   localparam logic [1:0] IDLE = 2'd0, RUNNING = 2'd1, DONE = 2'd2, CUT = 2'd3;
 
@@ -214,6 +215,8 @@ module tb_commission;
   bit     link_on [LINK_LANES];
   int     link_k [LINK_LANES];
   int     requests_seen = 0;
+  int     watch_group = 0;
+  wire    watched_in_reset = group_in_reset[watch_group];
 
   always @(posedge clk_core) begin
     #100;
@@ -237,7 +240,7 @@ module tb_commission;
         if (!group_on[g]) begin
           group_on[g]   = 1'b1;
           group_tap[g]  = 0;
-          group_wait[g] = 12;
+          group_wait[g] = FIRST_RESULT;
           group_lane[g] = 6 * g + int'(scan_lane_in_group);
           group_k[g]    = int'(scan_k);
           requests_seen++;
@@ -268,7 +271,7 @@ module tb_commission;
         if (!link_on[i]) begin
           link_on[i]   = 1'b1;
           link_tap[i]  = 0;
-          link_wait[i] = 12;
+          link_wait[i] = FIRST_RESULT;
           link_k[i]    = int'(scan_k);
           requests_seen++;
         end
@@ -295,6 +298,11 @@ module tb_commission;
       check($countones({group_scan_request, link_scan_request}) <= 1,
             $sformatf("scan requests %b %b up together", group_scan_request, link_scan_request));
   end
+
+  // microseconds with busy, as counter 5 takes them
+  int busy_us = 0;
+
+  always @(posedge clk_core) if (!rst_core && us_tick && throttle_busy) busy_us++;
 
   // every accepted event is released two cycles later
   bit auto_release = 1'b0;
@@ -629,13 +637,14 @@ module tb_commission;
         give_record(lane, some_record(lane, i + g));
         give_errors(lane, 1 + i % 3, i % 2);
         start_scan(lane, 2);
-        wait (group_tap[g] >= 20 + i);
+        while (group_tap[g] < 20 + i) @(posedge clk_core);
         wait_core(3);
         reg_write(REG_GROUP_RESET, 32'(1 << g), STATUS_OK, "group reset");
-        wait (group_in_reset[g] === 1'b1);
+        watch_group = g;
+        wait (watched_in_reset === 1'b1);
         cut_tap = group_tap[g];
         for (int t = 0; t < 128; t++) table_model[t] = (t < cut_tap) ? scan_value(lane, t, 2) : 16'hFFFF;
-        wait (group_in_reset[g] === 1'b0);
+        wait (watched_in_reset === 1'b0);
         reg_req  = 1'b1;
         reg_we   = 1'b0;
         reg_addr = 16'(addresses[i]);
@@ -766,7 +775,7 @@ module tb_commission;
 
     // a forwarded clock stopping cuts the scan
     start_scan(20, 2);
-    wait (group_tap[3] >= 30);
+    while (group_tap[3] < 30) @(posedge clk_core);
     group_running[3] = 1'b0;
     wait_core(60);
     reg_read(REG_SCAN_STATUS, value);
@@ -806,7 +815,7 @@ module tb_commission;
       hold_last    = 1'b1;
       release_last = 1'b0;
       start_scan(lane, 1);
-      wait ((lane < UNITS ? group_tap[0] : link_tap[4]) == scan_limit(lane));
+      while ((lane < UNITS ? group_tap[0] : link_tap[4]) != scan_limit(lane)) @(posedge clk_core);
       wait_core(RESULT_GAP + 2);
       fork
         reg_write(REG_SCAN_CONTROL, 32'h0, STATUS_OK, "abort at the end");
@@ -928,6 +937,7 @@ module tb_commission;
     int bx_high = 0;
     $display("case counter_block");
     reg_write(REG_GROUP_RESET, 32'h10, STATUS_OK);
+    busy_us = 0;
     wait_core(400);
     foreach (counter_total[i]) counter_total[i] = 0;
     accepts_seen = 0;
@@ -978,6 +988,16 @@ module tb_commission;
         end
         if (i % 5 == 1) for (int n = 0; n < LINK_LANES; n++) counter_total[117 + n]++;
         if (i % 5 == 2) for (int n = 0; n < LINK_LANES; n++) counter_total[146 + n]++;
+        if (i == cycles - 1) begin
+          @(posedge clk_core);
+          #100;
+          exchange_count       = '0;
+          readout_count        = '0;
+          lane_frame_pulse     = '0;
+          lane_error_pulse     = '0;
+          link_code_error      = '0;
+          link_disparity_error = '0;
+        end
       end
       // BC0s sampled
       repeat (cycles / 3 + 4) begin
@@ -985,14 +1005,6 @@ module tb_commission;
         if (bc0) bx_high++;
       end
     join
-    @(posedge clk_core);
-    #100;
-    exchange_count = '0;
-    readout_count = '0;
-    lane_frame_pulse = '0;
-    lane_error_pulse = '0;
-    link_code_error = '0;
-    link_disparity_error = '0;
     wait_bx(8);
     reg_write(REG_RUN_CONTROL, 32'd0, STATUS_OK);
     wait_core(400);
@@ -1009,6 +1021,10 @@ module tb_commission;
       else if (c < 122) address = REG_CODE_ERRORS + 16'(c - 93);
       else              address = REG_DISPARITY_ERRORS + 16'(c - 122);
       reg_read(address, value);
+      if (c == 5)
+        check(value <= 32'(busy_us) && value + 2 >= 32'(busy_us),
+              $sformatf("counter 5 reads %0d, %0d microseconds with busy", value, busy_us));
+      else
       check(value == 32'(counter_total[c]),
             $sformatf("counter %0d (0x%04x) reads %0d, expected %0d", c, address, value, counter_total[c]));
     end
