@@ -137,6 +137,8 @@ build_all() {
     fail "verilator build tb_lanes"
   build_verilator tb_link_scan rtl/common/srp_pkg.sv rtl/link/link_scan.sv tests/unit/lanes/tb_link_scan.sv ||
     fail "verilator build tb_link_scan"
+  build_verilator tb_lane_scan $common $models $link $lanes tests/unit/lanes/tb_lane_scan.sv ||
+    fail "verilator build tb_lane_scan"
 }
 
 run_sim() {
@@ -145,6 +147,7 @@ run_sim() {
   run_tb "tb_link verilator" "$out/tb_link/Vtb_link" +seed="$seed"
   run_tb "tb_lanes verilator" "$out/tb_lanes/Vtb_lanes" +seed="$seed"
   run_tb "tb_link_scan verilator" "$out/tb_link_scan/Vtb_link_scan"
+  run_tb "tb_lane_scan verilator" "$out/tb_lane_scan/Vtb_lane_scan" +seed="$seed"
 }
 
 run_faults() {
@@ -166,6 +169,7 @@ run_faults() {
   done
   run_broken tb_lanes "${broken[@]}"
   run_broken tb_link_scan "${scan_broken[@]}"
+  run_broken tb_lane_scan "${lane_scan_broken[@]}"
 }
 
 # Broken copies, each of which one simulation check must stop: name, file,
@@ -185,6 +189,15 @@ broken=(
 scan_broken=(
   "scan_comma#rtl/link/link_scan.sv#s/        errors <= '0;/        errors <= {16'b0, seen_error};/#from the first comma after the settling"
   "scan_wrap#rtl/link/link_scan.sv#s/result_count <= errors\[16\] ? 16'hFFFF : errors\[15:0\];/result_count <= errors[15:0];/#FAIL link k 16: 65536 errors read 0xFFFF"
+)
+
+# the group's scan on the wrong lane, the Gray copy left binary, errors
+# counted while unlocked, the later of two equal runs recorded
+lane_scan_broken=(
+  "scan_lane#rtl/lanes/lane_group.sv#s/scan_select\[i\] <= (scan_lane == 3'(i));/scan_select[i] <= (scan_lane == 3'(i + 1));/#lane 1 lost lock"
+  "gray_binary#rtl/lanes/lane_rx.sv#s/code_gray      <= code_count ^ (code_count >> 1);/code_gray      <= code_count;/#code and .* disparity errors, expected"
+  "count_unlocked#rtl/lanes/lane_rx.sv#s/if (char_valid \&\& code_error \&\& locked)/if (char_valid \&\& code_error)/#long bursts: lane 1 counted"
+  "later_run#rtl/lanes/lane_trainer.sv#s/if (run_length >= best_length) begin/if (run_length + 1'b1 >= best_length) begin/#lane 5 record found"
 )
 
 # run_broken <testbench> <entry...>
