@@ -139,6 +139,8 @@ build_all() {
     fail "verilator build tb_link_scan"
   build_verilator tb_lane_scan $common $models $link $lanes tests/unit/lanes/tb_lane_scan.sv ||
     fail "verilator build tb_lane_scan"
+  build_verilator tb_link_window rtl/common/srp_pkg.sv $models $link tests/unit/lanes/tb_link_window.sv ||
+    fail "verilator build tb_link_window"
 }
 
 run_sim() {
@@ -148,6 +150,7 @@ run_sim() {
   run_tb "tb_lanes verilator" "$out/tb_lanes/Vtb_lanes" +seed="$seed"
   run_tb "tb_link_scan verilator" "$out/tb_link_scan/Vtb_link_scan"
   run_tb "tb_lane_scan verilator" "$out/tb_lane_scan/Vtb_lane_scan" +seed="$seed"
+  run_tb "tb_link_window verilator" "$out/tb_link_window/Vtb_link_window" +seed="$seed"
 }
 
 run_faults() {
@@ -170,6 +173,7 @@ run_faults() {
   run_broken tb_lanes "${broken[@]}"
   run_broken tb_link_scan "${scan_broken[@]}"
   run_broken tb_lane_scan "${lane_scan_broken[@]}"
+  run_broken tb_link_window "${link_window_broken[@]}"
 }
 
 # Broken copies, each of which one simulation check must stop: name, file,
@@ -198,6 +202,13 @@ lane_scan_broken=(
   "gray_binary#rtl/lanes/lane_rx.sv#s/code_gray      <= code_count ^ (code_count >> 1);/code_gray      <= code_count;/#code and .* disparity errors, expected"
   "count_unlocked#rtl/lanes/lane_rx.sv#s/if (char_valid \&\& code_error \&\& locked)/if (char_valid \&\& code_error)/#long bursts: lane 1 counted"
   "later_run#rtl/lanes/lane_trainer.sv#s/if (run_length >= best_length) begin/if (run_length + 1'b1 >= best_length) begin/#lane 5 record found"
+)
+
+# the 240 Mb/s lane placed at (first + last) x 2, its error pulses not held
+# back while unlocked
+link_window_broken=(
+  "link_centre#rtl/link/link_trainer.sv#s/{STEP_BITS{1'b0}}} >> 1);/{STEP_BITS{1'b0}}} >> 2);/#record found 1 points 2 to 12 tap 28"
+  "link_pulses#rtl/link/link_rx_x1.sv#s/char_code_error      <= char_code \& link_locked;/char_code_error      <= char_code;/#error pulses while unlocked"
 )
 
 # run_broken <testbench> <entry...>
