@@ -195,12 +195,12 @@ scan_broken=(
   "scan_wrap#rtl/link/link_scan.sv#s/result_count <= errors\[16\] ? 16'hFFFF : errors\[15:0\];/result_count <= errors[15:0];/#FAIL link k 16: 65536 errors read 0xFFFF"
 )
 
-# the group's scan on the wrong lane, the Gray copy left binary, errors
-# counted while unlocked, the later of two equal runs recorded
+# the group's scan on the wrong lane, the Gray count stuck at its wrap,
+# errors counted while unlocked, the later of two equal runs recorded
 lane_scan_broken=(
   "scan_lane#rtl/lanes/lane_group.sv#s/scan_select\[i\] <= (scan_lane == 3'(i));/scan_select[i] <= (scan_lane == 3'(i + 1));/#lane 1 lost lock"
-  "gray_binary#rtl/lanes/lane_rx.sv#s/code_gray      <= code_count ^ (code_count >> 1);/code_gray      <= code_count;/#code and .* disparity errors, expected"
-  "count_unlocked#rtl/lanes/lane_rx.sv#s/if (char_valid \&\& code_error \&\& locked)/if (char_valid \&\& code_error)/#long bursts: lane 1 counted"
+  "gray_wrap#rtl/lanes/lane_rx.sv#s/step\[7\] = parity \&\& (gray\[6\] || gray\[7\]) \&\& gray\[5:0\] == '0;/step[7] = parity \&\& gray[6] \&\& gray[5:0] == '0;/#code and .* disparity errors, expected"
+  "count_unlocked#rtl/lanes/lane_rx.sv#s/if (char_valid \&\& code_error \&\& locked) begin/if (char_valid \&\& code_error) begin/#long bursts: lane 1 counted"
   "later_run#rtl/lanes/lane_trainer.sv#s/if (run_length >= best_length) begin/if (run_length + 1'b1 >= best_length) begin/#lane 5 record found"
 )
 
