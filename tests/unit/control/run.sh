@@ -2,7 +2,16 @@
 # ============================================================================
 # run.sh : core control and clocking unit tests
 # ============================================================================
+# Usage: tests/unit/control/run.sh [all|commission]
+# commission runs the lint and the clean link commissioning testbench only,
+# the cheapest check of a planted fault in the commissioning logic.
 set -euo pipefail
+
+what=${1:-all}
+case $what in
+  all|commission) ;;
+  *) echo "FAIL unknown step $what"; exit 1 ;;
+esac
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build}/unit/control
@@ -71,6 +80,7 @@ run_planted() {
   fi
 }
 
+if [ "$what" = all ]; then
 build_bench tb_core_ctrl
 run_clean tb_core_ctrl
 run_planted tb_core_ctrl busy13 "FAIL no overflow for the largest legal burst after busy"
@@ -115,6 +125,7 @@ echo "tb_core_ctrl: planted fault xout caught in Icarus"
 build_bench tb_clock_reset
 run_clean tb_clock_reset
 run_planted tb_clock_reset hold "FAIL core reset held"
+fi
 
 # ----------------------------------------------------------------------------
 # Link commissioning registers
@@ -139,6 +150,7 @@ timeout 600 "$build/tb_commission/Vtb_commission" > "$build/tb_commission.log" 2
 grep -E "^(PASS|FAIL|abort against|counter block)" "$build/tb_commission.log" | head -30
 grep -q "^PASS tb_commission" "$build/tb_commission.log" || { echo "FAIL tb_commission"; exit 1; }
 echo "tb_commission: $((SECONDS - started)) s"
+[ "$what" = all ] || exit 0
 
 # Broken copy whose frame lane pending difference is one bit short of the 7
 # bits of Interface 6.3. name|file|sed expression|message

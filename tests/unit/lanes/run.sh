@@ -2,7 +2,8 @@
 # ============================================================================
 # run.sh : lane, link and cell model unit tests
 # ============================================================================
-# Usage: tests/unit/lanes/run.sh [lint|sim|lanes|faults|synth|all]
+# Usage: tests/unit/lanes/run.sh [lint|sim|lanes|scan|faults|synth|all]
+# scan runs the three long scan testbenches alone, for planted faults.
 # Builds go to build/unit/lanes (or $LANES_BUILD). A step that cannot run
 # counts as a failure. synth places the group alone on the seeds in
 # $OOC_SEEDS (1 2 3 4), side by side, and passes when three of four meet and
@@ -325,10 +326,19 @@ case $what in
   lanes)  build_verilator tb_lanes $common $models $link $lanes tests/unit/lanes/tb_lanes.sv ||
             fail "verilator build tb_lanes"
           run_tb "tb_lanes verilator" "$out/tb_lanes/Vtb_lanes" +seed="$seed" +stop_on_error ;;
+  scan)   build_verilator tb_link_scan rtl/common/srp_pkg.sv rtl/link/link_scan.sv tests/unit/lanes/tb_link_scan.sv ||
+            fail "verilator build tb_link_scan"
+          build_verilator tb_lane_scan $common $models $link $lanes tests/unit/lanes/tb_lane_scan.sv ||
+            fail "verilator build tb_lane_scan"
+          build_verilator tb_link_window rtl/common/srp_pkg.sv $models $link tests/unit/lanes/tb_link_window.sv ||
+            fail "verilator build tb_link_window"
+          run_tb "tb_link_scan verilator" "$out/tb_link_scan/Vtb_link_scan"
+          run_tb "tb_lane_scan verilator" "$out/tb_lane_scan/Vtb_lane_scan" +seed="$seed"
+          run_tb "tb_link_window verilator" "$out/tb_link_window/Vtb_link_window" +seed="$seed" ;;
   faults) build_all; run_faults ;;
   synth)  run_synth ;;
   all)    run_lint; build_all; run_sim; run_faults; run_synth ;;
-  *)      echo "usage: $0 [lint|sim|lanes|faults|synth|all]"; exit 2 ;;
+  *)      echo "usage: $0 [lint|sim|lanes|scan|faults|synth|all]"; exit 2 ;;
 esac
 
 echo "$failures failures"
