@@ -21,6 +21,7 @@ from dataclasses import dataclass
 
 import board_timing as bt
 import gen_cases as kit
+import gen_test_messages as tm
 import link_scan as ls
 import srp_model as srp
 
@@ -138,6 +139,7 @@ class CommissionCase(kit.Scenario):
         self.spec.end_limit_ns = END_LIMIT_NS
         self.windows = {}
         self.scan = Plan(self)
+        self.lines = []                # expected lines beside the replies
 
     def window(self, lane, win):
         """Give the lane its window, with a skew or phase that keeps the
@@ -183,6 +185,7 @@ def stopped_after_first_run(case, high=()):
 def finish(case):
     run = kit.run_checked(case)
     run.commission = list(case.scan.accesses)
+    run.commission_lines = list(case.lines)
     return run
 
 
@@ -344,6 +347,14 @@ def case_run_refused_in_scan():
     plan.add(test, "w", srp.REG_RUN_CONTROL, 1, ("reg", refused, 0))
     plan.add(test, "w", REG_TEST_CONTROL, 0, ("reg", srp.STATUS_OK, 0))
 
+    # The mode is set over the two commands after its write, so each output
+    # starts at most two test messages, or none behind a configuration
+    # message, from sequence 0 of the core reset.
+    set_ns = 2 * bt.COMMAND_NS
+    most = int(set_ns // tm.SLOT_NS) + 1
+    kit.require(most == 2, "test mode set for %.0f ns" % set_ns)
+    case.lines += ["test_out %s 0 0 %d" % (lane, most) for lane in tm.LANES]
+
     # scan start first: taken, run enable refused, then an abort
     pair = test + REQUEST_GAP_NS
     plan.start(pair, lane, order=-2)
@@ -476,6 +487,7 @@ def merged_lines(run, stimulus, expected):
     accesses = getattr(run, "commission", None)
     if not accesses:
         return stimulus, expected
+    expected = expected + getattr(run, "commission_lines", [])
     own = [line for line in stimulus if line.startswith("reg ")]
     own_expected = [line for line in expected if line.split()[0].startswith("reg")]
     kit.require(len(own) == len(own_expected) and

@@ -58,9 +58,13 @@ GROUP_RESET_COUNTERS = 0x10
 NEIGHBOR_INDEX = 25                # trained lane index of the north input
 STATUS_OK = 0x00
 
-# register reply round trip and the margin kept around the board's actions
+# control port time of a request, measured on the integrated design at
+# 2.35 us for two commands, 11.45 us for 25 and 22.5 us for 33 with eight
+# counter block reads
 REQUEST_NS = 2000.0
-TEST_MODE_DELAY_NS = 3000.0
+COMMAND_NS = 450.0
+COUNTER_READ_NS = 2000.0
+REQUEST_COMMANDS = 64
 
 
 class CaseError(Exception):
@@ -415,6 +419,12 @@ def burst_end(first_ns, count):
     return first_ns + count * SLOT_NS
 
 
+def command_ns(address):
+    if REG_CODE_ERRORS <= address < REG_TEST_COUNTS:
+        return COUNTER_READ_NS
+    return COMMAND_NS
+
+
 class CaseBuilder:
     def __init__(self, name, seed, title):
         self.name = name
@@ -423,19 +433,43 @@ class CaseBuilder:
         self.stimulus = []
         self.expected = []
         self.entries = 0
-        self.last_ns = 0
+        self.requests = {}              # time -> addresses of its commands
+
+    def _command(self, t, address):
+        # The testbench holds an access back while an earlier request is
+        # out, which would move a mode change or a clear off its time.
+        if t not in self.requests:
+            if self.requests and t < self.reply_by(max(self.requests)):
+                raise CaseError("%s: access at %d ns meets the request of %d ns, answered by %d ns"
+                                % (self.name, t, max(self.requests), self.reply_by(max(self.requests))))
+            self.requests[t] = []
+        self.requests[t].append(address)
+        if len(self.requests[t]) > REQUEST_COMMANDS:
+            raise CaseError("%s: more than %d commands at %d ns" % (self.name, REQUEST_COMMANDS, t))
+
+    def executed_by(self, t, position=None):
+        """Time by which the command at `position` of the request at t is
+        done, the whole request by default."""
+        commands = self.requests[t][:None if position is None else position + 1]
+        return t + REQUEST_NS + sum(command_ns(a) for a in commands)
+
+    def reply_by(self, t):
+        return self.executed_by(t)
+
+    def free_after(self, t):
+        return int(math.ceil(self.reply_by(t) / 1000.0)) * 1000
 
     def write(self, t, address, data, reply):
+        self._command(t, address)
         self.stimulus.append((t, "reg %d w %04x %08x" % (t, address, data)))
         self.expected.append("reg %04x %02x %08x" % (address, STATUS_OK, reply))
         self.entries += 1
-        self.last_ns = max(self.last_ns, t)
 
     def read(self, t, address, expected_line):
+        self._command(t, address)
         self.stimulus.append((t, "reg %d r %04x" % (t, address)))
         self.expected.append(expected_line % address)
         self.entries += 1
-        self.last_ns = max(self.last_ns, t)
         return self.entries - 1
 
     def read_value(self, t, address, value):
@@ -455,11 +489,19 @@ class CaseBuilder:
 
 
 def test_mode_on(case, t):
-    """Stop the run and counters cleared, then the test mode."""
+    """Counters cleared and the run stopped, then the test mode, executed in
+    this order in one request. Returns the time of the request."""
     case.write(t, REG_GROUP_RESET, GROUP_RESET_COUNTERS, 0)
     case.write(t, REG_RUN_CONTROL, 0, 0)
-    case.write(t + 2000, REG_TEST_CONTROL, 1, 1)
-    return t + 2000
+    case.write(t, REG_TEST_CONTROL, 1, 1)
+    case.read_value(t, REG_TEST_CONTROL, 1)
+    return t
+
+
+def test_mode_off(case, t):
+    case.write(t, REG_TEST_CONTROL, 0, 0)
+    case.read_value(t, REG_TEST_CONTROL, 0)
+    return t
 
 
 def read_counts(case, t, counts):
@@ -479,19 +521,22 @@ def read_counts(case, t, counts):
     return entries
 
 
-def output_bounds(on_ns, off_ns):
+def output_bounds(case, on_ns, off_ns):
     """Fewest and most test messages an output sends with the mode set by
-    a request at on_ns and cleared by one at off_ns. Either request takes
-    effect within a round trip, and the message on the lane finishes."""
-    shortest = off_ns - on_ns - REQUEST_NS - 2 * SLOT_NS
-    longest = off_ns - on_ns + REQUEST_NS + 2 * SLOT_NS
+    the request at on_ns and cleared by the one at off_ns. Each write takes
+    effect between its request and its reply. The first message can wait
+    for a configuration message and its idle word (9 words), and the
+    message on the lane when the mode is cleared is finished. Two slots are
+    kept either way for the word grid and the transmitter's pipeline."""
+    shortest = off_ns - case.reply_by(on_ns) - 2 * SLOT_NS
+    longest = case.reply_by(off_ns) - on_ns + 2 * SLOT_NS
     return max(0, int(shortest // SLOT_NS)), int(math.ceil(longest / SLOT_NS))
 
 
 def test_out_lines(case, on_ns, off_ns):
-    low, high = output_bounds(on_ns, off_ns)
+    low, high = output_bounds(case, on_ns, off_ns)
     lines = ["test_out %s 0 %d %d" % (lane, low, high) for lane in LANES]
-    lines.append("config_quiet %d %d" % (on_ns + TEST_MODE_DELAY_NS, off_ns))
+    lines.append("config_quiet %d %d" % (case.free_after(on_ns) + 1000, off_ns))
     return lines
 
 
@@ -503,7 +548,6 @@ def case_test_messages_clean(first_count=500, second_count=40):
                        "neighbor lane and output, latch, counter clear, "
                        "second latch")
     on_ns = test_mode_on(case, 2000)
-    case.read_value(on_ns, REG_TEST_CONTROL, 1)
 
     first_ns = 8000.0
     for lane in LANES:
@@ -516,22 +560,22 @@ def case_test_messages_clean(first_count=500, second_count=40):
         case.read_value(latch_ns, REG_CODE_ERRORS + NEIGHBOR_INDEX + n, 0)
         case.read_value(latch_ns, REG_DISPARITY_ERRORS + NEIGHBOR_INDEX + n, 0)
 
-    clear_ns = latch_ns + 6000
+    clear_ns = case.free_after(latch_ns)
     case.write(clear_ns, REG_GROUP_RESET, GROUP_RESET_COUNTERS, 0)
     read_counts(case, clear_ns, first)
 
     # the clear keeps the expected sequence number, so the second burst
     # goes on without a loss
     second_ns = clear_ns + 6000.0
+    if case.executed_by(clear_ns, 0) + 1000 > second_ns:
+        raise CaseError("second burst before the counter clear")
     for lane in LANES:
         case.messages(lane_lines(lane, TestLane(second_count, first_count), second_ns))
     latch2_ns = int(math.ceil(burst_end(second_ns, second_count) / 1000.0)) * 1000 + 5000
     case.write(latch2_ns, REG_TEST_LATCH, 1, 0)
     read_counts(case, latch2_ns, {lane: {"good": second_count, "bad": 0, "lost": 0} for lane in LANES})
 
-    off_ns = latch2_ns + 6000
-    case.write(off_ns, REG_TEST_CONTROL, 0, 0)
-    case.read_value(off_ns, REG_TEST_CONTROL, 0)
+    off_ns = test_mode_off(case, case.free_after(latch2_ns))
     case.expected += test_out_lines(case, on_ns, off_ns)
     return case.lines(off_ns + 30000)
 
@@ -549,7 +593,6 @@ def case_test_messages_errors(count=500):
                        "single line bits flipped on every neighbor lane")
     rng = random.Random(case.seed)
     on_ns = test_mode_on(case, 2000)
-    case.read_value(on_ns, REG_TEST_CONTROL, 1)
 
     first_ns = 8000.0
     lanes = {}
@@ -584,9 +627,7 @@ def case_test_messages_errors(count=500):
         sums.append("reg_sum %d %d %d %d" % (planted, planted, entries[lane, "bad"], entries[lane, "lost"]))
         sums.append("reg_sum %d %d %d %d" % (planted, 2 * planted, code, disparity))
 
-    off_ns = latch_ns + 6000
-    case.write(off_ns, REG_TEST_CONTROL, 0, 0)
-    case.read_value(off_ns, REG_TEST_CONTROL, 0)
+    off_ns = test_mode_off(case, case.free_after(latch_ns))
     case.expected += sums + test_out_lines(case, on_ns, off_ns) + notes
     return case.lines(off_ns + 30000)
 
