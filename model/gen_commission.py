@@ -94,6 +94,8 @@ class Plan:
     def __init__(self, case):
         self.case = case
         self.accesses = []
+        self.polls = []                 # (t, [(address, value or None)])
+        self.messages = []              # msg lines beside the board model's
 
     def add(self, t, op, addr, data=0, check=("reg", 0, 0), order=0):
         access = Access(float(int(t)), op, addr, data, check, order)
@@ -124,6 +126,12 @@ class Plan:
     def retrained(self, t, lane, before, trainings=1):
         return self.add(t, "r", REG_TRAIN_RECORD + lane,
                         check=("near", before, trainings << 24, trainings << 24))
+
+    def poll(self, t, checks):
+        """One request from inside a core reset, sent again after every
+        core down reply, each address with its value or None."""
+        kit.require(len(checks) <= bt.REQUEST_COMMANDS, "poll of %d addresses" % len(checks))
+        self.polls.append((float(int(t)), list(checks)))
 
     def table(self, t, entries, reference=None):
         for j, (low, high) in enumerate(ls.table_pairs(entries)):
@@ -186,6 +194,8 @@ def finish(case):
     run = kit.run_checked(case)
     run.commission = list(case.scan.accesses)
     run.commission_lines = list(case.lines)
+    run.commission_polls = list(case.scan.polls)
+    run.commission_messages = list(case.scan.messages)
     return run
 
 
@@ -407,6 +417,225 @@ def case_scan_cut_group_reset():
     return case, run
 
 
+def test_out_lines(set_ns, reply_ns, stop_ns, last_ns):
+    """test_out lines of the four outputs with the mode set by a request
+    at set_ns, answered by reply_ns, and ended between stop_ns and last_ns."""
+    low = max(0, int((stop_ns - reply_ns - 2 * tm.SLOT_NS) // tm.SLOT_NS))
+    high = int(-(-(last_ns - set_ns + 2 * tm.SLOT_NS) // tm.SLOT_NS))
+    return ["test_out %s 0 %d %d" % (lane, low, high) for lane in tm.LANES]
+
+
+def case_scan_cut_core_reset():
+    case = CommissionCase("scan_cut_core_reset", 309, "Core reset during a scan "
+                          "of the tower-flag lane with the test mode set", board_id=0x59)
+    plan = case.scan
+    lane = ls.FLAG_LANE
+    case.window(lane, ls.window(16, 100))
+
+    start = stopped_after_first_run(case) + 5000.0
+    plan.start(start, lane)
+    plan.running(start, lane)
+
+    # test mode set in mid-scan, ended by the core reset alone
+    test = start + 20000.0
+    plan.add(test, "w", REG_TEST_CONTROL, 1, ("reg", srp.STATUS_OK, 1))
+    plan.read(test, REG_TEST_CONTROL, 1)
+    reset = next_us(test + 20000.0)
+    kit.require(reset < start + scan_bound(lane) / 4, "core reset after the scan")
+    case.spec.resets.append(("core", int(reset), int(bt.CORE_RESET_MAX_NS + bt.LINK_RELOCK_NS)))
+    case.lines += test_out_lines(test, test + bt.REQUEST_NS + 2 * bt.COMMAND_NS,
+                                 reset, reset + bt.REG_EXECUTE_NS)
+
+    # First reply after the table is cleared. The poll is kept short, since
+    # a request of core down replies takes about 0.35 us a command and one
+    # of them must fall in the 6.4 us sweep.
+    plan.poll(reset + 300, [(REG_SCAN_STATUS, ls.status_word(ls.IDLE)), (REG_TEST_CONTROL, 0),
+                            (REG_SCAN_TABLE, 0xFFFFFFFF), (REG_SCAN_TABLE + 63, 0xFFFFFFFF)])
+    table = next_us(reset + bt.CORE_DOWN_MAX_NS + bt.REG_LATENCY_NS)
+    for j in range(1, 63):
+        plan.read(table, REG_SCAN_TABLE + j, 0xFFFFFFFF)
+
+    relocked = next_us(reset + bt.CORE_RESET_MAX_NS + RETRAIN_NS)
+    plan.read(relocked, srp.REG_FRAME_LOCKED, ALL_FRAMES)
+    plan.read(relocked, srp.REG_LINK_STATUS, ALL_LINKS)
+    for index in range(ls.TRAINED_LANES):
+        plan.masked(relocked, REG_TRAIN_RECORD + index, 0xFF000000, 1 << 24)
+    plan.masked(relocked, REG_TRAIN_RECORD + lane, ls.FIELDS_MASK,
+                ls.training_record(lane, case.windows[lane]).word())
+    plan.read(relocked, REG_SCAN_STATUS, ls.status_word(ls.IDLE))
+    plan.read(relocked, REG_TEST_CONTROL, 0)
+    run = finish(case)
+    quiet_between(run, start, reset + bt.CORE_DOWN_MAX_NS)
+    return case, run
+
+
+def case_scan_clock_stopped():
+    case = CommissionCase("scan_clock_stopped", 310, "Scan of lane 8 refused while "
+                          "the group 1 clock is stopped, then cut by a second stop",
+                          board_id=0x5A)
+    plan = case.scan
+    lane = 8
+    group = ls.group_of(lane)
+    win = ls.window(24, 64)
+    case.window(lane, win)
+
+    # start refused while the clock is stopped
+    first_stop = stopped_after_first_run(case) + 5000.0
+    case.spec.resets.append(("group%d" % group, int(first_stop), 10000))
+    refused = first_stop + bt.GROUP_DETECT_NS + REQUEST_GAP_NS
+    plan.start(refused, lane, status=srp.STATUS_REFUSED)
+    plan.read(refused, REG_SCAN_STATUS, ls.status_word(ls.IDLE))
+    plan.read(refused, REG_SCAN_TABLE, 0xFFFFFFFF)
+
+    # about tap 30 at half the bound a tap
+    start = next_us(first_stop + 10000.0 + GROUP_RELOCK_NS)
+    plan.read(start, srp.REG_FRAME_LOCKED, ALL_FRAMES)
+    plan.start(start + REQUEST_GAP_NS, lane)
+    plan.running(start + REQUEST_GAP_NS, lane)
+    cut = next_us(start + REQUEST_GAP_NS + 30 * FRAME_TAP_BOUND_NS / 2)
+
+    # the cut and its measured taps are read while the clock is still stopped
+    after = cut + bt.GROUP_DETECT_NS + REQUEST_GAP_NS
+    length = int(after + REQUEST_GAP_NS + TABLE_READ_NS + 5000.0 - cut)
+    case.spec.resets.append(("group%d" % group, int(cut), length))
+    status = plan.masked(after, REG_SCAN_STATUS, ls.STATUS_FIELDS_NO_TAP,
+                         ls.status_word(ls.CUT, lane, SCAN_K, cause=ls.CAUSE_GROUP))
+    plan.add(after, "r", REG_SCAN_STATUS,
+             check=("within", ls.status_word(ls.CUT, lane, SCAN_K, 15, ls.CAUSE_GROUP),
+                    ls.status_word(ls.CUT, lane, SCAN_K, 60, ls.CAUSE_GROUP)))
+    plan.table(after + REQUEST_GAP_NS, ls.scan_entries(lane, win, SCAN_K), status)
+
+    relocked = next_us(cut + length + GROUP_RELOCK_NS)
+    plan.read(relocked, srp.REG_FRAME_LOCKED, ALL_FRAMES)
+    plan.add(relocked, "r", REG_SCAN_STATUS, check=("near", status, 0, 0))
+    run = finish(case)
+    quiet_between(run, first_stop, relocked)
+    return case, run
+
+
+COUNTED_LANES = (0, 14, ls.NEIGHBOR_LANES["nbr_n"])
+SAMPLED_TABLE = (0, 14, 15, 35, 36, 47, 48, 63)
+TEST_BURST = 16
+
+
+def read_commission(plan, t, reference=None, records=None, counts=None):
+    """Every register of the commissioning set at t: the four single
+    registers, the 29 records, the 24 latched counts, the error counts of
+    a few lanes and a sample of the table. A reference set gives the
+    values that must read unchanged, a records delta (low, high) per lane
+    what the training counts may have gained. Returns the set."""
+    found = {}
+    found["status"] = plan.add(t, "r", REG_SCAN_STATUS, check=("reg", 0, 0)) if reference is None else \
+        plan.add(t, "r", REG_SCAN_STATUS, check=("near", reference["status"], 0, 0))
+    plan.read(t, REG_SCAN_CONTROL, 0)
+    plan.read(t, REG_TEST_CONTROL, 0)
+    plan.read(t, tm.REG_TEST_LATCH, 0)
+    for lane in range(ls.TRAINED_LANES):
+        if reference is None:
+            found["record", lane] = plan.add(t, "r", REG_TRAIN_RECORD + lane, check=("mask", 0, 0))
+        else:
+            low, high = (records or {}).get(lane, (0, 0))
+            found["record", lane] = plan.add(t, "r", REG_TRAIN_RECORD + lane,
+                                             check=("near", reference["record", lane], low << 24, high << 24))
+    for n in range(len(tm.LANES)):
+        for k, value in enumerate((counts, 0, 0, 0, 0, 0)):
+            plan.read(t, tm.REG_TEST_COUNTS + 6 * n + k, value)
+    for lane in COUNTED_LANES:
+        plan.read(t, tm.REG_CODE_ERRORS + lane, 0)
+        plan.read(t, tm.REG_DISPARITY_ERRORS + lane, 0)
+    for j in SAMPLED_TABLE:
+        if reference is None:
+            found["table", j] = plan.add(t, "r", REG_SCAN_TABLE + j, check=("mask", 0, 0))
+        else:
+            found["table", j] = plan.add(t, "r", REG_SCAN_TABLE + j, check=("near", reference["table", j], 0, 0))
+    return found
+
+
+def commission_read_end(t):
+    """Reply of the last request of a set, with the counter block reads at
+    2 us each (measured 1.4 us)."""
+    commands = 4 + ls.TRAINED_LANES + 24 + 2 * len(COUNTED_LANES) + len(SAMPLED_TABLE)
+    return next_us(t + 2 * bt.REQUEST_NS + commands * bt.COMMAND_NS + 2 * len(COUNTED_LANES) * 2000.0)
+
+
+def case_commission_resets():
+    case = CommissionCase("commission_resets", 311, "Commissioning registers after "
+                          "a group, system, receive and core reset in mid-traffic",
+                          board_id=0x5B)
+    plan = case.scan
+    lane = 14
+    win = ls.window(30, 70)
+    case.window(lane, win)
+
+    # a done scan and latched test message counts to keep
+    start = stopped_after_first_run(case, [(2, 2)]) + 5000.0
+    plan.start(start, lane)
+    for name in tm.LANES:
+        plan.messages += tm.lane_lines(name, tm.TestLane(TEST_BURST), start + 5000.0)
+    done = next_us(start + scan_bound(lane))
+    final = ls.status_word(ls.DONE, lane, SCAN_K, ls.scan_limit(lane))
+    plan.read(done, REG_SCAN_STATUS, final)
+    plan.add(done, "w", tm.REG_TEST_LATCH, 1, ("reg", srp.STATUS_OK, 0))
+    plan.table(done, ls.scan_entries(lane, win, SCAN_K))
+    base = next_us(done + 2 * bt.REQUEST_NS + 66 * bt.COMMAND_NS + 1000.0)
+    reference = read_commission(plan, base, counts=TEST_BURST)
+    reference["status"].check = ("reg", srp.STATUS_OK, final)
+
+    # second run, each reset between its events
+    enable = commission_read_end(base)
+    case.reg(enable, "w", srp.REG_RUN_CONTROL, 1)
+    resync_bx = int((enable + 8000.0) // bt.BX_NS)
+    case.spec.resyncs.append(resync_bx)
+    case.accept(resync_bx + 400, p_medium=0.02)
+    group = next_us(released_by(kit.run_checked(case)) + 2000.0)
+
+    # group 0 reset: its records gain a training once the lanes retrain
+    case.reg(group, "w", srp.REG_GROUP_RESET, 1)
+    read_commission(plan, group, reference, counts=TEST_BURST)
+    retrained = {index: (0, 1) for index in range(6)}
+    sys_start = commission_read_end(group) + 1000.0
+    case.accept(int(sys_start // bt.BX_NS) - 400, p_medium=0.02, high=[(0, 1)])
+    kit.require(sys_start > group + GROUP_RELOCK_NS, "group 0 not relocked before the system reset")
+
+    # system reset, read once the control port answers again
+    case.spec.resets.append(("sys", int(sys_start), 2000))
+    after_sys = next_us(sys_start + 2000.0 + bt.SYS_RECOVERY_NS + 1000.0)
+    read_commission(plan, after_sys, reference, {**retrained}, counts=TEST_BURST)
+    retrained = {index: (1, 1) for index in range(6)}
+
+    ethrx = commission_read_end(after_sys) + 1000.0
+    case.accept(int(ethrx // bt.BX_NS) - 300, p_medium=0.02)
+    case.spec.resets.append(("ethrx1", int(ethrx), 2000))
+    after_ethrx = next_us(ethrx + 2000.0 + bt.ETHRX_RECOVERY_NS + 1000.0)
+    read_commission(plan, after_ethrx, reference, retrained, counts=TEST_BURST)
+
+    # core reset, everything back to its reset value
+    draft = kit.run_checked(case)
+    core = max(commission_read_end(after_ethrx), next_us(released_by(draft) + 2000.0))
+    case.spec.resets.append(("core", int(core), int(bt.CORE_RESET_MAX_NS + bt.LINK_RELOCK_NS)))
+    plan.poll(core + 300, [(REG_SCAN_STATUS, ls.status_word(ls.IDLE)), (REG_TEST_CONTROL, 0),
+                           (tm.REG_TEST_COUNTS, 0), (REG_SCAN_TABLE + 15, 0xFFFFFFFF)])
+    cleared = next_us(core + bt.CORE_DOWN_MAX_NS + bt.REG_LATENCY_NS)
+    plan.read(cleared, REG_SCAN_STATUS, ls.status_word(ls.IDLE))
+    plan.read(cleared, REG_SCAN_CONTROL, 0)
+    plan.read(cleared, REG_TEST_CONTROL, 0)
+    plan.read(cleared, tm.REG_TEST_LATCH, 0)
+    for k in range(24):
+        plan.read(cleared, tm.REG_TEST_COUNTS + k, 0)
+    for j in range(64):
+        plan.read(cleared, REG_SCAN_TABLE + j, 0xFFFFFFFF)
+    relocked = next_us(max(core + bt.CORE_RESET_MAX_NS + RETRAIN_NS,
+                           cleared + bt.REQUEST_NS * 2 + 92 * bt.COMMAND_NS))
+    for index in range(ls.TRAINED_LANES):
+        plan.masked(relocked, REG_TRAIN_RECORD + index, 0xFF000000, 1 << 24)
+    for index in COUNTED_LANES:
+        plan.read(relocked, tm.REG_CODE_ERRORS + index, 0)
+        plan.read(relocked, tm.REG_DISPARITY_ERRORS + index, 0)
+    run = finish(case)
+    quiet_between(run, start, done)
+    return case, run
+
+
 def case_scan_abort():
     case = CommissionCase("scan_abort", 307, "Abort writes while idle, in mid-scan "
                           "and after done", board_id=0x57)
@@ -463,7 +692,8 @@ def case_training_record():
 
 CASES = [case_scan_frame_lane, case_scan_refused, case_run_refused_in_scan,
          case_scan_cut_group_reset, case_scan_abort, case_training_record,
-         case_scan_flag_lane, case_scan_neighbor_west]
+         case_scan_flag_lane, case_scan_neighbor_west, case_scan_cut_core_reset,
+         case_scan_clock_stopped, case_commission_resets]
 
 
 # ============================================================================
@@ -488,6 +718,11 @@ def merged_lines(run, stimulus, expected):
     if not accesses:
         return stimulus, expected
     expected = expected + getattr(run, "commission_lines", [])
+    for t, checks in getattr(run, "commission_polls", []):
+        stimulus = stimulus + ["poll %d %s" % (t, " ".join("%04x" % a for a, _ in checks))]
+        expected = expected + ["poll %04x %s" % (a, "????????" if v is None else "%08x" % v)
+                               for a, v in checks]
+    stimulus = stimulus + getattr(run, "commission_messages", [])
     own = [line for line in stimulus if line.startswith("reg ")]
     own_expected = [line for line in expected if line.split()[0].startswith("reg")]
     kit.require(len(own) == len(own_expected) and
