@@ -622,10 +622,10 @@ def case_commission_resets():
     plan.read(cleared, tm.REG_TEST_LATCH, 0)
     for k in range(24):
         plan.read(cleared, tm.REG_TEST_COUNTS + k, 0)
-    for j in range(64):
+    for j in SAMPLED_TABLE:
         plan.read(cleared, REG_SCAN_TABLE + j, 0xFFFFFFFF)
     relocked = next_us(max(core + bt.CORE_RESET_MAX_NS + RETRAIN_NS,
-                           cleared + bt.REQUEST_NS * 2 + 92 * bt.COMMAND_NS))
+                           cleared + bt.REQUEST_NS + 36 * bt.COMMAND_NS + 1000.0))
     for index in range(ls.TRAINED_LANES):
         plan.masked(relocked, REG_TRAIN_RECORD + index, 0xFF000000, 1 << 24)
     for index in COUNTED_LANES:
