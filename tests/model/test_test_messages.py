@@ -161,3 +161,31 @@ def test_checker_catches_a_sum_beyond_the_replies(generated):
     assert broken != expected
     with pytest.raises(check_cases.CaseFault, match="reg_sum"):
         check_cases.check_case("test_messages_errors", stimulus, broken)
+
+
+def test_access_held_behind_a_request_is_refused():
+    # the timing of the first test_messages_clean, whose clear waited for the
+    # 33-command latch request and fell inside the second burst
+    case = tm.CaseBuilder("held", 1, "held")
+    tm.test_mode_on(case, 2000)
+    with pytest.raises(tm.CaseError, match="meets the request"):
+        case.write(4000, tm.REG_TEST_CONTROL, 0, 0)
+    case = tm.CaseBuilder("held", 1, "held")
+    case.write(430000, tm.REG_TEST_LATCH, 1, 0)
+    tm.read_counts(case, 430000, {lane: {"good": 0, "bad": 0, "lost": 0} for lane in tm.LANES})
+    for n in range(4):
+        case.read_value(430000, tm.REG_CODE_ERRORS + tm.NEIGHBOR_INDEX + n, 0)
+        case.read_value(430000, tm.REG_DISPARITY_ERRORS + tm.NEIGHBOR_INDEX + n, 0)
+    with pytest.raises(tm.CaseError, match="meets the request"):
+        case.write(436000, tm.REG_GROUP_RESET, tm.GROUP_RESET_COUNTERS, 0)
+    case.write(case.free_after(430000), tm.REG_GROUP_RESET, tm.GROUP_RESET_COUNTERS, 0)
+
+
+def test_output_bounds_hold_the_counts_of_the_board():
+    # 620 and 549 messages on every output of the integrated design
+    generated = tm.generate()
+    for name, sent in (("test_messages_clean", 620), ("test_messages_errors", 549)):
+        lows = {tuple(line.split()[2:]) for line in generated[name][1] if line.startswith("test_out")}
+        assert len(lows) == 1
+        first, low, high = (int(v) for v in lows.pop())
+        assert first == 0 and low <= sent <= high and high - low < 16
