@@ -518,15 +518,17 @@ SAMPLED_TABLE = (0, 14, 15, 35, 36, 47, 48, 63)
 TEST_BURST = 16
 
 
-def read_commission(plan, t, reference=None, records=None, counts=None):
-    """Every register of the commissioning set at t: the four single
-    registers, the 29 records, the 24 latched counts, the error counts of
-    a few lanes and a sample of the table. A reference set gives the
-    values that must read unchanged, a records delta (low, high) per lane
-    what the training counts may have gained. Returns the set."""
+def read_commission(plan, t, reference=None, records=None, counts=0, status=0, entries=None):
+    """The commissioning registers at t: the four single registers, the 29
+    records, the 24 latched counts, the error counts of a few lanes and a
+    sample of the table. The first set is checked against the scan's status
+    and table, every later one against the first, with the records allowed
+    to gain the trainings given per lane as (low, high). Returns the set."""
     found = {}
-    found["status"] = plan.add(t, "r", REG_SCAN_STATUS, check=("reg", 0, 0)) if reference is None else \
-        plan.add(t, "r", REG_SCAN_STATUS, check=("near", reference["status"], 0, 0))
+    if reference is None:
+        found["status"] = plan.read(t, REG_SCAN_STATUS, status)
+    else:
+        found["status"] = plan.add(t, "r", REG_SCAN_STATUS, check=("near", reference["status"], 0, 0))
     plan.read(t, REG_SCAN_CONTROL, 0)
     plan.read(t, REG_TEST_CONTROL, 0)
     plan.read(t, tm.REG_TEST_LATCH, 0)
@@ -545,7 +547,8 @@ def read_commission(plan, t, reference=None, records=None, counts=None):
         plan.read(t, tm.REG_DISPARITY_ERRORS + lane, 0)
     for j in SAMPLED_TABLE:
         if reference is None:
-            found["table", j] = plan.add(t, "r", REG_SCAN_TABLE + j, check=("mask", 0, 0))
+            low, high = ls.table_pairs(entries)[j]
+            found["table", j] = plan.add(t, "r", REG_SCAN_TABLE + j, check=("scan", low, high, None))
         else:
             found["table", j] = plan.add(t, "r", REG_SCAN_TABLE + j, check=("near", reference["table", j], 0, 0))
     return found
@@ -574,15 +577,12 @@ def case_commission_resets():
         plan.messages += tm.lane_lines(name, tm.TestLane(TEST_BURST), start + 5000.0)
     done = next_us(start + scan_bound(lane))
     final = ls.status_word(ls.DONE, lane, SCAN_K, ls.scan_limit(lane))
-    plan.read(done, REG_SCAN_STATUS, final)
     plan.add(done, "w", tm.REG_TEST_LATCH, 1, ("reg", srp.STATUS_OK, 0))
-    plan.table(done, ls.scan_entries(lane, win, SCAN_K))
-    base = next_us(done + 2 * bt.REQUEST_NS + 66 * bt.COMMAND_NS + 1000.0)
-    reference = read_commission(plan, base, counts=TEST_BURST)
-    reference["status"].check = ("reg", srp.STATUS_OK, final)
+    reference = read_commission(plan, done, counts=TEST_BURST, status=final,
+                                entries=ls.scan_entries(lane, win, SCAN_K))
 
     # second run, each reset between its events
-    enable = commission_read_end(base)
+    enable = commission_read_end(done)
     case.reg(enable, "w", srp.REG_RUN_CONTROL, 1)
     resync_bx = int((enable + 8000.0) // bt.BX_NS)
     case.spec.resyncs.append(resync_bx)
