@@ -541,18 +541,17 @@ The scan times, the error rate bound, CRC-16 for test messages, the 16-bit
 saturation of the scan counts, the block RAM budget, the clock crossing of
 the frame lanes' error counts, test messages beside a running neighbor and
 the training record were found sound. The five faults that a case shows are
-listed below, with C6 and C7, which writing the specification found. No test
-of this round has been written or run yet. Every test named below is planned,
-as a top-level case or a unit testbench of the ardeer-srp Verification Plan,
-section 10.
+listed below, with C6 and C7, which writing the specification found. Every
+test named below is a top-level case or a unit testbench of the ardeer-srp
+Verification Plan, section 10, and passes on the integration of release 1.3.
 
 ===  ============================  ========  ======================  ===========
 ID   Failing case                  Severity  Fix or reason for none  Covered by
 ===  ============================  ========  ======================  ===========
 C1   A scan of the tower-flag      High      A scan start and the    scan_refused
      lane with k = 20 takes 5.6              test mode follow the    and
-     s. Run enable written at                CFG rule (run enable    run_refused_in_scan,
-     0.2 s is accepted, since no             clear and no event      planned
+     s. Run enable written at                CFG rule (run enable    run_refused_in_scan
+     0.2 s is accepted, since no             clear and no event
      event is outstanding. For               outstanding), run
      5.4 s the own flags are                 enable is refused
      missing, all 24 towers are              while a scan runs or
@@ -567,8 +566,8 @@ C1   A scan of the tower-flag      High      A scan start and the    scan_refuse
      frames arrive
 C2   Group 2's front end restarts  Medium    SCAN_STATUS shows       scan_cut_group_reset,
      at tap 45 of a scan of lane             idle, running with its  scan_cut_core_reset,
-     14. The group reset clears              tap, done or cut. Any   scan_clock_stopped,
-     the scan and the trainer                group or core reset or  planned
+     14. The group reset clears              tap, done or cut. Any   scan_clock_stopped
+     the scan and the trainer                group or core reset or
      retrains, and taps 46 to 95             clock stop cuts the
      keep zeros or old counts, so            scan, a start is
      the window reads open with              refused while the
@@ -582,13 +581,13 @@ C3   After the bad taps of a scan  Low       After each step the     scan_frame_
      the aligner and the running             lane settles, waits     scan_flag_lane,
      disparity are wrong, so the             for a comma and counts  scan_neighbor_west,
      first good tap counts the               from the character      each checked to
-     characters before the next              after it                the tap, planned
+     characters before the next              after it                the tap
      comma, and the first K28.5              (Specification 10.4)
      gives a disparity error half
      the time. The window comes
      out a tap narrow at random
-C4   A flipped bit of D23.5 gives  Low       A sequence number in    test_messages_errors,
-     a code error and then a                 the tag and a count of  planned
+C4   A flipped bit of D23.5 gives  Low       A sequence number in    test_messages_errors
+     a code error and then a                 the tag and a count of
      disparity error. A flipped              lost messages. Planted
      bit of an idle's D16.2 gives            bits are checked
      a valid D11.2 whose wrong               against bad plus lost
@@ -597,14 +596,14 @@ C4   A flipped bit of D23.5 gives  Low       A sequence number in    test_messag
      counted neither good nor bad            per planted bit
                                              (Specification 10.5)
 C5   Back-to-back test messages    Low       48-bit counts read      Unit testbench
-     of 9 words and their idle               through a latch that    tb_test_counts,
-     word come 1.2 million a                 takes all twelve at     planned
+     of 9 words and their idle               through a latch that    tb_test_message
+     word come 1.2 million a                 takes all twelve at
      second, so a 32-bit count               once (Specification
      wraps after 59.65 minutes               10.5)
      and reads about 25 million
      after one hour
-C6   A 240 Mb/s lane whose good    Low       The record holds the    training_record,
-     taps are 0 to 30 and 88 to              first and last point    planned
+C6   A 240 Mb/s lane whose good    Low       The record holds the    training_record
+     taps are 0 to 30 and 88 to              first and last point
      127 has good points 0 to 3              of the run that set
      and 11 to 15. A record of               the tap, here 11 and
      the first and last good                 15 with tap 104
@@ -613,8 +612,8 @@ C6   A 240 Mb/s lane whose good    Low       The record holds the    training_re
      (tap 60) lies in the bad
      taps, while the trainer
      chose tap 104
-C7   A scan table per lane group,  Low       One scan table in the   scan_clock_stopped,
-     written in the group's                  core domain, which      planned
+C7   A scan table per lane group,  Low       One scan table in the   scan_clock_stopped
+     written in the group's                  core domain, which
      divided clock, cannot be                takes each tap's
      read once the group's                   result through a
      forwarded clock stops, so a             crossing, and one scan

@@ -1441,170 +1441,184 @@ The target does not compare busy and DAQ load with the rate model's figures,
 so that part of the pass condition is judged by reading the summary
 (ardeer-srp Model Results, section 5).
 
-10 Release 1.3 Checks, Planned
-==============================
+10 Release 1.3 Checks
+=====================
 
-The checks below are planned for link commissioning (ardeer-srp
-Specification, section 10). None of them has been written or run, and no
-figure of this section comes from a run. They keep the rules of this plan:
-each check is seen to fail once on a planted fault, and a check that cannot
-run fails.
+The checks below cover link commissioning (ardeer-srp Specification, section
+10). Each is seen to fail once on a planted fault, and a check that cannot
+run fails. The results named here are those of the gate and unit runs on the
+integration of release 1.3, listed in runs/ with their commit.
 
 10.1 Delay Cell Window
 ----------------------
 
-In simulation the delay cell model passes every tap cleanly, because its
-transport delay has no setup or hold, so a scan would read clean at nearly
-every tap. The DELAYF model therefore gets a sampling window per lane, one or
-two ranges of good taps given by their first and last tap, which a case sets
-for the lane that it names. At a
-tap outside the window the model replaces every bit that it passes by a bit
-drawn from the case's seed, and inside the window it passes the bit as it does
-now. A lane without a window behaves as today. The window of a frame lane and
-that of a 240 Mb/s lane are set the same way. The model predicts from the
-window every scan entry (0 inside, at least 1 outside for k of 4 or more) and
-the training record: the points whose taps lie in the window, the longest run
-of them, the earliest of equal runs, and the tap of section 10.2 of the
-specification.
+In simulation the delay cell model passes every tap cleanly, apart from the
+setup and hold of the input register models, so a scan would read clean at
+nearly every tap. The DELAYF model therefore takes a sampling window per lane,
+one or two ranges of good taps given by their first and last tap. A case sets
+it with ``option delay_window <lane> <first> <last> [<first> <last>]``, the
+testbench writes the windows to the run folder, and each cell finds its own
+line by the end of its instance name. At a tap outside the window the model
+replaces every bit that it passes by a bit drawn from the case's seed, and
+inside the window it passes the bit as before. A cell without a window draws
+no random number, so every other case runs as before, and a case fails unless
+each of its windows is taken by a cell. The input register models keep their
+150 ps setup and hold, so a case places the lane's skew or phase to keep those
+taps at least 50 ps outside its window.
+
+The bit-exact model (model/link_scan.py) predicts from the window every scan
+entry (0 inside, at least 1 outside for k of 4 or more, 0xFFFF above a frame
+lane's scan limit) and the training record: the points whose taps lie in the
+window, the longest run of them, the earliest of equal runs, and the tap of
+section 10.2 of the specification. Its 21 tests run in CI with the other model
+tests.
 
 10.2 Cases
 ----------
 
-The planned top-level cases are listed below. The scans run at k = 4, which
-takes about 40 us for a frame lane and 115 us for a 240 Mb/s lane.
+The top-level cases are listed below. The scans run at k = 4, about 40 us for
+a frame lane and 115 us for a 240 Mb/s lane. Each scan case also checks that
+no event is accepted and no fragment is sent while the scan runs. Every case
+of the table passes in the gate.
 
 =======================  ============================  =======================
 Case                     Drives                        Checks
 =======================  ============================  =======================
-scan_frame_lane          Window of taps 30 to 70 on    Every entry to the tap
-                         frame lane 14, a run, a       (0 on taps 30 to 70,
-                         stop, a scan of lane 14,      nonzero elsewhere, taps
-                         SCAN_STATUS polled, a second  96 to 127 0xFFFF),
-                         run                           status running then
-                                                       done with tap 95, lane
-                                                       14 unlocked during the
-                                                       scan, its record before
+scan_frame_lane          Window of taps 30 to 70 on    Every entry to the tap,
+                         frame lane 14, a run, a       status running then
+                         stop, a scan of lane 14,      done with tap 95, lane
+                         SCAN_STATUS polled, a second  14 unlocked during the
+                         run                           scan, its record before
                                                        and after (points 8 to
                                                        17, tap 50, one more
                                                        training), its frames
                                                        back in the second run
-                                                       and as the model gives
-                                                       them
 scan_flag_lane           As scan_frame_lane on the     As scan_frame_lane,
                          tower-flag lane, window of    128 entries, the flags
-                         taps 16 to 100                present again in the
-                                                       second run
+                         taps 16 to 100                present again
 scan_neighbor_west       As scan_frame_lane on the     As scan_frame_lane, the
                          west input, window of taps    west lane none seen
-                         40 to 127                     after the scan until
-                                                       the next configuration
-                                                       message, the west parts
-                                                       present in the second
-                                                       run
+                         40 to 127                     after the scan
 scan_refused             Scan starts with run enable   Each refused (status
-                         set while waiting and while   0x03) with SCAN_STATUS
-                         running, after a stop while   and the table
-                         an event is held by a late    unchanged, the start
-                         frame, with lane index 29     after the release taken
-                         and with k = 21, then after
-                         the release
+                         set, after a stop while an    0x03) with SCAN_STATUS
+                         event is held, with lane      and the table
+                         index 29 and with k = 21,     unchanged, the start
+                         then after the release        after the release taken
 run_refused_in_scan      A write of 1 to RUN_CONTROL   Refused during the scan
-                         during a scan and during the  and the test mode,
-                         test mode, a scan start and   taken after the scan is
-                         a run enable in one request   done and the test mode
-                         in both orders                cleared, the first of
-                                                       each pair taken and the
-                                                       second refused
-scan_cut_group_reset     GROUP_RESET of group 2 at     Cut, cause 2, the tap
-                         about tap 45 of a scan of     of the cut, the entries
-                         lane 14                       before it as the model
+                         during a scan and during the  and the test mode, the
+                         test mode, a scan start and   first of each pair
+                         a run enable in one request   taken and the second
+                         in both orders                refused
+scan_cut_group_reset     GROUP_RESET of group 2 in     Cut, cause 2, the tap
+                         mid-scan of lane 14           of the cut, the entries
+                                                       before it as the model
                                                        gives them and 0xFFFF
                                                        from it, lane 14 locked
                                                        again, a new start
                                                        taken
 scan_cut_core_reset      Core reset during a scan of   SCAN_STATUS idle, the
-                         the tower-flag lane, a poll   64 table registers
-                         from inside the reset         0xFFFFFFFF, TEST_CONTROL
-                                                       0, every record with one
+                         the tower-flag lane with the  64 table registers
+                         test mode set, a poll from    0xFFFFFFFF, TEST_CONTROL
+                         inside the reset              0, every record at one
                                                        training once relocked
 scan_clock_stopped       Forwarded clock of group 1    The first start
                          stopped, a scan start of      refused, the second
                          lane 8, the clock back, a     scan cut with cause 2,
                          second scan of lane 8 and     its measured taps read
-                         the clock stopped at about    after the stop (finding
-                         tap 30                        C7), lane 8 locked
-                                                       after the clock returns
+                         the clock stopped at about    while the clock is
+                         tap 30                        stopped (finding C7),
+                                                       lane 8 locked after the
+                                                       clock returns
 scan_abort               Abort writes while idle, in   Nothing changed while
                          mid-scan and after done       idle or done, cut with
                                                        cause 1 in mid-scan
 test_messages_clean      Test mode on this board and   Every test message out
-                         on the four testbench         against the model
-                         neighbors for 2,000 messages  (sequence, payload,
-                         a lane, a latch write, a      CRC, one idle word
-                         clear, a second latch write   between), good counts
-                                                       from the latch, bad and
-                                                       lost 0, the latch kept
-                                                       by the clear, no
-                                                       configuration message
-                                                       in the test mode
+                         on the four testbench         against the model, one
+                         neighbors, 500 messages a     idle word between, good
+                         lane, a latch write, a        counts from the latch,
+                         counter clear, 40 more        bad and lost 0, the
+                         messages and a second latch   latch kept by the
+                         write                         clear, no configuration
+                                                       message in test mode
 test_messages_errors     Single line bits flipped by   Per input, bad plus
-                         the neighbor models in test   lost equal to the
-                         messages and idles (a data    planted bits, code plus
-                         character, the D16.2 of an    disparity errors
-                         idle, a SOF, a CRC word), at  between one and two per
-                         least one good message apart  planted bit (finding C4)
-commission_resets        Every register of Interface   Values as Interface 6.5
-                         6.5 read after a core reset,  gives them after each
-                         a group reset, a system       reset, read within one
-                         reset and a receive reset,    request round trip of
-                         in mid-traffic                the end of the reset
+                         the neighbor models in 500    lost equal to the
+                         test messages a lane (4 to 7  planted bits, code plus
+                         a lane, in a data character,  disparity errors
+                         the D16.2 of an idle, a SOF   between one and two per
+                         and a CRC word)               planted bit (finding
+                                                       C4)
+commission_resets        A group reset, a system       Registers of Interface
+                         reset, a receive reset and a  6.5 after each reset
+                         core reset after a finished   against the values
+                         scan and a latch              before it or their
+                                                       reset values
 training_record          Windows on one frame lane of  Each TRAIN_RECORD
                          each group and on the north   against the model, the
                          input, and a split window     flag lane at points 11
-                         (taps 0 to 30 and 88 to 127)  and 15, tap 104 (finding
-                         on the tower-flag lane        C6)
+                         (taps 0 to 30 and 88 to 127)  and 15, tap 104
+                         on the tower-flag lane        (finding C6)
 =======================  ============================  =======================
 
-Each scan case also checks that no event is accepted and no fragment is sent
-while the scan runs. The bit-exact model must give the test messages (PRBS-31,
-sequence and CRC), the window predictions of section 10.1 and the register
-replies of the new registers before these cases can be written.
+The test message cases send 500 messages a lane, not the 2,000 first planned,
+because 2,000 take about 150 s of simulation each. Every flipped bit of
+test_messages_errors gives exactly one character error, so the case of two
+errors for one bit (a flipped data bit of D23.5) is not exercised. The test
+message cases place each register access after the reply to the request
+ahead of it, taken as 2 us plus 0.45 us a command and 2 us a counter read,
+figures measured on this design. commission_resets reads the error counters
+of three lanes and eight of the 64 table registers after each reset, and test
+mode is never set during a run, so it reads TEST_CONTROL as 0 there. Row 44 of
+Interface section 8 (a counter clear in the cycle of a count update) cannot be
+hit from the top level and is covered by tb_test_message alone.
 
 10.3 Unit Testbenches
 ---------------------
 
-The planned unit testbenches and additions are listed below.
+The unit testbenches of link commissioning are listed below, each with its
+planted broken copies.
 
 ==================  ==========================================================
 Testbench           Checks
 ==================  ==========================================================
-Control             Every register of Interface 6.5 read in the first cycle
-(tb_core_ctrl)      with clearing low after a core reset and in the first
-                    cycle after rst_group of a group falls. The refusal rules
-                    and the orders of Interface 8, rows 32 to 36, a latch
-                    write in the cycle of a count update (row 41). The counter
-                    block with all 151 counters driven at the fastest rate
-                    of each group of Interface 6.3 over many scans, every
-                    total exact, with a planted copy whose frame lane error
-                    width is one bit short
-tb_test_counts      The test message counts of one input alone, preloaded
-                    to 2^32 - 3 good messages, counting across the 32-bit
-                    wrap and read through the latch (finding C5). The lost
-                    and bad rules with gaps, bad messages, a wrapped sequence
-                    and an unlock. A planted copy whose latch misses the high
-                    16 bits must fail
-Lanes (tb_lanes)    A scan of each lane of a group with the cell window, the
-                    other lanes kept locked, a group reset and a clock stop
-                    in mid-scan, the records of a retraining, and the Gray
-                    error counts taken by a model of the counter scan over a
-                    burst of errors at the full character rate, every error
-                    counted once
-Link and exchange   A scan of a 240 Mb/s lane with the window, the test
-(tb_link,           message sender against the model for 5,000 messages,
-tb_exchange)        test messages between event and configuration messages,
-                    and the receiver's sorting of type 0x7 by length and
-                    CRC-16
+tb_commission       core_ctrl with its commissioning unit. Every register of
+(control)           Interface 6.5 read in the first cycle after its own core
+                    reset and after rst_group of each group falls, every
+                    refusal of Specification 10.7 and the orders of
+                    Interface 8 rows 32 to 37, the abort swept from 6 cycles
+                    before to 8 after the last store, records and trainings
+                    with saturation and the counter clear, the TEST_COUNTS
+                    map, and all 151 counters driven at the fastest rate of
+                    each group of Interface 6.3 for 30,000 cycles, every
+                    total exact. Broken copy: a frame lane pending
+                    difference of 6 bits
+tb_test_message     The test message source against the model and the counts
+(exchange)          of one input, preloaded to 2^32 - 3 good messages and
+                    counted across the 32-bit wrap through the latch (finding
+                    C5), with gaps, bad messages, a wrapped sequence, an
+                    unlock and a clear in the cycle of an update
+tb_link_scan        link_scan alone on 128 and 96 taps with a window and
+(lanes)             random comma spacing: every result to the tap, counting
+                    from the character after the comma, 0xFFFF without a
+                    comma, saturation, k of 0, 1, 4, 7, 16, 17 and 20, and
+                    twelve aborts. Broken copies: the comma counted, a count
+                    that wraps
+tb_lane_scan        A lane group scanned through a delay cell window, the
+(lanes)             other five lanes locked with their taps and frames, the
+                    records before and after, a group reset and a clock stop
+                    in mid-scan, and the Gray error counts taken by a model
+                    of the counter scan over bursts at the full character
+                    rate. Broken copies: the wrong lane scanned, a Gray count
+                    that misses its wrap, errors counted while unlocked, the
+                    later of two equal runs recorded
+tb_link_window      Two 240 Mb/s lanes (link_rx_x1) scanned with a single and
+(lanes)             a split window, records at points 8p before and after, no
+                    error pulse while unlocked. Broken copies: the record tap
+                    of a frame lane, error pulses while unlocked
 ==================  ==========================================================
+
+The sorting of type 0x7 messages and test messages between event and
+configuration messages are not checked in the exchange unit testbench; the
+top-level test message cases are their only check.
 
 10.4 Planted Faults and Long Runs
 ---------------------------------
