@@ -680,6 +680,56 @@ module tb_top;
     control_release();
   endtask
 
+  // ==========================================================================
+  // Lane reads after the final poll
+  // ==========================================================================
+  // lane_reads.txt lists requests, each as its read count and addresses. They
+  // are sent back to back after the final poll and logged in
+  // received_lanes.txt as the polls are.
+  int fd_lanes = 0;
+
+  task automatic lane_reads();
+    int          fd;
+    int          count;
+    int          request;
+    logic [15:0] address;
+    logic        answered;
+    longint      sent;
+    longint      case_timeout;
+    fd = $fopen({case_dir, "/lane_reads.txt"}, "r");
+    if (fd == 0) return;
+    fd_lanes = $fopen({case_dir, "/received_lanes.txt"}, "w");
+    request = 0;
+    while ($fscanf(fd, "%d", count) == 1) begin
+      if (count < 1 || count > 64) begin
+        tb_error($sformatf("lane_reads.txt request of %0d reads, 1 to 64 allowed", count));
+        break;
+      end
+      control_acquire();
+      for (int i = 0; i < count; i++) begin
+        void'($fscanf(fd, "%h", address));
+        set_command(i, 8'h01, address, 32'h0);
+      end
+      u_ctrl.command_count = count;
+      sent = $time;
+      case_timeout = reply_timeout_ps;
+      reply_timeout_ps = POLL_TIMEOUT_PS;
+      run_request(REQUEST_POLL, answered);
+      reply_timeout_ps = case_timeout;
+      $fdisplay(fd_lanes, "read %0d %0d %0d %0d", request, sent, answered ? longint'($time) : -1,
+                answered ? u_ctrl.reply_count : 0);
+      if (answered)
+        for (int i = 0; i < u_ctrl.reply_count; i++)
+          $fdisplay(fd_lanes, "reg %h %h %h", u_ctrl.reply_address[i], u_ctrl.reply_status[i],
+                    u_ctrl.reply_data[i]);
+      request++;
+      control_release();
+    end
+    $fclose(fd);
+    $fclose(fd_lanes);
+    fd_lanes = 0;
+  endtask
+
   task automatic poll_player();
     int          fd;
     logic [15:0] address;
@@ -1098,7 +1148,10 @@ module tb_top;
       if (players_done && &group_done && &meso_done && fragments >= expected_fragments &&
           neighbor_total >= expected_neighbor && replies_logged >= expected_replies &&
           neighbor_busy == 4'b0 && !u_daq.in_frame && $time - last >= QUIET_PS) begin
-        if (poll_address.size() != 0) counter_poll();
+        if (poll_address.size() != 0) begin
+          counter_poll();
+          lane_reads();
+        end
         finish("all expected items received");
       end
     end

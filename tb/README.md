@@ -264,6 +264,15 @@ and west messages. The trigger logs accepts, withheld candidates, the
 throttle lines, the core's accepts with the reserved slots, every map and
 every DAQ frame in `trigger_log.txt`.
 
+With a poll period in `settings.txt`, the registers of `poll.txt` are read in
+one request every period and once more after the last expected item, and
+each poll is logged in `received_poll.txt`. When the folder also holds
+`lane_reads.txt`, its requests are sent one after the other straight after
+that final poll. Each is given as its read count (at most 64) followed by its
+addresses, and each is logged in `received_lanes.txt` as a line `read <n>
+<sent_ps> <reply_ps> <count>` with one `reg` line per reply entry. The run
+ends at the reply to the last of them.
+
 The trigger reads `clk_core`, `ev_accept`, `slot_busy`, `map_valid` and
 `map_slot` inside the board by hierarchical name, from `tb_top` itself and in
 every run. The netlist keeps only the two reset nets by name, so these five
