@@ -34,6 +34,7 @@ import time
 
 import board_timing as bt
 import gen_cases
+import link_scan as ls
 import rate_model
 import reduction
 import srp_model as srp
@@ -191,6 +192,22 @@ POLL_ADDRESSES = ([REG_STATUS, srp.REG_CONFIG_STATUS, srp.REG_OFFSET_STATUS]
 REF_ACCEPT, REF_FLAGS, REF_SIDES, REF_TIME = 0, 1, 2, 3
 TOKEN = {"SOF": 0x3F7FB, "EOF": 0x3FDF7}
 
+# The character error counters and training records do not fit beside the
+# poll, and 87 reads are more than one request holds, so they are read after
+# the final poll in two requests: the 58 counters, then the 29 records.
+REG_TRAIN_RECORD = 0x1140
+REG_CODE_ERRORS = 0x1160
+REG_DISPARITY_ERRORS = 0x1180
+LANES = range(ls.TRAINED_LANES)
+LANE_REQUESTS = (
+    [REG_CODE_ERRORS + l for l in LANES] + [REG_DISPARITY_ERRORS + l for l in LANES],
+    [REG_TRAIN_RECORD + l for l in LANES],
+)
+
+# Phase of each 240 Mb/s lane's bits after the machine clock edge, which is
+# also a core clock edge, as the testbench has always set them.
+LINK_PHASE_PS = {24: 700, 25: 1900, 26: 3100, 27: 400, 28: 2600}
+
 
 class RunError(Exception):
     pass
@@ -346,6 +363,8 @@ def prepare(run, events, folder):
             handle.write("skew %d %d 0\n" % (lane, value))
         for group, value in enumerate(drift):
             handle.write("drift %d %d 0\n" % (group, value))
+        for lane, value in sorted(LINK_PHASE_PS.items()):
+            handle.write("phase %d %d 0\n" % (lane, value))
         handle.write("poll %d 0 0\n" % POLL_PERIOD_PS)
         if fault and fault["kind"] == "cut":
             handle.write("cut %d %d %d\n" % (fault["lane"],
@@ -353,6 +372,10 @@ def prepare(run, events, folder):
                                              fault["length_us"] * 1_000_000))
     with open(os.path.join(folder, "poll.txt"), "w") as handle:
         handle.write("".join("%04x\n" % a for a in POLL_ADDRESSES))
+    with open(os.path.join(folder, "lane_reads.txt"), "w") as handle:
+        for request in LANE_REQUESTS:
+            handle.write("%d\n" % len(request))
+            handle.write("".join("%04x\n" % a for a in request))
     if fault and fault["kind"] == "pause":
         with open(os.path.join(folder, "pause.txt"), "w") as handle:
             for start_us, quanta in fault["pauses"]:
@@ -813,11 +836,12 @@ def expected_relay(number, plan, valid_parts):
 # ============================================================================
 # Counters read over the control port
 # ============================================================================
-def read_polls(path):
-    """Polls of received_poll.txt: (number, sent, reply, {address: (status,
-    data)})."""
+def read_polls(path, keyword="poll"):
+    """Polls of received_poll.txt, or the lane reads of received_lanes.txt:
+    (number, sent, reply, {address: (status, data)})."""
+    name = os.path.basename(path)
     if not os.path.exists(path):
-        raise RunError("missing received_poll.txt")
+        raise RunError("missing %s" % name)
     polls = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -825,15 +849,15 @@ def read_polls(path):
             if not f:
                 continue
             try:
-                if f[0] == "poll" and len(f) == 5:
+                if f[0] == keyword and len(f) == 5:
                     polls.append((int(f[1]), int(f[2]), int(f[3]), {}))
                 elif f[0] == "reg" and len(f) == 4 and polls:
                     polls[-1][3][int(f[1], 16)] = (int(f[2], 16), int(f[3], 16))
                 else:
                     raise ValueError
             except ValueError:
-                raise RunError("received_poll.txt line %d does not parse: %s"
-                               % (number, line.strip()))
+                raise RunError("%s line %d does not parse: %s"
+                               % (name, number, line.strip()))
     return polls
 
 
@@ -1056,6 +1080,173 @@ def check_final_counters(values, want):
                      else "system counter %d" % (address - REG_SYS_COUNTER))
             failures.append("%s is %d at the end, expected %s" % (label, got, text))
     return failures
+
+
+# ============================================================================
+# Lane records and character errors
+# ============================================================================
+# Every trained lane has a fixed offset from its data edges to its sampling
+# edges: a frame lane's skew against its forwarded clock, and a 240 Mb/s
+# lane's phase against the core clock, whose edges fall on the machine clock
+# edges. A test point is good when no data edge, delayed by the point's tap,
+# falls within the setup and hold of the input register model. The testbench
+# rounds its edges to 1 ps and the group clocks wander by at most 48 ppm, so
+# a point within EDGE_GUARD_PS of that boundary may go either way, and the
+# expected records take every outcome of such points.
+EDGE_GUARD_PS = 5.0
+UNKNOWN_POINTS_MAX = 8
+COUNT_MAX = 0xFFFFFFFF
+TRAININGS_MAX = 255
+
+# A lane held low loses lock at its fourth character error within 256
+# characters, and the errors up to the loss are counted. Up to four more
+# allow for the characters in the pipeline behind the loss.
+CUT_ERRORS = (4, 8)
+
+
+def lane_offset(lane, skew):
+    return skew[lane] if ls.is_frame(lane) else LINK_PHASE_PS[lane]
+
+
+def point_states(lane, offset_ps):
+    """Each test point good (True), bad (False) or inside the guard (None)."""
+    states = []
+    for tap in ls.point_taps(lane):
+        if ls.sampling_clean(lane, offset_ps, tap, EDGE_GUARD_PS):
+            states.append(True)
+        elif not ls.sampling_clean(lane, offset_ps, tap, -EDGE_GUARD_PS):
+            states.append(False)
+        else:
+            states.append(None)
+    return states
+
+
+def training_of(good, step):
+    """Record of a pass: the longest run of good points, the earliest of
+    equal runs, placed at (first + last) x step / 2."""
+    best = None
+    start = None
+    for point, flag in enumerate(list(good) + [False]):
+        if flag and start is None:
+            start = point
+        elif not flag and start is not None:
+            if best is None or point - 1 - start > best[1] - best[0]:
+                best = (start, point - 1)
+            start = None
+    if best is None:
+        return ls.Record(False, 0, 0, 0)
+    return ls.Record(True, best[0], best[1], (best[0] + best[1]) * step // 2)
+
+
+def possible_records(lane, offset_ps):
+    states = point_states(lane, offset_ps)
+    unknown = [i for i, state in enumerate(states) if state is None]
+    if len(unknown) > UNKNOWN_POINTS_MAX:
+        raise RunError("lane %d: %d test points inside the guard" % (lane, len(unknown)))
+    records = set()
+    for choice in range(1 << len(unknown)):
+        good = list(states)
+        for bit, point in enumerate(unknown):
+            good[point] = bool(choice >> bit & 1)
+        records.add(training_of(good, ls.point_step(lane)))
+    return records
+
+
+def expected_lanes(fault, skew):
+    """Expected error counts, trainings and tap rule of every lane, keyed by
+    lane. A lane that the fault makes retrain is judged by its record lying
+    inside good points, as the pass that ends the fault may start during it."""
+    want = {}
+    for lane in LANES:
+        want[lane] = dict(code=(0, 0), disparity=(0, 0), errors=(0, COUNT_MAX),
+                          trainings=(1, 1), tap="nominal",
+                          records=possible_records(lane, lane_offset(lane, skew)),
+                          states=point_states(lane, lane_offset(lane, skew)))
+    kind = fault["kind"] if fault else None
+    if kind == "cut":
+        want[fault["lane"]].update(code=(0, COUNT_MAX), disparity=(0, COUNT_MAX),
+                                   errors=CUT_ERRORS, trainings=(2, TRAININGS_MAX),
+                                   tap="inside")
+    if kind == "group_reset":
+        for lane in range(6 * fault["group"], 6 * fault["group"] + 6):
+            want[lane].update(trainings=(2, 2))
+    return want
+
+
+def lane_label(lane):
+    return "lane %d (%s)" % (lane, ls.lane_name(lane))
+
+
+def check_lanes(values, want):
+    """Error counters and training records read after the final poll.
+    Returns the failures and one row per lane for the record."""
+    failures, rows = [], []
+    for lane in LANES:
+        rule = want[lane]
+        code = values[REG_CODE_ERRORS + lane][1]
+        disparity = values[REG_DISPARITY_ERRORS + lane][1]
+        word = values[REG_TRAIN_RECORD + lane][1]
+        found, first, last = bool(word >> 7 & 1), word >> 8 & 0x1F, word >> 16 & 0x1F
+        tap, trainings = word & 0x7F, word >> 24 & 0xFF
+        step = ls.point_step(lane)
+        label = lane_label(lane)
+        for title, got, (low, high) in (("code errors", code, rule["code"]),
+                                        ("disparity errors", disparity, rule["disparity"]),
+                                        ("code and disparity errors", code + disparity,
+                                         rule["errors"]),
+                                        ("trainings", trainings, rule["trainings"])):
+            if not low <= got <= high:
+                failures.append("%s: %s %d, expected %s" % (
+                    label, title, got, "%d" % low if low == high else "%d to %d" % (low, high)))
+        if not found:
+            failures.append("%s: record 0x%08x without a run found" % (label, word))
+        elif first > last or last >= len(ls.point_taps(lane)) or tap != (first + last) * step // 2:
+            failures.append("%s: record 0x%08x, points %d to %d do not give tap %d"
+                            % (label, word, first, last, tap))
+        elif rule["tap"] == "nominal":
+            taps = sorted(r.tap for r in rule["records"] if r.found)
+            if not taps or not taps[0] - step <= tap <= taps[-1] + step:
+                failures.append("%s: tap %d, expected %s within one test point (%d taps)"
+                                % (label, tap, " or ".join("%d" % t for t in taps) or "none",
+                                   step))
+        elif not all(rule["states"][p] is not False for p in range(first, last + 1)):
+            failures.append("%s: points %d to %d of the record hold a bad point"
+                            % (label, first, last))
+        nominal = sorted(r.tap for r in rule["records"])
+        rows.append(dict(lane=lane, code=code, disparity=disparity, trainings=trainings,
+                         found=found, first=first, last=last, tap=tap,
+                         model_tap=nominal[0] if len(nominal) == 1 else nominal,
+                         rule=rule["tap"]))
+    return failures, rows
+
+
+def check_lane_reads(reads, end_ps):
+    """The two lane requests: sent after the final poll, answered, with
+    every address read OK in order. Returns the failures and the values
+    read, or None when they cannot be judged."""
+    if len(reads) != len(LANE_REQUESTS):
+        return ["%d lane read requests after the final poll, %d expected"
+                % (len(reads), len(LANE_REQUESTS))], None
+    failures = []
+    values = {}
+    for (number, sent, reply, got), addresses in zip(reads, LANE_REQUESTS):
+        if reply < 0:
+            failures.append("lane read %d at %d ps not answered" % (number, sent))
+            continue
+        if sorted(got) != sorted(addresses):
+            failures.append("lane read %d holds %d registers, %d expected"
+                            % (number, len(got), len(addresses)))
+            continue
+        bad = [a for a in addresses if got[a][0] != 0]
+        if bad:
+            failures.append("lane read %d: no OK reply for %s"
+                            % (number, " ".join("%04x" % a for a in bad[:4])))
+            continue
+        values.update(got)
+    if reads[-1][2] != end_ps:
+        failures.append("last lane read answered at %d ps, the run ended at %d ps"
+                        % (reads[-1][2], end_ps))
+    return failures, None if failures else values
 
 
 # ============================================================================
@@ -1359,9 +1550,15 @@ def check(folder, partial=False):
     # counters over the control port
     counter_final = {}
     monitor = {}
+    lane_rows = []
     if not partial:
         polls = read_polls(os.path.join(folder, "received_poll.txt"))
-        final = [p for p in polls if p[2] == int(status["end_ps"])]
+        lanes_path = os.path.join(folder, "received_lanes.txt")
+        lane_reads = read_polls(lanes_path, "read") if os.path.exists(lanes_path) else []
+        lane_failures, lane_values = check_lane_reads(lane_reads, int(status["end_ps"]))
+        failures += lane_failures
+        final_ps = lane_reads[0][1] if lane_reads else int(status["end_ps"])
+        final = [p for p in polls if p[2] == final_ps]
         if len(polls) < 2 or not final:
             failures.append("%d counter polls, %s final poll" % (len(polls), "a" if final else "no"))
         else:
@@ -1374,6 +1571,10 @@ def check(folder, partial=False):
                 monitor_failures, monitor = check_agreement_and_offsets(
                     cfg, final[0][3], strobes, t0)
                 failures += monitor_failures
+        if lane_values is not None:
+            lane_failures, lane_rows = check_lanes(lane_values,
+                                                   expected_lanes(fault, saved["skew"]))
+            failures += lane_failures
     wire_bytes = sum(n + 12 for t, n in log["daq"] if t >= start)
     port_busy = sum(max(0, min(t + 8000 * (n + 12), last) - max(t, start))
                     for t, n in log["daq"])
@@ -1421,7 +1622,7 @@ def check(folder, partial=False):
                   fault=run_name_fault(saved), marked_events=observed["marked"],
                   fault_window_events=len(marked_window), counters=counter_final,
                   exchange=exchange_worst, rates=rates, strobes=strobes,
-                  monitor=monitor,
+                  monitor=monitor, lanes=lane_rows,
                   rtl=rtl, model=model, failures=failures)
     return failures, record
 
@@ -1482,6 +1683,19 @@ def record_text(record):
                      % (monitor["config_status"],
                         " ".join("%d" % monitor["counters"][i]
                                  for i in sorted(monitor["counters"]))))
+    if record.get("lanes"):
+        rows = record["lanes"]
+        lines.append("training records, lane: tap (model tap) trainings, * where the record "
+                     "is judged by its good points only:")
+        for start in range(0, len(rows), 8):
+            lines.append("  " + "  ".join(
+                "%2d: %3d (%s) %d%s" % (r["lane"], r["tap"], r["model_tap"], r["trainings"],
+                                        "*" if r["rule"] != "nominal" else "")
+                for r in rows[start:start + 8]))
+        errors = ["%d: %d+%d" % (r["lane"], r["code"], r["disparity"])
+                  for r in rows if r["code"] or r["disparity"]]
+        lines.append("character errors, code+disparity: %s"
+                     % (", ".join(errors) if errors else "none on any lane"))
     if record.get("rates"):
         lines.append("busy and DAQ load against the rate model, 99.9 % two-sided:")
         lines += ["  " + line for line in record["rates"]]
@@ -1788,7 +2002,39 @@ def command_selftest(args):
                 return lines
         raise RunError("no fragment line to change")
 
+    def lane_register(address, change):
+        def edit(lines):
+            for i, line in enumerate(lines):
+                f = line.split()
+                if f[:2] == ["reg", "%04x" % address]:
+                    f[3] = "%08x" % change(int(f[3], 16))
+                    lines[i] = " ".join(f)
+                    return lines
+            raise RunError("no read of %04x to change" % address)
+        return edit
+
+    def two_points_earlier(word):
+        return (word & ~0x1F1F7F) | ((word & 0x7F) - 8) | ((word >> 8 & 0x1F) - 2) << 8 \
+            | ((word >> 16 & 0x1F) - 2) << 16
+
+    def records_dropped(lines):
+        index = [i for i, l in enumerate(lines) if l.startswith("read ")][-1]
+        return lines[:index]
+
     plants = [
+        ("code errors of frame lane 3 at 1", "received_lanes.txt",
+         lane_register(REG_CODE_ERRORS + 3, lambda v: 1), "code errors 1, expected 0"),
+        ("disparity errors of the flag lane at 1", "received_lanes.txt",
+         lane_register(REG_DISPARITY_ERRORS + 24, lambda v: 1),
+         "disparity errors 1, expected 0"),
+        ("west lane trained twice", "received_lanes.txt",
+         lane_register(REG_TRAIN_RECORD + 28, lambda v: v + (1 << 24)), "trainings 2"),
+        ("frame lane 0 placed two test points earlier", "received_lanes.txt",
+         lane_register(REG_TRAIN_RECORD + 0, two_points_earlier), "within one test point"),
+        ("frame lane 5 without a run found", "received_lanes.txt",
+         lane_register(REG_TRAIN_RECORD + 5, lambda v: v & 0xFF000000), "without a run found"),
+        ("training records not read", "received_lanes.txt", records_dropped,
+         "lane read requests"),
         ("fragment word", "received_fragments.txt",
          lambda l: flip_last_word(l, "fragment"), "differs from the model"),
         ("neighbor word", "received_neighbor.txt",
@@ -1826,6 +2072,28 @@ def command_selftest(args):
         print("%s selftest: %s %s" % ("PASS" if caught else "FAIL", title,
                                       "caught" if caught else "not caught: %s" % got[:2]))
     shutil.rmtree(scratch, ignore_errors=True)
+
+    # the stored lane reads against an expectation with one figure changed
+    with open(os.path.join(args.folder, "run.pickle"), "rb") as handle:
+        saved = pickle.load(handle)
+    end_ps = int(read_keyed(os.path.join(args.folder, "status.txt"))["end_ps"])
+    _, values = check_lane_reads(read_polls(os.path.join(args.folder, "received_lanes.txt"),
+                                            "read"), end_ps)
+    fault = saved.get("fault")
+    for title, lane, change, text in (
+            ("code errors of frame lane 0 expected at 1", 0, dict(code=(1, 1)),
+             "code errors 0, expected 1"),
+            ("north lane expected with two trainings", 25, dict(trainings=(2, 2)),
+             "trainings 1, expected 2"),
+            ("frame lane 7 expected at tap 20", 7, dict(records={ls.Record(True, 4, 6, 20)}),
+             "expected 20 within one test point")):
+        want = expected_lanes(fault, saved["skew"])
+        want[lane].update(change)
+        got = check_lanes(values, want)[0] if values else ["no lane reads"]
+        caught = any(text in f for f in got)
+        missed += not caught
+        print("%s selftest: %s %s" % ("PASS" if caught else "FAIL", title,
+                                      "caught" if caught else "not caught: %s" % got[:2]))
 
     # busy and DAQ load of the stored record, one figure changed at a time
     path = os.path.join(args.folder, "record.json")
