@@ -1139,6 +1139,56 @@ Configuration messages      4 to four per 1,024 core cycles up to T0, and
 sent (43)                   eight more
 ==========================  ==================================================
 
+Straight after the final poll the testbench reads the 58 character error
+counters (CODE_ERRORS and DISPARITY_ERRORS) in one request and the 29
+TRAIN_RECORD registers in a second, because the 87 reads do not fit in one
+request. Both must be answered with every entry OK, and the run ends at the
+second reply.
+
+The expected tap of each lane is derived from its fixed timing in the
+testbench. A frame lane's bits follow its forwarded clock edges by its skew
+(section 7.1), and the bits of a 240 Mb/s lane follow the machine clock edges
+by the lane's phase, which the runs set to 700, 1,900, 3,100, 400 and 2,600
+ps for lanes 24 to 28. The PLL model places the core clock edges on the
+machine clock edges. A test point is good when no data edge, delayed by 25 ps
+a tap, lies within 150 ps of a sampling edge, the setup and hold of the
+input register model. The trainer's rule of section 10.2 of the ardeer-srp
+Specification then gives the record. Points within 5 ps of that bound could go
+either way, and every outcome of them is allowed, although none of the run
+offsets has one. The resulting taps are listed below.
+
+================================  ===============  ==========  ===========
+Lane                              Offset           Good run    Tap
+================================  ===============  ==========  ===========
+Frame lane, skew +1 ns            1,000 ps         9 to 21     60
+Frame lane, skew -1 ns            -1,000 ps        12 to 23    70
+Tower-flag lane (24)              700 ps           0 to 15     60
+North (25)                        1,900 ps         0 to 10     40
+East (26)                         3,100 ps         7 to 15     88
+South (27)                        400 ps           0 to 15     60
+West (28)                         2,600 ps         0 to 7      28
+================================  ===============  ==========  ===========
+
+Each lane is judged by the rules below. The fault runs change them only for
+the lanes that their faults make retrain.
+
+==========================  ==================================================
+Lane                        Expected after the run
+==========================  ==================================================
+Every lane                  Code errors and disparity errors 0, found 1, one
+                            training, tap equal to (first + last) x step / 2
+                            and within one test point (4 taps on a frame
+                            lane, 8 on a 240 Mb/s lane) of the derived tap
+Cut lane (frame_lane_lost,  Code and disparity errors together 4 to 8 (the
+nbr_e_lost)                 four that unlock the lane and four for the
+                            pipeline), 2 to 255 trainings, found 1, and every
+                            point from first to last a good point. The tap is
+                            not compared, because the pass that ends the
+                            fault may have started while the lane was held low
+Lanes of the reset group    Two trainings, the rest as every lane
+(group_reset)
+==========================  ==================================================
+
 7.3 Fault Runs
 --------------
 
@@ -1619,8 +1669,6 @@ rtl/exchange/flag_exchange.sv) and on its new files, at least one row a file,
 each with the cheapest unit run of that file as its check. The rows are
 committed once the RTL has landed and before any run of them.
 
-The counter poll of the full-length runs already holds 64 reads. The 58
-character error counters and the 29 records are to be read in a second
-request after the final poll, each error counter expected at 0 and each
-record at one training with the tap that the lane's skew gives, within one
-test point.
+The counter poll of the full-length runs already holds 64 reads, so the 58
+character error counters and the 29 records are read after the final poll,
+in two further requests, and judged as set out in section 7.2.

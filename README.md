@@ -44,7 +44,7 @@ packets on a Gigabit Ethernet port.
 | `make coverage` | Line coverage of rtl/ over the top-level cases |
 | `make pnr` | Place and route on four seeds side by side (the first, seed 4, is the committed one), then per seed the failing-path listing and the routed crossing, hold and I/O budget checks, then a die map coloured by unit and the bitstream of the committed seed; about 30 minutes |
 | `make sim-netlist` | Nominal case on the netlist of `make synth`, beside a copy with one expected word changed that must fail (outside CI, about 17 minutes) |
-| `make long-runs` | Closed-loop full-length runs of the whole board at 100 kHz against the bit-exact model, with skewed frame lanes, drifting group clocks, neighbor boards that send as release 1.2 boards do (one run with their strobes offset), counter, configuration and offset monitor polls over the control port and five fault runs, every relay and map checked against the rate model's range (outside CI, LONG_JOBS=10 side by side, runs failing for a listed reason in tests/known_failures_long.txt) |
+| `make long-runs` | Closed-loop full-length runs of the whole board at 100 kHz against the bit-exact model, with skewed frame lanes, drifting group clocks, neighbor boards that send as release 1.2 boards do (one run with their strobes offset), counter, configuration and offset monitor polls over the control port, the character error counters and training records of all 29 lanes read after the final poll and judged against the tap derived from each lane's skew or phase, and five fault runs, every relay and map checked against the rate model's range (outside CI, LONG_JOBS=10 side by side, runs failing for a listed reason in tests/known_failures_long.txt) |
 | `make release` | Checks every tool it uses (scripts/check_tools.sh), then all of the above side by side, with a log and time per step in build/release; run from a clean checkout |
 
 `.ci/run` calls scripts/check_tools.sh, which installs Debian's
