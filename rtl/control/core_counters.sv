@@ -95,34 +95,86 @@ module core_counters
   end
 
   // ==========================================================================
+  // Frame lane differences
+  // ==========================================================================
+  // One subtractor serves the 48 frame lane counters. In the cycle before a
+  // counter's visit its lane's count is taken, the value taken at the last
+  // visit is read from a distributed RAM, and the difference is registered
+  // for the visit. A lane whose group is in reset is marked stale, and a
+  // stale lane's last value counts as 0, because its count restarts from 0
+  // with the group and the reset can end between two visits.
+  localparam int FRAME_SLOTS = 2 * UNITS;
+
+  function automatic logic [6:0] slot_of(input int i);
+    if (i >= CODE_BASE && i < CODE_BASE + UNITS)
+      return {1'b1, 6'(i - CODE_BASE)};
+    if (i >= DISPARITY_BASE && i < DISPARITY_BASE + UNITS)
+      return {1'b1, 6'(UNITS + i - DISPARITY_BASE)};
+    return '0;
+  endfunction
+
+  logic [FRAME_SLOTS-1:0][7:0] slot_count;
+  logic [FRAME_SLOTS-1:0]      slot_group_reset;
+
+  for (genvar l = 0; l < UNITS; l++) begin : g_slot
+    assign slot_count[l]                 = code_count[l];
+    assign slot_count[UNITS + l]         = disparity_count[l];
+    assign slot_group_reset[l]           = group_in_reset[l / GROUP_LANES];
+    assign slot_group_reset[UNITS + l]   = group_in_reset[l / GROUP_LANES];
+  end
+
+  // The slot of the counter after the next one, registered, so that the
+  // count multiplexer starts from a flip-flop.
+  logic [INDEX_BITS-1:0] ahead_index;
+  logic [6:0]            ahead_slot, next_slot;
+
+  assign ahead_index = (scan_index >= INDEX_BITS'(COUNTERS - 2))
+                       ? INDEX_BITS'(32'(scan_index) + 2 - COUNTERS)
+                       : scan_index + INDEX_BITS'(2);
+
+  always_comb begin
+    ahead_slot = '0;
+    for (int i = 0; i < COUNTERS; i++)
+      if (ahead_index == INDEX_BITS'(i)) ahead_slot = slot_of(i);
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) next_slot <= '0;
+    else     next_slot <= ahead_slot;
+  end
+
+  logic [7:0]             taken_memory [FRAME_SLOTS];
+  logic [7:0]             count_now, taken_last, difference;
+  logic [FRAME_SLOTS-1:0] stale;
+  logic [5:0]             slot;
+
+  assign slot       = next_slot[5:0];
+  assign count_now  = slot_count[slot];
+  assign taken_last = stale[slot] ? 8'd0 : taken_memory[slot];
+
+  always_ff @(posedge clk) begin
+    if (next_slot[6]) taken_memory[slot] <= count_now;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      stale      <= '1;
+      difference <= '0;
+    end else begin
+      for (int l = 0; l < FRAME_SLOTS; l++)
+        if (slot_group_reset[l])                 stale[l] <= 1'b1;
+        else if (next_slot[6] && slot == 6'(l))  stale[l] <= 1'b0;
+      difference <= slot_group_reset[slot] ? 8'd0 : count_now - taken_last;
+    end
+  end
+
+  // ==========================================================================
   // Pending counts
   // ==========================================================================
-  // A frame lane's difference is taken in the cycle before its visit, when
-  // the token is on the counter below, so the scan reads it from a register.
-  // The counts are 0 while their group is in reset, so the value taken is
-  // loaded with 0 then and the count restarts from it without a wrap. The
-  // difference register needs no reset, because every lane is taken in the
-  // cycle before its first visit.
   logic [COUNTERS-1:0][PENDING_BITS-1:0] pending;
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_pending
     if (is_frame_lane(i)) begin : g_lane
-      localparam int LANE = (i < DISPARITY_BASE) ? i - CODE_BASE : i - DISPARITY_BASE;
-      localparam int GROUP = LANE / GROUP_LANES;
-      logic [7:0] count, taken, difference;
-
-      assign count = (i < DISPARITY_BASE) ? code_count[LANE] : disparity_count[LANE];
-
-      always_ff @(posedge clk or posedge rst) begin
-        if (rst)                                      taken <= '0;
-        else if (token[i-1] || group_in_reset[GROUP]) taken <= count;
-      end
-
-      always_ff @(posedge clk) begin
-        if (group_in_reset[GROUP]) difference <= '0;
-        else if (token[i-1])       difference <= count - taken;
-      end
-
       assign pending[i] = difference;
     end else begin : g_pulse
       localparam int BITS = pending_bits(i);

@@ -155,7 +155,7 @@ echo "tb_commission: $((SECONDS - started)) s"
 # Broken copy whose frame lane pending difference is one bit short of the 7
 # bits of Interface 6.3. name|file|sed expression|message
 commission_faults=(
-  "pending6|rtl/control/core_counters.sv|s/difference <= count - taken;/difference <= 8'(6'(count - taken));/|FAIL counter 93 "
+  "pending6|rtl/control/core_counters.sv|s/: count_now - taken_last;/: 8'(6'(count_now - taken_last));/|FAIL counter 93 "
 )
 for entry in "${commission_faults[@]}"; do
   IFS='|' read -r name file expression message <<< "$entry"
