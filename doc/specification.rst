@@ -1776,3 +1776,30 @@ Test message source, one       99              93              447.0, 464.9 MHz
 Test message counts, one       412             343             194.1, 199.6 MHz
 =============================  ==============  ==============  ================
 
+The units of release 1.3 as built, each synthesized or placed alone before
+the counter block was trimmed (integration commit 9676004), are listed
+below with the figures of release 1.2.
+
+=====================  =====================  =====================  ==============
+Unit                   Release 1.2            Release 1.3            Fmax, release
+                                                                     1.3
+=====================  =====================  =====================  ==============
+core_ctrl, placed      2,463 COMB, 1,754 FF   6,477 COMB, 4,282 FF   163.4, 161.3
+                                                                     MHz, 2 seeds
+flag_exchange, placed  7,338 COMB, 5,392 FF   10,741 COMB, 7,858 FF  153.3, 165.6,
+                                                                     167.0, 168.7
+                                                                     MHz
+lane_group, placed     4,509 COMB, 3,771 FF   5,124 COMB, 4,502 FF   197.1, 217.8,
+                                                                     211.8, 202.3
+                                                                     MHz
+link_scan, placed      None                   230 COMB, 115 FF       298.1, 295.5
+                                                                     MHz
+Whole image,           46,186 LUT4, 4,422     53,157 LUT4, 5,520     Not placed
+synthesis              CCU2C, 55,787 FF       CCU2C, 63,602 FF
+=====================  =====================  =====================  ==============
+
+The trim of the counter block takes 713 flip-flops and 111 logic cells off
+core_ctrl. The image takes 87 % of the logic cells and 76 % of the
+flip-flops, more than the placers legalize, so the release 1.3 image needs
+a smaller area before it can be closed.
+

@@ -37,7 +37,7 @@ packets on a Gigabit Ethernet port.
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: lint, unit tests, Python tests, the 54 top-level cases, self-test with the ordering checks', the latency judge's, the slice table's and the DAQ port's planted faults, Icarus four-state run with its planted X, planted faults, synthesis, packing with the LPF and the strobe register check, pin check |
+| `make test` | CI: lint, unit tests, Python tests, the 67 top-level cases, self-test with the ordering checks', the latency judge's, the slice table's and the DAQ port's planted faults, Icarus four-state run with its planted X, planted faults, synthesis, packing with the LPF and the strobe register check, pin check |
 | `make model` | Murphi models of the neighbor exchange and the slot life cycle, with their broken copies (rumur, outside CI) |
 | `make model-figures` | Rate, throttle and data-reduction figures (outside CI) |
 | `make burst-search` | Every legal accept burst of 240 BX at the exchange counts of the RTL, worst relay and map into model/burst_search.txt (outside CI, about four minutes) |
@@ -54,20 +54,59 @@ the same script for rumur and librsvg2-bin as well. The Murphi models
 need Debian's rumur package. Make `build/` a link to a folder outside the
 checkout before long runs.
 
+## Qualifying the lanes of an installed board
+
+The commissioning registers of release 1.3 (interface, section 6.5) let an
+installer qualify every lane before data taking. They work only while run
+enable is clear and no event is outstanding; a scan start, a setting of
+TEST_CONTROL and a setting of run enable that break this rule are refused
+with status 0x03.
+
+1. Clear the counters (GROUP_RESET bit 4) after the lanes have locked. Read
+   TRAIN_RECORD (0x1140 + lane) for the 29 lanes: found must be 1 and the
+   trainings count 1. The width of the chosen run, last minus first plus
+   one test point, is the lane's eye in steps of 4 taps (frame lanes) or 8
+   taps (240 Mb/s lanes).
+2. Set TEST_CONTROL bit 0 on this board and its four neighbors. After an
+   hour, write TEST_LATCH and read TEST_COUNTS (0x11A0 + 6n) for the four
+   neighbor inputs: bad and lost must be 0 and good about 4.3e9. With
+   CODE_ERRORS (0x1160 + lane) and DISPARITY_ERRORS (0x1180 + lane) of
+   lanes 25 to 28 also at 0, the bit error rate of each neighbor lane is
+   below 3.5e-12 at 95 % confidence (specification, section 10.6). Clear
+   TEST_CONTROL afterwards.
+3. The frame lanes and the tower-flag lane are driven by other systems.
+   Their error counters over a period of idle or running traffic show their
+   quality.
+4. To see a lane's eye, write SCAN_CONTROL with the lane index in bits 4 to
+   0, k in bits 12 to 8 and bit 16 set, poll SCAN_STATUS until it reads done
+   (about 1.7 s for a frame lane and 5.6 s for a 240 Mb/s lane at k = 20),
+   and read the 64 SCAN_TABLE registers. The eye is the run of entries at
+   0, and the trained tap of step 1 should sit near its centre. A status of
+   cut with cause 2 means the lane's group was reset or lost its clock;
+   scan again. The lane retrains by itself after the scan.
+
 ## Status
 
 Release 1.2 is commit 54b8e6f, released from one `make release` call on a
 clean clone (runs/2026-12-23-release-1.2-call-2), after a first call at
 ee9c765 that failed (runs/2026-12-23-release-1.2-call-1). Release 1.1 is
 commit b437cc8 (runs/2026-12-23-release-1.1-call-3) and release 1.0 is commit
-e3ad4d9 (runs/2026-12-22-release-1.0). The image built from main reports
+e3ad4d9 (runs/2026-12-22-release-1.0). The image of release 1.2 reports
 VERSION 0x00010002.
 
-Release 1.3 (link commissioning) is specified and only partly built. The
-documents give its registers, scan and test message rules and VERSION
-0x00010003, and rtl/exchange holds its test message source and counts with
-their unit testbench, not yet joined to the transmitters, the framers or the
-register map (known issue 2).
+Release 1.3 (link commissioning) is built and passes its simulation tests
+on main, and the image reports VERSION 0x00010003. It is not released: the
+image no longer places on the device (known issue 2), so no release 1.3 call
+has been made and release 1.2 stays the released image.
+
+| Release 1.3 change | Where |
+|---|---|
+| Training record of every trained lane (24 frame lanes, the tower-flag lane, four neighbor inputs) with the trainings since cleared | rtl/lanes/lane_trainer.sv, rtl/link/link_trainer.sv, rtl/control/link_commission.sv, specification 10.2 |
+| Code and disparity error counters of the 29 lanes, frame lanes as 8-bit Gray counts in their group's clock taken as differences, counter block of 151 counters with pending widths derived again | rtl/lanes/lane_rx.sv, rtl/control/core_counters.sv, interface 6.3 |
+| Long scan of one lane over every tap with settling, comma wait and 2^k characters a tap, one scan table of 128 entries, status idle, running, done or cut | rtl/link/link_scan.sv, rtl/lanes/lane_group.sv, rtl/link/link_rx_x1.sv, rtl/control/link_commission.sv |
+| Scan start and test mode only with the run disabled and no event outstanding, run enable refused during either, abort write, cut by group or core reset and clock stop (C1, C2) | rtl/control/core_regs.sv, specification 10.7 |
+| Neighbor test messages (type 0x7, sequence number, PRBS-31, CRC-16) and 48-bit good, bad and lost counts read through a latch (C4, C5) | rtl/exchange, data formats 5.5 |
+| Tests: 13 top-level cases with a per-lane delay cell window, four unit testbenches, the long-run read of every error counter and record, planted-fault rows 24 to 43 | tb/, model/, tests/ |
 
 Release 1.2 shortens the neighbor exchange chain, measures each neighbor's
 strobe offset and checks that neighbors share their settings. Pins, bank
@@ -144,22 +183,28 @@ rows are from commit d64a560.
    committed seed 4 and seed 1 meet every clock (runs/2026-12-23-release-1.2-call-2).
    Seed 4 was committed because it met in the first call with the same
    netlist, so the closure rests on two seeds of four.
-2. **Release 1.3 specified, not built.** The documents hold the link
-   commissioning of release 1.3 (specification section 10, data formats
-   sections 5.5 and 12, interface section 6.5, design review C1 to C7) and
-   say VERSION 0x00010003, while the image reports 0x00010002. Of the RTL
-   only the test message source and counts exist (rtl/exchange, out of
-   context 447 and 194 MHz against 160 on seeds 1 and 2, unit testbench
-   tb_test_message 79 checks passing); they are not joined to the
-   transmitters, the framers or the register map, so no top-level case,
-   coverage or synthesis of the image includes them. Training records,
-   character error counters, the long scan, the test mode rules and the
-   top-level cases of the verification plan's section 10 are not built.
-3. **Lane group divided clock out of context.** Alone, the lane group of
-   bedcc1f meets 200 MHz on three of four seeds (203.2, 199.2, 212.5,
-   201.1 MHz), seed 2 by 0.020 ns, as at d4a1df8 after the enable loops of
-   the framer and the trainer were removed (runs/2026-12-22-lane-enable-loops).
-   The link layer's decode logic and aligner are what remain near the limit.
+2. **Release 1.3 does not place.** With the release 1.3 logic the image
+   takes 53,157 LUT4, 5,520 CCU2C and 63,602 flip-flops in synthesis
+   (commit 9676004), 72,941 TRELLIS_COMB (87 %) and 63,599 TRELLIS_FF (76 %)
+   at placement, against 62,830 and 55,784 in release 1.2. The static placer
+   did not finish its strict legalisation on any of four seeds within 50
+   minutes, and the analytic placer gave up on a flip-flop of a unit slice
+   with no legal site (runs/2026-12-24-release-1.3-placement). The counter
+   block was trimmed since by 713 flip-flops. Decoding the frame lanes in
+   block RAM again would save about 2,400 LUT4 but misses the lane group's
+   200 MHz out-of-context target on all four seeds (188.8 to 194.0 MHz, the
+   block RAM output at 4.26 ns). Sharing one scan engine among the five 240
+   Mb/s lanes (about 920 cells) and keeping the training records once in
+   the core (432 flip-flops) are not yet done. No release 1.3 call has been
+   made, and the release 1.3 closure figures, coverage and full-length runs
+   do not exist yet.
+3. **Lane group divided clock out of context.** Alone, the lane group with
+   the release 1.3 scan, records and error counts (r13 integration at
+   9676004, the sub-block classes formed a stage earlier) meets 200 MHz on
+   three of four seeds (197.1, 217.8, 211.8, 202.3 MHz), as the lane group
+   of bedcc1f did (203.2, 199.2, 212.5, 201.1 MHz). Seed 1 misses on the
+   decode of lane 4's sub-block classes, six LUT levels from the aligner's
+   code, which remains the limit (runs/2026-12-24-release-1.3-placement).
 4. **Area above the estimate and core clock margin.** Release 1.2 takes
    46,186 LUT4 and 55,787 flip-flops in synthesis and 62,830 TRELLIS_COMB
    (75.1 %) placed (release call 2), against the customer's 45,600 LUTs. The
@@ -233,8 +278,26 @@ rows are from commit d64a560.
 12. **Planted-fault misses.** Row 8 is equivalent (proved by
     scripts/equiv_copy.sh) and row 19 survives, because no case makes an
     overflow, after which the fragment builder skips an unreserved oldest
-    slot.
+    slot. Rows 25, 30 and 39 flip the reset value of a register whose
+    consumers are held in the same reset and ignore it in the first cycle
+    after; they are equivalent by that argument, which no tool has proved.
+    Row 41 survives: the reset value 1 of a 240 Mb/s lane's code error
+    pulse would count one code error after a core reset, and no check reads
+    those counters across a core reset. rtl/control/core_ctrl.sv and
+    rtl/exchange/exchange_framer.sv have no row of release 1.3, because
+    their new lines only connect ports and registers and no operator of the
+    list applies to them.
 13. **Weaknesses found and left.**
+    - The exchange unit testbench does not check the sorting of type 0x7
+      messages or test messages between event and configuration messages;
+      only the top-level test message cases do. Those send 500 messages a
+      lane, not the 2,000 first planned, and none of their planted bits
+      gives two character errors.
+    - A scan result is stored only once its request has been up for 15 core
+      cycles, to drop a result of an aborted scan still crossing from a lane
+      group. This rests on the crossing's delay, not on a tag in the result.
+    - The training records of the frame lanes are held twice in the core
+      domain, in the lane group and in the commissioning registers.
     - An overlong message on the tower-flag lane counts as bad flags only.
     - Lane training is shared per group: a lane that needs training waits
       for a scan in progress, a dead lane delays its group by one comma wait

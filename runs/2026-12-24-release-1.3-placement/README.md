@@ -1,0 +1,62 @@
+# Release 1.3 placement trials
+
+## Run 1: integration at 9676004, static placer, seeds 4, 1, 2 and 3
+
+`make pnr` on the first integration of release 1.3 (link commissioning)
+synthesized the image to 53,157 LUT4, 5,520 CCU2C, 913 TRELLIS_DPR16X4 and
+63,602 flip-flops. Packed, it takes 87 % of the logic cells and 76 % of the
+flip-flops:
+
+```
+Info:           TRELLIS_FF:   63599/  83640    76%
+Info:         TRELLIS_COMB:   72941/  83640    87%
+Info: Strict legalising 86781 cells...
+```
+
+All four seeds reached the static placer's strict legalisation within five
+minutes and were still in it 50 minutes later, when the run was stopped.
+Release 1.2 placed 62,830 logic cells (75.1 %) and 55,784 flip-flops with
+the same flow, and its notes record a stall of this step on some seeds at
+71 % flip-flop use.
+
+## Run 2: the same netlist, analytic placer, seeds 1 and 2
+
+nextpnr's heap placer was tried on the same netlist to see whether the stall
+belongs to the static placer. Seed 2 stopped with
+
+```
+ERROR: Unable to find legal placement for cell 'u_readout_core.g_unit[12].u_slice.u_filter.high4_TRELLIS_FF_Q_9' of type 'TRELLIS_FF' after 227671856 attempts
+```
+
+and seed 1 made no progress in its main placement for 30 minutes and was
+stopped. Both placers therefore fail for the same cause: the device has no
+legal slice left for some flip-flops at this use, since the two flip-flops
+of a slice share their clock, set or reset and enable.
+
+## Growth and cuts
+
+Release 1.3 adds about 9,800 logic cells and 8,200 flip-flops. Placed alone,
+core_ctrl grew from 2,463 to 6,477 logic cells, flag_exchange from 7,338 to
+10,741 (five scan engines, four test message sources and counts) and each
+lane group from 4,509 to 5,124.
+
+| Cut | Logic cells | Flip-flops | Result |
+|---|---|---|---|
+| Counter block: one subtractor for the frame lane differences, last values in distributed RAM | -111 | -713 | tb_commission passes, kept (95a50eb) |
+| Frame lane decode back in block RAM (12 DP16KD) | about -2,400 | about -460 | lane group alone misses 200 MHz on all four seeds (194.0, 191.6, 188.8, 189.1 MHz): the block RAM output takes 4.26 ns before the first register; not kept |
+
+The lane group of the integration, alone at 200 MHz, meets on three of four
+seeds (197.1, 217.8, 211.8, 202.3 MHz); seed 1 misses on the sub-block class
+decode of lane 4 (six LUT levels, 1.48 ns logic and 3.60 ns routing).
+
+## Run 3: both cuts, static seeds 4 and 1, analytic seeds 2 and 3
+
+With both cuts the image packs to 70,210 logic cells (83 %) and 62,392
+flip-flops (74 %). The outcome is given in the run's status below.
+
+## Not done
+
+Sharing one scan engine among the five 240 Mb/s lanes (about 920 logic cells
+and 460 flip-flops) and keeping the frame lanes' training records once in the
+core (432 flip-flops) are the next cuts. No timing, crossing, hold or I/O
+figure of release 1.3 exists yet.
