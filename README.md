@@ -187,17 +187,16 @@ rows are from commit d64a560.
    takes 53,157 LUT4, 5,520 CCU2C and 63,602 flip-flops in synthesis
    (commit 9676004), 72,941 TRELLIS_COMB (87 %) and 63,599 TRELLIS_FF (76 %)
    at placement, against 62,830 and 55,784 in release 1.2. The static placer
-   did not finish its strict legalisation on any of four seeds within 50
-   minutes, and the analytic placer gave up on a flip-flop of a unit slice
-   with no legal site (runs/2026-12-24-release-1.3-placement). The counter
-   block was trimmed since by 713 flip-flops. Decoding the frame lanes in
-   block RAM again would save about 2,400 LUT4 but misses the lane group's
-   200 MHz out-of-context target on all four seeds (188.8 to 194.0 MHz, the
-   block RAM output at 4.26 ns). Sharing one scan engine among the five 240
-   Mb/s lanes (about 920 cells) and keeping the training records once in
-   the core (432 flip-flops) are not yet done. No release 1.3 call has been
-   made, and the release 1.3 closure figures, coverage and full-length runs
-   do not exist yet.
+   did not finish its strict legalisation on any of four seeds, and the
+   analytic placer found no legal site for a flip-flop. With the counter
+   block trimmed (713 flip-flops, on main) and the frame lanes decoded in
+   block RAM (not kept, below) the image still held 62,392 flip-flops (74 %)
+   and stalled the same way (runs/2026-12-24-release-1.3-placement). The
+   stall follows flip-flop use above about 70 %, as in the first full-size
+   routing, so about 3,900 more flip-flops must go. Decoding the frame lanes
+   in block RAM again misses the lane group's 200 MHz out-of-context target
+   on all four seeds (188.8 to 194.0 MHz). No release 1.3 call has been made,
+   and release 1.3 has no closure figures, coverage or full-length runs yet.
 3. **Lane group divided clock out of context.** Alone, the lane group with
    the release 1.3 scan, records and error counts (r13 integration at
    9676004, the sub-block classes formed a stage earlier) meets 200 MHz on

@@ -52,11 +52,24 @@ decode of lane 4 (six LUT levels, 1.48 ns logic and 3.60 ns routing).
 ## Run 3: both cuts, static seeds 4 and 1, analytic seeds 2 and 3
 
 With both cuts the image packs to 70,210 logic cells (83 %) and 62,392
-flip-flops (74 %). The outcome is given in the run's status below.
+flip-flops (74 %). Both static seeds reached strict legalisation in about 15
+minutes and were still in it 23 minutes later, and the analytic seeds made no
+progress in their main placement for 25 minutes. All four were stopped.
+
+The record of the first full-size routing (runs/2026-12-21-full-size-routing)
+found the same stall once flip-flop use passed 71 %, just over the static
+placer's 70 % spreading target, and none at 69.5 %. Release 1.2 placed at
+66.7 %. The stall therefore follows the flip-flop count, and release 1.3
+needs at most about 58,500 flip-flops (70 %), about 3,900 fewer than in this
+run, before it can be placed.
 
 ## Not done
 
-Sharing one scan engine among the five 240 Mb/s lanes (about 920 logic cells
-and 460 flip-flops) and keeping the frame lanes' training records once in the
-core (432 flip-flops) are the next cuts. No timing, crossing, hold or I/O
-figure of release 1.3 exists yet.
+Sharing one scan engine among the five 240 Mb/s lanes saves 352
+flip-flops and 577 logic cells in flag_exchange placed alone. Keeping the
+frame lanes' training records once in the core would save 432 flip-flops.
+Together with the counter block these cuts give about 1,500 of the 3,900
+flip-flops needed, so the rest must come from a larger change, such as
+keeping the training records and counts in distributed RAM or fewer
+pipeline registers in the unit slices (1,090 flip-flops each, 26,160 in
+all). No timing, crossing, hold or I/O figure of release 1.3 exists yet.
