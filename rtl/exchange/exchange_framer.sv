@@ -27,11 +27,12 @@ module exchange_framer
   output logic                        tag_taken,
   output logic                        idle_run,     // two idle words or more before the SOF
 
-  input  logic                        scan_request,
-  input  logic [4:0]                  scan_k,
-  output logic                        scan_result_valid,
-  output logic [6:0]                  scan_result_tap,
-  output logic [15:0]                 scan_result_count,
+  output logic                        scan_char_valid,   // to the shared scan
+  output logic                        scan_char_error,
+  output logic                        scan_char_comma,
+  input  logic                        scan_active,       // from the shared scan
+  input  logic                        scan_loadn,
+  input  logic                        scan_move,
   output logic                        record_valid,
   output train_record_t               record,
   output logic                        char_code_error,
@@ -45,7 +46,10 @@ module exchange_framer
   logic [15:0] word;
   logic [1:0]  kflag;
 
-  link_rx_x1 #(.DWELL_CHARS (DWELL_CHARS)) u_link (
+  link_rx_x1 #(
+    .DWELL_CHARS   (DWELL_CHARS),
+    .INTERNAL_SCAN (1'b0)
+  ) u_link (
     .clk                  (clk),
     .rst                  (rst),
     .pin                  (pin),
@@ -57,11 +61,17 @@ module exchange_framer
     .word_sof             (is_sof),
     .word_eof             (is_eof),
     .locked               (locked),
-    .scan_request         (scan_request),
-    .scan_k               (scan_k),
-    .scan_result_valid    (scan_result_valid),
-    .scan_result_tap      (scan_result_tap),
-    .scan_result_count    (scan_result_count),
+    .scan_request         (1'b0),
+    .scan_k               (5'd0),
+    .scan_result_valid    (),
+    .scan_result_tap      (),
+    .scan_result_count    (),
+    .scan_char_valid      (scan_char_valid),
+    .scan_char_error      (scan_char_error),
+    .scan_char_comma      (scan_char_comma),
+    .scan_active          (scan_active),
+    .scan_loadn           (scan_loadn),
+    .scan_move            (scan_move),
     .record_valid         (record_valid),
     .record               (record),
     .char_code_error      (char_code_error),

@@ -225,6 +225,10 @@ module flag_exchange
   // message on those lanes and the configuration message on the others.
   localparam int LONGEST_WORDS = 7;
 
+  logic [LINK_LANES-1:0] lane_char_valid, lane_char_error, lane_char_comma;
+  logic [LINK_LANES-1:0] lane_scan_active;
+  logic                  scan_loadn, scan_move;
+
   logic        flag_end, flag_eof, flag_crc_ok;
   logic [3:0]  flag_words;
   logic [95:0] flag_payload;
@@ -246,11 +250,12 @@ module flag_exchange
     .words                (flag_payload),
     .tag_taken            (),
     .idle_run             (),
-    .scan_request         (link_scan_request[0]),
-    .scan_k               (scan_k),
-    .scan_result_valid    (link_scan_result_valid[0]),
-    .scan_result_tap      (link_scan_result_tap[0]),
-    .scan_result_count    (link_scan_result_count[0]),
+    .scan_char_valid      (lane_char_valid[0]),
+    .scan_char_error      (lane_char_error[0]),
+    .scan_char_comma      (lane_char_comma[0]),
+    .scan_active          (lane_scan_active[0]),
+    .scan_loadn           (scan_loadn),
+    .scan_move            (scan_move),
     .record_valid         (link_record_valid[0]),
     .record               (link_record[0]),
     .char_code_error      (link_code_error[0]),
@@ -282,11 +287,12 @@ module flag_exchange
       .words                (kept),
       .tag_taken            (nbr_tag_taken[l]),
       .idle_run             (nbr_idle_run[l]),
-      .scan_request         (link_scan_request[l + 1]),
-      .scan_k               (scan_k),
-      .scan_result_valid    (link_scan_result_valid[l + 1]),
-      .scan_result_tap      (link_scan_result_tap[l + 1]),
-      .scan_result_count    (link_scan_result_count[l + 1]),
+      .scan_char_valid      (lane_char_valid[l + 1]),
+      .scan_char_error      (lane_char_error[l + 1]),
+      .scan_char_comma      (lane_char_comma[l + 1]),
+      .scan_active          (lane_scan_active[l + 1]),
+      .scan_loadn           (scan_loadn),
+      .scan_move            (scan_move),
       .record_valid         (link_record_valid[l + 1]),
       .record               (link_record[l + 1]),
       .char_code_error      (link_code_error[l + 1]),
@@ -295,6 +301,61 @@ module flag_exchange
 
     assign nbr_payload[l] = 96'(kept);
   end
+
+  // ==========================================================================
+  // Long delay scan
+  // ==========================================================================
+  // Only one lane is scanned at a time, so the five lanes share one scan.
+  // The lane is taken from the registered request, and a request moved to
+  // another lane without a gap drops the scan for a cycle to restart it.
+  logic [LINK_LANES-1:0] scan_lane;
+  logic                  scan_active, scan_result_valid;
+  logic [6:0]            scan_result_tap;
+  logic [15:0]           scan_result_count;
+
+  // The scan's active follows its request by one cycle, so each lane's copy
+  // is made from the request in a flip-flop of its own. Taken from the
+  // shared active, the hold reached the far lanes too late for 160 MHz.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      scan_lane        <= '0;
+      lane_scan_active <= '0;
+    end else begin
+      scan_lane        <= link_scan_request;
+      lane_scan_active <= link_scan_request & scan_lane;
+    end
+  end
+
+  link_scan #(
+    .SCAN_TAPS  (LINK_SCAN_TAPS),
+    .COMMA_WAIT (1024),
+    .SETTLE     (16)
+  ) u_link_scan (
+    .clk          (clk),
+    .rst          (rst),
+    .request      (|(link_scan_request & scan_lane)),
+    .k            (scan_k),
+    .char_valid   (|(lane_char_valid & scan_lane)),
+    .char_error   (|(lane_char_error & scan_lane)),
+    .char_comma   (|(lane_char_comma & scan_lane)),
+    .active       (scan_active),
+    .delay_loadn  (scan_loadn),
+    .delay_move   (scan_move),
+    .result_valid (scan_result_valid),
+    .result_tap   (scan_result_tap),
+    .result_count (scan_result_count)
+  );
+
+  assign link_scan_result_valid = {LINK_LANES{scan_result_valid}} & scan_lane;
+  assign link_scan_result_tap   = {LINK_LANES{scan_result_tap}};
+  assign link_scan_result_count = {LINK_LANES{scan_result_count}};
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (lane_scan_active != ({LINK_LANES{scan_active}} & scan_lane))
+      $error("flag_exchange: lane scan hold differs from the shared scan");
+  end
+`endif
 
   // ==========================================================================
   // Message checks

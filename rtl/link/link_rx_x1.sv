@@ -3,7 +3,8 @@
 // ============================================================================
 
 module link_rx_x1 #(
-  parameter int DWELL_CHARS = 128
+  parameter int DWELL_CHARS   = 128,
+  parameter bit INTERNAL_SCAN = 1'b1   // 0: the scan is shared and outside
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -16,11 +17,19 @@ module link_rx_x1 #(
   output logic                   word_sof,
   output logic                   word_eof,
   output logic                   locked,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                   scan_request,
   input  logic [4:0]             scan_k,
   output logic                   scan_result_valid,
   output logic [6:0]             scan_result_tap,
   output logic [15:0]            scan_result_count,
+  output logic                   scan_char_valid,
+  output logic                   scan_char_error,
+  output logic                   scan_char_comma,
+  input  logic                   scan_active,
+  input  logic                   scan_loadn,
+  input  logic                   scan_move,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                   record_valid,
   output srp_pkg::train_record_t record,
   output logic                   char_code_error,
@@ -74,7 +83,7 @@ module link_rx_x1 #(
   // ==========================================================================
   logic        char_valid, char_error, char_comma, lock_enable;
   logic        char_code, char_disparity;
-  logic        trainer_loadn, trainer_move, scan_active, scan_loadn, scan_move;
+  logic        trainer_loadn, trainer_move, scanning, scan_delay_loadn, scan_delay_move;
   logic        assembled_valid, assembled_error, link_locked;
   logic        assembled_idle, assembled_sof, assembled_eof;
   logic [15:0] assembled_word;
@@ -102,7 +111,7 @@ module link_rx_x1 #(
     .code_error      (char_code),
     .disparity_error (char_disparity),
     .char_comma  (char_comma),
-    .lock_enable (lock_enable && !scan_active),
+    .lock_enable (lock_enable && !scanning),
     .word_valid  (assembled_valid),
     .word        (assembled_word),
     .kflag       (assembled_kflag),
@@ -132,7 +141,7 @@ module link_rx_x1 #(
     .char_error   (char_error),
     .char_comma   (char_comma),
     .locked       (link_locked),
-    .hold         (scan_active),
+    .hold         (scanning),
     .lock_enable  (lock_enable),
     .delay_loadn  (trainer_loadn),
     .delay_move   (trainer_move),
@@ -140,29 +149,42 @@ module link_rx_x1 #(
     .record       (record)
   );
 
-  link_scan #(
-    .SCAN_TAPS  (srp_pkg::LINK_SCAN_TAPS),
-    .COMMA_WAIT (1024),
-    .SETTLE     (16)
-  ) u_scan (
-    .clk          (clk),
-    .rst          (rst),
-    .request      (scan_request),
-    .k            (scan_k),
-    .char_valid   (char_valid),
-    .char_error   (char_error),
-    .char_comma   (char_comma),
-    .active       (scan_active),
-    .delay_loadn  (scan_loadn),
-    .delay_move   (scan_move),
-    .result_valid (scan_result_valid),
-    .result_tap   (scan_result_tap),
-    .result_count (scan_result_count)
-  );
+  assign scan_char_valid = char_valid;
+  assign scan_char_error = char_error;
+  assign scan_char_comma = char_comma;
+
+  if (INTERNAL_SCAN) begin : g_scan
+    link_scan #(
+      .SCAN_TAPS  (srp_pkg::LINK_SCAN_TAPS),
+      .COMMA_WAIT (1024),
+      .SETTLE     (16)
+    ) u_scan (
+      .clk          (clk),
+      .rst          (rst),
+      .request      (scan_request),
+      .k            (scan_k),
+      .char_valid   (char_valid),
+      .char_error   (char_error),
+      .char_comma   (char_comma),
+      .active       (scanning),
+      .delay_loadn  (scan_delay_loadn),
+      .delay_move   (scan_delay_move),
+      .result_valid (scan_result_valid),
+      .result_tap   (scan_result_tap),
+      .result_count (scan_result_count)
+    );
+  end else begin : g_shared_scan
+    assign scanning          = scan_active;
+    assign scan_delay_loadn  = scan_loadn;
+    assign scan_delay_move   = scan_move;
+    assign scan_result_valid = 1'b0;
+    assign scan_result_tap   = '0;
+    assign scan_result_count = '0;
+  end
 
   // the scan has the delay while it runs
-  assign delay_loadn = scan_active ? scan_loadn : trainer_loadn;
-  assign delay_move  = scan_active ? scan_move  : trainer_move;
+  assign delay_loadn = scanning ? scan_delay_loadn : trainer_loadn;
+  assign delay_move  = scanning ? scan_delay_move  : trainer_move;
 
   // ==========================================================================
   // Outputs
