@@ -231,10 +231,11 @@ module link_commission
   // ==========================================================================
   // Training records
   // ==========================================================================
-  // The records are copied here because a group reset clears the copy in
-  // the group's core side, and the register keeps the last record until
-  // the lane's next training ends. A training that ends with a counter
-  // clear counts after it.
+  // A frame lane's record is held in its group's divided clock and is the
+  // only core copy, taken at the pulse two core edges after the group sees
+  // the toggle (crossing 18). It is kept through a group reset until the
+  // lane's next training ends. A training that ends with a counter clear
+  // counts after it.
   logic [TRAINED_LANES-1:0]    record_valid;
   train_record_t [TRAINED_LANES-1:0] record_in, record;
   logic [TRAINED_LANES-1:0][7:0] trainings;

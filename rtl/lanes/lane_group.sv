@@ -317,8 +317,10 @@ module lane_group
   // Each is held in the divided clock from the cycle before its toggle until
   // the next one, and copied two core edges after the toggle is seen. The
   // core side is reset with rst_group, the divided clock side with rst_sclk.
+  // A record is copied only by the commissioning block, at the edge that
+  // ends its record_valid, because that copy has to outlast a group reset.
   logic                   result_toggle, result_toggle_core, result_toggle_seen, result_take;
-  logic [GROUP_LANES-1:0] record_toggle, record_toggle_core, record_toggle_seen, record_take;
+  logic [GROUP_LANES-1:0] record_toggle, record_toggle_core, record_toggle_seen;
 
   always_ff @(posedge sclk or posedge rst_sclk) begin
     if (rst_sclk) begin
@@ -352,9 +354,7 @@ module lane_group
       scan_result_tap    <= '0;
       scan_result_count  <= '0;
       record_toggle_seen <= '0;
-      record_take        <= '0;
       record_valid       <= '0;
-      record             <= '0;
     end else begin
       result_toggle_seen <= result_toggle_core;
       result_take        <= result_toggle_core ^ result_toggle_seen;
@@ -365,12 +365,11 @@ module lane_group
       end
 
       record_toggle_seen <= record_toggle_core;
-      record_take        <= record_toggle_core ^ record_toggle_seen;
-      record_valid       <= record_take;
-      for (int i = 0; i < GROUP_LANES; i++)
-        if (record_take[i]) record[i] <= train_record[i];
+      record_valid       <= record_toggle_core ^ record_toggle_seen;
     end
   end
+
+  assign record = train_record;
 
   // ==========================================================================
   // Lanes
