@@ -36,7 +36,7 @@ all: test
 # simulations and the pin and packing checks follow it. The unit tests and
 # the planted faults run beside them too, since the exchange's
 # out-of-context place and route alone keeps the units busy for about seven
-# minutes on four cores and the planted faults take about twelve on three.
+# minutes on four cores and the planted faults take about fifteen on four.
 test:
 	@mkdir -p $(BUILD); \
 	$(MAKE) --no-print-directory synth > $(BUILD)/synth.out 2>&1 & synth=$$!; \
@@ -167,7 +167,7 @@ bitstream: pnr
 # lists it with its reason.
 mutation:
 	mkdir -p $(BUILD)
-	-$(PYTHON) scripts/mutation.py run --workdir /tmp --jobs 3 | tee $(BUILD)/mutation.txt
+	-$(PYTHON) scripts/mutation.py run --workdir /tmp --jobs 4 | tee $(BUILD)/mutation.txt
 	$(PYTHON) scripts/known_failures.py $(BUILD)/mutation.txt tests/known_failures_mutation.txt
 
 # ============================================================================

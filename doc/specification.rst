@@ -1595,7 +1595,9 @@ An entry reads 0xFFFF until its tap has been measured, and a start sets every
 entry to 0xFFFF at once, so a tap that was not measured never reads as clean.
 The entries above a frame lane's scan limit keep 0xFFFF. SCAN_STATUS shows the
 scan as idle, running with the tap being measured, done, or cut with its
-cause. One scan runs at a time on the board.
+cause. One scan runs at a time on the board, so the five 240 Mb/s lanes share
+one scan engine in the core domain, and each lane group has its own in its
+divided clock.
 
 The time of a scan is the scan limit plus one times the time of a tap, which
 is the settling, the comma wait and the dwell. On an idle lane a comma comes
@@ -1776,9 +1778,12 @@ Test message source, one       99              93              447.0, 464.9 MHz
 Test message counts, one       412             343             194.1, 199.6 MHz
 =============================  ==============  ==============  ================
 
-The units of release 1.3 as built, each synthesized or placed alone before
-the counter block was trimmed (integration commit 9676004), are listed
-below with the figures of release 1.2.
+The units of release 1.3 as built, each synthesized or placed alone, are
+listed below with the figures of release 1.2. The core_ctrl and lane_group
+rows and the whole image are those of integration commit 9676004, before the
+counter block was trimmed and before the lane groups' second copy of the
+training records was removed (108 flip-flops a group). The flag_exchange row
+is that of commit f493454, with one scan engine for the five 240 Mb/s lanes.
 
 =====================  =====================  =====================  ==============
 Unit                   Release 1.2            Release 1.3            Fmax, release
@@ -1786,8 +1791,8 @@ Unit                   Release 1.2            Release 1.3            Fmax, relea
 =====================  =====================  =====================  ==============
 core_ctrl, placed      2,463 COMB, 1,754 FF   6,477 COMB, 4,282 FF   163.4, 161.3
                                                                      MHz, 2 seeds
-flag_exchange, placed  7,338 COMB, 5,392 FF   10,741 COMB, 7,858 FF  153.3, 165.6,
-                                                                     167.0, 168.7
+flag_exchange, placed  7,338 COMB, 5,392 FF   10,147 COMB, 7,506 FF  166.6, 171.5,
+                                                                     166.8, 171.4
                                                                      MHz
 lane_group, placed     4,509 COMB, 3,771 FF   5,124 COMB, 4,502 FF   197.1, 217.8,
                                                                      211.8, 202.3

@@ -90,6 +90,10 @@ CHECKS = [
 # the longest rows first. A check not listed is taken as the longest.
 CHECK_SECONDS = {
     "bash tests/unit/lanes/run.sh sim":                         505,
+    "make --no-print-directory sim CASE=test_messages_clean PYTHON=python3": 140,
+    "bash tests/unit/lanes/run.sh scan":                        56,
+    "bash tests/unit/control/run.sh commission":                43,
+    "bash tests/unit/exchange/run.sh testmsg":                  34,
     "make --no-print-directory sim CASE=nominal PYTHON=python3": 351,
     "bash tests/unit/exchange/run.sh exchange":                 200,
     "bash tests/unit/ethernet/run.sh":                          125,

@@ -189,11 +189,15 @@ rows are from commit d64a560.
    at placement, against 62,830 and 55,784 in release 1.2. The static placer
    did not finish its strict legalisation on any of four seeds, and the
    analytic placer found no legal site for a flip-flop. With the counter
-   block trimmed (713 flip-flops, on main) and the frame lanes decoded in
-   block RAM (not kept, below) the image still held 62,392 flip-flops (74 %)
-   and stalled the same way (runs/2026-12-24-release-1.3-placement). The
-   stall follows flip-flop use above about 70 %, as in the first full-size
-   routing, so about 3,900 more flip-flops must go. Decoding the frame lanes
+   block trimmed (713 flip-flops) and the frame lanes decoded in block RAM
+   (not kept, below) the image still held 62,392 flip-flops (74 %) and
+   stalled the same way (runs/2026-12-24-release-1.3-placement). The stall
+   follows flip-flop use above about 70 %, as in the first full-size
+   routing, so about 3,900 flip-flops had to go. Since then one scan engine
+   serves the five 240 Mb/s lanes (352 flip-flops and 577 logic cells fewer
+   in flag_exchange alone) and the frame lanes' training records are kept
+   once in the core (432 flip-flops), which leaves about 3,100 to find; the
+   image has not been placed again. Decoding the frame lanes
    in block RAM again misses the lane group's 200 MHz out-of-context target
    on all four seeds (188.8 to 194.0 MHz). No release 1.3 call has been made,
    and release 1.3 has no closure figures, coverage or full-length runs yet.
@@ -295,8 +299,6 @@ rows are from commit d64a560.
     - A scan result is stored only once its request has been up for 15 core
       cycles, to drop a result of an aborted scan still crossing from a lane
       group. This rests on the crossing's delay, not on a tag in the result.
-    - The training records of the frame lanes are held twice in the core
-      domain, in the lane group and in the commissioning registers.
     - An overlong message on the tower-flag lane counts as bad flags only.
     - Lane training is shared per group: a lane that needs training waits
       for a scan in progress, a dead lane delays its group by one comma wait

@@ -65,11 +65,13 @@ run, before it can be placed.
 
 ## Not done
 
-Sharing one scan engine among the five 240 Mb/s lanes saves 352
-flip-flops and 577 logic cells in flag_exchange placed alone. Keeping the
-frame lanes' training records once in the core would save 432 flip-flops.
-Together with the counter block these cuts give about 1,500 of the 3,900
-flip-flops needed, so the rest must come from a larger change, such as
+Sharing one scan engine among the five 240 Mb/s lanes (f493454) saves 352
+flip-flops and 577 logic cells in flag_exchange placed alone, which then
+meets 160 MHz on four of four seeds (166.6, 171.5, 166.8, 171.4 MHz).
+Keeping the frame lanes' training records once in the core (e3c2453) saves
+432 flip-flops. Together with the counter block these cuts give about 1,500
+of the 3,900 flip-flops needed, and the image has not been placed with
+them, so the rest must come from a larger change, such as
 keeping the training records and counts in distributed RAM or fewer
 pipeline registers in the unit slices (1,090 flip-flops each, 26,160 in
 all). No timing, crossing, hold or I/O figure of release 1.3 exists yet.
