@@ -99,6 +99,11 @@ on main, and the image reports VERSION 0x00010003. It is not released: the
 image no longer places on the device (known issue 2), so no release 1.3 call
 has been made and release 1.2 stays the released image.
 
+At fd27122 `.ci/run` passed in a clean clone with an empty HOME in 20 min
+34 s, with the 67 top-level cases and 35 planted-fault rows, beside a
+synthesis of the same commit, which packs to 71,862 TRELLIS_COMB (85 %) and
+62,160 TRELLIS_FF (74 %).
+
 | Release 1.3 change | Where |
 |---|---|
 | Training record of every trained lane (24 frame lanes, the tower-flag lane, four neighbor inputs) with the trainings since cleared | rtl/lanes/lane_trainer.sv, rtl/link/link_trainer.sv, rtl/control/link_commission.sv, specification 10.2 |

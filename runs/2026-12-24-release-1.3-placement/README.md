@@ -63,6 +63,19 @@ placer's 70 % spreading target, and none at 69.5 %. Release 1.2 placed at
 needs at most about 58,500 flip-flops (70 %), about 3,900 fewer than in this
 run, before it can be placed.
 
+## Packing at fd27122
+
+With the counter block trimmed, the shared 240 Mb/s scan and the single
+record copy, and the frame lanes decoded in logic, the image packs to
+
+```
+Info:           TRELLIS_FF:   62160/  83640    74%
+Info:         TRELLIS_COMB:   71862/  83640    85%
+```
+
+so about 3,700 flip-flops must still go to reach the 70 % at which the
+placers went through before. It was not placed.
+
 ## Not done
 
 Sharing one scan engine among the five 240 Mb/s lanes (f493454) saves 352
