@@ -76,6 +76,29 @@ Info:         TRELLIS_COMB:   71862/  83640    85%
 so about 3,700 flip-flops must still go to reach the 70 % at which the
 placers went through before. It was not placed.
 
+## Where the flip-flops went
+
+The flip-flops outside the unit slices (which keep their own module and
+hold 26,160 in both releases) were counted by instance path in the
+synthesis netlists of release 1.2 (54b8e6f, 29,627) and of fd27122
+(36,003). Yosys names some flip-flops after a net they drive, so the split
+is approximate.
+
+| Part | Release 1.2 | fd27122 | Added |
+|---|---|---|---|
+| Frame lanes (lane_rx, six a group): error counts and their synchronizers | 13,721 | 14,558 | +837 |
+| Training records and counts in the core (named after the tower-flag lane's record_valid) | 0 | about 750 | +750 |
+| Test message counts and their latch, four inputs | 0 | 781 | +781 |
+| Scan engines, four lane groups and one for the 240 Mb/s lanes | 0 | 605 | +605 |
+| Neighbor transmitters with their test message sources | 974 | 1,423 | +449 |
+| Decode tables of the frame lanes (the sub-block stage) | 505 | 692 | +187 |
+| Scan table, measured bits | 0 | 236 | +236 |
+
+The next cuts therefore lie in the records and counts (distributed RAM in
+place of flip-flops), the test message latch, and the frame lanes' count
+synchronizers, which together hold about 2,400, and in logic older than
+release 1.3.
+
 ## Not done
 
 Sharing one scan engine among the five 240 Mb/s lanes (f493454) saves 352
