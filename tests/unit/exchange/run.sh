@@ -330,25 +330,43 @@ faults=(
 )
 
 run_faults() {
-  local entry name file expression message copy sources
+  # The broken copies build and run side by side, each writing its verdict,
+  # which is then reported in the order of the list.
+  local entry name file expression message copy sources pids=()
   for entry in "${faults[@]}"; do
     IFS='|' read -r name file expression message <<< "$entry"
     copy=$out/fault_$name
     mkdir -p "$copy"
+    rm -f "$copy/verdict"
     sed "$expression" "$file" > "$copy/$(basename "$file")"
     if cmp -s "$file" "$copy/$(basename "$file")"; then
-      fail "broken copy $name made"; continue
+      echo "FAIL broken copy $name made" > "$copy/verdict"; continue
     fi
     sources=$(echo $package $models $link $exchange | tr ' ' '\n' | grep -vx "$file")
-    verilator --binary --timing -Wno-fatal --timescale 1ps/1ps -j "$jobs" --top tb_exchange \
-      -Mdir "$copy/obj" $sources "$copy/$(basename "$file")" tests/unit/exchange/tb_exchange.sv \
-      > "$copy/build.log" 2>&1
-    timeout 600 "$copy/obj/Vtb_exchange" > "$copy/sim.log" 2>&1
-    if grep -q "$message" "$copy/sim.log"; then
-      pass "broken copy $name stopped ($message)"
-    else
-      fail "broken copy $name stopped ($message)"
-    fi
+    (
+      verilator --binary --timing -Wno-fatal --timescale 1ps/1ps -j 2 --top tb_exchange \
+        -Mdir "$copy/obj" $sources "$copy/$(basename "$file")" tests/unit/exchange/tb_exchange.sv \
+        > "$copy/build.log" 2>&1
+      timeout 600 "$copy/obj/Vtb_exchange" > "$copy/sim.log" 2>&1
+      if grep -q "$message" "$copy/sim.log"; then
+        echo "PASS broken copy $name stopped ($message)" > "$copy/verdict"
+      else
+        echo "FAIL broken copy $name stopped ($message)" > "$copy/verdict"
+      fi
+    ) &
+    pids+=($!)
+  done
+  [ ${#pids[@]} -eq 0 ] || wait "${pids[@]}"
+
+  local verdict
+  for entry in "${faults[@]}"; do
+    IFS='|' read -r name file expression message <<< "$entry"
+    verdict=$(cat "$out/fault_$name/verdict" 2> /dev/null)
+    case $verdict in
+      PASS\ *) pass "${verdict#PASS }" ;;
+      FAIL\ *) fail "${verdict#FAIL }" ;;
+      *)       fail "broken copy $name gave no verdict" ;;
+    esac
   done
 }
 
