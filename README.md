@@ -103,9 +103,10 @@ At fd27122 `.ci/run` passed in a clean clone with an empty HOME in 20 min
 34 s, with the 67 top-level cases and 35 planted-fault rows, beside a
 synthesis of the same commit, which packs to 71,862 TRELLIS_COMB (85 %) and
 62,160 TRELLIS_FF (74 %). At 9b38520, on an otherwise idle machine, it
-passed in 22 min 3 s, over the 20-minute aim: the exchange unit script, with
-its four out-of-context placements of the larger flag_exchange, ends after
-19 minutes and is the longest step (known issue 14).
+passed in 22 min 3 s, and at b51c091 in 22 min 26 s, over the 20-minute
+aim: the exchange unit script, with its broken copies and four
+out-of-context placements of the larger flag_exchange, ends after 18 to 19
+minutes and is the longest step (known issue 14).
 
 | Release 1.3 change | Where |
 |---|---|
@@ -337,10 +338,13 @@ rows are from commit d64a560.
     - Verilator 5.046 can apply an input assigned just after a rising edge at
       that same edge; the exchange unit testbench drives the accept and the
       monitor clear at falling edges for this reason.
-14. **CI over its aim.** `.ci/run` took 22 min 3 s at 9b38520 against the
-    aim of 20 minutes. The exchange unit script is the longest step (19
-    minutes), since its out-of-context placement of flag_exchange on four
-    seeds grew with the test message and scan logic.
+14. **CI over its aim.** `.ci/run` took 22 min 3 s at 9b38520 and 22 min
+    26 s at b51c091 against the aim of 20 minutes. The exchange unit script
+    is the longest step (18 to 19 minutes), since its broken copies and its
+    out-of-context placement of flag_exchange on four seeds grew with the
+    test message and scan logic. Building its broken copies side by side
+    (b51c091) cut that step from 11.5 to 4 minutes alone, but not in CI,
+    where every core is already busy, so the work itself must shrink.
 
 ## Packages
 
