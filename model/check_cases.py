@@ -59,7 +59,7 @@ def decode_tokens(tokens):
             k += 2
             continue
         length += 1
-        if token == "BADCODE":
+        if token in ("BADCODE", "BADDISP"):
             bad = True
         elif HEX4.match(token):
             words.append(int(token, 16))

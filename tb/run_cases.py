@@ -36,6 +36,7 @@ TOKEN_IDLE = 0x2BC50
 TOKEN_SOF = 0x3F7FB
 TOKEN_EOF = 0x3FDF7
 TOKEN_BADCODE = 0x40000
+TOKEN_BADDISP = 0xABC50
 
 PS_PER_NS = 1000
 BX_NS = 25
@@ -105,6 +106,8 @@ def parse_tokens(fields, line_number):
             tokens.append(TOKEN_IDLE)
         elif upper == 'BADCODE':
             tokens.append(TOKEN_BADCODE)
+        elif upper == 'BADDISP':
+            tokens.append(TOKEN_BADDISP)
         elif field.lower() == 'gap':
             if i + 1 >= len(fields):
                 raise CaseError('line %d: gap without a count' % line_number)

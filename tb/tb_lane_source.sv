@@ -46,7 +46,7 @@ module tb_lane_source
   // SETUP_PERIOD_PS from the lock of the lanes until T0
   localparam longint SETUP_PERIOD_PS = 2_000_000;
 
-  logic [18:0] setup_tokens [$];
+  logic [19:0] setup_tokens [$];
   longint      setup_next = 0;
   int          setup_left = 0;
   int          setup_index = 0;
@@ -55,7 +55,7 @@ module tb_lane_source
   task automatic read_setup(input string case_dir);
     int          setup_fd;
     int          count;
-    logic [18:0] token;
+    logic [19:0] token;
     setup_fd = $fopen({case_dir, "/lane_", name, "_setup.txt"}, "r");
     if (setup_fd == 0) return;
     if ($fscanf(setup_fd, "%d", count) == 1)
@@ -97,7 +97,7 @@ module tb_lane_source
   int          bit_index = 20;
 
   task automatic load_word();
-    logic [18:0] token;
+    logic [19:0] token;
     logic [10:0] result;
     token = TOKEN_IDLE;
 
@@ -139,7 +139,10 @@ module tb_lane_source
     else           result = encode_char(token[15:8], token[17], disparity);
     disparity  = result[10];
     code[19:10] = result[9:0];
-    result = encode_char(token[7:0], token[16], disparity);
+
+    // The lane goes on from the disparity that the sent form leaves. Every
+    // decoder agrees on it for an unbalanced form such as that of D16.2.
+    result = encode_char(token[7:0], token[16], disparity ^ token[19]);
     disparity  = result[10];
     code[9:0]  = result[9:0];
   endtask

@@ -7,12 +7,16 @@ package tb_pkg;
   // ==========================================================================
   // Lane word tokens
   // ==========================================================================
-  // A token is {badcode, k_high, k_low, word}. The case preparation script
-  // writes these as hex numbers, one per lane word.
+  // A token is {baddisp, badcode, k_high, k_low, word}. The case preparation
+  // script writes these as hex numbers, one per lane word. Badcode replaces
+  // the high character by an invalid one. Baddisp sends the low character in
+  // its form for the other running disparity, so an idle with it carries a
+  // disparity error on its D16.2 and no code error.
   localparam logic [18:0] TOKEN_IDLE    = 19'h2BC50;
   localparam logic [18:0] TOKEN_SOF     = 19'h3F7FB;
   localparam logic [18:0] TOKEN_EOF     = 19'h3FDF7;
   localparam logic [18:0] TOKEN_BADCODE = 19'h40000;
+  localparam logic [19:0] TOKEN_BADDISP = 20'hABC50;
 
   // ==========================================================================
   // Default network addresses

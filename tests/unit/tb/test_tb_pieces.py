@@ -67,6 +67,12 @@ def test_stimulus_parses(tmp_path):
     assert case['polls'] == [(25000, 0x2005)]
 
 
+def test_disparity_token_parses():
+    tokens = run_cases.parse_tokens(['BADDISP', 'gap', '1', 'baddisp'], 0)
+    assert tokens == [run_cases.TOKEN_BADDISP, run_cases.TOKEN_IDLE, run_cases.TOKEN_BADDISP]
+    assert run_cases.TOKEN_BADDISP == (1 << 19) | run_cases.TOKEN_IDLE
+
+
 @pytest.mark.parametrize('line', [
     'accept x12',
     'msg frame24 100 SOF EOF',
@@ -347,7 +353,8 @@ def test_lanes_through_monitor(tmp_path):
     lane_file(folder, 'frame5', [(100, message(frame)),
                                  (9000, message(other)[:40] + ['BADCODE'] + message(other)[41:]),
                                  (18000, message(other))])
-    lane_file(folder, 'flag', [(3000, stalled), (3000, bad_crc), (3000, message(prims)),
+    disparity = ['BADDISP', 'gap', '1', 'BADDISP', 'gap', '1', 'BADDISP', 'gap', '1', 'BADDISP']
+    lane_file(folder, 'flag', [(3000, stalled), (3000, bad_crc), (3000, disparity), (3000, message(prims)),
                                (3000, message(prims[:4]))])
     result = subprocess.run([binary, '+case_dir=' + folder], stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                             text=True, timeout=300)
@@ -367,7 +374,12 @@ def test_lanes_through_monitor(tmp_path):
     assert any('frame5' in e and 'invalid code' in e for e in errors), errors
     assert any('flag' in e and 'CRC' in e for e in errors), errors
     assert any('flag' in e and '4 payload words' in e for e in errors), errors
-    assert len(errors) == 4, errors
+
+    # four disparity errors on D16.2 alone, and the message after them clean
+    disparity_errors = [e for e in errors if 'flag' in e and 'disparity error' in e]
+    assert len(disparity_errors) == 4, errors
+    assert all(e.endswith(('0110110101', '1001000101')) for e in disparity_errors), errors
+    assert len(errors) == 8, errors
 
 
 # ============================================================================

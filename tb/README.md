@@ -184,6 +184,10 @@ The points below are not fixed by the case format and were decided here.
   4b block (or the complement), then D0.0. Decoders that follow the disparity
   by sub-block, by character or not at all agree on the disparity after it,
   and no comma forms with the characters around it.
+* `BADDISP` sends an idle word whose D16.2 takes its form for the other
+  running disparity (token bit 19). That is a disparity error and no code
+  error. The form is unbalanced, so the lane goes on from the disparity it
+  leaves and the next character is clean.
 * A frame from the DAQ port that starts more than 2 us after a PAUSE frame and
   before its quanta run out is an error. A system reset ends the PAUSE.
 * `reg` data may be written `????????` to skip the compare. A `reg_within
