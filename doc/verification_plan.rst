@@ -490,6 +490,23 @@ config_in_run                Run enable cleared and set  At least one resync mee
                              1,024-cycle configuration   while running, the
                              interval, then two accepts  accepts after the last
                                                          resync read out
+disparity_errors_idle        Four idles one word apart   Both lanes read locked in
+                             with D16.2 in the form for  LINK_STATUS and
+                             the other running           FRAME_LOCKED, error line
+                             disparity, on the east      low, the next event with
+                             input and on frame lane 9   its east part and unit 9,
+                             while both are idle, an     no forced tower
+                             accept 2.5 us later
+code_errors_relock           Three code errors within    Both lanes locked after
+                             16 characters, each with a  the three and the next
+                             disparity error in the      event complete, then the
+                             next idle, on the west      west input unlocked in
+                             input and on frame lane     LINK_STATUS and on the
+                             14, an accept 2.5 us        error line, and locked
+                             later, then four code       again 40 us later
+                             errors within 256
+                             characters on the west
+                             input
 ===========================  ==========================  =========================
 
 Every case that filters loads its threshold table through the control port:

@@ -115,6 +115,12 @@ def exchange_ns(name, highest=True):
 
 UNCERTAIN = "uncertain"
 
+# Receiver lock: 128 clean words, and 4 code errors within 256 characters to
+# unlock. A disparity error counts against the lock only while it is gained.
+LOCK_WORDS = 128
+UNLOCK_CODE_ERRORS = 4
+UNLOCK_CHARS = 256
+
 # header word 9: neighbor lanes in bits 3 to 0, the flag lane in bit 4
 LINK_UNLOCK_BIT = dict(srp.LINK_INDEX, flag=4)
 
@@ -136,6 +142,41 @@ def tokens_words(tokens):
         else:
             count += 1
     return count
+
+
+def expand_gaps(tokens):
+    """Tokens one per lane word, with each gap written out as idles."""
+    words = []
+    k = 0
+    while k < len(tokens):
+        if tokens[k] == "gap":
+            words += ["IDLE"] * int(tokens[k + 1])
+            k += 2
+        else:
+            words.append(tokens[k])
+            k += 1
+    return words
+
+
+def unlock_word(tokens):
+    """Word of a line burst at which a locked receiver unlocks, or None.
+    BADCODE is a code error in the high character of its word, and BADDISP
+    a disparity error, which never counts."""
+    errors = []
+    for word, token in enumerate(expand_gaps(tokens)):
+        if token != "BADCODE":
+            continue
+        errors.append(2 * word)
+        if (len(errors) >= UNLOCK_CODE_ERRORS
+                and errors[-1] - errors[-UNLOCK_CODE_ERRORS] < UNLOCK_CHARS):
+            return word
+    return None
+
+
+def last_error_word(tokens):
+    found = [k for k, token in enumerate(expand_gaps(tokens))
+             if token in ("BADCODE", "BADDISP")]
+    return found[-1] if found else None
 
 
 # ============================================================================
@@ -197,6 +238,18 @@ class Decision:
     state: str
     low: float
     high: float
+
+
+@dataclass
+class Burst:
+    """Line errors sent on an idle lane, with the times of the unlock they
+    cause: surely unlocked from, earliest relock and surely relocked."""
+    lane: str
+    start: float
+    end: float
+    unlocked: float = None
+    relock_low: float = None
+    relock_high: float = None
 
 
 def interval_merge(first, second):
@@ -602,6 +655,7 @@ class CaseSpec:
     options: list = field(default_factory=list)
     dead_links: dict = field(default_factory=dict)     # link -> start ns
     raw: list = field(default_factory=list)            # (lane, t, tokens)
+    bursts: list = field(default_factory=list)         # (lane, t, tokens)
     report_outstanding: bool = False
     title: str = ""
     sample_edges: bool = False                         # strobe timing lines
@@ -706,6 +760,7 @@ class BoardRun:
         self.ethrx_windows = {0: [], 1: []}
         self.core_resets = []
         self.silences = {}
+        self.bursts = []
 
     # ------------------------------------------------------------------
     def run(self):
@@ -720,6 +775,7 @@ class BoardRun:
         self._sources()
         self._decide()
         self._ship()
+        self._check_bursts()
         self._throttle()
         self._registers()
         if self._config_writes() and not self.probe:
@@ -1019,6 +1075,53 @@ class BoardRun:
                 lane_msgs.append(msg)
             self.messages += schedule_fifo(lane_msgs, FRAME_WORD_NS, flushes,
                                            self.group_stops.get(group, ()))
+        self._line_bursts()
+
+    def _line_bursts(self):
+        """Times of the line error bursts and of the unlocks they cause. A
+        burst keeps two words clear of the messages of its lane, and the
+        next burst on the lane waits until the errors of the last have left
+        the 256-character window or the lane has relocked."""
+        for lane, t, tokens in sorted(self.spec.bursts, key=lambda b: b[1]):
+            word_ns = FRAME_WORD_NS if lane.startswith("frame") else SLOW_WORD_NS
+            # the testbench starts it up to a word after its time
+            burst = Burst(lane, t, t + (tokens_words(tokens) + 1) * word_ns)
+            for msg in self.messages:
+                if (msg.lane == lane and msg.start is not None
+                        and msg.start < burst.end + 2 * word_ns
+                        and t < msg.end + 2 * word_ns):
+                    raise CaseError("%s: line burst at %.0f ns meets a message"
+                                    % (lane, t))
+            for earlier in self.bursts:
+                clear = max(earlier.end + LOCK_WORDS * word_ns,
+                            earlier.relock_high or 0.0)
+                if earlier.lane == lane and t < clear + MARGIN_NS:
+                    raise CaseError("%s: line burst at %.0f ns too close to "
+                                    "the one before" % (lane, t))
+            unlock = unlock_word(tokens)
+            if unlock is not None:
+                burst.unlocked = t + (unlock + 2) * word_ns + LINK_UNLOCK_NS
+                burst.relock_low = t + (last_error_word(tokens) + 1
+                                        + LOCK_WORDS) * word_ns
+                burst.relock_high = burst.end + LINK_RELOCK_NS
+            self.bursts.append(burst)
+
+    def _check_bursts(self):
+        """The model does not follow the decisions or the header masks of a
+        lane unlocked by a burst, so no event may be in flight from the
+        burst until the lane has surely relocked."""
+        for burst in self.bursts:
+            if burst.unlocked is None:
+                continue
+            for ev in self.events:
+                life = [ev.time, ev.map_time, ev.build_start]
+                if ev.release is not None:
+                    life.append(ev.release)
+                if (min(life) < burst.relock_high + MARGIN_NS
+                        and burst.start - MARGIN_NS < max(life)):
+                    raise CaseError("event %d meets the unlock of %s at "
+                                    "%.0f ns" % (ev.number, burst.lane,
+                                                 burst.start))
 
     def _rtl_neighbors(self, flags_end):
         """End of every neighbor message at this board's pins, for neighbor
@@ -1530,9 +1633,20 @@ class BoardRun:
                 if s <= t <= s + CORE_RESET_MAX_NS + LINK_RELOCK_NS:
                     raise CaseError("lock status read while the lanes of "
                                     "the core may relock")
-            if addr == srp.REG_FRAME_LOCKED:
-                return (1 << srp.UNITS) - 1
-            return 0x1F
+            frames = addr == srp.REG_FRAME_LOCKED
+            value = (1 << srp.UNITS) - 1 if frames else 0x1F
+            for burst in self.bursts:
+                if (burst.unlocked is None
+                        or burst.lane.startswith("frame") != frames):
+                    continue
+                if burst.unlocked <= t and (t + REG_LATENCY_NS
+                                            <= burst.relock_low):
+                    value &= ~(1 << lock_bit(burst.lane))
+                elif (burst.start - MARGIN_NS < t + REG_LATENCY_NS
+                      and t < burst.relock_high + MARGIN_NS):
+                    raise CaseError("lock status read at %.0f ns while %s "
+                                    "may lock or unlock" % (t, burst.lane))
+            return value
         if self.group_stops or self.spec.dead_links or self.core_resets:
             raise CaseError("status read in a case with unlocked lanes")
         if addr == srp.REG_STATUS:
@@ -1586,6 +1700,15 @@ def control_queue(regs):
         free += COMMAND_NS
         batch += 1
     return starts, free
+
+
+def lock_bit(lane):
+    """Bit of a lane in FRAME_LOCKED or LINK_STATUS."""
+    if lane.startswith("frame"):
+        return int(lane[5:])
+    if lane == "flag":
+        return 0
+    return 1 + srp.LINK_INDEX[lane]
 
 
 def own_flags(truth):

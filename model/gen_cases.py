@@ -86,6 +86,11 @@ Conventions of the cases, beyond the case format:
   bounds and every later one within a core cycle of the first, plus the
   difference that the model gives. The monitor takes a tag when its
   message is decided, so reads keep clear of whole messages.
+* Line errors sent on an idle lane (BADCODE, BADDISP) unlock it only with
+  four code errors within 256 characters. Such a burst keeps every event
+  clear of it until the lane has surely relocked, 30 us after its errors
+  (assumed), and a lock status read or error line level is written only
+  where the lane is surely unlocked or surely locked.
 * Inside the board some times are only bounded: the core reset lasts 3 to
   20 us, a frame-lane group relocks within 30 us of its clock returning,
   the core's lanes within 30 us of a core reset, the control port works
@@ -520,6 +525,10 @@ class AgreementRun(bt.BoardRun):
             self.unlocks.append((lane, start, start + bt.LINK_UNLOCK_NS,
                                  t + LANE_RELOCK_NS))
             self.relocks[(lane, start)] = t + LANE_RELOCK_NS
+        for burst in self.bursts:
+            if burst.unlocked is not None and burst.lane in srp.LINKS:
+                self.unlocks.append((burst.lane, burst.start, burst.unlocked,
+                                     burst.relock_high))
         for lane, t, payload, damage in self.plan.config_msgs:
             tokens = srp.message_tokens(payload)
             if damage is not None:
@@ -946,6 +955,8 @@ class AgreementRun(bt.BoardRun):
                     for _, first, _, relocked in self.unlocks]
         blocked += [(s, s + bt.CORE_DOWN_MAX_NS + 5000.0)
                     for s in self.core_resets]
+        unlocking = [b for b in self.bursts if b.unlocked is not None]
+        blocked += [(b.start, b.relock_high + 1000.0) for b in unlocking]
         blocked.sort()
         levels = []
         t = 1000.0
@@ -953,7 +964,15 @@ class AgreementRun(bt.BoardRun):
             if low - t > 2000.0:
                 levels.append((int(self.agreement_at(t)[2]), t, low))
             t = max(t, high)
-        return levels
+
+        # a lane unlocked by a burst raises the line while the core runs
+        changes = [when for when, _, _ in self.run_states()]
+        for burst in unlocking:
+            low, high = burst.unlocked, burst.relock_low - 1000.0
+            times = [low, high] + [w for w in changes if low < w <= high]
+            if high - low > 1000.0 and all(self.running_at(w) for w in times):
+                levels.append((1, low, high))
+        return sorted(levels, key=lambda level: level[1])
 
 
 def _count(counters, index):
@@ -2581,6 +2600,90 @@ def case_offset_monitor():
     return case, run
 
 
+# ============================================================================
+# Lane lock and primitives order
+# ============================================================================
+DISPARITY_IDLES = ["BADDISP", "gap", "1"] * 3 + ["BADDISP"]
+# a code error, then a disparity error in the idle after it, three times
+CODE_THEN_DISPARITY = ["BADCODE", "BADDISP", "gap", "1"] * 2 + ["BADCODE",
+                                                                 "BADDISP"]
+FOUR_CODE_ERRORS = ["BADCODE"] + ["gap", "20", "BADCODE"] * 3
+
+
+def lock_status(run, nth):
+    return [reply_of(run, srp.REG_FRAME_LOCKED, nth),
+            reply_of(run, srp.REG_LINK_STATUS, nth)]
+
+
+def case_disparity_errors_idle():
+    # Four idles, one word apart, carry their D16.2 in the form for the
+    # other running disparity, on the east input and on frame lane 9 while
+    # both are idle. Disparity errors never unlock a lane, so both read
+    # locked, the error line stays low and the event accepted 2 us later has
+    # its east part and unit 9.
+    case = Scenario("disparity_errors_idle", 67, "Disparity errors in idles "
+                    "on a neighbor input and a frame lane", board_id=0x61)
+    case.accept(400, p_medium=0.3)
+    case.accept(800, p_medium=0.3, high=[(2, 5)])
+    for lane in ("nbr_e", "frame9"):
+        case.spec.bursts.append((lane, 40000.0, DISPARITY_IDLES))
+    case.reg(41000, "r", srp.REG_FRAME_LOCKED)
+    case.reg(41000, "r", srp.REG_LINK_STATUS)
+    case.accept(1700, p_medium=0.3, medium=[(1, 3)], high=[(0, 5)])
+    case.accept(2400, p_medium=0.3)
+    run = run_checked(case)
+    require(all(b.unlocked is None for b in run.bursts),
+            "disparity errors unlock a lane")
+    require(lock_status(run, 0) == [(1 << srp.UNITS) - 1, 0x1F],
+            "lanes read unlocked after the disparity errors")
+    ev = run.events[2]
+    require(ev.record.frames[9] is not None
+            and ev.record.part_state["E"] == srp.PRESENT
+            and forced_count(run) == 0,
+            "event after the disparity errors misses a part")
+    add_error_levels(run)
+    return case, run
+
+
+def case_code_errors_relock():
+    # Three code errors within 16 characters, each with a disparity error in
+    # the idle after it, on the west input and on frame lane 14 leave both
+    # locked, and the event accepted 2 us later has its west part and unit
+    # 14. Four code errors within 256 characters later unlock the west
+    # input: LINK_STATUS and the error line show it until the lane relocks.
+    case = Scenario("code_errors_relock", 68, "Three code errors keep a lane "
+                    "locked, four unlock it", board_id=0x62)
+    case.accept(400, p_medium=0.3)
+    case.accept(800, p_medium=0.3, high=[(2, 0)])
+    for lane in ("nbr_w", "frame14"):
+        case.spec.bursts.append((lane, 40000.0, CODE_THEN_DISPARITY))
+    case.reg(41000, "r", srp.REG_FRAME_LOCKED)
+    case.reg(41000, "r", srp.REG_LINK_STATUS)
+    case.accept(1700, p_medium=0.3, medium=[(2, 2)], high=[(1, 0)])
+    case.spec.bursts.append(("nbr_w", 80000.0, FOUR_CODE_ERRORS))
+    case.reg(88000, "r", srp.REG_FRAME_LOCKED)
+    case.reg(88000, "r", srp.REG_LINK_STATUS)
+    case.reg(120000, "r", srp.REG_FRAME_LOCKED)
+    case.reg(120000, "r", srp.REG_LINK_STATUS)
+    case.accept(4900, p_medium=0.3, high=[(3, 0)])
+    case.accept(5300, p_medium=0.3)
+    run = run_checked(case)
+    unlocks = [b.lane for b in run.bursts if b.unlocked is not None]
+    require(unlocks == ["nbr_w"], "bursts unlock %s" % unlocks)
+    all_frames = (1 << srp.UNITS) - 1
+    require(lock_status(run, 0) == [all_frames, 0x1F]
+            and lock_status(run, 1) == [all_frames, 0x1F & ~0x10]
+            and lock_status(run, 2) == [all_frames, 0x1F],
+            "lock status reads %s" % [lock_status(run, k) for k in range(3)])
+    require(run.events[2].record.frames[14] is not None
+            and forced_count(run) == 0,
+            "an event after the code errors misses a part")
+    add_error_levels(run)
+    require(("error", 1) in [level[:2] for level in case.spec.levels],
+            "no error level while the west input is unlocked")
+    return case, run
+
+
 CASES = [
     case_nominal, case_burst_0_34_37, case_truncated_frame, case_stall_gap,
     case_pause_daq, case_code_crc_errors, case_lane_lost_relock,
@@ -2604,7 +2707,7 @@ CASES = [
     case_neighbor_old_release_north, case_config_reseat_in_run,
     case_config_during_run, case_bad_crc16, case_offset_monitor,
     case_cleared_in_run, case_no_latch, case_config_in_order,
-    case_config_in_run,
+    case_config_in_run, case_disparity_errors_idle, case_code_errors_relock,
 ]
 
 
@@ -2632,7 +2735,8 @@ def end_time(run):
     last += [t + bt.CORE_DOWN_MAX_NS + 10000.0 for t, _ in run.spec.polls]
     last += [s + n for _, s, n in run.spec.resets]
     last += [t + bt.tokens_words(tokens) * bt.SLOW_WORD_NS
-             for _, t, tokens in run.spec.raw + run.extra]
+             for _, t, tokens in run.spec.raw + run.spec.bursts + run.extra]
+    last += [b.relock_high for b in run.bursts if b.relock_high is not None]
     end = max(last) + 10000.0
     return int(math.ceil(end / 1000.0)) * 1000
 
@@ -2665,7 +2769,7 @@ def stimulus_lines(run, end_ns):
             continue
         timed.append((msg.start, 3, "msg %s %d %s"
                       % (msg.lane, _ns(msg.start), " ".join(msg.tokens))))
-    for lane, t, tokens in spec.raw + run.extra:
+    for lane, t, tokens in spec.raw + spec.bursts + run.extra:
         timed.append((t, 3, "msg %s %d %s" % (lane, _ns(t), " ".join(tokens))))
     polls = {}
     for t, addr in spec.polls:

@@ -49,7 +49,8 @@ def test_every_planned_case_exists(generated):
                "neighbor_old_release_north", "config_reseat_in_run",
                "config_during_run", "bad_crc16", "offset_monitor",
                "cleared_in_run", "no_latch", "config_in_order",
-               "config_in_run"}
+               "config_in_run", "disparity_errors_idle",
+               "code_errors_relock"}
     assert set(generated) == planned
 
 
@@ -440,6 +441,18 @@ def test_timeout_on_an_unlocked_lane_is_not_silent():
                                         [(5000.0, 7000.0)], 0.0, 0.0)
     assert silences == []
     assert decided[0].high == 5000.0 and decided[1].high == 6000.0
+
+
+@pytest.mark.parametrize("tokens, word", [
+    (gen_cases.DISPARITY_IDLES, None),
+    (["BADDISP"] * 300, None),
+    (gen_cases.CODE_THEN_DISPARITY, None),
+    (gen_cases.FOUR_CODE_ERRORS, 63),
+    (["BADCODE", "gap", "124", "BADCODE", "BADCODE", "BADCODE"], 127),
+    (["BADCODE", "gap", "125", "BADCODE", "BADCODE", "BADCODE"], None),
+])
+def test_only_code_errors_unlock_a_lane(tokens, word):
+    assert bt.unlock_word(tokens) == word
 
 
 @pytest.mark.parametrize("old, new", [
