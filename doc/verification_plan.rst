@@ -507,6 +507,11 @@ code_errors_relock           Three code errors within    Both lanes locked after
                              errors within 256
                              characters on the west
                              input
+bad_primitives_twice         CRC errors in primitives    Primitives of event 0
+                             messages 1 and 3 of event   missing, those of event 1
+                             0, event 1 accepted 3 BX    present with all 24 tower
+                             later with six good         words
+                             messages
 ===========================  ==========================  =========================
 
 Every case that filters loads its threshold table through the control port:

@@ -330,20 +330,23 @@ def schedule_flag_lane(events, flushes, build):
 # Decisions on message lanes
 # ============================================================================
 def decide_messages(events, entries, key, deadline_of, unlocked=None,
-                    count=1):
+                    count=1, in_turn=False):
     """Present or missing per event for one kind of message.
 
     entries are (time, event or None, good, extra) in arrival order, where
     event is the event the message was sent for. key(event) gives what the
     receiver matches (the tag). count is the number of good messages that
-    make the event present. A bad message is read two ways: it marks the
-    oldest undecided event missing, or it is ignored. The result is the
-    merged decision per event.
+    make the event present. A bad message is read two ways: it marks an
+    event missing, or it is ignored. The result is the merged decision per
+    event. The event a bad message marks is the oldest undecided one, or
+    with in_turn the event whose messages are due in lane order, the
+    oldest with fewer than count messages seen, good or bad, and then only
+    while that event is undecided.
     """
     results = []
     for bad_marks in (True, False):
         results.append(_walk_messages(events, entries, key, deadline_of,
-                                      unlocked, count, bad_marks))
+                                      unlocked, count, bad_marks, in_turn))
     merged = {}
     for ev in events:
         merged[ev.index] = interval_merge(results[0][ev.index],
@@ -352,9 +355,11 @@ def decide_messages(events, entries, key, deadline_of, unlocked=None,
 
 
 def _walk_messages(events, entries, key, deadline_of, unlocked, count,
-                   bad_marks):
+                   bad_marks, in_turn=False):
     decided = {}
     good = {ev.index: 0 for ev in events}
+    seen = {ev.index: 0 for ev in events}
+    accepted = []
     items = [(ev.time, 0, ev) for ev in events]
     items += [(t, 1, (ev, ok)) for t, ev, ok, _ in entries]
     items += [(deadline_of(ev), 2, ev) for ev in events]
@@ -362,6 +367,7 @@ def _walk_messages(events, entries, key, deadline_of, unlocked, count,
     undecided = []
     for t, what, data in items:
         if what == 0:
+            accepted.append(data)
             if unlocked is not None and unlocked(t):
                 decided[data.index] = Decision(srp.MISSING, t, t)
             else:
@@ -373,6 +379,10 @@ def _walk_messages(events, entries, key, deadline_of, unlocked, count,
         else:
             sent_for, ok = data
             if ok:
+                tagged = [ev for ev in accepted
+                          if sent_for is not None and key(ev) == key(sent_for)]
+                if tagged:
+                    seen[tagged[-1].index] += 1
                 match = [ev for ev in undecided
                          if sent_for is not None and key(ev) == key(sent_for)]
                 if not match:
@@ -387,6 +397,13 @@ def _walk_messages(events, entries, key, deadline_of, unlocked, count,
                 if good[target.index] >= count:
                     undecided.remove(target)
                     decided[target.index] = Decision(srp.PRESENT, t, t)
+            elif bad_marks and in_turn:
+                due = [ev for ev in accepted if seen[ev.index] < count]
+                if due:
+                    seen[due[0].index] += 1
+                    if due[0] in undecided:
+                        undecided.remove(due[0])
+                        decided[due[0].index] = Decision(srp.MISSING, t, t)
             elif bad_marks and undecided:
                 oldest = undecided.pop(0)
                 decided[oldest.index] = Decision(srp.MISSING, t, t)
@@ -1188,7 +1205,8 @@ class BoardRun:
         prim_msgs = self._lane_entries("flag", epoch, "prims")
         prims = decide_messages(
             events, [(m.arrival(), m.event, m.good, None) for m in prim_msgs],
-            key, prim_deadline, flag_unlocked, count=srp.PRIM_MESSAGES)
+            key, prim_deadline, flag_unlocked, count=srp.PRIM_MESSAGES,
+            in_turn=True)
 
         links = {}
         for link in srp.LINKS:

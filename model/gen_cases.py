@@ -2684,6 +2684,36 @@ def case_code_errors_relock():
     return case, run
 
 
+def case_bad_primitives_twice():
+    # Primitives messages 1 and 3 of event 0 carry a bad CRC-32. The first
+    # decides event 0 missing. The second is still one of the six messages
+    # due for event 0, so it decides nothing, and event 1, accepted 3 BX
+    # later, keeps its primitives.
+    case = Scenario("bad_primitives_twice", 69, "Two CRC errors in the "
+                    "primitives of one event, the next 3 BX later",
+                    board_id=0x63)
+    plan = case.accept(400, p_medium=0.3, high=[(1, 1)])
+    plan.prims_fault[1] = "crc"
+    plan.prims_fault[3] = "crc"
+    case.accept(403, p_medium=0.3, high=[(2, 4)])
+    case.accept(1200, p_medium=0.3)
+    run = run_checked(case)
+    first, second = run.events[:2]
+    bad = [m for m in run.messages if not m.good]
+    later = [m for m in run.messages if m.kind == "prims"
+             and m.event is second]
+    require(len(bad) == 2 and all(m.event is first for m in bad)
+            and second.time < bad[1].end
+            and bad[1].arrival() < later[0].arrival(),
+            "second bad message not ahead of the next event's primitives")
+    require(first.record.tower_words is None,
+            "primitives of event 0 not missing")
+    require(all(ev.record.tower_words is not None for ev in run.events[1:]),
+            "primitives of a later event missing")
+    require(forced_count(run) == 0, "bad primitives messages force towers")
+    return case, run
+
+
 CASES = [
     case_nominal, case_burst_0_34_37, case_truncated_frame, case_stall_gap,
     case_pause_daq, case_code_crc_errors, case_lane_lost_relock,
@@ -2708,6 +2738,7 @@ CASES = [
     case_config_during_run, case_bad_crc16, case_offset_monitor,
     case_cleared_in_run, case_no_latch, case_config_in_order,
     case_config_in_run, case_disparity_errors_idle, case_code_errors_relock,
+    case_bad_primitives_twice,
 ]
 
 

@@ -50,7 +50,7 @@ def test_every_planned_case_exists(generated):
                "config_during_run", "bad_crc16", "offset_monitor",
                "cleared_in_run", "no_latch", "config_in_order",
                "config_in_run", "disparity_errors_idle",
-               "code_errors_relock"}
+               "code_errors_relock", "bad_primitives_twice"}
     assert set(generated) == planned
 
 
@@ -441,6 +441,39 @@ def test_timeout_on_an_unlocked_lane_is_not_silent():
                                         [(5000.0, 7000.0)], 0.0, 0.0)
     assert silences == []
     assert decided[0].high == 5000.0 and decided[1].high == 6000.0
+
+
+def primitives_entries(events, bad):
+    """Six primitives messages of each event in lane order, with the listed
+    ones bad."""
+    return [(2000.0 + 833.0 * k, events[k // 6], k not in bad, None)
+            for k in range(6 * len(events))]
+
+
+def prim_deadline(ev):
+    return ev.time + 100000.0
+
+
+def test_second_bad_primitives_message_decides_nothing():
+    events = silent_events([0.0, 75.0, 30000.0])
+    entries = primitives_entries(events[:2], (1, 3))
+    decided = bt.decide_messages(events[:2], entries, lambda ev: ev.number,
+                                 prim_deadline, count=6, in_turn=True)
+    assert [decided[k].state for k in range(2)] == [srp.MISSING, srp.PRESENT]
+    assert decided[0].low == entries[1][0]
+
+    # taken by the oldest undecided event, the second would decide event 1
+    walked = bt._walk_messages(events[:2], entries, lambda ev: ev.number,
+                               prim_deadline, None, 6, True)
+    assert walked[1].state == srp.MISSING and walked[1].low == entries[3][0]
+
+
+def test_bad_primitives_message_counts_against_the_event_due():
+    events = silent_events([0.0, 75.0])
+    decided = bt.decide_messages(events, primitives_entries(events, (8,)),
+                                 lambda ev: ev.number, prim_deadline,
+                                 count=6, in_turn=True)
+    assert [decided[k].state for k in range(2)] == [srp.PRESENT, srp.MISSING]
 
 
 @pytest.mark.parametrize("tokens, word", [
