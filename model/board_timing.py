@@ -339,9 +339,7 @@ def decide_messages(events, entries, key, deadline_of, unlocked=None,
     make the event present. A bad message is read two ways: it marks an
     event missing, or it is ignored. The result is the merged decision per
     event. The event a bad message marks is the oldest undecided one, or
-    with in_turn the event whose messages are due in lane order, the
-    oldest with fewer than count messages seen, good or bad, and then only
-    while that event is undecided.
+    with in_turn the due event, whose messages are due in lane order.
     """
     results = []
     for bad_marks in (True, False):
@@ -356,10 +354,17 @@ def decide_messages(events, entries, key, deadline_of, unlocked=None,
 
 def _walk_messages(events, entries, key, deadline_of, unlocked, count,
                    bad_marks, in_turn=False):
+    """With in_turn, due is the position of the due event in accept order
+    and seen the messages counted for it, good or bad. It advances by one
+    when count have been seen, and moves to a later event when a good
+    message of that event is taken. A bad message makes the due event and
+    every older undecided one missing, or decides nothing when the due
+    event is already decided. The restart of the due event at an unlock is
+    left out, as no case sends messages on a lane that unlocks."""
     decided = {}
     good = {ev.index: 0 for ev in events}
-    seen = {ev.index: 0 for ev in events}
     accepted = []
+    due, seen = 0, 0
     items = [(ev.time, 0, ev) for ev in events]
     items += [(t, 1, (ev, ok)) for t, ev, ok, _ in entries]
     items += [(deadline_of(ev), 2, ev) for ev in events]
@@ -379,13 +384,14 @@ def _walk_messages(events, entries, key, deadline_of, unlocked, count,
         else:
             sent_for, ok = data
             if ok:
-                tagged = [ev for ev in accepted
-                          if sent_for is not None and key(ev) == key(sent_for)]
-                if tagged:
-                    seen[tagged[-1].index] += 1
                 match = [ev for ev in undecided
                          if sent_for is not None and key(ev) == key(sent_for)]
                 if not match:
+                    # dropped, and still one of the due event's messages
+                    if (in_turn and sent_for is not None
+                            and due < len(accepted)
+                            and key(accepted[due]) == key(sent_for)):
+                        due, seen = _count_due(due, seen, count)
                     continue
                 target = match[0]
                 for older in list(undecided):
@@ -397,13 +403,22 @@ def _walk_messages(events, entries, key, deadline_of, unlocked, count,
                 if good[target.index] >= count:
                     undecided.remove(target)
                     decided[target.index] = Decision(srp.PRESENT, t, t)
+                if in_turn:
+                    position = accepted.index(target)
+                    if position == due:
+                        due, seen = _count_due(due, seen, count)
+                    elif position > due:
+                        due, seen = position, 1
             elif bad_marks and in_turn:
-                due = [ev for ev in accepted if seen[ev.index] < count]
-                if due:
-                    seen[due[0].index] += 1
-                    if due[0] in undecided:
-                        undecided.remove(due[0])
-                        decided[due[0].index] = Decision(srp.MISSING, t, t)
+                if due >= len(accepted):
+                    continue
+                if accepted[due] in undecided:
+                    for older in list(undecided):
+                        undecided.remove(older)
+                        decided[older.index] = Decision(srp.MISSING, t, t)
+                        if older is accepted[due]:
+                            break
+                due, seen = _count_due(due, seen, count)
             elif bad_marks and undecided:
                 oldest = undecided.pop(0)
                 decided[oldest.index] = Decision(srp.MISSING, t, t)
@@ -411,6 +426,11 @@ def _walk_messages(events, entries, key, deadline_of, unlocked, count,
         decided[ev.index] = Decision(srp.MISSING, float("inf"),
                                      float("inf"))
     return decided
+
+
+def _count_due(due, seen, count):
+    seen += 1
+    return (due + 1, 0) if seen == count else (due, seen)
 
 
 # ============================================================================

@@ -476,6 +476,18 @@ def test_bad_primitives_message_counts_against_the_event_due():
     assert [decided[k].state for k in range(2)] == [srp.PRESENT, srp.MISSING]
 
 
+def test_good_primitives_message_of_a_later_event_moves_the_due_event():
+    # message 5 of event 0 is lost, so only a good message of event 1 can
+    # make event 1 due and charge it the bad message after it
+    events = silent_events([0.0, 75.0])
+    entries = [e for k, e in enumerate(primitives_entries(events, (8,)))
+               if k != 5]
+    walked = bt._walk_messages(events, entries, lambda ev: ev.number,
+                               prim_deadline, None, 6, True, True)
+    assert walked[0].state == srp.MISSING and walked[0].low == entries[5][0]
+    assert walked[1].state == srp.MISSING and walked[1].low == entries[7][0]
+
+
 @pytest.mark.parametrize("tokens, word", [
     (gen_cases.DISPARITY_IDLES, None),
     (["BADDISP"] * 300, None),
