@@ -117,11 +117,22 @@ a flags message of a later event normally arrives between the primitives
 messages of an earlier one. Only a flags message decides older flags and only
 a primitives message decides older primitives.
 
-A bad message is dropped whole and counts against the oldest undecided event
-of its lane. On the tower-flag lane its kind is taken from its length. A bad
-message of six payload words counts against the oldest undecided own flags,
-one of five payload words against the oldest undecided primitives, and one of
-any other length against both. A good message whose tag matches no reserved
+A bad message is dropped whole. A bad flags or neighbor message counts against
+the oldest undecided event of its kind on its lane. An event has six
+primitives messages, so a bad primitives message counts against the due event
+of the lane instead. The due event advances by one when six primitives
+messages of it, good or bad, have been seen, and moves to a later event when a
+good primitives message of that event is taken. A lane that is unlocked
+starts again at its oldest undecided event. A bad primitives message makes
+the primitives of the due event and of every older undecided event missing,
+and decides nothing when the due event is already decided.
+
+On the tower-flag lane the kind of a bad message is taken from its length. A
+character error inside a message leaves it open to its EOF, so its kind comes
+from its whole length, and a stray control word ends it at once with the
+length of the words before it. A bad message of six payload words is a bad
+flags message, one of five payload words a bad primitives message, and one of
+any other length counts as both. A good message whose tag matches no reserved
 event, or whose event is already decided on that lane, is dropped and counted.
 A message that arrives for an event whose map is already made is dropped and
 counted.
@@ -568,10 +579,12 @@ Waiting    After every core reset, and  Ignored       Both asserted, STATUS bit
            when run enable goes from 0                12 set
            to 1
 Running    On a resync while waiting    Counted and   By the rules of section
-           or running                   reserved      4.5
-Stopped    When run enable is cleared   Ignored       Busy asserted, out-of-sync
-                                                      by the rules of section
-                                                      4.5
+           or running, with run enable  reserved      4.5
+           set
+Stopped    When run enable is cleared,  Ignored       Busy asserted, out-of-sync
+           or on a resync while                       by the rules of section
+           waiting with run enable                    4.5
+           clear
 =========  ===========================  ============  ==========================
 
 In the stopped state the events in flight complete and leave as usual. A
@@ -1348,9 +1361,12 @@ register port is closed while the table is cleared.
 
 The rules below come from the models of releases 1.0 and 1.1 and still hold.
 
-- A bad message counts against the oldest undecided event of its lane, and a
-  good message of a later event decides every older undecided event of the
-  same kind as missing.
+- A bad flags or neighbor message counts against the oldest undecided event
+  of its lane, and a good message of a later event decides every older
+  undecided event of the same kind as missing. A bad primitives message
+  counts against the due event of section 2.2, the event whose six messages
+  are due in lane order, whether it is decided or not. The exchange model
+  has no primitives and does not check this rule.
 - Inputs still undecided when the map is made become missing, and a message
   for them that arrives later is dropped.
 - The masks of absent neighbors agree between boards. A relayed corner from an
@@ -1381,8 +1397,8 @@ The rules below come from the models of releases 1.0 and 1.1 and still hold.
   primitives and does not check this.
 - A lane's payload buffer holds its message until about 40 core cycles after
   the message ends, and the matching of a message ends within 16 steps of two
-  cycles each plus one cycle for each accept or map that interrupts it. The
-  models have no cycle timing. A simulation check stops on a payload that
+  cycles each plus one cycle for each accept or map that interrupts it, and
+  one more for a bad primitives message. The models have no cycle timing. A simulation check stops on a payload that
   changes before its message is stored.
 - A message taken in the cycle before its event's map is made at the deadline
   counts as taken and may be relayed, but that map forces its part (section

@@ -8,6 +8,12 @@
 // tells the caller whether the entry passed now is present. A message is
 // matched by walking the pointer forward, and pointer_tag is the event tag
 // of the pointer's entry.
+//
+// Each event has six primitives messages, so a bad one cannot simply be
+// charged to the pointer's entry. It belongs to the due entry, the oldest
+// one with fewer than six messages seen, and walks with that entry's tag
+// (due_tag). It then decides the due entry and any older open one missing,
+// or nothing when the due entry is decided already.
 
 module exchange_order #(
   // primitives expire on their own timeout and may need several messages,
@@ -31,6 +37,7 @@ module exchange_order #(
   input  logic             msg_good,
   input  logic [11:0]      msg_tag,          // steady from a cycle before msg_valid
   input  logic             hit_completes,    // sampled with the pointer's tag
+  input  logic [11:0]      due_tag,          // primitives only
 
   // decisions taken elsewhere
   input  logic             finalize,
@@ -38,6 +45,7 @@ module exchange_order #(
   input  logic             expire,
 
   output logic [4:0]       pointer,
+  output logic [4:0]       due,
   output logic             advance,
   output logic             advance_present,
   output logic             hit,
@@ -67,7 +75,10 @@ module exchange_order #(
   logic [11:0] behind_newest;
   logic        equal, newer, future, recent;
   logic        was_open, was_equal, was_newer, was_future, was_recent, was_completes;
-  logic        act;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        was_due;                    // primitives only
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        act, ends, bad_retag, due_open;
 
   assign behind_newest = newest_tag - tag;
   assign equal         = tag == pointer_tag;
@@ -103,6 +114,12 @@ module exchange_order #(
 
   assign blocked = PRIMITIVES ? expire_held : finalize && open && at_finalize;
   assign act     = walking && judged && locked && !blocked;
+  assign ends    = (was_open && was_equal) || !(was_open && was_newer && !was_future);
+
+  // A bad primitives message is judged again on the due entry's tag, a
+  // cycle after its end. With no entry due it is dropped at once.
+  assign due_open  = !PRIMITIVES || due != tail;
+  assign bad_retag = PRIMITIVES && !walking && msg_valid && !msg_good;
 
   always_comb begin
     hit        = 1'b0;
@@ -132,9 +149,12 @@ module exchange_order #(
     if (!locked || blocked) begin
       moving = open;
     end else if (act) begin
-      if (!good) begin
+      if (!good && !PRIMITIVES) begin
         // a bad message belongs to the oldest undecided entry
         moving = was_open;
+      end else if (!good) begin
+        // a bad primitives message, walked as one of the due entry
+        moving = was_open && (was_equal || !ends);
       end else if (was_open && was_equal) begin
         moving         = was_completes;
         moving_present = was_completes;
@@ -160,6 +180,7 @@ module exchange_order #(
       was_future    <= 1'b0;
       was_recent    <= 1'b0;
       was_completes <= 1'b0;
+      was_due       <= 1'b0;
       pointer       <= '0;
     end else if (clear) begin
       walking <= 1'b0;
@@ -169,20 +190,21 @@ module exchange_order #(
       // Between walks the comparison is made every cycle and kept only
       // for a message, so msg_valid reaches no enable.
       if (!walking) begin
-        tag     <= msg_tag;
+        tag     <= bad_retag ? due_tag : msg_tag;
         good    <= msg_good;
-        walking <= msg_valid;
+        walking <= msg_valid && !(bad_retag && !due_open);
       end
 
       // judge, unless the pointer or the ring moves under the comparison
       if (!walking || !judged) begin
-        judged        <= (walking || msg_valid) && !blocked && !alloc;
+        judged        <= (walking || msg_valid) && !blocked && !alloc && !bad_retag;
         was_open      <= open;
         was_equal     <= equal;
         was_newer     <= newer;
         was_future    <= future;
         was_recent    <= recent;
         was_completes <= hit_completes || !PRIMITIVES;
+        was_due       <= tag == due_tag;
       end
 
       if (advance) pointer <= pointer + 5'd1;
@@ -193,10 +215,67 @@ module exchange_order #(
         judged <= 1'b0;
       end else if (act) begin
         judged <= 1'b0;
-        if (!good || (was_open && was_equal) || !(was_open && was_newer && !was_future))
+        if ((!good && !PRIMITIVES) || ends)
           walking <= 1'b0;
       end
     end
+  end
+
+  // ==========================================================================
+  // Primitives due in lane order
+  // ==========================================================================
+  // A message is counted for the due entry when its walk ends on it: a bad
+  // one always, a good one when it hits or is dropped with the due tag. A
+  // good hit further on moves the due entry to the pointer. An unlocked
+  // lane loses its messages, so the due entry follows the pointer.
+  if (PRIMITIVES) begin : g_due
+    logic [2:0] due_seen, seen_next;
+    logic [4:0] due_next, ahead;
+    logic       counted, jump;
+
+    assign ahead   = pointer - due;
+    assign counted = act && ends && due_open && (!good || (hit && ahead == '0) || (drop_stale || drop_late) && was_due);
+    assign jump    = act && hit && ahead != '0 && ahead <= 5'd16;
+
+    always_comb begin
+      due_next  = due;
+      seen_next = due_seen;
+      if (counted) begin
+        if (due_seen == 3'd5) begin
+          due_next  = due + 5'd1;
+          seen_next = '0;
+        end else begin
+          seen_next = due_seen + 3'd1;
+        end
+      end else if (jump) begin
+        due_next  = pointer;
+        seen_next = 3'd1;
+      end
+
+      // entry overwritten by this accept
+      if (alloc && due_next[3:0] == tail[3:0] && due_next[4] != tail[4]) begin
+        due_next  = due_next + 5'd1;
+        seen_next = '0;
+      end
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        due      <= '0;
+        due_seen <= '0;
+      end else if (clear) begin
+        due      <= '0;
+        due_seen <= '0;
+      end else if (!locked) begin
+        due      <= pointer;
+        due_seen <= '0;
+      end else begin
+        due      <= due_next;
+        due_seen <= seen_next;
+      end
+    end
+  end else begin : g_no_due
+    assign due = '0;
   end
 
 `ifndef SYNTHESIS

@@ -358,6 +358,9 @@ module flag_exchange
   logic [11:0]       order_tag [6];
   logic [5:0]        order_finalize, order_expire;
   logic [5:0][4:0]   order_pointer, order_seen;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [5:0][4:0]   order_due;                      // primitives only
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [5:0]        order_advance, order_present;
   logic [5:0]        head_passed, head_present;
   logic              grant_own, grant_east, grant_west;
@@ -371,6 +374,7 @@ module flag_exchange
   logic              prim_expire;
   logic [3:0][4:0]   deadline_scan;
   logic [5:0]        prim_mask_now;
+  logic [11:0]       prim_due_tag;
 
   always_comb begin
     lane_locked     = {neighbor_locked, flag_locked, flag_locked};
@@ -384,6 +388,8 @@ module flag_exchange
     order_finalize  = {4'b1111, 1'b0, 1'b1} & {6{map_make}};
     order_expire    = {4'b0, prim_expire, 1'b0};
   end
+
+  assign prim_due_tag = entry_tag[order_due[1][3:0]];
 
   // The map, the transmitters and the primitives report see each lane's
   // decisions through order_seen, the pointer a cycle late. The decision
@@ -452,10 +458,12 @@ module flag_exchange
       .msg_good        (order_good[i]),
       .msg_tag         (order_tag[i]),
       .hit_completes   (order_completes[i]),
+      .due_tag         (prim_due_tag),
       .finalize        (order_finalize[i]),
       .finalize_entry  (map_head),
       .expire          (order_expire[i]),
       .pointer         (order_pointer[i]),
+      .due             (order_due[i]),
       .advance         (order_advance[i]),
       .advance_present (order_present[i]),
       .hit             (hit[i]),

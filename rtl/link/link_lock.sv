@@ -4,17 +4,19 @@
 // Lock needs 128 words in a row without a character error, at least one of
 // them an idle, so a lane busy with frames can still relock. The count of
 // clean words runs down to -1, so its sign bit tells when there are enough.
-// Lock is lost at a character error when the three errors before it all lie
-// within the last 255 characters, that is four errors within 256 characters.
-// Each error keeps its character number modulo 256, and it stops counting
-// when that number comes round again.
+// Lock is lost at a code error when the three code errors before it all lie
+// within the last 255 characters, that is four code errors within 256
+// characters. Disparity errors count only against acquisition, because a
+// code error already leaves a disparity error at the next character. Each
+// error keeps its character number modulo 256, and it stops counting when
+// that number comes round again.
 
 module link_lock (
   input  logic        clk,
   input  logic        rst,
   input  logic        enable,
   input  logic        char_valid,
-  input  logic        char_error,
+  input  logic        code_error,
   input  logic        word_valid,
   input  logic        word_idle,
   input  logic        word_error,
@@ -26,7 +28,7 @@ module link_lock (
   logic [7:0] needed;
   logic       idle_seen;
   logic [7:0] now, next;
-  logic [7:0] stamp [3];    // the last three errors, newest first
+  logic [7:0] stamp [3];    // the last three code errors, newest first
   logic [2:0] recent;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -64,7 +66,7 @@ module link_lock (
         // next is kept as a register, off the compare path
         now  <= next;
         next <= next + 8'd1;
-        if (char_error) begin
+        if (code_error) begin
           if (locked && recent[2]) locked <= 1'b0;
           stamp[2]  <= stamp[1];
           stamp[1]  <= stamp[0];

@@ -259,7 +259,7 @@ module tb_link;
   wire         lk_locked;
 
   link_lock u_lock_rule (
-    .clk (clk), .rst (lk_rst), .enable (1'b1), .char_valid (lk_char), .char_error (lk_error),
+    .clk (clk), .rst (lk_rst), .enable (1'b1), .char_valid (lk_char), .code_error (lk_error),
     .word_valid (lk_word), .word_idle (1'b1), .word_error (1'b0),
     .locked (lk_locked)
   );
@@ -519,8 +519,10 @@ module tb_link;
     wait_sent();
     check(rx_locked, "lock kept after a single error");
 
-    // a burst of errors loses the lock, the lane comes back by itself
-    for (int i = 0; i < 8; i++) flip_bit_after(20);
+    // A burst of errors loses the lock, the lane comes back by itself. A
+    // single flipped bit may leave a valid character of the other disparity,
+    // which does not count, so the flips walk over the bit positions.
+    for (int i = 0; i < 16; i++) flip_bit_after(21);
     repeat (20) @(posedge clk);
     check(rx_locked == (inject == "lock"), "lock lost after four errors in 256 characters");
     waited = 0;
