@@ -287,6 +287,15 @@ Gray-coded pointer bound keeps the bits of one pointer value within one code
 step, and a held-data bound keeps the data settled before its synchronized
 control level is seen.
 
+The lane FIFOs, the DAQ buffer and the received-frame FIFOs move their visible
+write pointer by a whole frame or packet at a commit, so several Gray bits
+change at once and a read-domain sample can mix the old and the new value for
+one cycle. This is safe because the reader uses only the empty flag and pops
+at most one entry a cycle, and every entry below the new pointer is already
+committed. The read pointer is at most the old write pointer, so the one
+entry popped on a mixed sample is a committed one, and the next sample holds
+the new value.
+
 ===  ============  ====================  ========================  =============
 No.  From, to      Signals               Synchronizer              Bound
 ===  ============  ====================  ========================  =============

@@ -450,7 +450,9 @@ Index  System counter
 The core counters hold the core control counters at indices 0 to 7, the
 exchange counters at 8 to 23, the readout counters at 24 to 39 and the
 exchange counters of release 1.2 at 40 to 44. Indices 45 to 47 read 0. The
-core control and readout counters are listed below.
+counters at indices 26 to 29 are counted once per unit and event, so four
+events with 24 lanes unlocked add 96 to counter 28. The core counters are
+listed below.
 
 =====  =====================================================================
 Index  Core counter
@@ -463,6 +465,22 @@ Index  Core counter
 5      Microseconds with busy asserted
 6      Rises of the warning line
 7      Rises of the error line
+8      Flags messages taken
+9      Primitives messages taken
+10     Neighbor messages taken
+11     Bad messages, any lane
+12     Stale messages dropped
+13     Late messages dropped
+14     Maps made
+15     Maps made at the map deadline
+16     Forced events
+17     Events with the own flags missing
+18     Events with a neighbor part missing
+19     Events with the primitives missing
+20     Neighbor messages sent
+21     Messages sent at the relay deadline with an input undecided
+22     Losses of lock of the flag lane or a neighbor lane
+23     Messages not sent because the event ring wrapped
 24     Frames written and decided present
 25     Good frames dropped (stale, duplicate or already decided)
 26     Events missing by a bad-frame marker
@@ -479,16 +497,6 @@ Index  Core counter
 37     Microseconds with the builder stalled by the DAQ buffer
 38     Fragments abandoned by a resync
 39     Unreserved slots skipped by the builder
-=====  =====================================================================
-
-The exchange counters at indices 8 to 23 count, one index each, the bad
-messages, stale or late messages dropped, maps made at the deadline, forced
-events and relays sent at the deadline, with their order given by the flag
-exchange unit. The exchange counters of release 1.2 are listed below.
-
-=====  =====================================================================
-Index  Core counter
-=====  =====================================================================
 40     Blocks of measured tags whose least offset exceeds OFFSET_LIMIT, any
        lane
 41     Rises of the configuration error condition
@@ -575,12 +583,14 @@ PAUSE               No gap, packets wait
 ==================  ========================================================
 
 A reset that cuts a fragment leaves the packets of it that were sent before
-the cut whole at the DAQ, so the DAQ sees the fragment without its last
-packets, or sees nothing of it when the first packet is cut. The cut frame is
-dropped by the receiver, with TX_ER after a core reset and by its FCS after a
-system reset. A system reset also loses the packet whose head the DAQ port
-has read, and the builder, which runs on, numbers the next packet past every
-lost one.
+the cut whole at the DAQ. After a core reset the DAQ sees the fragment without
+its last packets, or sees nothing of it when the first packet is cut. The cut
+frame is dropped by the receiver, with TX_ER after a core reset and by its
+FCS after a system reset. A system reset also loses the packets in the DAQ
+buffer and the packet whose head the DAQ port has read, while the builder,
+which runs on, commits the later packets and numbers them past every lost
+one. The DAQ can therefore also see a fragment without its first packets,
+which the packet index and the gap in the sequence show.
 
 8 Requests That Meet
 ====================

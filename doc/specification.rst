@@ -386,10 +386,11 @@ timing testbench.
 ==========  ==================================================================
 Symbol      Meaning
 ==========  ==================================================================
-``T_tx``    Bits from the sender's ev_accept to the first bit of its SOF at
-            its pin, on a free lane with no wait for the word grid
+``T_tx``    Bits from the start of the sender's ev_accept cycle to the first
+            bit of its SOF at its pin, on a free lane with no wait for the
+            word grid
 ``T_rx``    Bits from the last bit of the tag at the receiver's pin to the
-            core edge at which the framer takes it
+            start of the core cycle in which the framer takes it
 ``M_2``     Margin of the second deadline condition of section 6.3, in bits
 ==========  ==================================================================
 
@@ -995,19 +996,22 @@ most 27 core cycles (0.225 us) later than the board's own, an assumed figure
 Design Review, findings H2 and E2).
 
 The figures of the strobe offset monitor (section 2.8) are derived below from
-the tag counts of the exchange timing testbench at commit fc2f46c. A tag
-reaches the sender's pin 40 to 58 bits after its sampled accept, the range
-being the sender's word grid, so its SOF starts 20 bits after the accept when
-it does not wait for the grid. The receiver takes the tag 47 to 48 bits
-after the first bit of the tag reaches its pin, which is 27 to 28 bits after
-the last.
+the tag counts of the exchange timing testbench at commit 26c6d23, which
+counts from the core edge that samples ev_accept, one core cycle (2 bits)
+after the start of the ev_accept cycle of section 4.1. A tag reaches the
+sender's pin 40 to 58 bits after that edge, the range being the sender's
+word grid, that is 42 to 60 bits after the start of the ev_accept cycle. Its
+SOF therefore starts 22 bits after the start of that cycle when it does not
+wait for the grid. The offset counts a tag as taken 45 to 46 bits after its
+first bit reaches the receiver's pin, which is 25 to 26 bits after its last,
+at the lane phases of that testbench.
 
 ==================================  ==========================================
 Figure                              Value
 ==================================  ==========================================
-``T_tx``                            20 bits
-``T_rx``                            28 bits (27 to 28)
-``O_nom``                           (20 + 40 + 12 + 28) / 2 = 50 core cycles
+``T_tx``                            22 bits
+``T_rx``                            26 bits (25 to 26)
+``O_nom``                           (22 + 40 + 12 + 26) / 2 = 50 core cycles
 ``M_2``                             54 bits
 ``D_tol``, strobe alignment         floor(54 / 2) = 27 core cycles (0.225 us)
 OFFSET_LIMIT reset value            50 + 4 + 27 = 81 core cycles

@@ -995,9 +995,11 @@ Tower-flag lane       Flags message and six primitives messages 1.00 us after
 Neighbor lanes        Three configuration messages that agree with the run's
                       settings, at 100, 150 and 200 us, after every lane has
                       locked and before run enable
-Neighbor, start word  0.167 us after the accept: the SOF 20 bits (T_tx) after
-and tag               the neighbor's sampled accept, taken at its latest, 4
-                      core cycles after the strobe, and the cable
+Neighbor, start word  0.167 us after the accept: the SOF 20 bits after the
+and tag               edge that samples the neighbor's ev_accept (T_tx, less
+                      the 2 bits from the start of the ev_accept cycle to that
+                      edge), taken at its latest, 4 core cycles after the
+                      strobe, and the cable
 East and west body    0.288 us after the end of the event's flags message on
                       the tower-flag lane
 North and south own   0.304 us after the end of the flags message

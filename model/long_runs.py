@@ -139,8 +139,9 @@ FLAG_LATENCY_PS = 1_000_000        # accept to flags message and frames ready
 # cycles at their lowest (board_timing.EXCHANGE_BITS), each part crossing
 # the cable and starting at the next word boundary of its lane:
 # - the start word and the tag when the neighbor reserves the event, its
-#   SOF T_tx (20 bits) after its sampled accept, which the testbench takes
-#   at its latest, ACCEPT_SAMPLE_NS after the strobe at the pin;
+#   SOF 20 bits after the edge that samples its ev_accept, which the
+#   testbench takes at its latest, ACCEPT_SAMPLE_NS after the strobe at the
+#   pin;
 # - an east or west body, and the own rows of a north or south message,
 #   the receive and transmit figures after the flags message ends;
 # - the corner step of a north or south message the receive and relay
