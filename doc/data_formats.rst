@@ -50,7 +50,10 @@ neighbor lanes refuse the message types of release 1.1 without counting them
 as bad (section 5.4).
 A receiver is locked after 128 consecutive words without a character error,
 at least one of them an idle, and unlocked after 4 code errors within 256
-characters. A sender puts at least one idle word between two messages.
+characters. A code error is a character valid at neither running disparity.
+A disparity error, a character valid only at the other running disparity,
+restarts the count towards lock but does not count towards the unlock. A
+sender puts at least one idle word between two messages.
 
 The first payload word of every message except a frame is a tag,
 ``{type[3:0], event[11:0]}``, with the low 12 bits of the event number. The
