@@ -409,7 +409,7 @@ are in the core domain and are reached through the register bridge.
 Address  Name              Mode  Contents
 =======  ================  ====  =========================================
 0x0000   ID                RO    0x41524453
-0x0001   VERSION           RO    0x00010002
+0x0001   VERSION           RO    0x00010102
 0x0002   RESET_CONTROL     WO    Pulses: bit 0 core reset, bit 1 clear
                                  system counters
 0x0003   CLOCK_STATUS      RO    Bit 0 core PLL lock, 1 system PLL lock,

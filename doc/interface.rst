@@ -250,7 +250,10 @@ The system registers are reset by a system reset and are listed below.
 Address  Name           Mode  Reset       Fields and effect
 =======  =============  ====  ==========  ======================================
 0x0000   ID             RO    0x41524453  Board code
-0x0001   VERSION        RO    0x00010002  Design version, release 1.2
+0x0001   VERSION        RO    0x00010102  Design version, release 1.2.1.
+                                          Bits 31 to 16 the major release, 15
+                                          to 8 the fix level, 7 to 0 the minor
+                                          release
 0x0002   RESET_CONTROL  WO    0           Bit 0 resets the core: every event in
                                           flight is lost and the core then waits
                                           for resync. Bit 1 clears the system

@@ -161,7 +161,7 @@ package srp_pkg;
   localparam logic [15:0] REG_SYS_COUNTERS  = 16'h0010;   // 16 counters
 
   localparam logic [31:0] BOARD_ID_CODE = 32'h41524453;    // "ARDS"
-  localparam logic [31:0] VERSION_CODE  = 32'h00010002;
+  localparam logic [31:0] VERSION_CODE  = 32'h00010102;
 
   // core domain, through the register bridge
   localparam logic [15:0] CORE_BASE          = 16'h1000;
