@@ -56,11 +56,23 @@ checkout before long runs.
 
 ## Status
 
-Release 1.1 is commit b437cc8, released from one `make release` call on a
-clean clone (runs/2026-12-23-release-1.1-call-3), and release 1.0 is commit
-e3ad4d9 (runs/2026-12-22-release-1.0). The release 1.2 design is on main and
-reports VERSION 0x00010002. Its first release call failed (runs/2026-12-23-release-1.2-call-1), so the
-release 1.1 figures below stand until a call passes.
+Release 1.2.1 is release 1.2 with two defects of the receive logic mended and
+the documents corrected, and its image reports VERSION 0x00010102. Its
+`make release` call is made on a clean clone of the commit that carries this
+README, and its record and figures are kept in runs/ on main. Release 1.2 is
+commit 54b8e6f, released from one `make release` call on a clean clone
+(runs/2026-12-23-release-1.2-call-2). Release 1.1 is commit b437cc8
+(runs/2026-12-23-release-1.1-call-3) and release 1.0 is commit e3ad4d9
+(runs/2026-12-22-release-1.0). Release 1.3 (link commissioning) is developed
+on main and is not part of this image.
+
+| Release 1.2.1 change | Where |
+|---|---|
+| A lane unlocks on 4 code errors within 256 characters and no longer on disparity errors, which count only against acquisition; this holds for the 24 frame lanes and the five 240 Mb/s lanes | rtl/link/link_lock.sv, rtl/link/link_receiver.sv, data formats 1 |
+| A bad primitives message counts against the due event, whose six messages are due in lane order, so a second bad message of one event no longer makes the next event's primitives missing | rtl/exchange/exchange_order.sv, rtl/exchange/flag_exchange.sv, specification 2.2 and 9.1 |
+| VERSION reads 0x00010102, with its fields given | rtl/common/srp_pkg.sv, interface 5 |
+| Documents: offset monitor figures T_tx 22 and T_rx 26 bits, core counters 8 to 23 listed, resync while waiting with run enable clear, fragments cut by a system reset, kind of a damaged tower-flag message, Gray pointers of the commit FIFOs | specification 2.2, 2.8, 4.2 and 6.3, interface 6.3 and 7, clocks and resets 4 |
+| Tests: top-level cases for both defects, each seen to fail on release 1.2 | tests/cases, model/ |
 
 Release 1.2 shortens the neighbor exchange chain, measures each neighbor's
 strobe offset and checks that neighbors share their settings. Pins, bank
@@ -80,8 +92,9 @@ release.
 | Registers CONFIG_STATUS, OFFSET_STATUS, OFFSET_RANGE, OFFSET_LIMIT and counters 40 to 44 | rtl/control, interface |
 | Tests: 17 top-level cases, the exchange unit testbench moved to the new formats with the offset tolerance runs of two boards, the configuration Murphi model and eight new broken copies, four planted-fault rows on the exchange, busy and the DAQ load judged in the full-length runs | tests/, tb/, model/ |
 
-The table gives what is met and what is open, with the commit or run each
-figure comes from.
+The table gives what is met and what is open for release 1.2, with the
+commit or run each figure comes from. Release 1.2.1 is measured again by its
+release call.
 
 | Item | Result | Commit or run |
 |---|---|---|
@@ -93,11 +106,12 @@ figure comes from.
 | flag_exchange out of context, 160 MHz on 3 of 4 seeds | 170.9, 169.3, 176.5 and 171.4 MHz | 84eb249 |
 | Planted faults | 18 rows in the table (4 new on the exchange): 16 caught, rows 8 (equivalent) and 19 (weakness of the tests) listed in tests/known_failures_mutation.txt; five drawn rows left the table because they do not build; `make mutation` 11 min 4 s on three cores | a2fb051 |
 | Murphi models | exchange 10,156,831 states (85 s), configuration model 1,413,932 states (4 s), no error, every one of 11 broken copies caught | 3ac0904 |
-| Full-size place and route | trial t6: committed seed 2 and seed 4 meet every clock, seeds 1 and 3 miss the core clock (108.2 and 112.8 MHz against 120) on run enable into the transmitters, which 74857e6 took off that path; crossing, hold and I/O budget checks pass on all four (runs/2026-12-23-release-1.2-trial-t6) | f3d088d |
-| Synthesis | 46,218 LUT4, 4,406 CCU2C, 881 TRELLIS_DPR16X4, 55,610 flip-flops, 137 DP16KD, 96 multipliers (trial t6) | f3d088d |
-| Full-length runs, busy and DAQ load judged | not yet run on release 1.2; the judging passes the stored figures of release 1.1 (least p 0.18) | d8caba1 |
-| Release call | first call at ee9c765 failed: model time-out, committed seed 2, long-run map range (runs/2026-12-23-release-1.2-call-1); coverage 97.7 %, netlist smoke test and `make test` passed | ee9c765 |
-| CI in a clean clone with an empty HOME | `.ci/run` passed in 38 min 10 s beside the release call; the idle time was not measured | ee9c765 |
+| Full-size place and route | committed seed 4 (clk_core 134.6 MHz against 120, clk_sys 149.9 against 125, group clocks 159.2 to 207.4 against 150) and seed 1 meet every clock; seed 2 misses group 0's clock (133.3 MHz) and seed 3 the core clock (116.0 MHz); crossing, hold (0.078 ns) and I/O budget checks pass on all four; 62,830 TRELLIS_COMB placed (75.1 %) | 54b8e6f, release call 2 |
+| Synthesis | 46,186 LUT4, 4,422 CCU2C, 881 TRELLIS_DPR16X4, 55,787 flip-flops, 137 DP16KD, 96 multipliers | 54b8e6f, release call 2 |
+| Full-length runs | 16 of 16 pass, every relay and map inside the rate model's range, busy and the DAQ load within their bounds; least relay margin 0.594 us and latest map 5.33 us at the design occupancy (0.119 and 5.87 us in release 1.1), 0.481 and 5.44 us in the east-lane fault run (0.006 and 5.97); north least offset 50 core cycles, 76 with the north strobe 26 cycles late, against OFFSET_LIMIT 81; CONFIG_STATUS agreed on every lane | 54b8e6f, release call 2 |
+| Coverage | 97.7 % of 4,360 RTL lines | 54b8e6f, release call 2 |
+| Release call | `make release` passed every step in 10,935 s from a clean clone with an empty build folder and HOME (runs/2026-12-23-release-1.2-call-2) | 54b8e6f |
+| CI in a clean clone with an empty HOME, aim 20 minutes | `.ci/run` passed in 16 min 18 s on an idle machine, and in 17 min 26 s with the test message testbench added, beside the last steps of the release call | b30f9a9, 18246fc |
 | Release 1.1 items | coverage 97.3 %, netlist smoke test, Icarus four-state run, I/O budgets and four-seed closure as recorded in runs/2026-12-23-release-1.1-call-3 | b437cc8 |
 
 Out-of-context runs put each unit alone on the device with its clocks a
@@ -127,35 +141,29 @@ rows are from commit d64a560.
 
 ## Known issues
 
-1. **Release 1.2 not yet released.** The first `make release` call at
-   ee9c765 failed three steps (runs/2026-12-23-release-1.2-call-1). The
-   exchange Murphi model ran past its 300 s time-out beside the other
-   steps, which now start after the models. The committed seed 2 missed
-   the group 0 divided clock (133.3 MHz against 150) on lane 0's framer and
-   the system clock by 0.5 MHz, while seeds 1 and 4 met every clock. Every
-   full-length run read so far had one map up to 0.062 us after the rate
-   model's widened range (latest 4.508 us), whose cause is not yet found.
-   Coverage (97.7 %), the netlist smoke test and `make test` passed in the
-   call.
-   The CI time against the twenty-minute aim is open: `make test` took
-   16 min 24 s at 64ffd73 with the planted faults after the simulations, and
-   `.ci/run` 38 min 10 s at ee9c765 beside the release call, with the planted
-   faults beside the simulations; no idle run was made.
-2. **Release 1.3 not built.** Link commissioning (training records,
-   character error counters, the long scan and neighbor test messages) is
-   not specified or built yet.
+1. **Two of four seeds miss at full size.** With the netlist of release
+   1.2, seed 2 misses group 0's divided clock (133.3 MHz against 150, 28
+   endpoints, -0.83 ns) on lane 0's framer, whose cells are placed far from
+   the lane, as in trial t4 and the release 1.1 call at a0f2cfb, and the
+   system clock by 0.5 MHz. Seed 3 misses the core clock (116.0 MHz against
+   120) on a unit slice's filter start (5 endpoints, -0.29 ns). The
+   committed seed 4 and seed 1 meet every clock (runs/2026-12-23-release-1.2-call-2).
+   Seed 4 was committed because it met in the first call with the same
+   netlist, so the closure rests on two seeds of four.
+2. **Release 1.3 not in this image.** Link commissioning is developed on
+   main and does not yet place on the device.
 3. **Lane group divided clock out of context.** Alone, the lane group of
    bedcc1f meets 200 MHz on three of four seeds (203.2, 199.2, 212.5,
    201.1 MHz), seed 2 by 0.020 ns, as at d4a1df8 after the enable loops of
    the framer and the trainer were removed (runs/2026-12-22-lane-enable-loops).
    The link layer's decode logic and aligner are what remain near the limit.
 4. **Area above the estimate and core clock margin.** Release 1.2 takes
-   46,218 LUT4 and 55,610 flip-flops in synthesis and 62,816 TRELLIS_COMB
-   (75.1 %) placed (trial t6), against the customer's 45,600 LUTs. The
+   46,186 LUT4 and 55,787 flip-flops in synthesis and 62,830 TRELLIS_COMB
+   (75.1 %) placed (release call 2), against the customer's 45,600 LUTs. The
    exchange grew by its four framers, the configuration compare and the
-   offset monitor. In trial t6 two of four seeds missed the core clock, one
-   of them also on a unit slice path spread over 46 rows, against none in
-   release 1.1, and the committed seed routed with heavy congestion.
+   offset monitor. The core clock meets by 14.6 MHz on the committed seed
+   and by 7.3 MHz on seed 1, and seed 3 misses it by 4.0 MHz (known issue
+   1), against all four seeds met in release 1.1.
 5. **I/O budgets rest on assumed figures.** nextpnr gives the primary clock
    networks zero delay and leaves out the pad, DELAYF, ECLKSYNCB and PLL
    delays, so flow/io_budget.txt supplies them, each marked assumed. The
@@ -164,13 +172,13 @@ rows are from commit d64a560.
    device's SCLK_CENTERED setting (39 taps) left -0.017 ns of hold on the
    same figures (run s2c). The frame lanes meet by 0.196 ns and the 240 Mb/s
    lanes by 0.411 ns on assumed eye widths (release 1.1).
-6. **Full-length runs.** Not yet run on release 1.2. In release 1.1 the
-   relay margins at the design occupancy were 0.119 and 0.131 us and 0.006
-   us in the east-lane fault run, and the fault windows are wide (250 us
-   before a fault, 200 us after). Busy and the DAQ load are now judged
-   against the rate model (a binomial bound at two-sided p 0.001 for busy,
-   3.29 standard deviations for the DAQ load), except in the fault runs,
-   for which the rate model has no figures.
+6. **Full-length runs.** The neighbor boards are the testbench's, at this
+   board's lowest exchange counts, and a north or south corner step follows
+   the east and west messages at this board, not at the relaying board, so
+   the strobe run keeps its east and west neighbors early to stay within
+   the rate model's range. The fault windows are wide (250 us before a
+   fault, 200 us after), and busy and the DAQ load are not judged in the
+   fault runs, for which the rate model has no figures.
 7. **Assumed cell behaviour.** The DELAYF tap of 25 ps, the MOVE pulse
    spacing and the sampling window of the cell models are assumed and
    unchecked against the device. The edge clock start-up sequence is checked
