@@ -121,9 +121,10 @@ A bad message is dropped whole. A bad flags or neighbor message counts against
 the oldest undecided event of its kind on its lane. An event has six
 primitives messages, so a bad primitives message counts against the due event
 of the lane instead. The due event advances by one when six primitives
-messages of it, good or bad, have been seen, and moves to a later event when a
-good primitives message of that event is taken. A lane that is unlocked
-starts again at its oldest undecided event. A bad primitives message makes
+messages of it, good or bad, have been seen, and when an accept reuses its
+entry of the event ring. It moves to the event of a good primitives message
+that is taken, when that is another event. A lane that is unlocked starts
+again at its oldest undecided event. A bad primitives message makes
 the primitives of the due event and of every older undecided event missing,
 and decides nothing when the due event is already decided.
 
@@ -1402,8 +1403,9 @@ The rules below come from the models of releases 1.0 and 1.1 and still hold.
 - A lane's payload buffer holds its message until about 40 core cycles after
   the message ends, and the matching of a message ends within 16 steps of two
   cycles each plus one cycle for each accept or map that interrupts it, and
-  one more for a bad primitives message. The models have no cycle timing. A simulation check stops on a payload that
-  changes before its message is stored.
+  one more for a bad primitives message. The models have no cycle timing. A
+  simulation check stops on a payload that changes before its message is
+  stored.
 - A message taken in the cycle before its event's map is made at the deadline
   counts as taken and may be relayed, but that map forces its part (section
   2.6). The exchange model needs no change for it, because a relayed part is

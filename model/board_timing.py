@@ -356,8 +356,8 @@ def _walk_messages(events, entries, key, deadline_of, unlocked, count,
                    bad_marks, in_turn=False):
     """With in_turn, due is the position of the due event in accept order
     and seen the messages counted for it, good or bad. It advances by one
-    when count have been seen, and moves to a later event when a good
-    message of that event is taken. A bad message makes the due event and
+    when count have been seen, and moves to the event of a good message
+    that is taken, when that is another event. A bad message makes the due event and
     every older undecided one missing, or decides nothing when the due
     event is already decided. The restart of the due event at an unlock is
     left out, as no case sends messages on a lane that unlocks."""
@@ -407,7 +407,7 @@ def _walk_messages(events, entries, key, deadline_of, unlocked, count,
                     position = accepted.index(target)
                     if position == due:
                         due, seen = _count_due(due, seen, count)
-                    elif position > due:
+                    else:
                         due, seen = position, 1
             elif bad_marks and in_turn:
                 if due >= len(accepted):

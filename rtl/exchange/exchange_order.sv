@@ -226,38 +226,22 @@ module exchange_order #(
   // ==========================================================================
   // A message is counted for the due entry when its walk ends on it: a bad
   // one always, a good one when it hits or is dropped with the due tag. A
-  // good hit further on moves the due entry to the pointer. An unlocked
-  // lane loses its messages, so the due entry follows the pointer.
+  // hit on another entry moves the due entry there. An unlocked lane loses
+  // its messages, so the due entry follows the pointer. An accept that
+  // reuses the due entry's place in the ring pushes it on by one.
   if (PRIMITIVES) begin : g_due
-    logic [2:0] due_seen, seen_next;
-    logic [4:0] due_next, ahead;
-    logic       counted, jump;
+    logic [2:0] due_seen;
+    logic [4:0] due_step;
+    logic       counted, jump, overrun;
 
-    assign ahead   = pointer - due;
-    assign counted = act && ends && due_open && (!good || (hit && ahead == '0) || (drop_stale || drop_late) && was_due);
-    assign jump    = act && hit && ahead != '0 && ahead <= 5'd16;
-
-    always_comb begin
-      due_next  = due;
-      seen_next = due_seen;
-      if (counted) begin
-        if (due_seen == 3'd5) begin
-          due_next  = due + 5'd1;
-          seen_next = '0;
-        end else begin
-          seen_next = due_seen + 3'd1;
-        end
-      end else if (jump) begin
-        due_next  = pointer;
-        seen_next = 3'd1;
-      end
-
-      // entry overwritten by this accept
-      if (alloc && due_next[3:0] == tail[3:0] && due_next[4] != tail[4]) begin
-        due_next  = due_next + 5'd1;
-        seen_next = '0;
-      end
-    end
+    // Every term comes from registers, and the next due entry is one of the
+    // due entry, the one after it and the pointer, which keeps this off
+    // the core clock's critical path.
+    assign due_step = due + 5'd1;
+    assign counted  = act && ends && due_open &&
+                      (!good || (hit && due == pointer) || ((drop_stale || drop_late) && was_due));
+    assign jump     = act && hit && due != pointer;
+    assign overrun  = alloc && due[3:0] == tail[3:0] && due[4] != tail[4];
 
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
@@ -269,9 +253,14 @@ module exchange_order #(
       end else if (!locked) begin
         due      <= pointer;
         due_seen <= '0;
-      end else begin
-        due      <= due_next;
-        due_seen <= seen_next;
+      end else if (jump) begin
+        due      <= pointer;
+        due_seen <= 3'd1;
+      end else if ((counted && due_seen == 3'd5) || overrun) begin
+        due      <= due_step;
+        due_seen <= '0;
+      end else if (counted) begin
+        due_seen <= due_seen + 3'd1;
       end
     end
   end else begin : g_no_due
