@@ -37,7 +37,7 @@ packets on a Gigabit Ethernet port.
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: lint, unit tests, Python tests, the 54 top-level cases, self-test with the ordering checks', the latency judge's, the slice table's and the DAQ port's planted faults, Icarus four-state run with its planted X, planted faults, synthesis, packing with the LPF and the strobe register check, pin check |
+| `make test` | CI: lint, unit tests, Python tests, the 57 top-level cases, self-test with the ordering checks', the latency judge's, the slice table's and the DAQ port's planted faults, Icarus four-state run with its planted X, planted faults, synthesis, packing with the LPF and the strobe register check, pin check |
 | `make model` | Murphi models of the neighbor exchange and the slot life cycle, with their broken copies (rumur, outside CI) |
 | `make model-figures` | Rate, throttle and data-reduction figures (outside CI) |
 | `make burst-search` | Every legal accept burst of 240 BX at the exchange counts of the RTL, worst relay and map into model/burst_search.txt (outside CI, about four minutes) |
@@ -72,7 +72,15 @@ on main and is not part of this image.
 | A bad primitives message counts against the due event, whose six messages are due in lane order, so a second bad message of one event no longer makes the next event's primitives missing | rtl/exchange/exchange_order.sv, rtl/exchange/flag_exchange.sv, specification 2.2 and 9.1 |
 | VERSION reads 0x00010102, with its fields given | rtl/common/srp_pkg.sv, interface 5 |
 | Documents: offset monitor figures T_tx 22 and T_rx 26 bits, core counters 8 to 23 listed, resync while waiting with run enable clear, fragments cut by a system reset, kind of a damaged tower-flag message, Gray pointers of the commit FIFOs | specification 2.2, 2.8, 4.2 and 6.3, interface 6.3 and 7, clocks and resets 4 |
-| Tests: top-level cases for both defects, each seen to fail on release 1.2 | tests/cases, model/ |
+| Tests: top-level cases disparity_errors_idle, code_errors_relock and bad_primitives_twice, each seen to fail on release 1.2; the lock rule and the due event in the timing model; a wrong-disparity idle token (BADDISP) in the lane sources | tests/cases, model/, tb/ |
+
+The two mends were measured before the release call as follows.
+
+| Item | Result | Commit or run |
+|---|---|---|
+| Top-level cases | 57 of 57 pass (`make sim-all`); the three new cases fail on release 1.2 (the lanes read unlocked, the error line rises, the second event's tower words read `{tower[4:0], 11'b0}`) | 35aba6e, b553a28 |
+| flag_exchange out of context, 160 MHz on 3 of 4 seeds | 164.3, 176.4, 163.2 and 166.9 MHz; the first form of the due entry gave 130.4 to 133.0 MHz (runs/2026-12-24-release-1.2.1-exchange-timing) | 35aba6e |
+| Synthesis of the first form | 46,285 LUT4, 4,427 CCU2C, 884 TRELLIS_DPR16X4, 55,796 flip-flops, against 46,186, 4,422, 881 and 55,787 in release 1.2 | 26c6d23 |
 
 Release 1.2 shortens the neighbor exchange chain, measures each neighbor's
 strobe offset and checks that neighbors share their settings. Pins, bank
@@ -262,6 +270,15 @@ rows are from commit d64a560.
     - Verilator 5.046 can apply an input assigned just after a rising edge at
       that same edge; the exchange unit testbench drives the accept and the
       monitor clear at falling edges for this reason.
+    - No top-level case unlocks a frame lane with four code errors, because
+      the lane relocks before a register read can see it; only a neighbor
+      input shows the unlock, and the tower-flag lane gets no disparity
+      errors at the top level. The lanes unit testbench unlocks a 240 Mb/s
+      lane with a burst of flipped bits.
+    - The timing model leaves out the due primitives event's restart at an
+      unlock, its push by an accept that reuses its ring entry, and a bad
+      tower-flag message of another length counting against both kinds. No
+      case exercises them, and no planted-fault row lies on the changed lines.
 
 ## Packages
 
