@@ -490,6 +490,28 @@ config_in_run                Run enable cleared and set  At least one resync mee
                              1,024-cycle configuration   while running, the
                              interval, then two accepts  accepts after the last
                                                          resync read out
+disparity_errors_idle        Four idles one word apart   Both lanes read locked in
+                             with D16.2 in the form for  LINK_STATUS and
+                             the other running           FRAME_LOCKED, error line
+                             disparity, on the east      low, the next event with
+                             input and on frame lane 9   its east part and unit 9,
+                             while both are idle, an     no forced tower
+                             accept 2.5 us later
+code_errors_relock           Three code errors within    Both lanes locked after
+                             16 characters, each with a  the three and the next
+                             disparity error in the      event complete, then the
+                             next idle, on the west      west input unlocked in
+                             input and on frame lane     LINK_STATUS and on the
+                             14, an accept 2.5 us        error line, and locked
+                             later, then four code       again 40 us later
+                             errors within 256
+                             characters on the west
+                             input
+bad_primitives_twice         CRC errors in primitives    Primitives of event 0
+                             messages 1 and 3 of event   missing, those of event 1
+                             0, event 1 accepted 3 BX    present with all 24 tower
+                             later with six good         words
+                             messages
 ===========================  ==========================  =========================
 
 Every case that filters loads its threshold table through the control port:
@@ -995,9 +1017,11 @@ Tower-flag lane       Flags message and six primitives messages 1.00 us after
 Neighbor lanes        Three configuration messages that agree with the run's
                       settings, at 100, 150 and 200 us, after every lane has
                       locked and before run enable
-Neighbor, start word  0.167 us after the accept: the SOF 20 bits (T_tx) after
-and tag               the neighbor's sampled accept, taken at its latest, 4
-                      core cycles after the strobe, and the cable
+Neighbor, start word  0.167 us after the accept: the SOF 20 bits after the
+and tag               edge that samples the neighbor's ev_accept (T_tx, less
+                      the 2 bits from the start of the ev_accept cycle to that
+                      edge), taken at its latest, 4 core cycles after the
+                      strobe, and the cable
 East and west body    0.288 us after the end of the event's flags message on
                       the tower-flag lane
 North and south own   0.304 us after the end of the flags message

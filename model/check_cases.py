@@ -63,7 +63,7 @@ def decode_tokens(tokens):
         if re.match(r"^.+@\d+$", token):
             bad = True
             token = token.rsplit("@", 1)[0]
-        if token == "BADCODE":
+        if token in ("BADCODE", "BADDISP"):
             bad = True
         elif HEX4.match(token):
             words.append(int(token, 16))

@@ -50,7 +50,8 @@ def test_every_planned_case_exists(generated):
                "neighbor_old_release_north", "config_reseat_in_run",
                "config_during_run", "bad_crc16", "offset_monitor",
                "cleared_in_run", "no_latch", "config_in_order",
-               "config_in_run"}
+               "config_in_run", "disparity_errors_idle",
+               "code_errors_relock", "bad_primitives_twice"}
     planned |= {make.__name__[len("case_"):] for make in gen_commission.CASES}
     assert set(generated) == planned
 
@@ -442,6 +443,63 @@ def test_timeout_on_an_unlocked_lane_is_not_silent():
                                         [(5000.0, 7000.0)], 0.0, 0.0)
     assert silences == []
     assert decided[0].high == 5000.0 and decided[1].high == 6000.0
+
+
+def primitives_entries(events, bad):
+    """Six primitives messages of each event in lane order, with the listed
+    ones bad."""
+    return [(2000.0 + 833.0 * k, events[k // 6], k not in bad, None)
+            for k in range(6 * len(events))]
+
+
+def prim_deadline(ev):
+    return ev.time + 100000.0
+
+
+def test_second_bad_primitives_message_decides_nothing():
+    events = silent_events([0.0, 75.0, 30000.0])
+    entries = primitives_entries(events[:2], (1, 3))
+    decided = bt.decide_messages(events[:2], entries, lambda ev: ev.number,
+                                 prim_deadline, count=6, in_turn=True)
+    assert [decided[k].state for k in range(2)] == [srp.MISSING, srp.PRESENT]
+    assert decided[0].low == entries[1][0]
+
+    # taken by the oldest undecided event, the second would decide event 1
+    walked = bt._walk_messages(events[:2], entries, lambda ev: ev.number,
+                               prim_deadline, None, 6, True)
+    assert walked[1].state == srp.MISSING and walked[1].low == entries[3][0]
+
+
+def test_bad_primitives_message_counts_against_the_event_due():
+    events = silent_events([0.0, 75.0])
+    decided = bt.decide_messages(events, primitives_entries(events, (8,)),
+                                 lambda ev: ev.number, prim_deadline,
+                                 count=6, in_turn=True)
+    assert [decided[k].state for k in range(2)] == [srp.PRESENT, srp.MISSING]
+
+
+def test_good_primitives_message_of_a_later_event_moves_the_due_event():
+    # message 5 of event 0 is lost, so only a good message of event 1 can
+    # make event 1 due and charge it the bad message after it
+    events = silent_events([0.0, 75.0])
+    entries = [e for k, e in enumerate(primitives_entries(events, (8,)))
+               if k != 5]
+    walked = bt._walk_messages(events, entries, lambda ev: ev.number,
+                               prim_deadline, None, 6, True, True)
+    assert walked[0].state == srp.MISSING and walked[0].low == entries[5][0]
+    assert walked[1].state == srp.MISSING and walked[1].low == entries[7][0]
+
+
+@pytest.mark.parametrize("tokens, word", [
+    (gen_cases.DISPARITY_IDLES, None),
+    (["BADDISP"] * 300, None),
+    (gen_cases.CODE_THEN_DISPARITY, None),
+    (gen_cases.FOUR_CODE_ERRORS, 63),
+    (["BADCODE", "gap", "124", "BADCODE", "BADCODE", "BADCODE"], 127),
+    (["BADCODE", "gap", "125", "BADCODE", "BADCODE", "BADCODE"], None),
+])
+def test_only_code_errors_unlock_a_lane(tokens, word):
+    assert bt.unlock_word(tokens) == word
 
 
 @pytest.mark.parametrize("old, new", [
