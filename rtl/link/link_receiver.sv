@@ -102,7 +102,7 @@ module link_receiver #(
     .rst        (rst),
     .enable     (lock_enable),
     .char_valid (char_valid),
-    .code_error (char_code_error),
+    .code_error (code_error),
     .word_valid (word_valid),
     .word_idle  (word_idle),
     .word_error (word_error),
