@@ -245,6 +245,55 @@ def receive(codes, rd=False):
     return chars, rd
 
 
+# BADCODE of the case format: five ones in the 6b block and none in the 4b
+# block, or the complement, chosen by the running disparity
+BAD_CHARACTER = {False: 0b1011110000, True: 0b0100001111}
+WORD_TOKENS = {"SOF": SOF, "EOF": EOF, "IDLE": IDLE}
+
+
+def token_codes(tokens, rd=False):
+    """Line codes of lane words written as case tokens, as the testbench
+    lane sources send them, and the disparity after the last. BADCODE is
+    the bad character and D0.0 at an unchanged disparity. BADDISP is an
+    idle whose D16.2 takes its form for the other disparity, and the lane
+    goes on from the disparity that form leaves."""
+    codes = []
+    for token in tokens:
+        if token == "BADCODE":
+            codes.append(BAD_CHARACTER[rd])
+            code, rd = encode_char(0x00, False, rd)
+            codes.append(code)
+        elif token == "BADDISP":
+            code, rd = encode_char(0xBC, True, rd)
+            codes.append(code)
+            code, rd = encode_char(0x50, False, not rd)
+            codes.append(code)
+        else:
+            k_high, k_low, word = WORD_TOKENS.get(token) or (0, 0, int(token, 16))
+            for k, byte in ((k_high, word >> 8), (k_low, word & 0xFF)):
+                code, rd = encode_char(byte, bool(k), rd)
+                codes.append(code)
+    return codes, rd
+
+
+def character_errors(tokens):
+    """(character, kind) of every character error that the receiver takes
+    from lane words written as case tokens. The tokens are sent from both
+    running disparities, which must give the same errors and no comma off
+    the character boundaries."""
+    found = None
+    for rd in (False, True):
+        codes, _ = token_codes(tokens, rd)
+        if new_commas(codes):
+            raise CaseError("tokens %s form a comma off the character boundaries" % " ".join(tokens))
+        chars, _ = receive(codes, rd)
+        errors = [(n, char[2]) for n, char in enumerate(chars) if char[2] is not None]
+        if found is not None and errors != found:
+            raise CaseError("errors of tokens %s depend on the running disparity" % " ".join(tokens))
+        found = errors
+    return found
+
+
 def messages_of(chars):
     """Messages framed by SOF and EOF as (words, bad), in line order. Idle
     words inside a message are stalls, and a message with a character

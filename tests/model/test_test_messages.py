@@ -74,6 +74,25 @@ def test_clean_lane_decodes_without_errors():
     assert tm.count_messages(tm.messages_of(chars)) == (40, 0, 0)
 
 
+@pytest.mark.parametrize("tokens, errors", [
+    (["IDLE", "BADCODE", "IDLE"], [(2, "code")]),
+    (["IDLE", "BADDISP", "IDLE"], [(3, "disparity")]),
+    (["IDLE", "BADCODE", "BADDISP", "SOF", "1234", "EOF"], [(2, "code"), (5, "disparity")]),
+])
+def test_case_error_tokens_give_one_error_each(tokens, errors):
+    assert tm.character_errors(tokens) == errors
+
+
+def test_bad_character_is_valid_at_neither_disparity():
+    for rd in (False, True):
+        assert tm.BAD_CHARACTER[rd] not in tm.DECODE
+
+
+def test_clean_tokens_are_sent_as_the_encoder_sends_them():
+    codes, after = tm.encode_stream([tm.SOF, (0, 0, 0x1234), tm.EOF])
+    assert tm.token_codes(["SOF", "1234", "EOF"]) == (codes, after[-1])
+
+
 def test_d16_2_becomes_d11_2_and_spoils_the_sof():
     # finding C4: D16.2 at positive disparity is 100100 0101, and its second
     # bit gives the valid D11.2
