@@ -4,6 +4,8 @@
 
 from dataclasses import dataclass, field
 
+import gen_test_messages as tm
+import link_scan as ls
 import srp_model as srp
 
 # ============================================================================
@@ -48,6 +50,11 @@ COMMAND_NS = 450.0
 REQUEST_NS = 2000.0
 REQUEST_COMMANDS = 64
 QUEUE_SLACK_NS = 3000.0
+# A read of a character error count holds the errors that reached the
+# counter block up to 157 core cycles before its answer, and the read itself
+# waits for the counter scan.
+COUNTER_SETTLE_NS = 157 * CORE_NS + RX_LATENCY_NS
+COUNTER_READ_NS = tm.COUNTER_READ_NS
 LINK_RELOCK_NS = 30000.0           # core released to its lanes relocked
 # After the core reset the register port stays down while the threshold
 # table is cleared, 768 core cycles and the bridge's synchronizer.
@@ -158,19 +165,32 @@ def expand_gaps(tokens):
     return words
 
 
-def unlock_word(tokens):
-    """Word of a line burst at which a locked receiver unlocks, or None.
-    BADCODE is a code error in the high character of its word, and BADDISP
-    a disparity error, which never counts."""
-    errors = []
-    for word, token in enumerate(expand_gaps(tokens)):
-        if token != "BADCODE":
+def line_errors(tokens):
+    """(character, kind) of the character errors of a line burst, counted
+    from its first character, as the line model receives the burst between
+    idle words."""
+    words = ["IDLE"] + expand_gaps(tokens) + ["IDLE"]
+    return [(char - 2, kind) for char, kind in tm.character_errors(words)]
+
+
+def unlock_char(errors):
+    """Character of the code error at which a locked receiver unlocks, or
+    None. Disparity errors never count."""
+    codes = []
+    for char, kind in errors:
+        if kind != "code":
             continue
-        errors.append(2 * word)
-        if (len(errors) >= UNLOCK_CODE_ERRORS
-                and errors[-1] - errors[-UNLOCK_CODE_ERRORS] < UNLOCK_CHARS):
-            return word
+        codes.append(char)
+        if (len(codes) >= UNLOCK_CODE_ERRORS
+                and codes[-1] - codes[-UNLOCK_CODE_ERRORS] < UNLOCK_CHARS):
+            return char
     return None
+
+
+def unlock_word(tokens):
+    """Word of a line burst at which a locked receiver unlocks, or None."""
+    char = unlock_char(line_errors(tokens))
+    return None if char is None else char // 2
 
 
 def last_error_word(tokens):
@@ -250,6 +270,7 @@ class Burst:
     unlocked: float = None
     relock_low: float = None
     relock_high: float = None
+    counted: list = field(default_factory=list)      # (character, kind)
 
 
 def interval_merge(first, second):
@@ -648,7 +669,10 @@ def valid_address(addr):
               (srp.REG_STATUS, srp.REG_LINK_STATUS),
               (srp.REG_CORE_COUNTERS, srp.REG_CORE_COUNTERS + 47),
               (srp.REG_LANE_FRAMES, srp.REG_LANE_FRAMES + srp.UNITS - 1),
-              (srp.REG_LANE_ERRORS, srp.REG_LANE_ERRORS + srp.UNITS - 1)]
+              (srp.REG_LANE_ERRORS, srp.REG_LANE_ERRORS + srp.UNITS - 1),
+              (tm.REG_CODE_ERRORS, tm.REG_CODE_ERRORS + ls.TRAINED_LANES - 1),
+              (tm.REG_DISPARITY_ERRORS,
+               tm.REG_DISPARITY_ERRORS + ls.TRAINED_LANES - 1)]
     return (any(low <= addr <= high for low, high in ranges)
             or addr in TABLE_ADDRESSES)
 
@@ -1135,9 +1159,14 @@ class BoardRun:
                 if earlier.lane == lane and t < clear + MARGIN_NS:
                     raise CaseError("%s: line burst at %.0f ns too close to "
                                     "the one before" % (lane, t))
-            unlock = unlock_word(tokens)
+            # counted while locked, the error that unlocks the lane too
+            errors = line_errors(tokens)
+            unlock = unlock_char(errors)
+            burst.counted = [e for e in errors
+                             if unlock is None or e[0] <= unlock]
             if unlock is not None:
-                burst.unlocked = t + (unlock + 2) * word_ns + LINK_UNLOCK_NS
+                burst.unlocked = (t + (unlock // 2 + 2) * word_ns
+                                  + LINK_UNLOCK_NS)
                 burst.relock_low = t + (last_error_word(tokens) + 1
                                         + LOCK_WORDS) * word_ns
                 burst.relock_high = burst.end + LINK_RELOCK_NS
@@ -1548,14 +1577,17 @@ class BoardRun:
     # ------------------------------------------------------------------
     def _registers(self):
         system = dict(SYSTEM_DEFAULTS)
-        starts, self.control_end = control_queue(self.spec.regs)
-        for (t, op, addr, data), start in zip(self.spec.regs, starts):
+        starts, executed, self.control_end = control_plan(self.spec.regs)
+        for (t, op, addr, data), start, done in zip(self.spec.regs, starts,
+                                                    executed):
             if start > t + QUEUE_SLACK_NS and not (op == "r"
                                                    and is_config(addr)):
                 raise CaseError("access to %04x at %.0f ns waits for the "
                                 "control port until %.0f ns" % (addr, t, start))
             self._check_port_up(t)
             reply = self._reply(t, op, addr, data, system)
+            if is_error_counter(addr):
+                self._count_settled(t, done, addr)
             self.reg_replies.append((addr,) + reply)
         for t, addr in self.spec.polls:
             self._check_port_up(t)
@@ -1657,6 +1689,41 @@ class BoardRun:
             raise CaseError("write to read-only register %04x" % addr)
         return srp.STATUS_OK, self._status_register(t, addr, cfg)
 
+    def _error_count(self, t, addr):
+        """Character errors of one kind counted on a lane by t: those of
+        the line bursts, while the lane is locked. Errors inside messages
+        and a counter clear are not followed."""
+        disparity = addr >= tm.REG_DISPARITY_ERRORS
+        base = tm.REG_DISPARITY_ERRORS if disparity else tm.REG_CODE_ERRORS
+        lane = ls.lane_name(addr - base)
+        if any(a == srp.REG_GROUP_RESET and op == "w" and when < t
+               for when, op, a, _ in self.spec.regs):
+            raise CaseError("error count read after a group reset or clear")
+        sent = [m.tokens for m in self.messages if m.lane == lane and m.tokens]
+        sent += [tokens for name, _, tokens in self.spec.raw if name == lane]
+        sent += [tokens for name, _, tokens in getattr(self, "extra", ())
+                 if name == lane]
+        if any(token in ("BADCODE", "BADDISP") or "@" in token
+               for tokens in sent for token in tokens):
+            raise CaseError("%s: character errors outside line bursts" % lane)
+        kind = "disparity" if disparity else "code"
+        return sum(1 for burst in self.bursts
+                   if burst.lane == lane and burst.end <= t
+                   for _, counted in burst.counted if counted == kind)
+
+    def _count_settled(self, t, executed, addr):
+        """No counted error of the lane may reach the counter block between
+        the request and the execution of its read."""
+        base = (tm.REG_DISPARITY_ERRORS if addr >= tm.REG_DISPARITY_ERRORS
+                else tm.REG_CODE_ERRORS)
+        lane = ls.lane_name(addr - base)
+        for burst in self.bursts:
+            if (burst.lane == lane and burst.counted
+                    and burst.start - MARGIN_NS < executed
+                    and t < burst.end + COUNTER_SETTLE_NS + MARGIN_NS):
+                raise CaseError("%s: error count read at %.0f ns meets the "
+                                "burst of %.0f ns" % (lane, t, burst.start))
+
     def _stable(self, t, times, what):
         for when in times:
             if t - 1000.0 <= when <= t + 5000.0:
@@ -1687,6 +1754,8 @@ class BoardRun:
             return value
         if self.group_stops or self.spec.dead_links or self.core_resets:
             raise CaseError("status read in a case with unlocked lanes")
+        if is_error_counter(addr):
+            return self._error_count(t, addr)
         if addr == srp.REG_STATUS:
             self._stable(t, [w for w, _ in self._outstanding_changes()],
                          "outstanding count")
@@ -1724,20 +1793,36 @@ def control_queue(regs):
     """Latest start of the request that carries each case access, and the
     end of the last request, with accesses due together sent in requests of
     up to 64 commands."""
+    starts, _, free = control_plan(regs)
+    return starts, free
+
+
+def control_plan(regs):
+    """As control_queue, and also the time by which each access is
+    executed. An access that joins a request already out goes in the next
+    request, one request time later."""
     order = sorted(range(len(regs)), key=lambda k: regs[k][0])
     starts = [0.0] * len(regs)
+    executed = [0.0] * len(regs)
     free = 0.0
     batch = 0
     for k in order:
-        t = regs[k][0]
+        t, addr = regs[k][0], regs[k][2]
         if t >= free or batch == REQUEST_COMMANDS:
             free = max(free, t) + REQUEST_NS
             batch = 0
             request = free - REQUEST_NS
         starts[k] = request
-        free += COMMAND_NS
+        free += COUNTER_READ_NS if is_error_counter(addr) else COMMAND_NS
+        executed[k] = free + (REQUEST_NS if t > request else 0.0)
         batch += 1
-    return starts, free
+    return starts, executed, free
+
+
+def is_error_counter(addr):
+    return addr is not None and any(
+        0 <= addr - base < ls.TRAINED_LANES
+        for base in (tm.REG_CODE_ERRORS, tm.REG_DISPARITY_ERRORS))
 
 
 def lock_bit(lane):

@@ -91,6 +91,13 @@ Conventions of the cases, beyond the case format:
   clear of it until the lane has surely relocked, 30 us after its errors
   (assumed), and a lock status read or error line level is written only
   where the lane is surely unlocked or surely locked.
+* CODE_ERRORS and DISPARITY_ERRORS take the character errors that the line
+  model of the test messages decodes from each burst, from either running
+  disparity, while the lane is locked and up to the error that unlocks it.
+  A read is kept clear of the errors until they have reached the counter
+  block, with 2 us allowed for each counter read of its request. The first
+  read of a counter gives its value, and every later one its gain since the
+  read before it (reg_near).
 * Inside the board some times are only bounded: the core reset lasts 3 to
   20 us, a frame-lane group relocks within 30 us of its clock returning,
   the core's lanes within 30 us of a core reset, the control port works
@@ -116,6 +123,7 @@ from dataclasses import dataclass, field, replace
 
 import board_timing as bt
 import gen_test_messages
+import link_scan as ls
 import pulses
 import srp_model as srp
 
@@ -2616,6 +2624,20 @@ def lock_status(run, nth):
             reply_of(run, srp.REG_LINK_STATUS, nth)]
 
 
+def read_error_counts(case, t, lanes):
+    for lane in lanes:
+        index = ls.lane_index(lane)
+        case.reg(t, "r", gen_test_messages.REG_CODE_ERRORS + index)
+        case.reg(t, "r", gen_test_messages.REG_DISPARITY_ERRORS + index)
+
+
+def error_counts(run, lane, nth):
+    """Code and disparity errors of a lane at its nth read."""
+    index = ls.lane_index(lane)
+    return (reply_of(run, gen_test_messages.REG_CODE_ERRORS + index, nth),
+            reply_of(run, gen_test_messages.REG_DISPARITY_ERRORS + index, nth))
+
+
 def case_disparity_errors_idle():
     # Four idles, one word apart, carry their D16.2 in the form for the
     # other running disparity, on the east input and on frame lane 9 while
@@ -2840,8 +2862,13 @@ def expected_lines(run):
                          % (lane, ev.number,
                             " ".join(_word(w) for w in ev.outgoing[lane])))
     reference = None
+    counts = {}
     for entry, (addr, status, data) in enumerate(run.reg_replies):
-        if isinstance(data, tuple) and reference is None:
+        if bt.is_error_counter(addr) and addr in counts:
+            gain = data - counts[addr][1]
+            lines.append("reg_near %04x %02x %d %d %d"
+                         % (addr, status, counts[addr][0], gain, gain))
+        elif isinstance(data, tuple) and reference is None:
             # the first measured offset bounds the board's constant
             reference = entry, data[1]
             lines.append("reg_within %04x %02x %08x %08x"
@@ -2856,6 +2883,8 @@ def expected_lines(run):
                             delta + OFFSET_TOLERANCE))
         else:
             lines.append("reg %04x %02x %s" % (addr, status, _long(data)))
+        if bt.is_error_counter(addr):
+            counts[addr] = entry, data
     for addr, data in run.poll_replies:
         lines.append("poll %04x %s" % (addr, _long(data)))
     if run.spec.report_outstanding:

@@ -502,6 +502,27 @@ def test_only_code_errors_unlock_a_lane(tokens, word):
     assert bt.unlock_word(tokens) == word
 
 
+def error_count_scenario(read_ns):
+    s = small_scenario()
+    # a fifth code error and a disparity error after the unlock
+    s.spec.bursts.append(("nbr_w", 60000.0, gen_cases.FOUR_CODE_ERRORS
+                          + ["gap", "2", "BADCODE", "BADDISP"]))
+    s.spec.bursts.append(("frame3", 60000.0, gen_cases.DISPARITY_IDLES))
+    for t in (45000, read_ns):
+        gen_cases.read_error_counts(s, t, ("nbr_w", "frame3"))
+    return s
+
+
+def test_error_counts_stop_at_the_unlock():
+    run = bt.BoardRun(error_count_scenario(70000).spec).run()
+    assert [data for _, _, data in run.reg_replies] == [0] * 4 + [4, 0, 0, 4]
+
+
+def test_error_count_read_during_its_errors_is_refused():
+    with pytest.raises(bt.CaseError, match="meets the burst"):
+        bt.BoardRun(error_count_scenario(66000).spec).run()
+
+
 @pytest.mark.parametrize("old, new", [
     ("sample_edge warning 1 400 10008.333", "sample_edge warning 1 401 10033.333"),
     ("sample_edge busy 0 0 8.333 25", "sample_edge busy 0 0 30.000 25"),
