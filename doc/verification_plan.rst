@@ -495,18 +495,24 @@ disparity_errors_idle        Four idles one word apart   Both lanes read locked 
                              the other running           FRAME_LOCKED, error line
                              disparity, on the east      low, the next event with
                              input and on frame lane 9   its east part and unit 9,
-                             while both are idle, an     no forced tower
-                             accept 2.5 us later
+                             while both are idle, an     no forced tower,
+                             accept 2.5 us later, the    DISPARITY_ERRORS of each
+                             code and disparity counts   lane 4 higher and
+                             of both lanes read before   CODE_ERRORS unchanged
+                             and after
 code_errors_relock           Three code errors within    Both lanes locked after
                              16 characters, each with a  the three and the next
-                             disparity error in the      event complete, then the
-                             next idle, on the west      west input unlocked in
-                             input and on frame lane     LINK_STATUS and on the
-                             14, an accept 2.5 us        error line, and locked
-                             later, then four code       again 40 us later
-                             errors within 256
-                             characters on the west
-                             input
+                             disparity error in the      event complete, both
+                             next idle, on the west      counts of each lane 3
+                             input and on frame lane     higher, then the west
+                             14, an accept 2.5 us        input unlocked in
+                             later, then four code       LINK_STATUS and on the
+                             errors within 256           error line with
+                             characters on the west      CODE_ERRORS 4 higher, the
+                             input, the code and         unlocking error included,
+                             disparity counts read       and locked again 40 us
+                             before and after each       later with both counts
+                             burst and after the relock  unchanged
 bad_primitives_twice         CRC errors in primitives    Primitives of event 0
                              messages 1 and 3 of event   missing, those of event 1
                              0, event 1 accepted 3 BX    present with all 24 tower

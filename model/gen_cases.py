@@ -2643,15 +2643,19 @@ def case_disparity_errors_idle():
     # other running disparity, on the east input and on frame lane 9 while
     # both are idle. Disparity errors never unlock a lane, so both read
     # locked, the error line stays low and the event accepted 2 us later has
-    # its east part and unit 9.
+    # its east part and unit 9. Each lane's DISPARITY_ERRORS gains 4 over
+    # the bursts and its CODE_ERRORS nothing.
     case = Scenario("disparity_errors_idle", 67, "Disparity errors in idles "
                     "on a neighbor input and a frame lane", board_id=0x61)
+    lanes = ("nbr_e", "frame9")
     case.accept(400, p_medium=0.3)
     case.accept(800, p_medium=0.3, high=[(2, 5)])
-    for lane in ("nbr_e", "frame9"):
+    read_error_counts(case, 28000, lanes)
+    for lane in lanes:
         case.spec.bursts.append((lane, 40000.0, DISPARITY_IDLES))
     case.reg(41000, "r", srp.REG_FRAME_LOCKED)
     case.reg(41000, "r", srp.REG_LINK_STATUS)
+    read_error_counts(case, 44000, lanes)
     case.accept(1700, p_medium=0.3, medium=[(1, 3)], high=[(0, 5)])
     case.accept(2400, p_medium=0.3)
     run = run_checked(case)
@@ -2659,6 +2663,9 @@ def case_disparity_errors_idle():
             "disparity errors unlock a lane")
     require(lock_status(run, 0) == [(1 << srp.UNITS) - 1, 0x1F],
             "lanes read unlocked after the disparity errors")
+    counts = [error_counts(run, lane, nth) for lane in lanes for nth in (0, 1)]
+    require(counts == [(0, 0), (0, 4)] * 2,
+            "error counts before and after the bursts %s" % counts)
     ev = run.events[2]
     require(ev.record.frames[9] is not None
             and ev.record.part_state["E"] == srp.PRESENT
@@ -2674,20 +2681,28 @@ def case_code_errors_relock():
     # locked, and the event accepted 2 us later has its west part and unit
     # 14. Four code errors within 256 characters later unlock the west
     # input: LINK_STATUS and the error line show it until the lane relocks.
+    # The first bursts add 3 to both counts of each lane. The four code
+    # errors add 4 to the west CODE_ERRORS, since the one that unlocks is
+    # counted, and the relock changes neither count.
     case = Scenario("code_errors_relock", 68, "Three code errors keep a lane "
                     "locked, four unlock it", board_id=0x62)
+    lanes = ("nbr_w", "frame14")
     case.accept(400, p_medium=0.3)
     case.accept(800, p_medium=0.3, high=[(2, 0)])
-    for lane in ("nbr_w", "frame14"):
+    read_error_counts(case, 28000, lanes)
+    for lane in lanes:
         case.spec.bursts.append((lane, 40000.0, CODE_THEN_DISPARITY))
     case.reg(41000, "r", srp.REG_FRAME_LOCKED)
     case.reg(41000, "r", srp.REG_LINK_STATUS)
+    read_error_counts(case, 44000, lanes)
     case.accept(1700, p_medium=0.3, medium=[(2, 2)], high=[(1, 0)])
     case.spec.bursts.append(("nbr_w", 80000.0, FOUR_CODE_ERRORS))
     case.reg(88000, "r", srp.REG_FRAME_LOCKED)
     case.reg(88000, "r", srp.REG_LINK_STATUS)
+    read_error_counts(case, 88000, lanes[:1])
     case.reg(120000, "r", srp.REG_FRAME_LOCKED)
     case.reg(120000, "r", srp.REG_LINK_STATUS)
+    read_error_counts(case, 120000, lanes[:1])
     case.accept(4900, p_medium=0.3, high=[(3, 0)])
     case.accept(5300, p_medium=0.3)
     run = run_checked(case)
@@ -2701,6 +2716,10 @@ def case_code_errors_relock():
     require(run.events[2].record.frames[14] is not None
             and forced_count(run) == 0,
             "an event after the code errors misses a part")
+    counts = [error_counts(run, lane, nth) for lane in lanes for nth in (0, 1)]
+    counts += [error_counts(run, "nbr_w", nth) for nth in (2, 3)]
+    require(counts == [(0, 0), (3, 3)] * 2 + [(7, 3)] * 2,
+            "error counts over the bursts %s" % counts)
     add_error_levels(run)
     require(("error", 1) in [level[:2] for level in case.spec.levels],
             "no error level while the west input is unlocked")
