@@ -91,6 +91,13 @@ Conventions of the cases, beyond the case format:
   clear of it until the lane has surely relocked, 30 us after its errors
   (assumed), and a lock status read or error line level is written only
   where the lane is surely unlocked or surely locked.
+* CODE_ERRORS and DISPARITY_ERRORS take the character errors that the line
+  model of the test messages decodes from each burst, from either running
+  disparity, while the lane is locked and up to the error that unlocks it.
+  A read is kept clear of the errors until they have reached the counter
+  block, with 2 us allowed for each counter read of its request. The first
+  read of a counter gives its value, and every later one its gain since the
+  read before it (reg_near).
 * Inside the board some times are only bounded: the core reset lasts 3 to
   20 us, a frame-lane group relocks within 30 us of its clock returning,
   the core's lanes within 30 us of a core reset, the control port works
@@ -116,6 +123,7 @@ from dataclasses import dataclass, field, replace
 
 import board_timing as bt
 import gen_test_messages
+import link_scan as ls
 import pulses
 import srp_model as srp
 
@@ -2616,20 +2624,38 @@ def lock_status(run, nth):
             reply_of(run, srp.REG_LINK_STATUS, nth)]
 
 
+def read_error_counts(case, t, lanes):
+    for lane in lanes:
+        index = ls.lane_index(lane)
+        case.reg(t, "r", gen_test_messages.REG_CODE_ERRORS + index)
+        case.reg(t, "r", gen_test_messages.REG_DISPARITY_ERRORS + index)
+
+
+def error_counts(run, lane, nth):
+    """Code and disparity errors of a lane at its nth read."""
+    index = ls.lane_index(lane)
+    return (reply_of(run, gen_test_messages.REG_CODE_ERRORS + index, nth),
+            reply_of(run, gen_test_messages.REG_DISPARITY_ERRORS + index, nth))
+
+
 def case_disparity_errors_idle():
     # Four idles, one word apart, carry their D16.2 in the form for the
     # other running disparity, on the east input and on frame lane 9 while
     # both are idle. Disparity errors never unlock a lane, so both read
     # locked, the error line stays low and the event accepted 2 us later has
-    # its east part and unit 9.
+    # its east part and unit 9. Each lane's DISPARITY_ERRORS gains 4 over
+    # the bursts and its CODE_ERRORS nothing.
     case = Scenario("disparity_errors_idle", 67, "Disparity errors in idles "
                     "on a neighbor input and a frame lane", board_id=0x61)
+    lanes = ("nbr_e", "frame9")
     case.accept(400, p_medium=0.3)
     case.accept(800, p_medium=0.3, high=[(2, 5)])
-    for lane in ("nbr_e", "frame9"):
+    read_error_counts(case, 28000, lanes)
+    for lane in lanes:
         case.spec.bursts.append((lane, 40000.0, DISPARITY_IDLES))
     case.reg(41000, "r", srp.REG_FRAME_LOCKED)
     case.reg(41000, "r", srp.REG_LINK_STATUS)
+    read_error_counts(case, 44000, lanes)
     case.accept(1700, p_medium=0.3, medium=[(1, 3)], high=[(0, 5)])
     case.accept(2400, p_medium=0.3)
     run = run_checked(case)
@@ -2637,6 +2663,9 @@ def case_disparity_errors_idle():
             "disparity errors unlock a lane")
     require(lock_status(run, 0) == [(1 << srp.UNITS) - 1, 0x1F],
             "lanes read unlocked after the disparity errors")
+    counts = [error_counts(run, lane, nth) for lane in lanes for nth in (0, 1)]
+    require(counts == [(0, 0), (0, 4)] * 2,
+            "error counts before and after the bursts %s" % counts)
     ev = run.events[2]
     require(ev.record.frames[9] is not None
             and ev.record.part_state["E"] == srp.PRESENT
@@ -2652,20 +2681,28 @@ def case_code_errors_relock():
     # locked, and the event accepted 2 us later has its west part and unit
     # 14. Four code errors within 256 characters later unlock the west
     # input: LINK_STATUS and the error line show it until the lane relocks.
+    # The first bursts add 3 to both counts of each lane. The four code
+    # errors add 4 to the west CODE_ERRORS, since the one that unlocks is
+    # counted, and the relock changes neither count.
     case = Scenario("code_errors_relock", 68, "Three code errors keep a lane "
                     "locked, four unlock it", board_id=0x62)
+    lanes = ("nbr_w", "frame14")
     case.accept(400, p_medium=0.3)
     case.accept(800, p_medium=0.3, high=[(2, 0)])
-    for lane in ("nbr_w", "frame14"):
+    read_error_counts(case, 28000, lanes)
+    for lane in lanes:
         case.spec.bursts.append((lane, 40000.0, CODE_THEN_DISPARITY))
     case.reg(41000, "r", srp.REG_FRAME_LOCKED)
     case.reg(41000, "r", srp.REG_LINK_STATUS)
+    read_error_counts(case, 44000, lanes)
     case.accept(1700, p_medium=0.3, medium=[(2, 2)], high=[(1, 0)])
     case.spec.bursts.append(("nbr_w", 80000.0, FOUR_CODE_ERRORS))
     case.reg(88000, "r", srp.REG_FRAME_LOCKED)
     case.reg(88000, "r", srp.REG_LINK_STATUS)
+    read_error_counts(case, 88000, lanes[:1])
     case.reg(120000, "r", srp.REG_FRAME_LOCKED)
     case.reg(120000, "r", srp.REG_LINK_STATUS)
+    read_error_counts(case, 120000, lanes[:1])
     case.accept(4900, p_medium=0.3, high=[(3, 0)])
     case.accept(5300, p_medium=0.3)
     run = run_checked(case)
@@ -2679,6 +2716,10 @@ def case_code_errors_relock():
     require(run.events[2].record.frames[14] is not None
             and forced_count(run) == 0,
             "an event after the code errors misses a part")
+    counts = [error_counts(run, lane, nth) for lane in lanes for nth in (0, 1)]
+    counts += [error_counts(run, "nbr_w", nth) for nth in (2, 3)]
+    require(counts == [(0, 0), (3, 3)] * 2 + [(7, 3)] * 2,
+            "error counts over the bursts %s" % counts)
     add_error_levels(run)
     require(("error", 1) in [level[:2] for level in case.spec.levels],
             "no error level while the west input is unlocked")
@@ -2840,8 +2881,13 @@ def expected_lines(run):
                          % (lane, ev.number,
                             " ".join(_word(w) for w in ev.outgoing[lane])))
     reference = None
+    counts = {}
     for entry, (addr, status, data) in enumerate(run.reg_replies):
-        if isinstance(data, tuple) and reference is None:
+        if bt.is_error_counter(addr) and addr in counts:
+            gain = data - counts[addr][1]
+            lines.append("reg_near %04x %02x %d %d %d"
+                         % (addr, status, counts[addr][0], gain, gain))
+        elif isinstance(data, tuple) and reference is None:
             # the first measured offset bounds the board's constant
             reference = entry, data[1]
             lines.append("reg_within %04x %02x %08x %08x"
@@ -2856,6 +2902,8 @@ def expected_lines(run):
                             delta + OFFSET_TOLERANCE))
         else:
             lines.append("reg %04x %02x %s" % (addr, status, _long(data)))
+        if bt.is_error_counter(addr):
+            counts[addr] = entry, data
     for addr, data in run.poll_replies:
         lines.append("poll %04x %s" % (addr, _long(data)))
     if run.spec.report_outstanding:
