@@ -6,10 +6,9 @@
 // clean words runs down to -1, so its sign bit tells when there are enough.
 // Lock is lost at a code error when the three code errors before it all lie
 // within the last 255 characters, that is four code errors within 256
-// characters. Disparity errors count only against acquisition, because a
-// code error already leaves a disparity error at the next character. Each
-// error keeps its character number modulo 256, and it stops counting when
-// that number comes round again.
+// characters. Disparity errors count only against acquisition. Each error
+// keeps its character number modulo 256, and it stops counting when that
+// number comes round again.
 
 module link_lock (
   input  logic        clk,
