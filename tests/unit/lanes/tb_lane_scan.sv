@@ -720,18 +720,20 @@ module tb_lane_scan;
     wait_drained("bursts of three errors");
     check_error_counts("bursts of three errors");
 
-    // Long bursts unlock lane 1 and lane 4 at their fourth error, which is
-    // counted, and nothing after it is. The lanes lock again by themselves.
+    // A long burst of code errors unlocks lane 1 at its fourth, which is
+    // counted, and nothing after it is. The lane locks again by itself.
+    // Disparity errors leave lane 4 locked, and each of them is counted.
     hold_lock[1] = 1'b0;
     hold_lock[4] = 1'b0;
     mark_records();
     repeat (50) queue_word(1, {2'd1, 2'd1, KFLAG_IDLE, WORD_IDLE});
     repeat (50) queue_word(4, {2'd2, 2'd2, KFLAG_IDLE, WORD_IDLE});
     code_expected[1]      += 4;
-    disparity_expected[4] += 4;
+    disparity_expected[4] += 100;
     while (words_queued(1) > 0 || words_queued(4) > 0) @(posedge clk_core);
     repeat (20) @(posedge clk_core);
-    check(!lane_locked[1] && !lane_locked[4], "lanes 1 and 4 unlocked by the long bursts");
+    check(!lane_locked[1] && lane_locked[4],
+          "lane 1 unlocked by its code errors, lane 4 kept by its disparity errors");
     wait_locked("after the long bursts", 6'b010010);
     check_records("after the long bursts", '0);
     check_error_counts("long bursts");
