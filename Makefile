@@ -164,10 +164,11 @@ bitstream: pnr
 # Planted faults
 # ============================================================================
 # A row that survives fails the target unless tests/known_failures_mutation.txt
-# lists it with its reason.
+# lists it with its reason. A row whose check builds the whole testbench
+# passed 900 s beside the other release steps, so each check gets 1,800 s.
 mutation:
 	mkdir -p $(BUILD)
-	-$(PYTHON) scripts/mutation.py run --workdir /tmp --jobs 3 | tee $(BUILD)/mutation.txt
+	-$(PYTHON) scripts/mutation.py run --workdir /tmp --jobs 3 --timeout 1800 | tee $(BUILD)/mutation.txt
 	$(PYTHON) scripts/known_failures.py $(BUILD)/mutation.txt tests/known_failures_mutation.txt
 
 # ============================================================================
