@@ -37,7 +37,7 @@ packets on a Gigabit Ethernet port.
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: lint, unit tests, Python tests, the 67 top-level cases, self-test with the ordering checks', the latency judge's, the slice table's and the DAQ port's planted faults, Icarus four-state run with its planted X, planted faults, synthesis, packing with the LPF and the strobe register check, pin check |
+| `make test` | CI: lint, unit tests, Python tests, the 70 top-level cases, self-test with the ordering checks', the latency judge's, the slice table's and the DAQ port's planted faults, Icarus four-state run with its planted X, planted faults, synthesis, packing with the LPF and the strobe register check, pin check |
 | `make model` | Murphi models of the neighbor exchange and the slot life cycle, with their broken copies (rumur, outside CI) |
 | `make model-figures` | Rate, throttle and data-reduction figures (outside CI) |
 | `make burst-search` | Every legal accept burst of 240 BX at the exchange counts of the RTL, worst relay and map into model/burst_search.txt (outside CI, about four minutes) |
@@ -93,6 +93,30 @@ ee9c765 that failed (runs/2026-12-23-release-1.2-call-1). Release 1.1 is
 commit b437cc8 (runs/2026-12-23-release-1.1-call-3) and release 1.0 is commit
 e3ad4d9 (runs/2026-12-22-release-1.0). The image of release 1.2 reports
 VERSION 0x00010002.
+
+Release 1.2.1 is release 1.2 with two defects of the receive logic mended
+and the documents corrected, on the branch that main merges (last commit
+3538af5), and its image reports VERSION 0x00010102. It is not released. Its
+two `make release` calls at 96ec933 failed on a planted-fault check that ran
+out of time beside other work, and the placement of its netlist met every
+clock on one seed of four, seed 3 (runs/2026-12-25-release-1.2.1-calls-1-2,
+known issue 15). Both mends are on main too.
+
+| Release 1.2.1 change | Where |
+|---|---|
+| A lane unlocks on 4 code errors within 256 characters and no longer on disparity errors, which count only against acquisition, on the 24 frame lanes and the five 240 Mb/s lanes | rtl/link/link_lock.sv, rtl/link/link_receiver.sv, data formats 1 |
+| A bad primitives message counts against the due event, whose six messages are due in lane order, so a second bad message of one event no longer makes the next event's primitives missing | rtl/exchange/exchange_order.sv, rtl/exchange/flag_exchange.sv, specification 2.2 and 9.1 |
+| VERSION fields given (major in bits 31 to 16, fix level in 15 to 8, minor in 7 to 0); main keeps 0x00010003 | interface 5 |
+| Documents: offset monitor figures T_tx 22 and T_rx 26 bits, core counters 8 to 23 listed, resync while waiting with run enable clear, fragments cut by a system reset, kind of a damaged tower-flag message, Gray pointers of the commit FIFOs | specification 2.2, 2.8, 4.2 and 6.3, interface 6.3 and 7, clocks and resets 4 |
+| Tests: cases disparity_errors_idle, code_errors_relock and bad_primitives_twice, each seen to fail on release 1.2, with the character error counts read around the bursts on main; the lock rule, the due event and the counts in the model; a wrong-disparity idle token (BADDISP) in the lane sources | tests/cases, model/, tb/ |
+
+| Item | Result | Commit or run |
+|---|---|---|
+| Top-level cases, release 1.2.1 | 57 of 57 pass; the three new cases fail on release 1.2 (lanes read unlocked, the error line rises, the second event's tower words read `{tower[4:0], 11'b0}`) | 35aba6e, b553a28 |
+| Top-level cases, main | 70 of 70 pass; the four disparity errors add exactly 4 to DISPARITY_ERRORS and 0 to CODE_ERRORS, the unlocking burst adds 4 to CODE_ERRORS | 75603e6 |
+| flag_exchange out of context, 160 MHz, release 1.2.1 | 164.3, 176.4, 163.2 and 166.9 MHz; the first form of the due entry gave 130.4 to 133.0 MHz (runs/2026-12-24-release-1.2.1-exchange-timing) | 35aba6e |
+| Coverage, release 1.2.1 | 97.6 % of 4,382 RTL lines, in both calls | 96ec933 |
+| Full-size place and route, release 1.2.1 | seed 3 meets every clock; seed 4 misses group 0's divided clock (106.3 MHz against 150), seed 1 group 0's clock (145.5) and the core clock (116.6 against 120), seed 2 group 2's clock (131.6) and the core clock (117.3) | 96ec933, call 1 |
 
 Release 1.3 (link commissioning) is built and passes its simulation tests
 on main, and the image reports VERSION 0x00010003. It is not released: the
@@ -338,6 +362,17 @@ rows are from commit d64a560.
     - Verilator 5.046 can apply an input assigned just after a rising edge at
       that same edge; the exchange unit testbench drives the accept and the
       monitor clear at falling edges for this reason.
+    - No top-level case unlocks a frame lane with four code errors, because
+      the lane relocks before a register read can see it; only a neighbor
+      input shows the unlock, and the tower-flag lane gets no disparity
+      errors at the top level. The lanes unit testbenches unlock a 240 Mb/s
+      lane with flipped bits and a frame lane with a burst of code errors.
+    - The timing model leaves out the due primitives event's restart at an
+      unlock, its push by an accept that reuses its ring entry, and a bad
+      tower-flag message of another length counting against both kinds. No
+      case exercises them, and no planted-fault row lies on the changed lines.
+    - The board model allows a counter-block read 450 ns like any register,
+      while interface 6.3 lets it wait up to 1.30 us for the counter scan.
 14. **CI over its aim.** `.ci/run` took 22 min 3 s at 9b38520 and 22 min
     26 s at b51c091 against the aim of 20 minutes. The exchange unit script
     is the longest step (18 to 19 minutes), since its broken copies and its
