@@ -96,7 +96,7 @@ VERSION 0x00010002.
 
 Release 1.2.1 is release 1.2 with two defects of the receive logic mended
 and the documents corrected, on the branch that main merges (last commit
-3538af5), and its image reports VERSION 0x00010102. It is not released. Its
+02cdaf1), and its image reports VERSION 0x00010102. It is not released. Its
 two `make release` calls at 96ec933 failed on a planted-fault check that ran
 out of time beside other work, and the placement of its netlist met every
 clock on one seed of four, seed 3 (runs/2026-12-25-release-1.2.1-calls-1-2,
@@ -380,6 +380,19 @@ rows are from commit d64a560.
     test message and scan logic. Building its broken copies side by side
     (b51c091) cut that step from 11.5 to 4 minutes alone, but not in CI,
     where every core is already busy, so the work itself must shrink.
+15. **Release 1.2.1 not released, closure missed.** The placement of the
+    release 1.2.1 netlist (96ec933) met every clock on seed 3 only. The
+    committed seed 4 missed group 0's divided clock (106.3 MHz against 150)
+    on lane 0's framer, two of whose cells were placed near the middle of
+    the die, and seeds 1 and 2 missed a group clock and the core clock by
+    about 3 MHz; release 1.2's netlist met on seeds 4 and 1. Holding each
+    group's logic cells in its half of the die stalled the placer's strict
+    legalisation on all four seeds
+    (runs/2026-12-25-release-1.2.1-floorplan-halves). Only about 100 cells
+    of a group stray, so the next attempt looks at why those cells are
+    pulled away. Both release calls also failed on planted-fault row 16,
+    whose check ran past its 900 s time-out beside other work; the checks
+    now get 1,800 s, which has not yet been run in a release call.
 
 ## Packages
 
