@@ -56,3 +56,6 @@ The planted-fault checks now get 1,800 s each. A trial that holds the
 logic cells of groups 0 and 1 in the left half of the die and those of
 groups 2 and 3 in the right half is recorded in
 runs/2026-12-25-release-1.2.1-floorplan-halves.
+
+placement.png is the die map of call 1's seed 4, drawn afterwards by
+scripts/placement_png.sh from its routed netlist.
