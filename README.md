@@ -96,7 +96,7 @@ VERSION 0x00010002.
 
 Release 1.2.1 is release 1.2 with two defects of the receive logic mended
 and the documents corrected, on the branch that main merges (last commit
-02cdaf1), and its image reports VERSION 0x00010102. It is not released. Its
+2fdd3fd), and its image reports VERSION 0x00010102. It is not released. Its
 two `make release` calls at 96ec933 failed on a planted-fault check that ran
 out of time beside other work, and the placement of its netlist met every
 clock on one seed of four, seed 3 (runs/2026-12-25-release-1.2.1-calls-1-2,
