@@ -374,7 +374,9 @@ rows are from commit d64a560.
     - The board model allows a counter-block read 450 ns like any register,
       while interface 6.3 lets it wait up to 1.30 us for the counter scan.
 14. **CI over its aim.** `.ci/run` took 22 min 3 s at 9b38520 and 22 min
-    26 s at b51c091 against the aim of 20 minutes. The exchange unit script
+    26 s at b51c091 against the aim of 20 minutes, and 25 min 41 s at
+    71018be, with the release 1.2.1 mends, beside a four-seed placement run
+    for its first 15 minutes. The exchange unit script
     is the longest step (18 to 19 minutes), since its broken copies and its
     out-of-context placement of flag_exchange on four seeds grew with the
     test message and scan logic. Building its broken copies side by side
