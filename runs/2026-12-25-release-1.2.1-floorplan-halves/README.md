@@ -22,6 +22,16 @@ fault needs, and the next attempt should find why single framer cells of
 lane 0 are pulled towards the middle of the die (their nets, and what the
 packer put beside them) before any region is drawn.
 
+A first look at those cells in call 1's seed 4 found no net that pulls
+them. Flip-flops of lane 0's framer such as in_word[5] and a bit of its
+close reasons sit at X 56 to 58, while every cell they connect to lies at
+X 2 to 19 and their clock is group 0's divided clock from the left edge.
+They share a clock, a lane reset and a clock enable that few slices near
+the pins offer, so the legaliser seems to have placed them where a slice of
+that control set was free. Fewer control sets in the framer, or room for
+them near the pins, is the lead for the next attempt; neither has been
+tried.
+
 | Seed | Call 1 (no group regions) | Trial (group regions) |
 |---|---|---|
 | 1 to 4 | placed and routed, seed 3 meets every clock | stalled in strict legalisation, stopped after 35 min |
