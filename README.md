@@ -96,7 +96,7 @@ VERSION 0x00010002.
 
 Release 1.2.1 is release 1.2 with two defects of the receive logic mended
 and the documents corrected, on the branch that main merges (last commit
-2fdd3fd), and its image reports VERSION 0x00010102. It is not released. Its
+bfef74d), and its image reports VERSION 0x00010102. It is not released. Its
 two `make release` calls at 96ec933 failed on a planted-fault check that ran
 out of time beside other work, and the placement of its netlist met every
 clock on one seed of four, seed 3 (runs/2026-12-25-release-1.2.1-calls-1-2,
@@ -376,7 +376,8 @@ rows are from commit d64a560.
 14. **CI over its aim.** `.ci/run` took 22 min 3 s at 9b38520 and 22 min
     26 s at b51c091 against the aim of 20 minutes, and 25 min 41 s at
     71018be, with the release 1.2.1 mends, beside a four-seed placement run
-    for its first 15 minutes. The exchange unit script
+    for its first 15 minutes. On an idle machine it took 22 min 48 s at
+    92e4703, where every step passed. The exchange unit script
     is the longest step (18 to 19 minutes), since its broken copies and its
     out-of-context placement of flag_exchange on four seeds grew with the
     test message and scan logic. Building its broken copies side by side
