@@ -109,8 +109,7 @@ edge clock, so the stop and the restart take effect within a few edge clock
 periods, well inside one step. The resets are asserted asynchronously and
 released only in the Released step, after the edge clock has been stopped for
 a whole step, so no edge clock edge meets a release. After Starting the group
-reset is released, and the lanes leave reset two divided clock cycles later
-in the group and one more in each lane.
+reset is released, and the lanes leave reset two divided clock cycles later.
 
 The sequence runs whenever the clock monitor reports the forwarded clock:
 after the core reset, after every stop and return of the forwarded clock, and
@@ -157,27 +156,28 @@ full on its write side and empty on its read side, so no port accepts a
 transfer while the logic behind it is in reset.
 
 The core and system resets each reach several thousand flip-flops on both
-sides of the die. nextpnr times a reset input like a data input, so both
-resets leave their last flip-flop through a DCCA onto a global network, whose
-delay is the same everywhere and well inside one clock period. The lane group
-and receive resets stay local to their logic and use fabric routing. Each
-frame lane takes the group reset through a flip-flop of its own, asserted
-with it and released a divided clock cycle later, which resets only the
-receiver and framer of its lane. The group reset itself still reaches the
-shared delay trainer, the write sides of the lane FIFOs and the pulse
-crossings of the group. The gearing reset of IDDRX2F comes from the start-up
-sequence in the core domain (section 2.1), not from the group reset.
+sides of the die, and the group reset of a lane group some 2,800 flip-flops
+of its six lanes. nextpnr times a reset input like a data input, so each of
+these resets leaves its last flip-flop through a DCCA onto a global network,
+whose delay is the same everywhere and well inside one clock period. The
+group reset reaches the receivers, framers and decode logic of the group's
+six frame lanes, the shared delay trainer, the write sides of the lane FIFOs
+and the pulse crossings of the group. The receive resets of the 240 Mb/s
+lanes stay local to their logic and use fabric routing. The gearing reset of
+IDDRX2F comes from the start-up sequence in the core domain (section 2.1),
+not from the group reset.
 
 nextpnr puts exactly one clock net and one LSR net on all flip-flops of a logic
 tile. Every flip-flop of a lane group's receivers, framers, decode logic and
-trainer therefore takes the lane or group reset, even where it is loaded
-before use, and no start value or clear in the group goes through the LSR
-input as a synchronous set or reset. A register on a net of its own would
-bind whole tiles near the lanes to a few flip-flops. A group then has eight
-reset nets on its logic: the group reset, the six lane copies, and one
-write-side reset of its lane FIFOs and pulse crossings, into which synthesis
-merges their 18 equal synchronizers. Four more reach only the first stages
-of reset synchronizers.
+trainer therefore takes the group reset, even where it is loaded before use,
+and no start value or clear in the group goes through the LSR input as a
+synchronous set or reset. A register on a net of its own would bind whole
+tiles near the lanes to a few flip-flops. A group then has two reset nets on
+its logic: the group reset, and one write-side reset of its lane FIFOs and
+pulse crossings, into which synthesis merges their 18 equal synchronizers.
+Four more reach only the first stages of reset synchronizers. All six lanes
+share the group reset, so any logic tile of the group can take flip-flops of
+any of its lanes.
 
 What a reset of each domain alone does is listed below.
 

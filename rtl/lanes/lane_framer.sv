@@ -213,8 +213,8 @@ module lane_framer
     else              crc_phase <= {crc_phase[2:0], shift_in};
   end
 
-  // The CRC registers take the lane reset, so that the placer can pack them
-  // into the tiles of the lane's other flip-flops (one reset net per tile).
+  // The CRC registers take the group reset, so that the placer can pack them
+  // into the tiles of the group's other flip-flops (one reset net per tile).
   // The start value at SOF is then loaded through the data input.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

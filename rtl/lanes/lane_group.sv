@@ -149,10 +149,21 @@ module lane_group
     end
   end
 
+  // The group reset reaches every lane's logic, some 2,800 flip-flops, so it
+  // runs on a global network. All lanes then share one reset net, and any
+  // logic tile of the group can take flip-flops of any of its lanes.
+  logic rst_sclk_local;
+
   reset_sync u_sclk_reset (
     .clk     (sclk),
     .rst_in  (rst_group),
-    .rst_out (rst_sclk)
+    .rst_out (rst_sclk_local)
+  );
+
+  DCCA u_reset_buffer (
+    .CLKI (rst_sclk_local),
+    .CE   (1'b1),
+    .CLKO (rst_sclk)
   );
 
   // ==========================================================================

@@ -35,21 +35,6 @@ module lane_rx #(
 );
 
   // ==========================================================================
-  // Lane reset
-  // ==========================================================================
-  // Each lane takes the group reset through a flip-flop of its own, asserted
-  // with it and released a cycle later, so the group reset drives six loads
-  // and each copy only its own lane. keep stops synthesis from merging the
-  // six copies.
-  logic rst_lane;
-
-  (* keep *)
-  always_ff @(posedge sclk or posedge rst_sclk) begin
-    if (rst_sclk) rst_lane <= 1'b1;
-    else          rst_lane <= 1'b0;
-  end
-
-  // ==========================================================================
   // Capture, four bits per SCLK
   // ==========================================================================
   // The gearing reset comes from the start-up sequence in the core domain and
@@ -88,7 +73,7 @@ module lane_rx #(
 
   link_receiver #(.BITS (4)) u_receiver (
     .clk         (sclk),
-    .rst         (rst_lane),
+    .rst         (rst_sclk),
     .bits        (capture),
     .table_code  (table_code),
     .table_entry (table_entry),
@@ -116,7 +101,7 @@ module lane_rx #(
 
   lane_framer #(.UNIT (UNIT)) u_framer (
     .clk           (sclk),
-    .rst           (rst_lane),
+    .rst           (rst_sclk),
     .locked        (locked),
     .word_valid    (word_valid & locked),
     .word          (word),
