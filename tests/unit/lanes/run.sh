@@ -211,7 +211,7 @@ run_synth() {
             hierarchy -top lane_group_ooc
             synth_ecp5 -top lane_group_ooc -nowidelut
             stat
-            setattr -set ECP5_IS_GLOBAL 1 w:u_lane_group.sclk
+            setattr -set ECP5_IS_GLOBAL 1 w:u_lane_group.sclk w:u_lane_group.rst_sclk
             write_json $json" > "$out/synth.log" 2>&1
   if [ $? -ne 0 ]; then
     fail "yosys synth_ecp5 lane_group"; grep -m 5 -iE "error" "$out/synth.log"; return
@@ -231,9 +231,10 @@ run_synth() {
 
   # Out of context nextpnr only marks the clocks it would promote and leaves
   # their global routing to the whole design, after which its router stops on
-  # the part-routed net of the group's own DCCA. The attribute that nextpnr
-  # gives its own global nets, set on the divided clock above, makes it route
-  # that net on a global network as it does in the whole design.
+  # the part-routed nets of the group's own DCCAs. The attribute that nextpnr
+  # gives its own global nets, set on the divided clock and the group reset
+  # above, makes it route those nets on global networks as it does in the
+  # whole design.
 
   # one nextpnr per seed, side by side
   local seeds=${OOC_SEEDS:-1 2 3 4} pids=() n
