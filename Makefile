@@ -11,10 +11,10 @@ YOSYS_SHARE := $(shell yosys-config --datdir 2>/dev/null)
 CELLS_BB    := $(YOSYS_SHARE)/ecp5/cells_bb.v
 PYTHON      ?= python3
 # the first seed is the committed one, the seed that met every clock in the
-# last full-size run; the others are reported beside it. Seeds 1 and 4 met
-# every clock at ee9c765 (the first release 1.2 call), and seed 4 with the
-# wider core clock margin is committed.
-SEEDS       ?= 4 1 2 3
+# last full-size run; the others are reported beside it. Seeds 1, 2 and 3
+# met every clock at 6ce64be (release 1.2.1 call 3), and seed 1 with the
+# widest core clock margin is committed.
+SEEDS       ?= 1 2 3 4
 
 # board package first, then the unit packages, then every other source; the
 # cell declarations of rtl/cells are read by synthesis alone, as simulation
