@@ -170,8 +170,8 @@ module lane_rx #(
   logic [7:0] code_gray, disparity_gray;
   logic       code_parity, disparity_parity;
 
-  always_ff @(posedge sclk or posedge rst_lane) begin
-    if (rst_lane) begin
+  always_ff @(posedge sclk or posedge rst_sclk) begin
+    if (rst_sclk) begin
       code_gray        <= '0;
       disparity_gray   <= '0;
       code_parity      <= 1'b0;
