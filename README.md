@@ -42,7 +42,7 @@ packets on a Gigabit Ethernet port.
 | `make model-figures` | Rate, throttle and data-reduction figures (outside CI) |
 | `make burst-search` | Every legal accept burst of 240 BX at the exchange counts of the RTL, worst relay and map into model/burst_search.txt (outside CI, about four minutes) |
 | `make coverage` | Line coverage of rtl/ over the top-level cases |
-| `make pnr` | Place and route on four seeds side by side (the first, seed 2, is the committed one), then per seed the failing-path listing and the routed crossing, hold and I/O budget checks, then a die map coloured by unit and the bitstream of the committed seed; about 30 minutes |
+| `make pnr` | Place and route on four seeds side by side (the first, seed 1, is the committed one), then per seed the failing-path listing and the routed crossing, hold and I/O budget checks, then a die map coloured by unit and the bitstream of the committed seed; about 80 minutes beside the other release steps |
 | `make sim-netlist` | Nominal case on the netlist of `make synth`, beside a copy with one expected word changed that must fail (outside CI, about 17 minutes) |
 | `make long-runs` | Closed-loop full-length runs of the whole board at 100 kHz against the bit-exact model, with skewed frame lanes, drifting group clocks, counter polls over the control port and five fault runs, every relay and map checked against the rate model's range (outside CI, LONG_JOBS=10 side by side, runs failing for a listed reason in tests/known_failures_long.txt) |
 | `make release` | Checks every tool it uses (scripts/check_tools.sh), then all of the above side by side, with a log and time per step in build/release; run from a clean checkout |
@@ -57,9 +57,11 @@ checkout before long runs.
 ## Status
 
 Release 1.2.1 is release 1.2 with two defects of the receive logic mended and
-the documents corrected, and its image reports VERSION 0x00010102. Its
-`make release` call is made on a clean clone of the commit that carries this
-README, and its record and figures are kept in runs/ on main. Release 1.2 is
+the documents corrected, and its image reports VERSION 0x00010102. It is
+commit 164e415, released from `make release` call 4 on a clean clone
+(runs/2026-12-25-release-1.2.1-call-4). Calls 1 to 3 failed
+(runs/2026-12-25-release-1.2.1-calls-1-2, runs/2026-12-25-release-1.2.1-call-3).
+Release 1.2 is
 commit 54b8e6f, released from one `make release` call on a clean clone
 (runs/2026-12-23-release-1.2-call-2). Release 1.1 is commit b437cc8
 (runs/2026-12-23-release-1.1-call-3) and release 1.0 is commit e3ad4d9
@@ -70,11 +72,25 @@ on main and is not part of this image.
 |---|---|
 | A lane unlocks on 4 code errors within 256 characters and no longer on disparity errors, which count only against acquisition; this holds for the 24 frame lanes and the five 240 Mb/s lanes | rtl/link/link_lock.sv, rtl/link/link_receiver.sv, data formats 1 |
 | A bad primitives message counts against the due event, whose six messages are due in lane order, so a second bad message of one event no longer makes the next event's primitives missing | rtl/exchange/exchange_order.sv, rtl/exchange/flag_exchange.sv, specification 2.2 and 9.1 |
+| Every lane of a lane group takes the group reset from a global network, in place of six per-lane copies, so that the placer can put any lane's flip-flops in any logic tile of its group; seed 1 is the committed seed | rtl/lanes/lane_rx.sv, rtl/lanes/lane_group.sv, clocks and resets 3, Makefile |
 | VERSION reads 0x00010102, with its fields given | rtl/common/srp_pkg.sv, interface 5 |
 | Documents: offset monitor figures T_tx 22 and T_rx 26 bits, core counters 8 to 23 listed, resync while waiting with run enable clear, fragments cut by a system reset, kind of a damaged tower-flag message, Gray pointers of the commit FIFOs | specification 2.2, 2.8, 4.2 and 6.3, interface 6.3 and 7, clocks and resets 4 |
 | Tests: top-level cases disparity_errors_idle, code_errors_relock and bad_primitives_twice, each seen to fail on release 1.2; the lock rule and the due event in the timing model; a wrong-disparity idle token (BADDISP) in the lane sources | tests/cases, model/, tb/ |
 
-The two mends were measured before the release call as follows.
+Release 1.2.1 was measured as follows.
+
+| Item | Result | Commit or run |
+|---|---|---|
+| Release call | `make release` passed every step in 11,050 s from a clean clone with an empty build folder and HOME; its full-length simulations were stopped for 10 minutes while the planted-fault checks ran (runs/2026-12-25-release-1.2.1-call-4) | 164e415 |
+| Full-size place and route | all four seeds meet every clock: committed seed 1 clk_core 140.1 MHz against 120, clk_sys 143.4 against 125, group clocks 191.4 to 199.8 against 150; the lowest figures of any seed are 122.1 MHz on the core clock (seed 3) and 184.0 MHz on a group clock (seed 4); crossing, hold (0.078 ns) and I/O budget checks pass on all four; 63,028 TRELLIS_COMB placed (75.4 %) | 164e415, call 4 |
+| Synthesis | 46,366 LUT4, 4,422 CCU2C, 884 TRELLIS_DPR16X4, 55,772 flip-flops, 137 DP16KD, 96 multipliers | 164e415, call 4 |
+| Top-level cases, planted faults | 57 of 57 pass; planted faults 16 caught, rows 8 and 19 listed misses | 164e415, call 4 |
+| Coverage | 97.6 % of 4,379 RTL lines | 164e415, call 4 |
+| Netlist smoke test | nominal case passes on the netlist, planted difference caught | 164e415, call 4 |
+| Full-length runs | 16 of 16 pass, every relay and map inside the rate model's range, busy and the DAQ load within their bounds, its selftest catches 14 of 14 planted faults (24 checks); least relay margin 0.594 us and latest map 5.33 us (h0p5_m10_w3_s106), 0.481 and 5.44 us in the east-lane fault run; north least offset 50 core cycles, 76 with the north strobe 26 cycles late, against OFFSET_LIMIT 81; CONFIG_STATUS 0x01010101 in every run; the figures of release 1.2 call 2 | 164e415, call 4 |
+| lane_group out of context, SCLK 200 MHz | 205.5, 214.0, 212.1 and 212.0 MHz on seeds 1 to 4 (runs/2026-12-25-release-1.2.1-call-3) | f973620 |
+
+The two mends were measured before the release calls as follows.
 
 | Item | Result | Commit or run |
 |---|---|---|
@@ -100,9 +116,8 @@ release.
 | Registers CONFIG_STATUS, OFFSET_STATUS, OFFSET_RANGE, OFFSET_LIMIT and counters 40 to 44 | rtl/control, interface |
 | Tests: 17 top-level cases, the exchange unit testbench moved to the new formats with the offset tolerance runs of two boards, the configuration Murphi model and eight new broken copies, four planted-fault rows on the exchange, busy and the DAQ load judged in the full-length runs | tests/, tb/, model/ |
 
-The table gives what is met and what is open for release 1.2, with the
-commit or run each figure comes from. Release 1.2.1 is measured again by its
-release call.
+The table gives what was met and what was open for release 1.2, with the
+commit or run each figure comes from.
 
 | Item | Result | Commit or run |
 |---|---|---|
@@ -128,8 +143,8 @@ seeds.
 
 | Unit (one instance) | Clock, target | Fmax, seeds 1 to 4 | Logic cells | Block RAM | Multipliers | Commit |
 |---|---|---|---|---|---|---|
-| lane_group | SCLK 200 MHz | 203.2, 199.2, 212.5, 201.1 MHz | 4,275 | 6 | 0 | bedcc1f |
-| | core 160 MHz | 237.1, 244.0, 232.3, 224.3 MHz | | | | |
+| lane_group | SCLK 200 MHz | 205.5, 214.0, 212.1, 212.0 MHz | 4,280 | 6 | 0 | f973620 |
+| | core 160 MHz | 231.1, 246.2, 235.7, 228.8 MHz | | | | |
 | flag_exchange | core 160 MHz | 170.9, 169.3, 176.5, 171.4 MHz | 7,368 TRELLIS_COMB placed | 6 | 0 | 84eb249 |
 | unit_slice | core 160 MHz | 185.7, 187.5, 179.6, 175.3 MHz | 1,015 | 4 | 4 | eaa55df |
 | readout_hub | core 160 MHz | 175.3, 192.1, 169.9, 194.8 MHz | 2,814 | 4 | 0 | eaa55df |
@@ -144,34 +159,30 @@ section 6.8), counted as LUT4 plus two per CCU2C and two per DPR16X4, except
 flag_exchange, whose figure is the placed TRELLIS_COMB count of its
 out-of-context run at f3d088d. The core_ctrl row was not run again for the
 release 1.2 registers, the unit_slice and core_ctrl rows count the table and
-the master copy (eaa55df), lane_group is counted at bedcc1f, and the other
+the master copy (eaa55df), lane_group is counted at f973620, and the other
 rows are from commit d64a560.
 
 ## Known issues
 
-1. **Two of four seeds miss at full size.** With the netlist of release
-   1.2, seed 2 misses group 0's divided clock (133.3 MHz against 150, 28
-   endpoints, -0.83 ns) on lane 0's framer, whose cells are placed far from
-   the lane, as in trial t4 and the release 1.1 call at a0f2cfb, and the
-   system clock by 0.5 MHz. Seed 3 misses the core clock (116.0 MHz against
-   120) on a unit slice's filter start (5 endpoints, -0.29 ns). The
-   committed seed 4 and seed 1 meet every clock (runs/2026-12-23-release-1.2-call-2).
-   Seed 4 was committed because it met in the first call with the same
-   netlist, so the closure rests on two seeds of four.
+1. **Core clock margin at full size.** Release 1.2.1 meets every clock on
+   all four seeds (call 4), but the core clock by 2.1 and 4.0 MHz on seeds
+   3 and 4, against 20.1 and 14.1 MHz on seeds 1 and 2. Single flip-flops
+   of the unit slices' filters, which synthesis puts on small synchronous
+   reset nets of their own, can still be placed far from their unit, as on
+   seeds 1 and 2 of release 1.2.1 call 1 (116.6 and 117.3 MHz). A netlist
+   with those resets in the logic met on three seeds of four but took 6,842
+   more LUT4 (runs/2026-12-25-release-1.2.1-call-3) and is not in the flow.
 2. **Release 1.3 not in this image.** Link commissioning is developed on
    main and does not yet place on the device.
 3. **Lane group divided clock out of context.** Alone, the lane group of
-   bedcc1f meets 200 MHz on three of four seeds (203.2, 199.2, 212.5,
-   201.1 MHz), seed 2 by 0.020 ns, as at d4a1df8 after the enable loops of
-   the framer and the trainer were removed (runs/2026-12-22-lane-enable-loops).
-   The link layer's decode logic and aligner are what remain near the limit.
-4. **Area above the estimate and core clock margin.** Release 1.2 takes
-   46,186 LUT4 and 55,787 flip-flops in synthesis and 62,830 TRELLIS_COMB
-   (75.1 %) placed (release call 2), against the customer's 45,600 LUTs. The
-   exchange grew by its four framers, the configuration compare and the
-   offset monitor. The core clock meets by 14.6 MHz on the committed seed
-   and by 7.3 MHz on seed 1, and seed 3 misses it by 4.0 MHz (known issue
-   1), against all four seeds met in release 1.1.
+   f973620 meets 200 MHz on four of four seeds (205.5, 214.0, 212.1 and
+   212.0 MHz), seed 1 by 0.13 ns. The link layer's decode logic and aligner
+   are what remain near the limit.
+4. **Area above the estimate.** Release 1.2.1 takes 46,366 LUT4 and 55,772
+   flip-flops in synthesis and 63,028 TRELLIS_COMB (75.4 %) placed (call
+   4), against the customer's 45,600 LUTs. The exchange grew by its four
+   framers, the configuration compare and the offset monitor in release
+   1.2.
 5. **I/O budgets rest on assumed figures.** nextpnr gives the primary clock
    networks zero delay and leaves out the pad, DELAYF, ECLKSYNCB and PLL
    delays, so flow/io_budget.txt supplies them, each marked assumed. The
@@ -193,7 +204,11 @@ rows are from commit d64a560.
    in simulation against the project's models of ECLKSYNCB, CLKDIVF and
    IDDRX2F, whose behaviour on a reset released with the edge clock running
    is assumed. The hold check assumes 0.30 ns of clock skew between logic
-   tiles and none within one tile. nextpnr does not time the path from the
+   tiles and none within one tile. nextpnr gives the global networks no
+   delay, so the release of the core, system and group resets through their
+   DCCAs is timed without it; with the budget's assumed 1.0 to 1.5 ns the
+   group reset's release path is at most 3.60 ns against 6.67 ns (call 4,
+   seed 1). nextpnr does not time the path from the
    input to the output registers inside MULT18X18D; the Trellis speed 8
    figures bound it by 5.68 ns against the 8.33 ns core period.
 8. **Configuration agreement has a start-up condition.** No configuration
@@ -279,6 +294,16 @@ rows are from commit d64a560.
       unlock, its push by an accept that reuses its ring entry, and a bad
       tower-flag message of another length counting against both kinds. No
       case exercises them, and no planted-fault row lies on the changed lines.
+
+14. **A release call loads the machine past its cores.** `make release`
+    runs the coverage cases, the test step with three planted-fault checks
+    side by side, ten full-length simulations, the netlist run and four
+    placement seeds at once, which kept the load average near 50 on 15
+    cores. The planted-fault checks that build the whole testbench or run
+    the exchange unit script then come near or past their 1,800 s
+    time-outs: they did in call 3 with other work beside it, and call 4
+    stopped its full-length simulations for 10 minutes while they ran.
+    The steps are not yet ordered to avoid this.
 
 ## Packages
 
