@@ -42,7 +42,7 @@ packets on a Gigabit Ethernet port.
 | `make model-figures` | Rate, throttle and data-reduction figures (outside CI) |
 | `make burst-search` | Every legal accept burst of 240 BX at the exchange counts of the RTL, worst relay and map into model/burst_search.txt (outside CI, about four minutes) |
 | `make coverage` | Line coverage of rtl/ over the top-level cases |
-| `make pnr` | Place and route on four seeds side by side (the first, seed 4, is the committed one), then per seed the failing-path listing and the routed crossing, hold and I/O budget checks, then a die map coloured by unit and the bitstream of the committed seed; about 30 minutes |
+| `make pnr` | Place and route on four seeds side by side (the first, seed 1, is the committed one), then per seed the failing-path listing and the routed crossing, hold and I/O budget checks, then a die map coloured by unit and the bitstream of the committed seed; about 80 minutes beside the other release steps |
 | `make sim-netlist` | Nominal case on the netlist of `make synth`, beside a copy with one expected word changed that must fail (outside CI, about 17 minutes) |
 | `make long-runs` | Closed-loop full-length runs of the whole board at 100 kHz against the bit-exact model, with skewed frame lanes, drifting group clocks, neighbor boards that send as release 1.2 boards do (one run with their strobes offset), counter, configuration and offset monitor polls over the control port, the character error counters and training records of all 29 lanes read after the final poll and judged against the tap derived from each lane's skew or phase, and five fault runs, every relay and map checked against the rate model's range (outside CI, LONG_JOBS=10 side by side, runs failing for a listed reason in tests/known_failures_long.txt) |
 | `make release` | Checks every tool it uses (scripts/check_tools.sh), then all of the above side by side, with a log and time per step in build/release; run from a clean checkout |
@@ -95,17 +95,18 @@ e3ad4d9 (runs/2026-12-22-release-1.0). The image of release 1.2 reports
 VERSION 0x00010002.
 
 Release 1.2.1 is release 1.2 with two defects of the receive logic mended
-and the documents corrected, on the branch that main merges (last commit
-bfef74d), and its image reports VERSION 0x00010102. It is not released. Its
-two `make release` calls at 96ec933 failed on a planted-fault check that ran
-out of time beside other work, and the placement of its netlist met every
-clock on one seed of four, seed 3 (runs/2026-12-25-release-1.2.1-calls-1-2,
-known issue 15). Both mends are on main too.
+and the documents corrected, and its image reports VERSION 0x00010102. It is
+commit 164e415 on the branch that main merges, released from `make release`
+call 4 on a clean clone (runs/2026-12-25-release-1.2.1-call-4), and is the
+released image. Calls 1 to 3 failed (runs/2026-12-25-release-1.2.1-calls-1-2,
+runs/2026-12-25-release-1.2.1-call-3). Both mends and the group reset are on
+main too.
 
 | Release 1.2.1 change | Where |
 |---|---|
 | A lane unlocks on 4 code errors within 256 characters and no longer on disparity errors, which count only against acquisition, on the 24 frame lanes and the five 240 Mb/s lanes | rtl/link/link_lock.sv, rtl/link/link_receiver.sv, data formats 1 |
 | A bad primitives message counts against the due event, whose six messages are due in lane order, so a second bad message of one event no longer makes the next event's primitives missing | rtl/exchange/exchange_order.sv, rtl/exchange/flag_exchange.sv, specification 2.2 and 9.1 |
+| Every lane of a lane group takes the group reset from a global network, in place of six per-lane copies, so that the placer can put any lane's flip-flops in any logic tile of its group; seed 1 is the committed seed | rtl/lanes/lane_rx.sv, rtl/lanes/lane_group.sv, clocks and resets 3, Makefile |
 | VERSION fields given (major in bits 31 to 16, fix level in 15 to 8, minor in 7 to 0); main keeps 0x00010003 | interface 5 |
 | Documents: offset monitor figures T_tx 22 and T_rx 26 bits, core counters 8 to 23 listed, resync while waiting with run enable clear, fragments cut by a system reset, kind of a damaged tower-flag message, Gray pointers of the commit FIFOs | specification 2.2, 2.8, 4.2 and 6.3, interface 6.3 and 7, clocks and resets 4 |
 | Tests: cases disparity_errors_idle, code_errors_relock and bad_primitives_twice, each seen to fail on release 1.2, with the character error counts read around the bursts on main; the lock rule, the due event and the counts in the model; a wrong-disparity idle token (BADDISP) in the lane sources | tests/cases, model/, tb/ |
@@ -115,13 +116,16 @@ known issue 15). Both mends are on main too.
 | Top-level cases, release 1.2.1 | 57 of 57 pass; the three new cases fail on release 1.2 (lanes read unlocked, the error line rises, the second event's tower words read `{tower[4:0], 11'b0}`) | 35aba6e, b553a28 |
 | Top-level cases, main | 70 of 70 pass; the four disparity errors add exactly 4 to DISPARITY_ERRORS and 0 to CODE_ERRORS, the unlocking burst adds 4 to CODE_ERRORS | 75603e6 |
 | flag_exchange out of context, 160 MHz, release 1.2.1 | 164.3, 176.4, 163.2 and 166.9 MHz; the first form of the due entry gave 130.4 to 133.0 MHz (runs/2026-12-24-release-1.2.1-exchange-timing) | 35aba6e |
-| Coverage, release 1.2.1 | 97.6 % of 4,382 RTL lines, in both calls | 96ec933 |
-| Full-size place and route, release 1.2.1 | seed 3 meets every clock; seed 4 misses group 0's divided clock (106.3 MHz against 150), seed 1 group 0's clock (145.5) and the core clock (116.6 against 120), seed 2 group 2's clock (131.6) and the core clock (117.3) | 96ec933, call 1 |
+| Release call, release 1.2.1 | `make release` passed every step in 11,050 s from a clean clone with an empty build folder and HOME; its full-length simulations were stopped for 10 minutes while the planted-fault checks ran | 164e415, call 4 |
+| Full-size place and route, release 1.2.1 | all four seeds meet every clock: committed seed 1 clk_core 140.1 MHz against 120, clk_sys 143.4 against 125, group clocks 191.4 to 199.8 against 150; the lowest figures of any seed are 122.1 MHz on the core clock (seed 3) and 184.0 MHz on a group clock (seed 4); crossing, hold (0.078 ns) and I/O budget checks pass on all four; 63,028 TRELLIS_COMB placed (75.4 %); 46,366 LUT4 and 55,772 flip-flops in synthesis | 164e415, call 4 |
+| Cases, planted faults, coverage and netlist run, release 1.2.1 | 57 of 57 cases pass; planted faults 16 caught, rows 8 and 19 listed misses; 97.6 % of 4,379 RTL lines; the nominal case passes on the netlist | 164e415, call 4 |
+| Full-length runs, release 1.2.1 | 16 of 16 pass, every relay and map inside the rate model's range, busy and the DAQ load within their bounds, its selftest catches 14 of 14 planted faults (24 checks); least relay margin 0.594 us and latest map 5.33 us (h0p5_m10_w3_s106), 0.481 and 5.44 us in the east-lane fault run; north least offset 50 core cycles, 76 with the north strobe 26 cycles late, against OFFSET_LIMIT 81; CONFIG_STATUS 0x01010101 in every run; the figures of release 1.2 call 2 | 164e415, call 4 |
+| lane_group of release 1.2.1 out of context, SCLK 200 MHz | 205.5, 214.0, 212.1 and 212.0 MHz on seeds 1 to 4 | f973620 |
 
 Release 1.3 (link commissioning) is built and passes its simulation tests
 on main, and the image reports VERSION 0x00010003. It is not released: the
 image no longer places on the device (known issue 2), so no release 1.3 call
-has been made and release 1.2 stays the released image.
+has been made and release 1.2.1 is the released image.
 
 At fd27122 `.ci/run` passed in a clean clone with an empty HOME in 20 min
 34 s, with the 67 top-level cases and 35 planted-fault rows, beside a
@@ -207,15 +211,14 @@ rows are from commit d64a560.
 
 ## Known issues
 
-1. **Two of four seeds miss at full size.** With the netlist of release
-   1.2, seed 2 misses group 0's divided clock (133.3 MHz against 150, 28
-   endpoints, -0.83 ns) on lane 0's framer, whose cells are placed far from
-   the lane, as in trial t4 and the release 1.1 call at a0f2cfb, and the
-   system clock by 0.5 MHz. Seed 3 misses the core clock (116.0 MHz against
-   120) on a unit slice's filter start (5 endpoints, -0.29 ns). The
-   committed seed 4 and seed 1 meet every clock (runs/2026-12-23-release-1.2-call-2).
-   Seed 4 was committed because it met in the first call with the same
-   netlist, so the closure rests on two seeds of four.
+1. **Core clock margin at full size.** Release 1.2.1 meets every clock on
+   all four seeds (call 4), but the core clock by 2.1 and 4.0 MHz on seeds
+   3 and 4, against 20.1 and 14.1 MHz on seeds 1 and 2. Single flip-flops
+   of the unit slices' filters, which synthesis puts on small synchronous
+   reset nets of their own, can still be placed far from their unit, as on
+   seeds 1 and 2 of release 1.2.1 call 1 (116.6 and 117.3 MHz). A netlist
+   with those resets in the logic met on three seeds of four but took 6,842
+   more LUT4 (runs/2026-12-25-release-1.2.1-call-3) and is not in the flow.
 2. **Release 1.3 does not place.** With the release 1.3 logic the image
    takes 53,157 LUT4, 5,520 CCU2C and 63,602 flip-flops in synthesis
    (commit 9676004), 72,941 TRELLIS_COMB (87 %) and 63,599 TRELLIS_FF (76 %)
@@ -241,13 +244,14 @@ rows are from commit d64a560.
    of bedcc1f did (203.2, 199.2, 212.5, 201.1 MHz). Seed 1 misses on the
    decode of lane 4's sub-block classes, six LUT levels from the aligner's
    code, which remains the limit (runs/2026-12-24-release-1.3-placement).
-4. **Area above the estimate and core clock margin.** Release 1.2 takes
-   46,186 LUT4 and 55,787 flip-flops in synthesis and 62,830 TRELLIS_COMB
-   (75.1 %) placed (release call 2), against the customer's 45,600 LUTs. The
-   exchange grew by its four framers, the configuration compare and the
-   offset monitor. The core clock meets by 14.6 MHz on the committed seed
-   and by 7.3 MHz on seed 1, and seed 3 misses it by 4.0 MHz (known issue
-   1), against all four seeds met in release 1.1.
+   The lane group of main has not been run out of context since it took
+   the global group reset of release 1.2.1 (a7b93c6); the lane group of
+   release 1.2.1 meets on four of four seeds (205.5 to 214.0 MHz, f973620).
+4. **Area above the estimate.** Release 1.2.1 takes 46,366 LUT4 and 55,772
+   flip-flops in synthesis and 63,028 TRELLIS_COMB (75.4 %) placed (call
+   4), against the customer's 45,600 LUTs. The exchange grew by its four
+   framers, the configuration compare and the offset monitor in release
+   1.2.
 5. **I/O budgets rest on assumed figures.** nextpnr gives the primary clock
    networks zero delay and leaves out the pad, DELAYF, ECLKSYNCB and PLL
    delays, so flow/io_budget.txt supplies them, each marked assumed. The
@@ -269,7 +273,11 @@ rows are from commit d64a560.
    in simulation against the project's models of ECLKSYNCB, CLKDIVF and
    IDDRX2F, whose behaviour on a reset released with the edge clock running
    is assumed. The hold check assumes 0.30 ns of clock skew between logic
-   tiles and none within one tile. nextpnr does not time the path from the
+   tiles and none within one tile. nextpnr gives the global networks no
+   delay, so the release of the core, system and group resets through their
+   DCCAs is timed without it; with the budget's assumed 1.0 to 1.5 ns the
+   group reset's release path is at most 3.60 ns against 6.67 ns (release
+   1.2.1 call 4, seed 1). nextpnr does not time the path from the
    input to the output registers inside MULT18X18D; the Trellis speed 8
    figures bound it by 5.68 ns against the 8.33 ns core period.
 8. **Configuration agreement has a start-up condition.** No configuration
@@ -377,25 +385,22 @@ rows are from commit d64a560.
     26 s at b51c091 against the aim of 20 minutes, and 25 min 41 s at
     71018be, with the release 1.2.1 mends, beside a four-seed placement run
     for its first 15 minutes. On an idle machine it took 22 min 48 s at
-    92e4703, where every step passed. The exchange unit script
+    92e4703, where every step passed, and 21 min 24 s at a2f043f beside the
+    last full-length runs of release 1.2.1 call 4. The exchange unit script
     is the longest step (18 to 19 minutes), since its broken copies and its
     out-of-context placement of flag_exchange on four seeds grew with the
     test message and scan logic. Building its broken copies side by side
     (b51c091) cut that step from 11.5 to 4 minutes alone, but not in CI,
     where every core is already busy, so the work itself must shrink.
-15. **Release 1.2.1 not released, closure missed.** The placement of the
-    release 1.2.1 netlist (96ec933) met every clock on seed 3 only. The
-    committed seed 4 missed group 0's divided clock (106.3 MHz against 150)
-    on lane 0's framer, two of whose cells were placed near the middle of
-    the die, and seeds 1 and 2 missed a group clock and the core clock by
-    about 3 MHz; release 1.2's netlist met on seeds 4 and 1. Holding each
-    group's logic cells in its half of the die stalled the placer's strict
-    legalisation on all four seeds
-    (runs/2026-12-25-release-1.2.1-floorplan-halves). Only about 100 cells
-    of a group stray, so the next attempt looks at why those cells are
-    pulled away. Both release calls also failed on planted-fault row 16,
-    whose check ran past its 900 s time-out beside other work; the checks
-    now get 1,800 s, which has not yet been run in a release call.
+15. **A release call loads the machine past its cores.** `make release`
+    runs the coverage cases, the test step with three planted-fault checks
+    side by side, ten full-length simulations, the netlist run and four
+    placement seeds at once, which kept the load average near 50 on 15
+    cores. The planted-fault checks that build the whole testbench or run
+    the exchange unit script then come near or past their 1,800 s
+    time-outs: they did in release 1.2.1 call 3 with other work beside it,
+    and call 4 stopped its full-length simulations for 10 minutes while
+    they ran. The steps are not yet ordered to avoid this.
 
 ## Packages
 
