@@ -385,8 +385,9 @@ rows are from commit d64a560.
     26 s at b51c091 against the aim of 20 minutes, and 25 min 41 s at
     71018be, with the release 1.2.1 mends, beside a four-seed placement run
     for its first 15 minutes. On an idle machine it took 22 min 48 s at
-    92e4703, where every step passed, and 21 min 24 s at a2f043f beside the
-    last full-length runs of release 1.2.1 call 4. The exchange unit script
+    92e4703 and 21 min 33 s at 2b5223e, where every step passed, and it
+    took 21 min 24 s at a2f043f beside the last full-length runs of release
+    1.2.1 call 4. The exchange unit script
     is the longest step (18 to 19 minutes), since its broken copies and its
     out-of-context placement of flag_exchange on four seeds grew with the
     test message and scan logic. Building its broken copies side by side
